@@ -1,0 +1,15 @@
+// -----------------------------------------------------------------------------
+// rsdec_clock_buf.sv  Root buffer at a clock port
+// -----------------------------------------------------------------------------
+
+module rsdec_clock_buf (
+    input  logic clk_in,
+    output logic clk_out
+);
+
+    sky130_fd_sc_hd__clkbuf_8 u_cell (
+        .A (clk_in),
+        .X (clk_out)
+    );
+
+endmodule
