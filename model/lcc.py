@@ -311,6 +311,7 @@ def corrected_word(descriptor, candidate, hard_by_position):
 
 @dataclass
 class Decoded:
+    symbols: list
     descriptor: Descriptor
     reencoded: Reencoded
     points: list
@@ -349,5 +350,5 @@ def decode(n, symbols, n_eval=4):
     output = [word[rs.arrival_to_position(n, index)] for index in range(n)]
     corrected = 0 if chosen is None else sum(
         1 for a, b in zip(word, hard_by_position) if a != b)
-    return Decoded(descriptor, reencoded, points, nodes, order, candidates, loaded,
+    return Decoded(list(symbols), descriptor, reencoded, points, nodes, order, candidates, loaded,
                    chosen, output, chosen is None, corrected)
