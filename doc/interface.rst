@@ -1,0 +1,572 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, streams, register ring and registers
+.. ----------------------------------------------------------------------------
+
+======================
+Lastovo-RSD Interface
+======================
+
+1 Ports
+=======
+
+The top module is ``rsdec``. It receives soft-decision symbols from the
+deinterleaver on its north edge and sends decoded bytes to the transport-stream
+demultiplexer on its south edge. Registers are reached through a byte-wide
+ring that enters on the west edge and leaves on the east edge. Every port is
+given in the following table. Port names and widths are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 11 8 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``in_valid``
+     - in
+     - 1
+     - core_clk
+     - north
+     - A symbol is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - core_clk
+     - north
+     - The block accepts the offered symbol
+   * - ``in_hard``
+     - in
+     - 8
+     - core_clk
+     - north
+     - Hard-decision symbol
+   * - ``in_second``
+     - in
+     - 8
+     - core_clk
+     - north
+     - Second-choice symbol
+   * - ``in_rel``
+     - in
+     - 6
+     - core_clk
+     - north
+     - Reliability of the hard decision, 0 is the least reliable
+   * - ``in_chan``
+     - in
+     - 4
+     - core_clk
+     - north
+     - Channel of the codeword, read only with ``in_start``
+   * - ``in_start``
+     - in
+     - 1
+     - core_clk
+     - north
+     - First symbol of a codeword
+   * - ``in_end``
+     - in
+     - 1
+     - core_clk
+     - north
+     - Last symbol of a codeword
+   * - ``out_valid``
+     - out
+     - 1
+     - core_clk
+     - south
+     - A byte is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - core_clk
+     - south
+     - The receiver accepts the offered byte
+   * - ``out_byte``
+     - out
+     - 8
+     - core_clk
+     - south
+     - Decoded symbol
+   * - ``out_chan``
+     - out
+     - 4
+     - core_clk
+     - south
+     - Channel of the codeword, on every byte
+   * - ``out_start``
+     - out
+     - 1
+     - core_clk
+     - south
+     - First byte of a codeword
+   * - ``out_end``
+     - out
+     - 1
+     - core_clk
+     - south
+     - Last byte of a codeword
+   * - ``out_fail``
+     - out
+     - 1
+     - core_clk
+     - south
+     - The codeword could not be corrected, on every byte of it
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - A ring byte is present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - west
+     - Ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - east
+     - A ring byte is present
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - east
+     - Ring byte
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - Core clock, 137 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - Ring clock, 25 MHz, asynchronous to core_clk
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Ring reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - west
+     - Scan shift enable and clock gate test enable, low in operation
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - Bypasses the reset synchronizers, low in operation
+   * - ``scan_in``
+     - in
+     - 8
+     - see text
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - see text
+     - east
+     - Scan chain outputs
+
+Scan chains 0 to 6 are clocked by core_clk and chain 7 by ring_clk, so bit 7 of
+``scan_in`` and ``scan_out`` belongs to ring_clk and the other bits to
+core_clk.
+
+1.1 Port timing
+---------------
+
+The external delays of the specification are given in the following table.
+They count from the mean clock arrival at the block's registers, and every
+minimum delay is zero.
+
+===================================== ========== ================= ==================
+Ports                                 Clock      Input delay ns    Output delay ns
+===================================== ========== ================= ==================
+``in_*`` except ``in_ready``          core_clk   2.9
+``in_ready``                          core_clk                     2.9
+``out_ready``                         core_clk   3.3
+``out_*`` except ``out_ready``        core_clk                     3.3
+``ring_in_*``                         ring_clk   18.0
+``ring_out_*``                        ring_clk                     18.0
+===================================== ========== ================= ==================
+
+Data inputs are driven by sg13g2_buf_2, the clock inputs by sg13g2_buf_8, and
+every output drives 20 fF.
+
+2 Input stream
+==============
+
+2.1 Transfers
+-------------
+
+The input stream is a valid/ready stream of 28 payload bits. A symbol is
+transferred in a cycle in which ``in_valid`` and ``in_ready`` are both high.
+The block samples the payload only in such a cycle. Once ``in_valid`` is high
+it stays high, with the payload stable, until the transfer. ``in_ready`` does
+not depend on ``in_valid`` in the same cycle. Gaps between the symbols of a
+codeword are allowed.
+
+A codeword is n symbols of one channel sent one after another, the first with
+``in_start`` and the n-th with ``in_end``. The first symbol is position n-1 of
+the codeword and the last is position 0. The channel, its length n and its
+enable are read at the accepted symbol with ``in_start``, and they stay with
+the codeword through the decoder. ``in_chan`` is ignored on other symbols.
+
+``in_ready`` is low while the core is in reset, while the symbol buffer that
+the next symbol needs still holds unread symbols of an earlier codeword, and
+while the previous codeword's results cannot yet be handed to the next stage.
+
+2.2 Framing
+-----------
+
+The input stage follows the rules given in the following table, in this order.
+A symbol is "in a codeword" from an accepted ``in_start`` until the codeword is
+complete or dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Accepted symbol
+     - Outcome
+   * - carries ``in_start``
+     - begins a new codeword. A codeword that was not complete is dropped.
+   * - is the n-th symbol of the codeword and carries ``in_end``
+     - the codeword is complete and is decoded
+   * - carries ``in_end`` before the n-th symbol
+     - the codeword is dropped
+   * - is the n-th symbol and lacks ``in_end``
+     - the codeword is dropped
+   * - is not in a codeword and lacks ``in_start``
+     - is discarded
+
+After a reset, after a complete codeword and after a dropped codeword, symbols
+are discarded until the next ``in_start``. An ``in_start`` on the symbol that
+broke a frame begins a new codeword with that symbol. A dropped codeword gives
+no output, is not counted, and no register records it. A codeword that was
+interrupted by a core reset is therefore never completed by the rest of its
+symbols after the reset, which are discarded.
+
+3 Output stream
+===============
+
+The output stream is a valid/ready stream of 15 payload bits. A byte is
+transferred in a cycle in which ``out_valid`` and ``out_ready`` are both high.
+Once ``out_valid`` is high it stays high, with the payload stable, until the
+transfer. ``out_ready`` may be low for any time, and nothing is lost. The
+pipeline then fills, and ``in_ready`` falls.
+
+Codewords leave in the order in which their ``in_start`` was accepted, complete
+codewords only. The bytes of a codeword leave in arrival order, the first with
+``out_start`` and the last with ``out_end``, each with the codeword's channel on
+``out_chan``. ``out_valid`` may fall between the bytes of a codeword.
+
+The output of each codeword is given in the following table.
+
+================================ ========================= ==========================
+Codeword                         ``out_byte``              ``out_fail``
+================================ ========================= ==========================
+Enabled, decoded                 corrected symbol          low on every byte
+Enabled, no valid candidate      hard symbol               high on every byte
+Channel disabled at ``in_start`` hard symbol               low on every byte
+================================ ========================= ==========================
+
+The decoding and the choice of the corrected symbols are defined in the
+Lastovo-RSD Decoder Specification, section 2.
+
+4 Throughput and latency
+========================
+
+A stream of codewords of one length n is accepted at one codeword per
+max(n, T2) cycles with ``out_ready`` high, where T2 is the decoder's second
+stage time of at most 190 cycles. From n = 190 upward the input takes one
+symbol in every cycle. The rates at 137 MHz with T2 at its bound of 190 cycles
+are given in the following table. The channel rate counts all 8n bits of a
+codeword and the message rate its 8(n - 16) message bits.
+
+====== ================= =============== ================ ================
+n      Cycles/codeword   Codewords/s     Channel Mb/s     Message Mb/s
+====== ================= =============== ================ ================
+17     190               721,100         98.1             5.8
+64     190               721,100         369.2            276.9
+100    190               721,100         576.8            484.5
+150    190               721,100         865.3            773.0
+188    190               721,100         1,084.5          992.2
+190    190               721,100         1,096.0          1,003.7
+204    204               671,600         1,096.0          1,010.0
+239    239               573,200         1,096.0          1,022.6
+255    255               537,300         1,096.0          1,027.2
+====== ================= =============== ================ ================
+
+At n = 204 the block sustains one codeword every 204 cycles, about 1.1 Gb/s.
+The workload run measures this figure at the input and at the output, and the
+larger of the two must not exceed 204 (Lastovo-RSD Decoder Specification,
+section 10.5).
+
+The latency is counted from the cycle in which a codeword's ``in_start`` is
+accepted to the cycle in which its ``out_start`` is transferred, at n = 204
+with ``out_ready`` high. It is measured in the workload run. The estimate of
+about 620 core_clk cycles is a placeholder until that measurement replaces it.
+
+5 Register ring
+===============
+
+5.1 Frames
+----------
+
+The ring carries bytes, one per ring_clk cycle with ``ring_in_valid`` high. A
+frame is a run of consecutive cycles with ``ring_in_valid`` high, ended by at
+least one cycle with ``ring_in_valid`` low. The first byte of a frame is the
+address of the node it is for. The address of this block is 0x5A, and the
+controller's address is 0x00.
+
+A frame whose first byte is not 0x5A is forwarded unchanged to
+``ring_out_valid`` and ``ring_out_data`` one ring_clk cycle later. A frame
+addressed to 0x5A is absorbed and not forwarded. The controller keeps one
+request outstanding on the ring at a time.
+
+5.2 Request and response
+------------------------
+
+A request frame has 5 bytes, given in the following table.
+
+====== ==================================================================
+Byte   Contents
+====== ==================================================================
+0      node address, 0x5A
+1      command, 0x01 write or 0x00 read
+2      register address
+3      data bits 15:8, ignored for a read
+4      data bits 7:0, ignored for a read
+====== ==================================================================
+
+The node answers every request frame addressed to it with one response frame
+of 5 bytes, given in the following table.
+
+====== ==================================================================
+Byte   Contents
+====== ==================================================================
+0      0x00, the controller's address
+1      status
+2      register address, as received
+3      data bits 15:8
+4      data bits 7:0
+====== ==================================================================
+
+With status 0x00 the data bytes are the register value for a read, and the
+request's data bytes as received for a write. A response with any other status
+carries data bytes of no meaning, which the controller ignores. The statuses
+are given in the following table. When several apply, the first in the table
+is returned.
+
+======= ====================== ==============================================
+Status  Meaning                Cause
+======= ====================== ==============================================
+0x04    malformed frame        a frame addressed to 0x5A that is not exactly
+                               5 bytes long, or whose command is neither 0x00
+                               nor 0x01
+0x03    core in reset          the core domain was in reset when the request
+                               arrived or while it was in progress
+0x01    unknown address        no register at the address
+0x02    value out of range     a CTRL write with a length outside 17 to 255
+0x00    done                   the access has been performed
+======= ====================== ==============================================
+
+A malformed frame does nothing. Its response carries byte 2 of the frame as
+the register address, or 0x00 when the frame is shorter than 3 bytes. A
+write refused with status 0x01 or 0x02 changes no register. After a response
+with status 0x03 the registers hold the defaults that the core reset set.
+
+5.3 Response timing
+-------------------
+
+The response is sent when the access has completed in the core domain, as 5
+consecutive bytes followed by at least one idle cycle. It starts in the first
+cycle in which the node is not forwarding a frame and the previous output
+cycle was idle. Bytes that arrive while the response is being sent are
+discarded together with the rest of their frame. A frame addressed to 0x5A that
+arrives before the response to the previous request has been sent is discarded
+without a response.
+
+The first byte of the response follows the last byte of the request by at most
+64 ring_clk cycles when no frame is being forwarded. The testbench measures the
+response time in every run that uses the ring and fails on a response later
+than this bound.
+
+6 Registers
+===========
+
+The registers are 16 bits wide and live in the core domain. They are given in
+the following table, with ch the channel (0 to 15).
+
+============= =============== ========= ===================================================
+Address       Name            Default   Contents
+============= =============== ========= ===================================================
+0x00 + ch     CTRL[ch]        0x80CC    bit 15 enable, bits 7:0 length n, bits 14:8 read 0
+0x10 + ch     CORRECTED[ch]   0x0000    corrected symbols, 16-bit count that saturates
+0x20 + ch     FAILED[ch]      0x0000    failed codewords, 16-bit count that saturates
+============= =============== ========= ===================================================
+
+A CTRL write with a length of 17 to 255 sets the enable and the length. Writes
+to bits 14 to 8 are ignored. A CTRL write with a length of 0 to 16 is refused
+with status 0x02 and changes neither field. Any write to CORRECTED or FAILED
+clears the count, whatever the data. Every other address (0x30 to 0xFF) gives
+status 0x01.
+
+At the last byte of each enabled codeword that leaves the block, CORRECTED of
+its channel grows by the number of output bytes that differ from the hard
+symbol (0 to 12), and FAILED grows by 1 if the codeword failed. Both stop at
+0xFFFF. Disabled and dropped codewords change no count.
+
+A new CTRL value applies to the codewords whose ``in_start`` is accepted after
+the write has been performed. A codeword whose ``in_start`` is accepted after
+the first byte of the write's response takes the new value, and one whose
+``in_start`` is accepted before the last byte of the request takes the old
+value. Between the two either value may apply.
+
+7 Resets
+========
+
+7.1 Reset of each domain
+------------------------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in its own domain, except in ``test_mode``, where the
+pins act directly. The outcome of a reset of each domain is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - Core alone
+     - Every codeword in flight is dropped. A codeword whose output had begun
+       is cut off, so the receiver sees ``out_start`` without ``out_end``.
+       Registers and counters return to their defaults. ``in_ready`` and
+       ``out_valid`` are low from the assertion until the core leaves reset.
+       The ring keeps forwarding frames and answers requests to 0x5A with
+       status 0x03.
+   * - Ring alone
+     - The ring node is cleared. Bytes in progress are lost, neither
+       forwarded nor answered, and ``ring_out_valid`` is low during the reset.
+       An access that had reached the core is performed once, as sent, or not
+       at all, and it gets no response. Decoding continues, and every
+       register keeps its value apart from that one access.
+   * - Both
+     - Each domain behaves as after its own reset. The order in which the two
+       are released is free.
+
+7.2 Minimum lengths
+-------------------
+
+The minimum length of each reset is given in the following table. It covers
+every clock, pipeline and handshake that the reset must clear.
+
+============== ======================= ========================================================
+Reset          Minimum length          Reason
+============== ======================= ========================================================
+core_rst_n     4 ring_clk cycles       the ring domain sees the core reset through its 2-flop
+               (160 ns)                synchronizer at any phase and acts on it
+ring_rst_n     3 ring_clk cycles       the core side sees the request fall and returns its
+               (120 ns)                acknowledge to idle
+============== ======================= ========================================================
+
+7.3 After a reset
+-----------------
+
+``in_ready`` rises within 4 core_clk cycles after ``core_rst_n`` rises, and a
+symbol may be accepted in the first cycle in which it is high. That symbol must carry ``in_start`` to begin a codeword.
+
+A request to 0x5A whose last byte arrives within 3 ring_clk cycles after
+``core_rst_n`` rises may be answered with status 0x03 or performed. A later
+request is performed.
+
+After a ring reset the node ignores bytes until it has seen a cycle with
+``ring_in_valid`` low. A frame whose first byte arrives 4 or more ring_clk
+cycles after ``ring_rst_n`` rises, with ``ring_in_valid`` low in the cycle
+before it, is handled normally. A frame in progress when the reset ends is
+ignored whole, and it is neither forwarded nor answered.
+
+8 Simultaneous requests
+=======================
+
+The places where two requests can meet on one resource, and the outcome of
+each, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Node memory port
+     - an interpolation pass and a root search load in the same cycle
+     - The interpolation engine wins. The load waits and is granted in a later
+       cycle in which the engine does not use the port.
+   * - Node memory bank
+     - the engine's next codeword of one parity and root search still loading
+       the previous codeword of that parity
+     - The engine waits for the bank to be released.
+   * - Symbol buffer
+     - stage 1 writing codeword k+4 and stage 4 reading codeword k in the
+       same buffer
+     - Stage 1 writes only addresses that stage 4 has read. ``in_ready``
+       falls until the address has been read. A write never meets a read of
+       the same address in one cycle.
+   * - CTRL[ch]
+     - a ring write and an accepted ``in_start`` on channel ch in the same
+       core cycle
+     - The codeword takes the old value.
+   * - CORRECTED or FAILED
+     - a ring read and a count update in the same core cycle
+     - The read returns the value before the update.
+   * - CORRECTED or FAILED
+     - a ring write and a count update in the same core cycle
+     - The count is 0 afterwards.
+   * - Registers
+     - a ring request and a core reset
+     - Status 0x03. An access already in progress is performed once or not
+       at all, and the reset then restores the defaults.
+   * - Ring node
+     - a ring request and a ring reset
+     - No response. An access that had reached the core is performed once or
+       not at all.
+   * - Ring output
+     - a response ready while a frame is being forwarded
+     - The response waits until the forwarding has ended and one output cycle
+       has been idle.
+   * - Ring input
+     - a frame arriving while a response is being sent
+     - The frame is discarded.
+   * - Ring input
+     - a second request to 0x5A before the response to the first
+     - The second request is discarded without a response.
+   * - Counters
+     - a count update and a core reset
+     - The reset wins, and the count is 0.
+   * - Resets
+     - release of ``core_rst_n`` and ``ring_rst_n``
+     - The order is free.
