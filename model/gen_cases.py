@@ -82,7 +82,7 @@ def eval_sensitive(rng, n, wanted_index):
         tree_errors = [True] * levels + [None] * (lcc.TREE_LEVELS - levels)
         rng.shuffle(tree_errors)
         channel = designed(rng, n, tree_errors=tree_errors, r_errors=rs.T)
-        decoded = lcc.decode(n, channel.symbols(), n_eval=lcc.TEST_VECTORS)
+        decoded = lcc.analyse(n, channel.symbols())
         passers = [t for t in decoded.order if decoded.candidates[t].passed]
         valid = [index for index, t in enumerate(passers) if decoded.candidates[t].valid]
         if valid and valid[0] == wanted_index:
@@ -261,21 +261,20 @@ def write_hex(path, records):
     path.write_text("\n".join(lines) + "\n")
 
 
-def codeword_record(channel, n_eval):
-    n = channel.n
-    symbols = channel.symbols()
-    decoded = lcc.decode(n, symbols, n_eval)
-    header = CODEWORD_TAG << 24 | n << 16 | int(decoded.fail) << 8 | decoded.corrected
-    inputs = [second << 14 | hard << 6 | rel for hard, second, rel in symbols]
+def codeword_record(analysed, n_eval):
+    decoded = lcc.select(analysed, n_eval)
+    header = (CODEWORD_TAG << 24 | decoded.descriptor.n << 16 | int(decoded.fail) << 8
+              | decoded.corrected)
+    inputs = [second << 14 | hard << 6 | rel for hard, second, rel in decoded.symbols]
     return [header] + inputs + list(decoded.output)
 
 
 def write_sets(folder):
     for name, build in SETS.items():
-        cases = build()
+        cases = [(label, lcc.analyse(channel.n, channel.symbols())) for label, channel in build()]
         for n_eval in N_EVAL_VALUES:
-            records = [(f"{index}: {label}", codeword_record(channel, n_eval))
-                       for index, (label, channel) in enumerate(cases)]
+            records = [(f"{index}: {label}", codeword_record(analysed, n_eval))
+                       for index, (label, analysed) in enumerate(cases)]
             write_hex(folder / f"{name}.e{n_eval}.hex", records)
 
 
@@ -285,7 +284,7 @@ def unit_cases():
     cases = errors_set() + lengths_set()
     unit = []
     for index, (label, channel) in enumerate(cases):
-        decoded = lcc.decode(channel.n, channel.symbols(), lcc.TEST_VECTORS)
+        decoded = lcc.analyse(channel.n, channel.symbols())
         unit.append((label, decoded, rng.randrange(stream.CHANNELS), rng.random() < 0.75, index % 4))
     return unit
 
@@ -356,7 +355,7 @@ def write_search(folder, unit):
         words.append(valid << 16 | passed)
 
         for n_eval in N_EVAL_VALUES:
-            limited = lcc.decode(n, decoded.symbols, n_eval)
+            limited = lcc.select(decoded, n_eval)
             words += result_words(limited, chan, enable, buffer)
         records.append((f"{index}: {label}", words))
     write_hex(folder / "search.hex", records)

@@ -2,7 +2,7 @@
 # lcc.py  Bit-exact model of the low-complexity Chase decoder
 # -----------------------------------------------------------------------------
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import gf
 import rs
@@ -318,37 +318,47 @@ class Decoded:
     nodes: list
     order: list               # test vectors in rank order
     candidates: list          # per test vector, every leaf evaluated
-    loaded: list              # test vectors loaded into the evaluators
-    chosen: object            # Candidate or None
-    output: list              # output bytes in arrival order
-    fail: bool
-    corrected: int
+    n_eval: int = 0
+    loaded: list = field(default_factory=list)
+    chosen: object = None     # Candidate or None
+    output: list = field(default_factory=list)    # output bytes in arrival order
+    fail: bool = True
+    corrected: int = 0
 
 
-def decode(n, symbols, n_eval=4):
-    """symbols: n tuples (hard, second, rel) in arrival order."""
+def analyse(n, symbols):
+    """Every step up to the evaluation of all 16 leaves; symbols in arrival order."""
     descriptor = input_stage(n, symbols)
     reencoded = reencode(descriptor)
     points = point_stream(descriptor, reencoded)
     nodes = build_tree(points)
     order = rank_order(descriptor.entries)
-
     candidates = [evaluate_candidate(descriptor, reencoded, nodes[leaf_node(t)], t)
                   for t in range(TEST_VECTORS)]
-    loaded = [t for t in order if candidates[t].passed][:n_eval]
-    chosen = next((candidates[t] for t in loaded if candidates[t].valid), None)
+    return Decoded(list(symbols), descriptor, reencoded, points, nodes, order, candidates)
+
+
+def select(analysed, n_eval):
+    """The evaluators take the first n_eval degree-test passers in rank order."""
+    n = analysed.descriptor.n
+    loaded = [t for t in analysed.order if analysed.candidates[t].passed][:n_eval]
+    chosen = next((analysed.candidates[t] for t in loaded if analysed.candidates[t].valid), None)
 
     hard_by_position = [0] * n
-    for index, (hard, _, _) in enumerate(symbols):
+    for index, (hard, _, _) in enumerate(analysed.symbols):
         hard_by_position[rs.arrival_to_position(n, index)] = hard
 
     if chosen is None:
         word = hard_by_position
+        corrected = 0
     else:
-        word = corrected_word(descriptor, chosen, hard_by_position)
+        word = corrected_word(analysed.descriptor, chosen, hard_by_position)
+        corrected = sum(1 for a, b in zip(word, hard_by_position) if a != b)
 
     output = [word[rs.arrival_to_position(n, index)] for index in range(n)]
-    corrected = 0 if chosen is None else sum(
-        1 for a, b in zip(word, hard_by_position) if a != b)
-    return Decoded(list(symbols), descriptor, reencoded, points, nodes, order, candidates, loaded,
-                   chosen, output, chosen is None, corrected)
+    return replace(analysed, n_eval=n_eval, loaded=loaded, chosen=chosen, output=output,
+                   fail=chosen is None, corrected=corrected)
+
+
+def decode(n, symbols, n_eval=4):
+    return select(analyse(n, symbols), n_eval)
