@@ -260,8 +260,10 @@ complete or dropped.
    * - is not in a codeword and lacks ``in_start``
      - is discarded
 
-After a reset, after a complete codeword and after a dropped codeword, symbols
-are discarded until the next ``in_start``. An ``in_start`` on the symbol that
+A symbol with ``in_start`` is the first symbol of its new codeword, and the
+other rules then apply to it as well, so an ``in_start`` with ``in_end`` gives
+a dropped codeword. After a reset, after a complete codeword and after a
+dropped codeword, symbols are discarded until the next ``in_start``. An ``in_start`` on the symbol that
 broke a frame begins a new codeword with that symbol. A dropped codeword gives
 no output, is not counted, and no register records it. A codeword that was
 interrupted by a core reset is therefore never completed by the rest of its
@@ -403,8 +405,9 @@ with status 0x03 the registers hold the defaults that the core reset set.
 The response is sent when the access has completed in the core domain, as 5
 consecutive bytes followed by at least one idle cycle. It starts in the first
 cycle in which the node is not forwarding a frame and the previous output
-cycle was idle. Bytes that arrive while the response is being sent are
-discarded together with the rest of their frame. A frame addressed to 0x5A that
+cycle was idle. A frame that begins while the response is being sent, or in
+the cycle after its last byte, is discarded whole, so that frames on the
+output stay separated by an idle cycle. A frame addressed to 0x5A that
 arrives before the response to the previous request has been sent is discarded
 without a response.
 
@@ -559,8 +562,9 @@ each, are given in the following table.
      - The response waits until the forwarding has ended and one output cycle
        has been idle.
    * - Ring input
-     - a frame arriving while a response is being sent
-     - The frame is discarded.
+     - a frame beginning while a response is being sent, or in the cycle
+       after its last byte
+     - The frame is discarded whole.
    * - Ring input
      - a second request to 0x5A before the response to the first
      - The second request is discarded without a response.
