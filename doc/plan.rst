@@ -676,7 +676,7 @@ The input stream crosses only from the north pins to the input stage in the
 corridor below them, and the output stream from the output stage to the south
 pins, a few hundred micrometres each. The ring input runs about 2.4 mm from the
 west edge to the ring node, which the 20.8 ns budget covers with repeaters.
-Scan ports are timed in the shift mode with 40% of the period outside.
+Scan ports are given 40% of their clock's period outside the block.
 
 9 Size
 ======
