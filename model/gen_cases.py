@@ -76,7 +76,7 @@ def spread(rng, n, total, tree_errors=(), tree_rels=None):
 
 
 def eval_sensitive(rng, n, wanted_index):
-    """A codeword whose first valid candidate is passer number wanted_index in rank order."""
+    """A codeword whose first valid candidate has index wanted_index among the passers."""
     while True:
         levels = rng.randint(1, lcc.TREE_LEVELS)
         tree_errors = [True] * levels + [None] * (lcc.TREE_LEVELS - levels)
@@ -153,7 +153,7 @@ def errors_set():
 
     # candidate limit: the first valid candidate is passer k in rank order
     for wanted in range(1, 7):
-        cases.append((f"first valid candidate is passer {wanted} in rank order",
+        cases.append((f"first valid candidate is degree-test passer {wanted + 1} in rank order",
                       eval_sensitive(rng, n, wanted)))
     return cases
 
