@@ -21,8 +21,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # on the synchronized resets, so the raw resets reach only the synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en stays free here, so that the layout also times and repairs the shift
-# paths; the shift mode holds it high.
+# scan_en is held low in operation, which keeps the scan multiplexers on their
+# functional inputs and the memories enabled.
+set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Kit and budgets
