@@ -1,0 +1,16 @@
+# -----------------------------------------------------------------------------
+# tools.mk  Commands of synthesis, layout, simulation and equivalence
+# -----------------------------------------------------------------------------
+
+SYNTHESIS   = gatesyn tools/synth.tcl
+LAYOUT      = laypnr -exit
+SIMULATOR   = poppy sim
+EQUIVALENCE = tools/eqcheck.sh
+
+TOOL_SOURCES = tools/synth.tcl tools/eqcheck.sh
+
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
