@@ -148,10 +148,10 @@ module rsdec_search #(
             read_tv        <= 4'd0;
             search_rd_req  <= 1'b0;
             search_rd_addr <= 6'd0;
-        end else begin
+        end else if (read_begin || load_state == LOAD_READ) begin
             read_index     <= read_index_next;
             read_tv        <= rank_tv;
-            search_rd_req  <= (read_begin || load_state == LOAD_READ) && !read_index_next[4] && !enough;
+            search_rd_req  <= !read_index_next[4] && !enough;
             search_rd_addr <= {sd_bank, FIRST_LEAF + {1'b0, rank_tv}};
         end
     end
@@ -171,14 +171,13 @@ module rsdec_search #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrive_valid <= 1'b0;
+            arrive_tv    <= 4'd0;
+            arrive_q1    <= 1'b0;
         end else begin
             arrive_valid <= search_rd_grant;
+            arrive_tv    <= read_tv;
+            arrive_q1    <= sd_leaf_q1[read_tv];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        arrive_tv <= read_tv;
-        arrive_q1 <= sd_leaf_q1[read_tv];
     end
 
     always_comb begin
