@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run_search.sh  Build and run the root search unit bench
+# -----------------------------------------------------------------------------
+#
+# tb/unit/run_search.sh [EVALUATORS]   (default: N_EVAL of rsdec_pkg)
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit_search
+evaluators=${1:-}
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+sources=(
+    rtl/rsdec_pkg.sv
+    rtl/gf_mul.sv
+    rtl/gf_square.sv
+    rtl/kit/ihp/rsdec_clock_gate.sv
+    tb/unit/sg13g2_slgcp_1.sv
+    rtl/rsdec_eval.sv
+    rtl/rsdec_search_rank.sv
+    rtl/rsdec_search_locator.sv
+    rtl/rsdec_search_result.sv
+    rtl/rsdec_search.sv
+    tb/unit/search_tb.sv
+)
+
+parameter=()
+object=$build/obj
+if [[ -n $evaluators ]]; then
+    parameter=(-GEVALUATORS="$evaluators")
+    object=$build/obj_e$evaluators
+fi
+
+mkdir -p "$build"
+cd "$root"
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module search_tb "${parameter[@]}" -Mdir "$object" \
+    "${sources[@]}" > "$build/build.log" 2>&1 \
+    || { cat "$build/build.log"; echo "BENCH FAIL (build)"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Runs: random engine stalls and output backpressure, then full rate
+# -----------------------------------------------------------------------------
+
+runs=(
+    "+verilator+seed+1"
+    "+verilator+seed+2 +busy=70 +ready=30 +gap=50"
+    "+verilator+seed+3 +busy=10 +long_busy=10 +ready=90 +gap=0"
+    "+verilator+seed+4 +busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2"
+)
+
+failed=0
+for run in "${runs[@]}"; do
+    log=$build/run_$(echo "$run" | tr -c 'a-z0-9=\n' '_' | cut -c1-60).log
+    # shellcheck disable=SC2086
+    "$object/Vsearch_tb" $run +verilator+rand+reset+2 "$@" > "$log" 2>&1 || true
+    grep -E "^search_tb:|ERROR|BENCH" "$log" | head -20
+    if ! grep -q "^BENCH PASS" "$log"; then
+        failed=1
+    fi
+done
+
+if [[ $failed -eq 0 ]]; then
+    echo "BENCH PASS"
+else
+    echo "BENCH FAIL"
+    exit 1
+fi

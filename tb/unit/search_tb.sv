@@ -1,0 +1,424 @@
+// -----------------------------------------------------------------------------
+// search_tb.sv  Root search unit bench against the model's records
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module search_tb #(
+    parameter int EVALUATORS = rsdec_pkg::N_EVAL
+);
+
+    localparam int RECORD_WORDS = 240;
+    localparam int RESULT_WORDS = 6;
+    localparam int MAX_WORDS    = 1 << 16;
+    localparam int MAX_RECORDS  = 1024;
+    localparam int FIRST_LEAF   = 15;
+
+    // -------------------------------------------------------------------------
+    // Clock, reset and run settings
+    // -------------------------------------------------------------------------
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #5 clk = ~clk;
+
+    string       case_file;
+    int          corrupt_record;
+    int          busy_percent;
+    int          long_busy_percent;
+    int          ready_percent;
+    int          gap_limit;
+    int          passes;
+
+    initial begin
+        if (!$value$plusargs("cases=%s", case_file)) case_file = "tests/cases/search.hex";
+        if (!$value$plusargs("corrupt=%d", corrupt_record)) corrupt_record = -1;
+        if (!$value$plusargs("busy=%d", busy_percent)) busy_percent = 40;
+        if (!$value$plusargs("long_busy=%d", long_busy_percent)) long_busy_percent = 2;
+        if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
+        if (!$value$plusargs("gap=%d", gap_limit)) gap_limit = 300;
+        if (!$value$plusargs("passes=%d", passes)) passes = 1;
+    end
+
+    // -------------------------------------------------------------------------
+    // Device under test
+    // -------------------------------------------------------------------------
+
+    logic [1:0]      bank_full;
+    logic [1:0]      bank_release;
+    logic            sd_bank;
+    logic            search_rd_req;
+    logic [5:0]      search_rd_addr;
+    logic            search_rd_grant;
+    logic [383:0]    node_rdata;
+    logic            res_valid;
+    logic            res_ready;
+    logic [3:0]      res_chan;
+    logic [7:0]      res_length;
+    logic            res_enable;
+    logic [1:0]      res_buffer;
+    logic            res_fail;
+    logic [3:0]      res_tv;
+    logic [4*8-1:0]  res_tree_pos;
+    logic [3:0]      res_count;
+    logic [8*8-1:0]  res_pos;
+    logic [8*8-1:0]  res_value;
+
+    // one descriptor per bank, as the engine keeps them
+    logic [3:0]      bank_chan [2];
+    logic [7:0]      bank_length [2];
+    logic            bank_enable [2];
+    logic [1:0]      bank_buffer [2];
+    logic [4*8-1:0]  bank_tree_pos [2];
+    logic [4*6-1:0]  bank_tree_rel [2];
+    logic [4*8-1:0]  bank_tree_y_second [2];
+    logic [16*8-1:0] bank_u_pos [2];
+    logic [16*8-1:0] bank_u_y_hard [2];
+    logic [16*8-1:0] bank_lambda_x [2];
+    logic [15:0]     bank_leaf_q1 [2];
+    logic [383:0]    node_memory [64];
+
+    rsdec_search #(
+        .N_EVAL (EVALUATORS)
+    ) u_dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .bank_full        (bank_full),
+        .bank_release     (bank_release),
+        .sd_bank          (sd_bank),
+        .sd_chan          (bank_chan[sd_bank]),
+        .sd_length        (bank_length[sd_bank]),
+        .sd_enable        (bank_enable[sd_bank]),
+        .sd_buffer        (bank_buffer[sd_bank]),
+        .sd_tree_pos      (bank_tree_pos[sd_bank]),
+        .sd_tree_rel      (bank_tree_rel[sd_bank]),
+        .sd_tree_y_second (bank_tree_y_second[sd_bank]),
+        .sd_u_pos         (bank_u_pos[sd_bank]),
+        .sd_u_y_hard      (bank_u_y_hard[sd_bank]),
+        .sd_lambda_x      (bank_lambda_x[sd_bank]),
+        .sd_leaf_q1       (bank_leaf_q1[sd_bank]),
+        .search_rd_req    (search_rd_req),
+        .search_rd_addr   (search_rd_addr),
+        .search_rd_grant  (search_rd_grant),
+        .node_rdata       (node_rdata),
+        .res_valid        (res_valid),
+        .res_ready        (res_ready),
+        .res_chan         (res_chan),
+        .res_length       (res_length),
+        .res_enable       (res_enable),
+        .res_buffer       (res_buffer),
+        .res_fail         (res_fail),
+        .res_tv           (res_tv),
+        .res_tree_pos     (res_tree_pos),
+        .res_count        (res_count),
+        .res_pos          (res_pos),
+        .res_value        (res_value)
+    );
+
+    // -------------------------------------------------------------------------
+    // Records
+    // -------------------------------------------------------------------------
+
+    logic [31:0] words [MAX_WORDS];
+    int          record_base [MAX_RECORDS];
+    int          record_count;
+    int          errors = 0;
+
+    function automatic logic [127:0] four_words(input int index);
+        return {words[index + 3], words[index + 2], words[index + 1], words[index]};
+    endfunction
+
+    task automatic read_records();
+        int index;
+        for (int i = 0; i < MAX_WORDS; i++) begin
+            words[i] = 32'hffffffff;
+        end
+        $readmemh(case_file, words);
+        index = 0;
+        record_count = 0;
+        while (words[index] != 32'hffffffff) begin
+            if (words[index][31:24] != 8'hd5) begin
+                $display("ERROR record %0d at word %0d has tag %h", record_count, index, words[index][31:24]);
+                errors++;
+                return;
+            end
+            record_base[record_count] = index;
+            record_count++;
+            index += RECORD_WORDS;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Engine side: banks, fixed-priority arbiter and read data
+    // -------------------------------------------------------------------------
+
+    logic engine_busy;
+    int   long_busy_left;
+    int   reads;
+    int   busy_cycles;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            long_busy_left <= 0;
+        end else if (long_busy_left > 0) begin
+            long_busy_left <= long_busy_left - 1;
+        end else if ($urandom_range(999) < 10 * long_busy_percent) begin
+            long_busy_left <= $urandom_range(150, 20);
+        end
+    end
+
+    // drawn at the falling edge, so that every process sees one value per cycle
+    always @(negedge clk) begin
+        engine_busy <= long_busy_left > 0 || $urandom_range(99) < busy_percent;
+    end
+
+    assign search_rd_grant = search_rd_req && !engine_busy;
+
+    // read data changes every cycle, so a late or early capture sees another word
+    always_ff @(posedge clk) begin
+        if (search_rd_grant) begin
+            node_rdata <= node_memory[search_rd_addr];
+        end else begin
+            for (int k = 0; k < 12; k++) begin
+                node_rdata[32*k +: 32] <= $urandom;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reads       <= 0;
+            busy_cycles <= 0;
+        end else begin
+            reads       <= reads + int'(search_rd_grant);
+            busy_cycles <= busy_cycles + int'(search_rd_req && !search_rd_grant);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && search_rd_grant) begin
+            if (!bank_full[search_rd_addr[5]]) begin
+                $display("ERROR read of bank %0d, which is not full", search_rd_addr[5]);
+                errors++;
+            end
+            if (search_rd_addr[4:0] < 5'(FIRST_LEAF)) begin
+                $display("ERROR read of node %0d, which is not a leaf", search_rd_addr[4:0]);
+                errors++;
+            end
+        end
+        for (int b = 0; b < 2; b++) begin
+            if (rst_n && bank_release[b] && !bank_full[b]) begin
+                $display("ERROR release of bank %0d, which is not full", b);
+                errors++;
+            end
+        end
+    end
+
+    // A released bank is overwritten at once with noise, as the engine may
+    // begin the next codeword of that bank.
+    task automatic scramble_bank(input int bank);
+        bank_chan[bank]          = 4'($urandom);
+        bank_length[bank]        = 8'($urandom);
+        bank_enable[bank]        = 1'($urandom);
+        bank_buffer[bank]        = 2'($urandom);
+        bank_tree_pos[bank]      = $urandom;
+        bank_tree_rel[bank]      = 24'($urandom);
+        bank_tree_y_second[bank] = $urandom;
+        bank_u_pos[bank]         = {$urandom, $urandom, $urandom, $urandom};
+        bank_u_y_hard[bank]      = {$urandom, $urandom, $urandom, $urandom};
+        bank_lambda_x[bank]      = {$urandom, $urandom, $urandom, $urandom};
+        bank_leaf_q1[bank]       = 16'($urandom);
+        for (int t = 0; t < 16; t++) begin
+            for (int k = 0; k < 12; k++) begin
+                node_memory[32 * bank + FIRST_LEAF + t][32*k +: 32] = $urandom;
+            end
+        end
+    endtask
+
+    task automatic fill_bank(input int bank, input int record);
+        int base;
+        base = record_base[record];
+        bank_chan[bank]          = words[base][3:0];
+        bank_length[bank]        = words[base][23:16];
+        bank_enable[bank]        = words[base][7];
+        bank_buffer[bank]        = words[base][5:4];
+        bank_tree_pos[bank]      = words[base + 1];
+        bank_tree_rel[bank]      = words[base + 2][23:0];
+        bank_tree_y_second[bank] = words[base + 3];
+        bank_u_pos[bank]         = four_words(base + 4);
+        bank_u_y_hard[bank]      = four_words(base + 8);
+        bank_lambda_x[bank]      = four_words(base + 12);
+        bank_leaf_q1[bank]       = words[base + 16][15:0];
+        for (int t = 0; t < 16; t++) begin
+            for (int k = 0; k < 12; k++) begin
+                node_memory[32 * bank + FIRST_LEAF + t][32*k +: 32] = words[base + 17 + 12 * t + k];
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            if (bank_release[b]) begin
+                bank_full[b] <= 1'b0;
+                scramble_bank(b);
+            end
+        end
+    end
+
+    // codeword k goes to bank k mod 2, as the engine alternates
+    int issued;
+
+    initial begin
+        int bank;
+        int delay;
+        bank_full = 2'b00;
+        issued    = 0;
+        scramble_bank(0);
+        scramble_bank(1);
+        while (rst_n !== 1'b1) begin
+            @(posedge clk);
+        end
+        for (int pass = 0; pass < passes; pass++) begin
+            for (int r = 0; r < record_count; r++) begin
+                bank = issued % 2;
+                while (bank_full[bank] !== 1'b0) begin
+                    @(posedge clk);
+                end
+                delay = (gap_limit == 0) ? 0 : $urandom_range(gap_limit);
+                repeat (delay) @(posedge clk);
+                @(negedge clk);
+                fill_bank(bank, r);
+                bank_full[bank] = 1'b1;
+                issued++;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Result check, every field against the model
+    // -------------------------------------------------------------------------
+
+    int checked;
+
+    always_ff @(posedge clk) begin
+        res_ready <= $urandom_range(99) < ready_percent;
+    end
+
+    task automatic check_field(input string name, input logic [63:0] actual, input logic [63:0] expected);
+        if (actual !== expected) begin
+            $display("ERROR result %0d (record %0d) %s: %h, model %h",
+                     checked, checked % record_count, name, actual, expected);
+            errors++;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checked <= 0;
+        end else if (res_valid && res_ready) begin
+            int          base;
+            logic [31:0] head;
+            logic [63:0] expected_value;
+            base = record_base[checked % record_count] + 210 + RESULT_WORDS * (EVALUATORS - 2);
+            head = words[base];
+            expected_value = {words[base + 5], words[base + 4]};
+            if (checked % record_count == corrupt_record) begin
+                expected_value[0] = ~expected_value[0];
+            end
+            check_field("tag", 64'(8'hd6), 64'(head[31:24]));
+            check_field("res_length", 64'(res_length), 64'(head[23:16]));
+            check_field("res_count", 64'(res_count), 64'(head[15:12]));
+            check_field("res_tv", 64'(res_tv), 64'(head[11:8]));
+            check_field("res_enable", 64'(res_enable), 64'(head[7]));
+            check_field("res_fail", 64'(res_fail), 64'(head[6]));
+            check_field("res_buffer", 64'(res_buffer), 64'(head[5:4]));
+            check_field("res_chan", 64'(res_chan), 64'(head[3:0]));
+            check_field("res_tree_pos", 64'(res_tree_pos), 64'(words[base + 1]));
+            check_field("res_pos", res_pos, {words[base + 3], words[base + 2]});
+            check_field("res_value", res_value, expected_value);
+            checked <= checked + 1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Handover: a scan begins right after the last position when its shadow
+    // set was loaded in time
+    // -------------------------------------------------------------------------
+
+    int cycle = 0;
+    int scan_cycles;
+    int handover_gaps;
+    int ready_handovers;
+    logic shadow_ready_at_last;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scan_cycles          <= 0;
+            handover_gaps        <= 0;
+            ready_handovers      <= 0;
+            shadow_ready_at_last <= 1'b0;
+        end else begin
+            scan_cycles          <= scan_cycles + int'(u_dut.front_valid);
+            shadow_ready_at_last <= u_dut.front_valid && u_dut.front_last && u_dut.shadow_full && u_dut.load_free;
+            if (u_dut.front_valid && u_dut.front_last && u_dut.shadow_full && u_dut.load_free) begin
+                ready_handovers <= ready_handovers + 1;
+            end
+            if (!u_dut.front_valid && shadow_ready_at_last) begin
+                $display("ERROR idle cycle at a handover in cycle %0d", cycle);
+                handover_gaps <= handover_gaps + 1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // -------------------------------------------------------------------------
+    // Run
+    // -------------------------------------------------------------------------
+
+    initial begin
+        int limit;
+        read_records();
+        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%%, ready %0d%%, gap %0d",
+                 record_count, case_file, EVALUATORS, busy_percent, ready_percent, gap_limit);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+
+        limit = 2000 * record_count * passes + 10000;
+        while (checked < record_count * passes && cycle < limit) begin
+            @(posedge clk);
+        end
+        repeat (20) @(posedge clk);
+
+        if (record_count == 0) begin
+            $display("ERROR no records read");
+            errors++;
+        end
+        if (checked != record_count * passes) begin
+            $display("ERROR %0d results of %0d after %0d cycles", checked, record_count * passes, cycle);
+            errors++;
+        end
+        if (res_valid) begin
+            $display("ERROR a result beyond the last record");
+            errors++;
+        end
+        errors += handover_gaps;
+        $display("search_tb: %0d results checked, %0d leaf reads, %0d request cycles held off",
+                 checked, reads, busy_cycles);
+        $display("search_tb: %0d handovers with the next set ready, %0d idle, %0d scan cycles in %0d",
+                 ready_handovers, handover_gaps, scan_cycles, cycle);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors)", errors);
+        end
+        $finish;
+    end
+
+endmodule
