@@ -1,0 +1,139 @@
+# -----------------------------------------------------------------------------
+# Makefile  Synthesis, layout flow and checks of rsdec
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
+        eqcheck early check-floorplan model-test bench signoff tool-versions
+
+BUILD  := build/rsdec
+SKY130 := build/sky130
+HASH   := python3 scripts/content_hash.py
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+RTL_COMMON := rtl/rsdec_pkg.sv $(filter-out rtl/rsdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_IHP    := $(RTL_COMMON) $(sort $(wildcard rtl/kit/ihp/*.sv))
+RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/kit/sky130/*.sv))
+SDC_FUNC   := constraints/rsdec_func.sdc
+SDC_IHP    := $(SDC_FUNC) constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
+SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.sdc constraints/rsdec_interface.sdc
+
+FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl
+FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOW_PLACE     := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+FLOW_CHECKS    := $(FLOW_COMMON) flow/checks.tcl
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Each stage reruns when the content of its inputs changes, not their dates.
+$(BUILD)/synth.sha: FORCE
+	@$(HASH) $@ $(RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth.sha
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_IHP) > $(@D)/files.f
+	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+
+$(SKY130)/synth.sha: FORCE
+	@$(HASH) $@ $(RTL_SKY130) $(SDC_SKY130) $(TOOL_SOURCES)
+
+$(SKY130)/synth/synth.v: $(SKY130)/synth.sha
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_SKY130) > $(@D)/files.f
+	$(SYNTHESIS) sky130 $(@D) $(@D)/files.f constraints/rsdec_sky130_func.sdc > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+
+synth: $(BUILD)/synth/synth.v
+synth-sky130: $(SKY130)/synth/synth.v
+
+# Trial synthesis at each evaluator count, from a copy of the package.
+NEVAL_COUNTS := 2 3 4 5 6
+synth-neval: $(foreach n,$(NEVAL_COUNTS),build/neval/$(n)/synth.v)
+
+build/neval/%/synth.v: $(RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
+	mkdir -p $(@D)
+	sed -e 's/localparam int N_EVAL = [0-9]*;/localparam int N_EVAL = $*;/' rtl/rsdec_pkg.sv > $(@D)/rsdec_pkg.sv
+	grep -q "N_EVAL = $*;" $(@D)/rsdec_pkg.sv
+	printf '%s\n' $(@D)/rsdec_pkg.sv $(filter-out rtl/rsdec_pkg.sv,$(RTL_IHP)) > $(@D)/files.f
+	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# -----------------------------------------------------------------------------
+# Layout through global placement
+# -----------------------------------------------------------------------------
+
+$(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v FORCE
+	@$(HASH) $@ $(BUILD)/synth/synth.v $(SDC_IHP) $(FLOW_FLOORPLAN)
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) NETLIST=$(BUILD)/synth/synth.v SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+	grep -h "^floorplan:" $(@D)/floorplan.log
+
+$(BUILD)/place.sha: $(BUILD)/floorplan/floorplan.odb FORCE
+	@$(HASH) $@ $(BUILD)/floorplan/floorplan.odb $(SDC_IHP) $(FLOW_PLACE)
+
+$(BUILD)/place/placed.def: $(BUILD)/place.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) FLOORPLAN_DB=$(BUILD)/floorplan/floorplan.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1
+	cat $(@D)/timing.txt
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+place: $(BUILD)/place/placed.def
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies stop the flow.
+checks: $(BUILD)/place/placed.def
+	OUT_DIR=$(BUILD)/place PLACED_DB=$(BUILD)/place/placed.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { grep "^FAIL\|^checks:" $(BUILD)/place/checks.log; exit 1; }
+	grep -h "^checks:" $(BUILD)/place/checks.log
+
+check-floorplan: $(BUILD)/place/placed.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
+	    --placed $(BUILD)/place/placed.def --settings flow/settings.tcl
+
+ci-flow: checks check-floorplan
+
+# -----------------------------------------------------------------------------
+# Equivalence and early sign-off
+# -----------------------------------------------------------------------------
+
+eqcheck: $(BUILD)/place/placed.def
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/place/placed.v $(BUILD)/synth/stages $(BUILD)/synth/files.f
+
+early: $(BUILD)/place/placed.def
+	signoff run signoff/rsdec.toml --early $(BUILD)/place/placed.def
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/rsdec.toml --only lock,design,bench
+
+ci: model-test bench ci-flow eqcheck early
+
+# The whole chain to the routed block and its sign-off follows the layout
+# stages after global placement; until they exist this target stops here.
+signoff: ci
+	@echo "signoff: the flow ends at global placement; clock tree, routing and GDS are not built yet"
+	@exit 1
+
+FORCE:

@@ -1,0 +1,170 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl  Outline, macros, keep-outs, pins and power grid
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set out_dir $::env(OUT_DIR)
+
+read_verilog $::env(NETLIST)
+link_design rsdec
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The core holds the cells, their scan flops and the macros at the starting
+# utilization, with the long edges east and west.
+set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set db         [ord::get_db]
+set cell_area  0.0
+set macro_area 0.0
+set scan_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twin [$master getName]]]
+        set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
+    }
+}
+
+set row_height [expr {[[$db findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
+set site_width [expr {[[$db findMaster sg13g2_fill_1] getWidth] / double($dbu)}]
+set core_area  [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set core_h     [expr {$row_height * ceil(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_w     [expr {$site_width * ceil($core_h * $aspect_ratio / $site_width)}]
+
+set node_w [expr {[[$db findMaster $node_master] getWidth] / double($dbu)}]
+set node_h [expr {[[$db findMaster $node_master] getHeight] / double($dbu)}]
+set sym_w  [expr {[[$db findMaster $sym_master] getWidth] / double($dbu)}]
+set sym_h  [expr {[[$db findMaster $sym_master] getHeight] / double($dbu)}]
+set column_h [expr {4 * $sym_h + 3 * $symbol_channel}]
+if {$column_h + 2 * $macro_halo_y > $core_h || 3 * $node_w + 2 * $node_gap + $sym_w + $symbol_east_gap > $core_w} {
+    error "floorplan: core $core_w x $core_h um is too small for the macros"
+}
+
+initialize_floorplan -site $site -core_space $die_margin \
+    -rows [expr {round($core_h / $row_height)}] -sites [expr {round($core_w / $site_width)}]
+set core [$block getCoreArea]
+set x0 [expr {[$core xMin] / double($dbu)}]
+set y0 [expr {[$core yMin] / double($dbu)}]
+set x1 [expr {[$core xMax] / double($dbu)}]
+set y1 [expr {[$core yMax] / double($dbu)}]
+source flow/tracks.tcl
+align_tracks
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
+    $core_w $core_h [expr {$core_w * $core_h}] [expr {$core_w + 2 * $die_margin}] [expr {$core_h + 2 * $die_margin}]]
+
+# -----------------------------------------------------------------------------
+# Node memory rows
+# -----------------------------------------------------------------------------
+
+proc macros_of {block master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+# Three strips along each long edge from the west, pins facing the band between.
+set node_macros [macros_of $block $node_master]
+if {[llength $node_macros] != 6} { error "floorplan: expected 6 node macros, found [llength $node_macros]" }
+foreach inst $node_macros index {0 1 2 3 4 5} {
+    set column [expr {$index % 3}]
+    set x [expr {$x0 + $column * ($node_w + $node_gap)}]
+    if {$index < 3} {
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y1 - $node_h}]] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation MX
+    }
+}
+set band_x1 [expr {$x0 + 3 * $node_w + 2 * $node_gap}]
+
+# -----------------------------------------------------------------------------
+# Symbol memory column
+# -----------------------------------------------------------------------------
+
+# Four macros at the east end, pin edges facing the channels toward the middle.
+set sym_macros [macros_of $block $sym_master]
+if {[llength $sym_macros] != 4} { error "floorplan: expected 4 symbol macros, found [llength $sym_macros]" }
+set column_x [expr {$x1 - $symbol_east_gap - $sym_w}]
+set top      [expr {$y0 + ($core_h + $column_h) / 2.0}]
+foreach inst $sym_macros index {0 1 2 3} {
+    set y [expr {$top - ($index + 1) * $sym_h - $index * $symbol_channel}]
+    set orientation [expr {$index < 2 ? "R0" : "MX"}]
+    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orientation
+}
+
+foreach inst [concat $node_macros $sym_macros] { $inst setPlacementStatus FIRM }
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+
+# Rows stop short of every macro, so that its pins keep room for the router.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc port_names {pattern {direction ""}} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        if {$direction eq "" || [get_property $port direction] eq $direction} { lappend names [get_name $port] }
+    }
+    return $names
+}
+
+# Input stream north and output stream south, in the corridor east of the rows.
+set corridor [format "%.2f-%.2f" [expr {$band_x1 + $pin_clearance}] [expr {$column_x - $pin_clearance}]]
+set_io_pin_constraint -pin_names [port_names in_*]  -region top:$corridor
+set_io_pin_constraint -pin_names [port_names out_*] -region bottom:$corridor
+
+# Clocks, resets, ring input and test inputs west, between the node rows.
+set band [format "%.2f-%.2f" [expr {$y0 + $node_h + $pin_clearance}] [expr {$y1 - $node_h - $pin_clearance}]]
+set west [concat [port_names *_clk] [port_names *_rst_n] [port_names ring_in_*] [port_names scan_en] [port_names test_mode]]
+set_io_pin_constraint -pin_names $west -region left:$band
+
+# Ring output east.
+set_io_pin_constraint -pin_names [port_names ring_out_*] -region right:*
+
+# Scan ports in chain order, chain 0 southmost, one to each band of the chains.
+set scan_pitch [expr {($y1 - $node_h - $pin_clearance - ($y0 + $node_h + $pin_clearance)) / ($core_chains + 1)}]
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    set y [expr {$y0 + $node_h + $pin_clearance + ($chain + 0.5) * $scan_pitch}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_hor_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_hor_layer -location [list [expr {$x1 + $die_margin}] $y] -force_to_die_boundary
+}
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+# -----------------------------------------------------------------------------
+# Scan flops and power grid
+# -----------------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+source flow/pdn.tcl
+
+write_db  $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def

@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# place.tcl  Global placement, scan stitching, repair and placed timing
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(FLOORPLAN_DB)
+set read_physical 0
+source flow/libraries.tcl
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+set_thread_count 8
+
+# The layout frees scan_en, which the functional mode holds low, so that the
+# shift paths are timed and repaired at the functional clock too.
+unset_case_analysis [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# First placement and scan chains
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $placement_density
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $placement_density
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db  $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
+
+# -----------------------------------------------------------------------------
+# Placed timing
+# -----------------------------------------------------------------------------
+
+source flow/report_paths.tcl

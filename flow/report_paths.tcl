@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# report_paths.tcl  Placed timing by unit
+# -----------------------------------------------------------------------------
+
+proc unit_of {name} {
+    if {[regexp {^(u_[a-z_0-9]+)[./]} $name -> unit]} { return $unit }
+    return top
+}
+
+# Reports time the functional mode, with scan_en low again.
+set_case_analysis 0 [get_ports scan_en]
+
+set report [open $out_dir/timing.txt w]
+puts $report "wns_ns [format %.3f [worst_slack -max]]"
+puts $report "tns_ns [format %.3f [total_negative_slack -max]]"
+
+# Worst slack of each pair of units, from the 2,000 worst endpoints
+set worst {}
+set count {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -sort_by_slack] {
+    set from [unit_of [get_full_name [[$path startpoint] instance]]]
+    set to   [unit_of [get_full_name [[$path endpoint] instance]]]
+    set slack [$path slack]
+    if {$slack >= 0} continue
+    set key "$from -> $to"
+    dict incr count $key
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+}
+puts $report "\nfailing endpoints by unit (of the 2000 worst)"
+foreach key [lsort [dict keys $worst]] {
+    puts $report [format "  %-40s %5d  %8.3f" $key [dict get $count $key] [dict get $worst $key]]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/paths_end.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $out_dir/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+report_design_area > $out_dir/area.txt
+puts [read [set channel [open $out_dir/timing.txt]]][close $channel]

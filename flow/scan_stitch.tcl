@@ -1,0 +1,101 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains stitched by location
+# -----------------------------------------------------------------------------
+
+# Chains 0 to 6 take the core_clk flops in bands from south to north, chain 7
+# the ring_clk flops. Each band is walked in columns, up one and down the next.
+proc scan_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $flops
+}
+
+proc serpentine {flops column} {
+    set ordered {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set index [expr {int($x / $column)}]
+        set key [expr {$index % 2 ? -$y : $y}]
+        lappend ordered [list $inst $index $key]
+    }
+    lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] { lindex $entry 0 }
+}
+
+# A synchronizer's first stage is followed by its own second stage, so that
+# the chain adds no reader to the stage that may go metastable.
+proc keep_synchronizers {chain} {
+    set second {}
+    foreach inst $chain {
+        if {[regexp {^(.*)second_stage} [$inst getName] -> prefix]} { dict set second $prefix $inst }
+    }
+    set ordered {}
+    foreach inst $chain {
+        if {[regexp {^(.*)second_stage} [$inst getName] -> prefix]} continue
+        lappend ordered $inst
+        if {[regexp {^(.*)first_stage} [$inst getName] -> prefix] && [dict exists $second $prefix]} {
+            lappend ordered [dict get $second $prefix]
+            dict unset second $prefix
+        }
+    }
+    concat $ordered [dict values $second]
+}
+
+proc output_net {block inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+proc stitch {block chain index} {
+    set scan_in  [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set net [$scan_in getNet]
+    foreach inst $chain {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $block $inst]
+    }
+
+    # The RTL ties the scan outputs low until this step.
+    set tied [$scan_out getNet]
+    $scan_out connect $net
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$tied getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads == 0} {
+            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tied
+        }
+    }
+}
+
+set dbu         [$block getDbUnitsPerMicron]
+set column      [expr {round($scan_column * $dbu)}]
+set core_flops  [lsort -integer -index 2 [scan_flops core_clk]]
+set ring_flops  [scan_flops ring_clk]
+set chain_size  [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+
+set chains {}
+for {set index 0} {$index < $core_chains} {incr index} {
+    set band [lrange $core_flops [expr {$index * $chain_size}] [expr {($index + 1) * $chain_size - 1}]]
+    lappend chains [keep_synchronizers [serpentine $band $column]]
+}
+lappend chains [keep_synchronizers [serpentine $ring_flops $column]]
+
+set report [open $out_dir/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    stitch $block $chain $index
+    puts $report "chain $index [llength $chain] [lmap inst $chain { $inst getName }]"
+    puts "scan: chain $index holds [llength $chain] flops"
+    incr index
+}
+close $report
