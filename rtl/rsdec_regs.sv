@@ -1,0 +1,168 @@
+// -----------------------------------------------------------------------------
+// rsdec_regs.sv  Channel settings, counters and the core side of the ring
+// -----------------------------------------------------------------------------
+
+module rsdec_regs (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            scan_en,
+
+    // Counter update
+    input  logic            cnt_valid,
+    input  logic [3:0]      cnt_chan,
+    input  logic [3:0]      cnt_corrected,
+    input  logic            cnt_failed,
+
+    // Channel settings
+    output logic [16*8-1:0] cfg_length,
+    output logic [15:0]     cfg_enable,
+
+    // Ring transfer
+    input  logic            xfer_req,
+    input  logic            xfer_write,
+    input  logic [7:0]      xfer_addr,
+    input  logic [15:0]     xfer_wdata,
+    output logic            xfer_ack,
+    output logic [15:0]     xfer_rdata,
+    output logic [1:0]      xfer_status
+);
+
+    localparam logic [1:0] STATUS_OK          = 2'd0;
+    localparam logic [1:0] STATUS_UNKNOWN     = 2'd1;
+    localparam logic [1:0] STATUS_OUT_OF_RANGE = 2'd2;
+
+    // -------------------------------------------------------------------------
+    // Handshake
+    // -------------------------------------------------------------------------
+
+    // The held command, address and data are stable from two cycles before
+    // the synchronized request rises until the acknowledge is seen.
+    logic request;
+    logic access;
+
+    rsdec_sync #(.RESET_VALUE(1'b0)) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (xfer_req),
+        .q     (request)
+    );
+
+    assign access = request & ~xfer_ack;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xfer_ack <= 1'b0;
+        end else begin
+            xfer_ack <= request;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Decode
+    // -------------------------------------------------------------------------
+
+    logic [1:0] group;
+    logic [3:0] channel;
+    logic       known;
+    logic       length_ok;
+    logic       write_ctrl;
+    logic       write_corrected;
+    logic       write_failed;
+
+    assign group     = xfer_addr[5:4];
+    assign channel   = xfer_addr[3:0];
+    assign known     = (xfer_addr[7:6] == 2'd0) & (group != 2'd3);
+    assign length_ok = xfer_wdata[7:0] >= rsdec_pkg::MIN_LENGTH;
+
+    assign write_ctrl      = access & xfer_write & known & (group == 2'd0) & length_ok;
+    assign write_corrected = access & xfer_write & known & (group == 2'd1);
+    assign write_failed    = access & xfer_write & known & (group == 2'd2);
+
+    // -------------------------------------------------------------------------
+    // Channel settings
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int ch = 0; ch < 16; ch++) begin
+                cfg_length[8*ch +: 8] <= rsdec_pkg::DEFAULT_LENGTH;
+            end
+            cfg_enable <= 16'hffff;
+        end else if (write_ctrl) begin
+            cfg_length[8*channel +: 8] <= xfer_wdata[7:0];
+            cfg_enable[channel]        <= xfer_wdata[15];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Counters
+    // -------------------------------------------------------------------------
+
+    logic [16*16-1:0] corrected;
+    logic [16*16-1:0] failed;
+    logic [16:0]      corrected_sum;
+    logic [16:0]      failed_sum;
+    logic [15:0]      corrected_next;
+    logic [15:0]      failed_next;
+
+    assign corrected_sum  = {1'b0, corrected[16*cnt_chan +: 16]} + {13'd0, cnt_corrected};
+    assign failed_sum     = {1'b0, failed[16*cnt_chan +: 16]} + {16'd0, cnt_failed};
+    assign corrected_next = corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
+    assign failed_next    = failed_sum[16] ? 16'hffff : failed_sum[15:0];
+
+    // A clear written in the same cycle as an update wins.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corrected <= '0;
+            failed    <= '0;
+        end else begin
+            for (int ch = 0; ch < 16; ch++) begin
+                if (write_corrected && channel == ch[3:0]) begin
+                    corrected[16*ch +: 16] <= 16'd0;
+                end else if (cnt_valid && cnt_chan == ch[3:0]) begin
+                    corrected[16*ch +: 16] <= corrected_next;
+                end
+                if (write_failed && channel == ch[3:0]) begin
+                    failed[16*ch +: 16] <= 16'd0;
+                end else if (cnt_valid && cnt_chan == ch[3:0]) begin
+                    failed[16*ch +: 16] <= failed_next;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Read data and status
+    // -------------------------------------------------------------------------
+
+    logic [15:0] read_value;
+    logic [1:0]  status;
+
+    always_comb begin
+        case (group)
+            2'd0:    read_value = {cfg_enable[channel], 7'd0, cfg_length[8*channel +: 8]};
+            2'd1:    read_value = corrected[16*channel +: 16];
+            default: read_value = failed[16*channel +: 16];
+        endcase
+    end
+
+    always_comb begin
+        if (!known) begin
+            status = STATUS_UNKNOWN;
+        end else if (xfer_write && group == 2'd0 && !length_ok) begin
+            status = STATUS_OUT_OF_RANGE;
+        end else begin
+            status = STATUS_OK;
+        end
+    end
+
+    // Loaded once per request and never reset, so a core reset cannot change
+    // what the ring side samples after the acknowledge.
+    always_ff @(posedge clk) begin
+        if (access) begin
+            xfer_rdata  <= known ? read_value : 16'd0;
+            xfer_status <= status;
+        end
+    end
+
+endmodule

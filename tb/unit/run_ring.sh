@@ -1,0 +1,30 @@
+#!/bin/sh
+# -----------------------------------------------------------------------------
+# run_ring.sh  Builds and runs the ring node and register file bench
+# -----------------------------------------------------------------------------
+#
+# tb/unit/run_ring.sh [+plusarg ...]   from any folder
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/io/ring
+
+files="$root/rtl/rsdec_pkg.sv $root/rtl/kit/ihp/rsdec_sync.sv $root/rtl/kit/ihp/rsdec_reset_sync.sv \
+    $root/rtl/rsdec_regs.sv $root/rtl/rsdec_ring.sv $root/tb/unit/ring_tb.sv"
+
+mkdir -p "$out"
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+        --top-module ring_tb -Mdir "$out" $files > "$out/build.log" 2>&1; then
+    tail -20 "$out/build.log"
+    echo "BENCH FAIL: ring bench did not build"
+    exit 1
+fi
+
+(cd "$root" && "$out/Vring_tb" "$@") > "$out/run.log" 2>&1
+status=$?
+grep -v "^- " "$out/run.log"
+if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$out/run.log"; then
+    grep -q "^BENCH FAIL" "$out/run.log" || echo "BENCH FAIL: ring bench stopped early"
+    exit 1
+fi
