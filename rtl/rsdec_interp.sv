@@ -242,7 +242,6 @@ module rsdec_interp (
     // Slices
     // -------------------------------------------------------------------------
 
-    logic              search_capture;
     logic              capture_enable;
     logic              eval_now;
     logic              use_init;
@@ -256,7 +255,7 @@ module rsdec_interp (
     logic [7:0]        partial0 [SLICES];
     logic [7:0]        partial1 [SLICES];
 
-    assign capture_enable = (pass_valid[1] & pass_tree[1]) | search_capture;
+    assign capture_enable = (pass_valid[1] & pass_tree[1]) | search_rd_grant;
     assign eval_now       = pass_valid[2];
     assign use_init       = eval_now ? pass_first[2] : pass_first[4];
     assign use_loop       = eval_now ? ~pass_tree[2] : ~pass_tree[4];
@@ -361,30 +360,35 @@ module rsdec_interp (
     // -------------------------------------------------------------------------
 
     // The engine owns the port from the root write to the last leaf write.
-    // Search reads are granted outside that window only, because the capture
-    // registers hold the parent of each tree pass until its update.
+    // Search reads are taken outside that window only, because the capture
+    // registers hold the parent of each tree pass until its update. The
+    // grant is registered: it rises in the cycle after the node memory took
+    // the request, so the data in the capture registers is valid in the
+    // cycle after the grant. No request is taken in a grant cycle, as the
+    // request still shows the address just read.
     logic       engine_enable;
     logic       engine_write;
     logic [5:0] engine_addr;
     logic       port_owned;
     logic       last_write;
+    logic       search_take;
 
-    assign last_write      = pass_valid[5] & pass_tree[5] & (pass_node[5] == 5'(LAST_NODE));
-    assign search_rd_grant = search_rd_req & ~port_owned;
-    assign ram_enable      = engine_enable | search_rd_grant;
-    assign ram_write       = engine_write;
-    assign ram_addr        = port_owned ? engine_addr : search_rd_addr;
+    assign last_write  = pass_valid[5] & pass_tree[5] & (pass_node[5] == 5'(LAST_NODE));
+    assign search_take = search_rd_req & ~port_owned & ~search_rd_grant;
+    assign ram_enable  = engine_enable | search_take;
+    assign ram_write   = engine_write;
+    assign ram_addr    = port_owned ? engine_addr : search_rd_addr;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            engine_enable  <= 1'b0;
-            engine_write   <= 1'b0;
-            port_owned     <= 1'b0;
-            search_capture <= 1'b0;
+            engine_enable   <= 1'b0;
+            engine_write    <= 1'b0;
+            port_owned      <= 1'b0;
+            search_rd_grant <= 1'b0;
         end else begin
-            engine_enable  <= write_next | issue_tree;
-            engine_write   <= write_next;
-            search_capture <= search_rd_grant;
+            engine_enable   <= write_next | issue_tree;
+            engine_write    <= write_next;
+            search_rd_grant <= search_take;
             if (pass_valid[4] & pass_root[4]) begin
                 port_owned <= 1'b1;
             end else if (last_write) begin

@@ -223,7 +223,7 @@ module rsdec_reenc (
 
     // Horner step j adds Omega_j to y_hard and Lambda_j to P for odd j
     assign omega_step  = omega[step];
-    assign lambda_step = step[0] ? lambda[{1'b0, step}] : 8'h00;
+    assign lambda_step = step[0] ? lambda[{1'b0, step[3:1], 1'b1}] : 8'h00;
 
     rsdec_clock_gate u_work_gate (
         .clk         (clk),

@@ -246,6 +246,7 @@ module interp_tb;
     int     bank_codeword [2];
     int     bank_writes [2];
     int     search_delay_max;
+    int     search_first;
 
     // -------------------------------------------------------------------------
     // Node memory monitor
@@ -308,8 +309,8 @@ module interp_tb;
     task automatic search_codeword(int k);
         int     b = k % 2;
         int     record;
-        int     sent = 0;
-        int     checked = 0;
+        int     sent = search_first;
+        int     checked = search_first;
         longint due [$];
         int     due_node [$];
 
@@ -324,6 +325,8 @@ module interp_tb;
 
         repeat ($urandom_range(0, search_delay_max)) drive_edge();
 
+        // The request holds its address until the grant, and the data
+        // follows in the cycle after the grant.
         while (checked < NODES) begin
             drive_edge();
             search_rd_req  = (sent < NODES);
@@ -338,8 +341,11 @@ module interp_tb;
                 void'(due_node.pop_front());
                 checked++;
             end
-            if (search_rd_req && search_rd_grant) begin
-                due.push_back($time / 10 + 2);
+            if (search_rd_grant) begin
+                if (!search_rd_req) begin
+                    fail("search grant without a request");
+                end
+                due.push_back($time / 10 + 1);
                 due_node.push_back(sent);
                 sent++;
             end
@@ -487,6 +493,7 @@ module interp_tb;
         end
 
         chained        = 1'b0;
+        search_first   = 0;
         desc_valid     = 1'b0;
         bench_pt_valid = 1'b0;
         bench_info     = '0;
@@ -514,8 +521,10 @@ module interp_tb;
             end
         end
 
-        // re-encoder in front, descriptors back to back
+        // re-encoder in front, descriptors back to back, and only four leaves
+        // read as root search loads them at N_EVAL = 4
         search_delay_max = 0;
+        search_first     = NODES - 4;
         back_to_back     = order.size();
         for (int r = 0; r < records; r++) begin
             send_descriptor(r);
