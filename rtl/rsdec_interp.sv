@@ -243,9 +243,8 @@ module rsdec_interp (
     // -------------------------------------------------------------------------
 
     logic              capture_enable;
-    logic              eval_now;
-    logic              use_init;
-    logic              use_loop;
+    logic              use_init_next;
+    logic              use_loop_next;
     logic [7:0]        disc0;
     logic [7:0]        disc1;
     logic              pivot;
@@ -256,9 +255,10 @@ module rsdec_interp (
     logic [7:0]        partial1 [SLICES];
 
     assign capture_enable = (pass_valid[1] & pass_tree[1]) | search_rd_grant;
-    assign eval_now       = pass_valid[2];
-    assign use_init       = eval_now ? pass_first[2] : pass_first[4];
-    assign use_loop       = eval_now ? ~pass_tree[2] : ~pass_tree[4];
+
+    // The state feeds the evaluation in stage 2 and the update in stage 4
+    assign use_init_next  = pass_valid[1] ? pass_first[1] : pass_first[3];
+    assign use_loop_next  = pass_valid[1] ? ~pass_tree[1] : ~pass_tree[3];
 
     // Coefficient 2m-1 reaches slice m for the shift of the pivot
     always_comb begin
@@ -281,9 +281,9 @@ module rsdec_interp (
             .point_x        (power[15:8]),
             .point_power    (power[16*m +: 16]),
             .point_y_power  (y_power[16*m +: 16]),
-            .use_init       (use_init),
-            .use_loop       (use_loop),
-            .update_mode    (pass_valid[4]),
+            .use_init_next  (use_init_next),
+            .use_loop_next  (use_loop_next),
+            .update_next    (pass_valid[3]),
             .disc0          (disc0),
             .disc1          (disc1),
             .pivot          (pivot),

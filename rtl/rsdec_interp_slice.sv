@@ -19,10 +19,10 @@ module rsdec_interp_slice #(
     input  logic [15:0] point_power,
     input  logic [15:0] point_y_power,
 
-    // state selection and mode
-    input  logic        use_init,
-    input  logic        use_loop,
-    input  logic        update_mode,
+    // state selection and mode of the next cycle, registered here
+    input  logic        use_init_next,
+    input  logic        use_loop_next,
+    input  logic        update_next,
 
     // discrepancies and pivot, registered here
     input  logic [7:0]  disc0,
@@ -114,7 +114,18 @@ module rsdec_interp_slice #(
     // State selection
     // -------------------------------------------------------------------------
 
+    // Local copies keep the select of 64 state bytes off the long wires
+    logic       use_init;
+    logic       use_loop;
+    logic       update_mode;
     logic [7:0] state [2][4];
+
+    always_ff @(posedge clk) begin
+        use_init    <= use_init_next;
+        use_loop    <= use_loop_next;
+        update_mode <= update_next;
+    end
+
     logic [7:0] below [4];
 
     always_comb begin
