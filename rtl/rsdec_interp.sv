@@ -231,11 +231,13 @@ module rsdec_interp (
     end
 
     rsdec_interp_prep u_prep (
-        .clk     (clk),
-        .x       (point_x),
-        .y       (point_y),
-        .power   (power),
-        .y_power (y_power)
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .first_step (pass_valid[0]),
+        .x          (point_x),
+        .y          (point_y),
+        .power      (power),
+        .y_power    (y_power)
     );
 
     // -------------------------------------------------------------------------
