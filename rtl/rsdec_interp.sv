@@ -197,7 +197,7 @@ module rsdec_interp (
         end
     end
 
-    // Nodes 1-2 branch on entry 0, 3-6 on 1, 7-14 on 2, 15-30 on 3
+    // Tree entry of each level
     always_comb begin
         if (next_node >= 5'd15) begin
             level = 2'd3;
@@ -304,7 +304,7 @@ module rsdec_interp (
     // -------------------------------------------------------------------------
 
     // The weighted degrees are kept as their difference w1 - w0, which lies
-    // in -17 to 15; Q0 is the pivot on a tie.
+    // in -17 to 15. Q0 is the pivot on a tie.
     logic signed [5:0] node_difference [15];
     logic signed [5:0] loop_difference;
     logic signed [5:0] parent_difference;

@@ -150,9 +150,9 @@ module rsdec_interp_slice #(
     // Products
     // -------------------------------------------------------------------------
 
-    // Per coefficient j and half c (x part, y part): the first two multipliers
-    // evaluate q0c and q1c at the point and, in the update, scale them by D1
-    // and D0; the third multiplies the pivot by x.
+    // For coefficient j and half c (x part or y part), two multipliers
+    // evaluate q0c and q1c at the point and later scale them by D1 and D0 in
+    // the update. The third multiplies the pivot's coefficient by x.
     logic [7:0] eval_factor [2][2];
     logic [7:0] scale0 [2][2];
     logic [7:0] scale1 [2][2];
@@ -211,8 +211,9 @@ module rsdec_interp_slice #(
     // Update
     // -------------------------------------------------------------------------
 
-    // Non-pivot: D_p Q_j + D_j Q_p, which is D1 Q0 + D0 Q1 for either pivot.
-    // Pivot: (x + x_i) Q_p, the previous coefficient plus x_i times this one.
+    // The non-pivot becomes D_p Q_j + D_j Q_p, which is D1 Q0 + D0 Q1 for
+    // either pivot. The pivot becomes (x + x_i) Q_p, each coefficient the one
+    // below it plus x_i times itself.
     logic       wdata_clk;
     logic [7:0] combined [2][2];
     logic [7:0] shifted [2][2];

@@ -164,10 +164,10 @@ module rsdec_reenc (
     // Shared multipliers
     // -------------------------------------------------------------------------
 
-    // Multipliers 0 to 14 scale Lambda_1..15 and 15 to 29 scale Omega_0..14
-    // during BUILD. In HORNER, 0 to 15 step the y_hard sums and 16 to 19 the
-    // P sums of the tree entries; 20 to 23 form y_second in the first STREAM
-    // cycle.
+    // In BUILD, multipliers 0 to 14 scale Lambda_1 to Lambda_15 and 15 to 29
+    // scale Omega_0 to Omega_14. In HORNER, 0 to 15 step the y_hard sums and
+    // 16 to 19 the P sums of the tree entries. Multipliers 20 to 23 form
+    // y_second in the first STREAM cycle.
     logic [7:0] lambda [1:16];
     logic [7:0] omega [16];
     logic [7:0] y_hard [16];
@@ -278,8 +278,8 @@ module rsdec_reenc (
     // Point stream
     // -------------------------------------------------------------------------
 
-    // Point i carries entry i + 4 modulo 16: the common entries 4 to 15, then
-    // the tree entries 0 to 3.
+    // Point i carries entry i + 4 modulo 16, so the common entries 4 to 15
+    // come first and the tree entries 0 to 3 last.
     logic [3:0] entry;
 
     assign entry = point_index + 4'd4;
