@@ -254,6 +254,23 @@ module interp_tb;
 
     longint last_read [64];
     int     worst_count;
+    int     bank_wait_cycles;
+    int     search_reads;
+    int     search_held;
+
+    // Coverage of the bank wait and of search reads beside engine passes
+    always @(negedge clk) begin
+        if (rst_n && !u_interp.tree_phase && u_interp.common_count == 4'd11 && pt_valid
+                && bank_full[u_interp.bank]) begin
+            bank_wait_cycles++;
+        end
+        if (rst_n && search_rd_grant) begin
+            search_reads++;
+        end
+        if (rst_n && search_rd_req && u_interp.port_owned) begin
+            search_held++;
+        end
+    end
 
     always @(negedge clk) begin
         if (rst_n && ram_enable && !ram_write) begin
@@ -540,10 +557,13 @@ module interp_tb;
 
         $display("codewords %0d (%0d records, three passes)", order.size(), records);
         $display("worst node update count %0d (write - read + 1)", worst_count);
+        $display("search reads %0d, held off by the tree for %0d cycles", search_reads, search_held);
+        $display("cycles the root write waited for its bank %0d", bank_wait_cycles);
         $display("stage 2 cycles, descriptor taken to last leaf write, worst %0d", stage2_worst);
         $display("back to back, cycles between last leaf writes: worst %0d, mean %0.1f",
                  interval_worst, real'(span) / real'(order.size() - back_to_back - 1));
-        if (errors == 0 && worst_count > 0 && worst_count <= BOUND) begin
+        if (errors == 0 && worst_count > 0 && worst_count <= BOUND && bank_wait_cycles > 0
+                && search_held > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL: %0d mismatches", errors);
