@@ -306,6 +306,7 @@ module rsdec_interp (
     // The weighted degrees are kept as their difference w1 - w0, which lies
     // in -17 to 15. Q0 is the pivot on a tie.
     logic signed [5:0] node_difference [15];
+    logic signed [5:0] tree_difference;
     logic signed [5:0] loop_difference;
     logic signed [5:0] parent_difference;
     logic signed [5:0] child_difference;
@@ -322,12 +323,19 @@ module rsdec_interp (
             disc1 = disc1 ^ partial1[m];
         end
 
+        tree_difference = 6'sd0;
+        for (int n = 0; n < 15; n++) begin
+            if (parent_node == 4'(n)) begin
+                tree_difference = node_difference[n];
+            end
+        end
+
         if (pass_first[3]) begin
             parent_difference = -6'sd1;
         end else if (!pass_tree[3]) begin
             parent_difference = loop_difference;
         end else begin
-            parent_difference = node_difference[parent_node];
+            parent_difference = tree_difference;
         end
 
         keep  = (disc0 == 8'h00) & (disc1 == 8'h00);
