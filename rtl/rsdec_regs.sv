@@ -100,15 +100,53 @@ module rsdec_regs (
 
     logic [16*16-1:0] corrected;
     logic [16*16-1:0] failed;
-    logic [16:0]      corrected_sum;
-    logic [16:0]      failed_sum;
-    logic [15:0]      corrected_next;
-    logic [15:0]      failed_next;
 
-    assign corrected_sum  = {1'b0, corrected[16*cnt_chan +: 16]} + {13'd0, cnt_corrected};
-    assign failed_sum     = {1'b0, failed[16*cnt_chan +: 16]} + {16'd0, cnt_failed};
-    assign corrected_next = corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
-    assign failed_next    = failed_sum[16] ? 16'hffff : failed_sum[15:0];
+    // The update is split over two cycles: the counts of the channel are
+    // selected in the first, added and written in the second. A clear in
+    // either cycle wins over the update, and an update of the same channel
+    // still in its second cycle is taken over by the next.
+    logic        update_valid;
+    logic [3:0]  update_chan;
+    logic [3:0]  update_corrected;
+    logic        update_failed;
+    logic [15:0] selected_corrected;
+    logic [15:0] selected_failed;
+    logic        corrected_cleared;
+    logic        failed_cleared;
+
+    logic [15:0] corrected_next;
+    logic [15:0] failed_next;
+    logic        follows;
+
+    assign follows = update_valid & (update_chan == cnt_chan);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= cnt_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cnt_valid) begin
+            update_chan        <= cnt_chan;
+            update_corrected   <= cnt_corrected;
+            update_failed      <= cnt_failed;
+            selected_corrected <= follows ? corrected_next : corrected[16*cnt_chan +: 16];
+            selected_failed    <= follows ? failed_next : failed[16*cnt_chan +: 16];
+            corrected_cleared  <= write_corrected & (channel == cnt_chan);
+            failed_cleared     <= write_failed & (channel == cnt_chan);
+        end
+    end
+
+    logic [16:0] corrected_sum;
+    logic [16:0] failed_sum;
+
+    assign corrected_sum  = {1'b0, selected_corrected} + {13'd0, update_corrected};
+    assign failed_sum     = {1'b0, selected_failed} + {16'd0, update_failed};
+    assign corrected_next = corrected_cleared ? 16'd0 : (corrected_sum[16] ? 16'hffff : corrected_sum[15:0]);
+    assign failed_next    = failed_cleared ? 16'd0 : (failed_sum[16] ? 16'hffff : failed_sum[15:0]);
 
     // A clear written in the same cycle as an update wins.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -119,12 +157,12 @@ module rsdec_regs (
             for (int ch = 0; ch < 16; ch++) begin
                 if (write_corrected && channel == ch[3:0]) begin
                     corrected[16*ch +: 16] <= 16'd0;
-                end else if (cnt_valid && cnt_chan == ch[3:0]) begin
+                end else if (update_valid && update_chan == ch[3:0]) begin
                     corrected[16*ch +: 16] <= corrected_next;
                 end
                 if (write_failed && channel == ch[3:0]) begin
                     failed[16*ch +: 16] <= 16'd0;
-                end else if (cnt_valid && cnt_chan == ch[3:0]) begin
+                end else if (update_valid && update_chan == ch[3:0]) begin
                     failed[16*ch +: 16] <= failed_next;
                 end
             end
