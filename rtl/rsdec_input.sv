@@ -237,6 +237,15 @@ module rsdec_input (
     logic [16*8-1:0] syndrome;
     logic [16*8-1:0] syndrome_scaled;
 
+    logic syndrome_clk;
+
+    rsdec_clock_gate u_syndrome_gate (
+        .clk         (clk),
+        .enable      (pop & writes),
+        .test_enable (scan_en),
+        .gated_clk   (syndrome_clk)
+    );
+
     for (genvar k = 0; k < 16; k++) begin : g_syndrome
         gf_mul u_scale (
             .a       (syndrome[8*k +: 8]),
@@ -244,10 +253,8 @@ module rsdec_input (
             .product (syndrome_scaled[8*k +: 8])
         );
 
-        always_ff @(posedge clk) begin
-            if (pop && writes) begin
-                syndrome[8*k +: 8] <= (head.start ? 8'd0 : syndrome_scaled[8*k +: 8]) ^ head.hard;
-            end
+        always_ff @(posedge syndrome_clk) begin
+            syndrome[8*k +: 8] <= (head.start ? 8'd0 : syndrome_scaled[8*k +: 8]) ^ head.hard;
         end
     end
 
@@ -278,20 +285,27 @@ module rsdec_input (
         incoming.rel     = head.rel;
     end
 
+    // Each entry has its own clock gate, opened when the entry takes the new
+    // symbol or the one above it.
     for (genvar i = 0; i < 16; i++) begin : g_list
+        logic entry_clk;
+
         assign stays[i] = occupied[i] & ~head.start & (list[i].rel <= head.rel);
 
+        rsdec_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (pop & writes & ~stays[i]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
         if (i == 0) begin : g_first
-            always_ff @(posedge clk) begin
-                if (pop && writes && !stays[i]) begin
-                    list[i] <= incoming;
-                end
+            always_ff @(posedge entry_clk) begin
+                list[i] <= incoming;
             end
         end else begin : g_other
-            always_ff @(posedge clk) begin
-                if (pop && writes && !stays[i]) begin
-                    list[i] <= stays[i-1] ? incoming : list[i-1];
-                end
+            always_ff @(posedge entry_clk) begin
+                list[i] <= stays[i-1] ? incoming : list[i-1];
             end
         end
     end
