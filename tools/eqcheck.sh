@@ -48,16 +48,20 @@ open(sys.argv[2], "w").write(head + ";" + rest)
 PYTHON
 
 cat > "$real/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'rsdec'
 verilog_design2_top: 'rsdec'
-liberty_files: ['${libs[0]}']
+liberty_files: ['${libs[0]}', '${libs[1]}', '${libs[2]}']
 mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {core_rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: 8
 budget_wall_s: 1800
