@@ -18,14 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# Metal1 rails and TopMetal1 straps north and south, which are the block's
-# supply pins. TopMetal2 stays free for the chip. The core grid has no Metal5
-# straps of its own: with them, pdngen leaves the rails between the straps
-# unjoined and stops (PDN-0179), so Metal5 runs east and west over the macros.
+# Metal1 rails, Metal5 straps east and west, and TopMetal1 straps north and
+# south, which are the block's supply pins. TopMetal2 stays free for the chip.
+# The Metal5 straps lie midway between two rails at a whole number of rows:
+# over a rail they block the rail-to-TopMetal1 vias of the other net, and
+# pdngen then leaves those rails unjoined (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5    -width $strap_m5_width  -pitch $strap_m5_pitch  -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------
 # Macro grids

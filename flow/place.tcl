@@ -30,9 +30,11 @@ global_placement -incremental -timing_driven -density $placement_density
 # Repair
 # -----------------------------------------------------------------------------
 
+# Repair sizes and buffers but keeps the synthesized logic and pin order, so
+# that the equivalence check pairs every cone with the RTL's.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement
 estimate_parasitics -placement

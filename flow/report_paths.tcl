@@ -14,21 +14,22 @@ set report [open $out_dir/timing.txt w]
 puts $report "wns_ns [format %.3f [worst_slack -max]]"
 puts $report "tns_ns [format %.3f [total_negative_slack -max]]"
 
-# Worst slack of each pair of units, from the 2,000 worst endpoints
+# Worst slack and failing endpoints of each pair of units, from the 2,000
+# worst endpoints
 set worst {}
-set count {}
+set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -sort_by_slack] {
-    set from [unit_of [get_full_name [[$path startpoint] instance]]]
-    set to   [unit_of [get_full_name [[$path endpoint] instance]]]
-    set slack [$path slack]
-    if {$slack >= 0} continue
-    set key "$from -> $to"
-    dict incr count $key
+    set from  [unit_of [get_full_name [[$path startpoint] instance]]]
+    set to    [unit_of [get_full_name [[$path endpoint] instance]]]
+    set slack [sta::time_sta_ui [$path slack]]
+    set key   "$from -> $to"
+    if {![dict exists $failing $key]} { dict set failing $key 0 }
+    if {$slack < 0} { dict incr failing $key }
     if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
 }
-puts $report "\nfailing endpoints by unit (of the 2000 worst)"
+puts $report "\nunits (start -> end)                       failing  worst_ns"
 foreach key [lsort [dict keys $worst]] {
-    puts $report [format "  %-40s %5d  %8.3f" $key [dict get $count $key] [dict get $worst $key]]
+    puts $report [format "  %-40s %7d  %8.3f" $key [dict get $failing $key] [dict get $worst $key]]
 }
 close $report
 

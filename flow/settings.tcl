@@ -21,7 +21,7 @@ set aspect_ratio     4.0
 set die_margin       10.0
 set node_gap         10.0
 set symbol_channel   40.0
-set symbol_east_gap  15.0
+set symbol_east_gap  5.0
 set macro_halo_x     5.0
 set macro_halo_y     10.0
 set pin_clearance    10.0
@@ -35,6 +35,9 @@ set pin_ver_layer    Metal2
 # -----------------------------------------------------------------------------
 
 set rail_width       0.44
+set strap_m5_width   2.0
+set strap_m5_pitch   52.92
+set strap_m5_offset  1.89
 set strap_tm1_width  2.2
 set strap_tm1_pitch  100.8
 set macro_m5_width   2.0
