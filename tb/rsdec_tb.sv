@@ -1,0 +1,2060 @@
+// -----------------------------------------------------------------------------
+// rsdec_tb.sv  Self-checking top-level testbench of the decoder
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rsdec_tb;
+
+    import rsdec_pkg::*;
+
+    // =========================================================================
+    // Specification constants
+    // =========================================================================
+
+    localparam logic [7:0]  NODE_ADDRESS       = 8'h5a;
+    localparam logic [7:0]  CONTROLLER_ADDRESS = 8'h00;
+    localparam logic [7:0]  COMMAND_READ       = 8'h00;
+    localparam logic [7:0]  COMMAND_WRITE      = 8'h01;
+
+    localparam int          STATUS_OK          = 0;
+    localparam int          STATUS_ADDRESS     = 1;
+    localparam int          STATUS_RANGE       = 2;
+    localparam int          STATUS_CORE_RESET  = 3;
+    localparam int          STATUS_MALFORMED   = 4;
+
+    localparam logic [15:0] CTRL_DEFAULT       = 16'h80cc;
+    localparam int          CHANNELS           = 16;
+    localparam int          COUNTER_MAX        = 65535;
+    localparam int          RESPONSE_LIMIT     = 64;
+    localparam int          CORE_RESET_CYCLES  = 4;
+    localparam int          RING_RESET_CYCLES  = 3;
+    localparam int          SYNC_STAGES        = 2;
+    localparam int          THROUGHPUT_LIMIT   = 204;
+    localparam int          WORKLOAD_MINIMUM   = 64;
+
+    // =========================================================================
+    // Design
+    // =========================================================================
+
+    logic       core_clk = 1'b0;
+    logic       ring_clk = 1'b0;
+    logic       core_rst_n;
+    logic       ring_rst_n;
+
+    logic       in_valid = 1'b0;
+    logic       in_ready;
+    logic [7:0] in_hard = 8'h00;
+    logic [7:0] in_second = 8'h00;
+    logic [5:0] in_rel = 6'h00;
+    logic [3:0] in_chan = 4'h0;
+    logic       in_start = 1'b0;
+    logic       in_end = 1'b0;
+
+    logic       out_valid;
+    logic       out_ready = 1'b0;
+    logic [7:0] out_byte;
+    logic [3:0] out_chan;
+    logic       out_start;
+    logic       out_end;
+    logic       out_fail;
+
+    logic       ring_in_valid = 1'b0;
+    logic [7:0] ring_in_data = 8'h00;
+    logic       ring_out_valid;
+    logic [7:0] ring_out_data;
+
+    logic       scan_en = 1'b0;
+    logic       test_mode = 1'b0;
+    logic [7:0] scan_in = 8'h00;
+    logic [7:0] scan_out;
+
+    rsdec dut (
+        .core_clk       (core_clk),
+        .ring_clk       (ring_clk),
+        .core_rst_n     (core_rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .in_valid       (in_valid),
+        .in_ready       (in_ready),
+        .in_hard        (in_hard),
+        .in_second      (in_second),
+        .in_rel         (in_rel),
+        .in_chan        (in_chan),
+        .in_start       (in_start),
+        .in_end         (in_end),
+        .out_valid      (out_valid),
+        .out_ready      (out_ready),
+        .out_byte       (out_byte),
+        .out_chan       (out_chan),
+        .out_start      (out_start),
+        .out_end        (out_end),
+        .out_fail       (out_fail),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // =========================================================================
+    // Run settings and reporting
+    // =========================================================================
+
+    string test_name    = "workload";
+    int    seed         = 1;
+    real   core_period  = 7.30;
+    real   ring_period  = 40.0;
+    real   ring_offset  = 1.3;
+    bit    trace_clocks = 1'b0;
+    real   watchdog_ns  = 2.0e6;
+    bit    settings_ready = 1'b0;
+
+    int    error_count    = 0;
+    int    core_cycle     = 0;
+    int    ring_cycle     = 0;
+
+    function automatic void fail(input string message);
+        error_count++;
+        $display("BENCH FAIL: %s [core cycle %0d, ring cycle %0d, %0.3f ns]",
+                 message, core_cycle, ring_cycle, $realtime);
+        $error("%s", message);
+    endfunction
+
+    function automatic int random_below(input int limit);
+        if (limit <= 1) begin
+            return 0;
+        end
+        return int'($urandom_range(limit - 1, 0));
+    endfunction
+
+    function automatic int saturate(input int value);
+        if (value < 0) begin
+            return 0;
+        end
+        if (value > COUNTER_MAX) begin
+            return COUNTER_MAX;
+        end
+        return value;
+    endfunction
+
+    // =========================================================================
+    // Vectors
+    // =========================================================================
+
+    localparam int SET_WORKLOAD = 0;
+    localparam int SET_ERRORS   = 1;
+    localparam int SET_LENGTHS  = 2;
+    localparam int SET_COUNT    = 3;
+    localparam int SET_REGION   = 1 << 16;
+    localparam logic [31:0] EMPTY_WORD = 32'heeee_eeee;
+    localparam logic [31:0] END_WORD   = 32'hffff_ffff;
+    localparam logic [15:0] NO_RECORD  = 16'hffff;
+
+    typedef struct packed {
+        logic [1:0]  set;
+        logic [19:0] base;
+        logic [8:0]  length;
+        logic        fail;
+        logic [7:0]  corrected;
+    } record_t;
+
+    logic [31:0] vector_words [0 : SET_COUNT * SET_REGION - 1];
+    record_t     records[$];
+    int          set_records[SET_COUNT][$];
+
+    function automatic logic [31:0] input_word(input int record, input int index);
+        return vector_words[int'(records[record].base) + 1 + index];
+    endfunction
+
+    function automatic logic [7:0] expected_byte(input int record, input int index);
+        return vector_words[int'(records[record].base) + 1 + int'(records[record].length) + index][7:0];
+    endfunction
+
+    function automatic void load_set(input int set, input string name);
+        string       path;
+        int          handle;
+        int          address;
+        int          limit;
+        int          differing;
+        logic [31:0] header;
+        logic [31:0] word;
+        record_t     record;
+
+        path = $sformatf("tests/cases/%s.e%0d.hex", name, N_EVAL);
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail($sformatf("vector file %s is missing", path));
+            return;
+        end
+        $fclose(handle);
+
+        for (int i = set * SET_REGION; i < (set + 1) * SET_REGION; i++) begin
+            vector_words[i] = EMPTY_WORD;
+        end
+        $readmemh(path, vector_words, set * SET_REGION);
+
+        address = set * SET_REGION;
+        limit = (set + 1) * SET_REGION;
+        while (1) begin
+            if (address >= limit) begin
+                fail($sformatf("%s has no end word within %0d words", path, SET_REGION));
+                return;
+            end
+            header = vector_words[address];
+            if (header == END_WORD) begin
+                break;
+            end
+            if (header[31:24] != 8'hc5 || header[15:9] != 7'h00 || header[23:16] < 8'd17) begin
+                fail($sformatf("%s: bad record header %08h at word %0d", path, header, address - set * SET_REGION));
+                return;
+            end
+            record.set       = 2'(set);
+            record.base      = 20'(address);
+            record.length    = {1'b0, header[23:16]};
+            record.fail      = header[8];
+            record.corrected = header[7:0];
+            if (address + 1 + 2 * int'(record.length) >= limit) begin
+                fail($sformatf("%s: record at word %0d runs past the region", path, address - set * SET_REGION));
+                return;
+            end
+
+            // record consistency
+            differing = 0;
+            for (int i = 0; i < int'(record.length); i++) begin
+                word = vector_words[address + 1 + i];
+                if (word[31:22] != 10'h000) begin
+                    fail($sformatf("%s: bad input word %08h", path, word));
+                    return;
+                end
+                if (vector_words[address + 1 + int'(record.length) + i][31:8] != 24'h000000) begin
+                    fail($sformatf("%s: bad output word %08h", path, vector_words[address + 1 + int'(record.length) + i]));
+                    return;
+                end
+                if (vector_words[address + 1 + int'(record.length) + i][7:0] != word[13:6]) begin
+                    differing++;
+                end
+            end
+            if (record.fail && differing != 0) begin
+                fail($sformatf("%s: failed record at word %0d changes %0d symbols", path, address - set * SET_REGION, differing));
+                return;
+            end
+            if (int'(record.corrected) != differing) begin
+                fail($sformatf("%s: record at word %0d counts %0d corrections but changes %0d symbols",
+                               path, address - set * SET_REGION, record.corrected, differing));
+                return;
+            end
+
+            set_records[set].push_back(records.size());
+            records.push_back(record);
+            address += 1 + 2 * int'(record.length);
+        end
+        if (set_records[set].size() == 0) begin
+            fail($sformatf("%s holds no record", path));
+        end
+        $display("vectors: %s, %0d codewords", path, set_records[set].size());
+    endfunction
+
+    // first record of a set with a given length
+    function automatic int record_of_length(input int set, input int length, input int skip);
+        int found;
+        found = 0;
+        foreach (set_records[set][i]) begin
+            if (int'(records[set_records[set][i]].length) == length) begin
+                if (found == skip) begin
+                    return set_records[set][i];
+                end
+                found++;
+            end
+        end
+        fail($sformatf("no record of length %0d in set %0d", length, set));
+        return set_records[set][0];
+    endfunction
+
+    // =========================================================================
+    // Register and counter model
+    // =========================================================================
+
+    logic [7:0] config_length [CHANNELS];
+    logic       config_enable [CHANNELS];
+    bit         config_busy   [CHANNELS];
+
+    // counter kind 0 is corrected symbols, 1 is failed codewords
+    int counter_total [2][CHANNELS];
+    int clear_start   [2][CHANNELS];
+    int clear_end     [2][CHANNELS];
+
+    function automatic logic [15:0] ctrl_value(input int chan);
+        return {config_enable[chan], 7'h00, config_length[chan]};
+    endfunction
+
+    function automatic void reset_register_model();
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+            config_length[chan] = CTRL_DEFAULT[7:0];
+            config_enable[chan] = CTRL_DEFAULT[15];
+            for (int kind = 0; kind < 2; kind++) begin
+                counter_total[kind][chan] = 0;
+                clear_start[kind][chan] = 0;
+                clear_end[kind][chan] = 0;
+            end
+        end
+    endfunction
+
+    // =========================================================================
+    // Input driver and framing model
+    // =========================================================================
+
+    typedef struct packed {
+        logic [15:0] record;
+        logic [8:0]  index;
+        logic [7:0]  gap;
+        logic [3:0]  chan;
+        logic        start;
+        logic        stop;
+        logic [7:0]  hard;
+        logic [7:0]  second;
+        logic [5:0]  rel;
+    } symbol_t;
+
+    typedef struct packed {
+        logic [31:0] number;
+        logic [15:0] record;
+        logic [8:0]  length;
+        logic [3:0]  chan;
+        logic        enable;
+        logic        fail;
+        logic [7:0]  corrected;
+    } codeword_t;
+
+    symbol_t    drive_queue[$];
+    int         head_gap       = -1;
+    bit         flush_request  = 1'b0;
+    int         gap_percent    = 0;
+    int         gap_longest    = 4;
+    int         ready_percent  = 100;
+    int         stall_cycles   = 0;
+
+    bit         frame_active   = 1'b0;
+    int         frame_chan     = 0;
+    int         frame_length   = 0;
+    bit         frame_enable   = 1'b0;
+    int         frame_count    = 0;
+    int         frame_record   = 0;
+    bit         frame_match    = 1'b0;
+    logic [7:0] frame_hard[$];
+
+    codeword_t  expect_queue[$];
+    logic [7:0] expect_bytes[$];
+    int         output_index   = 0;
+
+    int         accepted_symbols    = 0;
+    int         accepted_starts     = 0;
+    int         discarded_symbols   = 0;
+    int         dropped_codewords   = 0;
+    int         completed_codewords = 0;
+    int         output_codewords    = 0;
+    int         last_progress       = 0;
+    int         first_ready_cycle   = -1;
+
+    // throughput measurement
+    bit         measuring          = 1'b0;
+    int         measured_codewords = 0;
+    int         first_start_cycle  = -1;
+    int         last_end_cycle     = -1;
+    int         first_output_cycle = -1;
+    int         last_output_cycle  = -1;
+    int         output_starts      = 0;
+    int         valid_gaps         = 0;
+    int         measure_target     = 0;
+
+    function automatic void drop_codeword();
+        dropped_codewords++;
+        frame_active = 1'b0;
+    endfunction
+
+    function automatic void complete_codeword();
+        codeword_t codeword;
+        codeword.number    = 32'(completed_codewords);
+        codeword.record    = 16'(frame_record);
+        codeword.length    = 9'(frame_length);
+        codeword.chan      = 4'(frame_chan);
+        codeword.enable    = frame_enable;
+        codeword.fail      = 1'b0;
+        codeword.corrected = 8'h00;
+        if (!frame_enable) begin
+            foreach (frame_hard[i]) begin
+                expect_bytes.push_back(frame_hard[i]);
+            end
+        end else begin
+            if (!frame_match || int'(records[frame_record].length) != frame_length) begin
+                fail($sformatf("bench built codeword %0d on channel %0d from no whole vector", completed_codewords, frame_chan));
+            end
+            codeword.fail      = records[frame_record].fail;
+            codeword.corrected = records[frame_record].corrected;
+            for (int i = 0; i < frame_length; i++) begin
+                expect_bytes.push_back(expected_byte(frame_record, i));
+            end
+        end
+        expect_queue.push_back(codeword);
+        completed_codewords++;
+        frame_active = 1'b0;
+        if (measuring) begin
+            measured_codewords++;
+            last_end_cycle = core_cycle;
+        end
+    endfunction
+
+    function automatic void accept_symbol(input symbol_t symbol);
+        accepted_symbols++;
+        if (symbol.start) begin
+            if (frame_active) begin
+                drop_codeword();
+            end
+            if (config_busy[symbol.chan]) begin
+                fail($sformatf("bench accepted in_start on channel %0d during its register write", symbol.chan));
+            end
+            accepted_starts++;
+            frame_active = 1'b1;
+            frame_chan   = int'(symbol.chan);
+            frame_length = int'(config_length[symbol.chan]);
+            frame_enable = config_enable[symbol.chan];
+            frame_count  = 0;
+            frame_record = int'(symbol.record);
+            frame_match  = (symbol.record != NO_RECORD) && (symbol.index == 9'd0);
+            frame_hard.delete();
+            if (measuring && first_start_cycle < 0) begin
+                first_start_cycle = core_cycle;
+            end
+        end
+        if (!frame_active) begin
+            discarded_symbols++;
+            return;
+        end
+        frame_count++;
+        frame_hard.push_back(symbol.hard);
+        if (int'(symbol.record) != frame_record || int'(symbol.index) != frame_count - 1) begin
+            frame_match = 1'b0;
+        end
+        if (frame_count == frame_length) begin
+            if (symbol.stop) begin
+                complete_codeword();
+            end else begin
+                drop_codeword();
+            end
+        end else if (symbol.stop) begin
+            drop_codeword();
+        end
+    endfunction
+
+    function automatic void reset_stream_model();
+        frame_active = 1'b0;
+        frame_hard.delete();
+        expect_queue.delete();
+        expect_bytes.delete();
+        output_index = 0;
+    endfunction
+
+    function automatic symbol_t record_symbol(input int record, input int index, input int chan,
+                                              input bit start, input bit stop);
+        symbol_t     symbol;
+        logic [31:0] word;
+        word = input_word(record, index);
+        symbol.record = 16'(record);
+        symbol.index  = 9'(index);
+        symbol.gap    = 8'h00;
+        symbol.chan   = 4'(chan);
+        symbol.start  = start;
+        symbol.stop   = stop;
+        symbol.hard   = word[13:6];
+        symbol.second = word[21:14];
+        symbol.rel    = word[5:0];
+        return symbol;
+    endfunction
+
+    function automatic symbol_t junk_symbol(input int chan, input bit start, input bit stop);
+        symbol_t symbol;
+        symbol.record = NO_RECORD;
+        symbol.index  = 9'h000;
+        symbol.gap    = 8'h00;
+        symbol.chan   = 4'(chan);
+        symbol.start  = start;
+        symbol.stop   = stop;
+        symbol.hard   = 8'($urandom);
+        symbol.second = 8'($urandom);
+        symbol.rel    = 6'($urandom);
+        return symbol;
+    endfunction
+
+    // whole codeword of a record, optionally cut or with changed flags
+    task automatic send_record(input int record, input int chan);
+        int length;
+        length = int'(records[record].length);
+        for (int i = 0; i < length; i++) begin
+            drive_queue.push_back(record_symbol(record, i, chan, i == 0, i == length - 1));
+        end
+    endtask
+
+    task automatic send_symbols(input int record, input int first, input int last, input int chan,
+                                input int start_at, input int stop_at);
+        for (int i = first; i <= last; i++) begin
+            drive_queue.push_back(record_symbol(record, i, chan, i == start_at, i == stop_at));
+        end
+    endtask
+
+    task automatic send_junk(input int count, input int chan, input int stop_at);
+        for (int i = 0; i < count; i++) begin
+            drive_queue.push_back(junk_symbol(chan, 1'b0, i == stop_at));
+        end
+    endtask
+
+    // =========================================================================
+    // Core clock domain: port checks, models and drivers
+    // =========================================================================
+
+    bit         core_judging = 1'b0;
+    bit         hold_valid   = 1'b0;
+    logic [15:0] hold_payload;
+
+    always @(negedge core_rst_n) begin
+        core_judging = 1'b1;
+        reset_stream_model();
+        reset_register_model();
+    end
+
+    always @(posedge core_clk) begin
+        symbol_t symbol;
+        bit      transfer_in;
+        bit      transfer_out;
+
+        core_cycle++;
+        transfer_in  = in_valid && in_ready;
+        transfer_out = out_valid && out_ready;
+
+        // port checks
+        if (core_judging) begin
+            if ($isunknown(in_ready) || $isunknown(out_valid)) begin
+                fail("in_ready or out_valid unknown after reset");
+            end
+            if (!core_rst_n && in_ready) begin
+                fail("in_ready high during core reset");
+            end
+            if (!core_rst_n && out_valid) begin
+                fail("out_valid high during core reset");
+            end
+            if (hold_valid && core_rst_n) begin
+                if (!out_valid) begin
+                    fail("out_valid fell before its transfer");
+                end else if ({out_byte, out_chan, out_start, out_end, out_fail} != hold_payload[14:0]) begin
+                    fail("output payload changed while out_ready was low");
+                end
+            end
+            if (core_rst_n && in_ready && first_ready_cycle < 0) begin
+                first_ready_cycle = core_cycle;
+            end
+        end
+        hold_valid   = core_judging && core_rst_n && out_valid && !out_ready;
+        hold_payload = {1'b0, out_byte, out_chan, out_start, out_end, out_fail};
+
+        // input transfer
+        if (transfer_in && core_judging && core_rst_n) begin
+            if (drive_queue.size() == 0) begin
+                fail("bench: input transfer with nothing presented");
+            end else begin
+                symbol = drive_queue.pop_front();
+                head_gap = -1;
+                accept_symbol(symbol);
+                last_progress = core_cycle;
+            end
+        end
+
+        // output transfer
+        if (transfer_out && core_judging && core_rst_n) begin
+            check_output();
+            last_progress = core_cycle;
+        end
+
+        // measurement and progress
+        if (measuring && first_start_cycle >= 0 && measured_codewords < measure_target && !in_valid) begin
+            valid_gaps++;
+        end
+        if (core_judging && core_rst_n && (drive_queue.size() != 0 || expect_queue.size() != 0)
+            && core_cycle - last_progress > 8000) begin
+            fail($sformatf("no transfer for 8000 cycles with %0d symbols to send and %0d codewords expected",
+                           drive_queue.size(), expect_queue.size()));
+            last_progress = core_cycle;
+        end
+        if (!core_rst_n) begin
+            last_progress = core_cycle;
+        end
+
+        drive_input(transfer_in);
+        drive_ready();
+    end
+
+    task automatic check_output();
+        codeword_t  codeword;
+        logic [7:0] expected;
+        bit         first;
+        bit         last;
+
+        if (expect_queue.size() == 0) begin
+            fail($sformatf("output transfer (byte %02h, channel %0d) with no codeword expected", out_byte, out_chan));
+            return;
+        end
+        codeword = expect_queue[0];
+        expected = expect_bytes[0];
+        first = (output_index == 0);
+        last  = (output_index == int'(codeword.length) - 1);
+        if (out_byte !== expected || out_chan !== codeword.chan || out_start !== first
+            || out_end !== last || out_fail !== codeword.fail) begin
+            fail($sformatf("codeword %0d (channel %0d, vector %0d, enable %0d) byte %0d: got %02h/%0d/%0d%0d/%0d, expected %02h/%0d/%0d%0d/%0d (byte/chan/start end/fail)",
+                           codeword.number, codeword.chan, codeword.record, codeword.enable, output_index,
+                           out_byte, out_chan, out_start, out_end, out_fail,
+                           expected, codeword.chan, first, last, codeword.fail));
+        end
+        if (first) begin
+            if (measuring) begin
+                if (first_output_cycle < 0) begin
+                    first_output_cycle = core_cycle;
+                end else if (core_cycle - last_output_cycle != int'(expect_queue[0].length)) begin
+                    $display("workload: codeword %0d starts %0d cycles after the one before", codeword.number,
+                             core_cycle - last_output_cycle);
+                end
+                last_output_cycle = core_cycle;
+                output_starts++;
+            end
+        end
+        void'(expect_bytes.pop_front());
+        output_index++;
+        if (last) begin
+            void'(expect_queue.pop_front());
+            output_index = 0;
+            output_codewords++;
+            if (codeword.enable) begin
+                counter_total[0][codeword.chan] += int'(codeword.corrected);
+                counter_total[1][codeword.chan] += int'(codeword.fail);
+            end
+        end
+    endtask
+
+    task automatic drive_input(input bit transfer_in);
+        symbol_t symbol;
+        if (flush_request) begin
+            drive_queue.delete();
+            head_gap = -1;
+            flush_request = 1'b0;
+            present_idle();
+            return;
+        end
+        if (in_valid && !transfer_in) begin
+            return;
+        end
+        if (drive_queue.size() == 0) begin
+            present_idle();
+            return;
+        end
+        symbol = drive_queue[0];
+        if (head_gap < 0) begin
+            head_gap = int'(symbol.gap);
+            if (gap_percent > 0 && random_below(100) < gap_percent) begin
+                head_gap += 1 + random_below(gap_longest);
+            end
+        end
+        if (head_gap > 0) begin
+            head_gap--;
+            present_idle();
+            return;
+        end
+        if (symbol.start && config_busy[symbol.chan]) begin
+            present_idle();
+            return;
+        end
+        in_valid  <= 1'b1;
+        in_hard   <= symbol.hard;
+        in_second <= symbol.second;
+        in_rel    <= symbol.rel;
+        in_chan   <= symbol.chan;
+        in_start  <= symbol.start;
+        in_end    <= symbol.stop;
+    endtask
+
+    // payload is random while in_valid is low
+    task automatic present_idle();
+        in_valid  <= 1'b0;
+        in_hard   <= 8'($urandom);
+        in_second <= 8'($urandom);
+        in_rel    <= 6'($urandom);
+        in_chan   <= 4'($urandom);
+        in_start  <= 1'($urandom);
+        in_end    <= 1'($urandom);
+    endtask
+
+    task automatic drive_ready();
+        if (stall_cycles > 0) begin
+            stall_cycles--;
+            out_ready <= 1'b0;
+        end else begin
+            out_ready <= (random_below(100) < ready_percent);
+        end
+    endtask
+
+    // =========================================================================
+    // Ring clock domain: driver and monitor
+    // =========================================================================
+
+    typedef logic [7:0] frame_t[$];
+
+    typedef struct packed {
+        logic        answered;
+        logic [7:0]  first;
+        logic [7:0]  status;
+        logic [7:0]  address;
+        logic [15:0] data;
+        logic [31:0] latency;
+    } response_t;
+
+    localparam int OUT_IDLE     = 0;
+    localparam int OUT_FORWARD  = 1;
+    localparam int OUT_RESPONSE = 2;
+
+    logic [8:0]  ring_queue[$];
+    int          ring_pushed        = 0;
+    int          ring_sent          = 0;
+
+    bit          ring_judging       = 1'b0;
+    int          release_edges      = 0;
+    bit          node_armed         = 1'b0;
+    bit          previous_in_valid  = 1'b0;
+    logic [7:0]  previous_in_data   = 8'h00;
+    bit          previous_foreign   = 1'b0;
+    bit          previous_out_valid = 1'b0;
+    int          out_mode           = OUT_IDLE;
+    logic [7:0]  response_bytes[$];
+    response_t   response_queue[$];
+    bit          response_expected  = 1'b0;
+    bit          request_complete   = 1'b0;
+    int          request_end_cycle  = 0;
+    real         request_time       = 0.0;
+    int          forwarded_frames   = 0;
+    int          discarded_frames   = 0;
+    int          responses_checked  = 0;
+
+    always @(negedge ring_rst_n) begin
+        ring_judging = 1'b1;
+    end
+
+    always @(posedge ring_clk) begin
+        bit         sampling;
+        bit         start_now;
+        logic [8:0] item;
+
+        ring_cycle++;
+
+        // reset and synchronizer tracking
+        if (!ring_rst_n) begin
+            release_edges = 0;
+        end else if (release_edges < SYNC_STAGES + 1) begin
+            release_edges++;
+        end
+        sampling = ring_rst_n && release_edges >= SYNC_STAGES + 1;
+
+        if (ring_judging) begin
+            if ($isunknown(ring_out_valid)) begin
+                fail("ring_out_valid unknown after reset");
+            end
+            if (!sampling && ring_out_valid) begin
+                fail("ring_out_valid high while the ring node is in reset");
+            end
+        end
+
+        if (!sampling || !ring_judging) begin
+            node_armed         = 1'b0;
+            previous_in_valid  = 1'b0;
+            previous_foreign   = 1'b0;
+            previous_out_valid = 1'b0;
+            out_mode           = OUT_IDLE;
+            response_bytes.delete();
+        end else begin
+            monitor_output();
+
+            // node input framing; a frame that begins while a response byte is out is discarded
+            start_now = ring_in_valid && node_armed;
+            previous_foreign  = start_now && ring_in_data != NODE_ADDRESS;
+            if (previous_foreign && ring_out_valid && out_mode == OUT_RESPONSE) begin
+                previous_foreign = 1'b0;
+                discarded_frames++;
+            end
+            previous_in_valid = ring_in_valid;
+            previous_in_data  = ring_in_data;
+            node_armed        = !ring_in_valid;
+        end
+
+        // driver
+        if (ring_queue.size() != 0) begin
+            item = ring_queue.pop_front();
+            ring_sent++;
+            ring_in_valid <= item[8];
+            ring_in_data  <= item[8] ? item[7:0] : 8'($urandom);
+        end else begin
+            ring_in_valid <= 1'b0;
+            ring_in_data  <= 8'($urandom);
+        end
+    end
+
+    task automatic monitor_output();
+        response_t response;
+        if (ring_out_valid) begin
+            if (!previous_out_valid) begin
+                if (previous_foreign && ring_out_data == previous_in_data) begin
+                    out_mode = OUT_FORWARD;
+                end else begin
+                    if (!response_expected) begin
+                        fail($sformatf("ring_out frame starting with %02h is neither a forwarded frame nor an expected response",
+                                       ring_out_data));
+                    end else if (!request_complete) begin
+                        fail("response started before its request frame ended");
+                    end
+                    if (previous_foreign) begin
+                        discarded_frames++;
+                    end
+                    out_mode = OUT_RESPONSE;
+                    response_bytes.delete();
+                end
+            end else if (out_mode == OUT_FORWARD) begin
+                if (!previous_in_valid) begin
+                    fail("forwarded frame longer than its input frame");
+                end else if (ring_out_data != previous_in_data) begin
+                    fail($sformatf("forwarded byte %02h differs from input byte %02h", ring_out_data, previous_in_data));
+                end
+            end else if (previous_foreign) begin
+                discarded_frames++;
+            end
+            if (out_mode == OUT_RESPONSE) begin
+                response_bytes.push_back(ring_out_data);
+            end
+        end else begin
+            if (previous_out_valid && out_mode == OUT_FORWARD) begin
+                if (previous_in_valid) begin
+                    fail("forwarded frame cut short");
+                end
+                forwarded_frames++;
+            end
+            if (previous_out_valid && out_mode == OUT_RESPONSE) begin
+                if (response_bytes.size() != 5) begin
+                    fail($sformatf("response frame of %0d bytes; another frame may follow it without an idle cycle",
+                                   response_bytes.size()));
+                end else if (response_bytes[0] != CONTROLLER_ADDRESS) begin
+                    fail($sformatf("response frame addressed to %02h", response_bytes[0]));
+                end else begin
+                    response.answered = 1'b1;
+                    response.first    = response_bytes[0];
+                    response.status   = response_bytes[1];
+                    response.address  = response_bytes[2];
+                    response.data     = {response_bytes[3], response_bytes[4]};
+                    response.latency  = 32'(ring_cycle - request_end_cycle);
+                    response_queue.push_back(response);
+                end
+            end
+            if (previous_foreign) begin
+                fail($sformatf("frame for node %02h not forwarded", previous_in_data));
+            end
+            out_mode = OUT_IDLE;
+        end
+        previous_out_valid = ring_out_valid;
+    endtask
+
+    // frame sent on consecutive cycles; returns at the edge that samples its last byte
+    task automatic ring_send(input frame_t frame);
+        int target;
+        foreach (frame[i]) begin
+            ring_queue.push_back({1'b1, frame[i]});
+        end
+        ring_pushed += frame.size();
+        target = ring_pushed;
+        ring_queue.push_back(9'h000);
+        ring_pushed++;
+        wait (ring_sent >= target);
+        @(posedge ring_clk);
+    endtask
+
+    function automatic frame_t request_frame(input bit write, input logic [7:0] address, input logic [15:0] data);
+        frame_t frame;
+        frame.push_back(NODE_ADDRESS);
+        frame.push_back(write ? COMMAND_WRITE : COMMAND_READ);
+        frame.push_back(address);
+        frame.push_back(data[15:8]);
+        frame.push_back(data[7:0]);
+        return frame;
+    endfunction
+
+    // answer: 0 no response allowed, 1 response required, 2 either
+    task automatic ring_request(input frame_t frame, input int answer, output response_t response);
+        response = '0;
+        response_queue.delete();
+        response_expected = (answer != 0);
+        request_complete = 1'b0;
+        ring_send(frame);
+        request_complete = 1'b1;
+        request_end_cycle = ring_cycle;
+        request_time = $realtime;
+        for (int cycle = 0; cycle < RESPONSE_LIMIT; cycle++) begin
+            if (response_queue.size() != 0) begin
+                break;
+            end
+            @(posedge ring_clk);
+        end
+        if (response_queue.size() != 0) begin
+            response = response_queue.pop_front();
+            responses_checked++;
+        end else if (answer == 1) begin
+            fail($sformatf("no response within %0d ring cycles to a frame for register %02h", RESPONSE_LIMIT,
+                           frame.size() > 2 ? frame[2] : 8'h00));
+        end
+        response_expected = 1'b0;
+    endtask
+
+    // =========================================================================
+    // Register accesses with model checks
+    // =========================================================================
+
+    function automatic int counter_kind(input logic [7:0] address);
+        return (address >= 8'h20) ? 1 : 0;
+    endfunction
+
+    function automatic bit is_register(input logic [7:0] address);
+        return address < 8'h30;
+    endfunction
+
+    // read, checked against the model; counters against bounds
+    task automatic check_read(input logic [7:0] address);
+        response_t   response;
+        int          chan;
+        int          kind;
+        int          low;
+        int          high;
+        logic [15:0] expected;
+
+        chan = int'(address[3:0]);
+        kind = counter_kind(address);
+        if (address >= 8'h10 && address < 8'h30) begin
+            low = saturate(counter_total[kind][chan] - clear_end[kind][chan]);
+        end
+        ring_request(request_frame(1'b0, address, 16'h0000), 1, response);
+        if (!response.answered) begin
+            return;
+        end
+        if (!is_register(address)) begin
+            if (response.status != 8'(STATUS_ADDRESS) || response.address != address) begin
+                fail($sformatf("read of unknown address %02h: status %02h address %02h", address, response.status, response.address));
+            end
+            return;
+        end
+        if (response.status != 8'(STATUS_OK) || response.address != address) begin
+            fail($sformatf("read of register %02h: status %02h address %02h", address, response.status, response.address));
+            return;
+        end
+        if (address < 8'h10) begin
+            expected = ctrl_value(chan);
+            if (response.data != expected) begin
+                fail($sformatf("CTRL[%0d] reads %04h, expected %04h", chan, response.data, expected));
+            end
+        end else begin
+            high = saturate(counter_total[kind][chan] - clear_start[kind][chan]);
+            if (int'(response.data) < low || int'(response.data) > high) begin
+                fail($sformatf("counter at %02h reads %0d, expected %0d to %0d", address, response.data, low, high));
+            end
+        end
+    endtask
+
+    task automatic check_write(input logic [7:0] address, input logic [15:0] data);
+        response_t response;
+        int        chan;
+        int        kind;
+        int        expected;
+
+        chan = int'(address[3:0]);
+        kind = counter_kind(address);
+        if (!is_register(address)) begin
+            expected = STATUS_ADDRESS;
+        end else if (address < 8'h10 && data[7:0] < 8'd17) begin
+            expected = STATUS_RANGE;
+        end else begin
+            expected = STATUS_OK;
+        end
+
+        if (address < 8'h10) begin
+            config_busy[chan] = 1'b1;
+            wait (!(in_valid && in_start && in_chan == 4'(chan)));
+        end else if (is_register(address)) begin
+            clear_start[kind][chan] = counter_total[kind][chan];
+        end
+
+        ring_request(request_frame(1'b1, address, data), 1, response);
+
+        if (response.answered) begin
+            if (response.status != 8'(expected) || response.address != address) begin
+                fail($sformatf("write %04h to %02h: status %02h address %02h, expected status %02h",
+                               data, address, response.status, response.address, expected));
+            end else if (expected == STATUS_OK && response.data != data
+                         && !(address < 8'h10 && response.data == (data & 16'h80ff))) begin
+                fail($sformatf("write %04h to %02h answered with data %04h", data, address, response.data));
+            end
+        end
+        if (expected == STATUS_OK) begin
+            if (address < 8'h10) begin
+                config_length[chan] = data[7:0];
+                config_enable[chan] = data[15];
+            end else begin
+                clear_end[kind][chan] = counter_total[kind][chan];
+            end
+        end
+        if (address < 8'h10) begin
+            config_busy[chan] = 1'b0;
+        end
+    endtask
+
+    task automatic check_all_registers();
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+            check_read(8'(chan));
+            check_read(8'h10 + 8'(chan));
+            check_read(8'h20 + 8'(chan));
+        end
+    endtask
+
+    task automatic set_channel(input int chan, input bit enable, input int length);
+        check_write(8'(chan), {enable, 7'h00, 8'(length)});
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    task automatic wait_core_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic wait_ring_cycles(input int count);
+        repeat (count) @(posedge ring_clk);
+    endtask
+
+    // middle of a core cycle, so that no reset edge meets a clock edge
+    task automatic mid_core_cycle();
+        @(posedge core_clk);
+        #(core_period * 0.5);
+    endtask
+
+    task automatic pulse_core_reset();
+        core_rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * ring_period);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic pulse_ring_reset();
+        ring_rst_n = 1'b0;
+        #(RING_RESET_CYCLES * ring_period);
+        ring_rst_n = 1'b1;
+    endtask
+
+    task automatic wait_idle();
+        wait (drive_queue.size() == 0 && expect_queue.size() == 0);
+        wait_core_cycles(8);
+        wait (drive_queue.size() == 0 && expect_queue.size() == 0);
+    endtask
+
+    // =========================================================================
+    // Test: workload
+    // =========================================================================
+
+    task automatic test_workload();
+        int  count;
+        real input_rate;
+        real output_rate;
+        real figure;
+
+        count = set_records[SET_WORKLOAD].size();
+        if (count < WORKLOAD_MINIMUM) begin
+            fail($sformatf("workload set holds %0d codewords, fewer than %0d", count, WORKLOAD_MINIMUM));
+            return;
+        end
+        gap_percent   = 0;
+        ready_percent = 100;
+        measuring     = 1'b1;
+        measure_target = count;
+        for (int i = 0; i < count; i++) begin
+            send_record(set_records[SET_WORKLOAD][i], i % CHANNELS);
+        end
+        wait_idle();
+        measuring = 1'b0;
+
+        if (measured_codewords != count || output_starts != count) begin
+            fail($sformatf("workload measured %0d codewords in and %0d out of %0d", measured_codewords, output_starts, count));
+            return;
+        end
+        if (valid_gaps != 0) begin
+            fail($sformatf("bench left in_valid low for %0d cycles during the workload", valid_gaps));
+        end
+        input_rate  = real'(last_end_cycle - first_start_cycle + 1) / real'(count);
+        output_rate = real'(last_output_cycle - first_output_cycle) / real'(count - 1);
+        figure = (input_rate > output_rate) ? input_rate : output_rate;
+        $display("workload: %0d codewords, first in_start at cycle %0d, last in_end at cycle %0d, %0.3f cycles per codeword in",
+                 count, first_start_cycle, last_end_cycle, input_rate);
+        $display("workload: first out_start at cycle %0d, last at cycle %0d, %0.3f cycles per codeword out, latency %0d cycles",
+                 first_output_cycle, last_output_cycle, output_rate, first_output_cycle - first_start_cycle);
+        $display("FIGURE cycles_per_codeword %0.3f", figure);
+        if (figure > real'(THROUGHPUT_LIMIT)) begin
+            fail($sformatf("throughput %0.3f cycles per codeword exceeds the limit of %0d", figure, THROUGHPUT_LIMIT));
+        end
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: errors
+    // =========================================================================
+
+    task automatic test_errors();
+        int count;
+        count = set_records[SET_ERRORS].size();
+        for (int i = 0; i < count; i++) begin
+            send_record(set_records[SET_ERRORS][i], (3 + 5 * i) % CHANNELS);
+        end
+        wait_idle();
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: flow
+    // =========================================================================
+
+    bit traffic_done = 1'b0;
+
+    task automatic shake_flow();
+        while (!traffic_done) begin
+            gap_percent   = random_below(4) == 0 ? 0 : random_below(80);
+            gap_longest   = 1 + random_below(12);
+            ready_percent = random_below(5) == 0 ? 100 : 10 + random_below(90);
+            if (random_below(6) == 0) begin
+                stall_cycles = 200 + random_below(1500);
+            end
+            wait_core_cycles(300 + random_below(1500));
+        end
+        gap_percent = 0;
+        ready_percent = 100;
+    endtask
+
+    task automatic test_flow();
+        int pool[$];
+        int count;
+        foreach (set_records[SET_WORKLOAD][i]) pool.push_back(set_records[SET_WORKLOAD][i]);
+        foreach (set_records[SET_ERRORS][i]) pool.push_back(set_records[SET_ERRORS][i]);
+        count = 48;
+        traffic_done = 1'b0;
+        fork
+            shake_flow();
+        join_none
+        for (int i = 0; i < count; i++) begin
+            send_record(pool[random_below(pool.size())], random_below(CHANNELS));
+        end
+        wait_idle();
+        traffic_done = 1'b1;
+        wait_core_cycles(2000);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: framing
+    // =========================================================================
+
+    task automatic test_framing();
+        int errors[$];
+        int next;
+        int record;
+        foreach (set_records[SET_ERRORS][i]) errors.push_back(set_records[SET_ERRORS][i]);
+        next = 0;
+
+        // symbols outside any codeword
+        send_junk(30, 1, 17);
+        send_record(errors[next++ % errors.size()], 1);
+
+        // missing in_start: the whole codeword is discarded
+        send_symbols(errors[next++ % errors.size()], 0, 203, 2, -1, 203);
+        send_record(errors[next++ % errors.size()], 2);
+
+        // in_end early, then the rest of the codeword is discarded
+        send_symbols(errors[next % errors.size()], 0, 99, 3, 0, 99);
+        send_symbols(errors[next++ % errors.size()], 100, 203, 3, -1, 203);
+        send_record(errors[next++ % errors.size()], 3);
+
+        // in_end missing at symbol n, trailing symbols discarded
+        send_symbols(errors[next++ % errors.size()], 0, 203, 4, 0, -1);
+        send_junk(10, 4, 9);
+        send_record(errors[next++ % errors.size()], 4);
+
+        // in_start in mid-codeword restarts
+        send_symbols(errors[next++ % errors.size()], 0, 119, 5, 0, -1);
+        send_record(errors[next++ % errors.size()], 6);
+
+        // in_start on symbol n, which lacks in_end
+        send_symbols(errors[next++ % errors.size()], 0, 202, 7, 0, -1);
+        send_record(errors[next++ % errors.size()], 8);
+
+        // in_start and in_end on one symbol
+        send_symbols(errors[next++ % errors.size()], 0, 49, 9, 0, -1);
+        drive_queue.push_back(junk_symbol(9, 1'b1, 1'b1));
+        send_junk(5, 9, -1);
+        send_record(errors[next++ % errors.size()], 9);
+
+        // in_chan is read only at in_start
+        record = errors[next++ % errors.size()];
+        for (int i = 0; i < 204; i++) begin
+            symbol_t symbol;
+            symbol = record_symbol(record, i, i == 0 ? 10 : random_below(CHANNELS), i == 0, i == 203);
+            drive_queue.push_back(symbol);
+        end
+
+        // dropped codewords between whole ones reuse their buffers
+        for (int k = 0; k < 6; k++) begin
+            send_symbols(errors[next % errors.size()], 0, 60 + 20 * k, 11, 0, (k % 2 == 0) ? 60 + 20 * k : -1);
+            send_record(errors[(next + 1) % errors.size()], 12 + k % 4);
+            next += 2;
+        end
+        for (int k = 0; k < 6; k++) begin
+            send_symbols(errors[next++ % errors.size()], 0, 150, 11, 0, -1);
+        end
+        for (int k = 0; k < 6; k++) begin
+            send_record(errors[next++ % errors.size()], k);
+        end
+        send_junk(12, 0, 3);
+
+        // same patterns with gaps and backpressure
+        wait_idle();
+        gap_percent = 20;
+        ready_percent = 60;
+        send_symbols(errors[next % errors.size()], 0, 99, 3, 0, 99);
+        send_symbols(errors[next++ % errors.size()], 100, 203, 3, -1, 203);
+        send_symbols(errors[next++ % errors.size()], 0, 202, 7, 0, -1);
+        send_record(errors[next++ % errors.size()], 8);
+        send_junk(7, 2, 6);
+        send_record(errors[next++ % errors.size()], 2);
+        wait_idle();
+        gap_percent = 0;
+        ready_percent = 100;
+
+        $display("framing: %0d symbols accepted, %0d discarded, %0d codewords dropped, %0d decoded",
+                 accepted_symbols, discarded_symbols, dropped_codewords, completed_codewords);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: channels
+    // =========================================================================
+
+    task automatic test_channels();
+        int errors[$];
+        int lengths[$];
+        int lengths_channel[int];
+        int record;
+        int chan;
+        int started;
+        int list[$];
+        int order[$];
+        foreach (set_records[SET_ERRORS][i]) errors.push_back(set_records[SET_ERRORS][i]);
+
+        // disabled channels pass hard symbols through
+        set_channel(3, 1'b0, 204);
+        set_channel(9, 1'b0, 204);
+        for (int i = 0; i < 12; i++) begin
+            send_record(errors[(7 * i + 20) % errors.size()], (i % 3 == 0) ? 3 : (i % 3 == 1) ? 9 : 4);
+        end
+        wait_idle();
+
+        // every length of the lengths set, mixed back to back
+        lengths = '{17, 18, 100, 188, 204, 254, 255};
+        foreach (lengths[i]) begin
+            lengths_channel[lengths[i]] = 10 + i - (i >= 6 ? 16 : 0);
+            set_channel(lengths_channel[lengths[i]], 1'b1, lengths[i]);
+        end
+        foreach (set_records[SET_LENGTHS][i]) begin
+            order.push_back(set_records[SET_LENGTHS][i]);
+        end
+        order.shuffle();
+        foreach (order[i]) begin
+            send_record(order[i], lengths_channel[int'(records[order[i]].length)]);
+        end
+        wait_idle();
+
+        // disabled channel at length 255 and at 17
+        set_channel(9, 1'b0, 255);
+        set_channel(3, 1'b0, 17);
+        send_record(record_of_length(SET_LENGTHS, 255, 5), 9);
+        send_record(record_of_length(SET_LENGTHS, 17, 5), 3);
+        send_record(record_of_length(SET_LENGTHS, 255, 2), lengths_channel[255]);
+        wait_idle();
+
+        // a codeword longer than its channel's length is dropped at symbol n
+        send_record(errors[1], lengths_channel[188]);
+        send_record(record_of_length(SET_LENGTHS, 188, 1), lengths_channel[188]);
+        wait_idle();
+
+        // length write while a codeword of that channel streams
+        chan = 6;
+        for (int step = 0; step < 2; step++) begin
+            started = accepted_starts;
+            send_record(errors[3 + step], chan);
+            send_record(errors[5 + step], 1);
+            wait (accepted_starts > started);
+            set_channel(chan, 1'b1, 188);
+            send_record(record_of_length(SET_LENGTHS, 188, 3 + step), chan);
+            send_record(errors[8], 2);
+
+            started = accepted_starts;
+            wait (accepted_starts > started + 1);
+            set_channel(chan, 1'b1, 204);
+            send_record(errors[9 + step], chan);
+        end
+
+        // enable write while a codeword of that channel streams
+        started = accepted_starts;
+        send_record(errors[28], chan);
+        wait (accepted_starts > started);
+        set_channel(chan, 1'b0, 204);
+        send_record(errors[29], chan);
+        send_record(errors[30], chan);
+        started = accepted_starts;
+        wait (accepted_starts > started);
+        set_channel(chan, 1'b1, 204);
+        send_record(errors[31], chan);
+        wait_idle();
+
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: registers
+    // =========================================================================
+
+    task automatic check_foreign(input frame_t frame);
+        int forwarded;
+        forwarded = forwarded_frames;
+        ring_send(frame);
+        wait_ring_cycles(3);
+        if (forwarded_frames != forwarded + 1) begin
+            fail($sformatf("frame for node %02h of %0d bytes was not forwarded whole", frame[0], frame.size()));
+        end
+    endtask
+
+    task automatic check_malformed(input frame_t frame);
+        response_t   response;
+        logic [7:0]  address;
+        address = frame.size() > 2 ? frame[2] : 8'h00;
+        ring_request(frame, 1, response);
+        if (response.answered && (response.status != 8'(STATUS_MALFORMED) || response.address != address)) begin
+            fail($sformatf("malformed frame of %0d bytes: status %02h address %02h, expected %02h %02h",
+                           frame.size(), response.status, response.address, STATUS_MALFORMED, address));
+        end
+    endtask
+
+    task automatic test_registers();
+        int          errors[$];
+        frame_t      frame;
+        logic [7:0]  unknown[$];
+        logic [7:0]  addresses[$];
+        response_t   response;
+        foreach (set_records[SET_ERRORS][i]) errors.push_back(set_records[SET_ERRORS][i]);
+
+        // defaults
+        check_all_registers();
+
+        // counters after traffic
+        for (int i = 0; i < 24; i++) begin
+            send_record(errors[i % errors.size()], (5 * i) % CHANNELS);
+        end
+        wait_idle();
+        check_all_registers();
+
+        // CTRL writes and read back
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+            check_write(8'(chan), {1'($urandom), 7'($urandom), 8'(17 + random_below(239))});
+            check_read(8'(chan));
+        end
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+            check_write(8'(chan), (chan % 2) ? 16'h7f11 : 16'hffff);
+            check_read(8'(chan));
+        end
+
+        // length range
+        for (int chan = 0; chan < CHANNELS; chan += 3) begin
+            check_write(8'(chan), 16'h8000);
+            check_write(8'(chan), 16'h0010);
+            check_write(8'(chan), 16'hff01);
+            check_read(8'(chan));
+            check_write(8'(chan), 16'h8011);
+            check_read(8'(chan));
+            check_write(8'(chan), 16'h00ff);
+            check_read(8'(chan));
+        end
+
+        // counters cleared by any write
+        for (int chan = 0; chan < CHANNELS; chan++) begin
+            check_write(8'h10 + 8'(chan), 16'($urandom));
+            check_write(8'h20 + 8'(chan), 16'($urandom));
+        end
+        check_all_registers();
+
+        // unknown register addresses
+        unknown = '{8'h30, 8'h3f, 8'h40, 8'h55, 8'h7f, 8'h80, 8'hc3, 8'hfe, 8'hff};
+        foreach (unknown[i]) begin
+            check_read(unknown[i]);
+            check_write(unknown[i], 16'h8011);
+        end
+
+        // malformed frames addressed to the node
+        for (int length = 1; length <= 8; length++) begin
+            if (length == 5) begin
+                continue;
+            end
+            frame = request_frame(1'b1, 8'h05, 16'h8011);
+            while (frame.size() > length) void'(frame.pop_back());
+            while (frame.size() < length) frame.push_back(8'($urandom));
+            check_malformed(frame);
+        end
+        addresses = '{8'h02, 8'h03, 8'h10, 8'h80, 8'hff};
+        foreach (addresses[i]) begin
+            frame = request_frame(1'b1, 8'h06, 16'h8011);
+            frame[1] = addresses[i];
+            check_malformed(frame);
+        end
+        frame = request_frame(1'b1, 8'h07, 16'h8011);
+        frame.push_back(8'h00);
+        frame.push_back(8'h00);
+        frame.push_back(8'h00);
+        frame.push_back(8'h00);
+        frame.push_back(8'h00);
+        frame.push_back(8'h00);
+        frame.push_back(8'h00);
+        check_malformed(frame);
+        check_all_registers();
+
+        // frames for other nodes pass through
+        addresses = '{8'h00, 8'h01, 8'h59, 8'h5b, 8'ha5, 8'hda, 8'hff};
+        foreach (addresses[i]) begin
+            for (int length = 1; length <= 41; length += 4 + 6 * i) begin
+                frame.delete();
+                frame.push_back(addresses[i]);
+                for (int k = 1; k < length; k++) begin
+                    frame.push_back((k % 3 == 1) ? NODE_ADDRESS : 8'($urandom));
+                end
+                check_foreign(frame);
+            end
+        end
+        if (responses_checked == 0) begin
+            fail("no response checked");
+        end
+
+        // another node's frame while a response is outstanding
+        for (int delay = 0; delay < 16; delay++) begin
+            frame.delete();
+            frame.push_back(8'h33);
+            for (int k = 1; k < 6; k++) frame.push_back(8'($urandom));
+            response_queue.delete();
+            response_expected = 1'b1;
+            request_complete = 1'b0;
+            ring_send(request_frame(1'b0, 8'h00 + 8'(delay), 16'h0000));
+            request_complete = 1'b1;
+            request_end_cycle = ring_cycle;
+            wait_ring_cycles(delay);
+            ring_send(frame);
+            for (int cycle = 0; cycle < RESPONSE_LIMIT && response_queue.size() == 0; cycle++) begin
+                @(posedge ring_clk);
+            end
+            if (response_queue.size() == 0) begin
+                fail("no response when another node's frame followed the request");
+            end else begin
+                response = response_queue.pop_front();
+                if (response.status != 8'(STATUS_OK) || response.address != 8'(delay) || response.data != ctrl_value(delay)) begin
+                    fail($sformatf("read of CTRL[%0d] with a frame for another node behind it: %02h %02h %04h",
+                                   delay, response.status, response.address, response.data));
+                end
+            end
+            response_expected = 1'b0;
+            wait_ring_cycles(4);
+        end
+        $display("registers: %0d responses checked, %0d frames forwarded, %0d discarded behind a response",
+                 responses_checked, forwarded_frames, discarded_frames);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: core reset
+    // =========================================================================
+
+    task automatic background_traffic(input int set, input int channels);
+        int index;
+        index = 0;
+        while (!traffic_done) begin
+            if (drive_queue.size() < 400) begin
+                send_record(set_records[set][index % set_records[set].size()], index % channels);
+                index++;
+            end
+            wait_core_cycles(20);
+        end
+    endtask
+
+    // core reset in mid-traffic; the next codeword is presented from the reset on
+    task automatic core_reset_in_traffic(input int next_record);
+        int accepted;
+        int release_cycle;
+        mid_core_cycle();
+        core_rst_n = 1'b0;
+        flush_request = 1'b1;
+        wait_core_cycles(2);
+        #(core_period * 0.25);
+        send_record(next_record, 2);
+        send_record(next_record + 1, 7);
+        #(CORE_RESET_CYCLES * ring_period - 2.75 * core_period);
+        core_rst_n = 1'b1;
+        release_cycle = core_cycle;
+        first_ready_cycle = -1;
+        accepted = accepted_symbols;
+        wait (accepted_symbols > accepted);
+        $display("core reset: in_ready rose %0d cycles after release, first symbol accepted then",
+                 first_ready_cycle - release_cycle);
+    endtask
+
+    localparam int LEAD_CYCLES = 10;
+
+    task automatic core_reset_during_access(input real offset, input real response_time);
+        response_t   response;
+        response_t   readback;
+        real         frame_end;
+        real         assert_time;
+        real         release_time;
+        logic [15:0] written;
+        logic [15:0] value;
+
+        written = 16'h8011;
+        @(posedge ring_clk);
+        frame_end = $realtime + (LEAD_CYCLES + 6) * ring_period;
+        assert_time = frame_end + offset;
+        release_time = assert_time + CORE_RESET_CYCLES * ring_period;
+        #(0.1);
+        fork
+            begin
+                #(assert_time - $realtime);
+                core_rst_n = 1'b0;
+                #(CORE_RESET_CYCLES * ring_period);
+                core_rst_n = 1'b1;
+            end
+            begin
+                wait_ring_cycles(LEAD_CYCLES);
+                #(0.1);
+                ring_request(request_frame(1'b1, 8'h07, written), 1, response);
+                if (request_time - frame_end > 0.01 || frame_end - request_time > 0.01) begin
+                    fail($sformatf("bench: request ended at %0.3f ns, planned %0.3f ns", request_time, frame_end));
+                end
+            end
+        join
+        if ($realtime < release_time) begin
+            #(release_time - $realtime);
+        end
+
+        // access in the first ring cycle after the release
+        ring_request(request_frame(1'b0, 8'h07, 16'h0000), 1, readback);
+        if (!response.answered || !readback.answered) begin
+            return;
+        end
+        if (readback.status != 8'(STATUS_OK)) begin
+            fail($sformatf("read %0.1f ns after core reset release answered with status %02h",
+                           $realtime - release_time, readback.status));
+            return;
+        end
+        value = readback.data;
+        if (response.status == 8'(STATUS_CORE_RESET)) begin
+            if (value != CTRL_DEFAULT) begin
+                fail($sformatf("access answered 0x03 but CTRL[7] reads %04h (reset at %0.1f ns from frame end)", value, offset));
+            end
+        end else if (response.status == 8'(STATUS_OK)) begin
+            if (release_time < frame_end) begin
+                if (value != written) begin
+                    fail($sformatf("access after the reset answered OK but CTRL[7] reads %04h (reset at %0.1f ns)", value, offset));
+                end
+            end else if (assert_time < frame_end) begin
+                fail($sformatf("access answered OK although the core was in reset when its frame ended (reset at %0.1f ns)", offset));
+            end else if (value != CTRL_DEFAULT) begin
+                fail($sformatf("write completed before the core reset survived it: CTRL[7] reads %04h (reset at %0.1f ns)", value, offset));
+            end
+        end else begin
+            fail($sformatf("access during core reset answered with status %02h", response.status));
+        end
+        config_length[7] = value[7:0];
+        config_enable[7] = value[15];
+    endtask
+
+    task automatic test_core_reset();
+        int        workload[$];
+        response_t response;
+        real       start;
+        real       response_time;
+        int        trials;
+        int        base;
+        foreach (set_records[SET_WORKLOAD][i]) workload.push_back(set_records[SET_WORKLOAD][i]);
+
+        // reset during the first codeword's input
+        set_channel(3, 1'b0, 204);
+        set_channel(5, 1'b1, 188);
+        for (int i = 0; i < 8; i++) begin
+            send_record(workload[i], (i % 2) ? 3 : 1);
+        end
+        wait (accepted_symbols > 100);
+        core_reset_in_traffic(workload[10]);
+        check_all_registers();
+
+        // reset while output streams under backpressure
+        for (int i = 0; i < 10; i++) begin
+            send_record(workload[20 + i], i);
+        end
+        ready_percent = 50;
+        base = output_codewords;
+        wait (output_codewords > base + 2 && output_index > 50);
+        core_reset_in_traffic(workload[40]);
+        ready_percent = 100;
+
+        // reset right after a codeword's last symbol
+        for (int i = 0; i < 4; i++) begin
+            send_record(workload[50 + i], 4 + i);
+        end
+        base = completed_codewords;
+        wait (completed_codewords > base + 2);
+        core_reset_in_traffic(workload[60]);
+        wait_idle();
+        check_all_registers();
+
+        // access during a core reset, in each core cycle of the handshake
+        start = $realtime;
+        ring_request(request_frame(1'b0, 8'h07, 16'h0000), 1, response);
+        response_time = response.latency * ring_period;
+        $display("core reset: read answered %0d ring cycles after its last byte", response.latency);
+        trials = 0;
+        for (real offset = -(LEAD_CYCLES + 4.0) * ring_period; offset < response_time + 2.0 * ring_period; offset += core_period * 1.07) begin
+            core_reset_during_access(offset, response_time);
+            trials++;
+        end
+        $display("core reset: %0d accesses with a core reset at every offset of the handshake", trials);
+
+        // traffic after all of it
+        for (int i = 0; i < 8; i++) begin
+            send_record(workload[i], i);
+        end
+        wait_idle();
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: ring reset
+    // =========================================================================
+
+    // reset asserted in the middle of the ring cycle that follows the current edge
+    task automatic ring_reset_now();
+        #(ring_period * 0.5);
+        pulse_ring_reset();
+    endtask
+
+    task automatic ring_reset_during_access(input real offset, input int trial);
+        response_t   response;
+        response_t   readback;
+        logic [15:0] old_value;
+        logic [15:0] written;
+        logic [15:0] value;
+        real         reset_time;
+        real         release_time;
+
+        old_value  = ctrl_value(15);
+        written = {1'b1, 7'h00, 8'(17 + (trial % 200))};
+        if (written == old_value) begin
+            written[7:0] = written[7:0] + 8'd1;
+        end
+        @(posedge ring_clk);
+        reset_time = $realtime + offset;
+        release_time = reset_time + RING_RESET_CYCLES * ring_period;
+        #(0.1);
+        fork
+            begin
+                #(reset_time - $realtime);
+                ring_rst_n = 1'b0;
+                #(RING_RESET_CYCLES * ring_period);
+                ring_rst_n = 1'b1;
+            end
+            ring_request(request_frame(1'b1, 8'h0f, written), 2, response);
+        join
+        if ($realtime < release_time) begin
+            #(release_time - $realtime);
+        end
+        ring_queue.delete();
+        wait_ring_cycles(SYNC_STAGES + 2);
+        ring_request(request_frame(1'b0, 8'h0f, 16'h0000), 1, readback);
+        if (!readback.answered) begin
+            return;
+        end
+        value = readback.data;
+        if (readback.status != 8'(STATUS_OK) || (value != old_value && value != written)) begin
+            fail($sformatf("ring reset %0.1f ns into a write: CTRL[15] reads %04h with status %02h, expected %04h or %04h",
+                           offset, value, readback.status, old_value, written));
+        end
+        if (response.answered && response.status == 8'(STATUS_OK) && value != written) begin
+            fail($sformatf("write answered OK before a ring reset did not take effect: CTRL[15] reads %04h", value));
+        end
+        config_length[15] = value[7:0];
+        config_enable[15] = value[15];
+
+        // no late replay of the cut access
+        if (value == old_value) begin
+            wait_ring_cycles(24);
+            check_read(8'h0f);
+        end
+    endtask
+
+    task automatic test_ring_reset();
+        response_t  response;
+        frame_t     frame;
+        int         forwarded;
+        int         trials;
+        real        transfer_time;
+
+        traffic_done = 1'b0;
+        fork
+            background_traffic(SET_WORKLOAD, 15);
+        join_none
+        wait (output_codewords > 1);
+
+        // reset with an idle ring; the node samples first at the third edge after release, sees it idle,
+        // and takes the first byte at the fourth
+        ring_reset_now();
+        wait_ring_cycles(SYNC_STAGES - 1);
+        #(ring_period * 0.25);
+        ring_queue.push_back(9'h000);
+        ring_pushed++;
+        check_write(8'h0f, 16'h80aa);
+        check_read(8'h0f);
+
+        // frame beginning on the node's first sampled cycle: answered whole or ignored
+        ring_reset_now();
+        wait_ring_cycles(SYNC_STAGES - 1);
+        #(ring_period * 0.25);
+        ring_request(request_frame(1'b1, 8'h0f, 16'h80bb), 2, response);
+        if (response.answered) begin
+            if (response.status != 8'(STATUS_OK)) begin
+                fail($sformatf("first-cycle write answered with status %02h", response.status));
+            end
+            config_length[15] = 8'hbb;
+        end
+        $display("ring reset: a frame on the node's first sampled cycle was %s", response.answered ? "answered" : "ignored");
+        wait_ring_cycles(2);
+        check_read(8'h0f);
+
+        // reset in mid-frame: the rest of the frame is ignored
+        frame = request_frame(1'b1, 8'h0f, 16'h8044);
+        for (int k = 0; k < 8; k++) frame.push_back(8'($urandom));
+        fork
+            ring_request(frame, 0, response);
+            begin
+                wait_ring_cycles(3);
+                ring_reset_now();
+            end
+        join
+        check_read(8'h0f);
+
+        // reset while forwarding another node's frame
+        frame.delete();
+        frame.push_back(8'h21);
+        for (int k = 0; k < 19; k++) frame.push_back(8'($urandom));
+        forwarded = forwarded_frames;
+        fork
+            ring_send(frame);
+            begin
+                wait_ring_cycles(6);
+                ring_reset_now();
+            end
+        join
+        wait_ring_cycles(4);
+        check_foreign(frame);
+
+        // reset while a response is sent
+        fork
+            ring_request(request_frame(1'b0, 8'h0e, 16'h0000), 2, response);
+            begin
+                wait (ring_out_valid);
+                @(posedge ring_clk);
+                #(ring_period * 0.3);
+                pulse_ring_reset();
+            end
+        join
+        wait_ring_cycles(4);
+        check_read(8'h0e);
+
+        // reset in each core cycle of a ring write
+        ring_request(request_frame(1'b1, 8'h0f, 16'h8020), 1, response);
+        config_length[15] = 8'h20;
+        transfer_time = (6.0 + response.latency) * ring_period;
+        trials = 0;
+        for (real offset = 0.3; offset < transfer_time + ring_period; offset += core_period * 1.03) begin
+            ring_reset_during_access(offset, trials);
+            trials++;
+        end
+        $display("ring reset: %0d writes with a ring reset at every offset of the transfer", trials);
+
+        traffic_done = 1'b1;
+        wait_idle();
+        $display("ring reset: %0d codewords decoded across the ring resets", output_codewords);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: both resets
+    // =========================================================================
+
+    task automatic both_resets_together();
+        mid_core_cycle();
+        fork
+            pulse_core_reset();
+            pulse_ring_reset();
+        join
+    endtask
+
+    task automatic test_both_resets();
+        int        errors[$];
+        response_t response;
+        foreach (set_records[SET_ERRORS][i]) errors.push_back(set_records[SET_ERRORS][i]);
+
+        // the start state is whatever the simulator gave
+        both_resets_together();
+        wait_ring_cycles(SYNC_STAGES + 2);
+        check_write(8'h04, 16'h00cc);
+        for (int i = 0; i < 16; i++) begin
+            send_record(errors[i * 2 % errors.size()], i);
+        end
+        wait_idle();
+        check_all_registers();
+
+        // again in mid-traffic with a write in flight
+        for (int i = 0; i < 12; i++) begin
+            send_record(errors[(i * 3 + 1) % errors.size()], i);
+        end
+        wait (output_codewords > 18);
+        fork
+            ring_request(request_frame(1'b1, 8'h02, 16'h0011), 2, response);
+            begin
+                wait_ring_cycles(3);
+                flush_request = 1'b1;
+                both_resets_together();
+            end
+        join
+        wait_ring_cycles(SYNC_STAGES + 2);
+        for (int i = 0; i < 16; i++) begin
+            send_record(errors[(i * 5 + 2) % errors.size()], 15 - i);
+        end
+        wait_idle();
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: mixed traffic
+    // =========================================================================
+
+    task automatic mixed_ring_activity();
+        frame_t frame;
+        int     chan;
+        while (!traffic_done) begin
+            case (random_below(6))
+                0, 1: begin
+                    check_read(8'(random_below(48)));
+                end
+                2: begin
+                    chan = random_below(CHANNELS);
+                    if (int'(config_length[chan]) == 204) begin
+                        check_write(8'(chan), {1'(random_below(4) != 0), 7'h00, 8'd204});
+                    end
+                end
+                3: begin
+                    check_write(8'h10 + 8'(random_below(32)), 16'($urandom));
+                end
+                4: begin
+                    frame.delete();
+                    frame.push_back(8'($urandom_range(8'h59, 8'h00)));
+                    for (int k = random_below(12); k >= 0; k--) frame.push_back(8'($urandom));
+                    check_foreign(frame);
+                end
+                default: begin
+                    wait_ring_cycles(random_below(30));
+                end
+            endcase
+        end
+    endtask
+
+    task automatic test_mixed();
+        int lengths[$];
+        int record;
+        int chan;
+        int count;
+        lengths = '{17, 100, 255};
+        for (int i = 0; i < 3; i++) begin
+            set_channel(13 + i, 1'b1, lengths[i]);
+        end
+        traffic_done = 1'b0;
+        fork
+            shake_flow();
+            mixed_ring_activity();
+        join_none
+        count = 0;
+        while (count < 44) begin
+            case (random_below(8))
+                0: begin
+                    record = set_records[SET_LENGTHS][random_below(set_records[SET_LENGTHS].size())];
+                    chan = -1;
+                    for (int c = 13; c < 16; c++) begin
+                        if (int'(config_length[c]) == int'(records[record].length)) chan = c;
+                    end
+                    if (chan >= 0) begin
+                        send_record(record, chan);
+                        count++;
+                    end
+                end
+                1: begin
+                    record = set_records[SET_ERRORS][random_below(set_records[SET_ERRORS].size())];
+                    send_symbols(record, 0, 20 + random_below(180), random_below(13), 0, random_below(2) ? 203 : -1);
+                end
+                2: begin
+                    send_junk(1 + random_below(20), random_below(13), random_below(25));
+                end
+                default: begin
+                    record = random_below(2) ? set_records[SET_ERRORS][random_below(set_records[SET_ERRORS].size())]
+                                             : set_records[SET_WORKLOAD][random_below(set_records[SET_WORKLOAD].size())];
+                    send_record(record, random_below(13));
+                    count++;
+                end
+            endcase
+            wait (drive_queue.size() < 600);
+        end
+        wait_idle();
+        traffic_done = 1'b1;
+        wait_ring_cycles(80);
+        wait_idle();
+        $display("mixed: %0d decoded, %0d dropped, %0d symbols discarded, %0d responses, %0d frames forwarded",
+                 completed_codewords, dropped_codewords, discarded_symbols, responses_checked, forwarded_frames);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Run
+    // =========================================================================
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", core_period));
+        void'($value$plusargs("ring_period_ns=%f", ring_period));
+        trace_clocks = $test$plusargs("trace_clocks");
+        if (trace_clocks) begin
+            ring_period = 5.5 * core_period;
+            ring_offset = 0.75 * core_period;
+        end else begin
+            ring_offset = 1.3 + real'(seed % 29);
+        end
+        void'($urandom(seed));
+
+        case (test_name)
+            "workload":    watchdog_ns = 0.6e6;
+            "errors":      watchdog_ns = 0.4e6;
+            "flow":        watchdog_ns = 1.5e6;
+            "framing":     watchdog_ns = 0.6e6;
+            "channels":    watchdog_ns = 0.8e6;
+            "registers":   watchdog_ns = 1.0e6;
+            "core_reset":  watchdog_ns = 1.0e6;
+            "ring_reset":  watchdog_ns = 1.0e6;
+            "both_resets": watchdog_ns = 0.6e6;
+            "mixed":       watchdog_ns = 2.0e6;
+            default:       watchdog_ns = 1.0e6;
+        endcase
+
+        // a random start state runs with both resets high until they are pulsed together
+        core_rst_n = (test_name == "both_resets") ? 1'b1 : 1'b0;
+        ring_rst_n = (test_name == "both_resets") ? 1'b1 : 1'b0;
+        reset_register_model();
+        settings_ready = 1'b1;
+        $display("run: test %s, seed %0d, N_EVAL %0d, core_clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, N_EVAL,
+                 core_period, ring_period);
+    end
+
+    initial begin
+        wait (settings_ready);
+        forever begin
+            #(core_period * 0.5);
+            core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        wait (settings_ready);
+        #(ring_offset);
+        forever begin
+            ring_clk = ~ring_clk;
+            #(ring_period * 0.5);
+        end
+    end
+
+    initial begin
+        wait (settings_ready);
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        $finish;
+    end
+
+    initial begin
+        wait (settings_ready);
+        load_set(SET_WORKLOAD, "workload");
+        load_set(SET_ERRORS, "errors");
+        load_set(SET_LENGTHS, "lengths");
+
+        if (test_name != "both_resets") begin
+            wait_core_cycles(2);
+            wait_ring_cycles(2);
+            core_judging = 1'b1;
+            ring_judging = 1'b1;
+            mid_core_cycle();
+            core_rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+        end else begin
+            wait_core_cycles(30);
+        end
+        wait_ring_cycles(SYNC_STAGES + 2);
+        wait_core_cycles(4);
+
+        case (test_name)
+            "workload":    test_workload();
+            "errors":      test_errors();
+            "flow":        test_flow();
+            "framing":     test_framing();
+            "channels":    test_channels();
+            "registers":   test_registers();
+            "core_reset":  test_core_reset();
+            "ring_reset":  test_ring_reset();
+            "both_resets": test_both_resets();
+            "mixed":       test_mixed();
+            default:       fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        wait_ring_cycles(4);
+        if (output_codewords == 0 || responses_checked == 0) begin
+            fail($sformatf("run checked %0d codewords and %0d ring responses", output_codewords, responses_checked));
+        end
+        $display("run: %0d codewords checked, %0d dropped, %0d ring responses, %0d frames forwarded, %0d errors",
+                 output_codewords, dropped_codewords, responses_checked, forwarded_frames, error_count);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", error_count);
+        end
+        $finish;
+    end
+
+endmodule
