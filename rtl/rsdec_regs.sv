@@ -148,23 +148,46 @@ module rsdec_regs (
     assign corrected_next = corrected_cleared ? 16'd0 : (corrected_sum[16] ? 16'hffff : corrected_sum[15:0]);
     assign failed_next    = failed_cleared ? 16'd0 : (failed_sum[16] ? 16'hffff : failed_sum[15:0]);
 
-    // A clear written in the same cycle as an update wins.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            corrected <= '0;
-            failed    <= '0;
-        end else begin
-            for (int ch = 0; ch < 16; ch++) begin
-                if (write_corrected && channel == ch[3:0]) begin
-                    corrected[16*ch +: 16] <= 16'd0;
-                end else if (update_valid && update_chan == ch[3:0]) begin
-                    corrected[16*ch +: 16] <= corrected_next;
-                end
-                if (write_failed && channel == ch[3:0]) begin
-                    failed[16*ch +: 16] <= 16'd0;
-                end else if (update_valid && update_chan == ch[3:0]) begin
-                    failed[16*ch +: 16] <= failed_next;
-                end
+    // Each count loads through its own clock gate. A clear written in the
+    // same cycle as an update wins.
+    for (genvar ch = 0; ch < 16; ch++) begin : g_count
+        logic clear_corrected;
+        logic clear_failed;
+        logic updated;
+        logic corrected_clk;
+        logic failed_clk;
+
+        assign clear_corrected = write_corrected & (channel == ch);
+        assign clear_failed    = write_failed & (channel == ch);
+        assign updated         = update_valid & (update_chan == ch);
+
+        rsdec_clock_gate u_corrected_gate (
+            .clk         (clk),
+            .enable      (clear_corrected | updated),
+            .test_enable (scan_en),
+            .gated_clk   (corrected_clk)
+        );
+
+        rsdec_clock_gate u_failed_gate (
+            .clk         (clk),
+            .enable      (clear_failed | updated),
+            .test_enable (scan_en),
+            .gated_clk   (failed_clk)
+        );
+
+        always_ff @(posedge corrected_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                corrected[16*ch +: 16] <= 16'd0;
+            end else begin
+                corrected[16*ch +: 16] <= clear_corrected ? 16'd0 : corrected_next;
+            end
+        end
+
+        always_ff @(posedge failed_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                failed[16*ch +: 16] <= 16'd0;
+            end else begin
+                failed[16*ch +: 16] <= clear_failed ? 16'd0 : failed_next;
             end
         end
     end

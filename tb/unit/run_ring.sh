@@ -10,8 +10,15 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/io/ring
 
-files="$root/rtl/rsdec_pkg.sv $root/rtl/kit/ihp/rsdec_sync.sv $root/rtl/kit/ihp/rsdec_reset_sync.sv \
-    $root/rtl/rsdec_regs.sv $root/rtl/rsdec_ring.sv $root/tb/unit/ring_tb.sv"
+if [ -z "${PDK_ROOT:-}" ]; then
+    echo "BENCH FAIL: PDK_ROOT is not set, the clock gate cell model is missing"
+    exit 1
+fi
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# The counters load through the IHP clock gate cell, simulated from the kit's model.
+files="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/rtl/rsdec_pkg.sv $root/rtl/kit/ihp/rsdec_sync.sv $root/rtl/kit/ihp/rsdec_reset_sync.sv \
+    $root/rtl/kit/ihp/rsdec_clock_gate.sv $root/rtl/rsdec_regs.sv $root/rtl/rsdec_ring.sv $root/tb/unit/ring_tb.sv"
 
 mkdir -p "$out"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
