@@ -19,6 +19,14 @@ set_thread_count 8
 unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
+# Capture registers under their macros
+# -----------------------------------------------------------------------------
+
+# The node macros' read data leaves little of the period for wire, so each
+# slice's capture registers are held to a band in front of its macro's pins.
+source flow/capture_regions.tcl
+
+# -----------------------------------------------------------------------------
 # First placement and scan chains
 # -----------------------------------------------------------------------------
 

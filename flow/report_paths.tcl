@@ -34,7 +34,7 @@ foreach key [lsort [dict keys $worst]] {
 close $report
 
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/paths_end.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $out_dir/paths.txt
+report_checks -path_delay max -to [get_clocks core_clk] -group_path_count 20 -fields {slew cap fanout} > $out_dir/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
 report_design_area > $out_dir/area.txt
 puts [read [set channel [open $out_dir/timing.txt]]][close $channel]

@@ -56,6 +56,7 @@ set scan_column      20.0
 # -----------------------------------------------------------------------------
 
 set placement_density 0.62
+set capture_band      40.0
 set slew_margin       10
 set cap_margin        10
 
