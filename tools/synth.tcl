@@ -36,7 +36,7 @@ if {$kit eq "ihp"} {
     read_lef $cells/lef/sky130_fd_sc_hd.lef
     read_lef $srams/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
-    set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__*lgclk* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__tap* sky130_fd_sc_hd__fill* sky130_fd_sc_hd__decap*}
+    set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__decap*}
 } else {
     error "unknown kit $kit"
 }
