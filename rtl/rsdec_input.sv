@@ -288,7 +288,8 @@ module rsdec_input (
     // Each entry has its own clock gate, opened when the entry takes the new
     // symbol or the one above it.
     for (genvar i = 0; i < 16; i++) begin : g_list
-        logic entry_clk;
+        logic   entry_clk;
+        entry_t entry;
 
         assign stays[i] = occupied[i] & ~head.start & (list[i].rel <= head.rel);
 
@@ -301,13 +302,15 @@ module rsdec_input (
 
         if (i == 0) begin : g_first
             always_ff @(posedge entry_clk) begin
-                list[i] <= incoming;
+                entry <= incoming;
             end
         end else begin : g_other
             always_ff @(posedge entry_clk) begin
-                list[i] <= stays[i-1] ? incoming : list[i-1];
+                entry <= stays[i-1] ? incoming : list[i-1];
             end
         end
+
+        assign list[i] = entry;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -154,8 +154,10 @@ module rsdec_regs (
         logic clear_corrected;
         logic clear_failed;
         logic updated;
-        logic corrected_clk;
-        logic failed_clk;
+        logic        corrected_clk;
+        logic        failed_clk;
+        logic [15:0] corrected_count;
+        logic [15:0] failed_count;
 
         assign clear_corrected = write_corrected & (channel == ch);
         assign clear_failed    = write_failed & (channel == ch);
@@ -177,19 +179,22 @@ module rsdec_regs (
 
         always_ff @(posedge corrected_clk or negedge rst_n) begin
             if (!rst_n) begin
-                corrected[16*ch +: 16] <= 16'd0;
+                corrected_count <= 16'd0;
             end else begin
-                corrected[16*ch +: 16] <= clear_corrected ? 16'd0 : corrected_next;
+                corrected_count <= clear_corrected ? 16'd0 : corrected_next;
             end
         end
 
         always_ff @(posedge failed_clk or negedge rst_n) begin
             if (!rst_n) begin
-                failed[16*ch +: 16] <= 16'd0;
+                failed_count <= 16'd0;
             end else begin
-                failed[16*ch +: 16] <= clear_failed ? 16'd0 : failed_next;
+                failed_count <= clear_failed ? 16'd0 : failed_next;
             end
         end
+
+        assign corrected[16*ch +: 16] = corrected_count;
+        assign failed[16*ch +: 16]    = failed_count;
     end
 
     // -------------------------------------------------------------------------
