@@ -96,11 +96,15 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.def
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
-# unconnected supplies stop the flow.
+# unconnected supplies stop the flow, in each mode.
 checks: $(BUILD)/place/placed.def
-	OUT_DIR=$(BUILD)/place PLACED_DB=$(BUILD)/place/placed.odb SDC=$(SDC_FUNC) \
-	    $(LAYOUT) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { grep "^FAIL\|^checks:" $(BUILD)/place/checks.log; exit 1; }
-	grep -h "^checks:" $(BUILD)/place/checks.log
+	for mode in func shift; do \
+	    mkdir -p $(BUILD)/place/checks_$$mode; \
+	    OUT_DIR=$(BUILD)/place/checks_$$mode PLACED_DB=$(BUILD)/place/placed.odb SDC=constraints/rsdec_$$mode.sdc \
+	        $(LAYOUT) flow/checks.tcl > $(BUILD)/place/checks_$$mode/checks.log 2>&1 \
+	        || { grep "^FAIL\|^checks:" $(BUILD)/place/checks_$$mode/checks.log; exit 1; }; \
+	    echo "$$mode: $$(grep -h '^checks:' $(BUILD)/place/checks_$$mode/checks.log)"; \
+	done
 
 check-floorplan: $(BUILD)/place/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \

@@ -31,14 +31,32 @@ close $channel
 # Unconstrained endpoints
 # -----------------------------------------------------------------------------
 
+# An endpoint that only the asynchronous inputs reach is timed by their
+# set_max_delay, which check_setup does not count.
+proc asynchronous_only {pin_name} {
+    global asynchronous_inputs
+    set starts [get_fanin -to [get_pins $pin_name] -startpoints_only]
+    foreach start $starts {
+        if {[get_name $start] ni $asynchronous_inputs} { return 0 }
+    }
+    return [expr {[llength $starts] > 0}]
+}
+
 with_output_to_variable setup_report { check_setup -verbose }
 set section ""
 foreach line [split $setup_report "\n"] {
+    set item [string trim $line]
     if {[string match "Warning:*" $line]} {
         set section $line
-        if {![string match "*input ports missing set_input_delay*" $line]} { lappend faults "timing: $line" }
-    } elseif {[string match "*missing set_input_delay*" $section] && [string trim $line] ne ""} {
-        if {[string trim $line] ni $asynchronous_inputs} { lappend faults "timing: input [string trim $line] has no delay" }
+        if {![string match "*missing set_input_delay*" $line] && ![string match "*unconstrained endpoint*" $line]} {
+            lappend faults "timing: $line"
+        }
+    } elseif {$item eq ""} {
+        continue
+    } elseif {[string match "*missing set_input_delay*" $section]} {
+        if {$item ni $asynchronous_inputs} { lappend faults "timing: input $item has no delay" }
+    } elseif {[string match "*unconstrained endpoint*" $section]} {
+        if {![asynchronous_only $item]} { lappend faults "timing: $item is an unconstrained endpoint" }
     }
 }
 

@@ -96,9 +96,16 @@ structure on the placed netlist passed; both used a draft of the design
 description, as the block's own was not yet written. A clean run of synthesis,
 layout, both checks and the equivalence check took 36 s.
 
+The flow checks run in both modes. In the shift mode, check_setup counts the
+D pin of the ring node's core reset synchronizer as unconstrained, since the
+reset bypass makes the core reset pin its only start and that pin has a
+maximum delay instead of an input delay; the check accepts an endpoint that
+only the asynchronous inputs reach.
+
 Each check was seen to fail once on a bad input. The flow checks failed on a
-false path to a port named ``out_valid_typo`` (STA-0366, STA-0473), and the
-floorplan check on a placed DEF with a node macro turned R180:
+false path to a port named ``out_valid_typo`` (STA-0366, STA-0473) and on
+constraints without the output stream's delays (16 unconstrained outputs), and
+the floorplan check on a placed DEF with a node macro turned R180:
 
 .. code-block:: text
 
