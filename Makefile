@@ -28,7 +28,6 @@ SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.s
 FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOW_PLACE     := $(FLOW_COMMON) flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
-FLOW_CHECKS    := $(FLOW_COMMON) flow/checks.tcl
 
 all: place
 

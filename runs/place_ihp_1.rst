@@ -91,9 +91,9 @@ keep-out, pins on their edges, macros in R0 and MX, and 8 chains of 1,384 (7
 chains on ``core_clk``, the last 1,382) and 99 flops (chain 7 on ``ring_clk``),
 none ending on a synchronizer's first stage. The equivalence check proved the
 placed netlist equal to the RTL in 29 s. An early sign-off run on the placed DEF
-passed lock, sdc, constrained and exceptions, and a run of crossings and
-structure on the placed netlist passed; both used a draft of the design
-description, as the block's own was not yet written. A clean run of synthesis,
+passed lock, sdc, constrained and exceptions, and runs of crossings,
+structure, placement, grid and macros on the placed DEF passed; all used a
+draft of the design description, as the block's own was not yet written. A clean run of synthesis,
 layout, both checks and the equivalence check took 36 s.
 
 The flow checks run in both modes. In the shift mode, check_setup counts the
