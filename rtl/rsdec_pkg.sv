@@ -5,7 +5,7 @@
 package rsdec_pkg;
 
     // evaluator count, 2 to 6
-    localparam int N_EVAL = 4;
+    localparam int N_EVAL = 2;
 
     // ring node address
     localparam logic [7:0] RING_NODE_ADDRESS = 8'h5a;
