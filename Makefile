@@ -122,6 +122,31 @@ early: $(BUILD)/place/placed.def
 	signoff run signoff/rsdec.toml --early $(BUILD)/place/placed.def
 
 # -----------------------------------------------------------------------------
+# Netlist simulation: scan shift, four-state and trace comparison
+# -----------------------------------------------------------------------------
+
+.PHONY: scan-shift
+
+NETSIM         := build/netsim
+PDK_ROOT       ?= /opt/pdk
+IHP_CELL_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ROUTED_NETLIST := $(BUILD)/final/final.v
+SCAN_CHAINS    := $(BUILD)/place/scan_chains.txt
+
+# The routed netlist once it exists, the placed one until then
+IHP_NETLIST := $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(BUILD)/place/placed.v)
+IHP_LAYOUT  := $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(BUILD)/place/placed.def)
+
+# Cell models without delays, written from the Liberty functions
+$(NETSIM)/ihp_cells.v: $(IHP_CELL_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+scan-shift: $(IHP_LAYOUT) $(NETSIM)/ihp_cells.v
+	python3 scripts/scan_shift.py --netlist $(IHP_NETLIST) --chains $(SCAN_CHAINS) \
+	    --cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/scan_shift --threads 8
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// sg13g2_slgcp_1.sv  IHP clock gate cell for netlist simulation
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module sg13g2_slgcp_1 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    logic enable_held;
+
+    // Enable latch, open while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable_held = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_held;
+
+endmodule
