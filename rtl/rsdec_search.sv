@@ -46,8 +46,9 @@ module rsdec_search #(
     output logic [8*8-1:0]  res_value
 );
 
-    localparam logic [4:0] FIRST_LEAF = 5'd15;
-    localparam int         MAX_DEGREE = 8;
+    localparam logic [4:0] FIRST_LEAF     = 5'd15;
+    localparam int         MAX_DEGREE     = 8;
+    localparam int         RESULT_LATENCY = 67;
 
     typedef enum logic [1:0] {
         LOAD_IDLE,
@@ -444,6 +445,29 @@ module rsdec_search #(
     // a waiting request keeps its address
     request_held : assert property (@(posedge clk) disable iff (!rst_n)
         search_rd_req && !search_rd_grant |=> $stable(search_rd_addr));
+
+    // Only a result still held by the output stage, or the finish of the one
+    // before, delays a pick past its slot two cycles after the last position.
+    // From a pick in its slot, res_valid rises at one fixed count and no other.
+    logic       pick_slot;
+    logic [7:0] result_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_slot  <= 1'b0;
+            result_age <= 8'd0;
+        end else begin
+            pick_slot  <= stage_valid && stage_last;
+            if (picked) begin
+                result_age <= pick_slot ? 8'd3 : 8'd0;
+            end else if (result_age != 8'd0 && result_age != 8'hff) begin
+                result_age <= result_age + 8'd1;
+            end
+        end
+    end
+
+    result_latency : assert property (@(posedge clk) disable iff (!rst_n)
+        result_age != 8'd0 |-> $rose(res_valid) == (result_age == 8'(RESULT_LATENCY)));
 `endif
 
 endmodule

@@ -184,6 +184,10 @@ module rsdec_search_result #(
     // Error values: numerator * denominator^254, one root every 8 cycles
     // -------------------------------------------------------------------------
 
+    // The finish always runs through all eight root slots, so res_valid follows
+    // every pick by the same 65 cycles and the output stage sees one result
+    // every n cycles at full rate. Slots beyond the count hold zero, which the
+    // finish keeps.
     logic [2:0] root_index;
     logic [2:0] step;
     logic [7:0] product;
@@ -221,15 +225,15 @@ module rsdec_search_result #(
             root_index <= 3'd0;
             step       <= 3'd0;
         end else if (picked) begin
-            processing <= (pick_count != 4'd0);
-            res_valid  <= (pick_count == 4'd0);
+            processing <= 1'b1;
+            res_valid  <= 1'b0;
             root_index <= 3'd0;
             step       <= 3'd0;
         end else if (processing) begin
             step <= step + 3'd1;
             if (last_step) begin
                 root_index <= root_index + 3'd1;
-                if (4'(root_index) + 4'd1 == res_count) begin
+                if (root_index == 3'd7) begin
                     processing <= 1'b0;
                     res_valid  <= 1'b1;
                 end

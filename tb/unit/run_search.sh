@@ -10,6 +10,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit_search
 evaluators=${1:-}
+[[ $# -gt 0 ]] && shift
 
 # -----------------------------------------------------------------------------
 # Build
@@ -44,7 +45,8 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     || { cat "$build/build.log"; echo "BENCH FAIL (build)"; exit 1; }
 
 # -----------------------------------------------------------------------------
-# Runs: random engine stalls and output backpressure, then full rate
+# Runs: random engine stalls and output backpressure, then full rate, then
+# full rate at n = 204 with every result at the fixed latency
 # -----------------------------------------------------------------------------
 
 runs=(
@@ -52,6 +54,7 @@ runs=(
     "+verilator+seed+2 +busy=70 +ready=30 +gap=50"
     "+verilator+seed+3 +busy=10 +long_busy=10 +ready=90 +gap=0"
     "+verilator+seed+4 +busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2"
+    "+verilator+seed+5 +busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2 +length=204 +full_rate"
 )
 
 failed=0

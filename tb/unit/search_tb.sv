@@ -14,6 +14,9 @@ module search_tb #(
     localparam int MAX_RECORDS  = 1024;
     localparam int FIRST_LEAF   = 15;
 
+    // last scanned position to res_valid, whatever the number of roots
+    localparam int RESULT_LATENCY = 67;
+
     // -------------------------------------------------------------------------
     // Clock, reset and run settings
     // -------------------------------------------------------------------------
@@ -30,6 +33,8 @@ module search_tb #(
     int          ready_percent;
     int          gap_limit;
     int          passes;
+    int          length_filter;
+    bit          full_rate;
 
     initial begin
         if (!$value$plusargs("cases=%s", case_file)) case_file = "tests/cases/search.hex";
@@ -39,6 +44,8 @@ module search_tb #(
         if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
         if (!$value$plusargs("gap=%d", gap_limit)) gap_limit = 300;
         if (!$value$plusargs("passes=%d", passes)) passes = 1;
+        if (!$value$plusargs("length=%d", length_filter)) length_filter = 0;
+        full_rate = $test$plusargs("full_rate");
     end
 
     // -------------------------------------------------------------------------
@@ -132,6 +139,7 @@ module search_tb #(
 
     task automatic read_records();
         int index;
+        int length;
         for (int i = 0; i < MAX_WORDS; i++) begin
             words[i] = 32'hffffffff;
         end
@@ -144,8 +152,11 @@ module search_tb #(
                 errors++;
                 return;
             end
-            record_base[record_count] = index;
-            record_count++;
+            length = int'(words[index][23:16]);
+            if (length_filter == 0 || length == length_filter) begin
+                record_base[record_count] = index;
+                record_count++;
+            end
             index += RECORD_WORDS;
         end
     endtask
@@ -377,14 +388,75 @@ module search_tb #(
     end
 
     // -------------------------------------------------------------------------
+    // Result timing: never before the fixed latency, and at full rate exactly
+    // at it, so consecutive results are n cycles apart
+    // -------------------------------------------------------------------------
+
+    int   last_positions[$];
+    int   presented;
+    int   presented_cycle;
+    int   latency_least;
+    int   latency_most;
+    int   intervals;
+    int   timing_errors;
+    logic result_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            presented     <= 0;
+            intervals     <= 0;
+            timing_errors <= 0;
+            latency_least <= 1 << 30;
+            latency_most  <= 0;
+            result_held   <= 1'b0;
+        end else begin
+            int latency;
+            int found;
+            found = 0;
+
+            if (u_dut.front_valid && u_dut.front_last) begin
+                last_positions.push_back(cycle);
+            end
+            result_held <= res_valid && !res_ready;
+
+            if (res_valid && !result_held) begin
+                if (last_positions.size() == 0) begin
+                    $display("ERROR result %0d presented in cycle %0d with no scan ended", presented, cycle);
+                    found++;
+                end else begin
+                    latency = cycle - last_positions.pop_front();
+                    latency_least <= (latency < latency_least) ? latency : latency_least;
+                    latency_most  <= (latency > latency_most) ? latency : latency_most;
+                    if (latency < RESULT_LATENCY || (full_rate && latency != RESULT_LATENCY)) begin
+                        $display("ERROR result %0d presented %0d cycles after its last position, expected %0d",
+                                 presented, latency, RESULT_LATENCY);
+                        found++;
+                    end
+                end
+                if (full_rate && presented > 0) begin
+                    if (cycle - presented_cycle != int'(res_length)) begin
+                        $display("ERROR result %0d presented %0d cycles after the one before, length %0d",
+                                 presented, cycle - presented_cycle, res_length);
+                        found++;
+                    end
+                    intervals <= intervals + 1;
+                end
+                presented       <= presented + 1;
+                presented_cycle <= cycle;
+            end
+            timing_errors <= timing_errors + found;
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
     initial begin
         int limit;
         read_records();
-        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%%, ready %0d%%, gap %0d",
-                 record_count, case_file, EVALUATORS, busy_percent, ready_percent, gap_limit);
+        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%%, ready %0d%%, gap %0d, length %0d",
+                 record_count, case_file, EVALUATORS, busy_percent, ready_percent, gap_limit, length_filter);
         rst_n = 1'b0;
         repeat (3) @(posedge clk);
         @(negedge clk);
@@ -409,10 +481,17 @@ module search_tb #(
             errors++;
         end
         errors += handover_gaps;
+        errors += timing_errors;
+        if (full_rate && intervals != record_count * passes - 1) begin
+            $display("ERROR %0d result intervals checked at full rate, expected %0d", intervals, record_count * passes - 1);
+            errors++;
+        end
         $display("search_tb: %0d results checked, %0d leaf reads, %0d request cycles held off",
                  checked, reads, busy_cycles);
         $display("search_tb: %0d handovers with the next set ready, %0d idle, %0d scan cycles in %0d",
                  ready_handovers, handover_gaps, scan_cycles, cycle);
+        $display("search_tb: result latency %0d to %0d cycles, %0d intervals checked at full rate",
+                 latency_least, latency_most, intervals);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
