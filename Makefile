@@ -8,7 +8,9 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
-        eqcheck early check-floorplan model-test bench signoff tool-versions
+        eqcheck early check-floorplan model-test bench signoff tool-versions \
+        cts repair global-route route eco final layout-picture clock-report top-metal-check \
+        utilization measurements
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
@@ -112,6 +114,122 @@ check-floorplan: $(BUILD)/place/placed.def
 ci-flow: checks check-floorplan
 
 # -----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# -----------------------------------------------------------------------------
+
+FLOW_TIMED  := $(FLOW_COMMON) flow/corners.tcl flow/report_stage.tcl
+FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
+FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
+FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl
+FLOW_ROUTE  := $(FLOW_TIMED) flow/route.tcl
+FLOW_ECO    := $(FLOW_TIMED) flow/eco.tcl
+FLOW_FINISH := $(FLOW_TIMED) flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.py
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_VIEWS := \
+    --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    --lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+    --lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+    --gds $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    --gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+    --gds $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+    --map $(PLATFORM)/sg13g2.map
+
+$(BUILD)/cts.sha: $(BUILD)/place/placed.def FORCE
+	@$(HASH) $@ $(BUILD)/place/placed.odb $(SDC_IHP) $(FLOW_CTS)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) PLACED_DB=$(BUILD)/place/placed.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1
+
+$(BUILD)/repair.sha: $(BUILD)/cts/cts.odb FORCE
+	@$(HASH) $@ $(BUILD)/cts/cts.odb $(SDC_IHP) $(FLOW_REPAIR)
+
+$(BUILD)/repair/repair.odb: $(BUILD)/repair.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) CTS_DB=$(BUILD)/cts/cts.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/repair.tcl > $(@D)/repair.log 2>&1
+	cat $(@D)/timing.txt
+
+$(BUILD)/grt.sha: $(BUILD)/repair/repair.odb FORCE
+	@$(HASH) $@ $(BUILD)/repair/repair.odb $(SDC_IHP) $(FLOW_GROUTE)
+
+$(BUILD)/grt/grouted.odb: $(BUILD)/grt.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) REPAIR_DB=$(BUILD)/repair/repair.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/global_route.tcl > $(@D)/grt.log 2>&1
+	grep -h "^global route:" $(@D)/grt.log
+	cat $(@D)/timing.txt
+
+$(BUILD)/route.sha: $(BUILD)/grt/grouted.odb FORCE
+	@$(HASH) $@ $(BUILD)/grt/grouted.odb $(BUILD)/grt/route.guide $(SDC_IHP) $(FLOW_ROUTE)
+
+$(BUILD)/route/routed.odb: $(BUILD)/route.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) GROUTED_DB=$(BUILD)/grt/grouted.odb GUIDES=$(BUILD)/grt/route.guide SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1
+	grep -h "^route:" $(@D)/route.log
+
+$(BUILD)/eco.sha: $(BUILD)/route/routed.odb FORCE
+	@$(HASH) $@ $(BUILD)/route/routed.odb $(SDC_IHP) $(FLOW_ECO)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) ROUTED_DB=$(BUILD)/route/routed.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1
+	grep -h "^eco:" $(@D)/eco.log
+
+$(BUILD)/finish.sha: $(BUILD)/eco/eco.odb FORCE
+	@$(HASH) $@ $(BUILD)/eco/eco.odb $(SDC_IHP) $(FLOW_FINISH)
+
+$(BUILD)/final/final.gds: $(BUILD)/finish.sha
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) ROUTED_DB=$(BUILD)/eco/eco.odb SDC=$(SDC_FUNC) \
+	    $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1
+	cat $(@D)/timing.txt
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/final.def $(GDS_VIEWS) --top rsdec --out $@.part > $(@D)/merge.log 2>&1
+	mv $@.part $@
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $@ --layers $(PLATFORM)/sg13g2.lyp --out $(@D)/layout.png
+
+cts: $(BUILD)/cts/cts.odb
+repair: $(BUILD)/repair/repair.odb
+global-route: $(BUILD)/grt/grouted.odb
+route: $(BUILD)/route/routed.odb
+eco: $(BUILD)/eco/eco.odb
+final: $(BUILD)/final/final.gds
+
+# The layout picture of the README, regenerated from the final GDS.
+layout-picture: $(BUILD)/final/final.gds
+	cp $(BUILD)/final/layout.png doc/layout.png
+
+# -----------------------------------------------------------------------------
+# Measurements of the final layout
+# -----------------------------------------------------------------------------
+
+CORNERS := slow fast
+
+clock-report: $(BUILD)/final/final.gds
+	for corner in $(CORNERS); do \
+	    DB=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/final.spef SDC=$(SDC_FUNC) CORNER=$$corner \
+	    REPORT=$(BUILD)/final/clocks_$$corner.txt $(LAYOUT) scripts/clock_report.tcl \
+	        > $(BUILD)/final/clocks_$$corner.log 2>&1 || { tail -n 25 $(BUILD)/final/clocks_$$corner.txt; exit 1; }; \
+	    tail -n 1 $(BUILD)/final/clocks_$$corner.txt; \
+	done
+
+top-metal-check: $(BUILD)/final/final.gds
+	$(PYTHON_EXE) scripts/check_top_metal.py --gds $(BUILD)/final/final.gds
+
+utilization: $(BUILD)/final/final.gds
+	python3 scripts/utilization.py --def $(BUILD)/final/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	    --lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+
+measurements: clock-report top-metal-check utilization
+
+# -----------------------------------------------------------------------------
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
 
@@ -161,10 +279,16 @@ bench:
 
 ci: model-test bench ci-flow eqcheck early
 
-# The whole chain to the routed block and its sign-off follows the layout
-# stages after global placement; until they exist this target stops here.
-signoff: ci
-	@echo "signoff: the flow ends at global placement; clock tree, routing and GDS are not built yet"
-	@exit 1
+# The whole chain from a clean build folder to the GDS, then every sign-off
+# check, one run at a time, and the project's own measurements.
+signoff:
+	rm -rf $(BUILD) $(SKY130)
+	$(MAKE) ci
+	$(MAKE) final layout-picture synth-sky130
+	status=0; \
+	for target in measurements scan-shift four-state; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/rsdec.toml --out build/signoff_full || status=1; \
+	signoff run signoff/rsdec_sky130.toml --out build/signoff_full_sky130 || status=1; \
+	exit $$status
 
 FORCE:

@@ -68,3 +68,52 @@ set asynchronous_inputs {core_rst_n ring_rst_n}
 set macro_orientations  {R0 MX}
 set utilization_tolerance  0.02
 set placed_utilization_max 0.62
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+set cts_cluster_size      8
+set cts_max_skew          0.15
+set cts_max_slew          0.25
+set macro_clock_root      sg13g2_buf_16
+set macro_clock_net       core_clk_macro
+set macro_advance_slow    0.8
+set macro_advance_fast    0.3
+
+# -----------------------------------------------------------------------------
+# Timing repair after the tree
+# -----------------------------------------------------------------------------
+
+set setup_margin          0.05
+set hold_margin           0.10
+set hold_buffer_percent   30
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# Capacity held back on each layer, most on the crowded lower layers.
+set route_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell          sg13g2_antennanp
+set antenna_ratio_margin  10
+
+# -----------------------------------------------------------------------------
+# Detailed routing and finish
+# -----------------------------------------------------------------------------
+
+set route_threads         8
+set route_end_iteration   64
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
+# Engineering change on the routed block
+# -----------------------------------------------------------------------------
+
+set eco_hold_margin       0.05
+set eco_setup_margin      0.0

@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# cts.tcl  Clock trees with advanced macro clocks
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(PLACED_DB)
+source flow/corners.tcl
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set_thread_count 8
+unset_case_analysis [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Macro clock branch
+# -----------------------------------------------------------------------------
+
+# The memories need more hold on their inputs than a register beside the pins
+# gives, so their clock pins leave the register tree and take a branch of
+# their own from the clock port, ahead of the root buffer. The registers' deeper
+# tree then clocks them later than the memories.
+set port_net   [[$block findBTerm core_clk] getNet]
+set root_cells [lmap iterm [$port_net getITerms] { $iterm getInst }]
+if {[llength $root_cells] != 1} { error "cts: core_clk drives [llength $root_cells] cells, not its root buffer alone" }
+set root_cell  [lindex $root_cells 0]
+set root_net   [[$root_cell findITerm X] getNet]
+
+set macro_net [odb::dbNet_create $block $macro_clock_net]
+$macro_net setSigType CLOCK
+set macro_pins 0
+foreach iterm [$root_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    $iterm disconnect
+    $iterm connect $macro_net
+    incr macro_pins
+}
+if {$macro_pins != 14} { error "cts: found $macro_pins memory clock pins on [$root_net getName], not 14" }
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
+
+# The leaf clusters hold at most 8 sinks, the kit's fanout limit.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# -----------------------------------------------------------------------------
+# Memory tree
+# -----------------------------------------------------------------------------
+
+set macro_root [odb::dbInst_create $block [$db findMaster $macro_clock_root] macro_clock_root]
+[$macro_root findITerm A] connect $port_net
+[$macro_root findITerm X] connect $macro_net
+[$macro_root findITerm VDD] connect [$block findNet VDD]
+[$macro_root findITerm VSS] connect [$block findNet VSS]
+lassign [$root_cell getLocation] root_x root_y
+$macro_root setLocation $root_x [expr {$root_y + [[$root_cell getMaster] getHeight]}]
+$macro_root setPlacementStatus PLACED
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew -clk_nets $macro_clock_net
+detailed_placement
+check_placement
+
+write_db $out_dir/cts.odb
+
+# -----------------------------------------------------------------------------
+# Latency
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner
+    report_clock_skew -corner $corner
+}

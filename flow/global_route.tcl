@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl  Global routing, repair on routes and antennas
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(REPAIR_DB)
+source flow/corners.tcl
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+set_thread_count 8
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Global routes
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+# Cells that repair adds or moves are routed again incrementally.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+check_placement
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "global route: $antennas antenna violations"
+
+estimate_parasitics -global_routing
+write_db  $out_dir/grouted.odb
+write_guides $out_dir/route.guide
+
+source flow/report_stage.tcl

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# route.tcl  Detailed routing
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(OUT_DIR)
+
+read_db $::env(GROUTED_DB)
+source flow/corners.tcl
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Routes
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+read_guides $::env(GUIDES)
+set_thread_count $route_threads
+detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+write_db  $out_dir/routed.odb
+write_def $out_dir/routed.def
+
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "route: $antennas antenna violations"
