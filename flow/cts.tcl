@@ -16,6 +16,34 @@ set_thread_count 8
 unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Each switching port meets a buffer first, so that the outside sees one
+# known cell and the port's wire is not shared with the logic.
+buffer_ports -inputs -outputs
+
+# The resets are left out by buffer_ports, so each gets its buffer at its pin.
+set dbu [$block getDbUnitsPerMicron]
+foreach port $asynchronous_inputs {
+    set bterm [$block findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
+    set box [$bterm getBBox]
+    set location [list [expr {[$box xMax] / double($dbu) + 5.0}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 -location $location \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Later repair must not put logic back onto a port's own wire.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk ring_clk}} continue
+    [$bterm getNet] setDoNotTouch 1
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Macro clock branch
 # -----------------------------------------------------------------------------
 

@@ -20,11 +20,15 @@ unset_case_analysis [get_ports scan_en]
 # Global routes
 # -----------------------------------------------------------------------------
 
+# The router writes a congestion report only where a route overflows, so the
+# reports of an earlier run are removed first.
+file delete {*}[glob -nocomplain $out_dir/congestion*.rpt]
+
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
@@ -52,6 +56,21 @@ repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
 check_placement
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "global route: $antennas antenna violations"
+
+# -----------------------------------------------------------------------------
+# Overflow
+# -----------------------------------------------------------------------------
+
+# The last incremental route reports the final routes. Any gcell edge over
+# its capacity stops the flow before detailed routing.
+set overflow 0
+if {[file exists $out_dir/congestion_timing.rpt]} {
+    set channel [open $out_dir/congestion_timing.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+puts "global route: $overflow gcell edges over capacity"
+if {$overflow} { error "global route: overflow on $overflow gcell edges" }
 
 estimate_parasitics -global_routing
 write_db  $out_dir/grouted.odb

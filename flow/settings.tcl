@@ -75,7 +75,7 @@ set placed_utilization_max 0.62
 
 set cts_cluster_size      8
 set cts_max_skew          0.15
-set cts_max_slew          0.25
+set cts_max_slew          0.22
 set macro_clock_root      sg13g2_buf_16
 set macro_clock_net       core_clk_macro
 set macro_advance_slow    0.8
@@ -96,10 +96,11 @@ set hold_buffer_percent   30
 # Capacity held back on each layer, most on the crowded lower layers.
 set route_adjustments {
     Metal2 0.65
-    Metal3 0.50
+    Metal3 0.45
     Metal4 0.15
     Metal5 0.15
 }
+set congestion_iterations   100
 set antenna_cell          sg13g2_antennanp
 set antenna_ratio_margin  10
 

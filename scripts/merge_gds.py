@@ -79,7 +79,9 @@ def main():
     if faults:
         sys.exit(f"merge_gds: {len(faults)} faults")
 
-    layout.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.out, save)
     print(f"merge_gds: {args.out} with {top.child_instances()} instances and {len(labels)} port labels")
 
 
