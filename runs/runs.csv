@@ -8,3 +8,7 @@ synth_sky130_1,synthesis,4,44163,3491544,0.06,0.00,,,,synth_ihp_1.rst
 floorplan_ihp_1,floorplan,4,52243,1582284,,,,,,floorplan_ihp_1.rst
 place_ihp_1,global placement,4,,,0.463,0.000,,0.097,,place_ihp_1.rst
 place_ihp_2,global placement,4,59085,1632017,1.034,0.000,,0.097,,place_ihp_1.rst
+cts_ihp_1,clock tree,2,56748,1022636,0.791,0.000,0.100,,,cts_ihp_1.rst
+route_ihp_1,detailed route,2,57294,1025923,0.810,0.000,0.074,0,0,route_ihp_1.rst
+route_ihp_2,detailed route,2,57419,1023383,0.738,0.000,0.085,3,0,route_ihp_1.rst
+route_ihp_3,detailed route,2,57422,1023806,0.552,0.000,0.078,0,0,route_ihp_1.rst
