@@ -94,8 +94,8 @@ foreach clock {core_clk ring_clk} {
 # A memory's advance is the earliest clock arrival among the registers that
 # feed its inputs, or read its outputs, less the arrival at its clock pin.
 set limit [dict get [list slow $macro_advance_slow fast $macro_advance_fast typ $macro_advance_fast] $corner]
-puts $channel [format "\n%-40s %8s %6s %9s %9s %6s %9s %9s %11s" \
-    pin clock_ns feed feed_min feed_mean read read_min read_mean advance_ns]
+puts $channel [format "\n%-40s %8s %6s %9s %9s %6s %9s %9s %11s %8s %8s" \
+    pin clock_ns feed feed_min feed_mean read read_min read_mean advance_ns hold_ns read_ns]
 set macros [get_cells -filter "ref_name == $node_master || ref_name == $sym_master" *]
 if {[llength $macros] != 10} { error "clock report: found [llength $macros] memories, not 10" }
 foreach macro $macros {
@@ -112,6 +112,12 @@ foreach macro $macros {
         set cell [get_full_name [get_property $end instance]]
         if {[dict exists $register_cells $cell]} { dict set reading $cell 1 }
     }
+    # Worst hold slack at the memory's inputs, and worst setup slack of its reads
+    set hold_slack [get_property [lindex [find_timing_paths -path_delay min \
+        -to [get_pins -of_objects $macro -filter "direction == input"]] 0] slack]
+    set read_paths [find_timing_paths -path_delay max -from [get_pins -of_objects $macro -filter "direction == output"]]
+    set read_slack [expr {[llength $read_paths] ? [format %.3f [get_property [lindex $read_paths 0] slack]] : "-"}]
+
     foreach clock_pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
         if {![llength [get_property $clock_pin clocks]]} continue
         set macro_time [arrival $clock_pin core_clk]
@@ -126,8 +132,8 @@ foreach macro $macros {
             set read_text [format "%6d %9.3f %9.3f" [llength $read_times] $read_low $read_mean]
             set advance [expr {min($advance, $read_low - $macro_time)}]
         }
-        puts $channel [format "%-40s %8.3f %6d %9.3f %9.3f %s %11.3f" [get_full_name $clock_pin] \
-            $macro_time [llength $feed_times] $feed_low $feed_mean $read_text $advance]
+        puts $channel [format "%-40s %8.3f %6d %9.3f %9.3f %s %11.3f %8.3f %8s" [get_full_name $clock_pin] \
+            $macro_time [llength $feed_times] $feed_low $feed_mean $read_text $advance $hold_slack $read_slack]
         if {$advance < $limit} {
             lappend faults [format "%s: advance %.3f ns under %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $limit $corner]
         }
