@@ -165,11 +165,11 @@ $(BUILD)/grt/grouted.odb: $(BUILD)/grt.sha
 	cat $(@D)/timing.txt
 
 $(BUILD)/route.sha: $(BUILD)/grt/grouted.odb FORCE
-	@$(HASH) $@ $(BUILD)/grt/grouted.odb $(BUILD)/grt/route.guide $(SDC_IHP) $(FLOW_ROUTE)
+	@$(HASH) $@ $(BUILD)/grt/grouted.odb $(SDC_IHP) $(FLOW_ROUTE)
 
 $(BUILD)/route/routed.odb: $(BUILD)/route.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) GROUTED_DB=$(BUILD)/grt/grouted.odb GUIDES=$(BUILD)/grt/route.guide SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) GROUTED_DB=$(BUILD)/grt/grouted.odb SDC=$(SDC_FUNC) \
 	    $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1
 	grep -h "^route:" $(@D)/route.log
 

@@ -74,6 +74,5 @@ if {$overflow} { error "global route: overflow on $overflow gcell edges" }
 
 estimate_parasitics -global_routing
 write_db  $out_dir/grouted.odb
-write_guides $out_dir/route.guide
 
 source flow/report_stage.tcl

@@ -19,7 +19,6 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
-read_guides $::env(GUIDES)
 set_thread_count $route_threads
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
