@@ -31,7 +31,7 @@ check_placement
 # router's patches.
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
-write_verilog $out_dir/final.v
+write_verilog -remove_cells $fill_cells $out_dir/final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
