@@ -84,18 +84,21 @@ hold path is a scan path at the fast corner (0.078 ns). Clock slew at the
 typical corner reads 140 ps against 150, port skew 74 ps and the core clock's
 insertion delay 2.15 ns at the slow corner.
 
-The memories' clock advance on the final layout, with extracted wires, is
-given in the following table.
+The memories' clock advance on the final layout of route_ihp_3, with
+extracted wires, is given in the following table with the worst hold slack at
+the memories' inputs and the worst setup slack of their reads, in ns.
 
-================ ============== ============== ============== ==============
-Memory           Advance slow   Advance fast   Clock slow     Clock fast
-================ ============== ============== ============== ==============
-Node, 6 macros   1.087-1.107    0.413-0.423    0.854-0.874    0.432-0.442
-Symbol, 4 macros 1.009-1.020    0.363-0.374    0.894-0.905    0.465-0.476
-================ ============== ============== ============== ==============
+================ ============ ============ ============ ============ ============
+Memory           Advance slow Advance fast Hold slow    Hold fast    Read slow
+================ ============ ============ ============ ============ ============
+Node, 6 macros   1.091-1.120  0.416-0.428  0.586-0.994  0.208-0.363  2.142-2.188
+Symbol, 4 macros 1.024-1.054  0.376-0.405  0.751-1.052  0.252-0.392  2.282-2.344
+================ ============ ============ ============ ============ ============
 
-The core clock reaches its 8,662 registers between 1.903 and 2.063 ns at the
-slow corner (mean 1.989) and between 0.831 and 0.904 ns at the fast corner.
+The core clock reaches its 8,662 registers between 1.914 and 2.077 ns at the
+slow corner (mean 2.001) and between 0.836 and 0.911 ns at the fast corner
+(mean 0.880). The memories' clock pins see 0.851 to 0.903 ns at the slow
+corner and 0.432 to 0.470 ns at the fast corner.
 
 The layout checks of sign-off (placement, grid, macros, antenna, routing) pass
 on route_ihp_3, with no router violation, a utilization of 54.3% and
