@@ -243,20 +243,25 @@ early: $(BUILD)/place/placed.def
 # Netlist simulation: scan shift, four-state and trace comparison
 # -----------------------------------------------------------------------------
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state trace-compare
 
-NETSIM         := build/netsim
-PDK_ROOT       ?= /opt/pdk
-IHP_CELL_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ROUTED_NETLIST := $(BUILD)/final/final.v
-SCAN_CHAINS    := $(BUILD)/place/scan_chains.txt
+NETSIM          := build/netsim
+PDK_ROOT        ?= /opt/pdk
+IHP_CELL_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ROUTED_NETLIST  := $(BUILD)/final/final.v
+SCAN_CHAINS     := $(BUILD)/place/scan_chains.txt
 
 # The routed netlist once it exists, the placed one until then
-IHP_NETLIST := $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(BUILD)/place/placed.v)
-IHP_LAYOUT  := $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(BUILD)/place/placed.def)
+IHP_NETLIST     := $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(BUILD)/place/placed.v)
+IHP_LAYOUT      := $(if $(wildcard $(ROUTED_NETLIST)),$(BUILD)/final/final.gds,$(BUILD)/place/placed.def)
 
 # Cell models without delays, written from the Liberty functions
 $(NETSIM)/ihp_cells.v: $(IHP_CELL_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(NETSIM)/sky130_cells.v: $(SKY130_CELL_LIB)
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
@@ -266,6 +271,11 @@ scan-shift: $(IHP_LAYOUT) $(NETSIM)/ihp_cells.v
 
 four-state: $(IHP_LAYOUT)
 	python3 scripts/four_state.py --netlist $(IHP_NETLIST) --out $(NETSIM)/four_state
+
+# Every bench run of the design description, with the trace clocks
+trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(NETSIM)/ihp_cells.v
+	python3 scripts/trace_compare.py --sky130 $(SKY130)/synth/synth.v --ihp $(IHP_NETLIST) \
+	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/trace
 
 # -----------------------------------------------------------------------------
 # Continuous integration
