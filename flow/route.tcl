@@ -25,5 +25,13 @@ detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteratio
 write_db  $out_dir/routed.odb
 write_def $out_dir/routed.def
 
+# -----------------------------------------------------------------------------
+# Router markers and antennas
+# -----------------------------------------------------------------------------
+
+set channel [open $out_dir/drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
-puts "route: $antennas antenna violations"
+puts "route: $markers router violations, $antennas antenna violations"
+if {$markers} { error "route: $markers router violations are left" }
