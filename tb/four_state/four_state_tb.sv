@@ -102,11 +102,11 @@ module four_state_tb;
 
     localparam int OUTPUTS = 17;
 
-    bit    judging      = 1'b0;
-    int    samples      = 0;
-    int    unknowns     = 0;
-    int    errors       = 0;
-    string output_name  [OUTPUTS];
+    bit    judging  = 1'b0;
+    int    samples  = 0;
+    int    unknowns = 0;
+    int    errors   = 0;
+    string output_name   [OUTPUTS];
     int    unknown_count [OUTPUTS];
     real   first_unknown [OUTPUTS];
     real   last_unknown  [OUTPUTS];
@@ -298,12 +298,12 @@ module four_state_tb;
     // Output stream
     // =========================================================================
 
-    int         output_bytes     = 0;
-    int         output_codewords = 0;
-    int         failed_codewords = 0;
-    int         exact_codewords  = 0;
-    int         byte_index       = 0;
-    int         differences      = 0;
+    int output_bytes     = 0;
+    int output_codewords = 0;
+    int failed_codewords = 0;
+    int exact_codewords  = 0;
+    int byte_index       = 0;
+    int differences      = 0;
 
     always @(posedge core_clk) begin
         if (out_valid === 1'b1 && out_ready === 1'b1) begin
