@@ -368,6 +368,9 @@ module rsdec_tb;
     int         output_starts      = 0;
     int         valid_gaps         = 0;
     int         measure_target     = 0;
+    real        last_start_time    = 0.0;
+    codeword_t  last_start_codeword;
+    int         output_starts_seen = 0;
 
     function automatic void drop_codeword();
         dropped_codewords++;
@@ -487,7 +490,7 @@ module rsdec_tb;
         return symbol;
     endfunction
 
-    // whole codeword of a record, optionally cut or with changed flags
+    // codewords and parts of codewords
     task automatic send_record(input int record, input int chan);
         int length;
         length = int'(records[record].length);
@@ -517,10 +520,15 @@ module rsdec_tb;
     bit         hold_valid   = 1'b0;
     logic [15:0] hold_payload;
 
+    // From a random start the reset synchronizer may already read low, so no reset edge reaches
+    // the flops until a clock edge. The first reset is judged from its second clock edge on.
     always @(negedge core_rst_n) begin
-        core_judging = 1'b1;
         reset_stream_model();
         reset_register_model();
+        if (!core_judging) begin
+            repeat (2) @(posedge core_clk);
+            core_judging = 1'b1;
+        end
     end
 
     always @(posedge core_clk) begin
@@ -581,11 +589,11 @@ module rsdec_tb;
         end
         if (core_judging && core_rst_n && (drive_queue.size() != 0 || expect_queue.size() != 0)
             && core_cycle - last_progress > 8000) begin
-            fail($sformatf("no transfer for 8000 cycles with %0d symbols to send and %0d codewords expected",
-                           drive_queue.size(), expect_queue.size()));
+            fail($sformatf("no transfer for 8000 cycles with %0d symbols to send and %0d codewords expected (in_valid %0d, in_ready %0d, out_valid %0d)",
+                           drive_queue.size(), expect_queue.size(), in_valid, in_ready, out_valid));
             last_progress = core_cycle;
         end
-        if (!core_rst_n) begin
+        if (!core_rst_n || (drive_queue.size() == 0 && expect_queue.size() == 0)) begin
             last_progress = core_cycle;
         end
 
@@ -615,6 +623,9 @@ module rsdec_tb;
                            expected, codeword.chan, first, last, codeword.fail));
         end
         if (first) begin
+            last_start_time = $realtime;
+            last_start_codeword = codeword;
+            output_starts_seen++;
             if (measuring) begin
                 if (first_output_cycle < 0) begin
                     first_output_cycle = core_cycle;
@@ -742,7 +753,10 @@ module rsdec_tb;
     int          responses_checked  = 0;
 
     always @(negedge ring_rst_n) begin
-        ring_judging = 1'b1;
+        if (!ring_judging) begin
+            repeat (2) @(posedge ring_clk);
+            ring_judging = 1'b1;
+        end
     end
 
     always @(posedge ring_clk) begin
@@ -1254,10 +1268,8 @@ module rsdec_tb;
         int errors[$];
         int lengths[$];
         int lengths_channel[int];
-        int record;
         int chan;
         int started;
-        int list[$];
         int order[$];
         foreach (set_records[SET_ERRORS][i]) errors.push_back(set_records[SET_ERRORS][i]);
 
@@ -1353,6 +1365,62 @@ module rsdec_tb;
             fail($sformatf("malformed frame of %0d bytes: status %02h address %02h, expected %02h %02h",
                            frame.size(), response.status, response.address, STATUS_MALFORMED, address));
         end
+    endtask
+
+    // Each clear is timed so that its frame ends at a swept offset from the count update at the
+    // end of a codeword, so that some clears reach the core in the same cycle as an increment.
+    task automatic clear_race_sweep(input int trials);
+        int        corrected_records[$];
+        int        failing_records[$];
+        int        kind;
+        int        seen;
+        int        index;
+        int        length;
+        real       update_time;
+        real       target;
+        bit        wanted;
+
+        foreach (set_records[SET_ERRORS][i]) begin
+            if (records[set_records[SET_ERRORS][i]].fail) begin
+                failing_records.push_back(set_records[SET_ERRORS][i]);
+            end else if (records[set_records[SET_ERRORS][i]].corrected != 0) begin
+                corrected_records.push_back(set_records[SET_ERRORS][i]);
+            end
+        end
+        if (failing_records.size() == 0 || corrected_records.size() == 0) begin
+            fail("errors set lacks failing or corrected codewords");
+            return;
+        end
+
+        set_channel(0, 1'b1, 204);
+        index = 0;
+        for (int trial = 0; trial < trials; trial++) begin
+            kind = trial % 2;
+            while (drive_queue.size() < 1200) begin
+                send_record(corrected_records[index % corrected_records.size()], 0);
+                send_record(failing_records[index % failing_records.size()], 0);
+                index++;
+            end
+
+            // next codeword that updates this counter
+            wanted = 1'b0;
+            while (!wanted) begin
+                seen = output_starts_seen;
+                wait (output_starts_seen > seen);
+                wanted = (kind == 0) ? (last_start_codeword.corrected != 0) : last_start_codeword.fail;
+            end
+            length = int'(last_start_codeword.length);
+            update_time = last_start_time + real'(length - 1) * core_period;
+            target = update_time + (real'((trial / 2) % 48) - 40.0) * core_period;
+            #(target - 6.0 * ring_period - $realtime);
+            @(posedge ring_clk);
+            #(0.1);
+            check_write(8'h10 + 8'(16 * kind), 16'hffff);
+            check_read(8'h10 + 8'(16 * kind));
+        end
+        wait_idle();
+        check_read(8'h10);
+        check_read(8'h20);
     endtask
 
     task automatic test_registers();
@@ -1482,6 +1550,9 @@ module rsdec_tb;
         end
         $display("registers: %0d responses checked, %0d frames forwarded, %0d discarded behind a response",
                  responses_checked, forwarded_frames, discarded_frames);
+
+        // clears meeting count updates
+        clear_race_sweep(96);
         check_all_registers();
     endtask
 
@@ -1523,6 +1594,10 @@ module rsdec_tb;
     endtask
 
     localparam int LEAD_CYCLES = 10;
+
+    int refused_accesses   = 0;
+    int completed_accesses = 0;
+    int erased_accesses    = 0;
 
     task automatic core_reset_during_access(input real offset, input real response_time);
         response_t   response;
@@ -1589,6 +1664,13 @@ module rsdec_tb;
         end
         config_length[7] = value[7:0];
         config_enable[7] = value[15];
+        if (response.status == 8'(STATUS_CORE_RESET)) begin
+            refused_accesses++;
+        end else if (value == written) begin
+            completed_accesses++;
+        end else begin
+            erased_accesses++;
+        end
     endtask
 
     task automatic test_core_reset();
@@ -1641,6 +1723,8 @@ module rsdec_tb;
             trials++;
         end
         $display("core reset: %0d accesses with a core reset at every offset of the handshake", trials);
+        $display("core reset: %0d answered 0x03, %0d written after the reset, %0d written and then reset",
+                 refused_accesses, completed_accesses, erased_accesses);
 
         // traffic after all of it
         for (int i = 0; i < 8; i++) begin
@@ -1659,6 +1743,9 @@ module rsdec_tb;
         #(ring_period * 0.5);
         pulse_ring_reset();
     endtask
+
+    int written_accesses  = 0;
+    int answered_accesses = 0;
 
     task automatic ring_reset_during_access(input real offset, input int trial);
         response_t   response;
@@ -1706,6 +1793,12 @@ module rsdec_tb;
         end
         config_length[15] = value[7:0];
         config_enable[15] = value[15];
+        if (value == written) begin
+            written_accesses++;
+        end
+        if (response.answered) begin
+            answered_accesses++;
+        end
 
         // no late replay of the cut access
         if (value == old_value) begin
@@ -1748,7 +1841,11 @@ module rsdec_tb;
             end
             config_length[15] = 8'hbb;
         end
-        $display("ring reset: a frame on the node's first sampled cycle was %s", response.answered ? "answered" : "ignored");
+        if (response.answered) begin
+            $display("ring reset: a frame on the node's first sampled cycle was answered");
+        end else begin
+            $display("ring reset: a frame on the node's first sampled cycle was ignored");
+        end
         wait_ring_cycles(2);
         check_read(8'h0f);
 
@@ -1802,6 +1899,7 @@ module rsdec_tb;
             trials++;
         end
         $display("ring reset: %0d writes with a ring reset at every offset of the transfer", trials);
+        $display("ring reset: %0d took effect, %0d were answered before the reset", written_accesses, answered_accesses);
 
         traffic_done = 1'b1;
         wait_idle();
@@ -2047,8 +2145,8 @@ module rsdec_tb;
         if (output_codewords == 0 || responses_checked == 0) begin
             fail($sformatf("run checked %0d codewords and %0d ring responses", output_codewords, responses_checked));
         end
-        $display("run: %0d codewords checked, %0d dropped, %0d ring responses, %0d frames forwarded, %0d errors",
-                 output_codewords, dropped_codewords, responses_checked, forwarded_frames, error_count);
+        $display("run: %0d codewords checked, %0d dropped, %0d ring responses, %0d frames forwarded, %0.1f us, %0d errors",
+                 output_codewords, dropped_codewords, responses_checked, forwarded_frames, $realtime / 1000.0, error_count);
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin

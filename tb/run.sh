@@ -38,7 +38,7 @@ elapsed() {
 mkdir -p "$out"
 start=$(date +%s.%N)
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL --timescale 1ns/1ps -j 8 --top-module rsdec_tb -Mdir "$out" -o rsdec_tb \
+        -DFUNCTIONAL --timescale 1ns/1ps -j 4 --top-module rsdec_tb -Mdir "$out" -o rsdec_tb \
         $rtl_files \
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
