@@ -228,6 +228,46 @@ unchanged. The corrected-symbol count of a codeword is the number of output
 bytes that differ from the hard symbol, which is 0 for a failed or disabled
 codeword and at most 12 otherwise.
 
+2.7 Correction capability
+-------------------------
+
+A test vector that differs from the transmitted codeword in at most 8
+positions, at positions of U or of R, is decoded to that codeword. The model
+agrees with bounded-distance decoding of every test vector in its random
+campaign and in the review cases, so which words are corrected depends only on
+which test vectors are loaded.
+
+A test vector with k second choices ranks after the hard-decision vector and
+after every vector that takes a subset of its second choices, so it is at best
+the (2^k)-th in rank. The evaluators take the first ``N_EVAL`` vectors that
+pass the degree test, so a vector beyond that place in rank is loaded only
+when enough of the vectors ranked before it fail the degree test. With
+``N_EVAL`` = 2 the block corrects the words given in the following table. The
+outcomes rest on the model tests and on the errors set at ``N_EVAL`` = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Errors in the hard symbols
+     - Outcome at ``N_EVAL`` = 2
+   * - 0 to 8, at any positions of U and R
+     - corrected by the hard-decision vector
+   * - 9, one of them at a tree position whose second choice is right
+     - corrected when the vector with that second choice is among the first
+       two degree-test passers, as in every such word of the errors set
+   * - 10, two of them at tree positions whose second choices are right
+     - corrected only when at least two of the three vectors ranked before it
+       fail the degree test. Every such word of the errors set fails, and the
+       model tests show a word that needs ``N_EVAL`` of 4.
+   * - 11 or 12, three or four of them at tree positions whose second
+       choices are right
+     - The vector ranks 8th or 16th. In every such word of the model tests
+       and the errors set it is not loaded at ``N_EVAL`` of 6 or less, and the
+       codeword fails.
+   * - more than 8 even with every right second choice taken
+     - the codeword fails
+
 3 Pipeline
 ==========
 
@@ -237,52 +277,68 @@ codeword and at most 12 otherwise.
 The decoder is a four-stage codeword pipeline. Four codewords are in flight,
 one in each stage, each with its own symbol buffer. Each stage works on one
 codeword at a time and hands its result to the next through a double buffer.
-The stages and their busy time per codeword are given in the following table.
+The stages and their busy time per codeword are given in the following table,
+with the bound of this specification and the figure measured at n = 204.
 
-===== ========================================= =============================================== ===================
-Stage Units                                     Work per codeword                               Busy cycles
-===== ========================================= =============================================== ===================
-1     ``rsdec_input``                           writes n symbols to the buffer, keeps the       n
-                                                list, accumulates the syndromes
-2     ``rsdec_reenc``, ``rsdec_interp``         Lambda, Omega, transformed points, 12 common    at most 190
+===== ========================================= =============================================== =============== ===================================
+Stage Units                                     Work per codeword                               Bound           Measured
+===== ========================================= =============================================== =============== ===================================
+1     ``rsdec_input``                           writes n symbols to the buffer, keeps the       n               one symbol per cycle (top-level
+                                                list, accumulates the syndromes                                 bench, run test=workload)
+2     ``rsdec_reenc``, ``rsdec_interp``         Lambda, Omega, transformed points, 12 common    190             166 at most (engine unit bench)
                                                 points, 30 tree nodes
-3     ``rsdec_search``, N_EVAL x ``rsdec_eval`` degree test, loads, scan of every position,     n, loads overlapped
-                                                choice of the candidate
-4     ``rsdec_output``                          buffer reads, corrections, output stream,       n
-                                                counter update
-===== ========================================= =============================================== ===================
+3     ``rsdec_search``, N_EVAL x ``rsdec_eval`` degree test, loads, scan of every position,     n, loads        result 67 cycles after the last
+                                                choice of the candidate, error values           overlapped      position (root search unit bench)
+4     ``rsdec_output``                          buffer reads, corrections, output stream,       n               one byte per cycle (top-level
+                                                counter update                                                  bench, run test=workload)
+===== ========================================= =============================================== =============== ===================================
 
 Every stage hands over without an idle cycle, so that a sustained stream of
-codewords with n of 190 or more never stalls the input. GF(2^8) arithmetic is in ``gf_mul``,
-``gf_inv`` and ``gf_square``. The register ring node (``rsdec_ring``, ring
-domain) and the register file (``rsdec_regs``, core domain) sit beside the
-pipeline.
+codewords of n = 204 never stalls the input. GF(2^8) arithmetic is in
+``gf_mul``, ``gf_inv`` and ``gf_square``. The register ring node
+(``rsdec_ring``, ring domain) and the register file (``rsdec_regs``, core
+domain) sit beside the pipeline.
 
 3.2 Stage 2
 -----------
 
-The re-encoder computes Lambda and Omega, then one transformed point every two
-cycles. It starts the interpolation as soon as the first common point is
-ready. The 12 common points run in a register loop and do not use the node
-memory. The root is then written to the node memory, and each of the 30 tree
-nodes is a separate pass that reads its parent and writes the child.
+The re-encoder takes the codeword descriptor and builds Lambda and Omega in
+16 cycles, one list entry per cycle. It then evaluates y_hard and P at the 16
+locators by Horner's rule in 15 cycles. All points and the codeword
+information for root search are final 33 cycles after the descriptor is
+taken, and the points are then offered at up to one per cycle. The
+re-encoder's 30 multipliers are shared between the two steps.
 
-The stage time is set mainly by the tree. A level cannot start before its
-parents are written, and the passes share the node memory's single port. Each
-pass takes one read and one write cycle of the port, so passes can start every
-2 cycles at most. When the evaluation products of cycle 2 and the update
-products of cycle 4 share their multipliers, passes start at least 3 cycles
-apart, so that cycle 2 of one pass never meets cycle 4 of the one before. The
-two choices are given in the following table. Either keeps stage 2 at or
-under 190 cycles, the bound on which the throughput rests. The choice is made
-with N_EVAL at the first synthesis (section 9).
+The 12 common points run in a register loop and do not use the node memory.
+The twelfth common pass writes the root to the node memory, so it waits until
+the bank of its codeword is free. Each of the 30 tree nodes is then a separate
+pass that reads its parent and writes the child.
 
-================================ ==================== ============= ===========
-Engine multipliers               Pass spacing         Engine cells  Stage 2
-================================ ==================== ============= ===========
-Shared by evaluation and update  3 cycles or more     about 12,000  about 170
-Separate                         2 cycles             about 16,000  about 140
-================================ ==================== ============= ===========
+The stage time is set mainly by the passes. A level cannot start before its
+parents are written, and the passes share the node memory's single port. The
+evaluation products of cycle 2 and the update products of cycle 4 share their
+multipliers, so passes start at least 3 cycles apart and cycle 2 of one pass
+never meets cycle 4 of the one before. An assertion in the engine checks
+this. The engine therefore takes at most one common point every 3 cycles.
+Separate multipliers, with passes every 2 cycles, were the alternative. Shared
+multipliers were built, because they need fewer cells and stage 2 still stays
+within its bound of 190 cycles, on which the throughput rests. The separate
+variant was not synthesized. The figures are given in the following table.
+
+========================== ===================== ==============================================
+Item                       Planned               As built
+========================== ===================== ==============================================
+Engine multipliers         shared                shared, 81 in all (section 9)
+Pass spacing               3 cycles or more      3 cycles or more
+Engine cells               about 12,000          20,959 (synth_ihp_1, ``N_EVAL`` = 4)
+Stage 2                    about 170 cycles      166 cycles at most, from the descriptor taken
+                                                 to the last leaf write (engine unit bench,
+                                                 249 codewords)
+Leaf writes back to back   not given             last leaf writes 131 cycles apart at most and
+                                                 129.0 on average (engine unit bench)
+========================== ===================== ==============================================
+
+The engine holds more cells than planned. Section 9 gives the reason.
 
 3.3 Node update
 ---------------
@@ -310,7 +366,9 @@ The bound cannot be met by adding pipeline stages, because each common point
 and each tree level depends on the one before. The point preparation stage
 supplies x_i^k and y_i x_i^k for k = 0 to 11, so each discrepancy is one sum
 of 24 products with no multiply after the reduction. The RTL asserts the bound
-on the node memory interface with this count.
+on the node memory interface with this count, in every bench that simulates
+the engine. The engine unit bench measured a worst count of exactly 6 over 249
+codewords.
 
 3.4 Symbol buffers and handover
 -------------------------------
@@ -319,32 +377,45 @@ Buffers are taken in strict rotation 0, 1, 2, 3 by complete codewords, and a
 dropped codeword reuses its buffer. The address of a symbol is its arrival
 index, 0 for the first symbol and n-1 for the last. A buffer is held from its
 codeword's first write to its last read, which at full rate is more than four
-codeword times (about 830 cycles at n = 204). Stage 1 therefore writes
-codeword k+4 through port A into the buffer that stage 4 is still reading for
-codeword k through port B, always behind stage 4's read address.
+codeword times (about 880 cycles at n = 204, the latency of section 3.5 and
+the codeword's own length). Stage 1 therefore writes codeword k+4 through
+port A into the buffer that stage 4 is still reading for codeword k through
+port B, always behind stage 4's read address.
 
 Stage 4 publishes, for each buffer, how many symbols of its current codeword
-it has read (256 when the buffer is released). Stage 1 writes address a of
-buffer b only when a is below that count, and ``in_ready`` falls otherwise.
-A write never meets a read of the same address in one cycle.
+it has read (256 when the buffer is released). A buffer that holds a complete
+codeword stays closed to writes until stage 4 begins to read it. Stage 1 then
+writes address a of buffer b only when a is below the read count, and
+``in_ready`` falls otherwise. A write never meets a read of the same address
+in one cycle, and an assertion in the input stage checks that no unread
+symbol is overwritten.
 
 The engine writes one bank of the node memory while root search loads from
 the other. After the last leaf write of a codeword it marks the bank full and
 presents the codeword's search descriptor. Root search releases the bank once
 it has loaded its candidates, and the engine does not write that bank again
-before the release.
+before the release. The engine owns the node memory port from the root write
+of a codeword to its last leaf write, and root search reads only outside that
+window. Section 5.1 gives the timing of these reads.
 
 3.5 Throughput
 --------------
 
-A stream of one channel length n is decoded at one codeword per max(n, T2)
-cycles, where T2 is the stage 2 time and at most 190 cycles. Stages 1, 3 and 4
-each take n cycles, and stage 2 takes T2 whatever the length, because the
-re-encoding works on the 16 positions of U alone. At n = 204 this is one
-codeword every 204 cycles, 137 million symbols per second or about 1.1 Gb/s.
-Below n = 190 the codeword rate is set by stage 2, and the symbol rate falls in
-proportion to n. The rates at each length are given in the Lastovo-RSD
-Interface, section 4.
+Stages 1, 3 and 4 each take n cycles, and stage 2 takes the same time
+whatever the length, because the re-encoding works on the 16 positions of U
+alone. A stream of one channel length n is therefore bounded to one codeword
+per max(n, 190) cycles. At n = 204 this is one codeword every 204 cycles, 137
+million symbols per second or about 1.1 Gb/s.
+
+The top-level bench, run test=workload, measured 204.000 cycles per codeword
+both at the input and at the output over 80 codewords of n = 204 sent back to
+back with ``out_ready`` high. The first ``out_start`` followed the first
+``in_start`` by 676 cycles in the same run. The root search presents each
+result 67 cycles after its scan's last position whenever the output stage has
+taken the result before it, so at full rate the output does not drift against
+the input. Codewords shorter than 204 symbols are decoded
+correctly in the top-level bench, but their rate has not been measured. The
+Lastovo-RSD Interface, section 4, gives the rates that the bound implies.
 
 The sky130 reference has the same cycle counts at 85 MHz, which gives
 0.68 Gb/s at n = 204.
@@ -376,18 +447,21 @@ in the core domain except the ring handshake.
      - level, every cycle
      - per buffer, symbols of the current codeword read so far (0 to 256)
    * - Point stream, re-encoder to engine
-     - valid/ready
+     - valid/ready, up to one point per cycle from 33 cycles after the
+       descriptor is taken
      - x, y_hard, y_second, tree flag, last flag, the 12 common points
        (entries 4 to 15) first, then the 4 tree points (entries 0 to 3)
    * - Codeword information, re-encoder to engine
-     - stable from the first point to the transfer of the last
+     - final with the first point, stable until the transfer of the last
      - channel, length, enable, buffer, tree positions, reliabilities and
        y_second, positions of U with y_hard, Lambda_x coefficients 0 to 15
    * - Node memory port, engine
      - single port, one-cycle read
      - enable, write, address (bit 5 bank, bits 4:0 node), 384-bit data
    * - Node reads, root search to engine
-     - request and same-cycle grant, the engine wins
+     - request held until a registered grant, at most one read every two
+       cycles, only outside the engine's window from root write to last leaf
+       write
      - address, read data from the capture registers in the cycle after the
        grant
    * - Bank handover, engine and root search
@@ -395,14 +469,16 @@ in the core domain except the ring handshake.
      - search descriptor of the selected bank, which is the codeword
        information and one bit per leaf that is set when the leaf chose Q1
    * - Result descriptor, root search to output stage
-     - valid/ready
+     - valid/ready, valid 67 cycles after the scan's last position unless the
+       previous result is still held
      - channel, length, enable, buffer, fail, t, tree positions, root count
        (0 to 8), 8 root positions and 8 error values
    * - Symbol buffer reads, output stage from port B
      - one-cycle read
      - buffer select, address, {second, hard}
    * - Count update, output stage to register file
-     - one-cycle pulse at the last byte of a codeword
+     - one-cycle pulse in the cycle after the transfer of a codeword's last
+       byte
      - channel, corrected count (0 to 12), failed flag
    * - Channel settings, register file to input stage
      - level
@@ -427,12 +503,20 @@ the engine works on the bits of one macro. Address bit 5 selects the bank,
 which is the codeword's parity, and bits 4 to 0 the node (0 for the root, 1 to
 30 for the tree, leaves at 15 to 30).
 
-Both the engine and the root search use the single port. A fixed-priority
-arbiter gives the engine the port, and root search loads wait. At full rate
-the loads fall between the last leaf write of one codeword and the first tree
-access of the next, a window of about 100 cycles in which the engine does not
-use the port. Root search reads at most 16 leaves per codeword, in rank order,
-and stops when N_EVAL candidates have passed the degree test.
+Both the engine and root search use the single port. The engine owns the
+port from the root write of a codeword to its last leaf write, because the
+capture registers hold the parent of each tree pass until its update. Outside
+that window the engine does not use the port, and a search read request is
+taken in any cycle except one in which the grant is high, since the request
+then still shows the address just read. The grant is registered. It rises in
+the cycle after the node memory has taken the request, and the read data stand
+in the capture registers in the cycle after the grant, so root search reads at
+most once every two cycles. At full rate its reads fall between the last leaf
+write of one codeword and the root write of the next. Root search reads at
+most 16 leaves per codeword, in rank order, and stops when ``N_EVAL``
+candidates have passed the degree test. The engine unit bench reads every
+node of each full bank this way, beside the engine's passes on the other bank,
+and checks each word and the search descriptor.
 
 5.2 Symbol buffers
 ------------------
@@ -486,7 +570,9 @@ Scan shift mode     shift        ``scan_en`` = 1 and ``test_mode`` = 1 by
                                  case analysis
 =================== ============ ========================================== =================
 
-Each clock port drives a root buffer (``rsdec_clock_buf``). The sky130
+Each clock port drives a root buffer (``rsdec_clock_buf``). The core clock
+port also drives the buffer of the memory clock branch, which the clock tree
+stage adds (section 8.5). The sky130
 reference runs core_clk at 11.76 ns (85 MHz) with the same ring clock.
 
 6.2 Resets
@@ -506,9 +592,10 @@ four-phase request and acknowledge handshake. Each side synchronizes the
 other's level through a 2-flop ``rsdec_sync``. The held command, address and
 write data on the ring side, and the read data and status on the core side,
 have no reset and are loaded only while the handshake is idle. A reset on one
-side therefore never changes data that the other side is sampling. After its
-own reset the ring node waits for the synchronized acknowledge to be low before
-it raises a request.
+side therefore never changes data that the other side is sampling. Both
+synchronizers on the ring side reset to the busy state, so that after its own
+reset the ring node raises no request before it has seen the core out of
+reset and the acknowledge low.
 
 The core reset synchronizer's output reaches the ring domain through another
 ``rsdec_sync``. While it is set, the node answers a request at once with the
@@ -525,13 +612,20 @@ Scan is full, with 8 chains stitched by location after the first global
 placement. Chains 0 to 6 hold the core_clk flops and chain 7 the ring_clk
 flops, so no chain crosses a domain and no lockup latch is needed. No chain
 ends on a synchronizer's first stage. The scan ports are declared in the RTL,
-and the outputs are tied low until stitching. About 7,500 scan flops give
-chains of about 1,040 flops on the core clock, shifted at 20 MHz.
+and the outputs are tied low until stitching. The estimate was about 7,500
+scan flops. At ``N_EVAL`` = 2 the block has 8,761 flops, in six core chains of
+1,238 flops, a seventh of 1,234 and a ring chain of 99, as the scan shift
+check traced them in the routed netlist. The longest chain shifts in 62 us at
+20 MHz.
 
-Wide register groups with a common load enable are clocked through
-``rsdec_clock_gate``: the descriptor registers, the evaluator shadow sets and
-the search descriptors. Every clock gate is a latch-based gate whose test
-enable is driven by ``scan_en``.
+Register groups with a common load enable are clocked through
+``rsdec_clock_gate``. These are the input stage's list entries, syndromes and
+descriptor, the re-encoder's descriptor copy and working registers, the
+engine's capture, point and write data registers of each slice and its two
+bank descriptors, the evaluators' working and shadow sets, the root search
+descriptor, locator, rank and result registers, the output stage's result
+register and each counter of the register file. Every clock gate is a
+latch-based gate whose test enable is driven by ``scan_en``.
 
 8 Floorplan
 ===========
@@ -541,83 +635,153 @@ enable is driven by ``scan_en``.
 
 The outline is 4:1, with the long edges running east and west, between the
 deinterleaver to the north and the transport-stream demultiplexer to the
-south. Its size follows from the cell and macro area at a starting utilization
-of 52%, as given in the following table. The first synthesis replaces the cell
-estimate, and the outline is fixed at RTL freeze.
+south. The floorplan script derives it from the synthesized netlist. The cell
+area, the area that the scan flops add when they replace the plain flops, and
+the macro area give the core area at the starting utilization of 52%. The core
+height is then rounded up to whole rows of 3.78 um and the width to whole
+sites of 0.48 um. The outline of the routed block of run route_ihp_3 is derived
+in the following table, beside the estimate.
 
-=================================== ============== ===================================================
-Item                                Value          Derivation
-=================================== ============== ===================================================
-Scan flops                          0.48 mm2       7,500 x 63.5 um2 (sg13g2_sdfrbpq_1)
-Other cells                         0.26 mm2       23,500 at about 11 um2
-Node macros                         0.30 mm2       6 x 784.48 x 64.36 um
-Symbol macros                       0.23 mm2       4 x 419.95 x 136.97 um
-Core area                           2.44 mm2       (0.74 + 0.53) / 0.52
-Core                                3,130 x 783 um 4:1 from 2.44 mm2, rounded up to the placement grid
-=================================== ============== ===================================================
+=================================== ==================== ==================== =======================================
+Item                                Estimate             route_ihp_3          Derivation
+=================================== ==================== ==================== =======================================
+Cells of the netlist                0.74 mm2 with scan   0.831 mm2            synthesis at ``N_EVAL`` = 2
+Added by the scan flops             (above)              0.127 mm2            8,761 flops
+Node macros                         0.30 mm2             0.302 mm2            6 x 784.48 x 64.36 um
+Symbol macros                       0.23 mm2             0.230 mm2            4 x 419.95 x 136.97 um
+Core area                           2.44 mm2             2.868 mm2            sum / 0.52, rounded
+Core                                3,130 x 783 um       3,386.88 x 846.72 um 224 rows, 7,056 sites
+Die                                 not given            3,406.88 x 866.72 um 10 um margin, 2.953 mm2
+Utilization, routed                 not given            54.3%                cells and macros over the core
+=================================== ==================== ==================== =======================================
+
+The core is 8% longer and 8% taller than the estimate, because the cells
+exceed it (section 9). The first floorplan, of run floorplan_ihp_1 at
+``N_EVAL`` = 4, was 3,492.96 x 873.18 um. The outline is not yet frozen. The
+floorplan script derives it from each synthesized netlist until RTL freeze,
+when it is fixed.
 
 8.2 Macro placement
 -------------------
 
-The six node macros are 784 x 64 um strips with every pin on one long edge,
-and they block Metal1 to Metal4. They stand in two rows along the north and
-south core edges, three to a row from the west edge, which takes 2,353 um of
-the length. The north row is unrotated and the south row is mirrored (R0 and
-MX), so that all pins face the central band. The band between the rows is
-783 - 2 x 64.36 = 654 um high.
+The six node macros are 784.48 x 64.36 um strips with every pin on one long
+edge, and they block Metal1 to Metal4. They stand in two rows along the north
+and south core edges, three to a row from the west edge, 10.40 um apart. The
+north row is unrotated and the south row is mirrored (R0 and MX), so that all
+pins face the central band. The rows take 2,373.76 um of the core length, and
+the band between them is 846.72 - 2 x 64.36 = 718.0 um high. The macro
+positions of the final layout of route_ihp_3 are given in the following
+table, as lower left corners in the layout's coordinates, in which the core
+spans x = 10.08 to 3,396.96 um and y = 11.34 to 858.06 um.
 
-The engine is laid out as six slices, each under the pins of its own macro,
-holding the capture, evaluation and update registers of that macro's 64 bits.
-The reduction spine, the discrepancy fan-out, the point preparation stage and
-the interpolation control run along the middle of the band. Cycle 3 of the
-node update carries the reduction along the 2.35 mm band, and is estimated at
-about 5.2 ns of the 7.08 ns left after uncertainty. The re-encoder and the
-root search evaluators sit in the band's east part, where the leaf data and
-the transformed points meet. Over the strips only Metal5 is free for
+=========================== ============ ============ ============ ===========
+Macro                       x um         y um         Orientation  Pin edge
+=========================== ============ ============ ============ ===========
+Node macro 0                10.10        793.70       R0           south
+Node macro 1                804.98       793.70       R0           south
+Node macro 2                1,599.38     793.70       R0           south
+Node macro 3                10.10        11.34        MX           north
+Node macro 4                804.98       11.34        MX           north
+Node macro 5                1,599.38     11.34        MX           north
+Symbol buffer 0             2,972.32     631.67       R0           south
+Symbol buffer 1             2,972.32     454.70       R0           south
+Symbol buffer 2             2,972.32     277.73       MX           north
+Symbol buffer 3             2,972.32     100.76       MX           north
+=========================== ============ ============ ============ ===========
+
+The four symbol macros (419.95 x 136.97 um) form a column at the east end,
+4.69 um from the core edge and centred in the core height. Its macros are
+40 um apart, so that every pin edge faces a 40 um channel that opens west
+toward the corridor, and the middle channel serves two macros. The column is
+4 x 136.97 + 3 x 40 = 667.88 um high. Rows are cut 5 um beside and 10 um in
+front of every macro. Macro orientation is R0 or MX only.
+
+The engine is laid out as six slices, each in front of the pins of its own
+macro. The 64 capture registers of each slice are held in a region of the
+macro's length and 40 um deep, which begins 10 um in front of its pin edge,
+so that every read data bit is captured within 50 um of the pin edge. The
+rest of the design is placed freely. Over the strips only Metal5 is free for
 signals, and no signal route needs to cross them.
 
-The remaining 777 um at the east end hold a corridor and the symbol column.
-The four symbol macros (420 x 137 um) form a column at the east edge. From
-north to south they are a macro in R0, a channel, a macro in R0, a channel, a
-macro in MX, a channel and a macro in MX, so that every pin edge faces a
-channel of 40 um that opens west toward the corridor. The middle channel
-serves two macros. The column is 4 x 137 + 3 x 40 = 668 um high, which leaves
-about 115 um of the core height.
+The corridor between the node rows and the symbol column is 588.46 um wide,
+against the 357 um of the estimate. The mean cell position of each unit in
+the final layout of route_ihp_3 is given in the following table.
 
-The corridor between the node rows and the symbol column is about 357 um wide.
-It holds the input stage under the input pins on the north edge and the output
-stage over the output pins on the south edge. The register file sits beside
-the corridor, and the ring node next to it, so that the crossing wires stay
-well inside one core period. Macro orientation is R0 or MX only.
+================================== ========== ========== =========================================
+Unit                               Mean x um  Mean y um  Where
+================================== ========== ========== =========================================
+Engine slices 0 to 2               364-1,152  632-667    in front of the north node row
+Engine slices 3 to 5               404-1,292  195-197    in front of the south node row
+Engine, rest                       844        412        west half of the band
+Root search                        1,497      432        middle of the band
+Register file                      1,656      257        middle of the band
+Ring node                          1,635      403        middle of the band
+Re-encoder                         2,319      583        east end of the band and the corridor
+Output stage                       2,217      321        east end of the band and the corridor
+Input stage                        2,630      474        corridor, under the input pins
+================================== ========== ========== =========================================
+
+The crossing paths between the ring node and the register file kept at least
+2.2 ns of their 7.30 ns bound in place_ihp_1.
 
 8.3 Pins
 --------
 
-The pins are placed on the edges given in the following table.
+The pins are placed on the edges given in the following table. The north and
+south pins lie on Metal2 within the corridor, and the west and east pins on
+Metal3 between the node rows. The scan ports stand in chain order, chain 0
+southmost, each in the band of its chain.
 
-========= =========================================================== =====
-Edge      Ports                                                       Pins
-========= =========================================================== =====
-North     input stream, over the corridor                             30
-South     output stream, under the corridor                           17
-West      clocks, resets, ring input, ``scan_en``, ``test_mode``,     23
+========= =========================================================== ===== =========================
+Edge      Ports                                                       Pins  Span in route_ihp_3
+========= =========================================================== ===== =========================
+North     input stream                                                30    x 2,394 to 2,705 um
+South     output stream                                               17    x 2,394 to 2,476 um
+West      clocks, resets, ring input, ``scan_en``, ``test_mode``,     23    y 129 to 740 um
           ``scan_in``
-East      ring output, ``scan_out``                                   17
-========= =========================================================== =====
+East      ring output, ``scan_out``                                   17    y 129 to 740 um
+========= =========================================================== ===== =========================
 
-8.4 Power grid
---------------
+Every switching port meets a buffer first, and the port's own wire is kept
+from later repair, so that the outside sees one known cell. The east pins face
+the symbol column through the 4.69 um strip at its side, and route_ihp_3
+routed them without a violation.
 
-Signals use Metal1 to Metal5. The block grid has Metal1 rails, Metal5 straps
-running east and west, and TopMetal1 straps running north and south, which are
-the block's supply pins. Metal5 straps cross every macro to reach its Metal4
-supply pins. TopMetal2 belongs to the chip and holds no shape of this block, so
-the TopMetal2 spacing rule of the kit (TM2.bR) has nothing to measure here. The
-static IR drop is at most 2% on each rail, and this is the block's share of
-the chip's budget.
+8.4 Power grid and routing layers
+---------------------------------
 
-8.5 Memory timing
------------------
+Signals are routed on Metal2 to Metal5, and Metal1 carries the cell rails. The
+block grid is given in the following table. The TopMetal1 straps are the
+block's supply pins. TopMetal2 belongs to the chip and holds no shape of this
+block, which the check of the final GDS in route_ihp_3 confirms, so the
+TopMetal2 spacing rule of the kit (TM2.bR) has nothing to measure here.
+
+================ ============ ============ ============ ==========================================
+Layer            Direction    Width um     Pitch um     Placement
+================ ============ ============ ============ ==========================================
+Metal1           east-west    0.44         3.78         rails along every row
+Metal5           east-west    2.0          52.92        midway between two rails, every 14 rows
+TopMetal1        north-south  2.2          100.8        offset 25.2 um from the core edge
+Metal5 on macros east-west    2.0          12.0         across every macro to its Metal4 supply
+                                                        pins, joined to TopMetal1
+================ ============ ============ ============ ==========================================
+
+Each core Metal5 strap lies midway between two rails. A strap over a rail
+blocks the stacked vias from the rails of the other net to TopMetal1, and the
+grid generator then leaves those rails unjoined (floorplan_ihp_1).
+
+The static IR drop is at most 2% on each rail, and this is the block's share
+of the chip's budget. Sign-off's static IR check on the routed block measured
+a worst drop of 1.05 mV (0.09%) on VDD and 0.85 mV on VSS. That sign-off run
+is not yet recorded with the runs.
+
+The global router holds back part of each layer's capacity, 65% on Metal2,
+45% on Metal3 and 15% on Metal4 and Metal5, and the flow stops on any
+overflow that the last global route leaves. route_ihp_3 routed with no
+overflow and no router violation, in 3.50 m of signal wire.
+
+8.5 Memory timing and clock trees
+---------------------------------
 
 Read timing sets the placement around the macros. The IHP macros give read
 data 5.1 to 5.4 ns after the clock at the slow corner. The margin left for the
@@ -634,8 +798,10 @@ Margin for the wire                         about 1.2
 =========================================== ==========
 
 The macro drives its pin without a buffer, so the margin allows only a short
-wire. Every read data bit is therefore captured by a register within about
-100 um of its pin, in the rows under the macro.
+wire. Every read data bit is therefore captured in the region in front of its
+macro (section 8.2). In place_ihp_1, without these regions, the placer drew
+the capture registers toward the logic that reads them, and the worst read
+path kept 0.46 ns. With them, place_ihp_2 kept 1.03 ns.
 
 The write data, mask and address pins need more hold than a register beside
 them gives. The macro clocks are therefore advanced against the registers that
@@ -650,11 +816,34 @@ Launch from a register beside the pins      -0.30      -0.15
 Clock advance needed, at least              0.80       0.30
 =========================================== ========== ==========
 
-The advance adds to the read margin. It is bounded above by the hold of the read
-data at the capture registers, where the fastest read (about 1.8 ns at the
-fast corner) allows about 1.5 ns. The write side has several nanoseconds of
-setup to spare. The clock tree is built to this window, and the run records
-report each macro's advance at both corners.
+The advance adds to the read margin. It is bounded above by the hold of the
+read data at the capture registers, where the fastest read (about 1.8 ns at
+the fast corner) allows about 1.5 ns. The write side has several nanoseconds
+of setup to spare.
+
+The advance is built into the clock tree. The 14 memory clock pins are taken
+off the register tree onto a net of their own, which a sg13g2_buf_16 drives
+from the clock port, ahead of the root buffer. The register trees are built
+with clusters of at most 8 sinks, a skew bound of 0.15 ns and a slew bound of
+0.22 ns, and the memory net then gets a small tree of its own. The registers'
+deeper tree clocks them later than the memories (cts_ihp_1). The figures of
+the final layout of route_ihp_3, on extracted wires, are given in the
+following table.
+
+======================================== ================ ================
+Item                                     Slow             Fast
+======================================== ================ ================
+Clock arrival at the core registers      1.914-2.077 ns   0.836-0.911 ns
+Clock arrival at the memory clock pins   0.851-0.903 ns   0.432-0.470 ns
+Advance of the node macros               1.091-1.120 ns   0.416-0.428 ns
+Advance of the symbol macros             1.024-1.054 ns   0.376-0.405 ns
+Hold slack at the node macro inputs      0.586-0.994 ns   0.208-0.363 ns
+Hold slack at the symbol macro inputs    0.751-1.052 ns   0.252-0.392 ns
+Setup slack of the node macro reads      2.142-2.188 ns   not reported
+Setup slack of the symbol macro reads    2.282-2.344 ns   not reported
+======================================== ================ ================
+
+Every macro's advance exceeds its target at both corners.
 
 8.6 Port budgets
 ----------------
@@ -672,11 +861,11 @@ Output stream and ``out_ready``  7.30       3.3       0.22         3.78
 Ring in and ring out             40.0       18.0      1.2          20.8
 ================================ ========== ========= ============ ========
 
-The input stream crosses only from the north pins to the input stage in the
-corridor below them, and the output stream from the output stage to the south
-pins, a few hundred micrometres each. The ring input runs about 2.4 mm from the
-west edge to the ring node, which the 20.8 ns budget covers with repeaters.
-Scan ports are given 40% of their clock's period outside the block.
+The input pins stand over the input stage, and the output pins lie about
+0.4 mm from the output stage's mean position. The ring input runs about
+1.6 mm from the west edge to the ring node, well inside its 20.8 ns. Scan ports
+are given 40% of their clock's period outside the block. Every port path met
+its budget in sign-off's timing of route_ihp_3, with a port skew of 74 ps.
 
 9 Size
 ======
@@ -685,27 +874,58 @@ The only size setting is ``N_EVAL`` in rtl/rsdec_pkg.sv, the number of
 evaluators (planned 4, accepted 2 to 6). The codeword rate holds at any count,
 because the evaluators take the candidates that pass the degree test, most
 reliable first, and the rest are not evaluated. A smaller count can only fail
-more codewords. The test vectors are generated for each count.
+more codewords (section 2.7). The test vectors are generated for each count.
 
-The first synthesis sets ``N_EVAL`` and the multiplier choice of section 3.2
-for both kits, to bring the placed count nearest the estimate of 31,000 cells.
-Every unit and macro is at full size from that synthesis. The planned cells by
-unit at ``N_EVAL`` = 4 are given in the following table, and the figures of the
-first synthesis run, recorded with the runs, fill its last column.
+``N_EVAL`` is 2. The first synthesis was run at every accepted count, and each
+gave far more than the estimate of 31,000 cells, as the following table shows
+(synth_ihp_1 and its runs at the other counts). The count of 2 is the one
+nearest the estimate. Each evaluator adds about 1,740 cells to the root
+search.
 
-================================================= =========== ========================================
+======== ========= ============= =========== ============ ================
+N_EVAL   Cells     Root search   Registers   Area um2     Estimated slack
+======== ========= ============= =========== ============ ================
+2        48,724    8,638         8,761       1,362,930    0.06 ns
+3        50,608    10,377        9,273       1,402,118    0.08 ns
+4        52,243    12,057        9,785       1,440,007    0.02 ns
+5        54,024    13,883        10,297      1,479,008    0.01 ns
+6        55,671    15,511        10,809      1,517,009    0.006 ns
+======== ========= ============= =========== ============ ================
+
+The cells by unit of the first synthesis, at the planned ``N_EVAL`` = 4, are
+given in the following table beside the planned figures. Macros count as one
+cell each, and the scan flops were not yet inserted.
+
+================================================= =========== ===============
 Unit                                              Planned     First synthesis
-================================================= =========== ========================================
-Input stage                                       2,500       to be filled from the first synthesis run
-Re-encoder                                        4,000       to be filled from the first synthesis run
-Interpolation engine (shared multipliers)         12,000      to be filled from the first synthesis run
-Root search (about 1,800 per evaluator, shared    8,000       to be filled from the first synthesis run
-units)
-Correction and output                             1,200       to be filled from the first synthesis run
-Ring node, register file and crossings            2,500       to be filled from the first synthesis run
-Control, wrappers and clock gates                 800         to be filled from the first synthesis run
-Total                                             31,000      to be filled from the first synthesis run
-================================================= =========== ========================================
+================================================= =========== ===============
+Input stage                                       2,500       5,059
+Re-encoder                                        4,000       8,301
+Interpolation engine (shared multipliers)         12,000      20,959
+Root search (about 1,800 per evaluator)           8,000       12,057
+Correction and output                             1,200       1,265
+Ring node, register file and crossings            2,500       3,780
+Control, wrappers and clock gates                 800         812
+Macros                                            not counted 10
+Total                                             31,000      52,243
+================================================= =========== ===============
+
+The planned figures undercounted the engine and the re-encoder. The engine has 81
+GF(2^8) multipliers with two variable inputs. Each slice has 8 that
+evaluation and update share and 4 for the pivot's product with x_i, and the
+point preparation has 9. The engine also has 384 capture and 384 write data registers, the
+selection of the state that feeds the multipliers, and two bank descriptors
+of 487 registers each, which the planned figure left out. The re-encoder has 30
+shared multipliers with their operand selection and about 820 registers,
+which hold its copy of the descriptor, Lambda, Omega, the 16 transformed
+values and the point being offered. The input stage holds the 16-entry sorted
+list with its insertion logic and the 16 syndromes.
+
+The routed block of route_ihp_3, at ``N_EVAL`` = 2, holds 57,422 cells with
+its scan flops, clock trees, port buffers and repair buffers, in
+1,023,806 um2 of cells. Sign-off's cell limit of 62,000 holds. The sky130
+reference had 44,163 cells at ``N_EVAL`` = 4 (synth_sky130_1). Its count at
+``N_EVAL`` = 2 is not recorded.
 
 10 Verification
 ===============
@@ -716,9 +936,12 @@ Total                                             31,000      to be filled from 
 The reference model (Python, in model/) decodes a codeword stream as the
 hardware does, bit for bit, following section 2. It is checked against an
 independent Chase decoder that runs bounded-distance decoding on each test
-vector. The cases include 8 errors in R with U correct, 8 errors split between
-U and R, 9 to 12 errors helped by second choices, and errors at common points
-and tree positions.
+vector, over a random campaign and the review cases: errors at common points
+and tree positions, 8 errors in R with U correct, 8 errors split between U and
+R, 9 to 12 errors with the second choices right at the erroneous tree
+positions, and uncorrectable words. The model tests also fix the outcome of
+each of these cases at every ``N_EVAL`` from 2 to 6 (section 2.7). All 65 model
+tests pass.
 
 10.2 Test vectors
 -----------------
@@ -730,15 +953,17 @@ files hold the re-encoder, interpolation and root search records. Every record
 layout is given in Decoder test vectors, sections 2 to 6. The codeword sets
 are given in the following table.
 
-=========== ===========================================================================
-Set         Contents
-=========== ===========================================================================
-errors      n = 204: no error, 1 to 8 errors, errors at common points and tree
-            positions, 8 errors in R, 8 errors split between U and R, 9 to 12
-            errors helped by second choices, uncorrectable words, equal reliabilities
-lengths     n = 17, 18, 100, 188, 204, 254 and 255
-workload    at least 72 codewords of n = 204 from a realistic soft channel
-=========== ===========================================================================
+=========== ======== ====================================================================
+Set         Records  Contents
+=========== ======== ====================================================================
+errors      41       n = 204: no error, 1 to 8 errors, errors at common points and tree
+                     positions, 8 errors in R, 8 errors split between U and R, 9 to 12
+                     errors with second choices right at the tree positions,
+                     uncorrectable words, equal reliabilities, and words whose first
+                     valid candidate is the k-th degree-test passer (k = 2 to 7)
+lengths     42       n = 17, 18, 100, 188, 204, 254 and 255
+workload    80       n = 204 from a soft channel
+=========== ======== ====================================================================
 
 The testbench chooses channels, enables, start and end flags and timing
 itself. A disabled channel's expected output is the hard symbol with
@@ -747,67 +972,112 @@ itself. A disabled channel's expected output is the hard symbol with
 10.3 Unit benches
 -----------------
 
-Each pipeline unit has a bench driven by the unit records. The engine's bench
-prints the worst node update count over a full tree and the stage 2 cycle
-count. The input stage bench covers the list's tie rule and the framing rules,
-and the ring node bench covers every frame and status of the Lastovo-RSD
-Interface, section 5.
+Four units have a bench of their own. Their checks and figures at ``N_EVAL``
+= 2 are given in the following table. Every bench passes.
+
+===================== ================================================= ======================================
+Bench                 Checks                                            Figures
+===================== ================================================= ======================================
+Re-encoder            every point, y_second and codeword information    first point 34 cycles after the
+                      against 83 records, with random ``pt_ready``      descriptor is taken, counted inclusively
+Engine                re-encoder and engine against the interpolation   node update count 6 at most, stage 2
+                      records, three passes over 83 records, every      166 cycles at most, 5,505 search reads
+                      node word read back through the search reads
+Root search           every result field against 83 records, with       result 67 cycles after the last
+                      random engine stalls and output backpressure,     position at full rate, 93 intervals
+                      then at full rate                                 of n = 204 checked
+Ring and registers    every frame, status, register, counter race,      1,188 checks
+                      saturation and reset case of the Lastovo-RSD
+                      Interface, sections 5 to 7
+===================== ================================================= ======================================
+
+The input stage and the output stage have no bench of their own. The
+top-level bench covers the list's tie rule (equal reliabilities in the errors
+set) and the framing rules.
 
 10.4 Top-level testbench
 ------------------------
 
 The self-checking top-level testbench is written from this specification and
 the Lastovo-RSD Interface by someone other than the RTL's author. It compares
-every output transfer with the vector files and checks the registers through
-the ring. Its runs are given in the following table, and together they stay
-under 40 seconds.
+every output transfer with the vector files, checks the registers through the
+ring and checks every ring frame and response. Its runs are given in the
+following table. Together they take about 7 seconds after the build, and
+every run passes.
 
 ================= ==========================================================================
 Run               Checks
 ================= ==========================================================================
-errors            the errors set on all channels, with disabled channels
-lengths           the lengths set, with each length set through the ring
-workload          throughput figure and power activity (section 10.5)
-backpressure      random ``out_ready`` and input gaps, with an assertion that no unread
-                  symbol is overwritten
-framing           early and late ``in_end``, ``in_start`` inside a codeword, a core reset
-                  in mid-codeword followed by the rest of that codeword
-registers         register map, statuses, malformed frames, forwarding, response time,
-                  and writes in each cycle around a codeword's ``in_start``
-core reset        core reset in mid-traffic, a ring access in each cycle of the handshake
-                  and in the first ring cycle after release
-ring reset        ring reset in mid-frame and in each core cycle of a transfer, release in
-                  each byte of a frame that carries 0x5A as data
-resets            both resets at their minimum length, alone and together, from a random
-                  start state and at random phases
-trace             fixed clock phases for the trace comparison (section 10.6)
+workload          throughput figure, latency and power activity (section 10.5)
+errors            the errors set on all channels
+flow, seeds 1, 2  random ``out_ready``, input gaps and long stalls, with the assertion that
+                  no unread symbol is overwritten
+framing           symbols outside a codeword, missing ``in_start``, early and late
+                  ``in_end``, ``in_start`` inside a codeword and on its last symbol,
+                  ``in_chan`` read only at ``in_start``, with gaps and backpressure
+channels          disabled channels, and the lengths set with each length set through
+                  the ring
+registers         register map, statuses, malformed frames, forwarding, a response held
+                  behind a forwarded frame, and counter clears at swept offsets from
+                  count updates
+core_reset        core resets in mid-traffic, under backpressure and after a last symbol,
+                  and a ring access with a core reset at every offset of its handshake
+ring_reset        ring resets in mid-frame, while forwarding, while responding and at
+                  every offset of a register write
+both_resets       both resets together from the start state and in mid-traffic with a
+                  write in flight
+mixed, seed 3     codewords with framing faults, register reads and writes, and frames for
+                  other nodes, all at once
 ================= ==========================================================================
 
-The concurrent assertion of the node update bound fires in every run.
+The concurrent assertions of the RTL, among them the node update bound, the
+pass spacing, the symbol buffer overwrite and the root search result latency,
+are active in every run. The bench checks every ring response against the
+bound of 64 ring_clk cycles.
+
+The bench does not yet test a CTRL write to a channel in each cycle around an
+``in_start`` on that channel, because it holds such an ``in_start`` back while
+the write is in flight. It does not send the rest of a codeword after a core
+reset that interrupted it, and it does not release a ring reset in each byte
+of a frame that carries 0x5A as data. The Lastovo-RSD Design Review lists
+these as open.
 
 10.5 Throughput figure
 ----------------------
 
-The workload run sends at least 64 codewords of 204 symbols back to back with
+The workload run sends 80 codewords of 204 symbols back to back with
 ``out_ready`` high. It measures the input and the output separately. The
 input figure is the number of cycles from the first accepted ``in_start`` to
 the last accepted ``in_end``, plus one, divided by the number of codewords.
 The output figure is the number of cycles from the first ``out_start``
 transfer to the last, divided by the number of codeword intervals between
 them. The bench prints the larger of the two as
-``FIGURE cycles_per_codeword``, and the specification's limit is 204.
+``FIGURE cycles_per_codeword``, and the specification's limit is 204. The
+measured figures are given in the following table.
+
+========================================== ==============
+Figure                                     Value
+========================================== ==============
+Input, cycles per codeword                 204.000
+Output, cycles per codeword                204.000
+First ``in_start`` to first ``out_start``  676 cycles
+========================================== ==============
 
 10.6 Trace comparison
 ---------------------
 
-The trace comparison runs the same bench on the sky130 synthesized netlist
-and the IHP routed netlist and compares every port, cycle for cycle. Its run
-sets ``ring_clk`` to 5.5 core periods, with edges at least 1.8 ns from core
-edges, and releases both resets in the middle of a core_clk cycle. A crossing
-or a reset release near an edge can resolve a cycle apart on two netlists
-whose clock insertion differs. Random-phase reset and crossing tests are
-checked against the specification instead. The comparison is seen to fail once
-on a netlist with a deliberate one-cycle change.
+The trace comparison runs every run of the top-level bench on the sky130
+synthesized netlist and the IHP routed netlist and compares every port but
+``scan_out``, cycle for cycle. The sky130 reference has no scan chains and
+ties ``scan_out`` low. Its runs set ``ring_clk`` to 5.5 core periods, with
+edges at least 1.8 ns from core edges, and release both resets in the middle
+of a core_clk cycle. A crossing or a reset release near an edge can resolve a
+cycle apart on two netlists whose clock insertion differs. Random-phase reset
+and crossing tests are checked against the specification instead.
+
+The traces of all 11 runs, 26 ports over 13,861 to 113,009 cycles each, were
+identical. The comparison failed on a netlist whose ``out_fail`` was delayed
+by one cycle. Neither result is yet recorded with the runs.
 
 10.7 Sign-off
 -------------
@@ -815,13 +1085,29 @@ on a netlist with a deliberate one-cycle change.
 There is one hardened level, ``rsdec``, flat on IHP. The sky130 reference has
 its own sign-off configuration, synthesized at 85 MHz and never laid out. Both
 include the locked limits of their names. Timing figures of the sky130
-reference rest on typical-only SRAM models and are estimates.
+reference rest on typical-only SRAM models and are estimates. The block has
+not yet passed a whole sign-off run. Sign-off's timing, electrical, clock and
+layout checks pass on route_ihp_3, with a worst setup slack of 0.552 ns at the
+slow corner and a worst hold slack of 0.078 ns at the fast corner.
 
-The project's own checks cover what the sign-off command does not measure: a
-scan shift simulation through every chain, a short four-state simulation in
-which no control output is unknown after reset, the report of each macro's
-clock advance, and a check in CI that holds the placed design to the
-floorplan and scan targets (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers). Timing across a hierarchy does not
-apply, because the block is flat. The design review and the state of each of
-its findings are given in the Lastovo-RSD Design Review.
+The project's own checks cover what the sign-off command does not measure.
+They are given in the following table with their state.
+
+=================================== ==================================================================
+Check                               State
+=================================== ==================================================================
+Scan shift through every chain      passes on the routed netlist: each chain traced against the
+                                    stitching report, and a random pattern shifted through all 8
+                                    chains arrives after exactly each chain's length
+Four-state simulation               passes on the RTL. On the routed netlist ``scan_out`` bits 1 to 6
+                                    read unknown after reset in the latest run, so it fails there.
+Clock advance of each macro         measured on route_ihp_3 (section 8.5)
+Floorplan and scan targets in CI    passes on place_ihp_2 (utilization, keep-outs, pin sides, macro
+                                    orientation, chains and routing layers)
+No TopMetal2 shape in the GDS       passes on route_ihp_3
+Trace comparison                    passes (section 10.6)
+=================================== ==================================================================
+
+Timing across a hierarchy does not apply, because the block is flat. The
+design review and the state of each of its findings are given in the
+Lastovo-RSD Design Review.
