@@ -232,9 +232,12 @@ the codeword and the last is position 0. The channel, its length n and its
 enable are read at the accepted symbol with ``in_start``, and they stay with
 the codeword through the decoder. ``in_chan`` is ignored on other symbols.
 
-``in_ready`` is low while the core is in reset, while the symbol buffer that
-the next symbol needs still holds unread symbols of an earlier codeword, and
-while the previous codeword's results cannot yet be handed to the next stage.
+``in_ready`` comes from a register. It is low while the core is in reset. It
+falls when the input stage holds two symbols that it cannot yet pass on,
+which happens while the symbol buffer that the next symbol needs still holds
+unread symbols of an earlier codeword, and while the previous codeword's
+results cannot yet be handed to the next stage. With ``out_ready`` high and
+codewords of 204 symbols, ``in_ready`` stays high.
 
 2.2 Framing
 -----------
@@ -263,8 +266,9 @@ complete or dropped.
 A symbol with ``in_start`` is the first symbol of its new codeword, and the
 other rules then apply to it as well, so an ``in_start`` with ``in_end`` gives
 a dropped codeword. After a reset, after a complete codeword and after a
-dropped codeword, symbols are discarded until the next ``in_start``. An ``in_start`` on the symbol that
-broke a frame begins a new codeword with that symbol. A dropped codeword gives
+dropped codeword, symbols are discarded until the next ``in_start``. An
+``in_start`` on the symbol that broke a frame begins a new codeword with that
+symbol. A dropped codeword gives
 no output, is not counted, and no register records it. A codeword that was
 interrupted by a core reset is therefore never completed by the rest of its
 symbols after the reset, which are discarded.
@@ -299,11 +303,12 @@ Lastovo-RSD Decoder Specification, section 2.
 4 Throughput and latency
 ========================
 
-A stream of codewords of one length n is accepted at one codeword per
-max(n, T2) cycles with ``out_ready`` high, where T2 is the decoder's second
-stage time of at most 190 cycles. From n = 190 upward the input takes one
-symbol in every cycle. The rates at 137 MHz with T2 at its bound of 190 cycles
-are given in the following table. The channel rate counts all 8n bits of a
+A stream of codewords of n = 204 is accepted at one symbol in every cycle
+with ``out_ready`` high, one codeword every 204 cycles. For a stream of
+another length n the decoder's stage times bound the rate to one codeword per
+max(n, 190) cycles (Lastovo-RSD Decoder Specification, section 3.5). Only
+n = 204 has been measured. The rates at 137 MHz that the bound gives are
+listed in the following table. The channel rate counts all 8n bits of a
 codeword and the message rate its 8(n - 16) message bits.
 
 ====== ================= =============== ================ ================
@@ -321,14 +326,18 @@ n      Cycles/codeword   Codewords/s     Channel Mb/s     Message Mb/s
 ====== ================= =============== ================ ================
 
 At n = 204 the block sustains one codeword every 204 cycles, about 1.1 Gb/s.
-The workload run measures this figure at the input and at the output, and the
-larger of the two must not exceed 204 (Lastovo-RSD Decoder Specification,
-section 10.5).
+The workload run of the top-level bench measures this figure at the input and
+at the output, and the larger of the two must not exceed 204 (Lastovo-RSD
+Decoder Specification, section 10.5). It measured 204.000 cycles per codeword
+at both.
 
 The latency is counted from the cycle in which a codeword's ``in_start`` is
 accepted to the cycle in which its ``out_start`` is transferred, at n = 204
-with ``out_ready`` high. It is measured in the workload run. The estimate of
-about 620 core_clk cycles is a placeholder until that measurement replaces it.
+with ``out_ready`` high. It is 676 core_clk cycles, as the top-level bench,
+run test=workload, measured for the first codeword of a stream of 80. The
+last codeword of that run had the same latency, since the input took one
+symbol in every cycle and the output gave one byte in every cycle. The
+latency at other lengths has not been measured.
 
 5 Register ring
 ===============
@@ -403,18 +412,20 @@ with status 0x03 the registers hold the defaults that the core reset set.
 -------------------
 
 The response is sent when the access has completed in the core domain, as 5
-consecutive bytes followed by at least one idle cycle. It starts in the first
-cycle in which the node is not forwarding a frame and the previous output
-cycle was idle. A frame that begins while the response is being sent, or in
-the cycle after its last byte, is discarded whole, so that frames on the
-output stay separated by an idle cycle. A frame addressed to 0x5A that
-arrives before the response to the previous request has been sent is discarded
-without a response.
+consecutive bytes followed by at least one idle cycle. Its first byte appears
+on ``ring_out_data`` after an idle output cycle, and never while a frame is
+being forwarded. A frame whose first byte arrives while ``ring_out_valid``
+carries a response byte, the last one included, is discarded whole, so that
+frames on the output stay separated by an idle cycle. A frame whose first
+byte arrives in the next cycle is handled normally. A frame addressed to 0x5A
+that arrives before the response to the previous request has been sent is
+discarded without a response.
 
 The first byte of the response follows the last byte of the request by at most
-64 ring_clk cycles when no frame is being forwarded. The testbench measures the
-response time in every run that uses the ring and fails on a response later
-than this bound.
+64 ring_clk cycles when no frame is being forwarded. This is a bound, which
+both the ring unit bench and the top-level bench check on every access. The
+top-level bench, run test=core_reset, measured 13 ring_clk cycles for a read
+while the core was out of reset.
 
 6 Registers
 ===========
@@ -436,10 +447,17 @@ with status 0x02 and changes neither field. Any write to CORRECTED or FAILED
 clears the count, whatever the data. Every other address (0x30 to 0xFF) gives
 status 0x01.
 
-At the last byte of each enabled codeword that leaves the block, CORRECTED of
-its channel grows by the number of output bytes that differ from the hard
-symbol (0 to 12), and FAILED grows by 1 if the codeword failed. Both stop at
-0xFFFF. Disabled and dropped codewords change no count.
+For each enabled codeword that leaves the block, CORRECTED of its channel
+grows by the number of output bytes that differ from the hard symbol (0 to
+12), and FAILED grows by 1 if the codeword failed. Both stop at 0xFFFF.
+Disabled and dropped codewords change no count.
+
+Let core cycle c be the cycle in which the codeword's ``out_end`` is
+transferred. The new counts take effect in cycle c+3. A read performed in
+cycle c+3 or later returns them, and a read performed earlier returns the
+counts before the update. A clear performed in cycle c+1 or c+2 leaves the
+count at 0, without the codeword's increment. A clear performed in cycle c or
+earlier is followed by the increment.
 
 A new CTRL value applies to the codewords whose ``in_start`` is accepted after
 the write has been performed. A codeword whose ``in_start`` is accepted after
@@ -500,16 +518,22 @@ ring_rst_n     3 ring_clk cycles       the core side sees the request fall and r
 -----------------
 
 ``in_ready`` rises within 4 core_clk cycles after ``core_rst_n`` rises, and a
-symbol may be accepted in the first cycle in which it is high. That symbol must carry ``in_start`` to begin a codeword.
+symbol may be accepted in the first cycle in which it is high. That symbol
+must carry ``in_start`` to begin a codeword. The top-level bench, run
+test=core_reset, saw ``in_ready`` rise 4 cycles after the release each time
+and a symbol accepted in that cycle.
 
 A request to 0x5A whose last byte arrives within 3 ring_clk cycles after
 ``core_rst_n`` rises may be answered with status 0x03 or performed. A later
 request is performed.
 
 After a ring reset the node ignores bytes until it has seen a cycle with
-``ring_in_valid`` low. A frame whose first byte arrives 4 or more ring_clk
-cycles after ``ring_rst_n`` rises, with ``ring_in_valid`` low in the cycle
-before it, is handled normally. A frame in progress when the reset ends is
+``ring_in_valid`` low. Its synchronizers of the acknowledge and of the core
+reset state restart at the busy state, so it raises no request to the core
+before it has seen the core out of reset and the acknowledge low. A frame
+whose first byte arrives 4 or more ring_clk cycles after ``ring_rst_n``
+rises, with ``ring_in_valid`` low in the cycle before it, is handled
+normally. A frame in progress when the reset ends is
 ignored whole, and it is neither forwarded nor answered.
 
 8 Simultaneous requests
@@ -526,9 +550,12 @@ each, are given in the following table.
      - Requests that meet
      - Outcome
    * - Node memory port
-     - an interpolation pass and a root search load in the same cycle
-     - The interpolation engine wins. The load waits and is granted in a later
-       cycle in which the engine does not use the port.
+     - an interpolation pass and a root search read
+     - The engine owns the port from the root write of a codeword to its last
+       leaf write, and a search read waits until that window has closed.
+       Outside it the engine does not use the port. The grant is registered,
+       so it rises in the cycle after the node memory takes the read, the data
+       follow one cycle later, and search reads come at most every two cycles.
    * - Node memory bank
      - the engine's next codeword of one parity and root search still loading
        the previous codeword of that parity
@@ -536,19 +563,22 @@ each, are given in the following table.
    * - Symbol buffer
      - stage 1 writing codeword k+4 and stage 4 reading codeword k in the
        same buffer
-     - Stage 1 writes only addresses that stage 4 has read. ``in_ready``
-       falls until the address has been read. A write never meets a read of
-       the same address in one cycle.
+     - Stage 1 writes only addresses that stage 4 has read, and none before
+       stage 4 has begun to read the buffer. ``in_ready`` falls until the
+       address has been read. A write never meets a read of the same address
+       in one cycle.
    * - CTRL[ch]
      - a ring write and an accepted ``in_start`` on channel ch in the same
        core cycle
      - The codeword takes the old value.
    * - CORRECTED or FAILED
-     - a ring read and a count update in the same core cycle
-     - The read returns the value before the update.
+     - a ring read and a count update
+     - A read performed before the third core cycle after ``out_end`` returns
+       the value before the update (section 6).
    * - CORRECTED or FAILED
-     - a ring write and a count update in the same core cycle
-     - The count is 0 afterwards.
+     - a ring write and a count update
+     - A clear performed in the first or second core cycle after ``out_end``
+       leaves the count at 0 (section 6).
    * - Registers
      - a ring request and a core reset
      - Status 0x03. An access already in progress is performed once or not
@@ -562,9 +592,10 @@ each, are given in the following table.
      - The response waits until the forwarding has ended and one output cycle
        has been idle.
    * - Ring input
-     - a frame beginning while a response is being sent, or in the cycle
-       after its last byte
-     - The frame is discarded whole.
+     - a frame whose first byte arrives while a response byte is on the
+       output
+     - The frame is discarded whole. A frame beginning in the next cycle is
+       handled normally.
    * - Ring input
      - a second request to 0x5A before the response to the first
      - The second request is discarded without a response.
