@@ -15,13 +15,15 @@ through it and reported only faults shown by a failing case. The plan was
 corrected for every finding below, and a second review of the framing, the
 register timing, the throughput figure and the ring framing gave four further
 cases, which the design handles as stated. Every row names the test or run that
-covers it, and a row stays open until that test exists and passes.
+covers it, and a row stays open until that test exists and passes. The states
+below are those of the RTL at ``N_EVAL`` = 2, the routed block of run
+route_ihp_3 and the model tests.
 
 The findings of the first review are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 8 28 24 8
+   :widths: 5 22 7 22 30 14
 
    * - Id
      - Failing case
@@ -36,21 +38,27 @@ The findings of the first review are given in the following table.
      - high
      - Roots are counted at every position of the codeword, in U and in R,
        and the values at U come from the same candidate.
-     - Model check, and an errors vector with one error at a common point
-       and one at a tree position, compared by the top-level testbench
-     - open
+     - Model tests of errors at a common point and a tree position and at
+       every tree level, and the errors set's words with such errors,
+       compared by the top-level bench, run test=errors
+     - passes
    * - R2
      - Eight errors in R with U correct. Without the column multiplier X_u of
-       the b = 0 code the interpolation result has weighted degree 7, q1 is not
-       the error locator and the hard test vector fails, so each test vector corrects 7
-       errors at most.
+       the b = 0 code the interpolation result has weighted degree 7, q1 is
+       not the error locator and the hard test vector fails, so each test
+       vector corrects 7 errors at most.
      - high
      - y_hard = X_u^15 Omega(1/X_u), which carries the multiplier and needs no
        inversion, and the same multiplier in the error values at R and U.
-     - Model check against the independent Chase decoder with 8 errors in R,
-       8 split between U and R and 9 to 12 helped by second choices, and the
-       same cases in the errors set
-     - open
+     - Model tests against the independent Chase decoder with 8 errors in R,
+       8 split between U and R, and 9 to 12 errors with right second choices
+       at the tree positions, where the model agrees with the Chase decoder on
+       every test vector. The loaded vectors then decide the outcome. At
+       ``N_EVAL`` = 2 the 9-error words are corrected and the 10- to 12-error
+       words fail, because their vector ranks 4th, 8th or 16th (Lastovo-RSD
+       Decoder Specification, section 2.7). The same cases are in the errors
+       set, run test=errors.
+     - passes
    * - R3
      - The node update took exactly the six cycles of the bound, and the
        planned fallback of a second reduction stage made it seven.
@@ -58,9 +66,10 @@ The findings of the first review are given in the following table.
      - The count is defined once, inclusively, and met by six registered
        steps. The point preparation supplies y x^k, so no multiply follows the
        reduction.
-     - Assertion on the node memory interface in every run, and the worst
-       count over a full tree printed by the engine bench
-     - open
+     - Assertion on the node memory interface in every bench run that holds
+       the engine, and the engine unit bench, which measured a worst count of
+       exactly 6 over 249 codewords
+     - passes
    * - R4
      - A ring write arrives while the core is in reset. No acknowledge comes,
        the outstanding request blocks the ring, and the core performs the
@@ -70,9 +79,12 @@ The findings of the first review are given in the following table.
        answers 0x03 at once, or drops a request already raised, waits for the
        acknowledge to fall and then answers 0x03. The core reset lasts at
        least 4 ring_clk cycles.
-     - Core reset run with a ring access in each cycle of the handshake and in
-       the first ring cycle after release
-     - open
+     - Top-level bench, run test=core_reset, with 149 accesses and a core
+       reset at every offset of their handshake (42 answered 0x03, 46 written
+       after the reset, 61 written and then reset). Ring unit bench, with
+       accesses while the core is held in reset and requests ending at 8
+       offsets around its release.
+     - passes
    * - R5
      - A ring reset during a CTRL write clears the held address and data, and
        the core writes a mixed value to another channel. A core reset clears
@@ -82,9 +94,14 @@ The findings of the first review are given in the following table.
        only while the handshake is idle. The ring node waits for a low
        acknowledge after its reset, and a cut access happens once or not at
        all.
-     - Reset runs with each reset asserted in each core cycle of a transfer
-       from a random start state, reading back every register
-     - open
+     - Top-level bench, run test=ring_reset, with 107 writes and a ring reset
+       at every offset of the transfer, and runs test=core_reset and
+       test=both_resets, each reading back every register. Sign-off's netlist
+       simulation ran every bench run on the synthesized and the routed
+       netlist from an all-ones start and from three random start states, and
+       all 88 runs passed.
+     - passes. The netlist simulation's sign-off run is not yet recorded with
+       the runs.
    * - R6
      - At n = 204 back to back a buffer is held for about 830 cycles, but the
        fifth codeword needs it after 816. ``in_ready`` falls about 12 cycles
@@ -93,9 +110,11 @@ The findings of the first review are given in the following table.
      - Stage 1 writes the next codeword behind stage 4's read address in the
        same buffer, and ``in_ready`` falls only when a write would reach an
        unread address. The latency is stated.
-     - Workload figure at most 204, and a backpressure run whose assertion
-       catches any overwrite of an unread symbol
-     - open
+     - Top-level bench, run test=workload, with 204.000 cycles per codeword
+       and a latency of 676 cycles, and runs test=flow with seeds 1 and 2,
+       with random ``out_ready``, input gaps and stalls, under the RTL's
+       assertion that no unread symbol is overwritten
+     - passes
    * - R7
      - A ring edge within about 1 ns of a core edge is caught a core cycle
        apart on two netlists with different clock insertion, and a reset
@@ -104,9 +123,11 @@ The findings of the first review are given in the following table.
      - Trace runs set ring_clk to 5.5 core periods with edges at least 1.8 ns
        from core edges and release the resets in mid-cycle. Random-phase
        runs are checked against the specification.
-     - Trace comparison of the sky130 synthesized and IHP routed netlists,
-       seen to fail once on a netlist with a one-cycle change
-     - open
+     - Trace comparison of the sky130 synthesized and IHP routed netlists over
+       the 11 runs of the top-level bench, identical at every port but
+       ``scan_out`` in every cycle. It failed on a netlist whose ``out_fail``
+       was delayed by one cycle.
+     - passes. Neither result is yet recorded with the runs.
    * - R8
      - The macro inputs need 0.85 to 1.05 ns of hold at the slow corner.
        About 580 pins launched from registers beside them miss by about
@@ -116,9 +137,12 @@ The findings of the first review are given in the following table.
      - Macro clocks advanced by at least 0.8 ns at the slow corner and 0.3 ns
        at the fast corner as a clock tree target. Read data captured within
        about 100 um of the pins.
-     - Routed hold at both corners on the macro pins, and each macro's clock
-       advance in the run records
-     - open
+     - Run route_ihp_3 on extracted wires. The advance is 1.024 to 1.120 ns at
+       the slow corner and 0.376 to 0.428 ns at the fast corner, and the hold
+       slack at the macro inputs is at least 0.586 ns and 0.208 ns. Sign-off's
+       worst hold slack is 0.078 ns at the fast corner. The capture registers
+       stand within 50 um of their macro's pin edge.
+     - passes
    * - R9
      - The update and evaluation products need about 118 multipliers, about
        16,000 cells unshared against 11,000 planned for the engine.
@@ -127,15 +151,17 @@ The findings of the first review are given in the following table.
        stage 2 about 170 cycles) or separate ones with passes 2 apart (about
        16,000 cells, about 140 cycles), chosen at the first synthesis. Stage 2
        stays at or under 190 cycles.
-     - Cells by unit from the first synthesis run, and the engine bench's
-       stage 2 count
-     - open
+     - Cells by unit of run synth_ihp_1, and the engine unit bench. Shared
+       multipliers were built, and stage 2 takes 166 cycles at most. The
+       engine has 20,959 cells at the first synthesis, not about 12,000, and
+       the Lastovo-RSD Decoder Specification, section 9, gives the reason.
+     - passes for stage 2. The cell estimate is missed.
 
 The cases of the second review are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 8 28 24 8
+   :widths: 5 22 7 22 30 14
 
    * - Id
      - Failing case
@@ -151,9 +177,12 @@ The cases of the second review are given in the following table.
      - Outside a codeword symbols are discarded until ``in_start``, and
        ``in_start`` always begins a new codeword. A codeword whose
        ``in_end`` disagrees with its length is dropped.
-     - Framing run with a core reset in mid-codeword followed by its tail,
-       early and late ``in_end``, and ``in_start`` inside a codeword
-     - open
+     - Top-level bench, run test=framing, with symbols outside a codeword, a
+       codeword without ``in_start``, early and late ``in_end`` and
+       ``in_start`` inside a codeword, which pass. No run yet sends the rest of
+       a codeword after the core reset that interrupted it, because the core
+       reset runs drop the interrupted codeword's remaining symbols.
+     - open, the tail after a core reset is not tested
    * - S2
      - A CTRL write changes a channel's length from 204 to 188 while one of
        its codewords is arriving. A length read at the end of the codeword
@@ -162,9 +191,11 @@ The cases of the second review are given in the following table.
      - Length and enable are sampled at ``in_start`` and travel with the
        codeword. A write applies only to codewords whose ``in_start`` is
        accepted later, and one in the same cycle takes the old value.
-     - Registers run with the write performed in each cycle around a
-       codeword's ``in_start``
-     - open
+     - Planned as writes performed in each cycle around a codeword's
+       ``in_start`` on the same channel. The top-level bench holds back an
+       ``in_start`` on a channel while a CTRL write to it is in flight, so no
+       run has such a write, and the input stage has no bench of its own.
+     - open, no test
    * - S3
      - A throughput figure measured at the input alone can pass while the
        output runs slower, because the buffers absorb the difference over a
@@ -173,8 +204,10 @@ The cases of the second review are given in the following table.
      - The workload run measures the input (first ``in_start`` to last
        ``in_end``) and the output (first to last ``out_start``, over the
        codeword intervals), and the larger counts against 204.
-     - Workload run, ``FIGURE cycles_per_codeword``
-     - open
+     - Top-level bench, run test=workload, with 204.000 cycles per codeword
+       at the input and 204.000 at the output, printed as
+       ``FIGURE cycles_per_codeword 204.000``
+     - passes
    * - S4
      - A ring reset ends in the middle of a frame whose data byte is 0x5A.
        The node takes that byte as a node address and performs or answers a
@@ -182,5 +215,43 @@ The cases of the second review are given in the following table.
      - high
      - A frame is a run of valid bytes ended by an idle cycle, and after a
        ring reset the node ignores bytes until it has seen an idle cycle.
-     - Ring reset run releasing the reset in each byte of such a frame
-     - open
+     - The ring unit bench and the top-level bench, run test=ring_reset,
+       release a ring reset during a frame at one point each, and the frame
+       is ignored. Neither releases it in each byte of a frame that carries
+       0x5A as data.
+     - open, the sweep over the bytes of such a frame is not tested
+
+2 Changes since the review
+==========================
+
+The design as built differs from the reviewed plan in the points given in the
+following table. They change the architecture, and no review of them is
+recorded here yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - As built
+   * - Evaluator count
+     - ``N_EVAL`` is 2 instead of the planned 4, because every count from 2 to
+       6 synthesized far above the 31,000-cell estimate. Words with 10 errors
+       that need two second choices are then corrected only when vectors
+       ranked before them fail the degree test.
+   * - Search reads of the node memory
+     - The grant is registered and search reads are taken only outside the
+       engine's window from root write to last leaf write, at most one every
+       two cycles, instead of a same-cycle grant with the engine winning.
+   * - Root search result
+     - Each result is presented 67 cycles after its scan's last position,
+       whatever the number of roots.
+   * - Re-encoder point stream
+     - All points are final 33 cycles after the descriptor is taken and are
+       then offered at up to one per cycle, instead of one every two cycles.
+   * - Memory clocks
+     - The memory clock pins take an early branch of their own from the clock
+       port, ahead of the root buffer of the register trees.
+   * - Outline
+     - The core is 3,386.88 x 846.72 um instead of about 3,130 x 783 um, and
+       the corridor is 588 um wide instead of about 357 um.
