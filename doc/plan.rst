@@ -939,9 +939,10 @@ independent Chase decoder that runs bounded-distance decoding on each test
 vector, over a random campaign and the review cases: errors at common points
 and tree positions, 8 errors in R with U correct, 8 errors split between U and
 R, 9 to 12 errors with the second choices right at the erroneous tree
-positions, and uncorrectable words. The model tests also fix the outcome of
-each of these cases at every ``N_EVAL`` from 2 to 6 (section 2.7). All 65 model
-tests pass.
+positions, and uncorrectable words. The model tests also check the
+candidate limit at every ``N_EVAL`` from 2 to 6 over the campaign, and that
+the words with 11 or 12 errors fail at every count up to 6 (section 2.7). All
+65 model tests pass.
 
 10.2 Test vectors
 -----------------
