@@ -744,8 +744,8 @@ East      ring output, ``scan_out``                                   17    y 12
 
 Every switching port meets a buffer first, and the port's own wire is kept
 from later repair, so that the outside sees one known cell. The east pins face
-the symbol column through the 4.69 um strip at its side, and route_ihp_3
-routed them without a violation.
+the symbol column across a strip of about 15 um between the column and the
+die edge, and route_ihp_3 routed them without a violation.
 
 8.4 Power grid and routing layers
 ---------------------------------
