@@ -163,16 +163,17 @@ module rsdec_regs (
         assign clear_failed    = write_failed & (channel == ch);
         assign updated         = update_valid & (update_chan == ch);
 
+        // Open in reset, as a reset that starts low gives no edge and the counts reset at a clock edge
         rsdec_clock_gate u_corrected_gate (
             .clk         (clk),
-            .enable      (clear_corrected | updated),
+            .enable      (clear_corrected | updated | ~rst_n),
             .test_enable (scan_en),
             .gated_clk   (corrected_clk)
         );
 
         rsdec_clock_gate u_failed_gate (
             .clk         (clk),
-            .enable      (clear_failed | updated),
+            .enable      (clear_failed | updated | ~rst_n),
             .test_enable (scan_en),
             .gated_clk   (failed_clk)
         );
