@@ -224,8 +224,18 @@ module rsdec_eval (
     end
 
 `ifndef SYNTHESIS
+    // Checks begin at the first reset, because rst_n can power up high. The
+    // flag is two-state, so it starts at 0 also from a random start.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // a nonzero q1c of degree d has at most d roots
-    root_count_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    root_count_bound : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         root_found |-> root_count < degree);
 `endif
 

@@ -363,12 +363,24 @@ module rsdec_input (
     // Assertions
     // -------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // Checks begin at the first reset, because rst_n can power up high. The
+    // flag is two-state, so it starts at 0 also from a random start.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     property no_write_past_read;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         |sym_wr_en |-> !unread[buffer] && ({1'b0, sym_wr_addr} < buffer_read_count);
     endproperty
 
     assert property (no_write_past_read)
         else $error("symbol buffer %0d written at unread address %0d", buffer, sym_wr_addr);
+`endif
 
 endmodule

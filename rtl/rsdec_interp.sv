@@ -467,6 +467,17 @@ module rsdec_interp (
     // Assertions
     // -------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // Checks begin at the first reset, because rst_n can power up high. The
+    // flag is two-state, so it starts at 0 also from a random start.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Node update bound: every child write follows a read of its parent by
     // at most 5 cycles, so write - read + 1 is at most 6.
     logic       child_write;
@@ -476,7 +487,7 @@ module rsdec_interp (
     assign parent_addr = {ram_addr[5], 5'((ram_addr[4:0] - 5'd1) >> 1)};
 
     node_update_bound : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         child_write |->
             ($past(ram_enable & ~ram_write, 1) & ($past(ram_addr, 1) == parent_addr)) |
             ($past(ram_enable & ~ram_write, 2) & ($past(ram_addr, 2) == parent_addr)) |
@@ -486,18 +497,19 @@ module rsdec_interp (
     ) else $error("node update bound: child write at %0h without a parent read in the last 5 cycles", ram_addr);
 
     shared_multipliers : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         !(pass_valid[2] & pass_valid[4])
     ) else $error("evaluation and update in the same cycle");
 
     point_order : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         (pt_valid & pt_ready) |-> (pt_tree == tree_phase) & (pt_last == (tree_points == 3'd3))
     ) else $error("point out of order");
 
     single_port : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         !(write_next & issue_tree)
     ) else $error("tree read issued against a child write");
+`endif
 
 endmodule

@@ -438,12 +438,22 @@ module rsdec_search #(
     );
 
 `ifndef SYNTHESIS
+    // Checks begin at the first reset, because rst_n can power up high. The
+    // flag is two-state, so it starts at 0 also from a random start.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // read data arrives only for reads of this load
-    arrival_in_read : assert property (@(posedge clk) disable iff (!rst_n)
+    arrival_in_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         arrive_valid |-> load_state == LOAD_READ);
 
     // a waiting request keeps its address
-    request_held : assert property (@(posedge clk) disable iff (!rst_n)
+    request_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         search_rd_req && !search_rd_grant |=> $stable(search_rd_addr));
 
     // Only a result still held by the output stage, or the finish of the one
@@ -466,7 +476,7 @@ module rsdec_search #(
         end
     end
 
-    result_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    result_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         result_age != 8'd0 |-> $rose(res_valid) == (result_age == 8'(RESULT_LATENCY)));
 `endif
 

@@ -263,8 +263,18 @@ module rsdec_search_result #(
     end
 
 `ifndef SYNTHESIS
+    // Checks begin at the first reset, because rst_n can power up high. The
+    // flag is two-state, so it starts at 0 also from a random start.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the start rule leaves room for every pick before the next one is due
-    pick_not_overrun : assert property (@(posedge clk) disable iff (!rst_n)
+    pick_not_overrun : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         select_valid |-> !pick_pending || picked);
 `endif
 
