@@ -4,11 +4,12 @@
 # -----------------------------------------------------------------------------
 #
 # tb/run.sh [+plusarg ...]   from anywhere; extra plusargs go to every run
+# BENCH_OUT=DIR tb/run.sh    builds and logs in DIR instead of build/tb/bench
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/tb/bench
+out=${BENCH_OUT:-$root/build/tb/bench}
 design=$root/designs/rsdec.json
 
 if [ -z "${PDK_ROOT:-}" ]; then
