@@ -326,6 +326,10 @@ module rsdec_tb;
         logic        enable;
         logic        fail;
         logic [7:0]  corrected;
+        logic        optional;
+        logic        paired;
+        logic        setting;
+        logic [15:0] race;
     } codeword_t;
 
     symbol_t    drive_queue[$];
@@ -338,16 +342,44 @@ module rsdec_tb;
 
     bit         frame_active   = 1'b0;
     int         frame_chan     = 0;
-    int         frame_length   = 0;
-    bit         frame_enable   = 1'b0;
     int         frame_count    = 0;
     int         frame_record   = 0;
     bit         frame_match    = 1'b0;
     logic [7:0] frame_hard[$];
 
+    // A codeword whose in_start meets a CTRL write to its channel may take the old setting (0) or
+    // the new one (1), so the frame follows both until each is complete or dropped.
+    int         frame_settings = 1;
+    int         frame_race     = -1;
+    int         frame_length   [2];
+    bit         frame_enable   [2];
+    bit         frame_live     [2];
+    bit         frame_whole    [2];
+
     codeword_t  expect_queue[$];
     logic [7:0] expect_bytes[$];
+    codeword_t  alternative_queue[$];
+    logic [7:0] alternative_bytes[$];
     int         output_index   = 0;
+    bit         primary_match  = 1'b1;
+    bit         alternative_match = 1'b1;
+
+    // CTRL writes that may meet an in_start on their channel
+    localparam int TAKEN_OPEN    = -1;
+    localparam int TAKEN_OLD     = 0;
+    localparam int TAKEN_NEW     = 1;
+    localparam int TAKEN_EITHER  = 2;
+    localparam int TAKEN_NEITHER = 3;
+
+    int         race_chan      = -1;
+    int         race_id        = 0;
+    logic [7:0] race_length;
+    logic       race_enable;
+    real        race_start_time[$];
+    real        race_request_end[$];
+    real        race_response_time[$];
+    int         race_taken[$];
+    real        start_not_before = 0.0;
 
     int         accepted_symbols    = 0;
     int         accepted_starts     = 0;
@@ -372,37 +404,65 @@ module rsdec_tb;
     codeword_t  last_start_codeword;
     int         output_starts_seen = 0;
 
-    function automatic void drop_codeword();
-        dropped_codewords++;
-        frame_active = 1'b0;
-    endfunction
-
-    function automatic void complete_codeword();
-        codeword_t codeword;
+    // expected output of the frame under one setting, its bytes to the primary or alternative queue
+    function automatic codeword_t frame_codeword(input int setting, input bit alternative);
+        codeword_t  codeword;
+        logic [7:0] value;
         codeword.number    = 32'(completed_codewords);
         codeword.record    = 16'(frame_record);
-        codeword.length    = 9'(frame_length);
+        codeword.length    = 9'(frame_length[setting]);
         codeword.chan      = 4'(frame_chan);
-        codeword.enable    = frame_enable;
+        codeword.enable    = frame_enable[setting];
         codeword.fail      = 1'b0;
         codeword.corrected = 8'h00;
-        if (!frame_enable) begin
-            foreach (frame_hard[i]) begin
-                expect_bytes.push_back(frame_hard[i]);
-            end
-        end else begin
-            if (!frame_match || int'(records[frame_record].length) != frame_length) begin
+        codeword.optional  = 1'b0;
+        codeword.paired    = 1'b0;
+        codeword.setting   = 1'(setting);
+        codeword.race      = (frame_race < 0) ? NO_RECORD : 16'(frame_race);
+        if (frame_enable[setting]) begin
+            if (!frame_match || int'(records[frame_record].length) != frame_length[setting]) begin
                 fail($sformatf("bench built codeword %0d on channel %0d from no whole vector", completed_codewords, frame_chan));
             end
             codeword.fail      = records[frame_record].fail;
             codeword.corrected = records[frame_record].corrected;
-            for (int i = 0; i < frame_length; i++) begin
-                expect_bytes.push_back(expected_byte(frame_record, i));
+        end
+        for (int i = 0; i < frame_length[setting]; i++) begin
+            value = frame_enable[setting] ? expected_byte(frame_record, i) : frame_hard[i];
+            if (alternative) begin
+                alternative_bytes.push_back(value);
+            end else begin
+                expect_bytes.push_back(value);
             end
+        end
+        return codeword;
+    endfunction
+
+    // Called when no setting is live any more. With two whole settings the entry is paired with
+    // the new setting's outcome, and with one of two it is optional.
+    function automatic void end_frame();
+        codeword_t codeword;
+        int        whole;
+        int        first;
+
+        frame_active = 1'b0;
+        whole = int'(frame_whole[0]) + ((frame_settings == 2) ? int'(frame_whole[1]) : 0);
+        if (whole == 0) begin
+            dropped_codewords++;
+            if (frame_race >= 0) begin
+                race_taken[frame_race] = TAKEN_NEITHER;
+            end
+            return;
+        end
+
+        first = frame_whole[0] ? 0 : 1;
+        codeword = frame_codeword(first, 1'b0);
+        codeword.optional = (whole < frame_settings);
+        if (whole == 2) begin
+            codeword.paired = 1'b1;
+            alternative_queue.push_back(frame_codeword(1, 1'b1));
         end
         expect_queue.push_back(codeword);
         completed_codewords++;
-        frame_active = 1'b0;
         if (measuring) begin
             measured_codewords++;
             last_end_cycle = core_cycle;
@@ -413,7 +473,7 @@ module rsdec_tb;
         accepted_symbols++;
         if (symbol.start) begin
             if (frame_active) begin
-                drop_codeword();
+                end_frame();
             end
             if (config_busy[symbol.chan]) begin
                 fail($sformatf("bench accepted in_start on channel %0d during its register write", symbol.chan));
@@ -421,12 +481,23 @@ module rsdec_tb;
             accepted_starts++;
             frame_active = 1'b1;
             frame_chan   = int'(symbol.chan);
-            frame_length = int'(config_length[symbol.chan]);
-            frame_enable = config_enable[symbol.chan];
             frame_count  = 0;
             frame_record = int'(symbol.record);
             frame_match  = (symbol.record != NO_RECORD) && (symbol.index == 9'd0);
             frame_hard.delete();
+            frame_settings  = 1;
+            frame_race      = -1;
+            frame_length[0] = int'(config_length[symbol.chan]);
+            frame_enable[0] = config_enable[symbol.chan];
+            if (int'(symbol.chan) == race_chan) begin
+                frame_settings  = 2;
+                frame_race      = race_id;
+                frame_length[1] = int'(race_length);
+                frame_enable[1] = race_enable;
+                race_start_time[race_id] = $realtime;
+            end
+            frame_live  = '{1'b1, 1'b1};
+            frame_whole = '{1'b0, 1'b0};
             if (measuring && first_start_cycle < 0) begin
                 first_start_cycle = core_cycle;
             end
@@ -440,14 +511,16 @@ module rsdec_tb;
         if (int'(symbol.record) != frame_record || int'(symbol.index) != frame_count - 1) begin
             frame_match = 1'b0;
         end
-        if (frame_count == frame_length) begin
-            if (symbol.stop) begin
-                complete_codeword();
-            end else begin
-                drop_codeword();
+
+        // complete at symbol n with in_end, dropped at symbol n without it or at an early in_end
+        for (int setting = 0; setting < frame_settings; setting++) begin
+            if (frame_live[setting] && (frame_count == frame_length[setting] || symbol.stop)) begin
+                frame_live[setting]  = 1'b0;
+                frame_whole[setting] = (frame_count == frame_length[setting]) && symbol.stop;
             end
-        end else if (symbol.stop) begin
-            drop_codeword();
+        end
+        if (!frame_live[0] && (frame_settings == 1 || !frame_live[1])) begin
+            end_frame();
         end
     endfunction
 
@@ -456,7 +529,10 @@ module rsdec_tb;
         frame_hard.delete();
         expect_queue.delete();
         expect_bytes.delete();
+        alternative_queue.delete();
+        alternative_bytes.delete();
         output_index = 0;
+        race_chan = -1;
     endfunction
 
     function automatic symbol_t record_symbol(input int record, input int index, input int chan,
@@ -601,12 +677,32 @@ module rsdec_tb;
         drive_ready();
     end
 
+    // An optional codeword that the design dropped is passed over once a byte of another
+    // channel begins the next codeword. The bench sends each optional one before a codeword
+    // of another channel.
+    function automatic void pass_over_codeword();
+        codeword_t codeword;
+        codeword = expect_queue.pop_front();
+        for (int i = 0; i < int'(codeword.length); i++) begin
+            void'(expect_bytes.pop_front());
+        end
+        if (codeword.race != NO_RECORD) begin
+            race_taken[codeword.race] = codeword.setting ? TAKEN_OLD : TAKEN_NEW;
+        end
+    endfunction
+
     task automatic check_output();
         codeword_t  codeword;
+        codeword_t  alternative;
         logic [7:0] expected;
         bit         first;
         bit         last;
+        bit         matched;
 
+        while (output_index == 0 && expect_queue.size() != 0 && expect_queue[0].optional
+               && out_chan !== expect_queue[0].chan) begin
+            pass_over_codeword();
+        end
         if (expect_queue.size() == 0) begin
             fail($sformatf("output transfer (byte %02h, channel %0d) with no codeword expected", out_byte, out_chan));
             return;
@@ -615,12 +711,25 @@ module rsdec_tb;
         expected = expect_bytes[0];
         first = (output_index == 0);
         last  = (output_index == int'(codeword.length) - 1);
-        if (out_byte !== expected || out_chan !== codeword.chan || out_start !== first
-            || out_end !== last || out_fail !== codeword.fail) begin
-            fail($sformatf("codeword %0d (channel %0d, vector %0d, enable %0d) byte %0d: got %02h/%0d/%0d%0d/%0d, expected %02h/%0d/%0d%0d/%0d (byte/chan/start end/fail)",
+
+        // a paired codeword matches the old setting's bytes or the new one's, never a mix
+        if (first) begin
+            primary_match     = 1'b1;
+            alternative_match = codeword.paired;
+        end
+        if (codeword.paired) begin
+            alternative = alternative_queue[0];
+            alternative_match &= (out_byte === alternative_bytes[0] && out_fail === alternative.fail);
+        end
+        primary_match &= (out_byte === expected && out_fail === codeword.fail);
+        matched = primary_match || alternative_match;
+        if (!matched || out_chan !== codeword.chan || out_start !== first || out_end !== last) begin
+            fail($sformatf("codeword %0d (channel %0d, vector %0d, enable %0d) byte %0d: got %02h/%0d/%0d%0d/%0d, expected %02h/%0d/%0d%0d/%0d (byte/chan/start end/fail)%s",
                            codeword.number, codeword.chan, codeword.record, codeword.enable, output_index,
                            out_byte, out_chan, out_start, out_end, out_fail,
-                           expected, codeword.chan, first, last, codeword.fail));
+                           expected, codeword.chan, first, last, codeword.fail,
+                           codeword.paired ? $sformatf(", or %02h/%0d with the new setting", alternative_bytes[0], alternative.fail) : ""));
+            primary_match = 1'b1;
         end
         if (first) begin
             last_start_time = $realtime;
@@ -638,11 +747,24 @@ module rsdec_tb;
             end
         end
         void'(expect_bytes.pop_front());
+        if (codeword.paired) begin
+            void'(alternative_bytes.pop_front());
+        end
         output_index++;
         if (last) begin
             void'(expect_queue.pop_front());
             output_index = 0;
             output_codewords++;
+            if (codeword.paired) begin
+                void'(alternative_queue.pop_front());
+                if (!primary_match) begin
+                    codeword = alternative;
+                end
+            end
+            if (codeword.race != NO_RECORD) begin
+                race_taken[codeword.race] = (codeword.paired && primary_match && alternative_match) ? TAKEN_EITHER
+                                          : codeword.setting ? TAKEN_NEW : TAKEN_OLD;
+            end
             if (codeword.enable) begin
                 counter_total[0][codeword.chan] += int'(codeword.corrected);
                 counter_total[1][codeword.chan] += int'(codeword.fail);
@@ -679,6 +801,10 @@ module rsdec_tb;
             return;
         end
         if (symbol.start && config_busy[symbol.chan]) begin
+            present_idle();
+            return;
+        end
+        if (symbol.start && $realtime + core_period < start_not_before) begin
             present_idle();
             return;
         end
@@ -748,6 +874,7 @@ module rsdec_tb;
     bit          request_complete   = 1'b0;
     int          request_end_cycle  = 0;
     real         request_time       = 0.0;
+    real         response_launch    = 0.0;
     int          forwarded_frames   = 0;
     int          discarded_frames   = 0;
     int          responses_checked  = 0;
@@ -834,6 +961,7 @@ module rsdec_tb;
                         discarded_frames++;
                     end
                     out_mode = OUT_RESPONSE;
+                    response_launch = $realtime - ring_period;
                     response_bytes.delete();
                 end
             end else if (out_mode == OUT_FORWARD) begin
@@ -1264,6 +1392,163 @@ module rsdec_tb;
     // Test: channels
     // =========================================================================
 
+    localparam int RACE_LEAD = 2;
+
+    // One CTRL write to chan, and one codeword of chan whose in_start is held until offset core
+    // cycles after the edge that samples the write's last byte. A short codeword of another
+    // channel follows, so that a dropped optional codeword is seen as such.
+    task automatic ctrl_write_race(input int chan, input logic [15:0] value, input int record,
+                                   input int stream_length, input int offset, input int separator,
+                                   input int separator_chan);
+        response_t response;
+        real       frame_end;
+        int        id;
+
+        wait (drive_queue.size() == 0);
+        @(posedge ring_clk);
+        frame_end = $realtime + (RACE_LEAD + 6) * ring_period;
+        #(0.1);
+        id = race_taken.size();
+        race_start_time.push_back(-1.0);
+        race_request_end.push_back(frame_end);
+        race_response_time.push_back(0.0);
+        race_taken.push_back(TAKEN_OPEN);
+        race_id          = id;
+        race_length      = value[7:0];
+        race_enable      = value[15];
+        race_chan        = chan;
+        start_not_before = frame_end + real'(offset) * core_period;
+        send_symbols(record, 0, stream_length - 1, chan, 0, stream_length - 1);
+        send_record(separator, separator_chan);
+
+        wait_ring_cycles(RACE_LEAD);
+        #(0.1);
+        ring_request(request_frame(1'b1, 8'(chan), value), 1, response);
+        if (request_time - frame_end > 0.01 || frame_end - request_time > 0.01) begin
+            fail($sformatf("bench: request ended at %0.3f ns, planned %0.3f ns", request_time, frame_end));
+        end
+        if (response.answered && (response.status != 8'(STATUS_OK) || response.address != 8'(chan))) begin
+            fail($sformatf("write %04h to CTRL[%0d] with an in_start near it: status %02h address %02h",
+                           value, chan, response.status, response.address));
+        end
+        race_response_time[id] = response_launch;
+        config_length[chan] = value[7:0];
+        config_enable[chan] = value[15];
+        race_chan = -1;
+        start_not_before = 0.0;
+    endtask
+
+    // Each codeword must take one setting whole. Before the request's last byte only the old one
+    // is allowed, and after the response's first byte only the new one.
+    task automatic judge_ctrl_races();
+        int  old_count;
+        int  new_count;
+        int  either_count;
+        int  late_count;
+        int  last_old;
+        int  first_new;
+        real offset;
+        old_count = 0;
+        new_count = 0;
+        either_count = 0;
+        late_count = 0;
+        last_old = -1000;
+        first_new = 1000;
+        foreach (race_taken[i]) begin
+            offset = (race_start_time[i] - race_request_end[i]) / core_period;
+            if (race_start_time[i] < 0.0) begin
+                late_count++;
+                if (race_taken[i] != TAKEN_OPEN) begin
+                    fail($sformatf("bench: CTRL race %0d resolved without an in_start in its window", i));
+                end
+                continue;
+            end
+            case (race_taken[i])
+                TAKEN_OPEN: begin
+                    fail($sformatf("CTRL race %0d: no outcome seen for the codeword %0.1f core cycles from the request's end", i, offset));
+                end
+                TAKEN_NEITHER: begin
+                    fail($sformatf("bench: CTRL race %0d sent a codeword that no setting completes", i));
+                end
+                TAKEN_OLD: begin
+                    old_count++;
+                    if (race_start_time[i] > race_response_time[i]) begin
+                        fail($sformatf("CTRL race %0d: in_start %0.1f core cycles after the request's end and %0.1f after the response began took the old setting",
+                                       i, offset, (race_start_time[i] - race_response_time[i]) / core_period));
+                    end
+                    if (int'(offset) > last_old) last_old = int'(offset);
+                end
+                TAKEN_NEW: begin
+                    new_count++;
+                    if (race_start_time[i] < race_request_end[i]) begin
+                        fail($sformatf("CTRL race %0d: in_start %0.1f core cycles before the request's end took the new setting",
+                                       i, -offset));
+                    end
+                    if (int'(offset) < first_new) first_new = int'(offset);
+                end
+                default: begin
+                    either_count++;
+                end
+            endcase
+        end
+        $display("channels: %0d CTRL writes met an in_start of their channel: %0d took the old setting, %0d the new, %0d either (same bytes), %0d began after the response",
+                 race_taken.size(), old_count, new_count, either_count, late_count);
+        $display("channels: the latest in_start with the old setting was %0d core cycles after the request's end, the earliest with the new one %0d",
+                 last_old, first_new);
+    endtask
+
+    // The channel's setting goes round a cycle of length and enable changes, each met by a
+    // stream of 204 or 188 symbols, and the in_start is swept in core cycles across the write.
+    task automatic ctrl_race_sweep(input int chan, input int separator_chan);
+        int          corrected_records[$];
+        int          short_records[$];
+        int          separators[$];
+        logic [15:0] values[6];
+        int          streams[6];
+        int          response_cycles;
+        int          trial;
+        int          record;
+        response_t   response;
+
+        foreach (set_records[SET_ERRORS][i]) begin
+            if (records[set_records[SET_ERRORS][i]].corrected != 0 && !records[set_records[SET_ERRORS][i]].fail) begin
+                corrected_records.push_back(set_records[SET_ERRORS][i]);
+            end
+        end
+        foreach (set_records[SET_LENGTHS][i]) begin
+            if (int'(records[set_records[SET_LENGTHS][i]].length) == 188) short_records.push_back(set_records[SET_LENGTHS][i]);
+            if (int'(records[set_records[SET_LENGTHS][i]].length) == int'(config_length[separator_chan])) begin
+                separators.push_back(set_records[SET_LENGTHS][i]);
+            end
+        end
+        if (corrected_records.size() == 0 || short_records.size() == 0 || separators.size() == 0) begin
+            fail("bench: no records for the CTRL races");
+            return;
+        end
+
+        // from (1, 204), each value's old setting is the one before it
+        values  = '{16'h80bc, 16'h80cc, 16'h00cc, 16'h80bc, 16'h00cc, 16'h80cc};
+        streams = '{204, 204, 204, 188, 188, 204};
+        set_channel(chan, 1'b1, 204);
+        ring_request(request_frame(1'b0, 8'(chan), 16'h0000), 1, response);
+        response_cycles = int'(real'(response.latency) * ring_period / core_period);
+
+        // Single core-cycle steps cover the first 30 cycles after the request's end, where the
+        // outcomes turn from the old setting to the new. Coarse steps reach past the response.
+        trial = 0;
+        for (int offset = -12; offset <= response_cycles + 12; offset += (offset >= -4 && offset < 30) ? 1 : 8) begin
+            for (int step = 0; step < 6; step++) begin
+                record = (streams[step] == 188) ? short_records[trial % short_records.size()]
+                                                : corrected_records[trial % corrected_records.size()];
+                ctrl_write_race(chan, values[step], record, streams[step], offset,
+                                separators[trial % separators.size()], separator_chan);
+                trial++;
+            end
+        end
+        wait_idle();
+        judge_ctrl_races();
+    endtask
+
     task automatic test_channels();
         int errors[$];
         int lengths[$];
@@ -1337,6 +1622,10 @@ module rsdec_tb;
         wait (accepted_starts > started);
         set_channel(chan, 1'b1, 204);
         send_record(errors[31], chan);
+        wait_idle();
+
+        // CTRL writes met by an in_start of their channel
+        ctrl_race_sweep(chan, lengths_channel[17]);
         wait_idle();
 
         check_all_registers();
@@ -2065,7 +2354,7 @@ module rsdec_tb;
             "errors":      watchdog_ns = 0.4e6;
             "flow":        watchdog_ns = 1.5e6;
             "framing":     watchdog_ns = 0.6e6;
-            "channels":    watchdog_ns = 0.8e6;
+            "channels":    watchdog_ns = 1.6e6;
             "registers":   watchdog_ns = 2.0e6;
             "core_reset":  watchdog_ns = 1.2e6;
             "ring_reset":  watchdog_ns = 1.2e6;
