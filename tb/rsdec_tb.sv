@@ -1308,6 +1308,79 @@ module rsdec_tb;
     // Test: framing
     // =========================================================================
 
+    // Core reset once the symbol with the given running number has been accepted. The source
+    // goes on presenting the rest of its codeword, as a deinterleaver that sees no reset would.
+    task automatic core_reset_at_symbol(input int number);
+        wait (accepted_symbols >= number);
+        #(core_period * 0.5);
+        pulse_core_reset();
+    endtask
+
+    // the tail of a codeword cut by a core reset, in several shapes
+    task automatic framing_after_core_reset(ref int errors[$], ref int next);
+        int mark;
+        int record;
+        int long_record;
+        int discarded;
+        int decoded;
+
+        discarded = discarded_symbols;
+        decoded = completed_codewords;
+
+        // reset after 100 of 204 symbols, with two codewords still in the decoder
+        send_record(errors[next++ % errors.size()], 2);
+        send_record(errors[next++ % errors.size()], 4);
+        mark = accepted_symbols + drive_queue.size();
+        record = errors[next++ % errors.size()];
+        send_record(record, 5);
+        send_record(errors[next++ % errors.size()], 5);
+        core_reset_at_symbol(mark + 100);
+        wait_idle();
+
+        // A codeword of 255 cut after 51 symbols leaves a tail of 204 with in_end on its last
+        // symbol, a whole default-length codeword to an input stage that counts from the reset.
+        set_channel(6, 1'b1, 255);
+        long_record = record_of_length(SET_LENGTHS, 255, 1);
+        mark = accepted_symbols + drive_queue.size();
+        send_record(long_record, 6);
+        send_record(errors[next++ % errors.size()], 6);
+        core_reset_at_symbol(mark + 51);
+        wait_idle();
+
+        // tail cut by in_start in mid-codeword
+        mark = accepted_symbols + drive_queue.size();
+        record = errors[next++ % errors.size()];
+        send_symbols(record, 0, 139, 7, 0, -1);
+        send_record(errors[next++ % errors.size()], 7);
+        core_reset_at_symbol(mark + 100);
+        wait_idle();
+
+        // in_end at an unexpected count in the tail, then more symbols of no codeword
+        mark = accepted_symbols + drive_queue.size();
+        record = errors[next++ % errors.size()];
+        send_symbols(record, 0, 203, 8, 0, 150);
+        send_junk(6, 8, 2);
+        send_record(errors[next++ % errors.size()], 8);
+        core_reset_at_symbol(mark + 100);
+        wait_idle();
+
+        // reset after the first symbol and before the last, with gaps and backpressure
+        gap_percent = 20;
+        ready_percent = 60;
+        for (int cut = 0; cut < 2; cut++) begin
+            mark = accepted_symbols + drive_queue.size();
+            send_record(errors[next++ % errors.size()], 9);
+            send_record(errors[next++ % errors.size()], 9);
+            core_reset_at_symbol(mark + (cut == 0 ? 1 : 203));
+            wait_idle();
+        end
+        gap_percent = 0;
+        ready_percent = 100;
+
+        $display("framing: %0d symbols discarded after core resets, %0d codewords completed at the input around them",
+                 discarded_symbols - discarded, completed_codewords - decoded);
+    endtask
+
     task automatic test_framing();
         int errors[$];
         int next;
@@ -1382,6 +1455,9 @@ module rsdec_tb;
         wait_idle();
         gap_percent = 0;
         ready_percent = 100;
+
+        // the rest of a codeword after the core reset that cut it
+        framing_after_core_reset(errors, next);
 
         $display("framing: %0d symbols accepted, %0d discarded, %0d codewords dropped, %0d decoded",
                  accepted_symbols, discarded_symbols, dropped_codewords, completed_codewords);
