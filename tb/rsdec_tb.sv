@@ -2172,6 +2172,56 @@ module rsdec_tb;
         end
     endtask
 
+    // Ring reset released while byte position of the frame is on ring_in_data. The rest of the
+    // frame must be ignored whole. A read of CTRL[15] follows after one idle cycle, and no sooner
+    // than 4 ring cycles after the release, and must be answered with the value from before.
+    task automatic ring_reset_in_frame(input frame_t frame, input int position);
+        real release_time;
+        int  lead;
+        int  idles;
+
+        @(posedge ring_clk);
+        lead = (position < RING_RESET_CYCLES) ? RING_RESET_CYCLES - position : 1;
+        release_time = $realtime + (real'(lead + position) + 0.5) * ring_period;
+        idles = (position + 5 - frame.size() > 1) ? position + 5 - frame.size() : 1;
+        #(0.1);
+        fork
+            begin
+                #(release_time - RING_RESET_CYCLES * ring_period - $realtime);
+                pulse_ring_reset();
+            end
+            begin
+                wait_ring_cycles(lead - 1);
+                #(0.1);
+                foreach (frame[i]) ring_queue.push_back({1'b1, frame[i]});
+                repeat (idles) ring_queue.push_back(9'h000);
+                ring_pushed += frame.size() + idles;
+                check_read(8'h0f);
+            end
+        join
+    endtask
+
+    // Frames for this node and for another one that carry 0x5A as data. Read from a byte after
+    // the first, each holds a request frame, malformed or whole, or a frame for another node.
+    task automatic ring_reset_in_frames();
+        frame_t frames[4];
+        int     trials;
+        frames[0] = '{8'h5a, 8'h01, 8'h0f, 8'h5a, 8'h5a};
+        frames[1] = '{8'h5a, 8'h5a, 8'h5a, 8'h01, 8'h0f, 8'h80, 8'h5a};
+        frames[2] = '{8'h21, 8'h5a, 8'h01, 8'h0f, 8'h80, 8'h5a};
+        frames[3] = '{8'ha5, 8'h5a, 8'h00, 8'h0f, 8'h00, 8'h5a, 8'h01, 8'h0f, 8'h80, 8'h5a};
+        check_write(8'h0f, 16'h80c3);
+        trials = 0;
+        foreach (frames[k]) begin
+            for (int position = 0; position < frames[k].size(); position++) begin
+                ring_reset_in_frame(frames[k], position);
+                trials++;
+            end
+        end
+        $display("ring reset: released in each byte of %0d frames carrying 0x5a as data, %0d times, no frame acted on",
+                 $size(frames), trials);
+    endtask
+
     task automatic test_ring_reset();
         response_t  response;
         frame_t     frame;
@@ -2265,6 +2315,9 @@ module rsdec_tb;
         end
         $display("ring reset: %0d writes with a ring reset at every offset of the transfer", trials);
         $display("ring reset: %0d took effect, %0d were answered before the reset", written_accesses, answered_accesses);
+
+        // release in each byte of a frame that carries the node address as data
+        ring_reset_in_frames();
 
         traffic_done = 1'b1;
         wait_idle();
