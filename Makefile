@@ -290,13 +290,14 @@ bench:
 ci: model-test bench ci-flow eqcheck early
 
 # The whole chain from a clean build folder to the GDS, then every sign-off
-# check, one run at a time, and the project's own measurements.
+# check, one run at a time, and the project's own measurements. A failing
+# check does not stop the others; the target fails at the end.
 signoff:
 	rm -rf $(BUILD) $(SKY130)
-	$(MAKE) ci
-	$(MAKE) final layout-picture synth-sky130
 	status=0; \
-	for target in measurements scan-shift four-state; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) -k ci || status=1; \
+	$(MAKE) final layout-picture synth-sky130 || exit 1; \
+	for target in measurements scan-shift four-state trace-compare; do $(MAKE) $$target || status=1; done; \
 	signoff run signoff/rsdec.toml --out build/signoff_full || status=1; \
 	signoff run signoff/rsdec_sky130.toml --out build/signoff_full_sky130 || status=1; \
 	exit $$status
