@@ -11,8 +11,8 @@ Run signoff_ihp_1: first whole sign-off
 ======
 
 ``signoff run signoff/rsdec.toml --out build/signoff_full`` was run once, whole,
-on the final DEF and GDS of route_ihp_3. It took 47 minutes, of which the
-KLayout deck with its extra rules took 47 minutes on its longest tile. The
+on the final DEF and GDS of route_ihp_3. It took 47 minutes, most of them in
+the KLayout deck with its extra rules (2,812 s). The
 verdict was SIGNOFF FAIL, with 26 checks passing.
 
 2. Layout checks
