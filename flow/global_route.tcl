@@ -24,9 +24,14 @@ unset_case_analysis [get_ports scan_en]
 # reports of an earlier run are removed first.
 file delete {*}[glob -nocomplain $out_dir/congestion*.rpt]
 
+# The capacity is held back over the core alone. The die margin holds no cells,
+# and the wires to the east pins run along it past the symbol macros.
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+    set_global_routing_region_adjustment $core_box -layer $layer -adjustment $adjustment
 }
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion.rpt -verbose
 

@@ -95,7 +95,7 @@ set hold_buffer_percent   30
 
 # Capacity held back on each layer, most on the crowded lower layers.
 set route_adjustments {
-    Metal2 0.65
+    Metal2 0.60
     Metal3 0.45
     Metal4 0.15
     Metal5 0.15
