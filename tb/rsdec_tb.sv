@@ -31,6 +31,7 @@ module rsdec_tb;
     localparam int          RING_RESET_CYCLES  = 3;
     localparam int          SYNC_STAGES        = 2;
     localparam int          THROUGHPUT_LIMIT   = 204;
+    localparam int          LATENCY_CYCLES     = 676;
     localparam int          WORKLOAD_MINIMUM   = 64;
 
     // =========================================================================
@@ -394,6 +395,7 @@ module rsdec_tb;
     bit         measuring          = 1'b0;
     int         measured_codewords = 0;
     int         first_start_cycle  = -1;
+    int         last_start_cycle   = -1;
     int         last_end_cycle     = -1;
     int         first_output_cycle = -1;
     int         last_output_cycle  = -1;
@@ -500,6 +502,9 @@ module rsdec_tb;
             frame_whole = '{1'b0, 1'b0};
             if (measuring && first_start_cycle < 0) begin
                 first_start_cycle = core_cycle;
+            end
+            if (measuring) begin
+                last_start_cycle = core_cycle;
             end
         end
         if (!frame_active) begin
@@ -1247,6 +1252,12 @@ module rsdec_tb;
         $display("FIGURE cycles_per_codeword %0.3f", figure);
         if (figure > real'(THROUGHPUT_LIMIT)) begin
             fail($sformatf("throughput %0.3f cycles per codeword exceeds the limit of %0d", figure, THROUGHPUT_LIMIT));
+        end
+
+        // the latency at the ports, for the first codeword and the last
+        if (first_output_cycle - first_start_cycle != LATENCY_CYCLES || last_output_cycle - last_start_cycle != LATENCY_CYCLES) begin
+            fail($sformatf("latency %0d cycles for the first codeword and %0d for the last, specified as %0d",
+                           first_output_cycle - first_start_cycle, last_output_cycle - last_start_cycle, LATENCY_CYCLES));
         end
         check_all_registers();
     endtask
