@@ -148,7 +148,8 @@ module rsdec_tb;
     localparam int SET_WORKLOAD = 0;
     localparam int SET_ERRORS   = 1;
     localparam int SET_LENGTHS  = 2;
-    localparam int SET_COUNT    = 3;
+    localparam int SET_BUILT    = 3;
+    localparam int SET_COUNT    = 4;
     localparam int SET_REGION   = 1 << 16;
     localparam logic [31:0] EMPTY_WORD = 32'heeee_eeee;
     localparam logic [31:0] END_WORD   = 32'hffff_ffff;
@@ -272,6 +273,78 @@ module rsdec_tb;
         end
         fail($sformatf("no record of length %0d in set %0d", length, set));
         return set_records[set][0];
+    endfunction
+
+    // Words built by the bench from the codeword of a record that does not fail. Up to 8 hard
+    // errors are corrected by the hard-decision vector. With level 0 to 3 the word has 9 errors,
+    // one of them at tree entry level with the right second choice. Entries 0 to level share the
+    // lowest reliability, so that vector ranks second (equal costs go by ascending t) and is
+    // among the first two that pass the degree test.
+    int built_address = SET_BUILT * SET_REGION;
+
+    function automatic int build_record(input int base, input int level, input int error_count);
+        int          length;
+        int          total;
+        int          slot;
+        int          place;
+        bit          taken[$];
+        logic [7:0]  codeword[$];
+        logic [7:0]  hard[$];
+        logic [7:0]  second[$];
+        logic [5:0]  rel[$];
+        record_t     record;
+
+        length = int'(records[base].length);
+        if (records[base].fail || built_address + 1 + 2 * length >= (SET_BUILT + 1) * SET_REGION) begin
+            fail("bench: no room or no codeword to build a word from");
+            return base;
+        end
+        for (int i = 0; i < length; i++) begin
+            codeword.push_back(expected_byte(base, i));
+            hard.push_back(expected_byte(base, i));
+            second.push_back(expected_byte(base, i) ^ 8'(1 + random_below(255)));
+            rel.push_back(6'(8 + random_below(56)));
+            taken.push_back(1'b0);
+        end
+
+        // tree entries, in arrival order within equal reliability
+        total = 0;
+        if (level >= 0) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                do place = random_below(length); while (taken[place]);
+                taken[place] = 1'b1;
+                rel[place] = (entry <= level) ? 6'd2 : 6'd3;
+            end
+            slot = -1;
+            for (int i = 0; i < length; i++) begin
+                if (taken[i] && rel[i] == 6'd2) slot = i;
+            end
+            hard[slot]   = codeword[slot] ^ 8'(1 + random_below(255));
+            second[slot] = codeword[slot];
+            total = 1;
+        end
+
+        for (int k = 0; k < error_count; k++) begin
+            do place = random_below(length); while (taken[place]);
+            taken[place] = 1'b1;
+            hard[place] = codeword[place] ^ 8'(1 + random_below(255));
+            total++;
+        end
+
+        record.set       = 2'(SET_BUILT);
+        record.base      = 20'(built_address);
+        record.length    = 9'(length);
+        record.fail      = 1'b0;
+        record.corrected = 8'(total);
+        vector_words[built_address] = {8'hc5, 8'(length), 7'h00, 1'b0, 8'(total)};
+        for (int i = 0; i < length; i++) begin
+            vector_words[built_address + 1 + i]          = {10'h000, second[i], hard[i], rel[i]};
+            vector_words[built_address + 1 + length + i] = {24'h000000, codeword[i]};
+        end
+        built_address += 1 + 2 * length;
+        set_records[SET_BUILT].push_back(records.size());
+        records.push_back(record);
+        return records.size() - 1;
     endfunction
 
     // =========================================================================
@@ -1268,11 +1341,28 @@ module rsdec_tb;
 
     task automatic test_errors();
         int count;
+        int bases[$];
         count = set_records[SET_ERRORS].size();
         for (int i = 0; i < count; i++) begin
             send_record(set_records[SET_ERRORS][i], (3 + 5 * i) % CHANNELS);
         end
         wait_idle();
+        check_all_registers();
+
+        // words built from the codewords of the sets, 8 errors and 9 with a right second choice
+        foreach (set_records[SET_WORKLOAD][i]) begin
+            if (!records[set_records[SET_WORKLOAD][i]].fail) bases.push_back(set_records[SET_WORKLOAD][i]);
+        end
+        foreach (set_records[SET_ERRORS][i]) begin
+            if (!records[set_records[SET_ERRORS][i]].fail) bases.push_back(set_records[SET_ERRORS][i]);
+        end
+        for (int i = 0; i < 72; i++) begin
+            send_record(build_record(bases[random_below(bases.size())], (i % 3 == 2) ? (i / 3) % 4 : -1, 8),
+                        (7 * i) % CHANNELS);
+        end
+        wait_idle();
+        $display("errors: %0d words built with 8 errors and with 9 and a right second choice at each tree entry",
+                 set_records[SET_BUILT].size());
         check_all_registers();
     endtask
 
