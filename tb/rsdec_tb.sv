@@ -2139,6 +2139,47 @@ module rsdec_tb;
         end
     endtask
 
+    // In test mode the reset pins act on the flops directly. in_ready, a register, then rises at
+    // the first core edge after the release, where the synchronizer takes three.
+    task automatic resets_in_test_mode();
+        response_t response;
+        int        release_cycle;
+
+        wait_idle();
+        test_mode = 1'b1;
+        mid_core_cycle();
+        core_rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * ring_period);
+        mid_core_cycle();
+        core_rst_n = 1'b1;
+        release_cycle = core_cycle;
+        first_ready_cycle = -1;
+        wait_core_cycles(6);
+        if (first_ready_cycle < 0) begin
+            fail("in test mode in_ready stayed low for 6 core edges after the core reset's release");
+        end else if (first_ready_cycle - release_cycle != 2) begin
+            fail($sformatf("in test mode in_ready was first seen high %0d core edges after the core reset's release, expected 2",
+                           first_ready_cycle - release_cycle));
+        end
+        send_record(set_records[SET_WORKLOAD][3], 5);
+        wait_idle();
+
+        // a request whose first byte arrives in the second ring cycle after the release
+        @(posedge ring_clk);
+        #(ring_period * 0.5);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_CYCLES * ring_period);
+        ring_rst_n = 1'b1;
+        ring_request(request_frame(1'b0, 8'h05, 16'h0000), 1, response);
+        if (response.answered && (response.status != 8'(STATUS_OK) || response.data != ctrl_value(5))) begin
+            fail($sformatf("in test mode a read right after the ring reset answered status %02h data %04h",
+                           response.status, response.data));
+        end
+        test_mode = 1'b0;
+        wait_ring_cycles(4);
+        $display("core reset: in test mode in_ready rose at the first core edge after the release");
+    endtask
+
     task automatic test_core_reset();
         int        workload[$];
         response_t response;
@@ -2191,6 +2232,9 @@ module rsdec_tb;
         $display("core reset: %0d accesses with a core reset at every offset of the handshake", trials);
         $display("core reset: %0d answered 0x03, %0d written after the reset, %0d written and then reset",
                  refused_accesses, completed_accesses, erased_accesses);
+
+        // resets that bypass the synchronizers
+        resets_in_test_mode();
 
         // traffic after all of it
         for (int i = 0; i < 8; i++) begin
