@@ -89,8 +89,12 @@ module rsdec_regs (
             end
             cfg_enable <= 16'hffff;
         end else if (write_ctrl) begin
-            cfg_length[8*channel +: 8] <= xfer_wdata[7:0];
-            cfg_enable[channel]        <= xfer_wdata[15];
+            for (int ch = 0; ch < 16; ch++) begin
+                if (channel == 4'(ch)) begin
+                    cfg_length[8*ch +: 8] <= xfer_wdata[7:0];
+                    cfg_enable[ch]        <= xfer_wdata[15];
+                end
+            end
         end
     end
 
