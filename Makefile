@@ -291,7 +291,10 @@ ci: model-test bench ci-flow eqcheck early
 
 # The whole chain from a clean build folder to the GDS, then every sign-off
 # check, one run at a time, and the project's own measurements. A failing
-# check does not stop the others; the target fails at the end.
+# check does not stop the others; the target fails at the end. The sky130
+# reference is never laid out, so its level runs the checks of the RTL and
+# the bench, and the constraint checks on its synthesized netlist. A whole
+# run of it errors on every check that needs a routed database.
 signoff:
 	rm -rf $(BUILD) $(SKY130)
 	status=0; \
@@ -299,7 +302,9 @@ signoff:
 	$(MAKE) final layout-picture synth-sky130 || exit 1; \
 	for target in measurements scan-shift four-state trace-compare; do $(MAKE) $$target || status=1; done; \
 	signoff run signoff/rsdec.toml --out build/signoff_full || status=1; \
-	signoff run signoff/rsdec_sky130.toml --out build/signoff_full_sky130 || status=1; \
+	signoff run signoff/rsdec_sky130.toml --only lock,design,size,bench,coverage,mutants \
+	    --out build/signoff_full_sky130 || status=1; \
+	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v || status=1; \
 	exit $$status
 
 FORCE:
