@@ -105,7 +105,26 @@ on route_ihp_3, with no router violation, a utilization of 54.3% and
 3.50 m of signal wire. The die is 3,406.88 x 866.72 um and the core
 3,386.88 x 846.72 um. The GDS holds no TopMetal2 shape.
 
-5. Not checked here
+5. Measurements seen to fail
+============================
+
+The TopMetal2 check failed on a GDS of two TopMetal2 lines, 6 um wide and
+100 um long, drawn 3 um apart, and the utilization script on a DEF cut short
+before its components:
+
+.. code-block:: text
+
+   FAIL TM2.bR: 3.00 um at (6.0, 0.0)
+   FAIL TopMetal2 holds 2 merged shapes of the block
+   check_top_metal: 2 TopMetal2 shapes, 1 TM2.bR violations
+   utilization: no COMPONENTS in the DEF
+
+The clock report's failure is given in cts_ihp_1. The constraints set no
+``set_max_transition -clock_path``, so no clock-path slew limit of the
+project's own is measured; sign-off's clock check holds the clock pins to
+150 ps at the typical corner.
+
+6. Not checked here
 ===================
 
 DRC and LVS of the GDS, power and IR drop, and the whole sign-off run are
