@@ -45,6 +45,40 @@ proc keep_synchronizers {chain} {
     concat $ordered [dict values $second]
 }
 
+# A chain ends on a flop with a functional reset, so that scan_out is known
+# after reset in the functional mode. The nearest such flop to the chain's end
+# is moved there, and synchronizer stages keep their places. A flop without a
+# reset has its RESET_B tied high, and timing-driven placement may already
+# have put buffers or inverters between the tie cell and the pin.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} { return 0 }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return 1 }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 0 }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc end_on_reset {chain} {
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $chain $position]
+        if {[regexp {(first|second)_stage} [$inst getName]]} continue
+        if {[has_reset $inst]} {
+            return [concat [lreplace $chain $position $position] [list $inst]]
+        }
+    }
+    error "scan: no flop with a reset in a chain of [llength $chain]"
+}
+
 proc output_net {block inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -86,9 +120,9 @@ set chain_size  [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
 set chains {}
 for {set index 0} {$index < $core_chains} {incr index} {
     set band [lrange $core_flops [expr {$index * $chain_size}] [expr {($index + 1) * $chain_size - 1}]]
-    lappend chains [keep_synchronizers [serpentine $band $column]]
+    lappend chains [end_on_reset [keep_synchronizers [serpentine $band $column]]]
 }
-lappend chains [keep_synchronizers [serpentine $ring_flops $column]]
+lappend chains [end_on_reset [keep_synchronizers [serpentine $ring_flops $column]]]
 
 set report [open $out_dir/scan_chains.txt w]
 set index 0
