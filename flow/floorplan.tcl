@@ -18,8 +18,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
-# The core holds the cells, their scan flops and the macros at the starting
-# utilization, with the long edges east and west.
+# The outline is fixed. The utilization that the netlist gives in it is
+# reported, with the scan flops that replace its plain flops counted.
 set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -44,11 +44,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-set row_height [expr {[[$db findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
-set site_width [expr {[[$db findMaster sg13g2_fill_1] getWidth] / double($dbu)}]
-set core_area  [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_h     [expr {$row_height * ceil(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_w     [expr {$site_width * ceil($core_h * $aspect_ratio / $site_width)}]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set core_w [expr {$core_x1 - $core_x0}]
+set core_h [expr {$core_y1 - $core_y0}]
 
 set node_w [expr {[[$db findMaster $node_master] getWidth] / double($dbu)}]
 set node_h [expr {[[$db findMaster $node_master] getHeight] / double($dbu)}]
@@ -59,8 +57,7 @@ if {$column_h + 2 * $macro_halo_y > $core_h || 3 * $node_w + 2 * $node_gap + $sy
     error "floorplan: core $core_w x $core_h um is too small for the macros"
 }
 
-initialize_floorplan -site $site -core_space $die_margin \
-    -rows [expr {round($core_h / $row_height)}] -sites [expr {round($core_w / $site_width)}]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
@@ -71,8 +68,11 @@ align_tracks
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
-    $core_w $core_h [expr {$core_w * $core_h}] [expr {$core_w + 2 * $die_margin}] [expr {$core_h + 2 * $die_margin}]]
+set die [$block getDieArea]
+puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" $core_w $core_h [expr {$core_w * $core_h}] \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts [format "floorplan: utilization %.3f in the fixed core, target %.2f" \
+    [expr {($cell_area + $scan_area + $macro_area) / ($core_w * $core_h)}] $utilization]
 
 # -----------------------------------------------------------------------------
 # Node memory rows
