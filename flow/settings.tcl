@@ -17,9 +17,10 @@ set sym_master   RM_IHPSG13_2P_256x16_c2_bm_bist
 # -----------------------------------------------------------------------------
 
 # The outline is fixed at RTL freeze and no longer follows the netlist. The
-# core is 3386.88 x 846.72 um, 224 rows of 7056 sites, with its origin on the
-# 0.48 um site and 0.42 um track grids; the die is 10 um larger on each side.
-set die_area         {0.08 1.34 3406.96 868.06}
+# die is 3406.88 x 866.72 um from the origin. The core is 3386.88 x 846.72 um,
+# 224 rows of 7056 sites, and its origin sits on the site, row and track
+# grids, so its margins to the die are 8.66 to 11.34 um.
+set die_area         {0 0 3406.88 866.72}
 set core_area        {10.08 11.34 3396.96 858.06}
 set utilization      0.52
 set aspect_ratio     4.0
