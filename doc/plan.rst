@@ -409,8 +409,9 @@ million symbols per second or about 1.1 Gb/s.
 
 The top-level bench, run test=workload, measured 204.000 cycles per codeword
 both at the input and at the output over 80 codewords of n = 204 sent back to
-back with ``out_ready`` high. The first ``out_start`` followed the first
-``in_start`` by 676 cycles in the same run. The root search presents each
+back with ``out_ready`` high. The same run requires exactly 676 cycles from
+an accepted ``in_start`` to its ``out_start`` transfer, for the first and the
+last codeword of the stream, and both met it. The root search presents each
 result 67 cycles after its scan's last position whenever the output stage has
 taken the result before it, so at full rate the output does not drift against
 the input. Codewords shorter than 204 symbols are decoded
@@ -611,12 +612,16 @@ two cycles of the request synchronizer before the core samples them.
 Scan is full, with 8 chains stitched by location after the first global
 placement. Chains 0 to 6 hold the core_clk flops and chain 7 the ring_clk
 flops, so no chain crosses a domain and no lockup latch is needed. No chain
-ends on a synchronizer's first stage. The scan ports are declared in the RTL,
-and the outputs are tied low until stitching. The estimate was about 7,500
-scan flops. At ``N_EVAL`` = 2 the block has 8,761 flops, in six core chains of
-1,238 flops, a seventh of 1,234 and a ring chain of 99, as the scan shift
-check traced them in the routed netlist. The longest chain shifts in 62 us at
-20 MHz.
+ends on a synchronizer's first stage. Every chain ends on a flop with a
+functional reset, so that each ``scan_out`` bit is known after the reset of
+its domain in functional mode. The scan ports are declared in the RTL, and the
+outputs are tied low until stitching. The estimate was about 7,500 scan flops.
+At ``N_EVAL`` = 2 the block has 8,761 flops (sign-off's count in
+signoff_ihp_2). The 8,662 core_clk flops are cut into 7 chains of nearly equal
+length and the 99 ring_clk flops form chain 7. The longest chain, at about
+1,240 flops, shifts in 62 us at 20 MHz. The scan shift check traces each
+chain in the routed netlist against the stitching report and gives its
+length.
 
 Register groups with a common load enable are clocked through
 ``rsdec_clock_gate``. These are the input stage's list entries, syndromes and
@@ -635,12 +640,13 @@ latch-based gate whose test enable is driven by ``scan_en``.
 
 The outline is 4:1, with the long edges running east and west, between the
 deinterleaver to the north and the transport-stream demultiplexer to the
-south. The floorplan script derives it from the synthesized netlist. The cell
-area, the area that the scan flops add when they replace the plain flops, and
-the macro area give the core area at the starting utilization of 52%. The core
-height is then rounded up to whole rows of 3.78 um and the width to whole
-sites of 0.48 um. The outline of the routed block of run route_ihp_3 is derived
-in the following table, beside the estimate.
+south. Until RTL freeze the floorplan script derived it from the synthesized
+netlist. The cell area, the area that the scan flops add when they replace the
+plain flops, and the macro area give the core area at the starting utilization
+of 52%. The core height is then rounded up to whole rows of 3.78 um and the
+width to whole sites of 0.48 um. The outline of the routed block of run
+route_ihp_3, which is the outline frozen, is derived in the following table,
+beside the estimate.
 
 =================================== ==================== ==================== =======================================
 Item                                Estimate             route_ihp_3          Derivation
@@ -657,9 +663,11 @@ Utilization, routed                 not given            54.3%                ce
 
 The core is 8% longer and 8% taller than the estimate, because the cells
 exceed it (section 9). The first floorplan, of run floorplan_ihp_1 at
-``N_EVAL`` = 4, was 3,492.96 x 873.18 um. The outline is not yet frozen. The
-floorplan script derives it from each synthesized netlist until RTL freeze,
-when it is fixed.
+``N_EVAL`` = 4, was 3,492.96 x 873.18 um. The outline is fixed at RTL freeze
+(section 10.8), with a core of 3,386.88 x 846.72 um and a die of
+3,406.88 x 866.72 um, and the flow settings hold these figures instead of
+deriving them. The latest routed block, route_ihp_4, has this outline at a
+utilization of 54.4%.
 
 8.2 Macro placement
 -------------------
@@ -742,10 +750,21 @@ West      clocks, resets, ring input, ``scan_en``, ``test_mode``,     23    y 12
 East      ring output, ``scan_out``                                   17    y 129 to 740 um
 ========= =========================================================== ===== =========================
 
-Every switching port meets a buffer first, and the port's own wire is kept
-from later repair, so that the outside sees one known cell. The east pins face
-the symbol column across a strip of about 15 um between the column and the
-die edge, and route_ihp_3 routed them without a violation.
+Every switching port meets a buffer first, so that the outside sees one known
+cell. The clock tree stage buffers every data input and output, and each
+reset gets a sg13g2_buf_2 beside its pin. Each clock port drives its root
+buffer, and core_clk also the buffer of the memory clock net (section 8.5).
+Every port wire but the clocks' is then marked so that no later repair puts
+logic onto it. Sign-off's port buffer check found no unbuffered port in
+signoff_ihp_2.
+
+The east pins face the symbol column across a strip of about 15 um between
+the column and the die edge, 10 um of it the die margin. The ring and scan
+outputs and the memory clock net run north and south in that strip. In
+route_ihp_4 the global router overflowed 4 gcell edges in the margin, because
+its capacity reduction applied there as in the core although no cell stands
+in it. The reduction now applies to the core alone, and the block routes with
+no overflow.
 
 8.4 Power grid and routing layers
 ---------------------------------
@@ -753,8 +772,10 @@ die edge, and route_ihp_3 routed them without a violation.
 Signals are routed on Metal2 to Metal5, and Metal1 carries the cell rails. The
 block grid is given in the following table. The TopMetal1 straps are the
 block's supply pins. TopMetal2 belongs to the chip and holds no shape of this
-block, which the check of the final GDS in route_ihp_3 confirms, so the
-TopMetal2 spacing rule of the kit (TM2.bR) has nothing to measure here.
+block, which the check of the final GDS confirms (route_ihp_3 and
+route_ihp_4), so the TopMetal2 spacing rule of the kit (TM2.bR) has nothing to
+measure here. The check was seen to fail on two TopMetal2 lines drawn 3 um
+apart (route_ihp_1).
 
 ================ ============ ============ ============ ==========================================
 Layer            Direction    Width um     Pitch um     Placement
@@ -771,14 +792,15 @@ blocks the stacked vias from the rails of the other net to TopMetal1, and the
 grid generator then leaves those rails unjoined (floorplan_ihp_1).
 
 The static IR drop is at most 2% on each rail, and this is the block's share
-of the chip's budget. Sign-off's static IR check on the routed block measured
-a worst drop of 1.05 mV (0.09%) on VDD and 0.85 mV on VSS. That sign-off run
-is not yet recorded with the runs.
+of the chip's budget. Sign-off's static IR check measured a worst drop of
+0.088% on VDD and 0.071% on VSS on route_ihp_3 (signoff_ihp_1), and 0.093% on
+route_ihp_4 (signoff_ihp_2).
 
-The global router holds back part of each layer's capacity, 65% on Metal2,
-45% on Metal3 and 15% on Metal4 and Metal5, and the flow stops on any
-overflow that the last global route leaves. route_ihp_3 routed with no
-overflow and no router violation, in 3.50 m of signal wire.
+Over the core the global router holds back part of each layer's capacity,
+60% on Metal2, 45% on Metal3 and 15% on Metal4 and Metal5, and the die margin
+keeps its whole capacity. The flow stops on any overflow that the last global
+route leaves. route_ihp_4 routed with no overflow and no router violation, in
+3.50 m of signal wire.
 
 8.5 Memory timing and clock trees
 ---------------------------------
@@ -821,29 +843,44 @@ read data at the capture registers, where the fastest read (about 1.8 ns at
 the fast corner) allows about 1.5 ns. The write side has several nanoseconds
 of setup to spare.
 
-The advance is built into the clock tree. The 14 memory clock pins are taken
-off the register tree onto a net of their own, which a sg13g2_buf_16 drives
-from the clock port, ahead of the root buffer. The register trees are built
-with clusters of at most 8 sinks, a skew bound of 0.15 ns and a slew bound of
-0.22 ns, and the memory net then gets a small tree of its own. The registers'
-deeper tree clocks them later than the memories (cts_ihp_1). The figures of
-the final layout of route_ihp_3, on extracted wires, are given in the
-following table.
+The advance is built into the clock tree (cts_ihp_1). The 14 memory clock
+pins are taken off the core_clk root net onto a net of their own
+(``core_clk_macro``), which a sg13g2_buf_16 drives from the core_clk port,
+ahead of the root buffer. The register trees of both clocks are built first,
+with clusters of at most 8 sinks, the kit's fanout limit, a skew bound of
+0.15 ns and a slew bound of 0.22 ns. The memory net then gets a small tree of
+its own. The registers' deeper tree clocks them later than the memories.
+
+The clock figures of the latest routed block are given in the following
+table. The arrivals, advances and macro slacks are those of the clock report
+of route_ihp_4 on extracted wires. The insertion and skew are sign-off's, in
+signoff_ihp_2, which extracts the slow corner with maximum RC.
 
 ======================================== ================ ================
 Item                                     Slow             Fast
 ======================================== ================ ================
-Clock arrival at the core registers      1.914-2.077 ns   0.836-0.911 ns
-Clock arrival at the memory clock pins   0.851-0.903 ns   0.432-0.470 ns
-Advance of the node macros               1.091-1.120 ns   0.416-0.428 ns
-Advance of the symbol macros             1.024-1.054 ns   0.376-0.405 ns
-Hold slack at the node macro inputs      0.586-0.994 ns   0.208-0.363 ns
-Hold slack at the symbol macro inputs    0.751-1.052 ns   0.252-0.392 ns
-Setup slack of the node macro reads      2.142-2.188 ns   not reported
-Setup slack of the symbol macro reads    2.282-2.344 ns   not reported
+core_clk arrival at 8,662 registers      2.135-2.332 ns   0.920-1.007 ns
+ring_clk arrival at 99 registers         0.936-0.950 ns   0.440-0.447 ns
+core_clk insertion, sign-off mean        2.46 ns          1.00 ns
+ring_clk insertion, sign-off mean        1.05 ns          0.49 ns
+Clock skew, sign-off                     0.20 ns          not reported
+Port register skew, core_clk             86 ps            34 ps
+Port register skew, ring_clk             4 ps             11 ps
+Arrival at the memory clock pins         0.80-0.85 ns     0.37-0.46 ns
+Advance of the node macros               1.343-1.382 ns   0.534-0.566 ns
+Advance of the symbol macros             1.307-1.318 ns   0.478-0.488 ns
+Hold slack at the node macro inputs      0.663-1.205 ns   0.290-0.449 ns
+Hold slack at the symbol macro inputs    1.125-1.215 ns   0.386-0.412 ns
+Setup slack of the node macro reads      2.399-2.438 ns   5.403-5.443 ns
+Setup slack of the symbol macro reads    2.522-2.576 ns   5.387-5.409 ns
 ======================================== ================ ================
 
-Every macro's advance exceeds its target at both corners.
+Every macro's advance exceeds its target at both corners, and sign-off's
+worst hold slack in signoff_ihp_2 is 0.092 ns at the fast corner. Sign-off
+holds the clock pins to a slew of 150 ps at the typical corner, and read
+137 ps in signoff_ihp_2. The constraints set no clock-path slew limit of their
+own. The clock report was seen to fail on the placed database, which has no
+tree (cts_ihp_1).
 
 8.6 Port budgets
 ----------------
@@ -865,7 +902,8 @@ The input pins stand over the input stage, and the output pins lie about
 0.4 mm from the output stage's mean position. The ring input runs about
 1.6 mm from the west edge to the ring node, well inside its 20.8 ns. Scan ports
 are given 40% of their clock's period outside the block. Every port path met
-its budget in sign-off's timing of route_ihp_3, with a port skew of 74 ps.
+its budget in sign-off's timing of route_ihp_4 (signoff_ihp_2), with a port
+register skew of 86 ps on core_clk.
 
 9 Size
 ======
@@ -921,11 +959,12 @@ which hold its copy of the descriptor, Lambda, Omega, the 16 transformed
 values and the point being offered. The input stage holds the 16-entry sorted
 list with its insertion logic and the 16 syndromes.
 
-The routed block of route_ihp_3, at ``N_EVAL`` = 2, holds 57,422 cells with
+The routed block of route_ihp_4, at ``N_EVAL`` = 2, holds 57,515 cells with
 its scan flops, clock trees, port buffers and repair buffers, in
-1,023,806 um2 of cells. Sign-off's cell limit of 62,000 holds. The sky130
-reference had 44,163 cells at ``N_EVAL`` = 4 (synth_sky130_1). Its count at
-``N_EVAL`` = 2 is not recorded.
+1,027,194 um2 of cells. Sign-off's cell limit of 62,000 holds. The sky130
+reference had 44,163 cells at ``N_EVAL`` = 4 (synth_sky130_1), and sign-off's
+size check counted 41,221 at ``N_EVAL`` = 2 in the sky130 level of
+signoff_ihp_2.
 
 10 Verification
 ===============
@@ -1003,45 +1042,105 @@ The self-checking top-level testbench is written from this specification and
 the Lastovo-RSD Interface by someone other than the RTL's author. It compares
 every output transfer with the vector files, checks the registers through the
 ring and checks every ring frame and response. Its runs are given in the
-following table. Together they take about 7 seconds after the build, and
-every run passes.
+following table with the figures that each printed in the sign-off run of the
+bench, coverage and mutation checks at commit f6ee972. Every run passed
+there, in about 8 seconds of simulation after the build.
 
-================= ==========================================================================
-Run               Checks
-================= ==========================================================================
-workload          throughput figure, latency and power activity (section 10.5)
-errors            the errors set on all channels
-flow, seeds 1, 2  random ``out_ready``, input gaps and long stalls, with the assertion that
-                  no unread symbol is overwritten
-framing           symbols outside a codeword, missing ``in_start``, early and late
-                  ``in_end``, ``in_start`` inside a codeword and on its last symbol,
-                  ``in_chan`` read only at ``in_start``, with gaps and backpressure
-channels          disabled channels, and the lengths set with each length set through
-                  the ring
-registers         register map, statuses, malformed frames, forwarding, a response held
-                  behind a forwarded frame, and counter clears at swept offsets from
-                  count updates
-core_reset        core resets in mid-traffic, under backpressure and after a last symbol,
-                  and a ring access with a core reset at every offset of its handshake
-ring_reset        ring resets in mid-frame, while forwarding, while responding and at
-                  every offset of a register write
-both_resets       both resets together from the start state and in mid-traffic with a
-                  write in flight
-mixed, seed 3     codewords with framing faults, register reads and writes, and frames for
-                  other nodes, all at once
-================= ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - Checks
+     - Figures at f6ee972
+   * - workload
+     - throughput figure (section 10.5), a latency of exactly 676 cycles for
+       the first and the last codeword, and the power activity
+     - 80 codewords, 204.000 cycles per codeword in and out, latency 676
+   * - errors
+     - the errors set on all channels, then 72 words that the bench builds
+       from the sets' codewords, with 8 errors, or with 9 and the right
+       second choice at one tree entry, ranked second by equal
+       reliabilities, so that y_second is used at every tree level
+     - 113 codewords checked
+   * - flow, seeds 1, 2
+     - random ``out_ready``, input gaps and long stalls, with the assertion
+       that no unread symbol is overwritten
+     - 48 codewords each
+   * - framing
+     - symbols outside a codeword, missing ``in_start``, early and late
+       ``in_end``, ``in_start`` inside a codeword and on its last symbol,
+       ``in_chan`` read only at ``in_start``, with gaps and backpressure.
+       Then the rest of a codeword after the core reset that cut it, as a
+       204-symbol tail ending in ``in_end``, an early ``in_end`` and an
+       ``in_start`` in the tail.
+     - 10,366 symbols accepted, 1,138 discarded, 20 codewords dropped, 662
+       symbols discarded after the core resets
+   * - channels
+     - disabled channels and every length of the lengths set, each set
+       through the ring. Then CTRL writes swept across an ``in_start`` of
+       their channel in core-cycle steps. Each codeword must take one
+       setting whole, the old one alone before the request's last byte and
+       the new one alone after the response's first byte.
+     - 252 writes met an ``in_start``. 114 codewords took the old setting
+       and 132 the new, and 6 began after the response.
+   * - registers
+     - register map, statuses, malformed frames, forwarding, a response held
+       behind a forwarded frame, and counter clears at swept offsets from
+       count updates
+     - 367 responses checked, 38 frames forwarded, 5 discarded behind a
+       response
+   * - core_reset
+     - core resets in mid-traffic, under backpressure and after a last symbol,
+       a ring access with a core reset at every offset of its handshake, and
+       both resets pulsed in ``test_mode``, where ``in_ready`` must rise at
+       the first core edge after the release and a ring read right after the
+       ring reset must be answered
+     - 149 accesses, of which 42 answered 0x03, 46 written after the reset
+       and 61 written and then reset
+   * - ring_reset
+     - ring resets in mid-frame, while forwarding, while responding and at
+       every offset of a register write, and a ring reset released in each
+       byte of 4 frames that carry 0x5A as data, each of which must be
+       ignored whole
+     - 107 writes, of which 63 took effect. 28 releases in the 0x5A frames,
+       no frame acted on.
+   * - both_resets
+     - both resets together from the start state and in mid-traffic with a
+       write in flight
+     - 35 codewords, 97 responses
+   * - mixed, seed 3
+     - codewords with framing faults, register reads and writes, and frames
+       for other nodes, all at once
+     - 44 decoded, 12 dropped, 40 frames forwarded
 
 The concurrent assertions of the RTL, among them the node update bound, the
 pass spacing, the symbol buffer overwrite and the root search result latency,
-are active in every run. The bench checks every ring response against the
-bound of 64 ring_clk cycles.
+are active in every run from the first core reset on. The bench checks every
+ring response against the bound of 64 ring_clk cycles.
 
-The bench does not yet test a CTRL write to a channel in each cycle around an
-``in_start`` on that channel, because it holds such an ``in_start`` back while
-the write is in flight. It does not send the rest of a codeword after a core
-reset that interrupted it, and it does not release a ring reset in each byte
-of a frame that carries 0x5A as data. The Lastovo-RSD Design Review lists
-these as open.
+Sign-off measures the coverage of the RTL over these runs and injects mutants
+into it. The figures of the same run at commit f6ee972 are given in the
+following table beside sign-off's bars.
+
+=================== ====================================================== ==========
+Check               Result                                                 Bar
+=================== ====================================================== ==========
+Lines               100%, 1,102 of 1,102                                   90%
+Branches            98.6%, 433 of 439                                      90%
+Mutants, all        96.7%, 29 of 30 caught, 1 proved equivalent            85%
+Mutants, control    95%, 19 of 20 caught                                   70%
+=================== ====================================================== ==========
+
+The six branches never taken are four selections of the count update in the
+register file and two waits for a low acknowledge in the ring node. Two
+mutants survive. Mutant 3 inverts the update select of the engine slice that
+holds coefficients 8 and 9, which no tested input reaches. Mutant 90 holds
+the root search's last-position flag at its old value when a scan starts,
+which only a codeword of length 1 would need, while channel lengths are 17 to
+255. No better test has yet been written for either. Sign-off set 18 further
+mutants aside by rule and redrew them, since they change only a memory's idle
+pins, unused reads, the order of words or scan mode.
 
 10.5 Throughput figure
 ----------------------
@@ -1054,42 +1153,67 @@ The output figure is the number of cycles from the first ``out_start``
 transfer to the last, divided by the number of codeword intervals between
 them. The bench prints the larger of the two as
 ``FIGURE cycles_per_codeword``, and the specification's limit is 204. The
-measured figures are given in the following table.
+run fails unless the latency from an accepted ``in_start`` to its
+``out_start`` transfer is exactly 676 cycles for the first and the last
+codeword. The measured figures are given in the following table (sign-off run
+at commit f6ee972).
 
 ========================================== ==============
 Figure                                     Value
 ========================================== ==============
 Input, cycles per codeword                 204.000
 Output, cycles per codeword                204.000
-First ``in_start`` to first ``out_start``  676 cycles
+Latency, first and last codeword           676 cycles
 ========================================== ==============
 
 10.6 Trace comparison
 ---------------------
 
-The trace comparison runs every run of the top-level bench on the sky130
-synthesized netlist and the IHP routed netlist and compares every port but
-``scan_out``, cycle for cycle. The sky130 reference has no scan chains and
-ties ``scan_out`` low. Its runs set ``ring_clk`` to 5.5 core periods, with
-edges at least 1.8 ns from core edges, and release both resets in the middle
-of a core_clk cycle. A crossing or a reset release near an edge can resolve a
-cycle apart on two netlists whose clock insertion differs. Random-phase reset
-and crossing tests are checked against the specification instead.
+The trace comparison (``make trace-compare``) runs every run of the top-level
+bench on the sky130 synthesized netlist and the IHP routed netlist, records
+every port but ``scan_out`` in each core cycle, and fails on any difference.
+The sky130 reference has no scan chains and ties ``scan_out`` low. Its runs
+set ``ring_clk`` to 5.5 core periods, with edges at least 1.8 ns from core
+edges, and release both resets in the middle of a core_clk cycle. A crossing
+or a reset release near an edge can resolve a cycle apart on two netlists
+whose clock insertion differs. Random-phase reset and crossing tests are
+checked against the specification instead.
 
-The traces of all 11 runs, 26 ports over 13,861 to 113,009 cycles each, were
-identical. The comparison failed on a netlist whose ``out_fail`` was delayed
-by one cycle. Neither result is yet recorded with the runs.
+In signoff_ihp_2 the traces of all 11 runs, 26 ports over 485,095 core
+cycles, were identical. The run test=core_reset stopped there at core cycle
+33,076 on both netlists alike, on the bench's check that ``in_ready`` is low
+during a core reset. The RTL stops at the same cycle under the trace clocks,
+so this is not a difference between the netlists, but that run is compared
+only up to that cycle and stays a listed miss until the bench is corrected.
+The comparison was seen to fail on a placed netlist whose ``out_fail`` was
+delayed by one cycle, which is not recorded with the runs.
 
 10.7 Sign-off
 -------------
 
 There is one hardened level, ``rsdec``, flat on IHP. The sky130 reference has
 its own sign-off configuration, synthesized at 85 MHz and never laid out. Both
-include the locked limits of their names. Timing figures of the sky130
-reference rest on typical-only SRAM models and are estimates. The block has
-not yet passed a whole sign-off run. Sign-off's timing, electrical, clock and
-layout checks pass on route_ihp_3, with a worst setup slack of 0.552 ns at the
-slow corner and a worst hold slack of 0.078 ns at the fast corner.
+include the locked limits of their names. ``make signoff`` rebuilds both from
+an empty build folder and runs the IHP level whole. The sky130 level runs
+lock, design, size, bench, coverage and mutants on the RTL, and lock, sdc,
+constrained and exceptions with ``--early`` on its synthesized netlist,
+because a whole run errors on every check that needs a routed database.
+Sign-off therefore times the sky130 reference on no layout, and its timing
+figures rest on typical-only SRAM models and are estimates.
+
+The block has not yet passed a whole sign-off run. In signoff_ihp_2, on
+route_ihp_4, the IHP level gave SIGNOFF FAIL with 28 checks passing, every
+layout check among them. The worst setup slack is 0.601 ns at the slow
+corner and the worst hold slack 0.092 ns at the fast corner, in both modes,
+with DRC and LVS clean and a static drop of 0.093%. The netlist simulation
+passed all 11 runs on the synthesized and the routed netlist from an all-ones
+start and three random start states. Two checks failed. The mutation check
+built the RTL through a form of the CTRL write that its simulator read
+wrongly, so the unmutated channels run failed. Commit 83b847f rewrote that
+write, and the mutation check passes at commit f6ee972 (section 10.4). The
+record check failed because no run has yet been made with ``--record``. The
+sky130 level passed design, size, bench, coverage and mutants, and its
+constraint checks on the synthesized netlist.
 
 The project's own checks cover what the sign-off command does not measure.
 They are given in the following table with their state.
@@ -1097,18 +1221,38 @@ They are given in the following table with their state.
 =================================== ==================================================================
 Check                               State
 =================================== ==================================================================
-Scan shift through every chain      passes on the routed netlist: each chain traced against the
-                                    stitching report, and a random pattern shifted through all 8
-                                    chains arrives after exactly each chain's length
-Four-state simulation               passes on the RTL. On the routed netlist ``scan_out`` bits 1 to 6
-                                    read unknown after reset in the latest run, so it fails there.
-Clock advance of each macro         measured on route_ihp_3 (section 8.5)
-Floorplan and scan targets in CI    passes on place_ihp_2 (utilization, keep-outs, pin sides, macro
-                                    orientation, chains and routing layers)
-No TopMetal2 shape in the GDS       passes on route_ihp_3
-Trace comparison                    passes (section 10.6)
+Scan shift through every chain      passes on the routed netlist of route_ihp_4 (signoff_ihp_2): each
+                                    chain traced against the stitching report, and a random pattern
+                                    shifted through all 8 chains arrives after exactly each chain's
+                                    length
+Four-state simulation               passes on the RTL. Fails on the routed and the placed netlist of
+                                    route_ihp_4, where ``scan_out`` bits 1, 3, 5 and 7 read unknown
+                                    after reset (signoff_ihp_2). The chain end rule of section 7 is
+                                    the fix, and it has not yet been run.
+Clock advance of each macro         passes on route_ihp_4 (section 8.5)
+Floorplan and scan targets in CI    passes on the placement of signoff_ihp_2 (utilization, keep-outs,
+                                    pin sides, macro orientation, chains and routing layers)
+No TopMetal2 shape in the GDS       passes on route_ihp_4, seen to fail on a bad GDS (route_ihp_1)
+Equivalence of the placed netlist   passes in the CI of signoff_ihp_2
+Trace comparison                    identical traces, with run test=core_reset stopped by the bench
+                                    (section 10.6)
 =================================== ==================================================================
 
 Timing across a hierarchy does not apply, because the block is flat. The
 design review and the state of each of its findings are given in the
 Lastovo-RSD Design Review.
+
+10.8 RTL freeze
+---------------
+
+The RTL is frozen at commit 83b847f ("Write a channel's CTRL fields by
+comparing the channel number"). A later change to the RTL needs a reason from
+a sign-off report, a review or a failing test, and its commit message states
+that reason. The outline is fixed at the freeze (section 8.1).
+
+The routed block of route_ihp_4 and the sign-off run signoff_ihp_2 predate
+the freeze commit, which changes only how the register file selects the
+channel of a CTRL write. The block of the frozen RTL has not yet been routed
+or signed off. CI runs the lock, design and bench checks of sign-off.
+Coverage and mutants, which CI runs from the freeze on, are not yet among
+them.
