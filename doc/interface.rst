@@ -190,7 +190,9 @@ given in the following table. Port names and widths are fixed.
 
 Scan chains 0 to 6 are clocked by core_clk and chain 7 by ring_clk, so bit 7 of
 ``scan_in`` and ``scan_out`` belongs to ring_clk and the other bits to
-core_clk.
+core_clk. Each chain ends on a flop with a functional reset, so every
+``scan_out`` bit holds a known value after the reset of its domain in
+functional mode.
 
 1.1 Port timing
 ---------------
@@ -211,7 +213,9 @@ Ports                                 Clock      Input delay ns    Output delay 
 ===================================== ========== ================= ==================
 
 Data inputs are driven by sg13g2_buf_2, the clock inputs by sg13g2_buf_8, and
-every output drives 20 fF.
+every output drives 20 fF. Inside the block every data and reset port meets
+one buffer and nothing else, and each clock port drives its root buffer, with
+core_clk also driving the buffer of the memory clock net.
 
 2 Input stream
 ==============
@@ -268,10 +272,11 @@ other rules then apply to it as well, so an ``in_start`` with ``in_end`` gives
 a dropped codeword. After a reset, after a complete codeword and after a
 dropped codeword, symbols are discarded until the next ``in_start``. An
 ``in_start`` on the symbol that broke a frame begins a new codeword with that
-symbol. A dropped codeword gives
-no output, is not counted, and no register records it. A codeword that was
-interrupted by a core reset is therefore never completed by the rest of its
-symbols after the reset, which are discarded.
+symbol. A dropped codeword gives no output, is not counted, and no register
+records it. A codeword that was interrupted by a core reset is therefore never
+completed by the rest of its symbols after the reset, which are discarded.
+The top-level bench, run test=framing, sends such tails, among them a
+204-symbol tail that ends in ``in_end``, and checks that each is discarded.
 
 3 Output stream
 ===============
@@ -333,11 +338,10 @@ at both.
 
 The latency is counted from the cycle in which a codeword's ``in_start`` is
 accepted to the cycle in which its ``out_start`` is transferred, at n = 204
-with ``out_ready`` high. It is 676 core_clk cycles, as the top-level bench,
-run test=workload, measured for the first codeword of a stream of 80. The
-last codeword of that run had the same latency, since the input took one
-symbol in every cycle and the output gave one byte in every cycle. The
-latency at other lengths has not been measured.
+with ``out_ready`` high. It is 676 core_clk cycles. The top-level bench, run
+test=workload, requires exactly this figure for the first and the last
+codeword of a stream of 80, and both met it in the sign-off run at commit
+f6ee972. The latency at other lengths has not been measured.
 
 5 Register ring
 ===============
@@ -463,7 +467,11 @@ A new CTRL value applies to the codewords whose ``in_start`` is accepted after
 the write has been performed. A codeword whose ``in_start`` is accepted after
 the first byte of the write's response takes the new value, and one whose
 ``in_start`` is accepted before the last byte of the request takes the old
-value. Between the two either value may apply.
+value. Between the two either value may apply. In the top-level bench, run
+test=channels, 252 CTRL writes met an ``in_start`` of their channel, swept
+in core-cycle steps. Every codeword took one setting whole, and the change
+from the old to the new setting fell 14 core cycles after the request's last
+byte.
 
 7 Resets
 ========
@@ -521,7 +529,9 @@ ring_rst_n     3 ring_clk cycles       the core side sees the request fall and r
 symbol may be accepted in the first cycle in which it is high. That symbol
 must carry ``in_start`` to begin a codeword. The top-level bench, run
 test=core_reset, saw ``in_ready`` rise 4 cycles after the release each time
-and a symbol accepted in that cycle.
+and a symbol accepted in that cycle. In ``test_mode`` the synchronizers are
+bypassed, and ``in_ready`` rises at the first core_clk edge after
+``core_rst_n`` rises, which the same run checks.
 
 A request to 0x5A whose last byte arrives within 3 ring_clk cycles after
 ``core_rst_n`` rises may be answered with status 0x03 or performed. A later
@@ -533,8 +543,11 @@ reset state restart at the busy state, so it raises no request to the core
 before it has seen the core out of reset and the acknowledge low. A frame
 whose first byte arrives 4 or more ring_clk cycles after ``ring_rst_n``
 rises, with ``ring_in_valid`` low in the cycle before it, is handled
-normally. A frame in progress when the reset ends is
-ignored whole, and it is neither forwarded nor answered.
+normally. A frame in progress when the reset ends is ignored whole, and it is
+neither forwarded nor answered, even where a later byte of it is 0x5A. The
+top-level bench, run test=ring_reset, releases a ring reset in each byte of 4
+frames that carry 0x5A as data, 28 times, and no frame is acted on. In
+``test_mode`` a request that follows a ring reset is answered normally.
 
 8 Simultaneous requests
 =======================
