@@ -16,8 +16,11 @@ corrected for every finding below, and a second review of the framing, the
 register timing, the throughput figure and the ring framing gave four further
 cases, which the design handles as stated. Every row names the test or run that
 covers it, and a row stays open until that test exists and passes. The states
-below are those of the RTL at ``N_EVAL`` = 2, the routed block of run
-route_ihp_3 and the model tests.
+below are those of the RTL frozen at commit 83b847f with ``N_EVAL`` = 2, whose
+top-level bench passed every run in the sign-off run of the bench, coverage
+and mutation checks at commit f6ee972, of the routed block of run route_ihp_4
+with its sign-off run signoff_ihp_2, and of the model tests, all 65 of which
+passed in the CI of signoff_ihp_2.
 
 The findings of the first review are given in the following table.
 
@@ -41,7 +44,7 @@ The findings of the first review are given in the following table.
      - Model tests of errors at a common point and a tree position and at
        every tree level, and the errors set's words with such errors,
        compared by the top-level bench, run test=errors
-     - passes
+     - passes at f6ee972
    * - R2
      - Eight errors in R with U correct. Without the column multiplier X_u of
        the b = 0 code the interpolation result has weighted degree 7, q1 is
@@ -57,8 +60,10 @@ The findings of the first review are given in the following table.
        ``N_EVAL`` = 2 the 9-error words are corrected and the 10- to 12-error
        words fail, because their vector ranks 4th, 8th or 16th (Lastovo-RSD
        Decoder Specification, section 2.7). The same cases are in the errors
-       set, run test=errors.
-     - passes
+       set, run test=errors, which also sends 72 words built from the sets'
+       codewords with 8 errors, or with 9 and the right second choice at one
+       tree entry.
+     - passes at f6ee972
    * - R3
      - The node update took exactly the six cycles of the bound, and the
        planned fallback of a second reduction stage made it seven.
@@ -69,7 +74,8 @@ The findings of the first review are given in the following table.
      - Assertion on the node memory interface in every bench run that holds
        the engine, and the engine unit bench, which measured a worst count of
        exactly 6 over 249 codewords
-     - passes
+     - passes. The assertion held in every top-level run at f6ee972. The unit
+       bench's figure predates the freeze.
    * - R4
      - A ring write arrives while the core is in reset. No acknowledge comes,
        the outstanding request blocks the ring, and the core performs the
@@ -84,7 +90,7 @@ The findings of the first review are given in the following table.
        after the reset, 61 written and then reset). Ring unit bench, with
        accesses while the core is held in reset and requests ending at 8
        offsets around its release.
-     - passes
+     - passes at f6ee972
    * - R5
      - A ring reset during a CTRL write clears the held address and data, and
        the core writes a mixed value to another channel. A core reset clears
@@ -95,13 +101,12 @@ The findings of the first review are given in the following table.
        acknowledge after its reset, and a cut access happens once or not at
        all.
      - Top-level bench, run test=ring_reset, with 107 writes and a ring reset
-       at every offset of the transfer, and runs test=core_reset and
-       test=both_resets, each reading back every register. Sign-off's netlist
-       simulation ran every bench run on the synthesized and the routed
-       netlist from an all-ones start and from three random start states, and
-       all 88 runs passed.
-     - passes. The netlist simulation's sign-off run is not yet recorded with
-       the runs.
+       at every offset of the transfer (63 took effect), and runs
+       test=core_reset and test=both_resets, each reading back every
+       register. Sign-off's netlist simulation in signoff_ihp_2 ran every
+       bench run on the synthesized and the routed netlist from an all-ones
+       start and from three random start states, and all 88 runs passed.
+     - passes
    * - R6
      - At n = 204 back to back a buffer is held for about 830 cycles, but the
        fifth codeword needs it after 816. ``in_ready`` falls about 12 cycles
@@ -111,10 +116,11 @@ The findings of the first review are given in the following table.
        same buffer, and ``in_ready`` falls only when a write would reach an
        unread address. The latency is stated.
      - Top-level bench, run test=workload, with 204.000 cycles per codeword
-       and a latency of 676 cycles, and runs test=flow with seeds 1 and 2,
-       with random ``out_ready``, input gaps and stalls, under the RTL's
-       assertion that no unread symbol is overwritten
-     - passes
+       and a latency of exactly 676 cycles for the first and the last
+       codeword, and runs test=flow with seeds 1 and 2, with random
+       ``out_ready``, input gaps and stalls, under the RTL's assertion that no
+       unread symbol is overwritten
+     - passes at f6ee972
    * - R7
      - A ring edge within about 1 ns of a core edge is caught a core cycle
        apart on two netlists with different clock insertion, and a reset
@@ -123,11 +129,15 @@ The findings of the first review are given in the following table.
      - Trace runs set ring_clk to 5.5 core periods with edges at least 1.8 ns
        from core edges and release the resets in mid-cycle. Random-phase
        runs are checked against the specification.
-     - Trace comparison of the sky130 synthesized and IHP routed netlists over
-       the 11 runs of the top-level bench, identical at every port but
-       ``scan_out`` in every cycle. It failed on a netlist whose ``out_fail``
-       was delayed by one cycle.
-     - passes. Neither result is yet recorded with the runs.
+     - Trace comparison (``make trace-compare``) of the sky130 synthesized
+       and IHP routed netlists over the 11 runs of the top-level bench. In
+       signoff_ihp_2 the 26 ports were identical in all 485,095 core cycles.
+       The comparison was seen to fail on a netlist whose ``out_fail`` was
+       delayed by one cycle, which is not recorded with the runs.
+     - passes for the runs compared. Run test=core_reset stops on a bench
+       check at core cycle 33,076 under the trace clocks, on both netlists
+       and on the RTL alike, so it is compared only up to there and stays
+       open.
    * - R8
      - The macro inputs need 0.85 to 1.05 ns of hold at the slow corner.
        About 580 pins launched from registers beside them miss by about
@@ -137,11 +147,14 @@ The findings of the first review are given in the following table.
      - Macro clocks advanced by at least 0.8 ns at the slow corner and 0.3 ns
        at the fast corner as a clock tree target. Read data captured within
        about 100 um of the pins.
-     - Run route_ihp_3 on extracted wires. The advance is 1.024 to 1.120 ns at
-       the slow corner and 0.376 to 0.428 ns at the fast corner, and the hold
-       slack at the macro inputs is at least 0.586 ns and 0.208 ns. Sign-off's
-       worst hold slack is 0.078 ns at the fast corner. The capture registers
-       stand within 50 um of their macro's pin edge.
+     - Clock report of route_ihp_4 on extracted wires. The advance is 1.343
+       to 1.382 ns for the node macros and 1.307 to 1.318 ns for the symbol
+       macros at the slow corner, and 0.534 to 0.566 ns and 0.478 to
+       0.488 ns at the fast corner. The hold slack at the macro inputs is at
+       least 0.663 ns slow and 0.290 ns fast, and the read setup slack at
+       least 2.399 ns slow. Sign-off's worst hold slack in signoff_ihp_2 is
+       0.092 ns at the fast corner. The capture registers stand within 50 um
+       of their macro's pin edge.
      - passes
    * - R9
      - The update and evaluation products need about 118 multipliers, about
@@ -179,10 +192,12 @@ The cases of the second review are given in the following table.
        ``in_end`` disagrees with its length is dropped.
      - Top-level bench, run test=framing, with symbols outside a codeword, a
        codeword without ``in_start``, early and late ``in_end`` and
-       ``in_start`` inside a codeword, which pass. No run yet sends the rest of
-       a codeword after the core reset that interrupted it, because the core
-       reset runs drop the interrupted codeword's remaining symbols.
-     - open, the tail after a core reset is not tested
+       ``in_start`` inside a codeword. It then sends the rest of a codeword
+       after the core reset that cut it: a 204-symbol tail ending in
+       ``in_end``, a tail with an early ``in_end``, a tail cut by
+       ``in_start``, and resets after the first and before the last symbol
+       under gaps and backpressure. 662 tail symbols were discarded.
+     - passes at f6ee972
    * - S2
      - A CTRL write changes a channel's length from 204 to 188 while one of
        its codewords is arriving. A length read at the end of the codeword
@@ -191,11 +206,13 @@ The cases of the second review are given in the following table.
      - Length and enable are sampled at ``in_start`` and travel with the
        codeword. A write applies only to codewords whose ``in_start`` is
        accepted later, and one in the same cycle takes the old value.
-     - Planned as writes performed in each cycle around a codeword's
-       ``in_start`` on the same channel. The top-level bench holds back an
-       ``in_start`` on a channel while a CTRL write to it is in flight, so no
-       run has such a write, and the input stage has no bench of its own.
-     - open, no test
+     - Top-level bench, run test=channels, which sweeps CTRL writes across an
+       ``in_start`` of their channel in core-cycle steps, changing the length
+       between 204 and 188 and the enable. Each codeword must take one
+       setting whole, the old one alone before the request's last byte and
+       the new one alone after the response's first byte. Of 252 writes, 114
+       codewords took the old setting and 132 the new.
+     - passes at f6ee972
    * - S3
      - A throughput figure measured at the input alone can pass while the
        output runs slower, because the buffers absorb the difference over a
@@ -207,7 +224,7 @@ The cases of the second review are given in the following table.
      - Top-level bench, run test=workload, with 204.000 cycles per codeword
        at the input and 204.000 at the output, printed as
        ``FIGURE cycles_per_codeword 204.000``
-     - passes
+     - passes at f6ee972
    * - S4
      - A ring reset ends in the middle of a frame whose data byte is 0x5A.
        The node takes that byte as a node address and performs or answers a
@@ -215,11 +232,10 @@ The cases of the second review are given in the following table.
      - high
      - A frame is a run of valid bytes ended by an idle cycle, and after a
        ring reset the node ignores bytes until it has seen an idle cycle.
-     - The ring unit bench and the top-level bench, run test=ring_reset,
-       release a ring reset during a frame at one point each, and the frame
-       is ignored. Neither releases it in each byte of a frame that carries
-       0x5A as data.
-     - open, the sweep over the bytes of such a frame is not tested
+     - Top-level bench, run test=ring_reset, which releases a ring reset in
+       each byte of 4 frames that carry 0x5A as data, 28 releases in all,
+       and requires each frame ignored whole and the next one answered
+     - passes at f6ee972
 
 2 Changes since the review
 ==========================
