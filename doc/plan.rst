@@ -614,7 +614,8 @@ placement. Chains 0 to 6 hold the core_clk flops and chain 7 the ring_clk
 flops, so no chain crosses a domain and no lockup latch is needed. No chain
 ends on a synchronizer's first stage. Every chain ends on a flop with a
 functional reset, so that each ``scan_out`` bit is known after the reset of
-its domain in functional mode. The scan ports are declared in the RTL, and the
+its domain in functional mode. The stitching moves the flop with a reset
+nearest the end of each chain to its end. The scan ports are declared in the RTL, and the
 outputs are tied low until stitching. The estimate was about 7,500 scan flops.
 At ``N_EVAL`` = 2 the block has 8,761 flops (sign-off's count in
 signoff_ihp_2). The 8,662 core_clk flops are cut into 7 chains of nearly equal
@@ -1225,10 +1226,11 @@ Scan shift through every chain      passes on the routed netlist of route_ihp_4 
                                     chain traced against the stitching report, and a random pattern
                                     shifted through all 8 chains arrives after exactly each chain's
                                     length
-Four-state simulation               passes on the RTL. Fails on the routed and the placed netlist of
+Four-state simulation               passes on the RTL. Failed on the routed and the placed netlist of
                                     route_ihp_4, where ``scan_out`` bits 1, 3, 5 and 7 read unknown
-                                    after reset (signoff_ihp_2). The chain end rule of section 7 is
-                                    the fix, and it has not yet been run.
+                                    after reset (signoff_ihp_2). With the chain end rule of section 7
+                                    it passes on the placed netlist (commit 9c86baa). No routed block
+                                    with the new chains has been checked yet.
 Clock advance of each macro         passes on route_ihp_4 (section 8.5)
 Floorplan and scan targets in CI    passes on the placement of signoff_ihp_2 (utilization, keep-outs,
                                     pin sides, macro orientation, chains and routing layers)
