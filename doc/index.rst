@@ -15,3 +15,4 @@ cable receiver, built on IHP SG13G2 at 137 MHz.
    plan
    interface
    design_review
+   port_note
