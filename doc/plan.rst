@@ -615,8 +615,9 @@ flops, so no chain crosses a domain and no lockup latch is needed. No chain
 ends on a synchronizer's first stage. Every chain ends on a flop with a
 functional reset, so that each ``scan_out`` bit is known after the reset of
 its domain in functional mode. The stitching moves the flop with a reset
-nearest the end of each chain to its end. The scan ports are declared in the RTL, and the
-outputs are tied low until stitching. The estimate was about 7,500 scan flops.
+nearest the end of each chain to its end. The scan ports are declared in the
+RTL, and the outputs are tied low until stitching. The estimate was about
+7,500 scan flops.
 At ``N_EVAL`` = 2 the block has 8,761 flops (sign-off's count in
 signoff_ihp_2). The 8,662 core_clk flops are cut into 7 chains of nearly equal
 length and the 99 ring_clk flops form chain 7. The longest chain, at about
@@ -878,7 +879,7 @@ Setup slack of the symbol macro reads    2.522-2.576 ns   5.387-5.409 ns
 
 Every macro's advance exceeds its target at both corners, and sign-off's
 worst hold slack in signoff_ihp_2 is 0.092 ns at the fast corner. Sign-off
-holds the clock pins to a slew of 150 ps at the typical corner, and read
+holds the clock pins to a slew of 150 ps at the typical corner, and measured
 137 ps in signoff_ihp_2. The constraints set no clock-path slew limit of their
 own. The clock report was seen to fail on the placed database, which has no
 tree (cts_ihp_1).
@@ -1199,8 +1200,8 @@ an empty build folder and runs the IHP level whole. The sky130 level runs
 lock, design, size, bench, coverage and mutants on the RTL, and lock, sdc,
 constrained and exceptions with ``--early`` on its synthesized netlist,
 because a whole run errors on every check that needs a routed database.
-Sign-off therefore times the sky130 reference on no layout, and its timing
-figures rest on typical-only SRAM models and are estimates.
+Sign-off therefore does not time the sky130 reference. The timing figures of
+its synthesis rest on typical-only SRAM models and are estimates.
 
 The block has not yet passed a whole sign-off run. In signoff_ihp_2, on
 route_ihp_4, the IHP level gave SIGNOFF FAIL with 28 checks passing, every
