@@ -285,7 +285,7 @@ model-test:
 	python3 -m pytest -q model
 
 bench:
-	signoff run signoff/rsdec.toml --only lock,design,bench
+	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
 
 ci: model-test bench ci-flow eqcheck early
 
