@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
         eqcheck early check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final layout-picture clock-report top-metal-check \
-        utilization measurements
+        utilization measurements handoff
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
@@ -230,6 +230,36 @@ utilization: $(BUILD)/final/final.gds
 measurements: clock-report top-metal-check utilization
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# GDS, abstract, netlist, constraints by mode, and SPEF and Liberty of each
+# corner. Each Liberty view is written in a session with its corner alone,
+# from constraints without the ports' driving cells, which would otherwise
+# enter every arc of the view.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(BUILD)/final/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs $(HANDOFF)/model_sdc
+	cp $(BUILD)/final/final.gds $(HANDOFF)/rsdec.gds
+	cp $(BUILD)/final/final.v $(HANDOFF)/rsdec.v
+	cp $(SDC_IHP) $(HANDOFF)/sdc/
+	cp $(SDC_FUNC) $(HANDOFF)/model_sdc/
+	sed '/^set_driving_cell/d' constraints/rsdec_interface.sdc > $(HANDOFF)/model_sdc/rsdec_interface.sdc
+	if grep -q set_driving_cell $(HANDOFF)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
+	OUT_DIR=$(HANDOFF) FINAL_DB=$(BUILD)/final/final.odb \
+	    $(LAYOUT) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
+	for corner in $(HANDOFF_CORNERS); do \
+	    OUT_DIR=$(HANDOFF) FINAL_DB=$(BUILD)/final/final.odb SDC=$(HANDOFF)/model_sdc/rsdec_func.sdc CORNER=$$corner \
+	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/timing_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF)/logs/timing_$$corner.log; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/model_sdc
+	ls $(HANDOFF)
+
+# -----------------------------------------------------------------------------
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
 
@@ -289,19 +319,21 @@ bench:
 
 ci: model-test bench ci-flow eqcheck early
 
-# The whole chain from a clean build folder to the GDS, then every sign-off
-# check, one run at a time, and the project's own measurements. A failing
-# check does not stop the others; the target fails at the end. The sky130
-# reference is never laid out, so its level runs the checks of the RTL and
-# the bench, and the constraint checks on its synthesized netlist. A whole
-# run of it errors on every check that needs a routed database.
+# The whole chain from a clean build folder to the GDS and the hand-off views,
+# then every sign-off check, one run at a time, and the project's own
+# measurements. A failing check does not stop the others; the target fails at
+# the end. The sky130 reference is never laid out, so its level runs the
+# checks of the RTL and the bench, and the constraint checks on its
+# synthesized netlist.
 signoff:
 	rm -rf $(BUILD) $(SKY130)
 	status=0; \
+	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
-	$(MAKE) final layout-picture synth-sky130 || exit 1; \
+	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) final layout-picture handoff synth-sky130 || exit 1; \
 	for target in measurements scan-shift four-state trace-compare; do $(MAKE) $$target || status=1; done; \
-	signoff run signoff/rsdec.toml --out build/signoff_full || status=1; \
+	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/rsdec_sky130.toml --only lock,design,size,bench,coverage,mutants \
 	    --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v || status=1; \
