@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
         eqcheck early check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final layout-picture clock-report top-metal-check \
-        utilization measurements handoff
+        utilization measurements handoff reference-db
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
@@ -319,24 +319,28 @@ bench:
 
 ci: model-test bench ci-flow eqcheck early
 
+# The sky130 reference is synthesized only. Its netlist is linked into an
+# unplaced database for the checks that need no layout.
+reference-db: $(SKY130)/synth/synth.v
+	mkdir -p $(SKY130)/reference
+	OUT_DIR=$(SKY130)/reference NETLIST=$< $(LAYOUT) flow/reference_db.tcl > $(SKY130)/reference/reference.log 2>&1
+
 # The whole chain from a clean build folder to the GDS and the hand-off views,
 # then every sign-off check, one run at a time, and the project's own
 # measurements. A failing check does not stop the others; the target fails at
-# the end. The sky130 reference is never laid out, so its level runs the
-# checks of the RTL and the bench, and the constraint checks on its
-# synthesized netlist.
+# the end. The reference runs whole, with the checks that need a layout on the
+# pending list, and its constraint checks by --early on its netlist.
 signoff:
 	rm -rf $(BUILD) $(SKY130)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) final layout-picture handoff synth-sky130 || exit 1; \
+	$(MAKE) final layout-picture handoff synth-sky130 reference-db || exit 1; \
 	for target in measurements scan-shift four-state trace-compare; do $(MAKE) $$target || status=1; done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
-	signoff run signoff/rsdec_sky130.toml --only lock,design,size,bench,coverage,mutants \
-	    --out build/signoff_full_sky130 || status=1; \
-	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v || status=1; \
+	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
+	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
 
 FORCE:

@@ -5,8 +5,11 @@
 include = "signoff/rsdec_sky130.limits.toml"
 design  = "designs/rsdec_sky130.json"
 
+# The reference is synthesized only. Its database is the synthesized netlist,
+# linked and unplaced, for the checks that need no layout.
 [files]
 synth = "build/sky130/synth/synth.v"
+def   = "build/sky130/reference/reference.def"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -36,6 +39,20 @@ input_ns  = [0.0, 4.67]
 output_ns = [0.0, 4.67]
 driver    = "sky130_fd_sc_hd__buf_2"
 load_ff   = 20
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out*"]
+reason = "the reference is synthesized only and never scanned, so its scan outputs stay tied low as in the RTL"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in*"]
+reason = "the reference is synthesized only and never scanned, so its scan inputs stay unread as in the RTL"
 
 # -----------------------------------------------------------------------------
 # Macros
