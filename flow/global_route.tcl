@@ -24,11 +24,13 @@ unset_case_analysis [get_ports scan_en]
 # reports of an earlier run are removed first.
 file delete {*}[glob -nocomplain $out_dir/congestion*.rpt]
 
-# The capacity is held back over the core alone. The die margin holds no cells,
-# and the wires to the east pins run along it past the symbol macros.
+# The capacity is held back over the core alone, west of the symbol column's
+# east edge. The die margin and the channel east of the column hold no cells,
+# and the wires to the east pins and round the column run along them.
 set dbu  [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+lset core_box 2 [expr {[lindex $core_box 2] - $symbol_east_gap}]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_region_adjustment $core_box -layer $layer -adjustment $adjustment
