@@ -110,6 +110,8 @@ module rsdec_tb;
     real   ring_period  = 40.0;
     real   ring_offset  = 1.3;
     bit    trace_clocks = 1'b0;
+    real   core_reset_time = 0.0;
+    real   ring_reset_time = 0.0;
     real   watchdog_ns  = 2.0e6;
     bit    settings_ready = 1'b0;
 
@@ -699,10 +701,12 @@ module rsdec_tb;
             if ($isunknown(in_ready) || $isunknown(out_valid)) begin
                 fail("in_ready or out_valid unknown after reset");
             end
-            if (!core_rst_n && in_ready) begin
+            // Judged from the first edge after the assertion: at an edge in the same instant the
+            // ports may be sampled before the reset has reached the flops.
+            if (!core_rst_n && $realtime > core_reset_time && in_ready) begin
                 fail("in_ready high during core reset");
             end
-            if (!core_rst_n && out_valid) begin
+            if (!core_rst_n && $realtime > core_reset_time && out_valid) begin
                 fail("out_valid high during core reset");
             end
             if (hold_valid && core_rst_n) begin
@@ -983,7 +987,7 @@ module rsdec_tb;
             if ($isunknown(ring_out_valid)) begin
                 fail("ring_out_valid unknown after reset");
             end
-            if (!sampling && ring_out_valid) begin
+            if (!sampling && $realtime > ring_reset_time && ring_out_valid) begin
                 fail("ring_out_valid high while the ring node is in reset");
             end
         end
@@ -1265,17 +1269,84 @@ module rsdec_tb;
         #(core_period * 0.5);
     endtask
 
-    task automatic pulse_core_reset();
+    // Under the trace clocks a reset edge waits for the next middle of a core cycle, where
+    // core_clk falls, 1.825 ns from every rising edge of either clock. A reset edge near a
+    // rising edge may act a cycle apart on two netlists.
+    function automatic real trace_time(input real time_ns);
+        if (!trace_clocks) begin
+            return time_ns;
+        end
+        return $ceil(time_ns / core_period - 1.0e-6) * core_period;
+    endfunction
+
+    task automatic trace_align();
+        if (trace_time($realtime) > $realtime) begin
+            #(trace_time($realtime) - $realtime);
+        end
+    endtask
+
+    // 3 ring cycles are 16.5 core cycles under the trace clocks, so the ring reset is held
+    // for 17 to be released mid-cycle too.
+    function automatic real ring_reset_length();
+        if (!trace_clocks) begin
+            return RING_RESET_CYCLES * ring_period;
+        end
+        return $ceil(RING_RESET_CYCLES * ring_period / core_period) * core_period;
+    endfunction
+
+    task automatic assert_core_reset();
+        trace_align();
+        core_reset_time = $realtime;
         core_rst_n = 1'b0;
-        #(CORE_RESET_CYCLES * ring_period);
+    endtask
+
+    task automatic release_core_reset();
+        trace_align();
         core_rst_n = 1'b1;
     endtask
 
+    task automatic pulse_core_reset();
+        assert_core_reset();
+        #(CORE_RESET_CYCLES * ring_period);
+        release_core_reset();
+    endtask
+
     task automatic pulse_ring_reset();
+        trace_align();
+        ring_reset_time = $realtime;
         ring_rst_n = 1'b0;
-        #(RING_RESET_CYCLES * ring_period);
+        #(ring_reset_length());
         ring_rst_n = 1'b1;
     endtask
+
+    // Trace clock phases
+    // Under the trace clocks a reset or test_mode edge must keep 1.8 ns from the rising edges
+    // of both clocks, and a ring input change from those of core_clk.
+    localparam real TRACE_MARGIN = 1.8;
+
+    function automatic real edge_distance(input real time_ns, input real first_edge, input real period);
+        real phase;
+        phase = (time_ns - first_edge) / period;
+        phase = phase - $floor(phase + 0.5);
+        return ((phase < 0.0) ? -phase : phase) * period;
+    endfunction
+
+    always @(core_rst_n or ring_rst_n or test_mode) begin
+        if (trace_clocks && settings_ready
+            && (edge_distance($realtime, 0.5 * core_period, core_period) < TRACE_MARGIN
+                || edge_distance($realtime, ring_offset, ring_period) < TRACE_MARGIN)) begin
+            fail($sformatf("trace clocks: reset or test_mode edge %0.3f ns from a core edge and %0.3f ns from a ring edge",
+                           edge_distance($realtime, 0.5 * core_period, core_period),
+                           edge_distance($realtime, ring_offset, ring_period)));
+        end
+    end
+
+    always @(ring_in_valid or ring_in_data) begin
+        if (trace_clocks && settings_ready && edge_distance($realtime, 0.5 * core_period, core_period) < TRACE_MARGIN) begin
+            fail($sformatf("trace clocks: ring input change %0.3f ns from a core edge",
+                           edge_distance($realtime, 0.5 * core_period, core_period)));
+        end
+    end
 
     task automatic wait_idle();
         wait (drive_queue.size() == 0 && expect_queue.size() == 0);
@@ -2043,14 +2114,14 @@ module rsdec_tb;
         int accepted;
         int release_cycle;
         mid_core_cycle();
-        core_rst_n = 1'b0;
+        assert_core_reset();
         flush_request = 1'b1;
         wait_core_cycles(2);
         #(core_period * 0.25);
         send_record(next_record, 2);
         send_record(next_record + 1, 7);
         #(CORE_RESET_CYCLES * ring_period - 2.75 * core_period);
-        core_rst_n = 1'b1;
+        release_core_reset();
         release_cycle = core_cycle;
         first_ready_cycle = -1;
         accepted = accepted_symbols;
@@ -2077,15 +2148,14 @@ module rsdec_tb;
         written = 16'h8011;
         @(posedge ring_clk);
         frame_end = $realtime + (LEAD_CYCLES + 6) * ring_period;
-        assert_time = frame_end + offset;
+        assert_time = trace_time(frame_end + offset);
+        offset = assert_time - frame_end;
         release_time = assert_time + CORE_RESET_CYCLES * ring_period;
         #(0.1);
         fork
             begin
                 #(assert_time - $realtime);
-                core_rst_n = 1'b0;
-                #(CORE_RESET_CYCLES * ring_period);
-                core_rst_n = 1'b1;
+                pulse_core_reset();
             end
             begin
                 wait_ring_cycles(LEAD_CYCLES);
@@ -2146,12 +2216,13 @@ module rsdec_tb;
         int        release_cycle;
 
         wait_idle();
+        trace_align();
         test_mode = 1'b1;
         mid_core_cycle();
-        core_rst_n = 1'b0;
+        assert_core_reset();
         #(CORE_RESET_CYCLES * ring_period);
         mid_core_cycle();
-        core_rst_n = 1'b1;
+        release_core_reset();
         release_cycle = core_cycle;
         first_ready_cycle = -1;
         wait_core_cycles(6);
@@ -2167,14 +2238,13 @@ module rsdec_tb;
         // a request whose first byte arrives in the second ring cycle after the release
         @(posedge ring_clk);
         #(ring_period * 0.5);
-        ring_rst_n = 1'b0;
-        #(RING_RESET_CYCLES * ring_period);
-        ring_rst_n = 1'b1;
+        pulse_ring_reset();
         ring_request(request_frame(1'b0, 8'h05, 16'h0000), 1, response);
         if (response.answered && (response.status != 8'(STATUS_OK) || response.data != ctrl_value(5))) begin
             fail($sformatf("in test mode a read right after the ring reset answered status %02h data %04h",
                            response.status, response.data));
         end
+        trace_align();
         test_mode = 1'b0;
         wait_ring_cycles(4);
         $display("core reset: in test mode in_ready rose at the first core edge after the release");
@@ -2225,7 +2295,10 @@ module rsdec_tb;
         response_time = response.latency * ring_period;
         $display("core reset: read answered %0d ring cycles after its last byte", response.latency);
         trials = 0;
-        for (real offset = -(LEAD_CYCLES + 4.0) * ring_period; offset < response_time + 2.0 * ring_period; offset += core_period * 1.07) begin
+        // Under the trace clocks the steps are whole core cycles, because each assertion is
+        // moved to the middle of its cycle.
+        for (real offset = -(LEAD_CYCLES + 4.0) * ring_period; offset < response_time + 2.0 * ring_period;
+             offset += core_period * (trace_clocks ? 1.0 : 1.07)) begin
             core_reset_during_access(offset, response_time);
             trials++;
         end
@@ -2272,15 +2345,14 @@ module rsdec_tb;
             written[7:0] = written[7:0] + 8'd1;
         end
         @(posedge ring_clk);
-        reset_time = $realtime + offset;
-        release_time = reset_time + RING_RESET_CYCLES * ring_period;
+        reset_time = trace_time($realtime + offset);
+        offset = reset_time - $realtime;
+        release_time = reset_time + ring_reset_length();
         #(0.1);
         fork
             begin
                 #(reset_time - $realtime);
-                ring_rst_n = 1'b0;
-                #(RING_RESET_CYCLES * ring_period);
-                ring_rst_n = 1'b1;
+                pulse_ring_reset();
             end
             ring_request(request_frame(1'b1, 8'h0f, written), 2, response);
         join
@@ -2327,12 +2399,12 @@ module rsdec_tb;
 
         @(posedge ring_clk);
         lead = (position < RING_RESET_CYCLES) ? RING_RESET_CYCLES - position : 1;
-        release_time = $realtime + (real'(lead + position) + 0.5) * ring_period;
+        release_time = trace_time($realtime + (real'(lead + position) + 0.5) * ring_period);
         idles = (position + 5 - frame.size() > 1) ? position + 5 - frame.size() : 1;
         #(0.1);
         fork
             begin
-                #(release_time - RING_RESET_CYCLES * ring_period - $realtime);
+                #(release_time - ring_reset_length() - $realtime);
                 pulse_ring_reset();
             end
             begin
@@ -2454,7 +2526,7 @@ module rsdec_tb;
         config_length[15] = 8'h20;
         transfer_time = (6.0 + response.latency) * ring_period;
         trials = 0;
-        for (real offset = 0.3; offset < transfer_time + ring_period; offset += core_period * 1.03) begin
+        for (real offset = 0.3; offset < transfer_time + ring_period; offset += core_period * (trace_clocks ? 1.0 : 1.03)) begin
             ring_reset_during_access(offset, trials);
             trials++;
         end
