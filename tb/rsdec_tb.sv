@@ -2120,7 +2120,7 @@ module rsdec_tb;
         #(core_period * 0.25);
         send_record(next_record, 2);
         send_record(next_record + 1, 7);
-        #(CORE_RESET_CYCLES * ring_period - 2.75 * core_period);
+        #(CORE_RESET_CYCLES * ring_period - 1.75 * core_period);
         release_core_reset();
         release_cycle = core_cycle;
         first_ready_cycle = -1;
