@@ -113,7 +113,8 @@ def simulate(kit, binary, plusargs, args):
     # A run has ended when the bench gave its verdict; a crash or a time-out
     # leaves a trace that cannot be judged.
     lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
-    passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output
+    passed = (status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output
+              and "%Error" not in output)
     ended = passed or any(line.startswith("BENCH FAIL") for line in lines)
     verdict = "BENCH PASS" if passed else next((line for line in lines if line.startswith("BENCH FAIL")),
                                                lines[-1] if lines else "no output")
@@ -201,7 +202,8 @@ def main():
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
         outcomes = dict(zip(jobs, pool.map(lambda job: simulate(job[0], binaries[job[0]], job[1], args), jobs)))
 
-    # Comparison
+    # Comparison. A run passes only where the bench passes on both netlists, because two
+    # netlists that fail alike stop at the same cycle and leave the rest of the run unchecked.
     failed = False
     bench_failures = 0
     print(f"{'run':<30}{'sky130':<8}{'ihp':<8}{'cycles':>8}{'ports':>7}{'differing':>11}")
@@ -210,6 +212,7 @@ def main():
         reference, design = outcomes[("sky130", plusargs)], outcomes[("ihp", plusargs)]
         verdicts = ["pass" if outcome[1] else "FAIL" for outcome in (reference, design)]
         bench_failures += verdicts.count("FAIL")
+        failed |= "FAIL" in verdicts
         if reference[0] is None or design[0] is None:
             print(f"{name:<30}{verdicts[0]:<8}{verdicts[1]:<8}  no complete trace")
             failed = True
@@ -229,7 +232,7 @@ def main():
         for line in differences:
             print(f"    {line}")
 
-    print(f"runs: {len(runs)}, bench failures: {bench_failures} (judged by the bench itself, not here)")
+    print(f"runs: {len(runs)}, bench failures: {bench_failures}")
     for port, reason in NOT_COMPARED.items():
         print(f"not compared: {port}, because {reason}")
 
