@@ -12,20 +12,28 @@ Run trace_compare_1: core reset race, bench verdict judged
 
 The trace comparison ran all 11 runs of the top-level bench under the trace
 clocks (``ring_clk`` at 5.5 core periods, 40.15 ns) on the sky130 synthesized
-netlist and the IHP routed netlist of route_ihp_4, the netlists of
-signoff_ihp_2. The bench was at commit 55c4253 and the comparison script at
-commit 1f41cf6. The layout was being rebuilt at the time, so ``make
-trace-compare`` would have rebuilt synthesis and layout first. The script was
-therefore run directly, with the arguments of that target, on copies of the
-two netlists, which are given in the following table with their instances
-counted in the netlist.
+netlist and an IHP routed netlist, with the bench at commit 55c4253 and the
+comparison script at commit 1f41cf6. It was made twice. The first time the
+layout was being rebuilt, so ``make trace-compare`` would have rebuilt
+synthesis and layout first. The script was then run directly, with the
+arguments of that target, on copies of the netlists of signoff_ihp_2, the
+routed netlist of route_ihp_4 among them. Once the rebuild had ended, every
+stage's input stamp matched the checkout, and ``make trace-compare`` ran on
+the rebuilt netlists without rebuilding a stage. That layout was built from
+the sources of commit 158c4bf, whose design and flow files are those of
+commit 7efec80. The netlists are given in the following table with their
+instances counted in the netlist.
 
-============ ============================== ============ ======== ==============
-Netlist      Source                         Cells        Macros   SHA-256 (head)
-============ ============================== ============ ======== ==============
-sky130       synthesized at 85 MHz (02:47)  41,221       16       f8ab46e57e74
-IHP          routed, route_ihp_4 (03:41)    57,515       10       9b29def7ebe5
-============ ============================== ============ ======== ==============
+============ =============================== ======== ====== ==============
+Netlist      Source                          Cells    Macros SHA-256 (head)
+============ =============================== ======== ====== ==============
+sky130       synthesized at 85 MHz           41,221   16     f8ab46e57e74
+IHP          routed, route_ihp_4             57,515   10     9b29def7ebe5
+IHP          routed, rebuilt at 158c4bf      57,564   10     9fa5f5a2bf71
+============ =============================== ======== ====== ==============
+
+The rebuild gave a sky130 netlist identical to the earlier one, so both
+comparisons used the same reference.
 
 Both use cell models without delays, written from the Liberty functions, and
 the kits' functional SRAM models. In every run 26 ports were compared in each
@@ -84,13 +92,15 @@ BENCH PASS on either netlist, or prints an error.
 4. Result
 =========
 
-The comparison passed. The bench passed every run on both netlists, and the
-traces were identical in all 538,183 core cycles. The figures before and
-after are given in the following table. Before the fix the new script was run
-on a copy of the bench at commit dbb933c.
+The comparison passed on both IHP netlists. The bench passed every run on
+every netlist, and the traces were identical in all 538,183 core cycles, with
+the same cycle counts in both comparisons. The figures before and after are
+given in the following table, on the netlist of route_ihp_4. Before the fix
+the new script was run on a copy of the bench at commit dbb933c.
 
 ==================== ============= ============= =========== ===============
-Run                  Cycles before Cycles after  Differing   Bench after
+Run                  Cycles before Cycles after  Differing   Bench after,
+                                                             sky130 and IHP
 ==================== ============= ============= =========== ===============
 test=workload               21,819        21,819           0 pass, pass
 test=errors                 33,991        33,991           0 pass, pass
@@ -116,7 +126,7 @@ was run on run test=core_reset alone.
    bench dbb933c, script 1f41cf6:  runs: 11, bench failures: 2
                                    TRACE COMPARE FAIL
    bench 55c4253, script 1f41cf6:  runs: 11, bench failures: 0
-                                   TRACE COMPARE PASS
+                                   TRACE COMPARE PASS  (route_ihp_4, and make trace-compare on the rebuild)
 
 Run test=ring_reset grew by 1,837 cycles, because its reset sweep steps in
 whole core cycles under the trace clocks and its resets are half a core cycle
@@ -126,9 +136,8 @@ longer. On the RTL, ``tb/run.sh`` passes all 11 runs with and without
 5. Not checked
 ==============
 
-The IHP netlist of the layout being rebuilt now, after commit 158c4bf, has
-not been compared, nor has the placed netlist. The cell models carry no
-delays, so the comparison checks function cycle by cycle and not the clock
-insertion that the trace clocks guard against. Each run was made with one
+The placed netlist was not compared. The cell models carry no delays, so the
+comparison checks function cycle by cycle and not the clock insertion that
+the trace clocks guard against. Each run was made with one
 seed and one start state. The deliberate one-cycle change of the design
 review's test was not repeated here.
