@@ -16,3 +16,4 @@ cable receiver, built on IHP SG13G2 at 137 MHz.
    interface
    design_review
    port_note
+   integration
