@@ -131,13 +131,11 @@ The findings of the first review are given in the following table.
        runs are checked against the specification.
      - Trace comparison (``make trace-compare``) of the sky130 synthesized
        and IHP routed netlists over the 11 runs of the top-level bench. In
-       signoff_ihp_2 the 26 ports were identical in all 485,095 core cycles.
-       The comparison was seen to fail on a netlist whose ``out_fail`` was
-       delayed by one cycle, which is not recorded with the runs.
-     - passes for the runs compared. Run test=core_reset stops on a bench
-       check at core cycle 33,076 under the trace clocks, on both netlists
-       and on the RTL alike, so it is compared only up to there and stays
-       open.
+       run trace_compare_1 the 26 ports were identical in all 538,183 core
+       cycles and the bench passed every run on both netlists. The
+       comparison was seen to fail on a bench failure and on a netlist whose
+       ``out_fail`` was delayed by one cycle.
+     - passes (trace_compare_1, and again in signoff_ihp_3)
    * - R8
      - The macro inputs need 0.85 to 1.05 ns of hold at the slow corner.
        About 580 pins launched from registers beside them miss by about

@@ -1181,14 +1181,16 @@ or a reset release near an edge can resolve a cycle apart on two netlists
 whose clock insertion differs. Random-phase reset and crossing tests are
 checked against the specification instead.
 
-In signoff_ihp_2 the traces of all 11 runs, 26 ports over 485,095 core
-cycles, were identical. The run test=core_reset stopped there at core cycle
-33,076 on both netlists alike, on the bench's check that ``in_ready`` is low
-during a core reset. The RTL stops at the same cycle under the trace clocks,
-so this is not a difference between the netlists, but that run is compared
-only up to that cycle and stays a listed miss until the bench is corrected.
-The comparison was seen to fail on a placed netlist whose ``out_fail`` was
-delayed by one cycle, which is not recorded with the runs.
+In run trace_compare_1, on the sky130 synthesized netlist and the IHP routed
+netlist of the frozen RTL, the traces of all 11 runs, 26 ports over 538,183
+core cycles, were identical, and the bench passed every run on both netlists.
+The comparison fails when the bench fails on either netlist. Before the bench
+kept its reset edges off the clock edges under the trace clocks, run
+test=core_reset stopped on both netlists alike at core cycle 33,076, and the
+comparison was seen to fail on that. It was also seen to fail on a placed
+netlist whose ``out_fail`` was delayed by one cycle, which is not recorded
+with the runs. The same comparison passed again in make signoff of run
+signoff_ihp_3.
 
 10.7 Sign-off
 -------------
@@ -1196,49 +1198,44 @@ delayed by one cycle, which is not recorded with the runs.
 There is one hardened level, ``rsdec``, flat on IHP. The sky130 reference has
 its own sign-off configuration, synthesized at 85 MHz and never laid out. Both
 include the locked limits of their names. ``make signoff`` rebuilds both from
-an empty build folder and runs the IHP level whole. The sky130 level runs
-lock, design, size, bench, coverage and mutants on the RTL, and lock, sdc,
-constrained and exceptions with ``--early`` on its synthesized netlist,
-because a whole run errors on every check that needs a routed database.
-Sign-off therefore does not time the sky130 reference. The timing figures of
-its synthesis rest on typical-only SRAM models and are estimates.
+an empty build folder and runs the IHP level whole with ``--record``. The
+sky130 level runs whole on a linked, unplaced database of its netlist, and its
+constraints are checked by ``--early`` on the synthesized netlist. Its checks
+that need a layout stand in the pending list, since the reference is never
+laid out, so sign-off does not time the sky130 reference. The timing figures
+of its synthesis rest on typical-only SRAM models and are estimates.
 
-The block has not yet passed a whole sign-off run. In signoff_ihp_2, on
-route_ihp_4, the IHP level gave SIGNOFF FAIL with 28 checks passing, every
-layout check among them. The worst setup slack is 0.601 ns at the slow
-corner and the worst hold slack 0.092 ns at the fast corner, in both modes,
-with DRC and LVS clean and a static drop of 0.093%. The netlist simulation
-passed all 11 runs on the synthesized and the routed netlist from an all-ones
-start and three random start states. Two checks failed. The mutation check
-built the RTL through a form of the CTRL write that its simulator read
-wrongly, so the unmutated channels run failed. Commit 83b847f rewrote that
-write, and the mutation check passes at commit f6ee972 (section 10.4). The
-record check failed because no run has yet been made with ``--record``. The
-sky130 level passed design, size, bench, coverage and mutants, and its
-constraint checks on the synthesized netlist.
+The block passes sign-off. In run signoff_ihp_3, on the frozen RTL, the IHP
+level gave SIGNOFF PASS with 29 checks passing. The worst setup slack is
+0.877 ns at the slow corner and the worst hold slack 0.074 ns at the fast
+corner, in both modes, with DRC and LVS clean and a static drop of 0.103% on
+VDD and 0.073% on VSS. The netlist simulation passed every run on the
+synthesized and the routed netlist from an all-ones start and three random
+start states, and coverage and mutants passed on the RTL (section 10.4). The
+sky130 level gave SIGNOFF OPEN with 12 checks passing, among them equivalence,
+structure, crossings, gate simulation and mutants, and every open check is a
+layout check of the pending list.
 
 The project's own checks cover what the sign-off command does not measure.
-They are given in the following table with their state.
+They are given in the following table with their state in make signoff of run
+signoff_ihp_3.
 
 =================================== ==================================================================
 Check                               State
 =================================== ==================================================================
-Scan shift through every chain      passes on the routed netlist of route_ihp_4 (signoff_ihp_2): each
-                                    chain traced against the stitching report, and a random pattern
-                                    shifted through all 8 chains arrives after exactly each chain's
-                                    length
-Four-state simulation               passes on the RTL. Failed on the routed and the placed netlist of
-                                    route_ihp_4, where ``scan_out`` bits 1, 3, 5 and 7 read unknown
-                                    after reset (signoff_ihp_2). With the chain end rule of section 7
-                                    it passes on the placed netlist (commit 9c86baa). No routed block
-                                    with the new chains has been checked yet.
-Clock advance of each macro         passes on route_ihp_4 (section 8.5)
-Floorplan and scan targets in CI    passes on the placement of signoff_ihp_2 (utilization, keep-outs,
-                                    pin sides, macro orientation, chains and routing layers)
-No TopMetal2 shape in the GDS       passes on route_ihp_4, seen to fail on a bad GDS (route_ihp_1)
-Equivalence of the placed netlist   passes in the CI of signoff_ihp_2
-Trace comparison                    identical traces, with run test=core_reset stopped by the bench
-                                    (section 10.6)
+Scan shift through every chain      passes on the routed netlist: each chain traced against the
+                                    stitching report, and a random pattern shifted through all 8
+                                    chains arrives after exactly each chain's length
+Four-state simulation               passes on the RTL and the routed netlist, no unknown output in
+                                    8,992 samples
+Clock advance of each macro         passes, at least 1.084 ns at the slow corner and 0.432 ns at the
+                                    fast corner
+Floorplan and scan targets in CI    passes (utilization 0.520 at the floorplan and 0.535 placed,
+                                    keep-outs, pin sides, macro orientation, chains, routing layers)
+No TopMetal2 shape in the GDS       passes, no shape and no TM2.bR violation, seen to fail on a bad
+                                    GDS (route_ihp_1)
+Equivalence of the placed netlist   passes in the CI part of the run
+Trace comparison                    passes (section 10.6)
 =================================== ==================================================================
 
 Timing across a hierarchy does not apply, because the block is flat. The
@@ -1253,9 +1250,6 @@ comparing the channel number"). A later change to the RTL needs a reason from
 a sign-off report, a review or a failing test, and its commit message states
 that reason. The outline is fixed at the freeze (section 8.1).
 
-The routed block of route_ihp_4 and the sign-off run signoff_ihp_2 predate
-the freeze commit, which changes only how the register file selects the
-channel of a CTRL write. The block of the frozen RTL has not yet been routed
-or signed off. CI runs the lock, design and bench checks of sign-off.
-Coverage and mutants, which CI runs from the freeze on, are not yet among
-them.
+The block of the frozen RTL was routed and signed off in run signoff_ihp_3.
+CI runs the lock, design, bench, coverage and mutant checks of sign-off from
+the freeze on.
