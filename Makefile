@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
-        eqcheck early check-floorplan model-test bench signoff tool-versions \
+        eqcheck early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db
 
@@ -269,6 +269,10 @@ eqcheck: $(BUILD)/place/placed.def
 early: $(BUILD)/place/placed.def
 	signoff run signoff/rsdec.toml --early $(BUILD)/place/placed.def
 
+# The sky130 reference is never placed, so its early run reads the netlist.
+early-sky130: $(SKY130)/synth/synth.v
+	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130
+
 # -----------------------------------------------------------------------------
 # Netlist simulation: scan shift, four-state and trace comparison
 # -----------------------------------------------------------------------------
@@ -317,7 +321,7 @@ model-test:
 bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
 
-ci: model-test bench ci-flow eqcheck early
+ci: model-test bench ci-flow eqcheck early early-sky130
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
