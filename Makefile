@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
-        eqcheck early early-sky130 check-floorplan model-test bench signoff tool-versions \
+        equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db
 
@@ -263,8 +263,8 @@ handoff: $(BUILD)/final/final.gds
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
 
-eqcheck: $(BUILD)/place/placed.def
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/place/placed.v $(BUILD)/synth/stages $(BUILD)/synth/files.f
+equivalence: $(BUILD)/place/placed.def
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place/placed.v $(BUILD)/synth/stages $(BUILD)/synth/files.f
 
 early: $(BUILD)/place/placed.def
 	signoff run signoff/rsdec.toml --early $(BUILD)/place/placed.def
@@ -321,7 +321,7 @@ model-test:
 bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
 
-ci: model-test bench ci-flow eqcheck early early-sky130
+ci: model-test bench ci-flow equivalence early early-sky130
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
