@@ -87,3 +87,13 @@ load_ff   = 20
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max    = 204
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# -----------------------------------------------------------------------------
+
+# Die 3406.88 x 866.72 um: core 3386.88 x 846.72 um (4:1) at 52% starting
+# utilization, with its margins to the die.
+[[goal]]
+figure = "die_area_um2"
+max    = 2952812
