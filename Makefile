@@ -45,7 +45,7 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth.sha
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_IHP) > $(@D)/files.f
 	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
-	grep -h "FLOW-040" $(@D)/synth.log
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 $(SKY130)/synth.sha: FORCE
 	@$(HASH) $@ $(RTL_SKY130) $(SDC_SKY130) $(TOOL_SOURCES)
@@ -54,7 +54,7 @@ $(SKY130)/synth/synth.v: $(SKY130)/synth.sha
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_SKY130) > $(@D)/files.f
 	$(SYNTHESIS) sky130 $(@D) $(@D)/files.f constraints/rsdec_sky130_func.sdc > $(@D)/synth.log 2>&1
-	grep -h "FLOW-040" $(@D)/synth.log
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 synth: $(BUILD)/synth/synth.v
 synth-sky130: $(SKY130)/synth/synth.v
@@ -69,7 +69,7 @@ build/neval/%/synth.v: $(RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
 	grep -q "N_EVAL = $*;" $(@D)/rsdec_pkg.sv
 	printf '%s\n' $(@D)/rsdec_pkg.sv $(filter-out rtl/rsdec_pkg.sv,$(RTL_IHP)) > $(@D)/files.f
 	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
-	grep -h "FLOW-040" $(@D)/synth.log
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # -----------------------------------------------------------------------------
 # Layout through global placement
