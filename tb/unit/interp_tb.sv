@@ -11,6 +11,7 @@ module interp_tb;
     localparam int MAX_WORDS    = 65536;
     localparam int TIMEOUT      = 400000;
     localparam int BOUND        = 6;
+    localparam int PASSES       = 3;
 
     // -------------------------------------------------------------------------
     // Clock, reset and devices
@@ -225,6 +226,10 @@ module interp_tb;
         end
     endtask
 
+    function automatic int pass_of(int k);
+        return (k / records < PASSES) ? k / records : PASSES - 1;
+    endfunction
+
     // Inputs change 1 ns after the rising edge and outputs are sampled at the
     // falling edge, so no input changes on the edge that gated clocks use.
     task automatic drive_edge();
@@ -236,8 +241,11 @@ module interp_tb;
     // Codeword bookkeeping
     // -------------------------------------------------------------------------
 
-    // Codeword k of the run uses bank k mod 2 and the record order[k].
+    // Codeword k of the run uses bank k mod 2 and the record order[k]. Its
+    // search stand-in reads nodes first_read[k] to 30.
     int     order [$];
+    int     first_read [$];
+    int     codeword_reads [int];
     longint take_cycle [int];
     longint last_write_cycle [int];
     int     started;
@@ -249,20 +257,69 @@ module interp_tb;
     int     search_first;
 
     // -------------------------------------------------------------------------
+    // Engine window on the node memory port
+    // -------------------------------------------------------------------------
+
+    // The window runs from a root write to the next last leaf write, both
+    // cycles included, as seen at the port. A search read is taken in the
+    // cycle before its registered grant, and it must be a read of the
+    // requested address outside the window.
+    logic root_write;
+    logic last_leaf_write;
+    logic window_open;
+    logic in_window;
+    logic in_window_before;
+    int   window_reads;
+
+    assign root_write      = ram_enable & ram_write & (ram_addr[4:0] == 5'd0);
+    assign last_leaf_write = ram_enable & ram_write & (ram_addr[4:0] == 5'(NODES - 1));
+    assign in_window       = root_write | window_open;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_open      <= 1'b0;
+            in_window_before <= 1'b0;
+        end else begin
+            in_window_before <= in_window;
+            if (root_write) begin
+                window_open <= 1'b1;
+            end else if (last_leaf_write) begin
+                window_open <= 1'b0;
+            end
+        end
+    end
+
+    search_read_outside_window : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        search_rd_grant |-> $past(!in_window && ram_enable && !ram_write && ram_addr == search_rd_addr)
+    ) else $error("search read taken in cycle %0d inside the engine window or at another address",
+                  $time / 10 - 1);
+
+    always @(negedge clk) begin
+        if (rst_n && search_rd_grant && in_window_before) begin
+            window_reads++;
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Node memory monitor
     // -------------------------------------------------------------------------
 
-    longint last_read [64];
+    // Every read inside the window is the parent read of a tree pass, and
+    // the passes write their children in the order of those reads.
+    longint parent_read_cycle [$];
+    int     parent_read_addr [$];
     int     worst_count;
-    int     bank_wait_cycles;
+    int     least_count;
+    int     bank_wait_cycles [PASSES];
     int     search_reads;
     int     search_held;
 
-    // Coverage of the bank wait and of search reads beside engine passes
+    // Coverage of the bank wait and of search reads held off by the tree
     always @(negedge clk) begin
         if (rst_n && !u_interp.tree_phase && u_interp.common_count == 4'd11 && pt_valid
                 && bank_full[u_interp.bank]) begin
-            bank_wait_cycles++;
+            bank_wait_cycles[pass_of(rooted)]++;
         end
         if (rst_n && search_rd_grant) begin
             search_reads++;
@@ -272,9 +329,20 @@ module interp_tb;
         end
     end
 
+    // Free port cycles before the root write of codeword k, from the last
+    // leaf write before it, and the search reads taken in them
+    longint free_from = -1;
+    int     free_reads;
+    int     free_cycles [int];
+    int     free_cycle_reads [int];
+
     always @(negedge clk) begin
-        if (rst_n && ram_enable && !ram_write) begin
-            last_read[ram_addr] = $time / 10;
+        if (rst_n && search_rd_grant) begin
+            free_reads++;
+        end
+        if (rst_n && ram_enable && !ram_write && in_window) begin
+            parent_read_cycle.push_back($time / 10);
+            parent_read_addr.push_back(int'(ram_addr));
         end
         if (rst_n && ram_enable && ram_write) begin
             automatic int     b = int'(ram_addr[5]);
@@ -286,15 +354,34 @@ module interp_tb;
                 if (rooted >= order.size()) begin
                     fail("root write of a codeword that was never sent");
                 end else begin
+                    if (free_from >= 0) begin
+                        free_cycles[rooted]      = int'(cycle - free_from - 1);
+                        free_cycle_reads[rooted] = free_reads;
+                        if (free_reads > (free_cycles[rooted] + 1) / 2) begin
+                            fail($sformatf("%0d search reads in %0d free cycles", free_reads, free_cycles[rooted]));
+                        end
+                    end
                     bank_codeword[b] = rooted;
                     bank_writes[b]   = 0;
                     rooted++;
                 end
             end else begin
                 automatic int parent = 32 * b + (node - 1) / 2;
-                automatic int count  = int'(cycle - last_read[parent] + 1);
+                automatic int count;
+                if (parent_read_cycle.size() == 0) begin
+                    fail($sformatf("node %0d of bank %0d written without a parent read", node, b));
+                    count = 0;
+                end else begin
+                    count = int'(cycle - parent_read_cycle.pop_front() + 1);
+                    if (parent_read_addr.pop_front() != parent) begin
+                        fail($sformatf("node %0d of bank %0d written after a read of another node", node, b));
+                    end
+                end
                 if (count > worst_count) begin
                     worst_count = count;
+                end
+                if (count < least_count) begin
+                    least_count = count;
                 end
                 if (count > BOUND) begin
                     fail($sformatf("node %0d of bank %0d written %0d cycles after its parent read", node, b, count));
@@ -313,6 +400,8 @@ module interp_tb;
             end
             if (node == NODES - 1) begin
                 last_write_cycle[bank_codeword[b]] = cycle;
+                free_from  = cycle;
+                free_reads = 0;
             end
         end
     end
@@ -321,13 +410,13 @@ module interp_tb;
     // Root search stand-in
     // -------------------------------------------------------------------------
 
-    // Reads every node of a full bank through the arbiter, checks the search
+    // Reads the nodes of a full bank through the arbiter, checks the search
     // descriptor and releases the bank after a random delay.
     task automatic search_codeword(int k);
         int     b = k % 2;
         int     record;
-        int     sent = search_first;
-        int     checked = search_first;
+        int     sent;
+        int     checked;
         longint due [$];
         int     due_node [$];
 
@@ -335,7 +424,9 @@ module interp_tb;
             drive_edge();
             @(negedge clk);
         end while (!bank_full[b]);
-        record = order[k];
+        record  = order[k];
+        sent    = first_read[k];
+        checked = first_read[k];
         if (bank_writes[b] != NODES) begin
             fail($sformatf("record %0d: %0d node writes before the bank was full", record, bank_writes[b]));
         end
@@ -367,6 +458,8 @@ module interp_tb;
                 sent++;
             end
         end
+
+        codeword_reads[k] = NODES - first_read[k];
 
         drive_edge();
         search_rd_req = 1'b0;
@@ -407,6 +500,7 @@ module interp_tb;
     task automatic send_points(int record);
         int base = record_base(record);
         order.push_back(record);
+        first_read.push_back(search_first);
         started++;
         bench_info = expected_descriptor(record);
         for (int i = 0; i < 16; i++) begin
@@ -453,6 +547,7 @@ module interp_tb;
         end
         take_cycle[order.size()] = $time / 10;
         order.push_back(record);
+        first_read.push_back(search_first);
         started++;
         drive_edge();
         desc_valid = 1'b0;
@@ -472,11 +567,6 @@ module interp_tb;
         string  interp_path;
         string  reenc_path;
         int     corrupt;
-        int     stage2_worst;
-        int     interval_worst;
-        int     first_chained;
-        int     back_to_back;
-        longint span;
 
         if (!$value$plusargs("interp=%s", interp_path)) begin
             interp_path = "tests/cases/interp.hex";
@@ -514,62 +604,124 @@ module interp_tb;
         desc_valid     = 1'b0;
         bench_pt_valid = 1'b0;
         bench_info     = '0;
+        least_count    = 1 << 30;
         repeat (3) drive_edge();
         rst_n = 1'b1;
 
-        // points from the vectors, slow and random search
+        // pass 1: points from the vectors, slow and random search
         search_delay_max = 60;
         for (int r = 0; r < records; r++) begin
             send_points(r);
         end
         wait_searched(records);
 
-        // re-encoder in front, one codeword at a time
+        // pass 2: re-encoder in front, one codeword at a time
         chained          = 1'b1;
         search_delay_max = 10;
-        first_chained    = order.size();
-        stage2_worst     = 0;
         for (int r = 0; r < records; r++) begin
             automatic int k = order.size();
             send_descriptor(r);
             wait_searched(k + 1);
-            if (int'(last_write_cycle[k] - take_cycle[k] + 1) > stage2_worst) begin
-                stage2_worst = int'(last_write_cycle[k] - take_cycle[k] + 1);
-            end
         end
 
-        // re-encoder in front, descriptors back to back, and only four leaves
-        // read as root search loads them at N_EVAL = 4
+        // pass 3: re-encoder in front, descriptors back to back, and the 16
+        // leaves read at once, the most that root search loads
         search_delay_max = 0;
-        search_first     = NODES - 4;
-        back_to_back     = order.size();
+        search_first     = NODES - 16;
         for (int r = 0; r < records; r++) begin
             send_descriptor(r);
         end
         wait_searched(order.size());
-        interval_worst = 0;
-        for (int k = back_to_back + 1; k < order.size(); k++) begin
-            if (int'(last_write_cycle[k] - last_write_cycle[k - 1]) > interval_worst) begin
-                interval_worst = int'(last_write_cycle[k] - last_write_cycle[k - 1]);
-            end
-        end
-        span = last_write_cycle[order.size() - 1] - last_write_cycle[back_to_back];
 
-        $display("codewords %0d (%0d records, three passes)", order.size(), records);
-        $display("worst node update count %0d (write - read + 1)", worst_count);
-        $display("search reads %0d, held off by the tree for %0d cycles", search_reads, search_held);
-        $display("cycles the root write waited for its bank %0d", bank_wait_cycles);
-        $display("stage 2 cycles, descriptor taken to last leaf write, worst %0d", stage2_worst);
-        $display("back to back, cycles between last leaf writes: worst %0d, mean %0.1f",
-                 interval_worst, real'(span) / real'(order.size() - back_to_back - 1));
-        if (errors == 0 && worst_count > 0 && worst_count <= BOUND && bank_wait_cycles > 0
-                && search_held > 0) begin
+        report();
+        $finish;
+    end
+
+    // -------------------------------------------------------------------------
+    // Figures
+    // -------------------------------------------------------------------------
+
+    task automatic report();
+        int     reads_least;
+        int     reads_most;
+        int     reads_total;
+        int     reads_all;
+        int     stage2_least;
+        int     stage2_most;
+        int     spacing_least;
+        int     spacing_most;
+        int     free_least;
+        int     free_most;
+        int     free_reads_most;
+        int     from;
+        int     to;
+        longint stage2;
+        longint spacing;
+        bit     complete;
+
+        $display("codewords %0d (%0d records, %0d passes)", order.size(), records, PASSES);
+        $display("node update count (write - read + 1) %0d to %0d", least_count, worst_count);
+        reads_all = 0;
+        complete  = 1'b1;
+        for (int p = 0; p < PASSES; p++) begin
+            from            = p * records;
+            to              = (p + 1) * records;
+            reads_least     = 1 << 30;
+            reads_most      = 0;
+            reads_total     = 0;
+            stage2_least    = 1 << 30;
+            stage2_most     = 0;
+            spacing_least   = 1 << 30;
+            spacing_most    = 0;
+            free_least      = 1 << 30;
+            free_most       = 0;
+            free_reads_most = 0;
+            for (int k = from; k < to; k++) begin
+                if (!codeword_reads.exists(k) || !last_write_cycle.exists(k)) begin
+                    complete = 1'b0;
+                    continue;
+                end
+                reads_least = (codeword_reads[k] < reads_least) ? codeword_reads[k] : reads_least;
+                reads_most  = (codeword_reads[k] > reads_most) ? codeword_reads[k] : reads_most;
+                reads_total += codeword_reads[k];
+                if (take_cycle.exists(k)) begin
+                    stage2       = last_write_cycle[k] - take_cycle[k] + 1;
+                    stage2_least = (stage2 < stage2_least) ? int'(stage2) : stage2_least;
+                    stage2_most  = (stage2 > stage2_most) ? int'(stage2) : stage2_most;
+                end
+                if (k > from) begin
+                    spacing         = last_write_cycle[k] - last_write_cycle[k - 1];
+                    spacing_least   = (spacing < spacing_least) ? int'(spacing) : spacing_least;
+                    spacing_most    = (spacing > spacing_most) ? int'(spacing) : spacing_most;
+                    free_least      = (free_cycles[k] < free_least) ? free_cycles[k] : free_least;
+                    free_most       = (free_cycles[k] > free_most) ? free_cycles[k] : free_most;
+                    free_reads_most = (free_cycle_reads[k] > free_reads_most) ? free_cycle_reads[k] : free_reads_most;
+                end
+            end
+            reads_all += reads_total;
+            $display("pass %0d: search reads per codeword %0d to %0d, %0d in all", p + 1,
+                     reads_least, reads_most, reads_total);
+            if (stage2_most > 0) begin
+                $display("pass %0d: stage 2 cycles, descriptor taken to last leaf write, %0d to %0d", p + 1,
+                         stage2_least, stage2_most);
+            end
+            $display("pass %0d: last leaf writes %0d to %0d cycles apart, mean %0.1f", p + 1,
+                     spacing_least, spacing_most,
+                     real'(last_write_cycle[to - 1] - last_write_cycle[from]) / real'(records - 1));
+            $display("pass %0d: free port from a last leaf write to the next root write %0d to %0d cycles, at most %0d search reads in one",
+                     p + 1, free_least, free_most, free_reads_most);
+            $display("pass %0d: cycles the root write waited for its bank %0d", p + 1, bank_wait_cycles[p]);
+        end
+        $display("search reads %0d in all (%0d grants), %0d taken inside an engine window, requests held off by the engine for %0d cycles",
+                 reads_all, search_reads, window_reads, search_held);
+
+        if (errors == 0 && complete && worst_count > 0 && worst_count <= BOUND && reads_all == search_reads
+                && window_reads == 0 && bank_wait_cycles[0] > 0 && search_held > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL: %0d mismatches", errors);
         end
-        $finish;
-    end
+    endtask
 
     initial begin
         #(TIMEOUT * 10);
