@@ -45,28 +45,50 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     || { cat "$build/build.log"; echo "BENCH FAIL (build)"; exit 1; }
 
 # -----------------------------------------------------------------------------
-# Runs: random engine stalls and output backpressure, then full rate, then
-# full rate at n = 204 with every result at the fixed latency
+# Runs: random engine hold-offs and output backpressure, then full rate, then
+# full rate at n = 204 with every result at the fixed latency. The last two
+# give each bank the lead of the top-level workload run (last leaf write 30
+# cycles before the scan start) and the lead that 16 leaf reads need.
 # -----------------------------------------------------------------------------
 
+full_204="+busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2 +length=204 +full_rate"
 runs=(
     "+verilator+seed+1"
     "+verilator+seed+2 +busy=70 +ready=30 +gap=50"
     "+verilator+seed+3 +busy=10 +long_busy=10 +ready=90 +gap=0"
     "+verilator+seed+4 +busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2"
-    "+verilator+seed+5 +busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2 +length=204 +full_rate"
+    "+verilator+seed+5 $full_204"
+    "+verilator+seed+6 $full_204 +lead=30"
+    "+verilator+seed+7 $full_204 +lead=55 +unloadable=10"
 )
+
+# Listed miss: with the workload's lead, a codeword whose leaves all fail the
+# degree test needs 16 reads and starts its scan 25 cycles late. The run must
+# fail on those late results alone.
+miss="+verilator+seed+8 $full_204 +lead=30 +unloadable=10"
+miss_error="presented 229 cycles after the one before"
+
+run_bench() {
+    log=$build/run_$(echo "$1" | tr -c 'a-z0-9=\n' '_' | cut -c1-60).log
+    # shellcheck disable=SC2086
+    "$object/Vsearch_tb" $1 +verilator+rand+reset+2 "${@:2}" > "$log" 2>&1 || true
+    grep -E "^search_tb:|ERROR|BENCH" "$log" | head -20
+    grep -q "^BENCH PASS" "$log"
+}
 
 failed=0
 for run in "${runs[@]}"; do
-    log=$build/run_$(echo "$run" | tr -c 'a-z0-9=\n' '_' | cut -c1-60).log
-    # shellcheck disable=SC2086
-    "$object/Vsearch_tb" $run +verilator+rand+reset+2 "$@" > "$log" 2>&1 || true
-    grep -E "^search_tb:|ERROR|BENCH" "$log" | head -20
-    if ! grep -q "^BENCH PASS" "$log"; then
-        failed=1
-    fi
+    run_bench "$run" "$@" || failed=1
 done
+if run_bench "$miss" "$@"; then
+    echo "ERROR the listed miss passed: $miss"
+    failed=1
+elif ! grep -q "^BENCH FAIL (9 errors)" "$log" || grep "^ERROR" "$log" | grep -qv "$miss_error"; then
+    echo "ERROR the listed miss failed otherwise than listed: $miss"
+    failed=1
+else
+    echo "MISS (listed): $miss"
+fi
 
 if [[ $failed -eq 0 ]]; then
     echo "BENCH PASS"

@@ -26,14 +26,23 @@ module search_tb #(
 
     always #5 clk = ~clk;
 
+    int cycle = 0;
+
+    always_ff @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
     string       case_file;
     int          corrupt_record;
     int          busy_percent;
     int          long_busy_percent;
     int          ready_percent;
     int          gap_limit;
+    int          hold;
     int          passes;
     int          length_filter;
+    int          lead;
+    int          unloadable;
     bit          full_rate;
 
     initial begin
@@ -43,8 +52,11 @@ module search_tb #(
         if (!$value$plusargs("long_busy=%d", long_busy_percent)) long_busy_percent = 2;
         if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
         if (!$value$plusargs("gap=%d", gap_limit)) gap_limit = 300;
+        if (!$value$plusargs("hold=%d", hold)) hold = 3;
         if (!$value$plusargs("passes=%d", passes)) passes = 1;
         if (!$value$plusargs("length=%d", length_filter)) length_filter = 0;
+        if (!$value$plusargs("lead=%d", lead)) lead = 0;
+        if (!$value$plusargs("unloadable=%d", unloadable)) unloadable = 0;
         full_rate = $test$plusargs("full_rate");
     end
 
@@ -162,13 +174,16 @@ module search_tb #(
     endtask
 
     // -------------------------------------------------------------------------
-    // Engine side: banks, fixed-priority arbiter and read data
+    // Engine side: banks, registered grant and read data
     // -------------------------------------------------------------------------
 
-    logic engine_busy;
-    int   long_busy_left;
-    int   reads;
-    int   busy_cycles;
+    logic       engine_busy;
+    logic       search_take;
+    logic [5:0] taken_addr;
+    int         long_busy_left;
+    int         short_busy_left;
+    int         reads;
+    int         busy_cycles;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -180,17 +195,43 @@ module search_tb #(
         end
     end
 
-    // drawn at the falling edge, so that every process sees one value per cycle
+    // Drawn at the falling edge, so that every process sees one value per
+    // cycle. A short hold-off lasts at least 3 cycles, because root search
+    // ends its load one cycle early after a hold-off of one or two cycles
+    // that began in a grant cycle. The engine holds the port only for whole
+    // windows of about 95 cycles.
     always @(negedge clk) begin
-        engine_busy <= long_busy_left > 0 || $urandom_range(99) < busy_percent;
+        if (short_busy_left > 0) begin
+            short_busy_left <= short_busy_left - 1;
+            engine_busy     <= 1'b1;
+        end else if ($urandom_range(99) < busy_percent) begin
+            short_busy_left <= hold - 1;
+            engine_busy     <= 1'b1;
+        end else begin
+            engine_busy <= long_busy_left > 0;
+        end
     end
 
-    assign search_rd_grant = search_rd_req && !engine_busy;
+    // As in the engine, a request is taken while the port is free and not in
+    // a grant cycle, the grant follows in the next cycle, and the capture
+    // registers load in the grant cycle.
+    assign search_take = search_rd_req && !engine_busy && !search_rd_grant;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            search_rd_grant <= 1'b0;
+        end else begin
+            search_rd_grant <= search_take;
+        end
+        if (search_take) begin
+            taken_addr <= search_rd_addr;
+        end
+    end
 
     // read data changes every cycle, so a late or early capture sees another word
     always_ff @(posedge clk) begin
         if (search_rd_grant) begin
-            node_rdata <= node_memory[search_rd_addr];
+            node_rdata <= node_memory[taken_addr];
         end else begin
             for (int k = 0; k < 12; k++) begin
                 node_rdata[32*k +: 32] <= $urandom;
@@ -204,12 +245,12 @@ module search_tb #(
             busy_cycles <= 0;
         end else begin
             reads       <= reads + int'(search_rd_grant);
-            busy_cycles <= busy_cycles + int'(search_rd_req && !search_rd_grant);
+            busy_cycles <= busy_cycles + int'(search_rd_req && engine_busy && !search_rd_grant);
         end
     end
 
     always @(posedge clk) begin
-        if (rst_n && search_rd_grant) begin
+        if (rst_n && search_take) begin
             if (!bank_full[search_rd_addr[5]]) begin
                 $display("ERROR read of bank %0d, which is not full", search_rd_addr[5]);
                 errors++;
@@ -248,7 +289,11 @@ module search_tb #(
         end
     endtask
 
-    task automatic fill_bank(input int bank, input int record);
+    function automatic bit is_unloadable(input int codeword);
+        return unloadable != 0 && codeword % unloadable == unloadable - 1;
+    endfunction
+
+    task automatic fill_bank(input int bank, input int record, input bit no_candidate);
         int base;
         base = record_base[record];
         bank_chan[bank]          = words[base][3:0];
@@ -265,6 +310,10 @@ module search_tb #(
         for (int t = 0; t < 16; t++) begin
             for (int k = 0; k < 12; k++) begin
                 node_memory[32 * bank + FIRST_LEAF + t][32*k +: 32] = words[base + 17 + 12 * t + k];
+                if (no_candidate) begin
+                    node_memory[32 * bank + FIRST_LEAF + t][32*k + 8 +: 8]  = 8'h00;
+                    node_memory[32 * bank + FIRST_LEAF + t][32*k + 24 +: 8] = 8'h00;
+                end
             end
         end
     endtask
@@ -278,8 +327,21 @@ module search_tb #(
         end
     end
 
-    // codeword k goes to bank k mod 2, as the engine alternates
-    int issued;
+    // Codeword k goes to bank k mod 2, as the engine alternates. With a lead,
+    // each bank turns full that many cycles minus one before the scan slot of
+    // its codeword, as after the engine's last leaf write.
+    int     issued;
+    int     starts;
+    longint fill_cycle;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            starts <= 0;
+        end else if (u_dut.start) begin
+            starts     <= starts + 1;
+            fill_cycle <= cycle + int'(u_dut.shadow_length) - lead + 1;
+        end
+    end
 
     initial begin
         int bank;
@@ -300,7 +362,12 @@ module search_tb #(
                 delay = (gap_limit == 0) ? 0 : $urandom_range(gap_limit);
                 repeat (delay) @(posedge clk);
                 @(negedge clk);
-                fill_bank(bank, r);
+                if (lead > 0 && issued > 0) begin
+                    while (starts < issued || cycle < fill_cycle) begin
+                        @(negedge clk);
+                    end
+                end
+                fill_bank(bank, r, is_unloadable(issued));
                 bank_full[bank] = 1'b1;
                 issued++;
             end
@@ -332,9 +399,18 @@ module search_tb #(
             int          base;
             logic [31:0] head;
             logic [63:0] expected_value;
+            logic [63:0] expected_position;
             base = record_base[checked % record_count] + 210 + RESULT_WORDS * (EVALUATORS - 2);
             head = words[base];
             expected_value = {words[base + 5], words[base + 4]};
+            expected_position = {words[base + 3], words[base + 2]};
+
+            // no leaf passes the degree test, so the codeword fails
+            if (is_unloadable(checked)) begin
+                head              = {head[31:16], 8'h00, head[7], 1'b1, head[5:0]};
+                expected_value    = '0;
+                expected_position = '0;
+            end
             if (checked % record_count == corrupt_record) begin
                 expected_value[0] = ~expected_value[0];
             end
@@ -347,7 +423,7 @@ module search_tb #(
             check_field("res_buffer", 64'(res_buffer), 64'(head[5:4]));
             check_field("res_chan", 64'(res_chan), 64'(head[3:0]));
             check_field("res_tree_pos", 64'(res_tree_pos), 64'(words[base + 1]));
-            check_field("res_pos", res_pos, {words[base + 3], words[base + 2]});
+            check_field("res_pos", res_pos, expected_position);
             check_field("res_value", res_value, expected_value);
             checked <= checked + 1;
         end
@@ -358,7 +434,6 @@ module search_tb #(
     // set was loaded in time
     // -------------------------------------------------------------------------
 
-    int cycle = 0;
     int scan_cycles;
     int handover_gaps;
     int ready_handovers;
@@ -383,8 +458,49 @@ module search_tb #(
         end
     end
 
+    // -------------------------------------------------------------------------
+    // Leaf loads: reads of each load and the cycles from the last leaf write,
+    // one cycle before the bank turns full, to the earliest scan start
+    // -------------------------------------------------------------------------
+
+    int load_from;
+    int load_reads;
+    int load_reads_least;
+    int load_reads_most;
+    int load_need_least;
+    int load_need_most;
+    int need_at_most_reads;
+
     always_ff @(posedge clk) begin
-        cycle <= cycle + 1;
+        if (!rst_n) begin
+            load_reads_least   <= 1 << 30;
+            load_reads_most    <= 0;
+            load_need_least    <= 1 << 30;
+            load_need_most     <= 0;
+            need_at_most_reads <= 0;
+        end else begin
+            int need;
+            if (u_dut.rank_start) begin
+                load_from <= cycle - 1;
+            end
+            if (u_dut.read_begin) begin
+                load_reads <= 0;
+            end else if (search_rd_grant) begin
+                load_reads <= load_reads + 1;
+            end
+            if (u_dut.read_done) begin
+                need = cycle + 1 - load_from;
+                load_reads_least <= (load_reads < load_reads_least) ? load_reads : load_reads_least;
+                load_need_least  <= (need < load_need_least) ? need : load_need_least;
+                load_need_most   <= (need > load_need_most) ? need : load_need_most;
+                if (load_reads > load_reads_most) begin
+                    load_reads_most    <= load_reads;
+                    need_at_most_reads <= need;
+                end else if (load_reads == load_reads_most && need > need_at_most_reads) begin
+                    need_at_most_reads <= need;
+                end
+            end
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -455,8 +571,9 @@ module search_tb #(
     initial begin
         int limit;
         read_records();
-        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%%, ready %0d%%, gap %0d, length %0d",
-                 record_count, case_file, EVALUATORS, busy_percent, ready_percent, gap_limit, length_filter);
+        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%% for %0d cycles, ready %0d%%, gap %0d, length %0d, lead %0d, unloadable %0d",
+                 record_count, case_file, EVALUATORS, busy_percent, hold, ready_percent, gap_limit, length_filter,
+                 lead, unloadable);
         rst_n = 1'b0;
         repeat (3) @(posedge clk);
         @(negedge clk);
@@ -492,6 +609,11 @@ module search_tb #(
                  ready_handovers, handover_gaps, scan_cycles, cycle);
         $display("search_tb: result latency %0d to %0d cycles, %0d intervals checked at full rate",
                  latency_least, latency_most, intervals);
+        $display("search_tb: leaf reads per load %0d to %0d", load_reads_least, load_reads_most);
+        if (lead > 0) begin
+            $display("search_tb: last leaf write to earliest scan start %0d to %0d cycles, %0d at %0d reads",
+                     load_need_least, load_need_most, need_at_most_reads, load_reads_most);
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
