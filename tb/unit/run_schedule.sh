@@ -1,0 +1,52 @@
+#!/bin/sh
+# -----------------------------------------------------------------------------
+# run_schedule.sh  Leaf load timing in top-level bench runs
+# -----------------------------------------------------------------------------
+#
+# tb/unit/run_schedule.sh [+test=NAME ...]   default: +test=workload
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/unit/schedule
+design=$root/designs/rsdec.json
+
+if [ -z "${PDK_ROOT:-}" ]; then
+    echo "BENCH FAIL: PDK_ROOT is not set, the macro and cell models are missing"
+    exit 1
+fi
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+field() {
+    python3 -c "import json; d = json.load(open('$design')); print('\n'.join($1))"
+}
+rtl_files=$(field "d['files']" | sed "s|^|$root/|")
+bench_files=$(field "d['bench']['files']" | sed "s|^|$root/|")
+period=$(field "[str(d['clocks'][0]['period_ns'])]")
+
+# The top-level bench as its own script builds it, with the monitor bound in
+mkdir -p "$out"
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+        -DFUNCTIONAL --timescale 1ns/1ps -j 4 --top-module rsdec_tb -Mdir "$out" -o rsdec_tb \
+        $rtl_files \
+        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+        "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
+        "$root/tb/unit/sg13g2_slgcp_1.sv" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
+        $bench_files "$root/tb/unit/schedule_monitor.sv" > "$out/build.log" 2>&1; then
+    grep -A4 "%Error" "$out/build.log" | head -40
+    echo "BENCH FAIL: the bench did not build"
+    exit 1
+fi
+
+[ $# -eq 0 ] && set -- +test=workload
+log=$out/run.log
+(cd "$root" && "$out/rsdec_tb" "$@" "+period_ns=$period") > "$log" 2>&1
+status=$?
+grep "^SCHEDULE" "$log"
+last=$(grep -v "^- \|^SCHEDULE" "$log" | tail -1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || ! grep -q "^SCHEDULE scans [1-9]" "$log"; then
+    echo "BENCH FAIL: the run did not pass or the monitor saw no scan (see $log)"
+    exit 1
+fi
+echo "BENCH PASS"
