@@ -29,6 +29,9 @@ module schedule_monitor (
     int     reads_least = 1 << 30;
     int     reads_most;
     int     spare_at_most_reads = 1 << 30;
+    longint window_closed = -1;
+    int     free_least = 1 << 30;
+    int     free_most;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -39,6 +42,14 @@ module schedule_monitor (
         end else begin
             if (ram_enable && ram_write && ram_addr[4:0] == 5'd30) begin
                 leaf_written.push_back(cycle);
+                window_closed = cycle;
+            end
+
+            // free port cycles between a last leaf write and the next root write
+            if (ram_enable && ram_write && ram_addr[4:0] == 5'd0 && window_closed >= 0) begin
+                automatic int free = int'(cycle - window_closed - 1);
+                free_least = (free < free_least) ? free : free_least;
+                free_most  = (free > free_most) ? free : free_most;
             end
 
             if (load_begin) begin
@@ -85,6 +96,8 @@ module schedule_monitor (
         $display("SCHEDULE leaf reads per codeword %0d to %0d", reads_least, reads_most);
         $display("SCHEDULE spare cycles before the scan start %0d at least, %0d at %0d reads",
                  spare_least, spare_at_most_reads, reads_most);
+        $display("SCHEDULE free port from a last leaf write to the next root write %0d to %0d cycles",
+                 free_least, free_most);
     end
 
 endmodule
