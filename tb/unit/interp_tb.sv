@@ -247,6 +247,7 @@ module interp_tb;
     int     first_read [$];
     int     codeword_reads [int];
     longint take_cycle [int];
+    longint root_write_cycle [int];
     longint last_write_cycle [int];
     int     started;
     int     rooted;
@@ -361,8 +362,9 @@ module interp_tb;
                             fail($sformatf("%0d search reads in %0d free cycles", free_reads, free_cycles[rooted]));
                         end
                     end
-                    bank_codeword[b] = rooted;
-                    bank_writes[b]   = 0;
+                    root_write_cycle[rooted] = cycle;
+                    bank_codeword[b]         = rooted;
+                    bank_writes[b]           = 0;
                     rooted++;
                 end
             end else begin
@@ -653,10 +655,13 @@ module interp_tb;
         int     free_least;
         int     free_most;
         int     free_reads_most;
+        int     window_least;
+        int     window_most;
         int     from;
         int     to;
         longint stage2;
         longint spacing;
+        longint window;
         bit     complete;
 
         $display("codewords %0d (%0d records, %0d passes)", order.size(), records, PASSES);
@@ -676,6 +681,8 @@ module interp_tb;
             free_least      = 1 << 30;
             free_most       = 0;
             free_reads_most = 0;
+            window_least    = 1 << 30;
+            window_most     = 0;
             for (int k = from; k < to; k++) begin
                 if (!codeword_reads.exists(k) || !last_write_cycle.exists(k)) begin
                     complete = 1'b0;
@@ -684,6 +691,9 @@ module interp_tb;
                 reads_least = (codeword_reads[k] < reads_least) ? codeword_reads[k] : reads_least;
                 reads_most  = (codeword_reads[k] > reads_most) ? codeword_reads[k] : reads_most;
                 reads_total += codeword_reads[k];
+                window       = last_write_cycle[k] - root_write_cycle[k] + 1;
+                window_least = (window < window_least) ? int'(window) : window_least;
+                window_most  = (window > window_most) ? int'(window) : window_most;
                 if (take_cycle.exists(k)) begin
                     stage2       = last_write_cycle[k] - take_cycle[k] + 1;
                     stage2_least = (stage2 < stage2_least) ? int'(stage2) : stage2_least;
@@ -705,6 +715,8 @@ module interp_tb;
                 $display("pass %0d: stage 2 cycles, descriptor taken to last leaf write, %0d to %0d", p + 1,
                          stage2_least, stage2_most);
             end
+            $display("pass %0d: engine window, root write to last leaf write, %0d to %0d cycles", p + 1,
+                     window_least, window_most);
             $display("pass %0d: last leaf writes %0d to %0d cycles apart, mean %0.1f", p + 1,
                      spacing_least, spacing_most,
                      real'(last_write_cycle[to - 1] - last_write_cycle[from]) / real'(records - 1));
