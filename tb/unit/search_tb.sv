@@ -196,10 +196,10 @@ module search_tb #(
     end
 
     // Drawn at the falling edge, so that every process sees one value per
-    // cycle. A short hold-off lasts at least 3 cycles, because root search
-    // ends its load one cycle early after a hold-off of one or two cycles
-    // that began in a grant cycle. The engine holds the port only for whole
-    // windows of about 95 cycles.
+    // cycle. A short hold-off lasts at least 3 cycles, because after one of
+    // 1 or 2 cycles a read can be taken as root search withdraws its request,
+    // and its data then arrive after the load has ended. The engine holds the
+    // port only for whole windows of 94 cycles.
     always @(negedge clk) begin
         if (short_busy_left > 0) begin
             short_busy_left <= short_busy_left - 1;
