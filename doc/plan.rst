@@ -324,6 +324,8 @@ Separate multipliers, with passes every 2 cycles, were the alternative. Shared
 multipliers were built, because they need fewer cells and stage 2 still stays
 within its bound of 190 cycles, on which the throughput rests. The separate
 variant was not synthesized. The figures are given in the following table.
+Those of the engine unit bench were measured at commit 4e2d8ed on the frozen
+RTL of commit 83b847f (section 10.3).
 
 ========================== ===================== ==============================================
 Item                       Planned               As built
@@ -331,14 +333,20 @@ Item                       Planned               As built
 Engine multipliers         shared                shared, 81 in all (section 9)
 Pass spacing               3 cycles or more      3 cycles or more
 Engine cells               about 12,000          20,959 (synth_ihp_1, ``N_EVAL`` = 4)
-Stage 2                    about 170 cycles      166 cycles at most, from the descriptor taken
-                                                 to the last leaf write (engine unit bench,
-                                                 249 codewords)
-Leaf writes back to back   not given             last leaf writes 131 cycles apart at most and
-                                                 129.0 on average (engine unit bench)
+Stage 2                    about 170 cycles      166 cycles from the descriptor taken to the
+                                                 last leaf write, for each of 83 codewords
+                                                 sent one at a time (engine unit bench)
+Engine window              not given             94 cycles from the root write to the last
+                                                 leaf write, with the tree points on time
+                                                 (engine unit bench)
+Leaf writes back to back   not given             129 cycles apart, with 16 search reads in the
+                                                 35 free cycles between windows (engine unit
+                                                 bench, descriptors back to back)
 ========================== ===================== ==============================================
 
-The engine holds more cells than planned. Section 9 gives the reason.
+With descriptors back to back the engine completes a codeword every 129
+cycles, well ahead of the 204 cycles of a stream of n = 204. The engine holds
+more cells than planned. Section 9 gives the reason.
 
 3.3 Node update
 ---------------
@@ -390,13 +398,17 @@ writes address a of buffer b only when a is below the read count, and
 in one cycle, and an assertion in the input stage checks that no unread
 symbol is overwritten.
 
-The engine writes one bank of the node memory while root search loads from
-the other. After the last leaf write of a codeword it marks the bank full and
-presents the codeword's search descriptor. Root search releases the bank once
-it has loaded its candidates, and the engine does not write that bank again
-before the release. The engine owns the node memory port from the root write
-of a codeword to its last leaf write, and root search reads only outside that
-window. Section 5.1 gives the timing of these reads.
+The node memory has two banks, taken by codewords in turn. The engine builds
+a codeword's tree in one bank while the other keeps the leaves of the codeword
+before it until root search has loaded them. After the last leaf write of a
+codeword the engine marks the bank full and presents the codeword's search
+descriptor. Root search releases the bank once it has loaded its candidates,
+and the engine does not write that bank again before the release. The banks
+share the single port. The engine owns it from the root write of a codeword
+to its last leaf write, and root search reads only outside that window, while
+the engine is idle, runs the common passes of the next codeword in its
+register loop or waits for a bank. Section 5.1 gives the timing of these
+reads.
 
 3.5 Throughput
 --------------
@@ -414,7 +426,10 @@ an accepted ``in_start`` to its ``out_start`` transfer, for the first and the
 last codeword of the stream, and both met it. The root search presents each
 result 67 cycles after its scan's last position whenever the output stage has
 taken the result before it, so at full rate the output does not drift against
-the input. Codewords shorter than 204 symbols are decoded
+the input. At n = 204 each scan starts 30 cycles after its codeword's last
+leaf write, exactly the time that 3 leaf reads need, so the latency holds with
+no spare cycle and only while no codeword of the stream needs more than 3 leaf
+reads (section 5.1). Codewords shorter than 204 symbols are decoded
 correctly in the top-level bench, but their rate has not been measured. The
 Lastovo-RSD Interface, section 4, gives the rates that the bound implies.
 
@@ -505,19 +520,38 @@ which is the codeword's parity, and bits 4 to 0 the node (0 for the root, 1 to
 30 for the tree, leaves at 15 to 30).
 
 Both the engine and root search use the single port. The engine owns the
-port from the root write of a codeword to its last leaf write, because the
-capture registers hold the parent of each tree pass until its update. Outside
-that window the engine does not use the port, and a search read request is
-taken in any cycle except one in which the grant is high, since the request
-then still shows the address just read. The grant is registered. It rises in
-the cycle after the node memory has taken the request, and the read data stand
-in the capture registers in the cycle after the grant, so root search reads at
-most once every two cycles. At full rate its reads fall between the last leaf
-write of one codeword and the root write of the next. Root search reads at
-most 16 leaves per codeword, in rank order, and stops when ``N_EVAL``
-candidates have passed the degree test. The engine unit bench reads every
-node of each full bank this way, beside the engine's passes on the other bank,
-and checks each word and the search descriptor.
+port from the root write of a codeword to its last leaf write, 94 cycles when
+the tree points are on time, because the capture registers hold the parent of
+each tree pass until its update. Outside that window the engine does not use
+the port, since its common passes run in a register loop. A search read
+request is taken in any cycle outside the window except one in which the
+grant is high, since the request then still shows the address just read. The
+grant is registered. It rises in the cycle after the node memory has taken the
+request, and the read data stand in the capture registers in the cycle after
+the grant, so root search reads at most once every two cycles. With
+codewords back to back the engine leaves 35 free cycles between its windows,
+which hold 18 reads at most.
+
+When a bank turns full, root search ranks its 16 leaves and then reads them in
+rank order until ``N_EVAL`` candidates have passed the degree test, 16 leaves
+at most. At ``N_EVAL`` = 2 it reads 3 leaves when the first two pass, since
+the third read is taken before the second result is known. The scan of a
+codeword starts in the first cycle in which its loads have ended and the scan
+before has taken its last position. Counted from the last leaf write, the
+earliest scan start is 30 cycles later with 3 reads, 32 with 4 and 55 with 16
+(root search unit bench at commit 4e2d8ed).
+
+At n = 204 and full rate the port is free for 110 cycles between windows, so
+the leaf reads never wait for the engine, and every scan starts 30 cycles
+after its codeword's last leaf write (run test=workload of the top-level bench
+with the schedule monitor, at commit 4e2d8ed). Every codeword of runs
+test=workload and test=errors needs 3 reads, which take all 30 cycles, so the
+schedule has no spare cycle. A codeword that needs more reads starts its scan
+2 cycles late for each read beyond 3, and 25 cycles late with 16 reads. Its
+result comes that much later, and the codewords after it in an unbroken
+stream cannot start earlier, since each scan waits for the one before. The
+root search unit bench shows the late start as a listed miss. The top-level
+bench has no codeword that needs more than 3 reads.
 
 5.2 Symbol buffers
 ------------------
@@ -1014,24 +1048,60 @@ itself. A disabled channel's expected output is the hard symbol with
 10.3 Unit benches
 -----------------
 
-Four units have a bench of their own. Their checks and figures at ``N_EVAL``
-= 2 are given in the following table. Every bench passes.
+Four units have a bench of their own, and a monitor measures the leaf load
+schedule in top-level bench runs. Their checks and figures at ``N_EVAL`` = 2
+are given in the following table. Every figure was measured at commit
+4e2d8ed, whose RTL is the frozen RTL of commit 83b847f. Every bench passes,
+and the root search bench has one listed miss.
 
 ===================== ================================================= ======================================
 Bench                 Checks                                            Figures
 ===================== ================================================= ======================================
-Re-encoder            every point, y_second and codeword information    first point 34 cycles after the
-                      against 83 records, with random ``pt_ready``      descriptor is taken, counted inclusively
-Engine                re-encoder and engine against the interpolation   node update count 6 at most, stage 2
-                      records, three passes over 83 records, every      166 cycles at most, 5,505 search reads
-                      node word read back through the search reads
-Root search           every result field against 83 records, with       result 67 cycles after the last
-                      random engine stalls and output backpressure,     position at full rate, 93 intervals
-                      then at full rate                                 of n = 204 checked
+Re-encoder            every point, y_second and codeword information    first point 34 cycles and last point
+                      against 83 records, with random ``pt_ready``      62 cycles after the descriptor is
+                                                                        taken at most, counted inclusively
+Engine                re-encoder and engine against the interpolation   node update count 6 for every tree
+                      records in three passes over 83 records, the      write, stage 2 166 cycles, engine
+                      node words read back through the search reads,    window 94 cycles, search reads 31 a
+                      each child write paired with its own parent       codeword in passes 1 and 2 and 16 in
+                      read, and an assertion that no search read is     pass 3, 6,474 in all, none inside a
+                      taken inside the engine's window                  window
+Root search           every result field against 83 records, with the   result 67 cycles after the last
+                      engine's registered grant, random hold-offs of    position at full rate, 93 intervals of
+                      at least 3 cycles and output backpressure, then   n = 204 checked in each full-rate run,
+                      at full rate, then at n = 204 with the banks      earliest scan start 30 cycles after
+                      turning full 30 and 55 cycles before the scan     the last leaf write with 3 reads and
+                      slot                                              55 with 16
+Schedule monitor      leaf reads and scan start of every codeword in    30 cycles from last leaf write to scan
+                      a top-level bench run, bound into the top level   start and 3 reads for each of 80
+                                                                        codewords, free port 110 cycles
+                                                                        between windows (run test=workload)
 Ring and registers    every frame, status, register, counter race,      1,188 checks
                       saturation and reset case of the Lastovo-RSD
                       Interface, sections 5 to 7
 ===================== ================================================= ======================================
+
+The engine bench runs three passes. Pass 1 sends the points from the vectors
+with random gaps and holds each bank up to 60 cycles before a search stand-in
+reads all 31 nodes, so the engine's root write waits for its bank (2,736
+cycles in all). Pass 2 sends one descriptor at a time through the re-encoder.
+Pass 3 sends the descriptors back to back and reads the 16 leaves of each
+bank at once. Its last leaf writes are 129 cycles apart with 35 free cycles
+between windows, which hold the 16 reads without delaying the engine. The
+assertion was seen to fail when a temporary bench setting forced one search
+read inside a window. Without the assertion the same read overwrote the
+captured parent of a tree pass, and the child's write data then differed from
+the vectors.
+
+The root search bench gives codewords whose leaves all fail the degree test
+(``+unloadable``) 16 reads and expects a failed result. Its listed miss runs
+them with the workload's lead of 30 cycles, and their results come 25 cycles
+late (229 cycles after the result before), as section 5.1 states. With
+hold-offs of 1 or 2 cycles (``+hold``), a read can be taken in the cycle in
+which root search withdraws its request. Its data then arrive after the load
+has ended, and the RTL's assertion ``arrival_in_read`` fails. The engine holds
+the port only for whole windows, so the bench's hold-offs last at least 3
+cycles.
 
 The input stage and the output stage have no bench of their own. The
 top-level bench covers the list's tie rule (equal reliabilities in the errors
