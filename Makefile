@@ -122,7 +122,7 @@ FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
 FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
 FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl
 FLOW_ROUTE  := $(FLOW_TIMED) flow/route.tcl
-FLOW_ECO    := $(FLOW_TIMED) flow/eco.tcl
+FLOW_ECO    := $(FLOW_TIMED) flow/eco.tcl flow/extract.tcl
 FLOW_FINISH := $(FLOW_TIMED) flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.py
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -21,12 +21,16 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Figures on extracted wires
 # -----------------------------------------------------------------------------
 
+# Each corner is timed on its own extraction, with maximum capacitance at slow
+# and minimum at fast, as sign-off judges it.
 # The node macro's platform Liberty gives its read data a capacitance limit of
 # 6.4e-14 pF, a unit slip that no load meets, so those pins are not counted.
 proc figures {out_dir name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
-    read_spef  $out_dir/$name.spef
+    foreach corner {slow fast} {
+        set spef_file $out_dir/${name}_$corner.spef
+        source flow/extract.tcl
+        read_spef -corner $corner $spef_file
+    }
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set violations 0
     foreach line [split $limits "\n"] {

@@ -2,7 +2,9 @@
 # extract.tcl  Parasitics of one corner to SPEF
 # -----------------------------------------------------------------------------
 
-if {![info exists platform_dir]} { source flow/settings.tcl }
+# The stages source this inside procedures too, so the kit's folder is read
+# from the global settings.
+if {![info exists ::platform_dir]} { uplevel #0 {source flow/settings.tcl} }
 
 # Capacitance scale of each corner on the nominal rules, as sign-off applies
 # it. Resistance keeps its nominal value at every corner.
@@ -41,7 +43,7 @@ dict for {layer ohms} $via_ohms {
 # Extraction
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
 write_spef $spef_file.nominal
 
 dict for {layer ohms} $session_via_ohms { [$tech findLayer $layer] setResistance $ohms }
