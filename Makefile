@@ -230,6 +230,26 @@ utilization: $(BUILD)/final/final.gds
 measurements: clock-report top-metal-check utilization
 
 # -----------------------------------------------------------------------------
+# Worst paths of the final layout
+# -----------------------------------------------------------------------------
+
+# Setup at slow and hold at fast, in each mode, one corner a session on its
+# own extraction
+.PHONY: worst-paths
+WORST_PATHS := $(BUILD)/final/worst_paths
+
+worst-paths: $(BUILD)/final/final.gds
+	rm -rf $(WORST_PATHS)
+	mkdir -p $(WORST_PATHS)
+	for mode in func shift; do for corner in $(CORNERS); do \
+	    OUT_DIR=$(WORST_PATHS) FINAL_DB=$(BUILD)/final/final.odb SDC=constraints/rsdec_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        $(LAYOUT) scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(WORST_PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/worst_paths.py --reports $(WORST_PATHS) --out $(WORST_PATHS)/worst_paths
+	cat $(WORST_PATHS)/worst_paths.txt
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
