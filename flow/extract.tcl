@@ -10,7 +10,7 @@ if {![info exists ::platform_dir]} { uplevel #0 {source flow/settings.tcl} }
 # it. Resistance keeps its nominal value at every corner.
 set corner_capacitance {
     slow 1.12
-    typ  1.0
+    typ  1
     fast 0.88
 }
 set capacitance_scale [dict get $corner_capacitance $corner]
@@ -49,13 +49,17 @@ write_spef $spef_file.nominal
 dict for {layer ohms} $session_via_ohms { [$tech findLayer $layer] setResistance $ohms }
 
 # The corner scales the SPEF's capacitance unit, which leaves every value of
-# the nominal extraction as it is.
+# the nominal extraction as it is. The header's date is left empty, so that
+# equal layouts give equal files.
 set nominal_spef [open $spef_file.nominal r]
 set corner_spef [open $spef_file w]
 fconfigure $nominal_spef -translation binary
 fconfigure $corner_spef -translation binary
 set unit_found 0
 while {!$unit_found && [gets $nominal_spef line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+        set line {*DATE ""}
+    }
     if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
         set line "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
         set unit_found 1
