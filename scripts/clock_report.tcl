@@ -21,11 +21,8 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    estimate_parasitics -placement
-}
+source flow/read_parasitics.tcl
+read_parasitics $::env(SPEF)
 
 # -----------------------------------------------------------------------------
 # Clock arrival at a pin

@@ -9,13 +9,8 @@ set out_dir $::env(OUT_DIR)
 
 read_db $::env(FINAL_DB)
 set_thread_count 4
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-set spef_file $out_dir/rsdec_$corner.spef
-source flow/extract.tcl
+source flow/read_parasitics.tcl
+set spef_file $::env(SPEF)
 
 # -----------------------------------------------------------------------------
 # Views of one corner
@@ -38,7 +33,7 @@ read_liberty $kit_dir/sg13g2_sram/lib/${sym_master}_$macro_view.lib
 # The parasitics are read before the constraints, whose port delays count
 # from the mean clock arrival, and again after them, because a load set by
 # the constraints is timed wrongly until the SPEF is read once more.
-read_spef $spef_file
+read_parasitics $spef_file
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
