@@ -122,7 +122,7 @@ FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
 FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
 FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl
 FLOW_ROUTE  := $(FLOW_TIMED) flow/route.tcl
-FLOW_ECO    := $(FLOW_TIMED) flow/eco.tcl flow/extract.tcl
+FLOW_ECO    := $(FLOW_TIMED) flow/eco.tcl flow/extract.tcl flow/extract_def.tcl flow/read_parasitics.tcl
 FLOW_FINISH := $(FLOW_TIMED) flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.py
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -190,7 +190,7 @@ $(BUILD)/eco.sha: $(BUILD)/route/routed.odb FORCE
 $(BUILD)/eco/eco.odb: $(BUILD)/eco.sha
 	mkdir -p $(@D)
 	OUT_DIR=$(@D) ROUTED_DB=$(BUILD)/route/routed.odb SDC=$(SDC_FUNC) \
-	    $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1
+	    EXTRACTOR="$(EXTRACTOR)" LEFS="$(EXTRACT_LEFS)" $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1
 	grep -h "^eco:" $(@D)/eco.log
 
 $(BUILD)/finish.sha: $(BUILD)/eco/eco.odb FORCE

@@ -22,32 +22,46 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # -----------------------------------------------------------------------------
 
 # Each corner is timed on its own extraction, with maximum capacitance at slow
-# and minimum at fast, as sign-off judges it.
+# and minimum at fast, as sign-off judges it. The layout tool's own
+# extraction reads 2.7% more capacitance than sign-off's on the same rules, so
+# the block is written as DEF and extracted by the open extractor instead.
 # The node macro's platform Liberty gives its read data a capacitance limit of
 # 6.4e-14 pF, a unit slip that no load meets, so those pins are not counted.
+source flow/read_parasitics.tcl
+
 proc figures {out_dir name} {
+    set spef_dir $out_dir/${name}_parasitics
+    write_def $out_dir/$name.def
+    exec env DEF=$out_dir/$name.def SPEF_CORNERS=[list slow fast] SPEF_DIR=$spef_dir \
+        {*}$::env(EXTRACTOR) flow/extract_def.tcl >& $out_dir/${name}_extract.log
     foreach corner {slow fast} {
-        set spef_file $out_dir/${name}_$corner.spef
-        source flow/extract.tcl
-        read_spef -corner $corner $spef_file
+        read_parasitics $spef_dir/$corner.spef -corner $corner
     }
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set violations 0
     foreach line [split $limits "\n"] {
         if {[string match "*(VIOLATED)*" $line] && ![string match "*u_macro/A_DOUT*" $line]} { incr violations }
     }
+
+    # Functional setup holds scan_en low, as the functional mode does
+    set setup_slow [worst_slack -max -corner slow]
+    set_case_analysis 0 [get_ports scan_en]
+    set functional_setup_slow [worst_slack -max -corner slow]
+    unset_case_analysis [get_ports scan_en]
+
     dict create \
-        setup_slow [worst_slack -max -corner slow] \
-        hold_slow  [worst_slack -min -corner slow] \
-        hold_fast  [worst_slack -min -corner fast] \
-        limits     $violations \
-        antennas   [check_antennas -report_file $out_dir/${name}_antenna.rpt]
+        setup_slow            $setup_slow \
+        functional_setup_slow $functional_setup_slow \
+        hold_slow             [worst_slack -min -corner slow] \
+        hold_fast             [worst_slack -min -corner fast] \
+        limits                $violations \
+        antennas              [check_antennas -report_file $out_dir/${name}_antenna.rpt]
 }
 
 proc print_figures {label values} {
     dict with values {
-        puts [format "eco: %-7s setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast, %d limit and %d antenna violations" \
-            $label $setup_slow $hold_slow $hold_fast $limits $antennas]
+        puts [format "eco: %-7s setup %.3f ns slow (%.3f ns with scan_en low), hold %.3f ns slow, %.3f ns fast, %d limit and %d antenna violations" \
+            $label $setup_slow $functional_setup_slow $hold_slow $hold_fast $limits $antennas]
     }
 }
 
