@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_netlist.py  Memories and clock cells of the hand-off netlists
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+# Each wrapper's kit cell and count, as the port note lists them
+EXPECTED = [
+    (r"u_node_ram\.g_macro\[\d+\]\.u_macro", "RM_IHPSG13_1P_64x64_c2_bm_bist", 6),
+    (r"u_sym_ram_\d\.u_macro", "RM_IHPSG13_2P_256x16_c2_bm_bist", 4),
+    (r".*_gate\.u_cell", "sg13g2_slgcp_1", 108),
+    (r"u_(core|ring)_clock_buf\.u_cell", "sg13g2_buf_8", 2),
+]
+SUPPLIES = ("VDD", "VSS")
+
+
+def read_netlist(path):
+    text = open(path).read()
+    modules = re.findall(r"^module\s+(\w+)", text, re.M)
+    header = re.search(r"^module\s+\w+\s*\((.*?)\);", text, re.M | re.S)
+    ports = [word.strip() for word in header.group(1).split(",")] if header else []
+    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
+    return modules, ports, [(master, name.lstrip("\\")) for master, name in instances if master != "module"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", action="append", required=True, help="plain, then with supply pins")
+    args = parser.parse_args()
+
+    faults = []
+    for index, path in enumerate(args.netlist):
+        with_supplies = index > 0
+        modules, ports, instances = read_netlist(path)
+        if modules != ["rsdec"]:
+            faults.append(f"{path}: modules {modules}, not rsdec alone")
+        for supply in SUPPLIES:
+            if (supply in ports) != with_supplies:
+                faults.append(f"{path}: supply port {supply} {'missing' if with_supplies else 'present'}")
+        for pattern, master, count in EXPECTED:
+            found = [name for cell, name in instances if cell == master and re.fullmatch(pattern, name)]
+            stray = [name for cell, name in instances if cell == master and re.fullmatch(pattern, name) is None]
+            if len(found) != count:
+                faults.append(f"{path}: {len(found)} {master} in their wrappers, not {count}")
+            if master.startswith(("RM_", "sg13g2_slgcp")) and stray:
+                faults.append(f"{path}: {master} outside its wrapper, such as {stray[0]}")
+        masters = Counter(cell for cell, _ in instances)
+        fills = sum(count for cell, count in masters.items() if cell.startswith("sg13g2_fill"))
+        if not with_supplies and fills:
+            faults.append(f"{path}: {fills} fill cells in the plain netlist")
+        print(f"check_netlist: {path}: {len(instances)} instances, {fills} fill cells, supply ports "
+              f"{'kept' if with_supplies else 'left out'}")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"check_netlist: {len(faults)} faults")
+        sys.exit(1)
+    print("check_netlist: 6 node and 4 symbol memories, 108 clock gates and 2 root buffers in their wrappers")
+
+
+if __name__ == "__main__":
+    main()
