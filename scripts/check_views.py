@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_views.py  Hand-off SDC and Liberty against the flat block
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+
+def read_timing(path):
+    """Rows of port_timing.tcl: clocks, worst slacks and port slacks."""
+    timing = {"clocks": {}, "worst": {}, "ports": {}, "directions": {}}
+    ended = False
+    for number, line in enumerate(open(path), 1):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "corner":
+            timing["corner"] = words[1]
+        elif words[0] == "clock":
+            timing["clocks"][words[1]] = float(words[2])
+        elif words[0] == "worst":
+            timing["worst"][words[1]] = float(words[2])
+        elif words[0] == "port":
+            name, direction, check, clock, slack = words[1:]
+            timing["ports"][(name, check, clock)] = float(slack)
+            timing["directions"][name] = direction
+        elif words[0] == "end":
+            ended = True
+        else:
+            sys.exit(f"check_views: {path}:{number}: unparsed line")
+    if not ended or len(timing["worst"]) != 2:
+        sys.exit(f"check_views: {path} is cut short")
+    return timing
+
+
+def tokens(text):
+    return re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+
+
+def read_liberty(path):
+    """The block's pins, each with its timing groups and their tables."""
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S).replace("\\\n", " ")
+    words = tokens(text)
+    position = 0
+
+    def group():
+        nonlocal position
+        node = {"attributes": {}, "groups": []}
+        while position < len(words):
+            word = words[position]
+            if word == "}":
+                position += 1
+                return node
+            name = word
+            position += 1
+            if words[position] == ":":
+                node["attributes"][name] = words[position + 1].strip('"')
+                position += 2
+                if words[position] == ";":
+                    position += 1
+            elif words[position] == "(":
+                close = words.index(")", position)
+                arguments = [w.strip('"') for w in words[position + 1:close] if w != ","]
+                position = close + 1
+                if position < len(words) and words[position] == "{":
+                    position += 1
+                    child = group()
+                    child["kind"] = name
+                    child["arguments"] = arguments
+                    node["groups"].append(child)
+                else:
+                    node["attributes"].setdefault(name, arguments)
+                    if position < len(words) and words[position] == ";":
+                        position += 1
+            else:
+                sys.exit(f"check_views: {path}: unparsed word {word}")
+        return node
+
+    library = group()["groups"][0]
+    templates = {g["arguments"][0]: g for g in library["groups"] if g["kind"] == "lu_table_template"}
+    cells = [g for g in library["groups"] if g["kind"] == "cell"]
+    if len(cells) != 1:
+        sys.exit(f"check_views: {path} holds {len(cells)} cells, not one")
+    members = []
+    for item in cells[0]["groups"]:
+        members += [item] if item["kind"] == "pin" else [g for g in item["groups"] if item["kind"] == "bus"]
+    pins = {}
+    for pin in members:
+        if pin["kind"] != "pin":
+            continue
+        arcs = []
+        for timing in pin["groups"]:
+            if timing["kind"] != "timing":
+                continue
+            tables = {}
+            for table in timing["groups"]:
+                template = templates.get(table["arguments"][0]) if table["arguments"] else None
+                indices = []
+                if template:
+                    for key in ("index_1", "index_2"):
+                        if key in template["attributes"]:
+                            indices.append([float(v) for v in template["attributes"][key][0].split(",")])
+                values = [[float(v) for v in row.split(",")] for row in table["attributes"]["values"]]
+                tables[table["kind"]] = (indices, values, template["attributes"] if template else {})
+            arcs.append({"attributes": timing["attributes"], "tables": tables})
+        pins[pin["arguments"][0]] = {"capacitance": float(pin["attributes"].get("capacitance", 0.0)), "arcs": arcs}
+    return pins
+
+
+# -----------------------------------------------------------------------------
+# Tables
+# -----------------------------------------------------------------------------
+
+def interpolate(points, values, x):
+    if len(points) == 1:
+        return values[0]
+    for index in range(len(points) - 1):
+        if x <= points[index + 1] or index == len(points) - 2:
+            x0, x1 = points[index], points[index + 1]
+            return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
+
+
+def lookup(table, slew, load):
+    """A table's value at the given transition and, for delays, load."""
+    indices, values, template = table
+    if not indices:
+        return values[0][0]
+    wanted = []
+    for number in (1, 2):
+        variable = template.get(f"variable_{number}")
+        if variable is None:
+            break
+        wanted.append(load if "capacitance" in variable else slew)
+    if len(indices) == 1:
+        return interpolate(indices[0], values[0], wanted[0])
+    rows = [interpolate(indices[1], row, wanted[1]) for row in values]
+    return interpolate(indices[0], rows, wanted[0])
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def signoff_worst(path):
+    """Worst setup and hold slack of a sign-off timing session."""
+    worst = {}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "worst":
+            worst["setup" if words[1] == "max" else "hold"] = float(words[2])
+    if len(worst) != 2:
+        sys.exit(f"check_views: {path} gives no worst slacks")
+    return worst
+
+
+def check_sdc(args):
+    reference = read_timing(args.reference)
+    handoff = read_timing(args.handoff)
+    faults = []
+    if args.signoff:
+        recorded = signoff_worst(args.signoff)
+        for check in ("setup", "hold"):
+            if abs(reference["worst"][check] - recorded[check]) > args.limit:
+                faults.append(f"worst {check} of the committed constraints is {reference['worst'][check]:.4f} ns here "
+                              f"and {recorded[check]:.4f} ns in sign-off")
+    for check in ("setup", "hold"):
+        if abs(handoff["worst"][check] - reference["worst"][check]) > args.limit:
+            faults.append(f"worst {check}: {handoff['worst'][check]:.4f} ns against {reference['worst'][check]:.4f} ns")
+    rows = []
+    for key in sorted(set(reference["ports"]) | set(handoff["ports"])):
+        if key not in reference["ports"] or key not in handoff["ports"]:
+            faults.append(f"{key[0]} {key[1]} on {key[2]} is timed by one constraint set only")
+            continue
+        rows.append((" ".join(key), reference["ports"][key], handoff["ports"][key]))
+        if abs(rows[-1][2] - rows[-1][1]) > args.port_limit:
+            faults.append(f"{rows[-1][0]}: {rows[-1][2]:.4f} ns against {rows[-1][1]:.4f} ns")
+    if not rows:
+        faults.append("no port slack was compared")
+        return faults
+    largest = max(rows, key=lambda row: abs(row[2] - row[1]))
+    recorded_text = ""
+    if args.signoff:
+        recorded_text = f" (sign-off {recorded['setup']:.4f} / {recorded['hold']:.4f} ns)"
+    print(f"check_views: {args.label}: worst setup {reference['worst']['setup']:.4f} / {handoff['worst']['setup']:.4f} ns, "
+          f"worst hold {reference['worst']['hold']:.4f} / {handoff['worst']['hold']:.4f} ns (committed / hand-off)"
+          f"{recorded_text}; {len(rows)} port slacks, largest difference "
+          f"{1000 * abs(largest[2] - largest[1]):.1f} ps ({largest[0]})")
+    return faults
+
+
+def liberty_figures(arcs, direction, load):
+    """setup, hold, max and min delay of a port at zero transition, by clock."""
+    figures = {}
+    for arc in arcs:
+        attributes = arc["attributes"]
+        clock = attributes.get("related_pin")
+        kind = attributes.get("timing_type", "combinational")
+        if kind.startswith(("setup", "recovery")):
+            figure = "setup"
+        elif kind.startswith(("hold", "removal")):
+            figure = "hold"
+        elif kind in ("rising_edge", "falling_edge"):
+            figure = "min" if "sdf_cond" in attributes else "max"
+        else:
+            continue
+        names = ("rise_constraint", "fall_constraint") if figure in ("setup", "hold") else ("cell_rise", "cell_fall")
+        values = [lookup(arc["tables"][name], 0.0, load) for name in names if name in arc["tables"]]
+        if not values:
+            continue
+        value = min(values) if figure == "min" else max(values)
+        key = (figure, clock)
+        figures[key] = min(figures[key], value) if figure == "min" and key in figures else max(figures.get(key, value), value)
+    return figures
+
+
+def read_constraints(path):
+    """Ports that a set_max_delay starts from, and the cell delay derates."""
+    ports = set()
+    derates = {"early": 1.0, "late": 1.0}
+    for line in open(path):
+        match = re.match(r"set_timing_derate -(early|late) ([0-9.]+) -cell_delay\s*$", line)
+        if match:
+            derates[match.group(1)] = float(match.group(2))
+        if line.startswith("set_max_delay"):
+            match = re.search(r"-from \[get_ports \{?([^}\]]*)\}?\]", line)
+            if match:
+                ports.update(match.group(1).split())
+    return ports, derates
+
+
+def check_liberty(args):
+    flat = read_timing(args.flat)
+    pins = read_liberty(args.liberty)
+    bounded, derates = read_constraints(args.sdc)
+    faults = []
+    compared = []
+    for (name, check, clock), slack in sorted(flat["ports"].items()):
+        if clock not in flat["clocks"]:
+            continue
+        # A port under set_max_delay is bounded by the exception in the flat
+        # block, while the view holds it to its clock's edge.
+        if name in bounded:
+            continue
+        period = flat["clocks"][clock]
+        output = flat["directions"][name] == "output"
+        # Port delays are zero at the clock pins and the uncertainty is zero,
+        # so each slack gives the view's figure directly.
+        if output:
+            figure, value = ("max", period - slack) if check == "setup" else ("min", slack)
+        else:
+            figure, value = ("setup", period - slack) if check == "setup" else ("hold", -slack)
+        # The view's output tables count the port's own wire, which stands as
+        # the pin's capacitance, into the load.
+        pin = pins.get(name, {"capacitance": 0.0, "arcs": []})
+        view = liberty_figures(pin["arcs"], flat["directions"][name], args.load + pin["capacitance"]).get((figure, clock))
+        if view is None:
+            faults.append(f"{name}: the view has no {figure} arc on {clock}")
+            continue
+        # The view's clock-to-output delays are written without the on-chip
+        # variation derates, which the chip's timing applies to the block as
+        # to any cell. Its setup and hold figures already hold them.
+        if figure == "max":
+            view *= derates["late"]
+        elif figure == "min":
+            view *= derates["early"]
+        compared.append((abs(view - value), name, figure, clock, view, value))
+    if not compared:
+        faults.append("no port arc was compared")
+        return faults
+    compared.sort(reverse=True)
+    for difference, name, figure, clock, view, value in compared:
+        if difference > args.limit:
+            faults.append(f"{name} {figure} on {clock}: {view:.4f} ns in the view, {value:.4f} ns flat")
+    worst = compared[0]
+    skipped = f", {' '.join(sorted(bounded))} not compared (set_max_delay)" if bounded else ""
+    print(f"check_views: {args.label}: {len(compared)} port arcs{skipped}, largest difference {1000 * worst[0]:.1f} ps "
+          f"({worst[1]} {worst[2]} on {worst[3]}: view {worst[4]:.4f} ns, flat {worst[5]:.4f} ns)")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--reference", required=True, help="timing with the committed constraints")
+    sdc.add_argument("--handoff", required=True, help="timing with the hand-off constraints")
+    sdc.add_argument("--signoff", help="sign-off's own session of the same mode and corner")
+    sdc.add_argument("--limit", type=float, default=0.005)
+    sdc.add_argument("--port-limit", type=float, default=0.050)
+    sdc.add_argument("--label", default="")
+    liberty = commands.add_parser("liberty")
+    liberty.add_argument("--liberty", required=True)
+    liberty.add_argument("--flat", required=True)
+    liberty.add_argument("--sdc", required=True, help="constraints that the view was written from")
+    liberty.add_argument("--load", type=float, default=0.02)
+    liberty.add_argument("--limit", type=float, default=0.010)
+    liberty.add_argument("--label", default="")
+    args = parser.parse_args()
+
+    faults = check_sdc(args) if args.command == "sdc" else check_liberty(args)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"check_views: {args.label}: {len(faults)} faults")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# port_timing.tcl  Worst slacks of the flat block and its ports
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set_thread_count 4
+
+set corner $::env(CORNER)
+set spef   $::env(SPEF)
+
+# -----------------------------------------------------------------------------
+# Layout at one corner
+# -----------------------------------------------------------------------------
+
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m55C}
+}
+lassign [dict get $corner_views $corner] cell_view node_view sym_view
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
+read_liberty $platform_dir/lib/${node_master}_$node_view.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sym_master}_$sym_view.lib
+read_db $::env(FINAL_DB)
+
+# The parasitics are read again after the constraints, because a load set
+# after the first arrival query is otherwise not timed.
+set ::clock_tree_built 1
+read_spef $spef
+foreach file $::env(SDC) {
+    source $file
+}
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# -----------------------------------------------------------------------------
+# Slacks
+# -----------------------------------------------------------------------------
+
+set out [open $::env(OUT) w]
+puts $out "corner\t$corner"
+foreach clock [all_clocks] {
+    puts $out "clock\t[get_name $clock]\t[get_property $clock period]"
+}
+puts $out "worst\tsetup\t[format %.6f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $out "worst\thold\t[format %.6f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# One row for each port, check and clock, with the worst slack of its paths
+proc port_rows {out port side} {
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst {}
+    foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1000] {
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
+    }
+    dict for {clock slack} $worst {
+        puts $out "port\t[get_full_name $port]\t[get_property $port direction]\t$check\t$clock\t[format %.6f $slack]"
+    }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+    port_rows $out $port max
+    port_rows $out $port min
+}
+puts $out "end"
+close $out
