@@ -10,7 +10,8 @@ SHELL       := /bin/bash
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
         equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final layout-picture clock-report top-metal-check \
-        utilization measurements handoff reference-db
+        utilization measurements handoff reference-db \
+        handoff-views handoff-sdc-check handoff-liberty-check check-lef
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
@@ -233,31 +234,112 @@ measurements: clock-report top-metal-check utilization
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract, netlist, constraints by mode, and SPEF and Liberty of each
-# corner. Each Liberty view is written in a session with its corner alone,
-# from constraints without the ports' driving cells, which would otherwise
-# enter every arc of the view.
+# GDS, abstract, netlists, constraints by mode, SPEF of each corner and a
+# Liberty view of each mode and corner. The constraints are generated from the
+# committed ones and the final layout, with the register that port delays count
+# from named. Each Liberty view is written in a session with its corner alone,
+# from those constraints without the ports' driving cells, which would
+# otherwise enter every arc of the view. The LEF and Liberty views are also
+# committed under views/, and sign-off holds them to these.
 HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_SOURCE  := the final layout of rsdec
+VIEW_HEADER     := python3 scripts/view_header.py
 
 handoff: $(BUILD)/final/final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs $(HANDOFF)/model_sdc
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/model_sdc
 	cp $(BUILD)/final/final.gds $(HANDOFF)/rsdec.gds
-	cp $(BUILD)/final/final.v $(HANDOFF)/rsdec.v
-	cp $(SDC_IHP) $(HANDOFF)/sdc/
-	cp $(SDC_FUNC) $(HANDOFF)/model_sdc/
-	sed '/^set_driving_cell/d' constraints/rsdec_interface.sdc > $(HANDOFF)/model_sdc/rsdec_interface.sdc
-	if grep -q set_driving_cell $(HANDOFF)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
-	OUT_DIR=$(HANDOFF) FINAL_DB=$(BUILD)/final/final.odb \
-	    $(LAYOUT) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
+	OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb \
+	    $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/logs/abstract.log 2>&1
+	$(VIEW_HEADER) --kind lef --generator "make handoff (flow/abstract.tcl)" --source "$(HANDOFF_SOURCE)" \
+	    $(HANDOFF_WORK)/rsdec.lef.part $(HANDOFF)/rsdec.lef
+	mv $(HANDOFF_WORK)/rsdec.v $(HANDOFF_WORK)/rsdec_pg.v $(HANDOFF)/
+	python3 scripts/check_netlist.py --netlist $(HANDOFF)/rsdec.v --netlist $(HANDOFF)/rsdec_pg.v
+	python3 scripts/check_lef.py --lef $(HANDOFF)/rsdec.lef --def $(BUILD)/final/final.def --settings flow/settings.tcl
 	for corner in $(HANDOFF_CORNERS); do \
-	    OUT_DIR=$(HANDOFF) FINAL_DB=$(BUILD)/final/final.odb SDC=$(HANDOFF)/model_sdc/rsdec_func.sdc CORNER=$$corner \
-	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/timing_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF)/logs/timing_$$corner.log; exit 1; }; \
+	    STEP=parasitics OUT_DIR=$(HANDOFF) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
+	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef \
+	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/parasitics_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_WORK)/logs/parasitics_$$corner.log; exit 1; }; \
 	done
-	rm -rf $(HANDOFF)/model_sdc
+	for mode in $(HANDOFF_MODES); do \
+	    MODE=$$mode SDC=constraints/rsdec_$$mode.sdc SPEF_DIR=$(HANDOFF) OUT_FILE=$(HANDOFF)/sdc/rsdec_$$mode.sdc \
+	    FINAL_DB=$(BUILD)/final/final.odb $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$$mode.log; exit 1; }; \
+	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/logs/sdc_$$mode.log; \
+	    if grep -n "^source\|/opt/\|/var/\|/work/\|at_mean_arrival" $(HANDOFF)/sdc/rsdec_$$mode.sdc; then \
+	        echo "handoff: rsdec_$$mode.sdc is not self-contained"; exit 1; fi; \
+	    sed '/^set_driving_cell/d' $(HANDOFF)/sdc/rsdec_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc; \
+	done
+	if grep -q set_driving_cell $(HANDOFF_WORK)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    STEP=timing MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
+	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef SDC=$(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc \
+	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
+	    $(VIEW_HEADER) --kind lib --generator "make handoff (flow/handoff.tcl)" \
+	        --source "$(HANDOFF_SOURCE), $$mode mode, $$corner corner" \
+	        $(HANDOFF_WORK)/rsdec_$${mode}_$$corner.lib.part $(HANDOFF)/rsdec_$${mode}_$$corner.lib; \
+	done; done
 	ls $(HANDOFF)
+
+# The views under views/ as the last make handoff wrote them
+handoff-views: handoff
+	mkdir -p views
+	cp $(HANDOFF)/rsdec.lef $(HANDOFF)/rsdec_*.lib views/
+
+# The hand-off constraints time the block as the committed ones do, on
+# sign-off's parasitics, in each mode at the slow and fast corners: worst setup
+# and hold within 5 ps, and each port within 50 ps. Sign-off's own figures of
+# the committed constraints are read from its run.
+SIGNOFF_RUN     ?= build/signoff_full
+SIGNOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+HANDOFF_CHECKS  := $(BUILD)/handoff_checks
+
+handoff-sdc-check:
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	for mode in $(HANDOFF_MODES); do for pair in $(SIGNOFF_CORNERS); do \
+	    corner=$${pair%%:*}; run=$(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}; \
+	    for set in committed:constraints/rsdec_$$mode.sdc handoff:$(HANDOFF)/sdc/rsdec_$$mode.sdc; do \
+	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$${set#*:} FINAL_DB=$(BUILD)/final/final.odb \
+	        OUT=$(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
+	            > $(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.log 2>&1 \
+	            || { tail -n 20 $(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    python3 scripts/check_views.py sdc --label "$$mode $$corner" --signoff $$run/sta.tsv \
+	        --reference $(HANDOFF_CHECKS)/committed_$${mode}_$$corner.tsv \
+	        --handoff $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.tsv || status=1; \
+	done; done; \
+	exit $$status
+
+# Each port's arcs in the functional views at the slow and fast corners against
+# the flat block's own timing of the same paths. The flat session reads the
+# view's constraints with every port delay at zero on the port's clock and no
+# uncertainty, so that each slack gives the view's figure.
+handoff-liberty-check:
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	for corner in slow fast; do \
+	    sed -E -e '/^set_(input|output)_delay/{s/ -reference_pin \[get_pins \{[^}]*\}\]//;s/ -(max|min) [0-9.]+/ -\1 0/}' \
+	        -e 's/^(set_clock_uncertainty -(setup|hold)) [0-9.]+/\1 0/' \
+	        $(HANDOFF_WORK)/model_sdc/rsdec_func.sdc > $(HANDOFF_CHECKS)/arcs_func.sdc; \
+	    CORNER=$$corner SPEF=$(HANDOFF)/rsdec_$$corner.spef SDC=$(HANDOFF_CHECKS)/arcs_func.sdc \
+	    FINAL_DB=$(BUILD)/final/final.odb OUT=$(HANDOFF_CHECKS)/arcs_func_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
+	        > $(HANDOFF_CHECKS)/arcs_func_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_CHECKS)/arcs_func_$$corner.log; exit 1; }; \
+	    python3 scripts/check_views.py liberty --label "func $$corner" --liberty $(HANDOFF)/rsdec_func_$$corner.lib \
+	        --flat $(HANDOFF_CHECKS)/arcs_func_$$corner.tsv --sdc $(HANDOFF_WORK)/model_sdc/rsdec_func.sdc || status=1; \
+	done; \
+	exit $$status
+
+# The abstract's pins on the sides and layers of the floorplan, its
+# obstructions and supply pins, and nothing on TopMetal2
+check-lef:
+	python3 scripts/check_lef.py --lef views/rsdec.lef --def $(BUILD)/final/final.def --settings flow/settings.tcl
 
 # -----------------------------------------------------------------------------
 # Equivalence and early sign-off

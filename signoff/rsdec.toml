@@ -95,3 +95,16 @@ scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the pins drive every flop's reset while the clocks stand"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The committed abstract and Liberty views are those that make handoff writes.
+[[rebuilt]]
+committed = "views/rsdec.lef"
+built     = "build/rsdec/handoff/rsdec.lef"
+
+[[rebuilt]]
+committed = "views/rsdec_*.lib"
+built     = "build/rsdec/handoff/rsdec_*.lib"
