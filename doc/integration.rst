@@ -11,8 +11,9 @@ Lastovo-RSD Integration Notes
 
 The decoder is delivered as one hard block, ``rsdec``, on IHP SG13G2. It sits
 between the deinterleaver to the north and the transport-stream demultiplexer
-to the south. Its outline is fixed at RTL freeze, and its figures are those of
-run signoff_ihp_3, the last whole sign-off of the block.
+to the south. Its outline is fixed at RTL freeze. Sign-off figures are those
+of run signoff_ihp_3, the last whole sign-off of the block, and the figures of
+the hand-off views are those of the handoff run on the signoff_ihp_3 layout.
 
 The main physical figures are given in the following table.
 
@@ -39,65 +40,260 @@ south edge. Clocks, resets, the ring input, ``scan_en``, ``test_mode`` and the
 scan inputs are on the west edge. The ring output and the scan outputs are on
 the east edge. The ports and their protocols are specified in the Lastovo-RSD
 Interface, section 2. Every switching port has a buffer of its own inside the
-block.
+block, so each input presents one cell's gate and each output one buffer's
+drive.
 
-3 Clocks and resets
-===================
+3 Clocks and port budgets
+=========================
 
 ``core_clk`` runs at 137 MHz (7.30 ns) and ``ring_clk`` at 25 MHz (40 ns),
-asynchronous to each other. In the scan shift mode both run at 20 MHz. The
-port budgets of the specification (2.9 ns on the input stream, 3.3 ns on the
-output stream, 18 ns on the ring) count from the mean clock arrival at the
-block's registers, so the chip's clock must reach the block's clock pins with
-the latency that the block's timing views give. The core clock reaches the
-block's registers 1.905 to 2.130 ns after the port at the slow corner (mean
-2.24 ns as sign-off counts it) and about 0.96 ns at the fast corner, and the
-ring clock about 0.88 ns and 0.47 ns after its port. The memory clocks are
-taken from the port ahead of the root buffer and arrive at least 1.084 ns
+asynchronous to each other. In the scan shift mode both run at 20 MHz.
+
+The port budgets of the specification (2.9 ns on the input stream, 3.3 ns on
+the output stream, 18 ns on the ring) count from the mean clock arrival at the
+block's registers, not from the clock pin. An input may change at most 2.9 ns
+after that mean arrival, and an output is valid 3.3 ns before the next one.
+The chip's clock tree must therefore reach the block's clock pin earlier than
+its own registers by the block's insertion delay, treating the pin as a sink
+with the latency in the following table (sign-off's figures in
+signoff_ihp_3, with an ``sg13g2_buf_8`` driving each clock pin). Every
+minimum port delay is zero, so the chip's data must also hold until that mean
+arrival.
+
+========== ======== ============ ============ ============
+Clock      Corner   Mean latency Earliest     Latest
+========== ======== ============ ============ ============
+core_clk   slow     2.236 ns     2.122 ns     2.358 ns
+core_clk   typical  1.416 ns     1.351 ns     1.482 ns
+core_clk   fast     0.959 ns     0.916 ns     0.997 ns
+ring_clk   slow     0.884 ns     0.838 ns     0.891 ns
+ring_clk   typical  0.617 ns     0.566 ns     0.620 ns
+ring_clk   fast     0.467 ns     0.412 ns     0.471 ns
+========== ======== ============ ============ ============
+
+The hand-off constraints write each budget against one named register clock
+pin of the final layout, whose arrival lies within 13 ps of sign-off's mean
+at every corner in the handoff run on the signoff_ihp_3 layout. The Liberty views give
+the clock tree's earliest and latest path from each clock pin as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The memory clocks
+are taken from the port ahead of the root buffer and arrive at least 1.084 ns
 (slow) and 0.432 ns (fast) before the clock of the registers that feed them,
-as the memories' input hold requires.
+as the memories' input hold requires (``make clock-report`` on the
+signoff_ihp_3 layout).
+
+4 Timing margins
+================
+
+The worst slacks of the block in each mode are given in the following table.
+The hand-off figures are from the handoff run on the signoff_ihp_3 layout,
+with the hand-off constraints on sign-off's parasitics. The input stream's
+hold at the fast corner is the block's worst hold path.
+
+======= ======== ============= ============= ============= =============
+Mode    Corner   Setup,        Setup,        Hold,         Hold,
+                 sign-off      hand-off      sign-off      hand-off
+======= ======== ============= ============= ============= =============
+func    slow     0.877 ns      0.877 ns      0.220 ns      0.221 ns
+func    fast     2.809 ns      2.812 ns      0.074 ns      0.074 ns
+shift   slow     2.067 ns      2.067 ns      0.220 ns      0.221 ns
+shift   fast     5.350 ns      5.351 ns      0.074 ns      0.074 ns
+======= ======== ============= ============= ============= =============
+
+The worst slacks at the ports in the functional mode are given in the
+following table (handoff run on the signoff_ihp_3 layout).
+
+============== ============== ============== ============== ==============
+Ports          Setup, slow    Setup, fast    Hold, slow     Hold, fast
+============== ============== ============== ============== ==============
+Input stream   1.226 ns       2.812 ns       0.257 ns       0.075 ns
+Output stream  2.780 ns       3.365 ns       0.460 ns       0.150 ns
+Ring           14.639 ns      18.480 ns      0.925 ns       0.319 ns
+Scan           2.852 ns       3.638 ns       0.338 ns       0.105 ns
+============== ============== ============== ============== ==============
+
+5 Resets
+========
 
 Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain. A core reset must last at least 4
-``ring_clk`` cycles and a ring reset at least 3 ``ring_clk`` cycles. In
+two-flop synchronizer in their own domain. They may be asserted and released
+in any order. A core reset must last at least 4 ``ring_clk`` cycles (160 ns)
+and a ring reset at least 3 ``ring_clk`` cycles (120 ns), with both clocks
+running. After ``core_rst_n`` rises, ``in_ready`` rises within 4 ``core_clk``
+cycles, and the first symbol accepted must carry ``in_start``. What a reset of
+one domain alone does is specified in the Lastovo-RSD Interface, section 7. In
 ``test_mode`` the synchronizers are bypassed and the pins reset the flops
 directly.
 
-4 Test
+The reset pins are held to one core period (7.30 ns) from the pin to every
+flop, without a hold check. This bound is not carried into the Liberty views,
+which hold each reset to its clock's edge, so the chip must keep the reset
+nets' timing by its own constraints.
+
+6 Test
 ======
 
 Scan is full, with 8 chains stitched by location. Chains 0 to 6 hold the
 ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses a
 domain and no lockup latch is needed. The shift mode holds ``scan_en`` = 1
-and ``test_mode`` = 1. Every clock gate takes ``scan_en`` as its test enable,
-and the memories are disabled while ``scan_en`` is high. Each chain ends on a
-flop with a functional reset, so the scan outputs are known after reset in
-the functional mode. The memories' BIST ports are tied off; memory test runs
-through the functional ports.
+and ``test_mode`` = 1. Every clock gate takes ``scan_en`` as its test enable.
+Each chain ends on a flop with a functional reset, so the scan outputs are
+known after reset in the functional mode.
 
-5 Power
+The BIST inputs of all ten memories are tied off inside the block, so their
+built-in test is not reachable from the chip. Scan does not reach the memory
+arrays either, because every memory enable is held off while ``scan_en`` is
+high. The memories are tested through the functional ports only, by decoding
+known codewords. That traffic writes and reads node words 0 to 30 and 32 to
+62 and symbol words 0 to n - 1 of each buffer (n = 204 at full length). The
+other words (node words 31 and 63, symbol words 204 to 255) are never
+accessed and are not tested.
+
+7 Correction capability
+=======================
+
+The block runs ``N_EVAL`` = 2 root-search evaluators. A test vector within 8
+symbol errors of the transmitted codeword is decoded to it, and the
+evaluators take the first two vectors that pass the degree test, in rank
+order. A vector that takes k second choices ranks no better than 2^k. The
+outcome for each number of errors in the hard symbols is given in the
+following table, from the Lastovo-RSD Specification, section 2.7, where it is
+derived.
+
+=============================================== ==================================================
+Errors in the hard symbols                      Outcome at ``N_EVAL`` = 2
+=============================================== ==================================================
+0 to 8                                          corrected by the hard-decision vector
+9, one at a tree position whose second choice   corrected when the vector with that second choice
+is right                                        is among the first two that pass the degree test
+10, two at tree positions whose second choices  corrected only when two of the three vectors
+are right                                       ranked before it fail the degree test
+11 or 12, three or four at tree positions       not corrected, as the vector ranks 8th or 16th
+whose second choices are right
+more than 8 after every right second choice     not corrected
+=============================================== ==================================================
+
+8 Physical integration
+======================
+
+8.1 Metal fill and density
+--------------------------
+
+The block's rows are filled with the kit's filler cells only
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``). It contains no metal fill, and its
+metal density was not checked at block level. The chip must insert the kit's
+fill over the block area on the merged GDS, on Metal1 to TopMetal2, and check
+every density rule there. Fill inside the block's outline must keep the kit's
+spacing to the block's own shapes, which the abstract covers with
+obstructions.
+
+8.2 Antennas on the pin nets
+----------------------------
+
+Sign-off's antenna check of the block passed in signoff_ihp_3. The abstract
+LEF carries each pin's antenna figures for the chip's router, which must
+count the chip's own wire on the same net. Each input gives its gate area
+(``ANTENNAGATEAREA``, 0.109 to 3.869 um2) and the metal already on the net
+inside the block, and each of the 34 outputs gives its driver's diffusion area
+(0.709 um2). The clock nets carry the most metal inside the block, so their
+remaining margin is the smallest (``core_clk`` reaches a ratio of 119 on
+Metal5 and ``test_mode`` 73).
+
+8.3 TopMetal2
+-------------
+
+TopMetal2 belongs to the chip. The block draws no shape on it, which the
+check of the final GDS (``make top-metal-check``) and the LEF check confirm.
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die and
+leaves TopMetal2 free. The chip's supply reaches the block's TopMetal1 straps
+through TopVia2 from its own TopMetal2 grid.
+
+9 Power
 =======
 
 The block draws 33.0 mW in the workload run of the top-level bench (one
-codeword every 204 cycles at 137 MHz), as sign-off computes it. Its static IR
-drop is 0.103% of the supply on VDD and 0.073% on VSS, against the specification's 2% for
-the whole chip, which leaves almost all of the budget to the chip's own grid.
+codeword every 204 cycles at 137 MHz), as sign-off computes it in
+signoff_ihp_3. Its static IR drop is 0.103% of the supply on VDD and 0.073%
+on VSS, against the specification's 2% for the whole chip, which leaves
+almost all of the budget to the chip's own grid.
 
-6 Views
-=======
+10 Views
+========
 
 ``make handoff`` builds the hand-off views from the final layout into
-``build/rsdec/handoff``, and ``make signoff`` builds them too. None of them is
-committed, and all are rebuilt from the committed scripts.
+``build/rsdec/handoff``, and ``make signoff`` builds them too. The abstract
+LEF and the six Liberty views are also committed under ``views``, each with a
+header that names its generator, and sign-off holds them to the rebuilt ones
+(its check ``rebuilt`` passed in the handoff run on the signoff_ihp_3
+layout). ``make handoff-views`` copies a new build there. The views and their
+checks are given in the following table.
 
-======================== ==========================================================
-View                     Contents
-======================== ==========================================================
-GDS                      merged layout with the kit's cells and macros
-LEF                      abstract of the block, pins and obstructions
-Liberty                  one timing view for each of the slow, typical and fast
-                         corners, each written with one corner loaded
-Netlist                  final netlist of the block
-SPEF                     parasitics for each corner
-SDC                      constraints of the functional and shift modes
-======================== ==========================================================
+===================== =================================== ==================================================
+View                  Contents                            Check
+===================== =================================== ==================================================
+``rsdec.gds``         merged layout with the kit's cells  sign-off's DRC and LVS in signoff_ihp_3, and the
+                      and macros                          TopMetal2 check
+``rsdec.lef``         abstract, pins, obstructions,       ``check_lef.py`` (in ``make handoff`` and
+                      supply pins on TopMetal1            ``make check-lef``): every port on its edge and
+                                                          layer, obstructions on Metal1 to Metal5 and
+                                                          TopMetal1, supply pins on TopMetal1 alone,
+                                                          nothing on TopMetal2
+``rsdec_MODE_CORNER`` Liberty view of each mode           ``make handoff-liberty-check``: each port's arc in
+``.lib``              (``func``, ``shift``) and corner    the functional views against the flat block on
+                      (slow, typical, fast)               sign-off's parasitics (section 11)
+``rsdec.v``,          final netlist without and with      ``check_netlist.py`` (in ``make handoff``): the
+``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
+                      fill cells                          wrappers, as the Lastovo-RSD Port Note lists them
+``rsdec_CORNER.spef`` parasitics of each corner           none of its own (section 11)
+``sdc/rsdec_MODE``    self-contained constraints of the   ``make handoff-sdc-check``: worst setup and hold
+``.sdc``              functional and shift modes          within 5 ps of the committed constraints and of
+                                                          sign-off, each port within 50 ps
+===================== =================================== ==================================================
+
+The Liberty views are written with one corner loaded in each session, from
+the hand-off constraints without the ports' driving cells. Their
+clock-to-output delays leave out the 5% on-chip variation derate, which the
+chip's timing applies to the block as to any cell. Their setup and hold
+figures already hold it.
+
+Each check of the project's own was seen to fail once on a bad input. The LEF
+check failed on an abstract with ``out_valid`` moved to the north edge, the
+netlist check on a netlist with a symbol memory renamed outside its wrapper,
+the constraint check on hand-off constraints with a hold uncertainty of 60 ps
+and an input stream budget of 2.8 ns, and the Liberty check on the slow view
+compared with the fast flat block.
+
+The results of the checks in the handoff run on the signoff_ihp_3 layout are
+given in the following table.
+
+=================================== =============================================================
+Check                               Result
+=================================== =============================================================
+Constraints, func and shift, slow   worst setup and hold within 3.1 ps of the committed
+and fast                            constraints and within 3.8 ps of sign-off, 165 or 166 port
+                                    slacks within 19.4 ps, passes
+Liberty, func slow and fast         fails: up to 267.5 ps (slow) and 190.7 ps (fast) from the flat
+                                    block on sign-off's parasitics. With the view written from
+                                    sign-off's parasitics too, within 7.4 ps and 5.1 ps
+LEF                                 87 signal pins on their edges and layers, passes
+Netlists                            6 node and 4 symbol memories, 108 clock gates and 2 root
+                                    buffers in their wrappers, passes
+=================================== =============================================================
+
+11 Open items
+=============
+
+* The hand-off SPEF and the Liberty views are extracted with the flow's rules
+  at nominal RC at every corner, not with sign-off's parasitics. The views
+  therefore differ from sign-off's timing by up to 267.5 ps at the ports, and
+  the Liberty check fails until the extraction of each corner matches
+  sign-off's. The committed views must then be rebuilt.
+* The hand-off constraints count the port budgets from one register at every
+  corner, where sign-off picks the register nearest the mean at each corner.
+  The timer credits clock reconvergence between that register and the
+  launching flops of the outputs, so single port slacks differ from the
+  committed constraints' by up to 19.4 ps, while the worst slacks agree.
+* The reset bound (7.30 ns from the pin, no hold check) and the crossing
+  bounds are not in the Liberty views (section 5).
+* The chip-level antenna check of the pin nets and the metal fill and density
+  of the block area are left to the chip (section 8).
+* The shift mode's Liberty views are not compared with the flat block.
