@@ -31,13 +31,9 @@ dict for {corner views} $corner_views {
 }
 read_db $::env(FINAL_DB)
 
-proc read_parasitics {} {
-    global corner_views spef_dir
-    foreach corner [dict keys $corner_views] {
-        read_spef -corner $corner $spef_dir/rsdec_$corner.spef
-    }
+foreach corner [dict keys $corner_views] {
+    read_spef -corner $corner $spef_dir/rsdec_$corner.spef
 }
-read_parasitics
 
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
