@@ -316,25 +316,27 @@ handoff-sdc-check:
 	done; done; \
 	exit $$status
 
-# Each port's arcs in the functional views at the slow and fast corners against
-# the flat block's own timing of the same paths on sign-off's parasitics. The
-# flat session reads the view's constraints with every port delay at zero on
-# the port's clock and no uncertainty, so that each slack gives the view's
-# figure.
+# Each port's arcs in the views of both modes at the slow and fast corners
+# against the flat block's own timing of the same paths on sign-off's
+# parasitics. The flat session reads the view's constraints with every port
+# delay at zero on the port's clock and no uncertainty, so that each slack
+# gives the view's figure.
 handoff-liberty-check:
 	mkdir -p $(HANDOFF_CHECKS)
-	sed -E -e '/^set_(input|output)_delay/{s/ -reference_pin \[get_pins \{[^}]*\}\]//;s/ -(max|min) [0-9.]+/ -\1 0/}' \
-	    -e 's/^(set_clock_uncertainty -(setup|hold)) [0-9.]+/\1 0/' \
-	    $(HANDOFF_WORK)/model_sdc/rsdec_func.sdc > $(HANDOFF_CHECKS)/arcs_func.sdc
 	status=0; \
-	for pair in $(SIGNOFF_CORNERS); do \
-	    corner=$${pair%%:*}; \
-	    CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$(HANDOFF_CHECKS)/arcs_func.sdc \
-	    FINAL_DB=$(BUILD)/final/final.odb OUT=$(HANDOFF_CHECKS)/arcs_func_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
-	        > $(HANDOFF_CHECKS)/arcs_func_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_CHECKS)/arcs_func_$$corner.log; exit 1; }; \
-	    python3 scripts/check_views.py liberty --label "func $$corner" --liberty $(HANDOFF)/rsdec_func_$$corner.lib \
-	        --flat $(HANDOFF_CHECKS)/arcs_func_$$corner.tsv --sdc $(HANDOFF_WORK)/model_sdc/rsdec_func.sdc || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	    sed -E -e '/^set_(input|output)_delay/{s/ -reference_pin \[get_pins \{[^}]*\}\]//;s/ -(max|min) [0-9.]+/ -\1 0/}' \
+	        -e 's/^(set_clock_uncertainty -(setup|hold)) [0-9.]+/\1 0/' \
+	        $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc > $(HANDOFF_CHECKS)/arcs_$$mode.sdc; \
+	    for pair in $(SIGNOFF_CORNERS); do \
+	        corner=$${pair%%:*}; \
+	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$(HANDOFF_CHECKS)/arcs_$$mode.sdc \
+	        FINAL_DB=$(BUILD)/final/final.odb OUT=$(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv \
+	            $(LAYOUT) scripts/port_timing.tcl > $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.log 2>&1 \
+	            || { tail -n 20 $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.log; exit 1; }; \
+	        python3 scripts/check_views.py liberty --label "$$mode $$corner" --liberty $(HANDOFF)/rsdec_$${mode}_$$corner.lib \
+	            --flat $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv --sdc $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc || status=1; \
+	    done; \
 	done; \
 	exit $$status
 

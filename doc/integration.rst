@@ -238,7 +238,7 @@ View                  Contents                            Check
                                                           TopMetal1, supply pins on TopMetal1 alone,
                                                           nothing on TopMetal2
 ``rsdec_MODE_CORNER`` Liberty view of each mode           ``make handoff-liberty-check``: each port's arc in
-``.lib``              (``func``, ``shift``) and corner    the functional views against the flat block on
+``.lib``              (``func``, ``shift``) and corner    the slow and fast views against the flat block on
                       (slow, typical, fast)               sign-off's parasitics (section 11)
 ``rsdec.v``,          final netlist without and with      ``check_netlist.py`` (in ``make handoff``): the
 ``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
@@ -271,9 +271,11 @@ Check                               Result
 Constraints, func and shift, slow   worst setup and hold within 3.1 ps of the committed
 and fast                            constraints and within 3.8 ps of sign-off, 165 or 166 port
                                     slacks within 19.4 ps, passes
-Liberty, func slow and fast         fails: up to 267.5 ps (slow) and 190.7 ps (fast) from the flat
-                                    block on sign-off's parasitics. With the view written from
-                                    sign-off's parasitics too, within 7.4 ps and 5.1 ps
+Liberty, func and shift, slow       fails: up to 267.5 ps (slow) and 190.7 ps (fast) from the flat
+and fast                            block on sign-off's parasitics in both modes. On the hand-off
+                                    parasitics, within 7.1 ps and 5.0 ps, and with the func view
+                                    written from sign-off's parasitics, within 7.4 ps and 5.1 ps.
+                                    The resets are not compared (section 5)
 LEF                                 87 signal pins on their edges and layers, passes
 Netlists                            6 node and 4 symbol memories, 108 clock gates and 2 root
                                     buffers in their wrappers, passes
@@ -296,4 +298,4 @@ Netlists                            6 node and 4 symbol memories, 108 clock gate
   bounds are not in the Liberty views (section 5).
 * The chip-level antenna check of the pin nets and the metal fill and density
   of the block area are left to the chip (section 8).
-* The shift mode's Liberty views are not compared with the flat block.
+* The typical views are not compared with the flat block.
