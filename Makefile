@@ -270,7 +270,7 @@ handoff: $(BUILD)/final/final.gds
 	    FINAL_DB=$(BUILD)/final/final.odb $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$$mode.log; exit 1; }; \
 	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/logs/sdc_$$mode.log; \
-	    if grep -n "^source\|/opt/\|/var/\|/work/\|at_mean_arrival" $(HANDOFF)/sdc/rsdec_$$mode.sdc; then \
+	    if grep -nE "^source|(^|[^[:alnum:]_.])/[[:alpha:]_]+/|at_mean_arrival" $(HANDOFF)/sdc/rsdec_$$mode.sdc; then \
 	        echo "handoff: rsdec_$$mode.sdc is not self-contained"; exit 1; fi; \
 	    sed '/^set_driving_cell/d' $(HANDOFF)/sdc/rsdec_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc; \
 	done

@@ -25,7 +25,7 @@ def main():
     if lines and re.search(r"generated-by", lines[0]):
         lines = lines[1:]
     for line in lines:
-        if re.search(r"(/var/|/opt/|/tmp/|/work/|/home/|/root/)", line):
+        if re.search(r"(?<![\w.])/[A-Za-z_]\w*/", line):
             sys.exit(f"view_header: {args.input} holds a machine path: {line.strip()}")
 
     start, end = COMMENTS[args.kind]
