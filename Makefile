@@ -296,7 +296,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_SOURCE  := the final layout of rsdec
 VIEW_HEADER     := python3 scripts/view_header.py
 
-handoff: $(BUILD)/final/final.gds
+handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/model_sdc
 	cp $(BUILD)/final/final.gds $(HANDOFF)/rsdec.gds
@@ -307,12 +307,7 @@ handoff: $(BUILD)/final/final.gds
 	mv $(HANDOFF_WORK)/rsdec.v $(HANDOFF_WORK)/rsdec_pg.v $(HANDOFF)/
 	python3 scripts/check_netlist.py --netlist $(HANDOFF)/rsdec.v --netlist $(HANDOFF)/rsdec_pg.v
 	python3 scripts/check_lef.py --lef $(HANDOFF)/rsdec.lef --def $(BUILD)/final/final.def --settings flow/settings.tcl
-	for corner in $(HANDOFF_CORNERS); do \
-	    STEP=parasitics OUT_DIR=$(HANDOFF) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
-	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef \
-	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/parasitics_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_WORK)/logs/parasitics_$$corner.log; exit 1; }; \
-	done
+	for corner in $(HANDOFF_CORNERS); do cp $(PARASITICS)/$$corner.spef $(HANDOFF)/rsdec_$$corner.spef; done
 	for mode in $(HANDOFF_MODES); do \
 	    MODE=$$mode SDC=constraints/rsdec_$$mode.sdc SPEF_DIR=$(HANDOFF) OUT_FILE=$(HANDOFF)/sdc/rsdec_$$mode.sdc \
 	    FINAL_DB=$(BUILD)/final/final.odb $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 \
@@ -324,7 +319,7 @@ handoff: $(BUILD)/final/final.gds
 	done
 	if grep -q set_driving_cell $(HANDOFF_WORK)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    STEP=timing MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
+	    MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
 	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef SDC=$(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc \
 	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log; exit 1; }; \

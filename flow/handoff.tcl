@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# handoff.tcl  Parasitics or timing view of one corner
+# handoff.tcl  Timing view of one corner and mode
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -7,7 +7,6 @@ set_thread_count 4
 
 set out_dir $::env(OUT_DIR)
 set corner  $::env(CORNER)
-set step    $::env(STEP)
 
 read_db $::env(FINAL_DB)
 
@@ -29,23 +28,6 @@ read_liberty $platform_dir/lib/${node_master}_$node_view.lib
 read_liberty $kit_dir/sg13g2_sram/lib/${sym_master}_$sym_view.lib
 
 # -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-set spef_file $::env(SPEF_FILE)
-
-if {$step eq "parasitics"} {
-    # ---- extraction --------------------------------------------------------
-    # Every corner takes the flow's extraction rules at their nominal RC. The
-    # kit's minimum and maximum rules for another extractor read about four
-    # times the coupling of these and are not used.
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $spef_file
-    # ---- end of extraction -------------------------------------------------
-    exit
-}
-
-# -----------------------------------------------------------------------------
 # Timing view
 # -----------------------------------------------------------------------------
 
@@ -53,10 +35,10 @@ if {$step eq "parasitics"} {
 # otherwise enter every arc of the view.
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_spef $spef_file
+read_spef $::env(SPEF_FILE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+read_spef $::env(SPEF_FILE)
 
 write_timing_model -library_name rsdec_${mode}_$corner -cell_name rsdec $out_dir/rsdec_${mode}_$corner.lib.part
 report_checks -path_delay max -format summary
