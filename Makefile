@@ -30,7 +30,7 @@ SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.s
 
 FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
-FLOW_PLACE     := $(FLOW_COMMON) flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 
 all: place
 
@@ -118,7 +118,7 @@ ci-flow: checks check-floorplan
 # Clock trees, routing and GDS
 # -----------------------------------------------------------------------------
 
-FLOW_TIMED  := $(FLOW_COMMON) flow/corners.tcl flow/report_stage.tcl
+FLOW_TIMED  := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/corners.tcl flow/report_stage.tcl
 FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
 FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
 FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(ROUTED_DB)
@@ -82,6 +83,7 @@ if {$misses} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    remove_unloaded_cells
     detailed_placement
     check_placement
     global_route -end_incremental

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(REPAIR_DB)
@@ -51,6 +52,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+remove_unloaded_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(FLOORPLAN_DB)
@@ -43,6 +44,7 @@ global_placement -incremental -timing_driven -density $placement_density
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
+remove_unloaded_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(CTS_DB)
@@ -31,6 +32,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+remove_unloaded_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement
