@@ -50,6 +50,12 @@ module rsdec_search #(
     localparam int         MAX_DEGREE     = 8;
     localparam int         RESULT_LATENCY = 67;
 
+    // Every scan starts SCAN_OFFSET cycles after its last leaf write, the
+    // longest load: the ranking, 16 reads two cycles apart and the degree test
+    // of the last leaf. A fixed offset keeps the results periodic at full rate
+    // whatever the number of reads a codeword needs.
+    localparam int         SCAN_OFFSET    = 56;
+
     typedef enum logic [1:0] {
         LOAD_IDLE,
         LOAD_RANK,
@@ -107,6 +113,41 @@ module rsdec_search #(
             bank_release <= read_done ? (sd_bank ? 2'b10 : 2'b01) : 2'b00;
             if (read_done) begin
                 sd_bank <= ~sd_bank;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Scan schedule
+    // -------------------------------------------------------------------------
+
+    // The count starts with the ranking, one cycle after the last leaf write,
+    // and passes to the shadow set at the end of the load, so the loader can
+    // take the next bank while the set still waits for its start. A load that
+    // the engine or a full shadow set held past the offset leaves a count of
+    // zero, and its scan starts as soon as the front allows.
+    localparam logic [5:0] SCHEDULE_COUNT = 6'(SCAN_OFFSET - 2);
+
+    logic [5:0] load_countdown;
+    logic [5:0] shadow_countdown;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_countdown   <= 6'd0;
+            shadow_countdown <= 6'd0;
+        end else begin
+            if (rank_start) begin
+                load_countdown <= SCHEDULE_COUNT;
+            end else if (load_countdown != 6'd0) begin
+                load_countdown <= load_countdown - 6'd1;
+            end
+
+            if (read_done && load_countdown != 6'd0) begin
+                shadow_countdown <= load_countdown - 6'd1;
+            end else if (read_done) begin
+                shadow_countdown <= 6'd0;
+            end else if (shadow_countdown != 6'd0) begin
+                shadow_countdown <= shadow_countdown - 6'd1;
             end
         end
     end
@@ -279,7 +320,10 @@ module rsdec_search #(
 
     // A codeword still waiting for its pick is copied out at the latest two
     // cycles after the next start, before the first root of the next one.
-    assign start = shadow_full && (!front_valid || front_last) && (inflight == 2'd0 || load_free);
+    assign start = shadow_full
+                && shadow_countdown == 6'd0
+                && (!front_valid || front_last)
+                && (inflight == 2'd0 || load_free);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -478,6 +522,72 @@ module rsdec_search #(
 
     result_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         result_age != 8'd0 |-> $rose(res_valid) == (result_age == 8'(RESULT_LATENCY)));
+
+    // Ages from the last leaf write, the cycle before bank_full rises. A load
+    // is on time when its ranking starts as the bank turns full, and it may
+    // end late only when the engine holds off a read or the shadow set is
+    // still full.
+    logic [7:0] bank_age [2];
+    logic [7:0] shadow_age;
+    logic       ranked_on_time;
+    logic       shadow_on_time;
+    logic       request_open;
+    logic       read_held;
+    logic       load_delayed;
+
+    assign read_held = request_open && !search_rd_grant;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_age[0]    <= 8'd1;
+            bank_age[1]    <= 8'd1;
+            shadow_age     <= 8'hff;
+            ranked_on_time <= 1'b0;
+            shadow_on_time <= 1'b0;
+            request_open   <= 1'b0;
+            load_delayed   <= 1'b0;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                if (!bank_full[b]) begin
+                    bank_age[b] <= 8'd1;
+                end else if (bank_age[b] != 8'hff) begin
+                    bank_age[b] <= bank_age[b] + 8'd1;
+                end
+            end
+
+            if (read_done && bank_age[sd_bank] != 8'hff) begin
+                shadow_age <= bank_age[sd_bank] + 8'd1;
+            end else if (read_done) begin
+                shadow_age <= 8'hff;
+            end else if (shadow_age != 8'hff) begin
+                shadow_age <= shadow_age + 8'd1;
+            end
+
+            request_open <= search_rd_req && !search_rd_grant;
+            if (rank_start) begin
+                ranked_on_time <= (bank_age[sd_bank] == 8'd1);
+                load_delayed   <= 1'b0;
+            end else if (read_held || (load_state == LOAD_WAIT && shadow_full)) begin
+                load_delayed <= 1'b1;
+            end
+            if (read_done) begin
+                shadow_on_time <= ranked_on_time;
+            end
+        end
+    end
+
+    // a load that nothing delays ends in time for its scan slot
+    load_in_offset : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        read_done && ranked_on_time && !load_delayed |-> bank_age[sd_bank] < 8'(SCAN_OFFSET));
+
+    // no scan starts before its slot
+    scan_not_early : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        start |-> shadow_age >= 8'(SCAN_OFFSET));
+
+    // a scan loaded on time starts in its slot when the front is free by then
+    scan_on_schedule : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        shadow_full && shadow_on_time && shadow_age == 8'(SCAN_OFFSET)
+        && (!front_valid || front_last) && (inflight == 2'd0 || load_free) |-> start);
 `endif
 
 endmodule
