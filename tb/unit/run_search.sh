@@ -46,9 +46,13 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 
 # -----------------------------------------------------------------------------
 # Runs: random engine hold-offs and output backpressure, then full rate, then
-# full rate at n = 204 with every result at the fixed latency. The last two
-# give each bank the lead of the top-level workload run (last leaf write 30
-# cycles before the scan start) and the lead that 16 leaf reads need.
+# full rate at n = 204 with every result at the fixed latency. With a lead,
+# the last leaf write of each bank comes that many cycles before the scan
+# slot of its codeword. A lead of 56 is the offset, so results stay 204
+# cycles apart even when every codeword needs 16 reads. The workload's old
+# lead of 30 spaces them 230 cycles apart, whatever the reads. With
+# last_passes the longest load, 16 reads and a passing last leaf, must take
+# all 56 cycles.
 # -----------------------------------------------------------------------------
 
 full_204="+busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2 +length=204 +full_rate"
@@ -58,15 +62,13 @@ runs=(
     "+verilator+seed+3 +busy=10 +long_busy=10 +ready=90 +gap=0"
     "+verilator+seed+4 +busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2"
     "+verilator+seed+5 $full_204"
-    "+verilator+seed+6 $full_204 +lead=30"
-    "+verilator+seed+7 $full_204 +lead=55 +unloadable=10"
+    "+verilator+seed+6 $full_204 +lead=56"
+    "+verilator+seed+7 $full_204 +lead=56 +unloadable=10"
+    "+verilator+seed+8 $full_204 +lead=56 +unloadable=1"
+    "+verilator+seed+9 $full_204 +lead=56 +unloadable=2 +last_passes"
+    "+verilator+seed+10 +busy=0 +long_busy=0 +ready=100 +gap=300 +unloadable=3 +last_passes"
+    "+verilator+seed+11 $full_204 +lead=30 +unloadable=10"
 )
-
-# Listed miss: with the workload's lead, a codeword whose leaves all fail the
-# degree test needs 16 reads and starts its scan 25 cycles late. The run must
-# fail on those late results alone.
-miss="+verilator+seed+8 $full_204 +lead=30 +unloadable=10"
-miss_error="presented 229 cycles after the one before"
 
 run_bench() {
     log=$build/run_$(echo "$1" | tr -c 'a-z0-9=\n' '_' | cut -c1-60).log
@@ -80,15 +82,6 @@ failed=0
 for run in "${runs[@]}"; do
     run_bench "$run" "$@" || failed=1
 done
-if run_bench "$miss" "$@"; then
-    echo "ERROR the listed miss passed: $miss"
-    failed=1
-elif ! grep -q "^BENCH FAIL (9 errors)" "$log" || grep "^ERROR" "$log" | grep -qv "$miss_error"; then
-    echo "ERROR the listed miss failed otherwise than listed: $miss"
-    failed=1
-else
-    echo "MISS (listed): $miss"
-fi
 
 if [[ $failed -eq 0 ]]; then
     echo "BENCH PASS"

@@ -17,6 +17,9 @@ module search_tb #(
     // last scanned position to res_valid, whatever the number of roots
     localparam int RESULT_LATENCY = 67;
 
+    // last leaf write to the scan start
+    localparam int SCAN_OFFSET = 56;
+
     // -------------------------------------------------------------------------
     // Clock, reset and run settings
     // -------------------------------------------------------------------------
@@ -43,6 +46,7 @@ module search_tb #(
     int          length_filter;
     int          lead;
     int          unloadable;
+    bit          last_passes;
     bit          full_rate;
 
     initial begin
@@ -57,6 +61,7 @@ module search_tb #(
         if (!$value$plusargs("length=%d", length_filter)) length_filter = 0;
         if (!$value$plusargs("lead=%d", lead)) lead = 0;
         if (!$value$plusargs("unloadable=%d", unloadable)) unloadable = 0;
+        last_passes = $test$plusargs("last_passes");
         full_rate = $test$plusargs("full_rate");
     end
 
@@ -293,9 +298,39 @@ module search_tb #(
         return unloadable != 0 && codeword % unloadable == unloadable - 1;
     endfunction
 
+    // Test vector t takes the second choice at tree level l when bit 3 - l of
+    // t is set. Rank is by ascending cost, ties by ascending t, so the last
+    // ranked vector is the highest t of the highest cost.
+    function automatic int last_ranked(input logic [23:0] tree_rel);
+        int cost;
+        int highest;
+        int last;
+        highest = -1;
+        last    = 0;
+        for (int t = 0; t < 16; t++) begin
+            cost = 0;
+            for (int level = 0; level < 4; level++) begin
+                if (t[3 - level]) begin
+                    cost += int'(tree_rel[6*level +: 6]);
+                end
+            end
+            if (cost >= highest) begin
+                highest = cost;
+                last    = t;
+            end
+        end
+        return last;
+    endfunction
+
+    // With last_passes, the last ranked leaf of a codeword with no candidate
+    // gets q0 = 0 and q1 = 1 in both rows. It passes the degree test at
+    // degree 0 and is valid with no roots, so the codeword takes its test
+    // vector uncorrected after all 16 reads.
     task automatic fill_bank(input int bank, input int record, input bit no_candidate);
         int base;
+        int keep;
         base = record_base[record];
+        keep = (no_candidate && last_passes) ? last_ranked(words[base + 2][23:0]) : -1;
         bank_chan[bank]          = words[base][3:0];
         bank_length[bank]        = words[base][23:16];
         bank_enable[bank]        = words[base][7];
@@ -310,7 +345,9 @@ module search_tb #(
         for (int t = 0; t < 16; t++) begin
             for (int k = 0; k < 12; k++) begin
                 node_memory[32 * bank + FIRST_LEAF + t][32*k +: 32] = words[base + 17 + 12 * t + k];
-                if (no_candidate) begin
+                if (t == keep) begin
+                    node_memory[32 * bank + FIRST_LEAF + t][32*k +: 32] = (k == 0) ? 32'h01000100 : 32'h0;
+                end else if (no_candidate) begin
                     node_memory[32 * bank + FIRST_LEAF + t][32*k + 8 +: 8]  = 8'h00;
                     node_memory[32 * bank + FIRST_LEAF + t][32*k + 24 +: 8] = 8'h00;
                 end
@@ -333,6 +370,8 @@ module search_tb #(
     int     issued;
     int     starts;
     longint fill_cycle;
+    longint leaf_written [$];
+    int     filled_length [$];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -369,6 +408,8 @@ module search_tb #(
                 end
                 fill_bank(bank, r, is_unloadable(issued));
                 bank_full[bank] = 1'b1;
+                leaf_written.push_back(cycle - 1);
+                filled_length.push_back(int'(bank_length[bank]));
                 issued++;
             end
         end
@@ -406,8 +447,16 @@ module search_tb #(
             expected_position = {words[base + 3], words[base + 2]};
 
             // no leaf passes the degree test, so the codeword fails
-            if (is_unloadable(checked)) begin
+            if (is_unloadable(checked) && !last_passes) begin
                 head              = {head[31:16], 8'h00, head[7], 1'b1, head[5:0]};
+                expected_value    = '0;
+                expected_position = '0;
+            end
+
+            // only the last ranked leaf passes, valid with no roots
+            if (is_unloadable(checked) && last_passes) begin
+                head              = {head[31:16], 4'h0, 4'(last_ranked(words[record_base[checked % record_count] + 2][23:0])),
+                                     head[7], 1'b0, head[5:0]};
                 expected_value    = '0;
                 expected_position = '0;
             end
@@ -447,13 +496,81 @@ module search_tb #(
             shadow_ready_at_last <= 1'b0;
         end else begin
             scan_cycles          <= scan_cycles + int'(u_dut.front_valid);
-            shadow_ready_at_last <= u_dut.front_valid && u_dut.front_last && u_dut.shadow_full && u_dut.load_free;
-            if (u_dut.front_valid && u_dut.front_last && u_dut.shadow_full && u_dut.load_free) begin
+            shadow_ready_at_last <= u_dut.front_valid && u_dut.front_last && u_dut.shadow_full && u_dut.load_free
+                                    && u_dut.shadow_countdown == 6'd0;
+            if (u_dut.front_valid && u_dut.front_last && u_dut.shadow_full && u_dut.load_free
+                    && u_dut.shadow_countdown == 6'd0) begin
                 ready_handovers <= ready_handovers + 1;
             end
             if (!u_dut.front_valid && shadow_ready_at_last) begin
                 $display("ERROR idle cycle at a handover in cycle %0d", cycle);
                 handover_gaps <= handover_gaps + 1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Scan schedule from the ports: a ranking begins when the bank is full and
+    // the loader has released the bank before, and its scan starts at the
+    // latest of the offset from there, the release of its own bank and the
+    // last position of the scan before
+    // -------------------------------------------------------------------------
+
+    longint release_cycles [$];
+    longint previous_release;
+    longint scan_end;
+    int     previous_length;
+    int     scan_lead_least;
+    int     scan_lead_most;
+    int     schedule_errors;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_cycles.delete();
+            previous_release = 0;
+            scan_end         = 0;
+            previous_length  = 0;
+            scan_lead_least  = 1 << 30;
+            scan_lead_most   = 0;
+            schedule_errors  = 0;
+        end else begin
+            if (bank_release != 2'b00) begin
+                release_cycles.push_back(cycle);
+            end
+            if (u_dut.start) begin
+                longint written;
+                longint released;
+                longint ranked;
+                longint expected;
+                int     length;
+                int     scan_lead;
+                if (leaf_written.size() == 0 || release_cycles.size() == 0) begin
+                    $display("ERROR scan start in cycle %0d with no bank filled and released", cycle);
+                    schedule_errors++;
+                end else begin
+                    written  = leaf_written.pop_front();
+                    length   = filled_length.pop_front();
+                    released = release_cycles.pop_front();
+                    ranked   = (written + 1 > previous_release) ? written + 1 : previous_release;
+                    expected = ranked - 1 + SCAN_OFFSET;
+                    expected = (released > expected) ? released : expected;
+                    expected = (scan_end > expected) ? scan_end : expected;
+                    scan_lead = int'(cycle - written);
+                    scan_lead_least = (scan_lead < scan_lead_least) ? scan_lead : scan_lead_least;
+                    scan_lead_most  = (scan_lead > scan_lead_most) ? scan_lead : scan_lead_most;
+                    // A result still waiting for its pick can hold the next
+                    // start after a scan shorter than the result latency, by
+                    // a rule that the bench does not model, so only the
+                    // earliest start is checked there.
+                    if (cycle < expected || (cycle != expected && previous_length >= RESULT_LATENCY)) begin
+                        $display("ERROR scan %0d started in cycle %0d, %0d cycles after its last leaf write, expected in cycle %0d",
+                                 starts, cycle, scan_lead, expected);
+                        schedule_errors++;
+                    end
+                    previous_release = released;
+                    previous_length  = length;
+                    scan_end         = cycle + length;
+                end
             end
         end
     end
@@ -508,6 +625,13 @@ module search_tb #(
     // at it, so consecutive results are n cycles apart
     // -------------------------------------------------------------------------
 
+    // With a lead, each bank turns full lead cycles after the last leaf write
+    // before the scan slot, so a lead short of the offset spaces every scan
+    // by the difference.
+    function automatic int result_spacing(input int length);
+        return (lead > 0 && lead < SCAN_OFFSET) ? length + SCAN_OFFSET - lead : length;
+    endfunction
+
     int   last_positions[$];
     int   presented;
     int   presented_cycle;
@@ -550,9 +674,9 @@ module search_tb #(
                     end
                 end
                 if (full_rate && presented > 0) begin
-                    if (cycle - presented_cycle != int'(res_length)) begin
-                        $display("ERROR result %0d presented %0d cycles after the one before, length %0d",
-                                 presented, cycle - presented_cycle, res_length);
+                    if (cycle - presented_cycle != result_spacing(int'(res_length))) begin
+                        $display("ERROR result %0d presented %0d cycles after the one before, expected %0d",
+                                 presented, cycle - presented_cycle, result_spacing(int'(res_length)));
                         found++;
                     end
                     intervals <= intervals + 1;
@@ -571,9 +695,9 @@ module search_tb #(
     initial begin
         int limit;
         read_records();
-        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%% for %0d cycles, ready %0d%%, gap %0d, length %0d, lead %0d, unloadable %0d",
+        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%% for %0d cycles, ready %0d%%, gap %0d, length %0d, lead %0d, unloadable %0d%s",
                  record_count, case_file, EVALUATORS, busy_percent, hold, ready_percent, gap_limit, length_filter,
-                 lead, unloadable);
+                 lead, unloadable, last_passes ? ", last ranked leaf passes" : "");
         rst_n = 1'b0;
         repeat (3) @(posedge clk);
         @(negedge clk);
@@ -599,6 +723,20 @@ module search_tb #(
         end
         errors += handover_gaps;
         errors += timing_errors;
+        errors += schedule_errors;
+        // A lead keeps the shadow set free for each load, so with no
+        // hold-offs every load ends within the offset.
+        if (lead > 0 && busy_percent == 0 && long_busy_percent == 0 && load_need_most > SCAN_OFFSET) begin
+            $display("ERROR a load with no hold-off took %0d cycles from the last leaf write, over the offset %0d",
+                     load_need_most, SCAN_OFFSET);
+            errors++;
+        end
+        if (last_passes && lead > 0 && busy_percent == 0 && long_busy_percent == 0
+                && (load_reads_most != 16 || need_at_most_reads != SCAN_OFFSET)) begin
+            $display("ERROR the longest load took %0d reads and %0d cycles, expected 16 reads and %0d cycles",
+                     load_reads_most, need_at_most_reads, SCAN_OFFSET);
+            errors++;
+        end
         if (full_rate && intervals != record_count * passes - 1) begin
             $display("ERROR %0d result intervals checked at full rate, expected %0d", intervals, record_count * passes - 1);
             errors++;
@@ -610,10 +748,10 @@ module search_tb #(
         $display("search_tb: result latency %0d to %0d cycles, %0d intervals checked at full rate",
                  latency_least, latency_most, intervals);
         $display("search_tb: leaf reads per load %0d to %0d", load_reads_least, load_reads_most);
-        if (lead > 0) begin
-            $display("search_tb: last leaf write to earliest scan start %0d to %0d cycles, %0d at %0d reads",
-                     load_need_least, load_need_most, need_at_most_reads, load_reads_most);
-        end
+        $display("search_tb: last leaf write to earliest scan start %0d to %0d cycles, %0d at %0d reads",
+                 load_need_least, load_need_most, need_at_most_reads, load_reads_most);
+        $display("search_tb: last leaf write to scan start %0d to %0d cycles, %0d scans off schedule",
+                 scan_lead_least, scan_lead_most, schedule_errors);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
