@@ -49,4 +49,8 @@ if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || ! grep -q "^SCHEDULE scan
     echo "BENCH FAIL: the run did not pass or the monitor saw no scan (see $log)"
     exit 1
 fi
+if ! grep -q "^SCHEDULE last leaf write to scan start .*, 0 scans off schedule" "$log"; then
+    echo "BENCH FAIL: a scan started off its schedule (see $log)"
+    exit 1
+fi
 echo "BENCH PASS"
