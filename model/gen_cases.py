@@ -10,6 +10,7 @@ import random
 import sys
 import tempfile
 
+import gf
 import lcc
 import rs
 import stream
@@ -87,6 +88,102 @@ def eval_sensitive(rng, n, wanted_index):
         valid = [index for index, t in enumerate(passers) if decoded.candidates[t].valid]
         if valid and valid[0] == wanted_index:
             return channel
+
+
+def on_q0(node, x):
+    """The y at x through which Q0 of node passes, or None where q01(x) is 0."""
+    q01 = gf.poly_eval(node.q[1], x)
+    if q01 == 0:
+        return None
+    return gf.mul(gf.poly_eval(node.q[0], x), gf.inv(q01))
+
+
+def skewed(rng, n, generic):
+    """A codeword whose points after the first generic common points lie on Q0.
+
+    From then on D0 is 0, so Q1 is the pivot at every point and its counter runs
+    ahead. Q1 reaches degree 9 or more in its x part, every leaf chooses Q0,
+    which fails the degree test, and root search reads all 16 leaves. The hard
+    symbols at U carry the chosen transformed values over a true codeword:
+    y(u) = (hard(u) + c(u)) P(u).
+    """
+    channel = stream.Channel(rng, n)
+    positions = rng.sample(range(n), lcc.LIST_SIZE)
+    locators = [gf.alpha_power(j) for j in positions]
+    products = []
+    for u, x in enumerate(locators):
+        product = 1
+        for v, other in enumerate(locators):
+            if v != u:
+                product = gf.mul(product, x ^ other)
+        products.append(product)
+
+    y_hard = [0] * lcc.LIST_SIZE
+    y_second = [0] * lcc.TREE_LEVELS
+    node = lcc.Node()
+    for entry in range(lcc.TREE_LEVELS, lcc.LIST_SIZE):
+        if entry - lcc.TREE_LEVELS < generic:
+            y_hard[entry] = rng.randrange(1, 256)
+        else:
+            y_hard[entry] = on_q0(node, locators[entry])
+            if y_hard[entry] is None:
+                return None
+        node = lcc.interpolate(node, locators[entry], y_hard[entry])
+    for level in range(lcc.TREE_LEVELS):
+        y_hard[level] = on_q0(node, locators[level])
+        if y_hard[level] is None:
+            return None
+        y_second[level] = y_hard[level] ^ rng.randrange(1, 256)
+        node = lcc.interpolate(node, locators[level], y_hard[level])
+
+    # entries 0 to 3 are the tree positions, 4 to 15 the common points in order
+    for entry, j in enumerate(positions):
+        channel.hard[j] = channel.codeword[j] ^ gf.mul(y_hard[entry], gf.inv(products[entry]))
+        channel.rel[j] = 1 + entry if entry < lcc.TREE_LEVELS else 8 + entry
+        if entry < lcc.TREE_LEVELS:
+            delta = gf.mul(y_second[entry] ^ y_hard[entry], gf.inv(products[entry]))
+            channel.second[j] = channel.hard[j] ^ delta
+    for j in set(range(n)) - set(positions):
+        channel.rel[j] = rng.randint(30, stream.MAX_RELIABILITY)
+    return channel
+
+
+# ----------------------------------------------------------------------------
+# Engine invariant
+# ----------------------------------------------------------------------------
+
+def high_x_part(node, first=8):
+    """Q1 has a nonzero x-part coefficient at index first or above."""
+    return any(node.q[2][first:])
+
+
+def check_high_x_part(decoded):
+    """Where Q1 has x-part degree 8 or more, every leaf below chooses Q0 and fails.
+
+    Returns the number of such nodes. An engine slice that scales Q1's
+    coefficients 8 to 11 wrongly can then change no output.
+    """
+    nodes = decoded.nodes
+    found = 0
+    for k in range(lcc.NODES):
+        if not high_x_part(nodes[k]):
+            continue
+        found += 1
+        below = [k]
+        leaves = []
+        while below:
+            m = below.pop()
+            if m >= lcc.FIRST_LEAF:
+                leaves.append(m)
+            else:
+                below += [2 * m + 1, 2 * m + 2]
+        for m in leaves:
+            leaf = nodes[m]
+            t = m - lcc.FIRST_LEAF
+            if lcc.leaf_uses_q1(leaf) or decoded.candidates[t].passed:
+                raise AssertionError(f"leaf {t} below node {k} with Q1 of x degree 8 or more "
+                                     f"chose Q1 or passed the degree test")
+    return found
 
 
 # ----------------------------------------------------------------------------
@@ -195,10 +292,27 @@ def workload_set():
     return cases
 
 
+SKEWED_LENGTHS = (204, 204, 204, 204, 255, 17)
+
+
+def skewed_set():
+    rng = random.Random(0x5CE3)
+    cases = []
+    for n in SKEWED_LENGTHS:
+        channel = None
+        while channel is None:
+            generic = rng.randint(2, 3)
+            channel = skewed(rng, n, generic)
+        cases.append((f"n = {n}, {generic} common points off Q0, then every point on Q0",
+                      channel))
+    return cases
+
+
 SETS = {
     "errors": errors_set,
     "lengths": lengths_set,
     "workload": workload_set,
+    "skewed": skewed_set,
 }
 
 
@@ -272,6 +386,9 @@ def codeword_record(analysed, n_eval):
 def write_sets(folder):
     for name, build in SETS.items():
         cases = [(label, lcc.analyse(channel.n, channel.symbols())) for label, channel in build()]
+        reached = sum(check_high_x_part(analysed) for _, analysed in cases)
+        if name == "skewed" and reached == 0:
+            raise AssertionError("no skewed codeword gives Q1 an x part of degree 8 or more")
         for n_eval in N_EVAL_VALUES:
             records = [(f"{index}: {label}", codeword_record(analysed, n_eval))
                        for index, (label, analysed) in enumerate(cases)]
