@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=lengths"
     ]
   },
   "spec": "doc/plan.rst",

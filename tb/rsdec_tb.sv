@@ -33,6 +33,8 @@ module rsdec_tb;
     localparam int          THROUGHPUT_LIMIT   = 204;
     localparam int          LATENCY_CYCLES     = 676;
     localparam int          WORKLOAD_MINIMUM   = 64;
+    localparam int          MIN_LENGTH         = 17;
+    localparam int          STAGE_TWO_CYCLES   = 190;
 
     // =========================================================================
     // Design
@@ -151,14 +153,15 @@ module rsdec_tb;
     localparam int SET_ERRORS   = 1;
     localparam int SET_LENGTHS  = 2;
     localparam int SET_BUILT    = 3;
-    localparam int SET_COUNT    = 4;
+    localparam int SET_SKEWED   = 4;
+    localparam int SET_COUNT    = 5;
     localparam int SET_REGION   = 1 << 16;
     localparam logic [31:0] EMPTY_WORD = 32'heeee_eeee;
     localparam logic [31:0] END_WORD   = 32'hffff_ffff;
     localparam logic [15:0] NO_RECORD  = 16'hffff;
 
     typedef struct packed {
-        logic [1:0]  set;
+        logic [2:0]  set;
         logic [19:0] base;
         logic [8:0]  length;
         logic        fail;
@@ -215,7 +218,7 @@ module rsdec_tb;
                 fail($sformatf("%s: bad record header %08h at word %0d", path, header, address - set * SET_REGION));
                 return;
             end
-            record.set       = 2'(set);
+            record.set       = 3'(set);
             record.base      = 20'(address);
             record.length    = {1'b0, header[23:16]};
             record.fail      = header[8];
@@ -333,7 +336,7 @@ module rsdec_tb;
             total++;
         end
 
-        record.set       = 2'(SET_BUILT);
+        record.set       = 3'(SET_BUILT);
         record.base      = 20'(built_address);
         record.length    = 9'(length);
         record.fail      = 1'b0;
@@ -406,6 +409,7 @@ module rsdec_tb;
         logic        paired;
         logic        setting;
         logic [15:0] race;
+        logic [31:0] start_cycle;
     } codeword_t;
 
     symbol_t    drive_queue[$];
@@ -420,6 +424,7 @@ module rsdec_tb;
     int         frame_chan     = 0;
     int         frame_count    = 0;
     int         frame_record   = 0;
+    int         frame_start_cycle = 0;
     bit         frame_match    = 1'b0;
     logic [7:0] frame_hard[$];
 
@@ -481,6 +486,15 @@ module rsdec_tb;
     codeword_t  last_start_codeword;
     int         output_starts_seen = 0;
 
+    // latency from an accepted in_start to its out_start transfer, while measuring
+    bit         latency_exact      = 1'b0;
+    int         latency_first      = 0;
+    int         latency_min        = 0;
+    int         latency_max        = 0;
+    int         latency_misses     = 0;
+    int         interval_misses    = 0;
+    int         output_bytes       = 0;
+
     // expected output of the frame under one setting, its bytes to the primary or alternative queue
     function automatic codeword_t frame_codeword(input int setting, input bit alternative);
         codeword_t  codeword;
@@ -496,6 +510,7 @@ module rsdec_tb;
         codeword.paired    = 1'b0;
         codeword.setting   = 1'(setting);
         codeword.race      = (frame_race < 0) ? NO_RECORD : 16'(frame_race);
+        codeword.start_cycle = 32'(frame_start_cycle);
         if (frame_enable[setting]) begin
             if (!frame_match || int'(records[frame_record].length) != frame_length[setting]) begin
                 fail($sformatf("bench built codeword %0d on channel %0d from no whole vector", completed_codewords, frame_chan));
@@ -560,6 +575,7 @@ module rsdec_tb;
             frame_chan   = int'(symbol.chan);
             frame_count  = 0;
             frame_record = int'(symbol.record);
+            frame_start_cycle = core_cycle;
             frame_match  = (symbol.record != NO_RECORD) && (symbol.index == 9'd0);
             frame_hard.delete();
             frame_settings  = 1;
@@ -820,13 +836,28 @@ module rsdec_tb;
             if (measuring) begin
                 if (first_output_cycle < 0) begin
                     first_output_cycle = core_cycle;
-                end else if (core_cycle - last_output_cycle != int'(expect_queue[0].length)) begin
-                    $display("workload: codeword %0d starts %0d cycles after the one before", codeword.number,
+                    latency_first = core_cycle - int'(codeword.start_cycle);
+                    latency_min = latency_first;
+                    latency_max = latency_first;
+                end else if (latency_exact && core_cycle - last_output_cycle != int'(expect_queue[0].length)) begin
+                    interval_misses++;
+                    $display("stream: codeword %0d starts %0d cycles after the one before", codeword.number,
                              core_cycle - last_output_cycle);
+                end
+                if (core_cycle - int'(codeword.start_cycle) < latency_min) latency_min = core_cycle - int'(codeword.start_cycle);
+                if (core_cycle - int'(codeword.start_cycle) > latency_max) latency_max = core_cycle - int'(codeword.start_cycle);
+                if (latency_exact && core_cycle - int'(codeword.start_cycle) != LATENCY_CYCLES) begin
+                    latency_misses++;
                 end
                 last_output_cycle = core_cycle;
                 output_starts++;
             end
+        end
+
+        // No length below 17 is accepted, so no codeword on the output is shorter
+        output_bytes = out_start ? 1 : output_bytes + 1;
+        if (out_end && output_bytes < MIN_LENGTH) begin
+            fail($sformatf("codeword of %0d bytes on the output, shorter than the shortest length %0d", output_bytes, MIN_LENGTH));
         end
         void'(expect_bytes.pop_front());
         if (codeword.paired) begin
@@ -932,6 +963,7 @@ module rsdec_tb;
         logic [7:0]  address;
         logic [15:0] data;
         logic [31:0] latency;
+        logic [31:0] first_latency;
     } response_t;
 
     localparam int OUT_IDLE     = 0;
@@ -957,6 +989,9 @@ module rsdec_tb;
     int          request_end_cycle  = 0;
     real         request_time       = 0.0;
     real         response_launch    = 0.0;
+    real         response_first     = 0.0;
+    int          timed_responses    = 0;
+    int          worst_response     = 0;
     int          forwarded_frames   = 0;
     int          discarded_frames   = 0;
     int          responses_checked  = 0;
@@ -1044,6 +1079,7 @@ module rsdec_tb;
                     end
                     out_mode = OUT_RESPONSE;
                     response_launch = $realtime - ring_period;
+                    response_first = $realtime;
                     response_bytes.delete();
                 end
             end else if (out_mode == OUT_FORWARD) begin
@@ -1078,6 +1114,7 @@ module rsdec_tb;
                     response.address  = response_bytes[2];
                     response.data     = {response_bytes[3], response_bytes[4]};
                     response.latency  = 32'(ring_cycle - request_end_cycle);
+                    response.first_latency = 32'($rtoi((response_first - request_time) / ring_period + 0.5));
                     response_queue.push_back(response);
                 end
             end
@@ -1113,6 +1150,18 @@ module rsdec_tb;
         return frame;
     endfunction
 
+    // Counted from the edge that samples the request's last byte to the edge that samples the
+    // response's first byte, with no frame forwarded in between.
+    function automatic void time_response(input int cycles);
+        timed_responses++;
+        if (cycles > worst_response) begin
+            worst_response = cycles;
+        end
+        if (cycles > RESPONSE_LIMIT) begin
+            fail($sformatf("response began %0d ring cycles after the request's last byte, bound %0d", cycles, RESPONSE_LIMIT));
+        end
+    endfunction
+
     // answer: 0 no response allowed, 1 response required, 2 either
     task automatic ring_request(input frame_t frame, input int answer, output response_t response);
         response = '0;
@@ -1123,7 +1172,9 @@ module rsdec_tb;
         request_complete = 1'b1;
         request_end_cycle = ring_cycle;
         request_time = $realtime;
-        for (int cycle = 0; cycle < RESPONSE_LIMIT; cycle++) begin
+
+        // the first byte within the bound, then 5 bytes and the idle cycle that ends the frame
+        for (int cycle = 0; cycle < RESPONSE_LIMIT + 6; cycle++) begin
             if (response_queue.size() != 0) begin
                 break;
             end
@@ -1132,6 +1183,7 @@ module rsdec_tb;
         if (response_queue.size() != 0) begin
             response = response_queue.pop_front();
             responses_checked++;
+            time_response(int'(response.first_latency));
         end else if (answer == 1) begin
             fail($sformatf("no response within %0d ring cycles to a frame for register %02h", RESPONSE_LIMIT,
                            frame.size() > 2 ? frame[2] : 8'h00));
@@ -1358,51 +1410,291 @@ module rsdec_tb;
     // Test: workload
     // =========================================================================
 
-    task automatic test_workload();
+    // Codewords sent back to back with out_ready high. The input figure counts from the first
+    // accepted in_start to the last accepted in_end, and the output figure from the first
+    // out_start transfer to the last, over the intervals between them. The bounds add up the
+    // specification's max(n, 190) of each codeword, and of each pair for the output intervals.
+    task automatic measured_stream(input string name, input int stream_records[$], input int stream_chans[$],
+                                   input bit exact_latency, output real figure);
         int  count;
+        int  input_bound;
+        int  output_bound;
+        int  length;
+        int  next_length;
         real input_rate;
         real output_rate;
-        real figure;
 
-        count = set_records[SET_WORKLOAD].size();
-        if (count < WORKLOAD_MINIMUM) begin
-            fail($sformatf("workload set holds %0d codewords, fewer than %0d", count, WORKLOAD_MINIMUM));
-            return;
+        count = stream_records.size();
+        input_bound = 0;
+        output_bound = 0;
+        foreach (stream_records[i]) begin
+            length = int'(records[stream_records[i]].length);
+            input_bound += (length > STAGE_TWO_CYCLES) ? length : STAGE_TWO_CYCLES;
+            if (i + 1 < count) begin
+                next_length = int'(records[stream_records[i + 1]].length);
+                if (next_length > length) length = next_length;
+                output_bound += (length > STAGE_TWO_CYCLES) ? length : STAGE_TWO_CYCLES;
+            end
         end
-        gap_percent   = 0;
-        ready_percent = 100;
-        measuring     = 1'b1;
-        measure_target = count;
-        for (int i = 0; i < count; i++) begin
-            send_record(set_records[SET_WORKLOAD][i], i % CHANNELS);
+
+        gap_percent        = 0;
+        ready_percent      = 100;
+        measured_codewords = 0;
+        first_start_cycle  = -1;
+        first_output_cycle = -1;
+        output_starts      = 0;
+        valid_gaps         = 0;
+        latency_misses     = 0;
+        interval_misses    = 0;
+        latency_exact      = exact_latency;
+        measure_target     = count;
+        measuring          = 1'b1;
+        foreach (stream_records[i]) begin
+            send_record(stream_records[i], stream_chans[i]);
         end
         wait_idle();
         measuring = 1'b0;
 
         if (measured_codewords != count || output_starts != count) begin
-            fail($sformatf("workload measured %0d codewords in and %0d out of %0d", measured_codewords, output_starts, count));
+            fail($sformatf("%s measured %0d codewords in and %0d out of %0d", name, measured_codewords, output_starts, count));
+            figure = 0.0;
             return;
         end
         if (valid_gaps != 0) begin
-            fail($sformatf("bench left in_valid low for %0d cycles during the workload", valid_gaps));
+            fail($sformatf("bench left in_valid low for %0d cycles during the %s stream", valid_gaps, name));
         end
         input_rate  = real'(last_end_cycle - first_start_cycle + 1) / real'(count);
-        output_rate = real'(last_output_cycle - first_output_cycle) / real'(count - 1);
+        output_rate = (count > 1) ? real'(last_output_cycle - first_output_cycle) / real'(count - 1) : 0.0;
         figure = (input_rate > output_rate) ? input_rate : output_rate;
-        $display("workload: %0d codewords, first in_start at cycle %0d, last in_end at cycle %0d, %0.3f cycles per codeword in",
-                 count, first_start_cycle, last_end_cycle, input_rate);
-        $display("workload: first out_start at cycle %0d, last at cycle %0d, %0.3f cycles per codeword out, latency %0d cycles",
-                 first_output_cycle, last_output_cycle, output_rate, first_output_cycle - first_start_cycle);
+        $display("%s: %0d codewords, first in_start at cycle %0d, last in_end at cycle %0d, %0.3f cycles per codeword in (bound %0.3f)",
+                 name, count, first_start_cycle, last_end_cycle, input_rate, real'(input_bound) / real'(count));
+        $display("%s: first out_start at cycle %0d, last at cycle %0d, %0.3f cycles per codeword out (bound %0.3f), latency %0d to %0d cycles",
+                 name, first_output_cycle, last_output_cycle, output_rate,
+                 (count > 1) ? real'(output_bound) / real'(count - 1) : 0.0, latency_min, latency_max);
+        if (last_end_cycle - first_start_cycle + 1 > input_bound) begin
+            fail($sformatf("%s took %0d cycles at the input, bound %0d", name, last_end_cycle - first_start_cycle + 1, input_bound));
+        end
+        if (last_output_cycle - first_output_cycle > output_bound) begin
+            fail($sformatf("%s took %0d cycles at the output, bound %0d", name, last_output_cycle - first_output_cycle, output_bound));
+        end
+        if (latency_misses != 0 || interval_misses != 0) begin
+            fail($sformatf("%s: %0d of %0d codewords missed the latency of %0d cycles, %0d output intervals differ from the length",
+                           name, latency_misses, count, LATENCY_CYCLES, interval_misses));
+        end
+        latency_exact = 1'b0;
+    endtask
+
+    // =========================================================================
+    // Test: workload
+    // =========================================================================
+
+    bit stream_running = 1'b0;
+
+    // register reads while the core decodes on all 16 channels
+    task automatic reads_during_stream();
+        int reads;
+        reads = 0;
+        while (stream_running) begin
+            check_read(8'(random_below(48)));
+            reads++;
+            wait_ring_cycles(random_below(8));
+        end
+        $display("workload: %0d register reads during the stream, worst response %0d ring cycles after the request's last byte",
+                 reads, worst_response);
+    endtask
+
+    task automatic test_workload();
+        int  stream_records[$];
+        int  stream_chans[$];
+        real figure;
+
+        if (set_records[SET_WORKLOAD].size() < WORKLOAD_MINIMUM) begin
+            fail($sformatf("workload set holds %0d codewords, fewer than %0d", set_records[SET_WORKLOAD].size(), WORKLOAD_MINIMUM));
+            return;
+        end
+        foreach (set_records[SET_WORKLOAD][i]) begin
+            stream_records.push_back(set_records[SET_WORKLOAD][i]);
+            stream_chans.push_back(i % CHANNELS);
+        end
+
+        // every codeword's latency is specified as 676 cycles, so the output never drifts
+        stream_running = 1'b1;
+        fork
+            reads_during_stream();
+            begin
+                measured_stream("workload", stream_records, stream_chans, 1'b1, figure);
+                stream_running = 1'b0;
+            end
+        join
         $display("FIGURE cycles_per_codeword %0.3f", figure);
         if (figure > real'(THROUGHPUT_LIMIT)) begin
             fail($sformatf("throughput %0.3f cycles per codeword exceeds the limit of %0d", figure, THROUGHPUT_LIMIT));
         end
+        check_all_registers();
+    endtask
 
-        // the latency at the ports, for the first codeword and the last
-        if (first_output_cycle - first_start_cycle != LATENCY_CYCLES || last_output_cycle - last_start_cycle != LATENCY_CYCLES) begin
-            fail($sformatf("latency %0d cycles for the first codeword and %0d for the last, specified as %0d",
-                           first_output_cycle - first_start_cycle, last_output_cycle - last_start_cycle, LATENCY_CYCLES));
+    // =========================================================================
+    // Test: late scan
+    // =========================================================================
+
+    // The workload stream with codewords of the skewed set among it. Root search reads all 16
+    // leaves of each of them before its scan can start.
+    task automatic test_late_scan();
+        int  stream_records[$];
+        int  stream_chans[$];
+        int  skewed[$];
+        real figure;
+
+        foreach (set_records[SET_SKEWED][i]) begin
+            if (int'(records[set_records[SET_SKEWED][i]].length) == 204) skewed.push_back(set_records[SET_SKEWED][i]);
         end
+        foreach (set_records[SET_WORKLOAD][i]) begin
+            if (i % 20 == 10 && skewed.size() != 0) begin
+                stream_records.push_back(skewed.pop_front());
+                stream_chans.push_back((i + 7) % CHANNELS);
+            end
+            stream_records.push_back(set_records[SET_WORKLOAD][i]);
+            stream_chans.push_back(i % CHANNELS);
+        end
+        measured_stream("late scan", stream_records, stream_chans, 1'b1, figure);
+        $display("late scan: %0.3f cycles per codeword", figure);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: lengths
+    // =========================================================================
+
+    // Stages 1 and 3 take n cycles each and the rest of the path a fixed time, which the
+    // specified latency at n = 204 gives: 676 - 2 * 204 = 268.
+    function automatic void check_idle_latency(input int length);
+        if (latency_first != 2 * length + LATENCY_CYCLES - 2 * 204) begin
+            fail($sformatf("latency %0d cycles for a codeword of n = %0d that met an idle decoder, expected %0d",
+                           latency_first, length, 2 * length + LATENCY_CYCLES - 2 * 204));
+        end
+    endfunction
+
+    // Streams of one length at 17 and 255, then the lengths mixed over the channels
+    task automatic test_lengths();
+        int  lengths[4];
+        int  by_length[int][$];
+        int  stream_records[$];
+        int  stream_chans[$];
+        int  pick[int];
+        real figure;
+        int  length;
+
+        lengths = '{17, 255, 100, 204};
+        foreach (lengths[k]) begin
+            for (int chan = 4 * k; chan < 4 * k + 4; chan++) begin
+                set_channel(chan, 1'b1, lengths[k]);
+            end
+            pick[lengths[k]] = 0;
+        end
+        foreach (set_records[SET_LENGTHS][i]) begin
+            by_length[int'(records[set_records[SET_LENGTHS][i]].length)].push_back(set_records[SET_LENGTHS][i]);
+        end
+
+        for (int k = 0; k < 2; k++) begin
+            stream_records.delete();
+            stream_chans.delete();
+            for (int i = 0; i < (k == 0 ? 12 : 8); i++) begin
+                stream_records.push_back(by_length[lengths[k]][i % by_length[lengths[k]].size()]);
+                stream_chans.push_back(4 * k + i % 4);
+            end
+            measured_stream($sformatf("lengths, n = %0d", lengths[k]), stream_records, stream_chans, 1'b0, figure);
+            $display("lengths: n = %0d, %0.3f cycles per codeword, latency of the first codeword %0d cycles",
+                     lengths[k], figure, latency_first);
+            check_idle_latency(lengths[k]);
+        end
+
+        // a lone codeword of the default length
+        stream_records.delete();
+        stream_chans.delete();
+        stream_records.push_back(by_length[204][0]);
+        stream_chans.push_back(12);
+        measured_stream("lengths, n = 204", stream_records, stream_chans, 1'b1, figure);
+        check_idle_latency(204);
+
+        stream_records.delete();
+        stream_chans.delete();
+        for (int i = 0; i < 16; i++) begin
+            length = lengths[(i * 3 + i / 4) % 4];
+            stream_records.push_back(by_length[length][pick[length] % by_length[length].size()]);
+            stream_chans.push_back(4 * ((i * 3 + i / 4) % 4) + pick[length] % 4);
+            pick[length]++;
+        end
+        measured_stream("lengths, mixed", stream_records, stream_chans, 1'b0, figure);
+        check_all_registers();
+    endtask
+
+    // =========================================================================
+    // Test: counter saturation
+    // =========================================================================
+
+    // Both counters of one channel are driven to 65,535 through the ports, held there, then
+    // cleared by a write each and counted again from 0.
+    task automatic test_saturation();
+        int chan;
+        int failing;
+        int correcting;
+        int sent_failed;
+        int sent_corrected;
+        int corrections;
+
+        chan = 5;
+        set_channel(chan, 1'b1, 17);
+        failing = -1;
+        correcting = -1;
+        foreach (set_records[SET_LENGTHS][i]) begin
+            if (int'(records[set_records[SET_LENGTHS][i]].length) == 17) begin
+                if (records[set_records[SET_LENGTHS][i]].fail) begin
+                    failing = set_records[SET_LENGTHS][i];
+                end else if (correcting < 0 || records[set_records[SET_LENGTHS][i]].corrected > records[correcting].corrected) begin
+                    correcting = set_records[SET_LENGTHS][i];
+                end
+            end
+        end
+        if (failing < 0 || correcting < 0 || records[correcting].corrected == 0) begin
+            fail("bench: no failing or correcting codeword of n = 17");
+            return;
+        end
+        corrections = int'(records[correcting].corrected);
+
+        // CORRECTED just below its limit, FAILED just below, both across, and on
+        sent_failed = 0;
+        sent_corrected = 0;
+        for (int phase = 0; phase < 4; phase++) begin
+            while ((phase == 0) ? (sent_corrected + 1) * corrections < COUNTER_MAX
+                   : sent_failed < ((phase == 1) ? COUNTER_MAX - 5 : (phase == 2) ? COUNTER_MAX + 3 : COUNTER_MAX + 40)) begin
+                wait (drive_queue.size() < 200);
+                send_record(failing, chan);
+                sent_failed++;
+                if (sent_failed % 8 == 0) begin
+                    send_record(correcting, chan);
+                    sent_corrected++;
+                end
+            end
+            wait_idle();
+            check_read(8'h10 + 8'(chan));
+            check_read(8'h20 + 8'(chan));
+            $display("saturation: %0d failed and %0d corrected codewords (%0d corrections) sent to channel %0d, counts read %0d and %0d",
+                     sent_failed, sent_corrected, sent_corrected * corrections, chan,
+                     saturate(counter_total[1][chan] - clear_end[1][chan]), saturate(counter_total[0][chan] - clear_end[0][chan]));
+        end
+
+        // a write clears each count, which then counts from 0
+        check_write(8'h10 + 8'(chan), 16'h5a5a);
+        check_write(8'h20 + 8'(chan), 16'h0000);
+        check_read(8'h10 + 8'(chan));
+        check_read(8'h20 + 8'(chan));
+        send_record(correcting, chan);
+        send_record(failing, chan);
+        wait_idle();
+        check_read(8'h10 + 8'(chan));
+        check_read(8'h20 + 8'(chan));
+        $display("saturation: cleared by a write each, then counts read %0d and %0d after one more codeword of each kind",
+                 saturate(counter_total[1][chan] - clear_end[1][chan]), saturate(counter_total[0][chan] - clear_end[0][chan]));
         check_all_registers();
     endtask
 
@@ -2000,6 +2292,12 @@ module rsdec_tb;
             check_read(8'(chan));
         end
 
+        // every length below 17 is refused and leaves CTRL as it was
+        for (int length = 0; length < MIN_LENGTH; length++) begin
+            check_write(8'h0e, {1'(length % 2), 7'($urandom), 8'(length)});
+            check_read(8'h0e);
+        end
+
         // counters cleared by any write
         for (int chan = 0; chan < CHANNELS; chan++) begin
             check_write(8'h10 + 8'(chan), 16'($urandom));
@@ -2293,7 +2591,8 @@ module rsdec_tb;
         start = $realtime;
         ring_request(request_frame(1'b0, 8'h07, 16'h0000), 1, response);
         response_time = response.latency * ring_period;
-        $display("core reset: read answered %0d ring cycles after its last byte", response.latency);
+        $display("core reset: read answered %0d ring cycles after its last byte, its frame ending %0d cycles after it",
+                 response.first_latency, response.latency);
         trials = 0;
         // Under the trace clocks the steps are whole core cycles, because each assertion is
         // moved to the middle of its cycle.
@@ -2706,6 +3005,9 @@ module rsdec_tb;
             "ring_reset":  watchdog_ns = 1.2e6;
             "both_resets": watchdog_ns = 0.6e6;
             "mixed":       watchdog_ns = 2.0e6;
+            "lengths":     watchdog_ns = 0.6e6;
+            "late_scan":   watchdog_ns = 0.6e6;
+            "saturation":  watchdog_ns = 1.5e8;
             default:       watchdog_ns = 1.0e6;
         endcase
 
@@ -2747,6 +3049,7 @@ module rsdec_tb;
         load_set(SET_WORKLOAD, "workload");
         load_set(SET_ERRORS, "errors");
         load_set(SET_LENGTHS, "lengths");
+        load_set(SET_SKEWED, "skewed");
 
         if (test_name != "both_resets") begin
             wait_core_cycles(2);
@@ -2773,6 +3076,9 @@ module rsdec_tb;
             "ring_reset":  test_ring_reset();
             "both_resets": test_both_resets();
             "mixed":       test_mixed();
+            "lengths":     test_lengths();
+            "late_scan":   test_late_scan();
+            "saturation":  test_saturation();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -2782,6 +3088,8 @@ module rsdec_tb;
         end
         $display("run: %0d codewords checked, %0d dropped, %0d ring responses, %0d frames forwarded, %0.1f us, %0d errors",
                  output_codewords, dropped_codewords, responses_checked, forwarded_frames, $realtime / 1000.0, error_count);
+        $display("run: worst ring response %0d ring cycles after the request's last byte, over %0d timed responses, bound %0d",
+                 worst_response, timed_responses, RESPONSE_LIMIT);
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin
