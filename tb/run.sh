@@ -5,6 +5,10 @@
 #
 # tb/run.sh [+plusarg ...]   from anywhere; extra plusargs go to every run
 # BENCH_OUT=DIR tb/run.sh    builds and logs in DIR instead of build/tb/bench
+# BENCH_RUNS=LINES tb/run.sh runs these plusargs, one run a line, instead of the design's
+#
+# The build binds tb/rsdec_probes.sv into the decoder, whose internal timing checks
+# the sign-off bench cannot hold, since it may not reach inside the design.
 
 set -u
 
@@ -26,7 +30,7 @@ field() {
 rtl_files=$(field "d['files']" | sed "s|^|$root/|")
 bench_files=$(field "d['bench']['files']" | sed "s|^|$root/|")
 period=$(field "[str(d['clocks'][0]['period_ns'])]")
-runs=$(field "d['bench']['plusargs']")
+runs=${BENCH_RUNS:-$(field "d['bench']['plusargs']")}
 
 elapsed() {
     awk -v from="$1" -v to="$2" 'BEGIN { printf "%.2f", to - from }'
@@ -44,7 +48,7 @@ if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
         "$root/tb/unit/sg13g2_slgcp_1.sv" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
-        $bench_files > "$out/build.log" 2>&1; then
+        $bench_files "$root/tb/rsdec_probes.sv" > "$out/build.log" 2>&1; then
     grep -A4 "%Error" "$out/build.log" | head -40
     echo "BENCH FAIL: the bench did not build"
     exit 1
@@ -61,7 +65,7 @@ echo "$runs" | while IFS= read -r plusargs; do
     (cd "$root" && "$out/rsdec_tb" $plusargs "$@" "+period_ns=$period") > "$log" 2>&1
     status=$?
     run_end=$(date +%s.%N)
-    last=$(grep -v "^- " "$log" | tail -1)
+    last=$(grep -v "^- \|^probe: " "$log" | tail -1)
     if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "^BENCH FAIL\|%Error" "$log"; then
         [ "$last" = "BENCH PASS" ] && last="BENCH FAIL: exit status $status"
         echo "1" > "$out/failed"
