@@ -2292,12 +2292,6 @@ module rsdec_tb;
             check_read(8'(chan));
         end
 
-        // every length below 17 is refused and leaves CTRL as it was
-        for (int length = 0; length < MIN_LENGTH; length++) begin
-            check_write(8'h0e, {1'(length % 2), 7'($urandom), 8'(length)});
-            check_read(8'h0e);
-        end
-
         // counters cleared by any write
         for (int chan = 0; chan < CHANNELS; chan++) begin
             check_write(8'h10 + 8'(chan), 16'($urandom));
@@ -2388,6 +2382,12 @@ module rsdec_tb;
 
         // clears meeting count updates
         clear_race_sweep(96);
+
+        // every length below 17 is refused and leaves CTRL as it was
+        for (int length = 0; length < MIN_LENGTH; length++) begin
+            check_write(8'h0e, {1'(length % 2), 7'($urandom), 8'(length)});
+            check_read(8'h0e);
+        end
         check_all_registers();
     endtask
 
