@@ -311,6 +311,14 @@ trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(
 	python3 scripts/trace_compare.py --sky130 $(SKY130)/synth/synth.v --ihp $(IHP_NETLIST) \
 	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/trace
 
+# Every bench run with the internal timing checks bound in, then the long runs:
+# both counters of a channel driven to saturation (about 70 ms of core time),
+# and the workload stream with codewords of the skewed set, whose late scans
+# miss the latency of 676 cycles and stand open.
+.PHONY: bench-long
+bench-long:
+	BENCH_OUT=build/tb/long BENCH_MORE=$$'+test=saturation\n+test=late_scan' tb/run.sh
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 # tb/run.sh [+plusarg ...]   from anywhere; extra plusargs go to every run
 # BENCH_OUT=DIR tb/run.sh    builds and logs in DIR instead of build/tb/bench
 # BENCH_RUNS=LINES tb/run.sh runs these plusargs, one run a line, instead of the design's
+# BENCH_MORE=LINES tb/run.sh runs these after the design's
 #
 # The build binds tb/rsdec_probes.sv into the decoder, whose internal timing checks
 # the sign-off bench cannot hold, since it may not reach inside the design.
@@ -31,6 +32,10 @@ rtl_files=$(field "d['files']" | sed "s|^|$root/|")
 bench_files=$(field "d['bench']['files']" | sed "s|^|$root/|")
 period=$(field "[str(d['clocks'][0]['period_ns'])]")
 runs=${BENCH_RUNS:-$(field "d['bench']['plusargs']")}
+if [ -n "${BENCH_MORE:-}" ]; then
+    runs="$runs
+$BENCH_MORE"
+fi
 
 elapsed() {
     awk -v from="$1" -v to="$2" 'BEGIN { printf "%.2f", to - from }'
