@@ -231,7 +231,7 @@ module rsdec_probes (
                 scans_checked++;
                 if (!scan_start) begin
                     scans_late++;
-                    probe_fail($sformatf("root search: scan not started in its slot, %0d cycles after the codeword's last leaf write",
+                    probe_fail($sformatf("root search: no scan start in the slot %0d cycles after the codeword's last leaf write",
                                          cycle - scan_due[0] + SCAN_AFTER_LEAF));
                 end
                 void'(scan_due.pop_front());
