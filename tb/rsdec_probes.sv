@@ -314,7 +314,9 @@ module rsdec_probes (
             waiting = (access_state == 3'(ACCESS_WAIT)) && !core_in_reset || access_state == 3'(ACCESS_DROP);
             if (waiting && !previous_waiting) begin
                 waits_checked++;
-                if (request_fall >= 0 && ring_cycle - request_fall < next_wait) next_wait = ring_cycle - request_fall;
+                if (access_state == 3'(ACCESS_WAIT) && request_fall >= 0 && ring_cycle - request_fall < next_wait) begin
+                    next_wait = ring_cycle - request_fall;
+                end
             end
             if (waiting && acknowledge) begin
                 probe_fail($sformatf("ring node: state %0d waits on a high acknowledge", access_state));
@@ -338,7 +340,7 @@ module rsdec_probes (
                  scans_checked - scans_late, scans_late, results_checked, RESULT_AFTER_SCAN, results_held);
         $display("probe: %0d node words with Q1 of x degree 8 or more, %0d of them leaves, each choosing Q0 and failing the degree test",
                  high_words, high_leaves);
-        $display("probe: count updates at least %0d cycles apart; ring acknowledge low at most %0d ring cycles after the request fell, next wait at least %0d after it, %0d waits",
+        $display("probe: count updates at least %0d cycles apart; ring acknowledge low at most %0d ring cycles after the request fell, next request wait at least %0d after it, %0d waits",
                  count_spacing, acknowledge_low, next_wait, waits_checked);
     end
 
