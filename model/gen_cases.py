@@ -308,11 +308,30 @@ def skewed_set():
     return cases
 
 
+def late_set():
+    """The first soft channel of a fixed seed whose first leaf in rank order fails the degree test.
+
+    Root search then reads a third leaf before it has two candidates, and at
+    N_EVAL = 2 a fourth read is issued. About one such channel comes in every
+    few thousand of the workload's kind.
+    """
+    rng = random.Random(3)
+    counts = (9, 10, 11, 12, 14, 16, 20, 30)
+    while True:
+        count = rng.choice(counts)
+        channel = stream.soft_channel(rng, 204, count)
+        decoded = lcc.analyse(channel.n, channel.symbols())
+        if not decoded.candidates[decoded.order[0]].passed:
+            return [(f"soft channel, {count} wrong hard symbols, first leaf in rank order fails the degree test",
+                     channel)]
+
+
 SETS = {
     "errors": errors_set,
     "lengths": lengths_set,
     "workload": workload_set,
     "skewed": skewed_set,
+    "late": late_set,
 }
 
 
