@@ -313,8 +313,8 @@ trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(
 
 # Every bench run with the internal timing checks bound in, then the long runs:
 # both counters of a channel driven to saturation (about 70 ms of core time),
-# and the workload stream with codewords of the skewed set, whose late scans
-# miss the latency of 676 cycles and stand open.
+# and the workload stream with codewords of the late and skewed sets, whose
+# scans start late and miss the latency of 676 cycles, which stands open.
 .PHONY: bench-long
 bench-long:
 	BENCH_OUT=build/tb/long BENCH_MORE=$$'+test=saturation\n+test=late_scan' tb/run.sh

@@ -119,6 +119,7 @@ module rsdec_probes (
     int scan_due[$];
     int scans_checked = 0;
     int scans_late    = 0;
+    int slot_missed   = -1;
     int result_due[$];
     int pick_slots[$];
     bit result_free_at_due[$];
@@ -149,6 +150,7 @@ module rsdec_probes (
             end
             taken_cycles.delete();
             scan_due.delete();
+            slot_missed = -1;
             result_due.delete();
             pick_slots.delete();
             result_free_at_due.delete();
@@ -228,13 +230,19 @@ module rsdec_probes (
 
             // scan start on its schedule
             if (scan_due.size() != 0 && cycle >= scan_due[0] && (!front_valid || front_last) && pick_room) begin
-                scans_checked++;
-                if (!scan_start) begin
+                if (scan_start) begin
+                    scans_checked++;
+                    if (slot_missed >= 0) begin
+                        $display("probe: root search: scan started %0d cycles after its slot", cycle - slot_missed);
+                        slot_missed = -1;
+                    end
+                    void'(scan_due.pop_front());
+                end else if (slot_missed < 0) begin
+                    slot_missed = cycle;
                     scans_late++;
                     probe_fail($sformatf("root search: no scan start in the slot %0d cycles after the codeword's last leaf write",
                                          cycle - scan_due[0] + SCAN_AFTER_LEAF));
                 end
-                void'(scan_due.pop_front());
             end else if (scan_start) begin
                 probe_fail("root search: scan started before its slot");
             end

@@ -154,7 +154,8 @@ module rsdec_tb;
     localparam int SET_LENGTHS  = 2;
     localparam int SET_BUILT    = 3;
     localparam int SET_SKEWED   = 4;
-    localparam int SET_COUNT    = 5;
+    localparam int SET_LATE     = 5;
+    localparam int SET_COUNT    = 6;
     localparam int SET_REGION   = 1 << 16;
     localparam logic [31:0] EMPTY_WORD = 32'heeee_eeee;
     localparam logic [31:0] END_WORD   = 32'hffff_ffff;
@@ -1537,8 +1538,8 @@ module rsdec_tb;
     // Test: late scan
     // =========================================================================
 
-    // The workload stream with codewords of the skewed set among it. Root search reads all 16
-    // leaves of each of them before its scan can start.
+    // The workload stream with a codeword of the late set, for which root search reads 4
+    // leaves, and later with codewords of the skewed set, for which it reads all 16.
     task automatic test_late_scan();
         int  stream_records[$];
         int  stream_chans[$];
@@ -1549,7 +1550,11 @@ module rsdec_tb;
             if (int'(records[set_records[SET_SKEWED][i]].length) == 204) skewed.push_back(set_records[SET_SKEWED][i]);
         end
         foreach (set_records[SET_WORKLOAD][i]) begin
-            if (i % 20 == 10 && skewed.size() != 0) begin
+            if (i == 10) begin
+                stream_records.push_back(set_records[SET_LATE][0]);
+                stream_chans.push_back((i + 7) % CHANNELS);
+            end
+            if (i % 20 == 0 && i >= 40 && skewed.size() != 0) begin
                 stream_records.push_back(skewed.pop_front());
                 stream_chans.push_back((i + 7) % CHANNELS);
             end
@@ -3050,6 +3055,7 @@ module rsdec_tb;
         load_set(SET_ERRORS, "errors");
         load_set(SET_LENGTHS, "lengths");
         load_set(SET_SKEWED, "skewed");
+        load_set(SET_LATE, "late");
 
         if (test_name != "both_resets") begin
             wait_core_cycles(2);
