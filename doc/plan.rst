@@ -385,10 +385,12 @@ Buffers are taken in strict rotation 0, 1, 2, 3 by complete codewords, and a
 dropped codeword reuses its buffer. The address of a symbol is its arrival
 index, 0 for the first symbol and n-1 for the last. A buffer is held from its
 codeword's first write to its last read, which at full rate is more than four
-codeword times (about 880 cycles at n = 204, the latency of section 3.5 and
+codeword times (about 906 cycles at n = 204, the latency of section 3.5 and
 the codeword's own length). Stage 1 therefore writes codeword k+4 through
 port A into the buffer that stage 4 is still reading for codeword k through
-port B, always behind stage 4's read address.
+port B, always behind stage 4's read address. At n = 204 and full rate each
+symbol is read about 114 cycles before codeword k+4 writes its address
+(816 - 702 cycles).
 
 Stage 4 publishes, for each buffer, how many symbols of its current codeword
 it has read (256 when the buffer is released). A buffer that holds a complete
@@ -419,19 +421,16 @@ alone. A stream of one channel length n is therefore bounded to one codeword
 per max(n, 190) cycles. At n = 204 this is one codeword every 204 cycles, 137
 million symbols per second or about 1.1 Gb/s.
 
-The top-level bench, run test=workload, measured 204.000 cycles per codeword
-both at the input and at the output over 80 codewords of n = 204 sent back to
-back with ``out_ready`` high. The same run requires exactly 676 cycles from
-an accepted ``in_start`` to its ``out_start`` transfer, for the first and the
-last codeword of the stream, and both met it. The root search presents each
-result 67 cycles after its scan's last position whenever the output stage has
-taken the result before it, so at full rate the output does not drift against
-the input. At n = 204 each scan starts 30 cycles after its codeword's last
-leaf write, exactly the time that 3 leaf reads need, so the latency holds with
-no spare cycle and only while no codeword of the stream needs more than 3 leaf
-reads (section 5.1). Codewords shorter than 204 symbols are decoded
-correctly in the top-level bench, but their rate has not been measured. The
-Lastovo-RSD Interface, section 4, gives the rates that the bound implies.
+The root search starts every scan a fixed 56 cycles after its codeword's last
+leaf write and presents each result 67 cycles after the scan's last position,
+whenever the output stage has taken the result before it. Because the offset
+covers the longest load, the output keeps the input's period whatever the
+number of leaf reads (section 5.1). The latency from an accepted
+``in_start`` to its ``out_start`` transfer is then 702 cycles at n = 204 with
+``out_ready`` high, for every codeword of a stream. The top-level bench
+measures the rate and the latency of every codeword at n = 204 and at other
+lengths (section 10.4). The Lastovo-RSD Interface, section 4, gives the rates
+that the bound implies.
 
 The sky130 reference has the same cycle counts at 85 MHz, which gives
 0.68 Gb/s at n = 204.
@@ -535,23 +534,25 @@ which hold 18 reads at most.
 When a bank turns full, root search ranks its 16 leaves and then reads them in
 rank order until ``N_EVAL`` candidates have passed the degree test, 16 leaves
 at most. At ``N_EVAL`` = 2 it reads 3 leaves when the first two pass, since
-the third read is taken before the second result is known. The scan of a
-codeword starts in the first cycle in which its loads have ended and the scan
-before has taken its last position. Counted from the last leaf write, the
-earliest scan start is 30 cycles later with 3 reads, 32 with 4 and 55 with 16
-(root search unit bench at commit 4e2d8ed).
+the third read is taken before the second result is known. Counted from the
+last leaf write, the ranking ends 20 cycles later, each read takes 2 cycles,
+and a load of 16 reads whose last leaf passes ends after 55 cycles.
 
+Every scan therefore starts 56 cycles after its codeword's last leaf write, or
+on the cycle after the scan before has taken its last position if that is
+later. The loader counts the offset from the start of its ranking and hands
+the remaining count to the shadow set with the leaves, so the next bank can be
+loaded while a set waits for its start. A load that the engine or a full
+shadow set delays past the offset starts its scan as soon as the front allows.
 At n = 204 and full rate the port is free for 110 cycles between windows, so
-the leaf reads never wait for the engine, and every scan starts 30 cycles
-after its codeword's last leaf write (run test=workload of the top-level bench
-with the schedule monitor, at commit 4e2d8ed). Every codeword of runs
-test=workload and test=errors needs 3 reads, which take all 30 cycles, so the
-schedule has no spare cycle. A codeword that needs more reads starts its scan
-2 cycles late for each read beyond 3, and 25 cycles late with 16 reads. Its
-result comes that much later, and the codewords after it in an unbroken
-stream cannot start earlier, since each scan waits for the one before. The
-root search unit bench shows the late start as a listed miss. The top-level
-bench has no codeword that needs more than 3 reads.
+the leaf reads never wait for the engine, and every scan starts exactly on its
+offset. With 3 reads, which is what most codewords need, the load ends 26
+cycles before the scan starts. The fixed offset costs every codeword those 26
+cycles of latency, so that a codeword whose leaves fail the degree test (about
+1 in 4,000 soft channels of the workload kind has one) does not delay its own
+result and those of every later codeword in the stream. The RTL asserts that
+no scan starts before its offset and that a load on time starts its scan
+exactly on it.
 
 5.2 Symbol buffers
 ------------------
