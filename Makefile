@@ -11,7 +11,7 @@ SHELL       := /bin/bash
         equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
-        handoff-views handoff-sdc-check handoff-liberty-check check-lef
+        handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
@@ -458,7 +458,10 @@ model-test:
 bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
 
-ci: model-test bench ci-flow equivalence early early-sky130
+unit-benches:
+	tb/unit/run_all.sh
+
+ci: model-test bench unit-benches ci-flow equivalence early early-sky130
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
@@ -467,19 +470,27 @@ reference-db: $(SKY130)/synth/synth.v
 	OUT_DIR=$(SKY130)/reference NETLIST=$< $(LAYOUT) flow/reference_db.tcl > $(SKY130)/reference/reference.log 2>&1
 
 # The whole chain from a clean build folder to the GDS and the hand-off views,
-# then every sign-off check, one run at a time, and the project's own
-# measurements. A failing check does not stop the others; the target fails at
-# the end. The reference runs whole, with the checks that need a layout on the
-# pending list, and its constraint checks by --early on its netlist.
+# then the project's own measurements and long benches, every sign-off check
+# with the figures recorded, the hand-off views against that run, and the
+# release bars, one sign-off run at a time. A failing check does not stop the
+# others; the target fails at the end. The reference runs whole, with the
+# checks that need a layout on the pending list, and its constraint checks by
+# --early on its netlist.
 signoff:
 	rm -rf $(BUILD) $(SKY130)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) final layout-picture handoff synth-sky130 reference-db || exit 1; \
-	for target in measurements scan-shift four-state trace-compare; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
+	for target in measurements worst-paths check-lef scan-shift four-state trace-compare bench-long; do \
+	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
+	for target in handoff-sdc-check handoff-liberty-check; do \
+	    $(MAKE) $$target SIGNOFF_RUN=build/signoff_full || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
