@@ -13,6 +13,8 @@ SHELL       := /bin/bash
         utilization measurements handoff reference-db \
         handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches
 
+export PDK_ROOT ?= /opt/pdk
+
 BUILD  := build/rsdec
 SKY130 := build/sky130
 HASH   := python3 scripts/content_hash.py
@@ -409,7 +411,6 @@ early-sky130: $(SKY130)/synth/synth.v
 .PHONY: scan-shift four-state trace-compare
 
 NETSIM          := build/netsim
-PDK_ROOT        ?= /opt/pdk
 IHP_CELL_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ROUTED_NETLIST  := $(BUILD)/final/final.v
