@@ -239,8 +239,9 @@ The cases of the second review are given in the following table.
 ==========================
 
 The design as built differs from the reviewed plan in the points given in the
-following table. They change the architecture, and no review of them is
-recorded here yet.
+following table. The first three were reviewed after RTL freeze, against the
+requirements, this specification and the Lastovo-RSD Interface, and section 3
+gives the findings.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +261,11 @@ recorded here yet.
    * - Root search result
      - Each result is presented 67 cycles after its scan's last position,
        whatever the number of roots.
+   * - Root search scan start
+     - Each scan starts 56 cycles after its codeword's last leaf write, the
+       longest load, instead of as soon as its leaves are loaded. This came
+       from finding A2 and changed the RTL after its freeze (commit 06b5a9b).
+       The latency at n = 204 is 702 cycles instead of 676.
    * - Re-encoder point stream
      - All points are final 33 cycles after the descriptor is taken and are
        then offered at up to one per cycle, instead of one every two cycles.
@@ -269,3 +275,60 @@ recorded here yet.
    * - Outline
      - The core is 3,386.88 x 846.72 um instead of about 3,130 x 783 um, and
        the corridor is 588 um wide instead of about 357 um.
+
+3 Review of the changes
+=======================
+
+The review of the registered search grant, the re-encoder's point schedule and
+the fixed result delay found no serious fault in the node update bound, stage
+2 (165 to 166 cycles against 190), collisions on the node macros, the symbol
+buffers at n = 17, 204 and 255, output backpressure, a core reset in
+mid-codeword or a failed codeword. Its two findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - A1
+     - The specification said that the engine bench reads every node of each
+       full bank (249 x 31 reads) with last leaf writes 129 to 131 cycles
+       apart, but the 35 free cycles between windows hold 18 registered reads
+       at most. It also placed root search loads beside the engine's passes,
+       against its own rule for the port.
+     - low
+     - The RTL was right and the text was wrong. The 31-node reads ran only
+       in the bench passes that are not back to back, the back-to-back figure
+       came from a pass that read 4 leaves, and a race in the bench read all
+       31 nodes once. The engine bench now reads 16 leaves a codeword back to
+       back, and sections 3.2, 3.4, 5.1 and 10.3 were corrected.
+     - Engine unit bench, with the assertion ``search_read_outside_window``,
+       seen to fail on a forced read inside a window: 6,474 search reads,
+       none inside a window, last leaf writes 129 cycles apart
+     - passes
+   * - A2
+     - At n = 204 the scan started 30 cycles after the last leaf write, the
+       time that the ranking and 3 leaf reads take. A codeword whose leaves
+       fail the degree test needs more reads and started its scan 2 cycles
+       late for each, 25 with 16 reads. Every later codeword of the stream
+       kept the delay, so the latency rose above 676 and the rate above 204
+       cycles per codeword. About 1 in 4,000 soft channels of the workload
+       kind has such a codeword.
+     - high
+     - Every scan starts 56 cycles after its last leaf write, the longest
+       load, so the results keep the input's period whatever the number of
+       reads, at a latency of 702 cycles for every codeword (section 5.1).
+       The RTL asserts the offset.
+     - Top-level bench, run test=late_scan, whose stream holds a natural
+       codeword that needs a fourth read and three whose 16 leaves all fail,
+       with a latency of exactly 702 and an output interval of exactly 204
+       for every codeword. Root search unit bench, with a load whose last
+       leaf alone passes (56 cycles) and streams at leads of 56 and 30
+       cycles.
+     - passes
