@@ -25,6 +25,7 @@ module rsdec_probes (
     input logic [15:0]  leaf_q1_bank1,
 
     // root search
+    input logic         bank_release,
     input logic         scan_start,
     input logic         front_valid,
     input logic         front_last,
@@ -46,7 +47,7 @@ module rsdec_probes (
     // =========================================================================
 
     localparam int NODE_UPDATE_BOUND = 6;
-    localparam int SCAN_AFTER_LEAF   = 30;
+    localparam int SCAN_OFFSET       = 56;
     localparam int RESULT_AFTER_SCAN = 67;
     localparam int HISTORY           = 8;
     localparam int LAST_NODE         = 30;
@@ -114,12 +115,23 @@ module rsdec_probes (
     int leaf_interval_min = 100000;
     int leaf_interval_max = 0;
 
-    // Scan start: the latest of its slot after the last leaf write, the previous scan's last
-    // position and room for its pick, which a result held by the output stage takes
-    int scan_due[$];
-    int scans_checked = 0;
-    int scans_late    = 0;
-    int slot_missed   = -1;
+    // Scan start: the latest of its slot, the release of its own bank, the previous scan's
+    // last position and room for its pick, which a result held by the output stage takes.
+    // The slot is SCAN_OFFSET cycles after the last leaf write, or one cycle less after the
+    // release of the bank before when the ranking had to wait for that load. Entries are
+    // numbered by codeword from the last core reset.
+    int leaf_written[$];
+    int released[$];
+    int scan_began[$];
+    bit load_held[$];
+    int scans_checked   = 0;
+    int scans_late      = 0;
+    int scans_waited    = 0;
+    int rankings_waited = 0;
+    int loads_held      = 0;
+    int offset_min      = 100000;
+    int offset_max      = 0;
+    int slot_missed     = -1;
     int result_due[$];
     int pick_slots[$];
     bit result_free_at_due[$];
@@ -140,6 +152,11 @@ module rsdec_probes (
         logic [95:0] q00;
         logic [95:0] q01;
         bit chose_q1;
+        int loading;
+        int ranked;
+        int due;
+        int head;
+        bit ready;
 
         cycle++;
         slot = cycle % HISTORY;
@@ -149,7 +166,10 @@ module rsdec_probes (
                 captured_at[k] = 1'b0;
             end
             taken_cycles.delete();
-            scan_due.delete();
+            leaf_written.delete();
+            released.delete();
+            scan_began.delete();
+            load_held.delete();
             slot_missed = -1;
             result_due.delete();
             pick_slots.delete();
@@ -225,25 +245,60 @@ module rsdec_probes (
                     if (cycle - previous_last_write > leaf_interval_max) leaf_interval_max = cycle - previous_last_write;
                 end
                 previous_last_write = cycle;
-                scan_due.push_back(cycle + SCAN_AFTER_LEAF);
+                leaf_written.push_back(cycle);
+                load_held.push_back(1'b0);
+            end
+
+            // A load is held when the engine writes while it runs or the scan before has not
+            // started by its ranking, whose shadow set is then still full. A load that nothing
+            // held must end by its slot.
+            loading = released.size();
+            if (loading < leaf_written.size()) begin
+                ranked = leaf_written[loading] + 1;
+                if (loading > 0 && released[loading - 1] > ranked) ranked = released[loading - 1];
+                if (cycle > ranked && (memory_write || scan_began.size() < loading)) begin
+                    load_held[loading] = 1'b1;
+                end
+                if (bank_release) begin
+                    released.push_back(cycle);
+                    if (load_held[loading]) begin
+                        loads_held++;
+                    end else if (cycle > ranked + SCAN_OFFSET - 1) begin
+                        probe_fail($sformatf("root search: load ended %0d cycles after the last leaf write, after its slot",
+                                             cycle - leaf_written[loading]));
+                    end
+                end
+            end else if (bank_release) begin
+                probe_fail("root search: bank released with no last leaf write before it");
             end
 
             // scan start on its schedule
-            if (scan_due.size() != 0 && cycle >= scan_due[0] && (!front_valid || front_last) && pick_room) begin
-                if (scan_start) begin
-                    scans_checked++;
-                    if (slot_missed >= 0) begin
-                        $display("probe: root search: scan started %0d cycles after its slot", cycle - slot_missed);
-                        slot_missed = -1;
-                    end
-                    void'(scan_due.pop_front());
-                end else if (slot_missed < 0) begin
-                    slot_missed = cycle;
-                    scans_late++;
-                    probe_fail($sformatf("root search: no scan start in the slot %0d cycles after the codeword's last leaf write",
-                                         cycle - scan_due[0] + SCAN_AFTER_LEAF));
+            head = scan_began.size();
+            if (head < leaf_written.size()) begin
+                ranked = leaf_written[head] + 1;
+                if (head > 0 && released[head - 1] > ranked) ranked = released[head - 1];
+                due = ranked + SCAN_OFFSET - 1;
+                ready = cycle >= due && released.size() > head && (!front_valid || front_last) && pick_room;
+            end else begin
+                ready = 1'b0;
+            end
+            if (ready && scan_start) begin
+                scans_checked++;
+                if (cycle != due) scans_waited++;
+                if (ranked != leaf_written[head] + 1) rankings_waited++;
+                if (cycle - leaf_written[head] < offset_min) offset_min = cycle - leaf_written[head];
+                if (cycle - leaf_written[head] > offset_max) offset_max = cycle - leaf_written[head];
+                if (slot_missed >= 0) begin
+                    $display("probe: root search: scan started %0d cycles after its slot", cycle - slot_missed);
+                    slot_missed = -1;
                 end
-            end else if (scan_start) begin
+                scan_began.push_back(cycle);
+            end else if (ready && slot_missed < 0) begin
+                slot_missed = cycle;
+                scans_late++;
+                probe_fail($sformatf("root search: no scan start in the slot %0d cycles after the codeword's last leaf write",
+                                     cycle - leaf_written[head]));
+            end else if (scan_start && !ready) begin
                 probe_fail("root search: scan started before its slot");
             end
 
@@ -346,6 +401,8 @@ module rsdec_probes (
         $display("probe: last leaf writes %0d to %0d cycles apart", leaf_interval_min, leaf_interval_max);
         $display("probe: %0d scans started in their slot, %0d late; %0d results %0d cycles after the scan, %0d held by the output stage",
                  scans_checked - scans_late, scans_late, results_checked, RESULT_AFTER_SCAN, results_held);
+        $display("probe: scan start %0d to %0d cycles after the last leaf write, offset %0d; %0d scans waited for the scan before or a pick, %0d rankings for the load before, %0d loads held",
+                 offset_min, offset_max, SCAN_OFFSET, scans_waited, rankings_waited, loads_held);
         $display("probe: %0d node words with Q1 of x degree 8 or more, %0d of them leaves, each choosing Q0 and failing the degree test",
                  high_words, high_leaves);
         $display("probe: count updates at least %0d cycles apart; ring acknowledge low at most %0d ring cycles after the request fell, next request wait at least %0d after it, %0d waits",
@@ -369,6 +426,7 @@ bind rsdec rsdec_probes u_probes (
     .capture           (u_interp.node_rdata),
     .leaf_q1_bank0     (u_interp.leaf_q1[0]),
     .leaf_q1_bank1     (u_interp.leaf_q1[1]),
+    .bank_release      (u_search.bank_release != 2'b00),
     .scan_start        (u_search.start),
     .front_valid       (u_search.front_valid),
     .front_last        (u_search.front_last),
