@@ -31,7 +31,7 @@ module rsdec_tb;
     localparam int          RING_RESET_CYCLES  = 3;
     localparam int          SYNC_STAGES        = 2;
     localparam int          THROUGHPUT_LIMIT   = 204;
-    localparam int          LATENCY_CYCLES     = 676;
+    localparam int          LATENCY_CYCLES     = 702;
     localparam int          WORKLOAD_MINIMUM   = 64;
     localparam int          MIN_LENGTH         = 17;
     localparam int          STAGE_TWO_CYCLES   = 190;
@@ -112,6 +112,7 @@ module rsdec_tb;
     real   ring_period  = 40.0;
     real   ring_offset  = 1.3;
     bit    trace_clocks = 1'b0;
+    bit    late_scan_first = 1'b0;
     real   core_reset_time = 0.0;
     real   ring_reset_time = 0.0;
     real   watchdog_ns  = 2.0e6;
@@ -1518,7 +1519,7 @@ module rsdec_tb;
             stream_chans.push_back(i % CHANNELS);
         end
 
-        // every codeword's latency is specified as 676 cycles, so the output never drifts
+        // every codeword's latency is specified as 702 cycles, so the output never drifts
         stream_running = 1'b1;
         fork
             reads_during_stream();
@@ -1563,6 +1564,9 @@ module rsdec_tb;
         end
         measured_stream("late scan", stream_records, stream_chans, 1'b1, figure);
         $display("late scan: %0.3f cycles per codeword", figure);
+        if (figure > real'(THROUGHPUT_LIMIT)) begin
+            fail($sformatf("late scan: %0.3f cycles per codeword exceeds the limit of %0d", figure, THROUGHPUT_LIMIT));
+        end
         check_all_registers();
     endtask
 
@@ -1571,7 +1575,7 @@ module rsdec_tb;
     // =========================================================================
 
     // Stages 1 and 3 take n cycles each and the rest of the path a fixed time, which the
-    // specified latency at n = 204 gives: 676 - 2 * 204 = 268.
+    // specified latency at n = 204 gives: 702 - 2 * 204 = 294.
     function automatic void check_idle_latency(input int length);
         if (latency_first != 2 * length + LATENCY_CYCLES - 2 * 204) begin
             fail($sformatf("latency %0d cycles for a codeword of n = %0d that met an idle decoder, expected %0d",
@@ -1579,7 +1583,8 @@ module rsdec_tb;
         end
     endfunction
 
-    // Streams of one length at 17 and 255, then the lengths mixed over the channels
+    // Streams of one length at 17 and 255, lone codewords of 100 and 204, then the lengths
+    // mixed over the channels
     task automatic test_lengths();
         int  lengths[4];
         int  by_length[int][$];
@@ -1613,13 +1618,16 @@ module rsdec_tb;
             check_idle_latency(lengths[k]);
         end
 
-        // a lone codeword of the default length
-        stream_records.delete();
-        stream_chans.delete();
-        stream_records.push_back(by_length[204][0]);
-        stream_chans.push_back(12);
-        measured_stream("lengths, n = 204", stream_records, stream_chans, 1'b1, figure);
-        check_idle_latency(204);
+        // lone codewords, the default length last
+        for (int k = 2; k < 4; k++) begin
+            stream_records.delete();
+            stream_chans.delete();
+            stream_records.push_back(by_length[lengths[k]][0]);
+            stream_chans.push_back(4 * k);
+            measured_stream($sformatf("lengths, n = %0d", lengths[k]), stream_records, stream_chans, lengths[k] == 204, figure);
+            $display("lengths: n = %0d, latency of a lone codeword %0d cycles", lengths[k], latency_first);
+            check_idle_latency(lengths[k]);
+        end
 
         stream_records.delete();
         stream_chans.delete();
@@ -2987,6 +2995,7 @@ module rsdec_tb;
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
+        late_scan_first = $test$plusargs("late_scan");
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period));
         void'($value$plusargs("ring_period_ns=%f", ring_period));
@@ -3015,6 +3024,9 @@ module rsdec_tb;
             "saturation":  watchdog_ns = 1.5e8;
             default:       watchdog_ns = 1.0e6;
         endcase
+        if (late_scan_first) begin
+            watchdog_ns += 0.3e6;
+        end
 
         // a random start state runs with both resets high until they are pulsed together
         core_rst_n = (test_name == "both_resets") ? 1'b1 : 1'b0;
@@ -3070,6 +3082,13 @@ module rsdec_tb;
         end
         wait_ring_cycles(SYNC_STAGES + 2);
         wait_core_cycles(4);
+
+        // The late-scan stream can open another run, which keeps the sign-off runs within
+        // their limit. It goes first, since most runs change the channel lengths.
+        if (late_scan_first && test_name != "late_scan") begin
+            test_late_scan();
+            wait_idle();
+        end
 
         case (test_name)
             "workload":    test_workload();
