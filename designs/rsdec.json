@@ -73,7 +73,7 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=mixed +seed=3",
-      "+test=lengths"
+      "+test=lengths +late_scan"
     ]
   },
   "spec": "doc/plan.rst",
