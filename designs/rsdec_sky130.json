@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=lengths +late_scan"
     ]
   },
   "spec": "doc/plan.rst",
