@@ -311,8 +311,9 @@ Lastovo-RSD Decoder Specification, section 2.
 A stream of codewords of n = 204 is accepted at one symbol in every cycle
 with ``out_ready`` high, one codeword every 204 cycles. For a stream of
 another length n the decoder's stage times bound the rate to one codeword per
-max(n, 190) cycles (Lastovo-RSD Decoder Specification, section 3.5). Only
-n = 204 has been measured. The rates at 137 MHz that the bound gives are
+max(n, 190) cycles (Lastovo-RSD Decoder Specification, section 3.5). The
+top-level bench, run test=lengths, measured 129.000 cycles per codeword at
+the output in a stream of n = 17 and 255.000 in a stream of n = 255. The rates at 137 MHz that the bound gives are
 listed in the following table. The channel rate counts all 8n bits of a
 codeword and the message rate its 8(n - 16) message bits.
 
@@ -337,11 +338,21 @@ Decoder Specification, section 10.5). It measured 204.000 cycles per codeword
 at both.
 
 The latency is counted from the cycle in which a codeword's ``in_start`` is
-accepted to the cycle in which its ``out_start`` is transferred, at n = 204
-with ``out_ready`` high. It is 676 core_clk cycles. The top-level bench, run
-test=workload, requires exactly this figure for the first and the last
-codeword of a stream of 80, and both met it in the sign-off run at commit
-f6ee972. The latency at other lengths has not been measured.
+accepted to the cycle in which its ``out_start`` is transferred, with
+``out_ready`` high. In a stream of n = 204 at full rate it is 702 core_clk
+cycles for every codeword, whatever the errors, because each codeword's root
+search scan starts a fixed time after its interpolation ends (Lastovo-RSD
+Decoder Specification, section 5.1). A codeword that meets an idle decoder has
+a latency of 2n + 294 cycles, which is 328 cycles at n = 17 and 804 at
+n = 255.
+
+A stream of mixed lengths is not bounded by the rule above. A short codeword
+that waits at the output behind long ones keeps its symbol buffer, so the
+input can wait for a buffer. In the top-level bench, run test=lengths, a
+stream of 16 codewords of 17, 100, 204 and 255 symbols on several channels
+took 3,419 cycles at the output (227.933 cycles per codeword), 16 cycles
+more than the sum over its codewords of the larger max(n, 190) of each
+codeword and the one before.
 
 5 Register ring
 ===============
@@ -427,9 +438,11 @@ discarded without a response.
 
 The first byte of the response follows the last byte of the request by at most
 64 ring_clk cycles when no frame is being forwarded. This is a bound, which
-both the ring unit bench and the top-level bench check on every access. The
-top-level bench, run test=core_reset, measured 13 ring_clk cycles for a read
-while the core was out of reset.
+both the ring unit bench and the top-level bench check on every access,
+counted from the request's last byte to the response's first byte. With the
+core busy on all 16 channels (run test=workload, 194 responses) the worst was
+7 ring_clk cycles, and over all runs of the top-level bench it was 8 (run
+test=core_reset).
 
 6 Registers
 ===========
