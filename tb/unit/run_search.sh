@@ -52,7 +52,10 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 # cycles apart even when every codeword needs 16 reads. The workload's old
 # lead of 30 spaces them 230 cycles apart, whatever the reads. With
 # last_passes the longest load, 16 reads and a passing last leaf, must take
-# all 56 cycles.
+# all 56 cycles. With late_load, one codeword at a time and hold-offs that
+# keep each load past its slot, every scan and result must come at the exact
+# cycle the bench derives from its own grants, first with every leaf failing
+# the degree test and then on the records as they are.
 # -----------------------------------------------------------------------------
 
 full_204="+busy=0 +long_busy=0 +ready=100 +gap=0 +passes=2 +length=204 +full_rate"
@@ -68,6 +71,8 @@ runs=(
     "+verilator+seed+9 $full_204 +lead=56 +unloadable=2 +last_passes"
     "+verilator+seed+10 +busy=0 +long_busy=0 +ready=100 +gap=300 +unloadable=3 +last_passes"
     "+verilator+seed+11 $full_204 +lead=30 +unloadable=10"
+    "+verilator+seed+12 +late_load +busy=30 +long_busy=0 +ready=70 +gap=20 +unloadable=1"
+    "+verilator+seed+13 +late_load +busy=30 +long_busy=5 +ready=70 +gap=20"
 )
 
 run_bench() {

@@ -48,6 +48,7 @@ module search_tb #(
     int          unloadable;
     bit          last_passes;
     bit          full_rate;
+    bit          late_load;
 
     initial begin
         if (!$value$plusargs("cases=%s", case_file)) case_file = "tests/cases/search.hex";
@@ -63,6 +64,7 @@ module search_tb #(
         if (!$value$plusargs("unloadable=%d", unloadable)) unloadable = 0;
         last_passes = $test$plusargs("last_passes");
         full_rate = $test$plusargs("full_rate");
+        late_load = $test$plusargs("late_load");
     end
 
     // -------------------------------------------------------------------------
@@ -371,6 +373,8 @@ module search_tb #(
     int     starts;
     longint fill_cycle;
     longint leaf_written [$];
+    longint bank_written [2];
+    int     bank_written_length [2];
     int     filled_length [$];
 
     always_ff @(posedge clk) begin
@@ -406,9 +410,17 @@ module search_tb #(
                         @(negedge clk);
                     end
                 end
+                // one codeword at a time, so the front and result stage are free
+                if (late_load) begin
+                    while (checked < issued) begin
+                        @(negedge clk);
+                    end
+                end
                 fill_bank(bank, r, is_unloadable(issued));
                 bank_full[bank] = 1'b1;
                 leaf_written.push_back(cycle - 1);
+                bank_written[bank] = cycle - 1;
+                bank_written_length[bank] = int'(bank_length[bank]);
                 filled_length.push_back(int'(bank_length[bank]));
                 issued++;
             end
@@ -689,15 +701,111 @@ module search_tb #(
     end
 
     // -------------------------------------------------------------------------
+    // Late loads: with one codeword at a time, a load held past its slot
+    // starts its scan in the first cycle after the load ends
+    // -------------------------------------------------------------------------
+
+    // The data of a read stand in the capture registers in the cycle after
+    // its grant and are tested there. The load ends in the next cycle, or one
+    // cycle later when the leaf passes, since a passing leaf is marked loaded
+    // then.
+    localparam int TESTED_FAIL = 2;
+    localparam int TESTED_PASS = 3;
+
+    function automatic int degree(input logic [12*8-1:0] polynomial);
+        int found;
+        found = -1;
+        for (int k = 0; k < 12; k++) begin
+            if (polynomial[8*k +: 8] != 8'h00) begin
+                found = k;
+            end
+        end
+        return found;
+    endfunction
+
+    function automatic bit degree_test(input logic [383:0] leaf, input bit use_q1);
+        logic [12*8-1:0] q0c;
+        logic [12*8-1:0] q1c;
+        for (int k = 0; k < 12; k++) begin
+            q0c[8*k +: 8] = leaf[32*k + (use_q1 ? 16 : 0) +: 8];
+            q1c[8*k +: 8] = leaf[32*k + (use_q1 ? 24 : 8) +: 8];
+        end
+        return degree(q1c) >= 0 && degree(q1c) <= 8 && degree(q0c) < degree(q1c);
+    endfunction
+
+    longint last_grant [2];
+    bit     last_grant_passes [2];
+    longint late_results [$];
+    int     late_checked;
+    int     late_failing;
+    int     late_errors;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            late_results.delete();
+            late_checked = 0;
+            late_failing = 0;
+            late_errors  = 0;
+        end else begin
+            if (search_rd_grant) begin
+                last_grant[taken_addr[5]]        = cycle;
+                last_grant_passes[taken_addr[5]] = degree_test(node_memory[taken_addr],
+                                                               bank_leaf_q1[taken_addr[5]][taken_addr[4:0] - 5'(FIRST_LEAF)]);
+            end
+
+            if (late_load && u_dut.start) begin
+                int     bank;
+                longint slot;
+                longint load_end;
+                longint expected;
+                bank     = (starts % 2);
+                slot     = bank_written[bank] + SCAN_OFFSET;
+                load_end = last_grant[bank] + (last_grant_passes[bank] ? TESTED_PASS : TESTED_FAIL);
+                expected = (load_end + 1 > slot) ? load_end + 1 : slot;
+                if (load_end + 1 > slot) begin
+                    late_checked++;
+                    late_failing += int'(!last_grant_passes[bank]);
+                end
+                if (cycle != expected) begin
+                    $display("ERROR scan %0d started in cycle %0d, expected in cycle %0d (slot %0d, last leaf granted in cycle %0d and %0s)",
+                             starts, cycle, expected, slot, last_grant[bank],
+                             last_grant_passes[bank] ? "passed" : "failed");
+                    late_errors++;
+                end
+                late_results.push_back(expected + bank_written_length[bank] + RESULT_LATENCY);
+            end
+
+            if (late_load && res_valid && !result_held) begin
+                if (late_results.size() == 0) begin
+                    $display("ERROR result in cycle %0d with no scan started", cycle);
+                    late_errors++;
+                end else begin
+                    longint expected;
+                    expected = late_results.pop_front();
+                    if (cycle != expected) begin
+                        $display("ERROR result %0d presented in cycle %0d, expected in cycle %0d",
+                                 presented, cycle, expected);
+                        late_errors++;
+                    end
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
 
     initial begin
-        int limit;
+        int    limit;
+        string last_note;
+        string late_note;
+        last_note = last_passes ? ", last ranked leaf passes" : "";
+        late_note = late_load ? ", one codeword at a time" : "";
         read_records();
-        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%% for %0d cycles, ready %0d%%, gap %0d, length %0d, lead %0d, unloadable %0d%s",
+        $display("search_tb: %0d records from %s, N_EVAL %0d, busy %0d%% for %0d cycles, ready %0d%%, gap %0d, length %0d, lead %0d, unloadable %0d%s%s",
                  record_count, case_file, EVALUATORS, busy_percent, hold, ready_percent, gap_limit, length_filter,
-                 lead, unloadable, last_passes ? ", last ranked leaf passes" : "");
+                 lead, unloadable, last_note, late_note);
         rst_n = 1'b0;
         repeat (3) @(posedge clk);
         @(negedge clk);
@@ -724,6 +832,11 @@ module search_tb #(
         errors += handover_gaps;
         errors += timing_errors;
         errors += schedule_errors;
+        errors += late_errors;
+        if (late_load && (late_checked == 0 || (unloadable != 0 && late_failing == 0))) begin
+            $display("ERROR %0d loads ended past their slot, %0d with a failing last leaf", late_checked, late_failing);
+            errors++;
+        end
         // A lead keeps the shadow set free for each load, so with no
         // hold-offs every load ends within the offset.
         if (lead > 0 && busy_percent == 0 && long_busy_percent == 0 && load_need_most > SCAN_OFFSET) begin
@@ -752,6 +865,10 @@ module search_tb #(
                  load_need_least, load_need_most, need_at_most_reads, load_reads_most);
         $display("search_tb: last leaf write to scan start %0d to %0d cycles, %0d scans off schedule",
                  scan_lead_least, scan_lead_most, schedule_errors);
+        if (late_load) begin
+            $display("search_tb: %0d loads past their slot, %0d with a failing last leaf, %0d scans or results off the late-load rule",
+                     late_checked, late_failing, late_errors);
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
