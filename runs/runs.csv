@@ -18,3 +18,4 @@ route_ihp_4,detailed route,2,57515,1027194,0.927,0.000,0.091,0,0,route_ihp_4.rst
 signoff_ihp_2,sign-off,2,57515,1027194,0.601,0.000,0.092,0,0,signoff_ihp_2.rst
 signoff_ihp_3,sign-off,2,57564,1028034,0.877,0.000,0.074,0,0,signoff_ihp_3.rst
 eco_ihp_2,eco,2,60928,,0.876,0.000,0.150,,0,eco_ihp_2.rst
+signoff_ihp_4,sign-off,2,57292,1024501,0.563,0.000,0.084,0,0,signoff_ihp_4.rst
