@@ -888,34 +888,34 @@ with clusters of at most 8 sinks, the kit's fanout limit, a skew bound of
 0.15 ns and a slew bound of 0.22 ns. The memory net then gets a small tree of
 its own. The registers' deeper tree clocks them later than the memories.
 
-The clock figures of the latest routed block are given in the following
-table. The arrivals, advances and macro slacks are those of the clock report
-of route_ihp_4 on extracted wires. The insertion and skew are sign-off's, in
-signoff_ihp_2, which extracts the slow corner with maximum RC.
+The clock figures of the routed block are given in the following table. The
+arrivals, advances and macro slacks are those of the clock report in make
+signoff of run signoff_ihp_4, on the parasitics that sign-off extracts. The
+insertion and skew are sign-off's, in the same run.
 
 ======================================== ================ ================
 Item                                     Slow             Fast
 ======================================== ================ ================
-core_clk arrival at 8,662 registers      2.135-2.332 ns   0.920-1.007 ns
-ring_clk arrival at 99 registers         0.936-0.950 ns   0.440-0.447 ns
-core_clk insertion, sign-off mean        2.46 ns          1.00 ns
-ring_clk insertion, sign-off mean        1.05 ns          0.49 ns
+core_clk arrival at 8,674 registers      2.116-2.318 ns   0.896-0.982 ns
+ring_clk arrival at 99 registers         0.773-0.810 ns   0.345-0.367 ns
+core_clk insertion, sign-off mean        2.22 ns          0.95 ns
+ring_clk insertion, sign-off mean        0.78 ns          0.35 ns
 Clock skew, sign-off                     0.20 ns          not reported
-Port register skew, core_clk             86 ps            34 ps
-Port register skew, ring_clk             4 ps             11 ps
-Arrival at the memory clock pins         0.80-0.85 ns     0.37-0.46 ns
-Advance of the node macros               1.343-1.382 ns   0.534-0.566 ns
-Advance of the symbol macros             1.307-1.318 ns   0.478-0.488 ns
-Hold slack at the node macro inputs      0.663-1.205 ns   0.290-0.449 ns
-Hold slack at the symbol macro inputs    1.125-1.215 ns   0.386-0.412 ns
-Setup slack of the node macro reads      2.399-2.438 ns   5.403-5.443 ns
-Setup slack of the symbol macro reads    2.522-2.576 ns   5.387-5.409 ns
+Port register skew, core_clk             94 ps            40 ps
+Port register skew, ring_clk             33 ps            16 ps
+Arrival at the memory clock pins         0.92-0.95 ns     0.44-0.47 ns
+Advance of the node macros               1.241-1.267 ns   0.484-0.495 ns
+Advance of the symbol macros             1.176-1.202 ns   0.440-0.449 ns
+Hold slack at the node macro inputs      0.549-1.116 ns   0.179-0.375 ns
+Hold slack at the symbol macro inputs    1.021-1.374 ns   0.332-0.444 ns
+Setup slack of the node macro reads      2.137-2.304 ns   5.290-5.337 ns
+Setup slack of the symbol macro reads    2.377-2.419 ns   5.354-5.370 ns
 ======================================== ================ ================
 
 Every macro's advance exceeds its target at both corners, and sign-off's
-worst hold slack in signoff_ihp_2 is 0.092 ns at the fast corner. Sign-off
+worst hold slack in signoff_ihp_4 is 0.084 ns at the fast corner. Sign-off
 holds the clock pins to a slew of 150 ps at the typical corner, and measured
-137 ps in signoff_ihp_2. The constraints set no clock-path slew limit of their
+139 ps in signoff_ihp_4. The constraints set no clock-path slew limit of their
 own. The clock report was seen to fail on the placed database, which has no
 tree (cts_ihp_1).
 
@@ -939,8 +939,8 @@ The input pins stand over the input stage, and the output pins lie about
 0.4 mm from the output stage's mean position. The ring input runs about
 1.6 mm from the west edge to the ring node, well inside its 20.8 ns. Scan ports
 are given 40% of their clock's period outside the block. Every port path met
-its budget in sign-off's timing of route_ihp_4 (signoff_ihp_2), with a port
-register skew of 86 ps on core_clk.
+its budget in sign-off's timing of signoff_ihp_4, with a port register skew
+of 94 ps on core_clk.
 
 9 Size
 ======
@@ -996,12 +996,12 @@ which hold its copy of the descriptor, Lambda, Omega, the 16 transformed
 values and the point being offered. The input stage holds the 16-entry sorted
 list with its insertion logic and the 16 syndromes.
 
-The routed block of route_ihp_4, at ``N_EVAL`` = 2, holds 57,515 cells with
-its scan flops, clock trees, port buffers and repair buffers, in
-1,027,194 um2 of cells. Sign-off's cell limit of 62,000 holds. The sky130
-reference had 44,163 cells at ``N_EVAL`` = 4 (synth_sky130_1), and sign-off's
-size check counted 41,221 at ``N_EVAL`` = 2 in the sky130 level of
-signoff_ihp_2.
+At ``N_EVAL`` = 2 synthesis gives 48,947 cells with the fixed scan offset,
+and the routed block holds 57,292 cells with its scan flops, clock trees,
+port buffers and repair buffers, in 1,024,501 um2 of cells (signoff_ihp_4).
+Sign-off's cell limit of 62,000 holds. The sky130 reference had 44,163 cells
+at ``N_EVAL`` = 4 (synth_sky130_1), and sign-off's size check counted 41,154
+at ``N_EVAL`` = 2 in the sky130 level of signoff_ihp_4.
 
 10 Verification
 ===============
@@ -1050,10 +1050,10 @@ itself. A disabled channel's expected output is the hard symbol with
 -----------------
 
 Four units have a bench of their own, and a monitor measures the leaf load
-schedule in top-level bench runs. Their checks and figures at ``N_EVAL`` = 2
-are given in the following table. Every figure was measured at commit
-4e2d8ed, whose RTL is the frozen RTL of commit 83b847f. Every bench passes,
-and the root search bench has one listed miss.
+schedule in a top-level bench run. ``tb/unit/run_all.sh`` runs them all, and
+``make ci`` calls it. Their checks and figures at ``N_EVAL`` = 2 are given in
+the following table, as make signoff of run signoff_ihp_4 printed them at
+commit 26ca687. Every bench passes.
 
 ===================== ================================================= ======================================
 Bench                 Checks                                            Figures
@@ -1068,15 +1068,18 @@ Engine                re-encoder and engine against the interpolation   node upd
                       read, and an assertion that no search read is     pass 3, 6,474 in all, none inside a
                       taken inside the engine's window                  window
 Root search           every result field against 83 records, with the   result 67 cycles after the last
-                      engine's registered grant, random hold-offs of    position at full rate, 93 intervals of
-                      at least 3 cycles and output backpressure, then   n = 204 checked in each full-rate run,
-                      at full rate, then at n = 204 with the banks      earliest scan start 30 cycles after
-                      turning full 30 and 55 cycles before the scan     the last leaf write with 3 reads and
-                      slot                                              55 with 16
-Schedule monitor      leaf reads and scan start of every codeword in    30 cycles from last leaf write to scan
-                      a top-level bench run, bound into the top level   start and 3 reads for each of 80
-                                                                        codewords, free port 110 cycles
-                                                                        between windows (run test=workload)
+                      engine's registered grant, random hold-offs of    position, results exactly 204 cycles
+                      at least 3 cycles and output backpressure, then   apart at a lead of 56 and 230 at a
+                      at full rate with the banks turning full 56 and   lead of 30, a load of 16 reads whose
+                      30 cycles before the scan slot, loads of 16       last leaf passes ends 55 cycles after
+                      reads, a load whose last leaf alone passes, and   the last leaf write, every scan 56
+                      loads held past their slot by hold-offs           cycles after it or just after a late
+                                                                        load
+Schedule monitor      leaf reads and scan start of every codeword in    56 cycles from last leaf write to
+                      a top-level bench run, bound into the top level   scan start for each of 80 codewords,
+                                                                        26 of them spare at 3 reads, free port
+                                                                        110 cycles between windows (run
+                                                                        test=workload)
 Ring and registers    every frame, status, register, counter race,      1,188 checks
                       saturation and reset case of the Lastovo-RSD
                       Interface, sections 5 to 7
@@ -1084,25 +1087,29 @@ Ring and registers    every frame, status, register, counter race,      1,188 ch
 
 The engine bench runs three passes. Pass 1 sends the points from the vectors
 with random gaps and holds each bank up to 60 cycles before a search stand-in
-reads all 31 nodes, so the engine's root write waits for its bank (2,736
-cycles in all). Pass 2 sends one descriptor at a time through the re-encoder.
-Pass 3 sends the descriptors back to back and reads the 16 leaves of each
-bank at once. Its last leaf writes are 129 cycles apart with 35 free cycles
-between windows, which hold the 16 reads without delaying the engine. The
-assertion was seen to fail when a temporary bench setting forced one search
-read inside a window. Without the assertion the same read overwrote the
-captured parent of a tree pass, and the child's write data then differed from
-the vectors.
+reads all 31 nodes, so the engine's root write waits for its bank. Pass 2
+sends one descriptor at a time through the re-encoder. Pass 3 sends the
+descriptors back to back and reads the 16 leaves of each bank at once. Its
+last leaf writes are 129 cycles apart with 35 free cycles between windows,
+which hold the 16 reads without delaying the engine. The assertion was seen to
+fail when a temporary bench setting forced one search read inside a window.
+Without the assertion the same read overwrote the captured parent of a tree
+pass, and the child's write data then differed from the vectors.
 
-The root search bench gives codewords whose leaves all fail the degree test
-(``+unloadable``) 16 reads and expects a failed result. Its listed miss runs
-them with the workload's lead of 30 cycles, and their results come 25 cycles
-late (229 cycles after the result before), as section 5.1 states. With
-hold-offs of 1 or 2 cycles (``+hold``), a read can be taken in the cycle in
-which root search withdraws its request. Its data then arrive after the load
-has ended, and the RTL's assertion ``arrival_in_read`` fails. The engine holds
-the port only for whole windows, so the bench's hold-offs last at least 3
-cycles.
+The root search bench expects every scan to start 56 cycles after its last
+leaf write, or in the cycle after a late load ends when the slot has passed.
+Its late-load case holds reads off until each load ends past its slot, runs
+the degree test on every leaf it grants, and derives the load's end from the
+last grant (2 cycles when that leaf fails, 3 when it passes). It failed on a
+copy of the RTL in which the load ended without waiting for the last leaf's
+data, with every scan and result one cycle early, and the run with a load
+whose last leaf alone passes failed there too (54 cycles instead of 56). The
+schedule checks failed on the RTL of commit 83b847f and on a copy with an
+offset of 55. With hold-offs of 1 or 2 cycles (``+hold``), a read can be taken
+in the cycle in which root search withdraws its request. Its data then arrive
+after the load has ended, and the RTL's assertion ``arrival_in_read`` fails.
+The engine holds the port only for whole windows, so the bench's hold-offs
+last at least 3 cycles.
 
 The input stage and the output stage have no bench of their own. The
 top-level bench covers the list's tie rule (equal reliabilities in the errors
@@ -1114,10 +1121,13 @@ set) and the framing rules.
 The self-checking top-level testbench is written from this specification and
 the Lastovo-RSD Interface by someone other than the RTL's author. It compares
 every output transfer with the vector files, checks the registers through the
-ring and checks every ring frame and response. Its runs are given in the
-following table with the figures that each printed in the sign-off run of the
-bench, coverage and mutation checks at commit f6ee972. Every run passed
-there, in about 8 seconds of simulation after the build.
+ring, and checks every ring frame and response against the bound of 64
+ring_clk cycles, counted from the request's last byte to the response's first
+byte. Its runs are given in the following table with the figures that each
+printed in make signoff of run signoff_ihp_4 at commit 26ca687. The first 12
+runs are sign-off's bench, and every run passed. Run test=saturation takes
+about 190 seconds and runs only in ``make bench-long``, which make signoff
+calls.
 
 .. list-table::
    :header-rows: 1
@@ -1125,11 +1135,14 @@ there, in about 8 seconds of simulation after the build.
 
    * - Run
      - Checks
-     - Figures at f6ee972
+     - Figures
    * - workload
-     - throughput figure (section 10.5), a latency of exactly 676 cycles for
-       the first and the last codeword, and the power activity
-     - 80 codewords, 204.000 cycles per codeword in and out, latency 676
+     - throughput figure (section 10.5), a latency of exactly 702 cycles and
+       an output interval of exactly 204 cycles for every codeword, register
+       reads during the stream with each response timed, and the power
+       activity
+     - 80 codewords, 204.000 cycles per codeword in and out, latency 702 for
+       every codeword, 194 responses, the worst 7 ring_clk cycles
    * - errors
      - the errors set on all channels, then 72 words that the bench builds
        from the sets' codewords, with 8 errors, or with 9 and the right
@@ -1159,8 +1172,8 @@ there, in about 8 seconds of simulation after the build.
        and 132 the new, and 6 began after the response.
    * - registers
      - register map, statuses, malformed frames, forwarding, a response held
-       behind a forwarded frame, and counter clears at swept offsets from
-       count updates
+       behind a forwarded frame, counter clears at swept offsets from count
+       updates, and every length from 0 to 16 refused with status 0x02
      - 367 responses checked, 38 frames forwarded, 5 discarded behind a
        response
    * - core_reset
@@ -1169,15 +1182,15 @@ there, in about 8 seconds of simulation after the build.
        both resets pulsed in ``test_mode``, where ``in_ready`` must rise at
        the first core edge after the release and a ring read right after the
        ring reset must be answered
-     - 149 accesses, of which 42 answered 0x03, 46 written after the reset
-       and 61 written and then reset
+     - 149 accesses, of which 43 answered 0x03, 45 written after the reset
+       and 61 written and then reset. The worst response of all runs, 8
+       ring_clk cycles.
    * - ring_reset
      - ring resets in mid-frame, while forwarding, while responding and at
        every offset of a register write, and a ring reset released in each
        byte of 4 frames that carry 0x5A as data, each of which must be
        ignored whole
-     - 107 writes, of which 63 took effect. 28 releases in the 0x5A frames,
-       no frame acted on.
+     - 107 writes, of which 63 took effect
    * - both_resets
      - both resets together from the start state and in mid-traffic with a
        write in flight
@@ -1185,35 +1198,76 @@ there, in about 8 seconds of simulation after the build.
    * - mixed, seed 3
      - codewords with framing faults, register reads and writes, and frames
        for other nodes, all at once
-     - 44 decoded, 12 dropped, 40 frames forwarded
+     - 44 decoded, 16 dropped, 36 frames forwarded
+   * - lengths, late_scan
+     - first the workload stream with the late set's codeword, which needs a
+       fourth leaf read, and two codewords of the skewed set, whose 16 leaves
+       all fail the degree test, each at a latency of exactly 702 and an
+       interval of exactly 204. Then streams of n = 17 and 255 against
+       max(n, 190) cycles per codeword, lone codewords of n = 100 and 204,
+       each of which must take 2n + 294 cycles on an idle decoder, and a
+       stream of mixed lengths whose output time is printed.
+     - 83 codewords at 204.000 cycles per codeword and latency 702. Idle
+       latency 328, 494, 702 and 804 cycles at n = 17, 100, 204 and 255.
+       129.000 and 255.000 cycles per codeword out at n = 17 and 255. Mixed
+       stream 227.933, not bounded (Lastovo-RSD Interface, section 4).
+   * - saturation (bench-long)
+     - both counters of channel 5 driven through the ports to 65,535, read
+       below, at and past the limit, then cleared by a write each and counted
+       again
+     - 73,764 corrections and 65,575 failed codewords sent. Reads 58,248 and
+       65,529, then 65,530 and 65,535, then 65,535 and 65,535 twice, then 1
+       and 9 after the clears.
 
-The concurrent assertions of the RTL, among them the node update bound, the
-pass spacing, the symbol buffer overwrite and the root search result latency,
-are active in every run from the first core reset on. The bench checks every
-ring response against the bound of 64 ring_clk cycles.
+The RTL's concurrent assertions, among them the pass spacing, the symbol
+buffer overwrite, the root search result latency and the scan offset, are
+active in every run from the first core reset on. Sign-off's bench may not
+reach inside the design, so ``make bench-long`` binds further checks into
+every run (``tb/rsdec_probes.sv``). Each child write must be updated from its
+parent word, captured in the cycle after its read and written at most 6
+cycles after it, SRAM read included. Each scan must start on its offset and
+each result 67 cycles after its scan. Count updates must not meet, and the
+ring node must never wait on a high acknowledge. In make signoff of run
+signoff_ihp_4 every child write of every run counted exactly 6 (2,400 in run
+test=workload), every scan of run test=workload started 56 cycles after its
+last leaf write, and stage 2 took 166 cycles per codeword in run
+test=workload and up to 224 in run test=lengths, where the re-encoder takes
+the next descriptor while the engine is still busy. These checks do not run
+in CI.
 
-Sign-off measures the coverage of the RTL over these runs and injects mutants
-into it. The figures of the same run at commit f6ee972 are given in the
-following table beside sign-off's bars.
+Sign-off measures the coverage of the RTL over the 12 runs and injects
+mutants into it. The figures of run signoff_ihp_4 are given in the following
+table beside sign-off's bars.
 
 =================== ====================================================== ==========
 Check               Result                                                 Bar
 =================== ====================================================== ==========
-Lines               100%, 1,102 of 1,102                                   90%
-Branches            98.6%, 433 of 439                                      90%
+Lines               99.8%, 1,144 of 1,146                                  90%
+Branches            98.3%, 454 of 462                                      90%
 Mutants, all        96.7%, 29 of 30 caught, 1 proved equivalent            85%
-Mutants, control    95%, 19 of 20 caught                                   70%
+Mutants, control    90%, 18 of 20 caught                                   70%
 =================== ====================================================== ==========
 
-The six branches never taken are four selections of the count update in the
-register file and two waits for a low acknowledge in the ring node. Two
+The lines and branches never taken are the count updates that meet in the
+register file (4 branches), two waits for a low acknowledge in the ring node,
+and the assertion support of the scan offset in the root search. Count
+updates are at least 17 cycles apart, the saturating branches are reached
+only in run test=saturation, where coverage is not measured, and the ring
+waits need a core reset shorter than its minimum of 4 ring_clk cycles. Three
 mutants survive. Mutant 3 inverts the update select of the engine slice that
-holds coefficients 8 and 9, which no tested input reaches. Mutant 90 holds
-the root search's last-position flag at its old value when a scan starts,
-which only a codeword of length 1 would need, while channel lengths are 17 to
-255. No better test has yet been written for either. Sign-off set 18 further
-mutants aside by rule and redrew them, since they change only a memory's idle
-pins, unused reads, the order of words or scan mode.
+holds coefficients 8 and 9. Q1's x part reaches coefficient 9 only when its
+counter is 9 or more, every leaf below then chooses Q0, and Q0 fails the
+degree test in both designs, so no input can show it. The skewed set reaches
+that state, and the vector generator and the probes check the invariant.
+Mutant 90 holds the root search's last-position flag when a scan starts,
+which only a codeword of length 1 would need, and CTRL refuses every length
+below 17. Mutant 99 ends a load without waiting for its last leaf's data,
+which moves a scan only when its load ends past the slot, above the legal
+rate, where output timing is not specified at the ports. The root search
+unit bench catches it in its late-load and last-passes runs (section 10.3).
+Sign-off set 18 further mutants aside by rule and redrew them, since they
+change only a memory's idle pins, unused reads, the order of words or scan
+mode.
 
 10.5 Throughput figure
 ----------------------
@@ -1227,16 +1281,16 @@ transfer to the last, divided by the number of codeword intervals between
 them. The bench prints the larger of the two as
 ``FIGURE cycles_per_codeword``, and the specification's limit is 204. The
 run fails unless the latency from an accepted ``in_start`` to its
-``out_start`` transfer is exactly 676 cycles for the first and the last
-codeword. The measured figures are given in the following table (sign-off run
-at commit f6ee972).
+``out_start`` transfer is exactly 702 cycles and the interval to the output
+before exactly 204 cycles, for every codeword. The measured figures are given
+in the following table (make signoff of run signoff_ihp_4).
 
 ========================================== ==============
 Figure                                     Value
 ========================================== ==============
 Input, cycles per codeword                 204.000
 Output, cycles per codeword                204.000
-Latency, first and last codeword           676 cycles
+Latency, every codeword                    702 cycles
 ========================================== ==============
 
 10.6 Trace comparison
@@ -1252,16 +1306,13 @@ or a reset release near an edge can resolve a cycle apart on two netlists
 whose clock insertion differs. Random-phase reset and crossing tests are
 checked against the specification instead.
 
-In run trace_compare_1, on the sky130 synthesized netlist and the IHP routed
-netlist of the frozen RTL, the traces of all 11 runs, 26 ports over 538,183
-core cycles, were identical, and the bench passed every run on both netlists.
-The comparison fails when the bench fails on either netlist. Before the bench
-kept its reset edges off the clock edges under the trace clocks, run
-test=core_reset stopped on both netlists alike at core cycle 33,076, and the
-comparison was seen to fail on that. It was also seen to fail on a placed
-netlist whose ``out_fail`` was delayed by one cycle, which is not recorded
-with the runs. The same comparison passed again in make signoff of run
-signoff_ihp_3.
+In make signoff of run signoff_ihp_4, on the sky130 synthesized netlist and
+the IHP routed netlist of commit 26ca687, the traces of all 12 runs, 26 ports
+over 584,087 core cycles, were identical, and the bench passed every run on
+both netlists. The comparison fails when the bench fails on either netlist. It
+was seen to fail on a bench failure that stopped run test=core_reset on both
+netlists, and on a placed netlist whose ``out_fail`` was delayed by one cycle
+(run trace_compare_1).
 
 10.7 Sign-off
 -------------
@@ -1276,20 +1327,21 @@ that need a layout stand in the pending list, since the reference is never
 laid out, so sign-off does not time the sky130 reference. The timing figures
 of its synthesis rest on typical-only SRAM models and are estimates.
 
-The block passes sign-off. In run signoff_ihp_3, on the frozen RTL, the IHP
-level gave SIGNOFF PASS with 29 checks passing. The worst setup slack is
-0.877 ns at the slow corner and the worst hold slack 0.074 ns at the fast
-corner, in both modes, with DRC and LVS clean and a static drop of 0.103% on
-VDD and 0.073% on VSS. The netlist simulation passed every run on the
-synthesized and the routed netlist from an all-ones start and three random
+The block passes sign-off. In run signoff_ihp_4, make signoff from a clean
+checkout of commit 26ca687, the IHP level gave SIGNOFF PASS with 30 checks
+passing, and the release bars passed as well. The worst setup slack is
+0.563 ns at the slow corner and the worst hold slack 0.084 ns at the fast
+corner, in both modes, with DRC and LVS clean and a static drop of 0.076% on
+VDD and 0.085% on VSS. The netlist simulation passed every run on the
+synthesized and the routed netlist from an all-ones start and from random
 start states, and coverage and mutants passed on the RTL (section 10.4). The
-sky130 level gave SIGNOFF OPEN with 12 checks passing, among them equivalence,
-structure, crossings, gate simulation and mutants, and every open check is a
-layout check of the pending list.
+sky130 level gave SIGNOFF OPEN with 12 checks passing, among them
+equivalence, structure, crossings, gate simulation and mutants, and every
+open check is a layout check of the pending list.
 
 The project's own checks cover what the sign-off command does not measure.
 They are given in the following table with their state in make signoff of run
-signoff_ihp_3.
+signoff_ihp_4.
 
 =================================== ==================================================================
 Check                               State
@@ -1299,14 +1351,17 @@ Scan shift through every chain      passes on the routed netlist: each chain tra
                                     chains arrives after exactly each chain's length
 Four-state simulation               passes on the RTL and the routed netlist, no unknown output in
                                     8,992 samples
-Clock advance of each macro         passes, at least 1.084 ns at the slow corner and 0.432 ns at the
+Clock advance of each macro         passes, at least 1.176 ns at the slow corner and 0.440 ns at the
                                     fast corner
-Floorplan and scan targets in CI    passes (utilization 0.520 at the floorplan and 0.535 placed,
+Floorplan and scan targets in CI    passes (utilization 0.521 at the floorplan and 0.536 placed,
                                     keep-outs, pin sides, macro orientation, chains, routing layers)
 No TopMetal2 shape in the GDS       passes, no shape and no TM2.bR violation, seen to fail on a bad
                                     GDS (route_ihp_1)
 Equivalence of the placed netlist   passes in the CI part of the run
 Trace comparison                    passes (section 10.6)
+Unit benches and long bench         pass (sections 10.3 and 10.4)
+Worst paths                         agree with sign-off within 1 ps in each mode
+Hand-off views                      LEF, SDC and Liberty checks pass (Lastovo-RSD Integration Notes)
 =================================== ==================================================================
 
 Timing across a hierarchy does not apply, because the block is flat. The
@@ -1316,11 +1371,16 @@ Lastovo-RSD Design Review.
 10.8 RTL freeze
 ---------------
 
-The RTL is frozen at commit 83b847f ("Write a channel's CTRL fields by
+The RTL was frozen at commit 83b847f ("Write a channel's CTRL fields by
 comparing the channel number"). A later change to the RTL needs a reason from
 a sign-off report, a review or a failing test, and its commit message states
 that reason. The outline is fixed at the freeze (section 8.1).
 
-The block of the frozen RTL was routed and signed off in run signoff_ihp_3.
-CI runs the lock, design, bench, coverage and mutant checks of sign-off from
-the freeze on.
+One change came after the freeze. Commit 06b5a9b starts every root search scan
+56 cycles after its last leaf write (section 5.1), because a codeword whose
+leaves fail the degree test delayed every later result of its stream. The
+root search unit bench showed it as a failing case, and the review of the
+architecture changes found it (Lastovo-RSD Design Review, finding A2). The
+block of that RTL was routed and signed off in run signoff_ihp_4 at commit
+26ca687, within the frozen outline. CI runs the lock, design, bench, coverage
+and mutant checks of sign-off and every unit bench.
