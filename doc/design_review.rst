@@ -16,11 +16,9 @@ corrected for every finding below, and a second review of the framing, the
 register timing, the throughput figure and the ring framing gave four further
 cases, which the design handles as stated. Every row names the test or run that
 covers it, and a row stays open until that test exists and passes. The states
-below are those of the RTL frozen at commit 83b847f with ``N_EVAL`` = 2, whose
-top-level bench passed every run in the sign-off run of the bench, coverage
-and mutation checks at commit f6ee972, of the routed block of run route_ihp_4
-with its sign-off run signoff_ihp_2, and of the model tests, all 65 of which
-passed in the CI of signoff_ihp_2.
+below are those of make signoff in run signoff_ihp_4, from a clean checkout
+of commit 26ca687 with ``N_EVAL`` = 2, in which the top-level bench passed
+every run, the block passed sign-off and the 65 model tests passed.
 
 The findings of the first review are given in the following table.
 
@@ -44,7 +42,7 @@ The findings of the first review are given in the following table.
      - Model tests of errors at a common point and a tree position and at
        every tree level, and the errors set's words with such errors,
        compared by the top-level bench, run test=errors
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - R2
      - Eight errors in R with U correct. Without the column multiplier X_u of
        the b = 0 code the interpolation result has weighted degree 7, q1 is
@@ -63,7 +61,7 @@ The findings of the first review are given in the following table.
        set, run test=errors, which also sends 72 words built from the sets'
        codewords with 8 errors, or with 9 and the right second choice at one
        tree entry.
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - R3
      - The node update took exactly the six cycles of the bound, and the
        planned fallback of a second reduction stage made it seven.
@@ -72,10 +70,11 @@ The findings of the first review are given in the following table.
        steps. The point preparation supplies y x^k, so no multiply follows the
        reduction.
      - Assertion on the node memory interface in every bench run that holds
-       the engine, and the engine unit bench, which measured a worst count of
-       exactly 6 over 249 codewords
-     - passes. The assertion held in every top-level run at f6ee972. The unit
-       bench's figure predates the freeze.
+       the engine. The probe of ``make bench-long``, which checks at the
+       macro pins that the word read is captured and used, counted exactly 6
+       for every child write of every run (2,400 in run test=workload). The
+       engine unit bench measured 6 for every tree write over 249 codewords.
+     - passes in signoff_ihp_4
    * - R4
      - A ring write arrives while the core is in reset. No acknowledge comes,
        the outstanding request blocks the ring, and the core performs the
@@ -90,7 +89,7 @@ The findings of the first review are given in the following table.
        after the reset, 61 written and then reset). Ring unit bench, with
        accesses while the core is held in reset and requests ending at 8
        offsets around its release.
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - R5
      - A ring reset during a CTRL write clears the held address and data, and
        the core writes a mixed value to another channel. A core reset clears
@@ -103,9 +102,9 @@ The findings of the first review are given in the following table.
      - Top-level bench, run test=ring_reset, with 107 writes and a ring reset
        at every offset of the transfer (63 took effect), and runs
        test=core_reset and test=both_resets, each reading back every
-       register. Sign-off's netlist simulation in signoff_ihp_2 ran every
-       bench run on the synthesized and the routed netlist from an all-ones
-       start and from three random start states, and all 88 runs passed.
+       register. Sign-off's netlist simulation in signoff_ihp_4 ran the bench
+       on the synthesized and the routed netlist from an all-ones start and
+       from random start states, and its 24 items passed.
      - passes
    * - R6
      - At n = 204 back to back a buffer is held for about 830 cycles, but the
@@ -116,11 +115,10 @@ The findings of the first review are given in the following table.
        same buffer, and ``in_ready`` falls only when a write would reach an
        unread address. The latency is stated.
      - Top-level bench, run test=workload, with 204.000 cycles per codeword
-       and a latency of exactly 676 cycles for the first and the last
-       codeword, and runs test=flow with seeds 1 and 2, with random
+       and a latency of exactly 702 cycles for every codeword, and runs test=flow with seeds 1 and 2, with random
        ``out_ready``, input gaps and stalls, under the RTL's assertion that no
        unread symbol is overwritten
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - R7
      - A ring edge within about 1 ns of a core edge is caught a core cycle
        apart on two netlists with different clock insertion, and a reset
@@ -130,12 +128,12 @@ The findings of the first review are given in the following table.
        from core edges and release the resets in mid-cycle. Random-phase
        runs are checked against the specification.
      - Trace comparison (``make trace-compare``) of the sky130 synthesized
-       and IHP routed netlists over the 11 runs of the top-level bench. In
-       run trace_compare_1 the 26 ports were identical in all 538,183 core
-       cycles and the bench passed every run on both netlists. The
+       and IHP routed netlists over the 12 runs of the top-level bench. In
+       make signoff of run signoff_ihp_4 the 26 ports were identical in all
+       584,087 core cycles and the bench passed every run on both netlists. The
        comparison was seen to fail on a bench failure and on a netlist whose
        ``out_fail`` was delayed by one cycle.
-     - passes (trace_compare_1, and again in signoff_ihp_3)
+     - passes in signoff_ihp_4
    * - R8
      - The macro inputs need 0.85 to 1.05 ns of hold at the slow corner.
        About 580 pins launched from registers beside them miss by about
@@ -145,14 +143,14 @@ The findings of the first review are given in the following table.
      - Macro clocks advanced by at least 0.8 ns at the slow corner and 0.3 ns
        at the fast corner as a clock tree target. Read data captured within
        about 100 um of the pins.
-     - Clock report of route_ihp_4 on extracted wires. The advance is 1.343
-       to 1.382 ns for the node macros and 1.307 to 1.318 ns for the symbol
-       macros at the slow corner, and 0.534 to 0.566 ns and 0.478 to
-       0.488 ns at the fast corner. The hold slack at the macro inputs is at
-       least 0.663 ns slow and 0.290 ns fast, and the read setup slack at
-       least 2.399 ns slow. Sign-off's worst hold slack in signoff_ihp_2 is
-       0.092 ns at the fast corner. The capture registers stand within 50 um
-       of their macro's pin edge.
+     - Clock report of signoff_ihp_4 on the parasitics that sign-off
+       extracts. The advance is 1.241 to 1.267 ns for the node macros and
+       1.176 to 1.202 ns for the symbol macros at the slow corner, and 0.484
+       to 0.495 ns and 0.440 to 0.449 ns at the fast corner. The hold slack
+       at the macro inputs is at least 0.549 ns slow and 0.179 ns fast, and
+       the read setup slack at least 2.137 ns slow. Sign-off's worst hold
+       slack in signoff_ihp_4 is 0.084 ns at the fast corner. The capture
+       registers stood within 50 um of their macro's pin edge in route_ihp_4.
      - passes
    * - R9
      - The update and evaluation products need about 118 multipliers, about
@@ -163,7 +161,10 @@ The findings of the first review are given in the following table.
        16,000 cells, about 140 cycles), chosen at the first synthesis. Stage 2
        stays at or under 190 cycles.
      - Cells by unit of run synth_ihp_1, and the engine unit bench. Shared
-       multipliers were built, and stage 2 takes 166 cycles at most. The
+       multipliers were built, and stage 2 takes 166 cycles when the engine
+       is free (run test=workload). In a stream of n = 17 the figure reaches
+       224 cycles, because the re-encoder takes the next descriptor while the
+       engine is still busy, and last leaf writes stay 129 cycles apart. The
        engine has 20,959 cells at the first synthesis, not about 12,000, and
        the Lastovo-RSD Decoder Specification, section 9, gives the reason.
      - passes for stage 2. The cell estimate is missed.
@@ -195,7 +196,7 @@ The cases of the second review are given in the following table.
        ``in_end``, a tail with an early ``in_end``, a tail cut by
        ``in_start``, and resets after the first and before the last symbol
        under gaps and backpressure. 662 tail symbols were discarded.
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - S2
      - A CTRL write changes a channel's length from 204 to 188 while one of
        its codewords is arriving. A length read at the end of the codeword
@@ -210,7 +211,7 @@ The cases of the second review are given in the following table.
        setting whole, the old one alone before the request's last byte and
        the new one alone after the response's first byte. Of 252 writes, 114
        codewords took the old setting and 132 the new.
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - S3
      - A throughput figure measured at the input alone can pass while the
        output runs slower, because the buffers absorb the difference over a
@@ -222,7 +223,7 @@ The cases of the second review are given in the following table.
      - Top-level bench, run test=workload, with 204.000 cycles per codeword
        at the input and 204.000 at the output, printed as
        ``FIGURE cycles_per_codeword 204.000``
-     - passes at f6ee972
+     - passes in signoff_ihp_4
    * - S4
      - A ring reset ends in the middle of a frame whose data byte is 0x5A.
        The node takes that byte as a node address and performs or answers a
@@ -233,7 +234,7 @@ The cases of the second review are given in the following table.
      - Top-level bench, run test=ring_reset, which releases a ring reset in
        each byte of 4 frames that carry 0x5A as data, 28 releases in all,
        and requires each frame ignored whole and the next one answered
-     - passes at f6ee972
+     - passes in signoff_ihp_4
 
 2 Changes since the review
 ==========================
