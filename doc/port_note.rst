@@ -15,7 +15,7 @@ wrappers, with one set for each kit in ``rtl/kit/sky130`` and
 ``rtl/kit/ihp``. The wrappers have the same module names and ports, so the
 rest of the RTL is the same on both kits. This note lists every remapped
 memory and clock cell with its replacement. The instance counts are those of
-the IHP and sky130 netlists synthesized from the frozen RTL (commit 83b847f)
+the IHP and sky130 netlists synthesized in run signoff_ihp_4 (commit 26ca687)
 at ``N_EVAL`` = 2.
 
 2 Memories
