@@ -239,8 +239,10 @@ View                  Contents                            Check
 ``rsdec.v``,          final netlist without and with      ``check_netlist.py`` (in ``make handoff``): the
 ``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
                       fill cells                          wrappers, as the Lastovo-RSD Port Note lists them
-``rsdec_CORNER.spef`` parasitics of each corner, as       equal to sign-off's SPEF of each corner but for
-                      sign-off extracts them              the date line (run eco_ihp_2)
+``rsdec_CORNER.spef`` parasitics of each corner, as       line for line equal to sign-off's SPEF of each
+                      sign-off extracts them              corner but for the date (57,792 nets each in
+                                                          signoff_ihp_4), so the constraint check's timing
+                                                          on sign-off's SPEF is that of these files
 ``sdc/rsdec_MODE``    self-contained constraints of the   ``make handoff-sdc-check``: worst setup and hold
 ``.sdc``              functional and shift modes          within 5 ps of the committed constraints and of
                                                           sign-off, each port within 50 ps

@@ -181,6 +181,8 @@ Floorplan and scan  0.521 at the floorplan and 0.536 placed, chains meet their
                     rules
 LEF abstract        87 signal pins on their edges and layers, supplies on
                     TopMetal1, nothing on TopMetal2
+Hand-off SPEF       each corner's file equal to sign-off's line for line but
+                    for the date, 57,792 nets
 Hand-off SDC        worst setup and hold within 1.2 ps of sign-off in each
                     mode at slow and fast, each port within 17.9 ps
 Hand-off Liberty    each port arc within 10.4 ps (slow) and 4.4 ps (fast) of
