@@ -240,9 +240,11 @@ The cases of the second review are given in the following table.
 ==========================
 
 The design as built differs from the reviewed plan in the points given in the
-following table. The first three were reviewed after RTL freeze, against the
-requirements, this specification and the Lastovo-RSD Interface, and section 3
-gives the findings.
+following table. The search reads, the root search result and the
+re-encoder point stream were reviewed after RTL freeze, against the
+requirements, the Lastovo-RSD Decoder Specification and the Lastovo-RSD
+Interface, and section 3 gives the findings. The scan start came from that
+review.
 
 .. list-table::
    :header-rows: 1
