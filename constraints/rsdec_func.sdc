@@ -6,7 +6,9 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 7.30 [get_ports core_clk]
+set core_period_ns 7.30
+
+create_clock -name core_clk -period $core_period_ns [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
@@ -36,7 +38,7 @@ set input_stream_ns   2.9
 set output_stream_ns  3.3
 set ring_port_ns      18.0
 set test_share        0.4
-set reset_bound_ns    7.30
-set crossing_bound_ns 7.30
+set reset_bound_ns    $core_period_ns
+set crossing_bound_ns $core_period_ns
 
 source [file join [file dirname [info script]] rsdec_interface.sdc]
