@@ -4,7 +4,8 @@
 
 # Each corner holds the cells' and both macros' Liberty of that corner. The
 # platform carries the node macro's views, the kit alone the symbol macro's.
-define_corners slow fast
+set timed_corners {slow fast}
+define_corners {*}$timed_corners
 
 read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform_dir/lib/${node_master}_slow_1p08V_125C.lib

@@ -8,7 +8,7 @@ set out_dir $::env(OUT_DIR)
 read_db $::env(PLACED_DB)
 source flow/corners.tcl
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -22,18 +22,9 @@ set capacitance_scale [dict get $corner_capacitance $corner]
 # The platform's wire settings leave each via a tenth of the technology LEF's
 # resistance in the database. Extraction takes the LEF's values, as sign-off
 # does, and the session gets its own back afterwards.
-set via_ohms {
-    Cont    22.0
-    Via1    20.0
-    Via2    20.0
-    Via3    20.0
-    Via4    20.0
-    TopVia1  4.0
-    TopVia2  2.2
-}
 set tech [ord::get_db_tech]
 set session_via_ohms {}
-dict for {layer ohms} $via_ohms {
+dict for {layer ohms} $::via_ohms {
     set cut [$tech findLayer $layer]
     dict set session_via_ohms $layer [$cut getResistance]
     $cut setResistance $ohms

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# finish.tcl  Fill cells, final database, DEF, netlist and parasitics
+# finish.tcl  Fill cells, final database, DEF, netlist and timing
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -7,7 +7,7 @@ set out_dir $::env(OUT_DIR)
 
 read_db $::env(ROUTED_DB)
 source flow/corners.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -33,8 +33,18 @@ write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
 write_verilog -remove_cells $fill_cells $out_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
-read_spef  $out_dir/final.spef
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+
+# The stage's figures come from the open extractor's parasitics of each corner,
+# which equal sign-off's, not from the estimates that the repairs used.
+source flow/read_parasitics.tcl
+set spef_dir $out_dir/finish_parasitics
+exec env DEF=$out_dir/final.def SPEF_CORNERS=[list slow fast] SPEF_DIR=$spef_dir LEFS=$::env(LEFS) \
+    {*}$::env(EXTRACTOR) flow/extract_def.tcl >& $out_dir/finish_extract.log
+foreach corner {slow fast} {
+    read_parasitics $spef_dir/$corner.spef -corner $corner
+}
 
 source flow/report_stage.tcl

@@ -9,7 +9,7 @@ set out_dir $::env(OUT_DIR)
 read_verilog $::env(NETLIST)
 link_design rsdec
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -8,7 +8,7 @@ set out_dir $::env(OUT_DIR)
 
 read_db $::env(REPAIR_DB)
 source flow/corners.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 set_thread_count 8

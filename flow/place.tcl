@@ -10,7 +10,7 @@ read_db $::env(FLOORPLAN_DB)
 set read_physical 0
 source flow/libraries.tcl
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 set_thread_count 8

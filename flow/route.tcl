@@ -7,7 +7,7 @@ set out_dir $::env(OUT_DIR)
 
 read_db $::env(GROUTED_DB)
 source flow/corners.tcl
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -13,6 +13,26 @@ set node_master  RM_IHPSG13_1P_64x64_c2_bm_bist
 set sym_master   RM_IHPSG13_2P_256x16_c2_bm_bist
 
 # -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Capacitance scale of each timed corner on the nominal rules, and each cut
+# layer's resistance in ohms from the technology LEF, as sign-off takes them
+set corner_capacitance_scale {
+    slow 1.12
+    fast 0.88
+}
+set via_ohms {
+    Cont    22.0
+    Via1    20.0
+    Via2    20.0
+    Via3    20.0
+    Via4    20.0
+    TopVia1  4.0
+    TopVia2  2.2
+}
+
+# -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 
