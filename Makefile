@@ -26,11 +26,11 @@ HASH   := python3 scripts/content_hash.py
 RTL_COMMON := rtl/rsdec_pkg.sv $(filter-out rtl/rsdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_IHP    := $(RTL_COMMON) $(sort $(wildcard rtl/kit/ihp/*.sv))
 RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/kit/sky130/*.sv))
-SDC_FUNC   := constraints/rsdec_func.sdc
-SDC_IHP    := $(SDC_FUNC) constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
+SDC_FUNC   := constraints/rsdec_150_func.sdc
+SDC_IHP    := $(SDC_FUNC) constraints/rsdec_func.sdc constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
 SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.sdc constraints/rsdec_interface.sdc
 
-FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 
@@ -126,7 +126,8 @@ FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
 FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl
 FLOW_ROUTE  := $(FLOW_TIMED) flow/route.tcl
 FLOW_ECO    := $(FLOW_TIMED) flow/eco.tcl flow/extract.tcl flow/extract_def.tcl flow/read_parasitics.tcl
-FLOW_FINISH := $(FLOW_TIMED) flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.py
+FLOW_FINISH := $(FLOW_TIMED) flow/finish.tcl flow/extract.tcl flow/extract_def.tcl flow/read_parasitics.tcl \
+               scripts/merge_gds.py scripts/layout_picture.py
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -202,7 +203,7 @@ $(BUILD)/finish.sha: $(BUILD)/eco/eco.odb FORCE
 $(BUILD)/final/final.gds: $(BUILD)/finish.sha
 	mkdir -p $(@D)
 	OUT_DIR=$(@D) ROUTED_DB=$(BUILD)/eco/eco.odb SDC=$(SDC_FUNC) \
-	    $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1
+	    EXTRACTOR="$(EXTRACTOR)" LEFS="$(EXTRACT_LEFS)" $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1
 	cat $(@D)/timing.txt
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/final.def $(GDS_VIEWS) --top rsdec --out $@.part > $(@D)/merge.log 2>&1
 	mv $@.part $@
