@@ -100,9 +100,11 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.def
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
-# unconnected supplies stop the flow, in each mode.
+# unconnected supplies stop the flow, in each mode of both grades.
+MODES := func 150_func shift
+
 checks: $(BUILD)/place/placed.def
-	for mode in func shift; do \
+	for mode in $(MODES); do \
 	    mkdir -p $(BUILD)/place/checks_$$mode; \
 	    OUT_DIR=$(BUILD)/place/checks_$$mode PLACED_DB=$(BUILD)/place/placed.odb SDC=constraints/rsdec_$$mode.sdc \
 	        $(LAYOUT) flow/checks.tcl > $(BUILD)/place/checks_$$mode/checks.log 2>&1 \
@@ -272,7 +274,7 @@ WORST_PATHS := $(BUILD)/final/worst_paths
 worst-paths: $(SPEF_FILES)
 	rm -rf $(WORST_PATHS)
 	mkdir -p $(WORST_PATHS)
-	for mode in func shift; do for corner in $(CORNERS); do \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
 	    OUT_DIR=$(WORST_PATHS) FINAL_DB=$(BUILD)/final/final.odb SPEF=$(PARASITICS)/$$corner.spef \
 	    SDC=constraints/rsdec_$$mode.sdc MODE=$$mode CORNER=$$corner \
 	        $(LAYOUT) scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$corner.log 2>&1 \
@@ -295,7 +297,7 @@ worst-paths: $(SPEF_FILES)
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := $(MODES)
 HANDOFF_SOURCE  := the final layout of rsdec
 VIEW_HEADER     := python3 scripts/view_header.py
 
@@ -342,14 +344,16 @@ handoff-views: handoff
 # and hold within 5 ps, and each port within 50 ps. Sign-off's own figures of
 # the committed constraints are read from its run.
 SIGNOFF_RUN     ?= build/signoff_full
+SIGNOFF_RUN_150 ?= build/signoff_full_150
 SIGNOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+SIGNOFF_MODES   := func:$(SIGNOFF_RUN)/timing/func 150_func:$(SIGNOFF_RUN_150)/timing/func shift:$(SIGNOFF_RUN)/timing/shift
 HANDOFF_CHECKS  := $(BUILD)/handoff_checks
 
 handoff-sdc-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
-	for mode in $(HANDOFF_MODES); do for pair in $(SIGNOFF_CORNERS); do \
-	    corner=$${pair%%:*}; run=$(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}; \
+	for entry in $(SIGNOFF_MODES); do for pair in $(SIGNOFF_CORNERS); do \
+	    mode=$${entry%%:*}; corner=$${pair%%:*}; run=$${entry#*:}/$${pair#*:}; \
 	    for set in committed:constraints/rsdec_$$mode.sdc handoff:$(HANDOFF)/sdc/rsdec_$$mode.sdc; do \
 	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$${set#*:} FINAL_DB=$(BUILD)/final/final.odb \
 	        OUT=$(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
@@ -400,6 +404,7 @@ equivalence: $(BUILD)/place/placed.def
 
 early: $(BUILD)/place/placed.def
 	signoff run signoff/rsdec.toml --early $(BUILD)/place/placed.def
+	signoff run signoff/rsdec_150.toml --early $(BUILD)/place/placed.def
 
 # The sky130 reference is never placed, so its early run reads the netlist.
 early-sky130: $(SKY130)/synth/synth.v
@@ -457,6 +462,7 @@ model-test:
 
 bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/rsdec_150.toml --only lock,design,bench
 
 unit-benches:
 	tb/unit/run_all.sh
@@ -471,8 +477,8 @@ reference-db: $(SKY130)/synth/synth.v
 
 # The whole chain from a clean build folder to the GDS and the hand-off views,
 # then the project's own measurements and long benches, every sign-off check
-# with the figures recorded, the hand-off views against that run, and the
-# release bars, one sign-off run at a time. A failing check does not stop the
+# of both grades on the one layout with the figures recorded, the hand-off
+# views against those runs, and the release bars, one sign-off run at a time. A failing check does not stop the
 # others; the target fails at the end. The reference runs whole, with the
 # checks that need a layout on the pending list, and its constraint checks by
 # --early on its netlist.
@@ -487,10 +493,13 @@ signoff:
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
+	signoff run signoff/rsdec_150.toml --record --out build/signoff_full_150 || status=1; \
 	for target in handoff-sdc-check handoff-liberty-check; do \
-	    $(MAKE) $$target SIGNOFF_RUN=build/signoff_full || { echo "signoff: $$target failed"; status=1; }; \
+	    $(MAKE) $$target SIGNOFF_RUN=build/signoff_full SIGNOFF_RUN_150=build/signoff_full_150 \
+	        || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
+	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status

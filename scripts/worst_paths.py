@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 SESSIONS = [("func", "slow", "setup"), ("func", "fast", "hold"),
+            ("150_func", "slow", "setup"), ("150_func", "fast", "hold"),
             ("shift", "slow", "setup"), ("shift", "fast", "hold")]
 PATH_COUNT = 5
 MACRO_PREFIX = "RM_IHPSG13_"
