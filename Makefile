@@ -287,17 +287,20 @@ worst-paths: $(SPEF_FILES)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract, netlists, constraints by mode, SPEF of each corner and a
-# Liberty view of each mode and corner. The constraints are generated from the
-# committed ones and the final layout, with the register that port delays count
-# from named. Each Liberty view is written in a session with its corner alone,
-# from those constraints without the ports' driving cells, which would
-# otherwise enter every arc of the view. The LEF and Liberty views are also
-# committed under views/, and sign-off holds them to these.
+# GDS, abstract, netlists, constraints by mode of both grades, SPEF of each
+# corner and a Liberty view of each mode and corner. The constraints are
+# generated from the committed ones and the final layout, with the register
+# that port delays count from named. Each Liberty view is written in a session
+# with its corner alone, from those constraints without the ports' driving
+# cells, which would otherwise enter every arc of the view. The functional
+# views serve both grades, since a port's arcs do not depend on the period.
+# The LEF and Liberty views are also committed under views/, and sign-off
+# holds them to these.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := $(MODES)
+LIBERTY_MODES   := func shift
 HANDOFF_SOURCE  := the final layout of rsdec
 VIEW_HEADER     := python3 scripts/view_header.py
 
@@ -323,7 +326,7 @@ handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
 	    sed '/^set_driving_cell/d' $(HANDOFF)/sdc/rsdec_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc; \
 	done
 	if grep -q set_driving_cell $(HANDOFF_WORK)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	for mode in $(LIBERTY_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
 	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef SDC=$(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc \
 	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log 2>&1 \
@@ -374,7 +377,7 @@ handoff-sdc-check:
 handoff-liberty-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
-	for mode in $(HANDOFF_MODES); do \
+	for mode in $(LIBERTY_MODES); do \
 	    sed -E -e '/^set_(input|output)_delay/{s/ -reference_pin \[get_pins \{[^}]*\}\]//;s/ -(max|min) [0-9.]+/ -\1 0/}' \
 	        -e 's/^(set_clock_uncertainty -(setup|hold)) [0-9.]+/\1 0/' \
 	        $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc > $(HANDOFF_CHECKS)/arcs_$$mode.sdc; \
