@@ -365,7 +365,8 @@ handoff-sdc-check:
 # against the flat block's own timing of the same paths on sign-off's
 # parasitics. The flat session reads the view's constraints with every port
 # delay at zero on the port's clock and no uncertainty, so that each slack
-# gives the view's figure.
+# gives the view's figure. The view's tables are read at the flat block's own
+# port slews.
 handoff-liberty-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \

@@ -13,8 +13,8 @@ import sys
 # -----------------------------------------------------------------------------
 
 def read_timing(path):
-    """Rows of port_timing.tcl: clocks, worst slacks and port slacks."""
-    timing = {"clocks": {}, "worst": {}, "ports": {}, "directions": {}}
+    """Rows of port_timing.tcl: clocks, worst slacks, port slacks and slews."""
+    timing = {"clocks": {}, "worst": {}, "ports": {}, "directions": {}, "slews": {}}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.rstrip("\n").split("\t")
@@ -28,6 +28,8 @@ def read_timing(path):
             name, direction, check, clock, slack = words[1:]
             timing["ports"][(name, check, clock)] = float(slack)
             timing["directions"][name] = direction
+        elif words[0] == "slew":
+            timing["slews"][words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "end":
             ended = True
         else:
@@ -107,7 +109,8 @@ def read_liberty(path):
                 values = [[float(v) for v in row.split(",")] for row in table["attributes"]["values"]]
                 tables[table["kind"]] = (indices, values, template["attributes"] if template else {})
             arcs.append({"attributes": timing["attributes"], "tables": tables})
-        pins[pin["arguments"][0]] = {"capacitance": float(pin["attributes"].get("capacitance", 0.0)), "arcs": arcs}
+        pins[pin["arguments"][0]] = {"capacitance": float(pin["attributes"].get("capacitance", 0.0)), "arcs": arcs,
+                                     "attributes": pin["attributes"]}
     return pins
 
 
@@ -124,8 +127,8 @@ def interpolate(points, values, x):
             return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
 
 
-def lookup(table, slew, load):
-    """A table's value at the given transition and, for delays, load."""
+def lookup(table, transitions, load):
+    """A table's value at the given transitions, by variable, and load."""
     indices, values, template = table
     if not indices:
         return values[0][0]
@@ -134,7 +137,12 @@ def lookup(table, slew, load):
         variable = template.get(f"variable_{number}")
         if variable is None:
             break
-        wanted.append(load if "capacitance" in variable else slew)
+        if "capacitance" in variable:
+            wanted.append(load)
+        elif variable in transitions:
+            wanted.append(transitions[variable])
+        else:
+            sys.exit(f"check_views: table variable {variable} is not known")
     if len(indices) == 1:
         return interpolate(indices[0], values[0], wanted[0])
     rows = [interpolate(indices[1], row, wanted[1]) for row in values]
@@ -192,8 +200,8 @@ def check_sdc(args):
     return faults
 
 
-def liberty_figures(arcs, direction, load):
-    """setup, hold, max and min delay of a port at zero transition, by clock."""
+def liberty_figures(arcs, slews, data_slew, load):
+    """setup, hold, max and min delay of a port at the flat block's slews, by clock."""
     figures = {}
     for arc in arcs:
         attributes = arc["attributes"]
@@ -208,7 +216,17 @@ def liberty_figures(arcs, direction, load):
         else:
             continue
         names = ("rise_constraint", "fall_constraint") if figure in ("setup", "hold") else ("cell_rise", "cell_fall")
-        values = [lookup(arc["tables"][name], 0.0, load) for name in names if name in arc["tables"]]
+        if clock not in slews:
+            sys.exit(f"check_views: the flat block gives no slew of {clock}")
+        clock_slew = slews[clock][1 if "falling" in kind else 0]
+        values = []
+        for name in names:
+            if name not in arc["tables"]:
+                continue
+            transitions = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew}
+            if data_slew is not None:
+                transitions["constrained_pin_transition"] = data_slew[0 if name.startswith("rise") else 1]
+            values.append(lookup(arc["tables"][name], transitions, load))
         if not values:
             continue
         value = min(values) if figure == "min" else max(values)
@@ -218,10 +236,14 @@ def liberty_figures(arcs, direction, load):
 
 
 def read_constraints(path):
-    """Ports that a set_max_delay starts from, and the cell delay derates."""
+    """Ports that a set_max_delay starts from, the cell delay derates and the output load."""
     ports = set()
     derates = {"early": 1.0, "late": 1.0}
+    load = None
     for line in open(path):
+        match = re.match(r"set_load ([0-9.]+) \[all_outputs\]\s*$", line)
+        if match:
+            load = float(match.group(1))
         match = re.match(r"set_timing_derate -(early|late) ([0-9.]+) -cell_delay\s*$", line)
         if match:
             derates[match.group(1)] = float(match.group(2))
@@ -229,13 +251,15 @@ def read_constraints(path):
             match = re.search(r"-from \[get_ports \{?([^}\]]*)\}?\]", line)
             if match:
                 ports.update(match.group(1).split())
-    return ports, derates
+    if load is None:
+        sys.exit(f"check_views: {path} sets no load on the outputs")
+    return ports, derates, load
 
 
 def check_liberty(args):
     flat = read_timing(args.flat)
     pins = read_liberty(args.liberty)
-    bounded, derates = read_constraints(args.sdc)
+    bounded, derates, load = read_constraints(args.sdc)
     faults = []
     compared = []
     for (name, check, clock), slack in sorted(flat["ports"].items()):
@@ -256,7 +280,11 @@ def check_liberty(args):
         # The view's output tables count the port's own wire, which stands as
         # the pin's capacitance, into the load.
         pin = pins.get(name, {"capacitance": 0.0, "arcs": []})
-        view = liberty_figures(pin["arcs"], flat["directions"][name], args.load + pin["capacitance"]).get((figure, clock))
+        data_slew = None if output else flat["slews"].get(name)
+        if not output and data_slew is None:
+            faults.append(f"{name}: the flat block gives no slew")
+            continue
+        view = liberty_figures(pin["arcs"], flat["slews"], data_slew, load + pin["capacitance"]).get((figure, clock))
         if view is None:
             faults.append(f"{name}: the view has no {figure} arc on {clock}")
             continue
@@ -296,7 +324,6 @@ def main():
     liberty.add_argument("--liberty", required=True)
     liberty.add_argument("--flat", required=True)
     liberty.add_argument("--sdc", required=True, help="constraints that the view was written from")
-    liberty.add_argument("--load", type=float, default=0.02)
     # Input setup arcs of the view read up to about 10 ps above the flat
     # block's at the slow corner, for a cause not yet found. The bound is
     # 20 ps, under 0.3% of the core clock period.

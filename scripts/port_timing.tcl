@@ -60,9 +60,18 @@ proc port_rows {out port side} {
         puts $out "port\t[get_full_name $port]\t[get_property $port direction]\t$check\t$clock\t[format %.6f $slack]"
     }
 }
+proc slew_row {out port} {
+    set rise [get_property $port actual_rise_transition_max]
+    set fall [get_property $port actual_fall_transition_max]
+    puts $out "slew\t[get_full_name $port]\t[format %.6f $rise]\t[format %.6f $fall]"
+}
+
 foreach port [concat [all_inputs] [all_outputs]] {
     port_rows $out $port max
     port_rows $out $port min
+}
+foreach port [all_inputs] {
+    slew_row $out $port
 }
 puts $out "end"
 close $out
