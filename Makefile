@@ -365,8 +365,10 @@ handoff-sdc-check:
 # against the flat block's own timing of the same paths on sign-off's
 # parasitics. The flat session reads the view's constraints with every port
 # delay at zero on the port's clock and no uncertainty, so that each slack
-# gives the view's figure. The view's tables are read at the flat block's own
-# port slews.
+# gives the view's figure. The late arcs of each input are timed as the view
+# writes them, with the other data inputs at the largest slew that the view
+# gives them, and the view's tables are read at the flat block's own port
+# slews.
 handoff-liberty-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
@@ -376,7 +378,10 @@ handoff-liberty-check:
 	        $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc > $(HANDOFF_CHECKS)/arcs_$$mode.sdc; \
 	    for pair in $(SIGNOFF_CORNERS); do \
 	        corner=$${pair%%:*}; \
+	        python3 scripts/check_views.py side-slews --liberty $(HANDOFF)/rsdec_$${mode}_$$corner.lib \
+	            --out $(HANDOFF_CHECKS)/side_slews_$${mode}_$$corner.tsv; \
 	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$(HANDOFF_CHECKS)/arcs_$$mode.sdc \
+	        SIDE_SLEWS=$(HANDOFF_CHECKS)/side_slews_$${mode}_$$corner.tsv \
 	        FINAL_DB=$(BUILD)/final/final.odb OUT=$(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv \
 	            $(LAYOUT) scripts/port_timing.tcl > $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.log 2>&1 \
 	            || { tail -n 20 $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.log; exit 1; }; \

@@ -310,6 +310,22 @@ def check_liberty(args):
     return faults
 
 
+def side_slews(args):
+    """Each data input's largest slew in the view, for port_timing.tcl."""
+    rows = []
+    for name, pin in read_liberty(args.liberty).items():
+        attributes = pin["attributes"]
+        if attributes.get("direction") != "input" or attributes.get("clock") == "true":
+            continue
+        if "max_transition" not in attributes:
+            sys.exit(f"check_views: {args.liberty}: {name} has no max_transition")
+        rows.append(f"{name}\t{attributes['max_transition']}\n")
+    if not rows:
+        sys.exit(f"check_views: {args.liberty} has no data inputs")
+    with open(args.out, "w") as out:
+        out.writelines(rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -329,8 +345,14 @@ def main():
     # 20 ps, under 0.3% of the core clock period.
     liberty.add_argument("--limit", type=float, default=0.020)
     liberty.add_argument("--label", default="")
+    slews = commands.add_parser("side-slews")
+    slews.add_argument("--liberty", required=True)
+    slews.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    if args.command == "side-slews":
+        side_slews(args)
+        return
     faults = check_sdc(args) if args.command == "sdc" else check_liberty(args)
     for fault in faults:
         print(f"FAIL {fault}")

@@ -60,18 +60,53 @@ proc port_rows {out port side} {
         puts $out "port\t[get_full_name $port]\t[get_property $port direction]\t$check\t$clock\t[format %.6f $slack]"
     }
 }
+
 proc slew_row {out port} {
     set rise [get_property $port actual_rise_transition_max]
     set fall [get_property $port actual_fall_transition_max]
     puts $out "slew\t[get_full_name $port]\t[format %.6f $rise]\t[format %.6f $fall]"
 }
 
-foreach port [concat [all_inputs] [all_outputs]] {
-    port_rows $out $port max
-    port_rows $out $port min
+# The timing views take each input's late arcs with every other data input
+# at its largest slew, which enters the input's paths wherever their cones
+# meet. With SIDE_SLEWS, which gives those slews, the late rows of each input
+# are timed the same way.
+set data_inputs [all_inputs -no_clocks]
+set data_names [lmap port $data_inputs {get_full_name $port}]
+set side_slews {}
+if {[info exists ::env(SIDE_SLEWS)]} {
+    set file [open $::env(SIDE_SLEWS)]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign [split $line \t] name slew
+        if {$name ni $data_names || ![string is double -strict $slew]} {
+            error "port_timing: $::env(SIDE_SLEWS): unparsed line '$line'"
+        }
+        dict set side_slews $name $slew
+    }
+    close $file
+    foreach port $data_inputs {
+        if {![dict exists $side_slews [get_full_name $port]]} {
+            error "port_timing: $::env(SIDE_SLEWS) gives no slew for [get_full_name $port]"
+        }
+        set_input_transition [dict get $side_slews [get_full_name $port]] $port
+    }
 }
+
 foreach port [all_inputs] {
+    set side [dict exists $side_slews [get_full_name $port]]
+    if {$side} { set_input_transition 0 $port }
     slew_row $out $port
+    port_rows $out $port max
+    if {$side} { set_input_transition [dict get $side_slews [get_full_name $port]] $port }
+}
+foreach port [all_outputs] {
+    port_rows $out $port max
+}
+foreach port $data_inputs {
+    if {[dict size $side_slews]} { set_input_transition 0 $port }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+    port_rows $out $port min
 }
 puts $out "end"
 close $out
