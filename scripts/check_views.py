@@ -340,10 +340,10 @@ def main():
     liberty.add_argument("--liberty", required=True)
     liberty.add_argument("--flat", required=True)
     liberty.add_argument("--sdc", required=True, help="constraints that the view was written from")
-    # Input setup arcs of the view read up to about 10 ps above the flat
-    # block's at the slow corner, for a cause not yet found. The bound is
-    # 20 ps, under 0.3% of the core clock period.
-    liberty.add_argument("--limit", type=float, default=0.020)
+    # The view's late clock-to-output tables read 2 to 6 ps above the flat
+    # block at the slow corner, and loads between their index points are
+    # interpolated linearly, so the bound is 10 ps.
+    liberty.add_argument("--limit", type=float, default=0.010)
     liberty.add_argument("--label", default="")
     slews = commands.add_parser("side-slews")
     slews.add_argument("--liberty", required=True)
