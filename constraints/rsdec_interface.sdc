@@ -58,8 +58,10 @@ set_output_delay {*}$ring_edge -min 0.0           $ring_outputs
 # Chains 0 to 6 hold core_clk flops and chain 7 the ring_clk flops.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set core_test_ns      [expr {$test_share * [get_property [get_clocks core_clk] period]}]
-set ring_test_ns      [expr {$test_share * [get_property [get_clocks ring_clk] period]}]
+# Scan ports take a share of their clock's period, and never less than the
+# input stream's budget, which a faster grade's share would undercut.
+set core_test_ns      [expr {max($test_share * [get_property [get_clocks core_clk] period], $input_stream_ns)}]
+set ring_test_ns      [expr {max($test_share * [get_property [get_clocks ring_clk] period], $input_stream_ns)}]
 
 set_input_delay  {*}$core_edge -max $core_test_ns $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0.0           $core_scan_inputs
