@@ -89,6 +89,19 @@ $macro_root setLocation $root_x [expr {$root_y + [[$root_cell getMaster] getHeig
 $macro_root setPlacementStatus PLACED
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew -clk_nets $macro_clock_net
+
+# -----------------------------------------------------------------------------
+# Register tree delay
+# -----------------------------------------------------------------------------
+
+# A delay cell behind the root buffer delays every register against the
+# memories, which keeps their clock advance at both corners. It lies on the
+# path that all registers share, so only the memories' write paths lose its
+# delay, and these have nanoseconds to spare.
+foreach cell $register_delay_cells {
+    insert_buffer -net [$root_net getName] -buffer_cell $cell -buffer_name register_tree_delay -net_name register_tree \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 10.0}]]
+}
 detailed_placement
 check_placement
 

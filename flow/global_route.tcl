@@ -50,7 +50,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 remove_unloaded_cells
 global_route -start_incremental

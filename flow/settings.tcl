@@ -106,12 +106,15 @@ set macro_clock_root      sg13g2_buf_16
 set macro_clock_net       core_clk_macro
 set macro_advance_slow    0.8
 set macro_advance_fast    0.3
+set register_delay_cells  {sg13g2_dlygate4sd1_1}
 
 # -----------------------------------------------------------------------------
 # Timing repair after the tree
 # -----------------------------------------------------------------------------
 
-set setup_margin          0.05
+# Setup is repaired to a margin on the estimates, which read single long nets
+# up to 0.8 ns away from the extracted block, in either direction.
+set setup_margin          0.3
 set hold_margin           0.10
 set hold_buffer_percent   30
 
