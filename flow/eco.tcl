@@ -38,6 +38,12 @@ proc figures {out_dir name} {
     foreach corner {slow fast} {
         read_parasitics $spef_dir/$corner.spef -corner $corner
     }
+
+    # The port budgets count from the registers' mean clock arrival, which the
+    # constraints take from the wires that the session has when they are read.
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set violations 0
     foreach line [split $limits "\n"] {

@@ -47,4 +47,9 @@ foreach corner {slow fast} {
     read_parasitics $spef_dir/$corner.spef -corner $corner
 }
 
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take from the wires that the session has when they are read.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 source flow/report_stage.tcl
