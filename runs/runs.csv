@@ -19,3 +19,19 @@ signoff_ihp_2,sign-off,2,57515,1027194,0.601,0.000,0.092,0,0,signoff_ihp_2.rst
 signoff_ihp_3,sign-off,2,57564,1028034,0.877,0.000,0.074,0,0,signoff_ihp_3.rst
 eco_ihp_2,eco,2,60928,,0.876,0.000,0.150,,0,eco_ihp_2.rst
 signoff_ihp_4,sign-off,2,57292,1024501,0.563,0.000,0.084,0,0,signoff_ihp_4.rst
+route_ihp_150_1,detailed route,2,57755,1027854,0.647,0.000,0.086,0,0,route_ihp_150.rst
+route_ihp_150_2,detailed route,2,58145,1036117,0.930,0.000,0.100,0,0,route_ihp_150.rst
+route_ihp_150_3,detailed route,2,58718,1058599,0.856,0.000,0.106,0,0,route_ihp_150.rst
+route_ihp_150_4,detailed route,2,58145,1036117,0.930,0.000,0.100,0,0,route_ihp_150.rst
+route_ihp_150_5,detailed route,2,57881,1034983,0.917,0.000,0.092,0,0,route_ihp_150.rst
+route_ihp_150_6,detailed route,2,59127,1043108,0.913,0.000,0.083,0,0,route_ihp_150.rst
+route_ihp_150_7,detailed route,2,58876,1040934,0.858,0.000,0.090,0,0,route_ihp_150.rst
+route_ihp_150_8,detailed route,2,59301,1042596,0.574,0.000,0.082,0,0,route_ihp_150.rst
+route_ihp_150_9,detailed route,2,60783,1055877,0.830,0.000,0.080,0,0,route_ihp_150.rst
+route_ihp_150_10,detailed route,2,58806,1043193,0.732,0.000,0.106,0,0,route_ihp_150.rst
+route_ihp_150_11,detailed route,2,59518,1046998,0.281,0.000,0.054,0,0,route_ihp_150.rst
+route_ihp_150_12,detailed route,2,59425,1044193,0.775,0.000,0.067,0,0,route_ihp_150.rst
+route_ihp_150_13,detailed route,2,60085,1052651,0.748,0.000,0.072,0,0,route_ihp_150.rst
+route_ihp_150_14,detailed route,2,58648,1042792,0.916,0.000,0.064,0,0,route_ihp_150.rst
+route_ihp_150_15,detailed route,2,60196,1054107,0.768,0.000,0.064,0,0,route_ihp_150.rst
+route_ihp_150_16,detailed route,2,60511,1054041,0.802,0.000,0.102,0,0,route_ihp_150.rst
