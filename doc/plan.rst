@@ -592,12 +592,15 @@ cycle.
 --------------------
 
 The block has two clocks and two modes, given in the following table. The same
-names are used by the constraints and the sign-off configuration.
+names are used by the constraints and the sign-off configuration. The block is
+built for a 150 MHz grade, whose core clock is 6.667 ns in the functional
+mode, and one layout is signed off at both grades (section 10.7).
 
 =================== ============ ========================================== =================
 Item                Name         Value                                      Uncertainty
 =================== ============ ========================================== =================
-Core clock          core_clk     7.30 ns in ``func``, 50 ns in ``shift``    0.22 ns setup
+Core clock          core_clk     7.30 ns in ``func`` (6.667 ns in the       0.22 ns setup
+                                 150 MHz grade), 50 ns in ``shift``
 Ring clock          ring_clk     40 ns in ``func``, 50 ns in ``shift``,     1.2 ns setup
                                  asynchronous to core_clk
 Hold uncertainty                                                            0.05 ns
@@ -846,18 +849,18 @@ Read timing sets the placement around the macros. The IHP macros give read
 data 5.1 to 5.4 ns after the clock at the slow corner. The margin left for the
 wire to the first register is derived in the following table.
 
-=========================================== ==========
-Item                                        ns
-=========================================== ==========
-Core clock period                           7.30
-Setup uncertainty                           -0.22
-Clock to read data, 5.4 ns with 5% OCV      -5.67
-Setup of the capturing scan flop            -0.20
-Margin for the wire                         about 1.2
-=========================================== ==========
+=========================================== ========== ==========
+Item                                        137 MHz    150 MHz
+=========================================== ========== ==========
+Core clock period                           7.30       6.667
+Setup uncertainty                           -0.22      -0.22
+Clock to read data, 5.4 ns with 5% OCV      -5.67      -5.67
+Setup of the capturing scan flop            -0.20      -0.20
+Margin for the wire                         about 1.2  about 0.6
+=========================================== ========== ==========
 
 The macro drives its pin without a buffer, so the margin allows only a short
-wire. Every read data bit is therefore captured in the region in front of its
+wire, and the memory clock's advance (below) adds to it. Every read data bit is therefore captured in the region in front of its
 macro (section 8.2). In place_ihp_1, without these regions, the placer drew
 the capture registers toward the logic that reads them, and the worst read
 path kept 0.46 ns. With them, place_ihp_2 kept 1.03 ns.
@@ -886,7 +889,15 @@ pins are taken off the core_clk root net onto a net of their own
 ahead of the root buffer. The register trees of both clocks are built first,
 with clusters of at most 8 sinks, the kit's fanout limit, a skew bound of
 0.15 ns and a slew bound of 0.22 ns. The memory net then gets a small tree of
-its own. The registers' deeper tree clocks them later than the memories.
+its own. The registers' deeper tree clocks them later than the memories. A
+delay cell (``sg13g2_dlygate4sd1_1``) is then put between the core clock's
+root buffer and its register tree, which delays every register against the
+memories by about 0.3 ns at slow and 0.1 ns at fast. The estimates that the
+tree is built on take each corner's capacitance and the LEF's via resistance
+(section 8.7), and their shorter register tree had left the symbol buffers
+0.796 ns of advance at slow without the cell (route_ihp_150). The cell lies
+on the part of the tree that every register shares, so paths between
+registers and the port budgets lose nothing by it.
 
 The clock figures of the routed block are given in the following table. The
 arrivals, advances and macro slacks are those of the clock report in make
@@ -938,9 +949,33 @@ Ring in and ring out             40.0       18.0      1.2          20.8
 The input pins stand over the input stage, and the output pins lie about
 0.4 mm from the output stage's mean position. The ring input runs about
 1.6 mm from the west edge to the ring node, well inside its 20.8 ns. Scan ports
-are given 40% of their clock's period outside the block. Every port path met
-its budget in sign-off's timing of signoff_ihp_4, with a port register skew
-of 94 ps on core_clk.
+are given 40% of their clock's period outside the block, and at least the
+input stream's 2.9 ns, which the 150 MHz grade's share of 2.667 ns would
+undercut. Every port budget is the same in ns at both grades, so the inside
+time of the core clock's ports is 0.633 ns shorter at 150 MHz.
+
+8.7 Wire estimates and repair
+-----------------------------
+
+The stages before detailed routing repair timing on estimated wires. Each
+layer keeps the platform's resistance and capacitance per micron, each via
+takes the technology LEF's resistance (20 ohms on Via1 to Via4), and the
+capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off's extraction scales it. The platform's own settings give each via a
+tenth of the LEF's resistance and every corner the nominal capacitance. The
+ECO and finish stages time each corner on the open extractor's parasitics,
+which equal sign-off's.
+
+On the global routes of route_ihp_150_2, against the extraction of the same
+block once routed, the estimate of the 300 least-slack endpoints read 45 ps
+less slack than extraction on average, with a spread of 0.20 ns, and no
+endpoint more than 0.21 ns better than extraction. The platform's settings
+read 57 ps more on average and single endpoints up to 0.72 ns better, so that
+repair passed over paths that missed once routed. Single long nets still read
+up to 0.8 ns apart in either direction, because their global and detailed
+routes differ. Setup is therefore repaired to a margin of 0.3 ns after the
+clock tree and on the global routes. The figures of each run are in
+route_ihp_150.
 
 9 Size
 ======
