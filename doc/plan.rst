@@ -604,7 +604,8 @@ Core clock          core_clk     7.30 ns in ``func`` (6.667 ns in the       0.22
 Ring clock          ring_clk     40 ns in ``func``, 50 ns in ``shift``,     1.2 ns setup
                                  asynchronous to core_clk
 Hold uncertainty                                                            0.05 ns
-Functional mode     func         ``test_mode`` = 0
+Functional mode     func         ``test_mode`` = 0 and ``scan_en`` = 0 by
+                                 case analysis
 Scan shift mode     shift        ``scan_en`` = 1 and ``test_mode`` = 1 by
                                  case analysis
 =================== ============ ========================================== =================
@@ -641,8 +642,9 @@ The core reset synchronizer's output reaches the ring domain through another
 "core in reset" status and raises no request. If it sets while a request is
 high, the node drops the request, waits for the acknowledge to fall, and
 answers with that status. The crossing paths are bounded to one core period
-with a maximum delay and no hold check, and the held data are stable for the
-two cycles of the request synchronizer before the core samples them.
+of the grade with a maximum delay on the data path alone, without the clock
+latencies, and no hold check, and the held data are stable for the two
+cycles of the request synchronizer before the core samples them.
 
 7 Scan and clock gating
 =======================
@@ -897,7 +899,10 @@ tree is built on take each corner's capacitance and the LEF's via resistance
 (section 8.7), and their shorter register tree had left the symbol buffers
 0.796 ns of advance at slow without the cell (route_ihp_150). The cell lies
 on the part of the tree that every register shares, so paths between
-registers and the port budgets lose nothing by it.
+registers and the port budgets lose nothing by it. The paths from registers
+to the memories' input pins lose its delay, and have several nanoseconds to
+spare, while the reads gain it. No port reaches a memory pin without a
+register between.
 
 The clock figures of the routed block are given in the following table. The
 arrivals, advances and macro slacks are those of the clock report in make
@@ -951,8 +956,10 @@ The input pins stand over the input stage, and the output pins lie about
 1.6 mm from the west edge to the ring node, well inside its 20.8 ns. Scan ports
 are given 40% of their clock's period outside the block, and at least the
 input stream's 2.9 ns, which the 150 MHz grade's share of 2.667 ns would
-undercut. Every port budget is the same in ns at both grades, so the inside
-time of the core clock's ports is 0.633 ns shorter at 150 MHz.
+undercut. The stream and ring budgets are the same in ns at both grades, so
+the inside time of the core clock's stream ports is 0.633 ns shorter at
+150 MHz. The scan ports of the functional mode get 2.92 ns at 137 MHz and
+2.9 ns at 150 MHz.
 
 8.7 Wire estimates and repair
 -----------------------------
