@@ -346,13 +346,23 @@ Decoder Specification, section 5.1). A codeword that meets an idle decoder has
 a latency of 2n + 294 cycles, which is 328 cycles at n = 17 and 804 at
 n = 255.
 
-A stream of mixed lengths is not bounded by the rule above. A short codeword
-that waits at the output behind long ones keeps its symbol buffer, so the
-input can wait for a buffer. In the top-level bench, run test=lengths, a
-stream of 16 codewords of 17, 100, 204 and 255 symbols on several channels
-took 3,419 cycles at the output (227.933 cycles per codeword), 16 cycles
-more than the sum over its codewords of the larger max(n, 190) of each
-codeword and the one before.
+A stream of mixed lengths is not bounded by max(n, 190) per codeword, nor by
+the sum over its codewords of the larger max(n, 190) of each codeword and the
+one before. A short codeword that waits at the output behind long ones keeps
+its symbol buffer, so the input can wait for a buffer. The Lastovo-RSD Decoder
+Specification, section 3.5, bounds such a stream codeword by codeword: with
+``out_ready`` high and no gap within a codeword, the ``out_start`` of each
+codeword comes no later than the latest of its own path through the stages
+from its ``in_start`` and the fixed scan offset, the output, scan and result
+of the codeword before, the take of the result two codewords before, the
+interpolation of the codewords before and the reads of the codeword four
+before in the same symbol buffer. The same rule gives max(n, 190) cycles per
+codeword for a stream of one length. In the top-level bench, run
+test=lengths, a stream of 16 codewords of 17, 100, 204 and 255 symbols on
+several channels took 3,419 cycles at the output (227.933 cycles per
+codeword), 16 cycles more than that sum of pairs, and the bound of its
+codewords is 3,661 cycles (244.067 per codeword), which every codeword met
+(make bench-long at commit 546988c).
 
 5 Register ring
 ===============

@@ -389,8 +389,8 @@ codeword times (about 906 cycles at n = 204, the latency of section 3.5 and
 the codeword's own length). Stage 1 therefore writes codeword k+4 through
 port A into the buffer that stage 4 is still reading for codeword k through
 port B, always behind stage 4's read address. At n = 204 and full rate each
-symbol is read about 114 cycles before codeword k+4 writes its address
-(816 - 702 cycles).
+symbol is read 118 cycles before codeword k+4 writes its address, the overwrite
+margin defined below.
 
 Stage 4 publishes, for each buffer, how many symbols of its current codeword
 it has read (256 when the buffer is released). A buffer that holds a complete
@@ -399,6 +399,66 @@ writes address a of buffer b only when a is below the read count, and
 ``in_ready`` falls otherwise. A write never meets a read of the same address
 in one cycle, and an assertion in the input stage checks that no unread
 symbol is overwritten.
+
+The overwrite margin of a slot, address a of buffer b, is the cycle in which
+port A samples the write of address a for a later codeword (codeword k+4, or
+a dropped codeword that reuses the buffer) less the cycle in which port B
+sampled the read of address a for codeword k, both at the macro pins. The
+margin of a buffer reuse is the least over the slots that the later codeword
+overwrites. Stage 4's read count passes a in the cycle after the read of a,
+so the handover keeps every margin at 1 or more, and a margin of 1 means that
+stage 1 waited for stage 4. A write that met the read of its slot would count
+0, and a write before the read has no margin and is an error. With
+``out_ready`` high and codewords of one length n of 190 or more at full rate,
+stage 4 reads symbol a of codeword k 2n + 291 + a cycles after its accepted
+``in_start``, from the take of its result 4 cycles before its ``out_start``,
+and stage 1 writes symbol a of codeword k+4 4n + 1 + a cycles after it. Every
+margin is then 2n - 290, which is 90 at n = 190, 118 at n = 204 and 220 at
+n = 255. Codewords of n = 17 arrive faster than stage 2 takes them, and
+stage 1 then waits for the buffers, with margins of 1. The probes of ``make
+bench-long`` (section 10.4) measure the margin of every reuse in every run
+and fail at 0 or less. The least margins of make bench-long at commit 546988c
+are given in the following table, by the length written over a buffer that
+held a codeword of the same length, and for a length written over another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Reuse
+     - Runs
+     - Least margin
+   * - n = 204 over 204
+     - workload (76 reuses), errors, framing, channels, registers,
+       ring_reset, both_resets, and the late-scan stream of lengths,
+       late_scan
+     - 118 cycles, none waited
+   * - n = 204 over 204
+     - flow, seeds 1 and 2, core_reset and mixed, seed 3, with
+       backpressure, input gaps or core resets
+     - 1 cycle, where stage 1 waited
+   * - n = 255 over 255
+     - lengths, late_scan (4 reuses in its stream of 8)
+     - 220 cycles, none waited
+   * - n = 17 over 17
+     - lengths, late_scan (8 reuses), channels (84) and saturation
+       (73,769, of which 73,755 waited)
+     - 1 cycle, where stage 1 waited
+   * - n = 188 over 188
+     - channels (1 reuse, in its stream of all 7 lengths)
+     - 51 cycles
+   * - n = 100 over 100
+     - lengths, late_scan (1 reuse, by the lone codeword)
+     - 1,247 cycles
+   * - n = 190
+     - none: no run sends codewords of 190 symbols, since the vector files
+       hold none and no plusarg of the bench changes the lengths of run
+       test=lengths
+     - not measured, 90 by the formula above
+   * - a length over another
+     - lengths, late_scan (25 reuses), channels (299) and mixed, seed 3
+     - 1 cycle, where stage 1 waited (n = 204 over 100 in runs lengths and
+       channels)
 
 The node memory has two banks, taken by codewords in turn. The engine builds
 a codeword's tree in one bank while the other keeps the leaves of the codeword
@@ -431,6 +491,62 @@ number of leaf reads (section 5.1). The latency from an accepted
 measures the rate and the latency of every codeword at n = 204 and at other
 lengths (section 10.4). The Lastovo-RSD Interface, section 4, gives the rates
 that the bound implies.
+
+A stream of mixed lengths is bounded codeword by codeword. A stream here
+begins with an ``in_start`` that finds the decoder empty, keeps ``out_ready``
+high, and ``in_valid`` high within each codeword, until its last
+``out_start``, and drops no codeword. Its codewords are numbered k = 1, 2, ...
+in order, with n_k the length of codeword k, a_k the cycle in which its
+``in_start`` is accepted and o_k the cycle of its ``out_start`` transfer. Then
+o_k is at most B_k, where the terms of codewords before the first are left
+out. ::
+
+    e_k = max(a_k + n_k, e_(k-1) + n_k, o_(k-4) + n_k - 3, l_(k-2) - 91)
+    l_k = max(e_k + 167, l_(k-1) + 190, o_(k-3) - n_(k-3) + 71)
+    B_k = max(l_k + n_k + 127, o_(k-1) + max(n_(k-1), n_k, 65), o_(k-2) + n_k + 67)
+
+e_k bounds the cycle in which stage 1 writes the codeword's last symbol and
+l_k that of its last leaf write. Stage 1 writes each symbol in the cycle after
+its arrival, after the codeword before, and after stage 4 has read the same
+address for the buffer's codeword before, which stage 4 reads from 3 cycles
+before that codeword's ``out_start`` (section 3.4). It completes a codeword
+only once the re-encoder has taken the descriptor before, which it does on
+handing its last point to the engine, at least 30 tree passes 3 cycles apart
+and one node update before that codeword's last leaf write (sections 3.2 and
+3.3). The last leaf write follows the last symbol by 167 cycles on an idle
+decoder, which is the idle latency 2n + 294 less the n cycles of stage 1, the
+scan offset of 56, the n cycles of the scan, the 67 to the result and the 4
+from the result's take to ``out_start``, and stage 2 takes at most 190 cycles
+a codeword (section 3.1). The engine writes the root of codeword k into the
+bank that the load of codeword k-2 releases. That load begins once codeword
+k-3's scan has started, at least n_(k-3) + 71 cycles before that codeword's
+``out_start``, and the load, the root pass and the window of 94 cycles end at
+most 142 cycles after that start (section 5.1). The scan starts at its offset,
+after the scan before, which ends at least 71 cycles before that codeword's
+``out_start``, and once the output stage has taken the result of codeword k-2,
+which leaves room for the pick. The pick of its result waits for the output
+stage to take the result before, and the result follows the pick by 65 cycles,
+and stage 4 sends the codeword before in n_(k-1) cycles. A codeword whose load
+ends after its slot, because the engine's window of the next codeword held its
+leaf reads (section 5.1), may start its scan up to 100 cycles later, and its
+B_k also takes l_k + n_k + 227 and o_(k-1) + n_k - n_(k-1) + 140.
+
+Every term grows with the o_j in it, so the same recursion with B_j in place
+of o_j bounds every codeword of a stream from its lengths and ``in_start``
+cycles alone, and for a source that offers the codewords back to back from
+a_1 alone. For one length n it gives the idle latency 2n + 294 for the first
+codeword and then max(n, 190) cycles per codeword, the bound above. The sum
+over a mixed stream of the larger max(n, 190) of each codeword and the one
+before is no bound, since a short codeword held at the output behind long
+ones keeps its buffer and the input then waits for it. In make bench-long at
+commit 546988c, run test=lengths, the mixed stream of 16 codewords of 17,
+100, 204 and 255 symbols took 3,419 cycles from its first ``out_start`` to
+its last, 227.933 cycles per codeword and 16 cycles over that sum, against a
+stream bound of 3,661 cycles (244.067 per codeword). Run test=channels sent
+42 codewords of all 7 lengths of the lengths set in 8,295 cycles (202.317
+per codeword) against a bound of 9,246 (225.512). Every codeword of both was
+within its B_k, the closest by 0 cycles. The probes hold each codeword of
+every such stream of every run to B_k (section 10.4).
 
 The sky130 reference has the same cycle counts at 85 MHz, which gives
 0.68 Gb/s at n = 204.
@@ -1210,7 +1326,8 @@ calls.
      - 83 codewords at 204.000 cycles per codeword and latency 702. Idle
        latency 328, 494, 702 and 804 cycles at n = 17, 100, 204 and 255.
        129.000 and 255.000 cycles per codeword out at n = 17 and 255. Mixed
-       stream 227.933, not bounded (Lastovo-RSD Interface, section 4).
+       stream 227.933, within its bound of 244.067 (section 3.5, make
+       bench-long at commit 546988c).
    * - saturation (bench-long)
      - both counters of channel 5 driven through the ports to 65,535, read
        below, at and past the limit, then cleared by a write each and counted
@@ -1232,8 +1349,20 @@ signoff_ihp_4 every child write of every run counted exactly 6 (2,400 in run
 test=workload), every scan of run test=workload started 56 cycles after its
 last leaf write, and stage 2 took 166 cycles per codeword in run
 test=workload and up to 224 in run test=lengths, where the re-encoder takes
-the next descriptor while the engine is still busy. These checks do not run
-in CI.
+the next descriptor while the engine is still busy. The probes also measure
+the overwrite margin of every reused symbol buffer slot at the macro pins and
+fail at a margin of 0 or less or a symbol overwritten before its read
+(section 3.4), and they hold the ``out_start`` of each codeword of every
+stream that meets the conditions of section 3.5 to its bound B_k and to the
+stream's bound. In make bench-long at commit 546988c the least margin was 118
+cycles at n = 204 in every run without backpressure, 220 at n = 255 and 1
+wherever stage 1 waited for the handover (section 3.4). 74,873 codewords,
+lone ones and those of 23 streams of two or more, were held to their bound,
+none over it and the closest by 0 cycles, one load in run test=lengths and
+one in run test=channels ending after its slot. Runs test=flow, test=framing
+and test=mixed judge none, having backpressure, gaps or drops in every
+stream. Each stream of 8 codewords or more is printed with its
+``out_start`` span and its bound. These checks do not run in CI.
 
 Sign-off measures the coverage of the RTL over the 12 runs and injects
 mutants into it. The figures of run signoff_ihp_4 are given in the following
