@@ -175,7 +175,7 @@ module rsdec_probes (
     // A slot (buffer, address) holds the symbol of a frame being written, then of a complete
     // codeword still unread, then of one read. Its margin at an overwrite is the overwrite's
     // cycle at port A less that of the slot's last read at port B, both counted at the macro
-    // pins; the handover of section 3.4 keeps it at 1 or more. Reads are taken before the
+    // pins; the buffer handover keeps it at 1 or more. Reads are taken before the
     // writes of the same cycle, so a write that meets the read of its slot counts 0.
     localparam byte SLOT_EMPTY  = 0;
     localparam byte SLOT_FRAME  = 1;
@@ -336,7 +336,7 @@ module rsdec_probes (
     // Mixed-length streams: each codeword's out_start against its bound
     // =========================================================================
 
-    // Bound of section 3.5 for codeword k of a stream, of length n_k, from the cycle a_k of
+    // Mixed-stream bound for codeword k of a stream, of length n_k, from the cycle a_k of
     // its accepted in_start and the out_start cycles o_j of the codewords before it: e_k
     // bounds the cycle of its last symbol write, l_k that of its last leaf write, B_k its
     // out_start transfer.
