@@ -161,8 +161,12 @@ both corners, and its register tree has the latency of release 1.0 within
 6. Scan port budget
 ===================
 
-Sign-off of run route_ihp_150_2 in the 150 MHz grade (run signoff_ihp_5)
-failed its constraint check on the scan ports of the functional mode. Their
+The whole sign-off of the 150 MHz grade on the layout of route_ihp_150_2
+(run signoff_ihp_5) passed 28 checks, among them DRC (44 minutes), LVS,
+antenna, IR and slack (0.934 ns setup at slow, 0.100 ns hold at fast). It
+failed ``rebuilt``, since the committed views were still those of release
+1.0, ``record``, since ``runs/signoff.csv`` had no row of the new level yet,
+and its constraint check on the scan ports of the functional mode. Their
 budget was 40% of the core period, 2.92 ns at 137 MHz but 2.667 ns at
 150 MHz, under the 2.9 ns that the configuration asks of every port. The
 budget is now 40% of the period and at least the input stream's 2.9 ns, which

@@ -35,3 +35,4 @@ route_ihp_150_13,detailed route,2,60085,1052651,0.748,0.000,0.072,0,0,route_ihp_
 route_ihp_150_14,detailed route,2,58648,1042792,0.916,0.000,0.064,0,0,route_ihp_150.rst
 route_ihp_150_15,detailed route,2,60196,1054107,0.768,0.000,0.064,0,0,route_ihp_150.rst
 route_ihp_150_16,detailed route,2,60511,1054041,0.802,0.000,0.102,0,0,route_ihp_150.rst
+signoff_ihp_5,sign-off,2,58145,1036117,0.934,0.000,0.100,0,0,route_ihp_150.rst
