@@ -335,3 +335,107 @@ table.
        leaf alone passes (56 cycles) and streams at leads of 56 and 30
        cycles.
      - passes
+
+4 Review of release 1.0 and the 150 MHz grade
+=============================================
+
+The review of release 1.0 gave three findings on the hand-off views and the
+probes, and the review of the 150 MHz grade, which had only the requirements
+and the specification, gave five. They are given in the following table,
+with their states in run signoff_ihp_6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - The hand-off Liberty check's bound had been raised from 10 to 20 ps
+       when the setup arc of ``in_chan[1]`` read 10.4 ps apart from the flat
+       block at slow, for a cause not found.
+     - low
+     - The view times each input's late arcs with the other data inputs at
+       the largest slew that it gives them (2.507 ns), which reaches
+       ``in_chan[1]``'s path at two gates shared with ``in_chan[0]``, ``[2]``
+       and ``[3]``. The check now times the flat block the same way and reads
+       the tables at the flat block's own slews and load, and the bound is
+       10 ps again.
+     - ``make handoff-liberty-check``, seen to fail on a view with one arc
+       moved by 30 ps and on one moved by 12 ps: every arc within 2.4 ps
+       at slow and 0.7 ps at fast
+     - passes
+   * - F2
+     - The symbol buffers' overwrite margin was measured only at n = 204, by
+       a monitor that was not kept.
+     - medium
+     - A probe of make bench-long measures the margin of every reused buffer
+       slot in every run, prints the least for each length and fails at or
+       below zero (Lastovo-RSD Specification, section 3.4).
+     - make bench-long, every run, among them test=lengths (17, 255, a lone
+       204 and mixed lengths); TBD_F2
+     - TBD_F2STATE
+   * - F3
+     - Streams of mixed lengths had no bound, and the bench printed 227.933
+       cycles per codeword without judging it.
+     - medium
+     - A bound for mixed streams is derived from the fixed scan schedule
+       (Lastovo-RSD Specification, section 3.5), and a probe holds each
+       codeword's output start to it. The locked bench keeps printing its
+       figure.
+     - make bench-long, run test=lengths; TBD_F3
+     - TBD_F3STATE
+   * - B1
+     - The specification reported only the 137 MHz sign-off, whose worst
+       setup slack of 0.563 ns would miss 6.667 ns by 0.070 ns on that
+       layout.
+     - high
+     - The layout is built for 6.667 ns and signed off at both grades on one
+       layout (sections 6.1 and 10.7).
+     - Runs route_ihp_150 and signoff_ihp_6: setup 0.731 ns at 150 MHz and
+       1.364 ns at 137 MHz at slow
+     - passes
+   * - B2
+     - A path with one end behind the register tree's delay cell and the
+       other at a memory or the ring loses the cell's delay, and the
+       specification held ``scan_en`` only in the shift mode, so a port
+       path into a memory enable seemed to lose 0.91 ns at 150 MHz.
+     - medium
+     - ``scan_en`` is held low by case analysis in the functional mode, no
+       port reaches a memory pin without a register between, and the
+       crossing bounds count the data path alone (sections 6.1, 6.3 and
+       8.5). The text now names the paths that the cell moves.
+     - Sign-off's slack check at both grades, and the clock report's read
+       and hold slacks at every memory
+     - passes
+   * - B3
+     - The read margin at 6.667 ns (about 0.6 ns before the advance) rested
+       on figures of the 137 MHz layout.
+     - medium
+     - The read setup slack is measured on the 150 MHz layout.
+     - Clock report of signoff_ihp_6: least read setup slack 1.496 ns at
+       slow and 4.670 ns at fast at 150 MHz, least hold slack at the memory
+       inputs 0.473 ns and 0.153 ns
+     - passes
+   * - B4
+     - The trace comparison's ring clock of 5.5 core periods, with edges at
+       least 1.8 ns from the core's, has no phase that meets the rule at
+       6.667 ns.
+     - low
+     - None. The trace comparison runs the netlists with zero-delay cell
+       models at the bench's clocks of release 1.0 and compares function
+       cycle by cycle, which the grade does not change.
+     - Trace comparison of signoff_ihp_6 at the 137 MHz clocks
+     - listed
+   * - B5
+     - The specification called every port budget equal in ns at both
+       grades, while the functional mode's scan ports get 2.92 ns at
+       137 MHz and 2.9 ns at 150 MHz.
+     - low
+     - The text now gives both figures (section 8.6).
+     - Sign-off's constraint check at both grades
+     - passes

@@ -11,10 +11,12 @@ Lastovo-RSD Integration Notes
 
 The decoder is delivered as one hard block, ``rsdec``, on IHP SG13G2. It sits
 between the deinterleaver to the north and the transport-stream demultiplexer
-to the south. Its outline is fixed at RTL freeze. Every figure here comes
-from run signoff_ihp_4, make signoff from a clean checkout of commit 26ca687,
-which gave SIGNOFF PASS and passed the release bars, and from the hand-off
-views and checks of the same run.
+to the south. Its outline is fixed at RTL freeze. One layout serves two speed
+grades, ``rsdec`` at 137 MHz and ``rsdec_150`` at 150 MHz, which differ only
+in the functional core clock and the constraints derived from it. Every figure
+here comes from run signoff_ihp_6, make signoff from a clean checkout of
+commit RELEASE_COMMIT, which gave SIGNOFF PASS at both grades and passed the
+release bars at both, and from the hand-off views and checks of the same run.
 
 The main physical figures are given in the following table.
 
@@ -47,8 +49,10 @@ drive.
 3 Clocks and port budgets
 =========================
 
-``core_clk`` runs at 137 MHz (7.30 ns) and ``ring_clk`` at 25 MHz (40 ns),
-asynchronous to each other. In the scan shift mode both run at 20 MHz.
+``core_clk`` runs at 137 MHz (7.30 ns) in the ``rsdec`` grade and at 150 MHz
+(6.667 ns) in the ``rsdec_150`` grade. ``ring_clk`` runs at 25 MHz (40 ns),
+asynchronous to the core clock. In the scan shift mode both run at 20 MHz.
+The port budgets, uncertainties and derates are the same in both grades.
 
 The port budgets of the specification (2.9 ns on the input stream, 3.3 ns on
 the output stream, 18 ns on the ring) count from the mean clock arrival at the
@@ -61,54 +65,72 @@ with the latency in the following table. The mean is sign-off's, with an
 arrivals are those of the clock report of the same run. Every minimum port
 delay is zero, so the chip's data must also hold until that mean arrival.
 
-========== ======== ============ ============ ============
-Clock      Corner   Mean latency Earliest     Latest
-========== ======== ============ ============ ============
-core_clk   slow     2.223 ns     2.116 ns     2.318 ns
-core_clk   typical  1.406 ns     not reported not reported
-core_clk   fast     0.949 ns     0.896 ns     0.982 ns
-ring_clk   slow     0.776 ns     0.773 ns     0.810 ns
-ring_clk   typical  0.503 ns     not reported not reported
-ring_clk   fast     0.351 ns     0.345 ns     0.367 ns
-========== ======== ============ ============ ============
+========== ======== ============ ============ ============ ==============
+Clock      Corner   Mean latency Earliest     Latest       Release 1.0
+                                                           mean latency
+========== ======== ============ ============ ============ ==============
+core_clk   slow     2.261 ns     2.155 ns     2.341 ns     2.223 ns
+core_clk   typical  1.462 ns     not reported not reported 1.406 ns
+core_clk   fast     1.004 ns     0.956 ns     1.047 ns     0.949 ns
+ring_clk   slow     1.002 ns     0.995 ns     1.006 ns     0.776 ns
+ring_clk   typical  0.663 ns     not reported not reported 0.503 ns
+ring_clk   fast     0.478 ns     0.457 ns     0.480 ns     0.351 ns
+========== ======== ============ ============ ============ ==============
+
+The latency is the same at both grades, since they share the layout. Against
+release 1.0 the core clock's latency grew by 38 ps at slow and 55 ps at fast,
+from a delay cell ahead of the register tree that keeps the memories' clock
+advance. The ring clock's latency grew by 0.23 ns at slow, because the tree
+builder now buffers the wire from the ``ring_clk`` pin to the ring's root
+buffer with two inverters and adds one level below it.
 
 The hand-off constraints write each budget against one named register clock
-pin of the final layout (``u_interp.g_bank[1].held[302]`` for core_clk and
-``u_ring.out_is_response`` for ring_clk), chosen near sign-off's mean at every
+pin of the final layout (``u_interp.g_bank[0].held[106]`` for core_clk and
+``u_ring.xfer_wdata[14]`` for ring_clk), chosen near sign-off's mean at every
 corner. The Liberty views give the clock tree's earliest and latest path from
 each clock pin as their ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The memory clocks are taken from the port ahead of the root buffer and
-arrive at least 1.176 ns (slow) and 0.440 ns (fast) before the clock of the
-registers that feed them, as the memories' input hold requires.
+arrive at least 1.137 ns (slow) and 0.419 ns (fast) before the clock of the
+registers that feed and read them, as the memories' input hold requires.
 
 4 Timing margins
 ================
 
 The worst slacks of the block in each mode are given in the following table,
-from sign-off and from the hand-off constraints on sign-off's parasitics.
+from sign-off and from the hand-off constraints on sign-off's parasitics. The
+shift mode and every hold figure are the same at both grades.
 
-======= ======== ============= ============= ============= =============
-Mode    Corner   Setup,        Setup,        Hold,         Hold,
-                 sign-off      hand-off      sign-off      hand-off
-======= ======== ============= ============= ============= =============
-func    slow     0.563 ns      0.562 ns      0.268 ns      0.268 ns
-func    fast     2.716 ns      2.717 ns      0.084 ns      0.085 ns
-shift   slow     2.249 ns      2.248 ns      0.268 ns      0.268 ns
-shift   fast     5.443 ns      5.443 ns      0.084 ns      0.085 ns
-======= ======== ============= ============= ============= =============
+=============== ======== ============= ============= ============= =============
+Mode            Corner   Setup,        Setup,        Hold,         Hold,
+                         sign-off      hand-off      sign-off      hand-off
+=============== ======== ============= ============= ============= =============
+func, 137 MHz   slow     1.364 ns      1.367 ns      0.288 ns      0.288 ns
+func, 137 MHz   fast     2.784 ns      2.785 ns      0.105 ns      0.105 ns
+func, 150 MHz   slow     0.731 ns      0.735 ns      0.288 ns      0.288 ns
+func, 150 MHz   fast     2.151 ns      2.152 ns      0.105 ns      0.105 ns
+shift           slow     2.328 ns      2.327 ns      0.288 ns      0.288 ns
+shift           fast     5.431 ns      5.431 ns      0.105 ns      0.105 ns
+=============== ======== ============= ============= ============= =============
+
+The 150 MHz grade's worst setup slack of 0.731 ns at slow gives the layout an
+Fmax of 168.5 MHz in the functional mode. Its worst paths are the output
+stream's ``out_ready`` into the output queue and the input stream into the
+input stage, whose port budgets count from the mean clock arrival while their
+registers are clocked about 0.25 ns before it.
 
 The worst slacks at the ports in the functional mode, with the hand-off
-constraints, are given in the following table. The resets are timed by their
-bound alone (section 5).
+constraints, are given in the following table. The hold figures are those of
+both grades. The resets are timed by their bound alone (section 5).
 
-============== ============== ============== ============== ==============
-Ports          Setup, slow    Setup, fast    Hold, slow     Hold, fast
-============== ============== ============== ============== ==============
-Input stream   0.799 ns       2.848 ns       0.354 ns       0.103 ns
-Output stream  1.126 ns       2.717 ns       0.359 ns       0.123 ns
-Ring           15.755 ns      18.945 ns      0.908 ns       0.301 ns
-Scan           2.589 ns       3.571 ns       0.376 ns       0.098 ns
-============== ============== ============== ============== ==============
+============== ============== ============== ============== ============== ============== ==============
+Ports          Setup, slow    Setup, fast    Setup, slow    Setup, fast    Hold, slow     Hold, fast
+               137 MHz        137 MHz        150 MHz        150 MHz
+============== ============== ============== ============== ============== ============== ==============
+Input stream   1.444 ns       3.098 ns       0.811 ns       2.465 ns       0.354 ns       0.108 ns
+Output stream  1.368 ns       2.785 ns       0.735 ns       2.152 ns       0.511 ns       0.168 ns
+Ring           15.016 ns      18.652 ns      15.016 ns      18.652 ns      0.698 ns       0.238 ns
+Scan           2.323 ns       3.489 ns       1.710 ns       2.876 ns       0.361 ns       0.114 ns
+============== ============== ============== ============== ============== ============== ==============
 
 5 Resets
 ========
@@ -123,8 +145,8 @@ one domain alone does is specified in the Lastovo-RSD Interface, section 7. In
 ``test_mode`` the synchronizers are bypassed and the pins reset the flops
 directly.
 
-The reset pins are held to one core period (7.30 ns) from the pin to every
-flop, without a hold check. This bound is not carried into the Liberty views,
+The reset pins are held to one core period of the grade (7.30 or 6.667 ns)
+from the pin to every flop, without a hold check. This bound is not carried into the Liberty views,
 which hold each reset to its clock's edge, so the chip must keep the reset
 nets' timing by its own constraints.
 
@@ -188,7 +210,7 @@ obstructions.
 8.2 Antennas on the pin nets
 ----------------------------
 
-Sign-off's antenna check of the block passed in signoff_ihp_4. The abstract
+Sign-off's antenna check of the block passed in signoff_ihp_6. The abstract
 LEF carries each pin's antenna figures for the chip's router, which must
 count the chip's own wire on the same net. Each input gives its gate area
 (``ANTENNAGATEAREA``, 0.109 to 3.385 um2) and the metal already on the net
@@ -207,11 +229,12 @@ through TopVia2 from its own TopMetal2 grid.
 9 Power
 =======
 
-The block draws 32.7 mW in the workload run of the top-level bench (one
-codeword every 204 cycles at 137 MHz), as sign-off computes it in
-signoff_ihp_4. Its static IR drop is 0.076% of the supply on VDD and 0.085%
-on VSS, against the specification's 2% for the whole chip, which leaves
-almost all of the budget to the chip's own grid.
+The block draws TBD_P137 mW at 137 MHz and TBD_P150 mW at 150 MHz in the
+workload run of the top-level bench (one codeword every 204 cycles), as
+sign-off computes it in signoff_ihp_6. Its static IR drop at 150 MHz is
+TBD_IRVDD% of the supply on VDD and TBD_IRVSS% on VSS, against the
+specification's 2% for the whole chip, which leaves almost all of the budget
+to the chip's own grid.
 
 10 Views
 ========
@@ -220,13 +243,17 @@ almost all of the budget to the chip's own grid.
 ``build/rsdec/handoff``, and ``make signoff`` builds them too. The abstract
 LEF and the six Liberty views are also committed under ``views``, each with a
 header that names its generator, and sign-off holds them to the rebuilt ones
-(its check ``rebuilt`` passed in signoff_ihp_4). ``make handoff-views`` copies a new build there. The views and their
-checks are given in the following table.
+(its check ``rebuilt`` passed at both grades in signoff_ihp_6). ``make
+handoff-views`` copies a new build there. The constraints are written for
+each grade and mode. The Liberty views of the functional mode serve both
+grades, because a port's arcs do not depend on the period, and views written
+from the 150 MHz constraints were equal to them but for their names. The
+views and their checks are given in the following table.
 
 ===================== =================================== ==================================================
 View                  Contents                            Check
 ===================== =================================== ==================================================
-``rsdec.gds``         merged layout with the kit's cells  sign-off's DRC and LVS in signoff_ihp_4, and the
+``rsdec.gds``         merged layout with the kit's cells  sign-off's DRC and LVS in signoff_ihp_6, and the
                       and macros                          TopMetal2 check
 ``rsdec.lef``         abstract, pins, obstructions,       ``check_lef.py`` (in ``make handoff`` and
                       supply pins on TopMetal1            ``make check-lef``): every port on its edge and
@@ -235,16 +262,18 @@ View                  Contents                            Check
                                                           nothing on TopMetal2
 ``rsdec_MODE_CORNER`` Liberty view of each mode           ``make handoff-liberty-check``: each port's arc in
 ``.lib``              (``func``, ``shift``) and corner    the slow and fast views against the flat block on
-                      (slow, typical, fast)               sign-off's parasitics, within 20 ps
+                      (slow, typical, fast)               sign-off's parasitics, within 10 ps
 ``rsdec.v``,          final netlist without and with      ``check_netlist.py`` (in ``make handoff``): the
 ``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
                       fill cells                          wrappers, as the Lastovo-RSD Port Note lists them
 ``rsdec_CORNER.spef`` parasitics of each corner, as       line for line equal to sign-off's SPEF of each
-                      sign-off extracts them              corner but for the date (57,792 nets each in
-                                                          signoff_ihp_4), so the constraint check's timing
+                      sign-off extracts them              corner but for the date (TBD_NETS nets each in
+                                                          signoff_ihp_6), so the constraint check's timing
                                                           on sign-off's SPEF is that of these files
 ``sdc/rsdec_MODE``    self-contained constraints of the   ``make handoff-sdc-check``: worst setup and hold
-``.sdc``              functional and shift modes          within 5 ps of the committed constraints and of
+``.sdc``              functional mode of each grade       within 5 ps of the committed constraints and of
+                      (``func``, ``150_func``) and of the
+                      shift mode
                                                           sign-off, each port within 50 ps
 ===================== =================================== ==================================================
 
@@ -261,16 +290,16 @@ the constraint check on hand-off constraints with a hold uncertainty of 60 ps
 and an input stream budget of 2.8 ns, and the Liberty check on the slow view
 compared with the fast flat block.
 
-The results of the checks in make signoff of run signoff_ihp_4 are given in
+The results of the checks in make signoff of run signoff_ihp_6 are given in
 the following table.
 
 =================================== =============================================================
 Check                               Result
 =================================== =============================================================
-Constraints, func and shift, slow   worst setup and hold equal to the committed constraints'
-and fast                            within 0.6 ps and to sign-off's within 1.2 ps, 165 or 166
-                                    port slacks within 17.9 ps, passes
-Liberty, func and shift, slow       each port arc within 10.4 ps (slow) and 4.4 ps (fast) of the
+Constraints, three modes, slow      worst setup and hold equal to the committed constraints'
+and fast                            within 1.2 ps and to sign-off's within 3.4 ps, 165 or 166
+                                    port slacks within 37.5 ps, passes
+Liberty, func and shift, slow       each port arc within 2.4 ps (slow) and 0.7 ps (fast) of the
 and fast                            flat block on sign-off's parasitics, in both modes, passes.
                                     The resets are not compared (section 5)
 LEF                                 87 signal pins on their edges and layers, passes
@@ -281,15 +310,17 @@ Netlists                            6 node and 4 symbol memories, 108 clock gate
 11 Open items
 =============
 
-* The Liberty check's bound was raised from 10 to 20 ps when this layout read
-  10.4 ps on the setup arc of ``in_chan[1]`` at the slow corner, and the
-  cause of that difference is not known.
+* The Liberty views time each input's late arcs with the other data inputs
+  at the largest slew that the view gives them (2.507 ns at slow), so their
+  input setup arcs are up to 10.4 ps pessimistic against sharper inputs. The
+  late clock-to-output tables read 2 to 6 ps above the flat block at slow,
+  for a cause inside the view writer that was not found.
 * The hand-off constraints count the port budgets from one register at every
   corner, where sign-off picks the register nearest the mean at each corner.
   The timer credits clock reconvergence between that register and the
   launching flops of the outputs, so single port slacks differ from the
-  committed constraints' by up to 17.9 ps, while the worst slacks agree.
-* The reset bound (7.30 ns from the pin, no hold check) and the crossing
+  committed constraints' by up to 37.5 ps, while the worst slacks agree.
+* The reset bound (one core period from the pin, no hold check) and the crossing
   bounds are not in the Liberty views (section 5).
 * The chip-level antenna check of the pin nets and the metal fill and density
   of the block area are left to the chip (section 8).

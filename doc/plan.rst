@@ -1022,34 +1022,35 @@ register between.
 
 The clock figures of the routed block are given in the following table. The
 arrivals, advances and macro slacks are those of the clock report in make
-signoff of run signoff_ihp_4, on the parasitics that sign-off extracts. The
-insertion and skew are sign-off's, in the same run.
+signoff of run signoff_ihp_6, on the parasitics that sign-off extracts, with
+the 150 MHz constraints. The insertion and skew are sign-off's, in the same
+run, and are the same at both grades.
 
 ======================================== ================ ================
 Item                                     Slow             Fast
 ======================================== ================ ================
-core_clk arrival at 8,674 registers      2.116-2.318 ns   0.896-0.982 ns
-ring_clk arrival at 99 registers         0.773-0.810 ns   0.345-0.367 ns
-core_clk insertion, sign-off mean        2.22 ns          0.95 ns
-ring_clk insertion, sign-off mean        0.78 ns          0.35 ns
-Clock skew, sign-off                     0.20 ns          not reported
-Port register skew, core_clk             94 ps            40 ps
-Port register skew, ring_clk             33 ps            16 ps
-Arrival at the memory clock pins         0.92-0.95 ns     0.44-0.47 ns
-Advance of the node macros               1.241-1.267 ns   0.484-0.495 ns
-Advance of the symbol macros             1.176-1.202 ns   0.440-0.449 ns
-Hold slack at the node macro inputs      0.549-1.116 ns   0.179-0.375 ns
-Hold slack at the symbol macro inputs    1.021-1.374 ns   0.332-0.444 ns
-Setup slack of the node macro reads      2.137-2.304 ns   5.290-5.337 ns
-Setup slack of the symbol macro reads    2.377-2.419 ns   5.354-5.370 ns
+core_clk arrival at 8,674 registers      2.155-2.341 ns   0.956-1.047 ns
+ring_clk arrival at 99 registers         0.995-1.006 ns   0.457-0.480 ns
+core_clk insertion, sign-off mean        2.26 ns          1.00 ns
+ring_clk insertion, sign-off mean        1.00 ns          0.48 ns
+Clock skew, sign-off                     0.19 ns          not reported
+Port register skew                       90 ps            not reported
+Arrival at the memory clock pins         1.02-1.06 ns     0.51-0.55 ns
+Advance of the node macros               1.150-1.182 ns   0.453-0.463 ns
+Advance of the symbol macros             1.137-1.154 ns   0.419-0.431 ns
+Hold slack at the node macro inputs      0.473-0.905 ns   0.153-0.295 ns
+Hold slack at the symbol macro inputs    0.757-1.089 ns   0.227-0.348 ns
+Setup slack of the node macro reads      1.496-1.607 ns   4.670-4.697 ns
+Setup slack of the symbol macro reads    1.690-1.762 ns   4.690-4.714 ns
 ======================================== ================ ================
 
 Every macro's advance exceeds its target at both corners, and sign-off's
-worst hold slack in signoff_ihp_4 is 0.084 ns at the fast corner. Sign-off
+worst hold slack in signoff_ihp_6 is 0.105 ns at the fast corner. Sign-off
 holds the clock pins to a slew of 150 ps at the typical corner, and measured
-139 ps in signoff_ihp_4. The constraints set no clock-path slew limit of their
+125 ps in signoff_ihp_6. The constraints set no clock-path slew limit of their
 own. The clock report was seen to fail on the placed database, which has no
-tree (cts_ihp_1).
+tree (cts_ihp_1), and on the layout of route_ihp_150_2, whose symbol buffers
+had 0.796 ns of advance at slow.
 
 8.6 Port budgets
 ----------------
@@ -1089,16 +1090,16 @@ tenth of the LEF's resistance and every corner the nominal capacitance. The
 ECO and finish stages time each corner on the open extractor's parasitics,
 which equal sign-off's.
 
-On the global routes of route_ihp_150_2, against the extraction of the same
+On the global routes of two layouts, against the extraction of the same
 block once routed, the estimate of the 300 least-slack endpoints read 45 ps
-less slack than extraction on average, with a spread of 0.20 ns, and no
-endpoint more than 0.21 ns better than extraction. The platform's settings
-read 57 ps more on average and single endpoints up to 0.72 ns better, so that
-repair passed over paths that missed once routed. Single long nets still read
-up to 0.8 ns apart in either direction, because their global and detailed
-routes differ. Setup is therefore repaired to a margin of 0.3 ns after the
-clock tree and on the global routes. The figures of each run are in
-route_ihp_150.
+(route_ihp_150_2) and 345 ps (route_ihp_150_16) less slack than extraction
+on average, and no endpoint more than 0.21 ns better than extraction. The
+platform's settings read 57 and 121 ps more on average and single endpoints
+up to 0.72 ns better, so that repair passed over paths that missed once
+routed. Single long nets read up to 0.95 ns apart, because their global and
+detailed routes differ. Setup is therefore repaired to a margin of 0.3 ns
+after the clock tree and on the global routes, on estimates that read no
+better than sign-off. The figures of each run are in route_ihp_150.
 
 9 Size
 ======

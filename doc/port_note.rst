@@ -15,7 +15,7 @@ wrappers, with one set for each kit in ``rtl/kit/sky130`` and
 ``rtl/kit/ihp``. The wrappers have the same module names and ports, so the
 rest of the RTL is the same on both kits. This note lists every remapped
 memory and clock cell with its replacement. The instance counts are those of
-the IHP and sky130 netlists synthesized in run signoff_ihp_4 (commit 26ca687)
+the IHP and sky130 netlists synthesized in run signoff_ihp_6 (commit 5db67bf)
 at ``N_EVAL`` = 2.
 
 2 Memories
@@ -60,8 +60,9 @@ Wrapper                 sky130 reference                  IHP SG13G2            
 
 The clock tree buffers of the IHP block are added by the clock tree stage
 (``flow/cts.tcl``) from the kit's buffer cells. The memory clocks are driven
-from a buffer on the ``core_clk`` port ahead of the root buffer, as the
-specification's floorplan section describes. The sky130 reference is not laid
+from a buffer on the ``core_clk`` port ahead of the root buffer, and a delay
+cell (``sg13g2_dlygate4sd1_1``) follows the core clock's root buffer ahead of
+the register tree, as the specification's floorplan section describes. The sky130 reference is not laid
 out and has no clock tree.
 
 4 Constraints and timing
@@ -69,6 +70,7 @@ out and has no clock tree.
 
 The constraints are rewritten for each kit (``constraints/rsdec_*.sdc`` for
 IHP, ``constraints/rsdec_sky130_*.sdc`` for sky130). The IHP block is timed at
-7.30 ns and the sky130 reference at 11.76 ns (85 MHz). The port drivers are
+7.30 ns and, in its 150 MHz grade, at 6.667 ns, and the sky130 reference at
+11.76 ns (85 MHz). The port drivers are
 ``sg13g2_buf_2`` and ``sg13g2_buf_8`` on IHP and their sky130 equivalents on
 the reference.

@@ -72,14 +72,33 @@ Platform via, corner scale          -66 ps    180 ps    -784 to +233 ps   0.350 
 corner scale
 =================================== ========= ========= ================= ===============
 
-The extracted worst slack of that layout was 0.930 ns. The corner scale,
-not the via resistance, moves the estimate. With it the estimate reads no
-endpoint more than 213 ps better than sign-off, where the platform's
-settings read single endpoints up to 724 ps better, so that repair passed
-over real misses. The mean is within 45 ps, but single long nets still read
-up to 0.8 ns apart in either direction, because the global routes and the
-detailed routes of a long net differ. The repairs after the tree and on
-global routes therefore aim at 0.3 ns of setup margin (section 5).
+The extracted worst slack of that layout was 0.930 ns. The same comparison
+on the final flow's layout (run 16), after its ECO round, gave the figures of
+the following table. That session reads the constraints before the wires, so
+its port paths count from a mean arrival without wires, on both sides alike.
+
+=================================== ========= ========= =================
+Estimate settings, run 16           Mean      Spread    Range
+=================================== ========= ========= =================
+Platform                            +121 ps   178 ps    -236 to +603 ps
+LEF via, no corner scale            +104 ps   180 ps    -252 to +592 ps
+``flow/rc.tcl``                     -345 ps   166 ps    -954 to +14 ps
+=================================== ========= ========= =================
+
+The corner scale, not the via resistance, moves the estimate, and by 0.45 ns
+on run 16 against 0.11 ns on run 2. The platform's per-layer capacitance seems
+to be fitted to an extraction that holds part of the slow corner's scale
+already, so ``flow/rc.tcl`` reads pessimistic, by a mean that differs from
+layout to layout. No setting read the two layouts alike.
+
+With ``flow/rc.tcl`` the estimate reads no endpoint more than 213 ps better
+than sign-off on either layout, where the platform's settings read single
+endpoints up to 724 ps better, so that repair passed over real misses. Single
+long nets read up to 0.95 ns apart, because the global routes and the detailed
+routes of a long net differ. The flow keeps ``flow/rc.tcl``, so that repair
+never sees much less than sign-off sees, and the repairs after the tree and on
+global routes aim at 0.3 ns of setup margin (section 5). The price is repair
+beyond need: run 16 has 4.8% more cells than run 1.
 
 4. Clock tree
 =============
