@@ -16,9 +16,10 @@ corrected for every finding below, and a second review of the framing, the
 register timing, the throughput figure and the ring framing gave four further
 cases, which the design handles as stated. Every row names the test or run that
 covers it, and a row stays open until that test exists and passes. The states
-below are those of make signoff in run signoff_ihp_4, from a clean checkout
-of commit 26ca687 with ``N_EVAL`` = 2, in which the top-level bench passed
-every run, the block passed sign-off and the 65 model tests passed.
+below are those of make signoff in run signoff_ihp_6, from a clean checkout
+of commit 5db67bf with ``N_EVAL`` = 2, in which the top-level bench passed
+every run, the block passed sign-off at both grades and the 65 model tests
+passed.
 
 The findings of the first review are given in the following table.
 
@@ -42,7 +43,7 @@ The findings of the first review are given in the following table.
      - Model tests of errors at a common point and a tree position and at
        every tree level, and the errors set's words with such errors,
        compared by the top-level bench, run test=errors
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - R2
      - Eight errors in R with U correct. Without the column multiplier X_u of
        the b = 0 code the interpolation result has weighted degree 7, q1 is
@@ -61,7 +62,7 @@ The findings of the first review are given in the following table.
        set, run test=errors, which also sends 72 words built from the sets'
        codewords with 8 errors, or with 9 and the right second choice at one
        tree entry.
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - R3
      - The node update took exactly the six cycles of the bound, and the
        planned fallback of a second reduction stage made it seven.
@@ -74,7 +75,7 @@ The findings of the first review are given in the following table.
        macro pins that the word read is captured and used, counted exactly 6
        for every child write of every run (2,400 in run test=workload). The
        engine unit bench measured 6 for every tree write over 249 codewords.
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - R4
      - A ring write arrives while the core is in reset. No acknowledge comes,
        the outstanding request blocks the ring, and the core performs the
@@ -89,7 +90,7 @@ The findings of the first review are given in the following table.
        after the reset, 61 written and then reset). Ring unit bench, with
        accesses while the core is held in reset and requests ending at 8
        offsets around its release.
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - R5
      - A ring reset during a CTRL write clears the held address and data, and
        the core writes a mixed value to another channel. A core reset clears
@@ -102,7 +103,7 @@ The findings of the first review are given in the following table.
      - Top-level bench, run test=ring_reset, with 107 writes and a ring reset
        at every offset of the transfer (63 took effect), and runs
        test=core_reset and test=both_resets, each reading back every
-       register. Sign-off's netlist simulation in signoff_ihp_4 ran the bench
+       register. Sign-off's netlist simulation in signoff_ihp_6 ran the bench
        on the synthesized and the routed netlist from an all-ones start and
        from random start states, and its 24 items passed.
      - passes
@@ -118,7 +119,7 @@ The findings of the first review are given in the following table.
        and a latency of exactly 702 cycles for every codeword, and runs test=flow with seeds 1 and 2, with random
        ``out_ready``, input gaps and stalls, under the RTL's assertion that no
        unread symbol is overwritten
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - R7
      - A ring edge within about 1 ns of a core edge is caught a core cycle
        apart on two netlists with different clock insertion, and a reset
@@ -129,11 +130,11 @@ The findings of the first review are given in the following table.
        runs are checked against the specification.
      - Trace comparison (``make trace-compare``) of the sky130 synthesized
        and IHP routed netlists over the 12 runs of the top-level bench. In
-       make signoff of run signoff_ihp_4 the 26 ports were identical in all
+       make signoff of run signoff_ihp_6 the 26 ports were identical in all
        584,087 core cycles and the bench passed every run on both netlists. The
        comparison was seen to fail on a bench failure and on a netlist whose
        ``out_fail`` was delayed by one cycle.
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - R8
      - The macro inputs need 0.85 to 1.05 ns of hold at the slow corner.
        About 580 pins launched from registers beside them miss by about
@@ -143,14 +144,16 @@ The findings of the first review are given in the following table.
      - Macro clocks advanced by at least 0.8 ns at the slow corner and 0.3 ns
        at the fast corner as a clock tree target. Read data captured within
        about 100 um of the pins.
-     - Clock report of signoff_ihp_4 on the parasitics that sign-off
-       extracts. The advance is 1.241 to 1.267 ns for the node macros and
-       1.176 to 1.202 ns for the symbol macros at the slow corner, and 0.484
-       to 0.495 ns and 0.440 to 0.449 ns at the fast corner. The hold slack
-       at the macro inputs is at least 0.549 ns slow and 0.179 ns fast, and
-       the read setup slack at least 2.137 ns slow. Sign-off's worst hold
-       slack in signoff_ihp_4 is 0.084 ns at the fast corner. The capture
-       registers stood within 50 um of their macro's pin edge in route_ihp_4.
+     - Clock report of signoff_ihp_6 on the parasitics that sign-off
+       extracts, with the 150 MHz constraints. The advance is 1.150 to
+       1.182 ns for the node macros and 1.137 to 1.154 ns for the symbol
+       macros at the slow corner, and 0.453 to 0.463 ns and 0.419 to
+       0.431 ns at the fast corner. The hold slack at the macro inputs is at
+       least 0.473 ns slow and 0.153 ns fast, and the read setup slack at
+       least 1.496 ns slow. Sign-off's worst hold slack in signoff_ihp_6 is
+       0.105 ns at the fast corner. The capture registers stood within 50 um
+       of their macro's pin edge in route_ihp_4, which was not measured
+       again.
      - passes
    * - R9
      - The update and evaluation products need about 118 multipliers, about
@@ -196,7 +199,7 @@ The cases of the second review are given in the following table.
        ``in_end``, a tail with an early ``in_end``, a tail cut by
        ``in_start``, and resets after the first and before the last symbol
        under gaps and backpressure. 662 tail symbols were discarded.
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - S2
      - A CTRL write changes a channel's length from 204 to 188 while one of
        its codewords is arriving. A length read at the end of the codeword
@@ -211,7 +214,7 @@ The cases of the second review are given in the following table.
        setting whole, the old one alone before the request's last byte and
        the new one alone after the response's first byte. Of 252 writes, 114
        codewords took the old setting and 132 the new.
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - S3
      - A throughput figure measured at the input alone can pass while the
        output runs slower, because the buffers absorb the difference over a
@@ -223,7 +226,7 @@ The cases of the second review are given in the following table.
      - Top-level bench, run test=workload, with 204.000 cycles per codeword
        at the input and 204.000 at the output, printed as
        ``FIGURE cycles_per_codeword 204.000``
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
    * - S4
      - A ring reset ends in the middle of a frame whose data byte is 0x5A.
        The node takes that byte as a node address and performs or answers a
@@ -234,7 +237,7 @@ The cases of the second review are given in the following table.
      - Top-level bench, run test=ring_reset, which releases a ring reset in
        each byte of 4 frames that carry 0x5A as data, 28 releases in all,
        and requires each frame ignored whole and the next one answered
-     - passes in signoff_ihp_4
+     - passes in signoff_ihp_6
 
 2 Changes since the review
 ==========================
@@ -377,8 +380,11 @@ with their states in run signoff_ihp_6.
        slot in every run, prints the least for each length and fails at or
        below zero (Lastovo-RSD Specification, section 3.4).
      - make bench-long, every run, among them test=lengths (17, 255, a lone
-       204 and mixed lengths); TBD_F2
-     - TBD_F2STATE
+       204 and mixed lengths): least margin 118 cycles at n = 204 and full
+       rate, 220 at 255 and 1 where the input waited, none at or below 0.
+       The probe was seen to fail on a forced early write. No run has
+       codewords of 190 symbols, so that margin (90 cycles) is derived.
+     - passes, 190 listed
    * - F3
      - Streams of mixed lengths had no bound, and the bench printed 227.933
        cycles per codeword without judging it.
@@ -387,8 +393,11 @@ with their states in run signoff_ihp_6.
        (Lastovo-RSD Specification, section 3.5), and a probe holds each
        codeword's output start to it. The locked bench keeps printing its
        figure.
-     - make bench-long, run test=lengths; TBD_F3
-     - TBD_F3STATE
+     - make bench-long: 74,873 codewords of clean streams judged, none over
+       the bound. The mixed stream of test=lengths took 227.933 cycles per
+       codeword against a bound of 244.067. The probe was seen to fail on a
+       handover one cycle late.
+     - passes
    * - B1
      - The specification reported only the 137 MHz sign-off, whose worst
        setup slack of 0.563 ns would miss 6.667 ns by 0.070 ns on that
@@ -429,7 +438,9 @@ with their states in run signoff_ihp_6.
      - None. The trace comparison runs the netlists with zero-delay cell
        models at the bench's clocks of release 1.0 and compares function
        cycle by cycle, which the grade does not change.
-     - Trace comparison of signoff_ihp_6 at the 137 MHz clocks
+     - Trace comparison of signoff_ihp_6 at the 137 MHz clocks. Sign-off's
+       bench and netlist simulation of the 150 MHz level ran at a core clock
+       of 6.668 ns and passed every run.
      - listed
    * - B5
      - The specification called every port budget equal in ns at both

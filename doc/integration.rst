@@ -15,7 +15,7 @@ to the south. Its outline is fixed at RTL freeze. One layout serves two speed
 grades, ``rsdec`` at 137 MHz and ``rsdec_150`` at 150 MHz, which differ only
 in the functional core clock and the constraints derived from it. Every figure
 here comes from run signoff_ihp_6, make signoff from a clean checkout of
-commit RELEASE_COMMIT, which gave SIGNOFF PASS at both grades and passed the
+commit 5db67bf, which gave SIGNOFF PASS at both grades and passed the
 release bars at both, and from the hand-off views and checks of the same run.
 
 The main physical figures are given in the following table.
@@ -115,8 +115,9 @@ shift           fast     5.431 ns      5.431 ns      0.105 ns      0.105 ns
 The 150 MHz grade's worst setup slack of 0.731 ns at slow gives the layout an
 Fmax of 168.5 MHz in the functional mode. Its worst paths are the output
 stream's ``out_ready`` into the output queue and the input stream into the
-input stage, whose port budgets count from the mean clock arrival while their
-registers are clocked about 0.25 ns before it.
+input stage, whose port budgets count from the mean clock arrival. The early
+derate on those registers' clock paths and the tree's skew at them (at most
+90 ps) take about 0.25 ns of each budget.
 
 The worst slacks at the ports in the functional mode, with the hand-off
 constraints, are given in the following table. The hold figures are those of
@@ -229,10 +230,10 @@ through TopVia2 from its own TopMetal2 grid.
 9 Power
 =======
 
-The block draws TBD_P137 mW at 137 MHz and TBD_P150 mW at 150 MHz in the
+The block draws 32.8 mW at 137 MHz and 35.4 mW at 150 MHz in the
 workload run of the top-level bench (one codeword every 204 cycles), as
 sign-off computes it in signoff_ihp_6. Its static IR drop at 150 MHz is
-TBD_IRVDD% of the supply on VDD and TBD_IRVSS% on VSS, against the
+0.099% of the supply on VDD and 0.079% on VSS, against the
 specification's 2% for the whole chip, which leaves almost all of the budget
 to the chip's own grid.
 
@@ -267,7 +268,7 @@ View                  Contents                            Check
 ``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
                       fill cells                          wrappers, as the Lastovo-RSD Port Note lists them
 ``rsdec_CORNER.spef`` parasitics of each corner, as       line for line equal to sign-off's SPEF of each
-                      sign-off extracts them              corner but for the date (TBD_NETS nets each in
+                      sign-off extracts them              corner but for the date (61,011 nets each in
                                                           signoff_ihp_6), so the constraint check's timing
                                                           on sign-off's SPEF is that of these files
 ``sdc/rsdec_MODE``    self-contained constraints of the   ``make handoff-sdc-check``: worst setup and hold

@@ -998,8 +998,8 @@ Clock advance needed, at least              0.80       0.30
 
 The advance adds to the read margin. It is bounded above by the hold of the
 read data at the capture registers, where the fastest read (about 1.8 ns at
-the fast corner) allows about 1.5 ns. The write side has several nanoseconds
-of setup to spare.
+the fast corner) allows about 1.5 ns. The write data, address and enables
+have setup to spare, at least 0.940 ns at 150 MHz (signoff_ihp_6).
 
 The advance is built into the clock tree (cts_ihp_1). The 14 memory clock
 pins are taken off the core_clk root net onto a net of their own
@@ -1016,8 +1016,9 @@ tree is built on take each corner's capacitance and the LEF's via resistance
 0.796 ns of advance at slow without the cell (route_ihp_150). The cell lies
 on the part of the tree that every register shares, so paths between
 registers and the port budgets lose nothing by it. The paths from registers
-to the memories' input pins lose its delay, and have several nanoseconds to
-spare, while the reads gain it. No port reaches a memory pin without a
+to the memories' input pins lose its delay, while the reads gain it. The
+least slack of such a path is 0.940 ns at 150 MHz, from the output stage's
+result buffer to a symbol buffer's write enable (signoff_ihp_6). No port reaches a memory pin without a
 register between.
 
 The clock figures of the routed block are given in the following table. The
@@ -1155,12 +1156,13 @@ which hold its copy of the descriptor, Lambda, Omega, the 16 transformed
 values and the point being offered. The input stage holds the 16-entry sorted
 list with its insertion logic and the 16 syndromes.
 
-At ``N_EVAL`` = 2 synthesis gives 48,947 cells with the fixed scan offset,
-and the routed block holds 57,292 cells with its scan flops, clock trees,
-port buffers and repair buffers, in 1,024,501 um2 of cells (signoff_ihp_4).
-Sign-off's cell limit of 62,000 holds. The sky130 reference had 44,163 cells
-at ``N_EVAL`` = 4 (synth_sky130_1), and sign-off's size check counted 41,154
-at ``N_EVAL`` = 2 in the sky130 level of signoff_ihp_4.
+At ``N_EVAL`` = 2 synthesis for 6.667 ns gives 48,773 cells (48,947 for
+7.30 ns in release 1.0), and the routed block holds 60,510 cells with its
+scan flops, clock trees, port buffers and repair buffers, in 1,054,128 um2
+of cells (signoff_ihp_6). Sign-off counted 46,553 logic cells against its
+plan of 62,000. The sky130 reference had 44,163 cells at ``N_EVAL`` = 4
+(synth_sky130_1), and sign-off's size check counted 41,154 at
+``N_EVAL`` = 2 in the sky130 level of signoff_ihp_6.
 
 10 Verification
 ===============
@@ -1211,8 +1213,9 @@ itself. A disabled channel's expected output is the hard symbol with
 Four units have a bench of their own, and a monitor measures the leaf load
 schedule in a top-level bench run. ``tb/unit/run_all.sh`` runs them all, and
 ``make ci`` calls it. Their checks and figures at ``N_EVAL`` = 2 are given in
-the following table, as make signoff of run signoff_ihp_4 printed them at
-commit 26ca687. Every bench passes.
+the following table, as make signoff of run signoff_ihp_6 printed them at
+commit 5db67bf, equal line for line to those of signoff_ihp_4. Every bench
+passes.
 
 ===================== ================================================= ======================================
 Bench                 Checks                                            Figures
@@ -1283,7 +1286,8 @@ every output transfer with the vector files, checks the registers through the
 ring, and checks every ring frame and response against the bound of 64
 ring_clk cycles, counted from the request's last byte to the response's first
 byte. Its runs are given in the following table with the figures that each
-printed in make signoff of run signoff_ihp_4 at commit 26ca687. The first 12
+printed in make signoff of run signoff_ihp_6 at commit 5db67bf, equal to
+those of signoff_ihp_4 but for the new probes' lines. The first 12
 runs are sign-off's bench, and every run passed. Run test=saturation takes
 about 190 seconds and runs only in ``make bench-long``, which make signoff
 calls.
@@ -1388,7 +1392,7 @@ parent word, captured in the cycle after its read and written at most 6
 cycles after it, SRAM read included. Each scan must start on its offset and
 each result 67 cycles after its scan. Count updates must not meet, and the
 ring node must never wait on a high acknowledge. In make signoff of run
-signoff_ihp_4 every child write of every run counted exactly 6 (2,400 in run
+signoff_ihp_6 every child write of every run counted exactly 6 (2,400 in run
 test=workload), every scan of run test=workload started 56 cycles after its
 last leaf write, and stage 2 took 166 cycles per codeword in run
 test=workload and up to 224 in run test=lengths, where the re-encoder takes
@@ -1408,7 +1412,7 @@ stream. Each stream of 8 codewords or more is printed with its
 ``out_start`` span and its bound. These checks do not run in CI.
 
 Sign-off measures the coverage of the RTL over the 12 runs and injects
-mutants into it. The figures of run signoff_ihp_4 are given in the following
+mutants into it. The figures of run signoff_ihp_6 are given in the following
 table beside sign-off's bars.
 
 =================== ====================================================== ==========
@@ -1455,7 +1459,7 @@ them. The bench prints the larger of the two as
 run fails unless the latency from an accepted ``in_start`` to its
 ``out_start`` transfer is exactly 702 cycles and the interval to the output
 before exactly 204 cycles, for every codeword. The measured figures are given
-in the following table (make signoff of run signoff_ihp_4).
+in the following table (make signoff of run signoff_ihp_6).
 
 ========================================== ==============
 Figure                                     Value
@@ -1478,8 +1482,8 @@ or a reset release near an edge can resolve a cycle apart on two netlists
 whose clock insertion differs. Random-phase reset and crossing tests are
 checked against the specification instead.
 
-In make signoff of run signoff_ihp_4, on the sky130 synthesized netlist and
-the IHP routed netlist of commit 26ca687, the traces of all 12 runs, 26 ports
+In make signoff of run signoff_ihp_6, on the sky130 synthesized netlist and
+the IHP routed netlist of commit 5db67bf, the traces of all 12 runs, 26 ports
 over 584,087 core cycles, were identical, and the bench passed every run on
 both netlists. The comparison fails when the bench fails on either netlist. It
 was seen to fail on a bench failure that stopped run test=core_reset on both
@@ -1489,31 +1493,36 @@ netlists, and on a placed netlist whose ``out_fail`` was delayed by one cycle
 10.7 Sign-off
 -------------
 
-There is one hardened level, ``rsdec``, flat on IHP. The sky130 reference has
-its own sign-off configuration, synthesized at 85 MHz and never laid out. Both
-include the locked limits of their names. ``make signoff`` rebuilds both from
-an empty build folder and runs the IHP level whole with ``--record``. The
-sky130 level runs whole on a linked, unplaced database of its netlist, and its
-constraints are checked by ``--early`` on the synthesized netlist. Its checks
-that need a layout stand in the pending list, since the reference is never
-laid out, so sign-off does not time the sky130 reference. The timing figures
-of its synthesis rest on typical-only SRAM models and are estimates.
+There is one hardened block, flat on IHP, signed off at two levels on the
+same layout: ``rsdec`` at 137 MHz and ``rsdec_150`` at 150 MHz, whose
+configurations and design files differ only in their names, the functional
+core clock and the functional constraints. The sky130 reference has its own
+sign-off configuration, synthesized at 85 MHz and never laid out. Each level
+includes the locked limits of its name. ``make signoff`` rebuilds the block
+and the reference from an empty build folder, runs both IHP levels whole with
+``--record`` and then at the release bars. The sky130 level runs whole on a
+linked, unplaced database of its netlist, and its constraints are checked by
+``--early`` on the synthesized netlist. Its checks that need a layout stand
+in the pending list, since the reference is never laid out, so sign-off does
+not time the sky130 reference. The timing figures of its synthesis rest on
+typical-only SRAM models and are estimates.
 
-The block passes sign-off. In run signoff_ihp_4, make signoff from a clean
-checkout of commit 26ca687, the IHP level gave SIGNOFF PASS with 30 checks
-passing, and the release bars passed as well. The worst setup slack is
-0.563 ns at the slow corner and the worst hold slack 0.084 ns at the fast
-corner, in both modes, with DRC and LVS clean and a static drop of 0.076% on
-VDD and 0.085% on VSS. The netlist simulation passed every run on the
+The block passes sign-off at both grades. In run signoff_ihp_6, make signoff
+from a clean checkout of commit 5db67bf, ``rsdec`` and ``rsdec_150`` each gave
+SIGNOFF PASS with 30 checks passing, and the release bars passed at both, with
+31 checks each. The worst setup slack at the slow corner is 1.364 ns at 137
+MHz and 0.731 ns at 150 MHz, and the worst hold slack 0.105 ns at the fast
+corner, with DRC and LVS clean and a static drop of at most 0.099% on VDD and
+0.079% on VSS (at 150 MHz). The netlist simulation passed every run on the
 synthesized and the routed netlist from an all-ones start and from random
 start states, and coverage and mutants passed on the RTL (section 10.4). The
-sky130 level gave SIGNOFF OPEN with 12 checks passing, among them
-equivalence, structure, crossings, gate simulation and mutants, and every
-open check is a layout check of the pending list.
+sky130 level gave SIGNOFF OPEN with 12 checks passing, among them equivalence,
+structure, crossings, gate simulation and mutants, and every open check is a
+layout check of the pending list.
 
 The project's own checks cover what the sign-off command does not measure.
 They are given in the following table with their state in make signoff of run
-signoff_ihp_4.
+signoff_ihp_6.
 
 =================================== ==================================================================
 Check                               State
@@ -1523,16 +1532,16 @@ Scan shift through every chain      passes on the routed netlist: each chain tra
                                     chains arrives after exactly each chain's length
 Four-state simulation               passes on the RTL and the routed netlist, no unknown output in
                                     8,992 samples
-Clock advance of each macro         passes, at least 1.176 ns at the slow corner and 0.440 ns at the
+Clock advance of each macro         passes, at least 1.137 ns at the slow corner and 0.419 ns at the
                                     fast corner
-Floorplan and scan targets in CI    passes (utilization 0.521 at the floorplan and 0.536 placed,
+Floorplan and scan targets in CI    passes (utilization 0.520 at the floorplan and 0.537 placed,
                                     keep-outs, pin sides, macro orientation, chains, routing layers)
 No TopMetal2 shape in the GDS       passes, no shape and no TM2.bR violation, seen to fail on a bad
                                     GDS (route_ihp_1)
 Equivalence of the placed netlist   passes in the CI part of the run
 Trace comparison                    passes (section 10.6)
 Unit benches and long bench         pass (sections 10.3 and 10.4)
-Worst paths                         agree with sign-off within 1 ps in each mode
+Worst paths                         agree with sign-off within 2.2 ps in each mode
 Hand-off views                      LEF, SDC and Liberty checks pass (Lastovo-RSD Integration Notes)
 =================================== ==================================================================
 
@@ -1554,5 +1563,6 @@ leaves fail the degree test delayed every later result of its stream. The
 root search unit bench showed it as a failing case, and the review of the
 architecture changes found it (Lastovo-RSD Design Review, finding A2). The
 block of that RTL was routed and signed off in run signoff_ihp_4 at commit
-26ca687, within the frozen outline. CI runs the lock, design, bench, coverage
+26ca687, within the frozen outline, and at both grades in run signoff_ihp_6
+at commit 5db67bf, with the RTL unchanged. CI runs the lock, design, bench, coverage
 and mutant checks of sign-off and every unit bench.

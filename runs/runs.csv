@@ -36,3 +36,4 @@ route_ihp_150_14,detailed route,2,58648,1042792,0.916,0.000,0.064,0,0,route_ihp_
 route_ihp_150_15,detailed route,2,60196,1054107,0.768,0.000,0.064,0,0,route_ihp_150.rst
 route_ihp_150_16,detailed route,2,60511,1054041,0.802,0.000,0.102,0,0,route_ihp_150.rst
 signoff_ihp_5,sign-off,2,58145,1036117,0.934,0.000,0.100,0,0,route_ihp_150.rst
+signoff_ihp_6,sign-off,2,60510,1054128,0.731,0.000,0.105,0,0,signoff_ihp_6.rst
