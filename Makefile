@@ -32,7 +32,7 @@ SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.s
 
 FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
-FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 
 all: place
 
@@ -122,8 +122,9 @@ ci-flow: checks check-floorplan
 # Clock trees, routing and GDS
 # -----------------------------------------------------------------------------
 
-FLOW_TIMED  := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/corners.tcl flow/report_stage.tcl
+FLOW_TIMED  := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/corners.tcl flow/report_stage.tcl
 FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
+SPARE_RECORD := $(BUILD)/place/spares.tsv
 FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
 FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl
 FLOW_ROUTE  := $(FLOW_TIMED) flow/route.tcl
@@ -159,7 +160,7 @@ $(BUILD)/cts.sha: $(BUILD)/place/placed.def FORCE
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) PLACED_DB=$(BUILD)/place/placed.odb SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) PLACED_DB=$(BUILD)/place/placed.odb SDC=$(SDC_FUNC) \
 	    $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1
 
 $(BUILD)/repair.sha: $(BUILD)/cts/cts.odb FORCE
@@ -167,7 +168,7 @@ $(BUILD)/repair.sha: $(BUILD)/cts/cts.odb FORCE
 
 $(BUILD)/repair/repair.odb: $(BUILD)/repair.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) CTS_DB=$(BUILD)/cts/cts.odb SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) CTS_DB=$(BUILD)/cts/cts.odb SDC=$(SDC_FUNC) \
 	    $(LAYOUT) flow/repair.tcl > $(@D)/repair.log 2>&1
 	cat $(@D)/timing.txt
 
@@ -176,7 +177,7 @@ $(BUILD)/grt.sha: $(BUILD)/repair/repair.odb FORCE
 
 $(BUILD)/grt/grouted.odb: $(BUILD)/grt.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) REPAIR_DB=$(BUILD)/repair/repair.odb SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) REPAIR_DB=$(BUILD)/repair/repair.odb SDC=$(SDC_FUNC) \
 	    $(LAYOUT) flow/global_route.tcl > $(@D)/grt.log 2>&1
 	grep -h "^global route:" $(@D)/grt.log
 	cat $(@D)/timing.txt
@@ -186,7 +187,7 @@ $(BUILD)/route.sha: $(BUILD)/grt/grouted.odb FORCE
 
 $(BUILD)/route/routed.odb: $(BUILD)/route.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) GROUTED_DB=$(BUILD)/grt/grouted.odb SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) GROUTED_DB=$(BUILD)/grt/grouted.odb SDC=$(SDC_FUNC) \
 	    $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1
 	grep -h "^route:" $(@D)/route.log
 
@@ -195,7 +196,7 @@ $(BUILD)/eco.sha: $(BUILD)/route/routed.odb FORCE
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) ROUTED_DB=$(BUILD)/route/routed.odb SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) ROUTED_DB=$(BUILD)/route/routed.odb SDC=$(SDC_FUNC) \
 	    EXTRACTOR="$(EXTRACTOR)" LEFS="$(EXTRACT_LEFS)" $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1
 	grep -h "^eco:" $(@D)/eco.log
 
@@ -204,7 +205,7 @@ $(BUILD)/finish.sha: $(BUILD)/eco/eco.odb FORCE
 
 $(BUILD)/final/final.gds: $(BUILD)/finish.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) ROUTED_DB=$(BUILD)/eco/eco.odb SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) ROUTED_DB=$(BUILD)/eco/eco.odb SDC=$(SDC_FUNC) \
 	    EXTRACTOR="$(EXTRACTOR)" LEFS="$(EXTRACT_LEFS)" $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1
 	cat $(@D)/timing.txt
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/final.def $(GDS_VIEWS) --top rsdec --out $@.part > $(@D)/merge.log 2>&1

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/spares.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(PLACED_DB)
@@ -96,8 +97,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_
 
 # A delay cell behind the root buffer delays every register against the
 # memories, which keeps their clock advance at both corners. It lies on the
-# path that all registers share, so only the memories' write paths lose its
-# delay, and these have nanoseconds to spare.
+# path that all registers share, so only the register to memory paths lose
+# its delay, of which the least kept 0.94 ns of setup at 150 MHz.
 foreach cell $register_delay_cells {
     insert_buffer -net [$root_net getName] -buffer_cell $cell -buffer_name register_tree_delay -net_name register_tree \
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 10.0}]]
@@ -105,6 +106,8 @@ foreach cell $register_delay_cells {
 detailed_placement
 check_placement
 
+keep_spare_flops
+check_spares $::env(SPARES)
 write_db $out_dir/cts.odb
 
 # -----------------------------------------------------------------------------

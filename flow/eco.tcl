@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
@@ -80,14 +81,19 @@ print_figures before $before
 # -----------------------------------------------------------------------------
 
 # A round runs only where something misses, so that a clean block keeps its
-# routes. New and resized cells are placed and routed incrementally.
+# routes. Setup is judged with scan_en low, as in the functional mode, since
+# the shift mode's 50 ns period leaves its paths far from the functional
+# figure with scan_en free. Hold is judged with scan_en free, which covers
+# both modes. New and resized cells are placed and routed incrementally.
 set misses [dict with before {
-    expr {$setup_slow < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0 || $antennas > 0}
+    expr {$functional_setup_slow < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0 || $antennas > 0}
 }]
 if {$misses} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     remove_unloaded_cells
     detailed_placement
@@ -101,5 +107,6 @@ if {$misses} {
     puts "eco: nothing misses, the routed block stands"
 }
 
+check_spares $::env(SPARES)
 write_db  $out_dir/eco.odb
 write_def $out_dir/eco.def

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/spares.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(ROUTED_DB)
@@ -29,6 +30,7 @@ check_placement
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+check_spares $::env(SPARES)
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
 write_verilog -remove_cells $fill_cells $out_dir/final.v

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
@@ -82,6 +83,7 @@ puts "global route: $overflow gcell edges over capacity"
 if {$overflow} { error "global route: overflow on $overflow gcell edges" }
 
 estimate_parasitics -global_routing
+check_spares $::env(SPARES)
 write_db  $out_dir/grouted.odb
 
 source flow/report_stage.tcl

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/remove_unloaded.tcl
+source flow/spares.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(FLOORPLAN_DB)
@@ -33,6 +34,14 @@ source flow/capture_regions.tcl
 
 global_placement -timing_driven -density $placement_density
 source flow/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The spares stand FIXED before the incremental placement, which places the
+# rest around them, and stay off the chains stitched above.
+create_spares $out_dir/spares.tsv
 global_placement -incremental -timing_driven -density $placement_density
 
 # -----------------------------------------------------------------------------
@@ -47,6 +56,7 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning
 remove_unloaded_cells
 detailed_placement
 check_placement
+check_spares $out_dir/spares.tsv
 estimate_parasitics -placement
 
 write_db  $out_dir/placed.odb

@@ -5,7 +5,7 @@
 # Repair can leave a buffer or inverter whose output lost every load, and so
 # can its driver once it is gone. Such cells are removed until none is left.
 # Registers, clock gates and macros stay, since the checks pair them with the
-# RTL.
+# RTL, and so do the spare cells, whose outputs are open by design.
 proc remove_unloaded_cells {} {
     set block [ord::get_db_block]
     set removed 0
@@ -14,6 +14,7 @@ proc remove_unloaded_cells {} {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+            if {[string match "${::spare_prefix}*" [$inst getName]]} continue
             if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
             set outputs 0
             set loaded 0

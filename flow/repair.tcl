@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/remove_unloaded.tcl
 set out_dir $::env(OUT_DIR)
 
@@ -37,6 +38,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+check_spares $::env(SPARES)
 write_db  $out_dir/repair.odb
 write_def $out_dir/repair.def
 

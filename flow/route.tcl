@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/spares.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(GROUTED_DB)
@@ -22,6 +23,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_thread_count $route_threads
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
+check_spares $::env(SPARES)
 write_db  $out_dir/routed.odb
 write_def $out_dir/routed.def
 

@@ -96,6 +96,34 @@ set utilization_tolerance  0.02
 set placed_utilization_max 0.62
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups on a grid in each area of rows: extent x0 y0 x1 y1 in um, columns,
+# rows. None stands over or between the macros or in a capture region.
+set spare_prefix spare_
+set spare_areas {
+    band     {10.08 85.70 2383.52 783.70}    10 3
+    corridor {2383.52 11.34 2967.32 858.06}  4 6
+    south    {2967.32 11.34 3391.96 90.76}   2 1
+    north    {2967.32 778.64 3391.96 858.06} 2 1
+}
+
+# Each row of a group from the bottom, cells west to east. Every input is
+# tied to the tie cell ahead of it, 8 inputs at most, the kit's fanout limit.
+set spare_group_rows {
+    {tie_0 sg13g2_tielo flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1}
+    {tie_1 sg13g2_tielo nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+     tie_4 sg13g2_tielo aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 diode sg13g2_antennanp high sg13g2_tiehi}
+    {tie_2 sg13g2_tielo nand4 sg13g2_nand4_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_4
+     tie_3 sg13g2_tielo mux_0 sg13g2_mux2_1 mux_1 sg13g2_mux2_1 delay sg13g2_dlygate4sd3_1}
+}
+set spare_ring_row    {tie_5 sg13g2_tielo ring_flop_0 sg13g2_sdfrbpq_1 ring_flop_1 sg13g2_sdfrbpq_1}
+set spare_ring_area   corridor
+set spare_ring_groups 2
+set spare_tie_fanout  8
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
