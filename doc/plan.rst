@@ -1113,55 +1113,66 @@ function and the RTL is unchanged.
 
 Changes planned for. The mix and count follow from the kinds of change that a
 late fix of this block would make, given in the following table with the
-cells that each needs.
+cells that each needs. A spare flop is clocked by its clock's ungated tree
+(below), so a flop that replaces a register behind a clock gate needs a mux
+that holds its value while the gate is off.
 
 ================================================ ========= ==========================================
 Change                                           Flops     Gates
 ================================================ ========= ==========================================
-A status or error flag in the output stage or    1         set and clear (and-or-invert), a read
-the register file                                          select bit (mux), an inverter: 3 to 4
+A status or error flag in the output stage or    1         set and clear (and-or-invert), hold mux,
+the ring node                                              a read select bit (mux): 3 to 4
 A ring or register file counter widened by one   1         sum bit (exclusive or), carry (nand, nor),
-bit, or its wrap value changed                             a terminal count decode (4-input nand): 4
+bit, or its wrap value changed                             a terminal count decode (4-input nand),
+                                                           hold mux: 5
 A state of a unit's state machine added, or a    1 to 2    a state decode (4-input nand, nand, nor),
 transition changed                                         next-state terms (and-or-invert): 5 to 7
 A load enable's or a channel control's           0         2 to 3
 condition changed
+A register bit added to each of the 16 channels  16        16 hold muxes, a 16-input read select of
+of the register file                                       about 23 nand and nor gates
 ================================================ ========= ==========================================
 
-The planned capacity is eight such changes in the block, up to four of them
-in one unit. A single change of the largest kind then needs 2 flops and about
-8 gates within reach of the logic that it changes, and four changes in the
-control area (the ring node, the register file, the output stage and the
-input stage's control) need up to 8 flops and about 30 gates within a few
-hundred microns.
+The planned capacity is eight changes of the first four kinds in the block,
+up to four of them in one unit, or one change of the last kind. A single
+change of the largest of the first four kinds needs 2 flops and about 8 gates
+within reach of the logic that it changes, four changes in one unit's area
+need up to 8 flops and about 30 gates within a few hundred microns, and a bit
+added to every channel needs 16 flops, 16 muxes and about 23 other gates
+round the register file.
 
 Group. The spares stand in groups of one fixed mix, given in the following
 table. The flop is the design's own kind, a scan flop with an asynchronous
 reset, so that a spare flop takes any register's place. The gates build a
-decode, a compare, a mux, an and-or term and inversions, the buffer drives a
-net across a group's reach, and the delay cell mends hold on a new path.
+decode, a compare, a hold or select mux and an and-or term, the buffer drives
+a net across a group's reach, the delay cell mends hold on a new path, the
+tie-high cell holds a reset pin inactive, and the antenna diode protects a
+long new net at the gate that it drives.
 
 ======================== ====== ========== ============================================
 Cell                     Count  Area um2   Use
 ======================== ====== ========== ============================================
 sg13g2_sdfrbpq_1         2      127.01     register with reset and scan, as the design's
-sg13g2_nand2_1           2      14.52      any logic
-sg13g2_nor2_1            2      14.52      any logic
+sg13g2_nand2_1           2      14.52      any logic, read select
+sg13g2_nor2_1            2      14.52      any logic, read select
 sg13g2_nand4_1           1      10.89      decode of up to 4 bits
 sg13g2_xor2_1            1      14.52      compare, counter bit
-sg13g2_mux2_1            1      18.14      select, load enable
+sg13g2_mux2_1            2      36.29      hold mux of each flop, select
 sg13g2_a21oi_1           1      9.07       set and clear of a flag
 sg13g2_o21ai_1           1      9.07       set and clear of a flag
 sg13g2_inv_2             1      7.26       inversion
 sg13g2_buf_4             1      14.52      drive across the group's reach
 sg13g2_dlygate4sd3_1     1      16.33      hold on a new path
-sg13g2_tielo             5      36.29      ties of the 34 inputs, 8 at most each
-Group                    19     292.14
+sg13g2_tiehi             1      7.26       a constant 1, a reset held inactive
+sg13g2_antennanp         1      5.44       antenna diode of a long new net
+sg13g2_tielo             5      36.29      ties of the 38 inputs, 8 at most each
+Group                    22     322.96
 ======================== ====== ========== ============================================
 
-Places. Groups stand on a regular grid in three areas of rows, none over or
-between the macros, where routes to a spare would have to pass a macro's pin
-edge, and none in the capture regions of the node macros (section 8.2).
+Places. Groups stand on a regular grid in three areas of rows, given in the
+following table. None stands over or between the macros, where a route to a
+spare would have to pass a macro's pin edge, and none in the capture regions
+of the node macros (section 8.2).
 
 =============================== ========================= ============ ==========================
 Area                            Extent um                 Grid         Pitch um
@@ -1175,69 +1186,95 @@ column                          y 11.34-90.76 and
                                 778.64-858.06
 =============================== ========================= ============ ==========================
 
-The corridor holds the ring node, the register file, the input stage and
-most of the output stage, which is where the first global placement puts
-them in every layout of release 1.1 (section 8.2), and it has 2.5 times
-the band's density of groups, so that any point of it has four to six groups
-within 150 um. The 58 groups hold 116 spare flops and 638 spare gates,
-17,210 um2 with the two ring groups below, which is 1.63% of the 1,054,128 um2
-of cells of signoff_ihp_6 and adds 0.60 points of utilization.
+The first global placement puts the ring node, the register file, the input
+stage and the east part of the output stage in the corridor and south of the
+symbol column (section 8.2), and the corridor has 2.5 times the band's density
+of groups. The 58 groups hold 116 spare flops and 812 spare gates (696 logic
+gates, 58 tie-high cells and 58 diodes), 19,000 um2 with the two ring groups
+below, which is 1.80% of the 1,054,128 um2 of cells of signoff_ihp_6 and adds
+0.66 points of utilization.
 
 Each group is a block of three rows about 40 um long at its grid point,
 flops in the lowest row and gates above, with two sites between cells, so
-that every pin keeps tracks over it. The greatest distance (x plus y, from a
-register's origin to a group's spare) follows from the pitches: 235 um in the
-band and 144 um in the corridor. The 67 registers in the channels between the
-symbol macros, the output stage's and the register file's read registers of
-the symbol buffers, are farther, up to about 500 um, since no group stands in
+that every pin keeps tracks over it. The greatest distance, x plus y from a
+register's origin to a spare's, follows from the pitches: 235 um in the band
+and 144 um in the corridor. The registers in the channels between the symbol
+macros are reached only through the channel's west mouth, since the macros
+block Metal1 to Metal4, so they are judged against the groups west of the
+column alone, up to about 560 um at a channel's east end. No group stands in
 those channels, where the macros' pins take the tracks. The figures of the
 final layout are those of the readiness check (below).
 
 Ring clock. The ring node's registers are clocked by ring_clk. The two
 corridor groups nearest the ring node's registers in the first global
 placement get two more spare flops, clocked by ring_clk, and one more tie
-cell (268.6 um2).
+cell (268.6 um2 in all). A ring_clk spare is judged against the ring_clk
+registers only.
 
 Connections. Every spare input is tied low, to a tie cell of its own group
 that drives 8 inputs at most, the kit's fanout limit, so that a tie net stays
 inside its group and a change that takes one spare cuts only that spare's
-branch. Gates and flops have tie cells of their own. Outputs are open. With
-every input low, the gates' outputs are static, and each flop is held in
-reset, so its output is 0 from power-up. Each spare flop's clock pin is a sink
-of its clock's register tree at build: the tree is balanced with the spares
-in it, and a change that uses one connects no clock net. The cost is 120 clock
-sinks more on 8,773 (1.4%), a few leaf buffers and their clock power. The
-spare flops are not on the scan chains: their scan enable and scan input are
-tied low. A change that uses a spare flop cuts its data input and its reset
-from the tie net, connects the data input to its new logic and the reset to
-the reset net of its domain (the nearest register's reset pin), and leaves
-the flop off the chains, untested by scan, unless it also cuts a chain
-between two neighbouring flops and puts the spare between them. A change that
-uses a spare gate cuts the inputs that it uses from the tie net and connects
-them and the output. An input that it leaves unused stays tied.
+branch. The flops have a tie cell of their own. Outputs are open. With every
+input low, the gates' outputs are static, and each flop is held in reset, so
+its output is 0 from power-up. Each spare flop's clock pin is a sink of its
+clock's ungated register tree at build, so the tree is balanced with the
+spares in it, and a change that uses one connects no clock net. The cost is
+120 clock sinks more on 8,773 (1.4%), a few leaf buffers and their clock
+power. The spare flops are not on the scan chains at build: their scan
+enable and scan input are tied low.
+
+Use of a spare flop. A change that uses a spare flop cuts its data, reset,
+scan enable and scan input pins from the tie net and connects them as
+follows.
+
+=============== =====================================================================
+Pin             Connection
+=============== =====================================================================
+D               the new logic, through the group's hold mux where the register that it
+                stands for is behind a clock gate
+RESET_B         the reset of its own domain (the core or ring reset synchronizer's
+                output, taken from a leaf of that reset's buffer tree with fewer than
+                8 loads, or through a spare buffer), or the group's tie-high cell for
+                a register without a reset, such as the held data of section 6.3
+SCE, SCD        ``scan_en`` from a leaf with fewer than 8 loads, and the Q of the flop
+                before it in a chain of its own domain, whose next flop's SCD then
+                takes the spare's Q
+=============== =====================================================================
+
+The chain insertion keeps scan full, and the change updates the stitching
+report, so that the scan shift check traces the new chain. A delay cell
+mends hold on the new shift link where it needs one. A change that uses a
+spare gate cuts the inputs that it uses from the tie net and connects them and
+the output, and an input that it leaves unused stays tied. A tap on an
+existing net that already has 8 loads goes through a spare buffer. The
+change's own sign-off judges fanout, hold, crossings and equivalence with the
+changed RTL, which catches a reset of the wrong domain or one left tied low.
 
 Names and stages. Every spare and its tie cells are named ``spare_``
 followed by the group and the cell. The prefix is set once in the flow
-settings, and every stage after placement finds the spares by it. The
-spares are created after the scan chains are stitched and before the
-incremental global placement, which places the rest of the cells around
-them, and are FIXED from then on. Gates and tie cells and their nets are
-marked do-not-touch at once, and flops after the clock tree, which does not
-build a tree to a do-not-touch sink. The removal of unloaded cells passes
-over the prefix, repair leaves do-not-touch cells alone, detailed placement
-and fill do not move FIXED cells, and each stage from placement to the finish
-stops if a spare is missing, has changed its cell, or has moved.
+settings, and every stage after placement finds the spares by it. The spares
+are created after the scan chains are stitched and before the incremental
+global placement, which places the rest of the cells around them, and are
+FIXED from then on. Gates and tie cells and their nets are marked
+do-not-touch at once, and flops after the clock tree, which does not build a
+tree to a do-not-touch sink. The removal of unloaded cells passes over the
+prefix, repair leaves do-not-touch cells alone, detailed placement and fill
+do not move FIXED cells, and each stage from placement to the finish stops if
+a spare is missing, has changed its cell, or has moved.
 
 Readiness check. A check of the final layout, run by make signoff, fails
-unless: every spare of the plan is placed, FIXED and where the placement
-stage put it; every spare input is on its group's tie net, each tie cell
-drives 8 inputs at most and nothing else; no spare output is connected;
-every register lies within the stated distance of a spare of each type; and
+unless every spare of the plan is placed, FIXED and where the placement stage
+put it; every spare input is on its group's tie net, each tie cell drives
+8 inputs at most and nothing else; no spare output is connected; every
+register lies within the stated distance of a spare of each type; each
+group's window keeps a stated share of free tracks on Metal2 to Metal4; and
 every spare pin can be reached. A pin is judged reachable when at least one
-Metal2 track over its Metal1 shape is free of other nets' Metal2 shapes there,
-so that a via and a Metal2 wire can land on it, and the check reports the
-free Metal2 to Metal4 tracks in a window round each group. It was seen to
-fail on a layout with a spare removed, a spare moved and an input left open.
+Metal2 track over its Metal1 shape is free of other nets' Metal2 shapes
+there, so that a via and a Metal2 wire can land on it. It was seen to fail
+on a layout with a spare removed, a spare moved and an input left open. The
+check judges the spares as built. A later change gives it the spares that it
+uses, which are then held to their new connections by the change's own
+sign-off instead.
 
 Masks of a later change. A metal-only change on this layout changes Metal1 to
 Metal5 and Via1 to Via4 only. The cells, their places (fill too), the pins,
