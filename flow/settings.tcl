@@ -140,9 +140,10 @@ set register_delay_cells  {sg13g2_dlygate4sd1_1}
 # Timing repair after the tree
 # -----------------------------------------------------------------------------
 
-# Setup is repaired to a margin on the estimates, which read single long nets
-# up to 0.8 ns away from the extracted block, in either direction.
-set setup_margin          0.3
+# Setup is repaired to no margin on the estimates, which read the worst
+# endpoints 0.27 ns worse than extraction on average and none more than
+# 0.27 ns better. The ECO stage repairs what extraction shows missing.
+set setup_margin          0.0
 set hold_margin           0.10
 set hold_buffer_percent   30
 

@@ -148,7 +148,7 @@ proc create_spares {record} {
                 set tie -
                 if {[string match tie* $kind]} {
                     set tie_name ${group_name}_$kind
-                    set tie_net [odb::dbNet_create $block $tie_name]
+                    set tie_net [odb::dbNet_create $block ${group_name}_low_[string range $kind 4 end]]
                     [$inst findITerm L_LO] connect $tie_net
                     lappend tie_nets $tie_net
                     $inst setDoNotTouch 1
