@@ -125,6 +125,7 @@ ci-flow: checks check-floorplan
 FLOW_TIMED  := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/corners.tcl flow/report_stage.tcl
 FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
 SPARE_RECORD := $(BUILD)/place/spares.tsv
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix *//p' flow/settings.tcl)
 FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl
 FLOW_GROUTE := $(FLOW_TIMED) flow/global_route.tcl
 FLOW_ROUTE  := $(FLOW_TIMED) flow/route.tcl
@@ -211,6 +212,8 @@ $(BUILD)/final/final.gds: $(BUILD)/finish.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/final.def $(GDS_VIEWS) --top rsdec --out $@.part > $(@D)/merge.log 2>&1
 	mv $@.part $@
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $@ --layers $(PLATFORM)/sg13g2.lyp --out $(@D)/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $@ --layers $(PLATFORM)/sg13g2.lyp --out $(@D)/layout_spares.png \
+	    --spares $(SPARE_RECORD)
 
 cts: $(BUILD)/cts/cts.odb
 repair: $(BUILD)/repair/repair.odb
@@ -235,9 +238,11 @@ $(SPEF_FILES) &: $(BUILD)/parasitics.sha
 
 parasitics: $(SPEF_FILES)
 
-# The layout picture of the README, regenerated from the final GDS.
+# The layout pictures of the README, regenerated from the final GDS, the
+# second with the spare groups marked
 layout-picture: $(BUILD)/final/final.gds
 	cp $(BUILD)/final/layout.png doc/layout.png
+	cp $(BUILD)/final/layout_spares.png doc/layout_spares.png
 
 # -----------------------------------------------------------------------------
 # Measurements of the final layout
@@ -447,7 +452,7 @@ $(NETSIM)/sky130_cells.v: $(SKY130_CELL_LIB)
 
 scan-shift: $(IHP_LAYOUT) $(NETSIM)/ihp_cells.v
 	python3 scripts/scan_shift.py --netlist $(IHP_NETLIST) --chains $(SCAN_CHAINS) \
-	    --cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/scan_shift --threads 8
+	    --cells $(NETSIM)/ihp_cells.v --spare-prefix $(SPARE_PREFIX) --out $(NETSIM)/scan_shift --threads 8
 
 four-state: $(IHP_LAYOUT)
 	python3 scripts/four_state.py --netlist $(IHP_NETLIST) --out $(NETSIM)/four_state

@@ -300,6 +300,15 @@ def check_chains(design, masters, settings, faults):
     net_of = {(inst, pin): net for net, connections in design["nets"].items() for inst, pin in connections}
     scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
 
+    # Spare flops stay off the chains, with scan enable and scan input tied low.
+    spares = {name for name in scan_flops if name.startswith(settings["spare_prefix"])}
+    scan_flops -= spares
+    for pin in ("SCE", "SCD"):
+        untied = [flop for flop in spares
+                  if components.get(driver.get(net_of.get((flop, pin)), ("", ""))[0], {}).get("master") != "sg13g2_tielo"]
+        faults.check(not untied, f"scan: {len(untied)} spare flops have {pin} not tied low, such as {sorted(untied)[:1]}")
+    print(f"check_floorplan: {len(spares)} spare flops off the chains, scan enable and scan input tied low")
+
     def next_scan_loads(net, inverted=False, depth=0):
         found = []
         for inst, pin in loads[net]:

@@ -158,7 +158,7 @@ def trace_chain(netlist, index, faults):
         net = netlist.pins[target]["Q"]
 
 
-def check_structure(netlist, report):
+def check_structure(netlist, report, spare_prefix):
     faults = []
     traced = {}
     for index in range(CHAINS):
@@ -181,10 +181,13 @@ def check_structure(netlist, report):
             first = next((i for i, (a, b) in enumerate(zip(names, flops)) if a != b), min(len(names), len(flops)))
             faults.append(f"chain {index}: netlist holds {len(flops)} flops, report {length}, first difference at position {first}")
 
+    # Spare flops stay off the chains.
     chained = sum(length for length, _ in traced.values())
-    flops = sum(1 for cell in netlist.cells.values() if SCAN_FLOP.match(cell))
+    spares = sum(1 for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and name.startswith(spare_prefix))
+    flops = sum(1 for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and not name.startswith(spare_prefix))
     if chained != flops:
         faults.append(f"{flops} scan flops in the netlist, {chained} on chains")
+    print(f"structure: {spares} spare flops off the chains")
     return traced, faults
 
 
@@ -242,6 +245,7 @@ def main():
     parser.add_argument("--clock-gate", default="tb/scan/sg13g2_slgcp_1.sv")
     parser.add_argument("--bench", default="tb/scan/scan_shift_tb.sv")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=300)
@@ -257,7 +261,7 @@ def main():
     # Structure against the chain report
     report = read_report(args.chains)
     netlist = Netlist(args.netlist)
-    traced, faults = check_structure(netlist, report)
+    traced, faults = check_structure(netlist, report, args.spare_prefix)
     args.inverted = {index: int(inverted) for index, (_, inverted) in traced.items()}
     for fault in faults:
         print(f"structure: {fault}")
