@@ -11,7 +11,8 @@ SHELL       := /bin/bash
         equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
-        handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches
+        handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches \
+        spare-readiness spare-readiness-test
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -264,6 +265,55 @@ utilization: $(BUILD)/final/final.gds
 measurements: clock-report top-metal-check utilization
 
 # -----------------------------------------------------------------------------
+# Spare cell readiness of the final layout
+# -----------------------------------------------------------------------------
+
+SPARES_DIR   := $(BUILD)/final/spares
+SPARES_CHECK := python3 scripts/check_spares.py $(addprefix --lef ,$(EXTRACT_LEFS)) \
+                --record $(BUILD)/place/spares.tsv --chains $(BUILD)/place/scan_chains.txt --settings flow/settings.tcl
+
+spare-readiness: $(BUILD)/final/final.gds
+	mkdir -p $(SPARES_DIR)
+	$(SPARES_CHECK) --def $(BUILD)/final/final.def --out $(SPARES_DIR)/spares.txt --groups $(SPARES_DIR)/groups.tsv
+
+# The check must fail on each of three bad copies of the final DEF with the
+# line that names its fault: a spare removed with its connections, a spare
+# moved by three sites (1440 units of the DEF) and a spare input taken off its
+# tie net and left open.
+SPARES_TEST    := $(SPARES_DIR)/test
+SPARE_REMOVED  := spare_g12_xor2
+SPARE_MOVED    := spare_g31_flop_1
+SPARE_OPENED   := spare_g40_nor2_0 A
+SPARE_SHIFT    := 1440
+SPARES_CASES   := removed moved opened
+SPARES_removed := FAIL placement: $(SPARE_REMOVED) is missing from the layout
+SPARES_moved   := FAIL placement: $(SPARE_MOVED) stands at
+SPARES_opened  := FAIL connections: $(SPARE_OPENED) is open, not on the net of
+
+spare-readiness-test: $(BUILD)/final/final.gds
+	rm -rf $(SPARES_TEST)
+	mkdir -p $(SPARES_TEST)
+	awk -v name=$(SPARE_REMOVED) '$$1 == "-" && $$2 == name { found++; next } /^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } \
+	    { gsub(" [(] " name " [^ ]+ [)]", "") } 1; END { exit found != 1 }' \
+	    $(BUILD)/final/final.def > $(SPARES_TEST)/removed.def
+	awk -v name=$(SPARE_MOVED) -v step=$(SPARE_SHIFT) '$$1 == "-" && $$2 == name && $$5 == "FIXED" { $$7 += step; found++ } \
+	    1; END { exit found != 1 }' $(BUILD)/final/final.def > $(SPARES_TEST)/moved.def
+	awk -v pin="( $(SPARE_OPENED) )" '{ at = index($$0, pin) } at { $$0 = substr($$0, 1, at - 2) substr($$0, at + length(pin)); found++ } \
+	    1; END { exit found != 1 }' $(BUILD)/final/final.def > $(SPARES_TEST)/opened.def
+	status=0; \
+	$(foreach case,$(SPARES_CASES), \
+	if $(SPARES_CHECK) --def $(SPARES_TEST)/$(case).def --out $(SPARES_TEST)/$(case).txt --groups $(SPARES_TEST)/$(case).tsv \
+	    > $(SPARES_TEST)/$(case).log 2>&1; then \
+	    echo "spare-readiness-test: the check passed the $(case) copy"; status=1; \
+	elif grep -q "^$(SPARES_$(case))" $(SPARES_TEST)/$(case).log; then \
+	    echo "spare-readiness-test: $(case): $$(grep -m 1 "^$(SPARES_$(case))" $(SPARES_TEST)/$(case).log)"; \
+	else \
+	    echo "spare-readiness-test: the $(case) copy failed without the line '$(SPARES_$(case))'"; status=1; \
+	fi;) \
+	rm -f $(SPARES_TEST)/*.def; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Worst paths of the final layout
 # -----------------------------------------------------------------------------
 
@@ -499,7 +549,7 @@ signoff:
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
-	for target in measurements worst-paths check-lef scan-shift four-state trace-compare bench-long; do \
+	for target in measurements spare-readiness worst-paths check-lef scan-shift four-state trace-compare bench-long; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
