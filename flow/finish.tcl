@@ -19,6 +19,8 @@ set_propagated_clock [all_clocks]
 # Fill cells
 # -----------------------------------------------------------------------------
 
+release_spare_outputs $spare_access_layer
+
 # Plain fill cells only: the kit's decap cells break rule M1.b.
 filler_placement $fill_cells
 global_connect

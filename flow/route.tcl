@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_thread_count $route_threads
+hold_spare_outputs $spare_access_layer {*}$spare_access_pad
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 check_spares $::env(SPARES)

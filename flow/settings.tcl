@@ -123,6 +123,11 @@ set spare_ring_area   corridor
 set spare_ring_groups 2
 set spare_tie_fanout  8
 
+# A via landing over each open output, width and height in um, is kept clear
+# on this layer while the block is routed.
+set spare_access_layer Metal2
+set spare_access_pad   {0.2 0.29}
+
 # Readiness check: register to spare distance in um by area, and the least
 # free share of Metal2 to Metal4 track length round each group
 set spare_reach            {band 265 corridor 170 north 175 south 175 channels 580 ring 170}

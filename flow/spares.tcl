@@ -232,3 +232,86 @@ proc keep_spare_flops {} {
     }
     puts "spares: $kept flops kept"
 }
+
+# -----------------------------------------------------------------------------
+# Track access of the open outputs
+# -----------------------------------------------------------------------------
+
+# An open output has no net, so the router would run other nets over it and
+# leave a later change no track to reach it. While the block is routed, a
+# via landing on the first routing layer above each open output is kept clear:
+# on a track over the pin's shape, as far as the shapes allow from the cell's
+# other signal pins, whose access it must not shut.
+proc box_gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {max(0, max($bx0 - $ax1, $ax0 - $bx1)) + max(0, max($by0 - $ay1, $ay0 - $by1))}
+}
+
+proc hold_spare_outputs {layer width height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [lsort -integer -unique [[$block findTrackGrid $tech_layer] getGridX]]
+    set half_x [expr {round($width * $dbu / 2)}]
+    set half_y [expr {round($height * $dbu / 2)}]
+    set held 0
+    set missed {}
+    foreach inst [spare_instances] {
+        set others {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            foreach shape [$iterm getGeometries] {
+                set rect [lindex $shape 1]
+                lappend others [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+            set best {}
+            set best_gap -1
+            foreach shape [$iterm getGeometries] {
+                set rect [lindex $shape 1]
+                set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+                foreach x $grid {
+                    if {$x < [$rect xMin]} continue
+                    if {$x > [$rect xMax]} break
+                    set pad [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+                    set gap 1e9
+                    foreach other $others { set gap [expr {min($gap, [box_gap $pad $other])}] }
+                    if {$gap > $best_gap} {
+                        set best $pad
+                        set best_gap $gap
+                    }
+                }
+            }
+            if {![llength $best]} {
+                lappend missed "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            odb::dbObstruction_create $block $tech_layer {*}$best
+            incr held
+        }
+    }
+    puts "spares: $held open outputs kept clear on $layer, [llength $missed] with no track over them"
+    foreach pin [lrange $missed 0 9] { puts "spares: no $layer track over $pin" }
+    return $held
+}
+
+proc release_spare_outputs {layer} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] ne $layer} continue
+        odb::dbObstruction_destroy $obstruction
+        incr released
+    }
+    set open 0
+    foreach inst [spare_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$released > $open} { error "spares: $released obstructions on $layer freed for $open open outputs" }
+    puts "spares: $released open outputs freed on $layer"
+}

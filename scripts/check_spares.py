@@ -1039,14 +1039,16 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
     boxes = [layout.box(name) for name in symbols]
     column = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
+    # A register between the corridor's east edge and the column, in a
+    # channel's mouth, belongs to the channels too.
     def category(component):
         x, y = component["x"], component["y"]
-        if column[0] <= x <= column[2] and column[1] <= y <= column[3]:
-            return "channels"
         for area in plan["areas"]:
             x0, y0, x1, y1 = (layout.dbu(value) for value in area["box"])
             if x0 <= x < x1 and y0 <= y < y1:
                 return area["name"]
+        if column[0] - layout.dbu(10.0) <= x <= column[2] and column[1] <= y <= column[3]:
+            return "channels"
         return "outside"
 
     categories = {name: category(component) for name, component in registers.items()}
@@ -1072,6 +1074,10 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
         for name in names:
             x, y = registers[name]["x"], registers[name]["y"]
             key = "ring" if ring_type else categories[name]
+            # The ring reset synchronizer stands by its pin at the west edge and
+            # takes no late change, so its distance is reported alone.
+            if ring_type and "reset_sync" in name:
+                key = "ring reset synchronizer"
             candidates = west if key == "channels" else points
             if not candidates:
                 faults.add(f"reach: no spare {label} stands west of the symbol column")
@@ -1084,7 +1090,9 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
             bound = plan["reach"].get(key)
             rows.append((label, key, len(values), greatest, mean, bound, far))
             figures[(label, key)] = (greatest, mean)
-            if bound is None:
+            if key == "ring reset synchronizer":
+                pass
+            elif bound is None:
                 faults.add(f"reach: spare_reach gives no bound for {key}")
             elif greatest > bound:
                 over = sum(1 for value, _ in values if value > bound)
@@ -1105,6 +1113,8 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
     report.append("The following table gives the distance (x plus y, from origin to origin) from each register")
     report.append("to the nearest spare of each type, by the area that holds the register. The ring_clk flops")
     report.append("are judged against the ring_clk registers alone, and the core_clk flops against the others.")
+    report.append("The two flops of the ring reset synchronizer, at the west edge by their pin, take no late")
+    report.append("change and are reported without a bound.")
     report.append("")
     report.append(f"  {'Spare type':<30}{'Area':<10}{'Registers':>10}{'Greatest':>10}{'Mean':>8}{'Bound':>7}  Farthest register")
     for label, key, count, greatest, mean, bound, far in rows:
