@@ -779,7 +779,9 @@ signoff_ihp_2). The 8,662 core_clk flops are cut into 7 chains of nearly equal
 length and the 99 ring_clk flops form chain 7. The longest chain, at about
 1,240 flops, shifts in 62 us at 20 MHz. The scan shift check traces each
 chain in the routed netlist against the stitching report and gives its
-length.
+length. The 120 spare flops (section 8.8) stand off the chains, with their scan
+enable and scan input tied low, and the floorplan and scan shift checks count
+them apart.
 
 Register groups with a common load enable are clocked through
 ``rsdec_clock_gate``. These are the input stage's list entries, syndromes and
@@ -871,20 +873,25 @@ signals, and no signal route needs to cross them.
 
 The corridor between the node rows and the symbol column is 588.46 um wide,
 against the 357 um of the estimate. The mean cell position of each unit in
-the final layout of route_ihp_3 is given in the following table.
+the final layout of release 1.2 (signoff_ihp_7) is given in the following
+table. The first global placement is the same in every layout of the same
+netlist, and puts the register file, the ring node, the input stage and most
+of the output stage in the corridor. In route_ihp_3 the register file and the
+ring node stood in the middle of the band instead.
 
 ================================== ========== ========== =========================================
 Unit                               Mean x um  Mean y um  Where
 ================================== ========== ========== =========================================
-Engine slices 0 to 2               364-1,152  632-667    in front of the north node row
-Engine slices 3 to 5               404-1,292  195-197    in front of the south node row
-Engine, rest                       844        412        west half of the band
-Root search                        1,497      432        middle of the band
-Register file                      1,656      257        middle of the band
-Ring node                          1,635      403        middle of the band
-Re-encoder                         2,319      583        east end of the band and the corridor
-Output stage                       2,217      321        east end of the band and the corridor
-Input stage                        2,630      474        corridor, under the input pins
+Engine slices 0 to 2               359-1,177  623-671    in front of the north node row
+Engine slices 3 to 5               425-1,364  177-201    in front of the south node row
+Engine, rest                       865        418        west half of the band
+Root search                        1,386      440        middle of the band
+Re-encoder                         1,964      363        east half of the band
+Output stage                       2,349      540        corridor, and the channels of the
+                                                         symbol column
+Input stage                        2,483      497        corridor, under the input pins
+Ring node                          2,756      445        corridor
+Register file                      2,830      205        corridor and south of the symbol column
 ================================== ========== ========== =========================================
 
 The crossing paths between the ring node and the register file kept at least
@@ -1102,6 +1109,14 @@ detailed routes differ. Setup is therefore repaired to a margin of 0.3 ns
 after the clock tree and on the global routes, on estimates that read no
 better than sign-off. The figures of each run are in route_ihp_150.
 
+On the layout with spare cells the estimate of the 300 least-slack endpoints
+read 0.272 ns less slack than extraction on average (spread 0.188 ns), and no
+endpoint more than 0.266 ns better (spares_ihp_5). Repair to the 0.3 ns margin
+there cost 896 cells and 8,082 um2 against repair to no margin, for 0.053 ns
+more setup slack after extraction (spares_ihp_2 and spares_ihp_5). Setup is
+therefore repaired to no margin from release 1.2 on, and the ECO stage repairs
+what extraction shows missing.
+
 8.8 Spare cells
 ---------------
 
@@ -1194,14 +1209,22 @@ gates, 58 tie-high cells and 58 diodes), 19,000 um2 with the two ring groups
 below, which is 1.80% of the 1,054,128 um2 of cells of signoff_ihp_6 and adds
 0.66 points of utilization.
 
-Each group is a block of three rows about 40 um long at its grid point,
+Each group is a block of three rows about 38 um long at its grid point,
 flops in the lowest row and gates above, with two sites between cells, so
-that every pin keeps tracks over it. The greatest distance, x plus y from a
+that every pin keeps tracks over it. An open output has no net, so the router
+would run other nets' Metal2 over it (29 of 932 outputs had no free track in
+spares_ihp_3). While the block is routed, a Via1 landing on a Metal2 track
+over each open output is therefore kept clear as a routing obstruction, placed
+as far from the cell's input pins as the output's shapes allow, and the
+obstructions are removed before the final views are written. The greatest distance, x plus y from a
 register's origin to a spare's, follows from the pitches: 235 um in the band
-and 144 um in the corridor. The registers in the channels between the symbol
+and 144 um in the corridor, and 146 um north and south of the column, to
+which the offset of a cell within its group adds up to 27 um. The readiness
+check holds the registers of each area to 265, 170 and 175 um. The registers in the channels between the symbol
 macros are reached only through the channel's west mouth, since the macros
 block Metal1 to Metal4, so they are judged against the groups west of the
-column alone, up to about 560 um at a channel's east end. No group stands in
+column alone, up to about 560 um at a channel's east end, and the check
+holds them to 580 um. No group stands in
 those channels, where the macros' pins take the tracks. The figures of the
 final layout are those of the readiness check (below).
 
@@ -1209,7 +1232,9 @@ Ring clock. The ring node's registers are clocked by ring_clk. The two
 corridor groups nearest the ring node's registers in the first global
 placement get two more spare flops, clocked by ring_clk, and one more tie
 cell (268.6 um2 in all). A ring_clk spare is judged against the ring_clk
-registers only.
+registers only, within 170 um. The two flops of the ring reset synchronizer
+stand by the reset pin at the west edge, about 2.4 mm from the ring node, and
+take no late change, so their distance is reported without a bound.
 
 Connections. Every spare input is tied low, to a tie cell of its own group
 that drives 8 inputs at most, the kit's fanout limit, so that a tie net stays
@@ -1267,8 +1292,10 @@ unless every spare of the plan is placed, FIXED and where the placement stage
 put it; every spare input is on its group's tie net, each tie cell drives
 8 inputs at most and nothing else; no spare output is connected; every
 register lies within the stated distance of a spare of each type; each
-group's window keeps a stated share of free tracks on Metal2 to Metal4; and
-every spare pin can be reached. A pin is judged reachable when at least one
+group's window (its cells grown by 10 um) keeps at least 20% of its track
+length free on each of Metal2 to Metal4, about three times what the largest
+planned use of one group (about 30 short connections) takes; and every spare
+pin can be reached. A pin is judged reachable when at least one
 Metal2 track over its Metal1 shape is free of other nets' Metal2 shapes
 there, so that a via and a Metal2 wire can land on it. It was seen to fail
 on a layout with a spare removed, a spare moved and an input left open. The
