@@ -364,6 +364,7 @@ handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/model_sdc
 	cp $(BUILD)/final/final.gds $(HANDOFF)/rsdec.gds
+	cp $(SPARE_RECORD) $(HANDOFF)/rsdec_spares.tsv
 	OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb \
 	    $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/logs/abstract.log 2>&1
 	$(VIEW_HEADER) --kind lef --generator "make handoff (flow/abstract.tcl)" --source "$(HANDOFF_SOURCE)" \
@@ -554,7 +555,7 @@ signoff:
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
-	for target in measurements spare-readiness worst-paths check-lef scan-shift four-state trace-compare bench-long; do \
+	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
