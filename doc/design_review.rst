@@ -450,3 +450,112 @@ with their states in run signoff_ihp_6.
      - The text now gives both figures (section 8.6).
      - Sign-off's constraint check at both grades
      - passes
+
+5 Review of the spare cell plan
+===============================
+
+Before the first layout with spare cells, the spare plan (Lastovo-RSD
+Specification, section 8.8) was reviewed by a reviewer who had only the
+requirements and the specification, and who worked concrete changes through
+it. The plan was corrected before layout. The findings are given in the
+following table, with their states in run signoff_ihp_7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - A state added to the ring node needs a ring_clk flop. The
+       specification's table of unit positions, from route_ihp_3, put the
+       ring node and the register file in the middle of the band, 860 um
+       from the nearest corridor group, so the ring flops and the reset of
+       their domain would be far away.
+     - high
+     - The table now gives the positions of the layout with spares, where the
+       first global placement puts the ring node and the register file in the
+       corridor. The two ring groups are the corridor groups nearest the ring
+       node's registers in that placement. A spare's type is its cell and its
+       clock, and the ring_clk flops are judged against the ring_clk
+       registers alone. A used flop takes the reset of its own domain.
+     - Readiness check: every ring node register within 170 um of a ring_clk
+       spare flop
+     - passes in signoff_ihp_7
+   * - S2
+     - A bit added to the 16 channels' counters of the register file needs
+       16 flops and, since a spare flop's clock is ungated, 16 hold muxes, and
+       a 16-input read select. A group held one mux.
+     - high
+     - Each group holds a mux for each flop. The change table gives the
+       per-channel change, with its read select built from the nand and nor
+       gates, and the plan's capacity is one such change.
+     - Readiness check: distance from every register file register to a
+       spare of each type; the groups round the register file counted in
+       signoff_ihp_7. No trial change was made.
+     - listed: the capacity is derived, and only a real change tests it
+   * - S3
+     - A third bit of the held read status, a register without a reset
+       (section 6.3), needs its reset pin held high, and the groups had tie-low
+       cells only.
+     - medium
+     - Each group holds a tie-high cell, and the plan names the reset
+       connection by the kind of register that the spare stands for.
+     - Readiness check: the 58 tie-high cells placed, output open
+     - passes in signoff_ihp_7
+   * - S4
+     - A tap on a reset or scan_en leaf that already drives 8 pins breaks the
+       kit's fanout limit.
+     - medium
+     - The plan takes such a tap from a leaf with fewer than 8 loads or
+       through a spare buffer.
+     - Sign-off's fanout check of the change's own run
+     - listed: no change has been made
+   * - S5
+     - A used spare flop left off the chains breaks full scan.
+     - medium
+     - The plan makes chain insertion part of every change that uses a spare
+       flop, with the stitching report updated for the scan shift check.
+     - The scan shift check of the change's own run
+     - listed: no change has been made
+   * - S6
+     - The readiness check fails by construction once a spare is used, and a
+       pin with one free Metal2 track passes even where the layers above are
+       full.
+     - medium
+     - The check judges the spares as built, and a change's own sign-off judges
+       the spares that it uses. Each group's window must keep 20% of its track
+       length free on each of Metal2 to Metal4.
+     - Readiness check: least free share 0.717 on Metal2, 0.649 on Metal3 and
+       0.679 on Metal4 (spares_ihp_6)
+     - passes in signoff_ihp_7
+   * - S7
+     - Distances measured straight across the symbol macros, which block
+       Metal1 to Metal4, understate the reach of the channel registers. The
+       plan's count of gates and its corridor claim were wrong.
+     - medium
+     - Channel registers are judged against the groups west of the column
+       alone, through the channel mouth, with a bound of 580 um. The counts
+       are corrected.
+     - Readiness check: channel registers within 580 um
+     - passes in signoff_ihp_7
+   * - S8
+     - A long new net of a metal-only change cannot get an antenna diode, as
+       no cell may be added.
+     - low
+     - Each group holds an antenna diode cell.
+     - Readiness check: the 58 diodes placed and tied; the antenna check of the
+       change's own run
+     - passes in signoff_ihp_7
+   * - S9
+     - No run with spares was quoted for equivalence, structure, the chain
+       checks or the four-state simulation.
+     - low
+     - The layout with spares is signed off whole.
+     - signoff_ihp_7: structure, equivalence and RTL checks, the project's
+       equivalence run, the scan shift and four-state checks
+     - passes in signoff_ihp_7

@@ -227,6 +227,66 @@ The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die and
 leaves TopMetal2 free. The chip's supply reaches the block's TopMetal1 straps
 through TopVia2 from its own TopMetal2 grid.
 
+8.4 Spare cells
+---------------
+
+The block holds 1,282 spare cells in 58 groups, for a later change of its
+logic in the metal and via masks alone (Lastovo-RSD Specification, section
+8.8). The spare types are given in the following table.
+
+======================== ====== ===============================================
+Cell                     Count  Use
+======================== ====== ===============================================
+sg13g2_sdfrbpq_1         120    register with reset and scan; 116 on core_clk,
+                                4 on ring_clk
+sg13g2_nand2_1           116    any logic
+sg13g2_nor2_1            116    any logic
+sg13g2_mux2_1            116    hold mux of a spare flop, select
+sg13g2_nand4_1           58     decode
+sg13g2_xor2_1            58     compare, counter bit
+sg13g2_a21oi_1           58     set and clear
+sg13g2_o21ai_1           58     set and clear
+sg13g2_inv_2             58     inversion
+sg13g2_buf_4             58     drive, a tap on a full leaf
+sg13g2_dlygate4sd3_1     58     hold on a new path
+sg13g2_tiehi             58     constant 1, a reset held inactive
+sg13g2_antennanp         58     antenna diode of a long new net
+sg13g2_tielo             292    ties of the spare inputs, 8 at most each
+======================== ====== ===============================================
+
+Names. Every spare is named ``spare_g<group>_<cell>``, for example
+``spare_g07_flop_0``, ``spare_g07_mux_1`` or ``spare_g07_tie_2``, and its
+tie nets ``spare_g<group>_low_<n>``. Groups 0 to 29 stand on a 10 x 3 grid in
+the band between the node rows, groups 30 to 53 on a 4 x 6 grid in the
+corridor east of the node rows, and groups 54 to 57 north and south of the
+symbol column. Groups 39 and 45 hold the two ring_clk flops each. The
+placement record, one row a cell with its place, orientation, clock and tie
+cell, comes with the hand-off views (``rsdec_spares.tsv``), and the second
+layout picture of the README marks the groups.
+
+State as delivered. Every spare is FIXED. Every spare input is tied low to a
+tie cell of its own group, and every output is open. The spare flops are held
+in reset by their tied reset pins, their clock pins are sinks of the ungated
+register tree of their clock, and they are off the scan chains. The
+readiness check of the final layout (signoff_ihp_7) found every register
+within 265 um of a spare of each type in the band, 170 um in the corridor,
+175 um south of the column and 580 um in the channels between the symbol
+macros, each group's surroundings with at least 64% of the track length free
+on Metal2 to Metal4, and a free Metal2 track over every spare pin.
+
+A change. A metal-only change may touch Metal1 to Metal5 and Via1 to Via4.
+The cells and their places, fill included, the pins, the outline, the grid on
+Metal5 and TopMetal1, and every layer below Metal1 stay as delivered. A
+change cuts each spare input that it uses from its tie net and connects it;
+inputs it leaves unused stay tied. A spare flop that stands for a register
+behind a clock gate takes the group's mux as its hold mux. Its reset pin goes
+to the reset of its own domain, or to the group's tie-high cell for a
+register without a reset, and it joins a scan chain of its domain between two
+neighbouring flops. A tap on a net that already has 8 loads goes through a
+spare buffer, and a long new net takes the group's diode near the gate that
+it drives. The change is then signed off whole, with the frozen base layers
+compared against this layout.
+
 9 Power
 =======
 
