@@ -21,7 +21,7 @@ write_abstract_lef -bloat_occupied_layers $out_dir/rsdec.lef.part
 # Netlists
 # -----------------------------------------------------------------------------
 
-# The netlist with supply pins keeps the fill cells for LVS. The logical one
-# leaves them out, as they have no signal pin.
+# The netlist with supply pins keeps the decap and fill cells for LVS. The
+# logical one leaves them out, as they have no signal pin.
 write_verilog -include_pwr_gnd $out_dir/rsdec_pg.v
-write_verilog -remove_cells $fill_cells $out_dir/rsdec.v
+write_verilog -remove_cells [concat $decap_cells $fill_cells] $out_dir/rsdec.v

@@ -85,6 +85,9 @@ set misses [dict with before {
     expr {$setup_slow < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0 || $antennas > 0}
 }]
 if {$misses} {
+    # Decap and fill cells leave no free site, so they come out for the repair
+    # and go back before the routes.
+    remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
@@ -94,6 +97,9 @@ if {$misses} {
     check_placement
     global_route -end_incremental
     repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+    filler_placement [concat $decap_cells $narrow_fill_cells]
+    global_connect
+    check_placement
     detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     set after [figures $out_dir eco]
     print_figures after $after

@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 # Fill cells
 # -----------------------------------------------------------------------------
 
-# Plain fill cells only: the kit's decap cells break rule M1.b.
+# Plain fill in what the decap cells of the route stage left
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -31,7 +31,7 @@ check_placement
 # router's patches.
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
-write_verilog -remove_cells $fill_cells $out_dir/final.v
+write_verilog -remove_cells [concat $decap_cells $fill_cells] $out_dir/final.v
 
 # -----------------------------------------------------------------------------
 # Timing on extracted wires

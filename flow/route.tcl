@@ -15,6 +15,16 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# Decap cells
+# -----------------------------------------------------------------------------
+
+# They go in before the routes, so that the router keeps its Via1 pads clear
+# of their Metal1.
+filler_placement [concat $decap_cells $narrow_fill_cells]
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
 # Routes
 # -----------------------------------------------------------------------------
 

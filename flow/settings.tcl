@@ -139,6 +139,12 @@ set antenna_ratio_margin  10
 
 set route_threads         8
 set route_end_iteration   64
+
+# Decap cells go in before detailed routing, with the narrow fill cells for
+# gaps of one to three sites. Fill placement takes the widest cell that fits,
+# so the wide fill cells stay out of that list.
+set decap_cells           {sg13g2_decap_8 sg13g2_decap_4}
+set narrow_fill_cells     {sg13g2_fill_2 sg13g2_fill_1}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # -----------------------------------------------------------------------------
