@@ -89,6 +89,9 @@ set misses [dict with before {
     expr {$functional_setup_slow < $eco_setup_margin || min($hold_slow, $hold_fast) < $eco_hold_margin || $limits > 0 || $antennas > 0}
 }]
 if {$misses} {
+    # Decap and fill cells leave no free site, so they come out for the repair
+    # and go back before the routes.
+    remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports scan_en]
@@ -100,6 +103,9 @@ if {$misses} {
     check_placement
     global_route -end_incremental
     repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+    filler_placement [concat $decap_cells $narrow_fill_cells]
+    global_connect
+    check_placement
     detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     set after [figures $out_dir eco]
     print_figures after $after
