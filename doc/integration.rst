@@ -200,10 +200,14 @@ more than 8 after every right second choice     not corrected
 8.1 Metal fill and density
 --------------------------
 
-The block's rows are filled with the kit's filler cells only
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``). It contains no metal fill, and its
-metal density was not checked at block level. The chip must insert the kit's
-fill over the block area on the merged GDS, on Metal1 to TopMetal2, and check
+The block's free sites hold the kit's decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``), placed before detailed routing so that the router keeps
+its Via1 pads clear of their Metal1, and plain filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps that are left. The
+decap cells raise the global density of Activ and Metal1 (Lastovo-RSD
+Specification, section 8.9). The block contains no metal fill, and its metal
+density was not checked at block level. The chip must insert the kit's fill
+over the block area on the merged GDS, on Metal1 to TopMetal2, and check
 every density rule there. Fill inside the block's outline must keep the kit's
 spacing to the block's own shapes, which the abstract covers with
 obstructions.
@@ -326,7 +330,7 @@ View                  Contents                            Check
                       (slow, typical, fast)               sign-off's parasitics, within 10 ps
 ``rsdec.v``,          final netlist without and with      ``check_netlist.py`` (in ``make handoff``): the
 ``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
-                      fill cells                          wrappers, as the Lastovo-RSD Port Note lists them
+                      decap and fill cells                wrappers, as the Lastovo-RSD Port Note lists them
 ``rsdec_CORNER.spef`` parasitics of each corner, as       line for line equal to sign-off's SPEF of each
                       sign-off extracts them              corner but for the date (61,011 nets each in
                                                           signoff_ihp_6), so the constraint check's timing

@@ -1308,6 +1308,32 @@ Metal5 and Via1 to Via4 only. The cells, their places (fill too), the pins,
 the outline, the grid on Metal5 and TopMetal1 and the layers below Metal1
 stay as built.
 
+8.9 Decap and fill cells
+------------------------
+
+The free sites of the rows hold the kit's decap cells, ``sg13g2_decap_8`` and
+``sg13g2_decap_4``, with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in gaps of one
+to three sites. They are placed at the start of the detailed routing stage,
+so that the router sees their Metal1. The ECO stage takes them out for a
+repair round and puts them back before its routes, and the finish stage fills
+what is left with plain fill cells. Until release 1.2 the rows held plain
+fill alone, on the belief that the decap cells break the kit's Metal1 spacing
+rule M1.b (0.18 um), which no run had shown.
+
+The kit's DRC deck was run on the routed layout of release 1.1 filled with
+80,712 ``sg13g2_decap_8`` and 11,131 ``sg13g2_decap_4`` cells after routing,
+on the decap cells alone, abutted, and beside each of the library's other 77
+cells, and on a layout of the flow that places them before routing. None gave
+an M1.b marker. The signal routes use Metal2 to Metal5, so the router's only
+Metal1 near a decap cell is its Via1 pads on cell pins, 0.26 um from the decap
+cells' Metal1 at the nearest. A Metal1 box drawn 0.105 um from a decap cell,
+and two decap cells 0.10 um apart, gave M1.b markers, so the deck would have
+shown a fault. The report's lines are kept with the run records. Placing the
+cells before routing keeps them clean by construction and left the routes,
+the wire length and the slack of release 1.1's layout unchanged. The decap
+cells raise the global density of Activ from 33.88% to 38.95% and of Metal1
+from 26.52% to 39.25%, above the kit's minimum of 35% for each.
+
 9 Size
 ======
 
