@@ -15,18 +15,18 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.175900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.832900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 326.308000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.488900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 191.080000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.967500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.924000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1470.186000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.876000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 860.580000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 5.319600 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 66.714359 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 300.541645 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
+    ANTENNAGATEAREA 2.176200 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 108.231505 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 487.411084 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 424.94 0.72 425.14 ;
@@ -35,13 +35,13 @@ MACRO rsdec
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.781000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.694500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.685000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.262500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.561984 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.208201 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.229498 LAYER Via3 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.111112 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 27.301489 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 440.06 0.72 440.26 ;
@@ -50,13 +50,13 @@ MACRO rsdec
   PIN in_chan[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.953000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.968500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.409000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.020500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 3.165289 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 13.802730 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via2 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 8.243802 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 37.217102 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2667.74 866 2667.94 866.72 ;
@@ -65,16 +65,13 @@ MACRO rsdec
   PIN in_chan[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 1.953000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.968500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 4.607114 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 20.533499 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 6.794343 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 30.694533 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2665.82 866 2666.02 866.72 ;
@@ -86,10 +83,10 @@ MACRO rsdec
     ANTENNAPARTIALMETALAREA 2.409000 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 11.020500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 3.793907 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 16.631514 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via2 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 8.243802 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 37.217102 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2678.3 866 2678.5 866.72 ;
@@ -98,13 +95,13 @@ MACRO rsdec
   PIN in_chan[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.313000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.588500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.217000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.156500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 3.661567 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 16.035981 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via2 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 7.633503 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 34.470757 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2675.42 866 2675.62 866.72 ;
@@ -113,22 +110,34 @@ MACRO rsdec
   PIN in_end
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.955900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.977500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.301000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.534500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.492806 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 31.151080 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.455175 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 61.508025 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2580.38 866 2580.58 866.72 ;
     END
   END in_end
   PIN in_hard[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.301000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.534500 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.455175 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 61.508025 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2578.46 866 2578.66 866.72 ;
+    END
+  END in_hard[0]
+  PIN in_hard[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
@@ -140,10 +149,28 @@ MACRO rsdec
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
-        RECT  2578.46 866 2578.66 866.72 ;
+        RECT  2571.74 866 2571.94 866.72 ;
     END
-  END in_hard[0]
-  PIN in_hard[1]
+  END in_hard[1]
+  PIN in_hard[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.188434 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 74.781406 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2570.78 866 2570.98 866.72 ;
+    END
+  END in_hard[2]
+  PIN in_hard[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
@@ -155,25 +182,25 @@ MACRO rsdec
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
-        RECT  2571.74 866 2571.94 866.72 ;
+        RECT  2574.62 866 2574.82 866.72 ;
     END
-  END in_hard[1]
-  PIN in_hard[2]
+  END in_hard[3]
+  PIN in_hard[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.694000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.303000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.517709 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 66.289430 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 15.630050 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 71.294965 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
-        RECT  2570.78 866 2570.98 866.72 ;
+        RECT  2555.42 866 2555.62 866.72 ;
     END
-  END in_hard[2]
-  PIN in_hard[3]
+  END in_hard[4]
+  PIN in_hard[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
@@ -185,10 +212,174 @@ MACRO rsdec
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
-        RECT  2574.62 866 2574.82 866.72 ;
+        RECT  2573.66 866 2573.86 866.72 ;
     END
-  END in_hard[3]
-  PIN in_hard[4]
+  END in_hard[5]
+  PIN in_hard[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2572.7 866 2572.9 866.72 ;
+    END
+  END in_hard[6]
+  PIN in_hard[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.786110 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 77.470947 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2569.82 866 2570.02 866.72 ;
+    END
+  END in_hard[7]
+  PIN in_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.058000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.441000 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2583.26 866 2583.46 866.72 ;
+    END
+  END in_ready
+  PIN in_rel[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2543.9 866 2544.1 866.72 ;
+    END
+  END in_rel[0]
+  PIN in_rel[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.871900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.599500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.957665 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 33.242945 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2546.78 866 2546.98 866.72 ;
+    END
+  END in_rel[1]
+  PIN in_rel[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.723575 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 72.689541 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2545.82 866 2546.02 866.72 ;
+    END
+  END in_rel[2]
+  PIN in_rel[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.250969 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 79.562812 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2542.94 866 2543.14 866.72 ;
+    END
+  END in_rel[3]
+  PIN in_rel[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.842000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.969000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 28.407582 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 129.767571 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2541.98 866 2542.18 866.72 ;
+    END
+  END in_rel[4]
+  PIN in_rel[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.018000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.761000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.313504 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 84.344217 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2547.74 866 2547.94 866.72 ;
+    END
+  END in_rel[5]
+  PIN in_second[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.813000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 17.338500 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 21.822635 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 99.161594 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2544.86 866 2545.06 866.72 ;
+    END
+  END in_second[0]
+  PIN in_second[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
@@ -200,215 +391,18 @@ MACRO rsdec
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
-        RECT  2555.42 866 2555.62 866.72 ;
-    END
-  END in_hard[4]
-  PIN in_hard[5]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2573.66 866 2573.86 866.72 ;
-    END
-  END in_hard[5]
-  PIN in_hard[6]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.402000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.489000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.184561 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 79.263974 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2572.7 866 2572.9 866.72 ;
-    END
-  END in_hard[6]
-  PIN in_hard[7]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.188434 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 74.781406 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2569.82 866 2570.02 866.72 ;
-    END
-  END in_hard[7]
-  PIN in_ready
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2583.26 866 2583.46 866.72 ;
-    END
-  END in_ready
-  PIN in_rel[0]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2543.9 866 2544.1 866.72 ;
-    END
-  END in_rel[0]
-  PIN in_rel[1]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2546.78 866 2546.98 866.72 ;
-    END
-  END in_rel[1]
-  PIN in_rel[2]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2545.82 866 2546.02 866.72 ;
-    END
-  END in_rel[2]
-  PIN in_rel[3]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2542.94 866 2543.14 866.72 ;
-    END
-  END in_rel[3]
-  PIN in_rel[4]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.254843 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.080244 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2541.98 866 2542.18 866.72 ;
-    END
-  END in_rel[4]
-  PIN in_rel[5]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2547.74 866 2547.94 866.72 ;
-    END
-  END in_rel[5]
-  PIN in_second[0]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2544.86 866 2545.06 866.72 ;
-    END
-  END in_second[0]
-  PIN in_second[1]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.188434 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 74.781406 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
         RECT  2564.06 866 2564.26 866.72 ;
     END
   END in_second[1]
   PIN in_second[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.346500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 11.994190 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 54.933592 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -416,24 +410,6 @@ MACRO rsdec
     END
   END in_second[2]
   PIN in_second[3]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.871900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.631000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.599500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.019500 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 5.944937 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 28.685667 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2558.3 866 2558.5 866.72 ;
-    END
-  END in_second[3]
-  PIN in_second[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.502000 LAYER Metal2 ;
@@ -445,25 +421,28 @@ MACRO rsdec
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
+        RECT  2558.3 866 2558.5 866.72 ;
+    END
+  END in_second[3]
+  PIN in_second[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.795900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.757500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.094356 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 29.358053 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    PORT
+      LAYER Metal2 ;
         RECT  2576.54 866 2576.74 866.72 ;
     END
   END in_second[4]
   PIN in_second[5]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal2 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.517709 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 66.289430 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
-    PORT
-      LAYER Metal2 ;
-        RECT  2565.02 866 2565.22 866.72 ;
-    END
-  END in_second[5]
-  PIN in_second[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
@@ -475,18 +454,39 @@ MACRO rsdec
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
+        RECT  2565.02 866 2565.22 866.72 ;
+    END
+  END in_second[5]
+  PIN in_second[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.828900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.830000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.906000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.915000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 19.115385 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 88.926398 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    PORT
+      LAYER Metal2 ;
         RECT  2575.58 866 2575.78 866.72 ;
     END
   END in_second[6]
   PIN in_second[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.517709 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 66.289430 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -496,16 +496,13 @@ MACRO rsdec
   PIN in_start
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.039900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.355500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.027947 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 29.059215 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2568.86 866 2569.06 866.72 ;
@@ -514,16 +511,13 @@ MACRO rsdec
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.346500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.188434 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 74.781406 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 11.994190 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 54.933592 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2579.42 866 2579.62 866.72 ;
@@ -543,8 +537,8 @@ MACRO rsdec
   PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.278000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.931000 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -565,9 +559,12 @@ MACRO rsdec
   PIN out_byte[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.223900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.498000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.183500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.921000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2785.82 0 2786.02 0.72 ;
@@ -576,9 +573,12 @@ MACRO rsdec
   PIN out_byte[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.321000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.624500 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2801.18 0 2801.38 0.72 ;
@@ -587,8 +587,8 @@ MACRO rsdec
   PIN out_byte[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.213000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.638500 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -598,9 +598,12 @@ MACRO rsdec
   PIN out_byte[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.562000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.709000 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.359900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.795500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2802.14 0 2802.34 0.72 ;
@@ -664,9 +667,12 @@ MACRO rsdec
   PIN out_end
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2781.02 0 2781.22 0.72 ;
@@ -686,13 +692,16 @@ MACRO rsdec
   PIN out_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.489000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.380500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 3.904191 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 17.127792 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via2 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 5.053764 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 22.543425 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2711.9 0 2712.1 0.72 ;
@@ -712,9 +721,12 @@ MACRO rsdec
   PIN out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.223900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.183500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2709.02 0 2709.22 0.72 ;
@@ -724,18 +736,18 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 7.200900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 107.560000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.740900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 136.988000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 32.580000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 484.740000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.010000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 617.706000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.934400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 56.346361 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 253.741729 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.074649 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.706921 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 882.456576 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 423.26 0.72 423.46 ;
@@ -789,13 +801,13 @@ MACRO rsdec
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.069000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.990500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.357000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 15.286500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 20.366630 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 93.583288 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.293622 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.773453 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 487.1 0.72 487.3 ;
@@ -879,12 +891,9 @@ MACRO rsdec
   PIN ring_out_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.383900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 4.342000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.903500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 19.719000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.175000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.647500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 469.46 3406.88 469.66 ;
@@ -893,10 +902,10 @@ MACRO rsdec
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.255900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.998000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.327500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.671000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 5.182000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 23.499000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -907,12 +916,9 @@ MACRO rsdec
   PIN ring_out_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.815900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 3.250000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.847500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.805000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 5.479000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 25.015500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 462.74 3406.88 462.94 ;
@@ -921,10 +927,10 @@ MACRO rsdec
   PIN ring_out_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.646000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.087000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.383900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.990000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.903500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.135000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -946,8 +952,8 @@ MACRO rsdec
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.349000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.750500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.445000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.182500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -957,10 +963,10 @@ MACRO rsdec
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.199900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 4.258000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.575500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 19.341000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.431900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 4.342000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.119500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 19.719000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -971,10 +977,10 @@ MACRO rsdec
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.431900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 4.678000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.119500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 21.231000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.535900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.662000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.087500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.159000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -985,9 +991,9 @@ MACRO rsdec
   PIN ring_out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.623900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.863900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 3.922000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.983500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.063500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 17.829000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
@@ -999,13 +1005,19 @@ MACRO rsdec
   PIN ring_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.589000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.830500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.122000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 90.729000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.815639 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 62.849651 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.229498 LAYER Via3 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 28.811415 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 129.937966 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 448.46 0.72 448.66 ;
@@ -1047,10 +1059,10 @@ MACRO rsdec
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 216.62 0.72 216.82 ;
@@ -1062,10 +1074,10 @@ MACRO rsdec
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 303.56 0.72 303.76 ;
@@ -1107,10 +1119,10 @@ MACRO rsdec
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 565.64 0.72 565.84 ;
@@ -1160,8 +1172,8 @@ MACRO rsdec
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.965000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.022500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.061000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.454500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -1237,16 +1249,19 @@ MACRO rsdec
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 36.959900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.402000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 166.495500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.489000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.496900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 51.778000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.412000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 233.181000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.813800 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 15.672524 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 71.036496 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.221799 LAYER Via4 ;
+    ANTENNAGATEAREA 0.813800 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 92.017695 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 415.238388 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.354879 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 445.1 0.72 445.3 ;
