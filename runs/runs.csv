@@ -37,3 +37,11 @@ route_ihp_150_15,detailed route,2,60196,1054107,0.768,0.000,0.064,0,0,route_ihp_
 route_ihp_150_16,detailed route,2,60511,1054041,0.802,0.000,0.102,0,0,route_ihp_150.rst
 signoff_ihp_5,sign-off,2,58145,1036117,0.934,0.000,0.100,0,0,route_ihp_150.rst
 signoff_ihp_6,sign-off,2,60510,1054128,0.731,0.000,0.105,0,0,signoff_ihp_6.rst
+spares_ihp_1,detailed route,2,61142,1064164,0.838,0.000,0.105,0,0,spares_ihp.rst
+spares_ihp_2,detailed route,2,61797,1075925,0.776,0.000,0.053,0,0,spares_ihp.rst
+spares_ihp_3,detailed route,2,61797,1075925,0.776,0.000,0.053,0,0,spares_ihp.rst
+spares_ihp_4,detailed route,2,61735,1071899,0.700,0.000,0.058,0,0,spares_ihp.rst
+spares_ihp_5,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_ihp.rst
+spares_ihp_6,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_ihp.rst
+spares_ihp_7,detailed route,2,60760,1062690,0.856,0.000,0.064,0,0,spares_ihp.rst
+spares_ihp_8,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_ihp.rst
