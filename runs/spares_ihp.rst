@@ -114,6 +114,27 @@ Setup, slow     0.856 ns           0.723 ns                              -0.133 
 Hold, fast      0.064 ns           0.083 ns                              +0.019 ns
 =============== ================== ================= =================== ===================
 
+Sign-off's power check on runs 5 and 7 at 150 MHz (typical corner, workload
+run) split the power by instance as the following table gives. The spare
+flops are clocked every cycle, and their clock pins, spread over the core,
+take leaf buffers and wire of their own.
+
+=============================== ============ ============ ============
+Power at 150 MHz                Run 7        Run 5        Change
+=============================== ============ ============ ============
+Spare cells                     -            0.725 mW     +0.725 mW
+Clock tree buffers              6.155 mW     6.633 mW     +0.478 mW
+Flops, clock gates, memories    22.610 mW    22.609 mW    -0.001 mW
+Other logic                     6.793 mW     6.612 mW     -0.180 mW
+Total                           35.557 mW    36.581 mW    +1.024 mW
+=============================== ============ ============ ============
+
+Sign-off ran whole at 150 MHz on run 5 and passed every check but two: the
+committed views, which were not yet rebuilt from the new layout, and the
+record, whose wire length of 3.527 m lies 2.2% over the 3.452 m recorded for
+release 1.1. The release run rebuilds the views and records its figures
+anew.
+
 Run 7's placement equals that of release 1.1 to the byte, since the spares
 are the only change before the clock tree. Against signoff_ihp_6 it differs
 only in the repair margin (0 against 0.3 ns) and the ECO stage's criterion,
