@@ -1117,6 +1117,17 @@ more setup slack after extraction (spares_ihp_2 and spares_ihp_5). Setup is
 therefore repaired to no margin from release 1.2 on, and the ECO stage repairs
 what extraction shows missing.
 
+The ECO stage times the routed block on the open extractor's parasitics and
+runs a repair round only where something misses. It judges setup at the
+functional period with ``scan_en`` held low, as the functional mode holds it,
+and hold with ``scan_en`` free, which covers both modes. Until release 1.2 it
+also judged setup with ``scan_en`` free at the functional period, a case of
+no mode: the shift mode times those paths at 50 ns. Its worst path runs from
+the ``scan_en`` port to a flop's scan enable, and read -0.036 ns after the
+round in signoff_ihp_6 and -0.252 ns in spares_ihp_1, where the functional
+figure was 0.838 ns. That criterion is dropped, and the round's setup repair
+holds ``scan_en`` low.
+
 8.8 Spare cells
 ---------------
 
