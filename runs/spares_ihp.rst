@@ -4,7 +4,7 @@
    -----------------------------------------------------------------------------
 
 ==========================================
-Runs spares_ihp_1 to _8: spare cells
+Runs spares_ihp_1 to _10: spare cells
 ==========================================
 
 1. Runs
@@ -36,6 +36,10 @@ spares_ihp_6     a Via1 landing kept clear over each open spare      0.723     0
 spares_ihp_7     run 6 with no spare cells                           0.856     0.064     60,760   1,062,690
 spares_ihp_8     run 6 with decap cells placed before detailed       0.723     0.083     60,901   1,067,843
                  routing (commit b8742c6, the release layout)
+spares_ihp_9     run 8 with the spare flops' clock pins left off     0.397     0.086     60,791   1,062,605
+                 the tree
+spares_ihp_10    run 8 without the four groups north and south of    0.518     0.067     61,291   1,065,158
+                 the symbol column
 ================ =================================================== ========= ========= ======== ============
 
 Every run routed with no overflow, no router violation and no antenna
@@ -165,3 +169,34 @@ record and the final DEF of run 8, 11 groups stand within 100 um of a
 register file register, with 22 core_clk spare flops, 22 muxes, 22 nand2,
 22 nor2 and 11 nand4 gates, enough for one bit added to each of the 16
 channels with its hold muxes and read select (specification, section 8.8).
+
+6. Clock tree with the spares
+=============================
+
+With the spare flops as sinks, the tree builder clocked the east of the core
+earlier than the west. In the release layout (run 8) the core_clk registers
+are clocked 1.924 to 2.478 ns after the clock edge at slow (0.555 ns spread,
+mean 2.195 ns), against 2.155 to 2.341 ns in release 1.1, and sign-off reads
+a clock skew of 0.553 ns against 0.186 ns. The registers west of x = 1,600 um
+arrive at 2.30 to 2.48 ns, those east of it at 1.96 to 2.41 ns, and the spare
+flops themselves at 1.93 to 2.39 ns, the earliest in the groups north of the
+symbol column. Runs 9 and 10 show how far the tree builder's result moves
+with the sinks that it is given. The clock figures of the clock report at
+slow are given in the following table.
+
+================ =============== ============= ============= ================
+Run              Spread, slow    Mean, slow    Mean, fast    Setup at 150 MHz
+================ =============== ============= ============= ================
+8, release       0.555 ns        2.195 ns      0.952 ns      0.723 ns
+9, spare flops   0.197 ns        2.672 ns      1.077 ns      0.397 ns
+off the tree
+10, no groups    0.274 ns        2.636 ns      1.121 ns      0.518 ns
+by the column
+================ =============== ============= ============= ================
+
+The trees of runs 9 and 10 are tighter but about 0.45 ns later, and the
+setup slack at 150 MHz is lower, because the stream ports' budgets count from
+a later mean arrival and the memories' advance grows. Run 8, whose tree is
+the widest, has the most setup slack and passes sign-off's hold, port skew
+and memory advance checks, so it stands as the release layout. Its wider tree
+is a cost of the spare flops on the tree, which is listed.
