@@ -1255,8 +1255,14 @@ input low, the gates' outputs are static, and each flop is held in reset, so
 its output is 0 from power-up. Each spare flop's clock pin is a sink of its
 clock's ungated register tree at build, so the tree is balanced with the
 spares in it, and a change that uses one connects no clock net. The cost is
-120 clock sinks more on 8,773 (1.4%), a few leaf buffers and their clock
-power. The spare flops are not on the scan chains at build: their scan
+120 clock sinks more on 8,773 (1.4%). At 150 MHz the spare cells draw
+0.725 mW and the tree's buffers 0.478 mW more, 1.0 mW or 2.9% of the block in
+all (spares_ihp_5 against spares_ihp_7). With the spares in it, the tree
+builder also clocked the east of the core about 0.3 ns earlier than the west,
+which widens the clock skew that sign-off reads from 0.19 to 0.55 ns and the
+port registers' skew from 90 to 234 ps, within its bound of 0.5 ns. A tree
+without the spare flops was tighter but later, and left less setup slack
+(spares_ihp_9). The spare flops are not on the scan chains at build: their scan
 enable and scan input are tied low.
 
 Use of a spare flop. A change that uses a spare flop cuts its data, reset,
