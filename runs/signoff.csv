@@ -1,32 +1,32 @@
 name,figure,value
 rsdec,bench_cycles_per_codeword,204
-rsdec,cell_area_um2,1.05413e+06
+rsdec,cell_area_um2,1.06816e+06
 rsdec,core_area_um2,2.86774e+06
 rsdec,die_area_um2,2.95281e+06
 rsdec,excepted_endpoints,4954
 rsdec,exceptions,10
-rsdec,hold_slack_ns,0.104994
+rsdec,hold_slack_ns,0.083121
 rsdec,max_delays_ns,7.3
 rsdec,period_ns,7.3
-rsdec,power_mw,32.7964
-rsdec,setup_slack_ns,1.36444
+rsdec,power_mw,33.9074
+rsdec,setup_slack_ns,1.35619
 rsdec,synth_cells,48773
 rsdec,timed_endpoints,37918
-rsdec,wire_length_um,3.4519e+06
+rsdec,wire_length_um,3.5269e+06
 rsdec_150,bench_cycles_per_codeword,204
-rsdec_150,cell_area_um2,1.05413e+06
+rsdec_150,cell_area_um2,1.06816e+06
 rsdec_150,core_area_um2,2.86774e+06
 rsdec_150,die_area_um2,2.95281e+06
 rsdec_150,excepted_endpoints,4954
 rsdec_150,exceptions,10
-rsdec_150,hold_slack_ns,0.104994
+rsdec_150,hold_slack_ns,0.083121
 rsdec_150,max_delays_ns,13.967
 rsdec_150,period_ns,6.667
-rsdec_150,power_mw,35.4396
-rsdec_150,setup_slack_ns,0.731436
+rsdec_150,power_mw,36.6481
+rsdec_150,setup_slack_ns,0.723192
 rsdec_150,synth_cells,48773
 rsdec_150,timed_endpoints,37918
-rsdec_150,wire_length_um,3.4519e+06
+rsdec_150,wire_length_um,3.5269e+06
 rsdec_sky130,bench_cycles_per_codeword,204
 rsdec_sky130,cell_area_um2,404855
 rsdec_sky130,core_area_um2,0
