@@ -43,7 +43,8 @@ spares_ihp_10    run 8 without the four groups north and south of    0.518     0
 ================ =================================================== ========= ========= ======== ============
 
 Every run routed with no overflow, no router violation and no antenna
-violation. The cell counts and areas leave out the decap and fill cells.
+violation. The cell counts and areas are the flow's, which leave out the
+decap, fill and antenna diode cells.
 
 2. Spares in the flow
 =====================
@@ -105,15 +106,16 @@ on. The flow repairs to no margin from run 5 on.
 
 Run 7 is run 6 with the spare groups taken out of the settings, everything
 else equal. Against it, the spares of run 6 are given in the following
-table, split into the spare cells themselves and the change that they caused
+table, with sign-off's counts, which hold the 58 antenna diodes that the
+flow's counts of section 1 leave out, split into the spare cells themselves and the change that they caused
 in the rest of the layout through placement and repair. The share of each
 figure at sign-off is in run signoff_ihp_7.
 
 =============== ================== ================= =================== ===================
 Figure          Run 7, no spares   Run 6, spares     Spare cells         Rest of the layout
 =============== ================== ================= =================== ===================
-Cells           60,760             60,901            +1,282              -1,141
-Cell area       1,062,690 um2      1,067,843 um2     +19,000 um2         -13,847 um2
+Cells           60,760             60,959            +1,282              -1,083
+Cell area       1,062,690 um2      1,068,159 um2     +19,000 um2         -13,531 um2
 Setup, slow     0.856 ns           0.723 ns                              -0.133 ns
 Hold, fast      0.064 ns           0.083 ns                              +0.019 ns
 =============== ================== ================= =================== ===================
@@ -145,7 +147,7 @@ only in the repair margin (0 against 0.3 ns) and the ECO stage's criterion,
 under which release 1.1 ran a repair round and run 7 none. It holds 250
 cells and 8,562 um2 more, with 0.125 ns more setup and 0.041 ns less hold
 slack. The spares moved the placement of the other cells, and repair then
-added 1,141 fewer cells to the layout with spares than to the one without:
+added 1,083 fewer cells to the layout with spares than to the one without:
 the repairs' count moves by about a thousand cells with the placement of the
 same netlist, as much as the margin does (section 3).
 
