@@ -16,10 +16,13 @@ corrected for every finding below, and a second review of the framing, the
 register timing, the throughput figure and the ring framing gave four further
 cases, which the design handles as stated. Every row names the test or run that
 covers it, and a row stays open until that test exists and passes. The states
-below are those of make signoff in run signoff_ihp_6, from a clean checkout
-of commit 5db67bf with ``N_EVAL`` = 2, in which the top-level bench passed
-every run, the block passed sign-off at both grades and the 65 model tests
-passed.
+of sections 1 to 4 are those of make signoff in run signoff_ihp_6, from a
+clean checkout of commit 5db67bf with ``N_EVAL`` = 2, in which the top-level
+bench passed every run, the block passed sign-off at both grades and the 65
+model tests passed. Every test and check that those rows name ran again in
+run signoff_ihp_7 (release 1.2, commit b8742c6) and passed, and the figures
+that the rows quote are those of signoff_ihp_6. Section 5 gives its states in
+signoff_ihp_7.
 
 The findings of the first review are given in the following table.
 

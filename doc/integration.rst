@@ -14,8 +14,8 @@ between the deinterleaver to the north and the transport-stream demultiplexer
 to the south. Its outline is fixed at RTL freeze. One layout serves two speed
 grades, ``rsdec`` at 137 MHz and ``rsdec_150`` at 150 MHz, which differ only
 in the functional core clock and the constraints derived from it. Every figure
-here comes from run signoff_ihp_6, make signoff from a clean checkout of
-commit 5db67bf, which gave SIGNOFF PASS at both grades and passed the
+here comes from run signoff_ihp_7, make signoff from a clean checkout of
+commit b8742c6, which gave SIGNOFF PASS at both grades and passed the
 release bars at both, and from the hand-off views and checks of the same run.
 
 The main physical figures are given in the following table.
@@ -69,28 +69,31 @@ delay is zero, so the chip's data must also hold until that mean arrival.
 Clock      Corner   Mean latency Earliest     Latest       Release 1.0
                                                            mean latency
 ========== ======== ============ ============ ============ ==============
-core_clk   slow     2.261 ns     2.155 ns     2.341 ns     2.223 ns
-core_clk   typical  1.462 ns     not reported not reported 1.406 ns
-core_clk   fast     1.004 ns     0.956 ns     1.047 ns     0.949 ns
-ring_clk   slow     1.002 ns     0.995 ns     1.006 ns     0.776 ns
-ring_clk   typical  0.663 ns     not reported not reported 0.503 ns
-ring_clk   fast     0.478 ns     0.457 ns     0.480 ns     0.351 ns
+core_clk   slow     2.195 ns     1.924 ns     2.478 ns     2.223 ns
+core_clk   typical  1.405 ns     not reported not reported 1.406 ns
+core_clk   fast     0.952 ns     0.836 ns     1.071 ns     0.949 ns
+ring_clk   slow     1.022 ns     1.019 ns     1.025 ns     0.776 ns
+ring_clk   typical  0.668 ns     not reported not reported 0.503 ns
+ring_clk   fast     0.464 ns     0.454 ns     0.468 ns     0.351 ns
 ========== ======== ============ ============ ============ ==============
 
-The latency is the same at both grades, since they share the layout. Against
-release 1.0 the core clock's latency grew by 38 ps at slow and 55 ps at fast,
-from a delay cell ahead of the register tree that keeps the memories' clock
-advance. The ring clock's latency grew by 0.23 ns at slow, because the tree
-builder now buffers the wire from the ``ring_clk`` pin to the ring's root
-buffer with two inverters and adds one level below it.
+The latency is the same at both grades, since they share the layout. The
+earliest and latest arrivals include the spare flops, which are sinks of the
+register trees (section 8.4). In release 1.2 the core clock's mean latency is
+66 ps shorter at slow than in release 1.1 (2.261 ns), and its registers'
+arrivals spread over 0.555 ns at slow, against 0.186 ns, because the tree
+builder clocks the east of the core about 0.3 ns earlier than the west with
+the spare flops among its sinks. Since release 1.1 a delay cell ahead of the
+register tree keeps the memories' clock advance, and the ring clock's tree
+buffers the wire from the ``ring_clk`` pin to the ring's root buffer.
 
 The hand-off constraints write each budget against one named register clock
-pin of the final layout (``u_interp.g_bank[0].held[106]`` for core_clk and
-``u_ring.xfer_wdata[14]`` for ring_clk), chosen near sign-off's mean at every
+pin of the final layout (``u_interp.g_bank[1].held[37]`` for core_clk and
+``u_ring.xfer_addr[6]`` for ring_clk), chosen near sign-off's mean at every
 corner. The Liberty views give the clock tree's earliest and latest path from
 each clock pin as their ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The memory clocks are taken from the port ahead of the root buffer and
-arrive at least 1.137 ns (slow) and 0.419 ns (fast) before the clock of the
+arrive at least 0.990 ns (slow) and 0.373 ns (fast) before the clock of the
 registers that feed and read them, as the memories' input hold requires.
 
 4 Timing margins
@@ -104,20 +107,20 @@ shift mode and every hold figure are the same at both grades.
 Mode            Corner   Setup,        Setup,        Hold,         Hold,
                          sign-off      hand-off      sign-off      hand-off
 =============== ======== ============= ============= ============= =============
-func, 137 MHz   slow     1.364 ns      1.367 ns      0.288 ns      0.288 ns
-func, 137 MHz   fast     2.784 ns      2.785 ns      0.105 ns      0.105 ns
-func, 150 MHz   slow     0.731 ns      0.735 ns      0.288 ns      0.288 ns
-func, 150 MHz   fast     2.151 ns      2.152 ns      0.105 ns      0.105 ns
-shift           slow     2.328 ns      2.327 ns      0.288 ns      0.288 ns
-shift           fast     5.431 ns      5.431 ns      0.105 ns      0.105 ns
+func, 137 MHz   slow     1.356 ns      1.356 ns      0.296 ns      0.296 ns
+func, 137 MHz   fast     2.772 ns      2.775 ns      0.083 ns      0.083 ns
+func, 150 MHz   slow     0.723 ns      0.723 ns      0.296 ns      0.296 ns
+func, 150 MHz   fast     2.139 ns      2.142 ns      0.083 ns      0.083 ns
+shift           slow     2.170 ns      2.170 ns      0.296 ns      0.296 ns
+shift           fast     5.395 ns      5.395 ns      0.083 ns      0.083 ns
 =============== ======== ============= ============= ============= =============
 
-The 150 MHz grade's worst setup slack of 0.731 ns at slow gives the layout an
-Fmax of 168.5 MHz in the functional mode. Its worst paths are the output
+The 150 MHz grade's worst setup slack of 0.723 ns at slow gives the layout an
+Fmax of 168.2 MHz in the functional mode. Its worst paths are the output
 stream's ``out_ready`` into the output queue and the input stream into the
 input stage, whose port budgets count from the mean clock arrival. The early
 derate on those registers' clock paths and the tree's skew at them (at most
-90 ps) take about 0.25 ns of each budget.
+234 ps, sign-off's port skew) take about 0.35 to 0.38 ns of each budget.
 
 The worst slacks at the ports in the functional mode, with the hand-off
 constraints, are given in the following table. The hold figures are those of
@@ -127,10 +130,10 @@ both grades. The resets are timed by their bound alone (section 5).
 Ports          Setup, slow    Setup, fast    Setup, slow    Setup, fast    Hold, slow     Hold, fast
                137 MHz        137 MHz        150 MHz        150 MHz
 ============== ============== ============== ============== ============== ============== ==============
-Input stream   1.444 ns       3.098 ns       0.811 ns       2.465 ns       0.354 ns       0.108 ns
-Output stream  1.368 ns       2.785 ns       0.735 ns       2.152 ns       0.511 ns       0.168 ns
-Ring           15.016 ns      18.652 ns      15.016 ns      18.652 ns      0.698 ns       0.238 ns
-Scan           2.323 ns       3.489 ns       1.710 ns       2.876 ns       0.361 ns       0.114 ns
+Input stream   1.472 ns       3.086 ns       0.839 ns       2.453 ns       0.474 ns       0.182 ns
+Output stream  1.356 ns       2.775 ns       0.723 ns       2.142 ns       0.645 ns       0.187 ns
+Ring           15.305 ns      18.727 ns      15.305 ns      18.727 ns      0.857 ns       0.286 ns
+Scan           2.095 ns       3.440 ns       1.482 ns       2.827 ns       0.359 ns       0.101 ns
 ============== ============== ============== ============== ============== ============== ==============
 
 5 Resets
@@ -215,7 +218,7 @@ obstructions.
 8.2 Antennas on the pin nets
 ----------------------------
 
-Sign-off's antenna check of the block passed in signoff_ihp_6. The abstract
+Sign-off's antenna check of the block passed in signoff_ihp_7. The abstract
 LEF carries each pin's antenna figures for the chip's router, which must
 count the chip's own wire on the same net. Each input gives its gate area
 (``ANTENNAGATEAREA``, 0.109 to 3.385 um2) and the metal already on the net
@@ -294,10 +297,12 @@ compared against this layout.
 9 Power
 =======
 
-The block draws 32.8 mW at 137 MHz and 35.4 mW at 150 MHz in the
+The block draws 33.9 mW at 137 MHz and 36.6 mW at 150 MHz in the
 workload run of the top-level bench (one codeword every 204 cycles), as
-sign-off computes it in signoff_ihp_6. Its static IR drop at 150 MHz is
-0.099% of the supply on VDD and 0.079% on VSS, against the
+sign-off computes it in signoff_ihp_7. The spare cells and the clock buffers
+that reach them take about 1.0 mW of it at 150 MHz, and the decap cells
+0.07 mW of leakage. Its static IR drop at 150 MHz is 0.197% of the supply on
+VDD and 0.102% on VSS, against the
 specification's 2% for the whole chip, which leaves almost all of the budget
 to the chip's own grid.
 
@@ -308,7 +313,7 @@ to the chip's own grid.
 ``build/rsdec/handoff``, and ``make signoff`` builds them too. The abstract
 LEF and the six Liberty views are also committed under ``views``, each with a
 header that names its generator, and sign-off holds them to the rebuilt ones
-(its check ``rebuilt`` passed at both grades in signoff_ihp_6). ``make
+(its check ``rebuilt`` passed at both grades in signoff_ihp_7). ``make
 handoff-views`` copies a new build there. The constraints are written for
 each grade and mode. The Liberty views of the functional mode serve both
 grades, because a port's arcs do not depend on the period, and views written
@@ -318,7 +323,7 @@ views and their checks are given in the following table.
 ===================== =================================== ==================================================
 View                  Contents                            Check
 ===================== =================================== ==================================================
-``rsdec.gds``         merged layout with the kit's cells  sign-off's DRC and LVS in signoff_ihp_6, and the
+``rsdec.gds``         merged layout with the kit's cells  sign-off's DRC and LVS in signoff_ihp_7, and the
                       and macros                          TopMetal2 check
 ``rsdec.lef``         abstract, pins, obstructions,       ``check_lef.py`` (in ``make handoff`` and
                       supply pins on TopMetal1            ``make check-lef``): every port on its edge and
@@ -332,8 +337,8 @@ View                  Contents                            Check
 ``rsdec_pg.v``        supply pins, the second with the    memories, clock gates and root buffers in their
                       decap and fill cells                wrappers, as the Lastovo-RSD Port Note lists them
 ``rsdec_CORNER.spef`` parasitics of each corner, as       line for line equal to sign-off's SPEF of each
-                      sign-off extracts them              corner but for the date (61,011 nets each in
-                                                          signoff_ihp_6), so the constraint check's timing
+                      sign-off extracts them              corner but for the date (60,470 nets each in
+                                                          signoff_ihp_7), so the constraint check's timing
                                                           on sign-off's SPEF is that of these files
 ``sdc/rsdec_MODE``    self-contained constraints of the   ``make handoff-sdc-check``: worst setup and hold
 ``.sdc``              functional mode of each grade       within 5 ps of the committed constraints and of
@@ -355,16 +360,16 @@ the constraint check on hand-off constraints with a hold uncertainty of 60 ps
 and an input stream budget of 2.8 ns, and the Liberty check on the slow view
 compared with the fast flat block.
 
-The results of the checks in make signoff of run signoff_ihp_6 are given in
+The results of the checks in make signoff of run signoff_ihp_7 are given in
 the following table.
 
 =================================== =============================================================
 Check                               Result
 =================================== =============================================================
 Constraints, three modes, slow      worst setup and hold equal to the committed constraints'
-and fast                            within 1.2 ps and to sign-off's within 3.4 ps, 165 or 166
-                                    port slacks within 37.5 ps, passes
-Liberty, func and shift, slow       each port arc within 2.4 ps (slow) and 0.7 ps (fast) of the
+and fast                            within 2.7 ps and to sign-off's within 2.7 ps, 165 or 166
+                                    port slacks within 2.7 ps, passes
+Liberty, func and shift, slow       each port arc within 3.3 ps (slow) and 1.0 ps (fast) of the
 and fast                            flat block on sign-off's parasitics, in both modes, passes.
                                     The resets are not compared (section 5)
 LEF                                 87 signal pins on their edges and layers, passes
@@ -383,12 +388,20 @@ Netlists                            6 node and 4 symbol memories, 108 clock gate
 * The hand-off constraints count the port budgets from one register at every
   corner, where sign-off picks the register nearest the mean at each corner.
   The timer credits clock reconvergence between that register and the
-  launching flops of the outputs, so single port slacks differ from the
-  committed constraints' by up to 37.5 ps, while the worst slacks agree.
+  launching flops of the outputs, so single port slacks can differ from the
+  committed constraints'. In signoff_ihp_7 they differed by 2.7 ps at most
+  (37.5 ps in release 1.1), and the worst slacks agree.
 * The reset bound (one core period from the pin, no hold check) and the crossing
   bounds are not in the Liberty views (section 5).
 * The chip-level antenna check of the pin nets and the metal fill and density
   of the block area are left to the chip (section 8).
+* The spare flops widen the register tree: sign-off's clock skew is 0.553 ns
+  and the port registers' skew 234 ps, against 0.186 ns and 90 ps in
+  release 1.1 (section 3). The static IR drop doubled to 0.197% at a cell of
+  the root search in the band, for a cause that was not found.
+* The spare plan's capacity is derived from planned changes and has not been
+  tried by a metal-only change. A change must insert each spare flop that it
+  uses into a scan chain and update the stitching report (section 8.4).
 * The typical views are not compared with the flat block, and the typical
   corner's earliest and latest clock arrivals are not reported.
 * The memories' BIST is tied off, and node words 31 and 63 and symbol word
