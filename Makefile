@@ -340,6 +340,111 @@ worst-paths: $(SPEF_FILES)
 	cat $(WORST_PATHS)/worst_paths.txt
 
 # -----------------------------------------------------------------------------
+# Release 1.3: metal-only change on release 1.2's layout
+# -----------------------------------------------------------------------------
+
+# The frozen RTL, bench, model and vectors are copied into the build folder and
+# patched there. Release 1.2's database is rebuilt by the stages above, and the
+# change starts from it only if its DEF is the one that sign-off read in run
+# signoff_ihp_7 (report.json, inputs).
+ECO             := build/rsdec_eco1
+ECO_SRC         := $(ECO)/src
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES     := $(RTL_IHP) $(RTL_SKY130) tb/rsdec_tb.sv $(wildcard model/*.py) $(sort $(wildcard tests/cases/*))
+RELEASE_12_DEF  := c8785d4a5325b542446ba3530c5b0ce964566abff9ece53d1353bcc1b8ef30e4
+ECO_RTL_IHP     := $(addprefix $(ECO_SRC)/,$(RTL_IHP))
+ECO_RTL_SKY130  := $(addprefix $(ECO_SRC)/,$(RTL_SKY130))
+ECO_BASE        := $(BUILD)/final
+FLOW_ECO_METAL  := flow/settings.tcl flow/spares.tcl flow/corners.tcl flow/rc.tcl flow/eco_metal.tcl \
+                   flow/eco_report.tcl flow/report_stage.tcl flow/read_parasitics.tcl $(FLOW_EXTRACT)
+
+.PHONY: eco-sources eco-synth eco-synth-sky130 eco-plan eco-layout eco-parasitics eco-base-check
+
+$(ECO)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO_SRC)/patched: $(ECO)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO)/synth.sha: $(ECO_SRC)/patched FORCE
+	@$(HASH) $@ $(ECO_RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
+
+$(ECO)/synth/synth.v: $(ECO)/synth.sha
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_RTL_IHP) > $(@D)/files.f
+	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+$(ECO)/sky130.sha: $(ECO_SRC)/patched FORCE
+	@$(HASH) $@ $(ECO_RTL_SKY130) $(SDC_SKY130) $(TOOL_SOURCES)
+
+$(ECO)/sky130/synth.v: $(ECO)/sky130.sha
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_RTL_SKY130) > $(@D)/files.f
+	$(SYNTHESIS) sky130 $(@D) $(@D)/files.f constraints/rsdec_sky130_func.sdc > $(@D)/synth.log 2>&1
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+eco-synth: $(ECO)/synth/synth.v
+eco-synth-sky130: $(ECO)/sky130/synth.v
+
+eco-base-check: $(ECO_BASE)/final.gds
+	echo "$(RELEASE_12_DEF)  $(ECO_BASE)/final.def" | sha256sum --check --strict
+
+# Spares chosen by distance and the pin connections of the change
+$(ECO)/plan.sha: $(ECO_BASE)/final.gds FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(SPARE_RECORD) $(SCAN_CHAINS) eco/change.tsv scripts/eco_plan.py
+
+$(ECO)/plan/connections.tsv: $(ECO)/plan.sha
+	$(MAKE) eco-base-check
+	python3 scripts/eco_plan.py --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --spares $(SPARE_RECORD) \
+	    --chains $(SCAN_CHAINS) --change eco/change.tsv --out $(@D) | tee $(@D)/plan.log
+
+eco-plan: $(ECO)/plan/connections.tsv
+
+# The change on release 1.2's final database, and its figures from a session of
+# their own on extracted wires
+$(ECO)/layout.sha: $(ECO)/plan/connections.tsv FORCE
+	@$(HASH) $@ $(ECO_BASE)/final.odb $(ECO)/plan/connections.tsv $(SDC_IHP) $(FLOW_ECO_METAL) \
+	    scripts/merge_gds.py
+
+$(ECO)/final/final.gds: $(ECO)/layout.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) BASE_DB=$(ECO_BASE)/final.odb CONNECTIONS=$(ECO)/plan/connections.tsv \
+	    SDC=$(SDC_FUNC) $(LAYOUT) flow/eco_metal.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; exit 1; }
+	grep -h "^eco:" $(@D)/eco.log
+	OUT_DIR=$(@D) SDC=$(SDC_FUNC) EXTRACTOR="$(EXTRACTOR)" LEFS="$(EXTRACT_LEFS)" \
+	    $(LAYOUT) flow/eco_report.tcl > $(@D)/report.log 2>&1 || { tail -n 20 $(@D)/report.log; exit 1; }
+	cat $(@D)/timing.txt
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/final.def $(GDS_VIEWS) --top rsdec --out $@.part > $(@D)/merge.log 2>&1
+	mv $@.part $@
+
+eco-layout: $(ECO)/final/final.gds
+
+ECO_PARASITICS := $(ECO)/final/parasitics
+ECO_SPEF_FILES := $(ECO_PARASITICS)/slow.spef $(ECO_PARASITICS)/typ.spef $(ECO_PARASITICS)/fast.spef
+
+$(ECO)/parasitics.sha: $(ECO)/final/final.gds FORCE
+	@$(HASH) $@ $(ECO)/final/final.def $(FLOW_EXTRACT)
+
+$(ECO_SPEF_FILES) &: $(ECO)/parasitics.sha
+	rm -rf $(ECO_PARASITICS)
+	mkdir -p $(ECO_PARASITICS)
+	DEF=$(ECO)/final/final.def SPEF_CORNERS="slow typ fast" SPEF_DIR=$(ECO_PARASITICS) LEFS="$(EXTRACT_LEFS)" \
+	    $(EXTRACTOR) flow/extract_def.tcl > $(ECO_PARASITICS)/extract.log 2>&1 \
+	    || { tail -n 20 $(ECO_PARASITICS)/extract.log; exit 1; }
+
+eco-parasitics: $(ECO_SPEF_FILES)
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
@@ -360,22 +465,40 @@ LIBERTY_MODES   := func shift
 HANDOFF_SOURCE  := the final layout of rsdec
 VIEW_HEADER     := python3 scripts/view_header.py
 
-handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
+# The change of release 1.3 gets the same views from its own layout, beside
+# release 1.2's, with the record of the spares that it uses.
+HANDOFF_FINAL      := $(BUILD)/final
+HANDOFF_PARASITICS := $(PARASITICS)
+HANDOFF_USED       :=
+.PHONY: handoff-build handoff-eco
+
+handoff: $(BUILD)/final/final.gds $(SPEF_FILES) $(ECO)/final/final.gds $(ECO_SPEF_FILES)
+	$(MAKE) handoff-build
+	$(MAKE) handoff-eco
+
+handoff-eco: $(ECO)/final/final.gds $(ECO_SPEF_FILES)
+	$(MAKE) handoff-build HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO)/handoff_work HANDOFF_FINAL=$(ECO)/final \
+	    HANDOFF_PARASITICS=$(ECO_PARASITICS) HANDOFF_USED=$(ECO)/plan/eco_spares.tsv \
+	    HANDOFF_SOURCE="the final layout of rsdec with the metal-only change of release 1.3"
+	python3 scripts/compare_views.py --base $(HANDOFF) --changed $(ECO)/handoff | tee $(ECO)/handoff/changed_views.txt
+
+handoff-build:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/model_sdc
-	cp $(BUILD)/final/final.gds $(HANDOFF)/rsdec.gds
+	cp $(HANDOFF_FINAL)/final.gds $(HANDOFF)/rsdec.gds
 	cp $(SPARE_RECORD) $(HANDOFF)/rsdec_spares.tsv
-	OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb \
+	$(if $(HANDOFF_USED),cp $(HANDOFF_USED) $(HANDOFF)/rsdec_used_spares.tsv)
+	OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(HANDOFF_FINAL)/final.odb \
 	    $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/logs/abstract.log 2>&1
 	$(VIEW_HEADER) --kind lef --generator "make handoff (flow/abstract.tcl)" --source "$(HANDOFF_SOURCE)" \
 	    $(HANDOFF_WORK)/rsdec.lef.part $(HANDOFF)/rsdec.lef
 	mv $(HANDOFF_WORK)/rsdec.v $(HANDOFF_WORK)/rsdec_pg.v $(HANDOFF)/
 	python3 scripts/check_netlist.py --netlist $(HANDOFF)/rsdec.v --netlist $(HANDOFF)/rsdec_pg.v
-	python3 scripts/check_lef.py --lef $(HANDOFF)/rsdec.lef --def $(BUILD)/final/final.def --settings flow/settings.tcl
-	for corner in $(HANDOFF_CORNERS); do cp $(PARASITICS)/$$corner.spef $(HANDOFF)/rsdec_$$corner.spef; done
+	python3 scripts/check_lef.py --lef $(HANDOFF)/rsdec.lef --def $(HANDOFF_FINAL)/final.def --settings flow/settings.tcl
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/rsdec_$$corner.spef; done
 	for mode in $(HANDOFF_MODES); do \
 	    MODE=$$mode SDC=constraints/rsdec_$$mode.sdc SPEF_DIR=$(HANDOFF) OUT_FILE=$(HANDOFF)/sdc/rsdec_$$mode.sdc \
-	    FINAL_DB=$(BUILD)/final/final.odb $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 \
+	    FINAL_DB=$(HANDOFF_FINAL)/final.odb $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$$mode.log; exit 1; }; \
 	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/logs/sdc_$$mode.log; \
 	    if grep -nE "^source|(^|[^[:alnum:]_.])/[[:alpha:]_]+/|at_mean_arrival" $(HANDOFF)/sdc/rsdec_$$mode.sdc; then \
@@ -384,7 +507,7 @@ handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
 	done
 	if grep -q set_driving_cell $(HANDOFF_WORK)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
 	for mode in $(LIBERTY_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(BUILD)/final/final.odb CORNER=$$corner \
+	    MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(HANDOFF_FINAL)/final.odb CORNER=$$corner \
 	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef SDC=$(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc \
 	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -512,6 +635,32 @@ four-state: $(IHP_LAYOUT)
 trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(NETSIM)/ihp_cells.v
 	python3 scripts/trace_compare.py --sky130 $(SKY130)/synth/synth.v --ihp $(IHP_NETLIST) \
 	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/trace
+
+# The same checks of the change's routed netlist, its chains and its bench,
+# against the sky130 reference synthesized from the patched RTL
+.PHONY: eco-scan-shift eco-four-state eco-trace-compare eco-layout-picture
+
+eco-scan-shift: $(ECO)/final/final.gds $(NETSIM)/ihp_cells.v
+	python3 scripts/scan_shift.py --netlist $(ECO)/final/final.v --chains $(ECO)/plan/scan_chains.txt \
+	    --cells $(NETSIM)/ihp_cells.v --spare-prefix $(SPARE_PREFIX) --out $(NETSIM)/scan_shift_eco --threads 8
+
+eco-four-state: $(ECO)/final/final.gds
+	python3 scripts/four_state.py --design designs/rsdec_eco1.json --netlist $(ECO)/final/final.v --out $(NETSIM)/four_state_eco
+
+eco-trace-compare: $(ECO)/sky130/synth.v $(ECO)/final/final.gds $(NETSIM)/sky130_cells.v $(NETSIM)/ihp_cells.v
+	python3 scripts/trace_compare.py --sky130 $(ECO)/sky130/synth.v --ihp $(ECO)/final/final.v \
+	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v \
+	    --design designs/rsdec_eco1.json --bench-root $(ECO_SRC) --out $(NETSIM)/trace_eco
+
+# The change's layout with its used spares and rerouted nets marked, whole and
+# round the change
+ECO_MARKS := --spares $(SPARE_RECORD) --used $(ECO)/plan/eco_spares.tsv --def $(ECO)/final/final.def \
+             --nets $(ECO)/final/changed_nets.txt
+
+eco-layout-picture: $(ECO)/final/final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM)/sg13g2.lyp --out doc/layout_eco.png $(ECO_MARKS)
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM)/sg13g2.lyp --out doc/layout_eco_detail.png \
+	    $(ECO_MARKS) --zoom 30 --width 560 --max-bytes 400000
 
 # Every bench run with the internal timing checks bound in, then the long run:
 # both counters of a channel driven to saturation (about 70 ms of core time).
