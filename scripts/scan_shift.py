@@ -181,13 +181,17 @@ def check_structure(netlist, report, spare_prefix):
             first = next((i for i, (a, b) in enumerate(zip(names, flops)) if a != b), min(len(names), len(flops)))
             faults.append(f"chain {index}: netlist holds {len(flops)} flops, report {length}, first difference at position {first}")
 
-    # Spare flops stay off the chains.
+    # Spare flops stay off the chains until a change uses one, which then joins
+    # a chain as the chain report says.
     chained = sum(length for length, _ in traced.values())
+    reported = {name for _, names in report.values() for name in names}
     spares = sum(1 for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and name.startswith(spare_prefix))
+    used = sum(1 for name, cell in netlist.cells.items()
+               if SCAN_FLOP.match(cell) and name.startswith(spare_prefix) and name in reported)
     flops = sum(1 for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and not name.startswith(spare_prefix))
-    if chained != flops:
-        faults.append(f"{flops} scan flops in the netlist, {chained} on chains")
-    print(f"structure: {spares} spare flops off the chains")
+    if chained != flops + used:
+        faults.append(f"{flops + used} scan flops in the netlist, {used} of them used spares, {chained} on chains")
+    print(f"structure: {spares - used} spare flops off the chains, {used} used spare flops on them")
     return traced, faults
 
 

@@ -16,7 +16,13 @@ IHP_SRAM = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "veri
 SKY130_SRAM = os.path.join(PDK_ROOT, "sky130A", "libs.ref", "sky130_sram_macros", "verilog",
                            "sky130_sram_1kbyte_1rw1r_32x256_8.v")
 
-BENCH = ["rtl/rsdec_pkg.sv", "tb/rsdec_tb.sv", "tb/trace/port_trace.sv", "tb/trace/trace_harness.sv"]
+BENCH = ["rtl/rsdec_pkg.sv", "tb/rsdec_tb.sv"]
+HARNESS = ["tb/trace/port_trace.sv", "tb/trace/trace_harness.sv"]
+
+
+def bench(args):
+    """The bench and package of the bench root, which also holds the vectors."""
+    return [os.path.join(args.bench_root, path) for path in BENCH] + [os.path.abspath(path) for path in HARNESS]
 
 # The IHP netlist drives scan_out from the last flop of each chain, while the
 # sky130 reference has no scan and ties it low, so scan_out is recorded but
@@ -44,11 +50,11 @@ def sky130_macro_model(out_dir):
 def sources(kit, args, out_dir):
     if kit == "sky130":
         return [args.sky130_cells, "tb/trace/sky130_fd_sc_hd__sdlclkp_1.sv", sky130_macro_model(out_dir),
-                args.sky130, *BENCH]
+                args.sky130, *bench(args)]
     macros = [os.path.join(IHP_SRAM, name) for name in (
         "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
         "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_2P_256x16_c2_bm_bist.v")]
-    return [args.ihp_cells, "tb/scan/sg13g2_slgcp_1.sv", *macros, args.ihp, *BENCH]
+    return [args.ihp_cells, "tb/scan/sg13g2_slgcp_1.sv", *macros, args.ihp, *bench(args)]
 
 
 def start_build(kit, args):
@@ -101,7 +107,7 @@ def simulate(kit, binary, plusargs, args):
         os.remove(trace)
     command = [binary, *plusargs.split(), "+trace_clocks", f"+trace_file={trace}", "+verilator+rand+reset+1"]
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout, cwd=args.bench_root)
         output = result.stdout + result.stderr
         status = result.returncode
     except subprocess.TimeoutExpired:
@@ -180,12 +186,15 @@ def main():
     parser.add_argument("--ihp-cells", required=True, help="IHP cell models written from the Liberty")
     parser.add_argument("--design", default="designs/rsdec.json", help="design description with the bench runs")
     parser.add_argument("--run", action="append", help="plusargs of one bench run, instead of the bench's own")
+    parser.add_argument("--bench-root", default=".", help="folder of the bench, its package and its vectors")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--show", type=int, default=10, help="differences printed per run")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    for name in ("out", "bench_root", "sky130", "ihp", "sky130_cells", "ihp_cells"):
+        setattr(args, name, os.path.abspath(getattr(args, name)))
 
     runs = args.run
     if not runs:
