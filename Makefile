@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
-        equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
+        equivalence early early-sky130 early-eco check-floorplan model-test bench bench-eco signoff tool-versions \
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
         handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches \
@@ -599,6 +599,12 @@ early: $(BUILD)/place/placed.def
 early-sky130: $(SKY130)/synth/synth.v
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130
 
+# The change is not placed in CI, so its early runs read the synthesized
+# netlist of the patched RTL.
+early-eco: $(ECO)/synth/synth.v
+	signoff run signoff/rsdec_eco1.toml --early $(ECO)/synth/synth.v
+	signoff run signoff/rsdec_150_eco1.toml --early $(ECO)/synth/synth.v
+
 # -----------------------------------------------------------------------------
 # Netlist simulation: scan shift, four-state and trace comparison
 # -----------------------------------------------------------------------------
@@ -679,10 +685,13 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/rsdec_150.toml --only lock,design,bench
 
+bench-eco: eco-sources
+	signoff run signoff/rsdec_eco1.toml --only lock,design,bench
+
 unit-benches:
 	tb/unit/run_all.sh
 
-ci: model-test bench unit-benches ci-flow equivalence early early-sky130
+ci: model-test bench bench-eco unit-benches ci-flow equivalence early early-sky130 early-eco
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
@@ -690,21 +699,24 @@ reference-db: $(SKY130)/synth/synth.v
 	mkdir -p $(SKY130)/reference
 	OUT_DIR=$(SKY130)/reference NETLIST=$< $(LAYOUT) flow/reference_db.tcl > $(SKY130)/reference/reference.log 2>&1
 
-# The whole chain from a clean build folder to the GDS and the hand-off views,
-# then the project's own measurements and long benches, every sign-off check
-# of both grades on the one layout with the figures recorded, the hand-off
-# views against those runs, and the release bars, one sign-off run at a time. A failing check does not stop the
-# others; the target fails at the end. The reference runs whole, with the
-# checks that need a layout on the pending list, and its constraint checks by
-# --early on its netlist.
+# The whole chain from a clean build folder to the GDS and the hand-off views
+# of release 1.2 and of its metal-only change, then the project's own
+# measurements and long benches of both, every sign-off check of both grades
+# on each layout with the figures recorded, the hand-off views against those
+# runs, and the release bars, one sign-off run at a time. A failing check does
+# not stop the others; the target fails at the end. The reference runs whole,
+# with the checks that need a layout on the pending list, and its constraint
+# checks by --early on its netlist.
 signoff:
-	rm -rf $(BUILD) $(SKY130)
+	rm -rf $(BUILD) $(SKY130) $(ECO)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
-	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long; do \
+	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db eco-synth-sky130 || exit 1; \
+	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
+	    eco-layout-picture eco-scan-shift eco-four-state eco-trace-compare gds-compare gds-compare-test \
+	    spare-readiness-eco spare-readiness-eco-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
@@ -715,6 +727,10 @@ signoff:
 	done; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
+	signoff run signoff/rsdec_eco1.toml --record --out build/signoff_full_eco1 || status=1; \
+	signoff run signoff/rsdec_150_eco1.toml --record --out build/signoff_full_150_eco1 || status=1; \
+	signoff run signoff/rsdec_eco1.toml --release --out build/signoff_release_eco1 || status=1; \
+	signoff run signoff/rsdec_150_eco1.toml --release --out build/signoff_release_150_eco1 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
