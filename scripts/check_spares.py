@@ -23,6 +23,11 @@ WINDOW_MARGIN = 10.0
 BIN_UM = 50.0
 RECORD_COLUMNS = ["name", "master", "group", "area", "x_um", "y_um", "orient", "clock", "tie"]
 
+# The ring domain's own reset synchronizer at the top level. The ring node's
+# u_ring.u_core_reset_sync is also clocked by ring_clk, but it brings the core
+# reset into the ring domain and stands with the node.
+RING_RESET_SYNC = "u_ring_reset_sync."
+
 # OpenDB writes its orientations to DEF under these names.
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -1022,6 +1027,10 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
     unknown = ring - set(registers)
     if unknown:
         raise InputError(f"chain 7 names {len(unknown)} flops that are not registers of the layout, such as {sorted(unknown)[0]}")
+    synchronizer = {name for name in ring if name.startswith(RING_RESET_SYNC)}
+    if len(synchronizer) != 2:
+        raise InputError(f"chain 7 holds {len(synchronizer)} flops of {RING_RESET_SYNC[:-1]}, "
+                         "not the two of the ring reset synchronizer")
 
     # Chain 7 must hold exactly the registers on ring_clk.
     on_ring = set()
@@ -1076,7 +1085,7 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
             key = "ring" if ring_type else categories[name]
             # The ring reset synchronizer stands by its pin at the west edge and
             # takes no late change, so its distance is reported alone.
-            if ring_type and "reset_sync" in name:
+            if ring_type and name in synchronizer:
                 key = "ring reset synchronizer"
             candidates = west if key == "channels" else points
             if not candidates:
@@ -1113,8 +1122,8 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
     report.append("The following table gives the distance (x plus y, from origin to origin) from each register")
     report.append("to the nearest spare of each type, by the area that holds the register. The ring_clk flops")
     report.append("are judged against the ring_clk registers alone, and the core_clk flops against the others.")
-    report.append("The two flops of the ring reset synchronizer, at the west edge by their pin, take no late")
-    report.append("change and are reported without a bound.")
+    report.append(f"The two flops of the ring reset synchronizer ({RING_RESET_SYNC[:-1]}), at the west edge by their")
+    report.append("pin, take no late change and are reported without a bound.")
     report.append("")
     report.append(f"  {'Spare type':<30}{'Area':<10}{'Registers':>10}{'Greatest':>10}{'Mean':>8}{'Bound':>7}  Farthest register")
     for label, key, count, greatest, mean, bound, far in rows:
