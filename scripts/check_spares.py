@@ -28,6 +28,9 @@ RECORD_COLUMNS = ["name", "master", "group", "area", "x_um", "y_um", "orient", "
 # reset into the ring domain and stands with the node.
 RING_RESET_SYNC = "u_ring_reset_sync."
 
+USED_COLUMNS = ["name", "master", "group", "role", "pin", "net"]
+SCAN_PINS = ("SCD", "SCE")
+
 # OpenDB writes its orientations to DEF under these names.
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -188,6 +191,40 @@ def read_chains(path):
             raise InputError(f"{path} chain {words[1]} counts {words[2]} flops and names {len(words) - 3}")
         chains[int(words[1])] = [unescape(name) for name in words[3:]]
     return chains
+
+
+def read_used(path, record, library):
+    if not os.path.isfile(path):
+        raise InputError(f"no file {path}")
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        raise InputError(f"{path} does not start with the header {' '.join(USED_COLUMNS)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_COLUMNS) or not all(field.strip() for field in fields):
+            raise InputError(f"{path} line {number} does not hold {len(USED_COLUMNS)} fields, none of them empty")
+        name, master, group, role, pin, net = (field.strip() for field in fields)
+        entry = record.get(name)
+        if entry is None:
+            raise InputError(f"{path} line {number} names {name}, which is not in the spare record")
+        if master != entry["master"] or not group.isdigit() or int(group) != entry["group"]:
+            raise InputError(f"{path} line {number} makes {name} {master} of group {group}, "
+                             f"the spare record {entry['master']} of group {entry['group']}")
+        inputs, outputs = signal_pins(library, master)
+        if pin not in inputs + outputs:
+            raise InputError(f"{path} line {number}: {master} has no signal pin {pin}")
+        spare = used.setdefault(name, {"role": role, "pins": {}, "lines": {}})
+        if role != spare["role"]:
+            raise InputError(f"{path} line {number} gives {name} the role {role}, line "
+                             f"{min(spare['lines'].values())} the role {spare['role']}")
+        if pin in spare["pins"]:
+            raise InputError(f"{path} line {number} names {name} {pin} again")
+        spare["pins"][pin] = unescape(net)
+        spare["lines"][pin] = number
+    if not used:
+        raise InputError(f"{path} names no spare")
+    return used
 
 
 # -----------------------------------------------------------------------------
@@ -909,12 +946,14 @@ def tie_nets(plan, record, layout, library):
     return nets
 
 
-def check_connections(plan, record, layout, library, faults, report):
+def check_connections(plan, record, layout, library, used, faults, report):
     memo = {}
     ties = tie_cells(plan, record)
     nets = tie_nets(plan, record, layout, library)
     tie_loads = Counter()
+    tie_inputs_left = Counter()
     tied_inputs = 0
+    changed_pins = 0
     clock_pins = Counter()
     clock_drivers = Counter()
     open_outputs = 0
@@ -924,6 +963,20 @@ def check_connections(plan, record, layout, library, faults, report):
         entry = record[name]
         master = layout.components[name]["master"]
         inputs, outputs = signal_pins(library, master)
+
+        # Pins of a used spare on the nets of the change
+        change = used[name]["pins"] if name in used else {}
+        for pin, net in sorted(change.items()):
+            found = layout.pin_net.get((name, pin))
+            line = used[name]["lines"][pin]
+            if pin == "CLK":
+                faults.add(f"connections: the used record connects {name} CLK (line {line}), which stays on its tree")
+            elif found != net:
+                faults.add(f"connections: {name} {pin} is {'on ' + found if found else 'open'}, not on {net} "
+                           f"as the used record has it (line {line})")
+            else:
+                changed_pins += 1
+
         if name in ties:
             faults.check(entry["tie"] == "-", f"connections: the record ties the tie cell {name} to {entry['tie']}")
             continue
@@ -951,6 +1004,9 @@ def check_connections(plan, record, layout, library, faults, report):
                                   library.macros[layout.components[inst]["master"]]["pins"][p]["direction"] == "OUTPUT")
                     clock_drivers[layout.components[driver]["master"]] += 1
                 continue
+            if pin in change:
+                continue
+            tie_inputs_left[entry["tie"]] += 1
             if net is None:
                 faults.add(f"connections: {name} {pin} is open, not on the net of {entry['tie']}")
             elif net != tie_net:
@@ -958,6 +1014,8 @@ def check_connections(plan, record, layout, library, faults, report):
             else:
                 tied_inputs += 1
         for pin in outputs:
+            if pin in change:
+                continue
             net = layout.pin_net.get((name, pin))
             others = [p for p in layout.net_pins.get(net, []) if p != (name, pin)] if net else []
             if others:
@@ -965,14 +1023,19 @@ def check_connections(plan, record, layout, library, faults, report):
             else:
                 open_outputs += 1
 
-    # Loads of each tie net
+    # A tie cell whose inputs a change took all may be left open, and one that
+    # the change uses drives the change's own loads.
     for tie in sorted(ties & set(present)):
         net = nets.get(tie)
         if net is None:
-            faults.add(f"connections: the output of {tie} is open")
+            if tie_inputs_left[tie] or not used:
+                faults.add(f"connections: the output of {tie} is open")
             continue
         for inst, pin in layout.net_pins[net]:
             if inst == tie:
+                continue
+            if tie in used:
+                tie_loads[tie] += 1
                 continue
             entry = record.get(inst)
             component = layout.components.get(inst)
@@ -999,6 +1062,10 @@ def check_connections(plan, record, layout, library, faults, report):
     for clock in sorted(clock_pins):
         report.append(f"  {'Spare flop clock pins on the ungated tree of ' + clock:<52}{clock_pins[clock]:>8}")
     report.append(f"  {'Spare outputs open':<52}{open_outputs:>8}")
+    if used:
+        report.append(f"  {'Pins of used spares on the net of the used record':<52}{changed_pins:>8}")
+        report.append(f"  {'Tie cells left with no input':<52}"
+                      f"{sum(1 for tie in ties & set(present) if not tie_inputs_left[tie]):>8}")
     report.append("")
     report.append("A tie net is the net on the tie cell's output, whatever its name. A spare flop's clock pin is")
     report.append("judged to be on its clock's tree when its net is a clock net (USE CLOCK) that traces back")
@@ -1008,7 +1075,41 @@ def check_connections(plan, record, layout, library, faults, report):
     return memo
 
 
-def check_distance(plan, record, layout, library, chains, memo, faults, report):
+def spare_type(entry):
+    return entry["master"] + (f" {entry['clock']}" if entry["clock"] != "-" else "")
+
+
+def check_chains(plan, record, chains, used, faults):
+    prefix = plan["prefix"]
+    chain_of = {}
+    for index, names in sorted(chains.items()):
+        for name in names:
+            if not name.startswith(prefix):
+                continue
+            if name in chain_of:
+                faults.add(f"chains: {name} stands in chain {chain_of[name]} and in chain {index}")
+            chain_of.setdefault(name, index)
+
+    # A used spare flop whose scan pins the change connects has joined a chain
+    # of its own clock's domain, chain 7 for ring_clk.
+    joined = {}
+    for name, spare in sorted(used.items()):
+        entry = record[name]
+        scan = [pin for pin in SCAN_PINS if pin in spare["pins"]]
+        if entry["clock"] == "-" or not scan:
+            continue
+        joined[name] = chain_of.get(name)
+        if name not in chain_of:
+            faults.add(f"chains: {name} takes {' and '.join(scan)} from the change and is in no scan chain")
+        elif (chain_of[name] == 7) != (entry["clock"] == "ring_clk"):
+            faults.add(f"chains: {name} on {entry['clock']} stands in chain {chain_of[name]}")
+    for name, index in sorted(chain_of.items()):
+        if name not in joined:
+            faults.add(f"chains: chain {index} holds {name}, whose scan pins no change connects")
+    return joined
+
+
+def check_distance(plan, record, layout, library, chains, memo, used, faults, report):
     prefix = plan["prefix"]
     registers = {}
     register_masters = Counter()
@@ -1023,7 +1124,8 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
         raise InputError("the layout holds no registers")
     if 7 not in chains:
         raise InputError("the scan chain report has no chain 7")
-    ring = set(chains[7])
+    # Spare flops that a change joined to chain 7 are judged with the chains.
+    ring = {name for name in chains[7] if not name.startswith(prefix)}
     unknown = ring - set(registers)
     if unknown:
         raise InputError(f"chain 7 names {len(unknown)} flops that are not registers of the layout, such as {sorted(unknown)[0]}")
@@ -1068,13 +1170,17 @@ def check_distance(plan, record, layout, library, chains, memo, faults, report):
         component = layout.components.get(name)
         if name in ties or component is None:
             continue
-        label = entry["master"] + (f" {entry['clock']}" if entry["clock"] != "-" else "")
-        spares[label].append((component["x"], component["y"]))
+        points = spares[spare_type(entry)]
+        if name not in used:
+            points.append((component["x"], component["y"]))
 
     figures = {}
     rows = []
     for label in sorted(spares):
         points = spares[label]
+        if not points:
+            faults.add(f"reach: no spare {label} is left")
+            continue
         west = [(px, py) for px, py in points if px < column[0]]
         ring_type = label.endswith(" ring_clk")
         clocked = label.endswith("_clk")
@@ -1221,7 +1327,7 @@ def check_tracks(plan, record, layout, library, groups, windows, index_of, fault
     return results
 
 
-def check_pins(layout, library, groups, index_of, landing, faults):
+def check_pins(layout, library, groups, index_of, landing, used, faults):
     _, pad, _ = landing
     pad_x1, pad_y1, pad_x2, pad_y2 = (layout.dbu(value) for value in pad)
     spacing = layout.dbu(library.layers[LANDING_LAYER]["spacing"])
@@ -1230,7 +1336,7 @@ def check_pins(layout, library, groups, index_of, landing, faults):
     counts = {}
     for group in sorted(groups):
         shapes = layout.shapes[index_of[group]][LANDING_LAYER]
-        for name in sorted(groups[group]):
+        for name in sorted(set(groups[group]) - set(used)):
             component = layout.components[name]
             macro = library.macros[component["master"]]
             inputs, outputs = signal_pins(library, component["master"])
@@ -1301,6 +1407,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--groups", required=True)
+    parser.add_argument("--used", help="pins of the spares that a change connects, with their nets")
     args = parser.parse_args()
     started = time.time()
     faults = Faults()
@@ -1316,6 +1423,7 @@ def main():
         for master in {entry["master"] for entry in record.values()}:
             if master not in library.macros:
                 raise InputError(f"no LEF macro {master}")
+        used = read_used(args.used, record, library) if args.used else {}
         landing = library.landing()
         layout = Layout(args.def_file, library)
         missing = {c["master"] for c in layout.components.values()} - set(library.macros)
@@ -1334,11 +1442,12 @@ def main():
                 raise InputError(f"a net connects {inst}, which is not a component")
 
         sections["connections"] = []
-        memo = check_connections(plan, record, layout, library, faults, sections["connections"])
+        memo = check_connections(plan, record, layout, library, used, faults, sections["connections"])
+        joined = check_chains(plan, record, chains, used, faults)
         sections["distance"] = []
-        figures = check_distance(plan, record, layout, library, chains, memo, faults, sections["distance"])
+        figures = check_distance(plan, record, layout, library, chains, memo, used, faults, sections["distance"])
         tracks = check_tracks(plan, record, layout, library, groups, windows, index_of, faults)
-        pins = check_pins(layout, library, groups, index_of, landing, faults)
+        pins = check_pins(layout, library, groups, index_of, landing, used, faults)
     except Exception as error:
         # Anything that stops the check fails it, a parse error as much as a fault.
         message = f"input: {error}" if isinstance(error, InputError) else f"input: {type(error).__name__} {error}"
@@ -1351,11 +1460,62 @@ def main():
 
     elapsed = time.time() - started
     write_report(args, plan, record, layout, library, landing, sections, ring_groups, groups, windows,
-                 tracks, pins, figures, faults, elapsed)
+                 tracks, pins, figures, used, joined, faults, elapsed)
+
+
+def used_table(record, used, joined):
+    lines = ["  The following table gives the spares that the change uses, by role, with each pin that it",
+             "  connects and that pin's net.",
+             "",
+             f"    {'Role':<20}{'Spare':<24}{'Type':<22}{'Group':>6}  {'Area':<10}{'Pin':<9}Net"]
+    for name in sorted(used, key=lambda name: (used[name]["role"], name)):
+        entry = record[name]
+        first = True
+        for pin, net in sorted(used[name]["pins"].items(), key=lambda item: used[name]["lines"][item[0]]):
+            if first:
+                lines.append(f"    {used[name]['role']:<20}{name:<24}{entry['master']:<22}{entry['group']:>6}  "
+                             f"{entry['area']:<10}{pin:<9}{net}")
+            else:
+                lines.append(f"    {'':<20}{'':<24}{'':<22}{'':>6}  {'':<10}{pin:<9}{net}")
+            first = False
+    lines.append("")
+    roles = Counter(spare["role"] for spare in used.values())
+    lines.append("  Spares by role: " + ", ".join(f"{role} {count}" for role, count in sorted(roles.items())) + ".")
+    lines.append("  Spare flops joined to a scan chain: " +
+                 (", ".join(f"{name} (chain {index})" if index is not None else f"{name} (none)"
+                            for name, index in sorted(joined.items())) or "none") + ".")
+    return lines
+
+
+def left_table(plan, record, layout, used):
+    areas = [area["name"] for area in plan["areas"]]
+    left = defaultdict(Counter)
+    built = Counter()
+    for name, entry in record.items():
+        if name not in layout.components:
+            continue
+        label = spare_type(entry)
+        built[label] += 1
+        if name not in used:
+            left[label][entry["area"]] += 1
+    lines = ["  The following table gives the spares left for a later change, by type and by the area of",
+             "  their group, with the count used and the count built.",
+             "",
+             f"    {'Type':<30}" + "".join(f"{area:>10}" for area in areas) + f"{'Left':>8}{'Used':>6}{'Built':>7}"]
+    for label in sorted(built):
+        count = sum(left[label].values())
+        lines.append(f"    {label:<30}" + "".join(f"{left[label][area]:>10}" for area in areas)
+                     + f"{count:>8}{built[label] - count:>6}{built[label]:>7}")
+    totals = Counter()
+    for label in left:
+        totals.update(left[label])
+    lines.append(f"    {'Total':<30}" + "".join(f"{totals[area]:>10}" for area in areas)
+                 + f"{sum(totals.values()):>8}{sum(built.values()) - sum(totals.values()):>6}{sum(built.values()):>7}")
+    return lines
 
 
 def write_report(args, plan, record, layout, library, landing, sections, ring_groups, groups, windows,
-                 tracks, pins, figures, faults, elapsed):
+                 tracks, pins, figures, used, joined, faults, elapsed):
     via_name, pad, _ = landing
     spacing = library.layers[LANDING_LAYER]["spacing"]
     lines = [
@@ -1363,8 +1523,10 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
         f"Record {args.record}",
         f"Scan chains {args.chains}",
         f"Settings {args.settings}",
-        "",
     ]
+    if used:
+        lines.append(f"Used spares {args.used}")
+    lines.append("")
     method = (
         "Method. Spares are compared with the record and with the plan of the settings. A distance is "
         "x plus y in um from a register's origin to the nearest origin of a spare of the type. "
@@ -1380,19 +1542,32 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
         f"DEF sections read: {', '.join(sorted(READ_SECTIONS))}. Rows, regions, groups, "
         "blockages and properties are not read, since they hold no routed metal."
     )
+    if used:
+        method += (
+            " The spares that the used record names are held to its nets pin by pin, and their other pins "
+            "to their tie nets and clock trees as built. A used spare flop whose scan pins the change connects "
+            "must stand in a scan chain of its own clock's domain, and no other spare in any chain. Distances "
+            "and pin reach are those of the spares left, and free tracks are judged round every group."
+        )
     lines += textwrap.wrap(method, 96)
-    lines += [
-        "",
-        "1 Placement",
-        "",
-    ]
+    titles = iter(range(1, 10))
+
+    def title(text):
+        return ["", f"{next(titles)} {text}", ""]
+
+    lines += title("Placement")
     lines += ["  " + line if line else "" for line in sections["placement"]]
-    lines += ["", "2 Connections", ""]
+    lines += title("Connections")
     lines += ["  " + line if line else "" for line in sections["connections"]]
-    lines += ["", "3 Distance to the spares", ""]
+    if used:
+        lines += title("Spares used by the change")
+        lines += used_table(record, used, joined)
+        lines += title("Spares left")
+        lines += left_table(plan, record, layout, used)
+    lines += title("Distance to the spares" + (" left" if used else ""))
     lines += ["  " + line if line else "" for line in sections["distance"]]
 
-    lines += ["", "4 Free tracks at each group", ""]
+    lines += title("Free tracks at each group")
     lines.append(f"  The following table gives the share of each layer's track length free in each group's window,")
     lines.append(f"  with the track count. The bound of {plan['free_share']:g} holds for {', '.join(SHARE_LAYERS)}.")
     lines.append("")
@@ -1415,7 +1590,7 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
     lines.append("  Least free share by layer: " +
                  ", ".join(f"{layer} {share:.3f} (group {group})" for layer, (share, group) in least.items()) + ".")
 
-    lines += ["", "5 Pin reach", ""]
+    lines += title("Pin reach" + (" of the spares left" if used else ""))
     histogram = Counter(min(count, 6) for count in pins.values())
     lines.append(f"  The following table gives the count of spare signal pins (CLK excepted) by free {LANDING_LAYER}")
     lines.append(f"  tracks. A pin with none is unreachable.")
@@ -1427,7 +1602,7 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
     lines.append(f"  {'Total':<14}{len(pins):>6}")
     unreachable = sorted(key for key, count in pins.items() if count == 0)
 
-    lines += ["", "6 Faults", ""]
+    lines += title("Faults")
     lines += [f"  FAIL {fault}" for fault in faults.items] or ["  None."]
     lines.append("")
     lines.append(f"Run time {elapsed:.0f} s.")
@@ -1440,7 +1615,7 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
         columns = ["group", "area", "ring", "cells", "x_um", "y_um", "width_um", "height_um"]
         for layer in TRACK_LAYERS:
             columns += [f"tracks_{layer}", f"free_{layer}"]
-        columns += ["pins", "unreachable", "least_free_tracks"]
+        columns += ["pins", "unreachable", "least_free_tracks"] + (["used"] if used else [])
         out.write("\t".join(columns) + "\n")
         margin = layout.dbu(WINDOW_MARGIN)
         for group in sorted(groups):
@@ -1454,6 +1629,8 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
                 count, share = tracks[group][layer]
                 values += [count, f"{share:.3f}"]
             values += [len(group_pins), sum(1 for count in group_pins if count == 0), min(group_pins, default=0)]
+            if used:
+                values.append(sum(1 for name in groups[group] if name in used))
             out.write("\t".join(str(value) for value in values) + "\n")
 
     spares = sum(1 for name in record if name in layout.components)
@@ -1463,13 +1640,23 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
     if worst:
         print(f"spares: farthest register {worst[0]:.1f} um from a spare {worst[1]} ({worst[2]})")
     print("spares: least free track share " + ", ".join(f"{layer} {share:.3f}" for layer, (share, _) in least.items()))
+    if used:
+        roles = Counter(spare["role"] for spare in used.values())
+        left = Counter(record[name]["area"] for name in record if name in layout.components and name not in used)
+        print(f"spares: {len(used)} used by the change (" + ", ".join(f"{role} {count}" for role, count in sorted(roles.items()))
+              + f"), {sum(left.values())} of {spares} left (" + ", ".join(f"{area['name']} {left[area['name']]}"
+                                                                      for area in plan["areas"]) + ")")
     for fault in faults.items:
         print(f"FAIL {fault}")
     print(f"spares: report {args.out}, groups {args.groups}, {elapsed:.0f} s")
     if faults.items:
         print(f"spares: FAIL, {len(faults.items)} faults")
         sys.exit(1)
-    print(f"spares: PASS, {spares} spares placed, tied, within reach and reachable")
+    if used:
+        print(f"spares: PASS, {spares} spares placed, {len(used)} connected as the used record has them, "
+              f"the {spares - len(used)} left tied, within reach and reachable")
+    else:
+        print(f"spares: PASS, {spares} spares placed, tied, within reach and reachable")
 
 
 if __name__ == "__main__":
