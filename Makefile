@@ -12,7 +12,7 @@ SHELL       := /bin/bash
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
         handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches \
-        spare-readiness spare-readiness-test
+        spare-readiness spare-readiness-test spare-readiness-eco spare-readiness-eco-test
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -317,6 +317,40 @@ spare-readiness-test: $(BUILD)/final/final.gds
 	fi;) \
 	rm -f $(SPARES_TEST)/*.def; \
 	exit $$status
+
+# The readiness check of the ECO's final layout holds the spares that the
+# change connects to the nets of its record, and the flops that it joins to
+# the scan chains to the chains as the change left them.
+ECO_DEF          ?= build/rsdec_eco1/final/final.def
+ECO_RECORD       ?= build/rsdec_eco1/plan/eco_spares.tsv
+ECO_CHAINS       ?= build/rsdec_eco1/plan/scan_chains.txt
+SPARES_ECO_DIR   := build/rsdec_eco1/spares
+SPARES_ECO_CHECK := python3 scripts/check_spares.py $(addprefix --lef ,$(EXTRACT_LEFS)) --record $(SPARE_RECORD) \
+                    --chains $(ECO_CHAINS) --settings flow/settings.tcl --def $(ECO_DEF)
+
+spare-readiness-eco:
+	mkdir -p $(SPARES_ECO_DIR)
+	$(SPARES_ECO_CHECK) --used $(ECO_RECORD) --out $(SPARES_ECO_DIR)/spares.txt --groups $(SPARES_ECO_DIR)/groups.tsv
+
+# The check must fail on a copy of the record whose first pin is given
+# another net, with the line that names that pin.
+SPARES_ECO_TEST := $(SPARES_ECO_DIR)/test
+
+spare-readiness-eco-test:
+	rm -rf $(SPARES_ECO_TEST)
+	mkdir -p $(SPARES_ECO_TEST)
+	awk -F '\t' -v OFS='\t' 'NR == 2 { $$6 = $$6 "_moved"; found++ } 1; END { exit found != 1 }' \
+	    $(ECO_RECORD) > $(SPARES_ECO_TEST)/off_net.tsv
+	read -r name pin <<< "$$(awk -F '\t' 'NR == 2 { print $$1, $$5 }' $(ECO_RECORD))"; \
+	expected="FAIL connections: $$name $$pin is on "; \
+	if $(SPARES_ECO_CHECK) --used $(SPARES_ECO_TEST)/off_net.tsv --out $(SPARES_ECO_TEST)/off_net.txt \
+	    --groups $(SPARES_ECO_TEST)/off_net_groups.tsv > $(SPARES_ECO_TEST)/off_net.log 2>&1; then \
+	    echo "spare-readiness-eco-test: the check passed the off_net record"; exit 1; \
+	elif grep -F "$$expected" $(SPARES_ECO_TEST)/off_net.log | grep -qF "_moved as the used record has it (line 2)"; then \
+	    echo "spare-readiness-eco-test: off_net: $$(grep -m 1 -F "$$expected" $(SPARES_ECO_TEST)/off_net.log)"; \
+	else \
+	    echo "spare-readiness-eco-test: the off_net record failed without the line '$$expected...'"; exit 1; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Worst paths of the final layout
