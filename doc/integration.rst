@@ -292,7 +292,10 @@ register without a reset, and it joins a scan chain of its domain between two
 neighbouring flops. A tap on a net that already has 8 loads goes through a
 spare buffer, and a long new net takes the group's diode near the gate that
 it drives. The change is then signed off whole, with the frozen base layers
-compared against this layout.
+compared against this layout. Its record of the spares that it uses, one line
+for each pin that it connects with that pin's net, lets the readiness check
+hold the used spares to the change and judge the spares left (Lastovo-RSD
+Specification, section 8.8).
 
 9 Power
 =======
@@ -402,6 +405,10 @@ Netlists                            6 node and 4 symbol memories, 108 clock gate
 * The spare plan's capacity is derived from planned changes and has not been
   tried by a metal-only change. A change must insert each spare flop that it
   uses into a scan chain and update the stitching report (section 8.4).
+* A group holds one spare of most gate types. Where a change takes the
+  and-or-invert gate and the inverter of the corridor group by the output
+  stage, the readiness check finds registers up to 198.4 um from the next
+  ones, over the corridor's 170 um (spares_check_1).
 * The typical views are not compared with the flat block, and the typical
   corner's earliest and latest clock arrivals are not reported.
 * The memories' BIST is tied off, and node words 31 and 63 and symbol word

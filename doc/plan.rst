@@ -1244,8 +1244,11 @@ corridor groups nearest the ring node's registers in the first global
 placement get two more spare flops, clocked by ring_clk, and one more tie
 cell (268.6 um2 in all). A ring_clk spare is judged against the ring_clk
 registers only, within 170 um. The two flops of the ring reset synchronizer
-stand by the reset pin at the west edge, about 2.4 mm from the ring node, and
-take no late change, so their distance is reported without a bound.
+(``u_ring_reset_sync``) stand by the reset pin at the west edge, about 2.4 mm
+from the ring node, and take no late change, so their distance is reported
+without a bound. The ring node's synchronizer of the core reset
+(``u_ring.u_core_reset_sync``) is also clocked by ring_clk, but it stands
+with the node and is held to the 170 um bound.
 
 Connections. Every spare input is tied low, to a tie cell of its own group
 that drives 8 inputs at most, the kit's fanout limit, so that a tie net stays
@@ -1315,10 +1318,40 @@ planned use of one group (about 30 short connections) takes; and every spare
 pin can be reached. A pin is judged reachable when at least one
 Metal2 track over its Metal1 shape is free of other nets' Metal2 shapes
 there, so that a via and a Metal2 wire can land on it. It was seen to fail
-on a layout with a spare removed, a spare moved and an input left open. The
-check judges the spares as built. A later change gives it the spares that it
-uses, which are then held to their new connections by the change's own
-sign-off instead.
+on a layout with a spare removed, a spare moved and an input left open.
+
+Readiness after a change. Without a change the check judges the spares as
+built. A metal-only change gives it a record of the spares that it uses, a
+tab-separated file with a header line and one line for each pin that the
+change connects, inputs and outputs. Its columns are given in the following
+table.
+
+======== ==================================================================
+Column   Content
+======== ==================================================================
+name     instance name of the spare
+master   its cell, as in the placement record
+group    its group, as in the placement record
+role     the function that the spare takes in the change, one per spare
+pin      a pin that the change connects
+net      the net of that pin in the change's DEF
+======== ==================================================================
+
+The check then requires each recorded pin to be on its net, and every other
+pin of a used spare to stay as built: its inputs on the tie net and a flop's
+clock pin on its tree, so the record never names a clock pin. A used spare
+flop whose scan pins the change connects must stand in a chain of its own
+clock's domain in the change's stitching report, and no other spare may stand
+in any chain. The spares left are judged as above, for placement, ties,
+distance and pin reach, and the free tracks round every group. The report
+gives the used spares by role and the spares left by type and area. It was
+seen to fail on a recorded pin that is on another net, on a used spare's
+input that is off its tie net without a line in the record, and on a used
+flop whose scan pins are connected and that stands in no chain
+(spares_check_1). The distance bounds were set for the spares as built. Each
+group holds one of most gate types, so a change that takes one can leave
+registers beyond the bound, which the check then reports as a fault
+(spares_check_1, section 4).
 
 Masks of a later change. A metal-only change on this layout changes Metal1 to
 Metal5 and Via1 to Via4 only. The cells, their places (fill too), the pins,
