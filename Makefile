@@ -18,6 +18,7 @@ export PDK_ROOT ?= /opt/pdk
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
+ECO    := build/rsdec_eco1
 HASH   := python3 scripts/content_hash.py
 
 # -----------------------------------------------------------------------------
@@ -328,7 +329,7 @@ SPARES_ECO_DIR   := build/rsdec_eco1/spares
 SPARES_ECO_CHECK := python3 scripts/check_spares.py $(addprefix --lef ,$(EXTRACT_LEFS)) --record $(SPARE_RECORD) \
                     --chains $(ECO_CHAINS) --settings flow/settings.tcl --def $(ECO_DEF)
 
-spare-readiness-eco:
+spare-readiness-eco: $(ECO)/final/final.gds
 	mkdir -p $(SPARES_ECO_DIR)
 	$(SPARES_ECO_CHECK) --used $(ECO_RECORD) --out $(SPARES_ECO_DIR)/spares.txt --groups $(SPARES_ECO_DIR)/groups.tsv
 
@@ -336,7 +337,7 @@ spare-readiness-eco:
 # another net, with the line that names that pin.
 SPARES_ECO_TEST := $(SPARES_ECO_DIR)/test
 
-spare-readiness-eco-test:
+spare-readiness-eco-test: $(ECO)/final/final.gds
 	rm -rf $(SPARES_ECO_TEST)
 	mkdir -p $(SPARES_ECO_TEST)
 	awk -F '\t' -v OFS='\t' 'NR == 2 { $$6 = $$6 "_moved"; found++ } 1; END { exit found != 1 }' \
@@ -381,7 +382,6 @@ worst-paths: $(SPEF_FILES)
 # patched there. Release 1.2's database is rebuilt by the stages above, and the
 # change starts from it only if its DEF is the one that sign-off read in run
 # signoff_ihp_7 (report.json, inputs).
-ECO             := build/rsdec_eco1
 ECO_SRC         := $(ECO)/src
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES     := $(RTL_IHP) $(RTL_SKY130) tb/rsdec_tb.sv $(wildcard model/*.py) $(sort $(wildcard tests/cases/*))
@@ -431,15 +431,19 @@ eco-synth-sky130: $(ECO)/sky130/synth.v
 eco-base-check: $(ECO_BASE)/final.gds
 	echo "$(RELEASE_12_DEF)  $(ECO_BASE)/final.def" | sha256sum --check --strict
 
-# Spares chosen by distance and the pin connections of the change
+# Spares chosen by distance and the pin connections of the change. A spare is
+# passed over where taking it would leave a register beyond the readiness
+# check's reach of a spare of its type.
 $(ECO)/plan.sha: $(ECO_BASE)/final.gds FORCE
 	@mkdir -p $(@D)
-	@$(HASH) $@ $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(SPARE_RECORD) $(SCAN_CHAINS) eco/change.tsv scripts/eco_plan.py
+	@$(HASH) $@ $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(SPARE_RECORD) $(SCAN_CHAINS) eco/change.tsv scripts/eco_plan.py \
+	    scripts/check_spares.py scripts/check_floorplan.py flow/settings.tcl
 
 $(ECO)/plan/connections.tsv: $(ECO)/plan.sha
 	$(MAKE) eco-base-check
 	python3 scripts/eco_plan.py --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --spares $(SPARE_RECORD) \
-	    --chains $(SCAN_CHAINS) --change eco/change.tsv --out $(@D) | tee $(@D)/plan.log
+	    --chains $(SCAN_CHAINS) --change eco/change.tsv --out $(@D) $(addprefix --lef ,$(EXTRACT_LEFS)) \
+	    --settings flow/settings.tcl | tee $(@D)/plan.log
 
 eco-plan: $(ECO)/plan/connections.tsv
 

@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 CANDIDATES = 8
 OUTPUT_PINS = {"Q", "X", "Y"}
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
@@ -189,15 +191,58 @@ def choose(rows, spares, pins, places, used_before):
         return total
 
     names = list(roles)
-    best = None
+    ranked = []
     for combination in itertools.product(*(options[role] for role in names)):
         if len(set(combination)) != len(combination):
             continue
         assignment = dict(zip(names, combination))
-        value = cost(assignment)
-        if best is None or value < best[0]:
-            best = (value, assignment)
-    return roles, best[1], best[0]
+        ranked.append((cost(assignment), assignment))
+    ranked.sort(key=lambda item: item[0])
+    return roles, ranked
+
+
+# -----------------------------------------------------------------------------
+# Readiness after the change
+# -----------------------------------------------------------------------------
+
+class Reach:
+    """The readiness check's reach rule, with a set of spares taken as used."""
+
+    def __init__(self, args):
+        import check_floorplan
+        import check_spares
+        self.spares = check_spares
+        self.faults_class = check_floorplan.Faults
+        self.plan = check_spares.spare_plan(check_spares.read_settings(args.settings))
+        self.record = check_spares.read_record(args.spares)
+        self.chains = check_spares.read_chains(args.chains)
+        self.library = check_spares.Library(args.lef)
+        self.layout = check_spares.Layout(args.def_file, self.library)
+        _, windows = check_spares.spare_groups(self.record, self.layout)
+        self.layout.read_nets([windows[group] for group in sorted(windows)])
+        self.memo = {}
+        self.known = {}
+        self.runs = 0
+
+    def label(self, name):
+        return self.spares.spare_type(self.record[name])
+
+    def misses(self, used):
+        """Reach faults of the types that the used spares take, cached by type."""
+        by_type = {}
+        for name in used:
+            by_type.setdefault(self.label(name), set()).add(name)
+        keys = {label: frozenset(names) for label, names in by_type.items()}
+        if any(key not in self.known.get(label, {}) for label, key in keys.items()):
+            faults = self.faults_class()
+            self.spares.check_distance(self.plan, self.record, self.layout, self.library, self.chains, self.memo,
+                                       {name: {} for name in used}, faults, [])
+            self.runs += 1
+            for label, key in keys.items():
+                found = [text for text in faults.items if text.startswith("reach:") and
+                         (text.endswith(f"spare {label} is left") or f"from a spare {label}, " in text)]
+                self.known.setdefault(label, {})[key] = found
+        return [text for label, key in keys.items() for text in self.known[label][key]]
 
 
 # -----------------------------------------------------------------------------
@@ -212,7 +257,11 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain record of the release")
     parser.add_argument("--change", required=True, help="the change mapped onto spare types")
     parser.add_argument("--out", required=True, help="folder of the plan")
+    parser.add_argument("--lef", action="append", help="LEF files, technology first, for the reach rule")
+    parser.add_argument("--settings", help="flow settings with the spare plan, for the reach rule")
     args = parser.parse_args()
+    if bool(args.lef) != bool(args.settings):
+        fail("--lef and --settings go together")
 
     for path in (args.netlist, args.def_file, args.spares, args.chains, args.change):
         if not os.path.isfile(path):
@@ -228,7 +277,22 @@ def main():
         if name not in pins or name not in places:
             fail(f"spare {name} is not in the netlist and the DEF")
 
-    roles, assignment, wire = choose(rows, record, pins, places, set())
+    roles, ranked = choose(rows, record, pins, places, set())
+
+    # The nearest spares that leave every register within the readiness
+    # check's reach of a spare of each type
+    passed_over = []
+    if args.lef:
+        reach = Reach(args)
+        for wire, assignment in ranked:
+            misses = reach.misses(set(assignment.values()))
+            if not misses:
+                break
+            passed_over.append((wire, assignment, misses))
+        else:
+            fail(f"no choice of {len(ranked)} leaves the readiness reach, the nearest misses {passed_over[0][2][0]}")
+    else:
+        wire, assignment = ranked[0]
 
     # Connections: instance, pin, net
     connections = []
@@ -283,6 +347,11 @@ def main():
         x, y = places[name]
         print(f"eco_plan: {role:12s} {name:22s} {record[name]['master']:18s} group {record[name]['group']:>2s} "
               f"{record[name]['area']:9s} at {x:.2f}, {y:.2f}")
+    if args.lef:
+        print(f"eco_plan: {len(passed_over)} nearer choices passed over for the reach rule, "
+              f"{reach.runs} reach evaluations")
+        for skipped_wire, skipped, misses in passed_over[:3]:
+            print(f"eco_plan: passed over at {skipped_wire:.1f} um: {misses[0]}")
     for instance, (index, position, before) in ((name, chained[name]["where"]) for name in chained):
         print(f"eco_plan: {instance} joins chain {index} at position {position}, after {before}")
 
