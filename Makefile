@@ -462,6 +462,65 @@ check-lef:
 	python3 scripts/check_lef.py --lef views/rsdec.lef --def $(BUILD)/final/final.def --settings flow/settings.tcl
 
 # -----------------------------------------------------------------------------
+# GDS comparison of a metal-only change
+# -----------------------------------------------------------------------------
+
+# A metal-only change may alter the drawn wires and vias of the signal stack
+# alone. The pins, labels, fill and obstructions of those layers stay, like
+# every other layer and every placed cell.
+GDS_BASE        ?= $(BUILD)/final/final.gds
+GDS_CHANGED     ?= build/rsdec_eco1/final/final.gds
+GDS_COMPARE_OUT ?= build/rsdec_eco1/gds_compare
+WIRING_LAYERS   := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+GDS_COMPARE     := $(PYTHON_EXE) scripts/compare_gds.py --map $(PLATFORM)/sg13g2.map \
+                   --layer-properties $(PLATFORM)/sg13g2.lyp --top rsdec --may-differ $(WIRING_LAYERS) --threads 2
+
+.PHONY: gds-compare gds-compare-test
+
+gds-compare: $(GDS_BASE) $(GDS_CHANGED)
+	$(GDS_COMPARE) --reference $(GDS_BASE) --changed $(GDS_CHANGED) --out $(GDS_COMPARE_OUT)
+
+# The comparison must pass the base against itself and against a copy with
+# one Metal3 box added in a free spot, with Metal3 listed as differing. It
+# must fail with status 1 on a copy with one standard cell moved by three
+# sites, naming the cell and the base layers that it moved.
+GDS_TEST         := $(BUILD)/final/gds_compare_test
+GDS_TEST_MOVED   := spare_g31_flop_1
+GDS_TEST_SHIFT   := 1.44 0
+GDS_TEST_BOX     := 30/0 100 100 101 100.2
+GDS_TEST_LAYERS  := Activ.drawing GatPoly.drawing Cont.drawing
+
+gds-compare-test: $(GDS_BASE)
+	rm -rf $(GDS_TEST)
+	mkdir -p $(GDS_TEST)
+	$(PYTHON_EXE) scripts/alter_gds.py --gds $(GDS_BASE) --top rsdec --out $(GDS_TEST)/metal3.gds --add-box $(GDS_TEST_BOX)
+	$(PYTHON_EXE) scripts/alter_gds.py --gds $(GDS_BASE) --top rsdec --out $(GDS_TEST)/moved.gds \
+	    --move $(GDS_TEST_MOVED) --by $(GDS_TEST_SHIFT)
+	status=0; \
+	$(GDS_COMPARE) --reference $(GDS_BASE) --changed $(GDS_BASE) --out $(GDS_TEST)/same > $(GDS_TEST)/same.log 2>&1 \
+	    || { echo "gds-compare-test: the base against itself failed"; status=1; }; \
+	grep -q "^compare_gds: PASS, every layer equal" $(GDS_TEST)/same.log \
+	    || { echo "gds-compare-test: the base against itself is not equal on every layer"; status=1; }; \
+	$(GDS_COMPARE) --reference $(GDS_BASE) --changed $(GDS_TEST)/metal3.gds --out $(GDS_TEST)/metal3 > $(GDS_TEST)/metal3.log 2>&1 \
+	    || { echo "gds-compare-test: the Metal3 copy failed"; status=1; }; \
+	grep -q "^Metal3  *30/0  *yes  *differs" $(GDS_TEST)/metal3.log \
+	    || { echo "gds-compare-test: the Metal3 copy does not list Metal3 as differing"; status=1; }; \
+	$(GDS_COMPARE) --reference $(GDS_BASE) --changed $(GDS_TEST)/moved.gds --out $(GDS_TEST)/moved > $(GDS_TEST)/moved.log 2>&1 \
+	    && moved=0 || moved=$$?; \
+	[ $$moved -eq 1 ] || { echo "gds-compare-test: the moved copy gave status $$moved, not 1"; status=1; }; \
+	grep "^FAIL instance moved: $(GDS_TEST_MOVED) " $(GDS_TEST)/moved.log \
+	    || { echo "gds-compare-test: no line names $(GDS_TEST_MOVED) as moved"; status=1; }; \
+	layers=$$(grep "^FAIL layers outside the allowed list differ:" $(GDS_TEST)/moved.log) \
+	    || { echo "gds-compare-test: no line names the layers outside the allowed list"; status=1; }; \
+	echo "$$layers"; \
+	for layer in $(GDS_TEST_LAYERS); do \
+	    [[ "$$layers" == *" $$layer ("* ]] || { echo "gds-compare-test: $$layer is not named as differing"; status=1; }; \
+	done; \
+	grep -h "^compare_gds: \(PASS\|FAIL\)" $(GDS_TEST)/same.log $(GDS_TEST)/metal3.log $(GDS_TEST)/moved.log; \
+	rm -f $(GDS_TEST)/*.gds; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Equivalence and early sign-off
 # -----------------------------------------------------------------------------
 
