@@ -90,7 +90,7 @@ given in the following table. Port names and widths are fixed.
      - 8
      - core_clk
      - south
-     - Decoded symbol
+     - Decoded symbol (release 1.3: section 3.1)
    * - ``out_chan``
      - out
      - 4
@@ -304,6 +304,42 @@ Channel disabled at ``in_start`` hard symbol               low on every byte
 
 The decoding and the choice of the corrected symbols are defined in the
 Lastovo-RSD Decoder Specification, section 2.
+
+3.1 Revision of release 1.3: transport error indicator
+------------------------------------------------------
+
+The table above gives the output of releases 1.0 to 1.2. From release 1.3 on,
+the second byte of every enabled codeword that fails leaves with bit 7 set,
+that is ``out_byte`` OR 0x80, while ``out_fail`` is high on it as on the rest
+of the codeword. In a 204-byte transport-stream packet this byte is the first
+header byte after the sync byte, and its bit 7 is the
+transport_error_indicator (ISO/IEC 13818-1, section 2.4.3.3), so that a
+demultiplexer that reads the header discards the packet. The table of release
+1.3 follows.
+
+================================ =============================================== ==========================
+Codeword                         ``out_byte``                                    ``out_fail``
+================================ =============================================== ==========================
+Enabled, decoded                 corrected symbol                                low on every byte
+Enabled, no valid candidate      hard symbol, bit 7 of the second byte set       high on every byte
+Channel disabled at ``in_start`` hard symbol                                     low on every byte
+================================ =============================================== ==========================
+
+The rule holds at every codeword length from 17 to 255. A hard symbol whose bit
+7 is already set leaves unchanged. A channel that carries a framing other than
+transport-stream packets sees the same: the second byte of each failed
+codeword has bit 7 set, whatever that bit means in its framing, and such a
+receiver must take ``out_fail`` alone as the failure flag or disable the
+channel's correction. Everything else at the ports is as in release 1.2:
+every other byte, ``out_fail``, ``out_chan``, ``out_start`` and ``out_end``,
+decoded and disabled codewords, the latency and rate of section 4, the ring,
+the registers and the resets. The forced bit is not a corrected symbol, so the
+CORRECTED and FAILED counters of section 6 count as before.
+
+The flag that marks the byte after a codeword's first byte is cleared by
+``core_rst_n`` and taken over at each output transfer, so the rule holds from
+the first codeword after a reset and in codewords that were waiting on
+``out_ready``.
 
 4 Throughput and latency
 ========================

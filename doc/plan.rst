@@ -228,6 +228,9 @@ unchanged. The corrected-symbol count of a codeword is the number of output
 bytes that differ from the hard symbol, which is 0 for a failed or disabled
 codeword and at most 12 otherwise.
 
+From release 1.3 on, the second byte of a failed codeword leaves with bit 7
+set (section 11). The bit is not counted as a corrected symbol.
+
 2.7 Correction capability
 -------------------------
 
@@ -1848,3 +1851,87 @@ block of that RTL was routed and signed off in run signoff_ihp_4 at commit
 26ca687, within the frozen outline, and at both grades in run signoff_ihp_6
 at commit 5db67bf, with the RTL unchanged. CI runs the lock, design, bench, coverage
 and mutant checks of sign-off and every unit bench.
+
+11 Revision of release 1.3
+==========================
+
+11.1 Function
+-------------
+
+Release 1.3 sets bit 7 of the second byte of every enabled codeword that
+fails, which is the transport_error_indicator of a transport-stream packet
+header (ISO/IEC 13818-1, section 2.4.3.3). The Lastovo-RSD Interface, section
+3.1, states it at the ports. Every other byte, the flags, the counters, the
+latency of 702 cycles at n = 204 and the rate of one codeword every 204 cycles
+are those of release 1.2, at every length from 17 to 255.
+
+The output stage gains one register, ``after_start``, which is cleared by the
+core reset and loaded with ``out_start`` at each output transfer. It is high
+while the byte at the ports follows a codeword's first byte. Bit 7 of
+``out_byte`` is then the OR of the queue's bit 7 and ``out_fail`` AND
+``after_start``. The counters take their corrected-symbol count from the
+queue, ahead of the OR, so the forced bit is never counted. The RTL change is
+eco/rtl.patch, applied by make to a copy of the frozen RTL.
+
+11.2 Metal-only change
+----------------------
+
+The change is made on release 1.2's final database in the metal and via masks
+alone, with the spare cells of section 8.8. The frozen RTL, model, benches,
+vectors and flow scripts stay as they are, so make still rebuilds release 1.2's
+database, and the ECO starts from it only after its DEF has the content hash
+that sign-off recorded in run signoff_ihp_7. The logic is mapped onto four
+spare types in eco/change.tsv, one row for each pin, in the following table.
+
+============= ===================== =========================================================
+Role          Spare type            Pins
+============= ===================== =========================================================
+after_start   scan flop             D from the hold mux, RESET_B on the output stage's reset,
+                                    SCD and SCE threaded into scan chain 4
+hold          mux2                  keeps after_start (A0), takes out_start (A1) on send (S)
+indicator     a21oi                 out_fail AND after_start, OR bit 7, inverted
+byte7         inv_2                 drives the output buffer of ``out_byte[7]``
+============= ===================== =========================================================
+
+scripts/eco_plan.py picks the spares. It ranks every choice among the eight
+nearest free spares of each type by the estimated wire of the nets that the
+change joins, and takes the first choice after which every register is still
+within the readiness check's reach of a spare of each type (section 8.8). The
+nearest choice took the only a21oi and inverter of group 42 and left 13
+corridor registers 195 um from an inverter, against the bound of 170 um, so
+the plan takes them from group 43. The used spare flop joins scan chain 4
+ahead of the nearest output-stage flop, and the chain record of the change
+lists it. The plan writes the pin connections, the record of used spares and
+the new chain record.
+
+flow/eco_metal.tcl reads release 1.2's final database, connects the pins,
+destroys the wires of the nets whose pins changed and routes those nets
+incrementally. No cell is added, removed, moved or resized, no fill or decap
+cell is touched, and the router reroutes only those nets. One layout serves
+both grades, as release 1.2's does. flow/eco_report.tcl times it in a session
+of its own on the open extractor's parasitics.
+
+11.3 Checks of the change
+-------------------------
+
+Each grade has its own sign-off configuration of the change (rsdec_eco1 and
+rsdec_150_eco1), with the locked limits of its grade included unchanged, a
+frozen table and its own goals. The frozen table starts from release 1.2's
+final DEF and keeps ports, clock tree, placement, base layers, pins, pin order
+and outline. Its layer list names the layers that must not change, TopVia1 to
+TopMetal2, because sign-off holds every named layer unchanged. A first run that
+named the signal stack there failed on exactly the change's wires. The goals
+are 0 cells added, removed, moved and resized and at most 15 nets rerouted,
+which are the 4 nets of the change and the 11 of release 1.2 whose pins
+change. Sign-off's equivalence check compares the routed netlist with the
+synthesized patched RTL, and its rtl check with the patched RTL.
+
+The project's own checks of the change are the scan shift through every chain
+with the new chain record, the four-state run, the trace comparison of the
+patched bench between the routed IHP netlist and a sky130 netlist synthesized
+from the patched RTL, a layer-by-layer GDS comparison with release 1.2 that
+allows only the drawn Metal1 to Metal5 and Via1 to Via4 shapes to differ, and
+the readiness check with the record of used spares. The patched bench
+(eco/tb.patch) fails on release 1.2's RTL and passes on the patched RTL and its
+netlists.
+
