@@ -379,12 +379,12 @@ worst-paths: $(SPEF_FILES)
 # -----------------------------------------------------------------------------
 
 # The frozen RTL, bench, model and vectors are copied into the build folder and
-# patched there. Release 1.2's database is rebuilt by the stages above, and the
+# patched there, and the patched model writes the copy's vectors. Release 1.2's database is rebuilt by the stages above, and the
 # change starts from it only if its DEF is the one that sign-off read in run
 # signoff_ihp_7 (report.json, inputs).
 ECO_SRC         := $(ECO)/src
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES     := $(RTL_IHP) $(RTL_SKY130) tb/rsdec_tb.sv $(wildcard model/*.py) $(sort $(wildcard tests/cases/*))
+ECO_SOURCES     := $(sort $(RTL_IHP) $(RTL_SKY130)) tb/rsdec_tb.sv $(wildcard model/*.py model/tests/*.py) $(sort $(wildcard tests/cases/*))
 RELEASE_12_DEF  := c8785d4a5325b542446ba3530c5b0ce964566abff9ece53d1353bcc1b8ef30e4
 ECO_RTL_IHP     := $(addprefix $(ECO_SRC)/,$(RTL_IHP))
 ECO_RTL_SKY130  := $(addprefix $(ECO_SRC)/,$(RTL_SKY130))
@@ -403,6 +403,7 @@ $(ECO_SRC)/patched: $(ECO)/src.sha
 	mkdir -p $(ECO_SRC)
 	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
 	touch $@
 
 eco-sources: $(ECO_SRC)/patched

@@ -62,18 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=errors",
-      "+test=flow +seed=1",
-      "+test=flow +seed=2",
-      "+test=framing",
-      "+test=channels",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets",
-      "+test=mixed +seed=3",
-      "+test=lengths +late_scan"
+      "+test=workload +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=errors +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=flow +seed=1 +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=flow +seed=2 +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=framing +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=channels +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=registers +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=core_reset +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=ring_reset +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=both_resets +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=mixed +seed=3 +cases=build/rsdec_eco1/src/tests/cases",
+      "+test=lengths +late_scan +cases=build/rsdec_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

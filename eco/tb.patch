@@ -9,7 +9,24 @@
  
      // =========================================================================
      // Design
-@@ -242,7 +244,14 @@
+@@ -107,6 +109,7 @@
+     // =========================================================================
+ 
+     string test_name    = "workload";
++    string cases        = "tests/cases";
+     int    seed         = 1;
+     real   core_period  = 7.30;
+     real   ring_period  = 40.0;
+@@ -192,7 +195,7 @@
+         logic [31:0] word;
+         record_t     record;
+ 
+-        path = $sformatf("tests/cases/%s.e%0d.hex", name, N_EVAL);
++        path = $sformatf("%s/%s.e%0d.hex", cases, name, N_EVAL);
+         handle = $fopen(path, "r");
+         if (handle == 0) begin
+             fail($sformatf("vector file %s is missing", path));
+@@ -242,7 +245,14 @@
                      fail($sformatf("%s: bad output word %08h", path, vector_words[address + 1 + int'(record.length) + i]));
                      return;
                  end
@@ -25,7 +42,7 @@
                      differing++;
                  end
              end
-@@ -497,6 +506,11 @@
+@@ -497,6 +507,11 @@
      int         interval_misses    = 0;
      int         output_bytes       = 0;
  
@@ -37,7 +54,7 @@
      // expected output of the frame under one setting, its bytes to the primary or alternative queue
      function automatic codeword_t frame_codeword(input int setting, input bit alternative);
          codeword_t  codeword;
-@@ -821,6 +835,11 @@
+@@ -821,6 +836,11 @@
              alternative = alternative_queue[0];
              alternative_match &= (out_byte === alternative_bytes[0] && out_fail === alternative.fail);
          end
@@ -49,7 +66,7 @@
          primary_match &= (out_byte === expected && out_fail === codeword.fail);
          matched = primary_match || alternative_match;
          if (!matched || out_chan !== codeword.chan || out_start !== first || out_end !== last) begin
-@@ -884,9 +903,35 @@
+@@ -884,9 +904,35 @@
                  counter_total[0][codeword.chan] += int'(codeword.corrected);
                  counter_total[1][codeword.chan] += int'(codeword.fail);
              end
@@ -85,7 +102,7 @@
      task automatic drive_input(input bit transfer_in);
          symbol_t symbol;
          if (flush_request) begin
-@@ -1601,6 +1646,9 @@
+@@ -1601,6 +1647,9 @@
          int  pick[int];
          real figure;
          int  length;
@@ -95,7 +112,7 @@
  
          lengths = '{17, 255, 100, 204};
          foreach (lengths[k]) begin
-@@ -1648,6 +1696,29 @@
+@@ -1648,6 +1697,29 @@
          output_bounded = 1'b0;
          measured_stream("lengths, mixed", stream_records, stream_chans, 1'b0, figure);
          output_bounded = 1'b1;
@@ -125,7 +142,15 @@
          check_all_registers();
      endtask
  
-@@ -3125,6 +3196,9 @@
+@@ -3009,6 +3081,7 @@
+         void'($value$plusargs("seed=%d", seed));
+         void'($value$plusargs("period_ns=%f", core_period));
+         void'($value$plusargs("ring_period_ns=%f", ring_period));
++        void'($value$plusargs("cases=%s", cases));
+         trace_clocks = $test$plusargs("trace_clocks");
+         if (trace_clocks) begin
+             ring_period = 5.5 * core_period;
+@@ -3125,6 +3198,9 @@
                   output_codewords, dropped_codewords, responses_checked, forwarded_frames, $realtime / 1000.0, error_count);
          $display("run: worst ring response %0d ring cycles after the request's last byte, over %0d timed responses, bound %0d",
                   worst_response, timed_responses, RESPONSE_LIMIT);

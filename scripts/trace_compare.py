@@ -21,7 +21,7 @@ HARNESS = ["tb/trace/port_trace.sv", "tb/trace/trace_harness.sv"]
 
 
 def bench(args):
-    """The bench and package of the bench root, which also holds the vectors."""
+    """The bench and package of the bench root; the runs' plusargs name their vectors."""
     return [os.path.join(args.bench_root, path) for path in BENCH] + [os.path.abspath(path) for path in HARNESS]
 
 # The IHP netlist drives scan_out from the last flop of each chain, while the
@@ -107,7 +107,7 @@ def simulate(kit, binary, plusargs, args):
         os.remove(trace)
     command = [binary, *plusargs.split(), "+trace_clocks", f"+trace_file={trace}", "+verilator+rand+reset+1"]
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout, cwd=args.bench_root)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
         output = result.stdout + result.stderr
         status = result.returncode
     except subprocess.TimeoutExpired:
@@ -186,7 +186,7 @@ def main():
     parser.add_argument("--ihp-cells", required=True, help="IHP cell models written from the Liberty")
     parser.add_argument("--design", default="designs/rsdec.json", help="design description with the bench runs")
     parser.add_argument("--run", action="append", help="plusargs of one bench run, instead of the bench's own")
-    parser.add_argument("--bench-root", default=".", help="folder of the bench, its package and its vectors")
+    parser.add_argument("--bench-root", default=".", help="folder of the bench and its package")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=300)
