@@ -742,7 +742,7 @@ trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(
 
 # The same checks of the change's routed netlist, its chains and its bench,
 # against the sky130 reference synthesized from the patched RTL
-.PHONY: eco-scan-shift eco-four-state eco-trace-compare eco-layout-picture
+.PHONY: eco-scan-shift eco-four-state eco-trace-compare eco-layout-picture eco-bench-test
 
 eco-scan-shift: $(ECO)/final/final.gds $(NETSIM)/ihp_cells.v
 	python3 scripts/scan_shift.py --netlist $(ECO)/final/final.v --chains $(ECO)/plan/scan_chains.txt \
@@ -755,6 +755,23 @@ eco-trace-compare: $(ECO)/sky130/synth.v $(ECO)/final/final.gds $(NETSIM)/sky130
 	python3 scripts/trace_compare.py --sky130 $(ECO)/sky130/synth.v --ihp $(ECO)/final/final.v \
 	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v \
 	    --design designs/rsdec_eco1.json --bench-root $(ECO_SRC) --out $(NETSIM)/trace_eco
+
+# The patched bench must fail on release 1.2's RTL with the line that names
+# the missing indicator, in the run of the workload.
+ECO_BENCH_TEST := $(ECO)/bench_test
+ECO_BENCH_MISS := out_fail high without the transport error indicator
+
+eco-bench-test: $(ECO_SRC)/patched
+	rm -rf $(ECO_BENCH_TEST)
+	mkdir -p $(ECO_BENCH_TEST)
+	python3 -c "import json; d = json.load(open('designs/rsdec_eco1.json')); \
+	    d['files'] = [f.replace('$(ECO_SRC)/', '') for f in d['files']]; \
+	    json.dump(d, open('$(ECO_BENCH_TEST)/release_1_2_rtl.json', 'w'), indent=2)"
+	BENCH_DESIGN=$(ECO_BENCH_TEST)/release_1_2_rtl.json BENCH_OUT=$(ECO_BENCH_TEST) \
+	    BENCH_RUNS="+test=workload +cases=$(ECO_SRC)/tests/cases" tb/run.sh > $(ECO_BENCH_TEST)/run.log 2>&1 \
+	    && { echo "eco-bench-test: the patched bench passed release 1.2's RTL"; exit 1; } || true
+	grep -m 1 "$(ECO_BENCH_MISS)" $(ECO_BENCH_TEST)/run.log \
+	    || { echo "eco-bench-test: no line names the missing indicator"; tail -n 5 $(ECO_BENCH_TEST)/run.log; exit 1; }
 
 # The change's layout with its used spares and rerouted nets marked, whole and
 # round the change
@@ -813,7 +830,7 @@ signoff:
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db eco-synth-sky130 || exit 1; \
 	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
-	    eco-layout-picture eco-scan-shift eco-four-state eco-trace-compare gds-compare gds-compare-test \
+	    eco-bench-test eco-layout-picture eco-scan-shift eco-four-state eco-trace-compare gds-compare gds-compare-test \
 	    spare-readiness-eco spare-readiness-eco-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -7,6 +7,7 @@
 # BENCH_OUT=DIR tb/run.sh    builds and logs in DIR instead of build/tb/bench
 # BENCH_RUNS=LINES tb/run.sh runs these plusargs, one run a line, instead of the design's
 # BENCH_MORE=LINES tb/run.sh runs these after the design's
+# BENCH_DESIGN=FILE tb/run.sh takes sources and runs from another design description
 #
 # The build binds tb/rsdec_probes.sv into the decoder, whose internal timing checks
 # the sign-off bench cannot hold, since it may not reach inside the design.
@@ -15,7 +16,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_OUT:-$root/build/tb/bench}
-design=$root/designs/rsdec.json
+design=${BENCH_DESIGN:-$root/designs/rsdec.json}
 
 if [ -z "${PDK_ROOT:-}" ]; then
     echo "BENCH FAIL: PDK_ROOT is not set, the macro and cell models are missing"
@@ -65,7 +66,7 @@ printf "%-44s %s\n" "build" "$(elapsed "$start" "$built") s"
 rm -f "$out/failed"
 echo "$runs" | while IFS= read -r plusargs; do
     name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-    log="$out/$(echo "$name" | tr '=,+' '__-').log"
+    log="$out/$(echo "$name" | tr '=,+/' '__-_').log"
     run_start=$(date +%s.%N)
     (cd "$root" && "$out/rsdec_tb" $plusargs "$@" "+period_ns=$period") > "$log" 2>&1
     status=$?
