@@ -12,7 +12,7 @@ SHELL       := /bin/bash
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
         handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches \
-        spare-readiness spare-readiness-test
+        spare-readiness spare-readiness-test clock-tree-report
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -257,6 +257,19 @@ clock-report: $(SPEF_FILES)
 	    REPORT=$(BUILD)/final/clocks_$$corner.txt $(LAYOUT) scripts/clock_report.tcl \
 	        > $(BUILD)/final/clocks_$$corner.log 2>&1 || { tail -n 25 $(BUILD)/final/clocks_$$corner.log; exit 1; }; \
 	    tail -n 1 $(BUILD)/final/clocks_$$corner.txt; \
+	done
+
+# Branches, levels and sink arrivals of the core clock tree, and its port
+# registers against the mean arrival
+CLOCK_TREE := $(BUILD)/final/clock_tree
+
+clock-tree-report: $(SPEF_FILES)
+	mkdir -p $(CLOCK_TREE)
+	for corner in $(CORNERS); do \
+	    DB=$(BUILD)/final/final.odb SPEF=$(PARASITICS)/$$corner.spef SDC=$(SDC_FUNC) CORNER=$$corner CLOCK=core_clk \
+	    OUT_DIR=$(CLOCK_TREE) $(LAYOUT) scripts/clock_tree_report.tcl \
+	        > $(CLOCK_TREE)/core_clk_$$corner.log 2>&1 || { tail -n 25 $(CLOCK_TREE)/core_clk_$$corner.log; exit 1; }; \
+	    sed -n '/^Branches/,/^all/p' $(CLOCK_TREE)/core_clk_report_$$corner.txt; \
 	done
 
 top-metal-check: $(BUILD)/final/final.gds
