@@ -48,3 +48,7 @@ spares_ihp_8,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_ihp.rst
 spares_ihp_9,detailed route,2,60791,1062605,0.397,0.000,0.086,0,0,spares_ihp.rst
 spares_ihp_10,detailed route,2,61291,1065158,0.518,0.000,0.067,0,0,spares_ihp.rst
 signoff_ihp_7,sign-off,2,60959,1068159,0.723,0.000,0.083,0,0,signoff_ihp_7.rst
+spares_review_1,detailed route,2,60760,1062690,0.856,0.000,0.064,0,0,spares_review.rst
+spares_review_2,detailed route,2,60760,1062690,0.856,0.000,0.064,0,0,spares_review.rst
+spares_review_3,detailed route,2,61655,1071338,0.509,0.000,0.083,0,0,spares_review.rst
+spares_review_4,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_review.rst
