@@ -96,7 +96,8 @@ def build_both(args):
 # -----------------------------------------------------------------------------
 
 def run_name(plusargs):
-    return "_".join(word.lstrip("+").replace("=", "_") for word in plusargs.split())
+    # The folder of the vectors is the same for every run of a bench
+    return "_".join(word.lstrip("+").replace("=", "_") for word in plusargs.split() if not word.startswith("+cases="))
 
 
 def simulate(kit, binary, plusargs, args):
