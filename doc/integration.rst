@@ -297,6 +297,68 @@ for each pin that it connects with that pin's net, lets the readiness check
 hold the used spares to the change and judge the spares left (Lastovo-RSD
 Specification, section 8.8).
 
+8.5 Metal-only change of release 1.3
+------------------------------------
+
+Release 1.3 sets bit 7 of the second byte of every failed codeword (the
+transport error indicator, Lastovo-RSD Interface, section 3.1). Nothing else
+changes at the ports. The change is made on release 1.2's layout in the metal
+and via masks alone, with four of its spare cells, so the chip team receives
+the same cells in the same places, the same pins, outline and grid, and only
+new wiring on the signal layers (Lastovo-RSD Specification, section 11). The
+masks that differ from release 1.2 are given in the following table, from the
+GDS comparison of run signoff_ihp_8.
+
+========= ======= ==================================================
+Layer     GDS     Difference
+========= ======= ==================================================
+Metal2    10/0    36.7 um2, 50 shapes
+Via1      19/0    0.5 um2, 15 shapes
+Via2      29/0    2.2 um2, 62 shapes
+Metal3    30/0    54.8 um2, 43 shapes
+Via3      49/0    1.0 um2, 29 shapes
+Metal4    50/0    631.6 um2, 28 shapes
+Via4      66/0    1.0 um2, 27 shapes
+Metal5    67/0    192.0 um2, 13 shapes
+========= ======= ==================================================
+
+Metal1, every layer below it, TopVia1 to TopMetal2 and the pin, label, fill
+and obstruction shapes of every layer are those of release 1.2, and all
+187,215 cell instances of the GDS stand where they stood. Fifteen nets are
+rerouted: the four new ones and eleven whose pins changed.
+
+The spares used are a flop and a mux of group 51 and the a21oi and inverter
+of group 43, both groups in the corridor by the output stage. The flop joins
+scan chain 4, which grows from 1,240 to 1,241 flops, and the stitching record
+of the change lists it. The spares left for a later change are given in the
+following table by type and by area. Every register still lies within the
+readiness check's reach of a spare of each type.
+
+============================= ====== ========= ====== ====== ======= ======
+Type                          Band   Corridor  South  North  Left    Used
+============================= ====== ========= ====== ====== ======= ======
+sg13g2_sdfrbpq_1, core_clk    60     47        4      4      115     1
+sg13g2_sdfrbpq_1, ring_clk    0      4         0      0      4       0
+sg13g2_mux2_1                 60     47        4      4      115     1
+sg13g2_nand2_1                60     48        4      4      116     0
+sg13g2_nor2_1                 60     48        4      4      116     0
+sg13g2_a21oi_1                30     23        2      2      57      1
+sg13g2_inv_2                  30     23        2      2      57      1
+other gates, buffers, delay   30     24        2      2      58      0
+cells, diodes and tie-high
+cells, each type
+sg13g2_tielo                  150    122       10     10     292     0
+============================= ====== ========= ====== ====== ======= ======
+
+The hand-off views of the change are built beside release 1.2's, in
+``build/rsdec_eco1/handoff``, with the record of the used spares
+(``rsdec_used_spares.tsv``). The abstract LEF and the constraints of every
+mode are those of release 1.2. The GDS, the netlists and the SPEF of each
+corner differ. The Liberty views differ by more than 1 ps only in the arcs of
+``out_byte[7]``, ``out_ready`` and the output stream pins whose wires run
+beside the rerouted nets, and by less than 1 ps elsewhere. The views of the
+change are not committed under ``views``, which holds release 1.2's.
+
 9 Power
 =======
 
@@ -400,15 +462,17 @@ Netlists                            6 node and 4 symbol memories, 108 clock gate
   of the block area are left to the chip (section 8).
 * The spare flops widen the register tree: sign-off's clock skew is 0.553 ns
   and the port registers' skew 234 ps, against 0.186 ns and 90 ps in
-  release 1.1 (section 3). The static IR drop doubled to 0.197% at a cell of
-  the root search in the band, for a cause that was not found.
-* The spare plan's capacity is derived from planned changes and has not been
-  tried by a metal-only change. A change must insert each spare flop that it
-  uses into a scan chain and update the stitching report (section 8.4).
-* A group holds one spare of most gate types. Where a change takes the
-  and-or-invert gate and the inverter of the corridor group by the output
-  stage, the readiness check finds registers up to 198.4 um from the next
-  ones, over the corridor's 170 um (spares_check_1).
+  release 1.1 (section 3). With the spare flops among its sinks, the tree
+  builder copied the root buffer of the register tree, and the copy feeds the
+  east half without the tree's delay cell. It also moved the root buffer
+  beside the memory clock root on one rail segment, which doubled the static
+  IR drop to 0.197% (run spares_review). Release 1.3 keeps the tree.
+* The spare plan's capacity is derived from planned changes. The change of
+  release 1.3 used four spares, and no change has yet taken a whole group.
+* A group holds one spare of most gate types. The spares of a change are
+  therefore chosen so that every register stays within reach of a spare of
+  each type, which took the a21oi and inverter of release 1.3 from group 43,
+  140 um north of the nearest group (run eco_ihp_2).
 * The typical views are not compared with the flat block, and the typical
   corner's earliest and latest clock arrivals are not reported.
 * The memories' BIST is tied off, and node words 31 and 63 and symbol word

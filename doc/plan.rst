@@ -1025,7 +1025,14 @@ tree is built on take each corner's capacitance and the LEF's via resistance
 (section 8.7), and their shorter register tree had left the symbol buffers
 0.796 ns of advance at slow without the cell (route_ihp_150). The cell lies
 on the part of the tree that every register shares, so paths between
-registers and the port budgets lose nothing by it. The paths from registers
+registers and the port budgets lose nothing by it. That holds for releases
+1.0 and 1.1. In release 1.2, with the spare flops among the sinks, the tree
+builder copied the root buffer of the register tree, and the copy feeds 5,378
+registers in the east half without the cell, 0.27 ns earlier at slow than the
+3,412 behind it. This is the cause of release 1.2's clock skew of 0.553 ns
+(run spares_review). A later base-layer release must build the register tree
+from one root, so that the cell is shared again, and stop the clock tree stage
+when the port reaches more than one register tree root. The paths from registers
 to the memories' input pins lose its delay, while the reads gain it. The
 least slack of such a path is 0.940 ns at 150 MHz, from the output stage's
 result buffer to a symbol buffer's write enable (signoff_ihp_6). No port reaches a memory pin without a
