@@ -755,7 +755,7 @@ trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(
 
 # The same checks of the change's routed netlist, its chains and its bench,
 # against the sky130 reference synthesized from the patched RTL
-.PHONY: eco-scan-shift eco-four-state eco-trace-compare eco-layout-picture eco-bench-test
+.PHONY: eco-scan-shift eco-four-state eco-trace-compare eco-layout-picture eco-bench-test eco-grid-check eco-grid-check-test
 
 eco-scan-shift: $(ECO)/final/final.gds $(NETSIM)/ihp_cells.v
 	python3 scripts/scan_shift.py --netlist $(ECO)/final/final.v --chains $(ECO)/plan/scan_chains.txt \
@@ -785,6 +785,34 @@ eco-bench-test: $(ECO_SRC)/patched
 	    && { echo "eco-bench-test: the patched bench passed release 1.2's RTL"; exit 1; } || true
 	grep -m 1 "$(ECO_BENCH_MISS)" $(ECO_BENCH_TEST)/run.log \
 	    || { echo "eco-bench-test: no line names the missing indicator"; tail -n 5 $(ECO_BENCH_TEST)/run.log; exit 1; }
+
+# The supply nets' wiring (the DEF's SPECIALNETS: rails, straps, rings and
+# their vias) must equal release 1.2's, because the wiring layers of a
+# metal-only change also carry the grid. The check must fail on a copy of the
+# change's DEF with one supply shape moved.
+ECO_GRID        := $(ECO)/grid_check
+ECO_CHANGED_DEF := $(ECO)/final/final.def
+
+define special_nets
+awk '/^SPECIALNETS /{on=1} on; /^END SPECIALNETS/{exit}' $(1) > $(2)
+endef
+
+eco-grid-check: $(ECO)/final/final.gds
+	mkdir -p $(ECO_GRID)
+	$(call special_nets,$(ECO_BASE)/final.def,$(ECO_GRID)/release_1_2.txt)
+	$(call special_nets,$(ECO_CHANGED_DEF),$(ECO_GRID)/change.txt)
+	test -s $(ECO_GRID)/release_1_2.txt || { echo "eco-grid-check: no SPECIALNETS in release 1.2's DEF"; exit 1; }
+	cmp $(ECO_GRID)/release_1_2.txt $(ECO_GRID)/change.txt \
+	    && echo "eco-grid-check: the supply wiring equals release 1.2's ($$(wc -l < $(ECO_GRID)/change.txt) lines)"
+
+eco-grid-check-test: $(ECO)/final/final.gds
+	mkdir -p $(ECO_GRID)
+	awk '/^SPECIALNETS /{on=1} on && !done && /ROUTED Metal5/{sub(/\( [0-9]+ /, "( 1 "); done=1} 1' \
+	    $(ECO)/final/final.def > $(ECO_GRID)/moved.def
+	$(MAKE) eco-grid-check ECO_GRID=$(ECO_GRID)/test ECO_CHANGED_DEF=$(ECO_GRID)/moved.def > $(ECO_GRID)/test.log 2>&1 \
+	    && { echo "eco-grid-check-test: the check passed a moved supply shape"; rm -f $(ECO_GRID)/moved.def; exit 1; } || true
+	grep -m 1 "differ" $(ECO_GRID)/test.log || { echo "eco-grid-check-test: no line names the difference"; exit 1; }
+	rm -f $(ECO_GRID)/moved.def
 
 # The change's layout with its used spares and rerouted nets marked, whole and
 # round the change
@@ -844,6 +872,7 @@ signoff:
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db eco-synth-sky130 || exit 1; \
 	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
 	    eco-bench-test eco-layout-picture eco-scan-shift eco-four-state eco-trace-compare gds-compare gds-compare-test \
+	    eco-grid-check eco-grid-check-test \
 	    spare-readiness-eco spare-readiness-eco-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
