@@ -274,7 +274,8 @@ layout picture of the README marks the groups.
 State as delivered. Every spare is FIXED. Every spare input is tied low to a
 tie cell of its own group, and every output is open. The spare flops are held
 in reset by their tied reset pins, their clock pins are sinks of the ungated
-register tree of their clock, and they are off the scan chains. The
+register tree of their clock, and they are off the scan chains (release
+1.3 puts one of them into chain 4, section 8.5). The
 readiness check of the final layout (signoff_ihp_7) found every register
 within 265 um of a spare of each type in the band, 170 um in the corridor,
 175 um south of the column and 580 um in the channels between the symbol
@@ -349,6 +350,14 @@ cells, diodes and tie-high
 cells, each type
 sg13g2_tielo                  150    122       10     10     292     0
 ============================= ====== ========= ====== ====== ======= ======
+
+At the ports, the worst setup slack at 150 MHz and the slow corner, on
+``out_ready`` into the output queue, falls from 0.723 ns to 0.707 ns, because
+the queue's send strobe also drives the new hold mux. ``out_byte[7]`` keeps
+1.52 ns of setup slack and 0.26 ns of hold slack at the fast corner (run
+eco_ihp_2). The indicator reaches the demultiplexer as intended only if no
+energy-dispersal descrambler stands between them (Lastovo-RSD Interface,
+section 3.1).
 
 The hand-off views of the change are built beside release 1.2's, in
 ``build/rsdec_eco1/handoff``, with the record of the used spares

@@ -341,6 +341,19 @@ The flag that marks the byte after a codeword's first byte is cleared by
 the first codeword after a reset and in codewords that were waiting on
 ``out_ready``.
 
+The rule assumes that the bytes at ``out_byte`` reach the demultiplexer as
+plain transport stream. Where the stream still carries the energy dispersal
+of the DVB cable system (ETSI EN 300 429, randomization for spectrum
+shaping), a descrambler after the block adds its sequence to bit 7 as well,
+and the indicator arrives cleared in two of the eight packets of each
+descrambler period (the second and sixth). Such a receiver must set the
+indicator after its descrambler, from ``out_fail``.
+
+Release 1.3 also changes the scan chains. A spare flop holds the new flag and
+joins scan chain 4 after ``u_output.queue[1][3]``, so chain 4 holds 1,241
+flops against release 1.2's 1,240, and ``scan_out[4]`` shows its first bit
+one shift cycle later. The other seven chains are unchanged.
+
 4 Throughput and latency
 ========================
 
@@ -511,8 +524,10 @@ clears the count, whatever the data. Every other address (0x30 to 0xFF) gives
 status 0x01.
 
 For each enabled codeword that leaves the block, CORRECTED of its channel
-grows by the number of output bytes that differ from the hard symbol (0 to
-12), and FAILED grows by 1 if the codeword failed. Both stop at 0xFFFF.
+grows by the number of decoded symbols that differ from the hard symbol (0 to
+12, and 0 for a failed codeword), and FAILED grows by 1 if the codeword
+failed. The transport error indicator of section 3.1 is not a decoded symbol
+and is never counted. Both stop at 0xFFFF.
 Disabled and dropped codewords change no count.
 
 Let core cycle c be the cycle in which the codeword's ``out_end`` is

@@ -224,12 +224,13 @@ each root j.
 When no loaded candidate is valid, the codeword fails. Its output is the hard
 symbols, with ``out_fail`` high on every byte. A codeword of a disabled channel
 is output as its hard symbols with ``out_fail`` low, and it leaves the counters
-unchanged. The corrected-symbol count of a codeword is the number of output
-bytes that differ from the hard symbol, which is 0 for a failed or disabled
+unchanged. The corrected-symbol count of a codeword is the number of decoded
+symbols that differ from the hard symbol, which is 0 for a failed or disabled
 codeword and at most 12 otherwise.
 
-From release 1.3 on, the second byte of a failed codeword leaves with bit 7
-set (section 11). The bit is not counted as a corrected symbol.
+From release 1.3 on, the second byte of an enabled codeword that fails leaves
+with bit 7 set (section 11). The bit is not a decoded symbol and is not
+counted.
 
 2.7 Correction capability
 -------------------------
@@ -784,7 +785,10 @@ length and the 99 ring_clk flops form chain 7. The longest chain, at about
 chain in the routed netlist against the stitching report and gives its
 length. The 120 spare flops (section 8.8) stand off the chains, with their scan
 enable and scan input tied low, and the floorplan and scan shift checks count
-them apart.
+them apart. In releases 1.2 and 1.3 the block has 8,773 flops, 8,674 on
+core_clk in chains 0 to 6 (six of 1,240 and one of 1,234). The change of
+release 1.3 puts one spare flop into chain 4, which then holds 1,241
+(section 11.2).
 
 Register groups with a common load enable are clocked through
 ``rsdec_clock_gate``. These are the input stage's list entries, syndromes and
@@ -1225,8 +1229,8 @@ column                          y 11.34-90.76 and
 The first global placement puts the ring node, the register file, the input
 stage and the east part of the output stage in the corridor and south of the
 symbol column (section 8.2), and the corridor has 2.5 times the band's density
-of groups. The 58 groups hold 116 spare flops and 812 spare gates (696 logic
-gates, 58 tie-high cells and 58 diodes), 19,000 um2 with the two ring groups
+of groups. The 58 groups hold 116 spare flops and 870 spare gates (696 logic
+gates, 58 delay cells, 58 tie-high cells and 58 diodes), 19,000 um2 with the two ring groups
 below, which is 1.80% of the 1,054,128 um2 of cells of signoff_ihp_6 and adds
 0.66 points of utilization.
 
@@ -1917,6 +1921,15 @@ incrementally. No cell is added, removed, moved or resized, no fill or decap
 cell is touched, and the router reroutes only those nets. One layout serves
 both grades, as release 1.2's does. flow/eco_report.tcl times it in a session
 of its own on the open extractor's parasitics.
+
+The send strobe of the output queue now also drives the hold mux, which cost
+the paths from ``out_ready`` into the queue 16 ps: the worst setup slack at
+150 MHz, on ``out_ready`` to ``u_output.queue[2][16]``, falls from 0.723 ns to
+0.707 ns. The path to ``out_byte[7]`` gains the a21oi, the inverter and about
+0.45 mm of wire and keeps 1.52 ns of setup slack at 150 MHz (run eco_ihp_2). The spare flop's
+clock arrives with those of the output queue beside it, and its scan link to
+``u_output.queue[1][16]`` needs no delay cell. The supply wiring stays that
+of release 1.2, which a check of the DEF's supply nets holds.
 
 11.3 Checks of the change
 -------------------------
