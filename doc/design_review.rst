@@ -500,7 +500,8 @@ following table, with their states in run signoff_ihp_7.
      - Readiness check: distance from every register file register to a
        spare of each type; the groups round the register file counted in
        signoff_ihp_7. No trial change was made.
-     - listed: the capacity is derived, and only a real change tests it
+     - listed: the capacity is derived; the change of release 1.3 used four
+       spares (eco_ihp_2), far short of a per-channel change
    * - S3
      - A third bit of the held read status, a register without a reset
        (section 6.3), needs its reset pin held high, and the groups had tie-low
@@ -517,14 +518,15 @@ following table, with their states in run signoff_ihp_7.
      - The plan takes such a tap from a leaf with fewer than 8 loads or
        through a spare buffer.
      - Sign-off's fanout check of the change's own run
-     - listed: no change has been made
+     - passes for the change of release 1.3, whose reset and scan enable taps
+       went to leaves with room (electrical check of rsdec_150_eco1)
    * - S5
      - A used spare flop left off the chains breaks full scan.
      - medium
      - The plan makes chain insertion part of every change that uses a spare
        flop, with the stitching report updated for the scan shift check.
      - The scan shift check of the change's own run
-     - listed: no change has been made
+     - passes for release 1.3: the used flop joined chain 4 (1,241 flops)
    * - S6
      - The readiness check fails by construction once a spare is used, and a
        pin with one free Metal2 track passes even where the layers above are
@@ -534,8 +536,9 @@ following table, with their states in run signoff_ihp_7.
        the spares that it uses. Each group's window must keep 20% of its track
        length free on each of Metal2 to Metal4.
      - Readiness check: least free share 0.717 on Metal2, 0.649 on Metal3 and
-       0.679 on Metal4 (spares_ihp_6)
-     - passes in signoff_ihp_7
+       0.679 on Metal4 (spares_ihp_6); after a change the check takes the
+       record of the used spares (spares_check_1, eco_ihp_2)
+     - passes in signoff_ihp_7 and for the change of release 1.3
    * - S7
      - Distances measured straight across the symbol macros, which block
        Metal1 to Metal4, understate the reach of the channel registers. The
@@ -562,3 +565,123 @@ following table, with their states in run signoff_ihp_7.
      - signoff_ihp_7: structure, equivalence and RTL checks, the project's
        equivalence run, the scan shift and four-state checks
      - passes in signoff_ihp_7
+
+6 Review of release 1.3
+=======================
+
+6.1 Findings of the release 1.2 review
+--------------------------------------
+
+Three findings of the review of release 1.2 concern its records and checks.
+The base layers stay as they are, since release 1.3 is a metal-only change.
+They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 22 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Static IR drop doubled with the spares (0.099% to 0.197% at 150 MHz,
+       at a root search cell mid-band) and no cause was given.
+     - low
+     - Cause found: the tree builder moved the copied root buffer of the
+       register tree beside the memory clock root and the core clock buffer,
+       163.6 of the 176.5 uW on one 100.8 um rail segment between two straps.
+       A later base-layer release keeps the clock roots on separate rails.
+     - Run spares_review, sign-off's IR report and four comparison layouts
+     - measured: 0.197% kept in release 1.3 (a tenth of the limit)
+   * - R2
+     - The spare flops widened the clock skew from 0.186 to 0.553 ns and the
+       port registers' skew from 90 to 234 ps, with no cause in the tree.
+     - medium
+     - Cause found: with the spare flops among its sinks the tree builder
+       copied the register tree's root buffer, and the copy feeds 5,378 east
+       registers without the delay cell, 0.27 ns earlier. A later base-layer
+       release builds the tree from one root (specification section 8.5).
+     - Run spares_review and scripts/clock_tree_report.tcl
+     - listed: release 1.3 keeps the tree
+   * - R3
+     - The readiness check's pattern for the ring reset synchronizer also
+       caught the core reset synchronizer of the ring node.
+     - low
+     - The pattern names ``u_ring_reset_sync`` alone, and the ring node's
+       core reset synchronizer is held to the ring bound.
+     - Readiness check, run spares_check_1
+     - fixed
+
+6.2 Review of the change
+------------------------
+
+The plan of the change (specification section 11 and interface section 3.1)
+was reviewed by a reviewer who had only the requirements, the specification
+and the interface, and who worked back-pressure, resets, lengths, disabled
+channels, counters, scan and timing cases through it. The logic held in every
+case. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 22 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - If an energy-dispersal descrambler of the DVB cable system follows
+       the block, it adds its sequence to the forced bit, and the indicator
+       arrives cleared in the second and sixth packet of each eight.
+     - high, where such a descrambler follows
+     - The interface states that the rule assumes plain transport stream at
+       ``out_byte``, as the change request and the block's place beside the
+       demultiplexer give, and that a receiver with a descrambler must set
+       the indicator after it from ``out_fail``.
+     - Interface section 3.1
+     - listed: a system assumption that the change request fixes
+   * - E2
+     - The corrected-symbol count was defined as output bytes that differ
+       from the hard symbol, which the forced bit would make 1 for a failed
+       codeword.
+     - low
+     - Defined by decoded symbols in the interface (section 6) and the
+       specification (section 2.6).
+     - The bench's counter checks of the patched bench
+     - fixed
+   * - E3
+     - The specification's sentence of the change left out "enabled", so a
+       disabled channel's failing codeword would need the bit.
+     - low
+     - Corrected in section 2.6.
+     - The bench's disabled-channel runs (channels, mixed)
+     - fixed
+   * - E4
+     - The interface said nothing else changes at the ports, but chain 4
+       grows by the used spare flop.
+     - low
+     - Interface section 3.1, specification section 7 and integration notes
+       section 8.5 give chain 4's new length and position.
+     - Scan shift check of the change
+     - fixed
+   * - E5
+     - No check held the supply wiring on the layers that the change may
+       touch.
+     - low
+     - ``make eco-grid-check`` requires the DEF's supply nets to equal
+       release 1.2's, and was seen to fail on a moved strap.
+     - make signoff
+     - fixed
+   * - E6
+     - The documents gave no figures of what the change moves for the chip
+       (port slacks, views, chain, used spares).
+     - low
+     - Specification section 11.2 and integration notes section 8.5.
+     - Run eco_ihp_2, make handoff
+     - fixed
+
