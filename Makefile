@@ -455,6 +455,7 @@ $(ECO)/plan.sha: $(ECO_BASE)/final.gds FORCE
 
 $(ECO)/plan/connections.tsv: $(ECO)/plan.sha
 	$(MAKE) eco-base-check
+	mkdir -p $(@D)
 	python3 scripts/eco_plan.py --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --spares $(SPARE_RECORD) \
 	    --chains $(SCAN_CHAINS) --change eco/change.tsv --out $(@D) $(addprefix --lef ,$(EXTRACT_LEFS)) \
 	    --settings flow/settings.tcl | tee $(@D)/plan.log
