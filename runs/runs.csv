@@ -54,3 +54,4 @@ spares_review_3,detailed route,2,61655,1071338,0.509,0.000,0.083,0,0,spares_revi
 spares_review_4,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_review.rst
 eco_ihp_1,metal-only change,2,60901,1067843,0.707,0.000,0.083,0,0,eco_ihp.rst
 eco_ihp_2,metal-only change,2,60901,1067843,0.707,0.000,0.083,0,0,eco_ihp.rst
+signoff_ihp_8,sign-off,2,60959,1068159,0.707,0.000,0.083,0,0,signoff_ihp_8.rst

@@ -27,6 +27,34 @@ rsdec_150,setup_slack_ns,0.723192
 rsdec_150,synth_cells,48773
 rsdec_150,timed_endpoints,37918
 rsdec_150,wire_length_um,3.5269e+06
+rsdec_150_eco1,bench_cycles_per_codeword,204
+rsdec_150_eco1,cell_area_um2,1.06816e+06
+rsdec_150_eco1,core_area_um2,2.86774e+06
+rsdec_150_eco1,die_area_um2,2.95281e+06
+rsdec_150_eco1,excepted_endpoints,4956
+rsdec_150_eco1,exceptions,10
+rsdec_150_eco1,hold_slack_ns,0.083121
+rsdec_150_eco1,max_delays_ns,13.967
+rsdec_150_eco1,period_ns,6.667
+rsdec_150_eco1,power_mw,36.6513
+rsdec_150_eco1,setup_slack_ns,0.706976
+rsdec_150_eco1,synth_cells,48766
+rsdec_150_eco1,timed_endpoints,37924
+rsdec_150_eco1,wire_length_um,3.52805e+06
+rsdec_eco1,bench_cycles_per_codeword,204
+rsdec_eco1,cell_area_um2,1.06816e+06
+rsdec_eco1,core_area_um2,2.86774e+06
+rsdec_eco1,die_area_um2,2.95281e+06
+rsdec_eco1,excepted_endpoints,4956
+rsdec_eco1,exceptions,10
+rsdec_eco1,hold_slack_ns,0.083121
+rsdec_eco1,max_delays_ns,7.3
+rsdec_eco1,period_ns,7.3
+rsdec_eco1,power_mw,33.9104
+rsdec_eco1,setup_slack_ns,1.33998
+rsdec_eco1,synth_cells,48766
+rsdec_eco1,timed_endpoints,37924
+rsdec_eco1,wire_length_um,3.52805e+06
 rsdec_sky130,bench_cycles_per_codeword,204
 rsdec_sky130,cell_area_um2,404855
 rsdec_sky130,core_area_um2,0
