@@ -399,7 +399,7 @@ def codeword_record(analysed, n_eval):
     header = (CODEWORD_TAG << 24 | decoded.descriptor.n << 16 | int(decoded.fail) << 8
               | decoded.corrected)
     inputs = [second << 14 | hard << 6 | rel for hard, second, rel in decoded.symbols]
-    return [header] + inputs + list(decoded.output)
+    return [header] + inputs + stream.output_bytes(decoded.fail, decoded.output)
 
 
 def write_sets(folder):

@@ -11,6 +11,7 @@ CHANNELS = 16
 DEFAULT_LENGTH = 204
 COUNTER_MAX = 0xFFFF
 MAX_RELIABILITY = 63
+TRANSPORT_ERROR = 0x80
 
 
 # ----------------------------------------------------------------------------
@@ -32,6 +33,17 @@ class _Frame:
     length: int
     enable: bool
     symbols: list = field(default_factory=list)
+
+
+def output_bytes(fail, data):
+    """The bytes of an enabled codeword as they leave the block."""
+    data = list(data)
+    # The second byte of a failed codeword leaves with bit 7 set, the transport
+    # error indicator of a transport-stream packet header. It is not a corrected
+    # symbol and is not counted.
+    if fail:
+        data[1] |= TRANSPORT_ERROR
+    return data
 
 
 class StreamDecoder:
@@ -93,7 +105,8 @@ class StreamDecoder:
         else:
             self.corrected[frame.chan] = min(self.corrected[frame.chan] + decoded.corrected,
                                              COUNTER_MAX)
-        return OutputCodeword(frame.chan, True, decoded.fail, decoded.corrected, decoded.output)
+        return OutputCodeword(frame.chan, True, decoded.fail, decoded.corrected,
+                              output_bytes(decoded.fail, decoded.output))
 
 
 # ----------------------------------------------------------------------------

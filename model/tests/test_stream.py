@@ -4,6 +4,8 @@
 
 import random
 
+import pytest
+
 import gen_cases
 import stream
 
@@ -98,12 +100,27 @@ def test_disabled_channel_passes_hard_symbols():
     assert model.corrected[9] == 0 and model.failed[9] == 0
 
 
-def test_failed_codeword_counts_and_passes_unchanged():
+@pytest.mark.parametrize("hard_bit", [0x00, 0x80])
+def test_failed_codeword_counts_and_marks_its_second_byte(hard_bit):
     model = stream.StreamDecoder()
+    channel, _ = channel_symbols(10, r_errors=12)
+    second_position = channel.n - 2
+    channel.hard[second_position] = channel.hard[second_position] & 0x7F | hard_bit
+    symbols = channel.symbols()
+    hard = [symbol[0] for symbol in symbols]
+    [output] = send(model, symbols, chan=6)
+    assert output.fail and output.corrected == 0
+    assert output.data == hard[:1] + [hard[1] | 0x80] + hard[2:]
+    assert model.failed[6] == 1 and model.corrected[6] == 0
+
+
+def test_failing_word_on_a_disabled_channel_passes_unmarked():
+    model = stream.StreamDecoder()
+    model.write_config(6, 204, False)
     _, symbols = channel_symbols(10, r_errors=12)
     [output] = send(model, symbols, chan=6)
-    assert output.fail and output.data == [symbol[0] for symbol in symbols]
-    assert model.failed[6] == 1 and model.corrected[6] == 0
+    assert not output.fail and output.data == [symbol[0] for symbol in symbols]
+    assert model.failed[6] == 0
 
 
 def test_counters_saturate():
