@@ -48,7 +48,8 @@ condition is counted in full. This is how sign-off's power engine weights
 them, and it gives 6.34 uW for a flop whose inputs are constant at 150 MHz,
 against 6.36 uW in the sign-off table. The slew of 0.08 ns is a stated point,
 the typical slew at the flops' clock pins in sign-off's typical timing report.
-The energy changes by less than 3% between 0.02 ns and 0.17 ns. The rest of a
+At 0.02 ns and 0.17 ns the flop clock pin class at 150 MHz is 12.07 mW
+and 11.84 mW, within 2% of the figure at 0.08 ns. The rest of a
 flop's internal and switching power is the flop data class.
 
 A flop is behind a clock gate when its clock pin is driven, through clock
@@ -212,7 +213,7 @@ u_interp.tree_y_second                  32     0.145  0.002   0.002   0.143
 u_interp.tree_x                         32     0.144  0.002   0.002   0.143
 ======================================  =====  =====  ======  ======  ========
 
-In all, 1517 ungated flops in 182 registers draw 8.88 mW at 137 MHz, of which
+In all, 1619 ungated flops in 182 registers draw 8.88 mW at 137 MHz, of which
 7.77 mW is clock pin power. The 805 flops in 106 registers that load in fewer
 than 1% of cycles have a gating estimate of 3.92 mW. The 575 flops in 59
 registers that load in 1% to 20% of cycles have a gating estimate of 2.40 mW.
@@ -222,8 +223,8 @@ registers that load in 1% to 20% of cycles have a gating estimate of 2.40 mW.
 
 The flops' clock pins are the largest item, 11.87 mW at 150 MHz and 10.91 mW
 at 137 MHz, ahead of the clock tree (6.74 mW and 6.19 mW). Together with the
-clock gates they are 51% of the total. The ungated flops are 17% of the flops
-but draw about two thirds of the flop clock pin power, and most of them load
+clock gates they are 51% of the total. The ungated flops are 18% of the flops (spares
+left out) but draw 71% of the flop clock pin power, and most of them load
 rarely. The largest are the ring's length registers ``u_regs.cfg_length``
 (0.74 mW at 137 MHz, never loaded on the workload), ``u_interp.node_difference``
 (0.45 mW) and ``u_search.u_rank.order`` (0.32 mW).
