@@ -1,3 +1,4 @@
+..
    -----------------------------------------------------------------------------
    power_ihp_1.rst  Power breakdown of release 1.3, both grades
    -----------------------------------------------------------------------------
