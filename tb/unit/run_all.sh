@@ -15,6 +15,7 @@ benches=(
     "search    tb/unit/run_search.sh"
     "ring      tb/unit/run_ring.sh"
     "schedule  tb/unit/run_schedule.sh"
+    "output    tb/unit/run_output.sh"
 )
 
 # A bench passes only when its script exits 0 and its last line says so.
