@@ -1506,7 +1506,7 @@ itself. A disabled channel's expected output is the hard symbol with
 10.3 Unit benches
 -----------------
 
-Four units have a bench of their own, and a monitor measures the leaf load
+Five units have a bench of their own, and a monitor measures the leaf load
 schedule in a top-level bench run. ``tb/unit/run_all.sh`` runs them all, and
 ``make ci`` calls it. Their checks and figures at ``N_EVAL`` = 2 are given in
 the following table, as make signoff of run signoff_ihp_6 printed them at
@@ -1569,9 +1569,49 @@ after the load has ended, and the RTL's assertion ``arrival_in_read`` fails.
 The engine holds the port only for whole windows, so the bench's hold-offs
 last at least 3 cycles.
 
-The input stage and the output stage have no bench of their own. The
-top-level bench covers the list's tie rule (equal reliabilities in the errors
-set) and the framing rules.
+The output stage has a bench of its own, run output of
+``tb/unit/run_all.sh``, which is not in the table above since no sign-off run
+has printed it yet. It drives the result descriptors and answers the symbol
+buffer reads from a model in the bench, and it checks every byte, ``out_chan``,
+``out_start``, ``out_end``, ``out_fail``, the hold of a byte that waits on
+``out_ready``, the read counts and the count update. Each run sends six
+codewords of every length from 17 to 255, in a random order per length:
+failed with bit 7 of the second hard symbol clear and set (bit 7 of the first
+the opposite), corrected, clean, and disabled with the fail flag of the result
+clear and set. Each run ends with a core reset while the second byte of a
+failed codeword is held, followed by failed codewords whose first byte has
+bit 7 clear. The runs and their figures at commit 3efbfd0 are given in the
+following table.
+
+============================= ========== ================================================
+Run                           Cycles     Figures
+============================= ========== ================================================
+full rate, results back to    195,931    195,024 bytes in 195,024 cycles, no idle cycle
+back, ``out_ready`` high
+lone codewords                201,679    ``out_start`` 4 cycles after the take for each
+                                         of 1,440 codewords
+``out_ready`` 70%, holds of   286,780    failed second bytes held 204 times with bit 7
+1 to 12 cycles after the                 clear and 200 times with it set
+first byte, result gaps
+``out_ready`` 30%, holds up   676,954    held 222 and 217 times
+to 40 cycles
+``out_ready`` 90%, holds up   219,729    held 195 and 195 times
+to 3 cycles
+============================= ========== ================================================
+
+Every run completes 1,439 codewords, besides the one cut by the reset, with 960
+count updates and passes. The five runs take 12 s with the build.
+``tb/unit/output_mutants.sh`` runs the bench on four copies of the stage, each changed by one sed expression in the build
+folder, and fails unless the unchanged copy passes and every mutant fails with
+an ``out_byte`` mismatch. At commit b32ad40 all four were caught: the OR of
+the indicator made an XOR, the indicator moved to the first byte, the flag
+loaded in every cycle instead of at each transfer, and the flag kept through
+the core reset. The mutants take about 65 s from an empty build folder, and
+make does not run them.
+
+The input stage has no bench of its own. The top-level bench covers the
+list's tie rule (equal reliabilities in the errors set) and the framing
+rules.
 
 10.4 Top-level testbench
 ------------------------
