@@ -8,17 +8,16 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow synth synth-sky130 synth-neval floorplan place checks \
-        equivalence early early-sky130 early-eco check-floorplan model-test bench bench-eco signoff tool-versions \
+        equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
         handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches \
-        spare-readiness spare-readiness-test spare-readiness-eco spare-readiness-eco-test clock-tree-report
+        spare-readiness spare-readiness-test clock-tree-report
 
 export PDK_ROOT ?= /opt/pdk
 
 BUILD  := build/rsdec
 SKY130 := build/sky130
-ECO    := build/rsdec_eco1
 HASH   := python3 scripts/content_hash.py
 
 # -----------------------------------------------------------------------------
@@ -332,40 +331,6 @@ spare-readiness-test: $(BUILD)/final/final.gds
 	rm -f $(SPARES_TEST)/*.def; \
 	exit $$status
 
-# The readiness check of the ECO's final layout holds the spares that the
-# change connects to the nets of its record, and the flops that it joins to
-# the scan chains to the chains as the change left them.
-ECO_DEF          ?= build/rsdec_eco1/final/final.def
-ECO_RECORD       ?= build/rsdec_eco1/plan/eco_spares.tsv
-ECO_CHAINS       ?= build/rsdec_eco1/plan/scan_chains.txt
-SPARES_ECO_DIR   := build/rsdec_eco1/spares
-SPARES_ECO_CHECK := python3 scripts/check_spares.py $(addprefix --lef ,$(EXTRACT_LEFS)) --record $(SPARE_RECORD) \
-                    --chains $(ECO_CHAINS) --settings flow/settings.tcl --def $(ECO_DEF)
-
-spare-readiness-eco: $(ECO)/final/final.gds
-	mkdir -p $(SPARES_ECO_DIR)
-	$(SPARES_ECO_CHECK) --used $(ECO_RECORD) --out $(SPARES_ECO_DIR)/spares.txt --groups $(SPARES_ECO_DIR)/groups.tsv
-
-# The check must fail on a copy of the record whose first pin is given
-# another net, with the line that names that pin.
-SPARES_ECO_TEST := $(SPARES_ECO_DIR)/test
-
-spare-readiness-eco-test: $(ECO)/final/final.gds
-	rm -rf $(SPARES_ECO_TEST)
-	mkdir -p $(SPARES_ECO_TEST)
-	awk -F '\t' -v OFS='\t' 'NR == 2 { $$6 = $$6 "_moved"; found++ } 1; END { exit found != 1 }' \
-	    $(ECO_RECORD) > $(SPARES_ECO_TEST)/off_net.tsv
-	read -r name pin <<< "$$(awk -F '\t' 'NR == 2 { print $$1, $$5 }' $(ECO_RECORD))"; \
-	expected="FAIL connections: $$name $$pin is on "; \
-	if $(SPARES_ECO_CHECK) --used $(SPARES_ECO_TEST)/off_net.tsv --out $(SPARES_ECO_TEST)/off_net.txt \
-	    --groups $(SPARES_ECO_TEST)/off_net_groups.tsv > $(SPARES_ECO_TEST)/off_net.log 2>&1; then \
-	    echo "spare-readiness-eco-test: the check passed the off_net record"; exit 1; \
-	elif grep -F "$$expected" $(SPARES_ECO_TEST)/off_net.log | grep -qF "_moved as the used record has it (line 2)"; then \
-	    echo "spare-readiness-eco-test: off_net: $$(grep -m 1 -F "$$expected" $(SPARES_ECO_TEST)/off_net.log)"; \
-	else \
-	    echo "spare-readiness-eco-test: the off_net record failed without the line '$$expected...'"; exit 1; \
-	fi
-
 # -----------------------------------------------------------------------------
 # Worst paths of the final layout
 # -----------------------------------------------------------------------------
@@ -388,116 +353,6 @@ worst-paths: $(SPEF_FILES)
 	cat $(WORST_PATHS)/worst_paths.txt
 
 # -----------------------------------------------------------------------------
-# Release 1.3: metal-only change on release 1.2's layout
-# -----------------------------------------------------------------------------
-
-# The frozen RTL, bench, model and vectors are copied into the build folder and
-# patched there, and the patched model writes the copy's vectors. Release 1.2's database is rebuilt by the stages above, and the
-# change starts from it only if its DEF is the one that sign-off read in run
-# signoff_ihp_7 (report.json, inputs).
-ECO_SRC         := $(ECO)/src
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES     := $(sort $(RTL_IHP) $(RTL_SKY130)) tb/rsdec_tb.sv $(wildcard model/*.py model/tests/*.py) $(sort $(wildcard tests/cases/*))
-RELEASE_12_DEF  := c8785d4a5325b542446ba3530c5b0ce964566abff9ece53d1353bcc1b8ef30e4
-ECO_RTL_IHP     := $(addprefix $(ECO_SRC)/,$(RTL_IHP))
-ECO_RTL_SKY130  := $(addprefix $(ECO_SRC)/,$(RTL_SKY130))
-ECO_BASE        := $(BUILD)/final
-FLOW_ECO_METAL  := flow/settings.tcl flow/spares.tcl flow/corners.tcl flow/rc.tcl flow/eco_metal.tcl \
-                   flow/eco_report.tcl flow/report_stage.tcl flow/read_parasitics.tcl $(FLOW_EXTRACT)
-
-.PHONY: eco-sources eco-synth eco-synth-sky130 eco-plan eco-layout eco-parasitics eco-base-check
-
-$(ECO)/src.sha: FORCE
-	@mkdir -p $(@D)
-	@$(HASH) $@ $(ECO_SOURCES) $(ECO_PATCHES)
-
-$(ECO_SRC)/patched: $(ECO)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
-	touch $@
-
-eco-sources: $(ECO_SRC)/patched
-
-$(ECO)/synth.sha: $(ECO_SRC)/patched FORCE
-	@$(HASH) $@ $(ECO_RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
-
-$(ECO)/synth/synth.v: $(ECO)/synth.sha
-	mkdir -p $(@D)
-	printf '%s\n' $(ECO_RTL_IHP) > $(@D)/files.f
-	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
-	$(SYNTH_SUMMARY) $(@D)/synth.log
-
-$(ECO)/sky130.sha: $(ECO_SRC)/patched FORCE
-	@$(HASH) $@ $(ECO_RTL_SKY130) $(SDC_SKY130) $(TOOL_SOURCES)
-
-$(ECO)/sky130/synth.v: $(ECO)/sky130.sha
-	mkdir -p $(@D)
-	printf '%s\n' $(ECO_RTL_SKY130) > $(@D)/files.f
-	$(SYNTHESIS) sky130 $(@D) $(@D)/files.f constraints/rsdec_sky130_func.sdc > $(@D)/synth.log 2>&1
-	$(SYNTH_SUMMARY) $(@D)/synth.log
-
-eco-synth: $(ECO)/synth/synth.v
-eco-synth-sky130: $(ECO)/sky130/synth.v
-
-eco-base-check: $(ECO_BASE)/final.gds
-	echo "$(RELEASE_12_DEF)  $(ECO_BASE)/final.def" | sha256sum --check --strict
-
-# Spares chosen by distance and the pin connections of the change. A spare is
-# passed over where taking it would leave a register beyond the readiness
-# check's reach of a spare of its type.
-$(ECO)/plan.sha: $(ECO_BASE)/final.gds FORCE
-	@mkdir -p $(@D)
-	@$(HASH) $@ $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(SPARE_RECORD) $(SCAN_CHAINS) eco/change.tsv scripts/eco_plan.py \
-	    scripts/check_spares.py scripts/check_floorplan.py flow/settings.tcl
-
-$(ECO)/plan/connections.tsv: $(ECO)/plan.sha
-	$(MAKE) eco-base-check
-	mkdir -p $(@D)
-	python3 scripts/eco_plan.py --netlist $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --spares $(SPARE_RECORD) \
-	    --chains $(SCAN_CHAINS) --change eco/change.tsv --out $(@D) $(addprefix --lef ,$(EXTRACT_LEFS)) \
-	    --settings flow/settings.tcl | tee $(@D)/plan.log
-
-eco-plan: $(ECO)/plan/connections.tsv
-
-# The change on release 1.2's final database, and its figures from a session of
-# their own on extracted wires
-$(ECO)/layout.sha: $(ECO)/plan/connections.tsv FORCE
-	@$(HASH) $@ $(ECO_BASE)/final.odb $(ECO)/plan/connections.tsv $(SDC_IHP) $(FLOW_ECO_METAL) \
-	    scripts/merge_gds.py
-
-$(ECO)/final/final.gds: $(ECO)/layout.sha
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	OUT_DIR=$(@D) SPARES=$(SPARE_RECORD) BASE_DB=$(ECO_BASE)/final.odb CONNECTIONS=$(ECO)/plan/connections.tsv \
-	    SDC=$(SDC_FUNC) $(LAYOUT) flow/eco_metal.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; exit 1; }
-	grep -h "^eco:" $(@D)/eco.log
-	OUT_DIR=$(@D) SDC=$(SDC_FUNC) EXTRACTOR="$(EXTRACTOR)" LEFS="$(EXTRACT_LEFS)" \
-	    $(LAYOUT) flow/eco_report.tcl > $(@D)/report.log 2>&1 || { tail -n 20 $(@D)/report.log; exit 1; }
-	cat $(@D)/timing.txt
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/final.def $(GDS_VIEWS) --top rsdec --out $@.part > $(@D)/merge.log 2>&1
-	mv $@.part $@
-
-eco-layout: $(ECO)/final/final.gds
-
-ECO_PARASITICS := $(ECO)/final/parasitics
-ECO_SPEF_FILES := $(ECO_PARASITICS)/slow.spef $(ECO_PARASITICS)/typ.spef $(ECO_PARASITICS)/fast.spef
-
-$(ECO)/parasitics.sha: $(ECO)/final/final.gds FORCE
-	@$(HASH) $@ $(ECO)/final/final.def $(FLOW_EXTRACT)
-
-$(ECO_SPEF_FILES) &: $(ECO)/parasitics.sha
-	rm -rf $(ECO_PARASITICS)
-	mkdir -p $(ECO_PARASITICS)
-	DEF=$(ECO)/final/final.def SPEF_CORNERS="slow typ fast" SPEF_DIR=$(ECO_PARASITICS) LEFS="$(EXTRACT_LEFS)" \
-	    $(EXTRACTOR) flow/extract_def.tcl > $(ECO_PARASITICS)/extract.log 2>&1 \
-	    || { tail -n 20 $(ECO_PARASITICS)/extract.log; exit 1; }
-
-eco-parasitics: $(ECO_SPEF_FILES)
-
-# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
@@ -518,22 +373,13 @@ LIBERTY_MODES   := func shift
 HANDOFF_SOURCE  := the final layout of rsdec
 VIEW_HEADER     := python3 scripts/view_header.py
 
-# The change of release 1.3 gets the same views from its own layout, beside
-# release 1.2's, with the record of the spares that it uses.
 HANDOFF_FINAL      := $(BUILD)/final
 HANDOFF_PARASITICS := $(PARASITICS)
 HANDOFF_USED       :=
-.PHONY: handoff-build handoff-eco
+.PHONY: handoff-build
 
-handoff: $(BUILD)/final/final.gds $(SPEF_FILES) $(ECO)/final/final.gds $(ECO_SPEF_FILES)
+handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
 	$(MAKE) handoff-build
-	$(MAKE) handoff-eco
-
-handoff-eco: $(ECO)/final/final.gds $(ECO_SPEF_FILES)
-	$(MAKE) handoff-build HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO)/handoff_work HANDOFF_FINAL=$(ECO)/final \
-	    HANDOFF_PARASITICS=$(ECO_PARASITICS) HANDOFF_USED=$(ECO)/plan/eco_spares.tsv \
-	    HANDOFF_SOURCE="the final layout of rsdec with the metal-only change of release 1.3"
-	python3 scripts/compare_views.py --base $(HANDOFF) --changed $(ECO)/handoff | tee $(ECO)/handoff/changed_views.txt
 
 handoff-build:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -645,8 +491,8 @@ check-lef:
 # alone. The pins, labels, fill and obstructions of those layers stay, like
 # every other layer and every placed cell.
 GDS_BASE        ?= $(BUILD)/final/final.gds
-GDS_CHANGED     ?= build/rsdec_eco1/final/final.gds
-GDS_COMPARE_OUT ?= build/rsdec_eco1/gds_compare
+GDS_CHANGED     ?=
+GDS_COMPARE_OUT ?= $(BUILD)/gds_compare
 WIRING_LAYERS   := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 GDS_COMPARE     := $(PYTHON_EXE) scripts/compare_gds.py --map $(PLATFORM)/sg13g2.map \
                    --layer-properties $(PLATFORM)/sg13g2.lyp --top rsdec --may-differ $(WIRING_LAYERS) --threads 2
@@ -711,12 +557,6 @@ early: $(BUILD)/place/placed.def
 early-sky130: $(SKY130)/synth/synth.v
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130
 
-# The change is not placed in CI, so its early runs read the synthesized
-# netlist of the patched RTL.
-early-eco: $(ECO)/synth/synth.v
-	signoff run signoff/rsdec_eco1.toml --early $(ECO)/synth/synth.v
-	signoff run signoff/rsdec_150_eco1.toml --early $(ECO)/synth/synth.v
-
 # -----------------------------------------------------------------------------
 # Netlist simulation: scan shift, four-state and trace comparison
 # -----------------------------------------------------------------------------
@@ -754,76 +594,36 @@ trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(
 	python3 scripts/trace_compare.py --sky130 $(SKY130)/synth/synth.v --ihp $(IHP_NETLIST) \
 	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/trace
 
-# The same checks of the change's routed netlist, its chains and its bench,
-# against the sky130 reference synthesized from the patched RTL
-.PHONY: eco-scan-shift eco-four-state eco-trace-compare eco-layout-picture eco-bench-test eco-grid-check eco-grid-check-test
-
-eco-scan-shift: $(ECO)/final/final.gds $(NETSIM)/ihp_cells.v
-	python3 scripts/scan_shift.py --netlist $(ECO)/final/final.v --chains $(ECO)/plan/scan_chains.txt \
-	    --cells $(NETSIM)/ihp_cells.v --spare-prefix $(SPARE_PREFIX) --out $(NETSIM)/scan_shift_eco --threads 8
-
-eco-four-state: $(ECO)/final/final.gds
-	python3 scripts/four_state.py --design designs/rsdec_eco1.json --netlist $(ECO)/final/final.v --out $(NETSIM)/four_state_eco
-
-eco-trace-compare: $(ECO)/sky130/synth.v $(ECO)/final/final.gds $(NETSIM)/sky130_cells.v $(NETSIM)/ihp_cells.v
-	python3 scripts/trace_compare.py --sky130 $(ECO)/sky130/synth.v --ihp $(ECO)/final/final.v \
-	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v \
-	    --design designs/rsdec_eco1.json --bench-root $(ECO_SRC) --out $(NETSIM)/trace_eco
-
-# The patched bench must fail on release 1.2's RTL with the line that names
-# the missing indicator, in the run of the workload.
-ECO_BENCH_TEST := $(ECO)/bench_test
-ECO_BENCH_MISS := out_fail high without the transport error indicator
-
-eco-bench-test: $(ECO_SRC)/patched
-	rm -rf $(ECO_BENCH_TEST)
-	mkdir -p $(ECO_BENCH_TEST)
-	python3 -c "import json; d = json.load(open('designs/rsdec_eco1.json')); \
-	    d['files'] = [f.replace('$(ECO_SRC)/', '') for f in d['files']]; \
-	    json.dump(d, open('$(ECO_BENCH_TEST)/release_1_2_rtl.json', 'w'), indent=2)"
-	BENCH_DESIGN=$(ECO_BENCH_TEST)/release_1_2_rtl.json BENCH_OUT=$(ECO_BENCH_TEST) \
-	    BENCH_RUNS="+test=workload +cases=$(ECO_SRC)/tests/cases" tb/run.sh > $(ECO_BENCH_TEST)/run.log 2>&1 \
-	    && { echo "eco-bench-test: the patched bench passed release 1.2's RTL"; exit 1; } || true
-	grep -m 1 "$(ECO_BENCH_MISS)" $(ECO_BENCH_TEST)/run.log \
-	    || { echo "eco-bench-test: no line names the missing indicator"; tail -n 5 $(ECO_BENCH_TEST)/run.log; exit 1; }
-
 # The supply nets' wiring (the DEF's SPECIALNETS: rails, straps, rings and
-# their vias) must equal release 1.2's, because the wiring layers of a
-# metal-only change also carry the grid. The check must fail on a copy of the
-# change's DEF with one supply shape moved.
-ECO_GRID        := $(ECO)/grid_check
-ECO_CHANGED_DEF := $(ECO)/final/final.def
+# their vias) of the final layout must equal the placed layout's, so that no
+# later stage and no metal-only change alters the grid. The check must fail on
+# a copy of the final DEF with one supply shape moved.
+GRID_CHECK       := $(BUILD)/grid_check
+GRID_REFERENCE   ?= $(BUILD)/place/placed.def
+GRID_CHANGED_DEF ?= $(BUILD)/final/final.def
 
 define special_nets
 awk '/^SPECIALNETS /{on=1} on; /^END SPECIALNETS/{exit}' $(1) > $(2)
 endef
 
-eco-grid-check: $(ECO)/final/final.gds
-	mkdir -p $(ECO_GRID)
-	$(call special_nets,$(ECO_BASE)/final.def,$(ECO_GRID)/release_1_2.txt)
-	$(call special_nets,$(ECO_CHANGED_DEF),$(ECO_GRID)/change.txt)
-	test -s $(ECO_GRID)/release_1_2.txt || { echo "eco-grid-check: no SPECIALNETS in release 1.2's DEF"; exit 1; }
-	cmp $(ECO_GRID)/release_1_2.txt $(ECO_GRID)/change.txt \
-	    && echo "eco-grid-check: the supply wiring equals release 1.2's ($$(wc -l < $(ECO_GRID)/change.txt) lines)"
+.PHONY: grid-check grid-check-test
 
-eco-grid-check-test: $(ECO)/final/final.gds
-	mkdir -p $(ECO_GRID)
+grid-check: $(BUILD)/final/final.gds
+	mkdir -p $(GRID_CHECK)
+	$(call special_nets,$(GRID_REFERENCE),$(GRID_CHECK)/reference.txt)
+	$(call special_nets,$(GRID_CHANGED_DEF),$(GRID_CHECK)/changed.txt)
+	test -s $(GRID_CHECK)/reference.txt || { echo "grid-check: no SPECIALNETS in $(GRID_REFERENCE)"; exit 1; }
+	cmp $(GRID_CHECK)/reference.txt $(GRID_CHECK)/changed.txt \
+	    && echo "grid-check: the supply wiring of $(GRID_CHANGED_DEF) equals $(GRID_REFERENCE)'s ($$(wc -l < $(GRID_CHECK)/changed.txt) lines)"
+
+grid-check-test: $(BUILD)/final/final.gds
+	mkdir -p $(GRID_CHECK)
 	awk '/^SPECIALNETS /{on=1} on && !done && /ROUTED Metal5/{sub(/\( [0-9]+ /, "( 1 "); done=1} 1' \
-	    $(ECO)/final/final.def > $(ECO_GRID)/moved.def
-	$(MAKE) eco-grid-check ECO_GRID=$(ECO_GRID)/test ECO_CHANGED_DEF=$(ECO_GRID)/moved.def > $(ECO_GRID)/test.log 2>&1 \
-	    && { echo "eco-grid-check-test: the check passed a moved supply shape"; rm -f $(ECO_GRID)/moved.def; exit 1; } || true
-	grep -m 1 "differ" $(ECO_GRID)/test.log || { echo "eco-grid-check-test: no line names the difference"; exit 1; }
-	rm -f $(ECO_GRID)/moved.def
-
-# The change's layout with its used spares and rerouted nets marked, whole and
-# round the change
-ECO_MARKS := --spares $(SPARE_RECORD) --used $(ECO)/plan/eco_spares.tsv --def $(ECO)/final/final.def \
-             --nets $(ECO)/final/changed_nets.txt
-
-eco-layout-picture: $(ECO)/final/final.gds
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM)/sg13g2.lyp --out doc/layout_eco.png $(ECO_MARKS)
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM)/sg13g2.lyp --out doc/layout_eco_detail.png \
-	    $(ECO_MARKS) --zoom 30 --width 560 --max-bytes 400000
+	    $(BUILD)/final/final.def > $(GRID_CHECK)/moved.def
+	$(MAKE) grid-check GRID_CHECK=$(GRID_CHECK)/test GRID_CHANGED_DEF=$(GRID_CHECK)/moved.def > $(GRID_CHECK)/test.log 2>&1 \
+	    && { echo "grid-check-test: the check passed a moved supply shape"; rm -f $(GRID_CHECK)/moved.def; exit 1; } || true
+	grep -m 1 "differ" $(GRID_CHECK)/test.log || { echo "grid-check-test: no line names the difference"; exit 1; }
+	rm -f $(GRID_CHECK)/moved.def
 
 # Every bench run with the internal timing checks bound in, then the long run:
 # both counters of a channel driven to saturation (about 70 ms of core time).
@@ -842,13 +642,10 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/rsdec_150.toml --only lock,design,bench
 
-bench-eco: eco-sources
-	signoff run signoff/rsdec_eco1.toml --only lock,design,bench
-
 unit-benches:
 	tb/unit/run_all.sh
 
-ci: model-test bench bench-eco unit-benches ci-flow equivalence early early-sky130 early-eco
+ci: model-test bench unit-benches ci-flow equivalence early early-sky130
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
@@ -865,16 +662,14 @@ reference-db: $(SKY130)/synth/synth.v
 # with the checks that need a layout on the pending list, and its constraint
 # checks by --early on its netlist.
 signoff:
-	rm -rf $(BUILD) $(SKY130) $(ECO)
+	rm -rf $(BUILD) $(SKY130)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db eco-synth-sky130 || exit 1; \
+	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
 	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
-	    eco-bench-test eco-layout-picture eco-scan-shift eco-four-state eco-trace-compare gds-compare gds-compare-test \
-	    eco-grid-check eco-grid-check-test \
-	    spare-readiness-eco spare-readiness-eco-test; do \
+	    gds-compare-test grid-check grid-check-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
@@ -885,10 +680,6 @@ signoff:
 	done; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
-	signoff run signoff/rsdec_eco1.toml --record --out build/signoff_full_eco1 || status=1; \
-	signoff run signoff/rsdec_150_eco1.toml --record --out build/signoff_full_150_eco1 || status=1; \
-	signoff run signoff/rsdec_eco1.toml --release --out build/signoff_release_eco1 || status=1; \
-	signoff run signoff/rsdec_150_eco1.toml --release --out build/signoff_release_150_eco1 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
