@@ -4,6 +4,8 @@
 
 source flow/settings.tcl
 source flow/spares.tcl
+source flow/clock_roots.tcl
+source scripts/check_tree_roots.tcl
 set out_dir $::env(OUT_DIR)
 
 read_db $::env(PLACED_DB)
@@ -76,6 +78,11 @@ if {$macro_pins != 14} { error "cts: found $macro_pins memory clock pins on [$ro
 # The leaf clusters hold at most 8 sinks, the kit's fanout limit.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# The register tree delay below must serve every register, so the stage stops
+# where the builder has copied a root buffer.
+check_tree_roots core_clk
+check_tree_roots ring_clk
+
 # -----------------------------------------------------------------------------
 # Memory tree
 # -----------------------------------------------------------------------------
@@ -86,7 +93,7 @@ set macro_root [odb::dbInst_create $block [$db findMaster $macro_clock_root] mac
 [$macro_root findITerm VDD] connect [$block findNet VDD]
 [$macro_root findITerm VSS] connect [$block findNet VSS]
 lassign [$root_cell getLocation] root_x root_y
-$macro_root setLocation $root_x [expr {$root_y + [[$root_cell getMaster] getHeight]}]
+$macro_root setLocation $root_x [expr {$root_y + 2 * [[$root_cell getMaster] getHeight]}]
 $macro_root setPlacementStatus PLACED
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew -clk_nets $macro_clock_net
@@ -104,6 +111,7 @@ foreach cell $register_delay_cells {
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 10.0}]]
 }
 detailed_placement
+separate_clock_roots {core_clk ring_clk}
 check_placement
 
 keep_spare_flops

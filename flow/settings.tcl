@@ -118,6 +118,12 @@ set spare_group_rows {
     {tie_2 sg13g2_tielo nand4 sg13g2_nand4_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_4
      tie_3 sg13g2_tielo mux_0 sg13g2_mux2_1 mux_1 sg13g2_mux2_1 delay sg13g2_dlygate4sd3_1}
 }
+# Spare flops take their clock through a clock gate for each clock, whose
+# enable a tie cell holds low, so that they draw no clock power. A change that
+# uses a spare flop ties that gate's enable high.
+set spare_clock_gates      {core_clk clock_gate_spares ring_clk clock_gate_ring_spares}
+set spare_clock_gate_cell  sg13g2_slgcp_1
+set spare_clock_tie_cell   sg13g2_tielo
 set spare_ring_row    {tie_5 sg13g2_tielo ring_flop_0 sg13g2_sdfrbpq_1 ring_flop_1 sg13g2_sdfrbpq_1}
 set spare_ring_area   corridor
 set spare_ring_groups 2

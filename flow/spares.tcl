@@ -44,6 +44,35 @@ proc clock_root_net {clock} {
     error "spares: the root buffer of $clock drives no net"
 }
 
+# The gate stands beside its clock's root buffer until placement moves it. Its
+# test enable is scan_en, so that spare flops that a change puts on a chain shift.
+proc spare_clock_gate {clock gate_name} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set root_net [clock_root_net $clock]
+    set root_cell [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+    set gate [odb::dbInst_create $block [$db findMaster $::spare_clock_gate_cell] $gate_name]
+    set tie  [odb::dbInst_create $block [$db findMaster $::spare_clock_tie_cell] ${gate_name}_off]
+    lassign [$root_cell getLocation] x y
+    foreach inst [list $gate $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm VDD] connect [$block findNet VDD]
+        [$inst findITerm VSS] connect [$block findNet VSS]
+    }
+    set enable [odb::dbNet_create $block ${gate_name}_enable]
+    [$tie findITerm L_LO] connect $enable
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm CLK] connect $root_net
+    set gated [odb::dbNet_create $block ${gate_name}_clock]
+    $gated setSigType CLOCK
+    [$gate findITerm GCLK] connect $gated
+    $tie setDoNotTouch 1
+    $enable setDoNotTouch 1
+    return $gated
+}
+
 # Rows of the core that hold the span from x0 to x1 at their own y
 proc spare_rows {x0 x1} {
     set block [ord::get_db_block]
@@ -71,7 +100,10 @@ proc create_spares {record} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set vdd [$block findNet VDD]
     set vss [$block findNet VSS]
-    set clock_nets [dict create core_clk [clock_root_net core_clk] ring_clk [clock_root_net ring_clk]]
+    set clock_nets [dict create]
+    foreach {clock gate_name} $::spare_clock_gates {
+        dict set clock_nets $clock [spare_clock_gate $clock $gate_name]
+    }
 
     # The ring groups are the corridor groups nearest the ring clock's
     # registers as first placed.
@@ -221,7 +253,8 @@ proc check_spares {record} {
     puts "spares: $found cells as recorded"
 }
 
-# Spare flops join the clock tree as free sinks, and are kept from then on.
+# Spare flops and their clock gates join the clock tree as free sinks, and
+# are kept from then on.
 proc keep_spare_flops {} {
     set kept 0
     foreach inst [spare_instances] {
@@ -229,6 +262,12 @@ proc keep_spare_flops {} {
             $inst setDoNotTouch 1
             incr kept
         }
+    }
+    set block [ord::get_db_block]
+    foreach {clock gate_name} $::spare_clock_gates {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} { error "spares: no clock gate $gate_name" }
+        $gate setDoNotTouch 1
     }
     puts "spares: $kept flops kept"
 }

@@ -110,5 +110,3 @@ proc check_tree_roots {clock_port} {
     set ports [expr {[dict size $ports_of] ? [llength [lindex [dict values $ports_of] 0]] : 0}]
     puts "tree roots: PASS, [llength $registers] registers and $ports port registers behind $root"
 }
-
-check_tree_roots core_clk

@@ -1,0 +1,124 @@
+# -----------------------------------------------------------------------------
+# clock_roots.tcl  Clock root cells on rail segments of their own
+# -----------------------------------------------------------------------------
+
+# A root cell is a buffer, inverter or delay cell that a clock port reaches
+# through nets of at most two loads, within six cells. Each draws the current
+# of a whole tree, so no two may share a rail segment between adjacent
+# TopMetal1 feeds of its net.
+proc clock_root_cells {clock_ports} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach port $clock_ports {
+        set queue [list [list [[$block findBTerm $port] getNet] 0]]
+        while {[llength $queue]} {
+            set queue [lassign $queue entry]
+            lassign $entry net depth
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] > 2 || $depth >= 6} continue
+            foreach iterm $loads {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential]} continue
+                set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+                set inputs  [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+                if {[llength $outputs] != 1 || [llength $inputs] != 1} continue
+                if {$inst in $roots} continue
+                lappend roots $inst
+                set next [[lindex $outputs 0] getNet]
+                if {$next ne "NULL"} { lappend queue [list $next [expr {$depth + 1}]] }
+            }
+        }
+    }
+    return $roots
+}
+
+# x of the TopMetal1 straps of a supply net, in database units
+proc top_strap_positions {net_name} {
+    set block [ord::get_db_block]
+    set positions {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            if {[$box getDY] > [$box getDX]} { lappend positions [expr {([$box xMin] + [$box xMax]) / 2}] }
+        }
+    }
+    return [lsort -integer -unique $positions]
+}
+
+# Rails are shared by rows that abut, and a cell's top and bottom rails carry
+# different nets, so keys of one net on one y are compared.
+proc rail_keys {inst straps} {
+    set box [$inst getBBox]
+    set keys {}
+    foreach y [list [$box yMin] [$box yMax]] {
+        foreach x [list [$box xMin] [$box xMax]] {
+            foreach net {VDD VSS} {
+                set index 0
+                foreach strap [dict get $straps $net] { if {$x > $strap} { incr index } }
+                lappend keys "$y/$net/$index"
+            }
+        }
+    }
+    return [lsort -unique $keys]
+}
+
+proc root_conflicts {roots straps} {
+    set owner [dict create]
+    set conflicts {}
+    foreach inst $roots {
+        foreach key [rail_keys $inst $straps] {
+            if {[dict exists $owner $key] && [dict get $owner $key] ne $inst} {
+                lappend conflicts [list [dict get $owner $key] $inst $key]
+            } else {
+                dict set owner $key $inst
+            }
+        }
+    }
+    return $conflicts
+}
+
+# Each root that shares a segment with an earlier one moves by two rows at a
+# time, up or down, until its segments are free; then the rows are legalised.
+proc separate_clock_roots {clock_ports} {
+    set block [ord::get_db_block]
+    set roots [clock_root_cells $clock_ports]
+    if {![llength $roots]} { error "clock roots: no root cell below $clock_ports" }
+    set straps [dict create VDD [top_strap_positions VDD] VSS [top_strap_positions VSS]]
+    foreach net {VDD VSS} {
+        if {[llength [dict get $straps $net]] < 2} { error "clock roots: $net has no TopMetal1 straps" }
+    }
+    set core [$block getCoreArea]
+    set height [[[lindex $roots 0] getMaster] getHeight]
+    set placed {}
+    set moved 0
+    foreach inst $roots {
+        lassign [$inst getLocation] x y
+        set taken {}
+        foreach other $placed { lappend taken {*}[rail_keys $other $straps] }
+        foreach step {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
+            set new_y [expr {$y + $step * $height}]
+            if {$new_y < [$core yMin] || $new_y + [[$inst getMaster] getHeight] > [$core yMax]} continue
+            $inst setLocation $x $new_y
+            set clash 0
+            foreach key [rail_keys $inst $straps] { if {$key in $taken} { set clash 1 } }
+            if {!$clash} break
+        }
+        if {$step != 0} { incr moved }
+        lappend placed $inst
+    }
+    detailed_placement
+    set conflicts [root_conflicts $roots $straps]
+    foreach conflict $conflicts {
+        lassign $conflict first second key
+        puts "clock roots: [$first getName] and [$second getName] share the rail segment $key"
+    }
+    if {[llength $conflicts]} { error "clock roots: [llength $conflicts] shared rail segments after legalisation" }
+    puts "clock roots: [llength $roots] root cells on rail segments of their own, $moved moved"
+    foreach inst $roots {
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        puts [format "clock roots: %-40s %-16s %9.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
