@@ -90,7 +90,7 @@ given in the following table. Port names and widths are fixed.
      - 8
      - core_clk
      - south
-     - Decoded symbol (release 1.3: section 3.1)
+     - Decoded symbol, with the transport error indicator of section 3.1
    * - ``out_chan``
      - out
      - 4
@@ -294,29 +294,6 @@ codewords only. The bytes of a codeword leave in arrival order, the first with
 
 The output of each codeword is given in the following table.
 
-================================ ========================= ==========================
-Codeword                         ``out_byte``              ``out_fail``
-================================ ========================= ==========================
-Enabled, decoded                 corrected symbol          low on every byte
-Enabled, no valid candidate      hard symbol               high on every byte
-Channel disabled at ``in_start`` hard symbol               low on every byte
-================================ ========================= ==========================
-
-The decoding and the choice of the corrected symbols are defined in the
-Lastovo-RSD Decoder Specification, section 2.
-
-3.1 Revision of release 1.3: transport error indicator
-------------------------------------------------------
-
-The table above gives the output of releases 1.0 to 1.2. From release 1.3 on,
-the second byte of every enabled codeword that fails leaves with bit 7 set,
-that is ``out_byte`` OR 0x80, while ``out_fail`` is high on it as on the rest
-of the codeword. In a 204-byte transport-stream packet this byte is the first
-header byte after the sync byte, and its bit 7 is the
-transport_error_indicator (ISO/IEC 13818-1, section 2.4.3.3), so that a
-demultiplexer that reads the header discards the packet. The table of release
-1.3 follows.
-
 ================================ =============================================== ==========================
 Codeword                         ``out_byte``                                    ``out_fail``
 ================================ =============================================== ==========================
@@ -325,16 +302,28 @@ Enabled, no valid candidate      hard symbol, bit 7 of the second byte set      
 Channel disabled at ``in_start`` hard symbol                                     low on every byte
 ================================ =============================================== ==========================
 
+The decoding and the choice of the corrected symbols are defined in the
+Lastovo-RSD Decoder Specification, section 2. Bit 7 of the second byte of a
+failed codeword is the transport error indicator of section 3.1.
+
+3.1 Transport error indicator
+-----------------------------
+
+The second byte of every enabled codeword that fails leaves with bit 7 set,
+that is ``out_byte`` OR 0x80, while ``out_fail`` is high on it as on the rest
+of the codeword. In a 204-byte transport-stream packet this byte is the first
+header byte after the sync byte, and its bit 7 is the
+transport_error_indicator (ISO/IEC 13818-1, section 2.4.3.3), so that a
+demultiplexer that reads the header discards the packet.
+
 The rule holds at every codeword length from 17 to 255. A hard symbol whose bit
 7 is already set leaves unchanged. A channel that carries a framing other than
 transport-stream packets sees the same: the second byte of each failed
 codeword has bit 7 set, whatever that bit means in its framing, and such a
 receiver must take ``out_fail`` alone as the failure flag or disable the
-channel's correction. Everything else at the ports is as in release 1.2:
-every other byte, ``out_fail``, ``out_chan``, ``out_start`` and ``out_end``,
-decoded and disabled codewords, the latency and rate of section 4, the ring,
-the registers and the resets. The forced bit is not a corrected symbol, so the
-CORRECTED and FAILED counters of section 6 count as before.
+channel's correction. Decoded and disabled codewords carry no indicator. The
+forced bit is not a corrected symbol, so the CORRECTED and FAILED counters of
+section 6 do not count it.
 
 The flag that marks the byte after a codeword's first byte is cleared by
 ``core_rst_n`` and taken over at each output transfer, so the rule holds from
@@ -349,10 +338,24 @@ and the indicator arrives cleared in two of the eight packets of each
 descrambler period (the second and sixth). Such a receiver must set the
 indicator after its descrambler, from ``out_fail``.
 
-Release 1.3 also changes the scan chains. A spare flop holds the new flag and
-joins scan chain 4 after ``u_output.queue[1][3]``, so chain 4 holds 1,241
-flops against release 1.2's 1,240, and ``scan_out[4]`` shows its first bit
-one shift cycle later. The other seven chains are unchanged.
+3.2 Revision of release 1.3
+---------------------------
+
+Releases 1.0 to 1.2 output the hard symbol unchanged on every byte of a failed
+codeword. Release 1.3 added the transport error indicator by a metal-only
+change on release 1.2's base layers, and everything else at the ports stayed
+as in release 1.2: every other byte, ``out_fail``, ``out_chan``,
+``out_start`` and ``out_end``, decoded and disabled codewords, the latency and
+rate of section 4, the ring, the registers and the resets. In release 1.3 a
+spare flop holds the flag and joins scan chain 4 after
+``u_output.queue[1][3]``, so chain 4 holds 1,241 flops against release 1.2's
+1,240, and ``scan_out[4]`` shows its first bit one shift cycle later. The
+other seven chains are unchanged.
+
+From release 1.4 on, the indicator is part of the sources, with the RTL, the
+reference model, the top-level bench and the test vectors. The flag is then a
+register of the output stage like any other, and the scan chains are stitched
+with it. The chain lengths of release 1.4 are those of its run record.
 
 4 Throughput and latency
 ========================

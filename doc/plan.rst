@@ -222,15 +222,22 @@ position whose bit is set in t, and the hard symbol elsewhere, XOR value(j) at
 each root j.
 
 When no loaded candidate is valid, the codeword fails. Its output is the hard
-symbols, with ``out_fail`` high on every byte. A codeword of a disabled channel
-is output as its hard symbols with ``out_fail`` low, and it leaves the counters
-unchanged. The corrected-symbol count of a codeword is the number of decoded
-symbols that differ from the hard symbol, which is 0 for a failed or disabled
-codeword and at most 12 otherwise.
+symbols, with ``out_fail`` high on every byte, and its second byte leaves with
+bit 7 set, the transport error indicator. A hard symbol whose bit 7 is already
+set leaves unchanged. In a 204-byte transport-stream packet the second byte is
+the first header byte after the sync byte, and its bit 7 is the
+transport_error_indicator (ISO/IEC 13818-1, section 2.4.3.3), so that a
+demultiplexer discards the packet. A codeword of a disabled channel is output as its hard symbols with
+``out_fail`` low and no indicator, and it leaves the counters unchanged. The
+corrected-symbol count of a codeword is the number of decoded symbols that
+differ from the hard symbol, which is 0 for a failed or disabled codeword and
+at most 12 otherwise. The indicator is not a decoded symbol and is not
+counted. The output stream is specified in the Lastovo-RSD Interface, section
+3.
 
-From release 1.3 on, the second byte of an enabled codeword that fails leaves
-with bit 7 set (section 11). The bit is not a decoded symbol and is not
-counted.
+Release 1.3 added the indicator by a metal-only change on release 1.2's
+layout (section 11). From release 1.4 on it is part of the RTL, the reference
+model, the benches and the test vectors.
 
 2.7 Correction capability
 -------------------------
@@ -624,6 +631,18 @@ in the core domain except the ring handshake.
        data, and the core side 16-bit read data and a 2-bit status, all with
        no reset. The core reset state also crosses into the ring domain.
 
+The output stage reads the symbols of a result's buffer in arrival order and
+forms each byte as section 2.6 gives. The bytes pass through a queue of four
+entries, and the first entry drives the output stream. Its fail bit is set on
+every byte of an enabled codeword that fails, and it drives ``out_fail``. The
+register ``after_start`` is cleared by the core reset and loaded with
+``out_start`` at each output transfer, so it is high while the byte at the
+ports follows a codeword's first byte. Bit 7 of ``out_byte`` is the OR of the
+queue's bit 7 and the fail bit AND ``after_start``, which gives the transport
+error indicator on the second byte. The count update takes its
+corrected-symbol count from the queue, ahead of the OR, so the indicator is
+never counted.
+
 5 Memories and kit wrappers
 ===========================
 
@@ -788,7 +807,9 @@ enable and scan input tied low, and the floorplan and scan shift checks count
 them apart. In releases 1.2 and 1.3 the block has 8,773 flops, 8,674 on
 core_clk in chains 0 to 6 (six of 1,240 and one of 1,234). The change of
 release 1.3 puts one spare flop into chain 4, which then holds 1,241
-(section 11.2).
+(section 11.2). From release 1.4 on, the output stage's ``after_start`` is a
+register of the RTL and is stitched like the others, and the chain lengths of
+release 1.4 are those of its run record.
 
 Register groups with a common load enable are clocked through
 ``rsdec_clock_gate``. These are the input stage's list entries, syndromes and
@@ -1474,8 +1495,10 @@ and tree positions, 8 errors in R with U correct, 8 errors split between U and
 R, 9 to 12 errors with the second choices right at the erroneous tree
 positions, and uncorrectable words. The model tests also check the
 candidate limit at every ``N_EVAL`` from 2 to 6 over the campaign, and that
-the words with 11 or 12 errors fail at every count up to 6 (section 2.7). All
-65 model tests pass.
+the words with 11 or 12 errors fail at every count up to 6 (section 2.7). The
+model sets the transport error indicator of section 2.6 on the second byte of
+each failed codeword of an enabled channel. All 68 model tests pass at commit
+a4bdecb, whose model is that of commit 5ccc9b5.
 
 10.2 Test vectors
 -----------------
@@ -1501,7 +1524,10 @@ workload    80       n = 204 from a soft channel
 
 The testbench chooses channels, enables, start and end flags and timing
 itself. A disabled channel's expected output is the hard symbol with
-``out_fail`` low.
+``out_fail`` low. The expected output of a failed codeword carries the
+transport error indicator (section 2.6). The vector files were written with it
+at commit 5ccc9b5, and at commit a4bdecb the generator's check finds all 28
+files equal to its output.
 
 10.3 Unit benches
 -----------------
@@ -1905,6 +1931,14 @@ and mutant checks of sign-off and every unit bench.
 
 11 Revision of release 1.3
 ==========================
+
+This section is the record of how release 1.3 made the transport error
+indicator of section 2.6, as a metal-only change on release 1.2's layout.
+Release 1.4 builds the indicator from the sources. The patches, the sign-off
+configurations and the make targets of the change are retired from the
+sources of release 1.4 (commit 495d5fe), so release 1.3 builds from its
+release commit, 2c67a0b. The files that this section names are those of that
+commit.
 
 11.1 Function
 -------------
