@@ -2029,3 +2029,271 @@ the readiness check with the record of used spares. The patched bench
 (eco/tb.patch) fails on release 1.2's RTL and passes on the patched RTL and its
 netlists.
 
+
+12 Power of release 1.4
+=======================
+
+Release 1.4 is a new base-layer spin of both grades, built from the sources
+of section 2.6. It must draw at least 10% less than release 1.3 at both
+grades, and it recovers the clock skew and the static IR drop that the spare
+cells of section 8.8 cost in release 1.2. The figures of release 1.4 itself
+will come from its run record, which is not yet written.
+
+12.1 Power of release 1.3
+-------------------------
+
+Run power_ihp_1 split the sign-off power of release 1.3 (run signoff_ihp_8,
+commit 5f3f810) by class and by unit, with scripts/power_breakdown.py at
+commit 3e15133. The figures are those of sign-off's power check on the
+workload at the typical corner, and both totals equal sign-off's. Switching
+power is booked to the cell that drives the net, so the load of the flops'
+clock pins is in the clock tree class. The power of each class is given in the
+following table.
+
+================= ============ ======= ============ =======
+Class             137 MHz mW   Share   150 MHz mW   Share
+================= ============ ======= ============ =======
+Clock tree        6.194        18.3%   6.740        18.4%
+Clock gates       0.291        0.9%    0.316        0.9%
+Flop clock pins   10.910       32.2%   11.870       32.4%
+Flop data         6.372        18.8%   6.861        18.7%
+Memories          3.365        9.9%    3.555        9.7%
+Combinational     6.034        17.8%   6.501        17.7%
+Spare cells       0.664        2.0%    0.727        2.0%
+Leakage           0.081        0.2%    0.081        0.2%
+Total             33.910       100%    36.651       100%
+================= ============ ======= ============ =======
+
+The power of each unit is given in the following table. The flops' clock pin
+and data power, the clock gates and the logic go to the unit that holds them,
+and the clock tree, the memories and the spare cells are rows of their own.
+
+=================================== ============ ============
+Unit                                137 MHz mW   150 MHz mW
+=================================== ============ ============
+Input stage (``u_input``)           5.332        5.777
+Re-encoder (``u_reenc``)            1.033        1.115
+Interpolation engine (``u_interp``) 6.329        6.851
+Root search (``u_search``)          6.107        6.586
+Output stage (``u_output``)         1.308        1.427
+Register file (``u_regs``)          1.258        1.378
+Ring node (``u_ring``)              0.110        0.110
+Top level                           2.208        2.384
+Memories                            3.365        3.555
+Spare cells                         0.664        0.727
+Clock tree                          6.195        6.741
+=================================== ============ ============
+
+The flops' clock pins and the clock tree are the largest items, and with the
+clock gates they take 51% of the total. The part of the tree that runs free
+from the core clock port draws 4.68 mW at 137 MHz and feeds the ungated flops,
+the 108 clock gates and the memories. The 1,619 ungated flops of the units are
+18% of the flops, spare flops left out, but draw 71% of the flop clock pin
+power, 7.77 mW at 137 MHz, and most of them load rarely. The 120 spare flops
+draw 0.66 mW at 137 MHz because they are clocked in every cycle. The logic of
+the top level is mostly the 9,452 repair buffers that the layout stages added,
+which draw 1.77 mW at 137 MHz.
+
+12.2 Plan of fixes
+------------------
+
+The fixes of release 1.4 are given in the following table, each with its
+estimated saving at 137 MHz and its risks to function, timing and test. The
+savings are estimates from run power_ihp_1 and follow sign-off's weighting of
+the flops' clock pin power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 23 24 20
+
+   * - Fix
+     - Saving at 137 MHz
+     - Function
+     - Timing
+     - Test
+   * - F1. Spare flops clocked through one clock gate for each clock, held
+       closed by a tie cell
+     - 0.66 mW, and up to 0.44 mW of tree buffers
+     - A change that uses a spare flop must tie the gate open, which clocks
+       all 116 core spare flops again.
+     - None on the design's paths
+     - Scan shift works through the gate's test enable. Sign-off and the
+       readiness check must accept the gate.
+   * - F2. Clock gates on the rarely loaded ungated registers
+     - 3 to 4 mW, less about 2.7 uW for each new gate
+     - The gate's enable must equal the register's load condition.
+     - The latch-based gate needs its enable before the rising edge, and its
+       clock arrives earlier than the registers'.
+     - Each gate's test enable is ``scan_en``.
+   * - F3. Register trees built from one root buffer, with no copy
+     - Small, from fewer buffers
+     - None
+     - Latency and port budgets, and hold at the memories
+     - None
+   * - F4. Clock root cells on rail segments of their own
+     - None, the fix is for IR drop
+     - None
+     - A moved root lengthens its trunk by up to ten rows.
+     - None
+   * - F5. Repair that sizes no cell that timing does not need
+     - Not known, up to about 0.5 mW
+     - None
+     - Setup margin
+     - None
+   * - Memories
+     - None
+     - None
+     - None
+     - None
+
+The target of section 12.3 needs 3.41 mW less at 137 MHz and 3.65 mW less at
+150 MHz. F1 and F2 are estimated at 3.7 to 5.1 mW at 137 MHz, and the
+estimates of F2 are upper bounds, so the target rests mainly on F2.
+
+F1, spare flops. In releases 1.2 and 1.3 every spare flop is a sink of its
+clock's ungated register tree (section 8.8). The 120 spare flops draw 0.66 mW
+at 137 MHz, and the tree's buffers drew 0.478 mW more at 150 MHz with them than
+without (spares_ihp_5 against spares_ihp_7), about 0.44 mW at 137 MHz. With
+the spare flops among the sinks, the tree builder also copied both root
+buffers (section 8.5 and run spares_review). In release 1.4 the spare flops of
+each clock take their clock from one clock gate on the clock's root net, whose
+enable a tie-low cell holds low, so they are not clocked in functional mode.
+The gate's test enable is ``scan_en``, so a spare flop that a change puts on a
+chain shifts. A change that uses a spare flop ties the enable of its clock's
+gate high, which clocks all 116 core_clk spare flops again, or the 4 ring_clk
+ones, and gives back most of the saving. The readiness check of section 8.8
+and sign-off's clock checks must accept the gated clock of the spare flops and
+the gate's constant enable.
+
+F2, clock gates. The candidates are the ungated registers of run power_ihp_1
+that load rarely on the workload. The largest are given in the following
+table with the greatest load duty of their bits and the record's gating
+estimate at 137 MHz.
+
+================================================== ====== ============ ============
+Registers                                          Flops  Load duty    Estimate mW
+                                                          max
+================================================== ====== ============ ============
+``u_regs.cfg_length``                              128    0            0.74
+``u_interp.node_difference``                       90     0.24%        0.44
+``u_search.u_rank.order``                          64     0.21%        0.31
+``u_interp.tree_x``, ``tree_y``, ``tree_y_second`` 96     0.22%        0.43
+``u_interp.leaf_q1``                               32     0.01%        0.18
+``u_reenc.y_second``                               32     0.21%        0.14
+``u_regs.selected_corrected``,                     48     0.45%        0.26
+``selected_failed``, ``xfer_rdata``
+``u_output.read_tag``, ``data_tag``                38     1.19%        0.20
+================================================== ====== ============ ============
+
+The estimate of a register is its clock pin power times one minus the
+greatest load duty of its bits. The load duty counts the cycles in which a bit
+changes, which is a lower bound on the cycles in which the register is loaded,
+so the estimates are upper bounds. The tags of the output stage's read
+pipeline show the gap. They are loaded with every read issued, in about 74% of
+the workload's cycles by the toggle rate of the read address, and only their
+fields that hold for a whole codeword (channel, buffer and the fail and count
+flags, 8 of 19 bits) would gain from a gate. The other 95 registers that load
+in under 1% of cycles hold 315 flops, with estimates of 1.40 mW in all, 0.79 mW
+of it in the 20 registers above 20 uW each. The 59 registers that load in 1%
+to 20% of cycles have estimates of 2.40 mW, which overstate the saving of any
+register that is loaded more often than its bits change, such as the output
+stage's read data capture. The plan therefore puts F2 at 3 to 4 mW at
+137 MHz, less about 2.7 uW for each new gate, the mean of the 108 gates of
+release 1.3 (0.291 mW).
+
+The enable of each new gate must equal the register's load condition in the
+RTL, so that the register holds in every cycle in which it held before.
+Sign-off's rtl check with the locked top-level bench, the unit benches and the
+sky130 trace comparison cover the change. Sign-off's equivalence check compares
+each netlist with the changed RTL, so it does not cover the change itself. The
+gates are latch-based, so each enable must settle before the rising edge at
+its gate, whose clock arrives earlier than the registers' by the tree below
+it, and a late enable loses that part of the cycle. Each gate's test enable is
+``scan_en``, as for every clock gate of section 7.
+
+F3, register trees. The register trees are built from one root buffer with no
+copy, which puts the register tree delay cell of section 8.5 on every
+register's path again. The clock tree stage runs scripts/check_tree_roots.tcl
+after the register trees are built and stops where the registers of a clock
+hang on more than one root cell below the port. On the layout of releases 1.2
+and 1.3 it stops, with 3,412 registers behind the core clock's root buffer and
+5,378 behind its copy. That copy gives releases 1.2 and 1.3 a clock skew of
+0.553 ns and a port register skew of 234 ps (signoff_ihp_7 and
+signoff_ihp_8). The tree without spare sinks of run spares_review_1 had one
+root, a spread of 0.195 ns and a port register skew of 87 ps. Run
+spares_review_3 built the tree without copies on release 1.2's placement,
+with the spare flops still among its sinks. Its spread was 0.219 ns and its
+port register skew 115 ps, but the tree was 0.50 ns later on average, and
+setup at 150 MHz at slow fell from 0.723 to 0.509 ns, because the port budgets
+count from the mean arrival. The latency is therefore the main risk of F3.
+The tree of spares_review_1, without spare flops among its sinks, arrived at
+2.172 to 2.367 ns at slow against release 1.2's 1.924 to 2.478 ns. F1 takes
+the spare flops off the trees for that reason, and only the run of release
+1.4 will show whether the latency is won back. With the delay cell on
+every register's path, the memories' advance changes, and it must stay at
+least 0.30 ns at the fast corner for the hold at the memory input pins
+(section 8.5). The saving is small, from fewer buffers.
+
+F4, clock roots. In releases 1.2 and 1.3 the core clock's root buffer, the
+register tree's root buffer and the memory clock root stand on one VDD rail
+segment of 100.8 um between two TopMetal1 feeds, and draw 163.6 of the
+segment's 176.5 uW (run spares_review). The static IR drop at 150 MHz is
+0.197% on VDD there (signoff_ihp_8), within the limit of 2% and above the
+release 1.4 target of 0.12%. The clock tree stage of release 1.4 places the
+memory clock root two rows from the root buffer and moves each clock root
+cell, by up to ten rows, onto a rail segment between adjacent TopMetal1 feeds
+that no other root uses. scripts/check_clock_roots.py checks the final layout.
+It finds the clock root cells of each clock port and fails where two of them
+stand on one Metal1 rail segment between adjacent feeds. It fails on the
+layouts of releases 1.2 and 1.3, with the three core clock roots on the VDD
+rail at y = 461.16 um between the straps at x = 892.08 and 992.88 um. Run
+spares_review_3 showed that the worst drop then moves to the next strong clock
+buffer at a weak point of the rails, so the check alone does not assure the
+target.
+
+F5, repair. In release 1.3 the placement stage's setup repair met one failing
+endpoint, at -0.032 ns, by resizing 4,490 cells, 3,326 of them up (the
+placement stage of run signoff_ihp_8, which rebuilt release 1.2's layout). The
+9,452 repair buffers of the top level draw 1.77 mW at 137 MHz. Release 1.4
+sizes no cell that timing does not need. The saving is not known and is put
+at up to about 0.5 mW. The risk is the setup margin, which the targets of
+section 12.3 hold.
+
+Memories. The memories offer no saving. No memory is enabled without an
+access, since the enable duty of every node memory equals the sum of its write
+and read duties, and the symbol memories enable each port only to write or
+read (power_ihp_1). The record notes that sign-off weights the memories'
+access states by pin duties taken as independent. With the access energies of
+the memories' Liberty views, a node memory would draw about 1.5 mW at 150 MHz,
+about three times sign-off's figure, so sign-off may count the memory access
+energy low. The memory figures of both releases are therefore uncertain.
+
+12.3 Targets of release 1.4
+---------------------------
+
+The targets of release 1.4 are given in the following table beside the
+figures of release 1.3 (run signoff_ihp_8). The cell figures of release 1.3 are
+those of release 1.2's layout (signoff_ihp_7), which release 1.3 keeps. The
+limits of this specification and the locked sign-off limits stand as they
+are, and these targets are the release's own.
+
+============================================ ============================ ====================
+Item                                         Release 1.3                  Release 1.4 target
+============================================ ============================ ====================
+Power at 137 MHz, workload                   33.91 mW                     at most 30.5 mW
+Power at 150 MHz, workload                   36.65 mW                     at most 33.0 mW
+Clock skew, sign-off                         0.553 ns                     at most 0.25 ns
+Port register skew                           234 ps                       at most 120 ps
+Memory advance at fast                       0.373 ns, symbol memories    at least 0.30 ns
+                                             (signoff_ihp_7)
+Static IR drop at 150 MHz, each rail         0.197% VDD, 0.102% VSS       at most 0.12%
+Setup at slow, 137 MHz                       1.340 ns                     at least +1.0 ns
+Setup at slow, 150 MHz                       0.707 ns                     at least +0.50 ns
+Hold at fast                                 0.083 ns                     at least +0.05 ns
+Placed cells                                 60,959                       at most 60,959
+Cell area                                    1,068,159 um2                at most 1,068,159 um2
+Routed utilization                           55.8%                        at most 55.8%
+============================================ ============================ ====================
+
+The figures of release 1.4 will come from its run record, which is not yet
+written.
