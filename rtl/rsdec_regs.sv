@@ -82,13 +82,23 @@ module rsdec_regs (
     // Channel settings
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic settings_clk;
+
+    // Open in reset, as a reset that starts low gives no edge and the settings reset at a clock edge
+    rsdec_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (write_ctrl | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int ch = 0; ch < 16; ch++) begin
                 cfg_length[8*ch +: 8] <= rsdec_pkg::DEFAULT_LENGTH;
             end
             cfg_enable <= 16'hffff;
-        end else if (write_ctrl) begin
+        end else begin
             for (int ch = 0; ch < 16; ch++) begin
                 if (channel == 4'(ch)) begin
                     cfg_length[8*ch +: 8] <= xfer_wdata[7:0];
@@ -132,16 +142,23 @@ module rsdec_regs (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (cnt_valid) begin
-            update_chan        <= cnt_chan;
-            update_corrected   <= cnt_corrected;
-            update_failed      <= cnt_failed;
-            selected_corrected <= follows ? corrected_next : corrected[16*cnt_chan +: 16];
-            selected_failed    <= follows ? failed_next : failed[16*cnt_chan +: 16];
-            corrected_cleared  <= write_corrected & (channel == cnt_chan);
-            failed_cleared     <= write_failed & (channel == cnt_chan);
-        end
+    logic update_clk;
+
+    rsdec_clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (cnt_valid),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+        update_chan        <= cnt_chan;
+        update_corrected   <= cnt_corrected;
+        update_failed      <= cnt_failed;
+        selected_corrected <= follows ? corrected_next : corrected[16*cnt_chan +: 16];
+        selected_failed    <= follows ? failed_next : failed[16*cnt_chan +: 16];
+        corrected_cleared  <= write_corrected & (channel == cnt_chan);
+        failed_cleared     <= write_failed & (channel == cnt_chan);
     end
 
     logic [16:0] corrected_sum;
@@ -227,13 +244,20 @@ module rsdec_regs (
         end
     end
 
+    logic read_clk;
+
+    rsdec_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (access),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
     // Loaded once per request and never reset, so a core reset cannot change
     // what the ring side samples after the acknowledge.
-    always_ff @(posedge clk) begin
-        if (access) begin
-            xfer_rdata  <= known ? read_value : 16'd0;
-            xfer_status <= status;
-        end
+    always_ff @(posedge read_clk) begin
+        xfer_rdata  <= known ? read_value : 16'd0;
+        xfer_status <= status;
     end
 
 endmodule
