@@ -110,11 +110,20 @@ module rsdec_output (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+
+    rsdec_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (take | issue),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
         if (take) begin
             address  <= 8'd0;
             position <= res_length - 8'd1;
-        end else if (issue) begin
+        end else begin
             address  <= address + 8'd1;
             position <= position - 8'd1;
         end
@@ -347,12 +356,19 @@ module rsdec_output (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (send && queue[0].last) begin
-            cnt_chan      <= queue[0].chan;
-            cnt_corrected <= tally_next;
-            cnt_failed    <= queue[0].fail;
-        end
+    logic update_clk;
+
+    rsdec_clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (send & queue[0].last),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+        cnt_chan      <= queue[0].chan;
+        cnt_corrected <= tally_next;
+        cnt_failed    <= queue[0].fail;
     end
 
 endmodule
