@@ -119,9 +119,19 @@ module rsdec_input (
         if (!head_valid || pop) begin
             head <= spare_valid ? spare : arriving;
         end
-        if (accept) begin
-            spare <= arriving;
-        end
+    end
+
+    logic spare_clk;
+
+    rsdec_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+        spare <= arriving;
     end
 
     // -------------------------------------------------------------------------
@@ -186,18 +196,36 @@ module rsdec_input (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop && writes) begin
-            count    <= write_address + 8'd1;
-            position <= symbol_position - 8'd1;
-            locator  <= next_locator;
-        end
-        if (pop && head.start) begin
-            last_index   <= first_position;
-            frame_chan   <= head.chan;
-            frame_length <= head.length;
-            frame_enable <= head.enable;
-        end
+    // Symbol write clock, shared with the syndromes
+    logic syndrome_clk;
+
+    rsdec_clock_gate u_syndrome_gate (
+        .clk         (clk),
+        .enable      (pop & writes),
+        .test_enable (scan_en),
+        .gated_clk   (syndrome_clk)
+    );
+
+    always_ff @(posedge syndrome_clk) begin
+        count    <= write_address + 8'd1;
+        position <= symbol_position - 8'd1;
+        locator  <= next_locator;
+    end
+
+    logic frame_clk;
+
+    rsdec_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (pop & head.start),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+        last_index   <= first_position;
+        frame_chan   <= head.chan;
+        frame_length <= head.length;
+        frame_enable <= head.enable;
     end
 
     // A buffer that holds a complete codeword stays closed to writes until the
@@ -236,15 +264,6 @@ module rsdec_input (
 
     logic [16*8-1:0] syndrome;
     logic [16*8-1:0] syndrome_scaled;
-
-    logic syndrome_clk;
-
-    rsdec_clock_gate u_syndrome_gate (
-        .clk         (clk),
-        .enable      (pop & writes),
-        .test_enable (scan_en),
-        .gated_clk   (syndrome_clk)
-    );
 
     for (genvar k = 0; k < 16; k++) begin : g_syndrome
         gf_mul u_scale (
@@ -313,10 +332,20 @@ module rsdec_input (
         assign list[i] = entry;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic occupied_clk;
+
+    // Open in reset, as a reset that starts low gives no edge and the flags reset at a clock edge
+    rsdec_clock_gate u_occupied_gate (
+        .clk         (clk),
+        .enable      ((pop & writes) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (occupied_clk)
+    );
+
+    always_ff @(posedge occupied_clk or negedge rst_n) begin
         if (!rst_n) begin
             occupied <= 16'd0;
-        end else if (pop && writes) begin
+        end else begin
             occupied <= head.start ? 16'd1 : {occupied[14:0], 1'b1};
         end
     end
