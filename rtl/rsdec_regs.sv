@@ -84,10 +84,12 @@ module rsdec_regs (
 
     logic settings_clk;
 
-    // Open in reset, as a reset that starts low gives no edge and the settings reset at a clock edge
+    // Open on every access, with the write decode left on the data path, so
+    // the held ring command never reaches the gate's latch. Open in reset, as a
+    // reset that starts low gives no edge and the settings reset at a clock edge.
     rsdec_clock_gate u_settings_gate (
         .clk         (clk),
-        .enable      (write_ctrl | ~rst_n),
+        .enable      (access | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (settings_clk)
     );
@@ -98,7 +100,7 @@ module rsdec_regs (
                 cfg_length[8*ch +: 8] <= rsdec_pkg::DEFAULT_LENGTH;
             end
             cfg_enable <= 16'hffff;
-        end else begin
+        end else if (write_ctrl) begin
             for (int ch = 0; ch < 16; ch++) begin
                 if (channel == 4'(ch)) begin
                     cfg_length[8*ch +: 8] <= xfer_wdata[7:0];
