@@ -117,7 +117,22 @@ module rsdec_interp (
     assign issue_tree   = tree_phase & spacing_ok & (tree_points == 3'd4) & root_ok & ~write_next;
     assign issue        = issue_common | issue_tree;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic progress_clk;
+    logic tree_load;
+    logic root_write;
+
+    assign tree_load  = tree_phase & pt_valid & pt_ready;
+    assign root_write = pass_valid[5] & pass_root[5];
+
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_progress_gate (
+        .clk         (clk),
+        .enable      (issue | tree_load | root_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (progress_clk)
+    );
+
+    always_ff @(posedge progress_clk or negedge rst_n) begin
         if (!rst_n) begin
             tree_phase   <= 1'b0;
             common_count <= 4'd0;
@@ -132,10 +147,10 @@ module rsdec_interp (
                     tree_phase <= 1'b1;
                 end
             end
-            if (tree_phase & pt_valid & pt_ready) begin
+            if (tree_load) begin
                 tree_points <= tree_points + 3'd1;
             end
-            if (pass_valid[5] & pass_root[5]) begin
+            if (root_write) begin
                 root_written <= 1'b1;
             end
             if (issue_tree) begin
@@ -188,9 +203,17 @@ module rsdec_interp (
     logic [7:0] tree_y [4];
     logic [7:0] tree_y_second [4];
     logic [1:0] level;
+    logic       tree_clk;
 
-    always_ff @(posedge clk) begin
-        if (tree_phase & pt_valid & pt_ready) begin
+    rsdec_clock_gate u_tree_gate (
+        .clk         (clk),
+        .enable      (tree_load),
+        .test_enable (scan_en),
+        .gated_clk   (tree_clk)
+    );
+
+    always_ff @(posedge tree_clk) begin
+        if (tree_load) begin
             tree_x[tree_points[1:0]]        <= pt_x;
             tree_y[tree_points[1:0]]        <= pt_y;
             tree_y_second[tree_points[1:0]] <= pt_y_second;
@@ -219,8 +242,16 @@ module rsdec_interp (
     logic [7:0]  point_y;
     logic [95:0] power;
     logic [95:0] y_power;
+    logic        point_clk;
 
-    always_ff @(posedge clk) begin
+    rsdec_clock_gate u_point_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (point_clk)
+    );
+
+    always_ff @(posedge point_clk) begin
         if (issue_common) begin
             point_x <= pt_x;
             point_y <= pt_y;
@@ -350,18 +381,58 @@ module rsdec_interp (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pass_valid[3]) begin
+    // Weighted degree registers
+    logic loop_clk;
+    logic node_clk;
+    logic leaf_clk;
+    logic loop_load;
+    logic node_load;
+    logic leaf_load;
+
+    assign loop_load = pass_valid[3] & ~pass_tree[3];
+    assign node_load = pass_valid[3] & (pass_tree[3] ? (pass_node[3] < 5'd15) : pass_root[3]);
+    assign leaf_load = pass_valid[3] & pass_tree[3] & (pass_node[3] >= 5'd15);
+
+    rsdec_clock_gate u_loop_gate (
+        .clk         (clk),
+        .enable      (loop_load),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    rsdec_clock_gate u_node_gate (
+        .clk         (clk),
+        .enable      (node_load),
+        .test_enable (scan_en),
+        .gated_clk   (node_clk)
+    );
+
+    rsdec_clock_gate u_leaf_gate (
+        .clk         (clk),
+        .enable      (leaf_load),
+        .test_enable (scan_en),
+        .gated_clk   (leaf_clk)
+    );
+
+    always_ff @(posedge loop_clk) begin
+        if (loop_load) begin
+            loop_difference <= child_difference;
+        end
+    end
+
+    always_ff @(posedge node_clk) begin
+        if (node_load) begin
             if (!pass_tree[3]) begin
-                loop_difference <= child_difference;
-                if (pass_root[3]) begin
-                    node_difference[0] <= child_difference;
-                end
-            end else if (pass_node[3] < 5'd15) begin
-                node_difference[pass_node[3][3:0]] <= child_difference;
+                node_difference[0] <= child_difference;
             end else begin
-                leaf_q1[pass_bank[3]][4'(pass_node[3] - 5'd15)] <= child_difference < 0;
+                node_difference[pass_node[3][3:0]] <= child_difference;
             end
+        end
+    end
+
+    always_ff @(posedge leaf_clk) begin
+        if (leaf_load) begin
+            leaf_q1[pass_bank[3]][4'(pass_node[3] - 5'd15)] <= child_difference < 0;
         end
     end
 
