@@ -73,7 +73,25 @@ module rsdec_reenc (
     assign last_sent  = pt_valid & pt_ready & pt_last;
     assign point_load = (phase == STREAM) & points_left & (~pt_valid | pt_ready);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sequence_clk;
+    logic count_clk;
+
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (take | (phase == BUILD) | (phase == HORNER) | last_sent | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    rsdec_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (take | point_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
             step  <= 4'd0;
@@ -114,10 +132,16 @@ module rsdec_reenc (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_first <= 1'b0;
-            point_index  <= 4'd0;
-            points_left  <= 1'b0;
         end else begin
             stream_first <= (phase == HORNER) & (step == 4'd15);
+        end
+    end
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            point_index <= 4'd0;
+            points_left <= 1'b0;
+        end else begin
             if (take) begin
                 point_index <= 4'd0;
                 points_left <= 1'b1;
@@ -266,7 +290,16 @@ module rsdec_reenc (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic second_clk;
+
+    rsdec_clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (stream_first),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
         if (stream_first) begin
             for (int l = 0; l < 4; l++) begin
                 y_second[l] <= y_hard[l] ^ product[20 + l];
@@ -294,7 +327,16 @@ module rsdec_reenc (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic stream_clk;
+
+    rsdec_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (point_load),
+        .test_enable (scan_en),
+        .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
         if (point_load) begin
             pt_x        <= locator[entry];
             pt_y        <= y_hard[entry];
