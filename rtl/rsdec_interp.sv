@@ -490,7 +490,17 @@ module rsdec_interp (
     // Bank handover
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic full_clk;
+
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_full_gate (
+        .clk         (clk),
+        .enable      (last_write | bank_release[0] | bank_release[1] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (full_clk)
+    );
+
+    always_ff @(posedge full_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_full <= 2'b00;
         end else begin
