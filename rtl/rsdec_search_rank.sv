@@ -71,7 +71,17 @@ module rsdec_search_rank (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic probe_clock;
+
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_probe_gate (
+        .clk         (clk),
+        .enable      (start | probing | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (probe_clock)
+    );
+
+    always_ff @(posedge probe_clock or negedge rst_n) begin
         if (!rst_n) begin
             probing <= 1'b0;
             probe   <= 4'd0;
@@ -102,7 +112,19 @@ module rsdec_search_rank (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic counted_clock;
+
+    // The probe and the reliabilities change only at edges where start or
+    // probing is set, so the count stage reloads only in the cycle after,
+    // when probing or counting is set. Open in reset, as the probe resets.
+    rsdec_clock_gate u_counted_gate (
+        .clk         (clk),
+        .enable      (probing | counting | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (counted_clock)
+    );
+
+    always_ff @(posedge counted_clock) begin
         counted_tv     <= probe;
         counted_ahead <= ahead;
     end
@@ -114,8 +136,17 @@ module rsdec_search_rank (
         end
     end
 
+    logic order_clock;
+
+    rsdec_clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (counting),
+        .test_enable (scan_en),
+        .gated_clk   (order_clock)
+    );
+
     for (genvar r = 0; r < 16; r++) begin : g_order
-        always_ff @(posedge clk) begin
+        always_ff @(posedge order_clock) begin
             if (counting && rank == 4'(r)) begin
                 order[r] <= counted_tv;
             end
