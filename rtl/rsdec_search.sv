@@ -378,9 +378,11 @@ module rsdec_search #(
 
     rsdec_search_locator u_locator (
         .clk                (clk),
+        .rst_n              (rst_n),
         .scan_en            (scan_en),
         .scan_load          (start),
         .scan_step          (front_valid),
+        .stage_load         (start_1 | stage_valid),
         .position           (front_position),
         .load_lambda_x      (shadow_lambda_x),
         .load_u_pos         (shadow_u_pos),

@@ -4,11 +4,13 @@
 
 module rsdec_search_locator (
     input  logic            clk,
+    input  logic            rst_n,
     input  logic            scan_en,
 
     // scan control
     input  logic            scan_load,
     input  logic            scan_step,
+    input  logic            stage_load,
     input  logic [7:0]      position,
 
     // descriptor of the next codeword
@@ -166,7 +168,19 @@ module rsdec_search_locator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic stage_clock;
+
+    // Every input of the stage changes only at an edge where scan_load or
+    // scan_step is set, so the stage reloads only in the cycle after, which
+    // stage_load marks. Open in reset, as the position resets.
+    rsdec_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
         stage_position    <= position;
         stage_in_u        <= in_u;
         stage_y_hard      <= y_hard;
