@@ -74,7 +74,17 @@ module rsdec_eval (
         shadow_set <= shadow_data;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic shadow_meta_clock;
+
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_shadow_meta_gate (
+        .clk         (clk),
+        .enable      (shadow_clear | shadow_meta_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_meta_clock)
+    );
+
+    always_ff @(posedge shadow_meta_clock or negedge rst_n) begin
         if (!rst_n) begin
             shadow_active <= 1'b0;
             shadow_tv     <= 4'd0;
@@ -117,7 +127,16 @@ module rsdec_eval (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic meta_clock;
+
+    rsdec_clock_gate u_meta_gate (
+        .clk         (clk),
+        .enable      (meta_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (meta_clock)
+    );
+
+    always_ff @(posedge meta_clock or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             tv     <= 4'd0;
@@ -148,7 +167,19 @@ module rsdec_eval (
     logic [7:0] sum_full0;
     logic [7:0] sum_odd1;
 
-    always_ff @(posedge clk) begin
+    logic sum_clock;
+
+    // The terms change only at edges where scan_load or scan_step is set, so
+    // the sums reload only in the cycle after, when meta_load or stage_valid
+    // is set. Open in reset, as both of those reset.
+    rsdec_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (meta_load | stage_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
         sum_root  <= (value1 == 8'h00);
         sum_odd0  <= odd0;
         sum_full0 <= full0;
@@ -189,7 +220,16 @@ module rsdec_eval (
     // Root list, one clock gate per entry
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_clock;
+
+    rsdec_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (meta_load | root_found | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
         if (!rst_n) begin
             root_count <= 4'd0;
         end else if (meta_load) begin
