@@ -108,7 +108,17 @@ module rsdec_search_result #(
     logic [3:0]        pick_count;
     logic              pick_fail;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pick_clock;
+
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (select_valid | picked | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clock)
+    );
+
+    always_ff @(posedge pick_clock or negedge rst_n) begin
         if (!rst_n) begin
             pick_pending <= 1'b0;
             pick_select  <= '0;
@@ -211,14 +221,31 @@ module rsdec_search_result #(
         .product (multiplied)
     );
 
-    always_ff @(posedge clk) begin
+    logic finish_clock;
+    logic step_clock;
+
+    rsdec_clock_gate u_finish_gate (
+        .clk         (clk),
+        .enable      (processing),
+        .test_enable (scan_en),
+        .gated_clk   (finish_clock)
+    );
+
+    always_ff @(posedge finish_clock) begin
         if (processing) begin
             product <= (step == 3'd0) ? value[root_index] : multiplied;
             power   <= squared;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    rsdec_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (picked | processing | (res_valid & res_ready) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (step_clock)
+    );
+
+    always_ff @(posedge step_clock or negedge rst_n) begin
         if (!rst_n) begin
             processing <= 1'b0;
             res_valid  <= 1'b0;
