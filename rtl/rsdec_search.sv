@@ -128,27 +128,45 @@ module rsdec_search #(
     // zero, and its scan starts as soon as the front allows.
     localparam logic [5:0] SCHEDULE_COUNT = 6'(SCAN_OFFSET - 2);
 
+    logic       load_count_clock;
+    logic       shadow_count_clock;
     logic [5:0] load_countdown;
     logic [5:0] shadow_countdown;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            load_countdown   <= 6'd0;
-            shadow_countdown <= 6'd0;
-        end else begin
-            if (rank_start) begin
-                load_countdown <= SCHEDULE_COUNT;
-            end else if (load_countdown != 6'd0) begin
-                load_countdown <= load_countdown - 6'd1;
-            end
+    // Open in reset, as a reset that starts low gives no edge
+    rsdec_clock_gate u_load_count_gate (
+        .clk         (clk),
+        .enable      (rank_start | (load_countdown != 6'd0) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (load_count_clock)
+    );
 
-            if (read_done && load_countdown != 6'd0) begin
-                shadow_countdown <= load_countdown - 6'd1;
-            end else if (read_done) begin
-                shadow_countdown <= 6'd0;
-            end else if (shadow_countdown != 6'd0) begin
-                shadow_countdown <= shadow_countdown - 6'd1;
-            end
+    rsdec_clock_gate u_shadow_count_gate (
+        .clk         (clk),
+        .enable      (read_done | (shadow_countdown != 6'd0) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_count_clock)
+    );
+
+    always_ff @(posedge load_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            load_countdown <= 6'd0;
+        end else if (rank_start) begin
+            load_countdown <= SCHEDULE_COUNT;
+        end else if (load_countdown != 6'd0) begin
+            load_countdown <= load_countdown - 6'd1;
+        end
+    end
+
+    always_ff @(posedge shadow_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow_countdown <= 6'd0;
+        end else if (read_done && load_countdown != 6'd0) begin
+            shadow_countdown <= load_countdown - 6'd1;
+        end else if (read_done) begin
+            shadow_countdown <= 6'd0;
+        end else if (shadow_countdown != 6'd0) begin
+            shadow_countdown <= shadow_countdown - 6'd1;
         end
     end
 
@@ -184,7 +202,16 @@ module rsdec_search #(
     assign enough          = !read_begin && write_index >= 4'(N_EVAL);
     assign read_index_next = read_begin ? 5'd0 : read_index + 5'(search_rd_grant);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clock;
+
+    rsdec_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_begin | (load_state == LOAD_READ) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock or negedge rst_n) begin
         if (!rst_n) begin
             read_index     <= 5'd0;
             read_tv        <= 4'd0;
@@ -253,7 +280,16 @@ module rsdec_search #(
 
     // Every arriving leaf is written into the next free shadow set and marked
     // loaded one cycle later if it passed, so the test is off the write path.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic loaded_clock;
+
+    rsdec_clock_gate u_loaded_gate (
+        .clk         (clk),
+        .enable      (read_begin | (passed_valid && loaded_count < 3'(N_EVAL)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (loaded_clock)
+    );
+
+    always_ff @(posedge loaded_clock or negedge rst_n) begin
         if (!rst_n) begin
             loaded_count <= 3'd0;
         end else if (read_begin) begin
@@ -325,17 +361,40 @@ module rsdec_search #(
                 && (!front_valid || front_last)
                 && (inflight == 2'd0 || load_free);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic front_clock;
+    logic final_clock;
+
+    rsdec_clock_gate u_front_gate (
+        .clk         (clk),
+        .enable      (start | front_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (front_clock)
+    );
+
+    rsdec_clock_gate u_final_gate (
+        .clk         (clk),
+        .enable      (start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (final_clock)
+    );
+
+    always_ff @(posedge final_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            front_final <= 8'd0;
+        end else if (start) begin
+            front_final <= shadow_length - 8'd1;
+        end
+    end
+
+    always_ff @(posedge front_clock or negedge rst_n) begin
         if (!rst_n) begin
             front_valid    <= 1'b0;
             front_last     <= 1'b0;
             front_position <= 8'd0;
-            front_final    <= 8'd0;
         end else if (start) begin
             front_valid    <= 1'b1;
             front_last     <= (shadow_length == 8'd1);
             front_position <= 8'd0;
-            front_final    <= shadow_length - 8'd1;
         end else if (front_valid) begin
             front_valid    <= !front_last;
             front_last     <= (front_position + 8'd1 == front_final);
