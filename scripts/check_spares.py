@@ -31,6 +31,13 @@ RING_RESET_SYNC = "u_ring_reset_sync."
 USED_COLUMNS = ["name", "master", "group", "role", "pin", "net"]
 SCAN_PINS = ("SCD", "SCE")
 
+SCAN_ENABLE_PORT = "scan_en"
+TIE_HIGH_PIN = "L_HI"
+
+# In the kit's naming a single-input cell that inverts drives Y, and a buffer
+# or delay cell drives X.
+INVERTING_OUTPUT = "Y"
+
 # OpenDB writes its orientations to DEF under these names.
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -116,7 +123,8 @@ def braced(text, start):
 
 def spare_plan(settings):
     names = ("spare_prefix", "spare_areas", "spare_group_rows", "spare_ring_row", "spare_ring_area",
-             "spare_ring_groups", "spare_tie_fanout", "spare_reach", "spare_free_track_share", "sym_master")
+             "spare_ring_groups", "spare_tie_fanout", "spare_reach", "spare_free_track_share", "sym_master",
+             "spare_clock_gates", "spare_clock_gate_cell", "spare_clock_tie_cell")
     missing = [name for name in names if name not in settings]
     if missing:
         raise InputError(f"the settings lack {', '.join(missing)}")
@@ -143,6 +151,9 @@ def spare_plan(settings):
     reach = tcl_list(settings["spare_reach"])
     if len(reach) % 2:
         raise InputError("spare_reach is not a list of names and bounds")
+    gates = tcl_list(settings["spare_clock_gates"])
+    if not gates or len(gates) % 2 or len(set(gates[0::2])) != len(gates) // 2:
+        raise InputError("spare_clock_gates is not a list of clocks and gate names, one gate a clock")
     return {
         "prefix": settings["spare_prefix"],
         "areas": areas,
@@ -155,6 +166,9 @@ def spare_plan(settings):
         "reach": {reach[index]: float(reach[index + 1]) for index in range(0, len(reach), 2)},
         "free_share": float(settings["spare_free_track_share"]),
         "sym_master": settings["sym_master"],
+        "clock_gates": {gates[index]: gates[index + 1] for index in range(0, len(gates), 2)},
+        "gate_master": settings["spare_clock_gate_cell"],
+        "gate_tie_master": settings["spare_clock_tie_cell"],
     }
 
 
@@ -881,44 +895,56 @@ def check_placement(plan, record, layout, faults, report):
     return ring_groups
 
 
+def is_buffer(library, master):
+    pins = library.macros[master]["pins"]
+    return "A" in pins and len([p for p in pins.values() if p["direction"] == "INPUT" and p["use"] == "SIGNAL"]) == 1
+
+
+def net_drivers(layout, library, net):
+    drivers = []
+    for inst, pin in layout.net_pins.get(net, []):
+        if inst == "PIN":
+            if layout.port_direction.get(pin) == "INPUT":
+                drivers.append(("PIN", pin))
+            continue
+        macro = library.macros.get(layout.components.get(inst, {}).get("master"))
+        if macro and macro["pins"].get(pin, {}).get("direction") == "OUTPUT":
+            drivers.append((inst, pin))
+    return drivers
+
+
 def clock_source(layout, library, net, memo):
-    """Block port of a clock net and the clock gates on the way, through buffers and inverters."""
+    """Block port of a net, the clock gates and the buffers, inverters and delay cells on the way."""
     if net in memo:
         return memo[net]
     gates = []
+    cells = []
     seen = set()
     current = net
-    result = (None, gates, "no driver")
+    result = (None, gates, "no driver", cells)
     for _ in range(64):
         if current is None or current in seen:
-            result = (None, gates, "an open or looped tree")
+            result = (None, gates, "an open or looped tree", cells)
             break
         seen.add(current)
-        drivers = []
-        for inst, pin in layout.net_pins.get(current, []):
-            if inst == "PIN":
-                if layout.port_direction.get(pin) == "INPUT":
-                    drivers.append(("PIN", pin))
-                continue
-            macro = library.macros.get(layout.components.get(inst, {}).get("master"))
-            if macro and macro["pins"].get(pin, {}).get("direction") == "OUTPUT":
-                drivers.append((inst, pin))
+        drivers = net_drivers(layout, library, current)
         if len(drivers) != 1:
-            result = (None, gates, f"{len(drivers)} drivers on {current}")
+            result = (None, gates, f"{len(drivers)} drivers on {current}", cells)
             break
         inst, pin = drivers[0]
         if inst == "PIN":
-            result = (pin, gates, None)
+            result = (pin, gates, None, cells)
             break
         master = layout.components[inst]["master"]
         pins = library.macros[master]["pins"]
         if "CLK" in pins and pin == "GCLK":
             gates.append(inst)
             current = layout.pin_net.get((inst, "CLK"))
-        elif "A" in pins and len([p for p in pins.values() if p["direction"] == "INPUT" and p["use"] == "SIGNAL"]) == 1:
+        elif is_buffer(library, master):
+            cells.append((inst, pin))
             current = layout.pin_net.get((inst, "A"))
         else:
-            result = (None, gates, f"{inst} ({master}) is not a buffer, inverter or clock gate")
+            result = (None, gates, f"{inst} ({master}) is not a buffer, inverter or clock gate", cells)
             break
     memo[net] = result
     return result
@@ -991,13 +1017,19 @@ def check_connections(plan, record, layout, library, used, faults, report):
                 if net is None:
                     faults.add(f"connections: {name} CLK is open")
                     continue
-                source, gates, reason = clock_source(layout, library, net, memo)
+                source, gates, reason, _ = clock_source(layout, library, net, memo)
+                gate = plan["clock_gates"].get(entry["clock"])
                 if layout.net_use.get(net) != "CLOCK":
                     faults.add(f"connections: {name} CLK is on {net}, which is not a clock net")
                 elif source != entry["clock"]:
                     faults.add(f"connections: {name} CLK is on {net} from {source or reason}, not from {entry['clock']}")
-                elif gates:
-                    faults.add(f"connections: {name} CLK is on {net} behind the clock gate {gates[0]}")
+                elif gate is None:
+                    faults.add(f"connections: spare_clock_gates names no gate for {name} on {entry['clock']}")
+                elif not gates:
+                    faults.add(f"connections: {name} CLK is on {net}, on the ungated tree of {entry['clock']}, "
+                               f"not behind {gate}")
+                elif gates != [gate]:
+                    faults.add(f"connections: {name} CLK is on {net} behind {' and '.join(gates)}, not behind {gate} alone")
                 else:
                     clock_pins[entry["clock"]] += 1
                     driver = next(inst for inst, p in layout.net_pins[net] if inst != "PIN" and
@@ -1060,7 +1092,7 @@ def check_connections(plan, record, layout, library, used, faults, report):
     report.append(f"  {'Most inputs on one tie net (limit ' + str(plan['tie_fanout']) + ')':<52}"
                   f"{max(tie_loads.values(), default=0):>8}")
     for clock in sorted(clock_pins):
-        report.append(f"  {'Spare flop clock pins on the ungated tree of ' + clock:<52}{clock_pins[clock]:>8}")
+        report.append(f"  {'Spare flop clock pins behind the gate of ' + clock:<52}{clock_pins[clock]:>8}")
     report.append(f"  {'Spare outputs open':<52}{open_outputs:>8}")
     if used:
         report.append(f"  {'Pins of used spares on the net of the used record':<52}{changed_pins:>8}")
@@ -1070,9 +1102,171 @@ def check_connections(plan, record, layout, library, used, faults, report):
     report.append("A tie net is the net on the tie cell's output, whatever its name. A spare flop's clock pin is")
     report.append("judged to be on its clock's tree when its net is a clock net (USE CLOCK) that traces back")
     report.append("through buffers, inverters and delay cells to the block port of the recorded clock, through")
-    report.append("no clock gate. The nets that hold the spare clock pins are driven by")
+    report.append("the spare clock gate of that clock and no other clock gate. The nets that hold the spare")
+    report.append("clock pins are driven by")
     report.append(", ".join(f"{master} ({count})" for master, count in sorted(clock_drivers.items())) + ".")
     return memo
+
+
+def is_tie_high(library, master):
+    inputs, outputs = signal_pins(library, master)
+    return not inputs and outputs == [TIE_HIGH_PIN]
+
+
+def gated_tree(layout, library, record, clock, net, faults, gate):
+    """Spare flop clock pins and tree cells behind a gate's GCLK, with a fault for any other load."""
+    flops = 0
+    cells = 0
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            faults.add(f"gates: the gated tree of {gate} loops at {current}")
+            continue
+        seen.add(current)
+        for inst, pin in layout.net_pins.get(current, []):
+            if inst == "PIN":
+                faults.add(f"gates: the gated tree of {gate} reaches the block port {pin}")
+                continue
+            master = layout.components[inst]["master"]
+            if library.macros[master]["pins"][pin]["direction"] == "OUTPUT":
+                continue
+            entry = record.get(inst)
+            if is_buffer(library, master) and pin == "A":
+                cells += 1
+                _, outputs = signal_pins(library, master)
+                following = layout.pin_net.get((inst, outputs[0])) if len(outputs) == 1 else None
+                if following is None:
+                    faults.add(f"gates: the gated tree of {gate} ends at {inst} ({master}), whose output is open")
+                else:
+                    pending.append(following)
+            elif entry is not None and entry["clock"] == clock and pin == "CLK":
+                flops += 1
+            else:
+                faults.add(f"gates: the gated tree of {gate} reaches {inst} {pin}, which is not a spare flop on {clock}")
+    return flops, cells
+
+
+def check_clock_gates(plan, record, layout, library, used, memo, faults, report):
+    used_nets = {net for spare in used.values() for net in spare["pins"].values()}
+    highs = sorted(name for name, entry in record.items()
+                   if name in layout.components and name not in used and is_tie_high(library, entry["master"]))
+    rows = []
+    ties = []
+    for clock, gate in sorted(plan["clock_gates"].items()):
+        tie = f"{gate}_off"
+        component = layout.components.get(gate)
+        if component is None:
+            faults.add(f"gates: {gate} ({clock}) is missing from the layout")
+            continue
+        if component["master"] != plan["gate_master"]:
+            faults.add(f"gates: {gate} is {component['master']}, the settings {plan['gate_master']}")
+            continue
+        if component["status"] is None:
+            faults.add(f"gates: {gate} is not placed")
+            continue
+
+        # Clock input on the ungated tree
+        net = layout.pin_net.get((gate, "CLK"))
+        source, gates, reason, _ = clock_source(layout, library, net, memo) if net else (None, [], "open", [])
+        if source != clock:
+            faults.add(f"gates: {gate} CLK is on {net} from {source or reason}, not from {clock}")
+        elif gates:
+            faults.add(f"gates: {gate} CLK is on {net} behind the clock gate {gates[0]}")
+
+        # Enable held low, or high for a change that uses a spare flop
+        users = sorted(name for name in used if record[name]["clock"] == clock)
+        tie_component = layout.components.get(tie)
+        tie_net = None
+        if tie_component is None:
+            faults.add(f"gates: the tie cell {tie} of {gate} is missing from the layout")
+        elif tie_component["master"] != plan["gate_tie_master"]:
+            faults.add(f"gates: {tie} is {tie_component['master']}, the settings {plan['gate_tie_master']}")
+        else:
+            _, outputs = signal_pins(library, tie_component["master"])
+            tie_net = layout.pin_net.get((tie, outputs[0]))
+        enable = layout.pin_net.get((gate, "GATE"))
+        driver_text = "open"
+        if enable is not None:
+            drivers = net_drivers(layout, library, enable)
+            driver_text = ", ".join(f"{inst} {pin}" for inst, pin in drivers) or "no driver"
+        if not users:
+            if tie_component is not None and enable is None:
+                faults.add(f"gates: {gate} GATE is open, not on the net of {tie}")
+            elif tie_component is not None and enable != tie_net:
+                faults.add(f"gates: {gate} GATE is on {enable}, not on the net of {tie}")
+            elif tie_net is not None:
+                others = [f"{inst} {pin}" for inst, pin in layout.net_pins[tie_net]
+                          if (inst, pin) not in ((gate, "GATE"), (tie, outputs[0]))]
+                faults.check(not others, f"gates: the net {tie_net} of {tie} reaches {others[0] if others else ''} "
+                                         f"beyond {gate} GATE")
+        else:
+            drivers = net_drivers(layout, library, enable) if enable else []
+            high = (len(drivers) == 1 and drivers[0][0] != "PIN"
+                    and is_tie_high(library, layout.components[drivers[0][0]]["master"]))
+            if enable is None:
+                faults.add(f"gates: {gate} GATE is open, though the change uses {users[0]} on {clock}")
+            elif len(drivers) != 1:
+                faults.add(f"gates: {gate} GATE is on {enable} with {len(drivers)} drivers, "
+                           f"though the change uses {users[0]} on {clock}")
+            elif not high and enable not in used_nets:
+                faults.add(f"gates: {gate} GATE is on {enable} from {driver_text}, not from a tie-high cell or a net "
+                           f"of the used record, though the change uses {users[0]} on {clock}")
+
+        # Test enable from the scan enable port through buffers
+        scan = layout.pin_net.get((gate, "SCE"))
+        source, gates, reason, cells = clock_source(layout, library, scan, memo) if scan else (None, [], "open", [])
+        inverters = sum(1 for _, pin in cells if pin == INVERTING_OUTPUT)
+        if source != SCAN_ENABLE_PORT or gates:
+            faults.add(f"gates: {gate} SCE is on {scan} from {source or reason}"
+                       f"{' behind ' + gates[0] if gates else ''}, not from {SCAN_ENABLE_PORT} through buffers")
+        elif inverters % 2:
+            faults.add(f"gates: {gate} SCE is on {scan} through {inverters} inverters, so it takes {SCAN_ENABLE_PORT} inverted")
+
+        # Gated tree and the tie-high a change would use
+        gated = layout.pin_net.get((gate, "GCLK"))
+        if gated is None:
+            faults.add(f"gates: {gate} GCLK is open")
+            flops, cells_behind = 0, 0
+        else:
+            flops, cells_behind = gated_tree(layout, library, record, clock, gated, faults, gate)
+        x, y = component["x"], component["y"]
+        nearest = min(((abs(layout.components[name]["x"] - x) + abs(layout.components[name]["y"] - y)) / layout.units, name)
+                      for name in highs) if highs else (None, "none")
+        tie_distance = ((abs(tie_component["x"] - x) + abs(tie_component["y"] - y)) / layout.units
+                        if tie_component and tie_component["status"] else None)
+        rows.append((clock, gate, x / layout.units, y / layout.units, component["orient"], flops, cells_behind,
+                     nearest, len(cells) - inverters, inverters))
+        ties.append((gate, tie, tie_distance, enable or "open", driver_text, ", ".join(users) or "none"))
+
+    report.append(f"The following table gives each spare clock gate ({plan['gate_master']}) of the settings, its place")
+    report.append("(origin in um), the spare flop clock pins and the buffers and inverters of its gated tree, the")
+    report.append("tie-high spare nearest to it that a change would tie its enable to (x plus y from origin to")
+    report.append(f"origin), and the buffers and inverters between its test enable and the {SCAN_ENABLE_PORT} port.")
+    report.append("")
+    report.append(f"  {'Clock':<10}{'Gate':<26}{'x':>10}{'y':>9}  {'Orient':<7}{'Flops':>6}{'Tree':>6}  "
+                  f"{'Nearest tie-high':<20}{'um':>8}{'SCE buffers':>13}{'inverters':>11}")
+    for clock, gate, x, y, orient, flops, cells_behind, (distance, high), buffers, inverters in rows:
+        distance_text = f"{distance:.1f}" if distance is not None else "-"
+        report.append(f"  {clock:<10}{gate:<26}{x:>10.3f}{y:>9.3f}  {orient:<7}{flops:>6}{cells_behind:>6}  "
+                      f"{high:<20}{distance_text:>8}{buffers:>13}{inverters:>11}")
+    report.append("")
+    report.append("The following table gives each gate's tie-low cell, its distance from the gate, the net on the")
+    report.append("gate's enable with its driver, and the used spare flops of the gate's clock.")
+    report.append("")
+    report.append(f"  {'Gate':<26}{'Tie-low cell':<30}{'um':>8}  {'Enable net':<30}{'Driver':<32}Used flops")
+    for gate, tie, distance, enable, driver, users in ties:
+        distance_text = f"{distance:.1f}" if distance is not None else "-"
+        report.append(f"  {gate:<26}{tie:<30}{distance_text:>8}  {enable:<30}{driver:<32}{users}")
+    report.append("")
+    report.append("A gate's clock input must trace to its clock's port through buffers, inverters and delay cells")
+    report.append("alone. Its enable must be on its tie-low cell's net, which holds no other pin, unless the used")
+    report.append("record uses a spare flop of its clock, and then on a net with one driver, a tie-high cell or a")
+    report.append(f"net that the used record names. Its test enable must trace to the {SCAN_ENABLE_PORT} port through")
+    report.append("buffers, and inverters in pairs, since the repair of the scan enable tree inserts them so. Every")
+    report.append("load of its gated tree must be a buffer, an inverter or the clock pin of a spare flop of its clock.")
+    return rows
 
 
 def spare_type(entry):
@@ -1443,6 +1637,8 @@ def main():
 
         sections["connections"] = []
         memo = check_connections(plan, record, layout, library, used, faults, sections["connections"])
+        sections["gates"] = []
+        gates = check_clock_gates(plan, record, layout, library, used, memo, faults, sections["gates"])
         joined = check_chains(plan, record, chains, used, faults)
         sections["distance"] = []
         figures = check_distance(plan, record, layout, library, chains, memo, used, faults, sections["distance"])
@@ -1460,7 +1656,7 @@ def main():
 
     elapsed = time.time() - started
     write_report(args, plan, record, layout, library, landing, sections, ring_groups, groups, windows,
-                 tracks, pins, figures, used, joined, faults, elapsed)
+                 tracks, pins, figures, used, joined, gates, faults, elapsed)
 
 
 def used_table(record, used, joined):
@@ -1515,7 +1711,7 @@ def left_table(plan, record, layout, used):
 
 
 def write_report(args, plan, record, layout, library, landing, sections, ring_groups, groups, windows,
-                 tracks, pins, figures, used, joined, faults, elapsed):
+                 tracks, pins, figures, used, joined, gates, faults, elapsed):
     via_name, pad, _ = landing
     spacing = library.layers[LANDING_LAYER]["spacing"]
     lines = [
@@ -1550,7 +1746,7 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
             "and pin reach are those of the spares left, and free tracks are judged round every group."
         )
     lines += textwrap.wrap(method, 96)
-    titles = iter(range(1, 10))
+    titles = iter(range(1, 11))
 
     def title(text):
         return ["", f"{next(titles)} {text}", ""]
@@ -1559,6 +1755,8 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
     lines += ["  " + line if line else "" for line in sections["placement"]]
     lines += title("Connections")
     lines += ["  " + line if line else "" for line in sections["connections"]]
+    lines += title("Spare clock gates")
+    lines += ["  " + line if line else "" for line in sections["gates"]]
     if used:
         lines += title("Spares used by the change")
         lines += used_table(record, used, joined)
@@ -1639,6 +1837,9 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
                 default=None)
     if worst:
         print(f"spares: farthest register {worst[0]:.1f} um from a spare {worst[1]} ({worst[2]})")
+    for clock, gate, x, y, _, flops, _, (distance, high), _, _ in gates:
+        print(f"spares: {gate} at {x:.3f} {y:.3f} clocks {flops} spare flops on {clock}, nearest tie-high {high}"
+              + (f" at {distance:.1f} um" if distance is not None else ""))
     print("spares: least free track share " + ", ".join(f"{layer} {share:.3f}" for layer, (share, _) in least.items()))
     if used:
         roles = Counter(spare["role"] for spare in used.values())
@@ -1654,9 +1855,10 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
         sys.exit(1)
     if used:
         print(f"spares: PASS, {spares} spares placed, {len(used)} connected as the used record has them, "
-              f"the {spares - len(used)} left tied, within reach and reachable")
+              f"the {spares - len(used)} left tied, within reach and reachable, spare flops behind their clock gates")
     else:
-        print(f"spares: PASS, {spares} spares placed, tied, within reach and reachable")
+        print(f"spares: PASS, {spares} spares placed, tied, within reach and reachable, spare flops behind their "
+              "clock gates")
 
 
 if __name__ == "__main__":
