@@ -287,37 +287,55 @@ measurements: clock-report top-metal-check utilization
 # -----------------------------------------------------------------------------
 
 SPARES_DIR   := $(BUILD)/final/spares
+SPARES_DEF   := $(BUILD)/final/final.def
 SPARES_CHECK := python3 scripts/check_spares.py $(addprefix --lef ,$(EXTRACT_LEFS)) \
                 --record $(BUILD)/place/spares.tsv --chains $(BUILD)/place/scan_chains.txt --settings flow/settings.tcl
 
 spare-readiness: $(BUILD)/final/final.gds
 	mkdir -p $(SPARES_DIR)
-	$(SPARES_CHECK) --def $(BUILD)/final/final.def --out $(SPARES_DIR)/spares.txt --groups $(SPARES_DIR)/groups.tsv
+	$(SPARES_CHECK) --def $(SPARES_DEF) --out $(SPARES_DIR)/spares.txt --groups $(SPARES_DIR)/groups.tsv
 
-# The check must fail on each of three bad copies of the final DEF with the
+# The check must fail on each of five bad copies of the final DEF with the
 # line that names its fault: a spare removed with its connections, a spare
-# moved by three sites (1440 units of the DEF) and a spare input taken off its
-# tie net and left open.
-SPARES_TEST    := $(SPARES_DIR)/test
-SPARE_REMOVED  := spare_g12_xor2
-SPARE_MOVED    := spare_g31_flop_1
-SPARE_OPENED   := spare_g40_nor2_0 A
-SPARE_SHIFT    := 1440
-SPARES_CASES   := removed moved opened
-SPARES_removed := FAIL placement: $(SPARE_REMOVED) is missing from the layout
-SPARES_moved   := FAIL placement: $(SPARE_MOVED) stands at
-SPARES_opened  := FAIL connections: $(SPARE_OPENED) is open, not on the net of
+# moved by three sites (1440 units of the DEF), a spare input taken off its
+# tie net and left open, a spare flop's clock pin moved onto the register tree
+# net that clocks the spare clock gate, and the gate's enable moved onto a
+# spare tie net.
+SPARES_TEST      := $(SPARES_DIR)/test
+SPARE_REMOVED    := spare_g12_xor2
+SPARE_MOVED      := spare_g31_flop_1
+SPARE_OPENED     := spare_g40_nor2_0 A
+SPARE_SHIFT      := 1440
+SPARE_RECLOCKED  := spare_g31_flop_0
+SPARE_GATE       := clock_gate_spares
+SPARE_GATE_NET   := spare_g00_low_0
+SPARES_CASES     := removed moved opened reclocked enabled
+SPARES_removed   := FAIL placement: $(SPARE_REMOVED) is missing from the layout
+SPARES_moved     := FAIL placement: $(SPARE_MOVED) stands at
+SPARES_opened    := FAIL connections: $(SPARE_OPENED) is open, not on the net of
+SPARES_reclocked := FAIL connections: $(SPARE_RECLOCKED) CLK is on [^ ]*, on the ungated tree of core_clk, not behind $(SPARE_GATE)
+SPARES_enabled   := FAIL gates: $(SPARE_GATE) GATE is on $(SPARE_GATE_NET), not on the net of $(SPARE_GATE)_off
 
 spare-readiness-test: $(BUILD)/final/final.gds
 	rm -rf $(SPARES_TEST)
 	mkdir -p $(SPARES_TEST)
 	awk -v name=$(SPARE_REMOVED) '$$1 == "-" && $$2 == name { found++; next } /^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } \
 	    { gsub(" [(] " name " [^ ]+ [)]", "") } 1; END { exit found != 1 }' \
-	    $(BUILD)/final/final.def > $(SPARES_TEST)/removed.def
+	    $(SPARES_DEF) > $(SPARES_TEST)/removed.def
 	awk -v name=$(SPARE_MOVED) -v step=$(SPARE_SHIFT) '$$1 == "-" && $$2 == name && $$5 == "FIXED" { $$7 += step; found++ } \
-	    1; END { exit found != 1 }' $(BUILD)/final/final.def > $(SPARES_TEST)/moved.def
+	    1; END { exit found != 1 }' $(SPARES_DEF) > $(SPARES_TEST)/moved.def
 	awk -v pin="( $(SPARE_OPENED) )" '{ at = index($$0, pin) } at { $$0 = substr($$0, 1, at - 2) substr($$0, at + length(pin)); found++ } \
-	    1; END { exit found != 1 }' $(BUILD)/final/final.def > $(SPARES_TEST)/opened.def
+	    1; END { exit found != 1 }' $(SPARES_DEF) > $(SPARES_TEST)/opened.def
+	awk -v flop="( $(SPARE_RECLOCKED) CLK )" -v gate="( $(SPARE_GATE) CLK )" 'FNR == 1 { nets = 0 } \
+	    /^NETS [0-9]+ ;/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	    NR == FNR { if (nets && $$1 == "-") net = $$2; if (index($$0, gate)) tree = net; next } \
+	    { at = index($$0, flop) } at { $$0 = substr($$0, 1, at - 2) substr($$0, at + length(flop)); found++ } \
+	    nets && $$1 == "-" && $$2 == tree { sub(/^ *- [^ ]+/, "& " flop); moved++ } \
+	    1; END { exit found != 1 || moved != 1 }' $(SPARES_DEF) $(SPARES_DEF) > $(SPARES_TEST)/reclocked.def
+	awk -v pin="( $(SPARE_GATE) GATE )" -v net=$(SPARE_GATE_NET) '/^NETS [0-9]+ ;/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	    { at = index($$0, pin) } at { $$0 = substr($$0, 1, at - 2) substr($$0, at + length(pin)); found++ } \
+	    nets && $$1 == "-" && $$2 == net { sub(/^ *- [^ ]+/, "& " pin); moved++ } \
+	    1; END { exit found != 1 || moved != 1 }' $(SPARES_DEF) > $(SPARES_TEST)/enabled.def
 	status=0; \
 	$(foreach case,$(SPARES_CASES), \
 	if $(SPARES_CHECK) --def $(SPARES_TEST)/$(case).def --out $(SPARES_TEST)/$(case).txt --groups $(SPARES_TEST)/$(case).tsv \
