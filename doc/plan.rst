@@ -1153,9 +1153,9 @@ function and the RTL is unchanged.
 
 Changes planned for. The mix and count follow from the kinds of change that a
 late fix of this block would make, given in the following table with the
-cells that each needs. A spare flop is clocked by its clock's ungated tree
-(below), so a flop that replaces a register behind a clock gate needs a mux
-that holds its value while the gate is off.
+cells that each needs. A spare flop in use is clocked in every cycle (below),
+so a flop that replaces a register behind a clock gate needs a mux that holds
+its value while the gate is off.
 
 ================================================ ========= ==========================================
 Change                                           Flops     Gates
@@ -1269,18 +1269,44 @@ that drives 8 inputs at most, the kit's fanout limit, so that a tie net stays
 inside its group and a change that takes one spare cuts only that spare's
 branch. The flops have a tie cell of their own. Outputs are open. With every
 input low, the gates' outputs are static, and each flop is held in reset, so
-its output is 0 from power-up. Each spare flop's clock pin is a sink of its
-clock's ungated register tree at build, so the tree is balanced with the
-spares in it, and a change that uses one connects no clock net. The cost is
-120 clock sinks more on 8,773 (1.4%). At 150 MHz the spare cells draw
+its output is 0 from power-up. The spare flops are not on the scan chains at
+build: their scan enable and scan input are tied low.
+
+Releases 1.2 and 1.3 put each spare flop's clock pin on its clock's ungated
+register tree, so the tree was balanced with the spares in it. The cost was
+120 clock sinks more on 8,773 (1.4%). At 150 MHz the spare cells drew
 0.725 mW and the tree's buffers 0.478 mW more, 1.0 mW or 2.9% of the block in
 all (spares_ihp_5 against spares_ihp_7). With the spares in it, the tree
 builder also clocked the east of the core about 0.3 ns earlier than the west,
-which widens the clock skew that sign-off reads from 0.19 to 0.55 ns and the
+which widened the clock skew that sign-off reads from 0.19 to 0.55 ns and the
 port registers' skew from 90 to 234 ps, within its bound of 0.5 ns. A tree
 without the spare flops was tighter but later, and left less setup slack
-(spares_ihp_9). The spare flops are not on the scan chains at build: their scan
-enable and scan input are tied low.
+(spares_ihp_9). In release 1.3 the 120 spare flops drew 0.66 mW at 137 MHz,
+although no change used them (power_ihp_1).
+
+Spare clock gates. From release 1.4 the spare flops of each clock take their
+clock through a clock gate of their own, an ``sg13g2_slgcp_1`` cell, given in
+the following table. The gate's clock input is on its clock's ungated tree.
+Its enable (GATE) is on the net ``<gate>_enable`` of a tie-low cell
+``<gate>_off``, which drives nothing else, and its test enable (SCE) is on
+``scan_en``. Its gated output drives the net ``<gate>_clock``, which the clock
+tree stage buffers to the clock pins of that clock's spare flops and to nothing
+else. With the enable low and ``scan_en`` low the gated tree does not toggle,
+so the spare flops and the gated tree draw no clock power.
+
+================ =========================== =============================== ================================
+Clock            Gate                        Tie-low cell                    Spare flops behind the gate
+================ =========================== =============================== ================================
+core_clk         ``clock_gate_spares``       ``clock_gate_spares_off``       116, ``spare_gNN_flop_0`` and
+                                                                             ``spare_gNN_flop_1``
+ring_clk         ``clock_gate_ring_spares``  ``clock_gate_ring_spares_off``  4, ``spare_gNN_ring_flop_0`` and
+                                                                             ``spare_gNN_ring_flop_1``
+================ =========================== =============================== ================================
+
+The gates are named by ``spare_clock_gates`` in the flow settings. They and
+their tie-low cells carry no spare prefix and are not in the placement
+record. The gates are created with the spares, beside their clock's root
+buffer, and placement moves them.
 
 Use of a spare flop. A change that uses a spare flop cuts its data, reset,
 scan enable and scan input pins from the tie net and connects them as
@@ -1289,6 +1315,8 @@ follows.
 =============== =====================================================================
 Pin             Connection
 =============== =====================================================================
+CLK             unchanged, on the gated tree of its clock's spare clock gate, whose
+                enable the change ties high (below)
 D               the new logic, through the group's hold mux where the register that it
                 stands for is behind a clock gate
 RESET_B         the reset of its own domain (the core or ring reset synchronizer's
@@ -1309,6 +1337,36 @@ existing net that already has 8 loads goes through a spare buffer. The
 change's own sign-off judges fanout, hold, crossings and equivalence with the
 changed RTL, which catches a reset of the wrong domain or one left tied low.
 
+A spare flop of release 1.4 is clocked only once its clock's spare clock gate
+is open. A change that uses one or more spare flops of a clock therefore
+makes these connections once for that clock:
+
+1. The gate's enable pin (GATE) is cut from the net of its tie-low cell
+   ``<gate>_off``. The tie-low cell is left driving an open wire.
+2. GATE is connected to the output (L_HI) of a tie-high cell. This is
+   normally the spare tie-high cell ``spare_gNN_high`` nearest the gate, which
+   the readiness check names with its distance. A net of the change that is
+   held high serves as well.
+3. The tie-high cell's pin and its net are given in the change's record of
+   used spares, like any other spare pin that the change connects.
+
+Given that record, the readiness check fails unless the gate's enable is on a
+net driven by a tie-high cell or named in the record (below).
+
+With the enable high, every spare flop of that clock is clocked in every
+cycle, those that the change does not use included. On core_clk this costs
+about the 0.66 mW at 137 MHz (0.73 mW at 150 MHz) that the 120 spare flops
+drew in release 1.3 (power_ihp_1), plus the gated tree's buffers, which no run has
+measured yet. On ring_clk the four spare flops draw about 4 uW at 25 MHz
+(6.34 uW for a flop with constant inputs at 150 MHz, power_ihp_1). The
+change's own sign-off gives the figure.
+
+The gate's test enable keeps scan shift working in either case. While
+``scan_en`` is high the gate passes the clock whatever its enable, so a used
+spare flop that the change has joined to a chain shifts with it. The enable
+is still tied high, because with the enable low such a flop would shift but
+never capture.
+
 Names and stages. Every spare and its tie cells are named ``spare_``
 followed by the group and the cell. The prefix is set once in the flow
 settings, and every stage after placement finds the spares by it. The spares
@@ -1316,7 +1374,9 @@ are created after the scan chains are stitched and before the incremental
 global placement, which places the rest of the cells around them, and are
 FIXED from then on. Gates and tie cells and their nets are marked
 do-not-touch at once, and flops after the clock tree, which does not build a
-tree to a do-not-touch sink. The removal of unloaded cells passes over the
+tree to a do-not-touch sink. The same holds for the spare clock gates, whose
+tie-low cells and enable nets are marked at once and the gates after the
+clock tree. The removal of unloaded cells passes over the
 prefix, repair leaves do-not-touch cells alone, detailed placement and fill
 do not move FIXED cells, and each stage from placement to the finish stops if
 a spare is missing, has changed its cell, or has moved.
@@ -1333,6 +1393,26 @@ pin can be reached. A pin is judged reachable when at least one
 Metal2 track over its Metal1 shape is free of other nets' Metal2 shapes
 there, so that a via and a Metal2 wire can land on it. It was seen to fail
 on a layout with a spare removed, a spare moved and an input left open.
+
+The check also holds the spare clock gates. Every spare flop's clock pin
+must be on a clock net that traces back, through buffers, inverters and delay
+cells, to the gated output of its clock's spare clock gate and through no
+other clock gate. Each gate's clock input must trace to its clock port
+through no clock gate, and its enable must be on its tie-low cell's net, which
+holds no other pin. Its test enable must trace to ``scan_en`` through buffers
+and inverters, an even count of them, since the repair of the scan enable
+tree puts in inverter pairs. Every load of the gated tree must be a buffer,
+an inverter or the clock pin of a spare flop of that clock. The report gives
+each gate's place, the spare flop clock pins behind it and the spare
+tie-high cell nearest to it with its distance. The check of commit 46a5c83
+passed on the final layout of a build of release 1.4 from commit a4bdecb,
+which is not a sign-off run. It found 116 spare flops behind
+``clock_gate_spares`` and 4 behind ``clock_gate_ring_spares``, and the
+nearest spare tie-high cells 94.5 um and 69.0 um from the gates. It failed on
+two copies of that layout, one with a spare flop's clock pin moved onto the
+register tree net that clocks the gate and one with the gate's enable moved
+onto a spare tie net, and on release 1.3's final layout, whose 120 spare
+flops are on the ungated trees.
 
 Readiness after a change. Without a change the check judges the spares as
 built. A metal-only change gives it a record of the spares that it uses, a
@@ -1356,7 +1436,10 @@ pin of a used spare to stay as built: its inputs on the tie net and a flop's
 clock pin on its tree, so the record never names a clock pin. A used spare
 flop whose scan pins the change connects must stand in a chain of its own
 clock's domain in the change's stitching report, and no other spare may stand
-in any chain. The spares left are judged as above, for placement, ties,
+in any chain. Where the record uses a spare flop of a clock, that clock's
+spare clock gate must have its enable on a net with one driver, which is a
+tie-high cell or a net that the record names, in place of its tie-low net.
+The spares left are judged as above, for placement, ties,
 distance and pin reach, and the free tracks round every group. The report
 gives the used spares by role and the spares left by type and area. It was
 seen to fail on a recorded pin that is on another net, on a used spare's
