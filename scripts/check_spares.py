@@ -1210,6 +1210,8 @@ def check_clock_gates(plan, record, layout, library, used, memo, faults, report)
             elif len(drivers) != 1:
                 faults.add(f"gates: {gate} GATE is on {enable} with {len(drivers)} drivers, "
                            f"though the change uses {users[0]} on {clock}")
+            elif drivers[0][0] == tie:
+                faults.add(f"gates: {gate} GATE is still on {enable} from {tie}, though the change uses {users[0]} on {clock}")
             elif not high and enable not in used_nets:
                 faults.add(f"gates: {gate} GATE is on {enable} from {driver_text}, not from a tie-high cell or a net "
                            f"of the used record, though the change uses {users[0]} on {clock}")
