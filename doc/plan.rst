@@ -1404,7 +1404,7 @@ and inverters, an even count of them, since the repair of the scan enable
 tree puts in inverter pairs. Every load of the gated tree must be a buffer,
 an inverter or the clock pin of a spare flop of that clock. The report gives
 each gate's place, the spare flop clock pins behind it and the spare
-tie-high cell nearest to it with its distance. The check of commit 46a5c83
+tie-high cell nearest to it with its distance. The check of commit d2bfbd0
 passed on the final layout of a build of release 1.4 from commit a4bdecb,
 which is not a sign-off run. It found 116 spare flops behind
 ``clock_gate_spares`` and 4 behind ``clock_gate_ring_spares``, and the
