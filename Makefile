@@ -31,7 +31,7 @@ SDC_FUNC   := constraints/rsdec_150_func.sdc
 SDC_IHP    := $(SDC_FUNC) constraints/rsdec_func.sdc constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
 SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.sdc constraints/rsdec_interface.sdc
 
-FLOW_COMMON    := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
+FLOW_COMMON    := flow/settings.tcl tools/layout_options.tcl flow/libraries.tcl flow/rc.tcl
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 
@@ -124,7 +124,7 @@ ci-flow: checks check-floorplan
 # -----------------------------------------------------------------------------
 
 FLOW_TIMED  := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/corners.tcl flow/report_stage.tcl
-FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl
+FLOW_CTS    := $(FLOW_TIMED) flow/cts.tcl flow/clock_roots.tcl scripts/check_tree_roots.tcl
 SPARE_RECORD := $(BUILD)/place/spares.tsv
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix *//p' flow/settings.tcl)
 FLOW_REPAIR := $(FLOW_TIMED) flow/repair.tcl

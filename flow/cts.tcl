@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set_thread_count 8
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # -----------------------------------------------------------------------------
 # Port buffers
@@ -76,7 +76,8 @@ if {$macro_pins != 14} { error "cts: found $macro_pins memory clock pins on [$ro
 # -----------------------------------------------------------------------------
 
 # The leaf clusters hold at most 8 sinks, the kit's fanout limit.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew \
+    {*}$cts_tool_options
 
 # The register tree delay below must serve every register, so the stage stops
 # where the builder has copied a root buffer.

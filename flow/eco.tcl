@@ -16,7 +16,7 @@ set_thread_count $route_threads
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # -----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ proc figures {out_dir name} {
     # constraints take from the wires that the session has when they are read.
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
+    free_scan_enable
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set violations 0
     foreach line [split $limits "\n"] {
@@ -55,7 +55,7 @@ proc figures {out_dir name} {
     set setup_slow [worst_slack -max -corner slow]
     set_case_analysis 0 [get_ports scan_en]
     set functional_setup_slow [worst_slack -max -corner slow]
-    unset_case_analysis [get_ports scan_en]
+    free_scan_enable
 
     dict create \
         setup_slow            $setup_slow \
@@ -96,7 +96,7 @@ if {$misses} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
-    unset_case_analysis [get_ports scan_en]
+    free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     remove_unloaded_cells
     detailed_placement

@@ -16,7 +16,7 @@ set_thread_count 8
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # -----------------------------------------------------------------------------
 # Global routes
@@ -51,7 +51,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$repair_setup_tool_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 remove_unloaded_cells
 global_route -start_incremental

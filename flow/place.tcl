@@ -18,7 +18,7 @@ set_thread_count 8
 
 # The layout frees scan_en, which the functional mode holds low, so that the
 # shift paths are timed and repaired at the functional clock too.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # -----------------------------------------------------------------------------
 # Capture registers under their macros
@@ -43,6 +43,7 @@ source flow/scan_stitch.tcl
 # rest around them, and stay off the chains stitched above.
 create_spares $out_dir/spares.tsv
 global_placement -incremental -timing_driven -density $placement_density
+place_spare_clock_ties
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -52,7 +53,7 @@ global_placement -incremental -timing_driven -density $placement_density
 # that the equivalence check pairs every cone with the RTL's.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$repair_setup_tool_options
 remove_unloaded_cells
 detailed_placement
 check_placement

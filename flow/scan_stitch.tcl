@@ -54,7 +54,7 @@ proc has_reset {inst} {
     set pin [$inst findITerm RESET_B]
     if {$pin eq "NULL"} { return 0 }
     set net [$pin getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -117,9 +117,42 @@ set core_flops  [lsort -integer -index 2 [scan_flops core_clk]]
 set ring_flops  [scan_flops ring_clk]
 set chain_size  [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
 
-set chains {}
+set bands {}
 for {set index 0} {$index < $core_chains} {incr index} {
-    set band [lrange $core_flops [expr {$index * $chain_size}] [expr {($index + 1) * $chain_size - 1}]]
+    lappend bands [lrange $core_flops [expr {$index * $chain_size}] [expr {($index + 1) * $chain_size - 1}]]
+}
+
+# A band with no flop that has a reset takes the nearest such flop of a
+# neighbouring band that has more than one, and gives its own flop nearest to
+# that band in return, so that the bands keep their lengths.
+proc reset_flops {band} {
+    lmap flop $band { expr {[has_reset [lindex $flop 0]] ? $flop : [continue]} }
+}
+for {set index 0} {$index < $core_chains} {incr index} {
+    if {[llength [reset_flops [lindex $bands $index]]]} continue
+    set band [lindex $bands $index]
+    set swapped 0
+    foreach neighbour [list [expr {$index + 1}] [expr {$index - 1}]] {
+        if {$neighbour < 0 || $neighbour >= $core_chains} continue
+        set other [lindex $bands $neighbour]
+        set candidates [reset_flops $other]
+        if {[llength $candidates] < 2} continue
+        set order [expr {$neighbour > $index ? "-increasing" : "-decreasing"}]
+        set given [lindex [lsort -integer -index 2 $order $candidates] 0]
+        set taken [lindex [lsort -integer -index 2 [expr {$neighbour > $index ? "-decreasing" : "-increasing"}] $band] 0]
+        set band [lreplace $band [lsearch -exact $band $taken] [lsearch -exact $band $taken] $given]
+        set other [lreplace $other [lsearch -exact $other $given] [lsearch -exact $other $given] $taken]
+        lset bands $index $band
+        lset bands $neighbour $other
+        puts "scan: band $index takes [[lindex $given 0] getName] from band $neighbour for its end"
+        set swapped 1
+        break
+    }
+    if {!$swapped} { error "scan: band $index has no flop with a reset, nor a neighbour to give one" }
+}
+
+set chains {}
+foreach band $bands {
     lappend chains [end_on_reset [keep_synchronizers [serpentine $band $column]]]
 }
 lappend chains [end_on_reset [keep_synchronizers [serpentine $ring_flops $column]]]

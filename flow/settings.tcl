@@ -2,6 +2,19 @@
 # settings.tcl  Layout settings of rsdec by stage
 # -----------------------------------------------------------------------------
 
+# Options that only the layout tool takes
+source tools/layout_options.tcl
+
+# scan_en is left free in the flow, so that the shift paths through the scan
+# multiplexers get hold repair. Sign-off holds it constant by case analysis in
+# every mode and times no path from the port, so the flow times none either;
+# else repair spends itself on scan_en to the ring_clk flops, a crossing that
+# no mode has (-0.74 ns at the repair stage of release 1.3).
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Kit
 # -----------------------------------------------------------------------------
@@ -118,10 +131,12 @@ set spare_group_rows {
     {tie_2 sg13g2_tielo nand4 sg13g2_nand4_1 xor2 sg13g2_xor2_1 inv sg13g2_inv_2 buf sg13g2_buf_4
      tie_3 sg13g2_tielo mux_0 sg13g2_mux2_1 mux_1 sg13g2_mux2_1 delay sg13g2_dlygate4sd3_1}
 }
-# Spare flops take their clock through a clock gate for each clock, whose
-# enable a tie cell holds low, so that they draw no clock power. A change that
-# uses a spare flop ties that gate's enable high.
-set spare_clock_gates      {core_clk clock_gate_spares ring_clk clock_gate_ring_spares}
+# Spare flops of core_clk take their clock through a clock gate, whose enable
+# a tie cell holds low, so that they draw no clock power. A change that uses a
+# spare flop ties that gate's enable high. The four ring_clk spare flops stay
+# on the ring tree: at 25 MHz they draw about 4 uW, and a gate there would take
+# scan_en of the core domain into a ring_clk clock gating check.
+set spare_clock_gates      {core_clk clock_gate_spares}
 set spare_clock_gate_cell  sg13g2_slgcp_1
 set spare_clock_tie_cell   sg13g2_tielo
 set spare_ring_row    {tie_5 sg13g2_tielo ring_flop_0 sg13g2_sdfrbpq_1 ring_flop_1 sg13g2_sdfrbpq_1}
@@ -156,10 +171,10 @@ set register_delay_cells  {sg13g2_dlygate4sd1_1}
 # Timing repair after the tree
 # -----------------------------------------------------------------------------
 
-# Setup is repaired to no margin on the estimates, which read the worst
-# endpoints 0.27 ns worse than extraction on average and none more than
-# 0.27 ns better. The ECO stage repairs what extraction shows missing.
-set setup_margin          0.0
+# Setup is repaired to a margin on the estimates, on the failing paths alone.
+# With no margin, the 150 MHz grade kept 0.40 ns at sign-off on a slice's
+# capture to write data path, against the 0.50 ns that the specification asks.
+set setup_margin          0.25
 set hold_margin           0.10
 set hold_buffer_percent   30
 

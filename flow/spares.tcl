@@ -73,6 +73,17 @@ proc spare_clock_gate {clock gate_name} {
     return $gated
 }
 
+# Each gate's tie cell follows its gate, once placement has moved the gate.
+proc place_spare_clock_ties {} {
+    set block [ord::get_db_block]
+    foreach {clock gate_name} $::spare_clock_gates {
+        set gate [$block findInst $gate_name]
+        set tie  [$block findInst ${gate_name}_off]
+        lassign [$gate getLocation] x y
+        $tie setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    }
+}
+
 # Rows of the core that hold the span from x0 to x1 at their own y
 proc spare_rows {x0 x1} {
     set block [ord::get_db_block]
@@ -100,7 +111,7 @@ proc create_spares {record} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set vdd [$block findNet VDD]
     set vss [$block findNet VSS]
-    set clock_nets [dict create]
+    set clock_nets [dict create core_clk [clock_root_net core_clk] ring_clk [clock_root_net ring_clk]]
     foreach {clock gate_name} $::spare_clock_gates {
         dict set clock_nets $clock [spare_clock_gate $clock $gate_name]
     }

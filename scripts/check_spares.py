@@ -1023,8 +1023,11 @@ def check_connections(plan, record, layout, library, used, faults, report):
                     faults.add(f"connections: {name} CLK is on {net}, which is not a clock net")
                 elif source != entry["clock"]:
                     faults.add(f"connections: {name} CLK is on {net} from {source or reason}, not from {entry['clock']}")
+                elif gate is None and gates:
+                    faults.add(f"connections: {name} CLK is on {net} behind {' and '.join(gates)}, "
+                               f"but spare_clock_gates names no gate for {entry['clock']}")
                 elif gate is None:
-                    faults.add(f"connections: spare_clock_gates names no gate for {name} on {entry['clock']}")
+                    clock_pins[entry["clock"]] += 1
                 elif not gates:
                     faults.add(f"connections: {name} CLK is on {net}, on the ungated tree of {entry['clock']}, "
                                f"not behind {gate}")
