@@ -283,6 +283,44 @@ utilization: $(BUILD)/final/final.gds
 measurements: clock-report top-metal-check utilization
 
 # -----------------------------------------------------------------------------
+# Clock root cells and power by unit and class
+# -----------------------------------------------------------------------------
+
+# No two clock root cells on one rail segment between adjacent TopMetal1
+# feeds. The check must fail on a copy of the final DEF in which the memory
+# clock root stands one row above the core clock buffer, at its x.
+CLOCK_ROOTS      := $(BUILD)/final/clock_roots
+CLOCK_ROOT_CHECK := python3 scripts/check_clock_roots.py $(addprefix --lef ,$(EXTRACT_LEFS))
+.PHONY: clock-root-check clock-root-check-test power-breakdown
+
+clock-root-check: $(BUILD)/final/final.gds
+	mkdir -p $(CLOCK_ROOTS)
+	$(CLOCK_ROOT_CHECK) --def $(BUILD)/final/final.def | tee $(CLOCK_ROOTS)/clock_roots.txt
+
+clock-root-check-test: $(BUILD)/final/final.gds
+	mkdir -p $(CLOCK_ROOTS)
+	awk 'NR == FNR { if ($$1 == "-" && $$2 == "u_core_clock_buf.u_cell") { x = $$(NF-4); y = $$(NF-3) } next } \
+	     $$1 == "-" && $$2 == "macro_clock_root" && y != "" { $$(NF-4) = x; $$(NF-3) = y + 3780; $$0 = "    " $$0 } { print }' \
+	    $(BUILD)/final/final.def $(BUILD)/final/final.def > $(CLOCK_ROOTS)/moved.def
+	if $(CLOCK_ROOT_CHECK) --def $(CLOCK_ROOTS)/moved.def > $(CLOCK_ROOTS)/moved.txt; then \
+	    echo "clock-root-check-test: the check passed the moved copy"; rm -f $(CLOCK_ROOTS)/moved.def; exit 1; fi
+	grep "^FAIL macro_clock_root and u_core_clock_buf.u_cell share the " $(CLOCK_ROOTS)/moved.txt \
+	    || { echo "clock-root-check-test: no line names the shared segment"; rm -f $(CLOCK_ROOTS)/moved.def; exit 1; }
+	rm -f $(CLOCK_ROOTS)/moved.def
+
+# Sign-off's power of a level split by unit and class, from its output folder
+POWER_RUN  ?= build/signoff_full_150
+POWER_HZ   ?= 150e6
+POWER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+              $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(ROUTED_NETLIST) \
+	    $(addprefix --liberty ,$(POWER_LIBS)) --clock-hz $(POWER_HZ) --out $(POWER_RUN)/breakdown
+
+# -----------------------------------------------------------------------------
 # Spare cell readiness of the final layout
 # -----------------------------------------------------------------------------
 
@@ -662,6 +700,7 @@ bench:
 
 unit-benches:
 	tb/unit/run_all.sh
+	tb/unit/output_mutants.sh
 
 ci: model-test bench unit-benches ci-flow equivalence early early-sky130
 
@@ -687,7 +726,7 @@ signoff:
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
 	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
-	    gds-compare-test grid-check grid-check-test; do \
+	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
@@ -696,6 +735,8 @@ signoff:
 	    $(MAKE) $$target SIGNOFF_RUN=build/signoff_full SIGNOFF_RUN_150=build/signoff_full_150 \
 	        || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	$(MAKE) power-breakdown POWER_RUN=build/signoff_full POWER_HZ=137e6 || { echo "signoff: power-breakdown failed"; status=1; }; \
+	$(MAKE) power-breakdown POWER_RUN=build/signoff_full_150 POWER_HZ=150e6 || { echo "signoff: power-breakdown failed"; status=1; }; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
