@@ -17,6 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 free_scan_enable
+time_reset_bypass
 
 # -----------------------------------------------------------------------------
 # Global routes

@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 free_scan_enable
+time_reset_bypass
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

@@ -15,6 +15,16 @@ proc free_scan_enable {} {
     set_false_path -from [get_ports scan_en]
 }
 
+# The flow also times the test-mode reset bypass, which only sign-off's shift
+# mode times (against the specification's 7.30 ns from the pins), to a tighter
+# bound, so that repair builds the reset trees short enough for it. Without
+# this the shift mode kept 0.83 ns at 137 MHz, against the 1.0 ns asked.
+set reset_bypass_flow_ns 6.0
+proc time_reset_bypass {} {
+    unset_case_analysis [get_ports test_mode]
+    set_max_delay $::reset_bypass_flow_ns -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+}
+
 # -----------------------------------------------------------------------------
 # Kit
 # -----------------------------------------------------------------------------

@@ -46,10 +46,13 @@ proc statistics {values} {
     list [lindex $sorted 0] $mean [lindex $sorted end]
 }
 
-# Memories and clock gates are no registers of the tree.
+# Memories and clock gates are no registers of the tree, nor the spare flops
+# behind their closed clock gate, which no clock reaches.
 set register_cells {}
 foreach cell [all_registers -cells -edge_triggered] {
     if {[get_property $cell ref_name] in [list $node_master $sym_master]} continue
+    if {[string match "${spare_prefix}*" [get_full_name $cell]] && \
+        ![llength [get_property [lindex [get_pins -of_objects $cell -filter "is_register_clock == 1"] 0] clocks]]} continue
     if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { get_property $out is_clock }]} continue
     dict set register_cells [get_full_name $cell] 1
 }
