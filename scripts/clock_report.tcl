@@ -141,6 +141,39 @@ foreach macro $macros {
 }
 
 # -----------------------------------------------------------------------------
+# Spare flops with their clock gate open
+# -----------------------------------------------------------------------------
+
+# A change that uses a spare flop ties its clock gate's enable high. The
+# arrivals at the spare flops are then read against the register tree's, last,
+# since the case analysis stays.
+set register_times {}
+foreach cell [dict keys $register_cells] {
+    if {[string match "${spare_prefix}*" $cell]} continue
+    set pin [clock_pin_of $cell]
+    if {[llength [get_property $pin clocks]] && "core_clk" in [lmap c [get_property $pin clocks] { get_name $c }]} {
+        lappend register_times [arrival $pin core_clk]
+    }
+}
+lassign [statistics $register_times] register_low register_mean register_high
+puts $channel [format "\n%-26s %8s %9s %9s %9s %11s %11s" gate flops min_ns mean_ns max_ns "from_min" "from_max"]
+foreach {clock gate_name} $spare_clock_gates {
+    set gate [get_cells $gate_name]
+    if {![llength $gate]} { lappend faults "no spare clock gate $gate_name"; continue }
+    set_case_analysis 1 [get_pins $gate_name/GATE]
+    set times {}
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" ${spare_prefix}*] {
+        set pin [clock_pin_of [get_full_name $cell]]
+        if {$clock in [lmap c [get_property $pin clocks] { get_name $c }]} { lappend times [arrival $pin $clock] }
+    }
+    if {![llength $times]} { lappend faults "no spare flop is clocked with $gate_name open"; continue }
+    lassign [statistics $times] low mean high
+    puts $channel [format "%-26s %8d %9.3f %9.3f %9.3f %11.3f %11.3f" $gate_name [llength $times] $low $mean $high \
+        [expr {$low - $register_low}] [expr {$high - $register_high}]]
+}
+puts $channel [format "%-26s %8d %9.3f %9.3f %9.3f" "register tree" [llength $register_times] $register_low $register_mean $register_high]
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 
