@@ -113,7 +113,7 @@ built     = "build/rsdec/handoff/rsdec_*.lib"
 # Power
 # -----------------------------------------------------------------------------
 
-# Release 1.4's bound, 10% under release 1.3's 36.65 mW on the same workload,
+# Release 1.4's bound, about 10% under release 1.3's 36.65 mW on the same workload,
 # corner and settings (run signoff_ihp_8).
 [[goal]]
 figure = "power_mw"
