@@ -189,7 +189,7 @@ def is_buffer(cell):
     outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
     if len(inputs) != 1 or len(outputs) != 1 or cell["sequential"]:
         return False
-    function = cell["functions"].get(outputs[0], "").replace(" ", "").strip("()")
+    function = cell["functions"].get(outputs[0], "").replace(" ", "").replace("(", "").replace(")", "")
     return function in (inputs[0], "!" + inputs[0], inputs[0] + "'")
 
 
