@@ -8,11 +8,13 @@ import re
 import sys
 from collections import Counter
 
-# Each wrapper's kit cell and count, as the port note lists them
+# Each wrapper's kit cell and count, as the port note lists them, and the
+# spare flops' clock gate, which the layout adds
 EXPECTED = [
     (r"u_node_ram\.g_macro\[\d+\]\.u_macro", "RM_IHPSG13_1P_64x64_c2_bm_bist", 6),
     (r"u_sym_ram_\d\.u_macro", "RM_IHPSG13_2P_256x16_c2_bm_bist", 4),
-    (r".*_gate\.u_cell", "sg13g2_slgcp_1", 108),
+    (r".*_gate\.u_cell", "sg13g2_slgcp_1", 148),
+    (r"clock_gate_spares", "sg13g2_slgcp_1", 1),
     (r"u_(core|ring)_clock_buf\.u_cell", "sg13g2_buf_8", 2),
 ]
 SUPPLIES = ("VDD", "VSS")
@@ -43,7 +45,9 @@ def main():
                 faults.append(f"{path}: supply port {supply} {'missing' if with_supplies else 'present'}")
         for pattern, master, count in EXPECTED:
             found = [name for cell, name in instances if cell == master and re.fullmatch(pattern, name)]
-            stray = [name for cell, name in instances if cell == master and re.fullmatch(pattern, name) is None]
+            others = [p for p, m, _ in EXPECTED if m == master]
+            stray = [name for cell, name in instances
+                     if cell == master and not any(re.fullmatch(p, name) for p in others)]
             if len(found) != count:
                 faults.append(f"{path}: {len(found)} {master} in their wrappers, not {count}")
             if master.startswith(("RM_", "sg13g2_slgcp")) and stray:
@@ -60,7 +64,8 @@ def main():
     if faults:
         print(f"check_netlist: {len(faults)} faults")
         sys.exit(1)
-    print("check_netlist: 6 node and 4 symbol memories, 108 clock gates and 2 root buffers in their wrappers")
+    print("check_netlist: 6 node and 4 symbol memories, 148 clock gates and 2 root buffers in their wrappers, "
+          "and the spare flops' clock gate")
 
 
 if __name__ == "__main__":
