@@ -818,7 +818,88 @@ engine's capture, point and write data registers of each slice and its two
 bank descriptors, the evaluators' working and shadow sets, the root search
 descriptor, locator, rank and result registers, the output stage's result
 register and each counter of the register file. Every clock gate is a
-latch-based gate whose test enable is driven by ``scan_en``.
+latch-based gate whose test enable is driven by ``scan_en``. Release 1.3
+holds 108 such gates.
+
+Release 1.4 puts the registers that load rarely on the workload behind gates
+of their own as well (section 12.2, F2), and holds 148 clock gates in the RTL.
+The 40 new gates are given by unit in the following table. The evaluators'
+four gates stand in each of the ``N_EVAL`` = 2 instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Unit
+     - Gates
+     - Gate and the registers behind it
+   * - ``u_regs``
+     - 3
+     - ``u_settings_gate``: ``cfg_length`` and ``cfg_enable``.
+       ``u_update_gate``: ``selected_corrected``, ``selected_failed`` and the
+       other update registers. ``u_read_gate``: ``xfer_rdata`` and
+       ``xfer_status``.
+   * - ``u_output``
+     - 2
+     - ``u_address_gate``: ``position`` and ``address``. ``u_update_gate``:
+       ``cnt_chan``, ``cnt_corrected`` and ``cnt_failed``.
+   * - ``u_input``
+     - 3
+     - ``u_spare_gate``: ``spare``. ``u_occupied_gate``: ``occupied``.
+       ``u_frame_gate``: ``last_index``, ``frame_chan``, ``frame_length`` and
+       ``frame_enable``. The registers ``count``, ``position`` and
+       ``locator``, which load with each symbol write, moved onto the
+       syndromes' gate ``u_syndrome_gate``.
+   * - ``u_interp``
+     - 7
+     - ``u_node_gate``: ``node_difference``. ``u_leaf_gate``: ``leaf_q1``.
+       ``u_tree_gate``: ``tree_x``, ``tree_y`` and ``tree_y_second``.
+       ``u_point_gate``: ``point_x`` and ``point_y``. ``u_loop_gate``:
+       ``loop_difference``. ``u_progress_gate``: ``next_node``,
+       ``common_count``, ``tree_points``, ``tree_phase``, ``bank`` and
+       ``root_written``. ``u_full_gate``: ``bank_full``.
+   * - ``u_reenc``
+     - 4
+     - ``u_second_gate``: ``y_second``. ``u_stream_gate``: ``pt_x``,
+       ``pt_y``, ``pt_y_second``, ``pt_tree`` and ``pt_last``.
+       ``u_sequence_gate``: ``step`` and ``phase``. ``u_count_gate``:
+       ``point_index`` and ``points_left``.
+   * - ``u_search``
+     - 21
+     - Rank: ``u_order_gate`` (``order``), ``u_counted_gate``
+       (``counted_ahead``, ``counted_tv``) and ``u_probe_gate`` (``probe``,
+       ``probing``). Locator: ``u_stage_gate`` (the stage registers). Each
+       evaluator: ``u_meta_gate`` (``tv``, ``degree``, ``active``),
+       ``u_shadow_meta_gate`` (``shadow_tv``, ``shadow_degree``,
+       ``shadow_active``), ``u_count_gate`` (``root_count``) and
+       ``u_sum_gate`` (``sum_odd1``, ``sum_full0``, ``sum_odd0``,
+       ``sum_root``). Result: ``u_finish_gate`` (``product``, ``power``),
+       ``u_pick_gate`` (the pick registers) and ``u_step_gate``
+       (``root_index``, ``step``, ``processing``, ``res_valid``). Front:
+       ``u_front_gate`` (``front_position``, ``front_last``,
+       ``front_valid``) and ``u_final_gate`` (``front_final``). Countdown:
+       ``u_load_count_gate`` and ``u_shadow_count_gate``. Read:
+       ``u_read_gate`` (``search_rd_addr``, ``read_index``, ``read_tv``,
+       ``search_rd_req``) and ``u_loaded_gate`` (``loaded_count``).
+   * - All
+     - 40
+     -
+
+The enable of each gate is the register's load condition, or a wider
+condition under which the register holds its value, so that the register
+takes the same value in every cycle as without the gate. The settings gate,
+for example, opens on every ring access and leaves the write decode on the
+register's data path, so that the ring side's held command never reaches a
+gate's latch. Where every input of a register changes only at an edge of a
+scan or probe step, as in the locator's stage, the evaluators' sums and the
+rank's counts, the gate opens in the cycle after that step. Every gate of a
+register with an asynchronous reset is also open in reset (``| ~rst_n`` in
+its enable), so that the register is cleared in reset as before, even where
+the reset is low from power-up and gives no falling edge. The gates of the
+sums, the stage and the counts are open in reset too, since the registers
+that they follow reset. The test enable of every gate is ``scan_en``. No
+synchronizer is gated. The flops of ``rsdec_sync`` and ``rsdec_reset_sync``
+take the clock of their domain without a gate.
 
 8 Floorplan
 ===========
@@ -989,6 +1070,26 @@ of the chip's budget. Sign-off's static IR check measured a worst drop of
 0.088% on VDD and 0.071% on VSS on route_ihp_3 (signoff_ihp_1), and 0.093% on
 route_ihp_4 (signoff_ihp_2).
 
+Each clock root cell draws the current of a whole tree. In releases 1.2 and
+1.3 the core clock's buffer, the register tree's root buffer and the memory
+clock root stood on one VDD rail segment between two TopMetal1 feeds, and the
+drop at 150 MHz rose to 0.197% on VDD and 0.102% on VSS (signoff_ihp_8).
+From release 1.4 the clock tree stage (flow/clock_roots.tcl) moves each clock
+root cell, by up to ten rows, onto a rail segment between adjacent feeds that
+no other root uses. A clock root cell is a buffer, inverter or delay cell that
+a clock port reaches through nets of at most two loads, within six cells.
+scripts/check_clock_roots.py (``make clock-root-check``) finds these cells in
+the final layout and fails where two of them stand on one Metal1 rail segment
+between adjacent feeds. It fails on the layouts of releases 1.2 and 1.3.
+Its test (``make clock-root-check-test``) moves the memory clock root of a
+copy of the final layout one row above the core clock's buffer and fails
+unless the check fails on that copy. Both run in make signoff. In trial spin_ihp_8 (commit acd6eff) sign-off's
+IR check read 0.110% on VDD and 0.073% on VSS at 150 MHz, against the
+release's target of 0.12%. The worst point moves with placement. Trial
+spin_ihp_6, whose roots also stood apart, read 0.149% on VDD at a data
+register of the output queue, so the figure moves by more than its margin to
+0.12% from one placement to the next. This is listed as a weakness.
+
 Over the core the global router holds back part of each layer's capacity,
 60% on Metal2, 45% on Metal3 and 15% on Metal4 and Metal5, and the die margin
 keeps its whole capacity. The flow stops on any overflow that the last global
@@ -1055,9 +1156,8 @@ registers and the port budgets lose nothing by it. That holds for releases
 builder copied the root buffer of the register tree, and the copy feeds 5,378
 registers in the east half without the cell, 0.27 ns earlier at slow than the
 3,412 behind it. This is the cause of release 1.2's clock skew of 0.553 ns
-(run spares_review). A later base-layer release must build the register tree
-from one root, so that the cell is shared again, and stop the clock tree stage
-when the port reaches more than one register tree root. The paths from registers
+(run spares_review). Release 1.4 builds each register tree from one root
+buffer (below). The paths from registers
 to the memories' input pins lose its delay, while the reads gain it. The
 least slack of such a path is 0.940 ns at 150 MHz, from the output stage's
 result buffer to a symbol buffer's write enable (signoff_ihp_6). No port reaches a memory pin without a
@@ -1094,6 +1194,44 @@ holds the clock pins to a slew of 150 ps at the typical corner, and measured
 own. The clock report was seen to fail on the placed database, which has no
 tree (cts_ihp_1), and on the layout of route_ihp_150_2, whose symbol buffers
 had 0.796 ns of advance at slow.
+
+Release 1.4 builds each register tree from one root buffer. The tree builder
+runs with its option that makes no copies, which the flow passes from the
+tools folder (Tools of the rsdec flow). With the clock gates of release 1.4
+the builder had copied the ring_clk root buffer four times without it (trial
+spin_ihp_2). After the register trees are built, the clock tree stage runs
+scripts/check_tree_roots.tcl for each clock and stops where the registers
+hang on more than one root, so a copied root stops the layout run instead of
+reaching sign-off. The register tree delay cell then lies on every register's
+path again. The clock figures of trial spin_ihp_8 (commit acd6eff) are given
+in the following table beside release 1.3's (signoff_ihp_7 and
+signoff_ihp_8, on the same base layers). Arrivals and advances are those of
+the clock report (``make clock-report``), and skews are sign-off's.
+
+======================================== ================ ================
+Item                                     Release 1.3      spin_ihp_8
+======================================== ================ ================
+core_clk mean arrival, slow              2.195 ns         2.602 ns
+core_clk mean arrival, typical           1.405 ns         1.652 ns
+core_clk mean arrival, fast              0.952 ns         1.109 ns
+Clock skew, sign-off                     0.553 ns         0.176 ns
+Port register skew                       234 ps           68 ps
+Memory advance at fast, least            0.373 ns         0.492 ns
+Memory advance at slow                   0.990 ns, least  about 1.43 ns
+======================================== ================ ================
+
+The tree of release 1.4 is later than release 1.3's by about 0.41 ns at slow.
+Once the spare flops left it, the builder built the register tree mostly of
+inverters, 12 levels deep, and the delay cell is on every path. Run
+spares_review_3, a tree without copies on release 1.2's placement, had
+predicted a tree 0.50 ns later. The memories' advance grows with the
+registers' latency, since the memory clock is taken ahead of the root buffer.
+It stays above the least values derived above (0.80 ns at slow and 0.30 ns
+at fast). The upper bound of about 1.5 ns at fast, which the read data's hold
+at the capture registers sets, has no target of its own, and the greatest
+advance at fast was not reported. Sign-off's hold check covers those capture
+registers, and its worst hold slack at fast was 0.086 ns. The skew and the port register skew are within the release's
+targets of 0.25 ns and 120 ps (section 12.3).
 
 8.6 Port budgets
 ----------------
@@ -1296,8 +1434,8 @@ build: their scan enable and scan input are tied low.
 Releases 1.2 and 1.3 put each spare flop's clock pin on its clock's ungated
 register tree, so the tree was balanced with the spares in it. The cost was
 120 clock sinks more on 8,773 (1.4%). At 150 MHz the spare cells drew
-0.725 mW and the tree's buffers 0.478 mW more, 1.0 mW or 2.9% of the block in
-all (spares_ihp_5 against spares_ihp_7). With the spares in it, the tree
+0.725 mW and the tree's buffers 0.478 mW more, 1.203 mW or 3.3% of the
+block in all (spares_ihp_5 against spares_ihp_7). With the spares in it, the tree
 builder also clocked the east of the core about 0.3 ns earlier than the west,
 which widened the clock skew that sign-off reads from 0.19 to 0.55 ns and the
 port registers' skew from 90 to 234 ps, within its bound of 0.5 ns. A tree
@@ -1305,29 +1443,43 @@ without the spare flops was tighter but later, and left less setup slack
 (spares_ihp_9). In release 1.3 the 120 spare flops drew 0.66 mW at 137 MHz,
 although no change used them (power_ihp_1).
 
-Spare clock gates. From release 1.4 the spare flops of each clock take their
+Spare clock gates. From release 1.4 the 116 core_clk spare flops take their
 clock through a clock gate of their own, an ``sg13g2_slgcp_1`` cell, given in
-the following table. The gate's clock input is on its clock's ungated tree.
-Its enable (GATE) is on the net ``<gate>_enable`` of a tie-low cell
-``<gate>_off``, which drives nothing else, and its test enable (SCE) is on
-``scan_en``. Its gated output drives the net ``<gate>_clock``, which the clock
-tree stage buffers to the clock pins of that clock's spare flops and to nothing
-else. With the enable low and ``scan_en`` low the gated tree does not toggle,
-so the spare flops and the gated tree draw no clock power.
+the following table. The gate's clock input is a sink of the ungated register
+tree of core_clk, behind the register tree delay cell (section 8.5), like any
+register of that tree. Its enable (GATE) is on the net ``<gate>_enable`` of
+a tie-low cell ``<gate>_off``, which drives nothing else, and its test enable
+(SCE) is on ``scan_en``. Its gated output drives the net ``<gate>_clock``,
+which the clock tree stage buffers to the clock pins of the spare flops and to
+nothing else. With the enable low and ``scan_en`` low the gated tree does not
+toggle, so the spare flops and the gated tree draw no clock power.
 
 ================ =========================== =============================== ================================
 Clock            Gate                        Tie-low cell                    Spare flops behind the gate
 ================ =========================== =============================== ================================
 core_clk         ``clock_gate_spares``       ``clock_gate_spares_off``       116, ``spare_gNN_flop_0`` and
                                                                              ``spare_gNN_flop_1``
-ring_clk         ``clock_gate_ring_spares``  ``clock_gate_ring_spares_off``  4, ``spare_gNN_ring_flop_0`` and
-                                                                             ``spare_gNN_ring_flop_1``
 ================ =========================== =============================== ================================
 
-The gates are named by ``spare_clock_gates`` in the flow settings. They and
-their tie-low cells carry no spare prefix and are not in the placement
-record. The gates are created with the spares, beside their clock's root
-buffer, and placement moves them.
+The gate is named by ``spare_clock_gates`` in the flow settings. It and its
+tie-low cell carry no spare prefix and are not in the placement record. The
+gate is created with the spares, beside the clock's root buffer, and
+placement moves it. Its tie-low cell then follows it.
+
+The four ring_clk spare flops stay on the ring clock's tree without a gate.
+A gate there would take ``scan_en``, a port of the core domain, through its
+test enable into a clock gating check of ring_clk, which the flow's setup
+repair could not meet (trial spin_ihp_3). At 25 MHz the four flops draw about
+4 uW. A build of commit a4bdecb also held a gate for ring_clk
+(``clock_gate_ring_spares``), which trial spin_ihp_4 removed.
+
+The spare flops' arrivals with the gate open were measured. The clock report
+(``make clock-report``) ties the gate's enable open by case analysis and
+reads the arrival at every spare flop beside the register tree's. On the
+layout of trial spin_ihp_8 the spare flops arrive at 2.562 to 2.616 ns at
+slow, within the register tree's 2.522 to 2.698 ns, so the skew between a
+used spare flop and any register stays within the tree's own spread. Sign-off's clock and
+slack checks passed on that layout with the spare flops' clock stopped.
 
 Use of a spare flop. A change that uses a spare flop cuts its data, reset,
 scan enable and scan input pins from the tie net and connects them as
@@ -1336,8 +1488,9 @@ follows.
 =============== =====================================================================
 Pin             Connection
 =============== =====================================================================
-CLK             unchanged, on the gated tree of its clock's spare clock gate, whose
-                enable the change ties high (below)
+CLK             unchanged, on the gated tree of the spare clock gate, whose enable
+                the change ties high (below), or for a ring_clk spare flop on the
+                ring tree
 D               the new logic, through the group's hold mux where the register that it
                 stands for is behind a clock gate
 RESET_B         the reset of its own domain (the core or ring reset synchronizer's
@@ -1358,9 +1511,9 @@ existing net that already has 8 loads goes through a spare buffer. The
 change's own sign-off judges fanout, hold, crossings and equivalence with the
 changed RTL, which catches a reset of the wrong domain or one left tied low.
 
-A spare flop of release 1.4 is clocked only once its clock's spare clock gate
-is open. A change that uses one or more spare flops of a clock therefore
-makes these connections once for that clock:
+A core_clk spare flop of release 1.4 is clocked only once the spare clock
+gate is open. A change that uses one or more of them therefore makes these
+connections once:
 
 1. The gate's enable pin (GATE) is cut from the net of its tie-low cell
    ``<gate>_off``. The tie-low cell is left driving an open wire.
@@ -1374,13 +1527,14 @@ makes these connections once for that clock:
 Given that record, the readiness check fails unless the gate's enable is on a
 net driven by a tie-high cell or named in the record (below).
 
-With the enable high, every spare flop of that clock is clocked in every
+With the enable high, all 116 core_clk spare flops are clocked in every
 cycle, those that the change does not use included. On core_clk this costs
 about the 0.66 mW at 137 MHz (0.73 mW at 150 MHz) that the 120 spare flops
 drew in release 1.3 (power_ihp_1), plus the gated tree's buffers, which no run has
-measured yet. On ring_clk the four spare flops draw about 4 uW at 25 MHz
-(6.34 uW for a flop with constant inputs at 150 MHz, power_ihp_1). The
-change's own sign-off gives the figure.
+measured yet. The four ring_clk spare flops are clocked in every cycle in
+any case and draw about 4 uW at 25 MHz (6.34 uW for a flop with constant
+inputs at 150 MHz, power_ihp_1). The change's own sign-off gives the
+figure.
 
 The gate's test enable keeps scan shift working in either case. While
 ``scan_en`` is high the gate passes the clock whatever its enable, so a used
@@ -1423,7 +1577,9 @@ through no clock gate, and its enable must be on its tie-low cell's net, which
 holds no other pin. Its test enable must trace to ``scan_en`` through buffers
 and inverters, an even count of them, since the repair of the scan enable
 tree puts in inverter pairs. Every load of the gated tree must be a buffer,
-an inverter or the clock pin of a spare flop of that clock. The report gives
+an inverter or the clock pin of a spare flop of that clock. A spare flop of
+a clock for which ``spare_clock_gates`` names no gate, as ring_clk in release
+1.4, must be on that clock's ungated tree, behind no clock gate. The report gives
 each gate's place, the spare flop clock pins behind it and the spare
 tie-high cell nearest to it with its distance. The check of commit d2bfbd0
 passed on the final layout of a build of release 1.4 from commit a4bdecb,
@@ -1433,7 +1589,8 @@ nearest spare tie-high cells 94.5 um and 69.0 um from the gates. It failed on
 two copies of that layout, one with a spare flop's clock pin moved onto the
 register tree net that clocks the gate and one with the gate's enable moved
 onto a spare tie net, and on release 1.3's final layout, whose 120 spare
-flops are on the ungated trees.
+flops are on the ungated trees. That build still held the ring clock's gate,
+which trial spin_ihp_4 removed.
 
 Readiness after a change. Without a change the check judges the spares as
 built. A metal-only change gives it a record of the spares that it uses, a
@@ -2119,8 +2276,9 @@ netlists.
 Release 1.4 is a new base-layer spin of both grades, built from the sources
 of section 2.6. It must draw at least 10% less than release 1.3 at both
 grades, and it recovers the clock skew and the static IR drop that the spare
-cells of section 8.8 cost in release 1.2. The figures of release 1.4 itself
-will come from its run record, which is not yet written.
+cells of section 8.8 cost in release 1.2. The figures of the layout trials
+of release 1.4 are given in section 12.4. The figures of the release itself
+come from its clean run.
 
 12.1 Power of release 1.3
 -------------------------
@@ -2194,12 +2352,14 @@ the flops' clock pin power.
      - Function
      - Timing
      - Test
-   * - F1. Spare flops clocked through one clock gate for each clock, held
-       closed by a tie cell
+   * - F1. Spare flops of core_clk clocked through one clock gate, held closed
+       by a tie cell
      - 0.66 mW, and up to 0.44 mW of tree buffers
      - A change that uses a spare flop must tie the gate open, which clocks
        all 116 core spare flops again.
-     - None on the design's paths
+     - The gate is one more sink of the register tree, behind its delay cell.
+       With the gate open, the spare flops must arrive within the register
+       tree's spread.
      - Scan shift works through the gate's test enable. Sign-off and the
        readiness check must accept the gate.
    * - F2. Clock gates on the rarely loaded ungated registers
@@ -2218,7 +2378,7 @@ the flops' clock pin power.
      - None
      - A moved root lengthens its trunk by up to ten rows.
      - None
-   * - F5. Repair that sizes no cell that timing does not need
+   * - F5. Setup repair on the failing paths alone, to a margin of 0.25 ns
      - Not known, up to about 0.5 mW
      - None
      - Setup margin
@@ -2229,22 +2389,27 @@ the flops' clock pin power.
      - None
      - None
 
-The target of section 12.3 needs 3.41 mW less at 137 MHz and 3.65 mW less at
-150 MHz. F1 and F2 are estimated at 3.7 to 5.1 mW at 137 MHz, and the
+The targets of section 12.3 need 3.41 mW less at 137 MHz and 3.65 mW less
+at 150 MHz. The target of 33.0 mW at 150 MHz is 9.96% under release 1.3's
+36.65 mW, and a full 10% would be 3.665 mW less. F1 and F2 are estimated at 3.7 to 5.1 mW at 137 MHz, and the
 estimates of F2 are upper bounds, so the target rests mainly on F2.
 
 F1, spare flops. In releases 1.2 and 1.3 every spare flop is a sink of its
 clock's ungated register tree (section 8.8). The 120 spare flops draw 0.66 mW
 at 137 MHz, and the tree's buffers drew 0.478 mW more at 150 MHz with them than
 without (spares_ihp_5 against spares_ihp_7), about 0.44 mW at 137 MHz. With
-the spare flops among the sinks, the tree builder also copied both root
-buffers (section 8.5 and run spares_review). In release 1.4 the spare flops of
-each clock take their clock from one clock gate on the clock's root net, whose
+the spare flops among the sinks, the tree builder also copied the root buffer
+of each clock's register tree (section 8.5 and run spares_review). In release
+1.4 the 116 core_clk spare flops take their clock from one clock gate, whose
 enable a tie-low cell holds low, so they are not clocked in functional mode.
-The gate's test enable is ``scan_en``, so a spare flop that a change puts on a
-chain shifts. A change that uses a spare flop ties the enable of its clock's
-gate high, which clocks all 116 core_clk spare flops again, or the 4 ring_clk
-ones, and gives back most of the saving. The readiness check of section 8.8
+The gate's clock input is a sink of the ungated register tree of core_clk,
+behind the register tree delay cell, like any register (section 8.8). It adds
+one load to a leaf net of that tree and touches no path of the design. The
+gate's test enable is ``scan_en``, so a spare flop that a change puts on a
+chain shifts. A change that uses a spare flop ties the gate's enable high,
+which clocks all 116 core_clk spare flops again and gives back most of the
+saving. The four ring_clk spare flops stay on the ring tree without a gate
+(section 8.8). The readiness check of section 8.8
 and sign-off's clock checks must accept the gated clock of the spare flops and
 the gate's constant enable.
 
@@ -2282,13 +2447,17 @@ to 20% of cycles have estimates of 2.40 mW, which overstate the saving of any
 register that is loaded more often than its bits change, such as the output
 stage's read data capture. The plan therefore puts F2 at 3 to 4 mW at
 137 MHz, less about 2.7 uW for each new gate, the mean of the 108 gates of
-release 1.3 (0.291 mW).
+release 1.3 (0.291 mW). Release 1.4 adds 40 gates (section 7).
 
 The enable of each new gate must equal the register's load condition in the
-RTL, so that the register holds in every cycle in which it held before.
-Sign-off's rtl check with the locked top-level bench, the unit benches and the
-sky130 trace comparison cover the change. Sign-off's equivalence check compares
-each netlist with the changed RTL, so it does not cover the change itself. The
+RTL, or be a wider condition under which the register holds its value, so
+that the register holds in every cycle in which it held before (section 7).
+Sign-off's rtl check with the locked top-level bench and the unit benches
+cover the change. Sign-off's equivalence check compares each netlist with the
+changed RTL, and the sky130 trace comparison compares two netlists of the same
+changed RTL, so neither covers the change itself. An equivalence run of the
+gated RTL against release 1.3's RTL does (Lastovo-RSD Design Review, finding
+P4). The
 gates are latch-based, so each enable must settle before the rising edge at
 its gate, whose clock arrives earlier than the registers' by the tree below
 it, and a late enable loses that part of the cycle. Each gate's test enable is
@@ -2296,9 +2465,15 @@ it, and a late enable loses that part of the cycle. Each gate's test enable is
 
 F3, register trees. The register trees are built from one root buffer with no
 copy, which puts the register tree delay cell of section 8.5 on every
-register's path again. The clock tree stage runs scripts/check_tree_roots.tcl
+register's path again. The tree builder runs with its option that makes no
+copies (section 8.5). The clock tree stage runs scripts/check_tree_roots.tcl
 after the register trees are built and stops where the registers of a clock
-hang on more than one root cell below the port. On the layout of releases 1.2
+hang on more than one root. The check takes as the root buffer the cell of
+the synthesized netlist nearest the port on the registers' clock paths. It
+counts as roots the cells that the root buffer's input net drives on the
+registers' paths, and allows one. The memory clock root drives no register,
+and the delay cell and the spare clock gate stand below the root buffer, so
+none of them is counted. On the layout of releases 1.2
 and 1.3 it stops, with 3,412 registers behind the core clock's root buffer and
 5,378 behind its copy. That copy gives releases 1.2 and 1.3 a clock skew of
 0.553 ns and a port register skew of 234 ps (signoff_ihp_7 and
@@ -2307,15 +2482,22 @@ root, a spread of 0.195 ns and a port register skew of 87 ps. Run
 spares_review_3 built the tree without copies on release 1.2's placement,
 with the spare flops still among its sinks. Its spread was 0.219 ns and its
 port register skew 115 ps, but the tree was 0.50 ns later on average, and
-setup at 150 MHz at slow fell from 0.723 to 0.509 ns, because the port budgets
-count from the mean arrival. The latency is therefore the main risk of F3.
+setup at 150 MHz at slow fell from 0.723 to 0.509 ns. The port budgets count
+from the mean arrival (section 8.6), so a tree that is later as a whole moves
+their reference with it and does not by itself shorten them. A later tree
+costs setup through the on-chip variation derate, which grows with the
+length of each clock path, at registers whose arrival falls below the mean,
+and on the paths from registers to the memories' input pins, whose clock is
+taken ahead of the tree. Which of these set the 0.509 ns of spares_review_3
+was not recorded. The latency is therefore the main risk of F3.
 The tree of spares_review_1, without spare flops among its sinks, arrived at
 2.172 to 2.367 ns at slow against release 1.2's 1.924 to 2.478 ns. F1 takes
-the spare flops off the trees for that reason, and only the run of release
-1.4 will show whether the latency is won back. With the delay cell on
-every register's path, the memories' advance changes, and it must stay at
-least 0.30 ns at the fast corner for the hold at the memory input pins
-(section 8.5). The saving is small, from fewer buffers.
+the spare flops off the trees for that reason. The latency was not won
+back. In trial spin_ihp_8 the mean arrival at slow is 2.602 ns, 0.41 ns later
+than release 1.3's, in a tree of inverters 12 levels deep (section 8.5). With
+the delay cell on every register's path, the memories' advance changes, and
+it must stay at least 0.80 ns at slow and 0.30 ns at fast for the hold at the
+memory input pins (section 8.5). The saving is small, from fewer buffers.
 
 F4, clock roots. In releases 1.2 and 1.3 the core clock's root buffer, the
 register tree's root buffer and the memory clock root stand on one VDD rail
@@ -2326,8 +2508,11 @@ release 1.4 target of 0.12%. The clock tree stage of release 1.4 places the
 memory clock root two rows from the root buffer and moves each clock root
 cell, by up to ten rows, onto a rail segment between adjacent TopMetal1 feeds
 that no other root uses. scripts/check_clock_roots.py checks the final layout.
-It finds the clock root cells of each clock port and fails where two of them
-stand on one Metal1 rail segment between adjacent feeds. It fails on the
+It counts as clock root cells the buffers, inverters and delay cells that a
+clock port reaches through nets of at most two loads, within six cells. A
+cell with more than one input, such as a clock gate, is not counted, nor is a
+buffer beyond a net with more loads. It fails where two of them stand on
+one Metal1 rail segment between adjacent feeds. It fails on the
 layouts of releases 1.2 and 1.3, with the three core clock roots on the VDD
 rail at y = 461.16 um between the straps at x = 892.08 and 992.88 um. Run
 spares_review_3 showed that the worst drop then moves to the next strong clock
@@ -2338,9 +2523,12 @@ F5, repair. In release 1.3 the placement stage's setup repair met one failing
 endpoint, at -0.032 ns, by resizing 4,490 cells, 3,326 of them up (the
 placement stage of run signoff_ihp_8, which rebuilt release 1.2's layout). The
 9,452 repair buffers of the top level draw 1.77 mW at 137 MHz. Release 1.4
-sizes no cell that timing does not need. The saving is not known and is put
-at up to about 0.5 mW. The risk is the setup margin, which the targets of
-section 12.3 hold.
+repairs setup on the failing paths alone and sizes no cell that timing does
+not need. The repair works to a margin of 0.25 ns on the flow's estimates, so
+that paths just above zero on the estimates are still mended toward the
+150 MHz target of 0.50 ns. The saving is not known and is put at up to about
+0.5 mW. The risk is the setup margin, which the targets of section 12.3
+hold.
 
 Memories. The memories offer no saving. No memory is enabled without an
 access, since the enable duty of every node memory equals the sum of its write
@@ -2367,8 +2555,11 @@ Power at 137 MHz, workload                   33.91 mW                     at mos
 Power at 150 MHz, workload                   36.65 mW                     at most 33.0 mW
 Clock skew, sign-off                         0.553 ns                     at most 0.25 ns
 Port register skew                           234 ps                       at most 120 ps
+Memory advance at slow                       0.990 ns, least              at least 0.80 ns
+                                             (signoff_ihp_7)
 Memory advance at fast                       0.373 ns, symbol memories    at least 0.30 ns
                                              (signoff_ihp_7)
+core_clk mean arrival at slow                2.195 ns                     none
 Static IR drop at 150 MHz, each rail         0.197% VDD, 0.102% VSS       at most 0.12%
 Setup at slow, 137 MHz                       1.340 ns                     at least +1.0 ns
 Setup at slow, 150 MHz                       0.707 ns                     at least +0.50 ns
@@ -2378,5 +2569,103 @@ Cell area                                    1,068,159 um2                at mos
 Routed utilization                           55.8%                        at most 55.8%
 ============================================ ============================ ====================
 
-The figures of release 1.4 will come from its run record, which is not yet
-written.
+The target of 30.5 mW at 137 MHz is 10.1% under release 1.3's 33.91 mW, and
+the target of 33.0 mW at 150 MHz is 9.96% under 36.65 mW. The advance bounds
+are the least values of section 8.5. No target bounds the clock latency or
+the greatest advance, which section 8.5 puts at about 1.5 ns at fast for the
+hold of the read data.
+
+12.4 Results
+------------
+
+Release 1.4 was built in eight layout trials, spin_ihp_1 to spin_ihp_8, each
+a full layout run from synthesis with sign-off's slack, clock, power and,
+where given, IR checks on its final layout (run record spin_ihp). Trial
+spin_ihp_8, at commit acd6eff, is the layout that the release rebuilds. Its
+figures are given in the following table beside release 1.3's (signoff_ihp_8)
+and the targets of section 12.3. The figures of the release itself come from
+its clean run.
+
+================================== ================ ================ ==========
+Item                               signoff_ihp_8    spin_ihp_8       Target
+================================== ================ ================ ==========
+Power at 137 MHz                   33.91 mW         27.82 mW         30.5 mW
+Power at 150 MHz                   36.65 mW         29.96 mW         33.0 mW
+Setup at slow, 137 MHz             1.340 ns         1.289 ns         1.0 ns
+Setup at slow, 150 MHz             0.707 ns         0.656 ns         0.50 ns
+Hold at fast                       0.083 ns         0.086 ns         0.05 ns
+Clock skew                         0.553 ns         0.176 ns         0.25 ns
+Port register skew                 234 ps           68 ps            120 ps
+Mean clock arrival, slow           2.195 ns         2.602 ns         none
+Memory advance at slow             0.990 ns, least  about 1.43 ns    0.80 ns
+Memory advance at fast, least      0.373 ns         0.492 ns         0.30 ns
+IR drop at 150 MHz, VDD and VSS    0.197%, 0.102%   0.110%, 0.073%   0.12%
+Cells (flow)                       60,959           59,886           60,959
+Cell area (flow)                   1,068,159 um2    1,053,932 um2    1,068,159
+Routed utilization                 55.8%            55.3%            55.8%
+================================== ================ ================ ==========
+
+Power is 17.9% under release 1.3 at 137 MHz and 18.2% under at 150 MHz. The
+power of each class is given in the following table in mW, from
+scripts/power_breakdown.py on sign-off's power of each layout.
+
+================ ========= ========= ========= =========
+Class            1.3       1.4       1.3       1.4
+                 137 MHz   137 MHz   150 MHz   150 MHz
+================ ========= ========= ========= =========
+Clock tree       6.194     4.682     6.740     5.081
+Clock gates      0.291     0.404     0.316     0.440
+Flop clock pins  10.910    6.871     11.870    7.424
+Flop data        6.372     6.468     6.861     6.968
+Memories         3.365     3.363     3.555     3.553
+Combinational    6.034     5.952     6.501     6.412
+Spares           0.664     0.004     0.727     0.004
+Leakage          0.081     0.081     0.081     0.081
+Total            33.910    27.825    36.651    29.963
+================ ========= ========= ========= =========
+
+The flops' clock pins and the clock tree give most of the saving, 5.55 mW
+at 137 MHz, and the spare flops 0.66 mW. The flops
+behind a clock gate rose from 7,154 to 8,229 of 8,894. The largest ungated
+flops left are the output stage's queue and read tags (1.06 mW at 137 MHz)
+and the engine slices' pass stage (1.78 mW). The memories are unchanged.
+
+The trials added two fixes to the plan and settled F5, as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Fix
+     - Change
+     - Cause
+   * - F5
+     - Setup repair on the failing paths alone, to a margin of 0.25 ns on
+       the flow's estimates (trials spin_ihp_3 and spin_ihp_6).
+     - With no margin, a slice's capture register to its write data kept
+       0.402 ns at 150 MHz (spin_ihp_2). Repair on all paths reached
+       0.507 ns with 2,300 cells more (spin_ihp_5).
+   * - F6
+     - The flow times no path from ``scan_en``. Sign-off holds ``scan_en``
+       by case analysis in every mode, so no sign-off mode times such a
+       path either.
+     - Repair on the failing paths alone stopped at the first endpoint that
+       it could not mend, ``scan_en`` into a ring_clk gate or the ring_clk
+       flops' scan enables, a path of no mode (spin_ihp_3 and spin_ihp_4).
+       Repair on all paths spent most of its 2,300 added cells there
+       (spin_ihp_5).
+   * - F7
+     - The flow times the test-mode reset bypass from the reset pins to
+       6.0 ns in the repair and global route stages, and not in the clock
+       tree stage.
+     - The shift mode's reset bound of 7.30 ns kept 0.825 ns at 137 MHz
+       (spin_ihp_6), under the target of 1.0 ns, through a reset tree that
+       no stage timed. spin_ihp_8 keeps 1.744 ns. Timed in the
+       clock tree stage too, the bound made the register tree 0.37 ns
+       later (spin_ihp_7).
+
+No trial ran sign-off whole, and the IR check ran on spin_ihp_1, 6 and 8
+only. The IR drop moves with placement by more than its margin to the target
+(section 8.4), and the latency rose by 0.41 ns at slow (section 8.5). Both
+are listed in the Lastovo-RSD Design Review.
