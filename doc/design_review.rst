@@ -685,3 +685,208 @@ case. The findings are given in the following table.
      - Run eco_ihp_2, make handoff
      - fixed
 
+
+7 Release 1.4
+=============
+
+7.1 Review of the power plan
+----------------------------
+
+The power plan of release 1.4 (Lastovo-RSD Specification, section 12, with
+sections 7 and 8.8) was reviewed by a reviewer who had only the requirements
+and the specification, and who worked the fixes F1 to F5 through power,
+timing, reset, scan and change cases. The findings are given in the following
+table. Figures quoted as measured are those of trial spin_ihp_8 (commit
+acd6eff), the layout that the release rebuilds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 46
+
+   * - Id
+     - Finding
+     - Severity
+     - State
+   * - P1
+     - The plan's own low estimates of F1 and F2 fall short of the 3.41 mW
+       that the 137 MHz target needs.
+     - high
+     - measured: 27.82 mW at 137 MHz and 29.96 mW at 150 MHz, 17.9% and
+       18.2% under release 1.3
+   * - P2
+     - No arrival is specified for the gated spare tree, and sign-off's clock
+       figures may count it or reject the stopped clock.
+     - medium
+     - measured: sign-off's clock and slack checks pass with the spare flops'
+       clock stopped, and with the gate open their arrivals lie within the
+       register tree's (clock report, specification section 8.8)
+   * - P3
+     - A spare flop behind the gate is not balanced against the registers
+       that a later metal-only change would put it beside.
+     - high
+     - listed: no metal-only change was tried on release 1.4. The clock report
+       gives the arrival that a used spare flop would get. One gate serves
+       all 116 core spare flops, so tying it open gives back about 0.6 mW
+   * - P4
+     - Nothing compares the gated RTL with release 1.3's, so a wrong enable
+       would go unseen outside the bench's cases.
+     - high
+     - in work: see the run record gating_equivalence
+   * - P5
+     - The plan states no reset rule for the new gates, and a gated
+       synchronizer or held crossing data could break section 6.3.
+     - medium
+     - fixed in the specification: the rule is written in section 7, and no
+       synchronizer is gated. The register file's counter gates carry terms
+       decoded from the ring side's held command since release 1.2, which is
+       listed
+   * - P6
+     - Enables near the ports, the crossing and tight paths lose the gated
+       subtree's depth, and gated port registers move the port skew.
+     - medium
+     - measured: port register skew 68 ps. The output queue behind
+       ``out_ready`` was left ungated. Sign-off's slack includes the clock
+       gating checks, and it passes
+   * - P7
+     - An unknown enable gives an unknown clock in the four-state
+       simulation.
+     - low
+     - run in the release run: the four-state simulation of the routed
+       netlist runs in make signoff
+   * - P8
+     - The root check stops the flow but nothing makes the builder stop
+       copying.
+     - medium
+     - fixed: the tree builder's option that makes no copies and the stage
+       stop (specification section 8.5)
+   * - P9
+     - No latency target, and the memory advance has only half its bounds.
+     - medium
+     - measured: mean arrival 2.602 ns at slow, advance about 1.43 ns at
+       slow and at least 0.492 ns at fast, least values of 0.80 and 0.30 ns
+       in the targets. The upper bound of the advance is listed as not set
+   * - P10
+     - Separate rail segments do not bound the drop of one strong root.
+     - medium
+     - listed: 0.110% on VDD at 150 MHz, a margin of 0.010% to the target,
+       and 0.149% in spin_ihp_6 (specification section 8.4)
+   * - P11
+     - Repair to no margin leaves paths between 0 and 0.50 ns at 150 MHz.
+     - medium
+     - fixed: repair on the failing paths alone to a margin of 0.25 ns
+       (specification section 12.4, F5)
+   * - P12
+     - A change of tool, Liberty or activity between the two power runs
+       moves the total by more than the margin.
+     - low to medium
+     - measured: the same sign-off version (1.6d), workload, corner and
+       settings as release 1.3's
+   * - P13
+     - The 150 MHz target of 33.0 mW is 9.96% under 36.65 mW, not 10%.
+     - low
+     - fixed in the text (specification sections 12.2 and 12.3); the
+       measured 29.96 mW is 18.2% under
+   * - P14
+     - In section 8.8, 0.725 mW and 0.478 mW add to 1.203 mW, not 1.0 mW.
+     - low
+     - fixed
+   * - P15
+     - One gate for all core spare flops gives back most of F1 on a one-flop
+       change, and the gate takes a group's only tie-high cell.
+     - low
+     - listed
+   * - P16
+     - The area and cell targets have no budget for what F1 and F2 add.
+     - low
+     - measured: 59,886 cells and 1,053,932 um2, within release 1.3's
+
+The reviewer also listed the places where the specification was silent or
+contradicted itself. They are given in the following table, each with the
+severity of the finding that it belongs to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 46
+
+   * - Id
+     - Finding
+     - Severity
+     - State
+   * - S1
+     - No reset or width rule for the enables of F2.
+     - high, as P4
+     - fixed in section 7
+   * - S2
+     - Where the spare gate's clock input attaches was stated two ways.
+     - medium, as P2
+     - fixed: a sink of the ungated register tree, behind its delay cell
+       (sections 8.8 and 12.2)
+   * - S3
+     - The inventory of clock root cells, and what each root check counts,
+       was unclear.
+     - medium, as P8
+     - fixed in section 12.2: the cells that the root buffer's input net
+       drives on the registers' paths, one allowed, and the buffers,
+       inverters and delay cells within six cells of a clock port through
+       nets of at most two loads
+   * - S4
+     - F1 claimed no timing effect although the gate loads the tree.
+     - medium, as P2
+     - fixed in section 12.2
+   * - S5
+     - The sky130 trace comparison was named as a check of F2.
+     - high, as P4
+     - fixed in section 12.2; the check of F2 is P4's
+   * - S6
+     - The memory advance had its fast bound alone, and no latency target.
+     - medium, as P9
+     - fixed in section 12.3 with the measured figures; the upper bound is
+       not set
+   * - S7
+     - The number of F2 gates and their registers were not given.
+     - low, as P16
+     - fixed in section 7 (40 gates, 148 in all)
+   * - S8
+     - A later mean arrival was said to cost port slack because the port
+       budgets count from it.
+     - medium, as P9
+     - fixed in section 12.2
+   * - S9
+     - The 150 MHz target and the 1.0 mW of section 8.8 do not match their
+       terms.
+     - low, as P13 and P14
+     - fixed
+
+7.2 Points carried from release 1.3
+-----------------------------------
+
+Four points of release 1.3 were taken up in release 1.4. They are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Point
+     - State
+   * - R1
+     - The views committed under ``views`` were release 1.2's, not those of
+       the release's own layout.
+     - in the release run: the views are committed and held to the rebuilt
+       ones by sign-off
+   * - R2
+     - The output stage, which carries the indicator, had no unit bench.
+     - fixed: the output stage bench (tb/unit/output_tb.sv) runs in CI
+       through ``make unit-benches``. It caught the OR-to-XOR and first-byte
+       mutants, and two more. No mutant of sign-off's sample falls in the
+       new lines
+   * - R3
+     - The tools of the metal-only change must still run on the new layout.
+     - in the release run: the readiness check and its test, the GDS
+       comparison's test and the supply wiring check against the placed
+       layout and its test run on release 1.4's layout in make signoff
+   * - R4
+     - Interface finding E1 (a descrambler after the block clears the
+       indicator in two of eight packets).
+     - listed: it stays stated in the Lastovo-RSD Interface, section 3.1
