@@ -274,7 +274,8 @@ layout picture of the README marks the groups.
 State as delivered. Every spare is FIXED. Every spare input is tied low to a
 tie cell of its own group, and every output is open. The spare flops are held
 in reset by their tied reset pins, their clock pins are sinks of the ungated
-register tree of their clock, and they are off the scan chains (release
+register tree of their clock (in release 1.4 the core_clk spare flops are
+behind a clock gate, section 11), and they are off the scan chains (release
 1.3 puts one of them into chain 4, section 8.5). The
 readiness check of the final layout (signoff_ihp_7) found every register
 within 265 um of a spare of each type in the band, 170 um in the corridor,
@@ -448,10 +449,95 @@ and fast                            flat block on sign-off's parasitics, in both
                                     The resets are not compared (section 5)
 LEF                                 87 signal pins on their edges and layers, passes
 Netlists                            6 node and 4 symbol memories, 108 clock gates and 2 root
-                                    buffers in their wrappers, passes
+                                    buffers in their wrappers, passes (release 1.4: 148
+                                    and the spare clock gate, section 11)
 =================================== =============================================================
 
-11 Open items
+11 Release 1.4
+==============
+
+11.1 Changes for the chip
+-------------------------
+
+Release 1.4 keeps the function of release 1.3. The transport error indicator
+of section 8.5 is now built from the sources, so the ports behave as in
+release 1.3, cycle for cycle. The base layers are new. The layout was built
+again at both grades, with clock gates on the rarely loaded registers, the
+core_clk spare flops behind a clock gate of their own and a register tree
+with one root buffer (Lastovo-RSD Specification, section 12). The figures
+below are those of trial spin_ihp_8 (commit acd6eff), the layout that the
+release rebuilds, and the release's clean run gives its own.
+
+The chip team receives a new GDS, new netlists, SPEF, constraints and Liberty
+views. The abstract keeps its footprint and pins: the outline, the pin places
+and the pin order are release 1.3's, and the release run compares the new
+abstract with release 1.3's. What changes against release 1.3 is given in the
+following table.
+
+=============================== ============================= =============================
+Item                            Release 1.3                   Release 1.4 (spin_ihp_8)
+=============================== ============================= =============================
+Base layers                     release 1.2's                 new
+Outline, pin places and order   3,406.88 x 866.72 um          unchanged
+core_clk mean latency, slow     2.195 ns                      2.602 ns
+core_clk mean latency, typical  1.405 ns                      1.652 ns
+core_clk mean latency, fast     0.952 ns                      1.109 ns
+Clock skew, sign-off            0.553 ns                      0.176 ns
+Port register skew              234 ps                        68 ps
+Power at 137 MHz                33.9 mW                       27.8 mW
+Power at 150 MHz                36.6 mW                       30.0 mW
+Static IR drop at 150 MHz       0.197% VDD, 0.102% VSS        0.110% VDD, 0.073% VSS
+Clock gates in the netlist      108                           148 and the spare clock gate
+=============================== ============================= =============================
+
+The core clock's latency at the ``core_clk`` port is about 0.41 ns longer at
+slow than in release 1.3, and the chip's clock tree must allow for it when it
+balances the block's pin against its own registers (section 3). The ring
+clock's latency was not read in the trials and is given by the release's
+views. The port arcs of the Liberty views move with the latency, so the views
+of the release replace release 1.3's, and no arc of release 1.3 may be reused.
+The static IR drop stays within 0.11% of the supply at 150 MHz, against the
+specification's 2%.
+
+The spare cells stand in the same 58 groups, of the same types and counts, as
+in section 8.4. The 116 core_clk spare flops take their clock from one clock
+gate (``clock_gate_spares``) whose enable a tie-low cell holds closed, so they
+draw no clock power. The gate is a sink of the register tree. The four
+ring_clk spare flops stay on the ring tree without a gate. The hand-off
+netlist holds 148 clock gates of the RTL in their wrappers and the spare
+clock gate, which the layout adds.
+
+11.2 A metal-only change on release 1.4
+---------------------------------------
+
+A change requested on release 1.4 can be made in the metal and via masks
+alone, as release 1.3's was on release 1.2 (section 8.5 and Lastovo-RSD
+Specification, section 11). It is made in these steps:
+
+1. The change is mapped onto the spare types of section 8.4, with a hold mux
+   for every spare flop that stands for a register behind a clock gate.
+2. The spares are chosen within the readiness check's reach of the logic that
+   they change, so that every register stays within reach of a spare of each
+   type.
+3. If the change uses a spare flop, the spare clock gate's enable is cut from
+   its tie-low cell and tied to the nearest spare tie-high cell, which the
+   readiness report names. All 116 core_clk spare flops are then clocked,
+   which gives back about 0.6 mW at 137 MHz. With the gate open the spare
+   flops arrive within the register tree's spread (Lastovo-RSD Specification,
+   section 8.8).
+4. The spares are connected on the final database in Metal1 to Metal5 and
+   Via1 to Via4, and only the nets that the change touches are rerouted.
+5. The base layers are held by the GDS comparison, the supply wiring by the
+   grid check, and the spares by the readiness check with the change's record
+   of used spares.
+6. The change is signed off at a level of its own with a frozen section, as
+   release 1.3's was.
+
+The tools of release 1.3's change (scripts/eco_plan.py, flow/eco_metal.tcl
+and flow/eco_report.tcl) stay in the repository, but make does not run them
+at release 1.4, and they have not been run on release 1.4's layout.
+
+12 Open items
 =============
 
 * The Liberty views time each input's late arcs with the other data inputs
@@ -475,7 +561,16 @@ Netlists                            6 node and 4 symbol memories, 108 clock gate
   builder copied the root buffer of the register tree, and the copy feeds the
   east half without the tree's delay cell. It also moved the root buffer
   beside the memory clock root on one rail segment, which doubled the static
-  IR drop to 0.197% (run spares_review). Release 1.3 keeps the tree.
+  IR drop to 0.197% (run spares_review). Release 1.3 keeps the tree, and
+  release 1.4 builds it from one root (section 11).
+* Release 1.4's core clock latency is about 0.41 ns longer at slow than
+  release 1.3's, and its ring clock latency was not read in the trials
+  (section 11.1).
+* Release 1.4's static IR drop of 0.110% moves with placement. A trial with
+  the clock roots equally apart read 0.149% (Lastovo-RSD Specification,
+  section 8.4).
+* The tools of release 1.3's metal-only change have not been run on release
+  1.4's layout (section 11.2).
 * The spare plan's capacity is derived from planned changes. The change of
   release 1.3 used four spares, and no change has yet taken a whole group.
 * A group holds one spare of most gate types. The spares of a change are
