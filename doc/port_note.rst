@@ -49,7 +49,7 @@ The clock cells are remapped as the following table shows.
 ======================= ================================= ================================= ========= ==========================================
 Wrapper                 sky130 reference                  IHP SG13G2                        Count     Notes
 ======================= ================================= ================================= ========= ==========================================
-``rsdec_clock_gate``    ``sky130_fd_sc_hd__sdlclkp_1``    ``sg13g2_slgcp_1``                108       latch-based gate, test enable on
+``rsdec_clock_gate``    ``sky130_fd_sc_hd__sdlclkp_1``    ``sg13g2_slgcp_1``                148       latch-based gate, test enable on
                                                                                                       ``scan_en``, pins CLK, GATE, SCE, GCLK
 ``rsdec_clock_buf``     ``sky130_fd_sc_hd__clkbuf_8``     ``sg13g2_buf_8``                  2         root buffer at ``core_clk`` and
                                                                                                       ``ring_clk``
@@ -57,6 +57,12 @@ Wrapper                 sky130 reference                  IHP SG13G2            
 ``rsdec_reset_sync``    plain flops                       plain flops                       2         reset synchronizer, bypassed in
                                                                                                       ``test_mode``
 ======================= ================================= ================================= ========= ==========================================
+
+The count of clock gates is that of release 1.4's RTL, which holds 40 more
+than release 1.3's 108 (Lastovo-RSD Specification, section 7). The IHP layout
+adds one more ``sg13g2_slgcp_1`` outside the wrapper, the spare clock gate
+``clock_gate_spares``, which clocks the core_clk spare flops and is not in
+the RTL or the sky130 reference (Lastovo-RSD Specification, section 8.8).
 
 The clock tree buffers of the IHP block are added by the clock tree stage
 (``flow/cts.tcl``) from the kit's buffer cells. The memory clocks are driven
