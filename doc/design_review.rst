@@ -784,7 +784,7 @@ acd6eff), the layout that the release rebuilds.
    * - P13
      - The 150 MHz target of 33.0 mW is 9.96% under 36.65 mW, not 10%.
      - low
-     - fixed in the text (specification sections 12.2 and 12.3); the
+     - fixed in the text (specification sections 12.2 and 12.3). The
        measured 29.96 mW is 18.2% under
    * - P14
      - In section 8.8, 0.725 mW and 0.478 mW add to 1.203 mW, not 1.0 mW.
@@ -836,11 +836,11 @@ severity of the finding that it belongs to.
    * - S5
      - The sky130 trace comparison was named as a check of F2.
      - high, as P4
-     - fixed in section 12.2; the check of F2 is P4's
+     - fixed in section 12.2. The check of F2 is P4's
    * - S6
      - The memory advance had its fast bound alone, and no latency target.
      - medium, as P9
-     - fixed in section 12.3 with the measured figures; the upper bound is
+     - fixed in section 12.3 with the measured figures. The upper bound is
        not set
    * - S7
      - The number of F2 gates and their registers were not given.
