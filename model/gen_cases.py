@@ -384,9 +384,9 @@ def leaf_q1_word(decoded):
 # Files
 # ----------------------------------------------------------------------------
 
-def write_hex(path, records):
+def write_hex(path, records, banner=BANNER):
     """records: (comment, words) pairs."""
-    lines = [BANNER]
+    lines = [banner]
     for comment, words in records:
         lines.append(f"// {comment}")
         lines += [f"{word:08x}" for word in words]
@@ -476,24 +476,28 @@ def result_words(decoded, chan, enable, buffer):
     return [head] + tree_pos + pack(roots + padding, 8) + pack(values + padding, 8)
 
 
+def search_record_words(decoded, chan, enable, buffer):
+    n = decoded.descriptor.n
+    words = [control_word(SEARCH_TAG, n, chan, enable, buffer)]
+    words += search_descriptor_words(decoded)
+    words.append(leaf_q1_word(decoded))
+    for t in range(lcc.TEST_VECTORS):
+        words += node_words(decoded.nodes[lcc.leaf_node(t)])
+
+    passed = sum(1 << t for t, candidate in enumerate(decoded.candidates) if candidate.passed)
+    valid = sum(1 << t for t, candidate in enumerate(decoded.candidates) if candidate.valid)
+    words.append(valid << 16 | passed)
+
+    for n_eval in N_EVAL_VALUES:
+        limited = lcc.select(decoded, n_eval)
+        words += result_words(limited, chan, enable, buffer)
+    return words
+
+
 def write_search(folder, unit):
     records = []
     for index, (label, decoded, chan, enable, buffer) in enumerate(unit):
-        n = decoded.descriptor.n
-        words = [control_word(SEARCH_TAG, n, chan, enable, buffer)]
-        words += search_descriptor_words(decoded)
-        words.append(leaf_q1_word(decoded))
-        for t in range(lcc.TEST_VECTORS):
-            words += node_words(decoded.nodes[lcc.leaf_node(t)])
-
-        passed = sum(1 << t for t, candidate in enumerate(decoded.candidates) if candidate.passed)
-        valid = sum(1 << t for t, candidate in enumerate(decoded.candidates) if candidate.valid)
-        words.append(valid << 16 | passed)
-
-        for n_eval in N_EVAL_VALUES:
-            limited = lcc.select(decoded, n_eval)
-            words += result_words(limited, chan, enable, buffer)
-        records.append((f"{index}: {label}", words))
+        records.append((f"{index}: {label}", search_record_words(decoded, chan, enable, buffer)))
     write_hex(folder / "search.hex", records)
 
 

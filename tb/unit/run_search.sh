@@ -8,9 +8,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_search
 evaluators=${1:-}
 [[ $# -gt 0 ]] && shift
+
+# A mutated copy of an RTL file in SEARCH_RTL takes the place of the original,
+# with its own build folder
+build=${SEARCH_BUILD:-$root/build/unit_search}
+replacements=${SEARCH_RTL:-}
 
 # -----------------------------------------------------------------------------
 # Build
@@ -37,12 +41,28 @@ if [[ -n $evaluators ]]; then
     object=$build/obj_e$evaluators
 fi
 
+if [[ -n $replacements ]]; then
+    for index in "${!sources[@]}"; do
+        copy=$replacements/$(basename "${sources[$index]}")
+        if [[ ${sources[$index]} == rtl/* && -f $copy ]]; then
+            sources[index]=$copy
+        fi
+    done
+fi
+
 mkdir -p "$build"
 cd "$root"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module search_tb "${parameter[@]}" -Mdir "$object" \
     "${sources[@]}" > "$build/build.log" 2>&1 \
     || { cat "$build/build.log"; echo "BENCH FAIL (build)"; exit 1; }
+
+# Records whose one passing leaf has a root at each tree position, where the
+# error value depends on y_second. The model never chooses such a leaf on a
+# real codeword, so the records of tests/cases leave y_second unchecked.
+tree_roots=$build/tree_roots.hex
+python3 model/gen_tree_roots.py --output "$tree_roots" \
+    || { echo "BENCH FAIL (tree root records)"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Runs: random engine hold-offs and output backpressure, then full rate, then
@@ -73,6 +93,8 @@ runs=(
     "+verilator+seed+11 $full_204 +lead=30 +unloadable=10"
     "+verilator+seed+12 +late_load +busy=30 +long_busy=0 +ready=70 +gap=20 +unloadable=1"
     "+verilator+seed+13 +late_load +busy=30 +long_busy=5 +ready=70 +gap=20"
+    "+verilator+seed+14 +cases=$tree_roots"
+    "+verilator+seed+15 +cases=$tree_roots $full_204 +lead=56"
 )
 
 run_bench() {
