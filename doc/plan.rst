@@ -1835,6 +1835,32 @@ after the load has ended, and the RTL's assertion ``arrival_in_read`` fails.
 The engine holds the port only for whole windows, so the bench's hold-offs
 last at least 3 cycles.
 
+The y_second value of a tree position enters an error value only at a root
+of that position in a candidate that takes the second choice there (section
+2.5). The decoder never chooses such a candidate, because the vector without
+that second choice ranks before it and is no farther from any codeword, so it
+is valid first (section 2.7). The model chose none in the 170 codewords of the
+vector sets at any ``N_EVAL`` from 2 to 6, and the 83 records of the bench
+leave y_second unchecked. ``model/gen_tree_roots.py`` therefore writes six
+records of its own into the build folder. In each, every leaf ranked before
+one test vector fails the degree test, and that vector's leaf has a y part
+with a root at every tree position, at one common point and at two positions
+of R. The vector takes the second choice at every level in the first two
+records, with complementary y_second values, and at a single level in each of
+the others. The bench runs these records twice, with hold-offs and at full
+rate.
+
+``tb/unit/search_mutants.sh`` runs the bench on copies of the RTL, each
+changed by one sed expression in the build folder. It fails unless the
+unchanged RTL passes and every mutant fails with its expected error line. At
+commit b09c327 both mutants were caught. With bit 12 of the locator's
+y_second register held at 0, the error values of records 1 and 3 were wrong.
+With a load that ended without waiting for its last leaf's data, scan 0
+started one cycle early. A copy in which a scan start no longer sets the
+last-position flag passed the bench, and the script reported it as a
+survivor (section 10.4). The script takes about 20 s, and make unit-benches
+runs it.
+
 The output stage has a bench of its own, run output of
 ``tb/unit/run_all.sh``, which is not in the table above since no sign-off run
 has printed it yet. It drives the result descriptors and answers the symbol
@@ -2043,6 +2069,12 @@ below 17. Mutant 99 ends a load without waiting for its last leaf's data,
 which moves a scan only when its load ends past the slot, above the legal
 rate, where output timing is not specified at the ports. The root search
 unit bench catches it in its late-load and last-passes runs (section 10.3).
+A trial mutant run on the RTL of release 1.4 also left bit 12 of the root
+search locator's y_second register held at 0. That bit is the y_second of
+tree position 1, which only a candidate that takes the second choice there
+and has a root there can show, and the decoder never chooses such a
+candidate. The root search unit bench catches it with records of its own
+(section 10.3).
 Sign-off set 18 further mutants aside by rule and redrew them, since they
 change only a memory's idle pins, unused reads, the order of words or scan
 mode.
