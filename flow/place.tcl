@@ -45,6 +45,18 @@ create_spares $out_dir/spares.tsv
 global_placement -incremental -timing_driven -density $placement_density
 place_spare_clock_ties
 
+# Each synchronizer's first stage stands beside its second stage, so that the
+# wire between them stays short and the pair stays within reach of the spares
+# of its domain; placement pulled the ring domain's first stage 290 um toward
+# its core-domain source in run spin_ihp_8.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*)first_stage(.*)$} [$inst getName] -> prefix suffix]} continue
+    set second [[ord::get_db_block] findInst "${prefix}second_stage${suffix}"]
+    if {$second eq "NULL"} { error "place: no second stage beside [$inst getName]" }
+    lassign [$second getLocation] x y
+    $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------

@@ -184,7 +184,7 @@ set register_delay_cells  {sg13g2_dlygate4sd1_1}
 # Setup is repaired to a margin on the estimates, on the failing paths alone.
 # With no margin, the 150 MHz grade kept 0.40 ns at sign-off on a slice's
 # capture to write data path, against the 0.50 ns that the specification asks.
-set setup_margin          0.25
+set setup_margin          0.35
 set hold_margin           0.10
 set hold_buffer_percent   30
 
