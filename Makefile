@@ -32,7 +32,7 @@ SDC_IHP    := $(SDC_FUNC) constraints/rsdec_func.sdc constraints/rsdec_shift.sdc
 SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.sdc constraints/rsdec_interface.sdc
 
 FLOW_COMMON    := flow/settings.tcl tools/layout_options.tcl flow/libraries.tcl flow/rc.tcl
-FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/pin_places.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 
 all: place

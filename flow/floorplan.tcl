@@ -128,36 +128,11 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 # Pins
 # -----------------------------------------------------------------------------
 
-proc port_names {pattern {direction ""}} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        if {$direction eq "" || [get_property $port direction] eq $direction} { lappend names [get_name $port] }
-    }
-    return $names
-}
-
-# Input stream north and output stream south, in the corridor east of the rows.
-set corridor [format "%.2f-%.2f" [expr {$band_x1 + $pin_clearance}] [expr {$column_x - $pin_clearance}]]
-set_io_pin_constraint -pin_names [port_names in_*]  -region top:$corridor
-set_io_pin_constraint -pin_names [port_names out_*] -region bottom:$corridor
-
-# Clocks, resets, ring input and test inputs west, between the node rows.
-set band [format "%.2f-%.2f" [expr {$y0 + $node_h + $pin_clearance}] [expr {$y1 - $node_h - $pin_clearance}]]
-set west [concat [port_names *_clk] [port_names *_rst_n] [port_names ring_in_*] [port_names scan_en] [port_names test_mode]]
-set_io_pin_constraint -pin_names $west -region left:$band
-
-# Ring output east.
-set_io_pin_constraint -pin_names [port_names ring_out_*] -region right:*
-
-# Scan ports in chain order, chain 0 southmost, one to each band of the chains.
-set scan_pitch [expr {($y1 - $node_h - $pin_clearance - ($y0 + $node_h + $pin_clearance)) / ($core_chains + 1)}]
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
-    set y [expr {$y0 + $node_h + $pin_clearance + ($chain + 0.5) * $scan_pitch}]
-    place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_hor_layer -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_hor_layer -location [list [expr {$x1 + $die_margin}] $y] -force_to_die_boundary
-}
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+# The pins stand where releases 1.0 to 1.3 put them: inputs north, outputs
+# south, clocks, resets, ring input and test inputs west, ring output east,
+# and each chain's scan ports at its band. The places were frozen from the
+# abstract of release 1.3, since the pin placer moves them with the netlist.
+source flow/pin_places.tcl
 
 # -----------------------------------------------------------------------------
 # Scan flops and power grid
