@@ -44,6 +44,7 @@ source flow/scan_stitch.tcl
 create_spares $out_dir/spares.tsv
 global_placement -incremental -timing_driven -density $placement_density
 place_spare_clock_ties
+pull_ring_registers $spare_ring_pull
 
 # Each synchronizer's first stage stands beside its second stage, so that the
 # wire between them stays short and the pair stays within reach of the spares

@@ -152,6 +152,7 @@ set spare_clock_tie_cell   sg13g2_tielo
 set spare_ring_row    {tie_5 sg13g2_tielo ring_flop_0 sg13g2_sdfrbpq_1 ring_flop_1 sg13g2_sdfrbpq_1}
 set spare_ring_area   corridor
 set spare_ring_groups 2
+set spare_ring_pull   140
 set spare_tie_fanout  8
 
 # A via landing over each open output, width and height in um, is kept clear

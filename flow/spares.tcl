@@ -73,6 +73,40 @@ proc spare_clock_gate {clock gate_name} {
     return $gated
 }
 
+# A ring domain register, but for the ring reset synchronizer at its pin, that
+# placement left farther than the given distance (x plus y) from every ring
+# spare flop moves straight toward the nearest one until it is that far. In
+# run spin_ihp_12 ten of them lay 171 to 274 um away, beyond the readiness
+# reach of 170 um.
+proc pull_ring_registers {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {round($reach * $dbu)}]
+    set spares {}
+    foreach inst [spare_instances] {
+        if {[string match *ring_flop* [$inst getName]]} { lappend spares [$inst getLocation] }
+    }
+    if {![llength $spares]} { error "spares: no ring spare flop to pull the ring registers to" }
+    set moved 0
+    foreach cell [all_registers -clock ring_clk -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[is_spare $inst] || [string match u_ring_reset_sync.* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set best {}
+        foreach spot $spares {
+            lassign $spot sx sy
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $sx $sy] }
+        }
+        lassign $best distance sx sy
+        if {$distance <= $limit} continue
+        set share [expr {double($distance - $limit) / $distance}]
+        $inst setLocation [expr {round($x + ($sx - $x) * $share)}] [expr {round($y + ($sy - $y) * $share)}]
+        incr moved
+    }
+    puts "spares: $moved ring registers pulled within $reach um of a ring spare flop"
+}
+
 # Each gate's tie cell follows its gate, once placement has moved the gate.
 proc place_spare_clock_ties {} {
     set block [ord::get_db_block]
