@@ -308,6 +308,29 @@ clock-root-check-test: $(BUILD)/final/final.gds
 	    || { echo "clock-root-check-test: no line names the shared segment"; rm -f $(CLOCK_ROOTS)/moved.def; exit 1; }
 	rm -f $(CLOCK_ROOTS)/moved.def
 
+# The abstract's signal pins must stand where flow/pin_places.tcl puts them,
+# release 1.3's places. The check must fail on a copy of the abstract with
+# one pin moved by a track.
+PIN_CHECK := $(BUILD)/handoff_checks/pins
+.PHONY: pin-check pin-check-test
+
+pin-check: $(BUILD)/final/final.gds
+	mkdir -p $(PIN_CHECK)
+	python3 scripts/pin_places.py --lef $(or $(PIN_LEF),$(HANDOFF)/rsdec.lef) --source "the built abstract" \
+	    --out $(PIN_CHECK)/built.tcl > /dev/null
+	diff <(grep "^place_pin" flow/pin_places.tcl) <(grep "^place_pin" $(PIN_CHECK)/built.tcl) > $(PIN_CHECK)/pins.diff \
+	    || { echo "pin-check: the abstract's pins differ from flow/pin_places.tcl"; head -n 4 $(PIN_CHECK)/pins.diff; exit 1; }
+	echo "pin-check: $$(grep -c "^place_pin" $(PIN_CHECK)/built.tcl) signal pins where release 1.3 has them"
+
+pin-check-test: $(BUILD)/final/final.gds
+	mkdir -p $(PIN_CHECK)
+	awk '/^  PIN core_clk/ { on = 1 } on && /^ *RECT / && !done { $$3 = $$3 + 0.42; $$5 = $$5 + 0.42; done = 1 } 1' \
+	    $(HANDOFF)/rsdec.lef > $(PIN_CHECK)/moved.lef
+	if $(MAKE) pin-check PIN_LEF=$(PIN_CHECK)/moved.lef > $(PIN_CHECK)/test.log 2>&1; then \
+	    echo "pin-check-test: the check passed a moved pin"; exit 1; fi
+	grep -m 1 "^< place_pin -pin_name {core_clk}" $(PIN_CHECK)/test.log \
+	    || { echo "pin-check-test: no line names core_clk"; exit 1; }
+
 # Sign-off's power of a level split by unit and class, from its output folder
 POWER_RUN  ?= build/signoff_full_150
 POWER_HZ   ?= 150e6
@@ -727,7 +750,8 @@ signoff:
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
 	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
-	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report; do \
+	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
+	    pin-check pin-check-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
