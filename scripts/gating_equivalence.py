@@ -116,7 +116,7 @@ def identifier(name):
     return "\\" + name + " "
 
 
-def write_miter(unit, reference, current, folder):
+def write_miter(unit, reference, current, folder, only=None):
     inputs = sorted(name for name, (direction, _) in reference.items() if direction == "input")
     compared = sorted(name for name, (direction, _) in reference.items() if direction != "input")
     current_inputs = sorted(name for name, (direction, _) in current.items() if direction == "input")
@@ -175,14 +175,17 @@ def write_miter(unit, reference, current, folder):
         lines.append(",\n".join(connections))
         lines.append("    );")
         lines.append("")
-    terms = " |\n        ".join(f"(reference_{index} != current_{index})" for index, _ in enumerate(compared))
+    asserted = [index for index, name in enumerate(compared) if only is None or re.search(only, name)]
+    if not asserted:
+        sys.exit(f"{unit}: no register matches {only}")
+    terms = " |\n        ".join(f"(reference_{index} != current_{index})" for index in asserted)
     lines.append("    // Registers start unequal, and are equal from the seeded cycle on")
     lines.append(f"    assign different = (phase != 2'd0) & (\n        {terms});")
     lines.append("")
     lines.append("`ifdef FORMAL")
     lines.append("    always_comb begin")
     lines.append("        if (phase != 2'd0) begin")
-    for index, name in enumerate(compared):
+    for index in asserted:
         lines.append(f"            assert (reference_{index} == current_{index});")
     lines.append("        end")
     lines.append("    end")
@@ -200,14 +203,15 @@ def write_miter(unit, reference, current, folder):
     return compared, checked
 
 
-def write_job(folder, depth):
+def write_job(folder, engine, depth):
+    solver = {"pdr": "abc pdr", "induction": "smtbmc yices"}[engine]
     job = f"""\
 [options]
 mode prove
 depth {depth}
 
 [engines]
-abc pdr
+{solver}
 
 [script]
 read_rtlil reference.il
@@ -221,13 +225,13 @@ flatten
 {folder / "current.il"}
 {folder / "miter.sv"}
 """
-    (folder / "pdr.sby").write_text(job)
+    (folder / f"{engine}.sby").write_text(job)
 
 
-def prove_pdr(folder, depth, timeout, checked):
-    write_job(folder, depth)
-    log = folder / "pdr.log"
-    status = run(["timeout", str(timeout), "sby", "-f", "pdr.sby"], log, cwd=folder)
+def prove_sby(folder, engine, depth, timeout, checked):
+    write_job(folder, engine, depth)
+    log = folder / f"{engine}.log"
+    status = run(["timeout", str(timeout), "sby", "-f", f"{engine}.sby"], log, cwd=folder)
     text = log.read_text()
     summary = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     result = summary[-1] if summary else ("TIMEOUT" if status == 124 else "ERROR")
@@ -257,42 +261,51 @@ def prove_correspondence(folder, timeout):
                f"read_aiger {folder / 'miter.aig'}; print_stats; dprove -v -G 200000000"]
     status = run(command, log, cwd=folder)
     text = log.read_text()
-    if "Networks are equivalent" in text or re.search(r"Property proved", text):
+    verdict = re.findall(r"Networks are (equivalent|NOT EQUIVALENT|not equivalent|UNDECIDED)", text)
+    if not verdict:
+        return ("TIMEOUT" if status == 124 else "ERROR"), []
+    if verdict[-1] == "equivalent":
         return "PASS", []
-    if re.search(r"NOT EQUIVALENT|asserted|Counter-example|cex", text, re.IGNORECASE):
-        return "FAIL", [line.strip() for line in text.splitlines() if "NOT EQUIVALENT" in line.upper()][:2]
-    return ("TIMEOUT" if status == 124 else "UNDECIDED"), []
+    if verdict[-1] == "UNDECIDED":
+        return "UNDECIDED", [line.strip() for line in text.splitlines() if re.match(r"(Latch-corr|K-step|Fraiging)", line)][-3:]
+    return "FAIL", [line.strip() for line in text.splitlines() if "not equivalent" in line.lower() or "asserted in frame" in line]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", default="5ccc9b5")
+    parser.add_argument("--reference-rtl", help="RTL folder taken as the reference instead of the commit")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"))
+    parser.add_argument("--only", help="assert only the registers whose names match, for two versions that differ there alone")
     parser.add_argument("--build", default=str(ROOT / "build" / "gating"))
-    parser.add_argument("--engine", choices=["correspondence", "pdr"], default="correspondence")
+    parser.add_argument("--engine", choices=["correspondence", "pdr", "induction"], default="correspondence")
     parser.add_argument("--depth", type=int, default=20)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("units", nargs="*", default=UNITS)
     arguments = parser.parse_args()
 
     build = Path(arguments.build).resolve()
-    reference_rtl = build / "reference"
-    reference_rtl.mkdir(parents=True, exist_ok=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", arguments.reference, "rtl"],
-                             check=True, capture_output=True).stdout
-    subprocess.run(["tar", "-x", "-C", str(reference_rtl)], input=archive, check=True)
+    if arguments.reference_rtl:
+        reference_rtl = Path(arguments.reference_rtl).resolve()
+    else:
+        extracted = build / "reference"
+        extracted.mkdir(parents=True, exist_ok=True)
+        archive = subprocess.run(["git", "-C", str(ROOT), "archive", arguments.reference, "rtl"],
+                                 check=True, capture_output=True).stdout
+        subprocess.run(["tar", "-x", "-C", str(extracted)], input=archive, check=True)
+        reference_rtl = extracted / "rtl"
 
     failed = 0
     for unit in arguments.units:
         folder = build / unit
         folder.mkdir(parents=True, exist_ok=True)
-        reference, reference_moved = elaborate(unit, "reference", reference_rtl / "rtl", folder)
+        reference, reference_moved = elaborate(unit, "reference", reference_rtl, folder)
         current, current_moved = elaborate(unit, "current", Path(arguments.rtl).resolve(), folder)
-        compared, checked = write_miter(unit, reference, current, folder)
+        compared, checked = write_miter(unit, reference, current, folder, arguments.only)
 
         started = time.monotonic()
-        if arguments.engine == "pdr":
-            result, notes = prove_pdr(folder, arguments.depth, arguments.timeout, checked)
+        if arguments.engine in ("pdr", "induction"):
+            result, notes = prove_sby(folder, arguments.engine, arguments.depth, arguments.timeout, checked)
         else:
             result, notes = prove_correspondence(folder, arguments.timeout)
         seconds = time.monotonic() - started
