@@ -40,7 +40,7 @@ endmodule
 """
 
 # Inputs held in functional mode
-HELD = {"scan_en": 0, "test_mode": 0}
+HELD = {"scan_en": 0}
 
 
 def run(command, log, cwd=None):
