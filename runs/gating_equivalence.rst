@@ -21,7 +21,8 @@ sequence with ``scan_en`` low.
 its own, with every port of the unit a free input. That is stronger than a
 check of the block, because a unit's inputs in the block are a subset of all
 sequences. The RTL compared is that of commit acd6eff against commit 5ccc9b5.
-The scripts are those of commit b8f9599. The figures of sections 3 and 4 come
+The scripts are those of commit b8f9599, and a later commit changed only their
+default list of units. The figures of sections 3 and 4 come
 from runs of those scripts, or of the working copy that became that commit
 with the same provers and settings, in the build folder.
 
@@ -107,7 +108,8 @@ unit ties them. Both are covered only by the result of ``rsdec_search``.
 the pair's 5,495 registers by induction over up to 4 frames and then ran out
 of its conflict budget after 204 s. The second prover ran for over 10 minutes
 on the pair without an answer, and k-induction to depth 3 (``--engine
-induction``) did not finish its induction step in 10 minutes. Neither found a
+induction``) passed its base case but did not finish its induction step in 17
+minutes, when it was stopped. Neither found a
 difference. BMC inside the default prover covered 4 cycles only.
 
 To find the cause, the enable of the locator's stage gate was tied high in a
@@ -125,8 +127,8 @@ register equals the value at its input (``stage_position`` equals
 the gate gives a one-step induction for it. A property check of this invariant
 on the current search unit alone, with ``start`` and ``read_begin`` cut to free
 inputs, passed its base case to depth 3, but its induction step did not finish
-in the time of this run. That check was run by hand and is not part of the
-script.
+in 10 minutes, when it was stopped. That check was run by hand and is not part
+of the script.
 
 4. Failing demonstration
 ========================
@@ -168,7 +170,8 @@ The following points are outside the check.
 ====================
 
 The check is run by ``python3 scripts/gating_equivalence.py``, which takes the
-units as arguments and proves all of them by default. It prints one line for
+units as arguments. By default it proves every unit of section 3 except
+``rsdec_eval``, which holds only inside ``rsdec_search``. It prints one line for
 each unit and a closing line with the counts passed and failed, and it exits 1
 when any unit is not proved, including a time-out or an undecided result.
 ``--engine pdr`` selects the second prover. ``--rtl`` and ``--reference-rtl``

@@ -15,6 +15,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 UNGATE = ROOT / "scripts" / "ungate_clocks.py"
 
+# The evaluators and the locator hold only in the search unit, whose timing of
+# scan_load, scan_step, meta_load and stage_valid their gates rely on.
 UNITS = [
     "rsdec_regs",
     "rsdec_output",
@@ -23,7 +25,6 @@ UNITS = [
     "rsdec_interp",
     "rsdec_search_rank",
     "rsdec_search_result",
-    "rsdec_eval",
     "rsdec_search",
 ]
 
