@@ -331,6 +331,19 @@ pin-check-test: $(BUILD)/final/final.gds
 	grep -m 1 "^< place_pin -pin_name {core_clk}" $(PIN_CHECK)/test.log \
 	    || { echo "pin-check-test: no line names core_clk"; exit 1; }
 
+# Every register of the clock-gated units holds release 1.3's value in every
+# cycle (the RTL at 5ccc9b5), with each clock gate read as an enable. The
+# search unit, whose locator stage gate the prover leaves undecided, runs in a
+# target of its own, which fails until it is proved.
+GATING_UNITS := rsdec_regs rsdec_output rsdec_input rsdec_reenc rsdec_interp rsdec_search_rank rsdec_search_result
+.PHONY: gating-equivalence gating-equivalence-search
+
+gating-equivalence:
+	python3 scripts/gating_equivalence.py $(GATING_UNITS)
+
+gating-equivalence-search:
+	python3 scripts/gating_equivalence.py rsdec_search
+
 # Sign-off's power of a level split by unit and class, from its output folder
 POWER_RUN  ?= build/signoff_full_150
 POWER_HZ   ?= 150e6
@@ -751,7 +764,7 @@ signoff:
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
 	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
 	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
-	    pin-check pin-check-test; do \
+	    pin-check pin-check-test gating-equivalence; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
