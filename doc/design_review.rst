@@ -731,7 +731,14 @@ acd6eff), the layout that the release rebuilds.
      - Nothing compares the gated RTL with release 1.3's, so a wrong enable
        would go unseen outside the bench's cases.
      - high
-     - in work: see the run record gating_equivalence
+     - measured in part: seven of the eight gated units (register file,
+       output, input, re-encoder, engine, ranking and result units) were
+       proved equal to release 1.3's RTL register by register, with each
+       gate read as an enable (run record gating_equivalence, make
+       gating-equivalence, in make signoff). The root search unit, with its
+       locator's stage gate, stays undecided within the prover's limits and
+       is open (make gating-equivalence-search). The locked bench, the unit
+       benches and the trace comparison pass on it
    * - P5
      - The plan states no reset rule for the new gates, and a gated
        synchronizer or held crossing data could break section 6.3.

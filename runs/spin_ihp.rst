@@ -165,7 +165,57 @@ The ungated flops of ``u_output`` (its queue and read tags, 1.06 mW at
 137 MHz) and of ``u_interp`` (its slices' pass stage, 1.78 mW) lead what is
 left. Figures of the release itself come from its clean run.
 
-4. What was not run
+4. Trials after spin_ihp_8
+==========================
+
+spin_ihp_8 failed the spare readiness check: placement had pulled the ring
+domain's synchronizer ``u_ring.u_core_reset_sync`` 290 um toward its
+core-domain source, 363.7 um from the nearest ring spare flop against a reach
+of 170 um. Its abstract also showed that the pin placer had moved pins with
+the new netlist (``core_clk`` by 5.9 um, ``core_rst_n`` by 154 um). The trials
+that followed are given in the following table, with sign-off's figures at
+150 MHz where it ran (slack, clocks, power and IR alone).
+
+============= ============================================================= ===========
+Run           Change against the run before                                 Commits
+============= ============================================================= ===========
+spin_ihp_9    each synchronizer's first stage placed beside its second      f8ca0e5
+spin_ihp_10   setup margin 0.35 ns                                          f8ca0e5
+spin_ihp_11   tree skew bound 0.10 ns; the tree came out the same, as the   (not kept)
+              builder keeps 156 ps in hand whatever the bound
+spin_ihp_12   signal pins placed where release 1.3 has them                 bf77c16
+spin_ihp_13   a region round the ring spare flops for the ring domain's     (not kept)
+              registers, 120 um; global routing overflowed by one edge
+spin_ihp_14   the same region at 150 um; overflow by two edges              (not kept)
+spin_ihp_15   ring registers beyond 140 um of every ring spare flop moved   4b40d3f
+              toward the nearest one (16 moved)
+spin_ihp_16   the memory clock tree's cells kept off each other's rail       see below
+              segments and moved to a quarter of the strap pitch from a
+              VDD feed
+spin_ihp_17   those cells also moved to the row, within twelve, with the     see below
+              fewest flops near them
+============= ============================================================= ===========
+
+============= ======== ========= ======= ====== ========= ========= ======== ==========
+Run           Power    Setup     Skew    Port   IR VDD    Readiness Cells    Area
+              150 MHz  150 MHz   ns      skew   150 MHz                      um2
+              mW       ns                ps
+============= ======== ========= ======= ====== ========= ========= ======== ==========
+spin_ihp_10   29.99    0.681     0.235   114    0.119%    pass      59,872   1,054,027
+spin_ihp_12   -        0.612 f   -       -      -         fail      60,097   1,060,880
+spin_ihp_15   30.46    0.623     0.182   59     0.203%    pass      60,284   1,057,458
+spin_ihp_16   30.46    0.618     0.172   59     0.202%    pass      60,142   1,056,369
+============= ======== ========= ======= ====== ========= ========= ======== ==========
+
+With release 1.3's pin places the register tree came out later (mean arrival
+at slow 2.78 ns in spin_ihp_15 and 16) and the memory clock tree put its
+level-one buffer ``clkbuf_1_0__f_core_clk_macro`` (``sg13g2_buf_16``, 76 uW)
+among the root search's evaluators at about 1,005 um, 480 um. The VDD rail
+there dropped 2.43 mV (0.202%), where spin_ihp_8, with that buffer elsewhere,
+read 1.31 mV beside the same logic. Moving the buffer to a quarter of the
+strap pitch from the feed (spin_ihp_16) did not change the figure.
+
+5. What was not run
 ===================
 
 No trial ran sign-off whole; spin_ihp_8 ran it once (run record of release
