@@ -78,16 +78,100 @@ proc root_conflicts {roots straps} {
     return $conflicts
 }
 
+# Every buffer and inverter of a tree built on the given nets, whatever its
+# fanout
+proc tree_cells {net_names} {
+    set block [ord::get_db_block]
+    set cells {}
+    set queue [lmap name $net_names { $block findNet $name }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || $inst in $cells} continue
+            set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+            if {[llength $outputs] != 1} continue
+            lappend cells $inst
+            lappend queue [[lindex $outputs 0] getNet]
+        }
+    }
+    return $cells
+}
+
+# A cell a quarter of the strap pitch from a VDD feed stands as far from the
+# next VSS feed, where the drop that it causes on each rail is three quarters
+# of what it causes midway between feeds.
+proc quarter_point {inst straps} {
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set positions [dict get $straps VDD]
+    set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
+    set best {}
+    foreach strap $positions {
+        foreach spot [list [expr {$strap - $pitch / 4}] [expr {$strap + $pitch / 4}]] {
+            if {![llength $best] || abs($spot - $center) < abs($best - $center)} { set best $spot }
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $best - $center}] $y
+}
+
+# A strong clock cell moves to the row, within twelve rows up or down, with
+# the fewest flops within 50 um of it along that row and the rows next to it.
+# In run spin_ihp_16 the memory tree's 76 uW buffer stood among the root
+# search's evaluators, whose flops toggle in most cycles, and the VDD rail
+# there dropped 2.43 mV (0.202%) against 1.31 mV beside the same logic
+# without it.
+proc quiet_row {inst} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set height [[$inst getMaster] getHeight]
+    set core [$block getCoreArea]
+    lassign [$inst getLocation] x y
+    set reach [expr {50 * $dbu}]
+    set flops {}
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isSequential] || [[$other getMaster] isBlock]} continue
+        lassign [$other getLocation] ox oy
+        if {abs($ox - $x) <= $reach && abs($oy - $y) <= 14 * $height} { lappend flops [list $ox $oy] }
+    }
+    set best_y $y
+    set best_count -1
+    for {set step -12} {$step <= 12} {incr step} {
+        set row_y [expr {$y + $step * $height}]
+        if {$row_y < [$core yMin] || $row_y + $height > [$core yMax]} continue
+        set count 0
+        foreach flop $flops {
+            lassign $flop ox oy
+            if {abs($oy - $row_y) <= $height} { incr count }
+        }
+        if {$best_count < 0 || $count < $best_count || ($count == $best_count && abs($step) < abs(($best_y - $y) / $height))} {
+            set best_count $count
+            set best_y $row_y
+        }
+    }
+    $inst setLocation $x $best_y
+}
+
 # Each root that shares a segment with an earlier one moves by two rows at a
 # time, up or down, until its segments are free; then the rows are legalised.
-proc separate_clock_roots {clock_ports} {
+# The memory clock tree's cells, which drive the longest clock wires and were
+# the worst IR drop of run spin_ihp_15 (a 77 uW buffer midway between feeds),
+# join the roots and first move to a quarter point between feeds.
+proc separate_clock_roots {clock_ports {strong_trees {}}} {
     set block [ord::get_db_block]
     set roots [clock_root_cells $clock_ports]
+    set strong [tree_cells $strong_trees]
+    foreach inst $strong { if {$inst ni $roots} { lappend roots $inst } }
     if {![llength $roots]} { error "clock roots: no root cell below $clock_ports" }
     set straps [dict create VDD [top_strap_positions VDD] VSS [top_strap_positions VSS]]
     foreach net {VDD VSS} {
         if {[llength [dict get $straps $net]] < 2} { error "clock roots: $net has no TopMetal1 straps" }
     }
+    foreach inst $strong { quiet_row $inst }
+    foreach inst $strong { quarter_point $inst $straps }
     set core [$block getCoreArea]
     set height [[[lindex $roots 0] getMaster] getHeight]
     set placed {}

@@ -112,7 +112,7 @@ foreach cell $register_delay_cells {
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 10.0}]]
 }
 detailed_placement
-separate_clock_roots {core_clk ring_clk}
+separate_clock_roots {core_clk ring_clk} [list $macro_clock_net]
 check_placement
 
 keep_spare_flops
