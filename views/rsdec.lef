@@ -15,18 +15,18 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.175900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.488900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 191.080000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.832900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 394.048000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.967500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.876000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 860.580000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.924000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1776.096000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 2.176200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 108.231505 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 487.411084 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
+    ANTENNAGATEAREA 3.385200 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 129.901565 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 585.216605 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 424.94 0.72 425.14 ;
@@ -35,12 +35,12 @@ MACRO rsdec
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.685000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.262500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.111112 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 27.301489 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 4.523022 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 20.155087 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -50,13 +50,13 @@ MACRO rsdec
   PIN in_chan[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.409000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.020500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 8.243802 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 37.217102 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2667.74 866 2667.94 866.72 ;
@@ -65,13 +65,13 @@ MACRO rsdec
   PIN in_chan[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.953000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.968500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 6.794343 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 30.694533 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2665.82 866 2666.02 866.72 ;
@@ -80,13 +80,13 @@ MACRO rsdec
   PIN in_chan[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.409000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.020500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 8.243802 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 37.217102 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2678.3 866 2678.5 866.72 ;
@@ -95,13 +95,13 @@ MACRO rsdec
   PIN in_chan[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.217000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.156500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 7.633503 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 34.470757 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2675.42 866 2675.62 866.72 ;
@@ -110,13 +110,16 @@ MACRO rsdec
   PIN in_end
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.301000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.534500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.455175 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.508025 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.379912 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 84.643055 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2580.38 866 2580.58 866.72 ;
@@ -125,12 +128,12 @@ MACRO rsdec
   PIN in_hard[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.301000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.534500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.455175 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.508025 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -140,13 +143,16 @@ MACRO rsdec
   PIN in_hard[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.517709 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 66.289430 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.254843 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 75.080244 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2571.74 866 2571.94 866.72 ;
@@ -155,15 +161,15 @@ MACRO rsdec
   PIN in_hard[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.275900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.417500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.188434 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 74.781406 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.922801 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 73.586055 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -173,12 +179,12 @@ MACRO rsdec
   PIN in_hard[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -188,12 +194,12 @@ MACRO rsdec
   PIN in_hard[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.694000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.303000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.781000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.694500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 15.630050 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 71.294965 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.111511 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 73.461539 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -203,12 +209,12 @@ MACRO rsdec
   PIN in_hard[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.346500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 11.994190 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 54.933592 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -218,13 +224,16 @@ MACRO rsdec
   PIN in_hard[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2572.7 866 2572.9 866.72 ;
@@ -233,16 +242,13 @@ MACRO rsdec
   PIN in_hard[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.709000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.370500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.786110 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 77.470947 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 15.713061 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 71.668512 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2569.82 866 2570.02 866.72 ;
@@ -251,9 +257,12 @@ MACRO rsdec
   PIN in_ready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.058000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.441000 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2583.26 866 2583.46 866.72 ;
@@ -262,12 +271,12 @@ MACRO rsdec
   PIN in_rel[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -277,16 +286,13 @@ MACRO rsdec
   PIN in_rel[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.871900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.599500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.957665 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 33.242945 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2546.78 866 2546.98 866.72 ;
@@ -295,16 +301,13 @@ MACRO rsdec
   PIN in_rel[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.634000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.033000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.723575 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 72.689541 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2545.82 866 2546.02 866.72 ;
@@ -314,14 +317,14 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.250969 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 79.562812 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -331,15 +334,15 @@ MACRO rsdec
   PIN in_rel[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 2.842000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.969000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 28.407582 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 129.767571 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.254843 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 75.080244 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -350,14 +353,14 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.018000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.761000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 18.313504 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 84.344217 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -367,12 +370,12 @@ MACRO rsdec
   PIN in_second[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.813000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 17.338500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 21.822635 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 99.161594 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -382,12 +385,12 @@ MACRO rsdec
   PIN in_second[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.517709 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 66.289430 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.986442 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 63.898728 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -397,12 +400,12 @@ MACRO rsdec
   PIN in_second[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.346500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 11.994190 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 54.933592 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -412,12 +415,12 @@ MACRO rsdec
   PIN in_second[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.502000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.439000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.567516 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 66.513559 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -427,16 +430,13 @@ MACRO rsdec
   PIN in_second[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.795900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.757500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 6.094356 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 29.358053 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.986442 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 63.898728 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2576.54 866 2576.74 866.72 ;
@@ -445,12 +445,12 @@ MACRO rsdec
   PIN in_second[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -460,19 +460,13 @@ MACRO rsdec
   PIN in_second[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.828900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.830000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.906000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.915000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 19.115385 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 88.926398 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2575.58 866 2575.78 866.72 ;
@@ -481,12 +475,12 @@ MACRO rsdec
   PIN in_second[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -496,12 +490,12 @@ MACRO rsdec
   PIN in_start
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.910000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.275000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.825402 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 76.674046 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -511,13 +505,16 @@ MACRO rsdec
   PIN in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.346500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 11.994190 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 54.933592 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 26.945971 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 119.441392 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2579.42 866 2579.62 866.72 ;
@@ -537,8 +534,8 @@ MACRO rsdec
   PIN out_byte[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.278000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.931000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -559,12 +556,9 @@ MACRO rsdec
   PIN out_byte[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.223900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.498000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.183500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.921000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2785.82 0 2786.02 0.72 ;
@@ -573,12 +567,9 @@ MACRO rsdec
   PIN out_byte[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.321000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.624500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2801.18 0 2801.38 0.72 ;
@@ -587,8 +578,8 @@ MACRO rsdec
   PIN out_byte[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.213000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.638500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -598,12 +589,9 @@ MACRO rsdec
   PIN out_byte[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.359900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.795500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.562000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.709000 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2802.14 0 2802.34 0.72 ;
@@ -645,8 +633,8 @@ MACRO rsdec
   PIN out_chan[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.562000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.709000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.321000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.624500 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -656,8 +644,8 @@ MACRO rsdec
   PIN out_chan[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.321000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.624500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.562000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.709000 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -667,12 +655,9 @@ MACRO rsdec
   PIN out_end
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2781.02 0 2781.22 0.72 ;
@@ -681,9 +666,12 @@ MACRO rsdec
   PIN out_fail
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.210000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.625000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2746.46 0 2746.66 0.72 ;
@@ -692,16 +680,13 @@ MACRO rsdec
   PIN out_ready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.709000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.370500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 5.053764 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 22.543425 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 15.713061 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 71.668512 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2711.9 0 2712.1 0.72 ;
@@ -721,12 +706,9 @@ MACRO rsdec
   PIN out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.223900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.183500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2709.02 0 2709.22 0.72 ;
@@ -736,18 +718,18 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.740900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 136.988000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 3.504900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 125.780000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.010000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 617.706000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 15.948000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 566.370000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 195.706921 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 882.456576 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
+    ANTENNAGATEAREA 1.934400 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 65.579198 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 295.103392 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.074649 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 423.26 0.72 423.46 ;
@@ -756,13 +738,13 @@ MACRO rsdec
   PIN ring_in_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 14.124240 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 65.492530 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 487.94 0.72 488.14 ;
@@ -771,13 +753,13 @@ MACRO rsdec
   PIN ring_in_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.381000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.894500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.254222 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 70.096154 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.164638 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 70.174323 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 486.26 0.72 486.46 ;
@@ -786,13 +768,13 @@ MACRO rsdec
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.608819 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 58.191839 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 485.42 0.72 485.62 ;
@@ -801,13 +783,13 @@ MACRO rsdec
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.357000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 15.286500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.765000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.622500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 18.293622 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 83.773453 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.219425 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 83.920864 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 487.1 0.72 487.3 ;
@@ -816,13 +798,13 @@ MACRO rsdec
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.860226 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 68.323171 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.319591 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 70.871611 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 488.78 0.72 488.98 ;
@@ -831,13 +813,13 @@ MACRO rsdec
   PIN ring_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.357000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 15.286500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.505629 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 80.227486 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.444660 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 80.434422 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 489.62 0.72 489.82 ;
@@ -846,13 +828,13 @@ MACRO rsdec
   PIN ring_in_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.837000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 17.446500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.261000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.854500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 20.545029 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 93.904785 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 20.499447 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 94.180963 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 490.46 0.72 490.66 ;
@@ -861,13 +843,13 @@ MACRO rsdec
   PIN ring_in_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.790807 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 63.510788 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 14.124240 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 65.492530 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 491.3 0.72 491.5 ;
@@ -876,13 +858,13 @@ MACRO rsdec
   PIN ring_in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.261000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.854500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.973000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.558500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.055348 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 78.201220 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.905645 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 87.008855 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 478.7 0.72 478.9 ;
@@ -891,8 +873,8 @@ MACRO rsdec
   PIN ring_out_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.175000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.647500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.349000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.750500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -902,12 +884,9 @@ MACRO rsdec
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 5.182000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 23.499000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.733000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.478500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 466.94 3406.88 467.14 ;
@@ -916,9 +895,12 @@ MACRO rsdec
   PIN ring_out_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.479000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 25.015500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.575900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 4.510000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.767500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 20.475000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 462.74 3406.88 462.94 ;
@@ -928,9 +910,9 @@ MACRO rsdec
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.383900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.990000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.670000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 1.903500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.135000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 16.695000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -941,8 +923,8 @@ MACRO rsdec
   PIN ring_out_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.869000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.590500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.943000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 18.103500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -952,9 +934,12 @@ MACRO rsdec
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.445000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.182500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.234000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.733000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 451.82 3406.88 452.02 ;
@@ -963,12 +948,9 @@ MACRO rsdec
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.431900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 4.342000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.119500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 19.719000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.869000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.590500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 466.1 3406.88 466.3 ;
@@ -977,12 +959,9 @@ MACRO rsdec
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.535900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.662000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.087500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.159000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.253000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.318500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 464.42 3406.88 464.62 ;
@@ -991,12 +970,9 @@ MACRO rsdec
   PIN ring_out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.863900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 3.922000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.063500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 17.829000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.637000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.046500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 463.58 3406.88 463.78 ;
@@ -1005,19 +981,13 @@ MACRO rsdec
   PIN ring_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.122000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 90.729000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 28.811415 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 129.937966 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 14.578800 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 67.056755 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 448.46 0.72 448.66 ;
@@ -1026,13 +996,13 @@ MACRO rsdec
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 4.523022 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 20.155087 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 349.34 0.72 349.54 ;
@@ -1172,8 +1142,8 @@ MACRO rsdec
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.061000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.454500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.965000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.022500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -1250,17 +1220,17 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.496900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 51.778000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.160900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 45.154000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.412000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 233.181000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.900000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 203.373000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.813800 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 92.017695 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 415.238388 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 57.483412 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 259.834112 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.354879 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
