@@ -112,8 +112,9 @@ memories' advance at slow grew to 1.97 ns, and setup at 150 MHz fell to
 
 spin_ihp_8. Timed in the repair and global route stages only, the bypass kept
 1.744 ns in the shift mode, the tree stayed at 2.602 ns, and every target of
-release 1.4 was met on this layout, as the following tables give. It is the
-layout that the release's clean run rebuilds.
+release 1.4 but the spare readiness check was met on this layout, as the
+following tables give. Section 4 gives why the release's layout is that of a
+later trial.
 
 3. spin_ihp_8 against release 1.3
 =================================
@@ -163,7 +164,7 @@ The flops behind a clock gate rose from 7,154 to 8,229 of 8,894 (8,773 in
 release 1.3, with the 120 spare flops; 116 of these behind their own gate now).
 The ungated flops of ``u_output`` (its queue and read tags, 1.06 mW at
 137 MHz) and of ``u_interp`` (its slices' pass stage, 1.78 mW) lead what is
-left. Figures of the release itself come from its clean run.
+left. Figures of the release itself come from its clean run, signoff_ihp_9.
 
 4. Trials after spin_ihp_8
 ==========================
@@ -189,11 +190,13 @@ spin_ihp_13   a region round the ring spare flops for the ring domain's     (not
 spin_ihp_14   the same region at 150 um; overflow by two edges              (not kept)
 spin_ihp_15   ring registers beyond 140 um of every ring spare flop moved   4b40d3f
               toward the nearest one (16 moved)
-spin_ihp_16   the memory clock tree's cells kept off each other's rail       see below
+spin_ihp_16   the memory clock tree's cells kept off each other's rail       (in befaded)
               segments and moved to a quarter of the strap pitch from a
               VDD feed
-spin_ihp_17   those cells also moved to the row, within twelve, with the     see below
+spin_ihp_17   those cells also moved to the row, within twelve, with the     befaded
               fewest flops near them
+spin_ihp_18   the memory tree buffered every 150 um along its wires         (not kept)
+spin_ihp_19   the same every 400 um                                         (not kept)
 ============= ============================================================= ===========
 
 ============= ======== ========= ======= ====== ========= ========= ======== ==========
@@ -205,6 +208,7 @@ spin_ihp_10   29.99    0.681     0.235   114    0.119%    pass      59,872   1,0
 spin_ihp_12   -        0.612 f   -       -      -         fail      60,097   1,060,880
 spin_ihp_15   30.46    0.623     0.182   59     0.203%    pass      60,284   1,057,458
 spin_ihp_16   30.46    0.618     0.172   59     0.202%    pass      60,142   1,056,369
+spin_ihp_17   30.45    0.628     0.169   60     0.153%    pass      60,375   1,058,167
 ============= ======== ========= ======= ====== ========= ========= ======== ==========
 
 With release 1.3's pin places the register tree came out later (mean arrival
@@ -213,7 +217,16 @@ level-one buffer ``clkbuf_1_0__f_core_clk_macro`` (``sg13g2_buf_16``, 76 uW)
 among the root search's evaluators at about 1,005 um, 480 um. The VDD rail
 there dropped 2.43 mV (0.202%), where spin_ihp_8, with that buffer elsewhere,
 read 1.31 mV beside the same logic. Moving the buffer to a quarter of the
-strap pitch from the feed (spin_ihp_16) did not change the figure.
+strap pitch from the feed (spin_ihp_16) did not change the figure. Moving it
+also to the row with the fewest flops near it (spin_ihp_17) took the drop to
+1.84 mV (0.153%) at the buffer's new place, so the buffer alone draws most of
+that drop wherever it stands. Two more trials buffered the memory tree's long
+wires every 150 um and 400 um, to share that current among rail segments:
+the tree grew to 50 and 31 cells, its latency from about 0.6 to 1.5 and
+1.1 ns, and the clock tree stage stopped on its own rule, with tree cells
+sharing rail segments (spin_ihp_18 and 19, not kept). spin_ihp_17 is the
+layout of release 1.4. Its IR drop of 0.153% misses the target of 0.12%
+after three attempts, and stays listed.
 
 5. What was not run
 ===================
