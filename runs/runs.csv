@@ -55,3 +55,16 @@ spares_review_4,detailed route,2,60901,1067843,0.723,0.000,0.083,0,0,spares_revi
 eco_ihp_1,metal-only change,2,60901,1067843,0.707,0.000,0.083,0,0,eco_ihp.rst
 eco_ihp_2,metal-only change,2,60901,1067843,0.707,0.000,0.083,0,0,eco_ihp.rst
 signoff_ihp_8,sign-off,2,60959,1068159,0.707,0.000,0.083,0,0,signoff_ihp_8.rst
+spin_ihp_1,detailed route,2,61140,1063567,0.465,0.000,0.106,0,,spin_ihp.rst
+spin_ihp_2,detailed route,2,60557,1073802,0.402,0.000,0.087,0,,spin_ihp.rst
+spin_ihp_3,detailed route,2,60919,1069897,0.012,0.000,0.107,0,,spin_ihp.rst
+spin_ihp_4,detailed route,2,60291,1060876,0.009,0.000,0.104,0,,spin_ihp.rst
+spin_ihp_5,detailed route,2,62600,1084636,0.507,0.000,0.093,0,,spin_ihp.rst
+spin_ihp_6,detailed route,2,59833,1053248,0.614,0.000,0.084,0,,spin_ihp.rst
+spin_ihp_7,detailed route,2,,,0.198,0.000,0.063,0,,spin_ihp.rst
+spin_ihp_8,detailed route,2,59886,1053932,0.656,0.000,0.086,0,0,spin_ihp.rst
+spin_ihp_10,detailed route,2,59872,1054027,0.681,0.000,0.101,0,,spin_ihp.rst
+spin_ihp_12,detailed route,2,60097,1060880,0.612,0.000,0.093,0,,spin_ihp.rst
+spin_ihp_15,detailed route,2,60284,1057458,0.623,0.000,0.099,0,,spin_ihp.rst
+spin_ihp_16,detailed route,2,60142,1056369,0.618,0.000,0.098,0,,spin_ihp.rst
+spin_ihp_17,detailed route,2,60375,1058167,0.628,0.000,0.099,0,,spin_ihp.rst
