@@ -48,7 +48,8 @@ foreach line [split $setup_report "\n"] {
     set item [string trim $line]
     if {[string match "Warning:*" $line]} {
         set section $line
-        if {![string match "*missing set_input_delay*" $line] && ![string match "*unconstrained endpoint*" $line]} {
+        if {![string match "*missing set_input_delay*" $line] && ![string match "*unconstrained endpoint*" $line] \
+            && ![string match "*unclocked register/latch pins*" $line]} {
             lappend faults "timing: $line"
         }
     } elseif {$item eq ""} {
@@ -57,6 +58,9 @@ foreach line [split $setup_report "\n"] {
         if {$item ni $asynchronous_inputs} { lappend faults "timing: input $item has no delay" }
     } elseif {[string match "*unconstrained endpoint*" $section]} {
         if {![asynchronous_only $item]} { lappend faults "timing: $item is an unconstrained endpoint" }
+    } elseif {[string match "*unclocked register/latch pins*" $section]} {
+        # Only the spare flops behind their closed clock gate may stand unclocked.
+        if {![string match "${spare_prefix}*" $item]} { lappend faults "timing: $item is unclocked" }
     }
 }
 
