@@ -24,6 +24,10 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The spare flops' clock gate is read open, so that the tree is reported
+# whole, with the clock that a change using a spare flop would give it.
+foreach {gated_clock gate_name} $spare_clock_gates { set_case_analysis 1 [get_pins $gate_name/GATE] }
 read_parasitics $::env(SPEF)
 
 set block [ord::get_db_block]
