@@ -696,8 +696,9 @@ The power plan of release 1.4 (Lastovo-RSD Specification, section 12, with
 sections 7 and 8.8) was reviewed by a reviewer who had only the requirements
 and the specification, and who worked the fixes F1 to F5 through power,
 timing, reset, scan and change cases. The findings are given in the following
-table. Figures quoted as measured are those of trial spin_ihp_8 (commit
-acd6eff), the layout that the release rebuilds.
+table. Figures quoted as measured are those of trial spin_ihp_17 (commit
+befaded), the layout of release 1.4, which the release's clean run
+signoff_ihp_9 rebuilds.
 
 .. list-table::
    :header-rows: 1
@@ -711,8 +712,8 @@ acd6eff), the layout that the release rebuilds.
      - The plan's own low estimates of F1 and F2 fall short of the 3.41 mW
        that the 137 MHz target needs.
      - high
-     - measured: 27.82 mW at 137 MHz and 29.96 mW at 150 MHz, 17.9% and
-       18.2% under release 1.3
+     - measured: 28.28 mW at 137 MHz and 30.45 mW at 150 MHz, 16.6% and
+       16.9% under release 1.3
    * - P2
      - No arrival is specified for the gated spare tree, and sign-off's clock
        figures may count it or reject the stopped clock.
@@ -751,7 +752,7 @@ acd6eff), the layout that the release rebuilds.
      - Enables near the ports, the crossing and tight paths lose the gated
        subtree's depth, and gated port registers move the port skew.
      - medium
-     - measured: port register skew 68 ps. The output queue behind
+     - measured: port register skew 60 ps. The output queue behind
        ``out_ready`` was left ungated. Sign-off's slack includes the clock
        gating checks, and it passes
    * - P7
@@ -769,18 +770,22 @@ acd6eff), the layout that the release rebuilds.
    * - P9
      - No latency target, and the memory advance has only half its bounds.
      - medium
-     - measured: mean arrival 2.602 ns at slow, advance about 1.43 ns at
-       slow and at least 0.492 ns at fast, least values of 0.80 and 0.30 ns
-       in the targets. The upper bound of the advance is listed as not set
+     - measured: mean arrival 2.793 ns at slow, advance at least 1.526 ns
+       at slow and at least 0.527 ns at fast, least values of 0.80 and
+       0.30 ns in the targets. The upper bound of the advance is listed as
+       not set
    * - P10
      - Separate rail segments do not bound the drop of one strong root.
      - medium
-     - listed: 0.110% on VDD at 150 MHz, a margin of 0.010% to the target,
-       and 0.149% in spin_ihp_6 (specification section 8.4)
+     - missed: 0.153% on VDD and 0.082% on VSS at 150 MHz against the
+       target of 0.12%. The memory clock tree's level-one buffer draws most
+       of the drop wherever it stands, and three attempts and two trials of
+       buffering the memory tree did not bring it under 0.12%. The miss is
+       listed (specification sections 8.4 and 12.4)
    * - P11
      - Repair to no margin leaves paths between 0 and 0.50 ns at 150 MHz.
      - medium
-     - fixed: repair on the failing paths alone to a margin of 0.25 ns
+     - fixed: repair on the failing paths alone to a margin of 0.35 ns
        (specification section 12.4, F5)
    * - P12
      - A change of tool, Liberty or activity between the two power runs
@@ -792,7 +797,7 @@ acd6eff), the layout that the release rebuilds.
      - The 150 MHz target of 33.0 mW is 9.96% under 36.65 mW, not 10%.
      - low
      - fixed in the text (specification sections 12.2 and 12.3). The
-       measured 29.96 mW is 18.2% under
+       measured 30.45 mW is 16.9% under
    * - P14
      - In section 8.8, 0.725 mW and 0.478 mW add to 1.203 mW, not 1.0 mW.
      - low
@@ -805,7 +810,7 @@ acd6eff), the layout that the release rebuilds.
    * - P16
      - The area and cell targets have no budget for what F1 and F2 add.
      - low
-     - measured: 59,886 cells and 1,053,932 um2, within release 1.3's
+     - measured: 60,375 cells and 1,058,167 um2, within release 1.3's
 
 The reviewer also listed the places where the specification was silent or
 contradicted itself. They are given in the following table, each with the

@@ -465,39 +465,49 @@ release 1.3, cycle for cycle. The base layers are new. The layout was built
 again at both grades, with clock gates on the rarely loaded registers, the
 core_clk spare flops behind a clock gate of their own and a register tree
 with one root buffer (Lastovo-RSD Specification, section 12). The figures
-below are those of trial spin_ihp_8 (commit acd6eff), the layout that the
-release rebuilds, and the release's clean run gives its own.
+below are those of trial spin_ihp_17 (commit befaded), the layout of release
+1.4. The release's clean run, signoff_ihp_9, rebuilds that layout, which the
+flow reproduces exactly, and gives the release's own figures.
 
 The chip team receives a new GDS, new netlists, SPEF, constraints and Liberty
-views. The abstract keeps its footprint and pins: the outline, the pin places
-and the pin order are release 1.3's, and the release run compares the new
-abstract with release 1.3's. What changes against release 1.3 is given in the
-following table.
+views. The abstract keeps its footprint and pins. The outline, the pin places
+and the pin order are release 1.3's, since the floorplan places the signal
+pins where release 1.3's abstract has them. The signal pins of the new
+abstract equal release 1.3's, and ``make pin-check`` holds them to those
+places in the release run. What changes against release 1.3 is given in the
+following table, with release 1.3's figures from run signoff_ihp_8.
+Latencies are sign-off's mean clock arrivals.
 
 =============================== ============================= =============================
-Item                            Release 1.3                   Release 1.4 (spin_ihp_8)
+Item                            Release 1.3                   Release 1.4 (spin_ihp_17)
 =============================== ============================= =============================
 Base layers                     release 1.2's                 new
 Outline, pin places and order   3,406.88 x 866.72 um          unchanged
-core_clk mean latency, slow     2.195 ns                      2.602 ns
-core_clk mean latency, typical  1.405 ns                      1.652 ns
-core_clk mean latency, fast     0.952 ns                      1.109 ns
-Clock skew, sign-off            0.553 ns                      0.176 ns
-Port register skew              234 ps                        68 ps
-Power at 137 MHz                33.9 mW                       27.8 mW
-Power at 150 MHz                36.6 mW                       30.0 mW
-Static IR drop at 150 MHz       0.197% VDD, 0.102% VSS        0.110% VDD, 0.073% VSS
+core_clk mean latency, slow     2.195 ns                      2.793 ns
+core_clk mean latency, typical  1.405 ns                      1.783 ns
+core_clk mean latency, fast     0.952 ns                      1.203 ns
+ring_clk mean latency, slow     1.022 ns                      0.923 ns
+ring_clk mean latency, typical  0.669 ns                      0.619 ns
+ring_clk mean latency, fast     0.464 ns                      0.449 ns
+Clock skew, sign-off            0.553 ns                      0.169 ns
+Port register skew              234 ps                        60 ps
+Power at 137 MHz                33.91 mW                      28.28 mW
+Power at 150 MHz                36.65 mW                      30.45 mW
+Static IR drop at 137 MHz       0.180% VDD, 0.093% VSS        0.141% VDD, 0.075% VSS
+Static IR drop at 150 MHz       0.197% VDD, 0.102% VSS        0.153% VDD, 0.082% VSS
 Clock gates in the netlist      108                           148 and the spare clock gate
 =============================== ============================= =============================
 
-The core clock's latency at the ``core_clk`` port is about 0.41 ns longer at
-slow than in release 1.3, and the chip's clock tree must allow for it when it
-balances the block's pin against its own registers (section 3). The ring
-clock's latency was not read in the trials and is given by the release's
-views. The port arcs of the Liberty views move with the latency, so the views
-of the release replace release 1.3's, and no arc of release 1.3 may be reused.
-The static IR drop stays within 0.11% of the supply at 150 MHz, against the
-specification's 2%.
+The core clock's latency at the ``core_clk`` port is longer than in release
+1.3 by about 0.60 ns at slow, 0.38 ns at typical and 0.25 ns at fast. The
+chip's clock tree must allow for these amounts when it balances the block's
+pin against its own registers (section 3). The ring clock's latency is
+slightly shorter than in release 1.3. The port arcs of the Liberty views move
+with the latency, so the views of the release replace release 1.3's, and no
+arc of release 1.3 may be reused. The static IR drop at 150 MHz is 0.153% of
+the supply on VDD, within the specification's limit of 2% but above the
+release's own target of 0.12% (Lastovo-RSD Specification, section 8.4).
+Power is 16.6% under release 1.3's at 137 MHz and 16.9% under at 150 MHz.
 
 The spare cells stand in the same 58 groups, of the same types and counts, as
 in section 8.4. The 116 core_clk spare flops take their clock from one clock
@@ -563,12 +573,12 @@ at release 1.4, and they have not been run on release 1.4's layout.
   beside the memory clock root on one rail segment, which doubled the static
   IR drop to 0.197% (run spares_review). Release 1.3 keeps the tree, and
   release 1.4 builds it from one root (section 11).
-* Release 1.4's core clock latency is about 0.41 ns longer at slow than
-  release 1.3's, and its ring clock latency was not read in the trials
-  (section 11.1).
-* Release 1.4's static IR drop of 0.110% moves with placement. A trial with
-  the clock roots equally apart read 0.149% (Lastovo-RSD Specification,
-  section 8.4).
+* Release 1.4's core clock latency is longer than release 1.3's by about
+  0.60 ns at slow, 0.38 ns at typical and 0.25 ns at fast (section 11.1).
+* Release 1.4's static IR drop on VDD of 0.153% at 150 MHz misses the
+  release's target of 0.12%. The memory clock tree's level-one buffer draws
+  most of it wherever it stands, and three attempts did not bring it under
+  the target (Lastovo-RSD Specification, section 8.4).
 * The tools of release 1.3's metal-only change have not been run on release
   1.4's layout (section 11.2).
 * The spare plan's capacity is derived from planned changes. The change of

@@ -1083,12 +1083,21 @@ the final layout and fails where two of them stand on one Metal1 rail segment
 between adjacent feeds. It fails on the layouts of releases 1.2 and 1.3.
 Its test (``make clock-root-check-test``) moves the memory clock root of a
 copy of the final layout one row above the core clock's buffer and fails
-unless the check fails on that copy. Both run in make signoff. In trial spin_ihp_8 (commit acd6eff) sign-off's
-IR check read 0.110% on VDD and 0.073% on VSS at 150 MHz, against the
-release's target of 0.12%. The worst point moves with placement. Trial
-spin_ihp_6, whose roots also stood apart, read 0.149% on VDD at a data
-register of the output queue, so the figure moves by more than its margin to
-0.12% from one placement to the next. This is listed as a weakness.
+unless the check fails on that copy. Both run in make signoff.
+
+The memory clock tree's cells are kept on rail segments of their own as well.
+The clock tree stage first moves each of them to the row, within twelve, with
+the fewest flops near it, and to a quarter of the strap pitch from a VDD feed.
+In trial spin_ihp_17 (commit befaded), the layout of release 1.4, sign-off's
+IR check read 0.153% on VDD and 0.082% on VSS at 150 MHz, and 0.141% and
+0.075% at 137 MHz. The VDD figure misses the release's target of 0.12%. The
+memory clock tree's level-one buffer (``sg13g2_buf_16``, 76 uW) draws most of
+the drop wherever it stands. Three attempts (the roots apart, the quarter
+point and the quiet row) and two trials that buffered the memory tree along
+its wires did not bring the drop under 0.12% (run record spin_ihp, section
+4). The worst point also moves with placement. Trial spin_ihp_8, with that
+buffer elsewhere, read 0.110% on VDD, and trial spin_ihp_6 read 0.149% at a
+data register of the output queue. The miss is listed as a weakness.
 
 Over the core the global router holds back part of each layer's capacity,
 60% on Metal2, 45% on Metal3 and 15% on Metal4 and Metal5, and the die margin
@@ -1203,35 +1212,43 @@ spin_ihp_2). After the register trees are built, the clock tree stage runs
 scripts/check_tree_roots.tcl for each clock and stops where the registers
 hang on more than one root, so a copied root stops the layout run instead of
 reaching sign-off. The register tree delay cell then lies on every register's
-path again. The clock figures of trial spin_ihp_8 (commit acd6eff) are given
-in the following table beside release 1.3's (signoff_ihp_7 and
-signoff_ihp_8, on the same base layers). Arrivals and advances are those of
-the clock report (``make clock-report``), and skews are sign-off's.
+path again. The clock figures of trial spin_ihp_17 (commit befaded), the
+layout of release 1.4, are given in the following table beside release 1.3's
+(signoff_ihp_7 and signoff_ihp_8, on the same base layers). Mean arrivals and
+skews are sign-off's, and the memories' advances are those of the clock report
+(``make clock-report``).
 
 ======================================== ================ ================
-Item                                     Release 1.3      spin_ihp_8
+Item                                     Release 1.3      spin_ihp_17
 ======================================== ================ ================
-core_clk mean arrival, slow              2.195 ns         2.602 ns
-core_clk mean arrival, typical           1.405 ns         1.652 ns
-core_clk mean arrival, fast              0.952 ns         1.109 ns
-Clock skew, sign-off                     0.553 ns         0.176 ns
-Port register skew                       234 ps           68 ps
-Memory advance at fast, least            0.373 ns         0.492 ns
-Memory advance at slow                   0.990 ns, least  about 1.43 ns
+core_clk mean arrival, slow              2.195 ns         2.793 ns
+core_clk mean arrival, typical           1.405 ns         1.783 ns
+core_clk mean arrival, fast              0.952 ns         1.203 ns
+ring_clk mean arrival, slow              1.022 ns         0.923 ns
+ring_clk mean arrival, typical           0.669 ns         0.619 ns
+ring_clk mean arrival, fast              0.464 ns         0.449 ns
+Clock skew, sign-off                     0.553 ns         0.169 ns
+Port register skew                       234 ps           60 ps
+Memory advance at slow, least            0.990 ns         1.526 ns
+Memory advance at fast, least            0.373 ns         0.527 ns
 ======================================== ================ ================
 
-The tree of release 1.4 is later than release 1.3's by about 0.41 ns at slow.
-Once the spare flops left it, the builder built the register tree mostly of
-inverters, 12 levels deep, and the delay cell is on every path. Run
-spares_review_3, a tree without copies on release 1.2's placement, had
-predicted a tree 0.50 ns later. The memories' advance grows with the
-registers' latency, since the memory clock is taken ahead of the root buffer.
-It stays above the least values derived above (0.80 ns at slow and 0.30 ns
-at fast). The upper bound of about 1.5 ns at fast, which the read data's hold
-at the capture registers sets, has no target of its own, and the greatest
-advance at fast was not reported. Sign-off's hold check covers those capture
-registers, and its worst hold slack at fast was 0.086 ns. The skew and the port register skew are within the release's
-targets of 0.25 ns and 120 ps (section 12.3).
+The tree of release 1.4 is later than release 1.3's by about 0.60 ns at slow,
+0.38 ns at typical and 0.25 ns at fast. Once the spare flops left it, the
+builder built the register tree mostly of inverters (12 levels deep in trial
+spin_ihp_8), and the delay cell is on every path. Run spares_review_3, a tree
+without copies on release 1.2's placement, had predicted a tree 0.50 ns
+later. With release 1.3's pin places the tree came out later again, at a
+mean of 2.78 ns at slow against 2.602 ns in trial spin_ihp_8 (run record
+spin_ihp, section 4). The memories' advance grows with the registers'
+latency, since the memory clock is taken ahead of the root buffer. It stays
+above the least values derived above (0.80 ns at slow and 0.30 ns at fast).
+The upper bound of about 1.5 ns at fast, which the read data's hold at the
+capture registers sets, has no target of its own. The greatest advance at
+fast in spin_ihp_17 is 0.614 ns, at a node memory. Sign-off's hold check
+covers those capture registers, and its worst hold slack at fast on
+spin_ihp_17 was 0.0985 ns. The skew and the port register skew are within the
+release's targets of 0.25 ns and 120 ps (section 12.3).
 
 8.6 Port budgets
 ----------------
@@ -1476,10 +1493,11 @@ repair could not meet (trial spin_ihp_3). At 25 MHz the four flops draw about
 The spare flops' arrivals with the gate open were measured. The clock report
 (``make clock-report``) ties the gate's enable open by case analysis and
 reads the arrival at every spare flop beside the register tree's. On the
-layout of trial spin_ihp_8 the spare flops arrive at 2.562 to 2.616 ns at
-slow, within the register tree's 2.522 to 2.698 ns, so the skew between a
-used spare flop and any register stays within the tree's own spread. Sign-off's clock and
-slack checks passed on that layout with the spare flops' clock stopped.
+layout of trial spin_ihp_17 (commit befaded), the layout of release 1.4, the
+spare flops arrive at 2.745 to 2.795 ns at slow, within the register tree's
+2.700 to 2.868 ns, so the skew between a used spare flop and any register
+stays within the tree's own spread. Sign-off's clock and slack checks passed
+on that layout with the spare flops' clock stopped.
 
 Use of a spare flop. A change that uses a spare flop cuts its data, reset,
 scan enable and scan input pins from the tie net and connects them as
@@ -2525,8 +2543,8 @@ was not recorded. The latency is therefore the main risk of F3.
 The tree of spares_review_1, without spare flops among its sinks, arrived at
 2.172 to 2.367 ns at slow against release 1.2's 1.924 to 2.478 ns. F1 takes
 the spare flops off the trees for that reason. The latency was not won
-back. In trial spin_ihp_8 the mean arrival at slow is 2.602 ns, 0.41 ns later
-than release 1.3's, in a tree of inverters 12 levels deep (section 8.5). With
+back. In trial spin_ihp_17, the layout of release 1.4, the mean arrival at
+slow is 2.793 ns, 0.60 ns later than release 1.3's (section 8.5). With
 the delay cell on every register's path, the memories' advance changes, and
 it must stay at least 0.80 ns at slow and 0.30 ns at fast for the hold at the
 memory input pins (section 8.5). The saving is small, from fewer buffers.
@@ -2560,7 +2578,7 @@ not need. The repair works to a margin of 0.25 ns on the flow's estimates, so
 that paths just above zero on the estimates are still mended toward the
 150 MHz target of 0.50 ns. The saving is not known and is put at up to about
 0.5 mW. The risk is the setup margin, which the targets of section 12.3
-hold.
+hold. The trials raised the margin to 0.35 ns (section 12.4).
 
 Memories. The memories offer no saving. No memory is enabled without an
 access, since the enable duty of every node memory equals the sum of its write
@@ -2610,34 +2628,48 @@ hold of the read data.
 12.4 Results
 ------------
 
-Release 1.4 was built in eight layout trials, spin_ihp_1 to spin_ihp_8, each
-a full layout run from synthesis with sign-off's slack, clock, power and,
-where given, IR checks on its final layout (run record spin_ihp). Trial
-spin_ihp_8, at commit acd6eff, is the layout that the release rebuilds. Its
-figures are given in the following table beside release 1.3's (signoff_ihp_8)
-and the targets of section 12.3. The figures of the release itself come from
-its clean run.
+Release 1.4 was built in the layout trials spin_ihp_1 to spin_ihp_19 (run
+record spin_ihp). Each ran the layout flow from synthesis, and sign-off's
+slack, clock, power and, where given, IR checks ran on its final layout.
+Trials spin_ihp_18 and spin_ihp_19 stopped at the clock tree stage. Trial
+spin_ihp_17, at commit befaded, is the layout of release 1.4. The release's
+clean run, signoff_ihp_9, rebuilds that layout, which the flow reproduces
+exactly, and the figures of the release itself come from that run. The
+figures of spin_ihp_17 are given in the following table beside release 1.3's
+(signoff_ihp_8) and the targets of section 12.3.
 
 ================================== ================ ================ ==========
-Item                               signoff_ihp_8    spin_ihp_8       Target
+Item                               signoff_ihp_8    spin_ihp_17      Target
 ================================== ================ ================ ==========
-Power at 137 MHz                   33.91 mW         27.82 mW         30.5 mW
-Power at 150 MHz                   36.65 mW         29.96 mW         33.0 mW
-Setup at slow, 137 MHz             1.340 ns         1.289 ns         1.0 ns
-Setup at slow, 150 MHz             0.707 ns         0.656 ns         0.50 ns
-Hold at fast                       0.083 ns         0.086 ns         0.05 ns
-Clock skew                         0.553 ns         0.176 ns         0.25 ns
-Port register skew                 234 ps           68 ps            120 ps
-Mean clock arrival, slow           2.195 ns         2.602 ns         none
-Memory advance at slow             0.990 ns, least  about 1.43 ns    0.80 ns
-Memory advance at fast, least      0.373 ns         0.492 ns         0.30 ns
-IR drop at 150 MHz, VDD and VSS    0.197%, 0.102%   0.110%, 0.073%   0.12%
-Cells (flow)                       60,959           59,886           60,959
-Cell area (flow)                   1,068,159 um2    1,053,932 um2    1,068,159
-Routed utilization                 55.8%            55.3%            55.8%
+Power at 137 MHz                   33.91 mW         28.28 mW         30.5 mW
+Power at 150 MHz                   36.65 mW         30.45 mW         33.0 mW
+Setup at slow, 137 MHz             1.340 ns         1.261 ns         1.0 ns
+Setup at slow, 150 MHz             0.707 ns         0.628 ns         0.50 ns
+Hold at fast                       0.083 ns         0.0985 ns        0.05 ns
+Clock skew                         0.553 ns         0.169 ns         0.25 ns
+Port register skew                 234 ps           60 ps            120 ps
+Mean clock arrival, slow           2.195 ns         2.793 ns         none
+Memory advance at slow, least      0.990 ns         1.526 ns         0.80 ns
+Memory advance at fast, least      0.373 ns         0.527 ns         0.30 ns
+IR drop at 150 MHz, VDD and VSS    0.197%, 0.102%   0.153%, 0.082%   0.12%
+Cells (flow)                       60,959           60,375           60,959
+Cell area (flow)                   1,068,159 um2    1,058,167 um2    1,068,159
+Routed utilization                 55.8%            55.5%            55.8%
 ================================== ================ ================ ==========
 
-Power is 17.9% under release 1.3 at 137 MHz and 18.2% under at 150 MHz. The
+Every target but the IR drop on VDD is met. The IR drop at 137 MHz is 0.141%
+on VDD and 0.075% on VSS. The VDD figure at both grades misses the target of
+0.12% after three attempts, and the miss is listed (section 8.4). The worst
+setup path at both grades is ``out_ready`` into ``u_output.queue[2][12]``, a
+port budget path, as in release 1.3. It sets the highest frequency at slow
+to 165.6 MHz (6.039 ns). At 150 MHz the same path keeps 1.572 ns at typical
+and 2.135 ns at fast. The worst hold path runs from ``u_input.g_list`` to the
+scan data input of a held register of ``u_interp.g_bank``. The spare
+readiness check and the clock root check pass on this layout, with 12 clock
+root cells and no two on one rail segment, and the abstract's signal pins
+equal release 1.3's (``make pin-check``).
+
+Power is 16.6% under release 1.3 at 137 MHz and 16.9% under at 150 MHz. The
 power of each class is given in the following table in mW, from
 scripts/power_breakdown.py on sign-off's power of each layout.
 
@@ -2645,24 +2677,25 @@ scripts/power_breakdown.py on sign-off's power of each layout.
 Class            1.3       1.4       1.3       1.4
                  137 MHz   137 MHz   150 MHz   150 MHz
 ================ ========= ========= ========= =========
-Clock tree       6.194     4.682     6.740     5.081
-Clock gates      0.291     0.404     0.316     0.440
-Flop clock pins  10.910    6.871     11.870    7.424
-Flop data        6.372     6.468     6.861     6.968
+Clock tree       6.194     5.040     6.740     5.471
+Clock gates      0.291     0.405     0.316     0.441
+Flop clock pins  10.910    6.871     11.870    7.423
+Flop data        6.372     6.478     6.861     6.980
 Memories         3.365     3.363     3.555     3.553
-Combinational    6.034     5.952     6.501     6.412
+Combinational    6.034     6.035     6.501     6.501
 Spares           0.664     0.004     0.727     0.004
 Leakage          0.081     0.081     0.081     0.081
-Total            33.910    27.825    36.651    29.963
+Total            33.910    28.277    36.651    30.455
 ================ ========= ========= ========= =========
 
-The flops' clock pins and the clock tree give most of the saving, 5.55 mW
-at 137 MHz, and the spare flops 0.66 mW. The flops
-behind a clock gate rose from 7,154 to 8,229 of 8,894. The largest ungated
-flops left are the output stage's queue and read tags (1.06 mW at 137 MHz)
-and the engine slices' pass stage (1.78 mW). The memories are unchanged.
+The flops' clock pins and the clock tree give most of the saving, 5.19 mW
+at 137 MHz, and the spare flops 0.66 mW. The flops behind a clock gate rose
+from 7,154 to 8,229 of 8,894. The largest ungated flops left are the output
+stage's queue and read tags (1.06 mW at 137 MHz) and the engine slices' pass
+stage (1.79 mW). The memories are unchanged. The clock tree draws 0.36 mW
+more than in trial spin_ihp_8.
 
-The trials added two fixes to the plan and settled F5, as given in the
+The trials added six fixes to the plan and settled F5, as given in the
 following table.
 
 .. list-table::
@@ -2673,11 +2706,13 @@ following table.
      - Change
      - Cause
    * - F5
-     - Setup repair on the failing paths alone, to a margin of 0.25 ns on
-       the flow's estimates (trials spin_ihp_3 and spin_ihp_6).
+     - Setup repair on the failing paths alone, to a margin of 0.35 ns on
+       the flow's estimates (trials spin_ihp_3, spin_ihp_6 and spin_ihp_10).
+       The margin was 0.25 ns up to trial spin_ihp_8.
      - With no margin, a slice's capture register to its write data kept
        0.402 ns at 150 MHz (spin_ihp_2). Repair on all paths reached
-       0.507 ns with 2,300 cells more (spin_ihp_5).
+       0.507 ns with 2,300 cells more (spin_ihp_5). With 0.35 ns, setup at
+       150 MHz was 0.681 ns in spin_ihp_10 and 0.628 ns in spin_ihp_17.
    * - F6
      - The flow times no path from ``scan_en``. Sign-off holds ``scan_en``
        by case analysis in every mode, so no sign-off mode times such a
@@ -2693,11 +2728,39 @@ following table.
        tree stage.
      - The shift mode's reset bound of 7.30 ns kept 0.825 ns at 137 MHz
        (spin_ihp_6), under the target of 1.0 ns, through a reset tree that
-       no stage timed. spin_ihp_8 keeps 1.744 ns. Timed in the
-       clock tree stage too, the bound made the register tree 0.37 ns
-       later (spin_ihp_7).
+       no stage timed. spin_ihp_8 kept 1.744 ns and spin_ihp_17 keeps
+       2.549 ns. Timed in the clock tree stage too, the bound made the
+       register tree 0.37 ns later (spin_ihp_7).
+   * - F8
+     - Each synchronizer's first stage is placed beside its second stage
+       (spin_ihp_9).
+     - Placement pulled the ring domain's first stage 290 um toward its
+       core-domain source, 363.7 um from the nearest ring spare flop, and
+       the readiness check failed (spin_ihp_8).
+   * - F9
+     - The signal pins are placed where release 1.3's abstract has them
+       (flow/pin_places.tcl), and ``make pin-check`` holds the built
+       abstract to those places (spin_ihp_12).
+     - With the new netlist the pin placer had moved ``core_clk`` by 5.9 um
+       and ``core_rst_n`` by 154 um (spin_ihp_8).
+   * - F10
+     - Ring domain registers farther than 140 um (x plus y) from every ring
+       spare flop are moved toward the nearest one (spin_ihp_15, which moved
+       16 of them).
+     - Ten ring registers lay 171 to 274 um away and the readiness check
+       failed (spin_ihp_12). A placement region round the ring spare flops
+       overflowed global routing (spin_ihp_13 and spin_ihp_14).
+   * - F11
+     - The memory clock tree's cells are kept on rail segments of their own
+       with the clock root cells, each moved to the row, within twelve, with
+       the fewest flops near it and to a quarter of the strap pitch from a
+       VDD feed (spin_ihp_16 and spin_ihp_17).
+     - The tree's level-one buffer stood among the root search's evaluators,
+       and the VDD drop there read 0.202% (spin_ihp_15). The fix took it to
+       0.153%, still above the target (section 8.4).
 
-No trial ran sign-off whole, and the IR check ran on spin_ihp_1, 6 and 8
-only. The IR drop moves with placement by more than its margin to the target
-(section 8.4), and the latency rose by 0.41 ns at slow (section 8.5). Both
-are listed in the Lastovo-RSD Design Review.
+No trial ran sign-off whole, and the IR check ran on spin_ihp_1, 6, 8, 10
+and 15 to 17 only. Run signoff_ihp_9 gives the release's own figures. The IR
+drop on VDD misses the target of 0.12% (section 8.4), and the latency rose by
+0.60 ns at slow (section 8.5). Both are listed in the Lastovo-RSD Design
+Review.
