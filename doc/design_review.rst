@@ -698,7 +698,7 @@ and the specification, and who worked the fixes F1 to F5 through power,
 timing, reset, scan and change cases. The findings are given in the following
 table. Figures quoted as measured are those of trial spin_ihp_17 (commit
 befaded), the layout of release 1.4, which the release's clean run
-signoff_ihp_9 rebuilds.
+signoff_ihp_9 rebuilt byte for byte, with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -466,8 +466,8 @@ again at both grades, with clock gates on the rarely loaded registers, the
 core_clk spare flops behind a clock gate of their own and a register tree
 with one root buffer (Lastovo-RSD Specification, section 12). The figures
 below are those of trial spin_ihp_17 (commit befaded), the layout of release
-1.4. The release's clean run, signoff_ihp_9, rebuilds that layout, which the
-flow reproduces exactly, and gives the release's own figures.
+1.4. The release's clean run, signoff_ihp_9, rebuilt that layout byte for
+byte and gave the same figures.
 
 The chip team receives a new GDS, new netlists, SPEF, constraints and Liberty
 views. The abstract keeps its footprint and pins. The outline, the pin places

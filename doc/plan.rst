@@ -2633,8 +2633,8 @@ record spin_ihp). Each ran the layout flow from synthesis, and sign-off's
 slack, clock, power and, where given, IR checks ran on its final layout.
 Trials spin_ihp_18 and spin_ihp_19 stopped at the clock tree stage. Trial
 spin_ihp_17, at commit befaded, is the layout of release 1.4. The release's
-clean run, signoff_ihp_9, rebuilds that layout, which the flow reproduces
-exactly, and the figures of the release itself come from that run. The
+clean run, signoff_ihp_9, rebuilt that layout byte for byte and gave the same
+figures. The
 figures of spin_ihp_17 are given in the following table beside release 1.3's
 (signoff_ihp_8) and the targets of section 12.3.
 
@@ -2760,7 +2760,7 @@ following table.
        0.153%, still above the target (section 8.4).
 
 No trial ran sign-off whole, and the IR check ran on spin_ihp_1, 6, 8, 10
-and 15 to 17 only. Run signoff_ihp_9 gives the release's own figures. The IR
+and 15 to 17 only. Run signoff_ihp_9 ran both grades whole on the same layout. The IR
 drop on VDD misses the target of 0.12% (section 8.4), and the latency rose by
 0.60 ns at slow (section 8.5). Both are listed in the Lastovo-RSD Design
 Review.
