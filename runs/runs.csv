@@ -68,3 +68,4 @@ spin_ihp_12,detailed route,2,60097,1060880,0.612,0.000,0.093,0,,spin_ihp.rst
 spin_ihp_15,detailed route,2,60284,1057458,0.623,0.000,0.099,0,,spin_ihp.rst
 spin_ihp_16,detailed route,2,60142,1056369,0.618,0.000,0.098,0,,spin_ihp.rst
 spin_ihp_17,detailed route,2,60375,1058167,0.628,0.000,0.099,0,,spin_ihp.rst
+signoff_ihp_9,sign-off,2,60375,1058483,0.628,0.000,0.099,0,0,signoff_ihp_9.rst

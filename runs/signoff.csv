@@ -1,32 +1,32 @@
 name,figure,value
 rsdec,bench_cycles_per_codeword,204
-rsdec,cell_area_um2,1.06816e+06
+rsdec,cell_area_um2,1.05848e+06
 rsdec,core_area_um2,2.86774e+06
 rsdec,die_area_um2,2.95281e+06
-rsdec,excepted_endpoints,4954
+rsdec,excepted_endpoints,5006
 rsdec,exceptions,10
-rsdec,hold_slack_ns,0.083121
+rsdec,hold_slack_ns,0.098507
 rsdec,max_delays_ns,7.3
 rsdec,period_ns,7.3
-rsdec,power_mw,33.9074
-rsdec,setup_slack_ns,1.35619
-rsdec,synth_cells,48773
-rsdec,timed_endpoints,37918
-rsdec,wire_length_um,3.5269e+06
+rsdec,power_mw,28.2772
+rsdec,setup_slack_ns,1.26077
+rsdec,synth_cells,48864
+rsdec,timed_endpoints,38002
+rsdec,wire_length_um,3.66103e+06
 rsdec_150,bench_cycles_per_codeword,204
-rsdec_150,cell_area_um2,1.06816e+06
+rsdec_150,cell_area_um2,1.05848e+06
 rsdec_150,core_area_um2,2.86774e+06
 rsdec_150,die_area_um2,2.95281e+06
-rsdec_150,excepted_endpoints,4954
+rsdec_150,excepted_endpoints,5006
 rsdec_150,exceptions,10
-rsdec_150,hold_slack_ns,0.083121
+rsdec_150,hold_slack_ns,0.098507
 rsdec_150,max_delays_ns,13.967
 rsdec_150,period_ns,6.667
-rsdec_150,power_mw,36.6481
-rsdec_150,setup_slack_ns,0.723192
-rsdec_150,synth_cells,48773
-rsdec_150,timed_endpoints,37918
-rsdec_150,wire_length_um,3.5269e+06
+rsdec_150,power_mw,30.4545
+rsdec_150,setup_slack_ns,0.627771
+rsdec_150,synth_cells,48864
+rsdec_150,timed_endpoints,38002
+rsdec_150,wire_length_um,3.66103e+06
 rsdec_150_eco1,bench_cycles_per_codeword,204
 rsdec_150_eco1,cell_area_um2,1.06816e+06
 rsdec_150_eco1,core_area_um2,2.86774e+06
@@ -56,8 +56,8 @@ rsdec_eco1,synth_cells,48766
 rsdec_eco1,timed_endpoints,37924
 rsdec_eco1,wire_length_um,3.52805e+06
 rsdec_sky130,bench_cycles_per_codeword,204
-rsdec_sky130,cell_area_um2,404855
+rsdec_sky130,cell_area_um2,404418
 rsdec_sky130,core_area_um2,0
 rsdec_sky130,die_area_um2,0
-rsdec_sky130,synth_cells,41154
+rsdec_sky130,synth_cells,41305
 rsdec_sky130,wire_length_um,0
