@@ -41,9 +41,9 @@ class Faults:
 # Readers
 # -----------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in ([paths] if isinstance(paths, str) else paths) for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             value = match.group(2)
@@ -422,7 +422,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="settings files, later ones override")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)

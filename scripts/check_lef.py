@@ -129,7 +129,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="final DEF, for the ports and the die")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="settings files, later ones override")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)

@@ -91,7 +91,14 @@ def tcl_list(text):
     return items
 
 
-def read_settings(path):
+def read_settings(paths):
+    settings = {}
+    for path in [paths] if isinstance(paths, str) else paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
     text = open(path).read()
     settings = {}
     for match in re.finditer(r"^[ \t]*set[ \t]+(\w+)[ \t]+", text, re.M):
@@ -1603,7 +1610,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--record", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="settings files, later ones override")
     parser.add_argument("--out", required=True)
     parser.add_argument("--groups", required=True)
     parser.add_argument("--used", help="pins of the spares that a change connects, with their nets")
@@ -1612,7 +1619,7 @@ def main():
     faults = Faults()
 
     try:
-        for path in (args.record, args.chains, args.settings):
+        for path in (args.record, args.chains, *args.settings):
             if not os.path.isfile(path):
                 raise InputError(f"no file {path}")
         plan = spare_plan(read_settings(args.settings))
@@ -1723,7 +1730,7 @@ def write_report(args, plan, record, layout, library, landing, sections, ring_gr
         f"Spare cell readiness of {args.def_file}",
         f"Record {args.record}",
         f"Scan chains {args.chains}",
-        f"Settings {args.settings}",
+        f"Settings {', '.join(args.settings)}",
     ]
     if used:
         lines.append(f"Used spares {args.used}")
