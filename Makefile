@@ -16,8 +16,17 @@ SHELL       := /bin/bash
 
 export PDK_ROOT ?= /opt/pdk
 
-BUILD  := build/rsdec
-SKY130 := build/sky130
+# The level that the layout targets build: rsdec, whose layout serves both
+# grades, or the compact derivative rsdec_compact. Both take one netlist.
+LEVEL ?= rsdec
+BUILD       := $(or $(BUILD_DIR),build/$(LEVEL))
+SYNTH_BUILD := build/rsdec
+VIEW        := $(LEVEL)
+SKY130      := build/sky130
+export FLOW_LEVEL := $(LEVEL)
+# Settings of a layout trial, read after the level's, in a build folder of its own
+TRIAL_SETTINGS ?=
+export TRIAL_SETTINGS
 HASH   := python3 scripts/content_hash.py
 
 # -----------------------------------------------------------------------------
@@ -27,12 +36,36 @@ HASH   := python3 scripts/content_hash.py
 RTL_COMMON := rtl/rsdec_pkg.sv $(filter-out rtl/rsdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_IHP    := $(RTL_COMMON) $(sort $(wildcard rtl/kit/ihp/*.sv))
 RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/kit/sky130/*.sv))
-SDC_FUNC   := constraints/rsdec_150_func.sdc
-SDC_IHP    := $(SDC_FUNC) constraints/rsdec_func.sdc constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
+SYNTH_SDC  := constraints/rsdec_150_func.sdc
+SYNTH_SDCS := $(SYNTH_SDC) constraints/rsdec_func.sdc constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
+
+# The layout flow times each level at its fastest grade. Each mode is timed by
+# its committed constraints, given as mode:file.
+ifeq ($(LEVEL),rsdec_compact)
+SDC_FUNC   := constraints/rsdec_func.sdc
+SDC_IHP    := $(SYNTH_SDCS) constraints/rsdec_compact_shift.sdc
+MODE_SDCS  := func:constraints/rsdec_func.sdc shift:constraints/rsdec_compact_shift.sdc
+PIN_PLACES := flow/compact_pins.tcl
+LEVEL_FLOW := flow/compact.tcl
+EARLY_CONFIGS   := rsdec_compact
+LAYOUT_PICTURES := doc/layout_compact
+else ifeq ($(LEVEL),rsdec)
+SDC_FUNC   := $(SYNTH_SDC)
+SDC_IHP    := $(SYNTH_SDCS)
+MODE_SDCS  := func:constraints/rsdec_func.sdc 150_func:constraints/rsdec_150_func.sdc shift:constraints/rsdec_shift.sdc
+PIN_PLACES := flow/pin_places.tcl
+LEVEL_FLOW :=
+EARLY_CONFIGS   := rsdec rsdec_150
+LAYOUT_PICTURES := doc/layout
+else
+$(error LEVEL is rsdec or rsdec_compact, not $(LEVEL))
+endif
+SETTINGS_ARGS := $(addprefix --settings ,flow/settings.tcl $(LEVEL_FLOW))
+LEF_SETTINGS  := $(SETTINGS_ARGS)
 SDC_SKY130 := constraints/rsdec_sky130_func.sdc constraints/rsdec_sky130_shift.sdc constraints/rsdec_interface.sdc
 
-FLOW_COMMON    := flow/settings.tcl tools/layout_options.tcl flow/libraries.tcl flow/rc.tcl
-FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/pin_places.tcl flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOW_COMMON    := flow/settings.tcl $(LEVEL_FLOW) $(TRIAL_SETTINGS) tools/layout_options.tcl flow/libraries.tcl flow/rc.tcl
+FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl $(PIN_PLACES) flow/tracks.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOW_PLACE     := $(FLOW_COMMON) flow/remove_unloaded.tcl flow/spares.tcl flow/place.tcl flow/capture_regions.tcl flow/scan_stitch.tcl flow/report_paths.tcl
 
 all: place
@@ -42,13 +75,13 @@ all: place
 # -----------------------------------------------------------------------------
 
 # Each stage reruns when the content of its inputs changes, not their dates.
-$(BUILD)/synth.sha: FORCE
-	@$(HASH) $@ $(RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
+$(SYNTH_BUILD)/synth.sha: FORCE
+	@$(HASH) $@ $(RTL_IHP) $(SYNTH_SDCS) $(TOOL_SOURCES)
 
-$(BUILD)/synth/synth.v: $(BUILD)/synth.sha
+$(SYNTH_BUILD)/synth/synth.v: $(SYNTH_BUILD)/synth.sha
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_IHP) > $(@D)/files.f
-	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
+	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SYNTH_SDC) > $(@D)/synth.log 2>&1
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 $(SKY130)/synth.sha: FORCE
@@ -60,31 +93,31 @@ $(SKY130)/synth/synth.v: $(SKY130)/synth.sha
 	$(SYNTHESIS) sky130 $(@D) $(@D)/files.f constraints/rsdec_sky130_func.sdc > $(@D)/synth.log 2>&1
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
-synth: $(BUILD)/synth/synth.v
+synth: $(SYNTH_BUILD)/synth/synth.v
 synth-sky130: $(SKY130)/synth/synth.v
 
 # Trial synthesis at each evaluator count, from a copy of the package.
 NEVAL_COUNTS := 2 3 4 5 6
 synth-neval: $(foreach n,$(NEVAL_COUNTS),build/neval/$(n)/synth.v)
 
-build/neval/%/synth.v: $(RTL_IHP) $(SDC_IHP) $(TOOL_SOURCES)
+build/neval/%/synth.v: $(RTL_IHP) $(SYNTH_SDCS) $(TOOL_SOURCES)
 	mkdir -p $(@D)
 	sed -e 's/localparam int N_EVAL = [0-9]*;/localparam int N_EVAL = $*;/' rtl/rsdec_pkg.sv > $(@D)/rsdec_pkg.sv
 	grep -q "N_EVAL = $*;" $(@D)/rsdec_pkg.sv
 	printf '%s\n' $(@D)/rsdec_pkg.sv $(filter-out rtl/rsdec_pkg.sv,$(RTL_IHP)) > $(@D)/files.f
-	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SDC_FUNC) > $(@D)/synth.log 2>&1
+	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SYNTH_SDC) > $(@D)/synth.log 2>&1
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # -----------------------------------------------------------------------------
 # Layout through global placement
 # -----------------------------------------------------------------------------
 
-$(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v FORCE
-	@$(HASH) $@ $(BUILD)/synth/synth.v $(SDC_IHP) $(FLOW_FLOORPLAN)
+$(BUILD)/floorplan.sha: $(SYNTH_BUILD)/synth/synth.v FORCE
+	@$(HASH) $@ $(SYNTH_BUILD)/synth/synth.v $(SDC_IHP) $(FLOW_FLOORPLAN)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan.sha
 	mkdir -p $(@D)
-	OUT_DIR=$(@D) NETLIST=$(BUILD)/synth/synth.v SDC=$(SDC_FUNC) \
+	OUT_DIR=$(@D) NETLIST=$(SYNTH_BUILD)/synth/synth.v SDC=$(SDC_FUNC) \
 	    $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
 	grep -h "^floorplan:" $(@D)/floorplan.log
 
@@ -101,13 +134,13 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.def
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
-# unconnected supplies stop the flow, in each mode of both grades.
-MODES := func 150_func shift
+# unconnected supplies stop the flow, in each mode of the level.
+MODES := $(foreach entry,$(MODE_SDCS),$(firstword $(subst :, ,$(entry))))
 
 checks: $(BUILD)/place/placed.def
-	for mode in $(MODES); do \
+	for entry in $(MODE_SDCS); do mode=$${entry%%:*}; \
 	    mkdir -p $(BUILD)/place/checks_$$mode; \
-	    OUT_DIR=$(BUILD)/place/checks_$$mode PLACED_DB=$(BUILD)/place/placed.odb SDC=constraints/rsdec_$$mode.sdc \
+	    OUT_DIR=$(BUILD)/place/checks_$$mode PLACED_DB=$(BUILD)/place/placed.odb SDC=$${entry#*:} \
 	        $(LAYOUT) flow/checks.tcl > $(BUILD)/place/checks_$$mode/checks.log 2>&1 \
 	        || { grep "^FAIL\|^checks:" $(BUILD)/place/checks_$$mode/checks.log; exit 1; }; \
 	    echo "$$mode: $$(grep -h '^checks:' $(BUILD)/place/checks_$$mode/checks.log)"; \
@@ -115,7 +148,7 @@ checks: $(BUILD)/place/placed.def
 
 check-floorplan: $(BUILD)/place/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.def \
-	    --placed $(BUILD)/place/placed.def --settings flow/settings.tcl
+	    --placed $(BUILD)/place/placed.def $(SETTINGS_ARGS)
 
 ci-flow: checks check-floorplan
 
@@ -242,8 +275,8 @@ parasitics: $(SPEF_FILES)
 # The layout pictures of the README, regenerated from the final GDS, the
 # second with the spare groups marked
 layout-picture: $(BUILD)/final/final.gds
-	cp $(BUILD)/final/layout.png doc/layout.png
-	cp $(BUILD)/final/layout_spares.png doc/layout_spares.png
+	cp $(BUILD)/final/layout.png $(LAYOUT_PICTURES).png
+	cp $(BUILD)/final/layout_spares.png $(LAYOUT_PICTURES)_spares.png
 
 # -----------------------------------------------------------------------------
 # Measurements of the final layout
@@ -308,24 +341,25 @@ clock-root-check-test: $(BUILD)/final/final.gds
 	    || { echo "clock-root-check-test: no line names the shared segment"; rm -f $(CLOCK_ROOTS)/moved.def; exit 1; }
 	rm -f $(CLOCK_ROOTS)/moved.def
 
-# The abstract's signal pins must stand where flow/pin_places.tcl puts them,
-# release 1.3's places. The check must fail on a copy of the abstract with
-# one pin moved by a track.
+# The abstract's signal pins must stand where the level's pin file puts them:
+# release 1.3's places for rsdec, and the same edges and order in the compact
+# outline. The check must fail on a copy of the abstract with one pin moved by
+# a track.
 PIN_CHECK := $(BUILD)/handoff_checks/pins
 .PHONY: pin-check pin-check-test
 
 pin-check: $(BUILD)/final/final.gds
 	mkdir -p $(PIN_CHECK)
-	python3 scripts/pin_places.py --lef $(or $(PIN_LEF),$(HANDOFF)/rsdec.lef) --source "the built abstract" \
+	python3 scripts/pin_places.py --lef $(or $(PIN_LEF),$(HANDOFF)/$(VIEW).lef) --source "the built abstract" \
 	    --out $(PIN_CHECK)/built.tcl > /dev/null
-	diff <(grep "^place_pin" flow/pin_places.tcl) <(grep "^place_pin" $(PIN_CHECK)/built.tcl) > $(PIN_CHECK)/pins.diff \
-	    || { echo "pin-check: the abstract's pins differ from flow/pin_places.tcl"; head -n 4 $(PIN_CHECK)/pins.diff; exit 1; }
-	echo "pin-check: $$(grep -c "^place_pin" $(PIN_CHECK)/built.tcl) signal pins where release 1.3 has them"
+	diff <(grep "^place_pin" $(PIN_PLACES)) <(grep "^place_pin" $(PIN_CHECK)/built.tcl) > $(PIN_CHECK)/pins.diff \
+	    || { echo "pin-check: the abstract's pins differ from $(PIN_PLACES)"; head -n 4 $(PIN_CHECK)/pins.diff; exit 1; }
+	echo "pin-check: $$(grep -c "^place_pin" $(PIN_CHECK)/built.tcl) signal pins where $(PIN_PLACES) puts them"
 
 pin-check-test: $(BUILD)/final/final.gds
 	mkdir -p $(PIN_CHECK)
 	awk '/^  PIN core_clk/ { on = 1 } on && /^ *RECT / && !done { $$3 = $$3 + 0.42; $$5 = $$5 + 0.42; done = 1 } 1' \
-	    $(HANDOFF)/rsdec.lef > $(PIN_CHECK)/moved.lef
+	    $(HANDOFF)/$(VIEW).lef > $(PIN_CHECK)/moved.lef
 	if $(MAKE) pin-check PIN_LEF=$(PIN_CHECK)/moved.lef > $(PIN_CHECK)/test.log 2>&1; then \
 	    echo "pin-check-test: the check passed a moved pin"; exit 1; fi
 	grep -m 1 "^< place_pin -pin_name {core_clk}" $(PIN_CHECK)/test.log \
@@ -363,7 +397,7 @@ power-breakdown:
 SPARES_DIR   := $(BUILD)/final/spares
 SPARES_DEF   := $(BUILD)/final/final.def
 SPARES_CHECK := python3 scripts/check_spares.py $(addprefix --lef ,$(EXTRACT_LEFS)) \
-                --record $(BUILD)/place/spares.tsv --chains $(BUILD)/place/scan_chains.txt --settings flow/settings.tcl
+                --record $(BUILD)/place/spares.tsv --chains $(BUILD)/place/scan_chains.txt $(SETTINGS_ARGS)
 
 spare-readiness: $(BUILD)/final/final.gds
 	mkdir -p $(SPARES_DIR)
@@ -435,9 +469,9 @@ WORST_PATHS := $(BUILD)/final/worst_paths
 worst-paths: $(SPEF_FILES)
 	rm -rf $(WORST_PATHS)
 	mkdir -p $(WORST_PATHS)
-	for mode in $(MODES); do for corner in $(CORNERS); do \
+	for entry in $(MODE_SDCS); do for corner in $(CORNERS); do mode=$${entry%%:*}; \
 	    OUT_DIR=$(WORST_PATHS) FINAL_DB=$(BUILD)/final/final.odb SPEF=$(PARASITICS)/$$corner.spef \
-	    SDC=constraints/rsdec_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    SDC=$${entry#*:} MODE=$$mode CORNER=$$corner \
 	        $(LAYOUT) scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(WORST_PATHS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -460,9 +494,9 @@ worst-paths: $(SPEF_FILES)
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES   := $(MODES)
+HANDOFF_MODES   := $(MODE_SDCS)
 LIBERTY_MODES   := func shift
-HANDOFF_SOURCE  := the final layout of rsdec
+HANDOFF_SOURCE  := the final layout of $(LEVEL)
 VIEW_HEADER     := python3 scripts/view_header.py
 
 HANDOFF_FINAL      := $(BUILD)/final
@@ -476,42 +510,43 @@ handoff: $(BUILD)/final/final.gds $(SPEF_FILES)
 handoff-build:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/model_sdc
-	cp $(HANDOFF_FINAL)/final.gds $(HANDOFF)/rsdec.gds
-	cp $(SPARE_RECORD) $(HANDOFF)/rsdec_spares.tsv
-	$(if $(HANDOFF_USED),cp $(HANDOFF_USED) $(HANDOFF)/rsdec_used_spares.tsv)
+	cp $(HANDOFF_FINAL)/final.gds $(HANDOFF)/$(VIEW).gds
+	cp $(SPARE_RECORD) $(HANDOFF)/$(VIEW)_spares.tsv
+	$(if $(HANDOFF_USED),cp $(HANDOFF_USED) $(HANDOFF)/$(VIEW)_used_spares.tsv)
 	OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(HANDOFF_FINAL)/final.odb \
 	    $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/logs/abstract.log 2>&1
 	$(VIEW_HEADER) --kind lef --generator "make handoff (flow/abstract.tcl)" --source "$(HANDOFF_SOURCE)" \
-	    $(HANDOFF_WORK)/rsdec.lef.part $(HANDOFF)/rsdec.lef
-	mv $(HANDOFF_WORK)/rsdec.v $(HANDOFF_WORK)/rsdec_pg.v $(HANDOFF)/
-	python3 scripts/check_netlist.py --netlist $(HANDOFF)/rsdec.v --netlist $(HANDOFF)/rsdec_pg.v
-	python3 scripts/check_lef.py --lef $(HANDOFF)/rsdec.lef --def $(HANDOFF_FINAL)/final.def --settings flow/settings.tcl
-	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/rsdec_$$corner.spef; done
-	for mode in $(HANDOFF_MODES); do \
-	    MODE=$$mode SDC=constraints/rsdec_$$mode.sdc SPEF_DIR=$(HANDOFF) OUT_FILE=$(HANDOFF)/sdc/rsdec_$$mode.sdc \
+	    $(HANDOFF_WORK)/rsdec.lef.part $(HANDOFF)/$(VIEW).lef
+	mv $(HANDOFF_WORK)/rsdec.v $(HANDOFF)/$(VIEW).v
+	mv $(HANDOFF_WORK)/rsdec_pg.v $(HANDOFF)/$(VIEW)_pg.v
+	python3 scripts/check_netlist.py --netlist $(HANDOFF)/$(VIEW).v --netlist $(HANDOFF)/$(VIEW)_pg.v
+	python3 scripts/check_lef.py --lef $(HANDOFF)/$(VIEW).lef --def $(HANDOFF_FINAL)/final.def $(LEF_SETTINGS)
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/$(VIEW)_$$corner.spef; done
+	for entry in $(HANDOFF_MODES); do mode=$${entry%%:*}; \
+	    MODE=$$mode SDC=$${entry#*:} SPEF_DIR=$(HANDOFF) SPEF_NAME=$(VIEW) OUT_FILE=$(HANDOFF)/sdc/$(VIEW)_$$mode.sdc \
 	    FINAL_DB=$(HANDOFF_FINAL)/final.odb $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$$mode.log; exit 1; }; \
 	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/logs/sdc_$$mode.log; \
-	    if grep -nE "^source|(^|[^[:alnum:]_.])/[[:alpha:]_]+/|at_mean_arrival" $(HANDOFF)/sdc/rsdec_$$mode.sdc; then \
-	        echo "handoff: rsdec_$$mode.sdc is not self-contained"; exit 1; fi; \
-	    sed '/^set_driving_cell/d' $(HANDOFF)/sdc/rsdec_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc; \
+	    if grep -nE "^source|(^|[^[:alnum:]_.])/[[:alpha:]_]+/|at_mean_arrival" $(HANDOFF)/sdc/$(VIEW)_$$mode.sdc; then \
+	        echo "handoff: $(VIEW)_$$mode.sdc is not self-contained"; exit 1; fi; \
+	    sed '/^set_driving_cell/d' $(HANDOFF)/sdc/$(VIEW)_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/$(VIEW)_$$mode.sdc; \
 	done
 	if grep -q set_driving_cell $(HANDOFF_WORK)/model_sdc/*.sdc; then echo "handoff: a driving cell is left"; exit 1; fi
 	for mode in $(LIBERTY_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    MODE=$$mode OUT_DIR=$(HANDOFF_WORK) FINAL_DB=$(HANDOFF_FINAL)/final.odb CORNER=$$corner \
-	    SPEF_FILE=$(HANDOFF)/rsdec_$$corner.spef SDC=$(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc \
+	    SPEF_FILE=$(HANDOFF)/$(VIEW)_$$corner.spef SDC=$(HANDOFF_WORK)/model_sdc/$(VIEW)_$$mode.sdc \
 	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
 	    $(VIEW_HEADER) --kind lib --generator "make handoff (flow/handoff.tcl)" \
 	        --source "$(HANDOFF_SOURCE), $$mode mode, $$corner corner" \
-	        $(HANDOFF_WORK)/rsdec_$${mode}_$$corner.lib.part $(HANDOFF)/rsdec_$${mode}_$$corner.lib; \
+	        $(HANDOFF_WORK)/rsdec_$${mode}_$$corner.lib.part $(HANDOFF)/$(VIEW)_$${mode}_$$corner.lib; \
 	done; done
 	ls $(HANDOFF)
 
 # The views under views/ as the last make handoff wrote them
 handoff-views: handoff
 	mkdir -p views
-	cp $(HANDOFF)/rsdec.lef $(HANDOFF)/rsdec_*.lib views/
+	cp $(HANDOFF)/$(VIEW).lef $(addprefix $(HANDOFF)/$(VIEW)_,$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).lib))) views/
 
 # The hand-off constraints time the block as the committed ones do, on
 # sign-off's parasitics, in each mode at the slow and fast corners: worst setup
@@ -520,15 +555,22 @@ handoff-views: handoff
 SIGNOFF_RUN     ?= build/signoff_full
 SIGNOFF_RUN_150 ?= build/signoff_full_150
 SIGNOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
-SIGNOFF_MODES   := func:$(SIGNOFF_RUN)/timing/func 150_func:$(SIGNOFF_RUN_150)/timing/func shift:$(SIGNOFF_RUN)/timing/shift
+ifeq ($(LEVEL),rsdec_compact)
+SIGNOFF_MODES   := func:constraints/rsdec_func.sdc:$(SIGNOFF_RUN)/timing/func \
+                   shift:constraints/rsdec_compact_shift.sdc:$(SIGNOFF_RUN)/timing/shift
+else
+SIGNOFF_MODES   := func:constraints/rsdec_func.sdc:$(SIGNOFF_RUN)/timing/func \
+                   150_func:constraints/rsdec_150_func.sdc:$(SIGNOFF_RUN_150)/timing/func \
+                   shift:constraints/rsdec_shift.sdc:$(SIGNOFF_RUN)/timing/shift
+endif
 HANDOFF_CHECKS  := $(BUILD)/handoff_checks
 
 handoff-sdc-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
 	for entry in $(SIGNOFF_MODES); do for pair in $(SIGNOFF_CORNERS); do \
-	    mode=$${entry%%:*}; corner=$${pair%%:*}; run=$${entry#*:}/$${pair#*:}; \
-	    for set in committed:constraints/rsdec_$$mode.sdc handoff:$(HANDOFF)/sdc/rsdec_$$mode.sdc; do \
+	    mode=$${entry%%:*}; rest=$${entry#*:}; sdc=$${rest%%:*}; corner=$${pair%%:*}; run=$${rest#*:}/$${pair#*:}; \
+	    for set in committed:$$sdc handoff:$(HANDOFF)/sdc/$(VIEW)_$$mode.sdc; do \
 	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$${set#*:} FINAL_DB=$(BUILD)/final/final.odb \
 	        OUT=$(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
 	            > $(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.log 2>&1 \
@@ -554,18 +596,18 @@ handoff-liberty-check:
 	for mode in $(LIBERTY_MODES); do \
 	    sed -E -e '/^set_(input|output)_delay/{s/ -reference_pin \[get_pins \{[^}]*\}\]//;s/ -(max|min) [0-9.]+/ -\1 0/}' \
 	        -e 's/^(set_clock_uncertainty -(setup|hold)) [0-9.]+/\1 0/' \
-	        $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc > $(HANDOFF_CHECKS)/arcs_$$mode.sdc; \
+	        $(HANDOFF_WORK)/model_sdc/$(VIEW)_$$mode.sdc > $(HANDOFF_CHECKS)/arcs_$$mode.sdc; \
 	    for pair in $(SIGNOFF_CORNERS); do \
 	        corner=$${pair%%:*}; \
-	        python3 scripts/check_views.py side-slews --liberty $(HANDOFF)/rsdec_$${mode}_$$corner.lib \
+	        python3 scripts/check_views.py side-slews --liberty $(HANDOFF)/$(VIEW)_$${mode}_$$corner.lib \
 	            --out $(HANDOFF_CHECKS)/side_slews_$${mode}_$$corner.tsv; \
 	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$(HANDOFF_CHECKS)/arcs_$$mode.sdc \
 	        SIDE_SLEWS=$(HANDOFF_CHECKS)/side_slews_$${mode}_$$corner.tsv \
 	        FINAL_DB=$(BUILD)/final/final.odb OUT=$(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv \
 	            $(LAYOUT) scripts/port_timing.tcl > $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.log 2>&1 \
 	            || { tail -n 20 $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.log; exit 1; }; \
-	        python3 scripts/check_views.py liberty --label "$$mode $$corner" --liberty $(HANDOFF)/rsdec_$${mode}_$$corner.lib \
-	            --flat $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv --sdc $(HANDOFF_WORK)/model_sdc/rsdec_$$mode.sdc || status=1; \
+	        python3 scripts/check_views.py liberty --label "$$mode $$corner" --liberty $(HANDOFF)/$(VIEW)_$${mode}_$$corner.lib \
+	            --flat $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv --sdc $(HANDOFF_WORK)/model_sdc/$(VIEW)_$$mode.sdc || status=1; \
 	    done; \
 	done; \
 	exit $$status
@@ -573,7 +615,7 @@ handoff-liberty-check:
 # The abstract's pins on the sides and layers of the floorplan, its
 # obstructions and supply pins, and nothing on TopMetal2
 check-lef:
-	python3 scripts/check_lef.py --lef views/rsdec.lef --def $(BUILD)/final/final.def --settings flow/settings.tcl
+	python3 scripts/check_lef.py --lef views/$(VIEW).lef --def $(BUILD)/final/final.def $(LEF_SETTINGS)
 
 # -----------------------------------------------------------------------------
 # GDS comparison of a metal-only change
@@ -639,11 +681,10 @@ gds-compare-test: $(GDS_BASE)
 # -----------------------------------------------------------------------------
 
 equivalence: $(BUILD)/place/placed.def
-	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place/placed.v $(BUILD)/synth/stages $(BUILD)/synth/files.f
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place/placed.v $(SYNTH_BUILD)/synth/stages $(SYNTH_BUILD)/synth/files.f
 
 early: $(BUILD)/place/placed.def
-	signoff run signoff/rsdec.toml --early $(BUILD)/place/placed.def
-	signoff run signoff/rsdec_150.toml --early $(BUILD)/place/placed.def
+	$(foreach config,$(EARLY_CONFIGS),signoff run signoff/$(config).toml --early $(BUILD)/place/placed.def;)
 
 # The sky130 reference is never placed, so its early run reads the netlist.
 early-sky130: $(SKY130)/synth/synth.v
