@@ -174,25 +174,32 @@ proc separate_clock_roots {clock_ports {strong_trees {}}} {
     foreach inst $strong { quarter_point $inst $straps }
     set core [$block getCoreArea]
     set height [[[lindex $roots 0] getMaster] getHeight]
-    set placed {}
     set moved 0
-    foreach inst $roots {
-        lassign [$inst getLocation] x y
-        set taken {}
-        foreach other $placed { lappend taken {*}[rail_keys $other $straps] }
-        foreach step {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
-            set new_y [expr {$y + $step * $height}]
-            if {$new_y < [$core yMin] || $new_y + [[$inst getMaster] getHeight] > [$core yMax]} continue
-            $inst setLocation $x $new_y
-            set clash 0
-            foreach key [rail_keys $inst $straps] { if {$key in $taken} { set clash 1 } }
-            if {!$clash} break
+    # Legalisation can push a root back onto a taken segment. The roots of
+    # such a clash move again, at most three more times.
+    set movers $roots
+    for {set round 0} {$round < 4} {incr round} {
+        set placed [lmap inst $roots { expr {$inst in $movers ? [continue] : $inst} }]
+        foreach inst $movers {
+            lassign [$inst getLocation] x y
+            set taken {}
+            foreach other $placed { lappend taken {*}[rail_keys $other $straps] }
+            foreach step {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
+                set new_y [expr {$y + $step * $height}]
+                if {$new_y < [$core yMin] || $new_y + [[$inst getMaster] getHeight] > [$core yMax]} continue
+                $inst setLocation $x $new_y
+                set clash 0
+                foreach key [rail_keys $inst $straps] { if {$key in $taken} { set clash 1 } }
+                if {!$clash} break
+            }
+            if {$step != 0} { incr moved }
+            lappend placed $inst
         }
-        if {$step != 0} { incr moved }
-        lappend placed $inst
+        detailed_placement
+        set conflicts [root_conflicts $roots $straps]
+        if {![llength $conflicts]} break
+        set movers [lsort -unique [lmap conflict $conflicts { lindex $conflict 1 }]]
     }
-    detailed_placement
-    set conflicts [root_conflicts $roots $straps]
     foreach conflict $conflicts {
         lassign $conflict first second key
         puts "clock roots: [$first getName] and [$second getName] share the rail segment $key"

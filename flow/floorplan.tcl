@@ -53,7 +53,7 @@ set node_h [expr {[[$db findMaster $node_master] getHeight] / double($dbu)}]
 set sym_w  [expr {[[$db findMaster $sym_master] getWidth] / double($dbu)}]
 set sym_h  [expr {[[$db findMaster $sym_master] getHeight] / double($dbu)}]
 set column_h [expr {4 * $sym_h + 3 * $symbol_channel}]
-if {$column_h + 2 * $macro_halo_y > $core_h || 3 * $node_w + 2 * $node_gap + $sym_w + $symbol_east_gap > $core_w} {
+if {$macro_plan eq "column" && ($column_h + 2 * $macro_halo_y > $core_h || 3 * $node_w + 2 * $node_gap + $sym_w + $symbol_east_gap > $core_w)} {
     error "floorplan: core $core_w x $core_h um is too small for the macros"
 }
 
@@ -101,18 +101,39 @@ foreach inst $node_macros index {0 1 2 3 4 5} {
 set band_x1 [expr {$x0 + 3 * $node_w + 2 * $node_gap}]
 
 # -----------------------------------------------------------------------------
-# Symbol memory column
+# Symbol memories
 # -----------------------------------------------------------------------------
 
-# Four macros at the east end, pin edges facing the channels toward the middle.
 set sym_macros [macros_of $block $sym_master]
 if {[llength $sym_macros] != 4} { error "floorplan: expected 4 symbol macros, found [llength $sym_macros]" }
-set column_x [expr {$x1 - $symbol_east_gap - $sym_w}]
-set top      [expr {$y0 + ($core_h + $column_h) / 2.0}]
-foreach inst $sym_macros index {0 1 2 3} {
-    set y [expr {$top - ($index + 1) * $sym_h - $index * $symbol_channel}]
-    set orientation [expr {$index < 2 ? "R0" : "MX"}]
-    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orientation
+switch $macro_plan {
+    column {
+        # Four macros at the east end, pin edges facing the channels toward the middle.
+        set column_x [expr {$x1 - $symbol_east_gap - $sym_w}]
+        set top      [expr {$y0 + ($core_h + $column_h) / 2.0}]
+        foreach inst $sym_macros index {0 1 2 3} {
+            set y [expr {$top - ($index + 1) * $sym_h - $index * $symbol_channel}]
+            set orientation [expr {$index < 2 ? "R0" : "MX"}]
+            place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orientation
+        }
+    }
+    block {
+        # Two by two at the east end, midway between the input pins to the
+        # north and the output pins to the south. The north pair is mirrored,
+        # so that its pins face the input stage, and the south pair faces the
+        # output stage.
+        set block_h [expr {2 * $sym_h + $symbol_channel}]
+        set east_x  [expr {$x1 - $symbol_east_gap - $sym_w}]
+        set west_x  [expr {$east_x - $symbol_column_gap - $sym_w}]
+        set south_y [expr {$y0 + ($core_h - $block_h) / 2.0 + $symbol_block_shift}]
+        set north_y [expr {$south_y + $sym_h + $symbol_channel}]
+        foreach inst $sym_macros place [list [list $west_x $north_y MX] [list $east_x $north_y MX] \
+                                            [list $west_x $south_y R0] [list $east_x $south_y R0]] {
+            lassign $place x y orientation
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        }
+    }
+    default { error "floorplan: unknown macro plan $macro_plan" }
 }
 
 foreach inst [concat $node_macros $sym_macros] { $inst setPlacementStatus FIRM }
@@ -132,7 +153,7 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 # south, clocks, resets, ring input and test inputs west, ring output east,
 # and each chain's scan ports at its band. The places were frozen from the
 # abstract of release 1.3, since the pin placer moves them with the netlist.
-source flow/pin_places.tcl
+source $pin_places
 
 # -----------------------------------------------------------------------------
 # Scan flops and power grid

@@ -74,6 +74,8 @@ set symbol_east_gap  5.0
 set macro_halo_x     5.0
 set macro_halo_y     10.0
 set pin_clearance    10.0
+set macro_plan       column
+set pin_places       flow/pin_places.tcl
 set signal_layers    Metal2-Metal5
 set top_signal_layer Metal5
 set pin_hor_layer    Metal3
@@ -224,3 +226,17 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 
 set eco_hold_margin       0.05
 set eco_setup_margin      0.0
+
+# -----------------------------------------------------------------------------
+# Level
+# -----------------------------------------------------------------------------
+
+# The compact derivative takes these settings with its own outline, macro
+# plan, pins and spare grid.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "rsdec_compact"} {
+    source flow/compact.tcl
+}
+# A trial of the layout flow may add settings of its own, last.
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+    source $::env(TRIAL_SETTINGS)
+}
