@@ -259,6 +259,19 @@ clock-report: $(SPEF_FILES)
 	    tail -n 1 $(BUILD)/final/clocks_$$corner.txt; \
 	done
 
+# Setup of the paths from registers into the memories at slow and 137 MHz,
+# with the memories' advance, from which the advance's upper bound is derived
+MEMORY_PATHS      := $(BUILD)/final/memory_paths
+MEMORY_PATHS_SPEF := $(PARASITICS)/slow.spef
+.PHONY: memory-input-paths
+
+memory-input-paths: $(SPEF_FILES)
+	mkdir -p $(MEMORY_PATHS)
+	DB=$(BUILD)/final/final.odb SPEF=$(MEMORY_PATHS_SPEF) SDC=constraints/rsdec_func.sdc CORNER=slow OUT_DIR=$(MEMORY_PATHS) \
+	    $(LAYOUT) scripts/memory_input_paths.tcl > $(MEMORY_PATHS)/memory_input_paths.log 2>&1 \
+	    || { tail -n 25 $(MEMORY_PATHS)/memory_input_paths.log; exit 1; }
+	cat $(MEMORY_PATHS)/memory_input_paths_slow.txt
+
 # Branches, levels and sink arrivals of the core clock tree, and its port
 # registers against the mean arrival
 CLOCK_TREE := $(BUILD)/final/clock_tree
