@@ -259,6 +259,29 @@ clock-report: $(SPEF_FILES)
 	    tail -n 1 $(BUILD)/final/clocks_$$corner.txt; \
 	done
 
+# The clock report must fail on each bound of the memories' advance: at slow
+# with the core clock's buffer, which every register's clock passes, slowed
+# to 0.6 ns, and at fast with the memory clock root slowed to 0.6 ns.
+CLOCK_REPORT_TEST       := $(BUILD)/final/clock_report_test
+CLOCK_REPORT_TEST_CASES := slow:u_core_clock_buf.u_cell:0.6:over fast:macro_clock_root:0.6:under
+.PHONY: clock-report-test
+
+clock-report-test: clock-report
+	mkdir -p $(CLOCK_REPORT_TEST)
+	for test_case in $(CLOCK_REPORT_TEST_CASES); do \
+	    IFS=: read corner cell delay side <<< "$$test_case"; \
+	    printf 'source %s\nset_assigned_delay -cell -from [get_pins %s/A] -to [get_pins %s/X] %s\n' \
+	        $(SDC_FUNC) $$cell $$cell $$delay > $(CLOCK_REPORT_TEST)/$$corner.sdc; \
+	    if DB=$(BUILD)/final/final.odb SPEF=$(PARASITICS)/$$corner.spef SDC=$(CLOCK_REPORT_TEST)/$$corner.sdc CORNER=$$corner \
+	        REPORT=$(CLOCK_REPORT_TEST)/clocks_$$corner.txt $(LAYOUT) scripts/clock_report.tcl \
+	        > $(CLOCK_REPORT_TEST)/clocks_$$corner.log 2>&1; then \
+	        echo "clock-report-test: the report passed with $$cell at $$delay ns at $$corner"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL .*: advance -?[0-9.]+ ns $$side [0-9.]+ ns at the $$corner corner" $(CLOCK_REPORT_TEST)/clocks_$$corner.txt \
+	        || { echo "clock-report-test: no FAIL line of the advance $$side its bound at $$corner"; \
+	             tail -n 25 $(CLOCK_REPORT_TEST)/clocks_$$corner.log; exit 1; }; \
+	done
+
 # Setup of the paths from registers into the memories at slow and 137 MHz,
 # with the memories' advance, from which the advance's upper bound is derived
 MEMORY_PATHS      := $(BUILD)/final/memory_paths

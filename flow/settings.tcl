@@ -178,6 +178,9 @@ set macro_advance_slow    0.8
 set macro_advance_fast    0.3
 set register_delay_cells  {sg13g2_dlygate4sd1_1}
 
+# Greatest advance at slow that leaves register to memory setup +1.0 ns
+set macro_advance_slow_max 1.80
+
 # -----------------------------------------------------------------------------
 # Timing repair after the tree
 # -----------------------------------------------------------------------------

@@ -93,6 +93,8 @@ foreach clock {core_clk ring_clk} {
 
 # A memory's advance is the earliest clock arrival among the registers that
 # feed its inputs, or read its outputs, less the arrival at its clock pin.
+# At slow it is also bounded above, since every picosecond of it is taken from
+# the setup of the paths into the memory.
 set limit [dict get [list slow $macro_advance_slow fast $macro_advance_fast typ $macro_advance_fast] $corner]
 puts $channel [format "\n%-40s %8s %6s %9s %9s %6s %9s %9s %11s %8s %8s" \
     pin clock_ns feed feed_min feed_mean read read_min read_mean advance_ns hold_ns read_ns]
@@ -136,6 +138,9 @@ foreach macro $macros {
             $macro_time [llength $feed_times] $feed_low $feed_mean $read_text $advance $hold_slack $read_slack]
         if {$advance < $limit} {
             lappend faults [format "%s: advance %.3f ns under %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $limit $corner]
+        }
+        if {$corner eq "slow" && $advance > $macro_advance_slow_max} {
+            lappend faults [format "%s: advance %.3f ns over %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $macro_advance_slow_max $corner]
         }
     }
 }
