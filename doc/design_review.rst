@@ -772,8 +772,10 @@ signoff_ihp_9 rebuilt byte for byte, with the same figures.
      - medium
      - measured: mean arrival 2.793 ns at slow, advance at least 1.526 ns
        at slow and at least 0.527 ns at fast, least values of 0.80 and
-       0.30 ns in the targets. The upper bound of the advance is listed as
-       not set
+       0.30 ns in the targets. The upper bound at slow is 1.80 ns, where
+       the worst register to memory path keeps +1.0 ns at 137 MHz, and the
+       clock report fails above it, seen to fail in its test (specification
+       section 8.5, run advance_ihp_1)
    * - P10
      - Separate rail segments do not bound the drop of one strong root.
      - medium
@@ -852,8 +854,8 @@ severity of the finding that it belongs to.
    * - S6
      - The memory advance had its fast bound alone, and no latency target.
      - medium, as P9
-     - fixed in section 12.3 with the measured figures. The upper bound is
-       not set
+     - fixed in section 12.3 with the measured figures. The upper bound at
+       slow is set in section 8.5
    * - S7
      - The number of F2 gates and their registers were not given.
      - low, as P16

@@ -1144,7 +1144,9 @@ Clock advance needed, at least              0.80       0.30
 The advance adds to the read margin. It is bounded above by the hold of the
 read data at the capture registers, where the fastest read (about 1.8 ns at
 the fast corner) allows about 1.5 ns. The write data, address and enables
-have setup to spare, at least 0.940 ns at 150 MHz (signoff_ihp_6).
+have setup to spare, at least 0.940 ns at 150 MHz (signoff_ihp_6). These
+paths lose what the advance gives the reads, which bounds the advance at the
+slow corner as well. That bound is derived at the end of this section.
 
 The advance is built into the clock tree (cts_ihp_1). The 14 memory clock
 pins are taken off the core_clk root net onto a net of their own
@@ -1249,6 +1251,79 @@ fast in spin_ihp_17 is 0.614 ns, at a node memory. Sign-off's hold check
 covers those capture registers, and its worst hold slack at fast on
 spin_ihp_17 was 0.0985 ns. The skew and the port register skew are within the
 release's targets of 0.25 ns and 120 ps (section 12.3).
+
+The advance is taken from every path that a register launches into a memory
+input pin (address, write data, mask and enables), because the memory
+captures at its earlier clock. At the slow corner this bounds the advance
+from above. The bound is derived from the paths of release 1.4's final layout
+(run signoff_ihp_9, build commit 0c54ffb) in run advance_ihp_1 (commit
+7d628e2, ``make memory-input-paths``). They were timed at the slow corner with
+the 137 MHz constraints (7.30 ns, setup uncertainty 0.22 ns and derates of
+5%) on the parasitics that sign-off extracted in signoff_ihp_9. The worst such
+path of each memory is given in the following table with the memory's advance
+as the clock report measures it and the bound that the path allows.
+
+============================== ========== ========== ======== ==========
+Memory                         Advance    Slack      Endpoint Bound
+============================== ========== ========== ======== ==========
+``u_sym_ram_1``                1.530 ns   1.295 ns   A_MEN    1.811 ns
+``u_sym_ram_3``                1.539 ns   1.411 ns   A_MEN    1.930 ns
+``u_sym_ram_0``                1.542 ns   1.473 ns   A_MEN    1.992 ns
+``u_sym_ram_2``                1.526 ns   1.501 ns   A_MEN    2.003 ns
+``u_node_ram.g_macro[3]``      1.623 ns   1.731 ns   A_WEN    2.319 ns
+``u_node_ram.g_macro[0]``      1.622 ns   1.776 ns   A_WEN    2.361 ns
+``u_node_ram.g_macro[5]``      1.578 ns   2.287 ns   A_WEN    2.804 ns
+``u_node_ram.g_macro[2]``      1.589 ns   2.277 ns   A_WEN    2.806 ns
+``u_node_ram.g_macro[1]``      1.603 ns   2.389 ns   A_WEN    2.926 ns
+``u_node_ram.g_macro[4]``      1.609 ns   2.507 ns   A_WEN    3.044 ns
+============================== ========== ========== ======== ==========
+
+The worst path into each symbol memory starts at the output stage's address
+register ``u_output.address[0]``, and the worst path into each node memory at
+the interpolation engine's ``u_interp.port_owned``. The bound of a memory is
+its advance plus its worst slack less 1.0 ns, divided by 1.05. The advance is
+measured midway between the early and the late clock arrival, where the
+derates cancel, but the path is timed with them. A later register tree delays
+the launch by 1.05 times its growth, and an earlier memory tree moves the
+capture by 0.95 times, so each picosecond of advance costs at most 1.05 ps of
+slack. A memory's advance is taken at its earliest register and is at most the
+advance on the worst path itself (1.541 ns into ``u_sym_ram_1``), so the
+bound errs low.
+
+The path from ``u_output.address[0]`` to the A_MEN pin of ``u_sym_ram_1``
+sets the bound. Sign-off's setup report of signoff_ihp_9 gives it 1.288 ns,
+7 ps less than the table, and with that figure the bound is 1.530 +
+0.288 / 1.05 = 1.804 ns. It is rounded down to 10 ps, which covers the
+difference between the two timings, and is set at 1.80 ns
+(``macro_advance_slow_max`` in the flow settings). Release 1.4's advance at
+slow is 1.526 to 1.623 ns. The greatest, at node memory 3, is 0.177 ns under
+the bound, and ``u_sym_ram_1`` is 0.27 ns under it.
+
+The bound assumes that the advance alone changes, through a later register
+tree or an earlier memory tree, with the data paths as they are. A new layout
+also changes the paths, and sign-off's setup check times every one of them.
+The bound therefore guards the clock trees and not the paths.
+
+At 150 MHz the period is 0.633 ns shorter, and the same path keeps 0.655 ns
+(signoff_ihp_9 at that grade). At an advance of 1.80 ns it would keep about
+0.37 ns, which meets timing but not the +0.50 ns that release 1.4 set for that
+grade (section 12.3). Keeping +0.50 ns at 150 MHz holds the advance to
+1.530 + 0.155 / 1.05 = 1.678 ns, or 1.67 ns rounded down. This figure is
+informative. The check holds the 137 MHz bound alone, so on a layout of both
+grades an advance between 1.67 and 1.80 ns is left to sign-off's setup check
+at 150 MHz.
+
+The clock report (``make clock-report``) fails where a memory's advance at
+slow is over 1.80 ns or under 0.80 ns, and where it is under 0.30 ns at fast.
+Each fault is a line that names the memory's clock pin and its advance. Its
+test (``make clock-report-test``) sets the delay of the core clock's buffer
+``u_core_clock_buf``, which every register's clock passes and no memory's,
+to 0.6 ns at slow (about 0.2 ns as laid out), and that of the memory clock root
+to 0.6 ns at fast. It fails unless the report fails on each with a line of
+the bound concerned. On release 1.4's layout the report failed at all 14
+memory clock pins in each case, with advances of 1.952 to 2.049 ns at slow
+and 0.064 to 0.150 ns at fast (run advance_ihp_1). The unaltered layout
+passes, with the same report as in signoff_ihp_9.
 
 8.6 Port budgets
 ----------------
