@@ -116,6 +116,15 @@ switch $macro_plan {
             set orientation [expr {$index < 2 ? "R0" : "MX"}]
             place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orientation
         }
+        # The strips between the column and the north and south core edges
+        # open only to the west. Filled to the common density, they overflowed
+        # at global route in the compact outline.
+        if {$symbol_strip_density > 0} {
+            set strip_x [expr {$column_x - $macro_halo_x}]
+            create_blockage -region [list $strip_x [expr {$top + $macro_halo_y}] $x1 $y1] -max_density $symbol_strip_density
+            create_blockage -region [list $strip_x $y0 $x1 [expr {$top - $column_h - $macro_halo_y}]] \
+                -max_density $symbol_strip_density
+        }
     }
     block {
         # Two by two at the east end, midway between the input pins to the
