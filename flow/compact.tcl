@@ -16,6 +16,13 @@ set macro_plan       column
 set pin_places       flow/compact_pins.tcl
 set symbol_column_gap  20.0
 set symbol_block_shift 0.0
+set symbol_strip_density 40
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+set scan_enable_timed 1
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -28,6 +35,16 @@ set spare_areas {
     south    {2694.85 11.34 3119.80 56.74}   2 1
     north    {2694.85 744.62 3119.80 790.02} 2 1
 }
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# The block is laid out at its one grade, 137 MHz. Repair works to 0.80 ns on
+# the estimates, and the ECO stage takes every functional path to 1.05 ns on
+# the extracted routes; repair to 1.10 ns before routing overflowed.
+set setup_margin     0.80
+set eco_setup_margin 1.05
 
 # -----------------------------------------------------------------------------
 # Checks

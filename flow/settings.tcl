@@ -10,9 +10,21 @@ source tools/layout_options.tcl
 # every mode and times no path from the port, so the flow times none either;
 # else repair spends itself on scan_en to the ring_clk flops, a crossing that
 # no mode has (-0.74 ns at the repair stage of release 1.3).
+#
+# Where the level's shift mode times scan_en (scan_enable_timed), the flow
+# times it too, on the interface's core_clk budget at the functional period,
+# so that repair builds its tree and mends its hold from the mean clock
+# arrival. Its ring_clk loads are timed in the shift mode on ring_clk, and are
+# left out here. With the late input delay at zero instead, trial compact_A6
+# took 694 more hold buffers and went over the cell count.
+set scan_enable_timed 0
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    if {$::scan_enable_timed} {
+        set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+    } else {
+        set_false_path -from [get_ports scan_en]
+    }
 }
 
 # The flow also times the test-mode reset bypass, which only sign-off's shift
@@ -75,6 +87,7 @@ set macro_halo_x     5.0
 set macro_halo_y     10.0
 set pin_clearance    10.0
 set macro_plan       column
+set symbol_strip_density 0
 set pin_places       flow/pin_places.tcl
 set signal_layers    Metal2-Metal5
 set top_signal_layer Metal5
