@@ -57,6 +57,9 @@ def main():
         x1 = max(x1, x + int(count_x) * float(step_x) / dbu)
         y1 = max(y1, y + sites[site])
     core = (x1 - x0) * (y1 - y0)
+    # Rows stop at the macros' keep-outs, so their area is the core outside
+    # the macros and their halos.
+    free = sum(int(count_x) * float(step_x) / dbu * sites[site] for site, _, _, count_x, _, step_x, _ in rows)
 
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
@@ -76,6 +79,8 @@ def main():
 
     print(f"utilization: core {x1 - x0:.2f} x {y1 - y0:.2f} um, {count} cells of {cells:.0f} um2, "
           f"macros {macros:.0f} um2, utilization {100 * (cells + macros) / core:.1f} %")
+    print(f"utilization: rows outside the macros and their halos {free:.0f} um2, "
+          f"cell utilization there {100 * cells / free:.1f} %")
 
 
 if __name__ == "__main__":
