@@ -18,7 +18,10 @@ module ring_tb;
     logic core_rst_n = 1'b0;
     logic ring_rst_n = 1'b0;
 
-    always #(CORE_HALF_NS) core_clk = ~core_clk;
+    // One test slows the core clock below the ring clock
+    real core_half_ns = CORE_HALF_NS;
+
+    always #(core_half_ns) core_clk = ~core_clk;
 
     initial begin
         #(11.3);
@@ -142,6 +145,25 @@ module ring_tb;
             received.push_back(current);
             received_at.push_back(current_start);
             current = {};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Node states reached only with an acknowledge still high
+    // -------------------------------------------------------------------------
+
+    int wait_held = 0;
+    int drop_held = 0;
+    int short_resets = 0;
+    int short_refused = 0;
+    int short_kept = 0;
+
+    always @(posedge ring_clk) begin
+        if (u_ring.state == u_ring.ACCESS_WAIT && !u_ring.core_in_reset && u_ring.acknowledge) begin
+            wait_held++;
+        end
+        if (u_ring.state == u_ring.ACCESS_DROP && u_ring.acknowledge) begin
+            drop_held++;
         end
     end
 
@@ -584,6 +606,53 @@ module ring_tb;
         idle_ring(6);
         expect_read(8'h10, 16'h0000, "node works after both resets");
 
+        // Core clock far slower than the ring clock, outside the specified
+        // clocks. The acknowledge of each access is still high when the next
+        // request is complete, and the node must wait for it to fall.
+        core_half_ns = 150.0;
+        idle_ring(40);
+        for (int i = 0; i < 8; i++) begin
+            logic [15:0] written;
+            written = 16'h0040 + 16'(9 * i);
+            expect_write(8'h0c, written, 8'h00, $sformatf("CTRL[12] write %0d with a slow core clock", i));
+            expect_read(8'h0c, written, $sformatf("CTRL[12] read back %0d with a slow core clock", i));
+        end
+        core_half_ns = CORE_HALF_NS;
+        idle_ring(40);
+        expect_write(8'h0c, 16'h80cc, 8'h00, "CTRL[12] restored");
+        check(wait_held > 0, $sformatf("a request waited %0d ring cycles on the acknowledge before it", wait_held));
+
+        // Core reset shorter than its minimum, inside a write. The core can
+        // take the request again after the node has seen the reset and
+        // dropped it, and the node then waits for that acknowledge to fall.
+        for (int length = 20; length <= 40; length += 10) begin
+            for (int delay = 0; delay < 160; delay += 4) begin
+                fork
+                    access(8'h01, 8'h0b, 16'h0055, status, value);
+                    begin
+                        @(posedge xfer_req);
+                        #(delay + 0.3);
+                        core_reset(length);
+                    end
+                join
+                check(status == 8'h00 || status == 8'h03,
+                      $sformatf("core reset of %0d ns, %0d ns into a write: status 0x%02x", length, delay, status));
+                short_resets++;
+                short_refused += int'(status == 8'h03);
+                idle_ring(4);
+                access(8'h00, 8'h0b, 16'h0000, status, value);
+                short_kept += int'(value == 16'h0055);
+                check(status == 8'h00 && (value == 16'h80cc || value == 16'h0055),
+                      $sformatf("CTRL[11] is 0x%04x after a core reset of %0d ns, %0d ns into a write", value, length, delay));
+                expect_write(8'h0b, 16'h80cc, 8'h00, "CTRL[11] restored");
+            end
+        end
+        check(drop_held > 0, $sformatf("a dropped request waited %0d ring cycles on the acknowledge", drop_held));
+
+        $display("ring_tb: %0d ring cycles held on an earlier acknowledge, %0d on the acknowledge of a dropped request",
+                 wait_held, drop_held);
+        $display("ring_tb: %0d writes met a short core reset, %0d answered 0x03, %0d kept after the reset",
+                 short_resets, short_refused, short_kept);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
             $display("BENCH PASS");

@@ -8,7 +8,16 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/io/ring
+
+# A mutated copy of an RTL file in RING_RTL takes the place of the original,
+# with its own build folder
+out=${RING_BUILD:-$root/build/io/ring}
+regs=$root/rtl/rsdec_regs.sv
+ring=$root/rtl/rsdec_ring.sv
+if [ -n "${RING_RTL:-}" ]; then
+    [ -f "$RING_RTL/rsdec_regs.sv" ] && regs=$RING_RTL/rsdec_regs.sv
+    [ -f "$RING_RTL/rsdec_ring.sv" ] && ring=$RING_RTL/rsdec_ring.sv
+fi
 
 if [ -z "${PDK_ROOT:-}" ]; then
     echo "BENCH FAIL: PDK_ROOT is not set, the clock gate cell model is missing"
@@ -18,7 +27,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # The counters load through the IHP clock gate cell, simulated from the kit's model.
 files="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/rtl/rsdec_pkg.sv $root/rtl/kit/ihp/rsdec_sync.sv $root/rtl/kit/ihp/rsdec_reset_sync.sv \
-    $root/rtl/kit/ihp/rsdec_clock_gate.sv $root/rtl/rsdec_regs.sv $root/rtl/rsdec_ring.sv $root/tb/unit/ring_tb.sv"
+    $root/rtl/kit/ihp/rsdec_clock_gate.sv $regs $ring $root/tb/unit/ring_tb.sv"
 
 mkdir -p "$out"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
