@@ -738,6 +738,7 @@ unit-benches:
 	tb/unit/run_all.sh
 	tb/unit/output_mutants.sh
 	tb/unit/search_mutants.sh
+	tb/unit/ring_mutants.sh
 
 ci: model-test bench unit-benches ci-flow equivalence early early-sky130
 
