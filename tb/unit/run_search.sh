@@ -101,7 +101,7 @@ run_bench() {
     log=$build/run_$(echo "$1" | tr -c 'a-z0-9=\n' '_' | cut -c1-60).log
     # shellcheck disable=SC2086
     "$object/Vsearch_tb" $1 +verilator+rand+reset+2 "${@:2}" > "$log" 2>&1 || true
-    grep -E "^search_tb:|ERROR|BENCH" "$log" | head -20
+    grep -E "^search_tb:|ERROR|BENCH|Assertion failed" "$log" | head -20
     grep -q "^BENCH PASS" "$log"
 }
 

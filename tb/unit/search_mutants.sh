@@ -12,10 +12,15 @@ work=$root/build/unit/search_mutants
 # one sed expression on a copy of that file. The first clears bit 12 of the
 # locator's y_second register, which only a root at tree position 1 shows.
 # The second ends a load while the last leaf's data still arrive, which moves
-# only the start of a scan whose load ran past its slot.
+# only the start of a scan whose load ran past its slot. The last two change
+# the ages that the scan schedule's assertions read, for a bank held full past
+# 254 cycles: the age wraps instead of stopping at 255, and a load that ends
+# that late restarts the set's age at 0.
 mutants=(
     "tree_y_second_12|rsdec_search_locator.sv|^ERROR result .* res_value|s/tree_y_second <= load_tree_y_second;/tree_y_second <= load_tree_y_second \& ~32'h0000_1000;/"
     "read_done_early|rsdec_search.sv|^ERROR scan .* started in cycle|s/!search_rd_req \&\& !arrive_valid \&\& !passed_valid/!search_rd_req \&\& !passed_valid/"
+    "bank_age_wraps|rsdec_search.sv|Assertion failed in search_tb.u_dut.scan_not_early|s/end else if (bank_age\[b\] != 8'hff) begin/end else begin/"
+    "late_age_zero|rsdec_search.sv|Assertion failed in search_tb.u_dut.scan_not_early|s/shadow_age <= 8'hff;/shadow_age <= 8'h00;/"
 )
 
 mkdir -p "$work"
