@@ -1876,8 +1876,10 @@ y_second register held at 0, the error values of records 1 and 3 were wrong.
 With a load that ended without waiting for its last leaf's data, scan 0
 started one cycle early. A copy in which a scan start no longer sets the
 last-position flag passed the bench, and the script reported it as a
-survivor (section 10.4). The script takes about 20 s, and make unit-benches
-runs it.
+survivor (section 10.4). Two more mutants change the ages that the scan
+schedule's assertions read, for a bank held full for 254 cycles or more, and
+the assertion ``scan_not_early`` caught both at commit 1adb035. The script
+took about 45 s in run coverage_ihp_1, and make unit-benches runs it.
 
 The output stage has a bench of its own, run output of
 ``tb/unit/run_all.sh``, which is not in the table above since no sign-off run
@@ -1918,6 +1920,21 @@ the indicator made an XOR, the indicator moved to the first byte, the flag
 loaded in every cycle instead of at each transfer, and the flag kept through
 the core reset. The mutants take about 65 s from an empty build folder, and
 make does not run them.
+
+The ring bench also reaches the ring node's two waits on an acknowledge that
+is still high, which the top-level bench never takes, in two runs outside the
+specified clocks and reset lengths. In the first, core_clk runs at 3.3 MHz and
+each of eight writes is read back at once, so the node must hold the read
+until the write's acknowledge has fallen. In the second, core resets of 20 to
+40 ns cut 120 writes, so the core can take a request again after the node has
+dropped it. Each run checks that its wait was reached, and the bench passed
+3,589 checks at commit d3f8c4c. ``tb/unit/ring_mutants.sh`` runs the bench on
+eight copies of the RTL in the same way as the root search script, with one
+mutant of each branch of the counter update that only this bench reaches and
+one of each wait. All eight were caught at commit a1175e5. Make unit-benches
+runs the script, which took about 2 minutes in run coverage_ihp_1. The
+branches that the top-level bench leaves untaken, and the test of each, are
+given in run coverage_ihp_1.
 
 The input stage has no bench of its own. The top-level bench covers the
 list's tie rule (equal reliabilities in the errors set) and the framing
@@ -2073,9 +2090,11 @@ Mutants, control    90%, 18 of 20 caught                                   70%
 The lines and branches never taken are the count updates that meet in the
 register file (4 branches), two waits for a low acknowledge in the ring node,
 and the assertion support of the scan offset in the root search. Count
-updates are at least 17 cycles apart, the saturating branches are reached
-only in run test=saturation, where coverage is not measured, and the ring
-waits need a core reset shorter than its minimum of 4 ring_clk cycles. Three
+updates are at least 17 cycles apart, and the saturating branches are reached
+only in run test=saturation, where coverage is not measured. The ring node's
+wait in ``ACCESS_DROP`` needs a core reset shorter than its minimum of 4
+ring_clk cycles, and its wait in ``ACCESS_WAIT`` a core clock below about
+5 MHz (run coverage_ihp_1). Three
 mutants survive. Mutant 3 inverts the update select of the engine slice that
 holds coefficients 8 and 9. Q1's x part reaches coefficient 9 only when its
 counter is 9 or more, every leaf below then chooses Q0, and Q0 fails the
@@ -2096,6 +2115,13 @@ candidate. The root search unit bench catches it with records of its own
 Sign-off set 18 further mutants aside by rule and redrew them, since they
 change only a memory's idle pins, unused reads, the order of words or scan
 mode.
+
+In release 1.4 (run signoff_ihp_9) the branch figure is 93.2%, 426 of 457.
+The same 8 branches are untaken, and 23 more, each the hold arm of a register
+process behind a clock gate whose enable is exactly the process's load
+condition. No input reaches them with ``scan_en`` low. The unit benches reach
+the 8 branches of release 1.3, and run coverage_ihp_1 gives each item with its
+reason and test.
 
 10.5 Throughput figure
 ----------------------
