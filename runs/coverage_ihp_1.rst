@@ -54,13 +54,16 @@ load condition or wider. The gated processes kept the load conditions that
 they had on the ungated clock in release 1.3, so a hold arm stays in each, and
 where the enable is exactly the load condition it cannot be reached.
 
-Two cases need a word. The gate is also open in reset, but the unit's reset
+Three cases need a word. The gate is also open in reset, but the unit's reset
 comes from the domain's reset synchronizer, whose flop releases it only after
 the clock edge, so the process takes its reset arm at the edge where the gate
-was opened by the reset. With ``scan_en`` high every gate passes every edge and
-the RTL takes each hold arm, but in the netlist ``scan_en`` selects the scan
-path of every flop, which the RTL does not model. The top-level bench and every
-unit bench hold ``scan_en`` low.
+was opened by the reset. In ``test_mode`` the reset pins act directly, and a
+release that keeps the flops' recovery and removal times reaches the gate's
+latch while the clock is low, or after the edge that the gate passed, so the
+gate is shut at the next edge. With ``scan_en`` high every gate passes every
+edge and the RTL takes each hold arm, but in the netlist ``scan_en`` selects
+the scan path of every flop, which the RTL does not model. The top-level bench
+and every unit bench hold ``scan_en`` low.
 
 The 23 hold arms, each with the gate's enable and the arms of its process, are
 given in the following table. The line of the enable is that of the ``.enable``
