@@ -79,8 +79,11 @@ def main():
     if faults:
         sys.exit(f"merge_gds: {len(faults)} faults")
 
+    # Without dates, a GDS rebuilt from the same DEF equals the last one byte
+    # for byte.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"merge_gds: {args.out} with {top.child_instances()} instances and {len(labels)} port labels")
 
