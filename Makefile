@@ -794,6 +794,25 @@ grid-check-test: $(BUILD)/final/final.gds
 	grep -m 1 "differ" $(GRID_CHECK)/test.log || { echo "grid-check-test: no line names the difference"; exit 1; }
 	rm -f $(GRID_CHECK)/moved.def
 
+# Release 1.4 stays buildable unchanged: its rebuilt final DEF, and its GDS
+# with the dates zeroed, must equal run signoff_ihp_9's. The check must fail
+# on a copy of the DEF with one character changed.
+LAYOUT_DIGEST  := python3 scripts/layout_digest.py --expect runs/layout_digests_ihp_9.txt
+DIGEST_CHECK   := build/rsdec/digest_check
+.PHONY: release-digests release-digests-test
+
+release-digests: build/rsdec/final/final.gds
+	mkdir -p $(DIGEST_CHECK)
+	$(LAYOUT_DIGEST) --def build/rsdec/final/final.def --gds build/rsdec/final/final.gds | tee $(DIGEST_CHECK)/digests.txt
+
+release-digests-test: build/rsdec/final/final.gds
+	mkdir -p $(DIGEST_CHECK)
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rsdec_changed ;/' build/rsdec/final/final.def > $(DIGEST_CHECK)/changed.def
+	if $(LAYOUT_DIGEST) --def $(DIGEST_CHECK)/changed.def --gds build/rsdec/final/final.gds > $(DIGEST_CHECK)/test.log 2>&1; then \
+	    echo "release-digests-test: the check passed a changed DEF"; rm -f $(DIGEST_CHECK)/changed.def; exit 1; fi
+	grep "^FAIL def digest" $(DIGEST_CHECK)/test.log || { echo "release-digests-test: no line names the DEF"; exit 1; }
+	rm -f $(DIGEST_CHECK)/changed.def
+
 # Every bench run with the internal timing checks bound in, then the long run:
 # both counters of a channel driven to saturation (about 70 ms of core time).
 .PHONY: bench-long
