@@ -246,6 +246,13 @@ def prove_sby(folder, engine, depth, timeout, checked):
     return result, notes
 
 
+# The induction inside dprove gives up on a candidate after 1000 conflicts.
+# The locator's stage registers need more, because their equality with the
+# reference runs through its GF(2^8) products, so a first pass of signal
+# correspondence takes a higher limit.
+CONFLICT_LIMIT = 100000
+
+
 def prove_correspondence(folder, timeout):
     # One AIG of the miter with every register starting at zero, then signal
     # correspondence and induction, with a property check on what is left
@@ -259,10 +266,18 @@ def prove_correspondence(folder, timeout):
         return "ERROR", [f"no AIG (see {folder / 'aig.log'})"]
     log = folder / "dprove.log"
     command = ["timeout", str(timeout), "yosys-abc", "-c",
-               f"read_aiger {folder / 'miter.aig'}; print_stats; dprove -v -G 200000000"]
+               f"read_aiger {folder / 'miter.aig'}; print_stats; scorr -v -C {CONFLICT_LIMIT}; print_stats; "
+               f"dprove -v -G 200000000"]
     status = run(command, log, cwd=folder)
     text = log.read_text()
     verdict = re.findall(r"Networks are (equivalent|NOT EQUIVALENT|not equivalent|UNDECIDED)", text)
+
+    # With no register left, dprove runs a combinational check, which states
+    # its answer in other words
+    if "The network has no latches. Running CEC." in text:
+        answer = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)\b", text.split("Running CEC.", 1)[1], re.M)
+        verdict = [{"UNSATISFIABLE": "equivalent", "SATISFIABLE": "NOT EQUIVALENT", "UNDECIDED": "UNDECIDED"}[word]
+                   for word in answer[:1]]
     if not verdict:
         return ("TIMEOUT" if status == 124 else "ERROR"), []
     if verdict[-1] == "equivalent":
