@@ -333,9 +333,9 @@ pin-check-test: $(BUILD)/final/final.gds
 
 # Every register of the clock-gated units holds release 1.3's value in every
 # cycle (the RTL at 5ccc9b5), with each clock gate read as an enable. The
-# search unit, whose locator stage gate the prover leaves undecided, runs in a
-# target of its own, which fails until it is proved.
-GATING_UNITS := rsdec_regs rsdec_output rsdec_input rsdec_reenc rsdec_interp rsdec_search_rank rsdec_search_result
+# evaluator is proved only inside the search unit, whose timing its gates use.
+GATING_UNITS := rsdec_regs rsdec_output rsdec_input rsdec_reenc rsdec_interp rsdec_search_rank rsdec_search_result \
+                rsdec_search
 .PHONY: gating-equivalence gating-equivalence-search
 
 gating-equivalence:
