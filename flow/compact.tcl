@@ -11,6 +11,7 @@
 # margins to the die.
 set die_area         {0 0 3134.72 798.68}
 set core_area        {10.08 11.34 3124.80 790.02}
+set die_area_max     2509890
 set utilization      0.615
 set macro_plan       column
 set pin_places       flow/compact_pins.tcl

@@ -175,7 +175,15 @@ def area(design, masters, kinds=("cells", "macros")):
 # -----------------------------------------------------------------------------
 
 def check_settings(settings, faults):
-    faults.check(float(settings["utilization"]) == 0.52, f"settings: utilization {settings['utilization']}, not 0.52")
+    # rsdec's outline follows from 52% starting utilization; a derivative's
+    # from a bound on its die area, which its utilization then follows.
+    if "die_area_max" in settings:
+        die = [float(value) for value in settings["die_area"]]
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        faults.check(area <= float(settings["die_area_max"]),
+                     f"settings: die area {area:.0f} um2, over {settings['die_area_max']}")
+    else:
+        faults.check(float(settings["utilization"]) == 0.52, f"settings: utilization {settings['utilization']}, not 0.52")
     faults.check(float(settings["aspect_ratio"]) == 4.0, f"settings: aspect ratio {settings['aspect_ratio']}, not 4")
     faults.check(settings["top_signal_layer"] == "Metal5", f"settings: top signal layer {settings['top_signal_layer']}")
     faults.check(settings["signal_layers"].split("-")[-1] == "Metal5", f"settings: signal layers {settings['signal_layers']}")
