@@ -836,7 +836,13 @@ unit-benches:
 	tb/unit/search_mutants.sh
 	tb/unit/ring_mutants.sh
 
-ci: model-test bench unit-benches ci-flow equivalence early early-sky130
+ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact
+
+# The compact derivative's placed layout, its flow checks and its early sign-off
+.PHONY: ci-compact
+ci-compact:
+	signoff run signoff/rsdec_compact.toml --only lock,design
+	$(MAKE) LEVEL=rsdec_compact ci-flow early
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
@@ -845,24 +851,33 @@ reference-db: $(SKY130)/synth/synth.v
 	OUT_DIR=$(SKY130)/reference NETLIST=$< $(LAYOUT) flow/reference_db.tcl > $(SKY130)/reference/reference.log 2>&1
 
 # The whole chain from a clean build folder to the GDS and the hand-off views
-# of release 1.2 and of its metal-only change, then the project's own
-# measurements and long benches of both, every sign-off check of both grades
-# on each layout with the figures recorded, the hand-off views against those
-# runs, and the release bars, one sign-off run at a time. A failing check does
-# not stop the others; the target fails at the end. The reference runs whole,
-# with the checks that need a layout on the pending list, and its constraint
-# checks by --early on its netlist.
+# of rsdec and of the compact derivative, then the project's own measurements
+# and long benches, every sign-off check of both grades and of the derivative
+# with the figures recorded, the hand-off views against those runs, and the
+# release bars, one sign-off run at a time. A failing check does not stop the
+# others; the target fails at the end. The reference runs whole, with the
+# checks that need a layout on the pending list, and its constraint checks by
+# --early on its netlist.
+COMPACT_CHECKS := measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
+                  check-lef grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
+                  pin-check pin-check-test
+
 signoff:
-	rm -rf $(BUILD) $(SKY130)
+	rm -rf build/rsdec build/rsdec_compact $(SKY130)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
 	echo "signoff: make ci took $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) final parasitics layout-picture handoff synth-sky130 reference-db || exit 1; \
-	for target in measurements spare-readiness spare-readiness-test worst-paths check-lef scan-shift four-state trace-compare bench-long \
+	for target in measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
+	    check-lef scan-shift four-state trace-compare bench-long \
 	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
-	    pin-check pin-check-test gating-equivalence; do \
+	    pin-check pin-check-test gating-equivalence release-digests release-digests-test scan-enable-timing; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) LEVEL=rsdec_compact final parasitics layout-picture handoff || exit 1; \
+	for target in $(COMPACT_CHECKS); do \
+	    $(MAKE) LEVEL=rsdec_compact $$target || { echo "signoff: $$target of rsdec_compact failed"; status=1; }; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/rsdec_150.toml --record --out build/signoff_full_150 || status=1; \
@@ -872,8 +887,16 @@ signoff:
 	done; \
 	$(MAKE) power-breakdown POWER_RUN=build/signoff_full POWER_HZ=137e6 || { echo "signoff: power-breakdown failed"; status=1; }; \
 	$(MAKE) power-breakdown POWER_RUN=build/signoff_full_150 POWER_HZ=150e6 || { echo "signoff: power-breakdown failed"; status=1; }; \
+	signoff run signoff/rsdec_compact.toml --record --out build/signoff_full_compact || status=1; \
+	for target in handoff-sdc-check handoff-liberty-check; do \
+	    $(MAKE) LEVEL=rsdec_compact $$target SIGNOFF_RUN=build/signoff_full_compact \
+	        || { echo "signoff: $$target of rsdec_compact failed"; status=1; }; \
+	done; \
+	$(MAKE) LEVEL=rsdec_compact power-breakdown POWER_RUN=build/signoff_full_compact POWER_HZ=137e6 \
+	    || { echo "signoff: power-breakdown of rsdec_compact failed"; status=1; }; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
+	signoff run signoff/rsdec_compact.toml --release --out build/signoff_release_compact || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
