@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rsdec_shift.sdc  IHP scan shift mode at 20 MHz
+# rsdec_compact_shift.sdc  Compact scan shift mode with scan_en timed
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -17,10 +17,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Shift holds every scan flop on its scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers, so the pins control the resets.
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is left free, so that its tree to the scan multiplexers, the clock
+# gates' test enables and the memory enables is timed as a test input.
 
 # -----------------------------------------------------------------------------
 # Kit and budgets
@@ -37,3 +38,31 @@ set reset_bound_ns    7.30
 set crossing_bound_ns 7.30
 
 source [file join [file dirname [info script]] rsdec_interface.sdc]
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# The interface times scan_en on core_clk. It also reaches the ring_clk flops
+# of chain 7, so it takes the ring test budget on ring_clk as well.
+set_input_delay {*}$ring_edge -max $ring_test_ns -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0.0           -add_delay [get_ports scan_en]
+
+# Pins that scan_en reaches in each domain: the scan flops' and clock gates'
+# test enables, and the memories' enables, which scan_en holds off
+set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SCE"]
+set core_scan_enables [concat \
+    [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SCE"] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == SCE"] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ ?_?EN"]]
+
+# scan_en is one test input, timed in each domain on that domain's clock. Its
+# core_clk launch into the ring domain would take the 7.30 ns crossing bound
+# against a 20 ns port delay, so it is bounded by one ring_clk period, as the
+# ring_clk launch times those endpoints in full.
+set_max_delay [get_property [get_clocks ring_clk] period] -ignore_clock_latency \
+    -from [get_clocks core_clk] -to $ring_scan_enables
+# Its ring_clk launch into the core domain is bounded by one core_clk period,
+# for the same reason.
+set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency \
+    -from [get_clocks ring_clk] -to $core_scan_enables
