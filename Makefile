@@ -445,6 +445,30 @@ worst-paths: $(SPEF_FILES)
 	cat $(WORST_PATHS)/worst_paths.txt
 
 # -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# The scan_en tree and its paths by endpoint class, in a shift mode that times
+# scan_en, at each corner on a sign-off run's parasitics of that layout
+.PHONY: scan-enable
+SCAN_ENABLE_SDC     ?= constraints/rsdec_compact_shift.sdc
+SCAN_ENABLE_LAYOUT  ?= $(BUILD)/final
+SCAN_ENABLE_RUN     ?= build/signoff_full
+SCAN_ENABLE_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+SCAN_ENABLE         := $(SCAN_ENABLE_LAYOUT)/scan_enable
+
+scan-enable:
+	rm -rf $(SCAN_ENABLE)
+	mkdir -p $(SCAN_ENABLE)
+	for pair in $(SCAN_ENABLE_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    OUT_DIR=$(SCAN_ENABLE) FINAL_DB=$(SCAN_ENABLE_LAYOUT)/final.odb SDC=$(SCAN_ENABLE_SDC) CORNER=$$corner \
+	    SPEF=$(SCAN_ENABLE_RUN)/parasitics/$${pair#*:}.spef \
+	        $(LAYOUT) scripts/scan_enable.tcl > $(SCAN_ENABLE)/$$corner.log 2>&1 \
+	        || { tail -n 20 $(SCAN_ENABLE)/$$corner.log; exit 1; }; \
+	done
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
