@@ -896,7 +896,7 @@ signoff:
 	for target in measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
 	    check-lef scan-shift four-state trace-compare bench-long \
 	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
-	    pin-check pin-check-test gating-equivalence release-digests release-digests-test scan-enable-timing; do \
+	    pin-check pin-check-test gating-equivalence release-digests release-digests-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) LEVEL=rsdec_compact final parasitics layout-picture handoff || exit 1; \
@@ -909,6 +909,7 @@ signoff:
 	    $(MAKE) $$target SIGNOFF_RUN=build/signoff_full SIGNOFF_RUN_150=build/signoff_full_150 \
 	        || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	$(MAKE) scan-enable SCAN_ENABLE_RUN=build/signoff_full || { echo "signoff: scan-enable failed"; status=1; }; \
 	$(MAKE) power-breakdown POWER_RUN=build/signoff_full POWER_HZ=137e6 || { echo "signoff: power-breakdown failed"; status=1; }; \
 	$(MAKE) power-breakdown POWER_RUN=build/signoff_full_150 POWER_HZ=150e6 || { echo "signoff: power-breakdown failed"; status=1; }; \
 	signoff run signoff/rsdec_compact.toml --record --out build/signoff_full_compact || status=1; \
@@ -916,6 +917,8 @@ signoff:
 	    $(MAKE) LEVEL=rsdec_compact $$target SIGNOFF_RUN=build/signoff_full_compact \
 	        || { echo "signoff: $$target of rsdec_compact failed"; status=1; }; \
 	done; \
+	$(MAKE) LEVEL=rsdec_compact scan-enable SCAN_ENABLE_RUN=build/signoff_full_compact \
+	    || { echo "signoff: scan-enable of rsdec_compact failed"; status=1; }; \
 	$(MAKE) LEVEL=rsdec_compact power-breakdown POWER_RUN=build/signoff_full_compact POWER_HZ=137e6 \
 	    || { echo "signoff: power-breakdown of rsdec_compact failed"; status=1; }; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
