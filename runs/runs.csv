@@ -69,3 +69,14 @@ spin_ihp_15,detailed route,2,60284,1057458,0.623,0.000,0.099,0,,spin_ihp.rst
 spin_ihp_16,detailed route,2,60142,1056369,0.618,0.000,0.098,0,,spin_ihp.rst
 spin_ihp_17,detailed route,2,60375,1058167,0.628,0.000,0.099,0,,spin_ihp.rst
 signoff_ihp_9,sign-off,2,60375,1058483,0.628,0.000,0.099,0,0,signoff_ihp_9.rst
+compact_A1,detailed route,2,60008,1055571,0.667,0.000,0.089,0,,compact_ihp.rst
+compact_A2,detailed route,2,61494,1073103,0.543,0.000,0.098,0,0,compact_ihp.rst
+compact_B1,global route,2,,,,,,52,,compact_ihp.rst
+compact_B2,global route,2,,,,,,315,,compact_ihp.rst
+compact_A3,global route,2,,,,,,2,,compact_ihp.rst
+compact_A4,global route,2,,,,,,1,,compact_ihp.rst
+compact_A5,detailed route,2,59703,1054504,0.289,0.000,0.090,0,0,compact_ihp.rst
+compact_A6,detailed route,2,60515,1059591,1.112,0.000,0.084,0,0,compact_ihp.rst
+compact_A7,detailed route,2,60876,1062897,1.110,0.000,0.103,0,0,compact_ihp.rst
+compact_A8,global route,2,,,,,,1,,compact_ihp.rst
+compact_A9,detailed route,2,59765,1055046,1.052,0.000,0.106,0,0,compact_ihp.rst
