@@ -2865,3 +2865,299 @@ and 15 to 17 only. Run signoff_ihp_9 ran both grades whole on the same layout. T
 drop on VDD misses the target of 0.12% (section 8.4), and the latency rose by
 0.60 ns at slow (section 8.5). Both are listed in the Lastovo-RSD Design
 Review.
+
+13 Floorplan of the compact derivative
+======================================
+
+The compact derivative (level rsdec_compact, release 1.5) is rsdec's netlist
+laid out again in a smaller outline. Its RTL, ports, modes and macros are
+rsdec's, and its die area is at most 85% of release 1.4's, at most
+2,509,890 um2 by the specification's limit. It has one grade, 137 MHz, in the
+layout flow and in sign-off. Section 8 holds for it except where this section
+differs. The trials that chose this plan are given in the run record
+"Compact derivative: floorplan trials". The figures below name the trial that
+made them. Trial compact_A9, whose settings stand in commit f8adfe4, is the
+layout of the derivative.
+
+13.1 Outline and core
+---------------------
+
+The die keeps rsdec's margins to the core, 10.08 and 9.92 um west and east
+and 11.34 and 8.66 um south and north, so that the core origin stays on the
+site, row and track grids. A core of h x 4h um then gives a die of
+(4h + 20) x (h + 20) um, which meets the limit up to h = 779.6 um. The core
+is therefore 206 rows of 3.78 um high and 6,489 sites of 0.48 um long, 4:1
+exactly, and one row more would need a die of about 2,527,000 um2. The
+outline is given in the following table beside rsdec's. In the layout's
+coordinates the core spans x = 10.08 to 3,124.80 um and y = 11.34 to
+790.02 um.
+
+=========================================== ===================== =====================
+Item                                        rsdec                 rsdec_compact
+=========================================== ===================== =====================
+Core                                        3,386.88 x 846.72 um  3,114.72 x 778.68 um
+Rows and sites                              224 x 7,056           206 x 6,489
+Die                                         3,406.88 x 866.72 um  3,134.72 x 798.68 um
+Die area                                    2,952,811 um2         2,503,638 um2 (84.8%)
+Band between the node rows                  718.0 um              649.96 um
+Corridor, node rows to symbol column        588.46 um             316.30 um
+Rows north and south of the symbol column   79.42 um each         45.40 um each
+Utilization at the floorplan                0.520                 0.615
+Placed utilization allowed by the check     0.62                  0.68
+=========================================== ===================== =====================
+
+The utilization at the floorplan is that of the synthesized cells, the area
+that the scan flops add and the macros over the core. The limit of
+2,509,890 um2 is 85% of release 1.4's die taken as 2,952,812 um2. The die of
+2,952,811.03 um2 itself gives 2,509,889 um2, and the outline is 6,251 um2
+under either. The floorplan check holds the settings' die to the limit in
+place of rsdec's starting utilization of 52% (commit 74ce59a).
+
+The routed utilization is given in the following table, from
+scripts/utilization.py on the final layouts of run signoff_ihp_9 (release 1.4,
+build commit 0c54ffb) and of trial compact_A9.
+
+=============================================== ============== ==============
+Item                                            Release 1.4    compact_A9
+=============================================== ============== ==============
+Cells and macros over the core                  55.5%          65.5%
+Cells over the rows outside macros and halos    47.4%          59.0%
+=============================================== ============== ==============
+
+13.2 Macro placement
+--------------------
+
+The macros keep rsdec's column plan (section 8.2), laid out from the data
+flow. The six node macros stand in two rows of three from the west edge,
+about 10 um apart (9.92 um as placed), the north row unrotated and the south
+row mirrored, so that every pin edge faces the band where the interpolation
+engine and the root search stand. Slice m of the engine captures the read
+data of node macro m in a region of the macro's length and 40 um deep, which
+begins 10 um in front of its pin edge (section 8.2). The four symbol macros
+form a column at the east end, 4.77 um from the core's east edge and centred
+in the core height, with 40 um channels between them. The input stage writes
+them from the corridor under the input pins, and the output stage reads them
+into its capture registers in the channels. Rows are cut 5 um beside and
+10 um in front of every macro. The macro positions of trial compact_A9 are
+given in the following table as lower left corners.
+
+=============== ========== ========= ============ ========= ==================================
+Macro           x um       y um      Orientation  Pin edge  Facing the pin edge
+=============== ========== ========= ============ ========= ==================================
+Node macro 0    10.50      725.66    R0           south     capture region of slice 0
+Node macro 1    804.90     725.66    R0           south     capture region of slice 1
+Node macro 2    1,599.30   725.66    R0           south     capture region of slice 2
+Node macro 3    10.50      11.34     MX           north     capture region of slice 3
+Node macro 4    804.90     11.34     MX           north     capture region of slice 4
+Node macro 5    1,599.30   11.34     MX           north     capture region of slice 5
+Symbol buffer 0 2,700.08   597.65    R0           south     channel at y 557.65 to 597.65 um
+Symbol buffer 1 2,700.08   420.68    R0           south     channel at y 380.68 to 420.68 um
+Symbol buffer 2 2,700.08   243.71    MX           north     channel at y 380.68 to 420.68 um
+Symbol buffer 3 2,700.08   66.74     MX           north     channel at y 203.71 to 243.71 um
+=============== ========== ========= ============ ========= ==================================
+
+The node rows end at x = 2,383.78 um and the column begins at x = 2,700.08 um,
+so the corridor between them is 316.30 um wide against rsdec's 588.46 um. The
+column is 4 x 136.97 + 3 x 40 = 667.88 um high as in rsdec, and the rows north
+and south of it are 45.40 um high. Each channel opens west toward the
+corridor, and the middle channel serves two macros.
+
+The read paths set the placement round the macros (section 8.5). Their wire
+in the chosen layout is given in the following table as x plus y from the
+macro's read data pin to the capture register's origin, beside release 1.4's
+layout of run signoff_ihp_9.
+
+============================================== =============== ===============
+Read path                                      Release 1.4     compact_A9
+============================================== =============== ===============
+Node macro to slice capture register, mean     17 um           23 um
+Node macro to slice capture register, most     26 um           83 um
+Symbol macro to output stage capture, mean     22 um           51 um
+Symbol macro to output stage capture, most     35 um           198 um
+============================================== =============== ===============
+
+Every node read is captured within 45 um of its macro's pin edge, inside the
+capture region. The output stage's capture registers stand in the channels,
+and the longest wire runs along the south channel to symbol buffer 3. The
+placed read paths kept 1.131 ns from the node macros and 1.303 to 1.384 ns
+from the symbol macros with ideal clocks in compact_A9, and after the ECO
+stage every core_clk path keeps at least 1.052 ns. On the worst symbol
+memory enable paths the memory clock arrives 1.65 to 1.67 ns ahead of the
+launching register's clock at slow, under the bound of 1.80 ns (section 8.5).
+These figures are read from the flow's path reports, and the clock report has
+not been run on the derivative.
+
+The first global placement puts the units where the following table gives
+them, as mean cell positions in the final layout of compact_A9.
+
+================================== ========== ========== ==========================================
+Unit                               Mean x um  Mean y um  Where
+================================== ========== ========== ==========================================
+Interpolation engine               700        383        west part of the band, slices in front
+                                                         of their macros
+Root search                        1,128      472        middle of the band, along its length
+Re-encoder                         1,715      325        east part of the band
+Input stage                        2,228      422        east end of the band and the corridor
+                                                         under the input pins
+Output stage                       2,086      445        result registers in the band, queue in the
+                                                         corridor at x 2,602 to 2,678 um, capture
+                                                         registers in the channels
+Ring node                          2,389      299        west edge of the corridor
+Register file                      2,554      174        south part of the corridor
+================================== ========== ========== ==========================================
+
+13.3 Pins
+---------
+
+The pins keep rsdec's edges, order, spacing and layers (section 8.3). Each
+edge's group moves as one from rsdec's places by a whole number of tracks, so
+that the abstract of the derivative differs from rsdec's by one shift per
+edge. The west and east groups move down by half the height difference and
+stay centred between the node rows, and the east group also moves with the
+east edge. The input and output stream groups are centred over the corridor,
+at x = 2,541.685 um, midway between the end of the node rows (2,383.52 um)
+and the column (2,699.85 um) as the floorplan sets them. The moves and the
+spans that result are given in the following table.
+
+========= ===== ========================= =================================
+Edge      Pins  Move, x and y um          Span in rsdec_compact
+========= ===== ========================= =================================
+North     30    -68.64, -68.04            x 2,473.44 to 2,609.76 um
+South     17    -214.08, 0                x 2,495.04 to 2,588.16 um
+West      23    0, -34.02                 y 95.34 to 706.02 um
+East      17    -272.16, -34.02           y 95.34 to 706.02 um
+========= ===== ========================= =================================
+
+The places are generated into flow/compact_pins.tcl by
+scripts/compact_pins.py from rsdec's pin places, with the die sizes of both
+outlines and a centre of 2,541.685 um for the north and the south group, and
+``make pin-check`` holds the built abstract to that file.
+
+13.4 Placement density beside the symbol column
+-----------------------------------------------
+
+The rows north and south of the symbol column, 45.40 um high, are closed by
+the column on one side and the core edge on the other, and open only to the
+west. Filled to the common density, they overflowed at global route on the
+nets of the register file and its clock tree, by 2 gcell edges at the
+column's south-west corner in trial compact_A3 and by one in the strip under
+the column in trial compact_A4. During global placement each strip therefore
+carries a partial placement blockage at 40% density, from 5 um west of the
+column to the core's east edge (commit b0f931f). The blockages are removed
+after global placement, so that the legality check passes the fixed spare
+cells under them. With the blockages, trials compact_A5, compact_A6,
+compact_A7 and compact_A9 routed with no overflow, and compact_A8 left one
+edge over in the middle of the band. rsdec sets no density for these strips.
+
+13.5 Power grid
+---------------
+
+The grid keeps rsdec's layers, widths and pitches (section 8.4), as given in
+the following table. The shorter core carries fewer TopMetal1 straps, and
+these are the block's supply pins.
+
+===================================== ===================== =====================
+Item                                  rsdec                 rsdec_compact
+===================================== ===================== =====================
+Metal5 straps, east-west              2.0 um at 52.92 um    2.0 um at 52.92 um
+TopMetal1 straps, north-south         2.2 um at 100.8 um,   2.2 um at 100.8 um,
+                                      a quarter pitch from  a quarter pitch from
+                                      the core edge         the core edge
+TopMetal1 supply pin shapes           33 VDD, 34 VSS        31 VDD, 31 VSS
+Metal5 over the macros                2.0 um at 12.0 um     2.0 um at 12.0 um
+===================================== ===================== =====================
+
+Sign-off's IR check on trial compact_A6 fed each supply over its 31 TopMetal1
+pin shapes and read 0.183% on VDD and 0.065% on VSS at 137 MHz, against
+0.141% and 0.075% for release 1.4 in signoff_ihp_9. The limit is 2% on each
+rail. The worst VDD drop lay at the corridor's east side, beside the column.
+The IR check has not run on compact_A9.
+
+13.6 Spare cells
+----------------
+
+The derivative carries rsdec's 58 spare groups of the same mix and rows
+(section 8.8), on grids fitted to the areas of its outline. The areas are
+given in the following table from the settings of commit 9e3745a, as extents
+in the layout's coordinates.
+
+=============================== ========================= ============ ==================
+Area                            Extent um                 Grid         Pitch um
+=============================== ========================= ============ ==================
+Band between the node rows      x 10.08 to 2,383.52,      10 x 3       237.3 x 210.0
+                                y 85.70 to 715.66
+Corridor, from the node rows to x 2,383.52 to 2,694.85,   4 x 6        77.8 x 129.8
+the symbol column               y 11.34 to 790.02
+South of the symbol column      x 2,694.85 to 3,119.80,   2 x 1        212.5
+                                y 11.34 to 56.74
+North of the symbol column      x 2,694.85 to 3,119.80,   2 x 1        212.5
+                                y 744.62 to 790.02
+=============================== ========================= ============ ==================
+
+Half a pitch in each direction gives a greatest register to group distance
+of about 224 um in the band, 104 um in the corridor and 129 um north and
+south of the column, to which the offset of a cell within its group adds up
+to 27 um. These lie under the readiness check's reaches of 265, 170 and
+175 um, which the derivative keeps. The two ring groups take their extra
+flops in the corridor as in rsdec. The readiness check has not run on the
+derivative's layout.
+
+13.7 Timing repair
+------------------
+
+The derivative's flow times its one grade, 137 MHz, where rsdec's times
+150 MHz, and repairs to margins of its own. Its settings are given in the
+following table beside rsdec's.
+
+============================================ ==================== ====================
+Setting                                      rsdec                rsdec_compact
+============================================ ==================== ====================
+Period timed in the flow                     6.667 ns (150 MHz)   7.30 ns (137 MHz)
+Setup margin of repair on the estimates      0.35 ns              0.80 ns
+Hold margin of repair                        0.10 ns              0.10 ns
+Setup margin of the ECO stage                0                    1.05 ns
+Hold margin of the ECO stage                 0.05 ns              0.05 ns
+``scan_en`` in the flow                      not timed            core_clk loads timed
+                                                                  on the interface's
+                                                                  budget
+============================================ ==================== ====================
+
+With rsdec's margin of 0.35 ns at 137 MHz, trial compact_A1 ended at
+0.667 ns, under the target of +1.0 ns. Timed at 150 MHz as rsdec is, trial
+compact_A2 kept 0.543 ns at 150 MHz, about 1.18 ns at 137 MHz, but took
+61,494 cells and 1,073,103 um2, over release 1.4's 60,375 cells and
+1,058,167 um2. The derivative is therefore timed at 137 MHz with a margin of
+0.80 ns on the estimates. A margin of 1.10 ns was tried once, in trial
+compact_A3, which overflowed in the strips before they had their blockages,
+as trial compact_A4 did at 0.80 ns. A margin of 0.60 ns left more to the ECO
+stage and ended 501 cells over release 1.4 (trial compact_A7).
+
+The flow times ``scan_en`` on the interface's core_clk budget at the
+functional period, its ring_clk loads left to the shift mode, so that repair
+builds the scan enable tree and mends its hold from the mean clock arrival.
+With its late input delay at zero instead, trial compact_A6 added 916 hold
+buffers, against 283 in compact_A9, and ended 140 cells over release 1.4.
+With this timing and no ECO margin, trial compact_A5 kept 0.289 ns after
+routing, on a symbol memory's enable path. The ECO stage therefore repairs
+every functional path to 1.05 ns on the extracted routes, 50 ps over the
+target, and took compact_A9 to 1.052 ns with 62 cells. compact_A9 ends at
+59,765 cells and 1,055,046 um2, with hold at 0.106 ns at fast.
+
+13.8 Block plan, dropped
+------------------------
+
+A second plan put the four symbol macros two by two at the east end, midway
+between the input pins and the output pins, with a 20 um channel between the
+pairs and 20 um between the two columns. The north pair was mirrored so that
+its pins faced the input stage, and the south pair faced the output stage,
+with both stream groups centred over the block. The floorplan still takes
+this plan (``macro_plan block``). The block's west column stood 124 um west
+of the end of the node rows, so the traffic between the band and the regions
+north and south of the block passed through the 178 um between the block and
+each node row. In trial compact_B1, 52 gcell edges stayed over capacity, 35
+of them along the block's west side, and the global route took 5.68 m of
+wire against 4.97 m in compact_A1. With 60 um between the columns to pass
+wires north and south (trial compact_B2, also timed at 150 MHz), 315 edges
+overflowed, 80 of them in the wider gap itself. The plan timed better on
+estimates but could not be routed, and it was dropped (run record "Compact
+derivative: floorplan trials", sections 5 and 6).
