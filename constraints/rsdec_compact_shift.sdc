@@ -48,21 +48,19 @@ source [file join [file dirname [info script]] rsdec_interface.sdc]
 set_input_delay {*}$ring_edge -max $ring_test_ns -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_edge -min 0.0           -add_delay [get_ports scan_en]
 
-# Pins that scan_en reaches in each domain: the scan flops' and clock gates'
-# test enables, and the memories' enables, which scan_en holds off
-set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SCE"]
-set core_scan_enables [concat \
-    [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SCE"] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == SCE"] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ ?_?EN"]]
-
 # scan_en is one test input, timed in each domain on that domain's clock. Its
 # core_clk launch into the ring domain would take the 7.30 ns crossing bound
-# against a 20 ns port delay, so it is bounded by one ring_clk period, as the
-# ring_clk launch times those endpoints in full.
+# against a 20 ns port delay, so it is bounded by one ring_clk period on the
+# ring flops' test enables, which the ring_clk launch times in full.
 set_max_delay [get_property [get_clocks ring_clk] period] -ignore_clock_latency \
-    -from [get_clocks core_clk] -to $ring_scan_enables
+    -from [get_clocks core_clk] -to [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SCE"]
 # Its ring_clk launch into the core domain is bounded by one core_clk period,
-# for the same reason.
+# for the same reason, on the core flops' test enables,
 set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency \
-    -from [get_clocks ring_clk] -to $core_scan_enables
+    -from [get_clocks ring_clk] -to [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SCE"]
+# on the clock gates' test enables,
+set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency \
+    -from [get_clocks ring_clk] -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == SCE"]
+# and on the memories' enables, which scan_en holds off.
+set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency \
+    -from [get_clocks ring_clk] -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ ?_?EN"]

@@ -59,9 +59,15 @@ set commands {
 set objects {}
 set records {}
 
+# A query inside a query stays a command substitution in the text.
 proc object_text {command arguments} {
+    global objects
     set words [list $command]
     foreach argument $arguments {
+        if {[dict exists $objects $argument]} {
+            lappend words $argument
+            continue
+        }
         lappend words [expr {[string is double -strict $argument] || [regexp {^-?[A-Za-z_]\w*$} $argument]
                              ? $argument : "{$argument}"}]
     }
@@ -71,7 +77,8 @@ proc object_text {command arguments} {
 proc run_query {command args} {
     global objects
     set text [object_text $command $args]
-    dict set objects $text [$command {*}$args]
+    set real [lmap argument $args { expr {[dict exists $objects $argument] ? [dict get $objects $argument] : $argument} }]
+    dict set objects $text [$command {*}$real]
     return $text
 }
 
