@@ -6,7 +6,7 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The die is 3134.72 x 798.68 um (2,503,595 um2, 84.8% of rsdec's). The core
+# The die is 3134.72 x 798.68 um (2,503,638 um2, 84.8% of rsdec's). The core
 # is 3114.72 x 778.68 um, 206 rows of 6489 sites, 4.000:1, with rsdec's
 # margins to the die.
 set die_area         {0 0 3134.72 798.68}
@@ -43,7 +43,8 @@ set spare_areas {
 
 # The block is laid out at its one grade, 137 MHz. Repair works to 0.80 ns on
 # the estimates, and the ECO stage takes every functional path to 1.05 ns on
-# the extracted routes; repair to 1.10 ns before routing overflowed.
+# the extracted routes. Timed at 150 MHz instead, as rsdec's flow is, the
+# layout took 61,494 cells (trial compact_A2).
 set setup_margin     0.80
 set eco_setup_margin 1.05
 

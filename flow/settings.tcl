@@ -16,7 +16,7 @@ source tools/layout_options.tcl
 # so that repair builds its tree and mends its hold from the mean clock
 # arrival. Its ring_clk loads are timed in the shift mode on ring_clk, and are
 # left out here. With the late input delay at zero instead, trial compact_A6
-# took 694 more hold buffers and went over the cell count.
+# took 916 hold buffers against compact_A9's 283 and went over the cell count.
 set scan_enable_timed 0
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
