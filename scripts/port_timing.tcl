@@ -53,6 +53,10 @@ proc port_rows {out port side} {
     foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1000] {
         set clock [get_property $path endpoint_clock]
         set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        # A port timed on two clocks reaches the other clock's registers only
+        # under a set_max_delay bound, which no view holds.
+        set launch [get_property $path startpoint_clock]
+        if {$launch ne "" && $clock ne "none" && [get_name $launch] ne $clock} continue
         set slack [get_property $path slack]
         if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
     }
