@@ -511,7 +511,7 @@ worst-paths: $(SPEF_FILES)
 	        $(LAYOUT) scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(WORST_PATHS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	python3 scripts/worst_paths.py --reports $(WORST_PATHS) --out $(WORST_PATHS)/worst_paths
+	python3 scripts/worst_paths.py --reports $(WORST_PATHS) --out $(WORST_PATHS)/worst_paths --modes $(MODES)
 	cat $(WORST_PATHS)/worst_paths.txt
 
 # -----------------------------------------------------------------------------

@@ -9,9 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-SESSIONS = [("func", "slow", "setup"), ("func", "fast", "hold"),
-            ("150_func", "slow", "setup"), ("150_func", "fast", "hold"),
-            ("shift", "slow", "setup"), ("shift", "fast", "hold")]
+MODES = ["func", "150_func", "shift"]
 PATH_COUNT = 5
 MACRO_PREFIX = "RM_IHPSG13_"
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
@@ -168,12 +166,14 @@ def main():
     parser = argparse.ArgumentParser(description="Worst paths of each mode and what sets them")
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--modes", nargs="+", default=MODES, help="modes timed, each at slow for setup and fast for hold")
     args = parser.parse_args()
 
     rows = []
     text = []
     try:
-        for mode, corner, check in SESSIONS:
+        sessions = [(mode, corner, check) for mode in args.modes for corner, check in (("slow", "setup"), ("fast", "hold"))]
+        for mode, corner, check in sessions:
             worst, paths = session_paths(args.reports, mode, corner, check)
             text.append(f"{mode} {check} at {corner}: worst slack {worst:.4f} ns")
             text.append(f"  {'slack':>7} {'start':<44} {'end':<44} {'clocks':<17} {'wire':>5} "
