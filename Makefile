@@ -756,7 +756,7 @@ early-sky130: $(SKY130)/synth/synth.v
 
 .PHONY: scan-shift four-state trace-compare
 
-NETSIM          := build/netsim
+NETSIM          := $(if $(filter rsdec,$(LEVEL)),build/netsim,build/netsim_$(LEVEL))
 IHP_CELL_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ROUTED_NETLIST  := $(BUILD)/final/final.v
@@ -883,8 +883,8 @@ reference-db: $(SKY130)/synth/synth.v
 # checks that need a layout on the pending list, and its constraint checks by
 # --early on its netlist.
 COMPACT_CHECKS := measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
-                  check-lef grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
-                  pin-check pin-check-test
+                  check-lef scan-shift four-state trace-compare grid-check grid-check-test clock-root-check \
+                  clock-root-check-test clock-tree-report pin-check pin-check-test
 
 signoff:
 	rm -rf build/rsdec build/rsdec_compact $(SKY130)
