@@ -904,3 +904,74 @@ the following table.
      - Interface finding E1 (a descrambler after the block clears the
        indicator in two of eight packets).
      - listed: it stays stated in the Lastovo-RSD Interface, section 3.1
+
+8 Release 1.5
+=============
+
+8.1 Findings of the release 1.4 review
+--------------------------------------
+
+Six findings of the review of release 1.4 are taken up in release 1.5. They
+are given in the following table. Figures of the compact derivative are those
+of run compact_signoff_1, a whole sign-off of the layout of trial compact_A9,
+which is the derivative's layout at the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Finding
+     - State
+   * - G1
+     - Sign-off holds ``scan_en`` by case analysis in both modes and the flow
+       times no path from it, so the scan enable tree (about 8,900 scan flops
+       and 149 clock gate test enables) is timed in no mode.
+     - fixed in the compact derivative: its shift mode times ``scan_en`` as a
+       test input on each clock's test budget (Lastovo-RSD Specification,
+       modes table), and its flow times and repairs the tree
+       (``scan_enable_timed``). Shift hold at fast is 0.106 ns and the worst
+       ``scan_en`` setup at slow keeps 24.7 ns (run compact_signoff_1,
+       ``make scan-enable``). Release 1.4's layout, timed with the same shift
+       constraints in a run of its own (run scan_enable_1), passes sign-off's
+       timing checks, but its shift hold at fast is 0.036 ns at a scan flop's
+       test enable, under the 0.05 ns target: listed as a finding of release
+       1.4, to be closed at its next base-layer spin
+   * - G2
+     - Branch coverage fell from 98.3% to 93.2% with the clock gating change.
+     - explained and covered outside sign-off's figure: the 23 branches new
+       in release 1.4 are hold arms of registers behind clock gates whose
+       enable is exactly the load condition, which no input reaches with
+       ``scan_en`` low. The 8 that release 1.3 already left untaken are
+       reached in the ring and root search unit benches, the ring node's two
+       waits through two new runs outside the specified clocks and reset
+       lengths, and 10 mutants of them are caught in ``make unit-benches``
+       (run coverage_ihp_1). Sign-off's figure stays 93.2%, as it counts only
+       the top-level bench
+   * - G3
+     - The root search unit's clock gates are undecided against release
+       1.3's RTL.
+     - fixed: the prover's induction gave up on the locator's stage
+       registers at its limit of 1000 conflicts per candidate. A first pass of
+       signal correspondence at 100,000 conflicts proves all 196 register
+       pairs of the root search unit equal to release 1.3's RTL in 34 s. The
+       unit now runs in ``make gating-equivalence`` and ``make signoff`` (run
+       record gating_equivalence, section 4). An asserted stage invariant was
+       tried first and stayed undecided, bounded to 12 cycles
+   * - G4
+     - The memories' clock advance at slow has no upper bound.
+     - fixed: the Lastovo-RSD Specification, section 8.5, derives 1.80 ns, the
+       advance at which the worst register to memory path at 137 MHz keeps
+       +1.0 ns (run advance_ihp_1). The clock report checks it with the lower
+       bound at fast, and ``make clock-report-test`` shows it failing on each.
+       Release 1.4: 1.526 to 1.623 ns at slow. The compact derivative: within
+       both bounds (clock report of run compact_signoff_1's layout)
+   * - G5
+     - ``.ci/run`` installs ``patch``, which make no longer uses.
+     - fixed: removed
+   * - G6
+     - Release 1.4 must stay reproducible.
+     - fixed: ``make release-digests`` holds the rebuilt final DEF of rsdec,
+       and its GDS with the dates zeroed, to run signoff_ihp_9's digests, and
+       ``make release-digests-test`` shows it failing on a changed DEF. The
+       GDS merge no longer writes dates
