@@ -733,7 +733,9 @@ cycle.
 The block has two clocks and two modes, given in the following table. The same
 names are used by the constraints and the sign-off configuration. The block is
 built for a 150 MHz grade, whose core clock is 6.667 ns in the functional
-mode, and one layout is signed off at both grades (section 10.7).
+mode, and one layout is signed off at both grades (section 10.7). The compact
+derivative (section 13) has the same clocks and modes at 137 MHz alone, and
+its shift mode times ``scan_en`` instead of holding it.
 
 =================== ============ ========================================== =================
 Item                Name         Value                                      Uncertainty
@@ -747,6 +749,10 @@ Functional mode     func         ``test_mode`` = 0 and ``scan_en`` = 0 by
                                  case analysis
 Scan shift mode     shift        ``scan_en`` = 1 and ``test_mode`` = 1 by
                                  case analysis
+Compact shift mode  shift        ``test_mode`` = 1 by case analysis,
+                                 ``scan_en`` free and timed as a test input
+                                 on the test budget of each clock domain
+                                 (section 7.1)
 =================== ============ ========================================== =================
 
 Each clock port drives a root buffer (``rsdec_clock_buf``). The core clock
@@ -900,6 +906,66 @@ sums, the stage and the counts are open in reset too, since the registers
 that they follow reset. The test enable of every gate is ``scan_en``. No
 synchronizer is gated. The flops of ``rsdec_sync`` and ``rsdec_reset_sync``
 take the clock of their domain without a gate.
+
+7.1 Scan enable in the compact derivative
+-----------------------------------------
+
+Both modes of rsdec hold ``scan_en`` by case analysis, low in the functional
+mode and high in the shift mode, so no mode of rsdec times a path from it, and
+rsdec's flow sets a false path from the port (section 12.4, F6). The shift
+mode of the compact derivative leaves ``scan_en`` free and times it as a test
+input of each clock domain, with ``test_mode`` still held high. Its
+constraints are given in the following table. The test budget is the scan
+ports' share of 40% of the 50 ns shift period, and every delay counts from the
+mean clock arrival at the registers of its clock, as every port budget does
+(section 8.6).
+
+=============================== ====================================== ==========================
+Launch                          Endpoints                              Check
+=============================== ====================================== ==========================
+core_clk, 20 ns late, 0 early   core_clk registers, clock gates and    setup and hold
+                                memory enables
+ring_clk, 20 ns late, 0 early   ring_clk registers                     setup and hold
+core_clk                        test enables of the ring_clk           one ring_clk period
+                                registers                              (50 ns), no hold
+ring_clk                        test enables of the core_clk           one core_clk period
+                                registers and of every clock gate,     (50 ns), no hold
+                                and the memory enables
+=============================== ====================================== ==========================
+
+Without the two bounds, the launch of each clock into the other domain would
+fall under the crossing bound of 7.30 ns (section 6.3), which a 20 ns port
+delay cannot meet, and the false paths for hold between the clocks remove
+the hold checks of those launches. The bounds name their endpoints, because
+sign-off's exceptions check counted no path for them when they were written
+through the port. The tree that the constraints time reaches 8,675 core_clk
+and 99 ring_clk scan flops, 149 clock gates and 34 memory enables.
+
+The layout flow times ``scan_en`` to match. Each stage from placement to the
+ECO stage lifts the functional mode's case analysis on the port
+(``free_scan_enable``). Where a level's settings leave ``scan_enable_timed``
+at 0, as rsdec's do, the stage then sets a false path from the port. The
+compact derivative's settings set it to 1, so that the flow times ``scan_en``
+on the interface's core_clk budget at the functional period (2.92 ns late,
+0 early) and sets a false path only to ring_clk, whose loads the shift mode
+alone times. Repair therefore builds the scan enable tree and mends its hold
+from the mean clock arrival. With the late input delay at zero instead,
+trial compact_A6 added 916 hold buffers against 283 in compact_A9 (section
+13.7).
+
+Release 1.4's final layout (build commit 0c54ffb) was timed with the compact
+derivative's shift constraints of commit b3d95df in run scan_enable_1, on
+sign-off's parasitics. It passes at every corner. Its worst hold falls from
+0.0985 ns, on a functional path, to 0.036 ns at fast, at the test enable of
+``u_search.g_eval[0].u_eval.term[14][2]`` three cells from the port, and its
+worst setup from ``scan_en`` is 15.53 ns at slow. Its tree of 1,968 buffers
+and inverters is up to 34 cells deep and 13.1 ns long at slow, because repair
+built it for fanout and slew alone while no path from ``scan_en`` was timed.
+The run record judged the margin thin and raised no finding, since sign-off
+passes. Against release 1.4's own hold target of +0.05 ns (section 12.3), the
+0.036 ns is a finding of release 1.4 for its next base-layer spin, which must
+time ``scan_en`` as the compact derivative does. Release 1.4 itself is not
+changed.
 
 8 Floorplan
 ===========
