@@ -547,7 +547,354 @@ The tools of release 1.3's change (scripts/eco_plan.py, flow/eco_metal.tcl
 and flow/eco_report.tcl) stay in the repository, but make does not run them
 at release 1.4, and they have not been run on release 1.4's layout.
 
-12 Open items
+12 Release 1.5: compact derivative
+==================================
+
+12.1 Outline and core
+---------------------
+
+Release 1.5 adds a compact derivative of the block, level ``rsdec_compact``,
+for a chip that has less room between the deinterleaver and the
+transport-stream demultiplexer. It is the same synthesized netlist laid out
+again in a smaller outline, at one grade of 137 MHz. Its function, ports,
+modes, resets, memories, scan chains, port budgets and uncertainties are those
+of sections 2 to 7, and this section gives the figures of its own layout.
+Release 1.4 stays the released layout of the block at both grades, and its
+views are unchanged. Sign-off of the derivative, run compact_signoff_1 on the
+layout of this section, passed every check but the record of the run, which
+failed because the run table held no row for the level. Its verdict was
+therefore SIGNOFF FAIL, and the derivative is not yet signed off. The layout
+of the derivative is trial compact_A9 (Lastovo-RSD Specification, section 13),
+and its abstract and Liberty views are committed beside release 1.4's at
+commit b620d90.
+
+The outline is given in the following table beside release 1.4's. The
+specification limits the derivative's die to 85% of release 1.4's die area
+(2,509,890 um2). The utilization figures come from the final layouts of run
+signoff_ihp_9 and of trial compact_A9.
+
+============================================ ======================== ==========================
+Item                                         Release 1.4              Compact derivative
+============================================ ======================== ==========================
+Die                                          3,406.88 x 866.72 um     3,134.72 x 798.68 um
+Die area                                     2,952,811 um2            2,503,638 um2 (84.8%)
+Core                                         3,386.88 x 846.72 um     3,114.72 x 778.68 um
+Core area                                    2,867,739 um2            2,425,370 um2 (84.6%)
+Rows                                         224 of 7,056 sites       206 of 6,489 sites
+Core margins, west and east                  10.08 and 9.92 um        10.08 and 9.92 um
+Core margins, south and north                11.34 and 8.66 um        11.34 and 8.66 um
+Corridor between node rows and symbol column 588.46 um                316.30 um
+Cells and macros over the core               55.5%                    65.5%
+============================================ ======================== ==========================
+
+The die is 272.16 um shorter and 68.04 um lower than release 1.4's, and it
+keeps the aspect ratio of 4:1 with the long edges east-west. The macros keep
+their plan, the node memories in two rows from the west edge and the symbol
+memories in a column at the east end, which stands about 272 um further west.
+
+The derivative carries the 1,282 spare cells of section 8.4 in the same 58
+groups, on grids fitted to its outline (Lastovo-RSD Specification, section
+13.6). The readiness check of its final layout (DEF digest 6d57d0cf) found no
+fault, with every register within 234.5 um of a spare of each type in the
+band, 113.3 um in the corridor, 124.5 um north and south of the symbol column
+and 529.4 um in the channels between the symbol macros. Its placement record
+comes with its views (``rsdec_compact_spares.tsv``).
+
+12.2 Pins
+---------
+
+The signal pins keep release 1.4's edges, layers, order, spacing and shapes
+(0.20 x 0.72 um on Metal2 on the north and south edges, 0.72 x 0.20 um on
+Metal3 on the west and east edges). Each edge's group moves as one by a whole
+number of routing tracks. The west and east groups move down by half the
+height difference, so that they stay centred between the node rows, and the
+east group also moves with the east edge. The north and south groups are
+centred over the corridor, at x = 2,541.60 um. The move of each group is
+given in the following table, as the generated pin places of the derivative
+state it and as the two abstracts confirm pin by pin.
+
+========= ===== ======== =============== ===============
+Edge      Pins  Layer    Move in x       Move in y
+========= ===== ======== =============== ===============
+North     30    Metal2   -68.64 um       -68.04 um
+South     17    Metal2   -214.08 um      0
+West      23    Metal3   0               -34.02 um
+East      17    Metal3   -272.16 um      -34.02 um
+========= ===== ======== =============== ===============
+
+The first and last pin of each edge are given in the following table, with
+the centre of each pin shape in the abstract's coordinates, whose origin is
+the die's south-west corner. Pins are counted from west to east on the north
+and south edges and from south to north on the west and east edges.
+
+========= ================ ===================== ================ =====================
+Edge      First pin        x, y um               Last pin         x, y um
+========= ================ ===================== ================ =====================
+North     ``in_rel[4]``    2,473.44, 798.32      ``in_chan[2]``   2,609.76, 798.32
+South     ``out_valid``    2,495.04, 0.36        ``out_byte[6]``  2,588.16, 0.36
+West      ``scan_in[0]``   0.36, 95.34           ``scan_in[7]``   0.36, 706.02
+East      ``scan_out[0]``  3,134.36, 95.34       ``scan_out[7]``  3,134.36, 706.02
+========= ================ ===================== ================ =====================
+
+12.3 Supply pins
+----------------
+
+The supply pins are TopMetal1 straps that run north and south over the core
+height, as in release 1.4, and stand at the same distances from the west
+edge. The shorter core carries two VDD straps and three VSS straps fewer. The
+straps of both abstracts are given in the following table, with the x range
+from the west side of the first strap to the east side of the last.
+
+============================== ============================ ============================
+Item                           Release 1.4                  Compact derivative
+============================== ============================ ============================
+VDD straps                     33                           31
+VSS straps                     34                           31
+Layer and width                TopMetal1, 2.2 um            TopMetal1, 2.2 um
+Pitch of each net              100.8 um                     100.8 um
+VDD, x range                   84.58 to 3,312.38 um         84.58 to 3,110.78 um
+VSS, x range                   34.18 to 3,362.78 um         34.18 to 3,060.38 um
+y range                        10.71 to 858.69 um           10.71 to 790.65 um
+============================== ============================ ============================
+
+Each VDD strap lies 50.4 um east of a VSS strap. The chip's supply reaches
+the straps through TopVia2 from its own TopMetal2 grid (section 8.3), and
+sign-off's IR check feeds each net over all of its straps.
+
+12.4 Clock latency
+------------------
+
+The clock latency of the derivative is given in the following table beside
+release 1.4's. The mean is sign-off's mean clock arrival at the registers,
+with an ``sg13g2_buf_8`` driving each clock pin, from runs signoff_ihp_9 and
+compact_signoff_1. The earliest and latest register arrivals are those of the
+clock report of each final layout, which gives the slow and fast corners
+only. Release 1.4's report is that of the build of signoff_ihp_9, and the
+derivative's was made on its final layout with the flow's own parasitics.
+
+========== ======== ============ ============ ================ ================
+Clock      Corner   Mean,        Mean,        Earliest and     Earliest and
+                    release 1.4  compact      latest, 1.4      latest, compact
+========== ======== ============ ============ ================ ================
+core_clk   slow     2.793 ns     2.469 ns     2.700, 2.868 ns  2.334, 2.558 ns
+core_clk   typical  1.783 ns     1.548 ns     not reported     not reported
+core_clk   fast     1.203 ns     1.025 ns     1.164, 1.241 ns  0.967, 1.074 ns
+ring_clk   slow     0.923 ns     0.845 ns     0.915, 0.935 ns  0.838, 0.852 ns
+ring_clk   typical  0.619 ns     0.551 ns     not reported     not reported
+ring_clk   fast     0.449 ns     0.386 ns     0.435, 0.456 ns  0.380, 0.389 ns
+========== ======== ============ ============ ================ ================
+
+The core clock reaches the derivative's registers earlier than release 1.4's
+by 0.324 ns at slow, 0.235 ns at typical and 0.178 ns at fast, and the ring
+clock by 0.06 to 0.08 ns. The core clock's register arrivals spread over
+0.224 ns at slow against 0.169 ns, and sign-off's port register skew in the
+functional mode is 76 ps at slow against 60 ps. The chip's clock tree must
+balance the block's pin against its own registers with these figures (section
+3). The hand-off constraints of the derivative count the port budgets from the
+clock pins of ``u_reenc.pt_y[7]`` (core_clk, functional mode),
+``u_search.g_eval[1].u_eval.degree[2]`` (core_clk, shift mode) and
+``u_ring.frame_addr[7]`` (ring_clk, both modes).
+
+12.5 Port arcs
+--------------
+
+The port arcs of the functional Liberty views move against release 1.4's, so
+the views of the derivative replace release 1.4's as a whole, and no arc of
+one layout may be used with the other. The arcs of each port group are given
+in the following tables, one for each corner, as the range over the group's
+pins, whose count stands in brackets. They are read from the committed views
+of both layouts by scripts/view_figures.py, at a transition of 0.1 ns on the
+clock and data pins and a load of 20 fF on each output. Setup and hold are the
+larger of the rise and fall constraints, counted from the rising edge at the
+block's clock pin, so that a negative setup lets the data arrive after that
+edge. The latest and earliest outputs are the late and early clock-to-output
+delays, which leave out the 5% on-chip variation derate (section 10). The
+reset figures are each reset's recovery arc to its clock, which the chip's own
+reset constraints replace (section 5).
+
+The arcs at the slow corner are given in the following table.
+
+======================= =============== ================ ================
+Ports                   Arc             Release 1.4 ns   Compact ns
+======================= =============== ================ ================
+Input stream (29)       setup           -1.378 to -0.147 -1.328 to 0.434
+                        hold            1.797 to 2.075   1.630 to 1.799
+in_ready                latest output   3.344            3.255
+                        earliest output 3.323            3.201
+out_ready               setup           -0.270           0.164
+                        hold            1.971            1.588
+Output stream (16)      latest output   3.479 to 4.065   3.229 to 3.842
+                        earliest output 3.437 to 3.824   3.177 to 3.504
+Ring input (9)          setup           4.493 to 5.373   3.217 to 5.216
+                        hold            -2.265 to -1.568 -2.194 to -0.288
+Ring output (9)         latest output   2.046 to 2.413   1.905 to 2.533
+                        earliest output 1.951 to 2.283   1.817 to 2.368
+Scan inputs 0 to 6 (7)  setup           -1.530 to -1.373 -1.073 to -0.806
+                        hold            1.830 to 1.973   1.283 to 1.498
+Scan input 7            setup           -0.129           0.809
+                        hold            0.382            -0.428
+Scan outputs 0 to 6 (7) latest output   3.583 to 3.885   3.222 to 3.862
+                        earliest output 3.530 to 3.799   3.173 to 3.739
+Scan output 7           latest output   2.394            2.532
+                        earliest output 2.266            2.368
+core_rst_n              setup           -2.198           -0.616
+ring_rst_n              setup           -0.286           1.407
+======================= =============== ================ ================
+
+The arcs at the typical corner are given in the following table.
+
+======================= =============== ================ ================
+Ports                   Arc             Release 1.4 ns   Compact ns
+======================= =============== ================ ================
+Input stream (29)       setup           -0.903 to -0.169 -0.866 to 0.202
+                        hold            1.174 to 1.348   1.046 to 1.156
+in_ready                latest output   2.137            2.043
+                        earliest output 2.120            2.007
+out_ready               setup           -0.214           0.060
+                        hold            1.285            1.052
+Output stream (16)      latest output   2.217 to 2.560   2.043 to 2.400
+                        earliest output 2.188 to 2.424   2.009 to 2.201
+Ring input (9)          setup           2.598 to 3.116   1.949 to 3.007
+                        hold            -1.183 to -0.801 -1.177 to -0.130
+Ring output (9)         latest output   1.303 to 1.515   1.196 to 1.554
+                        earliest output 1.238 to 1.422   1.135 to 1.439
+Scan inputs 0 to 6 (7)  setup           -0.994 to -0.910 -0.697 to -0.532
+                        hold            1.201 to 1.283   0.840 to 0.973
+Scan input 7            setup           -0.148           0.475
+                        hold            0.298            -0.221
+Scan outputs 0 to 6 (7) latest output   2.270 to 2.450   2.037 to 2.463
+                        earliest output 2.233 to 2.391   2.006 to 2.385
+Scan output 7           latest output   1.504            1.556
+                        earliest output 1.413            1.442
+core_rst_n              setup           -1.419           -0.415
+ring_rst_n              setup           -0.222           0.832
+======================= =============== ================ ================
+
+The arcs at the fast corner are given in the following table.
+
+======================= =============== ================ ================
+Ports                   Arc             Release 1.4 ns   Compact ns
+======================= =============== ================ ================
+Input stream (29)       setup           -0.630 to -0.167 -0.586 to 0.073
+                        hold            0.807 to 0.935   0.718 to 0.790
+in_ready                latest output   1.435            1.344
+                        earliest output 1.426            1.326
+out_ready               setup           -0.201           -0.006
+                        hold            0.894            0.727
+Output stream (16)      latest output   1.489 to 1.694   1.357 to 1.571
+                        earliest output 1.475 to 1.617   1.340 to 1.452
+Ring input (9)          setup           1.574 to 1.826   1.210 to 1.804
+                        hold            -0.632 to -0.419 -0.654 to -0.062
+Ring output (9)         latest output   0.881 to 1.005   0.791 to 0.998
+                        earliest output 0.850 to 0.961   0.762 to 0.944
+Scan inputs 0 to 6 (7)  setup           -0.679 to -0.631 -0.475 to -0.369
+                        hold            0.823 to 0.866   0.567 to 0.652
+Scan input 7            setup           -0.141           0.267
+                        hold            0.245            -0.106
+Scan outputs 0 to 6 (7) latest output   1.514 to 1.623   1.356 to 1.655
+                        earliest output 1.496 to 1.594   1.340 to 1.612
+Scan output 7           latest output   0.998            1.001
+                        earliest output 0.955            0.947
+core_rst_n              setup           -0.964           -0.279
+ring_rst_n              setup           -0.179           0.525
+======================= =============== ================ ================
+
+At slow, the stream outputs leave up to 0.25 ns earlier than in release 1.4,
+and the ring outputs and ``scan_out[7]`` up to 0.14 ns later. The input stream
+needs up to 0.58 ns more setup, ``out_ready`` 0.43 ns more and ``scan_in[7]``
+0.94 ns more. The ring inputs need up to 1.28 ns more hold, which is still
+negative. The shorter core clock latency accounts for about 0.3 ns of the
+changes on core_clk, and the data paths inside the block for the rest. The
+shift views of both layouts give the same port arcs as the functional views of
+the same corner, within 1 ps, but for the resets and ``scan_en`` (section
+12.6).
+
+12.6 Shift mode and scan enable
+-------------------------------
+
+Release 1.4's shift mode holds ``scan_en`` high by case analysis, so its shift
+views carry no arc on ``scan_en``, and the chip has only to hold it high while
+the chains shift. The derivative's shift mode leaves ``scan_en`` free and
+times it as a test input of each clock domain, with ``test_mode`` still held
+high (Lastovo-RSD Specification, section 7.1). Its hand-off shift constraints
+give ``scan_en`` a late input delay of 20 ns, 40% of the 50 ns shift period,
+and an early input delay of zero, on core_clk and on ring_clk, each counted
+from the mean clock arrival at that domain's registers. The derivative's shift
+views therefore carry setup and hold arcs of ``scan_en`` against both clocks,
+which are given in the following table at a transition of 0.1 ns.
+
+======== ============ ============ ============ ============
+Corner   Setup,       Hold,        Setup,       Hold,
+         core_clk     core_clk     ring_clk     ring_clk
+======== ============ ============ ============ ============
+slow     1.740 ns     1.468 ns     1.975 ns     -0.421 ns
+typical  1.002 ns     0.925 ns     1.236 ns     -0.244 ns
+fast     0.617 ns     0.625 ns     0.802 ns     -0.138 ns
+======== ============ ============ ============ ============
+
+The chip's test logic must meet these arcs at the block's ``scan_en`` pin in
+the shift mode, as for any synchronous input. At the slow corner, ``scan_en``
+must be stable from 1.740 ns before to 1.468 ns after each rising edge of
+core_clk at the block's clock pin, and from 1.975 ns to 0.421 ns before each
+rising edge of ring_clk. The block's own constraints give the chip up to 20 ns
+after the mean register clock arrival of each domain to change ``scan_en``,
+and no change before that arrival. Inside the block, the launch of either
+clock into the other domain's test enables is bounded by one 50 ns period,
+which the views do not carry. The functional views of both layouts hold
+``scan_en`` low and carry no arc on it, and ``test_mode`` has no arc in any
+view.
+
+No path from ``scan_en`` is among the ten worst hold paths that sign-off
+reports for the derivative's shift mode in compact_signoff_1, whose worst is
+0.106 ns at fast, from ``u_interp.g_bank[1].held[299]`` into the scan input
+of ``u_reenc.position[5][0]``. Release 1.4's layout, whose flow did not time
+``scan_en``, keeps 0.036 ns of hold from ``scan_en`` at fast under the same
+constraints (run scan_enable_1). The paths of the derivative's scan enable
+tree by endpoint class were not read for this section.
+
+12.7 Power and IR drop
+----------------------
+
+The derivative's power and static IR drop at 137 MHz are given in the
+following table beside release 1.4's, from sign-off in runs signoff_ihp_9 and
+compact_signoff_1. Power is that of the workload run of the top-level bench,
+one codeword every 204 cycles.
+
+=================================== ================== ==================
+Item                                Release 1.4        Compact derivative
+=================================== ================== ==================
+Power at 137 MHz                    28.28 mW           27.88 mW
+Clock power                         5.44 mW            4.99 mW
+Leakage                             0.081 mW           0.054 mW
+Static IR drop on VDD               0.141%             0.164%
+Static IR drop on VSS               0.075%             0.102%
+=================================== ================== ==================
+
+The derivative draws 1.4% less power than release 1.4, mainly in its clock
+tree, and its decap and filler cells leak 0.040 mW against 0.068 mW, since the
+smaller core holds fewer of them. Its static IR drop is higher than release
+1.4's on both rails, and well under the specification's 2% for the whole chip.
+The worst VDD drop lies at ``u_search.g_eval[1].u_eval.term[14][1]`` (18.8,
+212.2 um), by the west edge, and the worst VSS drop at
+``u_input.last_index[0]`` (2,387.5, 435.0 um), in the corridor.
+
+12.8 Choosing the views
+-----------------------
+
+The macro of both abstracts is named ``rsdec``, and so are the module of both
+netlists, the top cell of both GDS files, the design of both sets of SPEF
+files and the cell of every Liberty view. The Liberty libraries of both
+layouts also carry the same names (``rsdec_func_slow`` and so on). A chip
+therefore takes the views of one layout and never both. The derivative's
+views are built by ``make LEVEL=rsdec_compact handoff`` into
+``build/rsdec_compact/handoff`` with the file names ``rsdec_compact.gds``,
+``rsdec_compact.lef``, ``rsdec_compact.v``, ``rsdec_compact_pg.v``,
+``rsdec_compact_CORNER.spef``, ``rsdec_compact_MODE_CORNER.lib`` and
+``sdc/rsdec_compact_MODE.sdc`` for the modes ``func`` and ``shift``.
+``make LEVEL=rsdec_compact handoff-views`` copies its abstract and Liberty
+views under ``views``, beside release 1.4's.
+
+13 Open items
 =============
 
 * The Liberty views time each input's late arcs with the other data inputs
@@ -591,3 +938,21 @@ at release 1.4, and they have not been run on release 1.4's layout.
   corner's earliest and latest clock arrivals are not reported.
 * The memories' BIST is tied off, and node words 31 and 63 and symbol word
   255 are never tested (section 6).
+* The constraint and Liberty checks of section 10 were not run on the
+  compact derivative's views for section 12, and its port arcs there are
+  read at one transition and load (section 12.5).
+* The derivative's shift views carry the arcs of ``scan_en`` to the clock of
+  each domain, but not the 50 ns bound on the launch of each clock into the
+  other domain's test enables (section 12.6).
+* The derivative's hand-off shift constraints keep the interface's comment
+  that the paths of ``scan_en`` into the ring domain fall under the crossing
+  bound. In that mode the 50 ns bounds later in the same file govern them,
+  and the comment holds for release 1.4's modes alone.
+* Release 1.4's worst shift hold, timed with ``scan_en`` free as the
+  derivative's shift mode times it, is 0.036 ns at fast, under release 1.4's
+  hold target of +0.05 ns (Lastovo-RSD Specification, section 7.1). Release
+  1.4's own shift mode holds ``scan_en``, so its views and sign-off are not
+  changed.
+* The compact derivative is not yet signed off. Run compact_signoff_1
+  passed every check but the record of the run, since the run table held no
+  row for the level (section 12.1).
