@@ -217,6 +217,14 @@ every output drives 20 fF. Inside the block every data and reset port meets
 one buffer and nothing else, and each clock port drives its root buffer, with
 core_clk also driving the buffer of the memory clock net.
 
+Both modes of rsdec hold ``scan_en`` and ``test_mode`` by case analysis, so
+no path from either is timed. The shift mode of the compact derivative still
+holds ``test_mode`` high, but times ``scan_en`` as a test input of each clock
+domain, with a late input delay of 20 ns (40% of the 50 ns shift period) and
+an early one of zero on both core_clk and ring_clk. The derivative's shift
+views carry its setup and hold arcs against both clocks, which the chip's
+test logic must meet (Lastovo-RSD Integration Notes, section 12.6).
+
 2 Input stream
 ==============
 
