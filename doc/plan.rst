@@ -953,11 +953,11 @@ from the mean clock arrival. With the late input delay at zero instead,
 trial compact_A6 added 916 hold buffers against 283 in compact_A9 (section
 13.7).
 
-In run compact_signoff_1 the derivative's shift mode passes at every corner.
-Its worst hold is 0.106 ns at fast, on a scan chain path from
+In run compact_signoff_1 the slack checks of the derivative's shift mode pass
+at every corner. Its worst hold is 0.106 ns at fast, on a scan chain path from
 ``u_interp.g_bank[1].held[299]``, and no path from ``scan_en`` is among the
-worst hold paths that sign-off reports (Lastovo-RSD Integration Notes,
-section 12.6).
+worst hold paths that sign-off reports (Lastovo-RSD Integration Notes, section
+12.6).
 
 Release 1.4's final layout (build commit 0c54ffb) was timed with the compact
 derivative's shift constraints of commit b3d95df in run scan_enable_1, on
