@@ -3087,8 +3087,8 @@ that the abstract of the derivative differs from rsdec's by one shift per
 edge. The west and east groups move down by half the height difference and
 stay centred between the node rows, and the east group also moves with the
 east edge. The input and output stream groups are centred over the corridor,
-at x = 2,541.685 um, midway between the end of the node rows (2,383.52 um)
-and the column (2,699.85 um) as the floorplan sets them. The moves and the
+at x = 2,541.6 um, near the midpoint (2,541.685 um) of the end of the node
+rows (2,383.52 um) and the column (2,699.85 um), on the Metal2 track grid. The moves and the
 spans that result are given in the following table.
 
 ========= ===== ========================= =================================
@@ -3102,7 +3102,7 @@ East      17    -272.16, -34.02           y 95.34 to 706.02 um
 
 The places are generated into flow/compact_pins.tcl by
 scripts/compact_pins.py from rsdec's pin places, with the die sizes of both
-outlines and a centre of 2,541.685 um for the north and the south group, and
+outlines and a centre of 2,541.6 um for the north and the south group, and
 ``make pin-check`` holds the built abstract to that file.
 
 13.4 Placement density beside the symbol column

@@ -195,9 +195,11 @@ while no path from ``scan_en`` was timed.
 Release 1.4's layout passes the compact shift mode with ``scan_en`` timed at
 every corner. The worst hold slack is 0.036365 ns at fast, at a scan flop's
 test enable three cells from the port, and the worst setup slack from
-``scan_en`` is 15.53 ns at slow. No finding for release 1.4's next base-layer
-spin follows from this run. Its hold margin is thin, below the flow's hold
-margin of 0.10 ns, and its tree is deep and slow, as section 6 shows.
+``scan_en`` is 15.53 ns at slow. Sign-off's slack check passes, but the hold
+slack is under the 0.05 ns at fast that releases 1.4 and 1.5 set as their
+hold target in both modes, and under the flow's hold margin of 0.10 ns. It is
+listed as a finding of release 1.4, to be closed at its next base-layer spin.
+Its tree is also deep and slow, as section 6 shows.
 
 8. Not run and open points
 ==========================
