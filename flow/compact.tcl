@@ -49,6 +49,15 @@ set setup_margin     0.80
 set eco_setup_margin 1.05
 
 # -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# Greatest advance at slow that leaves register to memory setup +1.0 ns on
+# this layout's own paths (u_sym_ram_0's enable, +1.067 ns at an advance of
+# 1.416 ns in run compact_signoff_1)
+set macro_advance_slow_max 1.47
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
