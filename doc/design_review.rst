@@ -964,8 +964,11 @@ which is the derivative's layout at the release.
        advance at which the worst register to memory path at 137 MHz keeps
        +1.0 ns (run advance_ihp_1). The clock report checks it with the lower
        bound at fast, and ``make clock-report-test`` shows it failing on each.
-       Release 1.4: 1.526 to 1.623 ns at slow. The compact derivative: within
-       both bounds (clock report of run compact_signoff_1's layout)
+       Release 1.4: 1.526 to 1.623 ns at slow. The compact derivative takes
+       the same rule on its own worst path, which gives 1.47 ns; its advance
+       is 1.416 to 1.460 ns at slow and 0.505 ns least at fast, and the clock
+       report and its test pass on it with that bound (commit 66c4b80). The
+       clean run signoff_ihp_10, at the build commit, held it to 1.80 ns
    * - G5
      - ``.ci/run`` installs ``patch``, which make no longer uses.
      - fixed: removed

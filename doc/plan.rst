@@ -1397,6 +1397,19 @@ memory clock pins in each case, with advances of 1.952 to 2.049 ns at slow
 and 0.064 to 0.150 ns at fast (run advance_ihp_1). The unaltered layout
 passes, with the same report as in signoff_ihp_9.
 
+The compact derivative (section 13) takes the same rule on its own paths. Its
+worst register to memory path runs from ``u_output.result_buffer[1]`` to the
+A_MEN pin of ``u_sym_ram_0`` and keeps 1.067 ns at 137 MHz in sign-off's setup
+report of run compact_signoff_1, at an advance of 1.416 ns into that memory.
+Its bound is 1.416 + 0.067 / 1.05 = 1.479 ns, rounded down to 1.47 ns
+(``macro_advance_slow_max`` in the derivative's settings). The derivative's
+advance at slow is 1.416 to 1.460 ns, the greatest at node memory 1, 10 ps
+under its bound, and 0.505 to 0.568 ns at fast (clock report of the
+derivative's layout, the layout of run compact_signoff_1). The clock report
+passes on it with that bound, and its test fails on each bound (commit
+66c4b80). Release 1.5's clean run, signoff_ihp_10, ran at the build commit,
+which still held the derivative to 1.80 ns.
+
 8.6 Port budgets
 ----------------
 
@@ -3055,9 +3068,11 @@ placed read paths kept 1.131 ns from the node macros and 1.303 to 1.384 ns
 from the symbol macros with ideal clocks in compact_A9, and after the ECO
 stage every core_clk path keeps at least 1.052 ns. On the worst symbol
 memory enable paths the memory clock arrives 1.65 to 1.67 ns ahead of the
-launching register's clock at slow, under the bound of 1.80 ns (section 8.5).
-These figures are read from the flow's path reports, and the clock report has
-not been run on the derivative.
+launching register's clock at slow, as the flow's path reports give it with
+the derates. The clock report, which measures the advance midway between the
+early and late arrivals, gives 1.416 to 1.460 ns at slow and 0.505 to
+0.568 ns at fast, within the derivative's bound of 1.47 ns and the 0.30 ns
+at fast (section 8.5).
 
 The first global placement puts the units where the following table gives
 them, as mean cell positions in the final layout of compact_A9.
@@ -3143,7 +3158,8 @@ Sign-off's IR check on trial compact_A6 fed each supply over its 31 TopMetal1
 pin shapes and read 0.183% on VDD and 0.065% on VSS at 137 MHz, against
 0.141% and 0.075% for release 1.4 in signoff_ihp_9. The limit is 2% on each
 rail. The worst VDD drop lay at the corridor's east side, beside the column.
-The IR check has not run on compact_A9.
+On the derivative's layout (that of compact_A9), run compact_signoff_1 read
+0.164% on VDD and 0.102% on VSS at 137 MHz.
 
 13.6 Spare cells
 ----------------
@@ -3171,8 +3187,9 @@ of about 224 um in the band, 104 um in the corridor and 129 um north and
 south of the column, to which the offset of a cell within its group adds up
 to 27 um. These lie under the readiness check's reaches of 265, 170 and
 175 um, which the derivative keeps. The two ring groups take their extra
-flops in the corridor as in rsdec. The readiness check has not run on the
-derivative's layout.
+flops in the corridor as in rsdec. The readiness check passes on the
+derivative's layout, and its five failing copies fail (``make
+LEVEL=rsdec_compact spare-readiness spare-readiness-test``).
 
 13.7 Timing repair
 ------------------

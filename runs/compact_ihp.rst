@@ -390,11 +390,17 @@ that of compact_A3, which ran with another setup margin.
 The setting of compact_A6 that put ``scan_en``'s late input delay at zero was
 not kept, and its only record is this one and the flow settings' comment.
 
-Sign-off did not run on compact_A9. Its power, clock skew, port register
-skew and IR drop are not measured, and neither the clock report, the spare
-readiness check nor the clock root check ran on it. The memory advance of
-1.65 to 1.67 ns given in section 6 is read from the flow's path report, not
-from the clock report.
+No trial but compact_A6 ran sign-off as a trial. The layout of compact_A9,
+rebuilt byte for byte as the derivative's layout, was then signed off whole
+in run compact_signoff_1 (30 checks pass; the record check failed for want of
+the level's row in the record, which the clean run writes): 27.88 mW, setup
++1.052 ns at slow, hold +0.106 ns at fast, clock skew 0.225 ns, functional
+port register skew 76 ps, IR 0.164% on VDD and 0.102% on VSS. The clock
+report gives the advance as 1.416 to 1.460 ns at slow and 0.505 to 0.568 ns
+at fast; the 1.65 to 1.67 ns of section 6 is read from the flow's path
+report with the derates. The clock root check, the spare readiness check
+and their tests pass on it. The clean run signoff_ihp_10 repeats all of
+these.
 
 Trials compact_A3, compact_A4, compact_A8, compact_B1 and compact_B2 stopped
 at global route and have no routed timing. The setup margin of 1.10 ns was
