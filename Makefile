@@ -603,10 +603,12 @@ handoff-build:
 	done; done
 	ls $(HANDOFF)
 
-# The views under views/ as the last make handoff wrote them
+# The views under views/ as the last make handoff wrote them, the compact
+# derivative's in views/compact/, apart from rsdec's views/rsdec_*.lib
+VIEWS_DIR := $(if $(filter rsdec,$(LEVEL)),views,views/compact)
 handoff-views: handoff
-	mkdir -p views
-	cp $(HANDOFF)/$(VIEW).lef $(addprefix $(HANDOFF)/$(VIEW)_,$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).lib))) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF)/$(VIEW).lef $(addprefix $(HANDOFF)/$(VIEW)_,$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).lib))) $(VIEWS_DIR)/
 
 # The hand-off constraints time the block as the committed ones do, on
 # sign-off's parasitics, in each mode at the slow and fast corners: worst setup
@@ -675,7 +677,7 @@ handoff-liberty-check:
 # The abstract's pins on the sides and layers of the floorplan, its
 # obstructions and supply pins, and nothing on TopMetal2
 check-lef:
-	python3 scripts/check_lef.py --lef views/$(VIEW).lef --def $(BUILD)/final/final.def $(LEF_SETTINGS)
+	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/$(VIEW).lef --def $(BUILD)/final/final.def $(LEF_SETTINGS)
 
 # -----------------------------------------------------------------------------
 # GDS comparison of a metal-only change

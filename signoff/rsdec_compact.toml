@@ -101,12 +101,14 @@ reason = "test mode bypasses the reset synchronizers, so the pins drive every fl
 # -----------------------------------------------------------------------------
 
 # The committed abstract and Liberty views are those that make handoff writes.
+# They stand in a folder of their own, since rsdec's views/rsdec_*.lib would
+# take them in too.
 [[rebuilt]]
-committed = "views/rsdec_compact.lef"
+committed = "views/compact/rsdec_compact.lef"
 built     = "build/rsdec_compact/handoff/rsdec_compact.lef"
 
 [[rebuilt]]
-committed = "views/rsdec_compact_*.lib"
+committed = "views/compact/rsdec_compact_*.lib"
 built     = "build/rsdec_compact/handoff/rsdec_compact_*.lib"
 
 # -----------------------------------------------------------------------------
