@@ -25,19 +25,31 @@ the scan shift flush, the four-state check, the trace comparison with sky130,
 the supply wiring and clock root checks with their tests, and the clock tree
 report.
 
-Sign-off then ran four levels. rsdec and rsdec_150 ran whole with
-``--record``, followed by their hand-off constraint and Liberty checks, the
-scan enable report on rsdec's layout with the compact shift constraints, and
-the power breakdown of both grades. rsdec_compact ran whole with
-``--record``, followed by its own hand-off checks, scan enable report and
-power breakdown at 137 MHz. The three levels then ran at the release bars,
-and the sky130 reference ran whole and by ``--early`` on its netlist. The
-target exited RUNFIGURE in RUNFIGURE minutes on a 15-core machine.
-``make ci`` took RUNFIGURE seconds, and the DRC deck took RUNFIGURE,
-RUNFIGURE and RUNFIGURE seconds in the whole runs of rsdec, rsdec_150 and
-rsdec_compact. The ``--record`` runs wrote the figures of the three levels
-into the clone's ``runs/signoff.csv``, and ``make layout-picture`` copied
-each level's picture into ``doc/``.
+rsdec then ran whole with ``--record``. It passed 29 checks and failed the
+rebuilt check alone: its entry ``views/rsdec_*.lib`` also took in the
+derivative's six Liberty views, then in ``views/`` (12 files committed
+against 6 built). Every figure of that run equals signoff_ihp_9's. At 11:48,
+during rsdec_150's whole run, the run was stopped by a watcher meant to stop
+it at its first release run, whose pattern matched the recipe's own command
+line. ``make ci`` had taken 814 seconds, and the part of the run up to the
+stop 91 minutes.
+
+Commit 05c5d06 moves the derivative's views into ``views/compact/`` and
+points its configuration there. It changes nothing that rsdec's build, its
+views or the configurations of rsdec and rsdec_150 read. The rest of the
+recipe then ran at that commit in the same clone and build folder, from
+12:09: rsdec_compact whole with ``--record``, its hand-off constraint and
+Liberty checks, scan enable report and power breakdown at 137 MHz, rsdec and
+rsdec_150 at the release bars, rsdec's hand-off checks against rsdec's whole
+run and rsdec_150's release run, the scan enable report on rsdec's layout
+with the compact shift constraints, the power breakdown of both grades,
+rsdec_compact at the release bars, and the sky130 reference whole and by
+``--early`` on its netlist. rsdec_150's whole run was not repeated, since its
+release run checks the same items. This part took RUNFIGURE minutes and
+ended with status RUNFIGURE. The DRC deck took RUNFIGURE seconds in rsdec's
+whole run and RUNFIGURE seconds in the derivative's. The ``--record`` run of
+the derivative wrote its row into the clone's ``runs/signoff.csv``, and
+``make layout-picture`` had copied each level's picture into ``doc/``.
 
 rsdec's layout is release 1.4's. Its final DEF equals that of run
 signoff_ihp_9 byte for byte (SHA-256 f9f6205d), and
