@@ -914,7 +914,8 @@ the following table.
 Six findings of the review of release 1.4 are taken up in release 1.5. They
 are given in the following table. Figures of the compact derivative are those
 of run compact_signoff_1, a whole sign-off of the layout of trial compact_A9,
-which is the derivative's layout at the release.
+which is the derivative's layout at the release. The release's clean run,
+signoff_ihp_10, rebuilt that layout byte for byte and gave the same figures.
 
 .. list-table::
    :header-rows: 1

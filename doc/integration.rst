@@ -560,13 +560,13 @@ again in a smaller outline, at one grade of 137 MHz. Its function, ports,
 modes, resets, memories, scan chains, port budgets and uncertainties are those
 of sections 2 to 7, and this section gives the figures of its own layout.
 Release 1.4 stays the released layout of the block at both grades, and its
-views are unchanged. Sign-off of the derivative, run compact_signoff_1 on the
-layout of this section, passed every check but the record of the run, which
-failed because the run table held no row for the level. Its verdict was
-therefore SIGNOFF FAIL, and the derivative is not yet signed off. The layout
-of the derivative is trial compact_A9 (Lastovo-RSD Specification, section 13),
-and its abstract and Liberty views are committed beside release 1.4's at
-commit b620d90.
+views are unchanged. The derivative is signed off in the release's run
+signoff_ihp_10: SIGNOFF PASS whole and at the release bars. A first whole
+sign-off of the same layout, run compact_signoff_1, gave the same figures,
+which this section quotes, and failed only the record of the run, since the
+run table then held no row for the level. The layout of the derivative is
+trial compact_A9 (Lastovo-RSD Specification, section 13), and its abstract
+and Liberty views are committed in ``views/compact/``.
 
 The outline is given in the following table beside release 1.4's. The
 specification limits the derivative's die to 85% of release 1.4's die area
@@ -953,6 +953,8 @@ views under ``views``, beside release 1.4's.
   hold target of +0.05 ns (Lastovo-RSD Specification, section 7.1). Release
   1.4's own shift mode holds ``scan_en``, so its views and sign-off are not
   changed.
-* The compact derivative is not yet signed off. Run compact_signoff_1
-  passed every check but the record of the run, since the run table held no
-  row for the level (section 12.1).
+* The derivative's hand-off constraint check fails its comparison with
+  sign-off on the worst shift setup (1.7097 against 1.6880 ns at slow), a
+  difference between the layout tool's timer and sign-off's at the test-mode
+  reset bypass multiplexer; the hand-off constraints time the block as the
+  committed ones (run record signoff_ihp_10, section 7).

@@ -46,8 +46,8 @@ with the compact shift constraints, the power breakdown of both grades,
 rsdec_compact at the release bars, and the sky130 reference whole and by
 ``--early`` on its netlist. rsdec_150's whole run was not repeated, since its
 release run checks the same items. This part took RUNFIGURE minutes and
-ended with status RUNFIGURE. The DRC deck took RUNFIGURE seconds in rsdec's
-whole run and RUNFIGURE seconds in the derivative's. The ``--record`` run of
+ended with status RUNFIGURE. The DRC deck took 2,266 seconds in rsdec's whole
+run and 2,089 seconds in the derivative's. The ``--record`` run of
 the derivative wrote its row into the clone's ``runs/signoff.csv``, and
 ``make layout-picture`` had copied each level's picture into ``doc/``.
 
@@ -64,46 +64,42 @@ the release 1.4 review (Lastovo-RSD Design Review, section 8.1).
 2. Verdicts
 ===========
 
-The main lines of the two whole runs of rsdec are the following. Since the
-layout, the constraints and the configuration of both grades are release
-1.4's, their figures are those of run signoff_ihp_9.
+The main lines of rsdec's whole run, at a780f24, are the following. Every
+figure equals signoff_ihp_9's.
 
 .. code-block:: text
 
-   PASS  rebuilt      7 of 7 items passed, 1 s
+   FAIL  rebuilt      1 of 2 items passed, 0 s
+           fail views/rsdec_*.lib: 12 files are committed and 6 built:
+           rsdec_compact_func_fast.lib, rsdec_compact_func_slow.lib, ... and 1 more
    PASS  equiv        6 of 6 items passed, 81 s
-   PASS  rtl          7 of 7 items passed, 346 s
-   PASS  ir           2 of 2 items passed, 403 s
-   PASS  lvs          11 of 11 items passed, 498 s
-   PASS  drc          3 of 3 items passed, RUNFIGURE s
+   PASS  rtl          7 of 7 items passed, 372 s
+   PASS  ir           2 of 2 items passed, 435 s
+   PASS  lvs          11 of 11 items passed, 534 s
+   PASS  drc          3 of 3 items passed, 2266 s
    PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: ... cell_area_um2=1.0585e+06 wire_length_um=3.661e+06 power_mw=28.277
      period_ns=7.3 setup_slack_ns=1.2608 hold_slack_ns=0.098507
-   SIGNOFF PASS rsdec: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF FAIL rsdec (not signed off): 29 passed; failed: rebuilt; not
+     applicable: frozen, levels, faults, record
 
-.. code-block:: text
-
-   PASS  rebuilt      7 of 7 items passed, 1 s
-   PASS  ir           2 of 2 items passed, 410 s
-   PASS  drc          3 of 3 items passed, RUNFIGURE s
-   PASS  goals        3 of 3 items passed, 0 s
-   figures: ... power_mw=30.455 period_ns=6.667 setup_slack_ns=0.62777
-     hold_slack_ns=0.098507
-   SIGNOFF PASS rsdec_150: 30 passed; not applicable: frozen, levels, faults, record
-
-The main lines of the compact derivative's whole run are the following.
+The figures it wrote into ``runs/signoff.csv`` left that file unchanged,
+since they equal release 1.4's rows. The main lines of the compact
+derivative's whole run, at 05c5d06, are the following.
 
 .. code-block:: text
 
    PASS  rebuilt      7 of 7 items passed, 0 s
-   PASS  equiv        6 of 6 items passed, 83 s
-   PASS  crossings    11 of 11 items passed, 93 s
-   PASS  slack        39 of 39 items passed, 122 s
-   PASS  rtl          7 of 7 items passed, 350 s
-   PASS  ir           2 of 2 items passed, 354 s
-   PASS  lvs          11 of 11 items passed, 455 s
-   PASS  drc          3 of 3 items passed, RUNFIGURE s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  crossings    11 of 11 items passed, 86 s
+   PASS  slack        39 of 39 items passed, 102 s
+   PASS  rtl          7 of 7 items passed, 366 s
+   PASS  ir           2 of 2 items passed, 389 s
+   PASS  lvs          11 of 11 items passed, 498 s
+   PASS  drc          3 of 3 items passed, 2089 s
    PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: ... die_area_um2=2.5036e+06 core_area_um2=2.4254e+06 cell_area_um2=1.0554e+06
      wire_length_um=3.6482e+06 power_mw=27.884 period_ns=7.3 setup_slack_ns=1.0516
      hold_slack_ns=0.10622 timed_endpoints=47507 exceptions=13 excepted_endpoints=31877
@@ -479,9 +475,10 @@ sign-off's takes 0.080 ns, and the buffer that it drives
 sign-off. The arrival at the endpoint differs by the same 21.6 ps. The open
 timer (sta) gives 1.6880 ns on the same netlist, parasitics and constraints,
 as sign-off does. The check therefore fails on a difference of the layout
-tool's timer from the other two, not on the hand-off constraints, and it
-makes ``make signoff`` fail. It has no row in ``signoff/pending`` at commit
-a780f24.
+tool's timer from the other two, not on the hand-off constraints. It failed
+so in this run, at 05c5d06, and makes ``make signoff`` fail. It is the
+project's own check, so no sign-off row stands for it; it is listed in the
+README.
 
 The scan enable report on rsdec's layout gives a hold of 0.0356 ns at fast
 at a scan flop's test enable, under the target of 0.05 ns. The report does
@@ -490,12 +487,14 @@ closed at its next base-layer spin (Lastovo-RSD Design Review, section 8.1,
 G1). Release 1.4's own modes hold ``scan_en`` and are unaffected.
 
 The upper bound of the memory advance at slow, 1.80 ns, was derived from
-release 1.4's register to memory paths. On the derivative the worst such
-path, ``u_output.result_buffer[1]`` to the A_MEN of ``u_sym_ram_0``, keeps
-1.066 ns at an advance of 1.416 ns. By the rule of the Lastovo-RSD
-Specification, section 8.5, an advance of about 1.48 ns would take it to
-+1.0 ns. The clock report's bound does not protect this margin on the
-derivative, and only sign-off's setup check does.
+release 1.4's register to memory paths, and this run's clock report held the
+derivative to it. On the derivative the worst such path,
+``u_output.result_buffer[1]`` to the A_MEN of ``u_sym_ram_0``, keeps 1.066 ns
+at an advance of 1.416 ns. By the rule of the Lastovo-RSD Specification,
+section 8.5, that gives a bound of 1.47 ns, which commit 66c4b80 sets for the
+derivative; the clock report passes with it (greatest advance 1.460 ns) and
+its test fails on each bound on the same layout. The run's own part at
+a780f24 ran before that commit.
 
 The VDD IR drop of release 1.4 at 150 MHz, 0.153%, still misses its target
 of 0.12% (run record spin_ihp, section 4). The derivative has no 150 MHz
