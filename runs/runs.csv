@@ -81,3 +81,4 @@ compact_A7,detailed route,2,60876,1062897,1.110,0.000,0.103,0,0,compact_ihp.rst
 compact_A8,global route,2,,,,,,1,,compact_ihp.rst
 compact_A9,detailed route,2,59765,1055046,1.052,0.000,0.106,0,0,compact_ihp.rst
 compact_signoff_1,sign-off,2,59823,1055362,1.052,0.000,0.106,0,0,compact_ihp.rst
+signoff_ihp_10,sign-off,2,59765,1055046,1.052,0.000,0.106,0,0,signoff_ihp_10.rst
