@@ -45,8 +45,9 @@ run and rsdec_150's release run, the scan enable report on rsdec's layout
 with the compact shift constraints, the power breakdown of both grades,
 rsdec_compact at the release bars, and the sky130 reference whole and by
 ``--early`` on its netlist. rsdec_150's whole run was not repeated, since its
-release run checks the same items. This part took RUNFIGURE minutes and
-ended with status RUNFIGURE. The DRC deck took 2,266 seconds in rsdec's whole
+release run checks the same items. This part took 79 minutes and
+ended with status 1, from the derivative's hand-off constraint check alone
+(section 7). The DRC deck took 2,266 seconds in rsdec's whole
 run and 2,089 seconds in the derivative's. The ``--record`` run of
 the derivative wrote its row into the clone's ``runs/signoff.csv``, and
 ``make layout-picture`` had copied each level's picture into ``doc/``.
@@ -129,7 +130,8 @@ The release bars and the reference gave the following lines.
    SIGNOFF PASS rsdec_compact: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF OPEN rsdec_sky130 (not signed off): 12 passed; open: placement, macros,
      grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
-     clocks, electrical, sdc, constrained, exceptions
+     clocks, electrical, sdc, constrained, exceptions; not applicable: frozen,
+     rebuilt, levels, faults, record
    SIGNOFF PARTIAL rsdec_sky130 (not signed off): 4 passed; ... (--early)
 
 The sky130 reference's open checks stand in ``signoff/pending``, since it is
