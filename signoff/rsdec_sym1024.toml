@@ -1,0 +1,122 @@
+# -----------------------------------------------------------------------------
+# rsdec_sym1024.toml  Sign-off configuration of the symbol macro derivative
+# -----------------------------------------------------------------------------
+
+include = "signoff/rsdec_sym1024.limits.toml"
+design  = "designs/rsdec_sym1024.json"
+
+[files]
+synth = "build/rsdec_sym1024/synth/synth.v"
+def   = "build/rsdec_sym1024/final/final.def"
+gds   = "build/rsdec_sym1024/final/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rsdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rsdec_compact_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Ports without a limit of the specification
+# -----------------------------------------------------------------------------
+
+# Test ports, resets and the shift mode's ports take the input stream's budget
+# as the least, with the kit's port driver and load.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.xfer_req*"]
+reason = "four-phase request from the ring node into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.xfer_write*", "u_ring.xfer_addr*", "u_ring.xfer_wdata*"]
+reason = "command, address and write data are held while the request is high and are read only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xfer_ack*"]
+reason = "four-phase acknowledge from the register file into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.xfer_rdata*", "u_regs.xfer_status*"]
+reason = "read data and status are loaded before the acknowledge rises and are read only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.second_stage*"]
+reason = "the core reset state reaches the ring node through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the pins drive every flop's reset while the clocks stand"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The committed abstract and Liberty views are those that make handoff writes.
+# They stand in a folder of their own, apart from rsdec's and the compact
+# derivative's.
+[[rebuilt]]
+committed = "views/sym1024/rsdec_sym1024.lef"
+built     = "build/rsdec_sym1024/handoff/rsdec_sym1024.lef"
+
+[[rebuilt]]
+committed = "views/sym1024/rsdec_sym1024_*.lib"
+built     = "build/rsdec_sym1024/handoff/rsdec_sym1024_*.lib"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The symbol macro derivative may draw no more than release 1.4's rsdec, 28.28 mW on the same
+# workload, corner and settings (run signoff_ihp_9).
+[[goal]]
+figure = "power_mw"
+max    = 28.3
