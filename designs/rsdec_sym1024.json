@@ -10,7 +10,7 @@
     "rtl/kit/ihp/rsdec_sync.sv",
     "rtl/kit/ihp/rsdec_reset_sync.sv",
     "rtl/kit/ihp/rsdec_node_ram.sv",
-    "rtl/kit/ihp/rsdec_sym_ram.sv",
+    "rtl/kit/ihp/sym1024/rsdec_sym_store.sv",
     "rtl/rsdec_input.sv",
     "rtl/rsdec_reenc.sv",
     "rtl/rsdec_interp_prep.sv",
@@ -96,5 +96,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "RSDEC_SYM1024"
+  ]
 }

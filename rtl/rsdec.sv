@@ -380,6 +380,20 @@ module rsdec #(
     // Symbol buffers
     // -------------------------------------------------------------------------
 
+`ifdef RSDEC_SYM1024
+    // One 1024x16 macro holds the four buffers (symbol macro derivative)
+    rsdec_sym_store u_sym_store (
+        .clk     (core_clock),
+        .rst_n   (core_reset_n),
+        .scan_en (scan_en),
+        .wr_en   (sym_wr_en),
+        .wr_addr (sym_wr_addr),
+        .wr_data (sym_wr_data),
+        .rd_en   (sym_rd_en),
+        .rd_addr (sym_rd_addr),
+        .rd_data (sym_rd_data)
+    );
+`else
     rsdec_sym_ram u_sym_ram_0 (
         .clk     (core_clock),
         .scan_en (scan_en),
@@ -423,6 +437,7 @@ module rsdec #(
         .rd_addr (sym_rd_addr),
         .rd_data (sym_rd_data[48 +: 16])
     );
+`endif
 
     // -------------------------------------------------------------------------
     // Registers and ring
