@@ -2,9 +2,9 @@
 # synth.tcl  Synthesis of rsdec for IHP or sky130
 # -----------------------------------------------------------------------------
 #
-# gatesyn tools/synth.tcl KIT OUT_DIR FILE_LIST SDC
+# gatesyn tools/synth.tcl KIT OUT_DIR FILE_LIST SDC [DEFINES]
 
-lassign $argv kit out_dir file_list sdc
+lassign $argv kit out_dir file_list sdc defines
 file mkdir $out_dir
 set_thread_count 8
 
@@ -19,11 +19,17 @@ if {$kit eq "ihp"} {
     set srams    $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
     read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-    read_liberty $srams/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+    # The symbol macro derivative holds its four symbol buffers in one 1024x16.
+    if {"RSDEC_SYM1024" in $defines} {
+        set symbol_macro RM_IHPSG13_2P_1024x16_c2_bm_bist
+    } else {
+        set symbol_macro RM_IHPSG13_2P_256x16_c2_bm_bist
+    }
+    read_liberty $srams/lib/${symbol_macro}_slow_1p08V_125C.lib
     read_lef -tech $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-    read_lef $srams/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+    read_lef $srams/lef/${symbol_macro}.lef
 
     # Scan flops go in after the floorplan; clock gates are only those of the RTL.
     set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -74,7 +80,9 @@ foreach source $sources {
 if {[llength $kept]} { set_keep_hierarchy -in_place {*}$kept }
 
 set_reset_inputs {core_rst_n ring_rst_n}
-read_rtl -top rsdec {*}$sources
+set define_options {}
+foreach name $defines { lappend define_options -define $name }
+read_rtl -top rsdec {*}$define_options {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
