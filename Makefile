@@ -17,10 +17,11 @@ SHELL       := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 
 # The level that the layout targets build: rsdec, whose layout serves both
-# grades, or the compact derivative rsdec_compact. Both take one netlist.
+# grades, the compact derivative rsdec_compact on rsdec's netlist, or the
+# symbol macro derivative rsdec_sym1024 on a netlist of its own.
 LEVEL ?= rsdec
 BUILD       := $(or $(BUILD_DIR),build/$(LEVEL))
-SYNTH_BUILD := build/rsdec
+SYNTH_BUILD := $(if $(filter rsdec_sym1024,$(LEVEL)),build/rsdec_sym1024,build/rsdec)
 VIEW        := $(LEVEL)
 SKY130      := build/sky130
 export FLOW_LEVEL := $(LEVEL)
@@ -39,9 +40,25 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/kit/sky130/*.sv))
 SYNTH_SDC  := constraints/rsdec_150_func.sdc
 SYNTH_SDCS := $(SYNTH_SDC) constraints/rsdec_func.sdc constraints/rsdec_shift.sdc constraints/rsdec_interface.sdc
 
+# RTL and defines of the level's netlist
+RTL_LEVEL     := $(RTL_IHP)
+SYNTH_DEFINES :=
+SYM_MASTER    := RM_IHPSG13_2P_256x16_c2_bm_bist
+
 # The layout flow times each level at its fastest grade. Each mode is timed by
 # its committed constraints, given as mode:file.
-ifeq ($(LEVEL),rsdec_compact)
+ifeq ($(LEVEL),rsdec_sym1024)
+RTL_LEVEL     := $(RTL_IHP) $(sort $(wildcard rtl/kit/ihp/sym1024/*.sv))
+SYNTH_DEFINES := RSDEC_SYM1024
+SYM_MASTER    := RM_IHPSG13_2P_1024x16_c2_bm_bist
+SDC_FUNC   := constraints/rsdec_func.sdc
+SDC_IHP    := $(SYNTH_SDCS) constraints/rsdec_compact_shift.sdc
+MODE_SDCS  := func:constraints/rsdec_func.sdc shift:constraints/rsdec_compact_shift.sdc
+PIN_PLACES := flow/sym1024_pins.tcl
+LEVEL_FLOW := flow/sym1024.tcl
+EARLY_CONFIGS   := rsdec_sym1024
+LAYOUT_PICTURES := doc/layout_sym1024
+else ifeq ($(LEVEL),rsdec_compact)
 SDC_FUNC   := constraints/rsdec_func.sdc
 SDC_IHP    := $(SYNTH_SDCS) constraints/rsdec_compact_shift.sdc
 MODE_SDCS  := func:constraints/rsdec_func.sdc shift:constraints/rsdec_compact_shift.sdc
@@ -58,7 +75,7 @@ LEVEL_FLOW :=
 EARLY_CONFIGS   := rsdec rsdec_150
 LAYOUT_PICTURES := doc/layout
 else
-$(error LEVEL is rsdec or rsdec_compact, not $(LEVEL))
+$(error LEVEL is rsdec, rsdec_compact or rsdec_sym1024, not $(LEVEL))
 endif
 SETTINGS_ARGS := $(addprefix --settings ,flow/settings.tcl $(LEVEL_FLOW))
 LEF_SETTINGS  := $(SETTINGS_ARGS)
@@ -76,12 +93,12 @@ all: place
 
 # Each stage reruns when the content of its inputs changes, not their dates.
 $(SYNTH_BUILD)/synth.sha: FORCE
-	@$(HASH) $@ $(RTL_IHP) $(SYNTH_SDCS) $(TOOL_SOURCES)
+	@$(HASH) $@ $(RTL_LEVEL) $(SYNTH_SDCS) $(TOOL_SOURCES)
 
 $(SYNTH_BUILD)/synth/synth.v: $(SYNTH_BUILD)/synth.sha
 	mkdir -p $(@D)
-	printf '%s\n' $(RTL_IHP) > $(@D)/files.f
-	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SYNTH_SDC) > $(@D)/synth.log 2>&1
+	printf '%s\n' $(RTL_LEVEL) > $(@D)/files.f
+	$(SYNTHESIS) ihp $(@D) $(@D)/files.f $(SYNTH_SDC) "$(SYNTH_DEFINES)" > $(@D)/synth.log 2>&1
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 $(SKY130)/synth.sha: FORCE
@@ -173,10 +190,10 @@ GDS_VIEWS := \
     --lef $(PLATFORM)/lef/sg13g2_tech.lef \
     --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
     --lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-    --lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+    --lef $(KIT_LIBS)/sg13g2_sram/lef/$(SYM_MASTER).lef \
     --gds $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     --gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
-    --gds $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+    --gds $(KIT_LIBS)/sg13g2_sram/gds/$(SYM_MASTER).gds \
     --map $(PLATFORM)/sg13g2.map
 
 # The open extractor reads the layout as DEF and writes each corner's SPEF as
@@ -187,7 +204,7 @@ EXTRACT_LEFS := \
     $(PLATFORM)/lef/sg13g2_tech.lef \
     $(PLATFORM)/lef/sg13g2_stdcell.lef \
     $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+    $(KIT_LIBS)/sg13g2_sram/lef/$(SYM_MASTER).lef
 FLOW_EXTRACT := flow/settings.tcl flow/extract.tcl flow/extract_def.tcl
 
 $(BUILD)/cts.sha: $(BUILD)/place/placed.def FORCE
@@ -347,7 +364,7 @@ top-metal-check: $(BUILD)/final/final.gds
 utilization: $(BUILD)/final/final.gds
 	python3 scripts/utilization.py --def $(BUILD)/final/final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-	    --lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+	    --lef $(KIT_LIBS)/sg13g2_sram/lef/$(SYM_MASTER).lef
 
 measurements: clock-report top-metal-check utilization
 
@@ -419,7 +436,7 @@ POWER_RUN  ?= build/signoff_full_150
 POWER_HZ   ?= 150e6
 POWER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
-              $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+              $(KIT_LIBS)/sg13g2_sram/lib/$(SYM_MASTER)_typ_1p20V_25C.lib
 
 power-breakdown:
 	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv \
@@ -579,7 +596,7 @@ handoff-build:
 	    $(HANDOFF_WORK)/rsdec.lef.part $(HANDOFF)/$(VIEW).lef
 	mv $(HANDOFF_WORK)/rsdec.v $(HANDOFF)/$(VIEW).v
 	mv $(HANDOFF_WORK)/rsdec_pg.v $(HANDOFF)/$(VIEW)_pg.v
-	python3 scripts/check_netlist.py --netlist $(HANDOFF)/$(VIEW).v --netlist $(HANDOFF)/$(VIEW)_pg.v
+	python3 scripts/check_netlist.py --netlist $(HANDOFF)/$(VIEW).v --netlist $(HANDOFF)/$(VIEW)_pg.v --symbol-macro $(SYM_MASTER)
 	python3 scripts/check_lef.py --lef $(HANDOFF)/$(VIEW).lef --def $(HANDOFF_FINAL)/final.def $(LEF_SETTINGS)
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/$(VIEW)_$$corner.spef; done
 	for entry in $(HANDOFF_MODES); do mode=$${entry%%:*}; \
@@ -603,9 +620,9 @@ handoff-build:
 	done; done
 	ls $(HANDOFF)
 
-# The views under views/ as the last make handoff wrote them, the compact
-# derivative's in views/compact/, apart from rsdec's views/rsdec_*.lib
-VIEWS_DIR := $(if $(filter rsdec,$(LEVEL)),views,views/compact)
+# The views under views/ as the last make handoff wrote them, each
+# derivative's in a folder of its own, apart from rsdec's views/rsdec_*.lib
+VIEWS_DIR := $(or $(if $(filter rsdec,$(LEVEL)),views),$(if $(filter rsdec_compact,$(LEVEL)),views/compact),views/sym1024)
 handoff-views: handoff
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF)/$(VIEW).lef $(addprefix $(HANDOFF)/$(VIEW)_,$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).lib))) $(VIEWS_DIR)/
@@ -617,7 +634,7 @@ handoff-views: handoff
 SIGNOFF_RUN     ?= build/signoff_full
 SIGNOFF_RUN_150 ?= build/signoff_full_150
 SIGNOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
-ifeq ($(LEVEL),rsdec_compact)
+ifneq ($(filter rsdec_compact rsdec_sym1024,$(LEVEL)),)
 SIGNOFF_MODES   := func:constraints/rsdec_func.sdc:$(SIGNOFF_RUN)/timing/func \
                    shift:constraints/rsdec_compact_shift.sdc:$(SIGNOFF_RUN)/timing/shift
 else

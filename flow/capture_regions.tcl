@@ -38,3 +38,29 @@ foreach entry [lsort -dictionary -index 0 $node_macros] {
     if {$members != 64} { error "capture regions: slice $slice has $members capture registers, not 64" }
 }
 puts "capture regions: [llength $node_macros] bands of $capture_band um"
+
+# A single symbol macro gets a band in front of its pin edge, holding the
+# output stage's read capture registers and the store's write port registers.
+if {$macro_plan eq "single" && $symbol_capture_band > 0} {
+    set macro {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $sym_master} { set macro $inst }
+    }
+    if {$macro eq ""} { error "capture regions: no symbol macro" }
+    set box [$macro getBBox]
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - round($symbol_capture_band * $dbu)}]
+    set region [odb::dbRegion_create $block "capture_symbol"]
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set group [odb::dbGroup_create $region "capture_symbol"]
+    set members 0
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ ""} [$inst getName]]
+        if {[string match "u_output.captured\\\[*" $plain] || [string match "u_sym_store.write_*" $plain]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members != 91} { error "capture regions: the symbol band holds $members registers, not 91" }
+    puts "capture regions: symbol band of $symbol_capture_band um"
+}

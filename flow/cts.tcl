@@ -69,7 +69,20 @@ foreach iterm [$root_net getITerms] {
     $iterm connect $macro_net
     incr macro_pins
 }
-if {$macro_pins != 14} { error "cts: found $macro_pins memory clock pins on [$root_net getName], not 14" }
+if {$macro_pins != $macro_clock_pins} {
+    error "cts: found $macro_pins memory clock pins on [$root_net getName], not $macro_clock_pins"
+}
+
+# The symbol memory may take a branch of its own, for an earlier clock.
+if {$symbol_clock_net ne ""} {
+    set symbol_net [odb::dbNet_create $block $symbol_clock_net]
+    $symbol_net setSigType CLOCK
+    foreach iterm [$macro_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $sym_master} continue
+        $iterm disconnect
+        $iterm connect $symbol_net
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Register trees
@@ -99,6 +112,17 @@ $macro_root setPlacementStatus PLACED
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew -clk_nets $macro_clock_net
 
+if {$symbol_clock_net ne ""} {
+    set symbol_root [odb::dbInst_create $block [$db findMaster $symbol_clock_root] symbol_clock_root]
+    [$symbol_root findITerm A] connect $port_net
+    [$symbol_root findITerm X] connect $symbol_net
+    [$symbol_root findITerm VDD] connect [$block findNet VDD]
+    [$symbol_root findITerm VSS] connect [$block findNet VSS]
+    $symbol_root setLocation $root_x [expr {$root_y - 2 * [[$root_cell getMaster] getHeight]}]
+    $symbol_root setPlacementStatus PLACED
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew -clk_nets $symbol_clock_net
+}
+
 # -----------------------------------------------------------------------------
 # Register tree delay
 # -----------------------------------------------------------------------------
@@ -112,7 +136,7 @@ foreach cell $register_delay_cells {
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 10.0}]]
 }
 detailed_placement
-separate_clock_roots {core_clk ring_clk} [list $macro_clock_net]
+separate_clock_roots {core_clk ring_clk} [concat [list $macro_clock_net] $symbol_clock_net]
 check_placement
 
 keep_spare_flops

@@ -53,7 +53,8 @@ set node_h [expr {[[$db findMaster $node_master] getHeight] / double($dbu)}]
 set sym_w  [expr {[[$db findMaster $sym_master] getWidth] / double($dbu)}]
 set sym_h  [expr {[[$db findMaster $sym_master] getHeight] / double($dbu)}]
 set column_h [expr {4 * $sym_h + 3 * $symbol_channel}]
-if {$macro_plan eq "column" && ($column_h + 2 * $macro_halo_y > $core_h || 3 * $node_w + 2 * $node_gap + $sym_w + $symbol_east_gap > $core_w)} {
+if {$macro_plan eq "single"} { set column_h $sym_h }
+if {$macro_plan in {column single} && ($column_h + 2 * $macro_halo_y > $core_h || 3 * $node_w + 2 * $node_gap + $sym_w + $symbol_east_gap > $core_w)} {
     error "floorplan: core $core_w x $core_h um is too small for the macros"
 }
 
@@ -105,8 +106,27 @@ set band_x1 [expr {$x0 + 3 * $node_w + 2 * $node_gap}]
 # -----------------------------------------------------------------------------
 
 set sym_macros [macros_of $block $sym_master]
-if {[llength $sym_macros] != 4} { error "floorplan: expected 4 symbol macros, found [llength $sym_macros]" }
+set sym_count [expr {$macro_plan eq "single" ? 1 : 4}]
+if {[llength $sym_macros] != $sym_count} {
+    error "floorplan: expected $sym_count symbol macros, found [llength $sym_macros]"
+}
 switch $macro_plan {
+    single {
+        # One macro, its west edge at symbol_x or at the east end, centred in
+        # the core height, its pin edge facing the output stage to the south.
+        # The strips north and south of it are filled to a lower density.
+        set sym_x [expr {$symbol_x > 0 ? $symbol_x : $x1 - $symbol_east_gap - $sym_w}]
+        set sym_y [expr {$y0 + ($core_h - $sym_h) / 2.0}]
+        place_macro -macro_name [[lindex $sym_macros 0] getName] -location [list $sym_x $sym_y] -orientation R0
+        if {$symbol_strip_density > 0} {
+            set strip_x0 [expr {$sym_x - $macro_halo_x}]
+            set strip_x1 [expr {$sym_x + $sym_w + $macro_halo_x}]
+            create_blockage -region [list $strip_x0 [expr {$sym_y + $sym_h + $macro_halo_y}] $strip_x1 $y1] \
+                -max_density $symbol_strip_density
+            create_blockage -region [list $strip_x0 $y0 $strip_x1 [expr {$sym_y - $macro_halo_y}]] \
+                -max_density $symbol_strip_density
+        }
+    }
     column {
         # Four macros at the east end, pin edges facing the channels toward the middle.
         set column_x [expr {$x1 - $symbol_east_gap - $sym_w}]
@@ -170,6 +190,23 @@ source $pin_places
 
 source flow/scan_swap.tcl
 source flow/pdn.tcl
+
+# The rails meet each TopMetal1 strap through via stacks that close most
+# horizontal tracks of its column. Where a level sets it, the placer fills
+# those columns to a lower density.
+if {$strap_column_density > 0} {
+    set half [expr {$strap_column_width / 2.0}]
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] <= [$box getDX]} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                create_blockage -region [list [expr {max($x - $half, $x0)}] $y0 [expr {min($x + $half, $x1)}] $y1] \
+                    -max_density $strap_column_density
+            }
+        }
+    }
+}
 
 write_db  $out_dir/floorplan.odb
 write_def $out_dir/floorplan.def

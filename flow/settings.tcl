@@ -88,6 +88,8 @@ set macro_halo_y     10.0
 set pin_clearance    10.0
 set macro_plan       column
 set symbol_strip_density 0
+# West edge of a single symbol macro, or 0 for the east end
+set symbol_x         0
 set pin_places       flow/pin_places.tcl
 set signal_layers    Metal2-Metal5
 set top_signal_layer Metal5
@@ -121,6 +123,11 @@ set scan_column      20.0
 
 set placement_density 0.62
 set capture_band      40.0
+set symbol_capture_band 0
+set padded_units        {}
+set routability_driven  0
+set strap_column_density 0
+set strap_column_width   7.2
 set slew_margin       10
 set cap_margin        10
 
@@ -192,6 +199,11 @@ set macro_clock_net       core_clk_macro
 set macro_advance_slow    0.8
 set macro_advance_fast    0.3
 set register_delay_cells  {sg13g2_dlygate4sd1_1}
+set memory_count          10
+set macro_clock_pins      14
+# A level may give its symbol memory a clock branch of its own (net, root cell)
+set symbol_clock_net      {}
+set symbol_clock_root     sg13g2_buf_16
 
 # Greatest advance at slow that leaves register to memory setup +1.0 ns
 set macro_advance_slow_max 1.80
@@ -247,10 +259,13 @@ set eco_setup_margin      0.0
 # Level
 # -----------------------------------------------------------------------------
 
-# The compact derivative takes these settings with its own outline, macro
-# plan, pins and spare grid.
+# Each derivative takes these settings with its own outline, macro plan, pins
+# and spare grid.
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "rsdec_compact"} {
     source flow/compact.tcl
+}
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "rsdec_sym1024"} {
+    source flow/sym1024.tcl
 }
 # A trial of the layout flow may add settings of its own, last.
 if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {

@@ -9,14 +9,23 @@ import sys
 from collections import Counter
 
 # Each wrapper's kit cell and count, as the port note lists them, and the
-# spare flops' clock gate, which the layout adds
-EXPECTED = [
+# spare flops' clock gate, which the layout adds. The symbol macro derivative
+# holds its four symbol buffers in one macro, with one clock gate more.
+COMMON = [
     (r"u_node_ram\.g_macro\[\d+\]\.u_macro", "RM_IHPSG13_1P_64x64_c2_bm_bist", 6),
-    (r"u_sym_ram_\d\.u_macro", "RM_IHPSG13_2P_256x16_c2_bm_bist", 4),
-    (r".*_gate\.u_cell", "sg13g2_slgcp_1", 148),
     (r"clock_gate_spares", "sg13g2_slgcp_1", 1),
     (r"u_(core|ring)_clock_buf\.u_cell", "sg13g2_buf_8", 2),
 ]
+SYMBOL_STORES = {
+    "RM_IHPSG13_2P_256x16_c2_bm_bist": [
+        (r"u_sym_ram_\d\.u_macro", "RM_IHPSG13_2P_256x16_c2_bm_bist", 4),
+        (r".*_gate\.u_cell", "sg13g2_slgcp_1", 148),
+    ],
+    "RM_IHPSG13_2P_1024x16_c2_bm_bist": [
+        (r"u_sym_store\.u_macro", "RM_IHPSG13_2P_1024x16_c2_bm_bist", 1),
+        (r".*_gate\.u_cell", "sg13g2_slgcp_1", 149),
+    ],
+}
 SUPPLIES = ("VDD", "VSS")
 
 
@@ -32,7 +41,9 @@ def read_netlist(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True, help="plain, then with supply pins")
+    parser.add_argument("--symbol-macro", default="RM_IHPSG13_2P_256x16_c2_bm_bist", choices=sorted(SYMBOL_STORES))
     args = parser.parse_args()
+    expected = COMMON + SYMBOL_STORES[args.symbol_macro]
 
     faults = []
     for index, path in enumerate(args.netlist):
@@ -43,9 +54,9 @@ def main():
         for supply in SUPPLIES:
             if (supply in ports) != with_supplies:
                 faults.append(f"{path}: supply port {supply} {'missing' if with_supplies else 'present'}")
-        for pattern, master, count in EXPECTED:
+        for pattern, master, count in expected:
             found = [name for cell, name in instances if cell == master and re.fullmatch(pattern, name)]
-            others = [p for p, m, _ in EXPECTED if m == master]
+            others = [p for p, m, _ in expected if m == master]
             stray = [name for cell, name in instances
                      if cell == master and not any(re.fullmatch(p, name) for p in others)]
             if len(found) != count:

@@ -96,12 +96,21 @@ foreach clock {core_clk ring_clk} {
 # At slow it is also bounded above, since every picosecond of it is taken from
 # the setup of the paths into the memory.
 set limit [dict get [list slow $macro_advance_slow fast $macro_advance_fast typ $macro_advance_fast] $corner]
+set upper $macro_advance_slow_max
+# The symbol memory of a level may have bounds of its own, from its own paths.
+set symbol_limit $limit
+set symbol_upper $upper
+if {$corner eq "slow" && [info exists symbol_advance_slow]} { set symbol_limit $symbol_advance_slow }
+if {[info exists symbol_advance_slow_max]} { set symbol_upper $symbol_advance_slow_max }
 puts $channel [format "\n%-40s %8s %6s %9s %9s %6s %9s %9s %11s %8s %8s" \
     pin clock_ns feed feed_min feed_mean read read_min read_mean advance_ns hold_ns read_ns]
 set macros [get_cells -filter "ref_name == $node_master || ref_name == $sym_master" *]
-if {[llength $macros] != 10} { error "clock report: found [llength $macros] memories, not 10" }
+if {[llength $macros] != $memory_count} { error "clock report: found [llength $macros] memories, not $memory_count" }
 foreach macro $macros {
     set macro_name [get_full_name $macro]
+    set is_symbol [expr {[get_property $macro ref_name] eq $sym_master}]
+    set low_bound  [expr {$is_symbol ? $symbol_limit : $limit}]
+    set high_bound [expr {$is_symbol ? $symbol_upper : $upper}]
     set feeding {}
     foreach start [get_fanin -to [get_pins -of_objects $macro -filter "direction == input"] -startpoints_only -flat] {
         if {[get_property $start is_port]} continue
@@ -136,11 +145,11 @@ foreach macro $macros {
         }
         puts $channel [format "%-40s %8.3f %6d %9.3f %9.3f %s %11.3f %8.3f %8s" [get_full_name $clock_pin] \
             $macro_time [llength $feed_times] $feed_low $feed_mean $read_text $advance $hold_slack $read_slack]
-        if {$advance < $limit} {
-            lappend faults [format "%s: advance %.3f ns under %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $limit $corner]
+        if {$advance < $low_bound} {
+            lappend faults [format "%s: advance %.3f ns under %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $low_bound $corner]
         }
-        if {$corner eq "slow" && $advance > $macro_advance_slow_max} {
-            lappend faults [format "%s: advance %.3f ns over %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $macro_advance_slow_max $corner]
+        if {$corner eq "slow" && $advance > $high_bound} {
+            lappend faults [format "%s: advance %.3f ns over %.2f ns at the %s corner" [get_full_name $clock_pin] $advance $high_bound $corner]
         }
     }
 }

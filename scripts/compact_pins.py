@@ -65,7 +65,7 @@ def main():
             dx = snapped(round((centre - (min(xs) + max(xs)) / 2) / pitch) * pitch, pitch)
             dy = height - base_height if edge == "north" else 0.0
         else:
-            dy = snapped((height - base_height) / 2, pitch)
+            dy = snapped(round((height - base_height) / 2 / pitch) * pitch, pitch)
             dx = width - base_width if edge == "east" else 0.0
         shift[edge] = (dx, dy)
 

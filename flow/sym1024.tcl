@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# sym1024.tcl  Layout settings of the symbol macro derivative
+# -----------------------------------------------------------------------------
+
+set sym_master RM_IHPSG13_2P_1024x16_c2_bm_bist
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The die is 3058.88 x 779.78 um (2,385,253 um2, 80.8% of rsdec's). The core
+# is 3038.88 x 759.78 um, 201 rows of 6331 sites, 4.000:1, with rsdec's
+# margins to the die.
+set die_area         {0 0 3058.88 779.78}
+set core_area        {10.08 11.34 3048.96 771.12}
+set die_area_max     2400000
+set utilization      0.62
+set macro_plan       single
+set pin_places       flow/sym1024_pins.tcl
+set symbol_x         0
+set symbol_strip_density 40
+set symbol_capture_band  40.0
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+set scan_enable_timed 1
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# rsdec's 58 groups, on grids fitted to the areas of this outline. The ring
+# groups stand in the band beside the register file: in the corridor they drew
+# the ring node's registers east, and the ring's buses then crossed the
+# re-encoder and overflowed at global route (trials A3g and A3bx).
+set spare_ring_area band
+set spare_areas {
+    band     {10.08 85.70 2383.52 696.76}    10 3
+    corridor {2383.52 11.34 2636.35 771.12}  4 6
+    south    {2636.35 11.34 3043.96 140.00}  2 1
+    north    {2636.35 593.92 3043.96 771.12} 2 1
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+set setup_margin     0.80
+set eco_setup_margin 1.05
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+set memory_count     7
+set macro_clock_pins 8
+
+# The symbol memory reads in 7.21 ns at slow and takes its clock on a branch
+# of its own from the clock port, 0.17 ns earlier than the node memories'
+# tree gives it (trials A1 and A3).
+set symbol_clock_net core_clk_symbol
+set macro_advance_slow_max 1.80
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+set placed_utilization_max 0.68
