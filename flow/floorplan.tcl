@@ -191,22 +191,5 @@ source $pin_places
 source flow/scan_swap.tcl
 source flow/pdn.tcl
 
-# The rails meet each TopMetal1 strap through via stacks that close most
-# horizontal tracks of its column. Where a level sets it, the placer fills
-# those columns to a lower density.
-if {$strap_column_density > 0} {
-    set half [expr {$strap_column_width / 2.0}]
-    foreach net {VDD VSS} {
-        foreach swire [[$block findNet $net] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] <= [$box getDX]} continue
-                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                create_blockage -region [list [expr {max($x - $half, $x0)}] $y0 [expr {min($x + $half, $x1)}] $y1] \
-                    -max_density $strap_column_density
-            }
-        }
-    }
-}
-
 write_db  $out_dir/floorplan.odb
 write_def $out_dir/floorplan.def

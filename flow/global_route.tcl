@@ -80,19 +80,6 @@ if {[file exists $out_dir/congestion_timing.rpt]} {
     set overflow [regexp -all -line {^violation type:} [read $channel]]
     close $channel
 }
-# Edges that the incremental routes leave over capacity get one full route
-# of every net, with the congestion iterations, before the flow stops.
-if {$overflow} {
-    puts "global route: $overflow gcell edges over capacity after the incremental routes, routing all nets again"
-    file delete $out_dir/congestion_timing.rpt
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion_timing.rpt -verbose
-    set overflow 0
-    if {[file exists $out_dir/congestion_timing.rpt]} {
-        set channel [open $out_dir/congestion_timing.rpt]
-        set overflow [regexp -all -line {^violation type:} [read $channel]]
-        close $channel
-    }
-}
 puts "global route: $overflow gcell edges over capacity"
 if {$overflow} { error "global route: overflow on $overflow gcell edges" }
 

@@ -32,11 +32,7 @@ source flow/capture_regions.tcl
 # First placement and scan chains
 # -----------------------------------------------------------------------------
 
-# Units whose cells take extra sites on their east side, for their wires
-foreach {unit sites} $padded_units {
-    set_placement_padding -instances [get_cells -hierarchical "$unit.*"] -right $sites
-}
-global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] -density $placement_density
+global_placement -timing_driven -density $placement_density
 source flow/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
@@ -46,8 +42,7 @@ source flow/scan_stitch.tcl
 # The spares stand FIXED before the incremental placement, which places the
 # rest around them, and stay off the chains stitched above.
 create_spares $out_dir/spares.tsv
-global_placement -incremental -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] \
-    -density $placement_density
+global_placement -incremental -timing_driven -density $placement_density
 # The floorplan's partial blockages serve the global placer alone; the legality
 # check would fail the fixed spares that stand under them.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }

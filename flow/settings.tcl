@@ -124,10 +124,6 @@ set scan_column      20.0
 set placement_density 0.62
 set capture_band      40.0
 set symbol_capture_band 0
-set padded_units        {}
-set routability_driven  0
-set strap_column_density 0
-set strap_column_width   7.2
 set slew_margin       10
 set cap_margin        10
 
