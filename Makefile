@@ -11,7 +11,8 @@ SHELL       := /bin/bash
         equivalence early early-sky130 check-floorplan model-test bench signoff tool-versions \
         cts repair global-route route eco final parasitics layout-picture clock-report top-metal-check \
         utilization measurements handoff reference-db \
-        handoff-views handoff-sdc-check handoff-liberty-check check-lef unit-benches \
+        handoff-views handoff-sdc-check handoff-liberty-check handoff-area-check handoff-area-check-test \
+        check-lef unit-benches \
         spare-readiness spare-readiness-test clock-tree-report
 
 export PDK_ROOT ?= /opt/pdk
@@ -603,12 +604,14 @@ handoff-build:
 	done; done
 	ls $(HANDOFF)
 
-# The views under views/ as the last make handoff wrote them, the compact
-# derivative's in views/compact/, apart from rsdec's views/rsdec_*.lib
-VIEWS_DIR := $(if $(filter rsdec,$(LEVEL)),views,views/compact)
+# The views under views/ as the last make handoff wrote them, each
+# derivative's in a folder of its own (views/compact/ for rsdec_compact), apart
+# from rsdec's views/rsdec_*.lib
+VIEWS_DIR := $(if $(filter rsdec,$(LEVEL)),views,views/$(patsubst rsdec_%,%,$(LEVEL)))
+LIBERTY_VIEWS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(mode)_$(corner).lib))
 handoff-views: handoff
 	mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF)/$(VIEW).lef $(addprefix $(HANDOFF)/$(VIEW)_,$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).lib))) $(VIEWS_DIR)/
+	cp $(HANDOFF)/$(VIEW).lef $(addprefix $(HANDOFF)/,$(LIBERTY_VIEWS)) $(VIEWS_DIR)/
 
 # The hand-off constraints time the block as the committed ones do, on
 # sign-off's parasitics, in each mode at the slow and fast corners: worst setup
@@ -655,6 +658,7 @@ handoff-sdc-check:
 handoff-liberty-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
+	$(MAKE) --no-print-directory handoff-area-check || status=1; \
 	for mode in $(LIBERTY_MODES); do \
 	    sed -E -e '/^set_(input|output)_delay/{s/ -reference_pin \[get_pins \{[^}]*\}\]//;s/ -(max|min) [0-9.]+/ -\1 0/}' \
 	        -e 's/^(set_clock_uncertainty -(setup|hold)) [0-9.]+/\1 0/' \
@@ -671,6 +675,44 @@ handoff-liberty-check:
 	        python3 scripts/check_views.py liberty --label "$$mode $$corner" --liberty $(HANDOFF)/$(VIEW)_$${mode}_$$corner.lib \
 	            --flat $(HANDOFF_CHECKS)/arcs_$${mode}_$$corner.tsv --sdc $(HANDOFF_WORK)/model_sdc/$(VIEW)_$$mode.sdc || status=1; \
 	    done; \
+	done; \
+	exit $$status
+
+# The cell's area in every built and committed Liberty view of the level is
+# the die area of its final layout, to the places that the view prints.
+AREA_CHECK := python3 scripts/check_views.py area --def $(BUILD)/final/final.def
+
+handoff-area-check:
+	status=0; \
+	$(AREA_CHECK) --label "$(VIEW) built" $(addprefix --liberty $(HANDOFF)/,$(LIBERTY_VIEWS)) || status=1; \
+	$(AREA_CHECK) --label "$(VIEW) committed" $(addprefix --liberty $(VIEWS_DIR)/,$(LIBERTY_VIEWS)) || status=1; \
+	exit $$status
+
+# The area check must pass the built views and fail, with the view's line, on
+# the timing model writer's own view, whose area is release 1.5's figure, and
+# on a built view with its area one unit of the last printed place below the
+# die's.
+AREA_TEST      := $(HANDOFF_CHECKS)/area_test
+AREA_TEST_VIEW := $(VIEW)_func_slow.lib
+
+handoff-area-check-test:
+	rm -rf $(AREA_TEST)
+	mkdir -p $(AREA_TEST)
+	cp $(HANDOFF_WORK)/rsdec_func_slow.lib.part $(AREA_TEST)/writer.lib
+	awk '!done && $$1 == "area" && $$2 == ":" { value = $$3; sub(/;$$/, "", value); places = length(value) - index(value, "."); \
+	    $$0 = sprintf("    area : %." places "f;", value - 10 ^ -places); done = 1 } 1; END { exit !done }' \
+	    $(HANDOFF)/$(AREA_TEST_VIEW) > $(AREA_TEST)/last_place.lib
+	status=0; \
+	$(AREA_CHECK) --label "$(VIEW) built" --liberty $(HANDOFF)/$(AREA_TEST_VIEW) > $(AREA_TEST)/built.log 2>&1 \
+	    || { echo "handoff-area-check-test: the check failed the built $(AREA_TEST_VIEW)"; cat $(AREA_TEST)/built.log; status=1; }; \
+	for case in writer last_place; do \
+	    if $(AREA_CHECK) --label "$(VIEW) $$case" --liberty $(AREA_TEST)/$$case.lib > $(AREA_TEST)/$$case.log 2>&1; then \
+	        echo "handoff-area-check-test: the check passed the $$case view"; status=1; \
+	    elif grep -q "^FAIL $$case.lib: area " $(AREA_TEST)/$$case.log; then \
+	        echo "handoff-area-check-test: $$case: $$(grep -m 1 "^FAIL $$case.lib: area " $(AREA_TEST)/$$case.log)"; \
+	    else \
+	        echo "handoff-area-check-test: the $$case view failed without its area line"; cat $(AREA_TEST)/$$case.log; status=1; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -886,7 +928,7 @@ reference-db: $(SKY130)/synth/synth.v
 # --early on its netlist.
 COMPACT_CHECKS := measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
                   check-lef scan-shift four-state trace-compare grid-check grid-check-test clock-root-check \
-                  clock-root-check-test clock-tree-report pin-check pin-check-test
+                  clock-root-check-test clock-tree-report pin-check pin-check-test handoff-area-check-test
 
 signoff:
 	rm -rf build/rsdec build/rsdec_compact $(SKY130)
@@ -898,7 +940,7 @@ signoff:
 	for target in measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
 	    check-lef scan-shift four-state trace-compare bench-long \
 	    gds-compare-test grid-check grid-check-test clock-root-check clock-root-check-test clock-tree-report \
-	    pin-check pin-check-test gating-equivalence release-digests release-digests-test; do \
+	    pin-check pin-check-test handoff-area-check-test gating-equivalence release-digests release-digests-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) LEVEL=rsdec_compact final parasitics layout-picture handoff || exit 1; \

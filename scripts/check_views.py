@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_views.py  Hand-off SDC and Liberty against the flat block
+# check_views.py  Hand-off SDC and Liberty against the layout
 # -----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 
 
 # -----------------------------------------------------------------------------
@@ -43,8 +45,8 @@ def tokens(text):
     return re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
 
 
-def read_liberty(path):
-    """The block's pins, each with its timing groups and their tables."""
+def read_cell(path):
+    """The library group and the one cell group of a Liberty view."""
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S).replace("\\\n", " ")
     words = tokens(text)
     position = 0
@@ -87,8 +89,14 @@ def read_liberty(path):
     cells = [g for g in library["groups"] if g["kind"] == "cell"]
     if len(cells) != 1:
         sys.exit(f"check_views: {path} holds {len(cells)} cells, not one")
+    return library, templates, cells[0]
+
+
+def read_liberty(path):
+    """The block's pins, each with its timing groups and their tables."""
+    library, templates, cell = read_cell(path)
     members = []
-    for item in cells[0]["groups"]:
+    for item in cell["groups"]:
         members += [item] if item["kind"] == "pin" else [g for g in item["groups"] if item["kind"] == "bus"]
     pins = {}
     for pin in members:
@@ -112,6 +120,26 @@ def read_liberty(path):
         pins[pin["arguments"][0]] = {"capacitance": float(pin["attributes"].get("capacitance", 0.0)), "arcs": arcs,
                                      "attributes": pin["attributes"]}
     return pins
+
+
+def read_die(path):
+    """Width and height of a DEF's die box in microns."""
+    units = box = None
+    with open(path) as layout:
+        for line in layout:
+            match = re.match(r"UNITS DISTANCE MICRONS ([0-9]+) ;", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \) ;\s*$", line)
+            if match:
+                box = [int(value) for value in match.groups()]
+            elif line.startswith("DIEAREA"):
+                sys.exit(f"check_views: {path}: unparsed die line: {line.strip()}")
+            if line.startswith("COMPONENTS"):
+                break
+    if units is None or box is None:
+        sys.exit(f"check_views: {path} gives no {'distance units' if units is None else 'die box'}")
+    return Decimal(box[2] - box[0]) / units, Decimal(box[3] - box[1]) / units
 
 
 # -----------------------------------------------------------------------------
@@ -310,6 +338,40 @@ def check_liberty(args):
     return faults
 
 
+def check_area(args):
+    """The cell's area in each view equals the die area to its printed places."""
+    width, height = read_die(args.layout)
+    die = width * height
+    faults = []
+    figures = set()
+    for path in args.liberty:
+        if not os.path.isfile(path):
+            faults.append(f"{path} is missing")
+            continue
+        name = os.path.basename(path)
+        attributes = read_cell(path)[2]["attributes"]
+        written = attributes.get("area")
+        if written is None:
+            faults.append(f"{name}: the cell has no area")
+            continue
+        try:
+            area = Decimal(written)
+        except InvalidOperation:
+            faults.append(f"{name}: unparsed area {written}")
+            continue
+        places = max(0, -area.as_tuple().exponent)
+        # A figure rounded to its printed places lies within half a unit of
+        # its last digit from the die area.
+        if abs(area - die) > Decimal(5).scaleb(-places - 1):
+            faults.append(f"{name}: area {written} um2 against the die's {die} um2 "
+                          f"({width} x {height} um), {abs(area - die)} um2 apart")
+        figures.add(written)
+    if not faults:
+        print(f"check_views: {args.label}: {len(args.liberty)} views give the cell an area of {' '.join(sorted(figures))} "
+              f"um2, the die's {die} um2 ({width} x {height} um) to the printed places")
+    return faults
+
+
 def side_slews(args):
     """Each data input's largest slew in the view, for port_timing.tcl."""
     rows = []
@@ -345,6 +407,10 @@ def main():
     # interpolated linearly, so the bound is 10 ps.
     liberty.add_argument("--limit", type=float, default=0.010)
     liberty.add_argument("--label", default="")
+    area = commands.add_parser("area")
+    area.add_argument("--liberty", action="append", required=True)
+    area.add_argument("--def", dest="layout", required=True, help="final layout of the level")
+    area.add_argument("--label", default="")
     slews = commands.add_parser("side-slews")
     slews.add_argument("--liberty", required=True)
     slews.add_argument("--out", required=True)
@@ -353,7 +419,8 @@ def main():
     if args.command == "side-slews":
         side_slews(args)
         return
-    faults = check_sdc(args) if args.command == "sdc" else check_liberty(args)
+    checks = {"sdc": check_sdc, "liberty": check_liberty, "area": check_area}
+    faults = checks[args.command](args)
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
