@@ -548,8 +548,9 @@ scan-enable:
 # generated from the committed ones and the final layout, with the register
 # that port delays count from named. Each Liberty view is written in a session
 # with its corner alone, from those constraints without the ports' driving
-# cells, which would otherwise enter every arc of the view. The functional
-# views serve both grades, since a port's arcs do not depend on the period.
+# cells, which would otherwise enter every arc of the view, and takes the die
+# area of the final layout as the cell's area. The functional views serve both
+# grades, since a port's arcs do not depend on the period.
 # The LEF and Liberty views are also committed under views/, and sign-off
 # holds them to these.
 HANDOFF         := $(BUILD)/handoff
@@ -599,7 +600,7 @@ handoff-build:
 	        $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_WORK)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
 	    $(VIEW_HEADER) --kind lib --generator "make handoff (flow/handoff.tcl)" \
-	        --source "$(HANDOFF_SOURCE), $$mode mode, $$corner corner" \
+	        --source "$(HANDOFF_SOURCE), $$mode mode, $$corner corner" --die-def $(HANDOFF_FINAL)/final.def \
 	        $(HANDOFF_WORK)/rsdec_$${mode}_$$corner.lib.part $(HANDOFF)/$(VIEW)_$${mode}_$$corner.lib; \
 	done; done
 	ls $(HANDOFF)
