@@ -341,6 +341,33 @@ clock-tree-report: $(SPEF_FILES)
 	    sed -n '/^Branches/,/^all/p' $(CLOCK_TREE)/core_clk_report_$$corner.txt; \
 	done
 
+# The register tree delay cell's delay and slews, its share of the insertion
+# delay, and the port paths and port register skew with its delay set to
+# zero, in each mode at each corner on a sign-off run's parasitics of the
+# final layout. A report that lacks a section fails.
+.PHONY: delay-cell-report
+DELAY_CELL_RUN      ?= build/signoff_full
+DELAY_CELL_LAYOUT   ?= $(BUILD)/final/final.odb
+DELAY_CELL_CORNERS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+DELAY_CELL_MODES    ?= func:constraints/rsdec_func.sdc $(filter shift:%,$(MODE_SDCS))
+DELAY_CELL_SECTIONS := Delay_cell Insertion Ports Port_registers Memory_clock Delay_chains
+DELAY_CELL          := $(BUILD)/final/delay_cell
+
+delay-cell-report:
+	rm -rf $(DELAY_CELL)
+	mkdir -p $(DELAY_CELL)
+	for entry in $(DELAY_CELL_MODES); do for pair in $(DELAY_CELL_CORNERS); do \
+	    mode=$${entry%%:*}; corner=$${pair%%:*}; report=$(DELAY_CELL)/$${mode}_$$corner.txt; status=0; \
+	    DB=$(DELAY_CELL_LAYOUT) SPEF=$(DELAY_CELL_RUN)/parasitics/$${pair#*:}.spef SDC=$${entry#*:} CORNER=$$corner \
+	    REPORT=$$report $(LAYOUT) scripts/delay_cell_cost.tcl > $(DELAY_CELL)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    for section in $(DELAY_CELL_SECTIONS); do \
+	        grep -qsx "$${section//_/ }" $$report \
+	            || { echo "delay-cell-report: no section '$${section//_/ }' in $$report"; status=1; }; \
+	    done; \
+	    if [ $$status != 0 ]; then tail -n 5 $(DELAY_CELL)/$${mode}_$$corner.log; echo "delay-cell-report: $$mode $$corner failed"; exit 1; fi; \
+	    sed -n '/^Delay cell/,/^Memory clock/p' $$report | sed "s/^/$$mode $$corner  /"; \
+	done; done
+
 top-metal-check: $(BUILD)/final/final.gds
 	$(PYTHON_EXE) scripts/check_top_metal.py --gds $(BUILD)/final/final.gds
 
