@@ -346,7 +346,7 @@ clock-tree-report: $(SPEF_FILES)
 # zero, in each mode at each corner on a sign-off run's parasitics of the
 # final layout. A report that lacks a section fails.
 .PHONY: delay-cell-report
-DELAY_CELL_RUN      ?= build/signoff_full
+DELAY_CELL_RUN      ?= build/$(if $(filter rsdec_compact,$(LEVEL)),signoff_full_compact,signoff_full)
 DELAY_CELL_LAYOUT   ?= $(BUILD)/final/final.odb
 DELAY_CELL_CORNERS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 DELAY_CELL_MODES    ?= func:constraints/rsdec_func.sdc $(filter shift:%,$(MODE_SDCS))

@@ -238,6 +238,12 @@ foreach entry $delay_cells {
 set paths_zeroed [port_paths]
 set skews_zeroed [port_skews $cells_at_ports]
 
+# A change under 0.05 ps is printed as zero, not as -0.0000.
+proc change {before after} {
+    set difference [expr {$after - $before}]
+    format %.4f [expr {abs($difference) < 5e-5 ? 0.0 : $difference}]
+}
+
 put "\nPorts"
 put [format "%-11s %5s %11s %11s %11s %10s %10s %10s  %s" group check slack_ns zeroed_ns change_ns port_ns zeroed_ns change_ns worst_end]
 foreach {pattern direction side role} $port_groups {
@@ -249,8 +255,8 @@ foreach {pattern direction side role} $port_groups {
     }
     lassign $before side slack port_time end
     lassign $after  side zeroed_slack zeroed_time
-    put [format "%-11s %5s %11.4f %11.4f %11.4f %10.4f %10.4f %10.4f  %s" $pattern [expr {$side eq "max" ? "setup" : "hold"}] \
-        $slack $zeroed_slack [expr {$zeroed_slack - $slack}] $port_time $zeroed_time [expr {$zeroed_time - $port_time}] $end]
+    put [format "%-11s %5s %11.4f %11.4f %11s %10.4f %10.4f %10s  %s" $pattern [expr {$side eq "max" ? "setup" : "hold"}] \
+        $slack $zeroed_slack [change $slack $zeroed_slack] $port_time $zeroed_time [change $port_time $zeroed_time] $end]
 }
 
 put "\nPort registers"
