@@ -16,8 +16,8 @@ tree, so every core_clk register is clocked through it. This run measures what
 the cell costs on both released layouts, rsdec (release 1.4, timed at
 137 MHz) and the compact derivative rsdec_compact (release 1.5).
 
-``make delay-cell-report`` of commit 0d619db was run on each level's final
-layout from the build of run signoff_ihp_10, with the parasitics that
+``make delay-cell-report`` and ``make LEVEL=rsdec_compact
+delay-cell-report`` of commit 58d2d74 were run on each level's final layout from the build of run signoff_ihp_10, with the parasitics that
 sign-off extracted in that run. rsdec's layout is that of run signoff_ihp_9,
 and its three SPEF files equal that run's apart from their date line. The
 functional mode is timed with the committed constraints at 137 MHz, and the
