@@ -16,14 +16,15 @@ tree, so every core_clk register is clocked through it. This run measures what
 the cell costs on both released layouts, rsdec (release 1.4, timed at
 137 MHz) and the compact derivative rsdec_compact (release 1.5).
 
-``make delay-cell-report`` and ``make LEVEL=rsdec_compact
-delay-cell-report`` of commit 58d2d74 were run on each level's final layout from the build of run signoff_ihp_10, with the parasitics that
-sign-off extracted in that run. rsdec's layout is that of run signoff_ihp_9,
-and its three SPEF files equal that run's apart from their date line. The
-functional mode is timed with the committed constraints at 137 MHz, and the
-shift mode with each level's own shift constraints. The layout tool's timer read one corner a session (slow, typical
-and fast), the delay cell's two arcs were then set to zero delay, and the
-port paths, the port registers and the memory clock were timed again. The
+``make delay-cell-report`` and ``make LEVEL=rsdec_compact delay-cell-report``
+of commit 58d2d74 were run on each level's final layout from the build of run
+signoff_ihp_10, with the parasitics that sign-off extracted in that run.
+rsdec's layout is that of run signoff_ihp_9, and its three SPEF files equal
+that run's apart from their date line. The functional mode is timed with the
+committed constraints at 137 MHz, and the shift mode with each level's own
+shift constraints. The layout tool's timer read one corner a session (slow,
+typical and fast), the delay cell's two arcs were then set to zero delay, and
+the port paths, the port registers and the memory clock were timed again. The
 twelve sessions took about 15 seconds a level. Every figure below is from
 these reports unless another run is named.
 
