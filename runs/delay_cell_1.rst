@@ -272,4 +272,6 @@ change is measured. In the compact derivative's shift mode ``scan_en`` is
 timed as an input and reaches every register, so the report's port
 registers there are all 8,675 core_clk registers and its port skew is the
 whole tree's spread (134.7 ps at slow). The 150 MHz constraints were not
-timed, and the falling arcs of the cell are given in the reports alone.
+timed, and the falling arcs of the cell are given in the reports alone. The
+cross-check in the open timer (section 4) was a session by hand on the slow
+and fast corners, and is not part of the report.
