@@ -75,8 +75,9 @@ def main():
     if faults:
         print(f"check_netlist: {len(faults)} faults")
         sys.exit(1)
-    print("check_netlist: 6 node and 4 symbol memories, 148 clock gates and 2 root buffers in their wrappers, "
-          "and the spare flops' clock gate")
+    symbols, gates = (count for _, _, count in SYMBOL_STORES[args.symbol_macro])
+    print(f"check_netlist: 6 node and {symbols} symbol memories, {gates} clock gates and 2 root buffers in their "
+          "wrappers, and the spare flops' clock gate")
 
 
 if __name__ == "__main__":
