@@ -16,6 +16,7 @@ benches=(
     "ring      tb/unit/run_ring.sh"
     "schedule  tb/unit/run_schedule.sh"
     "output    tb/unit/run_output.sh"
+    "store     tb/unit/run_sym_store.sh"
 )
 
 # A bench passes only when its script exits 0 and its last line says so.
