@@ -861,6 +861,7 @@ unit-benches:
 	tb/unit/output_mutants.sh
 	tb/unit/search_mutants.sh
 	tb/unit/ring_mutants.sh
+	tb/unit/sym_store_mutants.sh
 
 ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact
 
