@@ -208,6 +208,7 @@ module sym_store_tb;
     int rereads = 0;
     int drops = 0;
     int resets_done = 0;
+    int long_resets = 0;
     int scans_done = 0;
     int first_after_reset = 0;
     int first_after_scan = 0;
@@ -399,6 +400,15 @@ module sym_store_tb;
     // Reset and scan shift
     // -------------------------------------------------------------------------
 
+    // Half of the resets last the core reset's minimum of 160 ns
+    function automatic int reset_length();
+        if ($urandom_range(1)) begin
+            long_resets++;
+            return 22;
+        end
+        return 2 + $urandom_range(4);
+    endfunction
+
     // Every codeword in flight is dropped, as a core reset does in rsdec. The
     // bench then reads no word written before the reset.
     task automatic reset_pulse(int length);
@@ -498,7 +508,7 @@ module sym_store_tb;
 
             if (reset_at.size() > 0 && cycle >= reset_at[0]) begin
                 void'(reset_at.pop_front());
-                reset_pulse(2 + $urandom_range(4));
+                reset_pulse(reset_length());
                 after_reset = 1'b1;
             end
 
@@ -510,7 +520,7 @@ module sym_store_tb;
                 scan_pulse(1 + $urandom_range(6));
                 after_scan = 1'b1;
                 if (scan_garbage) begin
-                    reset_pulse(2 + $urandom_range(4));
+                    reset_pulse(reset_length());
                     after_reset = 1'b1;
                 end
             end
@@ -584,7 +594,8 @@ module sym_store_tb;
                  early, next_cycle_starts);
         $display("sym_store_tb: %0d codewords begun in the cycle after the one before ended, %0d reads of a slot in its write cycle",
                  switches, rereads);
-        $display("sym_store_tb: %0d resets, %0d scan pulses", resets_done, scans_done);
+        $display("sym_store_tb: %0d resets, %0d of them 22 cycles long, %0d scan pulses",
+                 resets_done, long_resets, scans_done);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
             $display("BENCH PASS");
