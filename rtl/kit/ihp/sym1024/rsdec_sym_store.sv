@@ -23,8 +23,8 @@ module rsdec_sym_store (
     assign read_slot  = {rd_en[3] | rd_en[2], rd_en[3] | rd_en[1]};
 
     // Write port registered beside the macro, one cycle after the request.
-    // The read side never reads a slot address in the cycle after it is
-    // written (specification, one-macro symbol store).
+    // The output stage never reads a slot address in the cycle after the
+    // input stage writes it, so the later write is not seen.
     logic       write_pending;
     logic [9:0] write_address;
     logic [15:0] write_data;
