@@ -15,7 +15,7 @@ proc clock_root_cells {clock_ports} {
             set queue [lassign $queue entry]
             lassign $entry net depth
             set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-            if {[llength $loads] > 2 || $depth >= 6} continue
+            if {[llength $loads] > $::clock_root_loads || $depth >= 6} continue
             foreach iterm $loads {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]

@@ -200,6 +200,8 @@ set macro_clock_pins      14
 # A level may give its symbol memory a clock branch of its own (net, root cell)
 set symbol_clock_net      {}
 set symbol_clock_root     sg13g2_buf_16
+# Loads of a net that the search for clock root cells passes through
+set clock_root_loads      2
 
 # Greatest advance at slow that leaves register to memory setup +1.0 ns
 set macro_advance_slow_max 1.80

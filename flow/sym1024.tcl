@@ -38,11 +38,10 @@ set scan_enable_timed 1
 set spare_ring_area band
 set spare_areas {
     band     {10.08 85.70 2383.52 696.76}    10 3
-    corridor {2383.52 11.34 2636.35 771.12}  4 6
-    south    {2636.35 11.34 3043.96 140.00}  2 1
-    north    {2636.35 593.92 3043.96 771.12} 2 1
+    corridor {2383.52 11.34 2636.35 771.12}  4 5
+    south    {2636.35 11.34 3043.96 188.54}  4 1
+    north    {2636.35 593.92 3043.96 771.12} 4 1
 }
-
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
@@ -61,7 +60,16 @@ set macro_clock_pins 8
 # of its own from the clock port, 0.17 ns earlier than the node memories'
 # tree gives it (trials A1 and A3).
 set symbol_clock_net core_clk_symbol
-set macro_advance_slow_max 1.80
+# The clock port drives three roots: registers, node memories, symbol memory
+set clock_root_loads 3
+# Advance bounds at slow from the paths of the first layout (commit f482091,
+# clock report and register to memory paths on its extracted parasitics):
+# the symbol memory's read kept +1.06 ns at an advance of 2.096 ns, so +1.0 ns
+# needs 2.04 ns. Its read enable path kept +1.463 ns at 2.079 ns, and the
+# node memories' worst input path +1.617 ns at 1.949 ns, which allow 2.52 and
+# 2.53 ns at 1.05 ps of slack for each picosecond of advance.
+set symbol_advance_slow    2.04
+set macro_advance_slow_max 2.50
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -1351,8 +1351,8 @@ def check_distance(plan, record, layout, library, chains, memo, used, faults, re
 
     # Channels of the symbol column
     symbols = [name for name, c in layout.components.items() if c["master"] == plan["sym_master"]]
-    if len(symbols) != 4:
-        raise InputError(f"the layout holds {len(symbols)} symbol macros, not 4")
+    if len(symbols) not in (1, 4):
+        raise InputError(f"the layout holds {len(symbols)} symbol macros, not 4 or 1")
     boxes = [layout.box(name) for name in symbols]
     column = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
@@ -1424,7 +1424,7 @@ def check_distance(plan, record, layout, library, chains, memo, used, faults, re
     report.append(f"Q_N output: {len(registers)} of them (" +
                   ", ".join(f"{master} {count}" for master, count in sorted(register_masters.items())) + ").")
     report.append(f"The ring_clk registers are the {len(ring)} flops of scan chain 7. The channels are the bounding")
-    report.append(f"box of the four symbol macros, x {column[0] / layout.units:.2f} to {column[2] / layout.units:.2f} um and "
+    report.append(f"box of the {len(symbols)} symbol macro(s), x {column[0] / layout.units:.2f} to {column[2] / layout.units:.2f} um and "
                   f"y {column[1] / layout.units:.2f} to {column[3] / layout.units:.2f} um.")
     report.append("A register in the channels is judged against the spares west of the column alone, since it")
     report.append("is reached through the channel's west mouth.")

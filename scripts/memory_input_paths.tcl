@@ -63,7 +63,7 @@ foreach cell [all_registers -cells -edge_triggered] {
 # -----------------------------------------------------------------------------
 
 set macros [get_cells -filter "ref_name == $node_master || ref_name == $sym_master" *]
-if {[llength $macros] != 10} { error "memory input paths: found [llength $macros] memories, not 10" }
+if {[llength $macros] != $memory_count} { error "memory input paths: found [llength $macros] memories, not $memory_count" }
 
 set paths_file [open $out_dir/memory_input_paths_$corner.tsv w]
 puts $paths_file [join {memory endpoint startpoint slack_ns launch_clock_ns capture_clock_ns path_advance_ns} "\t"]
