@@ -97,7 +97,11 @@ if {$misses} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
     free_scan_enable
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    # The hold repair also pads endpoints that meet the margin narrowly. A
+    # level may run it only where hold misses after the setup repair.
+    if {$eco_hold_repair eq "always" || min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    }
     remove_unloaded_cells
     detailed_placement
     check_placement

@@ -61,6 +61,36 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
 }
 
+# Where a level asks for it, the first cell on each node memory output that
+# stands farther than memory_load_reach from its pin is set in the capture
+# band at the x of its pin. The placer set these cells by their
+# loads, up to 450 um from their pins, and the memory pin then drove more than
+# its 64 fF limit, which the flow's timer does not read.
+if {$loads_at_memory_pins} {
+    set moved 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $node_master} continue
+        set box [$inst getBBox]
+        set offset [expr {round(($macro_halo_y + $capture_band / 2.0) * $dbu)}]
+        set band_y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            lassign [$pin getAvgXY] found pin_x pin_y
+            foreach load [[$pin getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                if {[[$cell getMaster] isBlock] || [$cell isFixed]} continue
+                lassign [$cell getLocation] x y
+                if {abs($x - $pin_x) + abs($y - $band_y) < $memory_load_reach * $dbu} continue
+                $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $band_y
+                incr moved
+            }
+        }
+    }
+    puts "place: $moved cells set at their node memory pins"
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------

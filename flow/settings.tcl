@@ -124,6 +124,8 @@ set scan_column      20.0
 set placement_density 0.62
 set capture_band      40.0
 set symbol_capture_band 0
+set loads_at_memory_pins 0
+set memory_load_reach    150
 set slew_margin       10
 set cap_margin        10
 
@@ -251,6 +253,7 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # -----------------------------------------------------------------------------
 
 set eco_hold_margin       0.05
+set eco_hold_repair       always
 set eco_setup_margin      0.0
 
 # -----------------------------------------------------------------------------

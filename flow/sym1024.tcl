@@ -20,6 +20,10 @@ set pin_places       flow/sym1024_pins.tcl
 set symbol_x         0
 set symbol_strip_density 40
 set symbol_capture_band  40.0
+set loads_at_memory_pins 1
+# Cells at 61% in the free rows: at 62% one gcell edge at a TopMetal1 strap
+# column stayed one track over at global route (trials sym3 and sym4)
+set placement_density 0.61
 
 # -----------------------------------------------------------------------------
 # Scan enable
@@ -48,6 +52,10 @@ set spare_areas {
 
 set setup_margin     0.80
 set eco_setup_margin 1.05
+# The ECO round of the first layout ran for setup alone, and its hold repair
+# padded 692 endpoints that met hold narrowly with 598 buffers (rsdec_compact:
+# 74 and 61). Here it runs only where hold misses after the setup repair.
+set eco_hold_repair  when_missed
 
 # -----------------------------------------------------------------------------
 # Clock trees
