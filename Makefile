@@ -613,7 +613,14 @@ handoff-views: handoff
 # The hand-off constraints time the block as the committed ones do, on
 # sign-off's parasitics, in each mode at the slow and fast corners: worst setup
 # and hold within 5 ps, and each port within 50 ps. Sign-off's own figures of
-# the committed constraints are read from its run.
+# the committed constraints are read from its run. Both sets are timed in the
+# open timer on the final netlist, because the layout tool's timer drops the
+# slew of a cell arc that case analysis turns off, where sign-off keeps it at
+# the cell's output. At the compact derivative's reset bypass multiplexer in
+# the shift mode that put the layout tool 21.7 ps above sign-off. The layout
+# tool's timing of the committed constraints is printed beside them as the
+# flow's correlation with sign-off and is not bounded.
+TIMER := sta -no_init -no_splash -threads 4 -exit
 SIGNOFF_RUN     ?= build/signoff_full
 SIGNOFF_RUN_150 ?= build/signoff_full_150
 SIGNOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -632,15 +639,23 @@ handoff-sdc-check:
 	status=0; \
 	for entry in $(SIGNOFF_MODES); do for pair in $(SIGNOFF_CORNERS); do \
 	    mode=$${entry%%:*}; rest=$${entry#*:}; sdc=$${rest%%:*}; corner=$${pair%%:*}; run=$${rest#*:}/$${pair#*:}; \
+	    spef=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef; \
 	    for set in committed:$$sdc handoff:$(HANDOFF)/sdc/$(VIEW)_$$mode.sdc; do \
-	        CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef SDC=$${set#*:} FINAL_DB=$(BUILD)/final/final.odb \
-	        OUT=$(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
+	        rm -f $(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.tsv; \
+	        CORNER=$$corner SPEF=$$spef SDC=$${set#*:} NETLIST=$(BUILD)/final/final.v \
+	        OUT=$(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.tsv $(TIMER) scripts/port_timing.tcl \
 	            > $(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.log 2>&1 \
 	            || { tail -n 20 $(HANDOFF_CHECKS)/$${set%%:*}_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
+	    rm -f $(HANDOFF_CHECKS)/layout_$${mode}_$$corner.tsv; \
+	    CORNER=$$corner SPEF=$$spef SDC=$$sdc FINAL_DB=$(BUILD)/final/final.odb \
+	    OUT=$(HANDOFF_CHECKS)/layout_$${mode}_$$corner.tsv $(LAYOUT) scripts/port_timing.tcl \
+	        > $(HANDOFF_CHECKS)/layout_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_CHECKS)/layout_$${mode}_$$corner.log; exit 1; }; \
 	    python3 scripts/check_views.py sdc --label "$$mode $$corner" --signoff $$run/sta.tsv \
 	        --reference $(HANDOFF_CHECKS)/committed_$${mode}_$$corner.tsv \
-	        --handoff $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.tsv || status=1; \
+	        --handoff $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.tsv \
+	        --layout $(HANDOFF_CHECKS)/layout_$${mode}_$$corner.tsv || status=1; \
 	done; done; \
 	exit $$status
 

@@ -197,7 +197,31 @@ def check_sdc(args):
           f"worst hold {reference['worst']['hold']:.4f} / {handoff['worst']['hold']:.4f} ns (committed / hand-off)"
           f"{recorded_text}; {len(rows)} port slacks, largest difference "
           f"{1000 * abs(largest[2] - largest[1]):.1f} ps ({largest[0]})")
+    if args.layout:
+        correlation(args, reference, recorded if args.signoff else reference["worst"])
     return faults
+
+
+def correlation(args, reference, worst):
+    """The layout tool's slacks of the committed constraints, printed and not bounded."""
+    layout = read_timing(args.layout)
+    if layout["clocks"] != reference["clocks"]:
+        sys.exit(f"check_views: {args.layout} times other clocks than {args.reference}")
+    against = "sign-off" if args.signoff else "the open timer"
+    setup = 1000 * (layout["worst"]["setup"] - worst["setup"])
+    hold = 1000 * (layout["worst"]["hold"] - worst["hold"])
+    # The two timers group a port's paths differently, so a port and clock
+    # beyond the first 1000 paths of its group can be left to one of them.
+    common = set(layout["ports"]) & set(reference["ports"])
+    if not common:
+        sys.exit(f"check_views: {args.layout} and {args.reference} have no port slack in common")
+    ports = [(1000 * (layout["ports"][key] - reference["ports"][key]), " ".join(key)) for key in sorted(common)]
+    largest = max(ports, key=lambda port: abs(port[0]))
+    alone = len(set(layout["ports"]) ^ set(reference["ports"]))
+    print(f"check_views: {args.label}: layout tool's correlation, worst setup {layout['worst']['setup']:.4f} ns "
+          f"({setup:+.1f} ps on {against}), worst hold {layout['worst']['hold']:.4f} ns ({hold:+.1f} ps), "
+          f"largest port difference {largest[0]:+.1f} ps ({largest[1]}) on the open timer, "
+          f"{len(ports)} port slacks compared, {alone} timed by one timer only")
 
 
 def liberty_figures(arcs, slews, data_slew, load):
@@ -333,6 +357,7 @@ def main():
     sdc.add_argument("--reference", required=True, help="timing with the committed constraints")
     sdc.add_argument("--handoff", required=True, help="timing with the hand-off constraints")
     sdc.add_argument("--signoff", help="sign-off's own session of the same mode and corner")
+    sdc.add_argument("--layout", help="the layout tool's timing with the committed constraints")
     sdc.add_argument("--limit", type=float, default=0.005)
     sdc.add_argument("--port-limit", type=float, default=0.050)
     sdc.add_argument("--label", default="")

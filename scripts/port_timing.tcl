@@ -3,7 +3,6 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
-set_thread_count 4
 
 set corner $::env(CORNER)
 set spef   $::env(SPEF)
@@ -21,7 +20,17 @@ lassign [dict get $corner_views $corner] cell_view node_view sym_view
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
 read_liberty $platform_dir/lib/${node_master}_$node_view.lib
 read_liberty $kit_dir/sg13g2_sram/lib/${sym_master}_$sym_view.lib
-read_db $::env(FINAL_DB)
+
+# The layout tool reads the final database. The open timer, which takes no
+# database, reads the final netlist and gets its thread count on its command
+# line.
+if {[info exists ::env(FINAL_DB)]} {
+    set_thread_count 4
+    read_db $::env(FINAL_DB)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design rsdec
+}
 
 # The parasitics are read again after the constraints, because a load set
 # after the first arrival query is otherwise not timed.
@@ -51,12 +60,14 @@ proc port_rows {out port side} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set worst {}
     foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1000] {
+        # A path without a clock gives an empty string in the layout tool
+        # and NULL in the open timer.
         set clock [get_property $path endpoint_clock]
-        set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        set clock [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
         # A port timed on two clocks reaches the other clock's registers only
         # under a set_max_delay bound, which no view holds.
         set launch [get_property $path startpoint_clock]
-        if {$launch ne "" && $clock ne "none" && [get_name $launch] ne $clock} continue
+        if {$launch ni {"" NULL} && $clock ne "none" && [get_name $launch] ne $clock} continue
         set slack [get_property $path slack]
         if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
     }
@@ -66,8 +77,8 @@ proc port_rows {out port side} {
 }
 
 proc slew_row {out port} {
-    set rise [get_property $port actual_rise_transition_max]
-    set fall [get_property $port actual_fall_transition_max]
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
     puts $out "slew\t[get_full_name $port]\t[format %.6f $rise]\t[format %.6f $fall]"
 }
 
