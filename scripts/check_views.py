@@ -210,8 +210,6 @@ def correlation(args, reference, worst):
     against = "sign-off" if args.signoff else "the open timer"
     setup = 1000 * (layout["worst"]["setup"] - worst["setup"])
     hold = 1000 * (layout["worst"]["hold"] - worst["hold"])
-    # The two timers group a port's paths differently, so a port and clock
-    # beyond the first 1000 paths of its group can be left to one of them.
     common = set(layout["ports"]) & set(reference["ports"])
     if not common:
         sys.exit(f"check_views: {args.layout} and {args.reference} have no port slack in common")

@@ -54,12 +54,9 @@ foreach clock [all_clocks] {
 puts $out "worst\tsetup\t[format %.6f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $out "worst\thold\t[format %.6f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
-# One row for each port, check and clock, with the worst slack of its paths
-proc port_rows {out port side} {
-    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set check [expr {$side eq "max" ? "setup" : "hold"}]
-    set worst {}
-    foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1000] {
+# Worst slack of each capture clock over a list of paths
+proc worst_by_clock {worst paths} {
+    foreach path $paths {
         # A path without a clock gives an empty string in the layout tool
         # and NULL in the open timer.
         set clock [get_property $path endpoint_clock]
@@ -70,6 +67,22 @@ proc port_rows {out port side} {
         if {$launch ni {"" NULL} && $clock ne "none" && [get_name $launch] ne $clock} continue
         set slack [get_property $path slack]
         if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} { dict set worst $clock $slack }
+    }
+    return $worst
+}
+
+# One row for each port, check and clock, with the worst slack of its paths.
+# A clock whose paths from the port lie beyond the first 1000 of their group
+# is searched alone, because the two timers fill a group in different order
+# (a reset port's few ring_clk paths among thousands of core_clk ones).
+proc port_rows {out port side} {
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set toward [expr {$direction eq "-from" ? "-to" : "-from"}]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst [worst_by_clock {} [find_timing_paths $direction $port -path_delay $side -group_path_count 1000]]
+    foreach clock [all_clocks] {
+        if {[dict exists $worst [get_name $clock]]} continue
+        set worst [worst_by_clock $worst [find_timing_paths $direction $port $toward $clock -path_delay $side -group_path_count 1]]
     }
     dict for {clock slack} $worst {
         puts $out "port\t[get_full_name $port]\t[get_property $port direction]\t$check\t$clock\t[format %.6f $slack]"
