@@ -247,7 +247,12 @@ shift mode.
   helper picks in each session. The open timer picks
   ``u_interp.g_slice[0].u_slice.partial0[6]`` (2.9301 ns), where sign-off
   picks ``u_search.u_locator.u_y_hard[27]`` (2.9328 ns), and ``out_ready``'s
-  path keeps 2.7 ps more. Why the two sessions pick apart was not studied.
+  path keeps 2.7 ps more. The same session in OpenROAD on sign-off's
+  database gives sign-off's 1.2608 ns exactly, and sta on sign-off's own
+  netlist gives 1.2635 ns again, so the two timers pick apart, not the
+  netlists. Why was not studied. OpenROAD reads no database of the layout
+  tool, so the check would have to read the final DEF with the LEF files to
+  run in it, as sign-off does.
 * The hand-off constraints themselves are written in the layout tool
   (``make handoff``), which picks their reference register pins, and the
   Liberty views and the Liberty check stay in the layout tool. Neither was
