@@ -257,6 +257,12 @@ shift mode.
   (``make handoff``), which picks their reference register pins, and the
   Liberty views and the Liberty check stay in the layout tool. Neither was
   changed or rebuilt here.
+* The project's other timing reports in the layout tool (``make worst-paths``,
+  ``make scan-enable``, the clock report) keep its timer, so they carry the
+  same difference wherever a cell's input held by case analysis has a slow
+  slew. The compact derivative's worst shift path in ``make worst-paths``
+  reads 1.7097 ns against sign-off's 1.6880 ns (run signoff_ihp_10,
+  section 4). None of them was changed.
 * The check compares the final netlist with sign-off's SPEF by sign-off's
   figures alone. No separate check that every net is annotated runs in the
   open timer.
