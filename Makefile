@@ -865,16 +865,17 @@ $(NETSIM)/sky130_cells.v: $(SKY130_CELL_LIB)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
 scan-shift: $(IHP_LAYOUT) $(NETSIM)/ihp_cells.v
-	python3 scripts/scan_shift.py --netlist $(IHP_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift.py --netlist $(IHP_NETLIST) --chains $(SCAN_CHAINS) --design designs/$(LEVEL).json \
 	    --cells $(NETSIM)/ihp_cells.v --spare-prefix $(SPARE_PREFIX) --out $(NETSIM)/scan_shift --threads 8
 
 four-state: $(IHP_LAYOUT)
-	python3 scripts/four_state.py --netlist $(IHP_NETLIST) --out $(NETSIM)/four_state
+	python3 scripts/four_state.py --netlist $(IHP_NETLIST) --design designs/$(LEVEL).json --out $(NETSIM)/four_state
 
 # Every bench run of the design description, with the trace clocks
 trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(NETSIM)/ihp_cells.v
 	python3 scripts/trace_compare.py --sky130 $(SKY130)/synth/synth.v --ihp $(IHP_NETLIST) \
-	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/trace
+	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --design designs/$(LEVEL).json \
+	    --out $(NETSIM)/trace
 
 # The supply nets' wiring (the DEF's SPECIALNETS: rails, straps, rings and
 # their vias) of the final layout must equal the placed layout's, so that no

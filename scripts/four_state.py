@@ -9,32 +9,38 @@ import os
 import subprocess
 import sys
 
-SRAM_MODELS = [
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist.v",
-]
+MACRO_CORES = {
+    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+}
 
 
-def kit_models():
+def kit_models(design_macros):
+    """The models of the design's macros, each after its core, and the cell libraries."""
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     sram = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     cells = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
-    macros = [os.path.join(sram, name) for name in SRAM_MODELS]
+    macros = []
+    for name in design_macros:
+        core = os.path.join(sram, MACRO_CORES.get(name[:len("RM_IHPSG13_1P")], f"core model of {name}"))
+        if core not in macros:
+            macros.append(core)
+        macros.append(os.path.join(sram, f"{name}.v"))
     libraries = [os.path.join(cells, "sg13g2_stdcell.v"), os.path.join(cells, "sg13g2_udp.v")]
     return macros, libraries
 
 
-def write_list(path, sources, libraries):
+def write_list(path, sources, libraries, defines):
     with open(path, "w") as handle:
+        for define in defines:
+            handle.write(f"+define+{define}\n")
         for source in sources:
             handle.write(source + "\n")
         for library in libraries:
             handle.write(f"-v {library}\n")
 
 
-def run(name, sources, libraries, args):
+def run(name, sources, libraries, defines, args):
     missing = [path for path in sources + libraries if not os.path.isfile(path)]
     if missing:
         print(f"{name}: {missing[0]} is missing")
@@ -42,7 +48,7 @@ def run(name, sources, libraries, args):
 
     file_list = os.path.join(args.out, f"{name}.f")
     log = os.path.join(args.out, f"{name}.log")
-    write_list(file_list, sources, libraries)
+    write_list(file_list, sources, libraries, defines)
     try:
         status = subprocess.run([args.simulator, file_list, args.top, log], timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
@@ -77,7 +83,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     with open(args.design) as handle:
-        rtl = json.load(handle)["files"]
+        design = json.load(handle)
+    rtl = design["files"]
     for entry in args.substitute:
         original, copy = entry.split("=", 1)
         if original not in rtl:
@@ -86,10 +93,11 @@ def main():
             return 1
         rtl[rtl.index(original)] = copy
 
-    macros, libraries = kit_models()
-    results = [run("rtl", rtl + macros + [args.bench], libraries, args)]
+    # The design's defines select its RTL, which the netlist already holds.
+    macros, libraries = kit_models(design["macros"])
+    results = [run("rtl", rtl + macros + [args.bench], libraries, design.get("defines", []), args)]
     if args.netlist:
-        results.append(run("netlist", macros + [args.netlist, args.bench], libraries, args))
+        results.append(run("netlist", macros + [args.netlist, args.bench], libraries, [], args))
 
     if all(results):
         print("FOUR STATE PASS")

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -17,6 +18,10 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
+MACRO_CORES = {
+    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+}
 
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*|[^()\\])*?)\s*\)")
@@ -199,15 +204,28 @@ def check_structure(netlist, report, spare_prefix):
 # Simulation
 # -----------------------------------------------------------------------------
 
-def simulate(args, report, out_dir):
+def macro_models(design):
+    """The kit's models of the design's macros, each after its core model."""
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     sram = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    models = [
-        os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-        os.path.join(sram, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
-        os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
-        os.path.join(sram, "RM_IHPSG13_2P_256x16_c2_bm_bist.v"),
-    ]
+    with open(design) as handle:
+        macros = json.load(handle)["macros"]
+    models = []
+    for macro in macros:
+        core = MACRO_CORES.get(macro[:len("RM_IHPSG13_1P")])
+        if core is None:
+            print(f"scan_shift: no core model is known for the macro {macro}")
+            return None
+        if os.path.join(sram, core) not in models:
+            models.append(os.path.join(sram, core))
+        models.append(os.path.join(sram, f"{macro}.v"))
+    return models
+
+
+def simulate(args, report, out_dir):
+    models = macro_models(args.design)
+    if models is None:
+        return None
     for path in models + [args.cells, args.netlist]:
         if not os.path.isfile(path):
             print(f"scan_shift: {path} is missing")
@@ -246,6 +264,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the stitching step")
     parser.add_argument("--cells", required=True, help="cell models written from the Liberty")
+    parser.add_argument("--design", default="designs/rsdec.json", help="design description that names the macros")
     parser.add_argument("--clock-gate", default="tb/scan/sg13g2_slgcp_1.sv")
     parser.add_argument("--bench", default="tb/scan/scan_shift_tb.sv")
     parser.add_argument("--out", required=True)
@@ -256,7 +275,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    for path in (args.netlist, args.chains):
+    for path in (args.netlist, args.chains, args.design):
         if not os.path.isfile(path):
             print(f"scan_shift: {path} is missing")
             print("SCAN SHIFT FAIL")

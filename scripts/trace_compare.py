@@ -16,6 +16,11 @@ IHP_SRAM = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "veri
 SKY130_SRAM = os.path.join(PDK_ROOT, "sky130A", "libs.ref", "sky130_sram_macros", "verilog",
                            "sky130_sram_1kbyte_1rw1r_32x256_8.v")
 
+MACRO_CORES = {
+    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+}
+
 BENCH = ["rtl/rsdec_pkg.sv", "tb/rsdec_tb.sv"]
 HARNESS = ["tb/trace/port_trace.sv", "tb/trace/trace_harness.sv"]
 
@@ -51,9 +56,12 @@ def sources(kit, args, out_dir):
     if kit == "sky130":
         return [args.sky130_cells, "tb/trace/sky130_fd_sc_hd__sdlclkp_1.sv", sky130_macro_model(out_dir),
                 args.sky130, *bench(args)]
-    macros = [os.path.join(IHP_SRAM, name) for name in (
-        "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-        "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_2P_256x16_c2_bm_bist.v")]
+    macros = []
+    for name in args.macros:
+        core = os.path.join(IHP_SRAM, MACRO_CORES.get(name[:len("RM_IHPSG13_1P")], f"core model of {name}"))
+        if core not in macros:
+            macros.append(core)
+        macros.append(os.path.join(IHP_SRAM, f"{name}.v"))
     return [args.ihp_cells, "tb/scan/sg13g2_slgcp_1.sv", *macros, args.ihp, *bench(args)]
 
 
@@ -185,7 +193,8 @@ def main():
     parser.add_argument("--ihp", required=True, help="IHP placed or routed netlist")
     parser.add_argument("--sky130-cells", required=True, help="sky130 cell models written from the Liberty")
     parser.add_argument("--ihp-cells", required=True, help="IHP cell models written from the Liberty")
-    parser.add_argument("--design", default="designs/rsdec.json", help="design description with the bench runs")
+    parser.add_argument("--design", default="designs/rsdec.json",
+                        help="design description of the IHP netlist, with its macros and the bench runs")
     parser.add_argument("--run", action="append", help="plusargs of one bench run, instead of the bench's own")
     parser.add_argument("--bench-root", default=".", help="folder of the bench and its package")
     parser.add_argument("--out", required=True)
@@ -197,10 +206,10 @@ def main():
     for name in ("out", "bench_root", "sky130", "ihp", "sky130_cells", "ihp_cells"):
         setattr(args, name, os.path.abspath(getattr(args, name)))
 
-    runs = args.run
-    if not runs:
-        with open(args.design) as handle:
-            runs = json.load(handle)["bench"]["plusargs"]
+    with open(args.design) as handle:
+        design = json.load(handle)
+    args.macros = design["macros"]
+    runs = args.run or design["bench"]["plusargs"]
 
     binaries = build_both(args)
     if len(binaries) < 2:
