@@ -32,6 +32,18 @@ field() {
 rtl_files=$(field "d['files']" | sed "s|^|$root/|")
 bench_files=$(field "d['bench']['files']" | sed "s|^|$root/|")
 period=$(field "[str(d['clocks'][0]['period_ns'])]")
+defines=$(field "['-D' + name for name in d.get('defines', [])]")
+
+# The kit's model of each macro of the design, after its core's
+macro_models() {
+    for macro in $(field "d['macros']"); do
+        case $macro in
+            RM_IHPSG13_1P_*) echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ;;
+            RM_IHPSG13_2P_*) echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" ;;
+        esac
+        echo "$sram/$macro.v"
+    done | awk '!seen[$0]++'
+}
 runs=${BENCH_RUNS:-$(field "d['bench']['plusargs']")}
 if [ -n "${BENCH_MORE:-}" ]; then
     runs="$runs
@@ -49,10 +61,8 @@ elapsed() {
 mkdir -p "$out"
 start=$(date +%s.%N)
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL --timescale 1ns/1ps -j 4 --top-module rsdec_tb -Mdir "$out" -o rsdec_tb \
-        $rtl_files \
-        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-        "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
+        -DFUNCTIONAL $defines --timescale 1ns/1ps -j 4 --top-module rsdec_tb -Mdir "$out" -o rsdec_tb \
+        $rtl_files $(macro_models) \
         "$root/tb/unit/sg13g2_slgcp_1.sv" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
         $bench_files "$root/tb/rsdec_probes.sv" > "$out/build.log" 2>&1; then
     grep -A4 "%Error" "$out/build.log" | head -40
