@@ -951,13 +951,20 @@ unit-benches:
 	tb/unit/ring_mutants.sh
 	tb/unit/sym_store_mutants.sh
 
-ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact
+ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact ci-sym1024
 
 # The compact derivative's placed layout, its flow checks and its early sign-off
 .PHONY: ci-compact
 ci-compact:
 	signoff run signoff/rsdec_compact.toml --only lock,design
 	$(MAKE) LEVEL=rsdec_compact ci-flow early
+
+# The symbol macro derivative's placed layout, its flow checks and its early
+# sign-off. Its RTL differs from rsdec's by its define, so the bench runs on it too.
+.PHONY: ci-sym1024
+ci-sym1024:
+	signoff run signoff/rsdec_sym1024.toml --only lock,design,bench
+	$(MAKE) LEVEL=rsdec_sym1024 ci-flow early
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
