@@ -973,19 +973,20 @@ reference-db: $(SKY130)/synth/synth.v
 	OUT_DIR=$(SKY130)/reference NETLIST=$< $(LAYOUT) flow/reference_db.tcl > $(SKY130)/reference/reference.log 2>&1
 
 # The whole chain from a clean build folder to the GDS and the hand-off views
-# of rsdec and of the compact derivative, then the project's own measurements
-# and long benches, every sign-off check of both grades and of the derivative
+# of rsdec and of both derivatives, then the project's own measurements and
+# long benches, every sign-off check of both grades and of each derivative
 # with the figures recorded, the hand-off views against those runs, and the
 # release bars, one sign-off run at a time. A failing check does not stop the
-# others; the target fails at the end. The reference runs whole, with the
-# checks that need a layout on the pending list, and its constraint checks by
-# --early on its netlist.
+# others; the target fails at the end. A derivative whose layout fails skips
+# its own checks, and its sign-off runs fail. The reference runs whole, with
+# the checks that need a layout on the pending list, and its constraint checks
+# by --early on its netlist. COMPACT_CHECKS run on each derivative.
 COMPACT_CHECKS := measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
                   check-lef scan-shift four-state trace-compare grid-check grid-check-test clock-root-check \
                   clock-root-check-test clock-tree-report pin-check pin-check-test handoff-area-check-test
 
 signoff:
-	rm -rf build/rsdec build/rsdec_compact $(SKY130)
+	rm -rf build/rsdec build/rsdec_compact build/rsdec_sym1024 $(SKY130)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
@@ -997,9 +998,12 @@ signoff:
 	    pin-check pin-check-test handoff-area-check-test gating-equivalence release-digests release-digests-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	$(MAKE) LEVEL=rsdec_compact final parasitics layout-picture handoff || exit 1; \
-	for target in $(COMPACT_CHECKS); do \
-	    $(MAKE) LEVEL=rsdec_compact $$target || { echo "signoff: $$target of rsdec_compact failed"; status=1; }; \
+	for level in rsdec_compact rsdec_sym1024; do \
+	    $(MAKE) LEVEL=$$level final parasitics layout-picture handoff \
+	        || { echo "signoff: the layout or hand-off views of $$level failed"; status=1; continue; }; \
+	    for target in $(COMPACT_CHECKS); do \
+	        $(MAKE) LEVEL=$$level $$target || { echo "signoff: $$target of $$level failed"; status=1; }; \
+	    done; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/rsdec_150.toml --record --out build/signoff_full_150 || status=1; \
@@ -1019,9 +1023,19 @@ signoff:
 	    || { echo "signoff: scan-enable of rsdec_compact failed"; status=1; }; \
 	$(MAKE) LEVEL=rsdec_compact power-breakdown POWER_RUN=build/signoff_full_compact POWER_HZ=137e6 \
 	    || { echo "signoff: power-breakdown of rsdec_compact failed"; status=1; }; \
+	signoff run signoff/rsdec_sym1024.toml --record --out build/signoff_full_sym1024 || status=1; \
+	for target in handoff-sdc-check handoff-liberty-check; do \
+	    $(MAKE) LEVEL=rsdec_sym1024 $$target SIGNOFF_RUN=build/signoff_full_sym1024 \
+	        || { echo "signoff: $$target of rsdec_sym1024 failed"; status=1; }; \
+	done; \
+	$(MAKE) LEVEL=rsdec_sym1024 scan-enable SCAN_ENABLE_RUN=build/signoff_full_sym1024 \
+	    || { echo "signoff: scan-enable of rsdec_sym1024 failed"; status=1; }; \
+	$(MAKE) LEVEL=rsdec_sym1024 power-breakdown POWER_RUN=build/signoff_full_sym1024 POWER_HZ=137e6 \
+	    || { echo "signoff: power-breakdown of rsdec_sym1024 failed"; status=1; }; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
 	signoff run signoff/rsdec_compact.toml --release --out build/signoff_release_compact || status=1; \
+	signoff run signoff/rsdec_sym1024.toml --release --out build/signoff_release_sym1024 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
