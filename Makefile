@@ -880,16 +880,17 @@ $(NETSIM)/sky130_cells.v: $(SKY130_CELL_LIB)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
 scan-shift: $(IHP_LAYOUT) $(NETSIM)/ihp_cells.v
-	python3 scripts/scan_shift.py --netlist $(IHP_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift.py --netlist $(IHP_NETLIST) --chains $(SCAN_CHAINS) --design designs/$(LEVEL).json \
 	    --cells $(NETSIM)/ihp_cells.v --spare-prefix $(SPARE_PREFIX) --out $(NETSIM)/scan_shift --threads 8
 
 four-state: $(IHP_LAYOUT)
-	python3 scripts/four_state.py --netlist $(IHP_NETLIST) --out $(NETSIM)/four_state
+	python3 scripts/four_state.py --netlist $(IHP_NETLIST) --design designs/$(LEVEL).json --out $(NETSIM)/four_state
 
 # Every bench run of the design description, with the trace clocks
 trace-compare: $(SKY130)/synth/synth.v $(IHP_LAYOUT) $(NETSIM)/sky130_cells.v $(NETSIM)/ihp_cells.v
 	python3 scripts/trace_compare.py --sky130 $(SKY130)/synth/synth.v --ihp $(IHP_NETLIST) \
-	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --out $(NETSIM)/trace
+	    --sky130-cells $(NETSIM)/sky130_cells.v --ihp-cells $(NETSIM)/ihp_cells.v --design designs/$(LEVEL).json \
+	    --out $(NETSIM)/trace
 
 # The supply nets' wiring (the DEF's SPECIALNETS: rails, straps, rings and
 # their vias) of the final layout must equal the placed layout's, so that no
@@ -965,13 +966,20 @@ unit-benches:
 	tb/unit/ring_mutants.sh
 	tb/unit/sym_store_mutants.sh
 
-ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact
+ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact ci-sym1024
 
 # The compact derivative's placed layout, its flow checks and its early sign-off
 .PHONY: ci-compact
 ci-compact:
 	signoff run signoff/rsdec_compact.toml --only lock,design
 	$(MAKE) LEVEL=rsdec_compact ci-flow early
+
+# The symbol macro derivative's placed layout, its flow checks and its early
+# sign-off. Its RTL differs from rsdec's by its define, so the bench runs on it too.
+.PHONY: ci-sym1024
+ci-sym1024:
+	signoff run signoff/rsdec_sym1024.toml --only lock,design,bench
+	$(MAKE) LEVEL=rsdec_sym1024 ci-flow early
 
 # The sky130 reference is synthesized only. Its netlist is linked into an
 # unplaced database for the checks that need no layout.
@@ -980,19 +988,20 @@ reference-db: $(SKY130)/synth/synth.v
 	OUT_DIR=$(SKY130)/reference NETLIST=$< $(LAYOUT) flow/reference_db.tcl > $(SKY130)/reference/reference.log 2>&1
 
 # The whole chain from a clean build folder to the GDS and the hand-off views
-# of rsdec and of the compact derivative, then the project's own measurements
-# and long benches, every sign-off check of both grades and of the derivative
+# of rsdec and of both derivatives, then the project's own measurements and
+# long benches, every sign-off check of both grades and of each derivative
 # with the figures recorded, the hand-off views against those runs, and the
 # release bars, one sign-off run at a time. A failing check does not stop the
-# others; the target fails at the end. The reference runs whole, with the
-# checks that need a layout on the pending list, and its constraint checks by
-# --early on its netlist.
+# others; the target fails at the end. A derivative whose layout fails skips
+# its own checks, and its sign-off runs fail. The reference runs whole, with
+# the checks that need a layout on the pending list, and its constraint checks
+# by --early on its netlist. COMPACT_CHECKS run on each derivative.
 COMPACT_CHECKS := measurements clock-report-test memory-input-paths spare-readiness spare-readiness-test worst-paths \
                   check-lef scan-shift four-state trace-compare grid-check grid-check-test clock-root-check \
                   clock-root-check-test clock-tree-report pin-check pin-check-test handoff-area-check-test
 
 signoff:
-	rm -rf build/rsdec build/rsdec_compact $(SKY130)
+	rm -rf build/rsdec build/rsdec_compact build/rsdec_sym1024 $(SKY130)
 	status=0; \
 	start=$$(date +%s); \
 	$(MAKE) -k ci || status=1; \
@@ -1004,9 +1013,12 @@ signoff:
 	    pin-check pin-check-test handoff-area-check-test gating-equivalence release-digests release-digests-test; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	$(MAKE) LEVEL=rsdec_compact final parasitics layout-picture handoff || exit 1; \
-	for target in $(COMPACT_CHECKS); do \
-	    $(MAKE) LEVEL=rsdec_compact $$target || { echo "signoff: $$target of rsdec_compact failed"; status=1; }; \
+	for level in rsdec_compact rsdec_sym1024; do \
+	    $(MAKE) LEVEL=$$level final parasitics layout-picture handoff \
+	        || { echo "signoff: the layout or hand-off views of $$level failed"; status=1; continue; }; \
+	    for target in $(COMPACT_CHECKS); do \
+	        $(MAKE) LEVEL=$$level $$target || { echo "signoff: $$target of $$level failed"; status=1; }; \
+	    done; \
 	done; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/rsdec_150.toml --record --out build/signoff_full_150 || status=1; \
@@ -1026,9 +1038,19 @@ signoff:
 	    || { echo "signoff: scan-enable of rsdec_compact failed"; status=1; }; \
 	$(MAKE) LEVEL=rsdec_compact power-breakdown POWER_RUN=build/signoff_full_compact POWER_HZ=137e6 \
 	    || { echo "signoff: power-breakdown of rsdec_compact failed"; status=1; }; \
+	signoff run signoff/rsdec_sym1024.toml --record --out build/signoff_full_sym1024 || status=1; \
+	for target in handoff-sdc-check handoff-liberty-check; do \
+	    $(MAKE) LEVEL=rsdec_sym1024 $$target SIGNOFF_RUN=build/signoff_full_sym1024 \
+	        || { echo "signoff: $$target of rsdec_sym1024 failed"; status=1; }; \
+	done; \
+	$(MAKE) LEVEL=rsdec_sym1024 scan-enable SCAN_ENABLE_RUN=build/signoff_full_sym1024 \
+	    || { echo "signoff: scan-enable of rsdec_sym1024 failed"; status=1; }; \
+	$(MAKE) LEVEL=rsdec_sym1024 power-breakdown POWER_RUN=build/signoff_full_sym1024 POWER_HZ=137e6 \
+	    || { echo "signoff: power-breakdown of rsdec_sym1024 failed"; status=1; }; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
 	signoff run signoff/rsdec_compact.toml --release --out build/signoff_release_compact || status=1; \
+	signoff run signoff/rsdec_sym1024.toml --release --out build/signoff_release_sym1024 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
