@@ -1020,6 +1020,15 @@ signoff:
 	        $(MAKE) LEVEL=$$level $$target || { echo "signoff: $$target of $$level failed"; status=1; }; \
 	    done; \
 	done; \
+	signoff run signoff/rsdec_sym1024.toml --record --out build/signoff_full_sym1024 || status=1; \
+	for target in handoff-sdc-check handoff-liberty-check; do \
+	    $(MAKE) LEVEL=rsdec_sym1024 $$target SIGNOFF_RUN=build/signoff_full_sym1024 \
+	        || { echo "signoff: $$target of rsdec_sym1024 failed"; status=1; }; \
+	done; \
+	$(MAKE) LEVEL=rsdec_sym1024 scan-enable SCAN_ENABLE_RUN=build/signoff_full_sym1024 \
+	    || { echo "signoff: scan-enable of rsdec_sym1024 failed"; status=1; }; \
+	$(MAKE) LEVEL=rsdec_sym1024 power-breakdown POWER_RUN=build/signoff_full_sym1024 POWER_HZ=137e6 \
+	    || { echo "signoff: power-breakdown of rsdec_sym1024 failed"; status=1; }; \
 	signoff run signoff/rsdec.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/rsdec_150.toml --record --out build/signoff_full_150 || status=1; \
 	for target in handoff-sdc-check handoff-liberty-check; do \
@@ -1038,19 +1047,10 @@ signoff:
 	    || { echo "signoff: scan-enable of rsdec_compact failed"; status=1; }; \
 	$(MAKE) LEVEL=rsdec_compact power-breakdown POWER_RUN=build/signoff_full_compact POWER_HZ=137e6 \
 	    || { echo "signoff: power-breakdown of rsdec_compact failed"; status=1; }; \
-	signoff run signoff/rsdec_sym1024.toml --record --out build/signoff_full_sym1024 || status=1; \
-	for target in handoff-sdc-check handoff-liberty-check; do \
-	    $(MAKE) LEVEL=rsdec_sym1024 $$target SIGNOFF_RUN=build/signoff_full_sym1024 \
-	        || { echo "signoff: $$target of rsdec_sym1024 failed"; status=1; }; \
-	done; \
-	$(MAKE) LEVEL=rsdec_sym1024 scan-enable SCAN_ENABLE_RUN=build/signoff_full_sym1024 \
-	    || { echo "signoff: scan-enable of rsdec_sym1024 failed"; status=1; }; \
-	$(MAKE) LEVEL=rsdec_sym1024 power-breakdown POWER_RUN=build/signoff_full_sym1024 POWER_HZ=137e6 \
-	    || { echo "signoff: power-breakdown of rsdec_sym1024 failed"; status=1; }; \
+	signoff run signoff/rsdec_sym1024.toml --release --out build/signoff_release_sym1024 || status=1; \
 	signoff run signoff/rsdec.toml --release --out build/signoff_release || status=1; \
 	signoff run signoff/rsdec_150.toml --release --out build/signoff_release_150 || status=1; \
 	signoff run signoff/rsdec_compact.toml --release --out build/signoff_release_compact || status=1; \
-	signoff run signoff/rsdec_sym1024.toml --release --out build/signoff_release_sym1024 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --record --out build/signoff_full_sky130 || status=1; \
 	signoff run signoff/rsdec_sky130.toml --early $(SKY130)/synth/synth.v --out build/signoff_early_sky130 || status=1; \
 	exit $$status
