@@ -923,23 +923,33 @@ grid-check-test: $(BUILD)/final/final.gds
 	grep -m 1 "differ" $(GRID_CHECK)/test.log || { echo "grid-check-test: no line names the difference"; exit 1; }
 	rm -f $(GRID_CHECK)/moved.def
 
-# Release 1.4 stays buildable unchanged: its rebuilt final DEF, and its GDS
-# with the dates zeroed, must equal run signoff_ihp_9's. The check must fail
-# on a copy of the DEF with one character changed.
-LAYOUT_DIGEST  := python3 scripts/layout_digest.py --expect runs/layout_digests_ihp_9.txt
-DIGEST_CHECK   := build/rsdec/digest_check
+# Releases 1.4 and 1.5 stay buildable unchanged: the rebuilt final DEFs of
+# rsdec and rsdec_compact, and their GDS with the dates zeroed, must equal
+# runs signoff_ihp_9's and signoff_ihp_10's. The check must fail on a copy of
+# either DEF with one line changed.
+LAYOUT_DIGEST  := python3 scripts/layout_digest.py
+DIGEST_LEVELS  := rsdec:runs/layout_digests_ihp_9.txt rsdec_compact:runs/layout_digests_compact_10.txt
+DIGEST_CHECK   := build/digest_check
 .PHONY: release-digests release-digests-test
 
-release-digests: build/rsdec/final/final.gds
+release-digests: build/rsdec/final/final.gds build/rsdec_compact/final/final.gds
 	mkdir -p $(DIGEST_CHECK)
-	$(LAYOUT_DIGEST) --def build/rsdec/final/final.def --gds build/rsdec/final/final.gds | tee $(DIGEST_CHECK)/digests.txt
+	status=0; for item in $(DIGEST_LEVELS); do \
+	    level=$${item%%:*}; expect=$${item#*:}; echo "release-digests: $$level against $$expect"; \
+	    $(LAYOUT_DIGEST) --expect $$expect --def build/$$level/final/final.def --gds build/$$level/final/final.gds \
+	        > $(DIGEST_CHECK)/$$level.txt 2>&1 || status=1; cat $(DIGEST_CHECK)/$$level.txt; \
+	done; exit $$status
 
-release-digests-test: build/rsdec/final/final.gds
+release-digests-test: build/rsdec/final/final.gds build/rsdec_compact/final/final.gds
 	mkdir -p $(DIGEST_CHECK)
-	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rsdec_changed ;/' build/rsdec/final/final.def > $(DIGEST_CHECK)/changed.def
-	if $(LAYOUT_DIGEST) --def $(DIGEST_CHECK)/changed.def --gds build/rsdec/final/final.gds > $(DIGEST_CHECK)/test.log 2>&1; then \
-	    echo "release-digests-test: the check passed a changed DEF"; rm -f $(DIGEST_CHECK)/changed.def; exit 1; fi
-	grep "^FAIL def digest" $(DIGEST_CHECK)/test.log || { echo "release-digests-test: no line names the DEF"; exit 1; }
+	for item in $(DIGEST_LEVELS); do \
+	    level=$${item%%:*}; expect=$${item#*:}; \
+	    sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rsdec_changed ;/' build/$$level/final/final.def > $(DIGEST_CHECK)/changed.def; \
+	    if $(LAYOUT_DIGEST) --expect $$expect --def $(DIGEST_CHECK)/changed.def --gds build/$$level/final/final.gds \
+	        > $(DIGEST_CHECK)/test_$$level.log 2>&1; then \
+	        echo "release-digests-test: the check passed a changed DEF of $$level"; rm -f $(DIGEST_CHECK)/changed.def; exit 1; fi; \
+	    grep "^FAIL def digest" $(DIGEST_CHECK)/test_$$level.log || { echo "release-digests-test: no line names the DEF of $$level"; exit 1; }; \
+	done
 	rm -f $(DIGEST_CHECK)/changed.def
 
 # Every bench run with the internal timing checks bound in, then the long run:
