@@ -1324,6 +1324,19 @@ covers those capture registers, and its worst hold slack at fast on
 spin_ihp_17 was 0.0985 ns. The skew and the port register skew are within the
 release's targets of 0.25 ns and 120 ps (section 12.3).
 
+The cost of the register tree delay cell was measured on the layouts of
+releases 1.4 and 1.5 in run delay_cell_1 (commit 58d2d74), with the
+parasitics of run signoff_ihp_10. On rsdec the cell delays every core_clk
+register by 0.324 ns at slow, 0.197 ns at typical and 0.126 ns at fast, which
+is 11.6% of the core_clk insertion at slow (0.314 ns and 12.7% on
+rsdec_compact). The block's own output slacks and its port register skew do
+not change, because the register that the port budgets are counted from is
+clocked through the cell as well. The inputs lose 0.013 ns of hold at fast,
+the spread of the derates on the cell. A chip times the block from its
+core_clk pin, and there each output's clock to output arc and each input's
+hold window grow by 1.05 times the cell's delay (0.340 ns at slow and
+0.132 ns at fast on rsdec). The ring_clk tree has no delay cell.
+
 The advance is taken from every path that a register launches into a memory
 input pin (address, write data, mask and enables), because the memory
 captures at its earlier clock. At the slow corner this bounds the advance
