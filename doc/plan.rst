@@ -3263,3 +3263,310 @@ wires north and south (trial compact_B2, also timed at 150 MHz), 315 edges
 overflowed, 80 of them in the wider gap itself. The plan timed better on
 estimates but could not be routed, and it was dropped (run record "Compact
 derivative: floorplan trials", sections 5 and 6).
+
+14 Symbol macro derivative
+==========================
+
+The symbol macro derivative (level rsdec_sym1024, release 1.6) is the compact
+derivative's block with its four 256x16 symbol buffers held in one
+RM_IHPSG13_2P_1024x16_c2_bm_bist. Its function, ports, ``N_EVAL`` of 2,
+clocks, modes, port budgets, six node macros and 58 spare groups are those of
+the compact derivative, and ``scan_en`` is timed in the shift mode as there
+(section 7.1). It has seven macros. Its die area is at most 2,400,000 um2 by
+the specification's limit, at one grade of 137 MHz. Sections 8 and 13 hold
+for it except where this section differs. The trials that chose this plan are
+given in the run record "Symbol macro derivative: layout trials", and the
+figures below name the trial that made them.
+
+14.1 Memory set and RTL
+-----------------------
+
+The memories of the derivative are given in the following table beside those
+of the compact derivative.
+
+===================== ======================================= =======================================
+Item                  rsdec_compact                           rsdec_sym1024
+===================== ======================================= =======================================
+Node memories         6 x RM_IHPSG13_1P_64x64_c2_bm_bist      6 x RM_IHPSG13_1P_64x64_c2_bm_bist
+Symbol memories       4 x RM_IHPSG13_2P_256x16_c2_bm_bist,    1 x RM_IHPSG13_2P_1024x16_c2_bm_bist,
+                      419.95 x 136.97 um each                 402.61 x 385.37 um
+Symbol memory area    230,082 um2                             155,154 um2
+Macros in all         10                                      7
+===================== ======================================= =======================================
+
+The four buffers are held by the module ``rsdec_sym_store`` in
+rtl/kit/ihp/sym1024/rsdec_sym_store.sv (commit d51f989). With the define
+``RSDEC_SYM1024``, which the derivative's design description sets,
+rtl/rsdec.sv instantiates it as ``u_sym_store`` in place of ``u_sym_ram_0``
+to ``u_sym_ram_3``. Buffer b takes the slot at addresses 256b to 256b + 255,
+and the low eight bits are the symbol's arrival index. Port A writes and
+port B reads, as in section 5.2.
+
+The write port is registered beside the macro. Its registers are given in the
+following table.
+
+=================== ===== ============ ==========================================
+Register            Bits  Reset        Loaded
+=================== ===== ============ ==========================================
+``write_pending``   1     asynchronous every cycle, with any of the input stage's
+                                       four write enables
+``write_address``   10    none         on a write, {slot, write address}, behind
+                                       the clock gate ``u_write_gate``
+``write_data``      16    none         on a write, {second, hard}, behind the
+                                       clock gate ``u_write_gate``
+=================== ===== ============ ==========================================
+
+The macro therefore writes one cycle after the input stage's request. A_MEN
+and A_WEN are ``write_pending`` with ``scan_en`` low. The store adds these
+27 flops and the gate, and the block holds 149 clock gates, one more than
+rsdec. The read port is driven straight from the output stage.
+B_ADDR is the slot of the asserted read enable and the read address, and
+B_MEN and B_REN are any of the four read enables with ``scan_en`` low. Each
+of the four read data lanes shows the one read port, and the output stage
+takes the lane of the buffer that it read.
+
+The one cycle of write delay is not seen at the ports. The output stage reads
+a codeword only after the decoder has handed it over, many cycles after the
+codeword's last symbol was written. Within a buffer that is being read, the
+input stage writes only below the read position (section 3.4), which the
+input stage's assertion ``no_write_past_read`` checks. A write that reaches
+the macro one cycle late thus still lands on an address that was read
+earlier. Every overwrite margin of section 3.4 is one cycle larger at the
+macro pins, and the two ports never meet at one address in one cycle. The
+store asserts this (``no_read_at_write``), and that the write enables and the
+read enables are each one-hot or zero.
+
+rsdec's synthesized netlist is unchanged by the store (SHA-256 c9d6d709, equal
+to release 1.5's). The synthesis of the derivative gives 48,497 cells, of
+which 8,801 are registers, against rsdec's 48,874 and 8,774. The 27 registers
+more are the write port's. The 377 cells fewer come from the read lane
+selection, which folds away once every lane shows the one read port. The
+locked top-level testbench passes on the derivative's RTL, with 14 of 14 items
+of sign-off's design check and 16 of 16 of its bench check (``signoff run
+--only design,bench``) and 204 cycles a codeword.
+
+14.2 Read and input timing of the 1024x16
+-----------------------------------------
+
+The 1024x16 reads more slowly than the 256x16. The kit's Liberty gives 7.21 ns
+from B_CLK to B_DOUT at slow at the least load, against 5.07 ns for the
+256x16, and 2.65 ns at fast. The read data is captured by scan flops whose
+setup is 0.30 to 0.33 ns at slow. The advance of the memory clock over the
+capture registers that leaves the read 1.0 ns of setup slack at slow is
+derived in the following table, with the derates as the timer counts them.
+
+============================================ ==========
+Item                                         ns
+============================================ ==========
+Core clock period                            7.30
+Clock to read data, 7.21 ns with 5% late     -7.57
+derate
+Setup of the capture flop, greatest          -0.33
+Setup uncertainty                            -0.22
+Read slack wanted                            -1.00
+Advance of the memory clock needed           1.82
+============================================ ==========
+
+These figures are estimates from the kit's Liberty, made before layout. The
+memory clock must thus arrive about 1.8 ns ahead of the capture registers at
+slow, where the compact derivative's memories had 1.416 to 1.460 ns
+(section 8.5).
+
+The advance is taken from every path that a register launches into a memory
+input pin. The compact derivative's bound of 1.47 ns (section 8.5) came from
+the path from ``u_output.result_buffer[1]`` to A_MEN of a symbol memory,
+through the input stage's handover comparison. In the derivative every write
+pin is driven by a register beside the macro, and the write side allows an
+advance of several ns. A_MEN kept 3.31 ns in trial A3bx and 3.94 ns in trial
+B1bx after the global route stage. The read port's enable then bounds the
+advance. B_MEN is driven from ``u_output.data_valid`` through the read issue
+logic, about 3.1 ns of gates, and kept 1.19 ns at an advance of about 1.95 ns
+in trial A3bx. Its bound is therefore about 1.95 + 0.19 / 1.05 = 2.1 ns. The
+advance of the symbol memory at slow has a window of about 1.8 to 2.1 ns. The
+read data's hold at the capture registers allows far more advance at fast,
+since the macro reads in 2.65 ns there.
+
+The derivative's settings keep the common upper bound of 1.80 ns at slow
+(``macro_advance_slow_max``, section 8.5) and set no bound of the symbol
+memory's own, so the clock report holds every memory to 1.80 ns. The window
+above is not yet held by a check.
+
+14.3 Clocking
+-------------
+
+Four ways of giving the symbol memory its earlier clock were tried with the
+symbol macro at the east end (section 14.4). Each trial ran the layout flow to
+the end of its repair stage, and its paths were timed there at slow with
+parasitics estimated from placement. The trials are given in the following
+table, with the clock arrival at the symbol macro, the change of every
+register's clock, the read slack, the slack of B_MEN and the worst slack into
+a node memory's input pins.
+
+======= ============================================ ======== ========= ======= ======= ===========
+Trial   Clock of the symbol memory                   Arrival  Register  Read    B_MEN   Node memory
+                                                     ns       tree ns   ns      ns      input ns
+======= ============================================ ======== ========= ======= ======= ===========
+A1      on the node memories' tree                   0.943    0         0.80    1.50    0.86
+        (``core_clk_macro``)
+A2      as A1, a second sg13g2_dlygate4sd1_1 in the  0.943    +0.22     1.02    1.25    0.52
+        register tree
+A3      a branch of its own from the clock port      0.776    0         1.02    1.24    0.59
+        (``core_clk_symbol``)
+A4      as A1, six sg13g2_buf_8 in place of the      0.943    +0.15     0.95    1.32    0.59
+        delay cell
+======= ============================================ ======== ========= ======= ======= ===========
+
+On the node memories' tree alone (A1) the read kept 0.80 ns. A later register
+tree (A2 and A4) gains the read its delay, but it also moves every register's
+clock, so a chip sees every port arc of the block grow by 1.05 times the added
+delay (section 8.5), and every register to node memory path loses it. A2
+took the worst node memory input, A_WEN, to 0.52 ns.
+
+The derivative takes A3. The symbol memory's two clock pins are taken off
+``core_clk_macro`` onto a net of their own, ``core_clk_symbol``, which a
+sg13g2_buf_16 drives from the core_clk port. That root stands beside the
+register tree's root buffer, and the net gets a small tree of its own. The
+symbol memory's clock arrives 0.776 ns after the port at slow, 0.17 ns
+earlier than on the node memories' tree. The branch changes no register's
+clock, no port timing and not the node memories' advance. The register tree
+delay cell stays on the register trees as in releases 1.4 and 1.5 (section
+8.5).
+
+14.4 Floorplan
+--------------
+
+The die keeps rsdec's margins to the core, 10.08 and 9.92 um west and east
+and 11.34 and 8.66 um south and north. A core of 201 rows of 3.78 um and
+6,331 sites of 0.48 um is 3,038.88 x 759.78 um, 4.000:1, and gives a die of
+3,058.88 x 779.78 um, or 2,385,253 um2. That is 80.8% of rsdec's
+2,952,811 um2 and under the limit of 2,400,000 um2. One row more, with 6,363
+sites, would need a die of 2,408,851 um2. The outline is given in the
+following table beside the compact derivative's.
+
+=========================================== ===================== =====================
+Item                                        rsdec_compact         rsdec_sym1024
+=========================================== ===================== =====================
+Core                                        3,114.72 x 778.68 um  3,038.88 x 759.78 um
+Rows and sites                              206 x 6,489           201 x 6,331
+Die                                         3,134.72 x 798.68 um  3,058.88 x 779.78 um
+Die area                                    2,503,638 um2         2,385,253 um2
+Die area against rsdec's                    84.8%                 80.8%
+Corridor, node rows to symbol memory        316.30 um             258.00 um
+=========================================== ===================== =====================
+
+The six node macros keep the plan of sections 8.2 and 13.2, in two rows of
+three from the west edge with their pin edges facing the band. The symbol
+macro stands unrotated at the east end, 5 um from the core's east edge as the
+floorplan asks and centred in the core height, with all its signal pins on
+its south edge. The macro positions of the derivative's first full layout are
+given in the following table as lower left corners.
+
+=============== ========== ========= ============ ========= ==============================
+Macro           x um       y um      Orientation  Pin edge  Facing the pin edge
+=============== ========== ========= ============ ========= ==============================
+Node macro 0    10.50      706.76    R0           south     capture region of slice 0
+Node macro 1    804.90     706.76    R0           south     capture region of slice 1
+Node macro 2    1,599.30   706.76    R0           south     capture region of slice 2
+Node macro 3    10.50      11.34     MX           north     capture region of slice 3
+Node macro 4    804.90     11.34     MX           north     capture region of slice 4
+Node macro 5    1,599.30   11.34     MX           north     capture region of slice 5
+Symbol macro    2,641.52   198.545   R0           south     symbol capture band
+=============== ========== ========= ============ ========= ==============================
+
+The floorplan asks for the symbol macro at x = 2,641.35 um, and the macro
+placer snaps it to 2,641.52 um. The corridor between the end of the node rows
+(2,383.52 um) and the macro is 258 um wide. A capture band 40 um deep begins
+10 um in front of the macro's pin edge and spans its length (y = 148.545 to
+188.545 um). It holds the 64 read capture registers (``u_output.captured``)
+and the store's 27 write port registers, and the flow stops unless it holds
+exactly these 91. The strips north and south of the macro, 177.2 um high, run
+from 5 um west of the macro to 5 um east of it and carry partial placement
+blockages at 40% density during global placement, as in section 13.4.
+
+The pins keep rsdec's edges, order, spacing and layers (section 8.3), and
+each edge's group moves as one by a whole number of tracks. The west and east
+groups move down by half the height difference, rounded to the track, and the
+east group also moves with the east edge. The input and output stream groups
+are centred over the corridor, at x = 2,509.92 um on the Metal2 track grid,
+near the midpoint of the end of the node rows and the macro's halo
+(2,636.35 um). The moves are given in the following table.
+
+========= ===== =========================
+Edge      Pins  Move, x and y um
+========= ===== =========================
+North     30    -100.32, -86.94
+South     17    -245.76, 0
+West      23    0, -43.68
+East      17    -348.00, -43.68
+========= ===== =========================
+
+The places are generated into flow/sym1024_pins.tcl by scripts/compact_pins.py
+from rsdec's pin places, with a centre of 2,509.92 um for the north and the
+south group. The script rounds a half-height shift to the track, which the
+compact derivative's whole-track height difference did not need.
+
+The 58 spare groups of section 8.8 stand on the grids given in the following
+table, as extents in the layout's coordinates.
+
+=============================== ========================= ============
+Area                            Extent um                 Grid
+=============================== ========================= ============
+Band between the node rows      x 10.08 to 2,383.52,      10 x 3
+                                y 85.70 to 696.76
+Corridor, from the node rows to x 2,383.52 to 2,636.35,   4 x 6
+the symbol macro                y 11.34 to 771.12
+South of the symbol macro       x 2,636.35 to 3,043.96,   2 x 1
+                                y 11.34 to 140.00
+North of the symbol macro       x 2,636.35 to 3,043.96,   2 x 1
+                                y 593.92 to 771.12
+=============================== ========================= ============
+
+The two ring groups, 16 and 17, take their extra flops in the band beside the
+register file, where rsdec and the compact derivative put them in the
+corridor. The flow draws every ring register within 140 um of a ring spare
+flop. With the ring groups in the corridor, this drew the ring node's
+registers east, and the ring's buses from the register file (x about
+1,100 um) to the ring node crossed the re-encoder. Every such trial then
+overflowed horizontally on 1 to 9 gcell edges, mostly by one track, at
+TopMetal1 strap columns between x = 1,036.8 and 2,196.0 um, most of them over
+the re-encoder. There the rails' via stacks to TopMetal1 close horizontal
+tracks. With the ring groups
+in the band both placements of section 14.5 routed with no overflow (trials
+A3bx and B1bx).
+
+14.5 Comparison of placements
+-----------------------------
+
+Two places of the symbol macro were compared at global route, both with A3's
+clock and the ring groups in the band. Placement A puts the macro at the east
+end as above, in the place of the compact derivative's column. Placement B
+puts it in the middle of the free region east of the node band, at
+x = 2,514.93 um, with the stream pins centred at x = 2,716.24 um and spare
+areas of 2 x 6 in the corridor, 2 x 6 east of the macro and 2 x 1 north and
+south of it. The results are given in the following table. Overflow, wire,
+cells and area are the flow's figures after the global route stage, and the
+slacks are timed at slow on that database with parasitics estimated from
+placement, before the repair of the later stages.
+
+=============================== ================== ==================
+Item                            A (trial A3bx)     B (trial B1bx)
+=============================== ================== ==================
+Macro x, as asked               2,641.35 um        2,514.93 um
+Stream pins, centre x           2,509.92 um        2,716.24 um
+Overflow                        0                  0
+Wire of the global route        4.915 m            4.876 m
+Cells                           59,311             59,049
+Cell area                       1,054,027 um2      1,047,364 um2
+Read, worst                     +1.05 ns           +0.86 ns
+B_MEN                           +1.19 ns           +1.24 ns
+A_MEN                           +3.31 ns           +3.94 ns
+Input stream ports, worst       -0.02 ns           +0.22 ns
+Output stream ports, worst      +2.05 ns           +2.53 ns
+=============================== ================== ==================
+
+B takes less wire and fewer cells, and its stream ports keep more slack. Its
+capture registers stand nearer the register tree's root, so they are clocked
+0.17 ns earlier, and the read path loses that. The derivative takes A for its
+read slack. The read path has no cell between the macro's pin and its capture
+register, so it is the one path that repair cannot improve, while the ports'
+paths are repaired in the later stages.
