@@ -1,0 +1,323 @@
+..
+   -----------------------------------------------------------------------------
+   sym1024_ihp.rst  Layout trials of the symbol macro derivative
+   -----------------------------------------------------------------------------
+
+======================================
+Symbol macro derivative: layout trials
+======================================
+
+1. Runs
+=======
+
+The symbol macro derivative, level rsdec_sym1024, lays out the compact
+derivative's block with one RM_IHPSG13_2P_1024x16_c2_bm_bist in place of its
+four 256x16 symbol macros, in a die of at most 2,400,000 um2 at 137 MHz. The
+trials of this record set its clocking, the place of the symbol macro and the
+place of the ring spare groups. Each ran the layout flow of the level
+(``make LEVEL=rsdec_sym1024``) in a build folder of its own, with a settings
+file of the trial read after the level's (``TRIAL_SETTINGS``), over the
+netlist that synthesis gave with the define ``RSDEC_SYM1024``.
+
+Trials A1 to A4 ran to the end of the repair stage. The other trials ran to
+the end of the global route stage, which stops the flow on any gcell edge
+over capacity. A trial's name begins with A for the macro at the east end or
+B for the macro at the centre, and its number and letters name its settings
+(sections 3 and 4). A trial that reached global route ends in g or x. A g
+marks the global route of the flow as it then stood, and an x a flow that also
+routed every net again when the incremental routes had left overflow. That second full route was later taken out of the flow again
+(commit f482091).
+
+Overflow, wire length, cell count and cell area are the flow's own figures
+after the last stage that the trial ran. The slacks of the symbol macro's
+paths, the node memories' inputs and the ports were read in a timing session
+by hand on the trial's last database, at slow for setup and at fast for hold,
+with parasitics estimated from placement. At global route they are therefore
+estimates made before the repair of the route stages. The first full layout
+of the chosen plan (section 7) was built by ``make LEVEL=rsdec_sym1024 final``
+at commit f482091, and its figures are those of its own reports.
+
+2. Read timing of the 1024x16
+=============================
+
+The kit's Liberty gives the 1024x16 7.21 ns from B_CLK to B_DOUT at slow at
+its least load, against 5.07 ns for the 256x16. With the 5% late derate, a
+capture flop setup of 0.33 ns, 0.22 ns of uncertainty and 1.0 ns of slack
+wanted, the read needs 7.57 + 0.33 + 0.22 + 1.0 - 7.30 = 1.82 ns of advance of
+the memory clock over the capture registers at slow (Lastovo-RSD Decoder
+Specification, section 14.2). The write side no longer bounds the advance,
+since every write pin is driven by a register beside the macro. The read
+enable B_MEN, about 3.1 ns of gates from ``u_output.data_valid``, bounds it
+at about 2.1 ns. This window of about 1.8 to 2.1 ns at slow set the clock
+options of section 3.
+
+3. Clock options
+================
+
+The symbol macro stood at the east end in all four trials, with the ring
+spare groups in the corridor as in release 1.5. The options and their
+figures are given in the following table. Arrival is the clock arrival at the
+symbol macro's B_CLK at slow, and the register tree column gives the delay
+that the option adds to every register.
+
+======= ============================================== ======== ========= ======= ======= ===========
+Trial   Change                                         Arrival  Register  Read    B_MEN   Node memory
+                                                       ns       tree ns   ns      ns      A_WEN ns
+======= ============================================== ======== ========= ======= ======= ===========
+A1      symbol macro on the node memories' tree        0.943    0         0.80    1.50    0.86
+        (``core_clk_macro``)
+A2      a second sg13g2_dlygate4sd1_1 on the register  0.943    +0.22     1.02    1.25    0.52
+        trees
+A3      symbol macro on a branch of its own from the   0.776    0         1.02    1.24    0.59
+        clock port (``core_clk_symbol``), its root a
+        sg13g2_buf_16 beside the register tree's root
+A4      six sg13g2_buf_8 in place of the delay cell    0.943    +0.15     0.95    1.32    0.59
+======= ============================================== ======== ========= ======= ======= ===========
+
+The read path of A1 starts at the macro's clock and ends at a capture
+register, and neither of its ends is in the control of repair. It kept
+0.80 ns, short of the 1.0 ns wanted. A2 and A4 gain the read their added
+delay, and a chip would see every port arc grow by 1.05 times that delay (run
+delay_cell_1). A2 also took the worst node memory input, A_WEN of node macro
+5, to 0.52 ns. A3 gains the read 0.17 ns with no register's clock changed,
+no port timing changed and the node memories left on their own tree, and it
+was chosen. The delay cell stays on the register trees as in releases 1.4 and
+1.5.
+
+A3's worst node memory input, 0.59 ns, is 0.27 ns under A1's, although the
+branch leaves the registers' clock and the node memories' tree as they were.
+The difference was not looked into.
+
+4. Overflow at global route
+===========================
+
+With A3's clock, trials A3g (east end) and B1g (centre, section 5) both
+overflowed at global route, and so did every change that was then tried while
+the ring spare groups stood in the corridor. The changes and their results are
+given in the following table. Each gcell edge over capacity was horizontal,
+and each lay on a TopMetal1 strap column, where the rails' via stacks to
+TopMetal1 close horizontal tracks. The columns are given by their x in um,
+at a pitch of 50.4 um.
+
+========= ================================================ ======== ====== ==========================
+Run       Change against A3g or B1g                        Overflow Wire m Strap columns, x um
+                                                           edges
+========= ================================================ ======== ====== ==========================
+A3g       none, ring groups in the corridor                2        5.201  1,893.6, 2,196.0
+B1g       none, ring groups in the corridor                3        5.134  1,389.6, 1,440.0, 2,095.2
+A5g       placement density 0.60                           4        5.115  1,036.8 to 2,044.8
+B2g       placement density 0.60                           9        5.118  1,944.0 to 2,095.2
+A3pg      re-encoder cells padded by one site east         6        5.091  1,742.4, 2,196.0
+B1pg      re-encoder cells padded by one site east         7        5.227  1,339.2 to 2,196.0
+A3rg      routability-driven global placement              7        5.131  1,893.6 to 2,196.0
+B1rg      routability-driven global placement              2        5.137  1,944.0, 2,145.6
+A3mg      0.40 of Metal3 held back in place of 0.45        3        5.190  2,145.6, 2,196.0
+B1mg      0.40 of Metal3 held back in place of 0.45        2        5.119  1,440.0, 2,044.8
+A3x       a full route of every net after the              3        5.213  1,893.6
+          incremental routes
+B1x       a full route of every net after the              1        5.142  2,095.2
+          incremental routes
+A3mx      as A3mg, with the full route                     4        5.197  1,893.6, 2,196.0
+B1mx      as B1mg, with the full route                     2        5.128  1,440.0, 2,044.8
+A3sx      strap columns at 40% density, with the full      2        5.098  1,944.0, 2,145.6
+          route
+B1sx      strap columns at 40% density, with the full      4        5.175  2,044.8, 2,095.2
+          route
+A3bx      ring groups in the band, with the full route     0        4.915  none
+B1bx      ring groups in the band, with the full route     0        4.876  none
+========= ================================================ ======== ====== ==========================
+
+Every edge was over by one track, except one edge of A5g over by two. In A3x
+and B1x the full route ran because the incremental routes had left 2 and 3
+edges over, and it ended at 3 and 1. The flow's lines read as follows.
+
+.. code-block:: text
+
+   A3x   global route: 2 gcell edges over capacity after the incremental routes, routing all nets again
+   A3x   global route: 3 gcell edges over capacity
+   B1x   global route: 3 gcell edges over capacity after the incremental routes, routing all nets again
+   B1x   global route: 1 gcell edges over capacity
+   A3bx  global route: 0 gcell edges over capacity
+   B1bx  global route: 0 gcell edges over capacity
+
+The nets on the overflowing edges were mostly the ring's buses
+(``u_ring.frame_data``, ``response_data`` and ``frame_addr``) among the
+re-encoder's own nets. The flow draws every ring register within 140 um of a
+ring spare flop after the first placement. With the ring spare groups in the
+corridor, that drew the ring node's registers east, and the buses between the
+register file, at x about 1,100 um, and the ring node then crossed the
+re-encoder. The placement stage's lines read as follows for A3g and A3bx.
+
+.. code-block:: text
+
+   A3g   spares: 97 ring registers pulled within 140 um of a ring spare flop
+   A3bx  spares: 3 ring registers pulled within 140 um of a ring spare flop
+
+With the two ring groups in the band beside the register file (the setting
+``spare_ring_area band``), both placements routed with no overflow, with
+0.18 to 0.35 m less wire than the trials of the same placement with the
+groups in the corridor. The
+level takes that setting (commit 15dddb0), and the settings that had been
+added for the trials that did not remove the overflow (unit padding,
+routability-driven placement, strap column density and the full route) were
+taken out of the flow again (commit f482091).
+
+5. Placements
+=============
+
+Two places of the symbol macro were compared, both with A3's clock and the
+ring groups in the band. Placement A puts the macro at the east end, as
+release 1.5's column stood, at x 2,641.35 um as asked, centred in the core
+height, with its pins facing south. The stream pins are centred at
+x 2,509.92 um over the corridor between the node band's east end at
+2,383.52 um and the macro. Placement B puts the macro in the middle of the
+free region east of the node band, at x 2,514.93 um, with the stream pins
+centred at x 2,716.24 um, and spare areas of 2 x 6 in the corridor, 2 x 6 east
+of the macro and 2 x 1 north and south of it. The figures of the two trials
+after the global route stage are given in the following table. The flow's
+setup and hold are timed with the parasitics of the global routes, and the
+path slacks with parasitics estimated from placement.
+
+=================================== ================== ==================
+Item                                A3bx               B1bx
+=================================== ================== ==================
+Overflow                            0                  0
+Wire of the global route            4.915 m            4.876 m
+Cells                               59,311             59,049
+Cell area                           1,054,027 um2      1,047,364 um2
+Flow setup at slow                  0.111 ns           0.161 ns
+Flow hold at fast                   0.100 ns           0.100 ns
+Read, worst                         1.05 ns            0.86 ns
+B_MEN                               1.19 ns            1.24 ns
+A_MEN                               3.31 ns            3.94 ns
+Input stream ports, worst           -0.02 ns           0.22 ns
+Output stream ports, worst          2.05 ns            2.53 ns
+=================================== ================== ==================
+
+B took 0.039 m less wire and 262 cells fewer, and its ports kept more slack.
+Its capture registers stand nearer the register tree's root and are clocked
+0.17 ns earlier, which the read path loses. The read path has no cell between
+the macro's pin and its capture register, so repair cannot improve it, while
+the port and enable paths are repaired in the later stages. A was chosen for
+its read slack. The worst input port path of A3bx, to ``u_input.head[8]``, is
+an estimate before the route stages' repair.
+
+6. Placement pictures
+=====================
+
+The following pictures were generated by scripts/placement_picture.py from
+each trial's placed DEF, with the gcell edges that the congestion report of
+the last global route lists marked in red. The cells are those of the placed
+layout, before the clock tree and repair.
+
+.. image:: ../doc/sym1024_A3g.png
+   :width: 100%
+
+A3g, east end, ring groups in the corridor, 2 edges over capacity.
+
+.. image:: ../doc/sym1024_A3bx.png
+   :width: 100%
+
+A3bx, east end, ring groups in the band, no overflow. This is the plan of the
+derivative.
+
+.. image:: ../doc/sym1024_B1bx.png
+   :width: 100%
+
+B1bx, centre of the free region, ring groups in the band, no overflow.
+
+7. First full layout
+====================
+
+The chosen plan, A3bx's settings as the level's own, was built to the end by
+``make LEVEL=rsdec_sym1024 final`` at commit f482091. The router left no
+violation. Its figures are given in the following table beside the compact
+derivative's layout (trial compact_A9, run signoff_ihp_10).
+
+=================================== ================== ==================
+Item                                rsdec_compact      rsdec_sym1024,
+                                                       commit f482091
+=================================== ================== ==================
+Setup at slow, functional           1.052 ns           1.050 ns
+Hold at fast                        0.106 ns           0.109 ns
+Cells                               59,765             60,684
+Cell area                           1,055,046 um2      1,065,851 um2
+Hold buffers, all stages            283                884
+Endpoints padded for hold in the    74                 692
+ECO stage
+=================================== ================== ==================
+
+Setup is timed with ``scan_en`` low, as the functional mode holds it. The
+ECO stage's own lines read as follows.
+
+.. code-block:: text
+
+   eco: before  setup -0.972 ns slow (0.594 ns with scan_en low), hold 0.266 ns slow, 0.088 ns fast, 0 limit and 0 antenna violations
+   eco: after   setup -0.973 ns slow (1.050 ns with scan_en low), hold 0.296 ns slow, 0.109 ns fast, 0 limit and 0 antenna violations
+
+The layout misses the derivative's cell target. The target is at most
+rsdec_compact's 59,765 cells plus what the RTL adds at synthesis, and the
+RTL adds 377 cells fewer (48,497 against 48,874), so the target is at most
+59,388 cells. The layout has 60,684, which is 1,296 over the target and 919
+over rsdec_compact. Most of the extra cells are hold buffers, 884 against
+283. Of these, 598 were added in the ECO stage to pad 692 endpoints whose
+hold the router's timer judged too narrow for coupling and variation (74 in
+rsdec_compact). Most of them are scan data inputs, 350 in the interpolation
+engine, 261 in the root search and 70 in the input stage. There are also 757
+more rebuffers than in rsdec_compact. The miss stands open.
+
+The read capture registers keep 1.06 ns at slow in the final stage's setup
+report. The clock report of the same build failed at all eight memory clock
+pins, with advances at slow of 1.964 to 1.987 ns at the node memories and
+2.096 ns at the symbol memory, over the common bound of 1.80 ns that the
+derivative's settings keep. The derivative sets no bound of the symbol
+memory's own (Lastovo-RSD Decoder Specification, section 14.2). The memory
+input path report stopped, because it counts ten memories. Their lines read
+as follows.
+
+.. code-block:: text
+
+   FAIL u_node_ram.g_macro[0].u_macro/A_CLK: advance 1.964 ns over 1.80 ns at the slow corner
+   FAIL u_sym_store.u_macro/B_CLK: advance 2.096 ns over 1.80 ns at the slow corner
+   clock report: 8 faults
+   Error: memory_input_paths.tcl, 66 memory input paths: found 7 memories, not 10
+
+8. Decision
+===========
+
+The derivative takes A3's clock, a branch of its own from the clock port for
+the symbol macro, because it gives the read the advance it needs without
+changing any register's clock, any port timing or the node memories'
+advance. It takes placement A, the east end, for its read slack, the one
+path that repair cannot mend. The ring spare groups stand in the band beside
+the register file, which removed the overflow of every earlier trial. The
+settings are those of commit 15dddb0 with the trial knobs taken out in
+f482091.
+
+9. What was not run
+===================
+
+No trial and no layout of the derivative has run sign-off beyond its design
+and bench checks, which passed on the RTL. The first full layout was not
+signed off, and its clock report and memory input path report fail (section
+7). The node memories' advance of about 1.97 ns at slow exceeds the bound of
+1.80 ns that release 1.4's paths set, and no bound of the derivative's own
+was derived from its paths.
+
+The trials' path slacks come from timing sessions by hand, with parasitics
+estimated from placement, and are not part of the flow's reports. Trials A1
+to A4 stopped at the repair stage and have no global route. The clock options
+were compared at the east end alone, and placement B was tried with A3's
+clock alone. A3bx and B1bx ran with the full route of the flow of that time,
+which neither needed, and the level's flow no longer holds it.
+
+The overwrite margins of the symbol buffers (Lastovo-RSD Decoder
+Specification, section 3.4) were not measured on the derivative's RTL. The
+argument that the write delay is not seen is checked by the assertions of the
+input stage and the store alone. They are compiled into the testbench's RTL
+runs, where a failing assertion stops the run, and none failed in the bench
+check that passed on the derivative's RTL.
+
+The 0.27 ns between the node memory input slacks of A1 and A3 (section 3)
+and the 757 extra rebuffers of the first full layout (section 7) were not
+looked into.
