@@ -958,3 +958,55 @@ views under ``views``, beside release 1.4's.
   difference between the layout tool's timer and sign-off's at the test-mode
   reset bypass multiplexer; the hand-off constraints time the block as the
   committed ones (run record signoff_ihp_10, section 7).
+
+14 Cell names of the levels
+===========================
+
+Every level of the block is delivered under the cell name ``rsdec``. A chip
+instantiates ``rsdec`` whichever level it takes, and the level is chosen by
+the set of views that the chip's libraries hold. The levels and their views
+are given in the following table.
+
+=============== ====================== ========= =============================== =======================
+Level           Layout                 Cell name Views                           Liberty libraries
+=============== ====================== ========= =============================== =======================
+rsdec           release 1.4            ``rsdec`` ``views``, files ``rsdec*``     ``rsdec_MODE_CORNER``
+rsdec_150       release 1.4, rsdec's   ``rsdec`` rsdec's views, with the 150 MHz ``rsdec_MODE_CORNER``
+                                                 functional constraints
+rsdec_compact   release 1.5            ``rsdec`` ``views/compact``, files        ``rsdec_MODE_CORNER``
+                                                 ``rsdec_compact*``
+rsdec_sym1024   release 1.6            ``rsdec`` ``views/sym1024``, files        ``rsdec_MODE_CORNER``
+                                                 ``rsdec_sym1024*``
+=============== ====================== ========= =============================== =======================
+
+The file names tell the levels apart, but the names inside the files do not.
+In every level the abstract's macro and its FOREIGN cell, the Liberty cell,
+the module of both netlists, the GDS top cell and the SPEF design are named
+``rsdec``, and the Liberty libraries carry the same names (``rsdec_func_slow``
+and so on). A chip library therefore holds the views of one level. rsdec and
+rsdec_150 share one layout and one set of views, and a chip takes either
+grade from them with the constraints of that grade.
+
+A chip that needs two levels side by side must rename one of them,
+consistently, in each of the following:
+
+* the GDS top cell, and every subcell of that level's GDS whose name it
+  shares with the other level's GDS but not its contents. The subcells come
+  from the kit's standard cells and memory macros, and the GDS merge gives a
+  second cell of one name a numbered suffix (such as ``$1``);
+* the macro name and its FOREIGN statement in the LEF;
+* the cell name and the library name of each of the six Liberty views;
+* the module name of both netlists (``.v`` and ``_pg.v``);
+* the design name of each SPEF file;
+* the chip's own netlist, which instantiates the renamed cell.
+
+The hand-off constraints name no design and need no change. The project
+does not ship renamed views. Sign-off and the project's checks judge the
+views as written (section 10), so renamed views must be checked by the
+integrator, for example by LVS of the renamed GDS against the renamed
+netlist.
+
+The views of rsdec and rsdec_compact reissued in release 1.6 differ from
+those of releases 1.4 and 1.5 in the cell's area alone, which is now the die
+area of the level's layout (2,952,811.034 um2 and 2,503,638.170 um2, run
+views_area_1).
