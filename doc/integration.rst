@@ -1010,3 +1010,107 @@ The views of rsdec and rsdec_compact reissued in release 1.6 differ from
 those of releases 1.4 and 1.5 in the cell's area alone, which is now the die
 area of the level's layout (2,952,811.034 um2 and 2,503,638.170 um2, run
 views_area_1).
+
+15 Release 1.6: symbol macro derivative
+=======================================
+
+15.1 Outline and core
+---------------------
+
+Release 1.6 adds a second derivative of the block, level ``rsdec_sym1024``,
+for a chip that has less room again. It is the compact derivative's block
+with its four 256x16 symbol buffers held in one RM_IHPSG13_2P_1024x16 two-port
+macro, laid out in a smaller outline at one grade of 137 MHz. Its function,
+ports, modes, resets, node memories, scan chains, port budgets and
+uncertainties are those of sections 2 to 7, and its shift mode times
+``scan_en`` as the compact derivative's does (section 12.6). It carries seven
+memory macros in place of ten. Releases 1.4 and 1.5 stay the released layouts
+of the block and of the compact derivative. The plan of the derivative is
+given in the Lastovo-RSD Specification, section 14.
+
+The outline is given in the following table beside the compact derivative's.
+The specification limits the derivative's die to 2,400,000 um2.
+
+============================================ ======================== ==========================
+Item                                         Compact derivative       Symbol macro derivative
+============================================ ======================== ==========================
+Die                                          3,134.72 x 798.68 um     3,058.88 x 779.78 um
+Die area                                     2,503,638 um2            2,385,253 um2
+Die area against release 1.4                 84.8%                    80.8%
+Core                                         3,114.72 x 778.68 um     3,038.88 x 759.78 um
+Rows                                         206 of 6,489 sites       201 of 6,331 sites
+Core margins, west and east                  10.08 and 9.92 um        10.08 and 9.92 um
+Core margins, south and north                11.34 and 8.66 um        11.34 and 8.66 um
+============================================ ======================== ==========================
+
+The die keeps the aspect ratio of 4:1 with the long edges east-west. The node
+memories keep their two rows from the west edge, and the one symbol memory
+stands at the east end, centred in the core height, with its pins facing
+south. The derivative carries the 1,282 spare cells of section 8.4 in the same
+58 groups, on grids fitted to its outline.
+
+15.2 Pins
+---------
+
+The signal pins keep release 1.4's edges, layers, order, spacing and shapes.
+Each edge's group moves as one by a whole number of routing tracks. The west
+and east groups move down by half the height difference, rounded to the
+track, and the east group also moves with the east edge. The north and south
+groups are centred over the corridor between the node rows and the symbol
+memory, at x = 2,509.92 um. The move of each group is given in the following
+table, as the generated pin places of the derivative state it.
+
+========= ===== ======== =============== ===============
+Edge      Pins  Layer    Move in x       Move in y
+========= ===== ======== =============== ===============
+North     30    Metal2   -100.32 um      -86.94 um
+South     17    Metal2   -245.76 um      0
+West      23    Metal3   0               -43.68 um
+East      17    Metal3   -348.00 um      -43.68 um
+========= ===== ======== =============== ===============
+
+15.3 Supply pins
+----------------
+
+The supply pins are TopMetal1 straps that run north and south over the core
+height, at the widths, pitch and distances from the west edge of release 1.4.
+
+15.4 Clock latency
+------------------
+
+The register trees are built as in release 1.5, with the register tree delay
+cell on every core_clk register's path. The symbol memory takes its clock on a
+branch of its own from the core_clk pin, so that its clock arrives earlier
+than the registers' by enough for its slower read. The branch changes no
+register's clock and no port timing.
+
+15.5 Port arcs
+--------------
+
+The port budgets are those of section 3, and the views give the arcs of the
+derivative's own layout.
+
+15.6 Shift mode and scan enable
+-------------------------------
+
+The derivative's shift mode is the compact derivative's. It leaves
+``scan_en`` free and times it as a test input of each clock domain, with
+``test_mode`` held high (section 12.6).
+
+15.7 Power and IR drop
+----------------------
+
+Sign-off holds the derivative's power on the workload of the top-level bench
+at 137 MHz to at most 28.3 mW, release 1.4's figure, and its static IR drop to
+the specification's 2% on each rail.
+
+15.8 Choosing the views
+-----------------------
+
+The derivative's views carry the names of section 14. They are built by
+``make LEVEL=rsdec_sym1024 handoff`` into ``build/rsdec_sym1024/handoff``
+with the file names ``rsdec_sym1024.gds``, ``rsdec_sym1024.lef``,
+``rsdec_sym1024.v``, ``rsdec_sym1024_pg.v``, ``rsdec_sym1024_CORNER.spef``,
+``rsdec_sym1024_MODE_CORNER.lib`` and ``sdc/rsdec_sym1024_MODE.sdc`` for the
+modes ``func`` and ``shift``. ``make LEVEL=rsdec_sym1024 handoff-views``
+copies its abstract and Liberty views into ``views/sym1024``.
