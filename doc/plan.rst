@@ -3379,7 +3379,7 @@ through the input stage's handover comparison. In the derivative every write
 pin is driven by a register beside the macro, and the write side allows an
 advance of several ns. A_MEN kept 3.31 ns in trial A3bx and 3.94 ns in trial
 B1bx after the global route stage. The read port's enable then bounds the
-advance. B_MEN is driven from ``u_output.data_valid`` through the read issue
+advance. B_MEN is driven from ``u_output.data_valid`` through the read request
 logic, about 3.1 ns of gates, and kept 1.19 ns at an advance of about 1.95 ns
 in trial A3bx. Its bound is therefore about 1.95 + 0.19 / 1.05 = 2.1 ns. The
 advance of the symbol memory at slow has a window of about 1.8 to 2.1 ns. The
