@@ -37,6 +37,14 @@ estimates made before the repair of the route stages. The first full layout
 of the chosen plan (section 7) was built by ``make LEVEL=rsdec_sym1024 final``
 at commit f482091, and its figures are those of its own reports.
 
+Trials sym3 to sym5 ran the whole flow with the second layout's settings,
+sym5 with those of commit a73c106, which are the level's (section 8).
+Trials sym7 and sym8 ran the whole flow with the second layout's settings
+and a change to the place of the reset root (section 9), each in a build
+folder of its own. Their slacks before the ECO stage were timed with
+scripts/worst_paths.tcl's session on the route stage's database and
+extracted parasitics, and their other figures are the flow's own.
+
 2. Read timing of the 1024x16
 =============================
 
@@ -282,8 +290,196 @@ as follows.
    clock report: 8 faults
    Error: memory_input_paths.tcl, 66 memory input paths: found 7 memories, not 10
 
-8. Decision
-===========
+8. Second full layout
+=====================
+
+The second layout takes the first one's plan with four changes, each from a
+finding of the first layout's checks (commits 721f552 and a73c106).
+
+- The clock root search passes the clock port's net with three roots
+  (``clock_root_loads``), so that the symbol memory's root cell gets a rail
+  segment of its own. The clock root check had failed on it beside the
+  register tree delay cell.
+- The spare grid is 4 x 5 in the corridor and 4 x 1 north and south of the
+  macro, in place of 4 x 6 and 2 x 1, so that every register stands in a
+  spare area and within 175 um of a spare. The band keeps 10 x 3.
+- The first cell on each node memory output that the placer set more than
+  150 um from its pin moves into the capture band at the pin
+  (``loads_at_memory_pins``). In the first layout the node memories' read
+  data pins drove up to 81 fF against their 64 fF limit, which sign-off's
+  electrical check failed and the flow's timer read as no fault.
+- The ECO stage's hold repair runs only where hold misses after its setup
+  repair (``eco_hold_repair`` set to ``when_missed``). In the first layout
+  it had padded 692 endpoints that met hold narrowly with 598 buffers. The
+  placement density goes from 0.62 to 0.61, since at 0.62 one gcell edge at
+  a TopMetal1 strap column stayed one track over at global route (trials
+  sym3 and sym4).
+
+The settings also bound the symbol memory's advance at slow from the first
+layout's paths. The read kept +1.06 ns at an advance of 2.096 ns, so +1.0 ns
+needs at least 2.04 ns (``symbol_advance_slow``). The read enable kept
++1.463 ns at 2.079 ns and the node memories' worst input path +1.617 ns at
+1.949 ns. At 1.05 ps of slack for each picosecond of advance these allow
+2.52 and 2.53 ns, and every memory is held to at most 2.50 ns
+(``macro_advance_slow_max``).
+
+Trial sym5 ran with these settings, and the level's flow at commit a73c106
+gives its final DEF (SHA-256 8463cf44). The same DEF was built again from
+the committed files at commit 5612215 with an empty build folder on a
+replaced machine. Its figures, from the flow's own reports and the
+project's checks on that build, are given in the following table beside
+rsdec_compact's layout (trial compact_A9).
+
+=================================== ================== ==================
+Item                                rsdec_compact      rsdec_sym1024,
+                                                       commit a73c106
+=================================== ================== ==================
+Overflow at global route            0                  0
+Wire of the detailed route          3.648 m            3.591 m
+Setup at slow, functional           1.052 ns           1.041 ns
+Hold at fast                        0.106 ns           0.081 ns
+Cells                               59,765             60,622
+Cell area                           1,055,046 um2      1,066,305 um2
+Cells and macros over the core      65.5%              66.0%
+Cells over the rows outside the     59.0%              60.0%
+macros and their halos
+=================================== ================== ==================
+
+The read capture registers keep +1.041 ns at slow, the worst functional
+setup of the layout. The clock report passes. Its figures at slow are given
+in the following table, with the bounds that it checks.
+
+======================================= ============ =====================
+Item                                    Figure       Bound
+======================================= ============ =====================
+Symbol memory advance at slow           2.085 ns     2.04 to 2.50 ns
+Node memory advance at slow             1.917 to     2.50 ns at most
+                                        1.996 ns
+Memory advance at fast, least           0.746 ns     0.30 ns at least
+Symbol memory advance at fast           0.840 ns     -
+Register tree spread at slow            0.165 ns     0.25 ns
+Register mean arrival, slow / fast      2.792 /      -
+                                        1.199 ns
+======================================= ============ =====================
+
+The register to memory path report passes. Its worst path into the symbol
+memory is the read enable, B_MEN from ``u_output.data_valid``, with
++1.706 ns at slow, and into a node memory A_WEN of node macro 2 from
+``u_interp.search_rd_grant`` with +1.285 ns. The spare readiness check and
+its five failing copies, the clock root check (9 root cells on 19 rail
+segments, none shared), the grid check, the top metal check, the LEF check,
+the pin check, the scan shift run, the four-state check and the trace
+comparison with the sky130 netlist pass on this build
+(``make LEVEL=rsdec_sym1024`` with the targets of COMPACT_CHECKS).
+
+9. The cell target
+==================
+
+The target is at most rsdec_compact's 59,765 cells and 1,055,046 um2 plus
+what the RTL adds at synthesis. The RTL adds 377 cells fewer (section 7), so
+the target is at most 59,388 cells. The second layout has 60,622, which is
+1,234 over the target and 857 over rsdec_compact. The miss stands open.
+
+Before the ECO stage the layout had 59,514 cells. The ECO stage's setup
+repair then inserted 1,105 buffers and resized 72 cells to take the worst
+functional setup from +0.548 to +1.041 ns. Its repair aims at 1.05 ns and
+found 187 endpoints under that, against 8 in rsdec_compact, where it resized
+21 cells and inserted no buffer. Its own lines read as follows.
+
+.. code-block:: text
+
+   rsdec_compact:
+   eco: before  setup -0.069 ns slow (0.289 ns with scan_en low), hold 0.235 ns slow, 0.090 ns fast, 0 limit and 0 antenna violations
+   rsdec_sym1024:
+   eco: before  setup -1.013 ns slow (0.548 ns with scan_en low), hold 0.274 ns slow, 0.081 ns fast, 0 limit and 0 antenna violations
+   eco: after   setup -0.879 ns slow (1.041 ns with scan_en low), hold 0.270 ns slow, 0.081 ns fast, 0 limit and 0 antenna violations
+
+The 1,105 buffers stand on 900 nets, at most four on a net, over the
+interpolation engine's write data and the root search's logic. The routed
+database before the ECO stage was timed at slow with the route stage's
+extracted parasitics (scripts/worst_paths.tcl's session on
+``route/routed.odb``). Its endpoints under 1.1 ns are given in the following
+table by the units of their start and end.
+
+======================================= ========== ==========
+Start and end                           Endpoints  Worst ns
+======================================= ========== ==========
+Interpolation engine, within            100        0.716
+Root search, within                     40         0.904
+``out_ready`` to the output stage       34         0.631
+Re-encoder, within                      16         0.793
+Core reset synchronizer to the output   15         0.548
+stage (recovery)
+``in_chan`` to the input stage          13         0.624
+Input stage to the re-encoder           11         0.962
+Interpolation engine to node memories   5          0.721
+Input stage to the symbol store         1          -
+All                                     235        0.548
+rsdec_compact, all                      11         0.289
+======================================= ========== ==========
+
+Three causes were found.
+
+- The core reset synchronizer stands at the reset pin on the west edge
+  (x = 13.92 um), where rsdec_compact's placer left it at x = 1,774.56 um.
+  The reset reaches the output queue at x = 2,521 um through 30 buffers in
+  5.75 ns, against 3.81 ns in rsdec_compact, where the same recovery check
+  keeps +2.49 ns.
+- The interpolation slices' paths from their capture registers to their
+  write data are 0.86 ns longer than in rsdec_compact (5.84 against 4.97 ns
+  on ``g_slice[5].wdata[20]``). The derivative's netlist is synthesized with
+  its own define, and its gates on that path differ. Its first gate after the
+  capture register, a sg13g2_a22oi_1, drives 71 fF with a slew of 1.04 ns.
+- The stream port paths from ``out_ready`` and ``in_chan`` keep 0.62 to
+  0.66 ns at slow before the ECO stage, where rsdec_compact's keep more than
+  1.1 ns. The capture clock of ``u_input.head[5]`` arrives 0.36 ns before
+  that of the register from which the port delays count.
+
+Two trials moved the reset root. Neither was kept.
+
+============================== ============ ============ ============
+Item                           Second       sym7         sym8
+                               layout
+============================== ============ ============ ============
+Cells                          60,622       59,260       59,978
+Cell area                      1,066,305    1,050,371    1,059,082
+                               um2          um2          um2
+Wire of the detailed route     3.591 m      3.597 m      3.609 m
+Setup at slow before the ECO   +0.548 ns    +0.588 ns    +0.436 ns
+stage
+Setup at slow, final           +1.041 ns    +0.708 ns    +0.939 ns
+Hold at fast, final            +0.081 ns    +0.082 ns    +0.068 ns
+Buffers of the ECO setup       1,105        0            397
+repair
+============================== ============ ============ ============
+
+Trial sym7 set the synchronizer's second stage, the bypass multiplexer and
+the cells after them up to the reset net's first wide fanout at the median
+of the reset pins that they reach, after global placement. The rule was
+flawed: the timing-driven global placement had already buffered the reset
+net, so the walk reached one reset pin only and moved 18 buffers onto it.
+Its change to the flow was not committed. It makes the fewest cells, but its
+worst setup stops at +0.708 ns, where the ECO repair found no step that
+gained.
+
+Trial sym8 held the synchronizer's two stages and the bypass multiplexer at
+(1,320, 391) um, the middle of the register rows, during global placement
+(``reset_root_site``, commit 9d8331e on the branch trial-reset-root). The
+reset recovery paths leave the list (worst +1.095 ns), and 99 endpoints stay
+under 1.1 ns before the ECO stage. But the new placement took the
+``out_ready`` paths to +0.435 ns, the ECO stage stopped at +0.939 ns, and
+hold at fast fell to +0.068 ns. It misses the setup target and was not kept.
+
+The layout therefore keeps the second layout's settings and misses the cell
+target by 1,234 cells and 11,259 um2 (60,622 cells and 1,066,305 um2 against
+59,388 cells and 1,055,046 um2). What limits it is the 187 endpoints under
+the ECO margin, above all the stream port paths and the slices' capture to
+write data paths, which the ECO repair mends with buffers on many nets. A
+placement that gives those paths their margin before the ECO stage, with the
+reset root placed as in sym8, is the next step and was not tried.
+
+10. Decision
+============
 
 The derivative takes A3's clock, a branch of its own from the clock port for
 the symbol macro, because it gives the read the advance it needs without
@@ -291,18 +487,17 @@ changing any register's clock, any port timing or the node memories'
 advance. It takes placement A, the east end, for its read slack, the one
 path that repair cannot mend. The ring spare groups stand in the band beside
 the register file, which removed the overflow of every earlier trial. The
-settings are those of commit 15dddb0 with the trial knobs taken out in
-f482091.
+release's layout is the second full layout (section 8), which meets the
+setup, hold and outline targets and misses the cell target (section 9).
 
-9. What was not run
-===================
+11. What was not run
+====================
 
-No trial and no layout of the derivative has run sign-off beyond its design
-and bench checks, which passed on the RTL. The first full layout was not
-signed off, and its clock report and memory input path report fail (section
-7). The node memories' advance of about 1.97 ns at slow exceeds the bound of
-1.80 ns that release 1.4's paths set, and no bound of the derivative's own
-was derived from its paths.
+The trials, the first full layout and trials sym7 and sym8 ran no sign-off
+beyond the design and bench checks, which passed on the RTL. The first full
+layout's clock report and memory input path report fail with the settings
+of their time (section 7). The second full layout is the one signed off, in
+run signoff_ihp_11.
 
 The trials' path slacks come from timing sessions by hand, with parasitics
 estimated from placement, and are not part of the flow's reports. Trials A1
@@ -319,5 +514,9 @@ runs, where a failing assertion stops the run, and none failed in the bench
 check that passed on the derivative's RTL.
 
 The 0.27 ns between the node memory input slacks of A1 and A3 (section 3)
-and the 757 extra rebuffers of the first full layout (section 7) were not
-looked into.
+was not looked into. The 757 extra rebuffers of the first full layout
+(section 7) were not traced net by net; section 9 traces the second
+layout's ECO buffers. Why the stream port paths keep less slack than in
+rsdec_compact before the ECO stage (section 9) was not traced beyond their
+clock arrivals. A placement that keeps the reset root in the middle of the
+register rows and gives the stream port paths their margin was not tried.
