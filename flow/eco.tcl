@@ -95,7 +95,10 @@ if {$misses} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+    # A level may have this repair change a few cells at a time, each timed,
+    # as the repairs before detailed routing do.
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        {*}[expr {$eco_setup_few_cells ? $repair_setup_tool_options : {}}]
     free_scan_enable
     # The hold repair also pads endpoints that meet the margin narrowly. A
     # level may run it only where hold misses after the setup repair.

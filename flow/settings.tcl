@@ -255,6 +255,7 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 set eco_hold_margin       0.05
 set eco_hold_repair       always
 set eco_setup_margin      0.0
+set eco_setup_few_cells   0
 
 # -----------------------------------------------------------------------------
 # Level

@@ -50,8 +50,14 @@ set spare_areas {
 # Timing repair
 # -----------------------------------------------------------------------------
 
-set setup_margin     0.80
+# The repairs before detailed routing aim at the +1.0 ns target itself, and
+# the ECO round changes a few cells at a time. With 0.80 ns and the ECO
+# round's full repair, 187 endpoints stood under its 1.05 ns margin after
+# routing, and it inserted 1,105 buffers on 900 nets to gain 0.1 ns (second
+# layout, commit a73c106: 60,622 cells against a target of 59,388).
+set setup_margin     1.00
 set eco_setup_margin 1.05
+set eco_setup_few_cells 1
 # The ECO round of the first layout ran for setup alone, and its hold repair
 # padded 692 endpoints that met hold narrowly with 598 buffers (rsdec_compact:
 # 74 and 61). Here it runs only where hold misses after the setup repair.
