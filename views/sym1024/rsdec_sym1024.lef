@@ -16,17 +16,17 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.175900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 2.832900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 303.630000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 303.978000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.967500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 12.924000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1366.875000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1369.521000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 3.627000 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 130.410533 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 587.034740 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
+    ANTENNAMAXAREACAR 138.963745 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 625.816378 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.248829 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 381.26 0.72 381.46 ;
@@ -50,13 +50,13 @@ MACRO rsdec
   PIN in_chan[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.121000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.724500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.459049 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 57.025457 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 7.595360 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 34.299110 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2567.42 779.06 2567.62 779.78 ;
@@ -66,20 +66,20 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.348900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.252900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 3.252900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 17.506000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 19.042000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.746000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.314000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 14.814000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 78.957000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 85.869000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.314600 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 94.383980 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 426.525747 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 97.804196 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 441.916720 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.458996 LAYER TopVia1 ;
     PORT
       LAYER Metal2 ;
@@ -104,13 +104,16 @@ MACRO rsdec
   PIN in_chan[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.217000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.156500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.210000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.625000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.990316 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.416160 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 5.119934 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 22.841192 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2575.1 779.06 2575.3 779.78 ;
@@ -700,19 +703,19 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 0.156900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 11.316900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 5.806000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 10.812900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 5.146000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 0.882000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 51.102000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 26.307000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 48.834000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 23.337000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 11.392060 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 51.550869 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 8.312208 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 37.679901 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal2 ;
@@ -749,17 +752,17 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 7.620900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 180.736000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 181.272000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 34.470000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 816.192000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 817.884000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 251.036394 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1133.672457 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 251.775297 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 1136.004963 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -770,17 +773,17 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 30.599000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 30.701000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 140.395500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 141.034500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 175.318484 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 806.759823 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 175.351688 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 807.905369 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -807,16 +810,16 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 30.567000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 31.657000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 139.531500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 143.896500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 175.672662 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 804.369121 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 179.845324 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 820.157720 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -826,18 +829,18 @@ MACRO rsdec
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 4.664900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 32.284000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 21.168000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 150.138000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 30.591000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 143.419500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 189.159104 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 882.988379 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 175.672662 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 825.287770 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -864,16 +867,16 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 31.011000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 19.457000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 140.989500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 89.176500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 174.742945 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 797.197012 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 110.802712 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 510.462092 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -928,9 +931,9 @@ MACRO rsdec
   PIN ring_out_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.527900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 31.810000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.551500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 143.325000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
@@ -942,9 +945,9 @@ MACRO rsdec
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.383900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.543900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 32.398000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.903500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.623500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 145.971000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
@@ -970,9 +973,9 @@ MACRO rsdec
   PIN ring_out_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.735900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.479900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 37.102000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.487500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.335500 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 167.139000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
@@ -984,10 +987,10 @@ MACRO rsdec
   PIN ring_out_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.063900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 37.186000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.463500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 167.517000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.383900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 37.102000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.903500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 167.139000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -998,10 +1001,10 @@ MACRO rsdec
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.159900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 37.774000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.895500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 170.163000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 36.514000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 164.493000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -1012,12 +1015,9 @@ MACRO rsdec
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.575900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 32.734000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.767500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 147.483000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.943000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 18.103500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3058.16 422.42 3058.88 422.62 ;
@@ -1026,10 +1026,10 @@ MACRO rsdec
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.527900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 33.994000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.551500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 153.153000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.351900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 35.086000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.759500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 158.067000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -1040,10 +1040,10 @@ MACRO rsdec
   PIN ring_out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 35.371000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 159.349500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.447900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 35.170000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.191500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 158.445000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
@@ -1070,17 +1070,17 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 47.170000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.312900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 43.450000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 212.445000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.584000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 195.705000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 66.214227 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 298.250621 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 61.086022 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 275.173698 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
