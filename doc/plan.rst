@@ -3386,10 +3386,16 @@ advance of the symbol memory at slow has a window of about 1.8 to 2.1 ns. The
 read data's hold at the capture registers allows far more advance at fast,
 since the macro reads in 2.65 ns there.
 
-The derivative's settings keep the common upper bound of 1.80 ns at slow
-(``macro_advance_slow_max``, section 8.5) and set no bound of the symbol
-memory's own, so the clock report holds every memory to 1.80 ns. The window
-above is not yet held by a check.
+The derivative's settings bound the advance at slow from the paths of its
+first full layout (commit f482091, run record "Symbol macro derivative:
+layout trials", section 8). There the read kept +1.06 ns at an advance of
+2.096 ns, so +1.0 ns needs at least 2.04 ns (``symbol_advance_slow``). The
+read enable kept +1.463 ns at 2.079 ns, and the node memories' worst input
+path +1.617 ns at 1.949 ns. At 1.05 ps of slack for each picosecond of
+advance (section 8.5) these allow 2.52 and 2.53 ns, and every memory is held
+to at most 2.50 ns at slow (``macro_advance_slow_max``). The clock report
+checks both bounds with the lower bound at fast, and ``make
+LEVEL=rsdec_sym1024 clock-report-test`` shows it failing on each.
 
 14.3 Clocking
 -------------
@@ -3513,13 +3519,18 @@ Area                            Extent um                 Grid
 =============================== ========================= ============
 Band between the node rows      x 10.08 to 2,383.52,      10 x 3
                                 y 85.70 to 696.76
-Corridor, from the node rows to x 2,383.52 to 2,636.35,   4 x 6
+Corridor, from the node rows to x 2,383.52 to 2,636.35,   4 x 5
 the symbol macro                y 11.34 to 771.12
-South of the symbol macro       x 2,636.35 to 3,043.96,   2 x 1
-                                y 11.34 to 140.00
-North of the symbol macro       x 2,636.35 to 3,043.96,   2 x 1
+South of the symbol macro       x 2,636.35 to 3,043.96,   4 x 1
+                                y 11.34 to 188.54
+North of the symbol macro       x 2,636.35 to 3,043.96,   4 x 1
                                 y 593.92 to 771.12
 =============================== ========================= ============
+
+The grids north and south of the macro are 4 x 1 and the corridor 4 x 5 from
+the derivative's second full layout on (commit 721f552). In the first, with
+2 x 1 and 4 x 6, registers stood outside every area or more than 175 um from
+a spare.
 
 The two ring groups, 16 and 17, take their extra flops in the band beside the
 register file, where rsdec and the compact derivative put them in the
@@ -3570,3 +3581,47 @@ capture registers stand nearer the register tree's root, so they are clocked
 read slack. The read path has no cell between the macro's pin and its capture
 register, so it is the one path that repair cannot improve, while the ports'
 paths are repaired in the later stages.
+
+14.6 Layout and repair
+----------------------
+
+The derivative's layout takes the plan above with the settings of the
+compact derivative (section 13) except for the following.
+
+- The first cell on each node memory output that the placer sets more than
+  150 um from its pin moves into the capture band at the pin
+  (``loads_at_memory_pins``), so that the node memories' read data pins
+  drive no more than their 64 fF limit. In the first full layout they drove
+  up to 81 fF.
+- Placement runs at a density of 0.61, since at 0.62 one gcell edge at a
+  TopMetal1 strap column stayed one track over at global route.
+- The repairs before detailed routing, at placement and at global route,
+  aim at +1.00 ns on the estimates, the setup target itself, where the
+  compact derivative's aim at 0.80 ns. The ECO stage's setup repair aims at
+  1.05 ns on the extracted routes and changes a few cells at a time, each
+  timed (``eco_setup_few_cells``), and its hold repair runs only where hold
+  misses after the setup repair (``eco_hold_repair``).
+
+The repair settings come from the cell target, which is at most the compact
+derivative's 59,765 cells and 1,055,046 um2 plus what the RTL adds at
+synthesis: the outline is not paid for in buffers. Synthesis of the
+derivative's RTL gives 377 cells and 220 um2 of standard cells fewer than
+rsdec's, so the target is at most 59,388 cells and 1,054,826 um2. With the
+compact derivative's repair settings (second full layout, commit a73c106),
+187 endpoints stood under the ECO margin after routing, and the ECO stage's
+full repair inserted 1,105 buffers on 900 nets to take the worst setup from
++0.548 to +1.041 ns, for 60,622 cells and 1,066,305 um2. With the settings
+above (commit 47bb390, trial sym12) 125 endpoints stood under the margin at
++0.660 ns at worst, and the ECO stage met them by sizing 95 cells: 59,378
+cells and 1,055,268 um2. The count is met, and the area misses by 442 um2
+(0.04%). The causes traced on the second layout, and the trials of the reset
+root's place, of the ECO repair and of a netlist synthesized with the
+symbol memory's clock advance, are given in the run record "Symbol macro
+derivative: layout trials", sections 9 and 10.
+
+The core reset synchronizer stands at the reset pin on the west edge, and
+its tree reaches the output stage at the east end through about 30 buffers.
+Its recovery checks keep +1.14 ns at slow in the derivative's layout. Holding
+the reset root at the middle of the register rows during placement (trials
+sym8 and sym16) cleared those paths but moved the stream port paths under
+target, and was not kept.

@@ -39,9 +39,9 @@ at commit f482091, and its figures are those of its own reports.
 
 Trials sym3 to sym5 ran the whole flow with the second layout's settings,
 sym5 with those of commit a73c106, which are the level's (section 8).
-Trials sym7 and sym8 ran the whole flow with the second layout's settings
-and a change to the place of the reset root (section 9), each in a build
-folder of its own. Their slacks before the ECO stage were timed with
+Trials sym7 to sym16 ran the whole flow with the second layout's settings
+and one or two changes each (section 9), each in a build folder of its own,
+on 2026-12-26. Their slacks before the ECO stage were timed with
 scripts/worst_paths.tcl's session on the route stage's database and
 extracted parasitics, and their other figures are the flow's own.
 
@@ -378,7 +378,8 @@ comparison with the sky130 netlist pass on this build
 The target is at most rsdec_compact's 59,765 cells and 1,055,046 um2 plus
 what the RTL adds at synthesis. The RTL adds 377 cells fewer (section 7), so
 the target is at most 59,388 cells. The second layout has 60,622, which is
-1,234 over the target and 857 over rsdec_compact. The miss stands open.
+1,234 over the target and 857 over rsdec_compact. The third layout
+(section 10) meets the cell count and misses the cell area by 442 um2.
 
 Before the ECO stage the layout had 59,514 cells. The ECO stage's setup
 repair then inserted 1,105 buffers and resized 72 cells to take the worst
@@ -435,50 +436,113 @@ Three causes were found.
   1.1 ns. The capture clock of ``u_input.head[5]`` arrives 0.36 ns before
   that of the register from which the port delays count.
 
-Two trials moved the reset root. Neither was kept.
+Ten trials then changed one thing each against the second layout, or two
+where a later trial joined two earlier ones. Each ran the whole flow in a
+build folder of its own. Their figures are given in the following table:
+setup at slow in the functional mode before the ECO stage and after it (the
+final figure), hold at fast, the ECO stage's setup buffers, and the flow's
+cells and cell area.
 
-============================== ============ ============ ============
-Item                           Second       sym7         sym8
-                               layout
-============================== ============ ============ ============
-Cells                          60,622       59,260       59,978
-Cell area                      1,066,305    1,050,371    1,059,082
-                               um2          um2          um2
-Wire of the detailed route     3.591 m      3.597 m      3.609 m
-Setup at slow before the ECO   +0.548 ns    +0.588 ns    +0.436 ns
-stage
-Setup at slow, final           +1.041 ns    +0.708 ns    +0.939 ns
-Hold at fast, final            +0.081 ns    +0.082 ns    +0.068 ns
-Buffers of the ECO setup       1,105        0            397
-repair
-============================== ============ ============ ============
+======== ======================================== ======== ======== ======== ======= ======== ============
+Trial    Change against the second layout         Before   Setup    Hold     ECO     Cells    Cell area
+                                                  ECO ns   ns       ns       buffers          um2
+======== ======================================== ======== ======== ======== ======= ======== ============
+second   none (commit a73c106)                    0.548    1.041    0.081    1,105   60,622   1,066,305
+sym7     reset root cells moved after global      0.588    0.708    0.082    0       59,260   1,050,371
+         placement to the median of the reset
+         pins that they reach
+sym8     reset root held at (1,320, 391) um       0.436    0.939    0.068    397     59,978   1,059,082
+         during global placement
+sym9     ECO setup repair a few cells at a time   0.548    0.968    0.081    0       59,517   1,056,353
+sym10    as sym9, then the full repair to 1.05 ns 0.548    1.041    0.081    1,104   60,621   1,066,296
+sym11    as sym9, then the full repair to 1.02 ns 0.548    1.041    0.081    1,043   60,560   1,065,755
+sym12    repairs before detailed routing to       0.660    1.025    0.070    0       59,378   1,055,268
+         1.00 ns, ECO setup repair a few cells
+         at a time
+sym13    repairs before detailed routing to       0.660    1.039    0.070    836     60,212   1,063,146
+         1.00 ns
+sym14    netlist synthesized with the symbol      0.268    0.815    0.072    395     60,077   1,060,867
+         memory's clock 2.0 ns early
+sym15    as sym14 with sym12's settings           -        -        -        -       -        -
+sym16    as sym12 with sym8's reset root          0.565    0.771    0.072    0       59,765   1,056,888
+======== ======================================== ======== ======== ======== ======= ======== ============
 
-Trial sym7 set the synchronizer's second stage, the bypass multiplexer and
-the cells after them up to the reset net's first wide fanout at the median
-of the reset pins that they reach, after global placement. The rule was
-flawed: the timing-driven global placement had already buffered the reset
-net, so the walk reached one reset pin only and moved 18 buffers onto it.
-Its change to the flow was not committed. It makes the fewest cells, but its
-worst setup stops at +0.708 ns, where the ECO repair found no step that
-gained.
+Trial sym15 stopped at global route with one gcell edge over capacity.
 
-Trial sym8 held the synchronizer's two stages and the bypass multiplexer at
-(1,320, 391) um, the middle of the register rows, during global placement
-(``reset_root_site``, commit 9d8331e on the branch trial-reset-root). The
-reset recovery paths leave the list (worst +1.095 ns), and 99 endpoints stay
-under 1.1 ns before the ECO stage. But the new placement took the
-``out_ready`` paths to +0.435 ns, the ECO stage stopped at +0.939 ns, and
-hold at fast fell to +0.068 ns. It misses the setup target and was not kept.
+- sym7 set the synchronizer's second stage, the bypass multiplexer and the
+  cells after them up to the reset net's first wide fanout at the median of
+  the reset pins that they reach, after global placement. The rule was
+  flawed: the timing-driven global placement had already buffered the reset
+  net, so the walk reached one reset pin only and moved 18 buffers onto it.
+  Its change to the flow was not committed. Its worst setup stops at
+  +0.708 ns, where the ECO repair found no step that gained.
+- sym8 held the synchronizer's two stages and the bypass multiplexer at the
+  middle of the register rows during global placement (``reset_root_site``,
+  commit 9d8331e on the branch trial-reset-root). The reset recovery paths
+  leave the list (worst +1.095 ns), and 99 endpoints stay under 1.1 ns before
+  the ECO stage, but the new placement took the ``out_ready`` paths to
+  +0.435 ns.
+- sym9 gave the ECO stage's setup repair the option that the repairs before
+  detailed routing take, so that it changes a few cells at a time, each
+  timed. It sized cells alone and stopped at +0.968 ns on two ``out_ready``
+  paths. sym10 and sym11 added the full repair after it, which buffered as
+  widely as before. Their second pass was not committed.
+- sym12 also took the repairs before detailed routing, at placement and at
+  global route, to +1.00 ns on the estimates in place of 0.80 ns. Before
+  the ECO stage, 125 endpoints stood under 1.05 ns against 187, with the
+  worst at +0.660 ns, and the ECO repair met them by sizing 95 cells. Alone,
+  the higher margin (sym13) still left the full ECO repair 836 buffers.
+- sym14 synthesized the netlist with the symbol memory's clock pins 2.0 ns
+  early (``set_clock_latency -2.0`` on them, in a copy of the synthesis
+  constraints). Synthesis without it reports the read path, from B_DOUT to
+  the capture registers, 1.34 ns over the 6.67 ns clock, which the layout's
+  clock advance makes up. With it synthesis meets the clock with 0.04 ns to
+  spare and gives 48,577 cells. The output stage's paths from
+  ``u_output.position`` to ``u_output.read_tag`` then kept +0.268 ns after
+  routing, and the input stream ports +0.469 ns. This was not taken further.
+- sym16 joined sym12's settings to sym8's reset root. Its worst setup
+  stopped at +0.771 ns.
 
-The layout therefore keeps the second layout's settings and misses the cell
-target by 1,234 cells and 11,259 um2 (60,622 cells and 1,066,305 um2 against
-59,388 cells and 1,055,046 um2). What limits it is the 187 endpoints under
-the ECO margin, above all the stream port paths and the slices' capture to
-write data paths, which the ECO repair mends with buffers on many nets. A
-placement that gives those paths their margin before the ECO stage, with the
-reset root placed as in sym8, is the next step and was not tried.
+10. Third full layout
+=====================
 
-10. Decision
+The derivative takes sym12's settings (commit 47bb390). The repairs before
+detailed routing aim at +1.00 ns, the specification's setup target, and the
+ECO stage's setup repair changes a few cells at a time. The level's flow at
+that commit gives sym12's final DEF byte for byte (SHA-256 f5ba632c).
+rsdec's and rsdec_compact's layouts do not change: the ECO stage takes the
+option only where a level sets ``eco_setup_few_cells``, and
+``make release-digests`` holds both to their runs' digests at that commit.
+The figures of the third layout, from the flow's own reports and the
+project's checks on that build, are given in the following table.
+
+=================================== ================== ================== ==================
+Item                                rsdec_compact      Second layout      Third layout,
+                                                       (a73c106)          commit 47bb390
+=================================== ================== ================== ==================
+Overflow at global route            0                  0                  0
+Wire of the detailed route          3.648 m            3.591 m            3.592 m
+Setup at slow before the ECO stage  0.289 ns           0.548 ns           0.660 ns
+Endpoints under the ECO margin      8                  187                125
+ECO setup repair                    21 cells sized     72 sized, 1,105    95 sized
+                                                       buffers
+Setup at slow, functional           1.052 ns           1.041 ns           1.025 ns
+Hold at fast                        0.106 ns           0.081 ns           0.070 ns
+Cells                               59,765             60,622             59,378
+Cell area                           1,055,046 um2      1,066,305 um2      1,055,268 um2
+Cells and macros over the core      65.5%              66.0%              65.6%
+Cells over the rows outside the     59.0%              60.0%              59.3%
+macros and their halos
+=================================== ================== ================== ==================
+
+The cell target is 59,765 - 377 = 59,388 cells and 1,055,046 - 220 =
+1,054,826 um2, since synthesis of the derivative's RTL gives 377 cells and
+220 um2 of standard cells fewer than rsdec's (48,497 cells and 830,833 um2
+against 48,874 and 831,053 um2, the macros' area taken out). The third layout
+meets the count with 10 cells to spare and misses the area by 442 um2
+(0.04%). The miss is listed.
+
+11. Decision
 ============
 
 The derivative takes A3's clock, a branch of its own from the clock port for
@@ -487,17 +551,20 @@ changing any register's clock, any port timing or the node memories'
 advance. It takes placement A, the east end, for its read slack, the one
 path that repair cannot mend. The ring spare groups stand in the band beside
 the register file, which removed the overflow of every earlier trial. The
-release's layout is the second full layout (section 8), which meets the
-setup, hold and outline targets and misses the cell target (section 9).
+release's layout is the third full layout (section 10), which meets the
+setup, hold and outline targets and the cell count, and misses the cell
+area by 442 um2 (0.04%).
 
-11. What was not run
+12. What was not run
 ====================
 
-The trials, the first full layout and trials sym7 and sym8 ran no sign-off
-beyond the design and bench checks, which passed on the RTL. The first full
-layout's clock report and memory input path report fail with the settings
-of their time (section 7). The second full layout is the one signed off, in
-run signoff_ihp_11.
+The trials, the first and second full layouts and trials sym7 to sym16 ran
+no whole sign-off. The first full layout's clock report and memory input
+path report fail with the settings of their time (section 7). The second
+full layout passed sign-off's slack, electrical, clocks, rebuilt, placement
+and routing checks (``signoff run --only``) and the project's checks
+(section 8). The third full layout is the one signed off, in run
+signoff_ihp_11.
 
 The trials' path slacks come from timing sessions by hand, with parasitics
 estimated from placement, and are not part of the flow's reports. Trials A1
@@ -518,5 +585,6 @@ was not looked into. The 757 extra rebuffers of the first full layout
 (section 7) were not traced net by net; section 9 traces the second
 layout's ECO buffers. Why the stream port paths keep less slack than in
 rsdec_compact before the ECO stage (section 9) was not traced beyond their
-clock arrivals. A placement that keeps the reset root in the middle of the
-register rows and gives the stream port paths their margin was not tried.
+clock arrivals. sym14's netlist, synthesized with the symbol memory's clock
+advance, was laid out with the second layout's settings, and sym15, with
+sym12's, stopped at global route; that netlist was not taken further.
