@@ -3625,3 +3625,27 @@ Its recovery checks keep +1.14 ns at slow in the derivative's layout. Holding
 the reset root at the middle of the register rows during placement (trials
 sym8 and sym16) cleared those paths but moved the stream port paths under
 target, and was not kept.
+
+14.7 Power
+----------
+
+The derivative's power goal is release 1.4's rsdec figure, 28.3 mW at
+137 MHz on the top-level bench's workload at typical, as sign-off computes it
+(``[[goal]]`` on ``power_mw`` in its configuration). The derivative misses it.
+Sign-off gives its third full layout 32.35 mW, against 27.88 mW for the
+compact derivative, and 4.58 mW of that is the 1024x16.
+
+The memory set causes the difference. By the kit's Liberty at typical the
+1024x16 takes 32.9 pJ a write and 26.5 pJ a read, about 1.8 times the
+256x16's 18.5 and 14.2 pJ, and every symbol is written and read once in
+either set. On the workload the one macro's ports are enabled in 74.4% of
+cycles, where each 256x16's were in 18.6%. Sign-off weights a memory's
+access states by its pin duties taken as independent, which counts the four
+smaller memories at a quarter of their accesses and the one larger memory at
+three quarters of its own. At the true duties the four 256x16 would draw
+about 3.3 mW and the 1024x16 about 6.1 mW. The store's write port registers
+add 0.18 mW and the clock trees 0.65 mW. No change of layout reaches the
+4.1 mW that the goal needs; a lower figure would need fewer accesses or a
+memory of lower energy, which the derivative's memory set does not allow.
+The breakdown is in the run record "Symbol macro derivative: layout trials",
+section 10.

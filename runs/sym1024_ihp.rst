@@ -542,6 +542,49 @@ against 48,874 and 831,053 um2, the macros' area taken out). The third layout
 meets the count with 10 cells to spare and misses the area by 442 um2
 (0.04%). The miss is listed.
 
+Sign-off's power check on the third layout (``signoff run --only`` with the
+power group, at typical on the top-level bench's workload at 137 MHz, as for
+every level) gives 32.35 mW, over the goal of 28.3 mW, release 1.4's figure
+for rsdec. rsdec_compact's layout gives 27.88 mW in the same check. Their
+power by unit, summed from sign-off's table of instances, is given in the
+following table. Clock is every cell of the clock trees outside the units,
+and top is the other cells outside the units, most of them repair buffers.
+
+======================= ========== ========== ==========
+Unit                    compact    sym1024    Change
+                        mW         mW         mW
+======================= ========== ========== ==========
+Symbol memories and     0.894      4.760      +3.866
+the store
+Clock                   4.510      5.165      +0.654
+Output stage            1.248      1.396      +0.148
+Interpolation engine    5.179      5.235      +0.057
+Input stage             5.143      5.147      +0.004
+Root search             5.065      5.050      -0.016
+Node memories           2.473      2.475      +0.002
+Top                     2.395      2.141      -0.253
+Other units             0.986      0.982      -0.004
+All                     27.884     32.351     +4.467
+======================= ========== ========== ==========
+
+The 1024x16 alone draws 4.579 mW. By the kit's Liberty at typical it takes
+32.9 pJ a write and 26.5 pJ a read, against 18.5 pJ and 14.2 pJ for the
+256x16. The one macro also takes every access: on the workload the write
+port's enables are high in 74.4% of cycles and the read port's in 74.4%,
+where each of the four 256x16 had 18.6% on each port. Sign-off weights a
+memory's access states by its pin duties taken as independent, so each
+256x16 was counted as writing in 0.186 x 0.186 of the cycles (0.138 for the
+four), and the 1024x16 in 0.744 x 0.744 = 0.554, where both write in 0.744.
+Sign-off thus counts the four 256x16 far lower than the one 1024x16 for the
+same accesses. At the true duties the four 256x16 would draw about 3.3 mW and
+the 1024x16 about 6.1 mW, so of the 3.69 mW that sign-off adds for the memory
+about 2.7 mW is the 1024x16's higher energy per access and the rest is how
+sign-off counts.
+The store's 27 write port registers draw 0.18 mW, and the clock trees
+0.65 mW more than rsdec_compact's, most of it in the symbol memory's branch
+and the register tree's buffers. No change of layout reaches the 4.1 mW that
+the goal needs, and the goal stays missed.
+
 11. Decision
 ============
 
