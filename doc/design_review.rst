@@ -979,3 +979,133 @@ signoff_ihp_10, rebuilt that layout byte for byte and gave the same figures.
        and its GDS with the dates zeroed, to run signoff_ihp_9's digests, and
        ``make release-digests-test`` shows it failing on a changed DEF. The
        GDS merge no longer writes dates
+
+9 Release 1.6
+=============
+
+9.1 Findings of the release 1.5 review
+--------------------------------------
+
+Six findings of the review of release 1.5 are taken up in release 1.6. They
+are given in the following table. Figures of the symbol macro derivative are
+those of its third full layout (commit 47bb390), which run signoff_ihp_11
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Finding
+     - State
+   * - H1
+     - Release 1.5 is not backed by one ``make signoff``: the run at a780f24
+       was stopped by a script that matched its own command line, rsdec's
+       whole run failed the rebuilt check, rsdec_150 had no whole run, and
+       the rest ran at 05c5d06 with exit status 1.
+     - @H1@
+   * - H2
+     - The hand-off constraint check misses its 5 ps bound in the compact
+       derivative's shift mode (21.6 ps at one endpoint).
+     - fixed at the cause (run handoff_sdc_1): the layout tool's timer takes
+       the slew of the reset bypass multiplexer's A1 arc alone where
+       sign-off and the open timer keep the largest slew of all arcs,
+       including the S arc that case analysis turns off (0.044 against
+       0.080 ns). Every input of the sessions was compared and is equal. The
+       check now times both constraint sets in the open timer, which agrees
+       with sign-off to 0.0 ps in that mode, and keeps its 5 ps bound; the
+       layout tool's slacks are printed beside them as the flow's
+       correlation figure (+21.7 ps in that mode), without a bound
+   * - H3
+     - Every IHP Liberty view gives the block an area unlike its die.
+     - fixed: the view header script writes the die area of the final DEF
+       as the cell's area (commit 4d39486). ``make handoff-area-check``
+       holds every built and committed Liberty view of a level to its die
+       area, runs first in the Liberty check, and its test fails it on the
+       timing model writer's own view and on a view one unit under the die
+       (commit 272dc05). The views of rsdec, rsdec_150 and rsdec_compact were
+       issued again with that area as their only change (run views_area_1),
+       and the integration notes, section 14, say so
+   * - H4
+     - Both abstracts and Liberty views name the cell ``rsdec``.
+     - stated: every level is delivered as cell ``rsdec``, and a chip
+       chooses the level by the views that its library holds. The
+       integration notes, section 14, give the cell of each level, its views'
+       folder, and what a chip must rename to hold two levels side by side.
+       The views were not renamed
+   * - H5
+     - The register trees take their delay against the memories from one
+       delay cell (sg13g2_dlygate4sd1_1) that about 8,800 registers share,
+       and the specification does not say what it costs.
+     - stated (run delay_cell_1, specification section 8.5): 0.324 ns at
+       slow on rsdec, 11.6% of the insertion, no change to the block's
+       output slacks or port register skew, 0.013 ns of input hold at fast,
+       and 1.05 times its delay on a chip's port arcs. For the derivative's
+       symbol memory, a second delay cell (A2), six sg13g2_buf_8 in its place
+       (A4) and a clock branch of the memory's own from the clock port (A3)
+       were compared (specification, section 14.3); A3 gives the read its
+       advance without moving any register's clock and is used
+   * - H6
+     - ``make ci`` must stay within its time with a third layout level.
+     - @H6@
+
+9.2 Review of the symbol macro derivative
+-----------------------------------------
+
+The following findings come from the derivative's own checks, trials and
+sign-off. Each names the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Finding
+     - State
+   * - S1
+     - The derivative draws 32.35 mW on the workload at 137 MHz, over its goal
+       of 28.3 mW (signoff_ihp_11, goals check).
+     - open, listed: the 1024x16 takes about 1.8 times the 256x16's energy
+       an access and every access falls on it; sign-off gives it 4.58 mW
+       against 0.89 mW for the four 256x16 (specification, section 14.7).
+       No layout change reaches the 4.1 mW needed. The goal stays in the
+       configuration, so the derivative's whole and release runs fail it
+   * - S2
+     - The first and second layouts missed the cell target (60,684 and
+       60,622 cells against 59,388).
+     - count fixed, area missed by 442 um2: the repairs before detailed
+       routing aim at +1.00 ns and the ECO round changes a few cells at a
+       time (commit 47bb390). 59,378 cells and 1,055,268 um2 against 59,388
+       and 1,054,826 um2 (run record "Symbol macro derivative: layout
+       trials", sections 9 and 10)
+   * - S3
+     - The symbol memory's read is the derivative's worst functional path:
+       +1.025 to +1.037 ns at slow, with the advance 2.076 ns against a least
+       of 2.04 ns.
+     - listed: the read has no cell that repair can change. The clock
+       report holds the advance to 2.04 to 2.50 ns at slow and fails on
+       each bound (``make LEVEL=rsdec_sym1024 clock-report-test``)
+   * - S4
+     - The core reset synchronizer stands at the reset pin on the west edge,
+       and its tree reaches the output stage at the east end through about
+       30 buffers.
+     - listed: its recovery checks keep +1.14 ns at slow in the third
+       layout. Holding the reset root in the middle of the register rows
+       (trials sym8, sym16) moved the stream port paths under target and
+       was not kept
+   * - S5
+     - A write that the input stage requests in the cycle before
+       ``scan_en`` rises, or before a reset, is lost in the store's write
+       register.
+     - listed: no function of the block uses a symbol written in that
+       cycle, since scan shift and reset both end the codeword in flight.
+       The store bench's mutants (``tb/unit/sym_store_mutants.sh``) catch
+       the straight write port and a write register gated by the read
+   * - S6
+     - The rule that the read port never reads the address that the write
+       port writes in the same cycle is checked only by the store's own
+       assertion (``no_read_at_write``), not by a unit bench target of its
+       own on the top-level bench's traffic.
+     - listed: the assertion is compiled into every RTL run of the locked
+       bench and of the store bench, and its collision target is seen to
+       fail on a store whose property never fires
