@@ -953,11 +953,14 @@ views under ``views``, beside release 1.4's.
   hold target of +0.05 ns (Lastovo-RSD Specification, section 7.1). Release
   1.4's own shift mode holds ``scan_en``, so its views and sign-off are not
   changed.
-* The derivative's hand-off constraint check fails its comparison with
-  sign-off on the worst shift setup (1.7097 against 1.6880 ns at slow), a
-  difference between the layout tool's timer and sign-off's at the test-mode
-  reset bypass multiplexer; the hand-off constraints time the block as the
-  committed ones (run record signoff_ihp_10, section 7).
+* In release 1.5 the derivative's hand-off constraint check failed its
+  comparison with sign-off on the worst shift setup (1.7097 against
+  1.6880 ns at slow), a difference between the layout tool's timer and
+  sign-off's at the test-mode reset bypass multiplexer (run record
+  signoff_ihp_10, section 7). From release 1.6 the check times both
+  constraint sets in the open timer, which agrees with sign-off there, and
+  prints the layout tool's figure as the flow's correlation (run
+  handoff_sdc_1).
 
 14 Cell names of the levels
 ===========================
