@@ -82,3 +82,17 @@ compact_A8,global route,2,,,,,,1,,compact_ihp.rst
 compact_A9,detailed route,2,59765,1055046,1.052,0.000,0.106,0,0,compact_ihp.rst
 compact_signoff_1,sign-off,2,59823,1055362,1.052,0.000,0.106,0,0,compact_ihp.rst
 signoff_ihp_10,sign-off,2,59765,1055046,1.052,0.000,0.106,0,0,signoff_ihp_10.rst
+sym_A3bx,global route,2,59311,1054027,,,,0,,sym1024_ihp.rst
+sym_B1bx,global route,2,59049,1047364,,,,0,,sym1024_ihp.rst
+sym_first,detailed route,2,60684,1065851,1.050,0.000,0.109,0,0,sym1024_ihp.rst
+sym5,detailed route,2,60622,1066305,1.041,0.000,0.081,0,0,sym1024_ihp.rst
+sym7,detailed route,2,59260,1050371,0.708,0.000,0.082,0,0,sym1024_ihp.rst
+sym8,detailed route,2,59978,1059082,0.939,0.000,0.068,0,0,sym1024_ihp.rst
+sym9,detailed route,2,59517,1056353,0.968,0.000,0.081,0,0,sym1024_ihp.rst
+sym10,detailed route,2,60621,1066296,1.041,0.000,0.081,0,0,sym1024_ihp.rst
+sym11,detailed route,2,60560,1065755,1.041,0.000,0.081,0,0,sym1024_ihp.rst
+sym12,detailed route,2,59378,1055268,1.025,0.000,0.070,0,0,sym1024_ihp.rst
+sym13,detailed route,2,60212,1063146,1.039,0.000,0.070,0,0,sym1024_ihp.rst
+sym14,detailed route,2,60077,1060867,0.815,0.000,0.072,0,0,sym1024_ihp.rst
+sym15,global route,2,,,,,,1,,sym1024_ihp.rst
+sym16,detailed route,2,59765,1056888,0.771,0.000,0.072,0,0,sym1024_ihp.rst
