@@ -220,7 +220,16 @@ def check_macros(design, masters, settings, core, faults):
     node = [c for c in design["components"].values() if c["master"] == settings["node_master"]]
     sym = [c for c in design["components"].values() if c["master"] == settings["sym_master"]]
     faults.check(len(node) == 6, f"macros: {len(node)} node macros, not 6")
-    faults.check(len(sym) == 4, f"macros: {len(sym)} symbol macros, not 4")
+    # One symbol macro in a level with the single macro plan, four in a column
+    # otherwise.
+    single = settings.get("macro_plan") == "single"
+    symbols = 1 if single else 4
+    faults.check(len(sym) == symbols, f"macros: {len(sym)} symbol macros, not {symbols}")
+    if single and len(sym) == 1:
+        box = box_of(sym[0], masters)
+        middle = (box[1] + box[3]) / 2
+        faults.check(abs(middle - (y0 + y1) / 2) < 1.0,
+                     f"macros: the symbol macro's middle at y {middle:.2f} um, not the core's {(y0 + y1) / 2:.2f} um")
 
     # DEF orientations N and FS are R0 and MX.
     for component in node + sym:
