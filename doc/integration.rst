@@ -1076,36 +1076,126 @@ East      17    Metal3   -348.00 um      -43.68 um
 ----------------
 
 The supply pins are TopMetal1 straps that run north and south over the core
-height, at the widths, pitch and distances from the west edge of release 1.4.
+height, at the widths, pitch and distances from the west edge of release 1.4,
+30 for VDD and 30 for VSS in the derivative's outline. The block grid keeps
+Metal5 and TopMetal1 as in section 12.3. The symbol memory's supply pins are
+joined to the TopMetal1 straps that cross it. Sign-off's static IR drop at
+137 MHz on the workload is 0.224% on VDD, at a clock buffer beside the symbol
+memory (x = 2,633 um), and 0.086% on VSS, against the limit of 2% on each
+rail (run signoff_ihp_11).
 
 15.4 Clock latency
 ------------------
 
 The register trees are built as in release 1.5, with the register tree delay
 cell on every core_clk register's path. The symbol memory takes its clock on a
-branch of its own from the core_clk pin, so that its clock arrives earlier
-than the registers' by enough for its slower read. The branch changes no
-register's clock and no port timing.
+branch of its own from the core_clk pin (``core_clk_symbol``), so that its
+clock arrives earlier than the registers' by enough for its slower read. The
+branch changes no register's clock and no port timing. The clock latency of
+the derivative is given in the following table beside the compact
+derivative's. The mean is sign-off's mean clock arrival at the registers
+(runs signoff_ihp_11 and compact_signoff_1), and the earliest and latest
+register arrivals are those of the clock report of each final layout at the
+slow and fast corners.
+
+========== ======== ============ ============ ================ ================
+Clock      Corner   Mean,        Mean,        Earliest and     Earliest and
+                    compact      sym1024      latest, compact  latest, sym1024
+========== ======== ============ ============ ================ ================
+core_clk   slow     2.469 ns     2.805 ns     2.334, 2.558 ns  2.702, 2.877 ns
+core_clk   typical  1.548 ns     1.796 ns     not reported     not reported
+core_clk   fast     1.025 ns     1.218 ns     0.967, 1.074 ns  1.166, 1.263 ns
+ring_clk   slow     0.845 ns     0.808 ns     0.838, 0.852 ns  0.803, 0.827 ns
+ring_clk   typical  0.551 ns     0.536 ns     not reported     not reported
+ring_clk   fast     0.386 ns     0.384 ns     0.380, 0.389 ns  0.380, 0.388 ns
+========== ======== ============ ============ ================ ================
+
+The core clock reaches the derivative's registers later than the compact
+derivative's by 0.336 ns at slow, 0.248 ns at typical and 0.193 ns at fast,
+about as late as release 1.4's (2.793, 1.783 and 1.203 ns, section 12.4). Its
+register arrivals spread over 0.174 ns at slow, and sign-off's port register
+skew in the functional mode is 67 ps at slow. The symbol memory's clock leads
+the register tree by 2.076 ns at slow and 0.848 ns at fast, and the node
+memories' by 1.957 to 1.985 ns at slow. The hand-off constraints of the
+derivative count the port budgets from the clock pins of
+``u_search.shadow_u_pos[67]`` (core_clk, both modes) and
+``u_ring.xfer_addr[4]`` (ring_clk, both modes).
 
 15.5 Port arcs
 --------------
 
-The port budgets are those of section 3, and the views give the arcs of the
-derivative's own layout.
+The port budgets are those of section 3. The arcs of the derivative's
+functional Liberty views are given in the following tables beside the compact
+derivative's, read from the committed views as in section 12.5 (a transition
+of 0.1 ns, a load of 20 fF), as the range over each group's pins. The views
+of one layout may not be used with another's.
+
+The arcs at the slow corner are given in the following table.
+
+======================= =============== ================ ================
+Ports                   Arc             Compact ns       sym1024 ns
+======================= =============== ================ ================
+Input stream (29)       setup           -1.328 to 0.434  -1.598 to 0.351
+                        hold            1.630 to 1.799   1.608 to 2.256
+in_ready                latest output   3.255            3.314
+                        earliest output 3.201            3.294
+out_ready               setup           0.164            -0.134
+                        hold            1.588            2.113
+Output stream (16)      latest output   3.229 to 3.842   3.375 to 4.003
+                        earliest output 3.177 to 3.504   3.350 to 3.650
+Ring input (9)          setup           3.217 to 5.216   3.424 to 3.859
+                        hold            -2.194 to -0.288 -0.628 to -0.172
+Ring output (9)         latest output   1.905 to 2.533   2.868 to 3.802
+                        earliest output 1.817 to 2.368   2.681 to 3.696
+core_rst_n              recovery        -0.616           -2.088
+ring_rst_n              recovery        1.407            -0.273
+======================= =============== ================ ================
+
+The arcs at the fast corner are given in the following table.
+
+======================= =============== ================ ================
+Ports                   Arc             Compact ns       sym1024 ns
+======================= =============== ================ ================
+Input stream (29)       setup           -0.586 to 0.073  -0.772 to 0.036
+                        hold            0.718 to 0.790   0.826 to 1.006
+in_ready                latest output   1.344            1.467
+                        earliest output 1.326            1.459
+out_ready               setup           -0.006           -0.157
+                        hold            0.727            0.964
+Output stream (16)      latest output   1.357 to 1.571   1.474 to 1.706
+                        earliest output 1.340 to 1.452   1.464 to 1.574
+Ring input (9)          setup           1.210 to 1.804   1.239 to 1.402
+                        hold            -0.654 to -0.062 -0.148 to 0.022
+Ring output (9)         latest output   0.791 to 0.998   1.157 to 1.432
+                        earliest output 0.762 to 0.944   1.095 to 1.394
+core_rst_n              recovery        -0.279           -0.939
+ring_rst_n              recovery        0.525            -0.178
+======================= =============== ================ ================
+
+The output stream leaves up to 0.16 ns later at slow and the input stream
+needs up to 0.46 ns more hold, as the later register tree gives. The ring
+node's registers stand in the band beside the register file in the
+derivative (section 15.1 and the specification, section 14.4), so the ring
+outputs leave about 1 ns later at slow, within the ring ports' 18 ns budget.
 
 15.6 Shift mode and scan enable
 -------------------------------
 
 The derivative's shift mode is the compact derivative's. It leaves
 ``scan_en`` free and times it as a test input of each clock domain, with
-``test_mode`` held high (section 12.6).
+``test_mode`` held high (section 12.6). Its worst shift setup at slow is
++1.540 ns and its worst hold at fast +0.071 ns (run signoff_ihp_11).
 
 15.7 Power and IR drop
 ----------------------
 
-Sign-off holds the derivative's power on the workload of the top-level bench
-at 137 MHz to at most 28.3 mW, release 1.4's figure, and its static IR drop to
-the specification's 2% on each rail.
+Sign-off gives the derivative 32.35 mW on the workload of the top-level bench
+at 137 MHz at typical, over its goal of 28.3 mW, release 1.4's figure; the
+compact derivative draws 27.88 mW. The symbol memory draws 4.58 mW of it
+against 0.89 mW for the compact derivative's four, because the 1024x16 takes
+about 1.8 times the 256x16's energy an access and takes every access of the
+four (Lastovo-RSD Specification, section 14.7). A chip's power budget must
+hold the larger figure. The static IR drop is given in section 15.3.
 
 15.8 Choosing the views
 -----------------------
