@@ -1078,8 +1078,9 @@ East      17    Metal3   -348.00 um      -43.68 um
 The supply pins are TopMetal1 straps that run north and south over the core
 height, at the widths, pitch and distances from the west edge of release 1.4,
 30 for VDD and 30 for VSS in the derivative's outline. The block grid keeps
-Metal5 and TopMetal1 as in section 12.3. The symbol memory's supply pins are
-joined to the TopMetal1 straps that cross it. Sign-off's static IR drop at
+Metal5 and TopMetal1 as in section 12.3. The symbol memory takes the node
+memories' macro grid: Metal5 stripes cross its Metal4 supply pins and meet
+the TopMetal1 straps. Sign-off's static IR drop at
 137 MHz on the workload is 0.224% on VDD, at a clock buffer beside the symbol
 memory (x = 2,633 um), and 0.086% on VSS, against the limit of 2% on each
 rail (run signoff_ihp_11).
