@@ -926,13 +926,15 @@ grid-check-test: $(BUILD)/final/final.gds
 # Releases 1.4 and 1.5 stay buildable unchanged: the rebuilt final DEFs of
 # rsdec and rsdec_compact, and their GDS with the dates zeroed, must equal
 # runs signoff_ihp_9's and signoff_ihp_10's. The check must fail on a copy of
-# either DEF with one line changed.
+# either DEF with one line changed. The compact derivative's layout is built
+# by its own level's rules, so the recipe asks for it first.
 LAYOUT_DIGEST  := python3 scripts/layout_digest.py
 DIGEST_LEVELS  := rsdec:runs/layout_digests_ihp_9.txt rsdec_compact:runs/layout_digests_compact_10.txt
 DIGEST_CHECK   := build/digest_check
 .PHONY: release-digests release-digests-test
 
-release-digests: build/rsdec/final/final.gds build/rsdec_compact/final/final.gds
+release-digests: build/rsdec/final/final.gds
+	$(MAKE) LEVEL=rsdec_compact final
 	mkdir -p $(DIGEST_CHECK)
 	status=0; for item in $(DIGEST_LEVELS); do \
 	    level=$${item%%:*}; expect=$${item#*:}; echo "release-digests: $$level against $$expect"; \
@@ -940,7 +942,8 @@ release-digests: build/rsdec/final/final.gds build/rsdec_compact/final/final.gds
 	        > $(DIGEST_CHECK)/$$level.txt 2>&1 || status=1; cat $(DIGEST_CHECK)/$$level.txt; \
 	done; exit $$status
 
-release-digests-test: build/rsdec/final/final.gds build/rsdec_compact/final/final.gds
+release-digests-test: build/rsdec/final/final.gds
+	$(MAKE) LEVEL=rsdec_compact final
 	mkdir -p $(DIGEST_CHECK)
 	for item in $(DIGEST_LEVELS); do \
 	    level=$${item%%:*}; expect=$${item#*:}; \
