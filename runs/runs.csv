@@ -96,3 +96,4 @@ sym13,detailed route,2,60212,1063146,1.039,0.000,0.070,0,0,sym1024_ihp.rst
 sym14,detailed route,2,60077,1060867,0.815,0.000,0.072,0,0,sym1024_ihp.rst
 sym15,global route,2,,,,,,1,,sym1024_ihp.rst
 sym16,detailed route,2,59765,1056888,0.771,0.000,0.072,0,0,sym1024_ihp.rst
+signoff_ihp_11,sign-off,2,59437,1055589,1.023,0.000,0.071,0,0,signoff_ihp_11.rst
