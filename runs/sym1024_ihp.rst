@@ -477,9 +477,10 @@ Trial sym15 stopped at global route with one gcell edge over capacity.
   Its change to the flow was not committed. Its worst setup stops at
   +0.708 ns, where the ECO repair found no step that gained.
 - sym8 held the synchronizer's two stages and the bypass multiplexer at the
-  middle of the register rows during global placement (``reset_root_site``,
-  commit 9d8331e on the branch trial-reset-root). The reset recovery paths
-  leave the list (worst +1.095 ns), and 99 endpoints stay under 1.1 ns before
+  middle of the register rows, (1,320, 391) um, during global placement, by
+  a setting ``reset_root_site`` that held the three cells FIRM there and
+  freed them after the incremental placement. That change to the flow was
+  not kept. The reset recovery paths leave the list (worst +1.095 ns), and 99 endpoints stay under 1.1 ns before
   the ECO stage, but the new placement took the ``out_ready`` paths to
   +0.435 ns.
 - sym9 gave the ECO stage's setup repair the option that the repairs before
