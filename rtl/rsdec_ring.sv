@@ -126,17 +126,17 @@ module rsdec_ring (
         if (absorb && first_byte) begin
             frame_addr <= 8'd0;
         end
-        if (absorb && length == 3'd1) begin
+        if (absorb && !first_byte && length == 3'd1) begin
             command_ok  <= ring_in_data[7:1] == 7'd0;
             frame_write <= ring_in_data[0];
         end
-        if (absorb && length == 3'd2) begin
+        if (absorb && !first_byte && length == 3'd2) begin
             frame_addr <= ring_in_data;
         end
-        if (absorb && length == 3'd3) begin
+        if (absorb && !first_byte && length == 3'd3) begin
             frame_data[15:8] <= ring_in_data;
         end
-        if (absorb && length == 3'd4) begin
+        if (absorb && !first_byte && length == 3'd4) begin
             frame_data[7:0] <= ring_in_data;
         end
     end
