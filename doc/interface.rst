@@ -248,7 +248,8 @@ the codeword through the decoder. ``in_chan`` is ignored on other symbols.
 falls when the input stage holds two symbols that it cannot yet pass on,
 which happens while the symbol buffer that the next symbol needs still holds
 unread symbols of an earlier codeword, and while the previous codeword's
-results cannot yet be handed to the next stage. With ``out_ready`` high and
+results cannot yet be handed to the next stage. ``in_ready`` falls only in
+the cycle after a transfer. With ``out_ready`` high and
 codewords of 204 symbols, ``in_ready`` stays high.
 
 2.2 Framing
@@ -404,7 +405,8 @@ cycles for every codeword, whatever the errors, because each codeword's root
 search scan starts a fixed time after its interpolation ends (Lastovo-RSD
 Decoder Specification, section 5.1). A codeword that meets an idle decoder has
 a latency of 2n + 294 cycles, which is 328 cycles at n = 17 and 804 at
-n = 255.
+n = 255, unless its load ends late (Lastovo-RSD Decoder Specification,
+section 3.5), which adds up to 100 cycles.
 
 A stream of mixed lengths is not bounded by max(n, 190) per codeword, nor by
 the sum over its codewords of the larger max(n, 190) of each codeword and the
@@ -482,7 +484,8 @@ Status  Meaning                Cause
                                5 bytes long, or whose command is neither 0x00
                                nor 0x01
 0x03    core in reset          the core domain was in reset when the request
-                               arrived or while it was in progress
+                               arrived, or entered reset before the access
+                               was performed
 0x01    unknown address        no register at the address
 0x02    value out of range     a CTRL write with a length outside 17 to 255
 0x00    done                   the access has been performed
@@ -490,8 +493,10 @@ Status  Meaning                Cause
 
 A malformed frame does nothing. Its response carries byte 2 of the frame as
 the register address, or 0x00 when the frame is shorter than 3 bytes. A
-write refused with status 0x01 or 0x02 changes no register. After a response
-with status 0x03 the registers hold the defaults that the core reset set.
+write refused with status 0x01 or 0x02 changes no register. A core reset
+after the access was performed and before the response gives 0x03 or the
+access's own status. After a response with status 0x03 the registers hold the
+defaults that the core reset set.
 
 5.3 Response timing
 -------------------
@@ -586,7 +591,8 @@ following table.
      - The ring node is cleared. Bytes in progress are lost, neither
        forwarded nor answered, and ``ring_out_valid`` is low during the reset.
        An access that had reached the core is performed once, as sent, or not
-       at all, and it gets no response. Decoding continues, and every
+       at all, and no later than 4 core_clk cycles after ``ring_rst_n``
+       falls. It gets no response. Decoding continues, and every
        register keeps its value apart from that one access.
    * - Both
      - Each domain behaves as after its own reset. The order in which the two
@@ -620,7 +626,8 @@ bypassed, and ``in_ready`` rises at the first core_clk edge after
 
 A request to 0x5A whose last byte arrives within 3 ring_clk cycles after
 ``core_rst_n`` rises may be answered with status 0x03 or performed. A later
-request is performed.
+request is performed. Cycles after a release are counted in rising edges of
+ring_clk, the first edge after the release being the first.
 
 After a ring reset the node ignores bytes until it has seen a cycle with
 ``ring_in_valid`` low. Its synchronizers of the acknowledge and of the core
@@ -632,7 +639,9 @@ normally. A frame in progress when the reset ends is ignored whole, and it is
 neither forwarded nor answered, even where a later byte of it is 0x5A. The
 top-level bench, run test=ring_reset, releases a ring reset in each byte of 4
 frames that carry 0x5A as data, 28 times, and no frame is acted on. In
-``test_mode`` a request that follows a ring reset is answered normally.
+``test_mode`` a frame whose first byte arrives at the second ring_clk edge
+after ``ring_rst_n`` rises or later, with ``ring_in_valid`` low in the cycle
+before it, is handled normally.
 
 8 Simultaneous requests
 =======================
@@ -679,8 +688,9 @@ each, are given in the following table.
        leaves the count at 0 (section 6).
    * - Registers
      - a ring request and a core reset
-     - Status 0x03. An access already in progress is performed once or not
-       at all, and the reset then restores the defaults.
+     - Status 0x03, or the access's own status if the core performed it
+       before the reset. An access already in progress is performed once or
+       not at all, and the reset then restores the defaults.
    * - Ring node
      - a ring request and a ring reset
      - No response. An access that had reached the core is performed once or

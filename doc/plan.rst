@@ -540,13 +540,16 @@ stage to take the result before, and the result follows the pick by 65 cycles,
 and stage 4 sends the codeword before in n_(k-1) cycles. A codeword whose load
 ends after its slot, because the engine's window of the next codeword held its
 leaf reads (section 5.1), may start its scan up to 100 cycles later, and its
-B_k also takes l_k + n_k + 227 and o_(k-1) + n_k - n_(k-1) + 140.
+B_k also takes l_k + n_k + 227 and o_(k-1) + n_k - n_(k-1) + 140. The ports
+do not show a late load, so at the ports every codeword is held to B_k with
+these terms.
 
 Every term grows with the o_j in it, so the same recursion with B_j in place
 of o_j bounds every codeword of a stream from its lengths and ``in_start``
 cycles alone, and for a source that offers the codewords back to back from
 a_1 alone. For one length n it gives the idle latency 2n + 294 for the first
-codeword and then max(n, 190) cycles per codeword, the bound above. The sum
+codeword, unless its load ends late, which adds up to 100 cycles, and then
+max(n, 190) cycles per codeword, the bound above. The sum
 over a mixed stream of the larger max(n, 190) of each codeword and the one
 before is no bound, since a short codeword held at the output behind long
 ones keeps its buffer and the input then waits for it. In make bench-long at

@@ -83,7 +83,7 @@ reason = "four-phase acknowledge from the register file into the ring domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.xfer_rdata*", "u_regs.xfer_status*"]
-reason = "read data and status are loaded before the acknowledge rises and are read only after the synchronized acknowledge"
+reason = "read data and status are loaded at the core edge at which the acknowledge rises and are read only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
