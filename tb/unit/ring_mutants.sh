@@ -12,9 +12,11 @@ work=$root/build/unit/ring_mutants
 # one sed expression on a copy of that file. The first six take away a branch
 # of the counter update that the top-level bench never reaches: the
 # back-to-back update of one channel, a clear in the update's cycle and the
-# saturation. The last two change what the ring node does while the
+# saturation. The next two change what the ring node does while the
 # acknowledge of an earlier request is still high: a request raised at once,
-# and a dropped request left without its response.
+# and a dropped request left without its response. The last four let a
+# frame's first byte fill a field, since the byte count there still holds the
+# previous frame's count.
 mutants=(
     "follow_corrected|rsdec_regs.sv|^CHECK FAIL.*counter 0x16 is|s/selected_corrected <= follows ? corrected_next : /selected_corrected <= /"
     "follow_failed|rsdec_regs.sv|^CHECK FAIL.*counter 0x26 is|s/selected_failed    <= follows ? failed_next : /selected_failed    <= /"
@@ -24,6 +26,10 @@ mutants=(
     "saturate_failed|rsdec_regs.sv|^CHECK FAIL.*FAILED\[11\] saturates|s/(failed_sum\[16\] ? 16'hffff : failed_sum\[15:0\])/failed_sum[15:0]/"
     "wait_ignores_ack|rsdec_ring.sv|^CHECK FAIL.*slow core clock|s/end else if (!acknowledge) begin/end else begin/"
     "drop_to_idle|rsdec_ring.sv|^CHECK FAIL.*response to access at 0x0b arrives|s/^\( *\)if (!acknowledge) begin/\1state <= ACCESS_IDLE; if (!acknowledge) begin/"
+    "first_command|rsdec_ring.sv|^CHECK FAIL.*command field held at a first byte|s/!first_byte \&\& length == 3'd1/length == 3'd1/"
+    "first_address|rsdec_ring.sv|^CHECK FAIL.*after a 2-byte frame: register address|s/!first_byte \&\& length == 3'd2/length == 3'd2/"
+    "first_data_high|rsdec_ring.sv|^CHECK FAIL.*data bits 15:8 held at a first byte|s/!first_byte \&\& length == 3'd3/length == 3'd3/"
+    "first_data_low|rsdec_ring.sv|^CHECK FAIL.*data bits 7:0 held at a first byte|s/!first_byte \&\& length == 3'd4/length == 3'd4/"
 )
 
 mkdir -p "$work"

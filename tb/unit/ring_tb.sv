@@ -168,6 +168,37 @@ module ring_tb;
     end
 
     // -------------------------------------------------------------------------
+    // Fields held at a frame's first byte
+    // -------------------------------------------------------------------------
+
+    // The byte count still holds the previous frame's count at a first byte,
+    // and must not select a field there. A command or data byte taken from a
+    // first byte is always overwritten before a well-formed frame ends, so
+    // only these checks of the node's own fields can see it.
+    logic        first_absorbed = 1'b0;
+    logic [2:0]  length_before;
+    logic [1:0]  command_before;
+    logic [15:0] data_before;
+
+    always @(posedge ring_clk) begin
+        first_absorbed <= u_ring.absorb && u_ring.first_byte;
+        length_before  <= u_ring.length;
+        command_before <= {u_ring.command_ok, u_ring.frame_write};
+        data_before    <= u_ring.frame_data;
+    end
+
+    always @(negedge ring_clk) begin
+        if (first_absorbed) begin
+            check({u_ring.command_ok, u_ring.frame_write} === command_before,
+                  $sformatf("command field held at a first byte, byte count %0d", length_before));
+            check(u_ring.frame_data[15:8] === data_before[15:8],
+                  $sformatf("data bits 15:8 held at a first byte, byte count %0d", length_before));
+            check(u_ring.frame_data[7:0] === data_before[7:0],
+                  $sformatf("data bits 7:0 held at a first byte, byte count %0d", length_before));
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Ring controller
     // -------------------------------------------------------------------------
 
@@ -248,6 +279,21 @@ module ring_tb;
 
     task automatic expect_write(byte unsigned address, logic [15:0] data, byte unsigned expected_status, string what);
         expect_access(8'h01, address, data, expected_status, data, what);
+    endtask
+
+    task automatic expect_malformed(frame_t request, byte unsigned expected_address, string what);
+        frame_t response;
+        int     start;
+        bit     timed_out;
+        send_frame(request);
+        wait_frame(response, start, 80, timed_out);
+        check(!timed_out && response.size() == 5, $sformatf("%s: response of 5 bytes", what));
+        if (timed_out || response.size() != 5) begin
+            return;
+        end
+        check(response[1] == 8'h04, $sformatf("%s: status 0x%02x, expected 0x04", what, response[1]));
+        check(response[2] == expected_address,
+              $sformatf("%s: register address 0x%02x, expected 0x%02x", what, response[2], expected_address));
     endtask
 
     task automatic expect_silence(int cycles, string what);
@@ -441,6 +487,22 @@ module ring_tb;
         wait_frame(frame, start, 80, timed_out);
         check(!timed_out && frame.size() == 5 && frame[1] == 8'h04, "command 0x81 is malformed");
         expect_read(8'h07, 16'h80cc, "CTRL[7] unchanged by malformed frames");
+
+        // Frames after a short frame
+        expect_malformed('{8'h5a, 8'h00}, 8'h00, "2-byte frame");
+        expect_malformed('{8'h5a, 8'h01}, 8'h00, "2-byte frame after a 2-byte frame");
+        expect_malformed('{8'h5a}, 8'h00, "1-byte frame after a 2-byte frame");
+        expect_write(8'h0d, 16'h0034, 8'h00, "CTRL[13] write after a 1-byte frame");
+        expect_read(8'h0d, 16'h0034, "CTRL[13] after a write that followed a 1-byte frame");
+        expect_malformed('{8'h5a, 8'h01, 8'h0d}, 8'h0d, "3-byte frame");
+        expect_write(8'h0d, 16'h8056, 8'h00, "CTRL[13] write after a 3-byte frame");
+        expect_read(8'h0d, 16'h8056, "CTRL[13] after a write that followed a 3-byte frame");
+        expect_malformed('{8'h5a, 8'h01, 8'h0d, 8'h00}, 8'h0d, "4-byte frame");
+        expect_write(8'h0d, 16'h0077, 8'h00, "CTRL[13] write after a 4-byte frame");
+        expect_malformed('{8'h5a, 8'h01, 8'h0d, 8'h00}, 8'h0d, "4-byte frame after a 5-byte frame");
+        expect_malformed('{8'h5a, 8'h01, 8'h0d, 8'h80}, 8'h0d, "4-byte frame after a 4-byte frame");
+        expect_read(8'h0d, 16'h0077, "CTRL[13] after a write that followed a 4-byte frame");
+        expect_write(8'h0d, 16'h80cc, 8'h00, "CTRL[13] restored");
 
         // Pass-through
         begin
