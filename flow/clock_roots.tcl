@@ -176,29 +176,42 @@ proc separate_clock_roots {clock_ports {strong_trees {}}} {
     set height [[[lindex $roots 0] getMaster] getHeight]
     set moved 0
     # Legalisation can push a root back onto a taken segment. The roots of
-    # such a clash move again, at most three more times.
+    # such a clash move again, at most seven more times. From the fifth round
+    # the other root of each clash moves, and it first tries half a strap
+    # pitch to either side, since legalisation keeps pushing a root back out
+    # of a full row.
+    set strap_pitch [expr {[lindex [dict get $straps VDD] 1] - [lindex [dict get $straps VDD] 0]}]
     set movers $roots
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set placed [lmap inst $roots { expr {$inst in $movers ? [continue] : $inst} }]
+        set shifts [expr {$round < 4 ? {0} : [list [expr {-$strap_pitch / 2}] [expr {$strap_pitch / 2}] 0]}]
         foreach inst $movers {
             lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
             set taken {}
             foreach other $placed { lappend taken {*}[rail_keys $other $straps] }
-            foreach step {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
-                set new_y [expr {$y + $step * $height}]
-                if {$new_y < [$core yMin] || $new_y + [[$inst getMaster] getHeight] > [$core yMax]} continue
-                $inst setLocation $x $new_y
-                set clash 0
-                foreach key [rail_keys $inst $straps] { if {$key in $taken} { set clash 1 } }
+            set clash 1
+            foreach shift $shifts {
+                set new_x [expr {$x + $shift}]
+                if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} continue
+                foreach step {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
+                    set new_y [expr {$y + $step * $height}]
+                    if {$new_y < [$core yMin] || $new_y + [[$inst getMaster] getHeight] > [$core yMax]} continue
+                    $inst setLocation $new_x $new_y
+                    set clash 0
+                    foreach key [rail_keys $inst $straps] { if {$key in $taken} { set clash 1 } }
+                    if {!$clash} break
+                }
                 if {!$clash} break
             }
-            if {$step != 0} { incr moved }
+            if {$step != 0 || $shift != 0} { incr moved }
             lappend placed $inst
         }
         detailed_placement
         set conflicts [root_conflicts $roots $straps]
         if {![llength $conflicts]} break
-        set movers [lsort -unique [lmap conflict $conflicts { lindex $conflict 1 }]]
+        set side [expr {$round < 3 ? 1 : 0}]
+        set movers [lsort -unique [lmap conflict $conflicts { lindex $conflict $side }]]
     }
     foreach conflict $conflicts {
         lassign $conflict first second key
