@@ -15,17 +15,17 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.175900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.832900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 394.048000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 372.544000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.967500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.924000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1776.096000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1679.328000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 3.385200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 129.901565 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 585.216605 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 117.045640 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 527.544803 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -35,13 +35,19 @@ MACRO rsdec
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 25.114000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 113.193000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 4.523022 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 20.155087 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 81.796568 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 369.882391 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.458996 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 440.06 0.72 440.26 ;
@@ -50,13 +56,13 @@ MACRO rsdec
   PIN in_chan[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.217000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.156500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 11.084897 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 50.508912 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.169325 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2667.74 866 2667.94 866.72 ;
@@ -65,13 +71,13 @@ MACRO rsdec
   PIN in_chan[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.121000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.724500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 10.634616 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 48.482646 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.169325 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2665.82 866 2666.02 866.72 ;
@@ -80,13 +86,13 @@ MACRO rsdec
   PIN in_chan[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.217000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.156500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 11.084897 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 50.508912 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.169325 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2678.3 866 2678.5 866.72 ;
@@ -95,13 +101,13 @@ MACRO rsdec
   PIN in_chan[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.217000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.156500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 11.084897 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 50.508912 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.169325 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2675.42 866 2675.62 866.72 ;
@@ -110,15 +116,15 @@ MACRO rsdec
   PIN in_end
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.955900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.210000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.977500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.625000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 18.379912 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 84.643055 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 9.149143 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 43.104594 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -128,13 +134,16 @@ MACRO rsdec
   PIN in_hard[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.275900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.346000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.417500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.737000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 36.822345 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 161.089744 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2578.46 866 2578.66 866.72 ;
@@ -143,16 +152,13 @@ MACRO rsdec
   PIN in_hard[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 3.717000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 16.906500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.254843 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.080244 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 21.291367 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 96.770891 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2571.74 866 2571.94 866.72 ;
@@ -161,16 +167,16 @@ MACRO rsdec
   PIN in_hard[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.275900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.417500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.922801 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 73.586055 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 36.229854 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 161.712455 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2570.78 866 2570.98 866.72 ;
@@ -179,12 +185,12 @@ MACRO rsdec
   PIN in_hard[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.037000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.346500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 11.994190 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 54.933592 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -194,12 +200,12 @@ MACRO rsdec
   PIN in_hard[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.781000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.694500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.261000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.854500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 16.111511 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 73.461539 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 18.767848 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 85.415053 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -209,12 +215,12 @@ MACRO rsdec
   PIN in_hard[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.310000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.575000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 13.504981 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 61.732153 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -224,16 +230,13 @@ MACRO rsdec
   PIN in_hard[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 3.918000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 17.811000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 22.403708 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 101.776426 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2572.7 866 2572.9 866.72 ;
@@ -242,13 +245,16 @@ MACRO rsdec
   PIN in_hard[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.709000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.370500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 15.713061 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 71.668512 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 21.036248 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 96.596569 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2569.82 866 2570.02 866.72 ;
@@ -257,10 +263,10 @@ MACRO rsdec
   PIN in_ready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.306000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.057000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
@@ -271,13 +277,16 @@ MACRO rsdec
   PIN in_rel[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.711900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.826000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.379500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.897000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 6.559215 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 31.449917 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2543.9 866 2544.1 866.72 ;
@@ -286,12 +295,12 @@ MACRO rsdec
   PIN in_rel[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.078000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.031000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 17.755119 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 80.857776 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -301,12 +310,12 @@ MACRO rsdec
   PIN in_rel[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -317,14 +326,14 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.594000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.353000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 21.501107 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 98.688434 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -334,15 +343,15 @@ MACRO rsdec
   PIN in_rel[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.730000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 3.465000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.207900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 1.690000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.111500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 7.785000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.254843 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 75.080244 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 10.875761 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 50.874378 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -359,8 +368,8 @@ MACRO rsdec
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.657167 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 72.390703 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 19.376038 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 89.125623 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -370,12 +379,12 @@ MACRO rsdec
   PIN in_second[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -385,13 +394,16 @@ MACRO rsdec
   PIN in_second[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.986442 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 63.898728 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 19.376038 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 89.125623 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2564.06 866 2564.26 866.72 ;
@@ -400,12 +412,12 @@ MACRO rsdec
   PIN in_second[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 16.642779 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 75.852242 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -415,12 +427,12 @@ MACRO rsdec
   PIN in_second[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.406000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.007000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.261000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.854500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 14.036248 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 64.122856 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 18.767848 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 85.415053 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -430,12 +442,12 @@ MACRO rsdec
   PIN in_second[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.502000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.439000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 13.986442 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 63.898728 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.567516 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 66.513559 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -445,12 +457,12 @@ MACRO rsdec
   PIN in_second[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.909000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 17.770500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 22.353902 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 101.552297 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -460,13 +472,16 @@ MACRO rsdec
   PIN in_second[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.123900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 0.922000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.733500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.329000 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
-    ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.635532 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 56.749085 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2575.58 866 2575.78 866.72 ;
@@ -475,12 +490,12 @@ MACRO rsdec
   PIN in_second[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 3.078000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.031000 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 12.923908 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 59.117322 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 17.755119 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 80.857776 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -490,12 +505,12 @@ MACRO rsdec
   PIN in_start
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.910000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.275000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal2 ;
-    ANTENNAMAXAREACAR 16.825402 LAYER Metal2 ;
-    ANTENNAMAXSIDEAREACAR 76.674046 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 14.517709 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 66.289430 LAYER Metal2 ;
     ANTENNAMAXCUTCAR 0.199779 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
@@ -506,15 +521,15 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 26.945971 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 119.441392 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 18.844771 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 86.734920 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2579.42 866 2579.62 866.72 ;
@@ -633,8 +648,8 @@ MACRO rsdec
   PIN out_chan[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.321000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.624500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.562000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.709000 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -644,8 +659,8 @@ MACRO rsdec
   PIN out_chan[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.562000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.709000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.321000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.624500 LAYER Metal2 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
@@ -666,12 +681,9 @@ MACRO rsdec
   PIN out_fail
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.210000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.625000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2746.46 0 2746.66 0.72 ;
@@ -718,18 +730,18 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 3.504900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 125.780000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 170.344000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 15.948000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 566.370000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 767.268000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.934400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 65.579198 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 295.103392 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.074649 LAYER TopVia1 ;
+    ANTENNAGATEAREA 3.868800 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 44.238912 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 199.297457 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.037325 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 423.26 0.72 423.46 ;
@@ -884,9 +896,12 @@ MACRO rsdec
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.733000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.478500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.239900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 5.182000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.255500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 23.499000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 466.94 3406.88 467.14 ;
@@ -895,12 +910,9 @@ MACRO rsdec
   PIN ring_out_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.575900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 4.510000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.767500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 20.475000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.637000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.046500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 462.74 3406.88 462.94 ;
@@ -909,12 +921,9 @@ MACRO rsdec
   PIN ring_out_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.383900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 3.670000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.903500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 16.695000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.733000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.478500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 456.02 3406.88 456.22 ;
@@ -923,9 +932,12 @@ MACRO rsdec
   PIN ring_out_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.943000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 18.103500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.334000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 15.183000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 455.18 3406.88 455.38 ;
@@ -934,12 +946,9 @@ MACRO rsdec
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.047900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.234000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.508500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.733000 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.943000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 18.103500 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 451.82 3406.88 452.02 ;
@@ -948,9 +957,12 @@ MACRO rsdec
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.869000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.590500 LAYER Metal3 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.431900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 4.510000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.119500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 20.475000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  3406.16 466.1 3406.88 466.3 ;
@@ -959,8 +971,8 @@ MACRO rsdec
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.253000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.318500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.869000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.590500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -970,8 +982,8 @@ MACRO rsdec
   PIN ring_out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.637000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.046500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.253000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.318500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -981,13 +993,13 @@ MACRO rsdec
   PIN ring_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.589000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.830500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.578800 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 67.056755 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 11.679594 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 53.237445 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.229498 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 448.46 0.72 448.66 ;
@@ -1029,10 +1041,10 @@ MACRO rsdec
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 216.62 0.72 216.82 ;
@@ -1044,10 +1056,10 @@ MACRO rsdec
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 303.56 0.72 303.76 ;
@@ -1116,13 +1128,19 @@ MACRO rsdec
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.152900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.198000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.364000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 126.891000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 185.456835 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 863.339790 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 739.94 0.72 740.14 ;
@@ -1186,8 +1204,8 @@ MACRO rsdec
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.965000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.022500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.253000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.318500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -1220,18 +1238,18 @@ MACRO rsdec
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 2.160900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 45.154000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.480900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 156.687000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.900000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 203.373000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.340000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 708.151500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.813800 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 57.483412 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 259.834112 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.354879 LAYER TopVia1 ;
+    ANTENNAMAXAREACAR 195.072500 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 882.601991 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.443598 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 445.1 0.72 445.3 ;
