@@ -57,6 +57,27 @@ set eco_setup_margin 1.05
 # 1.416 ns in run compact_signoff_1)
 set macro_advance_slow_max 1.47
 
+# The register trees of this outline reach the memories' least advance
+# without the delay cell. With it, the memories of one layout of the netlist
+# of release 1.7 ran 1.53 to 1.65 ns ahead of the registers at slow, over the
+# greatest advance.
+set register_delay_cells {}
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+# Less capacity is held back on Metal2 and Metal3 than rsdec holds. The mouths
+# of the symbol column's channels, where every route to the macro pins enters,
+# went over the held-back capacity by one or two tracks while their tracks
+# stayed free, and the router then completes without a violation.
+set route_adjustments {
+    Metal2 0.50
+    Metal3 0.35
+    Metal4 0.15
+    Metal5 0.15
+}
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

@@ -145,21 +145,6 @@ switch $macro_plan {
             create_blockage -region [list $strip_x $y0 $x1 [expr {$top - $column_h - $macro_halo_y}]] \
                 -max_density $symbol_strip_density
         }
-
-        # Channel mouths
-        # Every route to a channel's macro pins enters by its west mouth. Cells
-        # packed against the mouth overflowed its horizontal tracks at global
-        # route in the compact outline, so the placer is held to a lower
-        # density there.
-        if {$symbol_mouth_density > 0} {
-            set mouth_x1 [expr {$column_x - $macro_halo_x}]
-            set mouth_x0 [expr {$mouth_x1 - $symbol_mouth_width}]
-            foreach index {0 1 2} {
-                set channel_y1 [expr {$top - ($index + 1) * $sym_h - $index * $symbol_channel}]
-                set channel_y0 [expr {$channel_y1 - $symbol_channel}]
-                create_blockage -region [list $mouth_x0 $channel_y0 $mouth_x1 $channel_y1] -max_density $symbol_mouth_density
-            }
-        }
     }
     block {
         # Two by two at the east end, midway between the input pins to the

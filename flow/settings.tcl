@@ -88,8 +88,6 @@ set macro_halo_y     10.0
 set pin_clearance    10.0
 set macro_plan       column
 set symbol_strip_density 0
-set symbol_mouth_density 0
-set symbol_mouth_width   40.0
 # West edge of a single symbol macro, or 0 for the east end
 set symbol_x         0
 set pin_places       flow/pin_places.tcl
