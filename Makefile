@@ -923,18 +923,20 @@ grid-check-test: $(BUILD)/final/final.gds
 	grep -m 1 "differ" $(GRID_CHECK)/test.log || { echo "grid-check-test: no line names the difference"; exit 1; }
 	rm -f $(GRID_CHECK)/moved.def
 
-# Releases 1.4 and 1.5 stay buildable unchanged: the rebuilt final DEFs of
-# rsdec and rsdec_compact, and their GDS with the dates zeroed, must equal
-# runs signoff_ihp_9's and signoff_ihp_10's. The check must fail on a copy of
-# either DEF with one line changed. The compact derivative's layout is built
-# by its own level's rules, so the recipe asks for it first.
+# Release 1.7 stays buildable unchanged: the rebuilt final DEFs of the three
+# layouts, and their GDS with the dates zeroed, must equal run
+# signoff_ihp_12's. The check must fail on a copy of each DEF with one line
+# changed. The derivatives' layouts are built by their own level's rules, so
+# the recipe asks for them first.
 LAYOUT_DIGEST  := python3 scripts/layout_digest.py
-DIGEST_LEVELS  := rsdec:runs/layout_digests_ihp_9.txt rsdec_compact:runs/layout_digests_compact_10.txt
+DIGEST_LEVELS  := rsdec:runs/layout_digests_ihp_12.txt rsdec_compact:runs/layout_digests_compact_12.txt \
+                  rsdec_sym1024:runs/layout_digests_sym1024_12.txt
 DIGEST_CHECK   := build/digest_check
 .PHONY: release-digests release-digests-test
 
 release-digests: build/rsdec/final/final.gds
 	$(MAKE) LEVEL=rsdec_compact final
+	$(MAKE) LEVEL=rsdec_sym1024 final
 	mkdir -p $(DIGEST_CHECK)
 	status=0; for item in $(DIGEST_LEVELS); do \
 	    level=$${item%%:*}; expect=$${item#*:}; echo "release-digests: $$level against $$expect"; \
@@ -944,6 +946,7 @@ release-digests: build/rsdec/final/final.gds
 
 release-digests-test: build/rsdec/final/final.gds
 	$(MAKE) LEVEL=rsdec_compact final
+	$(MAKE) LEVEL=rsdec_sym1024 final
 	mkdir -p $(DIGEST_CHECK)
 	for item in $(DIGEST_LEVELS); do \
 	    level=$${item%%:*}; expect=$${item#*:}; \
