@@ -65,36 +65,35 @@ with the latency in the following table. The mean is sign-off's, with an
 arrivals are those of the clock report of the same run. Every minimum port
 delay is zero, so the chip's data must also hold until that mean arrival.
 
-========== ======== ============ ============ ============ ==============
-Clock      Corner   Mean latency Earliest     Latest       Release 1.0
-                                                           mean latency
-========== ======== ============ ============ ============ ==============
-core_clk   slow     2.195 ns     1.924 ns     2.478 ns     2.223 ns
-core_clk   typical  1.405 ns     not reported not reported 1.406 ns
-core_clk   fast     0.952 ns     0.836 ns     1.071 ns     0.949 ns
-ring_clk   slow     1.022 ns     1.019 ns     1.025 ns     0.776 ns
-ring_clk   typical  0.668 ns     not reported not reported 0.503 ns
-ring_clk   fast     0.464 ns     0.454 ns     0.468 ns     0.351 ns
-========== ======== ============ ============ ============ ==============
+========== ======== ============ ============ ============
+Clock      Corner   Mean latency Earliest     Latest
+========== ======== ============ ============ ============
+core_clk   slow     2.398 ns     2.271 ns     2.505 ns
+core_clk   typical  1.518 ns     not reported not reported
+core_clk   fast     1.015 ns     0.972 ns     1.060 ns
+ring_clk   slow     0.944 ns     0.940 ns     0.947 ns
+ring_clk   typical  0.637 ns     not reported not reported
+ring_clk   fast     0.466 ns     0.455 ns     0.469 ns
+========== ======== ============ ============ ============
 
-The latency is the same at both grades, since they share the layout. The
-earliest and latest arrivals include the spare flops, which are sinks of the
-register trees (section 8.4). In release 1.2 the core clock's mean latency is
-66 ps shorter at slow than in release 1.1 (2.261 ns), and its registers'
-arrivals spread over 0.555 ns at slow, against 0.186 ns, because the tree
-builder clocks the east of the core about 0.3 ns earlier than the west with
-the spare flops among its sinks. Since release 1.1 a delay cell ahead of the
+The figures are those of rsdec's layout of release 1.7 (run signoff_ihp_12),
+and the latency is the same at both grades, since they share the layout.
+The compact and symbol macro derivatives have latencies of their own
+(section 16). The earliest and latest arrivals include the spare flops, which
+are sinks of the register trees (section 8.4). A delay cell ahead of the
 register tree keeps the memories' clock advance, and the ring clock's tree
 buffers the wire from the ``ring_clk`` pin to the ring's root buffer.
 
 The hand-off constraints write each budget against one named register clock
-pin of the final layout (``u_interp.g_bank[1].held[37]`` for core_clk and
-``u_ring.xfer_addr[6]`` for ring_clk), chosen near sign-off's mean at every
-corner. The Liberty views give the clock tree's earliest and latest path from
-each clock pin as their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs. The memory clocks are taken from the port ahead of the root buffer and
-arrive at least 0.990 ns (slow) and 0.373 ns (fast) before the clock of the
-registers that feed and read them, as the memories' input hold requires.
+pin of the final layout, chosen near sign-off's mean at every corner
+(``u_search.shadow_u_pos[36]`` for core_clk in the functional modes,
+``u_search.g_eval[0].u_eval.degree[1]`` in the shift mode, and
+``u_ring.u_core_reset_sync.first_stage`` for ring_clk). The Liberty views
+give the clock tree's earliest and latest path from each clock pin as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The memory clocks
+are taken from the port ahead of the root buffer and arrive at least
+1.224 ns (slow) and 0.413 ns (fast) before the clock of the registers that
+feed and read them, as the memories' input hold requires.
 
 4 Timing margins
 ================
@@ -639,6 +638,9 @@ East      ``scan_out[0]``  3,134.36, 95.34       ``scan_out[7]``  3,134.36, 706.
 12.3 Supply pins
 ----------------
 
+The figures of this section are those of release 1.5's layout. Release 1.7's
+are given in section 16.
+
 The supply pins are TopMetal1 straps that run north and south over the core
 height, as in release 1.4, and stand at the same distances from the west
 edge. The shorter core carries two VDD straps and three VSS straps fewer. The
@@ -663,6 +665,9 @@ sign-off's IR check feeds each net over all of its straps.
 
 12.4 Clock latency
 ------------------
+
+The figures of this section are those of release 1.5's layout. Release 1.7's
+are given in section 16.
 
 The clock latency of the derivative is given in the following table beside
 release 1.4's. The mean is sign-off's mean clock arrival at the registers,
@@ -854,6 +859,9 @@ tree by endpoint class were not read for this section.
 
 12.7 Power and IR drop
 ----------------------
+
+The figures of this section are those of release 1.5's layout. Release 1.7's
+are given in section 16.
 
 The derivative's power and static IR drop at 137 MHz are given in the
 following table beside release 1.4's, from sign-off in runs signoff_ihp_9 and
@@ -1075,6 +1083,9 @@ East      17    Metal3   -348.00 um      -43.68 um
 15.3 Supply pins
 ----------------
 
+The figures of this section are those of release 1.6's layout. Release 1.7's
+are given in section 16.
+
 The supply pins are TopMetal1 straps that run north and south over the core
 height, at the widths, pitch and distances from the west edge of release 1.4,
 30 for VDD and 30 for VSS in the derivative's outline. The block grid keeps
@@ -1087,6 +1098,9 @@ rail (run signoff_ihp_11).
 
 15.4 Clock latency
 ------------------
+
+The figures of this section are those of release 1.6's layout. Release 1.7's
+are given in section 16.
 
 The register trees are built as in release 1.5, with the register tree delay
 cell on every core_clk register's path. The symbol memory takes its clock on a
@@ -1190,6 +1204,9 @@ The derivative's shift mode is the compact derivative's. It leaves
 15.7 Power and IR drop
 ----------------------
 
+The figures of this section are those of release 1.6's layout. Release 1.7's
+are given in section 16.
+
 Sign-off gives the derivative 32.35 mW on the workload of the top-level bench
 at 137 MHz at typical, over its goal of 28.3 mW, release 1.4's figure; the
 compact derivative draws 27.88 mW. The symbol memory draws 4.58 mW of it
@@ -1208,3 +1225,73 @@ with the file names ``rsdec_sym1024.gds``, ``rsdec_sym1024.lef``,
 ``rsdec_sym1024_MODE_CORNER.lib`` and ``sdc/rsdec_sym1024_MODE.sdc`` for the
 modes ``func`` and ``shift``. ``make LEVEL=rsdec_sym1024 handoff-views``
 copies its abstract and Liberty views into ``views/sym1024``.
+
+16 Release 1.7
+==============
+
+16.1 Changes for the chip
+-------------------------
+
+Release 1.7 changes one behaviour at the ports. A malformed frame of 1 or 2
+bytes that follows a 2-byte frame is now answered with register address
+0x00, as the Lastovo-RSD Interface, section 5.2, gives; releases up to 1.6
+answered it with 0x5A. Every other behaviour at the ports is release 1.6's,
+cycle for cycle, and the sky130 reference gives the same port traces.
+
+Every level is laid out again on the netlist of the mended RTL, so the chip
+team receives a new GDS, new netlists, SPEF, constraints and Liberty views of
+each level, and no view of an earlier release may be reused. The outlines,
+the pin places and order, the supply pins, the macros and the spare groups
+and types are unchanged, and ``make pin-check`` holds each level's signal
+pins to their places. The figures below are sign-off's, from quick runs of
+its slack, electrical, power, clock and IR checks on the final layouts
+(rsdec also from its whole run, signoff_ihp_12).
+
+16.2 Clock latency
+------------------
+
+The mean clock arrival at the registers of each level is given in the
+following table, with an ``sg13g2_buf_8`` driving each clock pin. The chip's
+clock tree must balance each level's pins with its own figures (section 3).
+
+========== ======== ============ ============== ==============
+Clock      Corner   rsdec        rsdec_compact  rsdec_sym1024
+========== ======== ============ ============== ==============
+core_clk   slow     2.398 ns     2.240 ns       2.697 ns
+core_clk   typical  1.518 ns     1.428 ns       1.684 ns
+core_clk   fast     1.015 ns     0.966 ns       1.115 ns
+ring_clk   slow     0.944 ns     0.925 ns       0.607 ns
+ring_clk   typical  0.637 ns     0.616 ns       0.395 ns
+ring_clk   fast     0.466 ns     0.441 ns       0.273 ns
+========== ======== ============ ============== ==============
+
+Against the layouts of releases 1.4 to 1.6 the core clock reaches rsdec's
+registers 0.395 ns earlier at slow (2.793 ns), the compact derivative's
+0.229 ns earlier (2.469 ns) and the symbol macro derivative's 0.108 ns
+earlier (2.805 ns). The compact derivative's register trees no longer carry
+the delay cell of section 3. Its register arrivals spread over 0.275 ns at
+slow and its functional port registers over 144 ps, above the release's own
+targets of 0.25 ns and 120 ps. The hand-off constraints count rsdec's port
+budgets from the clock pins of ``u_search.shadow_u_pos[36]`` (core_clk,
+functional modes), ``u_search.g_eval[0].u_eval.degree[1]`` (core_clk, shift
+mode) and ``u_ring.u_core_reset_sync.first_stage`` (ring_clk), the compact
+derivative's from ``u_search.u_result.res_denominator[6][4]`` and
+``u_ring.frame_data[2]``, and the symbol macro derivative's from
+``u_output.captured[46]`` and ``u_ring.xfer_addr[1]``.
+
+16.3 Power and IR drop
+----------------------
+
+Power on the top-level bench's workload at typical and 137 MHz, and the
+static IR drop at 137 MHz, are given in the following table.
+
+=============== ============ ================== ====================
+Level           Power        Goal               IR drop, worst rail
+=============== ============ ================== ====================
+rsdec           28.43 mW     30.5 mW            0.208%
+rsdec_compact   28.27 mW     28.3 mW            0.117%
+rsdec_sym1024   32.09 mW     28.3 mW, missed    0.119%
+=============== ============ ================== ====================
+
+The symbol macro derivative's power stays over its goal for the cause of
+section 15.7.

@@ -1420,8 +1420,10 @@ report of run compact_signoff_1, at an advance of 1.416 ns into that memory.
 Its bound is 1.416 + 0.067 / 1.05 = 1.479 ns, rounded down to 1.47 ns
 (``macro_advance_slow_max`` in the derivative's settings). The derivative's
 advance at slow is 1.416 to 1.460 ns, the greatest at node memory 1, 10 ps
-under its bound, and 0.505 to 0.568 ns at fast (clock report of the
-derivative's layout, the layout of run compact_signoff_1). The clock report
+under its bound, and 0.505 to 0.568 ns at fast (clock report of release
+1.5's layout, the layout of run compact_signoff_1). Release 1.7's layout has
+no register tree delay cell and an advance of 1.06 to 1.13 ns at slow
+(section 15). The clock report
 passes on it with that bound, and its test fails on each bound (commit
 66c4b80). Release 1.5's clean run, signoff_ihp_10, ran at the build commit,
 which still held the derivative to 1.80 ns.
@@ -2103,12 +2105,21 @@ specified clocks and reset lengths. In the first, core_clk runs at 3.3 MHz and
 each of eight writes is read back at once, so the node must hold the read
 until the write's acknowledge has fallen. In the second, core resets of 20 to
 40 ns cut 120 writes, so the core can take a request again after the node has
-dropped it. Each run checks that its wait was reached, and the bench passed
-3,589 checks at commit d3f8c4c. ``tb/unit/ring_mutants.sh`` runs the bench on
-eight copies of the RTL in the same way as the root search script, with one
-mutant of each branch of the counter update that only this bench reaches and
-one of each wait. All eight were caught at commit a1175e5. Make unit-benches
-runs the script, which took about 2 minutes in run coverage_ihp_1. The
+dropped it. Each run checks that its wait was reached. The bench also sends
+malformed frames of 1 and 2 bytes after a 2-byte frame, and frames of 1, 3
+and 4 bytes before writes and reads, and checks that the node's command and
+data fields do not change at a frame's first byte, when the byte count still
+holds the previous frame's count. A stale command or data byte is always
+overwritten before a well-formed frame ends, so only those field checks can
+see it, while a stale register address shows in the response to a short
+frame. The bench passed 5,417 checks at commit 0299f5a and fails 8 of them
+on the ring node of release 1.6, which answered such a short frame with
+register address 0x5A. ``tb/unit/ring_mutants.sh`` runs the bench on 12
+copies of the RTL in the same way as the root search script, with one mutant
+of each branch of the counter update that only this bench reaches, one of
+each wait, and one that lets each of the four field captures act on a
+frame's first byte. All 12 were caught at commit 0299f5a. Make unit-benches
+runs the script, which takes about 6 minutes. The
 branches that the top-level bench leaves untaken, and the test of each, are
 given in run coverage_ihp_1.
 
@@ -2977,8 +2988,9 @@ rsdec's, and its die area is at most 85% of release 1.4's, at most
 layout flow and in sign-off. Section 8 holds for it except where this section
 differs. The trials that chose this plan are given in the run record
 "Compact derivative: floorplan trials". The figures below name the trial that
-made them. Trial compact_A9, whose settings stand in commit f8adfe4, is the
-layout of the derivative.
+made them. Trial compact_A9, whose settings stand in commit f8adfe4, was the
+layout of releases 1.5 and 1.6. Release 1.7's layout, on the netlist of the
+mended ring node, and its two changed settings are given in section 15.
 
 13.1 Outline and core
 ---------------------
@@ -3136,8 +3148,8 @@ scripts/compact_pins.py from rsdec's pin places, with the die sizes of both
 outlines and a centre of 2,541.6 um for the north and the south group, and
 ``make pin-check`` holds the built abstract to that file.
 
-13.4 Placement density beside the symbol column
------------------------------------------------
+13.4 Placement density and routing capacity beside the symbol column
+---------------------------------------------------------------------
 
 The rows north and south of the symbol column, 45.40 um high, are closed by
 the column on one side and the core edge on the other, and open only to the
@@ -3151,6 +3163,16 @@ after global placement, so that the legality check passes the fixed spare
 cells under them. With the blockages, trials compact_A5, compact_A6,
 compact_A7 and compact_A9 routed with no overflow, and compact_A8 left one
 edge over in the middle of the band. rsdec sets no density for these strips.
+
+Every route to a channel's macro pins enters the channel by its west mouth.
+On the netlist of release 1.7 global routing went over the held-back
+capacity at the mouths by one or two tracks, on up to 9 gcell edges, while
+every one of those edges still had free tracks (run relayout_ihp_1). The
+derivative therefore holds back 50% of Metal2 and 35% of Metal3 over the
+core, against rsdec's 60% and 45%, and leaves the placement as it is.
+Partial placement blockages at the mouths also cleared the overflow, but the
+layouts built on that placement needed 705 to 989 hold buffers against 235,
+and the one that was measured missed the power goal.
 
 13.5 Power grid
 ---------------
@@ -3589,7 +3611,7 @@ paths are repaired in the later stages.
 ----------------------
 
 The derivative's layout takes the plan above with the settings of the
-compact derivative (section 13) except for the following.
+compact derivative of release 1.5 (section 13) except for the following.
 
 - The first cell on each node memory output that the placer sets more than
   150 um from its pin moves into the capture band at the pin
@@ -3606,10 +3628,12 @@ compact derivative (section 13) except for the following.
   misses after the setup repair (``eco_hold_repair``).
 
 The repair settings come from the cell target, which is at most the compact
-derivative's 59,765 cells and 1,055,046 um2 plus what the RTL adds at
-synthesis: the outline is not paid for in buffers. Synthesis of the
-derivative's RTL gives 377 cells and 220 um2 of standard cells fewer than
-rsdec's, so the target is at most 59,388 cells and 1,054,826 um2. With the
+derivative's cells and cell area plus what the RTL adds at synthesis: the
+outline is not paid for in buffers. In release 1.6 synthesis of the
+derivative's RTL gave 377 cells and 220 um2 of standard cells fewer than
+rsdec's, so the target was at most 59,388 cells and 1,054,826 um2 against
+the compact derivative's 59,765 cells and 1,055,046 um2. Release 1.7's
+target and layout are given in section 15. With the
 compact derivative's repair settings (second full layout, commit a73c106),
 187 endpoints stood under the ECO margin after routing, and the ECO stage's
 full repair inserted 1,105 buffers on 900 nets to take the worst setup from
@@ -3624,7 +3648,8 @@ derivative: layout trials", sections 9 and 10.
 
 The core reset synchronizer stands at the reset pin on the west edge, and
 its tree reaches the output stage at the east end through about 30 buffers.
-Its recovery checks keep +1.14 ns at slow in the derivative's layout. Holding
+Its recovery checks kept +1.14 ns at slow in release 1.6's layout and keep
++2.21 ns in release 1.7's. Holding
 the reset root at the middle of the register rows during placement (trials
 sym8 and sym16) cleared those paths but moved the stream port paths under
 target, and was not kept.
@@ -3652,3 +3677,61 @@ add 0.18 mW and the clock trees 0.65 mW. No change of layout reaches the
 memory of lower energy, which the derivative's memory set does not allow.
 The breakdown is in the run record "Symbol macro derivative: layout trials",
 section 10.
+
+15 Layouts of release 1.7
+=========================
+
+Release 1.7 mends the ring node's capture of a frame's fields (Lastovo-RSD
+Interface, section 5.2), so every level is synthesized and laid out again.
+The new RTL gives netlists that differ throughout, not only in the ring
+node: rsdec's has 48,625 cells against 48,874 and the symbol macro
+derivative's 48,579 against 48,497. The trials are given in the run record
+"Layouts on the mended ring node" (relayout_ihp_1).
+
+rsdec's flow is unchanged, and its layout serves both grades as before. The
+symbol macro derivative's flow is unchanged. The compact derivative's flow
+differs from release 1.5's in two settings.
+
+- Global routing holds back 50% of Metal2 and 35% of Metal3 over the core,
+  where rsdec holds back 60% and 45% (section 13.4).
+- The register trees take no delay cell. The layout's register tree
+  reaches the memories' least advance of 0.80 ns at slow without it, and
+  with it the memories of one trial ran 1.53 to 1.65 ns ahead of the
+  registers, over the derivative's greatest advance of 1.47 ns (section 8.5).
+
+The clock root separation of section 8.4 also takes up to eight rounds, and
+from the fifth round moves the other root of a clash, first by half a strap
+pitch to either side, since legalisation can push a root back out of a full
+row four times over. Trial compact_r2 of the run record needed it.
+
+The cell target of the symbol macro derivative is the compact derivative's
+count and area plus what the symbol store adds at synthesis (section 14.6).
+On the netlists of release 1.7 the store adds 46 cells fewer and 1,330 um2
+more of standard cells, so the target is 59,818 cells and 1,056,186 um2 of
+cells against the compact derivative's layout of 59,864 cells and
+1,054,856 um2. The flow's figures of each layout are given in the following
+table.
+
+=================================== ================ ================ ================
+Item                                rsdec            rsdec_compact    rsdec_sym1024
+=================================== ================ ================ ================
+Cells                               59,803           59,864           59,219
+Cell area                           1,053,089 um2    1,054,856 um2    1,051,245 um2
+Setup at slow, functional           +0.629 ns at     +1.073 ns        +0.856 ns
+                                    150 MHz
+Hold at fast                        +0.073 ns        +0.105 ns        +0.085 ns
+core_clk register arrival, slow,    2.271, 2.398,    2.096, 2.240,    2.591, 2.698,
+least, mean, greatest               2.505 ns         2.372 ns         2.776 ns
+Memory advance at slow              1.22 to 1.35 ns  1.06 to 1.13 ns  1.79 to 1.81 ns,
+                                                                      symbol 1.996 ns
+=================================== ================ ================ ================
+
+The symbol macro derivative misses two of its own bounds. Its worst setup
+path runs from ``in_chan[0]`` through eight levels of the input stage into
+``u_input.head[6]``, a register clocked 0.26 ns before the input budget's
+reference, and keeps +0.854 ns at 137 MHz, under +1.0 ns. Its register tree
+came out 0.11 ns shallower than in release 1.6, so the symbol memory runs
+1.996 ns ahead of the registers at slow, under the least of 2.04 ns that the
+clock report holds it to (section 14.3), and its read path keeps about
++0.96 ns. A repair before routing aimed at 1.10 ns and an ECO stage without
+its few-cells restraint did not reach +1.0 ns within the cell target.

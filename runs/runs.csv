@@ -97,3 +97,17 @@ sym14,detailed route,2,60077,1060867,0.815,0.000,0.072,0,0,sym1024_ihp.rst
 sym15,global route,2,,,,,,1,,sym1024_ihp.rst
 sym16,detailed route,2,59765,1056888,0.771,0.000,0.072,0,0,sym1024_ihp.rst
 signoff_ihp_11,sign-off,2,59437,1055589,1.023,0.000,0.071,0,0,signoff_ihp_11.rst
+relayout_rsdec,detailed route,2,59803,1053089,0.629,0.000,0.073,0,0,relayout_ihp_1.rst
+sym_r1,detailed route,2,59219,1051245,0.856,0.000,0.085,0,0,relayout_ihp_1.rst
+sym_r2,detailed route,2,59305,1051835,0.818,0.000,0.078,0,0,relayout_ihp_1.rst
+sym_r3,detailed route,2,59961,1058109,0.960,0.000,0.085,0,0,relayout_ihp_1.rst
+compact_r1,global route,2,,,,,,7,,relayout_ihp_1.rst
+compact_r2,detailed route,2,62153,1087323,1.024,0.000,0.105,0,0,relayout_ihp_1.rst
+compact_r3,detailed route,2,60592,1065993,1.053,0.000,0.106,0,0,relayout_ihp_1.rst
+compact_r4,global route,2,,,,,,15,,relayout_ihp_1.rst
+compact_r5,global route,2,,,,,,5,,relayout_ihp_1.rst
+compact_r6,global route,2,,,,,,1,,relayout_ihp_1.rst
+compact_r7,global route,2,,,,,,1,,relayout_ihp_1.rst
+compact_r8,global route,2,,,,,,2,,relayout_ihp_1.rst
+compact_r9,detailed route,2,60211,1060268,0.107,0.000,0.102,0,0,relayout_ihp_1.rst
+compact_r10,detailed route,2,59864,1054856,1.073,0.000,0.105,0,0,relayout_ihp_1.rst
