@@ -1,18 +1,18 @@
 name,figure,value
 rsdec,bench_cycles_per_codeword,204
-rsdec,cell_area_um2,1.05848e+06
+rsdec,cell_area_um2,1.05309e+06
 rsdec,core_area_um2,2.86774e+06
 rsdec,die_area_um2,2.95281e+06
 rsdec,excepted_endpoints,5006
 rsdec,exceptions,10
-rsdec,hold_slack_ns,0.098507
+rsdec,hold_slack_ns,0.073528
 rsdec,max_delays_ns,7.3
 rsdec,period_ns,7.3
-rsdec,power_mw,28.2772
-rsdec,setup_slack_ns,1.26077
-rsdec,synth_cells,48864
+rsdec,power_mw,28.4279
+rsdec,setup_slack_ns,1.26165
+rsdec,synth_cells,48615
 rsdec,timed_endpoints,38002
-rsdec,wire_length_um,3.66103e+06
+rsdec,wire_length_um,3.64679e+06
 rsdec_150,bench_cycles_per_codeword,204
 rsdec_150,cell_area_um2,1.05848e+06
 rsdec_150,core_area_um2,2.86774e+06
