@@ -928,8 +928,8 @@ views under ``views``, beside release 1.4's.
   beside the memory clock root on one rail segment, which doubled the static
   IR drop to 0.197% (run spares_review). Release 1.3 keeps the tree, and
   release 1.4 builds it from one root (section 11).
-* Release 1.4's core clock latency is longer than release 1.3's by about
-  0.60 ns at slow, 0.38 ns at typical and 0.25 ns at fast (section 11.1).
+* Every level's clock latency changes in release 1.7, rsdec's by 0.395 ns
+  at slow against release 1.4's (sections 3 and 16.2).
 * Release 1.4's static IR drop on VDD of 0.153% at 150 MHz misses the
   release's target of 0.12%. The memory clock tree's level-one buffer draws
   most of it wherever it stands, and three attempts did not bring it under
@@ -957,10 +957,11 @@ views under ``views``, beside release 1.4's.
   bound. In that mode the 50 ns bounds later in the same file govern them,
   and the comment holds for release 1.4's modes alone.
 * Release 1.4's worst shift hold, timed with ``scan_en`` free as the
-  derivative's shift mode times it, is 0.036 ns at fast, under release 1.4's
-  hold target of +0.05 ns (Lastovo-RSD Specification, section 7.1). Release
-  1.4's own shift mode holds ``scan_en``, so its views and sign-off are not
-  changed.
+  derivative's shift mode times it, was 0.036 ns at fast, under release
+  1.4's hold target of +0.05 ns (Lastovo-RSD Specification, section 7.1).
+  Release 1.7's layout of rsdec holds +0.102 ns there, although its flow
+  does not time ``scan_en``. rsdec's own shift mode holds ``scan_en``, so its
+  views and sign-off are not changed.
 * In release 1.5 the derivative's hand-off constraint check failed its
   comparison with sign-off on the worst shift setup (1.7097 against
   1.6880 ns at slow), a difference between the layout tool's timer and

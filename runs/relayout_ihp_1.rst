@@ -3,9 +3,9 @@
    relayout_ihp_1.rst  Layouts of every level on the mended ring node
    -----------------------------------------------------------------------------
 
-===================================================
+====================================================
 Layouts on the mended ring node (run relayout_ihp_1)
-===================================================
+====================================================
 
 1. Cause
 ========
