@@ -19,11 +19,11 @@ rsdec_150,core_area_um2,2.86774e+06
 rsdec_150,die_area_um2,2.95281e+06
 rsdec_150,excepted_endpoints,5006
 rsdec_150,exceptions,10
-rsdec_150,hold_slack_ns,0.098507
+rsdec_150,hold_slack_ns,0.073528
 rsdec_150,max_delays_ns,13.967
 rsdec_150,period_ns,6.667
-rsdec_150,power_mw,30.4545
-rsdec_150,setup_slack_ns,0.627771
+rsdec_150,power_mw,30.6201
+rsdec_150,setup_slack_ns,0.628649
 rsdec_150,synth_cells,48864
 rsdec_150,timed_endpoints,38002
 rsdec_150,wire_length_um,3.66103e+06
