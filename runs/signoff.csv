@@ -42,19 +42,19 @@ rsdec_150_eco1,synth_cells,48766
 rsdec_150_eco1,timed_endpoints,37924
 rsdec_150_eco1,wire_length_um,3.52805e+06
 rsdec_compact,bench_cycles_per_codeword,204
-rsdec_compact,cell_area_um2,1.05536e+06
+rsdec_compact,cell_area_um2,1.05486e+06
 rsdec_compact,core_area_um2,2.42537e+06
 rsdec_compact,die_area_um2,2.50364e+06
 rsdec_compact,excepted_endpoints,31877
 rsdec_compact,exceptions,13
-rsdec_compact,hold_slack_ns,0.106222
+rsdec_compact,hold_slack_ns,0.104846
 rsdec_compact,max_delays_ns,57.3
 rsdec_compact,period_ns,7.3
-rsdec_compact,power_mw,27.8837
-rsdec_compact,setup_slack_ns,1.05155
-rsdec_compact,synth_cells,48864
+rsdec_compact,power_mw,28.2744
+rsdec_compact,setup_slack_ns,1.07113
+rsdec_compact,synth_cells,48615
 rsdec_compact,timed_endpoints,47507
-rsdec_compact,wire_length_um,3.64822e+06
+rsdec_compact,wire_length_um,3.74099e+06
 rsdec_eco1,bench_cycles_per_codeword,204
 rsdec_eco1,cell_area_um2,1.06816e+06
 rsdec_eco1,core_area_um2,2.86774e+06
