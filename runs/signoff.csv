@@ -70,10 +70,10 @@ rsdec_eco1,synth_cells,48766
 rsdec_eco1,timed_endpoints,37924
 rsdec_eco1,wire_length_um,3.52805e+06
 rsdec_sky130,bench_cycles_per_codeword,204
-rsdec_sky130,cell_area_um2,404418
+rsdec_sky130,cell_area_um2,404562
 rsdec_sky130,core_area_um2,0
 rsdec_sky130,die_area_um2,0
-rsdec_sky130,synth_cells,41305
+rsdec_sky130,synth_cells,41442
 rsdec_sky130,wire_length_um,0
 rsdec_sym1024,bench_cycles_per_codeword,204
 rsdec_sym1024,cell_area_um2,1.05559e+06
