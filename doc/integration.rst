@@ -1244,9 +1244,10 @@ team receives a new GDS, new netlists, SPEF, constraints and Liberty views of
 each level, and no view of an earlier release may be reused. The outlines,
 the pin places and order, the supply pins, the macros and the spare groups
 and types are unchanged, and ``make pin-check`` holds each level's signal
-pins to their places. The figures below are sign-off's, from quick runs of
-its slack, electrical, power, clock and IR checks on the final layouts
-(rsdec also from its whole run, signoff_ihp_12).
+pins to their places. The figures below are sign-off's in run
+signoff_ihp_12: rsdec's and rsdec_compact's from their whole runs, and
+rsdec_sym1024's from a run of its slack, electrical, power, clock, IR and
+routing checks on its final layout.
 
 16.2 Clock latency
 ------------------
