@@ -68,8 +68,9 @@ the layout that commit 46fa8a7 then committed the views of.
   the long bench, the scan enable report and the power breakdown. Every one
   passed but the symbol macro derivative's clock report, which fails on its
   advance (1.996 ns against 2.04 ns), so its test could not run.
-- ``.ci/run`` in a fresh clone of commit afd901e with an empty HOME, which
-  passed in 3,510 s.
+- ``.ci/run`` in fresh clones with an empty HOME: at commit afd901e it
+  passed in 3,510 s beside the sign-off runs, and at a1348fb in 2,176 s
+  with nothing else running.
 
 2. Verdicts
 ===========
@@ -150,4 +151,3 @@ from the reports.
   clock and IR checks, whose ten other figures stay release 1.4's.
 - The clock report's test of rsdec_sym1024, which cannot run while the
   report fails.
-- A run of ``make ci`` on an idle machine.
