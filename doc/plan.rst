@@ -3623,9 +3623,10 @@ compact derivative of release 1.5 (section 13) except for the following.
 - The repairs before detailed routing, at placement and at global route,
   aim at +1.00 ns on the estimates, the setup target itself, where the
   compact derivative's aim at 0.80 ns. The ECO stage's setup repair aims at
-  1.05 ns on the extracted routes and changes a few cells at a time, each
-  timed (``eco_setup_few_cells``), and its hold repair runs only where hold
-  misses after the setup repair (``eco_hold_repair``).
+  1.05 ns on the extracted routes, and its hold repair runs only where hold
+  misses after the setup repair (``eco_hold_repair``). In release 1.6 it
+  changed a few cells at a time, each timed (``eco_setup_few_cells``); from
+  release 1.7 it runs the full repair (section 15).
 
 The repair settings come from the cell target, which is at most the compact
 derivative's cells and cell area plus what the RTL adds at synthesis: the
@@ -3689,8 +3690,7 @@ derivative's 48,579 against 48,497. The trials are given in the run record
 "Layouts on the mended ring node" (relayout_ihp_1).
 
 rsdec's flow is unchanged, and its layout serves both grades as before. The
-symbol macro derivative's flow is unchanged. The compact derivative's flow
-differs from release 1.5's in two settings.
+compact derivative's flow differs from release 1.5's in two settings.
 
 - Global routing holds back 50% of Metal2 and 35% of Metal3 over the core,
   where rsdec holds back 60% and 45% (section 13.4).
@@ -3704,6 +3704,28 @@ from the fifth round moves the other root of a clash, first by half a strap
 pitch to either side, since legalisation can push a root back out of a full
 row four times over. Trial compact_r2 of the run record needed it.
 
+The symbol macro derivative's flow differs from release 1.6's in two
+settings.
+
+- A sg13g2_buf_2 stands ahead of the register tree delay cell
+  (``register_delay_cells``), so that the delay cell drives the tree's first
+  buffer. Every register's clock comes about 0.11 ns later than with the
+  delay cell alone, the symbol memory runs 2.105 ns ahead of the registers
+  at slow, within 2.04 to 2.50 ns (section 14.2), and the node memories 1.87
+  to 1.91 ns. With the delay cell alone the register tree of release 1.7
+  came out 0.11 ns shallower than release 1.6's, the advance was 1.996 ns,
+  and the read path kept +0.96 ns. The later register clock is trial A2 of
+  section 14.3 at half its delay: each register to node memory path loses
+  it, and a chip sees each port arc move with it (Lastovo-RSD Integration
+  Notes, section 16).
+- The ECO stage runs the full setup repair (``eco_setup_few_cells`` off).
+  The routed block keeps only +0.33 ns before it, on port buffers and
+  repeaters of size 1 that drive long wires and on the paths from
+  ``in_chan`` into ``u_input.head``, whose logic the placer spreads between
+  the core's middle and the pins at the east end. Changing a few cells at a
+  time stopped at +0.86 to +0.88 ns; the full repair inserts 878 buffers
+  and resizes 325 cells, and reaches +1.045 ns.
+
 The cell target of the symbol macro derivative is the compact derivative's
 count and area plus what the symbol store adds at synthesis (section 14.6).
 On the netlists of release 1.7 the store adds 46 cells fewer and 1,330 um2
@@ -3715,23 +3737,20 @@ table.
 =================================== ================ ================ ================
 Item                                rsdec            rsdec_compact    rsdec_sym1024
 =================================== ================ ================ ================
-Cells                               59,803           59,864           59,219
-Cell area                           1,053,089 um2    1,054,856 um2    1,051,245 um2
-Setup at slow, functional           +0.629 ns at     +1.073 ns        +0.856 ns
+Cells                               59,803           59,864           60,178
+Cell area                           1,053,089 um2    1,054,856 um2    1,060,188 um2
+Setup at slow, functional           +0.629 ns at     +1.073 ns        +1.045 ns
                                     150 MHz
-Hold at fast                        +0.073 ns        +0.105 ns        +0.085 ns
-core_clk register arrival, slow,    2.271, 2.398,    2.096, 2.240,    2.591, 2.698,
-least, mean, greatest               2.505 ns         2.372 ns         2.776 ns
-Memory advance at slow              1.22 to 1.35 ns  1.06 to 1.13 ns  1.79 to 1.81 ns,
-                                                                      symbol 1.996 ns
+Hold at fast                        +0.073 ns        +0.105 ns        +0.084 ns
+core_clk register arrival, slow,    2.271, 2.398,    2.096, 2.240,    2.622, 2.733,
+least, mean, greatest               2.505 ns         2.372 ns         2.815 ns
+Memory advance at slow              1.22 to 1.35 ns  1.06 to 1.13 ns  1.87 to 1.91 ns,
+                                                                      symbol 2.105 ns
 =================================== ================ ================ ================
 
-The symbol macro derivative misses two of its own bounds. Its worst setup
-path runs from ``in_chan[0]`` through eight levels of the input stage into
-``u_input.head[6]``, a register clocked 0.26 ns before the input budget's
-reference, and keeps +0.854 ns at 137 MHz, under +1.0 ns. Its register tree
-came out 0.11 ns shallower than in release 1.6, so the symbol memory runs
-1.996 ns ahead of the registers at slow, under the least of 2.04 ns that the
-clock report holds it to (section 14.3), and its read path keeps about
-+0.96 ns. A repair before routing aimed at 1.10 ns and an ECO stage without
-its few-cells restraint did not reach +1.0 ns within the cell target.
+The symbol macro derivative misses its cell target by 360 cells (0.6%) and
+4,002 um2 of cell area (0.4%), the buffers of the ECO stage's full repair.
+With the few-cells repair the layout met the target (59,300 cells) and kept
++0.882 ns; with release 1.6's settings it kept +0.856 ns at an advance of
+1.996 ns. Of the two bounds the release keeps setup and the advance, and
+lists the cell count.

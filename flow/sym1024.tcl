@@ -51,13 +51,16 @@ set spare_areas {
 # -----------------------------------------------------------------------------
 
 # The repairs before detailed routing aim at the +1.0 ns target itself, and
-# the ECO round changes a few cells at a time. With 0.80 ns and the ECO
-# round's full repair, 187 endpoints stood under its 1.05 ns margin after
-# routing, and it inserted 1,105 buffers on 900 nets to gain 0.1 ns (second
-# layout, commit a73c106: 60,622 cells against a target of 59,388).
+# the ECO round runs the full setup repair. On the netlist of release 1.7 the
+# routed block keeps +0.33 ns, on port buffers and repeaters of size 1 that
+# drive long wires and on the input stage's paths from in_chan, whose logic
+# the placer spreads between the core's middle and the pins at the east end.
+# Changing a few cells at a time stops at +0.86 to +0.88 ns there; the full
+# repair inserts about 880 buffers and reaches +1.045 ns, over the cell target
+# (trials sym_r1 to sym_r6 of run relayout_ihp_1).
 set setup_margin     1.00
 set eco_setup_margin 1.05
-set eco_setup_few_cells 1
+set eco_setup_few_cells 0
 # The ECO round of the first layout ran for setup alone, and its hold repair
 # padded 692 endpoints that met hold narrowly with 598 buffers (rsdec_compact:
 # 74 and 61). Here it runs only where hold misses after the setup repair.
@@ -84,6 +87,13 @@ set clock_root_loads 3
 # 2.53 ns at 1.05 ps of slack for each picosecond of advance.
 set symbol_advance_slow    2.04
 set macro_advance_slow_max 2.50
+# A buffer ahead of the register tree delay cell, so that the delay cell
+# drives the tree's first buffer: the registers' clock comes about 0.11 ns
+# later than with the delay cell alone, and the symbol memory runs about
+# 2.10 ns ahead of them at slow. With the delay cell alone the tree of release
+# 1.7 put it 1.996 ns ahead, under 2.04 ns; a buffer behind the delay cell
+# gained nothing, since the delay cell then drives a smaller load.
+set register_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -53,7 +53,9 @@ through an inverter of size 2 that drives 167 fF) and four node update paths
 of engine slice 2 (+0.906 to +0.910 ns). The register tree came out 0.11 ns
 shallower than in release 1.6, so the symbol macro's clock runs 1.996 ns
 ahead of the registers at slow, under the clock report's least of 2.04 ns.
-Two attempts followed, each from the same placement and clock trees.
+Two attempts followed, each from the same placement and clock trees, then
+three layouts that change the register tree's delay and the ECO stage, and
+four runs of the ECO stage alone.
 
 =========== ============================================ ======= ============== ========= ========
 Trial       Change                                       Cells   Cell area      Setup     Hold
@@ -63,15 +65,57 @@ sym_r2      repair before routing aims at 1.10 ns        59,305  1,051,835 um2  
             (``setup_margin``)
 sym_r3      ECO stage without its few-cells restraint    59,961  1,058,109 um2  +0.960 ns +0.085 ns
             (``eco_setup_few_cells 0``)
+sym_r4      a buffer of size 2 behind the register tree  59,300  1,051,523 um2  +0.874 ns +0.090 ns
+            delay cell
+sym_r5      the buffer ahead of the delay cell instead   59,300  1,051,517 um2  +0.882 ns +0.084 ns
+sym_r6      sym_r5 with the ECO stage's full setup       60,178  1,060,188 um2  +1.045 ns +0.084 ns
+            repair
 =========== ============================================ ======= ============== ========= ========
 
 A higher margin before routing left the routed paths where they were, since
 the worst paths are set by wires and clocks that the repair does not change.
 The ECO stage without its restraint inserted 742 buffers, 143 cells over the
 derivative's cell target, and stopped at +0.960 ns on the symbol macro's read
-path into ``u_output.captured[46]``, which the short advance limits. Neither
-reaches +1.0 ns within the cell target. sym_r1 is kept as the derivative's
-layout, and its setup and its advance are listed as misses.
+path into ``u_output.captured[46]``, which the short advance limits.
+
+The symbol memory's read path and its read enable path share the advance:
+at 1.996 ns the read keeps +0.960 ns and the enable +0.900 ns, so the
+advance had to grow and the enable's logic had to be repaired. The routed
+block of sym_r1 keeps only +0.342 ns before its ECO stage (the compact
+derivative keeps +0.784 ns). Its worst routed path enters at ``out_ready``,
+whose port buffer, of size 1, drives 129 fF with a slew of 0.82 ns; the
+update paths of engine slice 2 start at a repeater of size 1 that drives
+213 fF, about 1 mm of wire to logic near the core's west end; and the paths
+from ``in_chan`` run from the pins at x = 2,567 um to the input stage's
+logic at x = 1,430 to 1,700 um and back to ``u_input.head`` at x = 2,365 um.
+A few cells at a time the ECO stage resizes the first two kinds and stops at
+the third.
+
+sym_r4 put a buffer of size 2 behind the delay cell, which then drove 4.5 fF
+instead of the tree's first buffer and gained as much as the buffer added:
+the advance fell to 1.988 ns. sym_r5 put the buffer ahead of it, and the
+registers' clock came 0.11 ns later: the symbol memory runs 2.104 ns ahead
+at slow, the node memories 1.867 to 1.907 ns, and the read path keeps
++1.069 ns. Four runs of the ECO stage alone on routed databases of sym_r1
+and sym_r5 measured the repair (setup after detailed routing):
+
+=========== ============================================ ========================= =========
+Run         ECO stage                                    Changes                   Setup
+=========== ============================================ ========================= =========
+sym_e1      sym_r1, few cells, with a higher price of    105 resized               +0.896 ns
+            area for each step
+sym_e2      sym_r4, full repair                          688 buffers, 87 resized   +0.960 ns
+sym_e3      sym_r5, full repair (as sym_r6)              878 buffers, 325 resized  +1.045 ns
+sym_e4      sym_r5, full repair aimed at 1.01 ns         809 buffers, 97 resized   +1.024 ns
+=========== ============================================ ========================= =========
+
+Changing a few cells at a time does not reach +1.0 ns on this placement, and
+the full repair needs about 800 to 880 buffers. sym_r6 is kept as the
+derivative's layout (``flow/sym1024.tcl``): it meets +1.0 ns and both
+bounds of the advance, and misses the cell target by 360 cells (0.6%) and
+4,002 um2 of cell area (0.4%), which is listed. The ECO stage's aim stays at
+1.05 ns, since sym_e4's 1.024 ns leaves little for the difference between
+the flow's timer and sign-off's, and saves only 69 buffers.
 
 4. Compact derivative
 =====================
