@@ -923,14 +923,15 @@ grid-check-test: $(BUILD)/final/final.gds
 	grep -m 1 "differ" $(GRID_CHECK)/test.log || { echo "grid-check-test: no line names the difference"; exit 1; }
 	rm -f $(GRID_CHECK)/moved.def
 
-# Release 1.7 stays buildable unchanged: the rebuilt final DEFs of the three
-# layouts, and their GDS with the dates zeroed, must equal run
-# signoff_ihp_12's. The check must fail on a copy of each DEF with one line
-# changed. The derivatives' layouts are built by their own level's rules, so
+# The release's layouts stay buildable unchanged: the rebuilt final DEFs of
+# the three layouts, and their GDS with the dates zeroed, must equal those
+# that sign-off ran on, rsdec's and rsdec_compact's in run signoff_ihp_12 and
+# rsdec_sym1024's in run signoff_ihp_13. The check must fail on a copy of
+# each DEF with one line changed. The derivatives' layouts are built by their own level's rules, so
 # the recipe asks for them first.
 LAYOUT_DIGEST  := python3 scripts/layout_digest.py
 DIGEST_LEVELS  := rsdec:runs/layout_digests_ihp_12.txt rsdec_compact:runs/layout_digests_compact_12.txt \
-                  rsdec_sym1024:runs/layout_digests_sym1024_12.txt
+                  rsdec_sym1024:runs/layout_digests_sym1024_13.txt
 DIGEST_CHECK   := build/digest_check
 .PHONY: release-digests release-digests-test
 

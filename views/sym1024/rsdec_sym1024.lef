@@ -16,16 +16,16 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 333.086000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 331.662000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1500.867000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 1493.019000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 3.868800 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 91.313931 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 411.410343 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 88.945203 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 399.822943 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.149297 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -35,12 +35,12 @@ MACRO rsdec
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 4.221000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 19.174500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.741000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 17.014500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 29.530991 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 134.822911 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 31.523243 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 143.788047 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -50,16 +50,16 @@ MACRO rsdec
   PIN in_chan[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.299900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.554000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 15.025500 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.673000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 2.931004 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 13.059692 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via3 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 4.656742 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 20.756824 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
         RECT  2567.42 779.06 2567.62 779.78 ;
@@ -86,16 +86,13 @@ MACRO rsdec
   PIN in_chan[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.114000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 5.193000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
+    ANTENNAPARTIALMETALAREA 2.205000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.102500 LAYER Metal2 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 2.525710 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 11.235870 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via3 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal2 ;
+    ANTENNAMAXAREACAR 7.595360 LAYER Metal2 ;
+    ANTENNAMAXSIDEAREACAR 34.299110 LAYER Metal2 ;
+    ANTENNAMAXCUTCAR 0.114749 LAYER Via2 ;
     PORT
       LAYER Metal2 ;
         RECT  2577.98 779.06 2578.18 779.78 ;
@@ -104,15 +101,15 @@ MACRO rsdec
   PIN in_chan[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.023900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.306000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.616500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.057000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.458000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.241000 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 5.136477 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 22.915633 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 7.766750 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 34.751862 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal2 ;
@@ -672,9 +669,9 @@ MACRO rsdec
   PIN out_fail
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.457000 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.236500 LAYER Metal2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.489000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.380500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.706800 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2500.7 0 2500.9 0.72 ;
@@ -685,19 +682,19 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 0.156900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 10.140900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.824900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 15.130000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal2 ;
     ANTENNAPARTIALMETALSIDEAREA 0.882000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 45.810000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.388000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 68.265000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.314600 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 52.527655 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 238.172283 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 62.139861 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 281.427210 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.458996 LAYER TopVia1 ;
     PORT
       LAYER Metal2 ;
@@ -718,12 +715,9 @@ MACRO rsdec
   PIN out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.223900 LAYER Metal2 ;
-    ANTENNAPARTIALMETALAREA 1.306000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.183500 LAYER Metal2 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.057000 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via2 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.213000 LAYER Metal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.638500 LAYER Metal2 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  2463.26 0 2463.46 0.72 ;
@@ -734,17 +728,17 @@ MACRO rsdec
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
     ANTENNAPARTIALMETALAREA 0.816900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 159.822000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 159.918000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 3.852000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 719.739000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 720.171000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 222.453543 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1001.823822 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 222.584506 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 1002.413152 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -754,13 +748,19 @@ MACRO rsdec
   PIN ring_in_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.045000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 27.382500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.738000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 35.001000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 30.113509 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 136.962946 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 39.019700 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 178.691370 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.677299 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 444.26 0.72 444.46 ;
@@ -784,12 +784,12 @@ MACRO rsdec
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.773000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 35.158500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.005000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 31.702500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 38.218575 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 173.435742 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 34.616323 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 157.225610 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -799,12 +799,12 @@ MACRO rsdec
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 4.797000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 21.766500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 5.277000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 23.926500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 23.865854 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 108.848500 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 26.117261 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 118.979832 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -814,19 +814,13 @@ MACRO rsdec
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.984900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 8.218000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.608000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 37.161000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 4.797000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 21.766500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 41.271107 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 188.822702 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.677299 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.259850 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 110.621483 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 445.1 0.72 445.3 ;
@@ -835,12 +829,12 @@ MACRO rsdec
   PIN ring_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.773000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 35.158500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.293000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 32.998500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 39.006567 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 176.981708 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 36.755160 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 166.850376 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -865,12 +859,12 @@ MACRO rsdec
   PIN ring_in_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.277000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 23.926500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.237000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 28.246500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 28.875235 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 131.390713 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 33.378049 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 151.653378 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -1256,13 +1250,13 @@ MACRO rsdec
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.679000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 30.415500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.141000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 27.814500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.813800 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.738757 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 62.427501 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.266159 LAYER Via3 ;
+    ANTENNAMAXAREACAR 11.834235 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 53.419760 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.133080 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 401.42 0.72 401.62 ;
