@@ -14,7 +14,7 @@ rsdec,synth_cells,48615
 rsdec,timed_endpoints,38002
 rsdec,wire_length_um,3.64679e+06
 rsdec_150,bench_cycles_per_codeword,204
-rsdec_150,cell_area_um2,1.05848e+06
+rsdec_150,cell_area_um2,1.05309e+06
 rsdec_150,core_area_um2,2.86774e+06
 rsdec_150,die_area_um2,2.95281e+06
 rsdec_150,excepted_endpoints,5006
@@ -24,9 +24,9 @@ rsdec_150,max_delays_ns,13.967
 rsdec_150,period_ns,6.667
 rsdec_150,power_mw,30.6201
 rsdec_150,setup_slack_ns,0.628649
-rsdec_150,synth_cells,48864
+rsdec_150,synth_cells,48615
 rsdec_150,timed_endpoints,38002
-rsdec_150,wire_length_um,3.66103e+06
+rsdec_150,wire_length_um,3.64679e+06
 rsdec_150_eco1,bench_cycles_per_codeword,204
 rsdec_150_eco1,cell_area_um2,1.06816e+06
 rsdec_150_eco1,core_area_um2,2.86774e+06
