@@ -101,6 +101,13 @@ relayout_rsdec,detailed route,2,59803,1053089,0.629,0.000,0.073,0,0,relayout_ihp
 sym_r1,detailed route,2,59219,1051245,0.856,0.000,0.085,0,0,relayout_ihp_1.rst
 sym_r2,detailed route,2,59305,1051835,0.818,0.000,0.078,0,0,relayout_ihp_1.rst
 sym_r3,detailed route,2,59961,1058109,0.960,0.000,0.085,0,0,relayout_ihp_1.rst
+sym_r4,detailed route,2,59300,1051523,0.874,0.000,0.090,0,0,relayout_ihp_1.rst
+sym_r5,detailed route,2,59300,1051517,0.882,0.000,0.084,0,0,relayout_ihp_1.rst
+sym_r6,detailed route,2,60178,1060188,1.045,0.000,0.084,0,0,relayout_ihp_1.rst
+sym_e1,eco,2,,,0.896,,0.085,,,relayout_ihp_1.rst
+sym_e2,eco,2,,,0.960,,0.090,,,relayout_ihp_1.rst
+sym_e3,eco,2,,,1.045,,0.084,,,relayout_ihp_1.rst
+sym_e4,eco,2,,,1.024,,0.084,,,relayout_ihp_1.rst
 compact_r1,global route,2,,,,,,7,,relayout_ihp_1.rst
 compact_r2,detailed route,2,62153,1087323,1.024,0.000,0.105,0,0,relayout_ihp_1.rst
 compact_r3,detailed route,2,60592,1065993,1.053,0.000,0.106,0,0,relayout_ihp_1.rst

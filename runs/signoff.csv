@@ -76,16 +76,16 @@ rsdec_sky130,die_area_um2,0
 rsdec_sky130,synth_cells,41442
 rsdec_sky130,wire_length_um,0
 rsdec_sym1024,bench_cycles_per_codeword,204
-rsdec_sym1024,cell_area_um2,1.05559e+06
+rsdec_sym1024,cell_area_um2,1.06051e+06
 rsdec_sym1024,core_area_um2,2.30888e+06
 rsdec_sym1024,die_area_um2,2.38525e+06
 rsdec_sym1024,excepted_endpoints,31927
 rsdec_sym1024,exceptions,13
-rsdec_sym1024,hold_slack_ns,0.071062
+rsdec_sym1024,hold_slack_ns,0.084193
 rsdec_sym1024,max_delays_ns,57.3
 rsdec_sym1024,period_ns,7.3
-rsdec_sym1024,power_mw,32.3509
-rsdec_sym1024,setup_slack_ns,1.02336
-rsdec_sym1024,synth_cells,48490
+rsdec_sym1024,power_mw,32.1712
+rsdec_sym1024,setup_slack_ns,1.04332
+rsdec_sym1024,synth_cells,48572
 rsdec_sym1024,timed_endpoints,47439
-rsdec_sym1024,wire_length_um,3.59219e+06
+rsdec_sym1024,wire_length_um,3.64191e+06
