@@ -1247,7 +1247,9 @@ and types are unchanged, and ``make pin-check`` holds each level's signal
 pins to their places. The figures below are sign-off's in run
 signoff_ihp_12: rsdec's and rsdec_compact's from their whole runs, and
 rsdec_sym1024's from a run of its slack, electrical, power, clock, IR and
-routing checks on its final layout.
+routing checks on its final layout. Release 1.8 keeps rsdec's and
+rsdec_compact's views and lays rsdec_sym1024 out again; that level's
+figures of release 1.8 are given in section 17.
 
 16.2 Clock latency
 ------------------
@@ -1297,3 +1299,57 @@ rsdec_sym1024   32.09 mW     28.3 mW, missed    0.119%
 
 The symbol macro derivative's power stays over its goal for the cause of
 section 15.7.
+
+17 Release 1.8
+==============
+
+17.1 Changes for the chip
+-------------------------
+
+Release 1.8 changes no behaviour at the ports and keeps release 1.7's RTL.
+rsdec's views (both grades) and rsdec_compact's are release 1.7's, file for
+file. rsdec_sym1024 is laid out again: the chip team receives its new GDS,
+netlists, SPEF, constraints and Liberty views (``views/sym1024``), and no
+view of its release 1.7 layout may be used with the new one. Its outline,
+pin places and order, supply pins, macros and spare groups and types are
+unchanged, and ``make pin-check`` holds its signal pins to their places.
+Every register's clock in the derivative passes a buffer ahead of the
+register tree delay cell, which makes its register clock about 0.11 ns later
+than the delay cell alone would (Lastovo-RSD Specification, section 15); its
+symbol memory's clock branch is unchanged. The figures below are sign-off's
+whole run of the derivative in run signoff_ihp_13.
+
+17.2 Clock latency
+------------------
+
+The mean clock arrival at the derivative's registers is given in the
+following table beside release 1.7's layout, with an ``sg13g2_buf_8``
+driving each clock pin.
+
+========== ======== ================ ================
+Clock      Corner   Release 1.7      Release 1.8
+========== ======== ================ ================
+core_clk   slow     2.697 ns         2.733 ns
+core_clk   typical  1.684 ns         1.707 ns
+core_clk   fast     1.115 ns         1.124 ns
+ring_clk   slow     0.607 ns         0.626 ns
+ring_clk   typical  0.395 ns         0.410 ns
+ring_clk   fast     0.273 ns         0.286 ns
+========== ======== ================ ================
+
+The register arrivals of core_clk spread over 0.193 ns at slow (2.622 to
+2.815 ns in the clock report) and 0.078 ns at fast (1.077 to 1.156 ns), and
+sign-off's port register skew in the functional mode is 58 ps at slow. The
+symbol memory's clock leads the registers by 2.105 ns at slow and 0.762 ns
+at fast, and the node memories' by 1.868 to 1.907 ns at slow and 0.690 to
+0.719 ns at fast. The hand-off constraints count the port budgets from the
+clock pins of ``u_search.u_result.product[7]`` (core_clk, both modes) and
+``u_ring.xfer_addr[1]`` (ring_clk, both modes).
+
+17.3 Power and IR drop
+----------------------
+
+The derivative draws 32.17 mW on the top-level bench's workload at typical
+and 137 MHz, against its goal of 28.3 mW (missed, for the cause of section
+15.7) and 32.09 mW in release 1.7's layout. Its static IR drop at 137 MHz is
+0.097% on VDD and 0.080% on VSS, within the 2% limit.

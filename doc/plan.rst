@@ -3753,4 +3753,5 @@ The symbol macro derivative misses its cell target by 360 cells (0.6%) and
 With the few-cells repair the layout met the target (59,300 cells) and kept
 +0.882 ns; with release 1.6's settings it kept +0.856 ns at an advance of
 1.996 ns. Of the two bounds the release keeps setup and the advance, and
-lists the cell count.
+lists the cell count. Sign-off gives the layout +1.043 ns of setup at slow,
++0.084 ns of hold at fast and 32.17 mW (run signoff_ihp_13).

@@ -115,9 +115,9 @@ check with the line quoted below and passed every other check.
 3. Figures
 ==========
 
-The figures of each level are given in the README, section 1, and in the
-Lastovo-RSD Integration Notes, section 16. The following lines are quoted
-from the reports.
+The figures of each level are given in the README, section 2 (release
+1.7), and in the Lastovo-RSD Integration Notes, section 16. The following
+lines are quoted from the reports.
 
 .. code-block:: text
 
