@@ -119,3 +119,4 @@ compact_r8,global route,2,,,,,,2,,relayout_ihp_1.rst
 compact_r9,detailed route,2,60211,1060268,0.107,0.000,0.102,0,0,relayout_ihp_1.rst
 compact_r10,detailed route,2,59864,1054856,1.073,0.000,0.105,0,0,relayout_ihp_1.rst
 signoff_ihp_12,sign-off,2,59803,1053089,1.262,0.000,0.074,0,0,signoff_ihp_12.rst
+signoff_ihp_13,sign-off,2,60178,1060188,1.043,0.000,0.084,0,0,signoff_ihp_13.rst
