@@ -23,9 +23,9 @@ this release needs ran one by one on one build folder, in this order.
   (5,233 s in its DRC deck). Its hand-off constraint and Liberty checks then
   ran against it and against rsdec's whole run of signoff_ihp_12, with its
   power breakdown at 150 MHz.
-- Seven layout trials of rsdec_sym1024 and four runs of its ECO stage alone,
-  each in a folder of its own, beside rsdec_150's run (run record
-  relayout_ihp_1, section 3). The flow change (commit e5f96cd) came after
+- Three layout trials of rsdec_sym1024 (sym_r4 to sym_r6) and four runs of
+  its ECO stage alone, each in a folder of its own, beside rsdec_150's run
+  (run record relayout_ihp_1, section 3). The flow change (commit e5f96cd) came after
   the last trial, and make then built rsdec_sym1024's layout, its
   parasitics, pictures and hand-off views at HEAD, equal to trial sym_r6's
   byte for byte (commit cd95944).
