@@ -36,7 +36,9 @@ this release needs ran one by one on one build folder, in this order.
   its test, the clock root check and its test, the clock tree report, the
   pin check and its test, and the Liberty area check's test. All passed.
 - ``.ci/run`` in a fresh clone of commit 445b0b5 with an empty HOME, beside
-  rsdec_150's DRC: passed in 2,172 s.
+  rsdec_150's DRC: passed in 2,172 s. After the last commit that a check
+  reads, it passed again in a fresh clone of commit d2ef4b0 in 1,932 s with
+  nothing else running.
 - rsdec_sym1024 whole with ``--record`` at commit 445b0b5, from 12:21 to
   13:38 (4,638 s in its DRC deck), then its hand-off constraint and Liberty
   checks, its scan enable report and its power breakdown on that run.
@@ -121,6 +123,7 @@ The following lines are quoted from the reports.
    rsdec_sym1024:  clock report: pass (slow and fast; make LEVEL=rsdec_sym1024 clock-report)
    rsdec_sym1024:  runs: 12, bench failures: 0 ... TRACE COMPARE PASS
    ci:             rc=0 2172 s (.ci/run, fresh clone of 445b0b5, empty HOME)
+   ci:             rc=0 1932 s (.ci/run, fresh clone of d2ef4b0, empty HOME, nothing else running)
 
 The hand-off constraints of rsdec_sym1024 count the port budgets from the
 clock pins of ``u_search.u_result.product[7]`` (core_clk, both modes) and
