@@ -982,8 +982,16 @@ unit-benches:
 	tb/unit/search_mutants.sh
 	tb/unit/ring_mutants.sh
 	tb/unit/sym_store_mutants.sh
+	tb/reset/run.sh -o build/reset
+	tb/reset/reset_mutants.sh build/reset_mutants
 
-ci: model-test bench unit-benches ci-flow equivalence early early-sky130 ci-compact ci-sym1024
+# The four-state bench on each design's RTL alone, without a layout
+.PHONY: four-state-rtl
+four-state-rtl:
+	python3 scripts/four_state.py --design designs/rsdec.json --out build/four_state_rtl/rsdec
+	python3 scripts/four_state.py --design designs/rsdec_sym1024.json --out build/four_state_rtl/rsdec_sym1024
+
+ci: model-test bench unit-benches four-state-rtl ci-flow equivalence early early-sky130 ci-compact ci-sym1024
 
 # The compact derivative's placed layout, its flow checks and its early sign-off
 .PHONY: ci-compact
