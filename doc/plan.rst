@@ -2310,6 +2310,60 @@ condition. No input reaches them with ``scan_en`` low. The unit benches reach
 the 8 branches of release 1.3, and run coverage_ihp_1 gives each item with its
 reason and test.
 
+The bank flags that hand each node memory bank from the engine to root
+search (``bank_full``) are set for a few cycles of each codeword, and every
+core reset of the top-level bench's runs meets both clear (run
+reset_bench_1). A port-level bench of its own, ``tb/reset/bank_reset_tb.sv``,
+takes core resets of 160 ns while the flags are set. It runs on rsdec and
+rsdec_sym1024, in four states and in two states from zeros, from ones and
+from seeds 5 and 11, and ``make unit-benches`` runs it with
+``tb/reset/run.sh``. Its scenarios are given in the following table.
+
+========================= ================================================== ====================
+Scenario                  Reset                                              Flags at the reset
+========================= ================================================== ====================
+c, power-up               the first reset, from the start state              xx, 00, 11 or 01
+a, both banks full        a 255-symbol codeword on channel 9 and three of    11
+                          17 on channel 4, reset 556, 559 and 562 cycles
+                          after the long codeword's last symbol
+b, handover               three codewords of 204, reset at 14 offsets from   01 or 10 at 7 or 8,
+                          0 to 640 cycles after the first last symbol, and   00 at the others
+                          twice with ``out_ready`` low
+stall                     ``out_ready`` low until the input waits 612        00
+                          cycles
+========================= ================================================== ====================
+
+No port may move in reset, and ``in_ready`` must rise within 4 edges of the
+release. No output transfer may come in the next 816 cycles without input,
+or, after some resets, the first codeword is offered at the release and must
+be taken at the first edge of ``in_ready``. Four codewords with 0 to 8
+errors must then each come out once, on their channel, with their length,
+framing and bytes and ``out_fail`` low, the first one 702 to 802 cycles
+after its start. Both flags stand together for 10 cycles only, 555 to 564
+cycles after the long codeword's last symbol in scenario a. With
+``out_ready`` held low the output stage, the held result and root search's
+two candidate sets hold the four codewords of the symbol buffers, so
+backpressure alone leaves no bank full. The bench reads the flags by a
+hierarchical reference only to show that each scenario was reached, and a
+run fails if scenario a never met 11. At commit a3c0b0d all 10 runs passed,
+each with 21 resets and 84 codewords (run reset_bench_1).
+
+``tb/reset/reset_mutants.sh`` runs the bench and the RTL four-state bench on
+three copies of ``rtl/rsdec_interp.sv``, each changed in one line, and fails
+unless the unchanged RTL passes both and each mutant fails with its expected
+lines. All three were caught at commit a3c0b0d. With the flags' reset
+removed, which every other test of ``make ci`` and the top-level bench pass,
+every run of the bench fails. From zeros and ones, the flags outlive the
+reset of scenario a and the stale bank's codeword comes out 146 cycles after
+the release with no codeword sent. In four states the flags stay unknown,
+and the input stops after the first reset. With bank 0's flag reset alone,
+every run fails. With ``~rst_n`` taken out of the flags' clock gate enable,
+only a start with a flag set and the synchronized reset already low can show
+it, and the runs from seed 11 fail with a codeword 194 cycles after the
+release. The top-level bench passes these last two mutants. ``make
+four-state-rtl``, in ``make ci``, runs the four-state bench on the RTL of
+rsdec and rsdec_sym1024 without a layout.
+
 10.5 Throughput figure
 ----------------------
 
