@@ -1353,3 +1353,13 @@ The derivative draws 32.17 mW on the top-level bench's workload at typical
 and 137 MHz, against its goal of 28.3 mW (missed, for the cause of section
 15.7) and 32.09 mW in release 1.7's layout. Its static IR drop at 137 MHz is
 0.097% on VDD and 0.080% on VSS, within the 2% limit.
+
+18 Release 1.9
+==============
+
+Release 1.9 changes no view and no behaviour at the ports. Its RTL and the
+views of every level are release 1.8's, file for file: the layouts rebuilt
+from committed files at commit a3c0b0d equal release 1.8's digests, so the
+figures of sections 16 and 17 stand. The release adds only a bench, of
+core resets taken while the node memory's bank flags are set (Lastovo-RSD
+Specification, section 10.4).

@@ -115,7 +115,7 @@ check with the line quoted below and passed every other check.
 3. Figures
 ==========
 
-The figures of each level are given in the README, section 2 (release
+The figures of each level are given in the README, section 3 (release
 1.7), and in the Lastovo-RSD Integration Notes, section 16. The following
 lines are quoted from the reports.
 
