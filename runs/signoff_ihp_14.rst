@@ -28,6 +28,8 @@ following steps ran on that build folder.
   by side from 02:12, to 03:07 and 02:54.
 - rsdec_sym1024 at the release bars at commit 816ffb6, from 03:02, beside
   rsdec_150's routing check.
+- ``.ci/run`` in a fresh clone of commit 371de71, the release record, with
+  an empty HOME and nothing else running: passed in 2,257 s.
 
 Commit 816ffb6 changes only the specification, the design review and a run
 record against a3c0b0d. No whole run was made: every input of the whole
